@@ -3,8 +3,6 @@ Interface
 
 The switch has one clock domain for traffic (``clk``, 115.2 MHz) and one for the
 register port (``ctl_clk``, 28.8 MHz, asynchronous to ``clk``).
-Every port of the top and of the partition is listed here with its timing and its
-outcome where requests meet.
 Cycle numbers count ``clk`` edges.
 Cycle 0 of a slot is the cycle in which ``slot_sync`` is high, and the first cycle after
 the switch reset ends is cycle 0 of slot 0 of frame 0.
@@ -35,8 +33,9 @@ Check bit ``h[i]`` (header bit i, i = 0 to 4) is the even parity of every data p
 whose number has bit i set.
 Header bit 5 is the even parity of header bits 31:6 and 4:0, so that the whole 32-bit
 header has even parity.
-A nonzero syndrome with odd overall parity is a single error: the bit at that position
-(or the overall parity bit, for syndrome 0) is corrected.
+Odd overall parity means a single error.
+A nonzero syndrome then names the code position to correct, and a zero syndrome means
+that the overall parity bit (header bit 5) is wrong.
 A nonzero syndrome with even overall parity is a double error.
 
 Bus word 1 of a signaling cell carries a bandwidth request:
@@ -44,7 +43,7 @@ Bus word 1 of a signaling cell carries a bandwidth request:
 ======  =============  ======================================================
 Bits    Field          Use
 ======  =============  ======================================================
-7:0     slots          slots per frame, 0 to 128; a larger value counts as 128
+7:0     slots          slots per frame, 0 to 128 (a larger value counts as 128)
 9:8     beam           destination beam
 10      class          1 high, 0 low
 ======  =============  ======================================================
@@ -52,32 +51,32 @@ Bits    Field          Use
 Top ports
 ---------
 
-=========================  =====  ==========  ================================================
-Port                       Dir    Clock       Use
-=========================  =====  ==========  ================================================
-``clk``                    in     .           switch clock, 8.68 ns
-``rst_n``                  in     async       switch reset, low active
-``ctl_clk``                in     .           controller clock, 34.72 ns
-``ctl_rst_n``              in     async       controller reset, low active
-``dmd<b>_data[31:0]``      in     ``clk``     demodulator word of beam b
-``dmd<b>_first``           in     ``clk``     word 0 of a cell
-``dmd<b>_valid``           in     ``clk``     word valid
-``dmd<b>_ready``           out    ``clk``     port accepts a word
-``mod<b>_data[31:0]``      out    ``clk``     modulator word of beam b
-``mod<b>_first``           out    ``clk``     word 0 of a cell
-``mod<b>_valid``           out    ``clk``     word valid
-``mod<b>_ready``           in     ``clk``     modulator accepts a word
-``reg_req``                in     ``ctl_clk`` register request
-``reg_we``                 in     ``ctl_clk`` 1 write, 0 read
-``reg_addr[9:0]``          in     ``ctl_clk`` word address
-``reg_wdata[15:0]``        in     ``ctl_clk`` write data
-``reg_ack``                out    ``ctl_clk`` acknowledge
-``reg_rdata[15:0]``        out    ``ctl_clk`` read data, valid while ``reg_ack`` is high
-``scan_en``                in     .           scan shift enable
-``test_mode``              in     .           test mode
-``scan_in[19:0]``          in     .           chain inputs
-``scan_out[19:0]``         out    .           chain outputs
-=========================  =====  ==========  ================================================
+=========================  =====  ===========  ================================================
+Port                       Dir    Clock        Use
+=========================  =====  ===========  ================================================
+``clk``                    in     .            switch clock, 8.68 ns
+``rst_n``                  in     async        switch reset, low active
+``ctl_clk``                in     .            controller clock, 34.72 ns
+``ctl_rst_n``              in     async        controller reset, low active
+``dmd<b>_data[31:0]``      in     ``clk``      demodulator word of beam b
+``dmd<b>_first``           in     ``clk``      word 0 of a cell
+``dmd<b>_valid``           in     ``clk``      word valid
+``dmd<b>_ready``           out    ``clk``      port accepts a word
+``mod<b>_data[31:0]``      out    ``clk``      modulator word of beam b
+``mod<b>_first``           out    ``clk``      word 0 of a cell
+``mod<b>_valid``           out    ``clk``      word valid
+``mod<b>_ready``           in     ``clk``      modulator accepts a word
+``reg_req``                in     ``ctl_clk``  register request
+``reg_we``                 in     ``ctl_clk``  1 write, 0 read
+``reg_addr[9:0]``          in     ``ctl_clk``  word address
+``reg_wdata[15:0]``        in     ``ctl_clk``  write data
+``reg_ack``                out    ``ctl_clk``  acknowledge
+``reg_rdata[15:0]``        out    ``ctl_clk``  read data, valid while ``reg_ack`` is high
+``scan_en``                in     .            scan shift enable
+``test_mode``              in     .            test mode
+``scan_in[19:0]``          in     .            chain inputs
+``scan_out[19:0]``         out    .            chain outputs
+=========================  =====  ===========  ================================================
 
 Modem buses
 ~~~~~~~~~~~
@@ -104,7 +103,7 @@ The register port is a four-phase handshake on ``ctl_clk``.
 
 1. The controller sets ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``.
 2. The switch performs the access and raises ``reg_ack``. For a read, ``reg_rdata`` is
-   valid from the cycle in which ``reg_ack`` rises until ``reg_req`` falls.
+   valid from the cycle in which ``reg_ack`` rises until ``reg_ack`` falls.
 3. The controller drops ``reg_req``. ``reg_we``, ``reg_addr`` and ``reg_wdata`` must stay
    stable from the rise of ``reg_req`` until ``reg_ack`` rises.
 4. The switch drops ``reg_ack``. The next request may rise once ``reg_ack`` is low.
@@ -128,13 +127,13 @@ switch reset              Every port drops ``dmd<b>_ready`` and ``mod<b>_valid``
                           Buffers, queues, counters, request table, plans and registers return
                           to their reset values. Cells in flight are lost. ``reg_ack`` falls
                           within three ``ctl_clk`` cycles and stays low while the switch domain
-                          is in reset; ``reg_rdata`` keeps its last value.
+                          is in reset. ``reg_rdata`` keeps its last value.
 access during the         An access whose request is pending, or arrives, while the switch
 switch reset              domain is in reset is held and performed after the reset ends, on
                           the reset register values.
 controller reset alone    Traffic, counters and configuration are untouched. ``reg_ack`` falls.
-                          A write whose request had reached the switch domain completes; one
-                          that had not is dropped. The controller reads back to find out.
+                          A write whose request had reached the switch domain completes, and
+                          one that had not is dropped. The controller reads back to find out.
 first cycle after either  The ports accept a word in the first ``clk`` cycle after the switch
 reset                     reset ends, and a register request raised in the first ``ctl_clk``
                           cycle after either reset ends is performed.
@@ -148,43 +147,44 @@ The read-data registers on both sides have no reset.
 Registers
 ---------
 
-Every register is 16 bits wide; unused bits read 0.
-Three registers are critical: they are held in three copies with a majority read, and
-a copy that disagrees with the other two is rewritten in the next cycle, which
-increments ``SCRUB_COUNT``.
+Every register is 16 bits wide, and unused bits read 0.
+Three registers are critical.
+They are held in three copies with a majority read, and a copy that disagrees with the
+other two is rewritten in the next cycle, which increments ``SCRUB_COUNT``.
 A write sets all three copies.
 
-===========  =================  ======  ======  ==============================================
-Address      Name               Access  Reset   Fields
-===========  =================  ======  ======  ==============================================
-0x000        ``ID``             RO      0x5053  fixed identification
-0x001        ``CONTROL``        RW, C   0x003F  bit 0 switch enable, bits 4:1 port enables
-                                                (bit 1 is port 0), bit 5 allocator enable
-0x002        ``LOW_THRESHOLD``  RW, C   0x0060  bits 7:0: ingress occupancy from which low-class
-                                                arrivals are dropped
-0x003        ``EGRESS_RESERVE`` RW, C   0x0010  bits 6:0: free egress cells at or below which
-                                                ``egress_xoff[1]`` is raised
-0x004        ``SCRUB_COUNT``    RO, CW  0       rewrites of a disagreeing copy
-0x005        ``INJECT``         WO      0       error injection, see below
-0x006        ``PLAN_STATUS``    RO      0       bit 0 active plan SRAM, bit 1 active plan
-                                                valid, bit 2 shadow plan valid, bit 3 rebuild
-                                                done in this frame
-0x007        ``SWAP_MISSES``    RO, CW  0       frame boundaries at which the rebuild had not
-                                                finished
-0x008        ``FRAME_COUNT``    RO      0       frames since reset, bits 15:0
-0x009        ``STICKY``         RO, CW  0       bits 3:0 pointer restart of port 0 to 3
-0x040-0x05F  ``REQUEST``        RW      0       requested slots per frame of source s,
-                                                destination d and class c at 0x040 + 8s + 2d
-                                                + c; bits 7:0, a larger write value
-                                                counts as 128
-0x100-0x17F  ``PORT_COUNTER``   RO, CW  0       counter n of port p at 0x100 + 32p + n
-===========  =================  ======  ======  ==============================================
+===========  ==================  ======  ======  ==============================================
+Address      Name                Access  Reset   Fields
+===========  ==================  ======  ======  ==============================================
+0x000        ``ID``              RO      0x5053  fixed identification
+0x001        ``CONTROL``         RW, C   0x003F  bit 0 switch enable, bits 4:1 port enables
+                                                 (bit 1 is port 0), bit 5 allocator enable
+0x002        ``LOW_THRESHOLD``   RW, C   0x0060  bits 7:0: ingress occupancy from which low-class
+                                                 arrivals are dropped
+0x003        ``EGRESS_RESERVE``  RW, C   0x0010  bits 6:0: free egress cells at or below which
+                                                 ``egress_xoff[1]`` is raised
+0x004        ``SCRUB_COUNT``     RO, CW  0       rewrites of a disagreeing copy
+0x005        ``INJECT``          WO      0       error injection, see below
+0x006        ``PLAN_STATUS``     RO      0       bit 0 active plan SRAM, bit 1 active plan
+                                                 valid, bit 2 shadow plan valid, bit 3 rebuild
+                                                 done in this frame
+0x007        ``SWAP_MISSES``     RO, CW  0       frame boundaries at which the rebuild had not
+                                                 finished
+0x008        ``FRAME_COUNT``     RO      0       frames since reset, bits 15:0
+0x009        ``STICKY``          RO, CW  0       bits 3:0 pointer restart of port 0 to 3
+0x040-0x05F  ``REQUEST``         RW      0       requested slots per frame of source s,
+                                                 destination d and class c at 0x040 + 8s + 2d
+                                                 + c, in bits 7:0 (a larger write value
+                                                 counts as 128)
+0x100-0x17F  ``PORT_COUNTER``    RO, CW  0       counter n of port p at 0x100 + 32p + n
+===========  ==================  ======  ======  ==============================================
 
 RO is read-only, RW read and write, C critical, and CW means that any write clears the
 register.
 Counters are 16 bits and stop at 0xFFFF.
 The port enable bit p and the switch enable must both be set for port p to accept cells
-(``dmd<p>_ready`` high); a disabled port still delivers cells that are already queued.
+(``dmd<p>_ready`` high).
+A disabled port still delivers cells that are already queued.
 With the switch enable clear the planner makes no grants.
 With the allocator enable clear every rebuild writes a plan with no reservation.
 
@@ -195,42 +195,49 @@ Bits    Field         Use
 ======  ============  ==============================================================
 1:0     kind          0 none, 1 flip one copy of a critical register, 2 one-bit error
                       and 3 two-bit error on the next pointer RAM write of a port
-3:2     target        kind 1: 0 ``CONTROL``, 1 ``LOW_THRESHOLD``, 2 ``EGRESS_RESERVE``;
-                      kinds 2 and 3: the port
-5:4     copy          kind 1: copy 0 to 2
-9:6     bit           the bit that is flipped; kind 3 also flips bit (bit + 1) mod 16
+3:2     target        for kind 1, 0 ``CONTROL``, 1 ``LOW_THRESHOLD`` or 2
+                      ``EGRESS_RESERVE``, and for kinds 2 and 3 the port
+5:4     copy          for kind 1, copy 0 to 2
+9:6     bit           the bit that is flipped, and kind 3 also flips bit (bit + 1) mod 16
                       of the 16-bit code word
 ======  ============  ==============================================================
 
 Port counters, at n:
 
-===  ======================  ===================================================================
-n    Name                    Counts
-===  ======================  ===================================================================
-0    ``CELLS_IN``            cells stored and queued
-1    ``HEADER_CORRECTED``    headers with a corrected single error
-2    ``HEADER_UNCORRECTABLE`` cells dropped for a double header error
-3    ``INVALID_DROPS``       cells dropped for an empty bitmap, a channel out of range or a
-                             reserved type
-4    ``BROKEN_CELLS``        cells cut short by a premature word 0
-5    ``LOW_PRIORITY_DROPS``  low-class cells dropped at the low-priority threshold
-6    ``FULL_DROPS``          cells dropped with the ingress buffer full
-7    ``DESTINATION_DROPS``   cells dropped at the destination limit
-8    ``SIGNALING_CELLS``     signaling cells received
-9    ``EXPIRY_DROPS``        residual beams dropped after one frame at a queue head
-10   ``POINTER_CORRECTED``   corrected single errors in pointer RAM reads
-11   ``POINTER_RESTARTS``    buffer restarts after a double pointer error
-12   ``RESTART_LOST``        cells dropped by buffer restarts
-13   ``XBAR_SENT``           cells sent into the crossbar (one per grant)
-14   ``XBAR_RECEIVED``       cells received from the crossbar
-15   ``MOD_SENT``            cells sent to the modulator
-16   ``STATUS``              RO: bit 0 restart sticky, bit 1 ``egress_xoff[0]``, bit 2
-                             ``egress_xoff[1]``
-17   ``INGRESS_OCCUPANCY``   RO: cells held in the ingress buffer
-18   ``EGRESS_OCCUPANCY``    RO: cells held in the egress buffer
-===  ======================  ===================================================================
+===  ========================  ===================================================================
+n    Name                      Counts
+===  ========================  ===================================================================
+0    ``CELLS_IN``              cells stored and queued
+1    ``HEADER_CORRECTED``      headers with a corrected single error
+2    ``HEADER_UNCORRECTABLE``  cells dropped for a double header error
+3    ``INVALID_DROPS``         cells dropped for an empty bitmap, a channel out of range or a
+                               reserved type
+4    ``BROKEN_CELLS``          cells cut short by a premature word 0
+5    ``LOW_PRIORITY_DROPS``    low-class cells dropped at the low-priority threshold
+6    ``FULL_DROPS``            cells dropped with the ingress buffer full
+7    ``DESTINATION_DROPS``     cells dropped at the destination limit
+8    ``SIGNALING_CELLS``       signaling cells received
+9    ``EXPIRY_DROPS``          residual beams dropped after one frame at a queue head
+10   ``POINTER_CORRECTED``     corrected single errors in pointer RAM reads
+11   ``POINTER_RESTARTS``      buffer restarts after a double pointer error
+12   ``RESTART_LOST``          cells dropped by buffer restarts
+13   ``XBAR_SENT``             cells sent into the crossbar (one per grant)
+14   ``XBAR_RECEIVED``         cells received from the crossbar
+15   ``MOD_SENT``              cells sent to the modulator
+16   ``STATUS``                bit 0 restart sticky (a write clears it), bit 1
+                               ``egress_xoff[0]``, bit 2 ``egress_xoff[1]``
+17   ``INGRESS_OCCUPANCY``     RO: cells held in the ingress buffer
+18   ``EGRESS_OCCUPANCY``      RO: cells held in the egress buffer
+===  ========================  ===================================================================
 
-Idle cells are dropped without being counted.
+A write to ``STICKY`` clears the restart sticky bit of every port.
+
+The header is judged in this order: a double error drops the cell
+(``HEADER_UNCORRECTABLE``), a reserved type drops it (``INVALID_DROPS``), an idle cell is
+dropped without being counted, a signaling cell forwards its request and counts
+``SIGNALING_CELLS`` without the bitmap and channel checks, and a user cell with an empty
+bitmap or a channel out of range is dropped (``INVALID_DROPS``).
+A corrected single error counts ``HEADER_CORRECTED`` whatever happens to the cell after.
 Where one cycle both increments a counter and a write clears it, the counter reads 0
 afterwards.
 
@@ -239,10 +246,10 @@ Ingress admission
 
 A cell with a valid header is admitted unless one of these holds, tested in this order:
 
-1. the ingress buffer is full (128 cells), which counts ``FULL_DROPS``;
-2. the queue's beam (the lowest beam in the bitmap) already holds 64 cells in this port,
-   counted over both classes, which counts ``DESTINATION_DROPS``;
-3. the cell is of the low class and the buffer holds at least ``LOW_THRESHOLD`` cells,
+1. The ingress buffer is full (128 cells), which counts ``FULL_DROPS``.
+2. The queue's beam (the lowest beam in the bitmap) already holds 64 cells in this port,
+   counted over both classes, which counts ``DESTINATION_DROPS``.
+3. The cell is of the low class and the buffer holds at least ``LOW_THRESHOLD`` cells,
    which counts ``LOW_PRIORITY_DROPS``.
 
 Occupancy counts a cell from its admission to the end of its last crossbar read.
@@ -254,9 +261,10 @@ Where requests meet
 =============================================  =================================================
 Requests                                       Outcome
 =============================================  =================================================
-register write and a signaling cell on one     The register write is kept; the signaling
+register write and a signaling cell on one     The register write is kept, and the signaling
 ``REQUEST`` entry in one cycle                 cell's value is lost.
-signaling cells of several ports in one cycle  All are stored; each source has its own entries.
+signaling cells of several ports in one cycle  All are stored, because each source has its own
+                                               entries.
 ``REQUEST`` change during a rebuild            The order is free: the rebuild reads each entry
                                                once, and the change reaches the plan by the
                                                next rebuild at the latest.
@@ -281,50 +289,50 @@ Every output of the partition comes from a register, and every input of the part
 goes to a register or a static configuration input, except the modem handshakes
 ``dmd_ready`` and ``mod_valid`` which are registered too.
 
-=========================  =====  ====================================================
-Port                       Dir    Use
-=========================  =====  ====================================================
-``clk``                    in     switch clock
-``rst_n``                  in     switch reset, released in step with the top
-``scan_en``                in     scan shift enable
-``test_mode``              in     test mode
-``scan_in[3:0]``           in     chain inputs
-``scan_out[3:0]``          out    chain outputs
-``dmd_data[31:0]``         in     as the top's ``dmd<b>_data``
-``dmd_first``              in     as the top's
-``dmd_valid``              in     as the top's
-``dmd_ready``              out    as the top's
-``mod_data[31:0]``         out    as the top's ``mod<b>_data``
-``mod_first``              out    as the top's
-``mod_valid``              out    as the top's
-``mod_ready``              in     as the top's
-``xbar_tx_data[63:0]``     out    crossbar word sent
-``xbar_tx_valid``          out    crossbar word valid
-``xbar_tx_first``          out    crossbar word 0
-``xbar_rx_data[63:0]``     in     crossbar word received
-``xbar_rx_valid``          in     crossbar word valid
-``xbar_rx_first``          in     crossbar word 0
-``voq_valid[7:0]``         out    queue q may be granted
-``voq_bitmap[31:0]``       out    residual bitmap of queue q's head in bits 4q+3:4q
-``grant_valid``            in     a grant, in cycle 0 of a slot
-``grant_queue[2:0]``       in     granted queue
-``grant_bitmap[3:0]``      in     granted beams, a subset of the residual bitmap
-``slot_sync``              in     cycle 0 of every slot
-``egress_xoff[1:0]``       out    bit 1: no low-class grant; bit 0: no grant
-``bod_valid``              out    a bandwidth request, one cycle
-``bod_slots[7:0]``         out    requested slots per frame (at most 128)
-``bod_beam[1:0]``          out    destination beam
-``bod_class``              out    class
-``cfg_enable``             in     port accepts cells
-``cfg_low_threshold[7:0]`` in     ``LOW_THRESHOLD``
-``cfg_egress_reserve[6:0]`` in    ``EGRESS_RESERVE``
-``cfg_inject_single``      in     one-cycle pulse: one-bit error on the next pointer write
-``cfg_inject_double``      in     one-cycle pulse: two-bit error on the next pointer write
-``cfg_inject_bit[3:0]``    in     the bit of the code word that the injection flips
-``csr_addr[4:0]``          in     counter address
-``csr_we``                 in     one-cycle pulse: clear the addressed counter
-``csr_rdata[15:0]``        out    counter at the address sampled two edges earlier
-=========================  =====  ====================================================
+===========================  =====  ====================================================
+Port                         Dir    Use
+===========================  =====  ====================================================
+``clk``                      in     switch clock
+``rst_n``                    in     switch reset, released in step with the top
+``scan_en``                  in     scan shift enable
+``test_mode``                in     test mode
+``scan_in[3:0]``             in     chain inputs
+``scan_out[3:0]``            out    chain outputs
+``dmd_data[31:0]``           in     as the top's ``dmd<b>_data``
+``dmd_first``                in     as the top's
+``dmd_valid``                in     as the top's
+``dmd_ready``                out    as the top's
+``mod_data[31:0]``           out    as the top's ``mod<b>_data``
+``mod_first``                out    as the top's
+``mod_valid``                out    as the top's
+``mod_ready``                in     as the top's
+``xbar_tx_data[63:0]``       out    crossbar word sent
+``xbar_tx_valid``            out    crossbar word valid
+``xbar_tx_first``            out    crossbar word 0
+``xbar_rx_data[63:0]``       in     crossbar word received
+``xbar_rx_valid``            in     crossbar word valid
+``xbar_rx_first``            in     crossbar word 0
+``voq_valid[7:0]``           out    queue q may be granted
+``voq_bitmap[31:0]``         out    residual bitmap of queue q's head in bits 4q+3:4q
+``grant_valid``              in     a grant, in cycle 0 of a slot
+``grant_queue[2:0]``         in     granted queue
+``grant_bitmap[3:0]``        in     granted beams, a subset of the residual bitmap
+``slot_sync``                in     cycle 0 of every slot
+``egress_xoff[1:0]``         out    bit 1 stops low-class grants, bit 0 every grant
+``bod_valid``                out    a bandwidth request, one cycle
+``bod_slots[7:0]``           out    requested slots per frame (at most 128)
+``bod_beam[1:0]``            out    destination beam
+``bod_class``                out    class
+``cfg_enable``               in     port accepts cells
+``cfg_low_threshold[7:0]``   in     ``LOW_THRESHOLD``
+``cfg_egress_reserve[6:0]``  in     ``EGRESS_RESERVE``
+``cfg_inject_single``        in     one-cycle pulse: one-bit error on the next pointer write
+``cfg_inject_double``        in     one-cycle pulse: two-bit error on the next pointer write
+``cfg_inject_bit[3:0]``      in     the bit of the code word that the injection flips
+``csr_addr[4:0]``            in     counter address
+``csr_we``                   in     one-cycle pulse: clear the addressed counter
+``csr_rdata[15:0]``          out    counter at the address sampled two edges earlier
+===========================  =====  ====================================================
 
 Queue q is the queue of beam q/2 (integer division) and class q mod 2, so queue 1 is
 beam 0, high class.

@@ -1,0 +1,194 @@
+Design review
+=============
+
+The plan was reviewed before any design work, with only the requirements and the plan as
+input, by working concrete cases through it and recomputing its budgets.
+Rows 1 to 15 are the faults found then, each with its failing case.
+Rows 16 to 20 come from a second reading of the plan after those fixes.
+Each fix is part of the *Specification* and, where it shows at the ports, of the
+*Interface*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - A switch reset in mid-cell leaves the demodulator holding word 5, which the port
+       takes as a header. Each later cell on that beam is misframed, and the modulator
+       side loses alignment the same way.
+     - serious
+     - A ``first`` flag with word 0 on both modem buses. After a reset or a premature
+       word 0 the ingress discards words until the next ``first`` and counts the broken
+       cell.
+     - ``test=reset``
+   * - 2
+     - Output 3 is reserved for port 0 in even slots. An arbitrated grant of output 3 in
+       an odd slot blocks the next reserved slot by the rule against consecutive slots,
+       and port 0 can lose all of its reservation.
+     - serious
+     - The planner reads the plan one slot ahead, and arbitration in slot s never grants
+       an output reserved in slot s+1 to a queue that can use it.
+     - ``test=reservation``
+   * - 3
+     - After reset the active plan SRAM holds its power-up contents. All ones reserves
+       all outputs for port 3, so one unicast cell reaches two beams, and the grants are
+       unknown in a four-state simulation.
+     - serious
+     - A valid flag per plan SRAM, cleared by reset and set by a finished rebuild. A plan
+       without its flag counts as unreserved, and no input gets two grants in a slot.
+     - Each bench run checks that no cell reaches a beam outside its bitmap
+       (``test=workload``, ``test=reservation``). The four-state reset simulation and
+       gate-level runs from a random and an all-ones SRAM start are not yet run.
+   * - 4
+     - ``rst_n`` is asserted within one ``ctl_clk`` period after the switch side raised
+       its acknowledge. ``reg_ack`` rises while the switch domain is in reset, with
+       cleared read data.
+     - serious
+     - The switch reset also resets the controller side of the acknowledge path. An
+       access caught by the reset stays pending and is performed after it. Row 20
+       completes this fix.
+     - ``test=regport``
+   * - 5
+     - A double-bit pointer error restarts the buffer manager while a cell is half
+       written into ES cell 5. The counter later hands out cell 5 again, two queues point
+       at it, and one cell is sent twice and the other never. The ingress fails the same
+       way.
+     - serious
+     - The restart quiesces first. Queues are reported empty, ``egress_xoff[0]`` is
+       raised, transfers in progress finish and are dropped, pending free pushes are
+       discarded, and only then do the counters restart.
+     - ``test=pointer``
+   * - 6
+     - A multicast head to beams 1 and 3 sits in beam 1's queue while beam 3 is in xoff.
+       A reserved grant on output 1 resends the cell to beam 1 or wastes the slot, and
+       the head can block its queue for good.
+     - serious
+     - A grant must name beams in the head's residual bitmap. A multicast head blocks
+       its queue until served, and a beam still unserved after one frame is dropped and
+       counted.
+     - ``test=multicast``
+   * - 7
+     - Skew split as 0.3 + 0.25 + 0.15 ns with SRAM clocks 0.3 ns early. A late flop in
+       port 1 and an early SRAM clock pin in port 2 differ by 0.8 to 1.1 ns, over the
+       0.7 ns limit.
+     - serious
+     - Skew is budgeted as arrival windows of 0.3 ns per partition with its SRAMs,
+       0.55 ns over all partitions and the spine, and 0.15 ns in reserve, with SRAM
+       clocks on time.
+     - The clock report script after each tree build, against 0.3, 0.55 and 0.7 ns.
+       Not yet run.
+   * - 8
+     - IB0 and IB1 side by side take 1,639 of 1,640 um and leave no halo. Their 70 um gap
+       (about 175 tracks) must carry 183 to 240 signals between the spine band and the
+       outer band.
+     - serious
+     - One 512x64 per row on alternating sides, which leaves about 830 um of width per
+       row, with each pin edge facing logic.
+     - The floorplan check in CI (halos, legal macros, pin sides) and the global-route
+       overflow of the first placed partition in runs/. Not yet run.
+   * - 9
+     - A controller reset 60 ns after a write request. The register is already written,
+       but the controller never sees the acknowledge, and clearing the holding registers
+       could write a wrong address.
+     - serious
+     - A write that reached the switch domain completes, and one that had not is
+       dropped. The controller reads back, and ``ctl_rst_n`` does not clear the holding
+       registers.
+     - ``test=regport``
+   * - 10
+     - The egress read buffer of four words counted the word being sent, so the drain
+       stalled one cycle in eight.
+     - minor
+     - Four buffered words plus the word being sent, and a read only when its word will
+       find room.
+     - ``test=workload``, whose ``cell_interval`` figure must be at most 16 cycles.
+   * - 11
+     - The plan named a synthesis command for keeping the three copies of each critical
+       register, which belongs with the tool scripts.
+     - minor
+     - The plan states the need, and the synthesis script under tools/ holds the
+       setting.
+     - Equivalence, and the size report showing three copies. Not yet run.
+   * - 12
+     - The two plan SRAMs have their supply pins on vertical Metal4, which neither
+       TopMetal1 nor TopMetal2 straps reach reliably.
+     - minor
+     - Metal5 straps over both plan SRAMs, joined to TopMetal1.
+     - The sign-off macro and power-grid checks at the top. Not yet run.
+   * - 13
+     - The crossbar budget took 0.3 ns of OCV, where 5% on the unshared clock and data
+       paths is about 0.65 ns.
+     - minor
+     - Budget corrected, with about 0.35 ns left.
+     - Flat timing of the routed crossbar paths, worst pair port 1 to port 2 and back.
+       Not yet run.
+   * - 14
+     - A beam whose modulator stalls fills the shared ingress buffers with its cells, and
+       low-class cells for the other beams are dropped.
+     - minor
+     - None at first, because the high class keeps 32 cells of room. Row 16 shows that
+       all beams can stop and adds the destination limit.
+     - ``test=backpressure``
+   * - 15
+     - The modulator outputs would miss by about 1 ns if the 3.9 ns budget counted from
+       the clock pin, with 4.4 ns of insertion.
+     - not a fault
+     - Budgets count from the mean clock arrival at the registers, because the modems
+       share the balanced tree. The plan now says so.
+     - The sign-off constraints and slack checks at the top, and flat timing. Not yet
+       run.
+   * - 16 (second reading)
+     - One stalled modulator fills all ingress buffers with cells for its beam, and all
+       four beams stop.
+     - serious
+     - Each port lets the two queues of one destination beam hold at most 64 of its 128
+       cells, and ``DESTINATION_DROPS`` counts the rest.
+     - ``test=backpressure``
+   * - 17 (second reading)
+     - A grant that crosses a head's one-frame expiry sends the next cell to the wrong
+       beam. An expiry can also fall in a slot whose departure needs the same pointer
+       accesses.
+     - serious
+     - The port withdraws the status of that queue, and for one slot of all queues, until
+       no grant decided on the old status can arrive. It honours a grant that does arrive,
+       and expires only in a slot whose dequeue and free-push accesses are unused.
+     - ``test=multicast``
+   * - 18 (second reading)
+     - A buffer restart overwrites the cell that is being sent to the modulator.
+     - serious
+     - The egress keeps ``egress_xoff[0]`` raised and its allocation counter stopped
+       until the last word of the departing cell has been read from ES. The ingress side
+       restarts without waiting.
+     - ``test=pointer``, with the modulator stalled in mid-cell
+   * - 19 (second reading)
+     - Reservations three slots apart cut an output to two thirds of its rate and leave
+       nothing for unreserved traffic.
+     - serious
+     - Each reservation of output o is placed in slots of parity o mod 2, the same in
+       each frame.
+     - ``test=reservation``
+   * - 20 (second reading)
+     - A switch reset changes ``reg_ack`` and ``reg_rdata`` asynchronously while the
+       controller samples them.
+     - serious
+     - The switch reset reaches the controller side through a ``ctl_clk`` synchronizer
+       in assertion and release, and the read-data registers on both sides have no
+       reset.
+     - ``test=regport``
+
+The bench runs are runs of the top-level testbench, named by their ``test`` plusarg.
+None of them had been run against the RTL when this table was written, and none of the
+other checks named above had been run either.
+A run that fails stays in this table as a miss until it passes.
+
+The review also recomputed these points and found them sound: the ingress bank
+alternation, ES at 8 writes and 8 reads per 16 cycles, the pointer RAM schedule, the
+5-cycle transfer inside the 7-cycle bound, the egress xoff reserve of 3 cells, the
+allocator time, both SEC-DED codes and address maps, the die size, the pin counts per
+edge, the 40 um channel, the SRAM read slack, the hold buffer estimate, the insertion
+and IR splits, the layers against the SRAM LEF and the 20 scan chains.

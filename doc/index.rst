@@ -1,0 +1,22 @@
+Gaur-PSW documents
+==================
+
+Gaur-PSW is a four-beam satellite cell switch in IHP SG13G2 at 115.2 MHz, built as four
+beam port partitions around a shared top with the crossbar, planner, allocator and
+register port.
+These documents describe it.
+
+==================  ==================================================================
+Document            Contents
+==================  ==================================================================
+Specification       the design unit by unit, clocks and resets, floorplan and clocking,
+                    timing budgets, and the sizes and margins derived from them
+Interface           every port and register, their timing, and the outcome wherever
+                    requests meet
+Design review       the failing cases found in the plan, their fixes and the runs that
+                    cover them
+Integration notes   hand-off views, abstracts, clocks, power, pins, scan and reset
+                    sequencing for chip integration
+==================  ==================================================================
+
+The tools that build the design and which step each one runs are listed under tools/.

@@ -1,0 +1,778 @@
+Gaur-PSW specification
+======================
+
+Gaur-PSW is the routing matrix of a regenerative payload processor for a four-beam
+communications satellite.
+It takes fixed 64-byte cells from four uplink demodulators, buffers them and switches
+them over a shared crossbar to four downlink modulators.
+The switch runs at 115.2 MHz, eight times the modem symbol rate of 14.4 Msym/s, and is
+built in IHP SG13G2.
+
+The design follows the switch described in *ATM Packet Switching for Airborne/Space
+Payloads*.
+The header with its priority bit, destination bitmap and correction code comes from its
+section "Satellite Virtual Packet for FPSS".
+Linked-list buffers, priority discard and rotating-start arbitration come from its
+section "FPSS Hardware Design", and the protected pointers and majority-voted registers
+from its section "Error Correction".
+
+Structure
+---------
+
+Four copies of the beam port partition ``beam_port`` surround the top ``cell_switch``.
+Port p serves uplink beam p and downlink beam p.
+The top holds the crossbar, the slot planner, the bandwidth-on-demand allocator and the
+register port.
+
+===============  ======  ===============================================================
+Level            Copies  SRAMs
+===============  ======  ===============================================================
+``beam_port``    4       IB0, IB1 and ES (``RM_IHPSG13_1P_512x64_c2_bm_bist``), PR
+                         (``RM_IHPSG13_1P_256x16_c2_bm_bist``)
+``cell_switch``  1       two plan SRAMs (``RM_IHPSG13_1P_256x16_c2_bm_bist``)
+===============  ======  ===============================================================
+
+The switch holds 18 SRAMs.
+Each sits behind a wrapper (``sram_512x64`` or ``sram_256x16``) that ties ``A_DLY``
+high, ties off the BIST inputs and holds the bit mask at all ones.
+
+A port corrects the header of each arriving cell, decides whether to admit it, stores
+it in its ingress buffer and links it into one of eight virtual output queues.
+The planner grants at most one cell per input and slot from the queue status that the
+ports report.
+A granted cell crosses the crossbar into the egress buffer of each destination port,
+where it waits in a queue per downlink channel and class until the modulator takes it.
+
+==========================  ==============================================
+Quantity                    Value
+==========================  ==============================================
+switch clock ``clk``        8.68 ns (115.2 MHz)
+slot                        8 cycles
+frame                       256 slots, 2,048 cycles
+cells into one port         at most one every 16 cycles (16 bus words)
+cells out of one input      at most one per slot (8 crossbar words)
+cells into one output       at most one every two slots
+==========================  ==============================================
+
+Cell format
+-----------
+
+The cell and header formats, the header code and the bandwidth request of a signaling
+cell are defined in *Interface*, section "Cell format".
+Inside the switch a cell is 8 words of 64 bits.
+Word k holds bus word 2k in bits 31:0 and bus word 2k+1 in bits 63:32, so the header
+is in bits 31:0 of word 0.
+
+Both modem buses carry a ``first`` flag with word 0.
+It lets the port find the cell boundary again after a reset of either side, which a
+word count alone cannot do.
+
+Beam port
+---------
+
+Ingress framing
+~~~~~~~~~~~~~~~
+
+The ingress takes a word with ``dmd_first`` set as word 0 of a new cell and packs pairs
+of bus words into 64-bit words.
+After a reset it discards words until the first word with ``dmd_first`` set.
+A word 0 that arrives before the open cell is complete ends that cell, which is dropped
+and counted in ``BROKEN_CELLS``, and starts a new one.
+The port keeps ``dmd_ready`` high while it is enabled and out of reset, because it can
+always discard a cell.
+
+Header check
+~~~~~~~~~~~~
+
+The header is checked when bus word 0 arrives.
+A single-bit error is corrected and counted in ``HEADER_CORRECTED``, and a double error
+drops the cell and counts ``HEADER_UNCORRECTABLE``.
+The corrected header is then classified in this order:
+
+1. A reserved cell type drops the cell and counts ``INVALID_DROPS``.
+2. An idle cell is dropped without being counted.
+3. A signaling cell counts ``SIGNALING_CELLS``, and the request in its bus word 1 goes
+   to the top on ``bod_`` as a one-cycle pulse. The cell is not switched.
+4. A user cell with an empty bitmap or a channel at or above ``DOWNLINK_CHANNELS`` is
+   dropped and counts ``INVALID_DROPS``.
+5. The remaining user cells go to admission.
+
+Note that the bitmap and channel checks apply only to user cells, because a signaling
+cell's bitmap and channel are not used.
+
+Admission and the destination limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Admission tests a user cell against a full buffer, the destination limit and the
+low-priority threshold, in the order and with the counters given in *Interface*,
+section "Ingress admission".
+The threshold (``LOW_THRESHOLD``, 96 of 128 cells after reset) keeps 32 cells of room
+for the high class.
+
+The destination limit protects the other beams from one stalled modulator.
+Without it, cells for the stalled beam would collect in all four ingress buffers until
+they were full, and all four beams would stop.
+Each port therefore lets the two queues of one destination beam hold at most 64 of its
+128 cells, and drops the rest with ``DESTINATION_DROPS``.
+The other beams always keep at least 64 cells of room in each port.
+
+Ingress buffer banking
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ingress buffer holds 128 cells in two 512x64 SRAMs, IB0 and IB1.
+Word k of cell c is stored in bank k mod 2 at address 4c + k/2 (integer division).
+A crossbar read takes one word a cycle and alternates banks, so a bank is free at least
+every other cycle.
+Reads take priority, and a write waits at most one cycle for its bank.
+The ingress produces one 64-bit word every two cycles, so one write register covers the
+wait.
+A cell is stored whole before it is linked into its queue.
+
+Virtual output queues and multicast residuals
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port keeps eight virtual output queues, one per destination beam and class.
+Queue q holds beam q/2 and class q mod 2, and a multicast cell is queued for the lowest
+beam in its bitmap.
+Order is kept within each queue, so the cells of one connection leave in order.
+
+The head of each queue keeps a residual bitmap, which starts as the cell's bitmap and
+is reported on ``voq_bitmap``.
+A grant names a queue and a subset of that residual bitmap.
+The granted beams are removed from the residual, and the cell stays at the head until
+its residual is empty, when it is dequeued and freed.
+A multicast head therefore blocks its queue until all its beams are served.
+The status timing and the grant rules are given in *Interface*, sections "Planner
+timing" and "Grant rules".
+
+Multicast expiry
+~~~~~~~~~~~~~~~~
+
+A head whose residual bitmap is still not empty one frame (2,048 cycles) after it
+became the head is expired.
+Its remaining beams are dropped and each is counted in ``EXPIRY_DROPS``, and the cell
+is freed.
+This bounds the wait of a queue behind a beam that stays in xoff.
+
+Two hazards shape the expiry.
+A grant decided on the old status could arrive after the head has changed, and would
+then send the next cell to beams outside its bitmap.
+An expiry also needs the dequeue and free-push accesses of the pointer RAM, which a
+departure in the same slot may use.
+The port therefore expires a head in four steps:
+
+1. It withdraws ``voq_valid`` of that queue.
+2. It keeps the status withdrawn until a status sample has shown it, so that no grant
+   decided on the old status can still arrive. A grant that arrives in the meantime is
+   honoured on the old head, and if it empties the residual the cell leaves normally.
+3. It withdraws the status of all queues for one slot, so that the following slot
+   brings this port no grant.
+4. It expires the head in that slot, with the dequeue and free-push accesses that no
+   departure needs.
+
+Status withdrawn in time for the planner's sample in slot s stops grants from slot s+1
+on, because the sample at the end of cycle 4 decides the grants of the next slot.
+
+Pointer RAM
+~~~~~~~~~~~
+
+The pointer RAM PR (256x16) holds the next-cell pointers of both buffers.
+
+==========  ==============================  ============================================
+Entries     Cells                           Data bits
+==========  ==============================  ============================================
+0 to 127    ingress cell c at entry c       next cell (7 bits) and that cell's
+                                            destination bitmap (4 bits)
+128 to 191  egress cell c at entry 128 + c  next cell (6 bits), other data bits zero
+192 to 255  unused
+==========  ==============================  ============================================
+
+An ingress dequeue learns the new head's bitmap with the same read as its pointer.
+Each entry is a SEC-DED (16,11) code word, a Hamming (15,11) code with an overall parity
+bit.
+The read data is registered at the SRAM pins and decoded in the next cycle.
+A single-bit error is corrected and counted in ``POINTER_CORRECTED``, and a double-bit
+error starts a buffer restart.
+
+PR serves eight access types, each in a fixed cycle of the 8-cycle slot:
+
+=================  ===============================================  =================
+Access             Operation                                        Needed at most
+=================  ===============================================  =================
+ingress link       write the new cell into the tail entry           one per two slots
+ingress dequeue    read the head entry for the next cell            one per slot
+ingress free push  write a freed cell at the head of the free list  one per slot
+ingress free pop   read the free-list head for the next free cell   one per two slots
+egress link        as ingress, for entries 128 to 191               one per two slots
+egress dequeue     as ingress                                       one per two slots
+egress free push   as ingress                                       one per two slots
+egress free pop    as ingress                                       one per two slots
+=================  ===============================================  =================
+
+The rates follow from one cell per 16 cycles into a port, one grant per input and slot
+and one cell per two slots into an output.
+One access of each type per slot is enough, and PR is busy in all 8 cycles.
+Because no two types share a cycle, pointer accesses cannot meet.
+
+Free lists
+~~~~~~~~~~
+
+After a reset or a buffer restart, free cells are handed out by an allocation counter
+(0 to 127 at the ingress, 0 to 63 at the egress).
+Once the counter has handed out all cells, cells come from a linked free list in PR,
+and a freed cell is pushed at the head of its list.
+No initialisation sweep is needed, and the power-up contents of PR are not read.
+
+Buffer restart
+~~~~~~~~~~~~~~
+
+After a double-bit pointer error a queue or free list can no longer be trusted, and the
+port restarts its buffer manager.
+It quiesces first, because a counter restarted under live transfers would hand out a
+cell that is still in use:
+
+1. The port clears ``voq_valid`` of all queues and raises ``egress_xoff[0]``.
+2. It lets the transfers in progress finish. These are at most one arriving cell, one
+   crossbar read and one crossbar write, and it waits until no grant decided on the old
+   status can still arrive.
+3. It drops the queued cells and the cells of step 2, discards pending free-list
+   pushes and restarts both allocation counters.
+4. It counts ``POINTER_RESTARTS``, adds the dropped cells to ``RESTART_LOST`` and sets
+   its sticky bit (bit 0 of ``STATUS`` and bit p of ``STICKY``).
+
+A restart must not overwrite the cell that is being sent to the modulator.
+The egress side keeps ``egress_xoff[0]`` raised and its allocation counter stopped until
+the last word of the departing cell has been read from ES, and stays in xoff for as
+long as the modulator holds ``mod_ready`` low.
+The ingress side restarts without waiting for it.
+Each cell lost to a restart, whether queued, in transit or arriving before the buffer
+manager restarts, is counted in ``RESTART_LOST``.
+
+Crossbar transmit and receive
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A grant arrives in cycle 0 of a slot.
+The port reads the head cell of the granted queue from IB0 and IB1 and sends word k on
+``xbar_tx`` in cycle 4 + k, with ``xbar_tx_first`` on word 0 and ``xbar_tx_valid`` on all
+eight words.
+It then applies the grant to the head's residual bitmap.
+Ingress occupancy counts a cell until its last crossbar read.
+
+The destination port registers ``xbar_rx`` at its pins, allocates an ES cell, writes the
+8 words and links the cell into the queue named by the channel and priority of its
+header.
+
+Egress buffer
+~~~~~~~~~~~~~
+
+The egress buffer ES (one 512x64) holds 64 cells, with word k of cell c at address
+8c + k.
+Each cell costs ES 8 writes and 8 reads, and at line rate a cell arrives every 16
+cycles, so ES is busy in all 16 cycles.
+For that reason an output is never granted in two consecutive slots.
+Crossbar writes take priority over reads, because the crossbar cannot wait.
+
+The egress keeps one queue per downlink channel and class (``2 * DOWNLINK_CHANNELS``
+queues), each with a cell counter, linked through PR entries 128 to 191.
+The drain sends whole cells to the modulator at 32 bits a cycle.
+It takes the high class first and goes round the channels within a class.
+
+``DOWNLINK_CHANNELS`` sets the number of egress queues and counters, and the throughput
+does not depend on it.
+It is planned as 4 and accepted from 2 to 8.
+It lives in the design package, so that no instance overrides a parameter, and it is
+fixed at the first synthesis at the value that brings the partition nearest 15,000
+cells.
+
+Read buffer
+~~~~~~~~~~~
+
+A write burst holds ES for 8 cycles, in which the modulator takes four 64-bit words.
+The drain therefore keeps a read buffer of four 64-bit words, plus the word being sent
+as two 32-bit halves.
+A read is issued only when its word will find room on arrival, counting the reads in
+flight.
+A buffer of four words that included the word being sent would stall the drain one
+cycle in eight.
+
+Flow control
+~~~~~~~~~~~~
+
+The egress raises ``egress_xoff[1]``, which stops low-class grants, when
+``EGRESS_RESERVE`` or fewer cells are free (16 after reset).
+It raises ``egress_xoff[0]``, which stops all grants, when 3 or fewer cells are free.
+The 3 cells cover the cells already granted when the flag rises.
+A modulator that holds ``mod_ready`` low keeps its output in xoff, and cells for that
+beam collect in the ingress buffers up to the destination limit.
+
+Top
+---
+
+Crossbar
+~~~~~~~~
+
+For each output the crossbar has one 4:1 select of 64 data bits, a valid and a first
+flag, placed in the spine.
+It is combinational between the source port's ``xbar_tx`` register and the destination
+port's ``xbar_rx`` register, so a traversal takes exactly one cycle.
+Output o selects the granted source in cycles 4 to 11 of the slot in which the grant is
+presented, and its valid is low otherwise.
+Several outputs may select one input, which is how a cell multicasts.
+
+Slot and frame timing
+~~~~~~~~~~~~~~~~~~~~~
+
+The slot cycle (0 to 7), the slot number (0 to 255) and the frame counter start at the
+end of the switch reset, whose first cycle is cycle 0 of slot 0 of frame 0.
+``slot_sync`` is high in cycle 0 of each slot at all ports, and ``FRAME_COUNT`` reads
+the frame counter.
+
+Planner
+~~~~~~~
+
+The planner reads one 16-bit entry of the active plan SRAM in each slot, one slot ahead.
+During slot s it reads the entry for slot s+1, and in slot 255 it reads entry 0 of the
+plan that is about to become active.
+It samples the status of all ports through one register at the end of cycle 4, decides
+the grants of the next slot and presents them from a register in cycle 0.
+
+A reserved output is granted to its source when that source's queue for the output and
+class may be granted, its head's residual bitmap holds the output, the output was not
+granted in the previous slot and its egress is not in xoff.
+The remaining outputs are granted by rotating-start arbitration over the ports, high
+class first, with one start pointer per output that moves past each winner.
+Arbitration in slot s does not grant an output that is reserved in slot s+1 to a queue
+that can use it, so a reservation is not lost to the rule against consecutive slots.
+The planner refuses a second grant to one input in a slot even when the plan asks for
+it, and a queue granted in slot s is not eligible in slot s+1, because its new head is
+known only during slot s+1.
+With the switch enable clear the planner makes no grants.
+The full rules are in *Interface*, section "Grant rules".
+
+Allocator
+~~~~~~~~~
+
+The allocator keeps the request table of 32 entries (``REQUEST``), the slots per frame
+requested for each source, destination and class.
+A port writes the entries of its source from signaling cells, and the register port can
+write any entry.
+During each frame the allocator rebuilds the shadow plan for the next frame by the walk
+given in *Interface*, section "Plans and the allocator".
+It keeps one source per output and one output per source in each slot, and at most 128
+slots per port and frame.
+
+Every reservation of output o is placed in slots of parity o mod 2.
+A frame has an even number of slots, so the parity of a slot is the same in each frame.
+Without this rule, reservations three slots apart would block both slots between them,
+one by the rule against consecutive slots and one by the look-ahead of the arbitration.
+The output would carry one cell in three slots instead of one in two, and no unreserved
+cell at all.
+With the rule, reserved and arbitrated cells together can fill all slots of the
+output's parity, and in each slot the two outputs of the other parity are left to
+arbitration.
+
+Plan swap and valid flags
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At each frame boundary the plans swap if the rebuild has finished.
+Otherwise the old plan stays active and ``SWAP_MISSES`` counts the frame.
+Each plan SRAM has a valid flag, which reset clears, the start of a rebuild into it
+clears and a finished rebuild sets.
+The planner treats all entries of a plan without its flag as unreserved, so the
+power-up contents of the plan SRAMs are not used.
+Frame 0 therefore runs without reservations, and the first plan is active from frame 1.
+``PLAN_STATUS`` shows the active plan and both flags.
+
+Register port
+~~~~~~~~~~~~~
+
+The register port is a four-phase request and acknowledge port on ``ctl_clk``
+(28.8 MHz), asynchronous to ``clk``, with a 10-bit word address and 16-bit data.
+Its handshake and the register map are in *Interface*, sections "Register port" and
+"Registers".
+
+The controller side captures ``reg_we``, ``reg_addr`` and ``reg_wdata`` in holding
+registers that ``ctl_rst_n`` does not clear, so the switch side does not sample them
+while they change.
+The request is synchronized into ``clk``, where the access is performed, and the
+acknowledge is synchronized back.
+Read data is captured in a ``clk`` register, and again in a ``ctl_clk`` register when
+the synchronized acknowledge rises.
+Configuration lives in the top and reaches each port as static ``cfg_`` signals.
+Counters live where they count and are read over each port's ``csr_`` bus.
+
+Majority-voted registers and injection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``CONTROL`` (switch, port and allocator enables), ``LOW_THRESHOLD`` and
+``EGRESS_RESERVE`` are held in three copies with a majority read.
+A copy that disagrees with the other two is rewritten and ``SCRUB_COUNT`` counts it.
+Synthesis must keep the three copies as three registers, and the equivalence proofs
+must see them as such.
+The setting that does this is in the synthesis script under tools/.
+
+A write to ``INJECT`` flips one copy of a critical register, or one or two bits of the
+next pointer RAM write in a chosen port (``cfg_inject_single``, ``cfg_inject_double``,
+``cfg_inject_bit``).
+Each correction path can therefore be tested from the top ports.
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+``rst_n`` passes one reset synchronizer on ``clk`` and is then distributed through an
+equal number of registers to the top and the four partitions, so that all of them leave
+the switch reset in the same cycle.
+``ctl_rst_n`` passes a second synchronizer, on ``ctl_clk``.
+Both resets are asserted asynchronously and released synchronously.
+In test mode the synchronizers are bypassed, so that the tester drives the reset from
+the pin.
+
+The switch reset must not change ``reg_ack`` or ``reg_rdata`` while the controller
+samples them.
+It therefore reaches the controller side through a ``ctl_clk`` synchronizer in its
+assertion as well as its release.
+The read-data registers on both sides have no reset, so read data stays valid while
+``reg_ack`` is high.
+
+Transfer pipeline
+-----------------
+
+Word 0 of a granted cell passes these registers, counted in cycles of the slot in which
+the grant is presented.
+Words 1 to 7 follow one cycle apart.
+
+=====  =====  ================  ======================================================
+Stage  Cycle  Place             Action at the edge that ends the cycle
+=====  =====  ================  ======================================================
+R-1    0      source port       grant and IB read address registered
+R      1      source port       bank read of word 0
+R+1    2      source port       read data registered at the SRAM pins
+R+2    3      source port       bank select, ``xbar_tx`` registered at the pin
+R+3    4      destination port  4:1 select in the spine, ``xbar_rx`` registered at the
+                                pin
+R+4    5      destination port  egress write register
+R+5    6      destination port  ES write
+=====  =====  ================  ======================================================
+
+Word 0 is on ``xbar_tx`` during cycle 4.
+The bound from an ingress SRAM read to the egress SRAM write is 7 cycles, and this
+pipeline uses 5, which leaves one spare stage for each partition where placement needs
+it.
+The destination can add its stage before the ES write.
+A stage in the source moves word 0 to a later cycle, so it must come with a change of
+``XBAR_TX_CYCLE`` in the design package, and the crossbar select in the top must follow
+that constant.
+The RTL asserts the latency of each stage.
+
+Clocks and modes
+----------------
+
+===================  ===================  ================  ============================
+Clock                Period               Source            Sinks
+===================  ===================  ================  ============================
+``clk``              8.68 ns (115.2 MHz)  southwest corner  all partitions, the spine,
+                                                            18 SRAMs
+``ctl_clk``          34.72 ns (28.8 MHz)  southwest corner  controller side of the
+                                                            register port
+both, in shift mode  40 ns (25 MHz)       the same pins     all scan flops
+===================  ===================  ================  ============================
+
+``ctl_clk`` is asynchronous to ``clk``, and the register port is the only crossing.
+Its request, its acknowledge and the switch reset pass through two-stage synchronizers
+(``sync_bit`` and ``reset_sync``).
+The address, data and read data cross as held values, qualified by the synchronized
+handshake.
+
+=========  ===========  =============  ===================================
+Mode       ``scan_en``  ``test_mode``  Use
+=========  ===========  =============  ===================================
+``func``   0            0              normal operation
+``shift``  1            1              scan shift at 25 MHz on both clocks
+=========  ===========  =============  ===================================
+
+Both pins are held by case analysis in each mode.
+Scan is full, and each chain stays in one clock domain.
+Each partition has four chains, and the top has four of its own (three on ``clk`` and
+one on ``ctl_clk``), which gives 20 chains at the top ports.
+Their order at the ports is given in *Integration notes*, section "Scan".
+
+Clock gates are the kit's ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with
+the test enable on ``scan_en`` so that gated flops shift.
+They are used on wide register banks that load on an enable.
+
+Resets of one clock domain
+--------------------------
+
+What the ports show is given in *Interface*, section "Resets".
+Inside the switch, a reset of one domain does the following.
+
+============================  ==========================================================
+Reset                         Effect inside the switch
+============================  ==========================================================
+``rst_n`` alone               All control registers of the top and the four partitions
+                              return to their reset values. This empties the buffers,
+                              queues, free lists, request table and counters and clears
+                              both plan valid flags. The controller side holds
+                              ``reg_ack`` low from at most three ``ctl_clk`` cycles
+                              after the assertion until after the release. Holding
+                              registers, read-data registers and SRAM contents are kept,
+                              and a pending access is performed after the reset ends.
+``ctl_rst_n`` alone           The controller side of the register port returns to idle
+                              and ``reg_ack`` falls. The ``clk`` domain runs on, so
+                              traffic, counters and configuration are untouched. A write
+                              whose request had already reached the ``clk`` domain
+                              completes, and one that had not is dropped.
+buffer restart (not a reset)  One port's buffer manager restarts after a double pointer
+                              error, as in "Buffer restart", while the other ports and
+                              the top run on.
+============================  ==========================================================
+
+No port accepts a transfer while the logic behind it is in reset.
+After a controller reset you must read back any register whose write may have been
+caught by it.
+
+Floorplan and clocking
+----------------------
+
+Die and partitions
+~~~~~~~~~~~~~~~~~~
+
+The die is about 3,380 x 2,180 um (1.55:1), with the partitions in the quadrants.
+Port 0 (northwest) and port 1 (northeast) are unrotated, and port 2 (southwest) and
+port 3 (southeast) are mirrored about the x axis, so that each partition turns its
+spine edge toward the spine.
+The spine, about 260 um high, runs across the die between the north and south pairs
+and holds the top's logic and both plan SRAMs.
+A 40 um channel separates the east and west partitions, and 30 um rows along all four
+die edges hold port buffers and the clock trunk.
+Spare-gate clusters are placed in each partition and along the spine for metal-only
+changes.
+
+Inside a partition
+~~~~~~~~~~~~~~~~~~
+
+A 512x64 SRAM is 784.48 um wide and blocks Metal1 to Metal4.
+Two of them side by side would fill the partition width and leave one narrow gap for
+all signals between the spine band and the outer band.
+Each 512x64 therefore gets a separate row, on alternating sides.
+Seen unrotated, with the spine to the south, the bands are:
+
+====================  ============================================================
+Band, from the spine  Contents
+====================  ============================================================
+spine band            crossbar registers, planner, configuration and counter ports
+first SRAM row        IB0 at the west
+second SRAM row       IB1 at the east
+third SRAM row        ES at the west
+middle of the stack   PR and the queue manager
+outer band            header check, cell assembly, drain and the modem pins
+====================  ============================================================
+
+Each row leaves about 830 um of width for logic and vertical routing.
+Every SRAM pin edge faces logic, never the back of another SRAM.
+SRAMs are not rotated (R0, or MX in the mirrored partitions), so that their Metal4
+supply pins cross the Metal5 straps.
+
+Pins
+~~~~
+
+=============================  =====  ==================================================
+Edge                           Count  Pins
+=============================  =====  ==================================================
+north, beside ports 0 and 1    140    ``dmd0_``, ``mod0_``, ``dmd1_``, ``mod1_``
+south, beside ports 2 and 3    140    ``dmd2_``, ``mod2_``, ``dmd3_``, ``mod3_``
+west, at the southwest corner  91     clocks, resets, the register port and the scan
+                                      ports
+=============================  =====  ==================================================
+
+A partition has its 70 modem pins on its outer edge and the other 251 on its spine
+edge, with the clock pin at the middle of the spine edge.
+
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+===============  ===================  ==================================================
+Level            Signal routing       Power grid
+===============  ===================  ==================================================
+``beam_port``    Metal1 to Metal5     Metal5 and TopMetal1, with Metal5 straps over
+                                      each SRAM
+``cell_switch``  Metal1 to TopMetal1  TopMetal1 and TopMetal2, joined to the partitions'
+                                      TopMetal1 pins from TopMetal2, and Metal5 straps
+                                      over both plan SRAMs joined to TopMetal1
+===============  ===================  ==================================================
+
+The static IR drop limit of 3% per rail is shared between the levels, because the drop
+in the top's grid and the drop inside a partition add.
+Each level gets 1.5%.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the southwest corner.
+A trunk runs from the corner through the west edge row and along the spine to its
+centre.
+From there a balanced tree reaches the four partition clock pins, and each partition
+has a tree behind its pin.
+The top balances the spine's sinks against the latency that the partition's timing view
+gives.
+
+Insertion is limited to 5.1 ns from the clock pin to any flop or SRAM clock pin, through
+both levels.
+It is split as 2.2 ns in the top (trunk and tree to the partition pins), 2.2 ns inside a
+partition and 0.7 ns in reserve.
+
+Skew is limited to 0.7 ns over the whole domain and is budgeted as arrival windows,
+because separate skew budgets for partitions, top and SRAMs do not add up to a bound
+between a late flop in one partition and an early SRAM pin in another.
+
+==========================================================  =======
+Window                                                      Width
+==========================================================  =======
+all flop and SRAM clock pins of one partition               0.3 ns
+all four partition windows and the spine's flops and SRAMs  0.55 ns
+reserve                                                     0.15 ns
+==========================================================  =======
+
+SRAM clocks are scheduled on time, and any useful skew must fit inside these windows.
+
+Timing budgets
+--------------
+
+Setup is checked at the slow corner (1.08 V, 125 C) with 5% OCV, and hold at the slow
+and fast corners.
+The uncertainty is 0.26 ns for setup and 0.05 ns for hold.
+Port budgets count from the mean clock arrival at the registers, because the
+modems and the controller interface are clocked from the same balanced tree.
+Each port is driven by ``sg13g2_buf_4`` and loaded with 20 fF.
+
+Top ports
+~~~~~~~~~
+
+=========================================================  ===========  ==============
+Ports                                                      Clock        External delay
+=========================================================  ===========  ==============
+``dmd<b>_data``, ``dmd<b>_first``, ``dmd<b>_valid`` (in)   ``clk``      3.5 ns
+``dmd<b>_ready`` (out)                                     ``clk``      3.5 ns
+``mod<b>_data``, ``mod<b>_first``, ``mod<b>_valid`` (out)  ``clk``      3.9 ns
+``mod<b>_ready`` (in)                                      ``clk``      3.9 ns
+``reg_`` ports, both directions                            ``ctl_clk``  14 ns
+=========================================================  ===========  ==============
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+One partition constraint set holds for both orientations, because all budgets are
+counted at the partition pins and the top's 4.5 ns covers its longest crossbar path in
+either orientation.
+
+==================  ==============  ====================================================
+Inside partition    SDC delay       Ports
+==================  ==============  ====================================================
+1.2 ns to pin       output 7.48 ns  ``xbar_tx_``, ``voq_``, ``egress_xoff``, ``bod_``,
+                                    ``csr_rdata``
+1.0 ns from pin     input 7.68 ns   ``xbar_rx_``, ``grant_``, ``slot_sync``, ``cfg_``,
+                                    ``csr_addr``, ``csr_we``
+4.68 ns from pin    input 4.0 ns    ``dmd_data``, ``dmd_first``, ``dmd_valid``
+4.68 ns to pin      output 4.0 ns   ``dmd_ready``
+4.28 ns to pin      output 4.4 ns   ``mod_data``, ``mod_first``, ``mod_valid``
+4.28 ns from pin    input 4.4 ns    ``mod_ready``
+==================  ==============  ====================================================
+
+Planner, status, configuration and counter ports are registered at both ends and use the
+crossbar budget.
+The modem ports get the chip budgets plus 0.5 ns for the top's port buffers and wires.
+
+Crossbar margin
+~~~~~~~~~~~~~~~
+
+A crossbar path runs from a partition's ``xbar_tx`` register through the spine to
+another partition's ``xbar_rx`` register, over up to about 3.3 mm.
+The worst pair is port 1 to port 2 and back.
+OCV applies to the 6.7 ns data path (0.34 ns) and to about 3.1 ns of unshared clock
+path on each side (0.31 ns), which is the partition's 2.2 ns and about 0.9 ns of the top's
+tree below the spine centre.
+The margin is
+
+  8.68 - 1.2 (source) - 4.5 (top) - 1.0 (destination) - 0.7 (skew) - 0.26
+  (uncertainty) - 0.34 - 0.31 (OCV) = 0.37 ns,
+
+about 0.35 ns at the worst pair.
+
+Sizes and margins
+-----------------
+
+Cell counts
+~~~~~~~~~~~
+
+=========================  ===============  ======  ======================
+Level                      Cells, estimate  Copies  Cells, first synthesis
+=========================  ===============  ======  ======================
+``beam_port``              15,000           4       not yet synthesized
+``cell_switch`` own logic  14,000           1       not yet synthesized
+total                      74,000                   not yet synthesized
+=========================  ===============  ======  ======================
+
+The sizes below rest on these estimates and on an average cell area of about 21 um²,
+scan flops included.
+Both are to be replaced by the first synthesis figures.
+
+Partition and die
+~~~~~~~~~~~~~~~~~
+
+In the kit's LEF the 512x64 is 784.48 x 191.34 um (150,102 um²) and the 256x16 is
+236.8 x 118.78 um (28,127 um²).
+The macros of one partition take 3 x 150,102 + 28,127 = 478,433 um², and its standard
+cells about 15,000 x 21 = 315,000 um².
+Utilization is 52%, counted as standard cells and macros over the partition core, so
+the core needs (478,433 + 315,000) / 0.52 = 1,525,833 um².
+The width follows from the SRAM rows, where 784.48 um of SRAM, about 830 um of logic
+beside it and about 25 um of halos give 1,640 um.
+The height is 1,525,833 / 1,640 = 930 um, of which the three 512x64 rows take 574 um.
+
+The die width is two partitions, the channel and two edge rows,
+2 x 1,640 + 40 + 2 x 30 = 3,380 um.
+The height is two partitions, the spine and two edge rows,
+2 x 930 + 260 + 2 x 30 = 2,180 um, which gives 1.55:1.
+The spine between the edge rows has 3,320 x 260 = 863,200 um².
+The top's logic (14,000 x 21 = 294,000 um²) and plan SRAMs (2 x 28,127 um²) fill 41%
+of it, and the rest carries the crossbar wiring and repeaters.
+
+SRAM read slack
+~~~~~~~~~~~~~~~
+
+The slow-corner Liberty of the 512x64 gives 6.42 to 6.73 ns from clock to output, about
+6.5 ns at the load and slew of a register next to the pins.
+The slack into that register is
+
+  8.68 - 6.5 (read) - 0.33 (OCV) - 0.26 (uncertainty) - 0.19 (setup) - 0.1 (wire and
+  clock OCV) = 1.3 ns,
+
+so no logic may go between an SRAM output and its register.
+The 256x16 read takes about 5.0 ns.
+PR and plan data are registered at the pins as well, and the SEC-DED decode runs in the
+next cycle, so that the decode and the logic that uses a pointer do not share the
+remaining 2.8 ns.
+
+Hold buffers
+~~~~~~~~~~~~
+
+The slow-corner Liberty gives SRAM data and address hold times of up to about 1.1 ns at
+ordinary slews.
+A register next to the SRAM gives about 0.37 ns from clock to output with the early
+derate, so about 0.8 ns must be added.
+That is two ``sg13g2_dlygate4sd3_1`` cells (about 0.6 ns each at the slow corner) per
+input.
+A partition has 255 such inputs (64 data, 9 address and 3 enables on each 512x64, 16
+data, 8 address and 3 enables on PR), which gives 510 cells of 16.33 um², or
+8,328 um².
+That is 2.6% of the partition's 315,000 um² of cells, against the limit of 10%.
+The bit-mask and BIST inputs are tied off and need none.
+
+Allocator time
+~~~~~~~~~~~~~~
+
+The allocator makes one output decision a cycle.
+Even a rebuild that visits all 4 outputs of all 256 entries takes 1,024 cycles, half of
+the 2,048-cycle frame, and with the parity rule only 512 decisions are needed.
+The rebuild therefore finishes well before the frame boundary, and ``SWAP_MISSES``
+stays at zero in normal operation.
