@@ -1,0 +1,91 @@
+# Beam port layout settings
+
+# Core size
+#
+# The core is sized at the floorplan from the synthesized netlist, so that
+# standard cells and macros fill 52% of it on the final layout:
+#
+#   core area = (cell area with scan flops * cell_growth + macro area) / 0.52
+#   width     = sqrt(core area * core_aspect), but at least the bank columns
+#   height    = core area / width, but at least the SRAM stack
+#
+# Widths are rounded up to whole sites (0.48 um) and heights to whole rows
+# (3.78 um). The four SRAMs take 478,434 um2. The tree, hold buffers and
+# repair add 15 to 20% to the placed cell area on this kit, hence the growth
+# of 1.18. The plan's 1,640 x 930 um core at 52% leaves 315,000 um2 for the
+# final cells, about 15,000 cells.
+#
+# The bank columns need 2 x (784.48 + 20) + 31 = 1,640.16 um. The stack is
+# the spine band, three bank rows with bands of 90 um between them and an
+# outer band of at least 100 um, 937.44 um after rounding. A smaller netlist
+# therefore gets this core at a lower utilization.
+set core_utilization 52
+set cell_growth 1.18
+set core_aspect [expr {1640.0 / 930.0}]
+set core_margin_sites 10
+set core_margin_rows 1
+
+# SRAMs by master and instance path
+set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set pointer_master RM_IHPSG13_1P_256x16_c2_bm_bist
+set ingress_bank0_pattern {u_buffer.g_bank?0?.*}
+set ingress_bank1_pattern {u_buffer.g_bank?1?.*}
+set egress_buffer_pattern {u_egress.u_es.*}
+set pointer_ram_pattern {u_pointers.*}
+set macro_masters [list $bank_master $pointer_master]
+set partition_masters {}
+
+# SRAM stack
+#
+# Seen unrotated, the spine edge is south. IB0 sits at the west of the first
+# row, IB1 at the east of the second and ES at the west of the third. PR lies
+# between IB0 and ES, mirrored so that its pins face the band below ES.
+set macro_halo 30
+set row_cut_halo [list $macro_halo $macro_halo]
+set spine_band 75.6
+set pointer_band 100
+set outer_band_minimum 100
+
+# The banks block Metal1 to Metal4, so every wire between the spine band and
+# the rows above turns in the bands between the bank rows, and wires that run
+# up the die edge squeeze past the banks. Bands of 30 um overflowed global
+# routing at the bank corners; bands of 90 um and channels of 20 um along the
+# die edges cleared it.
+set column_gap_minimum 31
+set bank_row_gap 90
+set bank_edge_clearance 20
+set macro_orientations {R0 MX}
+
+# Pins
+set spine_edge_ports {clk rst_n scan_en test_mode scan_in* scan_out* xbar_* voq_* grant_* slot_sync egress_xoff* bod_* cfg_* csr_*}
+set outer_edge_ports {dmd_* mod_*}
+set clock_port clk
+set horizontal_pin_layer Metal3
+set vertical_pin_layer Metal4
+set pin_corner_avoidance 20
+
+# Routing
+set signal_routing_layers Metal2-Metal5
+
+# Global routing
+#
+# Crowding Metal2 slows detailed routing on this kit, so it is derated most.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Power grid
+set supply_pin_layer TopMetal1
+set core_strap_width 2.2
+set core_strap_pitch 75.6
+set core_strap_offset 13.6
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+set sram_strap_offset 5.0
+
+# Scan
+set scan_pin_edge bottom
+set scan_chains {clk 4}
+set scan_port_offset 0
+set synchronizer_first_stage {*stage1*}
+
+# Placement
+set place_density 0.60

@@ -1,0 +1,67 @@
+# Cell switch layout settings
+
+# Die
+#
+# The die is built around the partition's outline: two partitions side by side
+# with a channel between them and rows along the die edges, and two above the
+# spine with two below it. The placed 1,649.76 x 945 um partition gives a die
+# of 3,430.08 x 2,211.30 um (1.55:1).
+set edge_rows 30.24
+
+# The clocks, resets, register port and scan enter at the southwest corner
+# and climb the west edge to the spine beside a partition that blocks Metal1
+# to TopMetal1, so that edge gets a row twice as wide as the others.
+set west_edge_row 60.48
+set channel_width 39.84
+set spine_height 260
+set core_margin_sites 10
+set core_margin_rows 1
+
+# Partitions and SRAMs
+set partition_masters {beam_port}
+set partition_orientations {0 R0 1 R0 2 MX 3 MX}
+set plan_master RM_IHPSG13_1P_256x16_c2_bm_bist
+set macro_masters [list $plan_master]
+set macro_orientations {R0 MX}
+set macro_halo 30
+set plan_gap 60
+
+# The crossbar takes the middle of the spine, between the four partitions'
+# crossbar pins. The plan SRAMs sit near the west end of the spine, where the
+# fewest crossbar wires run past them, and the channels are kept free of logic
+# for the port buffers and the clock trunk.
+set plan_center_fraction 0.12
+set row_cut_halo {0.96 3.78}
+
+# Pins
+set corner_ports {clk rst_n ctl_clk ctl_rst_n reg_* scan_en test_mode scan_in* scan_out*}
+set corner_pin_span 400
+set horizontal_pin_layer Metal3
+set vertical_pin_layer Metal4
+set pin_corner_avoidance 40
+
+# Routing
+set signal_routing_layers Metal2-TopMetal1
+
+# Global routing
+#
+# Crowding Metal2 slows detailed routing on this kit, so it is derated most.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# Power grid
+set supply_pin_layer TopMetal2
+set core_strap_width 2.2
+set core_strap_pitch 75.6
+set core_strap_offset 13.6
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+set sram_strap_offset 5.0
+
+# Scan
+set scan_pin_edge left
+set scan_chains {clk 3 ctl_clk 1}
+set scan_port_offset 16
+set synchronizer_first_stage {*stage1*}
+
+# Placement
+set place_density 0.60

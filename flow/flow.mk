@@ -1,0 +1,91 @@
+# Layout flow through detailed placement
+
+LAYOUT_ROOT ?= $(or $(BUILD),build)
+LAYOUT_THREADS ?= $(or $(THREADS),4)
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+LAYOUT_NETLIST_beam_port ?= $(or $(BUILD),build)/beam_port/synth/beam_port.v
+LAYOUT_NETLIST_cell_switch ?= $(or $(BUILD),build)/cell_switch/synth/cell_switch.v
+LAYOUT_SDC_beam_port ?= constraints/beam_port_func.sdc
+LAYOUT_SDC_cell_switch ?= constraints/cell_switch_func.sdc
+
+LAYOUT_COMMON := flow/load.tcl flow/kit.tcl
+PARTITION_VIEWS := $(LAYOUT_ROOT)/beam_port/views
+PARTITION_VIEW_FILES := $(PARTITION_VIEWS)/beam_port.lef $(PARTITION_VIEWS)/beam_port_slow.lib \
+  $(PARTITION_VIEWS)/beam_port_typ.lib $(PARTITION_VIEWS)/beam_port_fast.lib
+
+# Run one stage script of a level in the router
+#   $(1) level, $(2) script, $(3) log name, $(4) extra environment
+define run_layout_step
+	@test -n "$(PNR)" || { echo "PNR is not set: the router's command line comes from tools/tools.mk"; exit 1; }
+	@mkdir -p $(LAYOUT_ROOT)/$(1)/layout/logs
+	LEVEL=$(1) LAYOUT_DIR=$(LAYOUT_ROOT)/$(1)/layout THREADS=$(LAYOUT_THREADS) \
+	  NETLIST=$(LAYOUT_NETLIST_$(1)) SDC=$(LAYOUT_SDC_$(1)) $(4) \
+	  bash -o pipefail -c '$(PNR) -exit -no_init flow/$(2).tcl 2>&1 | tee $(LAYOUT_ROOT)/$(1)/layout/logs/$(3).log'
+endef
+
+# Stage rules of one level
+define layout_level
+$(1)_LAYOUT := $(LAYOUT_ROOT)/$(1)/layout
+$(1)_SETTINGS := flow/$(1)/settings.tcl $(LAYOUT_COMMON)
+
+$$($(1)_LAYOUT)/1_floorplan.odb: $(LAYOUT_NETLIST_$(1)) $(LAYOUT_SDC_$(1)) flow/floorplan.tcl \
+    flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl $$($(1)_SETTINGS) $(2)
+	$$(call run_layout_step,$(1),floorplan,1_floorplan,$(3))
+
+$$($(1)_LAYOUT)/2_scan.odb: $$($(1)_LAYOUT)/1_floorplan.odb flow/scan_swap.tcl $$($(1)_SETTINGS)
+	$$(call run_layout_step,$(1),scan_swap,2_scan,$(3))
+
+$$($(1)_LAYOUT)/3_grid.odb: $$($(1)_LAYOUT)/2_scan.odb flow/power_grid.tcl flow/$(1)/grid.tcl $$($(1)_SETTINGS)
+	$$(call run_layout_step,$(1),power_grid,3_grid,$(3))
+
+$$($(1)_LAYOUT)/4_global.odb: $$($(1)_LAYOUT)/3_grid.odb flow/global_place.tcl flow/scan_stitch.tcl \
+    flow/placement_checks.tcl flow/$(1)/pins.tcl $(LAYOUT_SDC_$(1)) $$($(1)_SETTINGS)
+	$$(call run_layout_step,$(1),global_place,4_global,$(3))
+
+$$($(1)_LAYOUT)/5_detail.odb: $$($(1)_LAYOUT)/4_global.odb flow/detail_place.tcl $(LAYOUT_SDC_$(1)) $$($(1)_SETTINGS)
+	$$(call run_layout_step,$(1),detail_place,5_detail,$(3))
+
+$$($(1)_LAYOUT)/$(1).png: $$($(1)_LAYOUT)/5_detail.odb flow/picture.tcl
+	rm -f $$@
+	LEVEL=$(1) LAYOUT_DIR=$$($(1)_LAYOUT) $(3) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init flow/picture.tcl 2>&1 | tee $$($(1)_LAYOUT)/logs/picture.log
+	@test -s $$@
+
+.PHONY: floorplan-$(1) global-place-$(1) place-$(1) route-estimate-$(1) check-global-$(1) check-floorplan-$(1)
+floorplan-$(1): $$($(1)_LAYOUT)/3_grid.odb
+global-place-$(1): $$($(1)_LAYOUT)/4_global.odb
+place-$(1): $$($(1)_LAYOUT)/5_detail.odb $$($(1)_LAYOUT)/$(1).png
+route-estimate-$(1): $$($(1)_LAYOUT)/5_detail.odb flow/route_estimate.tcl
+	$$(call run_layout_step,$(1),route_estimate,route_estimate,$(3))
+
+check-global-$(1): $$($(1)_LAYOUT)/4_global.odb
+	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $$($(1)_LAYOUT)/4_global.def --global-placement $(4)
+
+check-floorplan-$(1): $$($(1)_LAYOUT)/5_detail.odb
+	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $$($(1)_LAYOUT)/5_detail.def $(4)
+endef
+
+$(eval $(call layout_level,beam_port,,,))
+$(eval $(call layout_level,cell_switch,$(PARTITION_VIEW_FILES),PARTITION_VIEWS=$(PARTITION_VIEWS),--partition-lef $(PARTITION_VIEWS)/beam_port.lef))
+
+.PHONY: layout check-floorplan
+layout: place-beam_port place-cell_switch
+check-floorplan: check-floorplan-beam_port check-floorplan-cell_switch check-floorplan-case
+
+# Partition views for the top, one corner a session
+$(PARTITION_VIEWS)/beam_port.lef: $(beam_port_LAYOUT)/5_detail.odb flow/views.tcl
+	$(call run_layout_step,beam_port,views,views_abstract,VIEW=abstract VIEW_DIR=$(PARTITION_VIEWS))
+
+$(PARTITION_VIEWS)/beam_port_%.lib: $(beam_port_LAYOUT)/5_detail.odb flow/views.tcl
+	$(call run_layout_step,beam_port,views,views_$*,VIEW=$* VIEW_DIR=$(PARTITION_VIEWS))
+
+# Hold the check to a floorplan that breaks it
+.PHONY: check-floorplan-case
+check-floorplan-case:
+	@if $(PYTHON) scripts/check_floorplan.py --level beam_port --def tests/cases/bad_floorplan.def; then \
+	  echo "check_floorplan.py passed a bad floorplan"; exit 1; \
+	else \
+	  echo "check_floorplan.py failed the bad floorplan, as it must"; \
+	fi

@@ -1,0 +1,170 @@
+# Layout session setup
+
+set level $::env(LEVEL)
+set layout_dir $::env(LAYOUT_DIR)
+set report_dir $layout_dir/reports
+set flow_dir [file normalize [file dirname [info script]]]
+file mkdir $report_dir
+
+source $flow_dir/kit.tcl
+source $flow_dir/$level/settings.tcl
+set_thread_count $::env(THREADS)
+
+# Read the Liberty views of one corner
+proc read_libraries {corner} {
+  global kit_dir cell_libraries sram_library_suffix macro_masters
+  read_liberty $kit_dir/[dict get $cell_libraries $corner]
+  foreach master $macro_masters {
+    read_liberty $kit_dir/sg13g2_sram/lib/$master[dict get $sram_library_suffix $corner]
+  }
+  if {[info exists ::env(PARTITION_VIEWS)]} {
+    foreach partition $::partition_masters {
+      read_liberty $::env(PARTITION_VIEWS)/${partition}_$corner.lib
+    }
+  }
+}
+
+# Read the physical views
+proc read_physical_views {} {
+  global tech_lef cell_lef sram_lef_dir macro_masters
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach master $macro_masters {
+    read_lef $sram_lef_dir/$master.lef
+  }
+  if {[info exists ::env(PARTITION_VIEWS)]} {
+    foreach partition $::partition_masters {
+      read_lef $::env(PARTITION_VIEWS)/$partition.lef
+    }
+  }
+}
+
+# Read the functional constraints and stop on any name that matches nothing
+#
+# Messages of a failed match are caught from the log text, because the timer
+# only warns about them.
+proc read_constraints {sdc_file} {
+  with_output_to_variable sdc_messages { read_sdc $sdc_file }
+  puts -nonewline $sdc_messages
+  set misses [regexp -all -line {not found|matches nothing|no objects} $sdc_messages]
+  if {$misses > 0} {
+    puts "Error: $misses names in $sdc_file match nothing"
+    exit 1
+  }
+  source $::rc_script
+}
+
+# Open the database of an earlier stage
+proc read_stage {stage} {
+  global layout_dir
+  read_libraries slow
+  read_db $layout_dir/$stage.odb
+  set_dont_use $::dont_use_cells
+}
+
+# Save the database and its DEF
+proc write_stage {stage} {
+  global layout_dir
+  write_db $layout_dir/$stage.odb
+  write_def $layout_dir/$stage.def
+  puts "Saved $layout_dir/$stage.odb"
+}
+
+# Report setup timing at the slow corner
+proc report_stage_timing {stage} {
+  global report_dir
+  estimate_parasitics -placement
+  report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout cap slew} -digits 3 > $report_dir/${stage}_paths.rpt
+  report_worst_slack -max -digits 3 > $report_dir/${stage}_wns.rpt
+  report_tns -max -digits 3 >> $report_dir/${stage}_wns.rpt
+  set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  puts [format "Timing at %s: WNS %.3f ns, TNS %.3f ns" $stage $wns $tns]
+}
+
+# Sum the cell and macro areas of the placed design
+proc report_stage_area {stage} {
+  set block [ord::get_db_block]
+  set cell_area 0.0
+  set macro_area 0.0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+      incr cells
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+  puts [format "Area at %s: %d cells, %.0f um2 of cells, %.0f um2 of macros, %.1f%% of the core" \
+    $stage $cells $cell_area $macro_area $utilization]
+}
+
+# Find exactly one macro by master name and instance path, read without escapes
+proc find_macro {master_name pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set path [string map {\\ ""} [$inst getName]]
+    if {[[$inst getMaster] getName] eq $master_name && [string match $pattern $path]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    puts "Error: [llength $found] instances of $master_name match $pattern"
+    exit 1
+  }
+  return [lindex $found 0]
+}
+
+# Keep standard cells out of a ring around a placed macro
+proc add_keepout {inst halo} {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set margin [ord::microns_to_dbu $halo]
+  set core [$block getCoreArea]
+  set x1 [expr {max([$box xMin] - $margin, [$core xMin])}]
+  set y1 [expr {max([$box yMin] - $margin, [$core yMin])}]
+  set x2 [expr {min([$box xMax] + $margin, [$core xMax])}]
+  set y2 [expr {min([$box yMax] + $margin, [$core yMax])}]
+  odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+}
+
+# Round a length up to a whole number of steps
+proc round_up {length step} {
+  return [expr {ceil($length / $step - 1e-6) * $step}]
+}
+
+# Round a length down to a whole number of steps
+proc round_down {length step} {
+  return [expr {floor($length / $step + 1e-6) * $step}]
+}
+
+# Collect port names by pattern
+proc ports_matching {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return $names
+}
+
+# Match a name against a list of patterns
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}

@@ -1,0 +1,671 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check of a placed level."""
+
+import argparse
+import fnmatch
+import os
+import sys
+import tkinter
+
+# Targets from the specification, sections Floorplan and Clocks, resets and modes
+TARGETS = {
+    "beam_port": {
+        "utilization_pct": 52.0,
+        "utilization_tolerance_pct": 3.0,
+        "halo_um": (20.0, 40.0),
+        "sram_orientations": {"N", "FS"},
+        "signal_layers": ("Metal1", "Metal5"),
+        "grid_layers": {"Metal1", "Metal5", "TopMetal1"},
+        "supply_pin_layer": "TopMetal1",
+        "chains": {"clk": 4},
+        "chain_offset": 0,
+        "edges": {
+            "bottom": ["clk", "rst_n", "scan_en", "test_mode", "scan_in*", "scan_out*", "xbar_*",
+                       "voq_*", "grant_*", "slot_sync", "egress_xoff*", "bod_*", "cfg_*", "csr_*"],
+            "top": ["dmd_*", "mod_*"],
+        },
+        "middle_of_bottom": ["clk"],
+    },
+    "cell_switch": {
+        "halo_um": (20.0, 40.0),
+        "sram_orientations": {"N", "FS"},
+        "partition_orientations": {0: "N", 1: "N", 2: "FS", 3: "FS"},
+        "channel_um": 40.0,
+        "edge_rows_um": 30.0,
+        "signal_layers": ("Metal1", "TopMetal1"),
+        "grid_layers": {"Metal1", "Metal5", "TopMetal1", "TopMetal2"},
+        "chains": {"clk": 3, "ctl_clk": 1},
+        "chain_offset": 16,
+        "partition_chains": 4,
+        "beam_edges": {0: "top", 1: "top", 2: "bottom", 3: "bottom"},
+        "corner_ports": ["clk", "rst_n", "ctl_clk", "ctl_rst_n", "reg_*", "scan_en", "test_mode",
+                         "scan_in*", "scan_out*"],
+    },
+}
+
+LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+ORIENT_NAMES = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
+PIN_EDGE_TOLERANCE_UM = 1.0
+CLOCK_MIDDLE_TOLERANCE_UM = 5.0
+
+
+class CheckError(Exception):
+    pass
+
+
+failures = []
+
+
+def report(name, ok, detail):
+    print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+    if not ok:
+        failures.append(name)
+
+
+def read_settings(flow_dir, level):
+    tcl = tkinter.Tcl()
+    tcl.eval(f"source {{{os.path.join(flow_dir, 'kit.tcl')}}}")
+    tcl.eval(f"source {{{os.path.join(flow_dir, level, 'settings.tcl')}}}")
+
+    def value(name):
+        return tcl.eval(f"set {name}")
+
+    def as_list(name):
+        return list(tcl.splitlist(value(name)))
+
+    return value, as_list
+
+
+# LEF: sizes, classes and pin directions of the masters
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        with open(path) as handle:
+            tokens = handle.read().split()
+        index = 0
+        current = None
+        pin = None
+        while index < len(tokens):
+            word = tokens[index]
+            if word == "MACRO":
+                current = {"size": None, "class": None, "pins": {}}
+                masters[tokens[index + 1]] = current
+                index += 2
+                continue
+            if current is not None:
+                if word == "SIZE" and pin is None:
+                    current["size"] = (float(tokens[index + 1]), float(tokens[index + 3]))
+                elif word == "CLASS" and pin is None and current["class"] is None:
+                    current["class"] = tokens[index + 1]
+                elif word == "PIN":
+                    pin = tokens[index + 1]
+                    current["pins"][pin] = "INPUT"
+                elif word == "DIRECTION" and pin is not None:
+                    current["pins"][pin] = tokens[index + 1]
+                elif word == "END" and pin is not None and index + 1 < len(tokens) and tokens[index + 1] == pin:
+                    pin = None
+                    index += 2
+                    continue
+            index += 1
+    for name, master in masters.items():
+        if master["size"] is None or master["class"] is None:
+            raise CheckError(f"LEF macro {name} has no SIZE or CLASS")
+    return masters
+
+
+# DEF: die, components, pins, blockages, supply shapes and nets
+SECTIONS = ("VIAS", "COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS",
+            "NONDEFAULTRULES", "REGIONS", "GROUPS", "PROPERTYDEFINITIONS")
+
+
+def def_statements(path):
+    with open(path) as handle:
+        text = "".join(line for line in handle if not line.lstrip().startswith("#"))
+    tokens = text.split()
+    statement = []
+    index = 0
+    while index < len(tokens):
+        word = tokens[index]
+        if not statement and word == "END" and index + 1 < len(tokens) and tokens[index + 1] in SECTIONS + ("DESIGN",):
+            yield ["END", tokens[index + 1]]
+            index += 2
+            continue
+        if word == ";":
+            yield statement
+            statement = []
+        else:
+            statement.append(word)
+        index += 1
+    if statement:
+        raise CheckError("DEF ends inside a statement")
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "blockages": [], "special_layers": set(), "nets": {}}
+    section = None
+    for words in def_statements(path):
+        if not words:
+            continue
+        if section is None:
+            key = words[0]
+            if key in ("VERSION", "DIVIDERCHAR", "BUSBITCHARS", "TRACKS", "ROW", "GCELLGRID"):
+                continue
+            if key == "DESIGN":
+                design["name"] = words[1]
+            elif key == "UNITS":
+                design["dbu"] = float(words[3])
+            elif key == "DIEAREA":
+                numbers = [float(word) for word in words if word.lstrip("-").isdigit()]
+                if len(numbers) != 4:
+                    raise CheckError("DIEAREA is not a rectangle")
+                design["die"] = numbers
+            elif key in SECTIONS:
+                section = key
+            elif words == ["END", "DESIGN"]:
+                break
+            else:
+                raise CheckError(f"DEF statement not understood: {' '.join(words[:6])}")
+            continue
+        if words == ["END", section]:
+            section = None
+            continue
+        if section == "COMPONENTS":
+            parse_component(design, words)
+        elif section == "PINS":
+            parse_pin(design, words)
+        elif section == "BLOCKAGES":
+            parse_blockage(design, words)
+        elif section == "SPECIALNETS":
+            parse_supply_wires(design, words)
+        elif section == "NETS":
+            parse_net(design, words)
+    for key in ("name", "dbu", "die"):
+        if key not in design:
+            raise CheckError(f"DEF has no {key}")
+    return design
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def parse_component(design, words):
+    if words[0] != "-":
+        raise CheckError(f"component not understood: {' '.join(words[:6])}")
+    component = {"master": words[2], "status": "UNPLACED", "location": None, "orient": None}
+    for index, word in enumerate(words):
+        if word in ("PLACED", "FIXED", "COVER", "FIRM"):
+            if words[index + 1] != "(" or words[index + 4] != ")":
+                raise CheckError(f"component place not understood: {words[1]}")
+            component["status"] = word
+            component["location"] = (float(words[index + 2]), float(words[index + 3]))
+            component["orient"] = words[index + 5]
+    design["components"][unescape(words[1])] = component
+
+
+def parse_pin(design, words):
+    if words[0] != "-":
+        raise CheckError(f"pin not understood: {' '.join(words[:6])}")
+    pin = {"net": None, "use": "SIGNAL", "layers": set(), "location": None, "direction": None}
+    for index, word in enumerate(words):
+        if word == "NET":
+            pin["net"] = unescape(words[index + 1])
+        elif word == "USE":
+            pin["use"] = words[index + 1]
+        elif word == "DIRECTION":
+            pin["direction"] = words[index + 1]
+        elif word == "LAYER":
+            pin["layers"].add(words[index + 1])
+        elif word in ("PLACED", "FIXED", "COVER"):
+            pin["location"] = (float(words[index + 2]), float(words[index + 3]))
+    design["pins"][unescape(words[1])] = pin
+
+
+def parse_blockage(design, words):
+    if words[:2] != ["-", "PLACEMENT"]:
+        return
+    numbers = [float(word) for word in words if word.lstrip("-").isdigit()]
+    if len(numbers) != 4:
+        raise CheckError("placement blockage is not a rectangle")
+    design["blockages"].append(numbers)
+
+
+def parse_supply_wires(design, words):
+    starts = [index for index, word in enumerate(words) if word in ("ROUTED", "NEW", "FIXED", "COVER")]
+    for start, end in zip(starts, starts[1:] + [len(words)]):
+        segment = words[start:end]
+        if segment.count("(") >= 2:
+            design["special_layers"].add(segment[1])
+
+
+def parse_net(design, words):
+    if words[0] != "-":
+        raise CheckError(f"net not understood: {' '.join(words[:6])}")
+    connections = []
+    index = 2
+    while index < len(words) and words[index] == "(":
+        if words[index + 3] != ")":
+            raise CheckError(f"net {words[1]} not understood")
+        connections.append((unescape(words[index + 1]), unescape(words[index + 2])))
+        index += 4
+    design["nets"][unescape(words[1])] = connections
+
+
+def matches(name, patterns):
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+
+
+def component_box(design, masters, name):
+    component = design["components"][name]
+    width, height = masters[component["master"]]["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    dbu = design["dbu"]
+    x, y = component["location"]
+    return (x / dbu, y / dbu, x / dbu + width, y / dbu + height)
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def grow(box, margin):
+    return (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
+
+
+# Connectivity: pin -> net and net -> pins
+class Netlist:
+    def __init__(self, design, masters):
+        self.design = design
+        self.masters = masters
+        self.net_of = {}
+        for net, connections in design["nets"].items():
+            for inst, pin in connections:
+                self.net_of[(inst, pin)] = net
+
+    def direction(self, inst, pin):
+        if inst == "PIN":
+            return "OUTPUT" if self.design["pins"][pin]["direction"] == "INPUT" else "INPUT"
+        master = self.masters[self.design["components"][inst]["master"]]
+        if pin not in master["pins"]:
+            raise CheckError(f"{inst} has no pin {pin} in its LEF")
+        return master["pins"][pin]
+
+    def loads(self, net):
+        return [(inst, pin) for inst, pin in self.design["nets"].get(net, [])
+                if self.direction(inst, pin) != "OUTPUT"]
+
+    def driver(self, net):
+        drivers = [(inst, pin) for inst, pin in self.design["nets"].get(net, [])
+                   if self.direction(inst, pin) == "OUTPUT"]
+        return drivers[0] if len(drivers) == 1 else None
+
+    def master(self, inst):
+        return self.design["components"][inst]["master"]
+
+
+def cell_through(netlist, inst, kit):
+    """Input and output pins of a buffer, inverter or clock gate; None for other cells."""
+    master = netlist.master(inst)
+    if matches(master, kit["clock_gates"]):
+        return ("CLK", "GCLK")
+    if matches(master, kit["buffers"]):
+        return ("A", "X")
+    if matches(master, kit["inverters"]):
+        return ("A", "Y")
+    return None
+
+
+def clock_port(netlist, inst, kit):
+    net = netlist.net_of.get((inst, "CLK"))
+    for _ in range(64):
+        if net is None:
+            return None
+        driver = netlist.driver(net)
+        if driver is None:
+            return None
+        if driver[0] == "PIN":
+            return driver[1]
+        through = cell_through(netlist, driver[0], kit)
+        if through is None:
+            return None
+        net = netlist.net_of.get((driver[0], through[0]))
+    return None
+
+
+def follow_forward(netlist, net, kit, stop):
+    """Pins where a signal from this net ends, through buffers and inverters."""
+    ends = []
+    pending = [net]
+    seen = set()
+    while pending:
+        current = pending.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        for inst, pin in netlist.loads(current):
+            if inst != "PIN":
+                through = cell_through(netlist, inst, kit)
+                if through is not None and through[0] == pin and not matches(netlist.master(inst), kit["clock_gates"]):
+                    pending.append(netlist.net_of.get((inst, through[1])))
+                    continue
+            if stop(inst, pin):
+                ends.append((inst, pin))
+    return ends
+
+
+def check_chains(design, netlist, kit, value, as_list, targets):
+    scan_masters = set(kit["scan_flops"])
+    scan_data = value("scan_data_pin")
+    scan_enable = value("scan_enable_pin")
+    flops = {name for name, component in design["components"].items() if component["master"] in scan_masters}
+    chained = set()
+    offset = targets["chain_offset"]
+    first_stage = value("synchronizer_first_stage")
+    index = offset
+    for domain, count in targets["chains"].items():
+        for _ in range(count):
+            start = netlist.net_of.get(("PIN", f"scan_in[{index}]"))
+            if start is None:
+                report(f"chain {index}", False, f"scan_in[{index}] is not connected")
+                index += 1
+                continue
+            members = []
+            net = start
+            ok = True
+            detail = ""
+            while True:
+                ends = follow_forward(netlist, net, kit,
+                                      lambda inst, pin: pin == scan_data or (inst == "PIN" and pin.startswith("scan_out")))
+                if len(ends) != 1:
+                    ok, detail = False, f"{len(ends)} scan inputs follow {members[-1] if members else 'the port'}"
+                    break
+                inst, pin = ends[0]
+                if inst == "PIN":
+                    if pin != f"scan_out[{index}]":
+                        ok, detail = False, f"ends on {pin}"
+                    break
+                if inst in chained or inst in members:
+                    ok, detail = False, f"passes {inst} twice"
+                    break
+                members.append(inst)
+                net = netlist.net_of.get((inst, "Q"))
+                if net is None:
+                    ok, detail = False, f"{inst} has no Q net"
+                    break
+            chained.update(members)
+            domains = {clock_port(netlist, member, kit) for member in members}
+            if ok and domains != {domain}:
+                ok, detail = False, f"clocked by {sorted(str(name) for name in domains)}, not {domain} alone"
+            if ok and fnmatch.fnmatchcase(members[-1], first_stage):
+                ok, detail = False, f"ends on the synchronizer stage {members[-1]}"
+            if ok:
+                detail = f"{len(members)} flops on {domain}, scan_in[{index}] to scan_out[{index}]"
+            report(f"chain {index}", ok, detail)
+            index += 1
+    left = flops - chained
+    report("chained flops", not left, f"{len(chained)} of {len(flops)} scan flops in chains"
+           + (f", {len(left)} outside, such as {sorted(left)[0]}" if left else ""))
+
+    # Every scan enable pin under scan_en, through a buffer tree
+    enable_ends = follow_forward(netlist, netlist.net_of.get(("PIN", "scan_en")), kit,
+                                 lambda inst, pin: pin == scan_enable)
+    enabled = {inst for inst, _ in enable_ends}
+    report("scan enable", enabled >= flops, f"{len(enabled & flops)} of {len(flops)} scan flops under scan_en")
+    fanout = len(netlist.loads(netlist.net_of.get(("PIN", "scan_en"))))
+    report("scan enable tree", fanout <= 8, f"scan_en port drives {fanout} pins")
+
+
+def check_level(args):
+    flow_dir = args.flow
+    value, as_list = read_settings(flow_dir, args.level)
+    targets = TARGETS[args.level]
+    lef_paths = [value("tech_lef"), value("cell_lef")]
+    lef_paths += [os.path.join(value("sram_lef_dir"), f"{master}.lef") for master in as_list("macro_masters")]
+    lef_paths += args.partition_lef
+    masters = read_lef(lef_paths)
+    design = read_def(args.def_file)
+    print(f"Checking {args.def_file} ({design['name']}) against the {args.level} targets")
+    if design["name"] != args.level:
+        raise CheckError(f"DEF holds {design['name']}, not {args.level}")
+    for name, component in design["components"].items():
+        if component["master"] not in masters:
+            raise CheckError(f"no LEF for {component['master']} ({name})")
+    kit = {
+        "scan_flops": list(dict(zip(*[iter(as_list("scan_flops"))] * 2)).values()),
+        "buffers": as_list("buffer_cells"),
+        "inverters": as_list("inverter_cells"),
+        "clock_gates": as_list("clock_gate_cells"),
+    }
+    netlist = Netlist(design, masters)
+    dbu = design["dbu"]
+    die = [number / dbu for number in design["die"]]
+    die_width = die[2] - die[0]
+    die_height = die[3] - die[1]
+
+    # Settings against the targets
+    halo = float(value("macro_halo"))
+    low, high = targets["halo_um"]
+    report("halo setting", low <= halo <= high, f"{halo:g} um, target {low:g} to {high:g} um")
+    orientations = {ORIENT_NAMES.get(name, name) for name in as_list("macro_orientations")}
+    report("orientation setting", orientations <= targets["sram_orientations"],
+           f"{sorted(as_list('macro_orientations'))}")
+    layers = value("signal_routing_layers").split("-")
+    bottom, top = targets["signal_layers"]
+    in_range = (LAYER_ORDER.index(layers[0]) >= LAYER_ORDER.index(bottom)
+                and LAYER_ORDER.index(layers[-1]) <= LAYER_ORDER.index(top))
+    report("routing layer setting", in_range and layers[-1] == top,
+           f"signals on {'-'.join(layers)}, target up to {top}")
+    chains = dict(zip(*[iter(as_list("scan_chains"))] * 2))
+    chains = {domain: int(count) for domain, count in chains.items()}
+    report("chain setting", chains == targets["chains"] and int(value("scan_port_offset")) == targets["chain_offset"],
+           f"{chains} from scan_in[{value('scan_port_offset')}]")
+
+    # Placement status
+    unplaced = [name for name, component in design["components"].items() if component["location"] is None]
+    report("placed", not unplaced, f"{len(unplaced)} unplaced instances")
+    if unplaced:
+        return
+
+    # Macros: SRAMs and partitions
+    sram_masters = set(as_list("macro_masters"))
+    partition_masters = set(as_list("partition_masters"))
+    srams = [name for name, c in design["components"].items() if c["master"] in sram_masters]
+    partitions = [name for name, c in design["components"].items() if c["master"] in partition_masters]
+    blocks = srams + partitions
+    boxes = {name: component_box(design, masters, name) for name in blocks}
+    for name in srams:
+        orient = design["components"][name]["orient"]
+        report(f"orientation {name}", orient in targets["sram_orientations"], orient)
+
+    # Keep-outs around each SRAM, and its pin edge facing logic
+    cells = [name for name, c in design["components"].items()
+             if masters[c["master"]]["class"].startswith("CORE") and c["master"] not in sram_masters]
+    cell_boxes = [component_box(design, masters, name) for name in cells]
+    blockages = [[number / dbu for number in rect] for rect in design["blockages"]]
+    margin_x = int(value("core_margin_sites")) * float(value("site_width"))
+    margin_y = int(value("core_margin_rows")) * float(value("row_height"))
+    core = (die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y)
+    if args.global_placement:
+        print("NOTE keep-outs: cells are not legalized at global placement, so only the blockages are judged")
+    for name in srams:
+        keepout = grow(boxes[name], halo - 0.01)
+        ring = (max(keepout[0], core[0]), max(keepout[1], core[1]), min(keepout[2], core[2]), min(keepout[3], core[3]))
+        covered = any(rect[0] <= ring[0] + 0.02 and rect[1] <= ring[1] + 0.02 and rect[2] >= ring[2] - 0.02
+                      and rect[3] >= ring[3] - 0.02 for rect in blockages)
+        intruders = [] if args.global_placement else \
+            [cells[i] for i, box in enumerate(cell_boxes) if overlaps(box, keepout)]
+        neighbours = [other for other in blocks if other != name and overlaps(boxes[other], keepout)]
+        report(f"keep-out {name}", covered and not intruders and not neighbours,
+               f"{'blocked' if covered else 'not blocked'} for {halo:g} um, "
+               f"{len(intruders)} cells and {len(neighbours)} macros inside")
+        box = boxes[name]
+        depth = 2 * halo
+        if design["components"][name]["orient"] == "FS":
+            front = (box[0], box[3], box[2], box[3] + depth)
+        else:
+            front = (box[0], box[1] - depth, box[2], box[1])
+        facing = [other for other in blocks if other != name and overlaps(boxes[other], front)]
+        report(f"pin edge {name}", not facing,
+               f"{'faces ' + facing[0] if facing else 'faces logic'} within {depth:g} um")
+
+    # Utilization of the partition core
+    if "utilization_pct" in targets:
+        core_area = (core[2] - core[0]) * (core[3] - core[1])
+        cell_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in cell_boxes)
+        macro_area = sum((boxes[n][2] - boxes[n][0]) * (boxes[n][3] - boxes[n][1]) for n in srams)
+        growth = float(value("cell_growth"))
+        placed = 100 * (cell_area + macro_area) / core_area
+        final = 100 * (cell_area * growth + macro_area) / core_area
+        target = targets["utilization_pct"]
+        tolerance = targets["utilization_tolerance_pct"]
+        setting = float(value("core_utilization"))
+        report("utilization", abs(final - target) <= tolerance and setting == target,
+               f"{placed:.1f}% placed, {final:.1f}% with {growth:g} growth, target {target:g} +/- {tolerance:g}%")
+    else:
+        print("NOTE utilization: no target at this level")
+
+    # Pin edges
+    def edge_of(pin):
+        x, y = (number / dbu for number in pin["location"])
+        distances = {"left": x - die[0], "right": die[2] - x, "bottom": y - die[1], "top": die[3] - y}
+        edge = min(distances, key=distances.get)
+        return (edge if distances[edge] <= PIN_EDGE_TOLERANCE_UM else None), x, y
+
+    signal_pins = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    unplaced_pins = [name for name, pin in signal_pins.items() if pin["location"] is None]
+    report("pins placed", not unplaced_pins, f"{len(unplaced_pins)} pins unplaced")
+    if unplaced_pins:
+        return
+    wrong = []
+    if args.level == "beam_port":
+        for name, pin in signal_pins.items():
+            expected = [edge for edge, patterns in targets["edges"].items() if matches(name, patterns)]
+            edge, x, _ = edge_of(pin)
+            if len(expected) != 1 or edge != expected[0]:
+                wrong.append(f"{name} on {edge}")
+            if name in targets["middle_of_bottom"] and abs(x - (die[0] + die_width / 2)) > CLOCK_MIDDLE_TOLERANCE_UM:
+                wrong.append(f"{name} at x {x:.1f} um, not the middle")
+    else:
+        beams = partition_beams(design, netlist, partitions)
+        report("partitions", sorted(beams.values()) == [0, 1, 2, 3],
+               f"beams {sorted(beams.values())} found on {len(partitions)} partitions")
+        by_beam = {beam: name for name, beam in beams.items()}
+        corner_span = float(value("corner_pin_span"))
+        for name, pin in signal_pins.items():
+            edge, x, y = edge_of(pin)
+            beam = modem_beam(name)
+            if beam is not None:
+                box = boxes.get(by_beam.get(beam), (0, 0, 0, 0))
+                if edge != targets["beam_edges"][beam] or not box[0] <= x <= box[2]:
+                    wrong.append(f"{name} on {edge} at x {x:.1f} um")
+            elif matches(name, targets["corner_ports"]):
+                if edge != "left" or y - die[1] > corner_span:
+                    wrong.append(f"{name} on {edge} at y {y:.1f} um")
+            else:
+                wrong.append(f"{name} has no edge")
+        check_partitions(design, boxes, by_beam, targets, die, report)
+    report("pin edges", not wrong, f"{len(signal_pins) - len(wrong)} of {len(signal_pins)} on their edges"
+           + (f", first misses: {', '.join(wrong[:4])}" if wrong else ""))
+
+    # Routing and supply layers
+    top = targets["signal_layers"][1]
+    high_pins = [name for name, pin in signal_pins.items()
+                 if any(LAYER_ORDER.index(layer) > LAYER_ORDER.index(top) for layer in pin["layers"])]
+    report("pin layers", not high_pins, f"{len(high_pins)} signal pins above {top}")
+    routing = {layer for layer in design["special_layers"] if layer in LAYER_ORDER}
+    report("grid layers", routing <= targets["grid_layers"], f"supply wires on {sorted(routing)}")
+    if "supply_pin_layer" in targets:
+        supply = [pin for pin in design["pins"].values() if pin["use"] in ("POWER", "GROUND")]
+        layers = set().union(*(pin["layers"] for pin in supply)) if supply else set()
+        report("supply pins", bool(supply) and layers == {targets["supply_pin_layer"]},
+               f"{len(supply)} supply pins on {sorted(layers)}")
+
+    # Scan chains
+    check_chains(design, netlist, kit, value, as_list, targets)
+    if args.level == "cell_switch":
+        check_partition_chains(netlist, kit, by_beam, targets)
+
+
+def modem_beam(name):
+    for prefix in ("dmd", "mod"):
+        if name.startswith(prefix) and len(name) > len(prefix) and name[len(prefix)].isdigit():
+            return int(name[len(prefix)])
+    return None
+
+
+def partition_beams(design, netlist, partitions):
+    beams = {}
+    for name in partitions:
+        net = netlist.net_of.get((name, "dmd_valid"))
+        for inst, pin in design["nets"].get(net, []):
+            if inst == "PIN" and modem_beam(pin) is not None:
+                beams[name] = modem_beam(pin)
+    return beams
+
+
+def check_partitions(design, boxes, by_beam, targets, die, report):
+    for beam, name in sorted(by_beam.items()):
+        orient = design["components"][name]["orient"]
+        expected = targets["partition_orientations"][beam]
+        box = boxes[name]
+        middle_x = (die[0] + die[2]) / 2
+        middle_y = (die[1] + die[3]) / 2
+        west = box[2] <= middle_x
+        north = box[1] >= middle_y
+        quadrant_ok = west == (beam in (0, 2)) and north == (beam in (0, 1))
+        report(f"partition {beam}", orient == expected and quadrant_ok,
+               f"{name} {orient} at {box[0]:.1f} {box[1]:.1f}")
+    if len(by_beam) == 4:
+        channels = [boxes[by_beam[1]][0] - boxes[by_beam[0]][2], boxes[by_beam[3]][0] - boxes[by_beam[2]][2]]
+        report("channels", all(0 < gap <= targets["channel_um"] for gap in channels),
+               f"{channels[0]:.2f} and {channels[1]:.2f} um between east and west")
+        edges = [min(box[0] for box in boxes.values()) - die[0], die[2] - max(box[2] for box in boxes.values()),
+                 min(box[1] for box in boxes.values()) - die[1], die[3] - max(box[3] for box in boxes.values())]
+        report("edge rows", all(edge >= targets["edge_rows_um"] for edge in edges),
+               f"{min(edges):.2f} um at the narrowest die edge")
+
+
+def check_partition_chains(netlist, kit, by_beam, targets):
+    count = targets["partition_chains"]
+    for beam, name in sorted(by_beam.items()):
+        missing = []
+        for chain in range(count):
+            port = beam * count + chain
+            source = netlist.net_of.get((name, f"scan_in[{chain}]"))
+            start = netlist.net_of.get(("PIN", f"scan_in[{port}]"))
+            ends = follow_forward(netlist, start, kit, lambda inst, pin: inst == name) if start else []
+            if (name, f"scan_in[{chain}]") not in ends or source is None:
+                missing.append(f"scan_in[{port}]")
+            output = netlist.net_of.get((name, f"scan_out[{chain}]"))
+            ends = follow_forward(netlist, output, kit, lambda inst, pin: inst == "PIN") if output else []
+            if ("PIN", f"scan_out[{port}]") not in ends:
+                missing.append(f"scan_out[{port}]")
+        report(f"partition {beam} chains", not missing,
+               f"{name} chains through scan ports {beam * count} to {beam * count + count - 1}"
+               if not missing else f"{name} not joined to {', '.join(missing)}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True, choices=sorted(TARGETS))
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--flow", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+    parser.add_argument("--partition-lef", action="append", default=[])
+    parser.add_argument("--global-placement", action="store_true",
+                        help="the DEF is from global placement, before legalization")
+    args = parser.parse_args()
+    try:
+        check_level(args)
+    except (CheckError, OSError, tkinter.TclError, KeyError, ValueError, IndexError) as error:
+        print(f"FAIL check_floorplan: {error}")
+        return 1
+    if failures:
+        print(f"check_floorplan: {len(failures)} checks failed")
+        return 1
+    print("check_floorplan: all checks passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
