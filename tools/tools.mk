@@ -1,0 +1,113 @@
+# Tool command lines
+
+GATESYN := gatesyn
+PNR := laypnr
+SIMULATOR := poppy
+EQCHECK := eqcheck
+VERILATOR := verilator
+SIGNOFF := signoff
+PYTHON := python3
+
+TOOL_VERSIONS = $(shell $(GATESYN) --version; $(EQCHECK) --version)
+
+# Kit views
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBS := \
+  $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib
+SRAM_MODEL_DIR := $(KIT)/sg13g2_sram/verilog
+SRAM_MODELS := \
+  $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_256x16_c2_bm_bist.v
+CELL_MODELS := tb/models/sg13g2_slgcp_1.sv
+
+# Synthesis of level $(1), with block views $(2) and black boxes $(3)
+define synth_recipe
+	rm -rf $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/synth/reference.v
+	$(GATESYN) tools/synth.tcl -top $(1) -out $(BUILD)/$(1)/synth \
+	  -sdc constraints/$(1)_func.sdc -threads $(THREADS) $(addprefix -reset ,$(call design_resets,$(1))) \
+	  $(addprefix -lib ,$(2)) $(addprefix -blackbox ,$(3)) \
+	  $(call design_files,$(1)) 2>&1 | tee $(BUILD)/$(1)/synth/synth.log
+	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix --blackbox ,$(3)) \
+	  --ignore-assertions --remove-port scan_out \
+	  --findings $(BUILD)/$(1)/synth/reference.findings \
+	  -o $(BUILD)/$(1)/synth/reference.v \
+	  $(call design_files,$(1)) 2>&1 | tee $(BUILD)/$(1)/synth/reference.log
+	@cat $(BUILD)/$(1)/synth/cell_counts.txt
+endef
+
+# Equivalence of netlist $(2) with the RTL of level $(1)
+# eqcheck refuses links and inputs in its working folder, so it runs in the real folder with
+# its inputs one level below. Scan outputs come off the netlist, as they are off the reference.
+define equivalence_recipe
+	rm -rf $@ $(BUILD)/$(1)/eqcheck
+	mkdir -p $(BUILD)/$(1)/eqcheck/in
+	cp $(BUILD)/$(1)/synth/reference.v $(BUILD)/$(1)/synth/reference.v.boxes $(BUILD)/$(1)/eqcheck/in/
+	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/eqcheck/in/stages
+	sed -E -e 's/^([[:space:]]*)output([[:space:]]+\[[0-9]+:[0-9]+\])?[[:space:]]+scan_out[[:space:]]*;/\1wire\2 scan_out;/' \
+	  -e '/^module/,/\);/{s/\<scan_out\>[[:space:]]*,[[:space:]]*//;s/,[[:space:]]*\<scan_out\>//}' \
+	  $(2) > $(BUILD)/$(1)/eqcheck/in/netlist.v
+	sed -e 's|@KIT@|$(KIT)|g' -e 's|@THREADS@|$(THREADS)|g' tools/equivalence_$(1).yaml > $(BUILD)/$(1)/eqcheck/job.yaml
+	cd $$(realpath $(BUILD)/$(1)/eqcheck) && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.out
+endef
+
+# Lint of level $(1)
+define lint_recipe
+	@mkdir -p $(BUILD)/lint
+	printf '`verilator_config\nlint_off -file "%s/*"\n' $(SRAM_MODEL_DIR) > $(BUILD)/lint/kit.vlt
+	$(VERILATOR) --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -DFUNCTIONAL \
+	  --top-module $(1) $(BUILD)/lint/kit.vlt $(SRAM_MODELS) $(CELL_MODELS) $(call design_files,$(1))
+	@echo "lint: $(1) clean"
+endef
+
+# Bench runs of the top, one for each plusargs entry
+BENCH_RUNS = $(PYTHON) -c 'import json; print(*json.load(open("designs/cell_switch.json"))["bench"]["plusargs"], sep="\n")'
+BENCH_FILES = $(SRAM_MODELS) $(CELL_MODELS) $(call design_files,cell_switch) $(call bench_files,cell_switch)
+BENCH_TOP = $(call design_value,cell_switch,bench top)
+BENCH_PERIOD = +period_ns=$(call design_value,cell_switch,clocks 0 period_ns)
+
+# Bench in Verilator
+define verilator_build_recipe
+	$(VERILATOR) --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --top-module $(BENCH_TOP) -Mdir $(BUILD)/sim/verilator/obj -o bench $(BENCH_FILES)
+endef
+
+define verilator_bench_recipe
+	$(BENCH_RUNS) | while read -r words; do \
+	  log=$(BUILD)/sim/verilator/$$(echo "$$words" | tr -cs 'A-Za-z0-9=' '_').log; \
+	  echo "sim: verilator $$words"; \
+	  if $(BUILD)/sim/verilator/obj/bench $$words $(BENCH_PERIOD) 2>&1 | tee $$log; \
+	  then status=0; else status=$$?; fi; \
+	  $(call bench_verdict,$$log,$$status,verilator $$words); \
+	done
+endef
+
+# Bench in the simulator
+define simulator_bench_recipe
+	@mkdir -p $(BUILD)/sim/simulator
+	$(BENCH_RUNS) | while read -r words; do \
+	  log=$(BUILD)/sim/simulator/$$(echo "$$words" | tr -cs 'A-Za-z0-9=' '_').log; \
+	  echo "sim: simulator $$words"; \
+	  if $(SIMULATOR) sim -DFUNCTIONAL --top $(BENCH_TOP) --threads $(THREADS) --seed 1 \
+	    $(BENCH_FILES) $$words $(BENCH_PERIOD) 2>&1 | tee $$log; \
+	  then status=0; else status=$$?; fi; \
+	  $(call bench_verdict,$$log,$$status,simulator $$words); \
+	done
+endef
+
+# A run passes when it exits with 0, its last line is BENCH PASS and no line says BENCH FAIL
+bench_verdict = \
+  if [ $(2) -ne 0 ] || [ "$$(tail -n 1 $(1))" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(1); then \
+    echo "sim: $(3) failed, see $(1)"; exit 1; \
+  fi; \
+  echo "sim: $(3) passed"
+
+# Sign-off runs
+signoff_design_recipe = $(SIGNOFF) run signoff/$(1).toml --only lock,design,bench -j $(THREADS)
+signoff_early_recipe = $(SIGNOFF) run signoff/$(1).toml --early $(2) --out $(BUILD)/signoff/$(1).early -j $(THREADS)
+signoff_lock_recipe = $(SIGNOFF) lock
+
+# Model tests
+model_test_recipe = $(PYTHON) -m pytest -q tests
