@@ -1,8 +1,11 @@
 # IHP SG13G2 kit settings
 
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# Take the technology and cell views of the flow's platform, because sign-off reads
+# the layout with these and their via rules differ from the kit's own copies.
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set sram_lef_dir $kit_dir/sg13g2_sram/lef
 set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 

@@ -1,0 +1,118 @@
+# Gaur-PSW cell switch
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+THREADS := 4
+BUILD := build
+
+include tools/tools.mk
+
+# Design descriptions
+design_value = $(shell $(PYTHON) -c 'import json, sys; value = json.load(open(sys.argv[1])); [value := value[int(key) if key.isdigit() else key] for key in sys.argv[2:]]; print(*value) if isinstance(value, list) else print(value)' designs/$(1).json $(2))
+design_files = $(call design_value,$(1),files)
+bench_files = $(call design_value,$(1),bench files)
+design_resets = $(shell $(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); print(design["reset"]["port"], *[reset["port"] for reset in design.get("more_resets", [])])' designs/$(1).json)
+
+# Content stamps
+# A stamp is rewritten only when the hash of its files and words changes, so a stage reruns on a
+# change of content and never on a new date alone.
+quote = '$(subst ','\'',$(1))'
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo $(call quote,$(2)); sha256sum $(1); } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; echo "stamp: $@ changed"; fi
+endef
+
+.PHONY: all synth synth-beam_port synth-cell_switch equivalence-beam_port lint sim sim-verilator sim-simulator \
+  model-test bench early early-beam_port early-cell_switch check-lock check FORCE
+
+all: synth
+
+# Synthesis
+BEAM_PORT_SLOW_LIB := $(BUILD)/beam_port/views/beam_port_slow.lib
+BLOCK_LIBS_cell_switch := $(wildcard $(BEAM_PORT_SLOW_LIB))
+BLACKBOXES_cell_switch := beam_port
+
+synth: synth-beam_port synth-cell_switch
+
+synth-beam_port: $(BUILD)/beam_port/synth/beam_port.v
+synth-cell_switch: $(BUILD)/cell_switch/synth/cell_switch.v
+
+$(BUILD)/%/synth/inputs.sha256: FORCE
+	$(call content_stamp,$(call design_files,$*) constraints/$*_func.sdc /opt/signoff/sdc.tcl \
+	  tools/synth.tcl tools/tools.mk $(SLOW_LIBS) $(BLOCK_LIBS_$*),$(TOOL_VERSIONS) $(BLACKBOXES_$*) $(THREADS))
+
+$(BUILD)/beam_port/synth/beam_port.v: $(BUILD)/beam_port/synth/inputs.sha256
+	$(call synth_recipe,beam_port)
+
+$(BUILD)/cell_switch/synth/cell_switch.v: $(BUILD)/cell_switch/synth/inputs.sha256
+	$(call synth_recipe,cell_switch,$(BLOCK_LIBS_cell_switch),$(BLACKBOXES_cell_switch))
+
+# Layout flow
+-include flow/flow.mk
+
+# Equivalence of the last netlist of the flow with the RTL
+EQUIVALENCE_DATABASE_beam_port ?= $(BUILD)/beam_port/layout/4_global.odb
+EQUIVALENCE_NETLIST_beam_port ?= $(BUILD)/beam_port/layout/4_global.v
+
+equivalence-beam_port: $(BUILD)/beam_port/equivalence.pass
+
+$(BUILD)/beam_port/equivalence.sha256: $(BUILD)/beam_port/synth/beam_port.v $(EQUIVALENCE_DATABASE_beam_port) FORCE
+	$(call content_stamp,$(BUILD)/beam_port/synth/reference.v $(EQUIVALENCE_NETLIST_beam_port) \
+	  tools/equivalence_beam_port.yaml tools/tools.mk,$(TOOL_VERSIONS) $(THREADS))
+
+$(BUILD)/beam_port/equivalence.pass: $(BUILD)/beam_port/equivalence.sha256
+	$(call equivalence_recipe,beam_port,$(EQUIVALENCE_NETLIST_beam_port))
+	cp $< $@
+
+# Lint
+lint:
+	$(call lint_recipe,beam_port)
+	$(call lint_recipe,cell_switch)
+
+# Simulation of the top's bench
+sim: sim-verilator sim-simulator
+
+$(BUILD)/sim/verilator.sha256: FORCE
+	$(call content_stamp,$(BENCH_FILES) tools/tools.mk,$(BENCH_TOP))
+
+$(BUILD)/sim/verilator/obj/bench: $(BUILD)/sim/verilator.sha256
+	$(verilator_build_recipe)
+
+sim-verilator: $(BUILD)/sim/verilator/obj/bench
+	$(verilator_bench_recipe)
+
+sim-simulator:
+	$(simulator_bench_recipe)
+
+# Reference model
+model-test:
+	$(model_test_recipe)
+
+# Sign-off of the sources and bench
+bench:
+	$(call signoff_design_recipe,beam_port)
+	$(call signoff_design_recipe,cell_switch)
+
+# Constraints before routing, on the placed partition and on the top's netlist
+EARLY_DATABASE_beam_port ?= $(BUILD)/beam_port/layout/4_global.odb
+EARLY_DEF_beam_port ?= $(BUILD)/beam_port/layout/4_global.def
+
+early: early-beam_port early-cell_switch
+
+early-beam_port: $(EARLY_DATABASE_beam_port)
+	$(call signoff_early_recipe,beam_port,$(EARLY_DEF_beam_port))
+
+early-cell_switch: $(BUILD)/cell_switch/synth/cell_switch.v
+	$(call signoff_early_recipe,cell_switch,$<)
+
+check-lock:
+	$(signoff_lock_recipe)
+
+# Continuous integration
+check: check-lock lint model-test bench early check-global-beam_port equivalence-beam_port
+
+FORCE:

@@ -1,0 +1,107 @@
+include = "signoff/beam_port.limits.toml"
+design = "designs/beam_port.json"
+
+[files]
+synth = "build/beam_port/synth/beam_port.v"
+def = "build/beam_port/layout/final.def"
+gds = "build/beam_port/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/beam_port_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/beam_port_shift.sdc"]
+
+# Ingress and egress buffers
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Pointer RAM
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# Port drivers and loads
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# In shift mode every port keeps at least the demodulator's functional delay.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Modem ports take the chip budgets plus 0.5 ns for the top's port buffers and wires.
+[[timing.port]]
+name = "dmd_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "mod_*"
+modes = ["func"]
+input_ns = [0.0, 4.4]
+output_ns = [0.0, 4.4]
+
+# Ports to the spine keep 1.0 ns from an input pin to setup and 1.2 ns from the clock to an output pin.
+[[timing.port]]
+name = "xbar_*"
+modes = ["func"]
+input_ns = [0.0, 7.68]
+output_ns = [0.0, 7.48]
+
+[[timing.port]]
+name = "voq_*"
+modes = ["func"]
+output_ns = [0.0, 7.48]
+
+[[timing.port]]
+name = "grant_*"
+modes = ["func"]
+input_ns = [0.0, 7.68]
+
+[[timing.port]]
+name = "slot_sync"
+modes = ["func"]
+input_ns = [0.0, 7.68]
+
+[[timing.port]]
+name = "egress_xoff*"
+modes = ["func"]
+output_ns = [0.0, 7.48]
+
+[[timing.port]]
+name = "bod_*"
+modes = ["func"]
+output_ns = [0.0, 7.48]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 7.68]
+
+[[timing.port]]
+name = "csr_*"
+modes = ["func"]
+input_ns = [0.0, 7.68]
+output_ns = [0.0, 7.48]
+
+# The switch reset has no register at the pin and gets half the period for its tree.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 4.34]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in scan flops and stitches the chains after global placement"
