@@ -140,7 +140,7 @@ so you may assert and release them in any order and at any time.
 Keep both asserted until the clocks are stable after power-up.
 
 The top and all four partitions leave the switch reset in the same ``clk`` cycle, and
-the ports accept a word in the first cycle after it.
+``dmd<b>_ready`` rises at the first edge after it.
 The outcome of each reset alone is given in the *Interface*, section "Resets".
 
 After a switch reset

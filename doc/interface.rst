@@ -134,9 +134,10 @@ switch reset              domain is in reset is held and performed after the res
 controller reset alone    Traffic, counters and configuration are untouched. ``reg_ack`` falls.
                           A write whose request had reached the switch domain completes, and
                           one that had not is dropped. The controller reads back to find out.
-first cycle after either  The ports accept a word in the first ``clk`` cycle after the switch
-reset                     reset ends, and a register request raised in the first ``ctl_clk``
-                          cycle after either reset ends is performed.
+first cycle after either  ``dmd<b>_ready`` is a register and rises at the first edge after the
+reset                     switch reset ends, so a word offered in the first cycle is taken in
+                          the second. A register request raised in the first ``ctl_clk`` cycle
+                          after either reset ends is performed.
 ========================  ======================================================================
 
 The switch reset reaches the controller side through a synchronizer on ``ctl_clk`` in

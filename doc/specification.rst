@@ -244,7 +244,9 @@ A restart must not overwrite the cell that is being sent to the modulator.
 The egress side keeps ``egress_xoff[0]`` raised and its allocation counter stopped until
 the last word of the departing cell has been read from ES, and stays in xoff for as
 long as the modulator holds ``mod_ready`` low.
-The ingress side restarts without waiting for it.
+The whole buffer manager, ingress side included, restarts in the same cycle once the
+egress reports that the departing cell has been read, so that both free lists start
+again together.
 Each cell lost to a restart, whether queued, in transit or arriving before the buffer
 manager restarts, is counted in ``RESTART_LOST``.
 
