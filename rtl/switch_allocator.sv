@@ -1,0 +1,235 @@
+// Bandwidth-on-demand allocator
+
+module switch_allocator
+  import switch_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            scan_en,
+  input  logic                            frame_start,
+  input  logic                            allocator_enable,
+  input  logic [PORTS*PORTS*CLASSES*8-1:0] request_table,
+
+  // finished entries for the shadow plan
+  output logic                            entry_write,
+  output logic [7:0]                      entry_slot,
+  output logic [15:0]                     entry_data,
+  output logic                            rebuild_finished
+);
+
+  localparam int ENTRIES = PORTS * PORTS * CLASSES;
+  localparam int CANDIDATES = PORTS * CLASSES;
+  localparam int PAIRS = CANDIDATES * (CANDIDATES - 1) / 2;
+  localparam logic [CANDIDATES-1:0] HIGH_CANDIDATES = 8'b1010_1010;
+
+  // Pick the one allowed candidate that is ahead of every other allowed one
+  function automatic logic [CANDIDATES-1:0] pick(
+    input logic [PAIRS-1:0]      ahead_of,
+    input logic [CANDIDATES-1:0] allowed
+  );
+    logic [CANDIDATES-1:0] best;
+    int                    pair;
+    best = allowed;
+    pair = 0;
+    for (int i = 0; i < CANDIDATES; i++) begin
+      for (int j = i + 1; j < CANDIDATES; j++) begin
+        if (allowed[j] && !ahead_of[pair]) begin
+          best[i] = 1'b0;
+        end
+        if (allowed[i] && ahead_of[pair]) begin
+          best[j] = 1'b0;
+        end
+        pair++;
+      end
+    end
+    return best;
+  endfunction
+
+  // Encode a choice as a plan nibble: valid, class, source
+  function automatic logic [3:0] nibble(input logic [CANDIDATES-1:0] choice);
+    logic [1:0] source;
+    source = '0;
+    for (int i = 0; i < CANDIDATES; i++) begin
+      if (choice[i]) begin
+        source = 2'(i / 2);
+      end
+    end
+    return {|choice, |(choice & HIGH_CANDIDATES), source};
+  endfunction
+
+  logic                          running;
+  logic [7:0]                    slot;
+  logic [1:0]                    step;
+  logic [1:0]                    work_output;
+  logic                          update;
+
+  logic [ENTRIES-1:0][7:0]       remaining;
+  logic [PORTS-1:0][7:0]         used;
+
+  logic [CANDIDATES-1:0][7:0]    value;
+  logic [PAIRS-1:0]              compare;
+  logic [CANDIDATES-1:0]         within_limit;
+  logic [PAIRS-1:0]              ahead;
+  logic [CANDIDATES-1:0]         eligible;
+  logic [CANDIDATES-1:0]         first_pick;
+  logic [CANDIDATES-1:0]         second_pick;
+  logic [CANDIDATES-1:0]         first_choice;
+  logic [CANDIDATES-1:0]         second_choice;
+  logic [CANDIDATES-1:0]         first_source;
+  logic [CANDIDATES-1:0]         update_choice;
+  logic [15:0]                   entry_next;
+
+  // Walk four cycles a slot. Step 0 ranks the output of the slot's parity and step 1
+  // picks it while ranking the output two above. Step 2 picks that one and charges the
+  // first, step 3 charges the second and writes the entry.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      slot <= '0;
+      step <= '0;
+    end else if (frame_start) begin
+      running <= 1'b1;
+      slot <= '0;
+      step <= '0;
+    end else if (running) begin
+      step <= step + 2'd1;
+      if (step == 2'd3) begin
+        slot <= slot + 8'd1;
+        if (slot == 8'(FRAME_SLOTS - 1)) begin
+          running <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign work_output = {step[0], slot[0]};
+  assign update = running & step[1];
+
+  // Rank the candidates of the output in work, ties to the high class, then the lower source
+  always_comb begin
+    int pair;
+    for (int i = 0; i < CANDIDATES; i++) begin
+      value[i] = remaining[{2'(i / 2), work_output, 1'(i % 2)}];
+      within_limit[i] = used[i / 2] < 8'd128;
+    end
+    pair = 0;
+    for (int i = 0; i < CANDIDATES; i++) begin
+      for (int j = i + 1; j < CANDIDATES; j++) begin
+        if (i % 2 == 1 || j % 2 == 0) begin
+          compare[pair] = value[i] >= value[j];
+        end else begin
+          compare[pair] = value[i] > value[j];
+        end
+        pair++;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead <= '0;
+      eligible <= '0;
+    end else begin
+      ahead <= compare;
+      for (int i = 0; i < CANDIDATES; i++) begin
+        eligible[i] <= (value[i] != 8'd0) & within_limit[i];
+      end
+    end
+  end
+
+  // Keep the second output off the first output's source
+  always_comb begin
+    for (int i = 0; i < CANDIDATES; i++) begin
+      first_source[i] = first_choice[i] | first_choice[i ^ 1];
+    end
+  end
+
+  assign first_pick = pick(ahead, eligible);
+  assign second_pick = pick(ahead, eligible & ~first_source);
+
+  always_comb begin
+    entry_next = '0;
+    entry_next[4*slot[0] +: 4] = nibble(first_choice);
+    entry_next[4*(slot[0] + 2) +: 4] = nibble(second_pick);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_choice <= '0;
+      second_choice <= '0;
+      entry_data <= '0;
+    end else if (running && step == 2'd1) begin
+      first_choice <= first_pick;
+    end else if (running && step == 2'd2) begin
+      second_choice <= second_pick;
+      entry_data <= entry_next;
+    end
+  end
+
+  // Write the entry in step 3, and report the end once the last write is in the SRAM
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_write <= 1'b0;
+      rebuild_finished <= 1'b0;
+    end else begin
+      entry_write <= running & ~frame_start & (step == 2'd2);
+      rebuild_finished <= entry_write & (slot == 8'(FRAME_SLOTS - 1));
+    end
+  end
+
+  assign entry_slot = slot;
+
+  // Charge the first choice in step 2 and the second in step 3
+  assign update_choice = step[0] ? second_choice : first_choice;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : pool
+    logic       hit;
+    logic       pool_clk;
+    logic [7:0] slots;
+
+    assign hit = update && work_output == 2'((e / 2) % PORTS) && update_choice[2 * (e / 8) + e % 2];
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (frame_start | hit),
+      .scan_en   (scan_en),
+      .gated_clk (pool_clk)
+    );
+
+    always_ff @(posedge pool_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slots <= '0;
+      end else if (frame_start) begin
+        slots <= allocator_enable ? request_table[8*e +: 8] : 8'd0;
+      end else begin
+        slots <= slots - 8'd1;
+      end
+    end
+
+    assign remaining[e] = slots;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      used <= '0;
+    end else if (frame_start) begin
+      used <= '0;
+    end else if (update) begin
+      for (int s = 0; s < PORTS; s++) begin
+        if (update_choice[2*s] || update_choice[2*s+1]) begin
+          used[s] <= used[s] + 8'd1;
+        end
+      end
+    end
+  end
+
+  // picks in steps 1 and 2, entry written in step 3, finished one cycle after the last write
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n) begin
+      entry_in_step_3 : assert (!entry_write || step == 2'd3);
+      finished_after_last_write : assert (rebuild_finished == ($past(entry_write) && $past(slot) == 8'(FRAME_SLOTS - 1)));
+      one_charge : assert (!update || $onehot0(update_choice));
+    end
+  end
+
+endmodule
