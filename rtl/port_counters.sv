@@ -1,0 +1,112 @@
+// Port counters on the csr bus
+
+module port_counters
+  import switch_pkg::*;
+(
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+
+  // increments of counters 0 to 15
+  input  logic [15:0][7:0] counter_step,
+
+  // status and occupancy
+  input  logic            restart,
+  input  logic [1:0]      egress_xoff,
+  input  logic [7:0]      ingress_occupancy,
+  input  logic [6:0]      egress_occupancy,
+
+  // csr bus
+  input  logic [4:0]      csr_addr,
+  input  logic            csr_we,
+  output logic [15:0]     csr_rdata
+);
+
+  logic [4:0]  address;
+  logic        clear;
+  logic [15:0] counter [16];
+  logic        sticky;
+  logic [15:0] selected;
+
+  // sample the address and the clear pulse at the pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address <= 5'd0;
+      clear <= 1'b0;
+    end else begin
+      address <= csr_addr;
+      clear <= csr_we;
+    end
+  end
+
+  // count and saturate; a clear in the same cycle wins
+  for (genvar index = 0; index < 16; index++) begin : g_counter
+    logic        cleared;
+    logic [16:0] sum;
+    logic        gated_clk;
+    logic [15:0] value;
+
+    assign cleared = clear && address == 5'(index);
+    assign sum = {1'b0, value} + {9'd0, counter_step[index]};
+    assign counter[index] = value;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (cleared || counter_step[index] != 8'd0),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= 16'd0;
+      end else if (cleared) begin
+        value <= 16'd0;
+      end else begin
+        value <= sum[16] ? 16'hFFFF : sum[15:0];
+      end
+    end
+  end
+
+  // hold the restart sticky bit until it is cleared
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sticky <= 1'b0;
+    end else if (clear && address == CSR_STATUS) begin
+      sticky <= 1'b0;
+    end else if (restart) begin
+      sticky <= 1'b1;
+    end
+  end
+
+  // select the addressed register
+  always_comb begin
+    selected = 16'd0;
+    if (address < 5'd16) begin
+      selected = counter[address[3:0]];
+    end else if (address == CSR_STATUS) begin
+      selected = {13'd0, egress_xoff[1], egress_xoff[0], sticky};
+    end else if (address == CSR_INGRESS_OCCUPANCY) begin
+      selected = {8'd0, ingress_occupancy};
+    end else if (address == CSR_EGRESS_OCCUPANCY) begin
+      selected = {9'd0, egress_occupancy};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      csr_rdata <= 16'd0;
+    end else begin
+      csr_rdata <= selected;
+    end
+  end
+
+  // check that a clear leaves the counter at 0
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      assert (!$past(clear && address < 5'd16) || counter[$past(address[3:0])] == 16'd0);
+    end
+  end
+
+endmodule
