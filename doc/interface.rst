@@ -126,8 +126,10 @@ Event                     Outcome
 switch reset              Every port drops ``dmd<b>_ready`` and ``mod<b>_valid`` at once.
                           Buffers, queues, counters, request table, plans and registers return
                           to their reset values. Cells in flight are lost. ``reg_ack`` falls
-                          within three ``ctl_clk`` cycles and stays low while the switch domain
-                          is in reset. ``reg_rdata`` keeps its last value.
+                          within three ``ctl_clk`` cycles and then stays low while the switch
+                          domain is in reset. An access that the switch domain finished just
+                          before the reset may still be acknowledged in those cycles, with its
+                          read data valid. ``reg_rdata`` keeps its last value.
 access during the         An access whose request is pending, or arrives, while the switch
 switch reset              domain is in reset is held and performed after the reset ends, on
                           the reset register values.
@@ -175,8 +177,9 @@ Address      Name                Access  Reset   Fields
 0x009        ``STICKY``          RO, CW  0       bits 3:0 pointer restart of port 0 to 3
 0x040-0x05F  ``REQUEST``         RW      0       requested slots per frame of source s,
                                                  destination d and class c at 0x040 + 8s + 2d
-                                                 + c, in bits 7:0 (a larger write value
-                                                 counts as 128)
+                                                 + c, in bits 7:0 (a written value above
+                                                 128 counts as 128, and bits 15:8 of a write
+                                                 are ignored)
 0x100-0x17F  ``PORT_COUNTER``    RO, CW  0       counter n of port p at 0x100 + 32p + n
 ===========  ==================  ======  ======  ==============================================
 
@@ -231,7 +234,9 @@ n    Name                      Counts
 18   ``EGRESS_OCCUPANCY``      RO: cells held in the egress buffer
 ===  ========================  ===================================================================
 
-A write to ``STICKY`` clears the restart sticky bit of every port.
+``STICKY`` reads bit 0 of each port's ``STATUS``, and a write to ``STICKY`` clears the
+restart sticky bit of every port.
+A flip injected above the width of a critical register still counts one scrub.
 
 The header is judged in this order: a double error drops the cell
 (``HEADER_UNCORRECTABLE``), a reserved type drops it (``INVALID_DROPS``), an idle cell is
@@ -390,4 +395,11 @@ It walks the slots in order and, for each output of the slot's parity, reserves 
 output for the source and class with the largest remaining request (high class first
 on a tie, then the lowest source), skipping a source that already has an output in that
 slot or 128 slots in the frame.
-Requests that fit are thus served in full.
+Requests are served in full while each output's requests, and each source's requests
+in one parity, leave some slots spare: this held in every trial up to 112 of the 128
+slots of a parity.
+Requests that fill a parity to 124 or 128 slots can leave a few slots unserved,
+because a tie goes to the lowest source and not to the source that has fewest choices
+left.
+A rebuild has finished when it is complete by the start of slot 254, where the planner
+reads the first entries of the next plan.
