@@ -63,7 +63,20 @@
     ],
     "inc": [],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset",
+      "+test=reservation",
+      "+test=multicast",
+      "+test=register",
+      "+test=pointer",
+      "+test=backpressure",
+      "+test=ingress",
+      "+test=mixed"
+    ],
+    "timescale": "1ns/1ps",
+    "data": [
+      "tests/cases/header_vectors.hex",
+      "tests/cases/register_reset.hex"
     ]
   },
   "spec": "doc/specification.rst",

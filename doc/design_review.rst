@@ -52,7 +52,7 @@ Each fix is part of the *Specification* and, where it shows at the ports, of the
      - The switch reset also resets the controller side of the acknowledge path. An
        access caught by the reset stays pending and is performed after it. Row 20
        completes this fix.
-     - ``test=regport``
+     - ``test=register``
    * - 5
      - A double-bit pointer error restarts the buffer manager while a cell is half
        written into ES cell 5. The counter later hands out cell 5 again, two queues point
@@ -99,7 +99,7 @@ Each fix is part of the *Specification* and, where it shows at the ports, of the
      - A write that reached the switch domain completes, and one that had not is
        dropped. The controller reads back, and ``ctl_rst_n`` does not clear the holding
        registers.
-     - ``test=regport``
+     - ``test=register``
    * - 10
      - The egress read buffer of four words counted the word being sent, so the drain
        stalled one cycle in eight.
@@ -179,7 +179,7 @@ Each fix is part of the *Specification* and, where it shows at the ports, of the
      - The switch reset reaches the controller side through a ``ctl_clk`` synchronizer
        in assertion and release, and the read-data registers on both sides have no
        reset.
-     - ``test=regport``
+     - ``test=register``
 
 The bench runs are runs of the top-level testbench, named by their ``test`` plusarg.
 None of them had been run against the RTL when this table was written, and none of the

@@ -1,0 +1,353 @@
+# Reference model tests
+
+import itertools
+import sys
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
+
+import switch_model as model  # noqa: E402
+
+
+def user_header(priority=1, bitmap=0x1, channel=0, label=0x1234):
+    return model.encode_header(priority, bitmap, channel, model.CELL_USER, label)
+
+
+# header code
+
+def test_clean_header_has_even_parity_and_zero_syndrome():
+    for bitmap, channel, label in itertools.product(range(16), range(8), (0, 0xFFFF, 0x5A5A)):
+        word = user_header(bitmap & 1, bitmap, channel, label)
+        assert bin(word).count("1") % 2 == 0
+        assert model.check_header(word) == ("ok", word)
+
+
+def test_check_bits_follow_position_rule():
+    # Data bit 6 sits at position 3, so it sets h[0] and h[1] and the overall parity.
+    word = 1 << 6
+    assert model.header_check_bits(word) == 0b100011
+
+
+def test_every_single_error_is_corrected():
+    word = user_header(0, 0x9, 3, 0xBEEF)
+    for bit in range(32):
+        status, fixed = model.check_header(word ^ (1 << bit))
+        assert status == "corrected"
+        assert fixed == word
+
+
+def test_every_double_error_is_detected():
+    word = user_header(1, 0x6, 1, 0x0F0F)
+    for first, second in itertools.combinations(range(32), 2):
+        status, _ = model.check_header(word ^ (1 << first) ^ (1 << second))
+        assert status == "uncorrectable"
+
+
+def test_checker_rejects_a_bad_word():
+    word = user_header()
+    assert model.check_header(word ^ 0b11)[0] != "ok"
+    assert model.classify(word ^ 0b11).outcome == "uncorrectable"
+
+
+# header classification
+
+@pytest.mark.parametrize(
+    "bitmap, channel, cell_type, outcome",
+    [
+        (0x1, 0, model.CELL_USER, "user"),
+        (0x0, 0, model.CELL_USER, "invalid"),
+        (0x2, 4, model.CELL_USER, "invalid"),
+        (0x2, 7, model.CELL_USER, "invalid"),
+        (0x4, 3, model.CELL_RESERVED, "invalid"),
+        (0x8, 1, model.CELL_IDLE, "idle"),
+        (0x3, 2, model.CELL_SIGNALING, "signaling"),
+    ],
+)
+def test_classify(bitmap, channel, cell_type, outcome):
+    word = model.encode_header(0, bitmap, channel, cell_type, 0x0101)
+    assert model.classify(word).outcome == outcome
+
+
+def test_corrected_header_is_classified_after_correction():
+    word = model.encode_header(1, 0x0, 0, model.CELL_USER, 0)
+    verdict = model.classify(word ^ (1 << 27))
+    assert verdict.corrected
+    assert verdict.outcome == "invalid"
+
+
+def test_bandwidth_request_clamps_slots():
+    assert model.bandwidth_request(0x0000_0540) == (64, 1, 1)
+    assert model.bandwidth_request(0x0000_02FF) == (128, 2, 0)
+    assert model.bandwidth_request(0x0000_0380) == (128, 3, 0)
+
+
+def test_queue_is_lowest_beam():
+    header = model.Header.unpack(user_header(1, 0xA))
+    assert header.queue_beam == 1
+    assert header.queue == 3
+
+
+# admission
+
+def test_admission_counts_and_idle_is_silent():
+    port = model.Port(0)
+    assert port.receive(user_header()) == "admitted"
+    assert port.receive(model.encode_header(1, 1, 0, model.CELL_IDLE, 0)) == "idle"
+    assert port.receive(model.encode_header(1, 0, 0, model.CELL_USER, 0)) == "invalid"
+    assert port.receive(user_header() ^ 0b101) == "uncorrectable"
+    assert port.receive(user_header() ^ (1 << 20)) == "admitted"
+    counters = port.counters
+    assert counters["CELLS_IN"] == 2
+    assert counters["INVALID_DROPS"] == 1
+    assert counters["HEADER_UNCORRECTABLE"] == 1
+    assert counters["HEADER_CORRECTED"] == 1
+    assert sum(counters.values) == 5
+
+
+def test_destination_limit_counts_both_classes():
+    port = model.Port(0, low_threshold=0xFF)
+    for index in range(64):
+        assert port.receive(user_header(index & 1, 0x4)) == "admitted"
+    assert port.receive(user_header(1, 0x4)) == "destination"
+    assert port.receive(user_header(1, 0xC)) == "destination"
+    assert port.receive(user_header(0, 0x8)) == "admitted"
+
+
+def test_full_is_tested_before_destination_limit():
+    port = model.Port(0, low_threshold=0xFF)
+    for beam in (0, 1):
+        for _ in range(64):
+            assert port.receive(user_header(0, 1 << beam)) == "admitted"
+    assert port.occupancy == 128
+    assert port.receive(user_header(1, 0x1)) == "full"
+    assert port.receive(user_header(0, 0x4)) == "full"
+    assert port.counters["FULL_DROPS"] == 2
+    assert port.counters["DESTINATION_DROPS"] == 0
+
+
+def test_destination_limit_is_tested_before_threshold():
+    port = model.Port(0, low_threshold=64)
+    for _ in range(64):
+        assert port.receive(user_header(0, 0x1)) == "admitted"
+    assert port.receive(user_header(0, 0x1)) == "destination"
+    assert port.receive(user_header(0, 0x2)) == "low"
+    assert port.receive(user_header(1, 0x2)) == "admitted"
+    assert port.counters["LOW_PRIORITY_DROPS"] == 1
+    assert port.counters["DESTINATION_DROPS"] == 1
+
+
+def test_low_threshold_spares_high_class():
+    port = model.Port(0, low_threshold=8)
+    outcomes = [port.receive(user_header(0, 0x2)) for _ in range(10)]
+    assert outcomes.count("admitted") == 8
+    assert outcomes.count("low") == 2
+    assert port.receive(user_header(1, 0x2)) == "admitted"
+
+
+def test_counters_saturate():
+    counters = model.Counters()
+    counters.bump("CELLS_IN", 0x1_0005)
+    assert counters["CELLS_IN"] == 0xFFFF
+    counters.bump("CELLS_IN")
+    assert counters["CELLS_IN"] == 0xFFFF
+
+
+# queues and multicast
+
+def test_grant_outside_residual_is_refused():
+    port = model.Port(0)
+    port.receive(user_header(1, 0xA))
+    with pytest.raises(ValueError):
+        port.grant(3, 0x1, 0)
+
+
+def test_multicast_head_blocks_until_served():
+    port = model.Port(0)
+    port.receive(user_header(1, 0xA, label=1))
+    port.receive(user_header(1, 0x2, label=2))
+    first = port.grant(3, 0x2, 0)
+    assert first.residual == 0x8
+    assert port.head(3) is first
+    port.grant(3, 0x8, 1)
+    assert model.Header.unpack(port.head(3).header).label == 2
+
+
+def test_residual_expires_after_one_frame():
+    port = model.Port(0)
+    port.receive(user_header(1, 0xA, label=1))
+    port.receive(user_header(1, 0x2, label=2))
+    port.expire(10)
+    port.grant(3, 0x2, 10)
+    assert port.expire(10 + model.FRAME_SLOTS - 1) == []
+    expired = port.expire(10 + model.FRAME_SLOTS)
+    assert [residual for _, residual in expired] == [0x8]
+    assert port.counters["EXPIRY_DROPS"] == 1
+    assert model.Header.unpack(port.head(3).header).label == 2
+
+
+# allocator
+
+def empty_requests():
+    return [[[0, 0] for _ in range(model.PORTS)] for _ in range(model.PORTS)]
+
+
+def reserved_slots(plan, output):
+    return [slot for slot, entry in enumerate(plan) if model.plan_reservation(entry, output)]
+
+
+def test_allocator_uses_output_parity():
+    requests = empty_requests()
+    requests[0][3][0] = 40
+    requests[1][2][1] = 24
+    requests[2][1][1] = 100
+    requests[3][0][0] = 128
+    plan = model.allocate(requests)
+    for output in range(model.PORTS):
+        assert all(slot % 2 == output % 2 for slot in reserved_slots(plan, output))
+    assert len(reserved_slots(plan, 3)) == 40
+    assert len(reserved_slots(plan, 2)) == 24
+    assert len(reserved_slots(plan, 1)) == 100
+    assert len(reserved_slots(plan, 0)) == 128
+
+
+def test_allocator_limits_per_slot_and_per_source():
+    requests = empty_requests()
+    for output in range(model.PORTS):
+        requests[0][output][1] = 128
+    plan = model.allocate(requests)
+    count = 0
+    for entry in plan:
+        sources = [model.plan_reservation(entry, o) for o in range(model.PORTS)]
+        sources = [s[0] for s in sources if s is not None]
+        assert len(sources) == len(set(sources))
+        count += len(sources)
+    assert count == model.SOURCE_SLOT_LIMIT
+
+
+def test_allocator_tie_prefers_high_class_then_lowest_source():
+    requests = empty_requests()
+    requests[2][1][0] = 5
+    requests[1][1][1] = 5
+    requests[3][1][1] = 5
+    plan = model.allocate(requests)
+    first = [model.plan_reservation(plan[slot], 1) for slot in reserved_slots(plan, 1)[:3]]
+    assert first == [(1, 1), (3, 1), (2, 0)]
+
+
+def test_allocator_disabled_plans_nothing():
+    requests = empty_requests()
+    requests[0][0][0] = 10
+    assert model.allocate(requests, enabled=False) == [0] * model.FRAME_SLOTS
+
+
+# planner under contention
+
+def saturate(switch, source, header):
+    port = switch.ports[source]
+    while port.receive(header) == "admitted":
+        pass
+
+
+def run_contention(requests, frames, reserved_source, output, cell_class):
+    switch = model.SlotSwitch(requests)
+    high = {o: user_header(1, 1 << o) for o in range(model.PORTS)}
+    low = {o: user_header(0, 1 << o) for o in range(model.PORTS)}
+    counts = []
+    for frame in range(frames):
+        for _ in range(model.FRAME_SLOTS):
+            for source in range(model.PORTS):
+                if source == reserved_source:
+                    saturate(switch, source, low[output] if cell_class == 0 else high[output])
+                else:
+                    saturate(switch, source, high[output])
+            switch.step()
+        served = [entry for entry in switch.delivered[output]
+                  if entry[1] == reserved_source and entry[2].fields.priority == cell_class]
+        counts.append(len(served))
+        switch.delivered[output].clear()
+    return counts
+
+
+@pytest.mark.parametrize("output", [2, 3])
+def test_reservation_served_in_full_under_contention(output):
+    requests = empty_requests()
+    requests[0][output][0] = 40
+    counts = run_contention(requests, 4, 0, output, 0)
+    assert counts[0] == 0
+    assert all(abs(count - 40) <= 1 for count in counts[2:])
+    assert abs(sum(counts[2:]) - 80) <= 1
+
+
+def test_planner_never_grants_output_in_consecutive_slots():
+    requests = empty_requests()
+    requests[1][3][1] = 64
+    switch = model.SlotSwitch(requests)
+    for _ in range(3 * model.FRAME_SLOTS):
+        for source in range(model.PORTS):
+            saturate(switch, source, user_header(source & 1, 0x8 if source else 0xC))
+        switch.step()
+    previous = 0
+    for _, grants in switch.grant_log:
+        outputs = 0
+        for _, bitmap in grants.values():
+            assert not outputs & bitmap
+            outputs |= bitmap
+        assert not outputs & previous
+        previous = outputs
+    assert switch.grant_log
+
+
+# registers
+
+def test_register_reset_values_and_unused_addresses():
+    registers = model.Registers()
+    assert registers.read(0x000) == 0x5053
+    assert registers.read(0x001) == 0x003F
+    assert registers.read(0x002) == 0x0060
+    assert registers.read(0x003) == 0x0010
+    for address in (0x00A, 0x03F, 0x060, 0x113, 0x180, 0x3FF):
+        assert registers.read(address) == 0
+
+
+def test_register_writes():
+    registers = model.Registers()
+    registers.write(0x000, 0x1234)
+    assert registers.read(0x000) == 0x5053
+    registers.write(0x002, 0xFF55)
+    assert registers.read(0x002) == 0x0055
+    for value, expected in [(0, 0), (77, 77), (128, 128), (129, 128), (255, 128)]:
+        registers.write(0x04B, value)
+        assert registers.read(0x04B) == expected
+    registers.write(0x005, 0x0001)
+    assert registers.read(0x005) == 0
+
+
+def test_injection_flips_one_copy_and_scrub_counts():
+    registers = model.Registers()
+    registers.write(0x005, 1 | (1 << 2) | (2 << 4) | (3 << 6))
+    assert registers.copies[0x002][2] == 0x0068
+    assert registers.read(0x002) == 0x0060
+    registers.scrub()
+    assert registers.copies[0x002] == [0x0060] * 3
+    assert registers.read(0x004) == 1
+    registers.write(0x004, 0)
+    assert registers.read(0x004) == 0
+
+
+# directed cases
+
+def test_cases_are_generated_with_banner(tmp_path):
+    count = model.write_cases(tmp_path)
+    vectors = (tmp_path / "header_vectors.hex").read_text().splitlines()
+    assert vectors[0].startswith("// Generated by model/switch_model.py")
+    assert len([line for line in vectors if not line.startswith("//")]) == count
+    assert (tmp_path / "register_reset.hex").read_text().startswith("// Generated by")
+
+
+def test_committed_cases_match_the_model(tmp_path):
+    model.write_cases(tmp_path)
+    committed = Path(__file__).resolve().parent / "cases"
+    for name in ("header_vectors.hex", "register_reset.hex"):
+        assert (committed / name).read_text() == (tmp_path / name).read_text()
