@@ -10,7 +10,19 @@ from pathlib import Path
 PORTS = 4
 CLASSES = 2
 QUEUES = PORTS * CLASSES
-DOWNLINK_CHANNELS = 4
+
+
+def package_constant(name, default):
+    """Read an integer constant of the design package, so the model follows the RTL's setting."""
+    package = Path(__file__).resolve().parent.parent / "rtl" / "switch_pkg.sv"
+    for line in package.read_text().splitlines():
+        words = line.replace(";", " ").split()
+        if len(words) >= 5 and words[:3] == ["localparam", "int", name] and words[3] == "=":
+            return int(words[4])
+    return default
+
+
+DOWNLINK_CHANNELS = package_constant("DOWNLINK_CHANNELS", 4)
 BUS_WORDS = 16
 INGRESS_CELLS = 128
 EGRESS_CELLS = 64

@@ -217,7 +217,7 @@ module port_ingress
       verdict = VERDICT_IDLE;
     end else if (header_type == CELL_SIGNALING) begin
       verdict = VERDICT_SIGNALING;
-    end else if (header_bitmap == 4'd0 || header_channel >= 3'(DOWNLINK_CHANNELS)) begin
+    end else if (header_bitmap == 4'd0 || int'(header_channel) >= DOWNLINK_CHANNELS) begin
       verdict = VERDICT_INVALID;
     end else if (occupancy >= 8'(INGRESS_CELLS)) begin
       verdict = VERDICT_FULL;

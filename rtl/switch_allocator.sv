@@ -224,7 +224,7 @@ module switch_allocator
   end
 
   // picks in steps 1 and 2, entry written in step 3, finished one cycle after the last write
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       entry_in_step_3 : assert (!entry_write || step == 2'd3);
       finished_after_last_write : assert (rebuild_finished == ($past(entry_write) && $past(slot) == 8'(FRAME_SLOTS - 1)));

@@ -63,7 +63,7 @@ module switch_crossbar
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       for (int o = 0; o < PORTS; o++) begin
         one_source_per_output : assert ($onehot0(granted[o]));

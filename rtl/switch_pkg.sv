@@ -3,7 +3,7 @@
 package switch_pkg;
 
   // downlink channels per beam
-  localparam int DOWNLINK_CHANNELS = 4;
+  localparam int DOWNLINK_CHANNELS = 8;
 
   // switch geometry
   localparam int PORTS = 4;

@@ -175,7 +175,7 @@ module switch_plan_store
 
   assign plan_status = {rebuild_done, plan_valid[shadow_select], plan_valid[active_select], active_select};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       planner_and_allocator_apart : assert (!(read_issue && entry_write && read_target == shadow_select));
     end

@@ -305,7 +305,7 @@ module switch_planner
   assign grant_bitmap = grant_bitmap_q;
 
   // sample at the end of cycle 4, usable queues at 5, outputs 0 and 1 at 6, grants at 7
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       if (slot_cycle == 3'd6 || slot_cycle == 3'd7) begin
         decision_inputs_hold : assert (sample_valid === $past(sample_valid)

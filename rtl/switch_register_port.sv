@@ -197,7 +197,7 @@ module switch_register_port (
     end
   end
 
-  always_ff @(posedge ctl_clk or negedge ctl_rst_n) begin
+  always @(posedge ctl_clk) begin
     if (ctl_rst_n) begin
       if (ctl_state == CTL_BUSY && $past(ctl_state) == CTL_BUSY) begin
         held_while_busy : assert (hold_address === $past(hold_address)
@@ -207,7 +207,7 @@ module switch_register_port (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       start_in_access : assert (!access_start || switch_state == SWITCH_ACCESS);
       acknowledge_with_request : assert (!switch_ack || $past(request_seen));

@@ -366,7 +366,7 @@ module switch_registers
   assign request_value = (access_data[7:0] > 8'd128) ? 8'd128 : access_data[7:0];
 
   // start, counter address one edge later, read taken four edges after the start
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       read_four_edges_after_start : assert (!access_done || $past(access_start, 4));
       if ($past(scrub) && !$past(inject_write)) begin

@@ -46,7 +46,7 @@ module switch_slot_timer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       slot_sync_in_cycle_0 : assert (slot_sync[0] == (slot_cycle == 3'd0));
       frame_start_in_slot_0 : assert (frame_start == (slot_cycle == 3'd0 && slot_index == 8'd0));

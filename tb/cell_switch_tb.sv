@@ -301,7 +301,7 @@ module cell_switch_tb;
         cell_class = 1'($urandom_range(1));
       end
     endcase
-    item = user_cell(source, bitmap, cell_class, 3'((count >> 3) % 4), bitmap & gen_must_mask[source]);
+    item = user_cell(source, bitmap, cell_class, 3'((count >> 3) % switch_pkg::DOWNLINK_CHANNELS), bitmap & gen_must_mask[source]);
     item.latency_limit = gen_latency_limit[source];
     return item;
   endfunction
@@ -1111,7 +1111,7 @@ module cell_switch_tb;
 
     // fill egress 3 from port 2, with light traffic from port 1
     for (int k = 0; k < 72; k++) begin
-      push(2, user_cell(2, 4'b1000, 1'b1, 3'(k % 4), 4'b0000));
+      push(2, user_cell(2, 4'b1000, 1'b1, 3'(k % switch_pkg::DOWNLINK_CHANNELS), 4'b0000));
     end
     set_list(1, 5'b1_0010, 5'b0_0001, 5'b1_0001, 5'b0_0010);
     cell_gap[1] = 16;
@@ -1636,7 +1636,7 @@ module cell_switch_tb;
     push(1, user_cell(1, 4'b0001, 1'b0, 3'd3, 4'hF));
     pause_percent[1] = 30;
     for (int k = 0; k < 6; k++) begin
-      push(1, user_cell(1, 4'(1 << (k % 4)), 1'(k), 3'(k % 4), 4'hF));
+      push(1, user_cell(1, 4'(1 << (k % 4)), 1'(k), 3'(k % switch_pkg::DOWNLINK_CHANNELS), 4'hF));
     end
     wait_all_sent();
     pause_percent[1] = 0;
@@ -1663,7 +1663,7 @@ module cell_switch_tb;
     reg_write(REG_EGRESS_RESERVE, 16'd127);
     reg_write(REG_LOW_THRESHOLD, 16'd64);
     for (int k = 0; k < 64; k++) begin
-      push(2, user_cell(2, 4'b0001, 1'b0, 3'(k % 4), 4'b0001));
+      push(2, user_cell(2, 4'b0001, 1'b0, 3'(k % switch_pkg::DOWNLINK_CHANNELS), 4'b0001));
     end
     wait_sent(2);
     wait_cycles(40);
@@ -1692,7 +1692,7 @@ module cell_switch_tb;
     reg_write(REG_LOW_THRESHOLD, 16'd255);
     read_counter(2, CNT_EXPIRY_DROPS, expired);
     for (int k = 0; k < 64; k++) begin
-      push(2, user_cell(2, 4'b0001, 1'b0, 3'(k % 4), 4'b0000));
+      push(2, user_cell(2, 4'b0001, 1'b0, 3'(k % switch_pkg::DOWNLINK_CHANNELS), 4'b0000));
     end
     for (int k = 0; k < 64; k++) begin
       push(2, user_cell(2, 4'b0010, 1'b0, 3'(k % 4), 4'b0000));

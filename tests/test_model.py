@@ -67,7 +67,13 @@ def test_checker_rejects_a_bad_word():
 )
 def test_classify(bitmap, channel, cell_type, outcome):
     word = model.encode_header(0, bitmap, channel, cell_type, 0x0101)
-    assert model.classify(word).outcome == outcome
+    assert model.classify(word, channels=4).outcome == outcome
+
+
+def test_channel_limit_follows_the_design_package():
+    last = model.DOWNLINK_CHANNELS - 1
+    word = model.encode_header(0, 0x2, last, model.CELL_USER, 0x0101)
+    assert model.classify(word).outcome == "user"
 
 
 def test_corrected_header_is_classified_after_correction():
