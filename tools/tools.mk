@@ -54,10 +54,12 @@ define equivalence_recipe
 endef
 
 # Lint of level $(1)
+# Assertion processes sample a reset synchronously, which Verilator reports as
+# SYNCASYNCNET on nets that also reset flip-flops; that warning is off.
 define lint_recipe
 	@mkdir -p $(BUILD)/lint
 	printf '`verilator_config\nlint_off -file "%s/*"\n' $(SRAM_MODEL_DIR) > $(BUILD)/lint/kit.vlt
-	$(VERILATOR) --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -DFUNCTIONAL \
+	$(VERILATOR) --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-SYNCASYNCNET -DFUNCTIONAL \
 	  --top-module $(1) $(BUILD)/lint/kit.vlt $(SRAM_MODELS) $(CELL_MODELS) $(call design_files,$(1))
 	@echo "lint: $(1) clean"
 endef
