@@ -33,7 +33,7 @@ set pointer_y [expr {$bank0_y + [round_up [expr {$bank_height + 2 * $macro_halo}
 set egress_y [expr {max($pointer_y + [round_up [expr {$pointer_height + $pointer_band}] $row_height], \
                         $bank1_y + [round_up [expr {$bank_height + $bank_row_gap}] $row_height])}]
 set stack_height [round_up [expr {$egress_y + $bank_height + $outer_band_minimum}] $row_height]
-set stack_width [round_up [expr {2 * ($bank_width + $bank_edge_clearance) + $column_gap_minimum}] $site_width]
+set stack_width [round_up [expr {$bank_width + 2 * $bank_edge_clearance + $logic_column_minimum}] $site_width]
 
 # Size the core for the final utilization, but never below the stack
 set core_area [expr {($cell_area * $cell_growth + $macro_area) / ($core_utilization / 100.0)}]
@@ -48,6 +48,8 @@ set core_height [round_up [expr {$core_area / $core_width}] $row_height]
 if {$core_height < $stack_height} {
   puts [format "Core: %.2f um high for the SRAM stack in place of %.2f um" $stack_height $core_height]
   set core_height $stack_height
+  set core_width [expr {max($stack_width, [round_up [expr {$core_area / $core_height}] $site_width])}]
+  puts [format "Core: %.2f um wide to keep the utilization at the stack's height" $core_width]
 }
 puts [format "Core: %.2f x %.2f um, %.1f%% utilization when final" $core_width $core_height \
   [expr {100.0 * ($cell_area * $cell_growth + $macro_area) / ($core_width * $core_height)}]]

@@ -6,8 +6,9 @@
 # standard cells and macros fill 52% of it on the final layout:
 #
 #   core area = (cell area with scan flops * cell_growth + macro area) / 0.52
-#   width     = sqrt(core area * core_aspect), but at least the bank columns
-#   height    = core area / width, but at least the SRAM stack
+#   width     = sqrt(core area * core_aspect), but at least one bank and a logic column
+#   height    = core area / width, but at least the SRAM stack, and where the stack
+#               sets the height the width is taken again as core area / height
 #
 # Widths are rounded up to whole sites (0.48 um) and heights to whole rows
 # (3.78 um). The four SRAMs take 478,434 um2. The tree, hold buffers and
@@ -15,10 +16,10 @@
 # of 1.18. The plan's 1,640 x 930 um core at 52% leaves 315,000 um2 for the
 # final cells, about 15,000 cells.
 #
-# The bank columns need 2 x (784.48 + 20) + 31 = 1,640.16 um. The stack is
-# the spine band, three bank rows with bands of 90 um between them and an
-# outer band of at least 100 um, 937.44 um after rounding. A smaller netlist
-# therefore gets this core at a lower utilization.
+# The stack is the spine band, three bank rows with bands of 90 um between
+# them and an outer band of at least 100 um, 937.44 um after rounding. The
+# banks alternate between the west and east sides, so they may overlap in x,
+# and every row keeps a logic column of at least 300 um beside its bank.
 set core_utilization 52
 set cell_growth 1.18
 set core_aspect [expr {1640.0 / 930.0}]
@@ -51,7 +52,7 @@ set outer_band_minimum 100
 # up the die edge squeeze past the banks. Bands of 30 um overflowed global
 # routing at the bank corners; bands of 90 um and channels of 20 um along the
 # die edges cleared it.
-set column_gap_minimum 31
+set logic_column_minimum 300
 set bank_row_gap 90
 set bank_edge_clearance 20
 set macro_orientations {R0 MX}
