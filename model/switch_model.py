@@ -168,12 +168,14 @@ def classify(word, channels=DOWNLINK_CHANNELS):
         return Verdict("uncorrectable", False, word)
     corrected = status == "corrected"
     header = Header.unpack(fixed)
+    if header.cell_type == CELL_RESERVED:
+        return Verdict("invalid", corrected, fixed)
     if header.cell_type == CELL_IDLE:
         return Verdict("idle", corrected, fixed)
-    if header.bitmap == 0 or header.channel >= channels or header.cell_type == CELL_RESERVED:
-        return Verdict("invalid", corrected, fixed)
     if header.cell_type == CELL_SIGNALING:
         return Verdict("signaling", corrected, fixed)
+    if header.bitmap == 0 or header.channel >= channels:
+        return Verdict("invalid", corrected, fixed)
     return Verdict("user", corrected, fixed)
 
 

@@ -130,14 +130,17 @@ package switch_tb_pkg;
     if (status == 2) begin
       return OUTCOME_UNCORRECTABLE;
     end
+    if (fixed[23:22] == TYPE_RESERVED) begin
+      return OUTCOME_INVALID;
+    end
     if (fixed[23:22] == TYPE_IDLE) begin
       return OUTCOME_IDLE;
     end
-    if (fixed[30:27] == 4'd0 || fixed[26:24] >= 3'd4 || fixed[23:22] == TYPE_RESERVED) begin
-      return OUTCOME_INVALID;
-    end
     if (fixed[23:22] == TYPE_SIGNALING) begin
       return OUTCOME_SIGNALING;
+    end
+    if (fixed[30:27] == 4'd0 || int'(fixed[26:24]) >= switch_pkg::DOWNLINK_CHANNELS) begin
+      return OUTCOME_INVALID;
     end
     return OUTCOME_USER;
   endfunction
