@@ -58,7 +58,8 @@ set_output_delay {*}$controller_clock -min 0.0 $register_out
 
 # Scan chains
 # Chains 0 to 18 shift on clk and chain 19 on ctl_clk. They have no budget of their own, so they
-# take the demodulator's.
+# take the demodulator's. The partitions' chains reach the southwest corner over up to 3 mm, and
+# that wire is buffered to meet this budget rather than given a longer one.
 set switch_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
   scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]
   scan_in[15] scan_in[16] scan_in[17] scan_in[18]}]

@@ -1,4 +1,4 @@
-# Layout flow through detailed placement
+# Layout flow through global routing
 
 LAYOUT_ROOT ?= $(or $(BUILD),build)
 LAYOUT_THREADS ?= $(or $(THREADS),4)
@@ -26,12 +26,18 @@ define run_layout_step
 endef
 
 # Stage rules of one level
+#   $(1) level, $(2) partition views, $(3) extra environment, $(4) extra check options
+#
+# A level with partitions synthesizes again before its floorplan. Its netlist was
+# made with the views that existed when make started, and the views may have been
+# rebuilt since.
 define layout_level
 $(1)_LAYOUT := $(LAYOUT_ROOT)/$(1)/layout
 $(1)_SETTINGS := flow/$(1)/settings.tcl $(LAYOUT_COMMON)
 
 $$($(1)_LAYOUT)/1_floorplan.odb: $(LAYOUT_NETLIST_$(1)) $(LAYOUT_SDC_$(1)) flow/floorplan.tcl \
     flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl $$($(1)_SETTINGS) $(2)
+	$(if $(2),$$(MAKE) --no-print-directory synth-$(1))
 	$$(call run_layout_step,$(1),floorplan,1_floorplan,$(3))
 
 $$($(1)_LAYOUT)/2_scan.odb: $$($(1)_LAYOUT)/1_floorplan.odb flow/scan_swap.tcl $$($(1)_SETTINGS)
@@ -47,16 +53,25 @@ $$($(1)_LAYOUT)/4_global.odb: $$($(1)_LAYOUT)/3_grid.odb flow/global_place.tcl f
 $$($(1)_LAYOUT)/5_detail.odb: $$($(1)_LAYOUT)/4_global.odb flow/detail_place.tcl $(LAYOUT_SDC_$(1)) $$($(1)_SETTINGS)
 	$$(call run_layout_step,$(1),detail_place,5_detail,$(3))
 
+$$($(1)_LAYOUT)/6_clock.odb: $$($(1)_LAYOUT)/5_detail.odb flow/clock_tree.tcl $(LAYOUT_SDC_$(1)) $$($(1)_SETTINGS)
+	$$(call run_layout_step,$(1),clock_tree,6_clock,$(3))
+
+$$($(1)_LAYOUT)/7_route.odb: $$($(1)_LAYOUT)/6_clock.odb flow/global_route.tcl $(LAYOUT_SDC_$(1)) $$($(1)_SETTINGS)
+	$$(call run_layout_step,$(1),global_route,7_route,$(3))
+
 $$($(1)_LAYOUT)/$(1).png: $$($(1)_LAYOUT)/5_detail.odb flow/picture.tcl
 	rm -f $$@
 	LEVEL=$(1) LAYOUT_DIR=$$($(1)_LAYOUT) $(3) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_init flow/picture.tcl 2>&1 | tee $$($(1)_LAYOUT)/logs/picture.log
 	@test -s $$@
 
-.PHONY: floorplan-$(1) global-place-$(1) place-$(1) route-estimate-$(1) check-global-$(1) check-floorplan-$(1)
+.PHONY: floorplan-$(1) global-place-$(1) place-$(1) clock-$(1) global-route-$(1) route-estimate-$(1) \
+  check-global-$(1) check-floorplan-$(1)
 floorplan-$(1): $$($(1)_LAYOUT)/3_grid.odb
 global-place-$(1): $$($(1)_LAYOUT)/4_global.odb
 place-$(1): $$($(1)_LAYOUT)/5_detail.odb $$($(1)_LAYOUT)/$(1).png
+clock-$(1): $$($(1)_LAYOUT)/6_clock.odb
+global-route-$(1): $$($(1)_LAYOUT)/7_route.odb
 route-estimate-$(1): $$($(1)_LAYOUT)/5_detail.odb flow/route_estimate.tcl
 	$$(call run_layout_step,$(1),route_estimate,route_estimate,$(3))
 

@@ -10,16 +10,25 @@ source $flow_dir/kit.tcl
 source $flow_dir/$level/settings.tcl
 set_thread_count $::env(THREADS)
 
-# Read the Liberty views of one corner
-proc read_libraries {corner} {
+# Read the Liberty views of one corner, or of several as named corners
+proc read_libraries {corners} {
   global kit_dir cell_libraries sram_library_suffix macro_masters
-  read_liberty $kit_dir/[dict get $cell_libraries $corner]
-  foreach master $macro_masters {
-    read_liberty $kit_dir/sg13g2_sram/lib/$master[dict get $sram_library_suffix $corner]
+  set corner_option {}
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  if {[info exists ::env(PARTITION_VIEWS)]} {
-    foreach partition $::partition_masters {
-      read_liberty $::env(PARTITION_VIEWS)/${partition}_$corner.lib
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      set corner_option [list -corner $corner]
+    }
+    read_liberty {*}$corner_option $kit_dir/[dict get $cell_libraries $corner]
+    foreach master $macro_masters {
+      read_liberty {*}$corner_option $kit_dir/sg13g2_sram/lib/$master[dict get $sram_library_suffix $corner]
+    }
+    if {[info exists ::env(PARTITION_VIEWS)]} {
+      foreach partition $::partition_masters {
+        read_liberty {*}$corner_option $::env(PARTITION_VIEWS)/${partition}_$corner.lib
+      }
     }
   }
 }
@@ -55,9 +64,9 @@ proc read_constraints {sdc_file} {
 }
 
 # Open the database of an earlier stage
-proc read_stage {stage} {
+proc read_stage {stage {corners slow}} {
   global layout_dir
-  read_libraries slow
+  read_libraries $corners
   read_db $layout_dir/$stage.odb
   set_dont_use $::dont_use_cells
 }
@@ -70,16 +79,19 @@ proc write_stage {stage} {
   puts "Saved $layout_dir/$stage.odb"
 }
 
-# Report setup timing at the slow corner
-proc report_stage_timing {stage} {
+# Report setup and hold timing on wires estimated from placement or global routes
+proc report_stage_timing {stage {wires placement}} {
   global report_dir
-  estimate_parasitics -placement
+  estimate_parasitics -$wires
   report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout cap slew} -digits 3 > $report_dir/${stage}_paths.rpt
+  report_checks -path_delay min -group_path_count 20 -sort_by_slack -fields {fanout cap slew} -digits 3 > $report_dir/${stage}_hold_paths.rpt
   report_worst_slack -max -digits 3 > $report_dir/${stage}_wns.rpt
   report_tns -max -digits 3 >> $report_dir/${stage}_wns.rpt
+  report_worst_slack -min -digits 3 >> $report_dir/${stage}_wns.rpt
   set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-  puts [format "Timing at %s: WNS %.3f ns, TNS %.3f ns" $stage $wns $tns]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "Timing at %s: WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $stage $wns $tns $hold]
 }
 
 # Sum the cell and macro areas of the placed design

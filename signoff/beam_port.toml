@@ -51,6 +51,18 @@ modes = ["func"]
 input_ns = [0.0, 4.4]
 output_ns = [0.0, 4.4]
 
+# Scan ports are timed like the spine ports in func mode, because the last flop of a
+# chain also drives its scan_out pin there.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 7.68]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 7.48]
+
 # Ports to the spine keep 1.0 ns from an input pin to setup and 1.2 ns from the clock to an output pin.
 [[timing.port]]
 name = "xbar_*"

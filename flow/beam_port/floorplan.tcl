@@ -33,7 +33,7 @@ set pointer_y [expr {$bank0_y + [round_up [expr {$bank_height + 2 * $macro_halo}
 set egress_y [expr {max($pointer_y + [round_up [expr {$pointer_height + $pointer_band}] $row_height], \
                         $bank1_y + [round_up [expr {$bank_height + $bank_row_gap}] $row_height])}]
 set stack_height [round_up [expr {$egress_y + $bank_height + $outer_band_minimum}] $row_height]
-set stack_width [round_up [expr {$bank_width + 2 * $bank_edge_clearance + $logic_column_minimum}] $site_width]
+set stack_width [round_up [expr {$bank_width + $west_channel + $bank_edge_clearance + $logic_column_minimum}] $site_width]
 
 # Size the core for the final utilization, but never below the stack
 set core_area [expr {($cell_area * $cell_growth + $macro_area) / ($core_utilization / 100.0)}]
@@ -71,7 +71,7 @@ set egress_buffer [find_macro $bank_master $egress_buffer_pattern]
 set pointer_ram [find_macro $pointer_master $pointer_ram_pattern]
 
 # Put the banks in alternating columns and PR in the middle of the west side
-set west [expr {$margin_x + [round_up $bank_edge_clearance $site_width]}]
+set west [expr {$margin_x + [round_up $west_channel $site_width]}]
 set east [expr {$margin_x + [round_down [expr {$core_width - $bank_width - $bank_edge_clearance}] $site_width]}]
 set pointer_x [expr {$west + [round_down [expr {($east - $macro_halo - $west - $pointer_width) / 2}] $site_width]}]
 foreach name {bank0_y bank1_y pointer_y egress_y} {

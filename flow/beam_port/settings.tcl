@@ -17,7 +17,7 @@
 # final cells, about 15,000 cells.
 #
 # The stack is the spine band, three bank rows with bands of 90 um between
-# them and an outer band of at least 100 um, 937.44 um after rounding. The
+# them and an outer band of at least 100 um, 982.80 um after rounding. The
 # banks alternate between the west and east sides, so they may overlap in x,
 # and every row keeps a logic column of at least 300 um beside its bank.
 set core_utilization 52
@@ -43,7 +43,12 @@ set partition_masters {}
 # between IB0 and ES, mirrored so that its pins face the band below ES.
 set macro_halo 30
 set row_cut_halo [list $macro_halo $macro_halo]
-set spine_band 75.6
+
+# The spine band carries every wire from the pins under IB0 to the logic column
+# east of it. At 75.6 um it overflowed global routing at IB0's east end, and
+# at 102.06 um it still did once the clock tree and repair buffers were in, so
+# it has 32 rows.
+set spine_band 120.96
 set pointer_band 100
 set outer_band_minimum 100
 
@@ -51,10 +56,13 @@ set outer_band_minimum 100
 # the rows above turns in the bands between the bank rows, and wires that run
 # up the die edge squeeze past the banks. Bands of 30 um overflowed global
 # routing at the bank corners; bands of 90 um and channels of 20 um along the
-# die edges cleared it.
+# die edges cleared it. The crossbar receive data climbs from the spine band
+# to ES past the west side of IB0, which overflowed a 20 um channel there, so
+# the west banks keep 50 um from the edge.
 set logic_column_minimum 300
 set bank_row_gap 90
 set bank_edge_clearance 20
+set west_channel 50
 set macro_orientations {R0 MX}
 
 # Pins
@@ -90,3 +98,16 @@ set synchronizer_first_stage {*stage1*}
 
 # Placement
 set place_density 0.60
+
+# Clock tree
+#
+# Leaves take at most eight sinks, the kit's fanout limit, and the skew is held
+# to the partition's arrival window of 0.3 ns.
+set clock_cluster_size 8
+set clock_max_skew 0.3
+
+# Timing repair
+#
+# The SRAMs' hold times reach about 1.1 ns at the slow corner and grow with the
+# slew at their pins, so hold is repaired to 0.1 ns of slack.
+set hold_margin 0.1

@@ -4,8 +4,8 @@
 #
 # The die is built around the partition's outline: two partitions side by side
 # with a channel between them and rows along the die edges, and two above the
-# spine with two below it. The placed 1,649.76 x 945 um partition gives a die
-# of 3,430.08 x 2,211.30 um (1.55:1).
+# spine with two below it. The placed 1,460.16 x 990.36 um partition gives a die
+# of 3,050.88 x 2,302.02 um (1.33:1).
 set edge_rows 30.24
 
 # The clocks, resets, register port and scan enter at the southwest corner
