@@ -387,7 +387,6 @@ module cell_switch
   switch_allocator u_allocator (
     .clk              (clk),
     .rst_n            (top_rst_n),
-    .scan_en          (scan_en),
     .frame_start      (frame_start),
     .allocator_enable (allocator_enable),
     .request_table    (request_table),

@@ -44,7 +44,6 @@ module egress_read_buffer (
 
   logic        read_edge;
   logic        read_arriving;
-  logic        pin_clk;
   logic        pin_valid;
   logic [63:0] pin_data;
 
@@ -84,16 +83,12 @@ module egress_read_buffer (
     end
   end
 
-  // register read data at the SRAM pins
-  clock_gate u_pin_gate (
-    .clk       (clk),
-    .enable    (read_arriving),
-    .scan_en   (scan_en),
-    .gated_clk (pin_clk)
-  );
-
-  always_ff @(posedge pin_clk) begin
-    pin_data <= read_data;
+  // Register the read data at the SRAM pins on the SRAM's own clock, not a gated
+  // one, so that zero-delay simulation cannot see the new output at the edge that reads it.
+  always_ff @(posedge clk) begin
+    if (read_arriving) begin
+      pin_data <= read_data;
+    end
   end
 
   // pick the oldest word waiting

@@ -66,7 +66,6 @@ module port_ingress_buffer
   end
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-    logic        gated_clk;
     logic [63:0] pin_data;
 
     assign bank_read[bank] = read_valid & (read_bank == 1'(bank));
@@ -90,15 +89,12 @@ module port_ingress_buffer
       end
     end
 
-    clock_gate u_pin_gate (
-      .clk       (clk),
-      .enable    (read_issued[bank]),
-      .scan_en   (scan_en),
-      .gated_clk (gated_clk)
-    );
-
-    always_ff @(posedge gated_clk) begin
-      pin_data <= read_data[bank];
+    // Register the read data on the SRAM's own clock, not a gated one, so that
+    // zero-delay simulation cannot see the new output at the edge that reads it.
+    always_ff @(posedge clk) begin
+      if (read_issued[bank]) begin
+        pin_data <= read_data[bank];
+      end
     end
 
     assign bank_data[bank] = pin_data;

@@ -5,7 +5,6 @@ module switch_allocator
 (
   input  logic                            clk,
   input  logic                            rst_n,
-  input  logic                            scan_en,
   input  logic                            frame_start,
   input  logic                            allocator_enable,
   input  logic [PORTS*PORTS*CLASSES*8-1:0] request_table,
@@ -182,26 +181,20 @@ module switch_allocator
   // Charge the first choice in step 2 and the second in step 3
   assign update_choice = step[0] ? second_choice : first_choice;
 
+  // The pool stays on the ungated clock: it loads on the timer's frame_start, and a
+  // gated copy let zero-delay simulation of the read netlist see frame_start already low.
   for (genvar e = 0; e < ENTRIES; e++) begin : pool
     logic       hit;
-    logic       pool_clk;
     logic [7:0] slots;
 
     assign hit = update && work_output == 2'((e / 2) % PORTS) && update_choice[2 * (e / 8) + e % 2];
 
-    clock_gate u_gate (
-      .clk       (clk),
-      .enable    (frame_start | hit),
-      .scan_en   (scan_en),
-      .gated_clk (pool_clk)
-    );
-
-    always_ff @(posedge pool_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         slots <= '0;
       end else if (frame_start) begin
         slots <= allocator_enable ? request_table[8*e +: 8] : 8'd0;
-      end else begin
+      end else if (hit) begin
         slots <= slots - 8'd1;
       end
     end

@@ -43,7 +43,6 @@ module switch_plan_store
 
   logic             read_select;
   logic             read_valid;
-  logic [1:0]       capture_clk;
   logic [1:0][15:0] captured;
 
   assign shadow_select = ~active_select;
@@ -118,15 +117,12 @@ module switch_plan_store
   for (genvar i = 0; i < 2; i++) begin : capture
     logic [15:0] word;
 
-    clock_gate u_gate (
-      .clk       (clk),
-      .enable    (slot_cycle == 3'd2 && read_select == 1'(i)),
-      .scan_en   (scan_en),
-      .gated_clk (capture_clk[i])
-    );
-
-    always_ff @(posedge capture_clk[i]) begin
-      word <= memory_read_data[i];
+    // Capture on the SRAM's own clock, not a gated one, so that zero-delay
+    // simulation cannot see the new output at the edge that reads it.
+    always_ff @(posedge clk) begin
+      if (slot_cycle == 3'd2 && read_select == 1'(i)) begin
+        word <= memory_read_data[i];
+      end
     end
 
     assign captured[i] = word;
