@@ -162,8 +162,8 @@ Each fix is part of the *Specification* and, where it shows at the ports, of the
      - A buffer restart overwrites the cell that is being sent to the modulator.
      - serious
      - The egress keeps ``egress_xoff[0]`` raised and its allocation counter stopped
-       until the last word of the departing cell has been read from ES. The ingress side
-       restarts without waiting.
+       until the last word of the departing cell has been read from ES, and the whole
+       buffer manager restarts once it has.
      - ``test=pointer``, with the modulator stalled in mid-cell
    * - 19 (second reading)
      - Reservations three slots apart cut an output to two thirds of its rate and leave
@@ -180,10 +180,27 @@ Each fix is part of the *Specification* and, where it shows at the ports, of the
        in assertion and release, and the read-data registers on both sides have no
        reset.
      - ``test=register``
+   * - 21 (found in unit tests)
+     - A reserved queue whose head is a multicast cell is granted another output of
+       that cell in slot t-1. The queue is then barred in slot t, or the head's residual
+       bitmap no longer holds the reserved output, and the reservation of slot t is
+       lost.
+     - minor
+     - None yet. The look-ahead rule protects the output, not the queue. Unicast
+       reservations are served in full.
+     - Open. ``test=reservation`` uses unicast queues only.
+   * - 22 (found in unit tests)
+     - Requests that fill one parity of an output or a source to 124 or 128 slots. The
+       allocator gives a tie to the lowest source, and 1 to 12 slots of such tables
+       were left unserved in trials of 100 random tables.
+     - minor
+     - None yet. Tables that leave 16 slots of a parity spare were served in full in
+       every trial. The *Interface* states the limit.
+     - Open. No bench run fills a parity.
 
 The bench runs are runs of the top-level testbench, named by their ``test`` plusarg.
-None of them had been run against the RTL when this table was written, and none of the
-other checks named above had been run either.
+All of them pass on the RTL in the sign-off bench check.
+The checks marked "not yet run" belong to the layout stages that follow placement.
 A run that fails stays in this table as a miss until it passes.
 
 The review also recomputed these points and found them sound: the ingress bank
