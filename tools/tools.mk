@@ -113,3 +113,16 @@ signoff_lock_recipe = $(SIGNOFF) lock
 
 # Model tests
 model_test_recipe = $(PYTHON) -m pytest -q tests
+
+# Simulation of bench $(1) with files $(2) and options $(3), logged to $(CHECKS_DIR)/$(4).log
+# A run passes when it exits with 0 and its last line ends in PASS.
+define check_simulation
+	@mkdir -p $(CHECKS_DIR)
+	@echo "checks: simulating $(1), log $(CHECKS_DIR)/$(4).log"
+	@if $(SIMULATOR) sim -DFUNCTIONAL --top $(1) --threads $(THREADS) --seed 1 $(3) $(2) 2>&1 \
+	    | tee $(CHECKS_DIR)/$(4).log; then status=0; else status=$$?; fi; \
+	if [ $$status -ne 0 ] || ! tail -n 1 $(CHECKS_DIR)/$(4).log | grep -q ' PASS$$'; then \
+	  echo "checks: $(4) failed (exit $$status)"; exit 1; \
+	fi; \
+	echo "checks: $(4) passed"
+endef
