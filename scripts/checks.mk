@@ -1,0 +1,131 @@
+# Project checks outside sign-off
+
+CHECKS_DIR := $(BUILD)/checks
+STDCELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+RTL_FILES = $(call design_files,cell_switch)
+
+# Run $(1) on a bad input, which must fail with a log that matches every pattern of $(2).
+define expect_failure
+	@mkdir -p $(CHECKS_DIR)
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1) 2>&1 | tee $(CHECKS_DIR)/$(1).case.log; then \
+	  echo "checks: $(1) passed a bad input"; exit 1; \
+	fi; \
+	for pattern in $(2); do \
+	  if ! grep -q -e "$$pattern" $(CHECKS_DIR)/$(1).case.log; then \
+	    echo "checks: $(1) failed, but not with '$$pattern', see $(CHECKS_DIR)/$(1).case.log"; exit 1; \
+	  fi; \
+	done; \
+	echo "checks: $(1) failed on the bad input, as it must"
+endef
+
+.PHONY: own-checks own-check-cases xcheck-rtl xcheck-netlist scan-beam_port scan-cell_switch transfer-bound \
+  targets-beam_port targets-cell_switch ir-sum xcheck-case scan-case transfer-case targets-case ir-sum-case \
+  xcheck-unreset scan-cut transfer-tight targets-bad ir-sum-high
+
+own-checks: xcheck-rtl xcheck-netlist scan-beam_port scan-cell_switch transfer-bound targets-beam_port \
+  targets-cell_switch ir-sum
+own-check-cases: xcheck-case scan-case transfer-case targets-case ir-sum-case
+
+# Four-state reset check on the RTL and on the synthesized netlists
+XCHECK_NETLISTS ?= $(BUILD)/beam_port/synth/beam_port.v $(BUILD)/cell_switch/synth/cell_switch.v
+
+xcheck-rtl:
+	$(call check_simulation,reset_xcheck_tb,$(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) \
+	  tests/reset_xcheck_tb.sv,,xcheck_rtl)
+
+xcheck-netlist: $(XCHECK_NETLISTS)
+	$(call check_simulation,reset_xcheck_tb,$(STDCELL_MODELS) $(SRAM_MODELS) $^ \
+	  tests/reset_xcheck_tb.sv,-nospecify,xcheck_netlist)
+
+# Bad input: the RTL with the reset of the egress word stage's valid taken out
+UNRESET_DIR := $(CHECKS_DIR)/unreset
+
+xcheck-unreset:
+	rm -rf $(UNRESET_DIR)
+	mkdir -p $(UNRESET_DIR)
+	cp -r rtl $(UNRESET_DIR)/rtl
+	patch -d $(UNRESET_DIR) -p1 --no-backup-if-mismatch < tests/cases/unreset_word_valid.patch
+	$(call check_simulation,reset_xcheck_tb,$(SRAM_MODELS) $(CELL_MODELS) $(addprefix $(UNRESET_DIR)/,$(RTL_FILES)) \
+	  tests/reset_xcheck_tb.sv,,xcheck_unreset)
+
+xcheck-case:
+	$(call expect_failure,xcheck-unreset,'XCHECK FAIL' 'mod0_valid is x')
+
+# Scan shift through every chain of the placed netlists
+SCAN_LAYOUT_beam_port := $(BUILD)/beam_port/layout
+SCAN_LAYOUT_cell_switch := $(BUILD)/cell_switch/layout
+SCAN_NETLIST_beam_port ?= $(SCAN_LAYOUT_beam_port)/4_global.v
+
+$(CHECKS_DIR)/scan_beam_port.args: $(SCAN_LAYOUT_beam_port)/4_global.odb
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/scan_lengths.py --level beam_port --log $(SCAN_LAYOUT_beam_port)/logs/4_global.log --output $@
+
+$(CHECKS_DIR)/scan_cell_switch.args: $(SCAN_LAYOUT_cell_switch)/4_global.odb $(SCAN_LAYOUT_beam_port)/4_global.odb
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/scan_lengths.py --level cell_switch --log $(SCAN_LAYOUT_cell_switch)/logs/4_global.log \
+	  --partition-log $(SCAN_LAYOUT_beam_port)/logs/4_global.log --output $@
+
+scan-beam_port: $(CHECKS_DIR)/scan_beam_port.args
+	$(call check_simulation,scan_shift_tb,$(STDCELL_MODELS) $(SRAM_MODELS) $(SCAN_NETLIST_beam_port) \
+	  tests/scan_shift_tb.sv,-nospecify $$(cat $<),scan_beam_port)
+
+scan-cell_switch: $(CHECKS_DIR)/scan_cell_switch.args
+	$(call check_simulation,scan_shift_tb,$(STDCELL_MODELS) $(SRAM_MODELS) $(SCAN_NETLIST_beam_port) \
+	  $(SCAN_LAYOUT_cell_switch)/4_global.v tests/scan_shift_tb.sv,-nospecify -G CHAINS=20 $$(cat $<),scan_cell_switch)
+
+# Bad input: the partition's netlist with one chain link cut, against the flow's chain lengths
+scan-cut: $(CHECKS_DIR)/scan_beam_port.args
+	$(PYTHON) tests/cases/make_cut_chain.py $(SCAN_NETLIST_beam_port) $(CHECKS_DIR)/cut_chain.v
+	$(call check_simulation,scan_shift_tb,$(STDCELL_MODELS) $(SRAM_MODELS) $(CHECKS_DIR)/cut_chain.v \
+	  tests/scan_shift_tb.sv,-nospecify $$(cat $<),scan_cut)
+
+scan-case:
+	$(call expect_failure,scan-cut,'SCAN FAIL' 'scan: chain [0-9]* failed')
+
+# Transfer from an ingress SRAM read to the egress SRAM write, 7 cycles at most
+TRANSFER_FILES = $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) tb/switch_tb_pkg.sv tests/transfer_bound_tb.sv
+
+transfer-bound:
+	$(call check_simulation,transfer_bound_tb,$(TRANSFER_FILES),+limit=7,transfer_bound)
+
+# Bad input: a bound of 4 cycles, below the 5 that the design takes
+transfer-tight:
+	$(call check_simulation,transfer_bound_tb,$(TRANSFER_FILES),+limit=4,transfer_tight)
+
+TRANSFER_CASE_PATTERNS := 'TRANSFER FAIL' '5 cycles, bound 4'
+
+transfer-case:
+	$(call expect_failure,transfer-tight,$(TRANSFER_CASE_PATTERNS))
+
+# Outline, channels and hold-buffer share of the placed levels
+TARGETS_STAGE_beam_port ?= 7_route
+TARGETS_STAGE_cell_switch ?= 5_detail
+
+targets-beam_port: $(BUILD)/beam_port/layout/$(TARGETS_STAGE_beam_port).odb
+	$(PYTHON) scripts/check_targets.py --level beam_port --def $(<:.odb=.def)
+
+targets-cell_switch: $(BUILD)/cell_switch/layout/$(TARGETS_STAGE_cell_switch).odb $(BUILD)/beam_port/views/beam_port.lef
+	$(PYTHON) scripts/check_targets.py --level cell_switch --def $(<:.odb=.def) \
+	  --partition-lef $(BUILD)/beam_port/views/beam_port.lef
+
+# Bad input: a 1.24:1 die, two plain channels over 40 um and mostly hold buffers
+targets-bad:
+	$(PYTHON) scripts/check_targets.py --level cell_switch --def tests/cases/bad_targets.def \
+	  --partition-lef tests/cases/bad_targets_partition.lef
+
+targets-case:
+	$(call expect_failure,targets-bad,'FAIL outline' 'FAIL channel u_port0 u_port1' 'FAIL channel u_port3 u_port1' \
+	  'FAIL hold buffers')
+
+# Static IR drop of both levels from their sign-off reports, 3% at most together
+IR_REPORTS ?= $(BUILD)/signoff/beam_port/report.json $(BUILD)/signoff/cell_switch/report.json
+
+ir-sum:
+	$(PYTHON) scripts/sum_ir_drop.py $(IR_REPORTS)
+
+# Bad input: 1.4% and 1.8%
+ir-sum-high:
+	$(PYTHON) scripts/sum_ir_drop.py tests/cases/ir_high_beam_port.json tests/cases/ir_high_cell_switch.json
+
+ir-sum-case:
+	$(call expect_failure,ir-sum-high,'FAIL ir drop: 1.400 + 1.800 = 3.200%')
