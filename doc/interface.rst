@@ -20,7 +20,7 @@ Bits         Field                Use
 ===========  ===================  =====================================================
 31           priority             1 is the high class, 0 the low class
 30:27        destination bitmap   bit 27 is beam 0, bit 30 is beam 3
-26:24        downlink channel     must be below ``DOWNLINK_CHANNELS`` (4)
+26:24        downlink channel     must be below ``DOWNLINK_CHANNELS`` (8)
 23:22        cell type            0 user, 1 signaling, 2 idle, 3 reserved
 21:6         connection label     carried, not interpreted
 5:0          check bits           SEC-DED code over bits 31:6

@@ -281,10 +281,10 @@ It takes the high class first and goes round the channels within a class.
 
 ``DOWNLINK_CHANNELS`` sets the number of egress queues and counters, and the throughput
 does not depend on it.
-It is planned as 4 and accepted from 2 to 8.
-It lives in the design package, so that no instance overrides a parameter, and it is
-fixed at the first synthesis at the value that brings the partition nearest 15,000
-cells.
+It was planned as 4 and is accepted from 2 to 8.
+It lives in the design package, so that no instance overrides a parameter.
+The first synthesis set it to 8, the value that brings the partition nearest its
+estimate of 15,000 cells (see Cell counts).
 
 Read buffer
 ~~~~~~~~~~~
@@ -706,38 +706,52 @@ Sizes and margins
 Cell counts
 ~~~~~~~~~~~
 
-=========================  ===============  ======  ======================
-Level                      Cells, estimate  Copies  Cells, first synthesis
-=========================  ===============  ======  ======================
-``beam_port``              15,000           4       not yet synthesized
-``cell_switch`` own logic  14,000           1       not yet synthesized
-total                      74,000                   not yet synthesized
-=========================  ===============  ======  ======================
+=========================  ===============  ======  ==================  ==================
+Level                      Cells, estimate  Copies  Synthesis, 4 chan.  Synthesis, 8 chan.
+=========================  ===============  ======  ==================  ==================
+``beam_port``              15,000           4       8,650               10,649
+``cell_switch`` own logic  14,000           1       8,345               8,487
+total                      74,000                   42,945              51,083
+=========================  ===============  ======  ==================  ==================
 
-The sizes below rest on these estimates and on an average cell area of about 21 um²,
-scan flops included.
-Both are to be replaced by the first synthesis figures.
+The counts include buffers and tie cells and come from the synthesis script under
+tools/ at the slow corner.
+The partition came out well below its estimate with the planned four downlink channels,
+so ``DOWNLINK_CHANNELS`` was set to 8, the largest accepted value, which is nearest the
+estimate.
+No logic was added to reach a size, and the planned sizes are corrected to the counts
+above: about 10,700 cells per partition and 8,500 for the top.
+Placement adds scan flop growth, repair buffers, the clock tree and hold buffers, which
+took the partition to 10,917 placed cells in run p2 and to about 12,000 after the clock
+tree and hold repair in run bp4 (see the run records).
 
 Partition and die
 ~~~~~~~~~~~~~~~~~
 
 In the kit's LEF the 512x64 is 784.48 x 191.34 um (150,102 um²) and the 256x16 is
 236.8 x 118.78 um (28,127 um²).
-The macros of one partition take 3 x 150,102 + 28,127 = 478,433 um², and its standard
-cells about 15,000 x 21 = 315,000 um².
-Utilization is 52%, counted as standard cells and macros over the partition core, so
-the core needs (478,433 + 315,000) / 0.52 = 1,525,833 um².
-The width follows from the SRAM rows, where 784.48 um of SRAM, about 830 um of logic
-beside it and about 25 um of halos give 1,640 um.
-The height is 1,525,833 / 1,640 = 930 um, of which the three 512x64 rows take 574 um.
+The macros of one partition take 3 x 150,102 + 28,127 = 478,433 um².
+The synthesized standard cells take 192,136 um², and scan flops, the clock tree, repair
+and hold buffers add about 18%, so the final cells take about 227,000 um².
+Utilization is 52%, counted as standard cells and macros over the partition core, so the
+core needs (478,433 + 227,000) / 0.52 = 1,357,000 um².
 
-The die width is two partitions, the channel and two edge rows,
-2 x 1,640 + 40 + 2 x 30 = 3,380 um.
-The height is two partitions, the spine and two edge rows,
-2 x 930 + 260 + 2 x 30 = 2,180 um, which gives 1.55:1.
-The spine between the edge rows has 3,320 x 260 = 863,200 um².
-The top's logic (14,000 x 21 = 294,000 um²) and plan SRAMs (2 x 28,127 um²) fill 41%
-of it, and the rest carries the crossbar wiring and repeaters.
+The height is set by the SRAM stack: a spine band for the crossbar and planner
+registers, the three 512x64 rows with routing bands between them, and an outer band for
+the modem logic, about 983 um in run bp4.
+The width then follows from the area, 1,357,000 / 983 = 1,380 um for this estimate.
+The layout flow computes both from the synthesized netlist at the floorplan stage, and
+run bp4 gave a core of 1,450.56 x 982.80 um.
+Each row keeps 600 to 650 um of logic width beside its bank.
+
+The die width is two partitions, the channel and two edge rows, and the height is two
+partitions, the spine and two edge rows.
+With the partitions of run bp4 this gives 3,050.88 x 2,302.02 um in run cs3, or 1.33:1,
+which misses the required outline of about 1.5:1 because the partitions are smaller and
+taller than planned.
+This is an open item in the sign-off pending list until the floorplan is reworked.
+The spine holds the top's logic (139,140 um² at synthesis) and the two plan SRAMs
+(2 x 28,127 um²) and carries the crossbar wiring.
 
 SRAM read slack
 ~~~~~~~~~~~~~~~

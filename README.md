@@ -1,0 +1,100 @@
+# Gaur-PSW four-beam cell switch
+
+The switch is the routing matrix of a regenerative payload for a four-beam satellite:
+four beam port partitions (`beam_port`) take 64-byte cells from their demodulators,
+correct the header, queue cells in eight virtual output queues, and hand them over a
+4x4 64-bit crossbar in the top (`cell_switch`) to the egress buffer of the destination
+beam, which drains them to its modulator.
+The top also holds the slot planner, the bandwidth-on-demand allocator that rebuilds a
+256-slot reservation plan every 2,048-cycle frame, and a register port on the
+controller's clock.
+The design is in IHP SG13G2 at 115.2 MHz (8.68 ns), with 18 SRAMs: four in each
+partition and the two plan SRAMs in the top.
+
+![Top-level placement, run cs3](runs/cs3_cell_switch.png)
+
+The picture shows run cs3: the four partitions in the quadrants, the south pair
+mirrored, and the spine with the top's logic and the two plan SRAMs at its west end.
+
+**Status: not signed off.** Both levels are placed at full size on the designed
+floorplan, and the partition is through clock tree synthesis and global routing.
+No level has been routed in detail or taken through a whole sign-off run yet.
+The open items are listed in `signoff/pending`, and the figures below name the run that
+made each of them (see `runs/runs.rst`).
+
+## Targets and results
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Clock, setup at slow corner, 5% OCV, 0.26 ns uncertainty | 8.68 ns, WNS >= 0 | partition +0.153 ns placed, -0.031 ns after global routing; top +0.300 ns placed | runs bp4, bp5, cs3 |
+| Hold, slow and fast corners | >= 0 | partition -0.036 ns after global routing | run bp5 |
+| Sustained throughput, worst port | at most 16.0 cycles a cell | 16.00 cycles | bench run `test=workload` |
+| Transfer from ingress SRAM read to egress SRAM write | at most 7 cycles | 5 cycles | `make transfer-bound` |
+| Partition utilization | 52% | 51.7% after global routing | run bp5 |
+| Outline | about 1.5:1 | 1.33:1 (3,050.88 x 2,302.02 um), open | run cs3 |
+| Channels between partitions | at most 40 um | 39.84 um | run cs3 |
+| Clock insertion, both levels | at most 5.1 ns | partition tree 1.24 to 1.54 ns; top tree not built | run bp3 |
+| Clock skew | 0.7 ns, 0.3 ns per partition | partition 0.305 ns, open | run bp4 |
+| Hold buffers | under 10% of cell area | 2.98% in the partition | run bp4 |
+| Static IR drop | 3% over both levels | not run | |
+| Cells | about 74,000 planned | 51,083 at synthesis (4 x 10,649 + 8,487) | `make synth` |
+| SRAMs | 18 | 18 | `make synth` |
+
+The planned size was an estimate: with `DOWNLINK_CHANNELS` at 8, its largest accepted
+value, the partition synthesizes to about 10,600 cells, and the specification's size
+table is corrected to the counts.
+
+## Using the repository
+
+The test command, which continuous integration runs through `.ci/run`, is
+
+    make check
+
+It checks the locked limits, lints the RTL, tests the reference model, runs the
+sign-off command's design, bench and mutant checks on both levels, holds the
+constraints to the limits before routing (`--early`), takes the partition through
+global placement with the floorplan and scan checks, and proves that placed netlist
+equal to the RTL.
+It takes about five minutes on 15 cores.
+
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make synth` | synthesis of both levels into `build/LEVEL/synth/` |
+| `make sim` | the top-level testbench in Verilator and in the simulator |
+| `make place-beam_port`, `make place-cell_switch` | floorplan through detailed placement, a database per stage |
+| `make clock-beam_port`, `make global-route-beam_port` | clock tree and global routing of the partition |
+| `make own-checks` | the project's own checks: four-state reset, scan shift, transfer bound, outline, channels, hold buffers, IR sum |
+| `make own-check-cases` | the same checks on bad inputs, each of which must fail |
+| `make early` | the sign-off command's constraint checks before routing |
+
+Keep `build/` outside the checkout (for example a link to a folder under `/var/cache`),
+so that a fresh clone starts from an empty build.
+
+## What you need
+
+- The IHP SG13G2 PDK in `$PDK_ROOT/ihp-sg13g2` and the OpenROAD flow scripts' IHP
+  platform in `$FLOW_HOME/platforms/ihp-sg13g2` (technology LEF and RC rules).
+- The sign-off command `signoff`, which is the project's sign-off: only its
+  SIGNOFF PASS counts as signed off.
+- The team's synthesis, layout, simulation and equivalence tools, listed with their
+  versions and the step each runs in `tools/README.rst`. All their command lines stand in
+  `tools/`.
+- Verilator, OpenROAD (pictures), KLayout, Python 3 with pytest, and GNU make.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of both levels, one module per file |
+| `tb/`, `tests/` | top-level testbench, the project's own check benches and their bad inputs |
+| `model/` | reference model in Python |
+| `constraints/` | SDC of both levels for the `func` and `shift` modes |
+| `flow/` | layout flow: floorplan, power grid, scan, placement, clock tree, routing |
+| `scripts/` | floorplan and target checks, scan chain lengths, IR sum |
+| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `designs/` | design files that the sign-off command reads |
+| `doc/` | specification, interface, integration notes and design review |
+| `runs/` | table of layout runs, their records and layout pictures |
+| `tools/` | synthesis script, tool make include, equivalence job |
