@@ -26,7 +26,7 @@ define content_stamp
 	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; echo "stamp: $@ changed"; fi
 endef
 
-.PHONY: all synth synth-beam_port synth-cell_switch equivalence-beam_port lint sim sim-verilator sim-simulator \
+.PHONY: bench-beam_port bench-cell_switch all synth synth-beam_port synth-cell_switch equivalence-beam_port lint sim sim-verilator sim-simulator \
   model-test bench early early-beam_port early-cell_switch check-lock check FORCE
 
 all: synth
@@ -93,9 +93,14 @@ sim-simulator:
 model-test:
 	$(model_test_recipe)
 
-# Sign-off of the sources and bench
+# Sign-off of the sources, bench and mutants, both levels side by side
 bench:
+	$(MAKE) --no-print-directory -j 2 bench-beam_port bench-cell_switch
+
+bench-beam_port:
 	$(call signoff_design_recipe,beam_port)
+
+bench-cell_switch:
 	$(call signoff_design_recipe,cell_switch)
 
 # Constraints before routing, on the placed partition and on the top's netlist
