@@ -146,10 +146,13 @@ module switch_allocator
   assign first_pick = pick(ahead, eligible);
   assign second_pick = pick(ahead, eligible & ~first_source);
 
+  // Place the two nibbles of the slot's parity
   always_comb begin
-    entry_next = '0;
-    entry_next[4*slot[0] +: 4] = nibble(first_choice);
-    entry_next[4*(slot[0] + 2) +: 4] = nibble(second_pick);
+    if (slot[0]) begin
+      entry_next = {nibble(second_pick), 4'd0, nibble(first_choice), 4'd0};
+    end else begin
+      entry_next = {4'd0, nibble(second_pick), 4'd0, nibble(first_choice)};
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
