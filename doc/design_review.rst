@@ -81,7 +81,8 @@ Each fix is part of the *Specification* and, where it shows at the ports, of the
        0.55 ns over all partitions and the spine, and 0.15 ns in reserve, with SRAM
        clocks on time.
      - The clock report script after each tree build, against 0.3, 0.55 and 0.7 ns.
-       Not yet run.
+       Not yet written. The partition's first tree (run bp4) spread its sinks over
+       0.305 ns, just over its window.
    * - 8
      - IB0 and IB1 side by side take 1,639 of 1,640 um and leave no halo. Their 70 um gap
        (about 175 tracks) must carry 183 to 240 signals between the spine band and the
@@ -89,8 +90,9 @@ Each fix is part of the *Specification* and, where it shows at the ports, of the
      - serious
      - One 512x64 per row on alternating sides, which leaves about 830 um of width per
        row, with each pin edge facing logic.
-     - The floorplan check in CI (halos, legal macros, pin sides) and the global-route
-       overflow of the first placed partition in runs/. Not yet run.
+     - The floorplan check in CI (halos, legal macros, pin sides), which passes, and the
+       global-route overflow of the partition in runs p1 and bp1 to bp5 (36 tracks in
+       run bp5).
    * - 9
      - A controller reset 60 ns after a write request. The register is already written,
        but the controller never sees the acknowledge, and clearing the holding registers
@@ -113,7 +115,9 @@ Each fix is part of the *Specification* and, where it shows at the ports, of the
      - minor
      - The plan states the need, and the synthesis script under tools/ holds the
        setting.
-     - Equivalence, and the size report showing three copies. Not yet run.
+     - The synthesis report keeps three registers for each critical bit. Equivalence
+       of the top with its three copies is not yet run; the partition's placed netlist
+       is proved equal to its RTL in CI.
    * - 12
      - The two plan SRAMs have their supply pins on vertical Metal4, which neither
        TopMetal1 nor TopMetal2 straps reach reliably.
