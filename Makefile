@@ -54,6 +54,7 @@ $(BUILD)/cell_switch/synth/cell_switch.v: $(BUILD)/cell_switch/synth/inputs.sha2
 # Layout flow
 -include flow/flow.mk
 -include scripts/checks.mk
+-include scripts/timing.mk
 
 # Equivalence of the last netlist of the flow with the RTL
 EQUIVALENCE_DATABASE_beam_port ?= $(BUILD)/beam_port/layout/4_global.odb

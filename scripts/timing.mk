@@ -1,0 +1,102 @@
+# Clock reports and flat timing
+
+TIMING_DIR ?= $(BUILD)/checks/timing
+TIMING_EXPORT_DIR ?= $(TIMING_DIR)/export
+TIMING_CASE_DIR ?= $(TIMING_DIR)/cases
+TIMING_LAYOUT_ROOT ?= $(or $(LAYOUT_ROOT),$(BUILD))
+TIMING_ENV_beam_port :=
+TIMING_ENV_cell_switch := PARTITION_VIEWS=$(TIMING_LAYOUT_ROOT)/beam_port/views
+
+# Run a timing script of a level in the router
+# Sessions that read a level's database take TIMING_ENV of the level, for its partition views.
+#   $(1) level, $(2) script, $(3) output folder, $(4) log name, $(5) extra environment
+define run_timing_script
+	@test -n "$(PNR)" || { echo "PNR is not set: the router's command line comes from tools/tools.mk"; exit 1; }
+	@mkdir -p $(3)
+	LEVEL=$(1) LAYOUT_DIR=$(TIMING_LAYOUT_ROOT)/$(1)/layout THREADS=$(THREADS) SDC=constraints/$(1)_func.sdc \
+	  OUTPUT_DIR=$(3) EXPORT_DIR=$(TIMING_EXPORT_DIR) $(5) \
+	  bash -o pipefail -c '$(PNR) -exit -no_init $(2) 2>&1 | tee $(3)/$(4).log'
+endef
+
+.PHONY: clock-report-beam_port clock-report-cell_switch clock-report-flat flat-timing timing-export \
+  clock-report-tight clock-report-detached flat-timing-mismatched timing-cases
+
+# Clock report of one level's latest database after the tree
+clock-report-beam_port clock-report-cell_switch: clock-report-%:
+	$(call run_timing_script,$*,scripts/clock_report.tcl,$(TIMING_DIR),clock_$*,CLOCK_SCOPE=level $(TIMING_ENV_$*))
+
+# Netlists and parasitics of both levels' latest stages
+timing-export:
+	$(call run_timing_script,beam_port,scripts/export_level.tcl,$(TIMING_EXPORT_DIR),export_beam_port)
+	$(call run_timing_script,cell_switch,scripts/export_level.tcl,$(TIMING_EXPORT_DIR),export_cell_switch,\
+	  $(TIMING_ENV_cell_switch))
+
+# Clock report through both levels
+clock-report-flat: timing-export
+	$(call run_timing_script,cell_switch,scripts/clock_report.tcl,$(TIMING_DIR),clock_flat,CLOCK_SCOPE=flat)
+
+# Flat timing, one session a corner, both run before the verdict
+flat-timing: timing-export
+	@status=0; \
+	for corner in slow fast; do \
+	  echo "flat timing: $$corner corner"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing-$$corner || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "flat timing: failed, see $(TIMING_DIR)/flat_slow.txt and flat_fast.txt"; fi; \
+	exit $$status
+
+flat-timing-slow flat-timing-fast: flat-timing-%:
+	$(call run_timing_script,cell_switch,scripts/flat_timing.tcl,$(TIMING_DIR),flat_$*,CORNER=$*)
+
+# Run $(1) on a bad input, which must fail with a log that matches every pattern of $(2)
+define expect_timing_failure
+	@mkdir -p $(TIMING_CASE_DIR)
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1) 2>&1 \
+	    | tee $(TIMING_CASE_DIR)/$(1).case.log; then \
+	  echo "timing: $(1) passed a bad input"; exit 1; \
+	fi; \
+	for pattern in $(2); do \
+	  if ! grep -q -e "$$pattern" $(TIMING_CASE_DIR)/$(1).case.log; then \
+	    echo "timing: $(1) failed, but not with '$$pattern', see $(TIMING_CASE_DIR)/$(1).case.log"; exit 1; \
+	  fi; \
+	done; \
+	echo "timing: $(1) failed on the bad input, as it must"
+endef
+
+timing-cases:
+	$(call expect_timing_failure,clock-report-tight,'FAIL window of clk in beam_port at slow')
+	$(call expect_timing_failure,clock-report-detached,'FAIL no clock arrives at u_egress.u_es.u_macro/A_CLK')
+	$(call expect_timing_failure,flat-timing-mismatched,'have no parasitics in its extracted SPEF')
+
+# Bad input: the partition's arrival window against 0.1 ns
+clock-report-tight:
+	$(call run_timing_script,beam_port,scripts/clock_report.tcl,$(TIMING_CASE_DIR),clock_tight,\
+	  CLOCK_SCOPE=level CLOCK_LIMITS='partition_window 0.1' REPORT_NAME=clock_tight)
+
+# Bad input: the routed partition with the egress SRAM's clock pin detached
+DETACHED_STAGE ?= final
+DETACHED_DATABASE := $(TIMING_CASE_DIR)/detached_sram_clock.odb
+
+clock-report-detached:
+	$(call run_timing_script,beam_port,tests/cases/detach_sram_clock.tcl,$(TIMING_CASE_DIR),detach_sram_clock,\
+	  STAGE=$(DETACHED_STAGE) CASE_DATABASE=$(DETACHED_DATABASE))
+	$(call run_timing_script,beam_port,scripts/clock_report.tcl,$(TIMING_CASE_DIR),clock_detached,\
+	  CLOCK_SCOPE=level STAGE=$(DETACHED_STAGE) DATABASE=$(DETACHED_DATABASE) REPORT_NAME=clock_detached)
+
+# Bad input: the partitions read with a SPEF cut off after its first thousand nets
+MISMATCHED_EXPORT_DIR := $(TIMING_CASE_DIR)/mismatched_export
+MISMATCHED_SPEF := $(MISMATCHED_EXPORT_DIR)/beam_port.spef
+
+flat-timing-mismatched: timing-export
+	rm -rf $(MISMATCHED_EXPORT_DIR)
+	mkdir -p $(MISMATCHED_EXPORT_DIR)
+	cp $(TIMING_EXPORT_DIR)/cell_switch.tcl $(MISMATCHED_EXPORT_DIR)/
+	spef=$$(sed -n 's/^set ::exported(beam_port,parasitics) {slow \([^ ]*\) .*/\1/p' $(TIMING_EXPORT_DIR)/beam_port.tcl); \
+	  test -f "$$spef"; \
+	  awk '/^\*D_NET/ { nets++ } nets > 1000 { exit } { print }' "$$spef" > $(MISMATCHED_SPEF)
+	{ echo '# Bad input, written by the flat-timing-mismatched target of scripts/timing.mk'; \
+	  cat $(TIMING_EXPORT_DIR)/beam_port.tcl; \
+	  echo 'set ::exported(beam_port,parasitics) {slow $(MISMATCHED_SPEF) fast $(MISMATCHED_SPEF)}'; \
+	  echo 'set ::exported(beam_port,wires) extracted'; } > $(MISMATCHED_EXPORT_DIR)/beam_port.tcl
+	$(call run_timing_script,cell_switch,scripts/flat_timing.tcl,$(TIMING_CASE_DIR),flat_mismatched,\
+	  CORNER=slow EXPORT_DIR=$(MISMATCHED_EXPORT_DIR))
