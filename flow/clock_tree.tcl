@@ -6,7 +6,7 @@ read_stage 5_detail {slow fast}
 # Leave scan enable free, so that the shift paths get hold repair too
 set ::scan_en_free 1
 read_constraints $::env(SDC)
-set_routing_layers -signal $signal_routing_layers
+set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
 
 # Build the tree from the clock pin
 estimate_parasitics -placement
@@ -22,7 +22,9 @@ report_stage_timing 6_clock_tree
 
 # Repair setup, then hold with a margin at the SRAM inputs
 repair_timing -setup
+set_sram_hold_margin $sram_hold_margin
 repair_timing -hold -hold_margin $hold_margin
+set_sram_hold_margin 0
 
 # Legalize the new cells
 detailed_placement

@@ -3,10 +3,11 @@
 source [file join [file dirname [info script]] load.tcl]
 read_stage 4_global
 read_constraints $::env(SDC)
-set_routing_layers -signal $signal_routing_layers
+set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
 
-# Repair slew, load and fanout
+# Put a buffer on every port, then repair slew, load and fanout
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
 repair_design
 
 set block [ord::get_db_block]

@@ -1,4 +1,4 @@
-# Layout flow through global routing
+# Layout flow
 
 LAYOUT_ROOT ?= $(or $(BUILD),build)
 LAYOUT_THREADS ?= $(or $(THREADS),4)
@@ -11,6 +11,18 @@ LAYOUT_SDC_beam_port ?= constraints/beam_port_func.sdc
 LAYOUT_SDC_cell_switch ?= constraints/cell_switch_func.sdc
 
 LAYOUT_COMMON := flow/load.tcl flow/kit.tcl
+
+# Kit views for the GDS
+# The SRAM layouts hold empty bit cell placeholders, which may stay empty.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach master,$(SRAM_MASTERS),$(KIT_DIR)/sg13g2_sram/lef/$(master).lef)
+GDS_CELLS := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach master,$(SRAM_MASTERS),$(KIT_DIR)/sg13g2_sram/gds/$(master).gds)
+GDS_ALLOW_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_
 PARTITION_VIEWS := $(LAYOUT_ROOT)/beam_port/views
 PARTITION_VIEW_FILES := $(PARTITION_VIEWS)/beam_port.lef $(PARTITION_VIEWS)/beam_port_slow.lib \
   $(PARTITION_VIEWS)/beam_port_typ.lib $(PARTITION_VIEWS)/beam_port_fast.lib
@@ -59,6 +71,21 @@ $$($(1)_LAYOUT)/6_clock.odb: $$($(1)_LAYOUT)/5_detail.odb flow/clock_tree.tcl $(
 $$($(1)_LAYOUT)/7_route.odb: $$($(1)_LAYOUT)/6_clock.odb flow/global_route.tcl $(LAYOUT_SDC_$(1)) $$($(1)_SETTINGS)
 	$$(call run_layout_step,$(1),global_route,7_route,$(3))
 
+$$($(1)_LAYOUT)/8_detail_route.odb: $$($(1)_LAYOUT)/7_route.odb flow/detail_route.tcl $(LAYOUT_SDC_$(1)) $$($(1)_SETTINGS)
+	$$(call run_layout_step,$(1),detail_route,8_detail_route,$(3))
+
+$$($(1)_LAYOUT)/9_eco.odb: $$($(1)_LAYOUT)/8_detail_route.odb flow/route_eco.tcl $(LAYOUT_SDC_$(1)) $$($(1)_SETTINGS)
+	$$(call run_layout_step,$(1),route_eco,9_eco,$(3))
+
+$$($(1)_LAYOUT)/final.odb: $$($(1)_LAYOUT)/9_eco.odb flow/finish.tcl $(LAYOUT_SDC_$(1)) $$($(1)_SETTINGS)
+	$$(call run_layout_step,$(1),finish,final,$(3))
+
+$$($(1)_LAYOUT)/final.gds: $$($(1)_LAYOUT)/final.odb flow/merge_gds.py $(2) $(if $(2),$(PARTITION_VIEWS)/beam_port.gds)
+	$(PYTHON) flow/merge_gds.py --def $$($(1)_LAYOUT)/final.def --map $(LAYER_MAP) \
+	  $$(addprefix --lef ,$(GDS_LEFS) $(filter %.lef,$(2))) \
+	  $$(addprefix --gds ,$(GDS_CELLS) $(if $(2),$(PARTITION_VIEWS)/beam_port.gds)) \
+	  $$(addprefix --allow-empty ,$(GDS_ALLOW_EMPTY)) --output $$@
+
 $$($(1)_LAYOUT)/$(1).png: $$($(1)_LAYOUT)/5_detail.odb flow/picture.tcl
 	rm -f $$@
 	LEVEL=$(1) LAYOUT_DIR=$$($(1)_LAYOUT) $(3) QT_QPA_PLATFORM=offscreen \
@@ -66,12 +93,16 @@ $$($(1)_LAYOUT)/$(1).png: $$($(1)_LAYOUT)/5_detail.odb flow/picture.tcl
 	@test -s $$@
 
 .PHONY: floorplan-$(1) global-place-$(1) place-$(1) clock-$(1) global-route-$(1) route-estimate-$(1) \
-  check-global-$(1) check-floorplan-$(1)
+  detail-route-$(1) eco-$(1) route-$(1) gds-$(1) check-global-$(1) check-floorplan-$(1)
 floorplan-$(1): $$($(1)_LAYOUT)/3_grid.odb
 global-place-$(1): $$($(1)_LAYOUT)/4_global.odb
 place-$(1): $$($(1)_LAYOUT)/5_detail.odb $$($(1)_LAYOUT)/$(1).png
 clock-$(1): $$($(1)_LAYOUT)/6_clock.odb
 global-route-$(1): $$($(1)_LAYOUT)/7_route.odb
+detail-route-$(1): $$($(1)_LAYOUT)/8_detail_route.odb
+eco-$(1): $$($(1)_LAYOUT)/9_eco.odb
+route-$(1): $$($(1)_LAYOUT)/final.odb
+gds-$(1): $$($(1)_LAYOUT)/final.gds
 route-estimate-$(1): $$($(1)_LAYOUT)/5_detail.odb flow/route_estimate.tcl
 	$$(call run_layout_step,$(1),route_estimate,route_estimate,$(3))
 
@@ -89,12 +120,19 @@ $(eval $(call layout_level,cell_switch,$(PARTITION_VIEW_FILES),PARTITION_VIEWS=$
 layout: place-beam_port place-cell_switch
 check-floorplan: check-floorplan-beam_port check-floorplan-cell_switch check-floorplan-case
 
-# Partition views for the top, one corner a session
-$(PARTITION_VIEWS)/beam_port.lef: $(beam_port_LAYOUT)/5_detail.odb flow/views.tcl
+# Partition views for the top from the routed partition, one corner a session
+$(PARTITION_VIEWS)/beam_port.lef: $(beam_port_LAYOUT)/final.odb flow/views.tcl
 	$(call run_layout_step,beam_port,views,views_abstract,VIEW=abstract VIEW_DIR=$(PARTITION_VIEWS))
 
-$(PARTITION_VIEWS)/beam_port_%.lib: $(beam_port_LAYOUT)/5_detail.odb flow/views.tcl
+$(PARTITION_VIEWS)/beam_port_%.lib: $(beam_port_LAYOUT)/final.odb flow/views.tcl
 	$(call run_layout_step,beam_port,views,views_$*,VIEW=$* VIEW_DIR=$(PARTITION_VIEWS))
+
+$(PARTITION_VIEWS)/beam_port.gds: $(beam_port_LAYOUT)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: views-beam_port
+views-beam_port: $(PARTITION_VIEW_FILES) $(PARTITION_VIEWS)/beam_port.gds
 
 # Hold the check to a floorplan that breaks it
 .PHONY: check-floorplan-case

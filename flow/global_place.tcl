@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] load.tcl]
 read_stage 3_grid
 read_constraints $::env(SDC)
-set_routing_layers -signal $signal_routing_layers
+set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
 
 # Place the cells with floating pins, then the pins beside their cells
 global_placement -skip_io -density $place_density

@@ -8,7 +8,7 @@ set ::scan_en_free 1
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $signal_routing_layers
+set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
 
 # Derate the thin layers for detailed routing
 foreach {layer adjustment} $layer_adjustments {
@@ -22,7 +22,9 @@ report_stage_timing 7_route_unrepaired global_routing
 # Repair on the routed wires and route the touched nets again
 global_route -start_incremental
 repair_timing -setup
+set_sram_hold_margin $sram_hold_margin
 repair_timing -hold -hold_margin $hold_margin
+set_sram_hold_margin 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/7_route_congestion.rpt
 check_placement -verbose

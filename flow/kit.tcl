@@ -56,3 +56,13 @@ set inverter_cells {sg13g2_inv_*}
 set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set tie_cells {sg13g2_tielo sg13g2_tiehi}
 set buffer_cell sg13g2_buf_4
+
+# Antenna diode and fill cells
+#
+# Decap cells break the kit's rule M1.b, so the rows are filled with plain
+# fill cells alone.
+set antenna_diode sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Extraction rules of the kit
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -79,10 +79,33 @@ proc write_stage {stage} {
   puts "Saved $layout_dir/$stage.odb"
 }
 
-# Report setup and hold timing on wires estimated from placement or global routes
+# Ask a margin of hold at the SRAM inputs on top of the constraints
+#
+# A pin's uncertainty replaces its clock's, so the constraints' own hold
+# uncertainty is given again with the margin added. A margin of 0 restores it.
+proc set_sram_hold_margin {margin} {
+  set srams [get_cells -filter "is_memory" *]
+  if {[llength $srams] > 0} {
+    set clock_pins [get_pins -of_objects $srams -filter "direction == input && is_clock"]
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $margin}] $clock_pins
+  }
+}
+
+# Extract the routed wires and hand them to the timer
+proc read_extracted_parasitics {stage} {
+  global layout_dir
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $layout_dir/$stage.spef
+  read_spef $layout_dir/$stage.spef
+}
+
+# Report setup and hold timing on wires estimated from placement or global routes,
+# or on extracted wires that are already read
 proc report_stage_timing {stage {wires placement}} {
   global report_dir
-  estimate_parasitics -$wires
+  if {$wires ne "extracted"} {
+    estimate_parasitics -$wires
+  }
   report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout cap slew} -digits 3 > $report_dir/${stage}_paths.rpt
   report_checks -path_delay min -group_path_count 20 -sort_by_slack -fields {fanout cap slew} -digits 3 > $report_dir/${stage}_hold_paths.rpt
   report_worst_slack -max -digits 3 > $report_dir/${stage}_wns.rpt
@@ -94,7 +117,46 @@ proc report_stage_timing {stage {wires placement}} {
   puts [format "Timing at %s: WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $stage $wns $tns $hold]
 }
 
-# Sum the cell and macro areas of the placed design
+# Report the spread of clock arrivals over the registers and SRAM clock pins
+#
+# Each pin counts midway between its early and late arrival, so that the
+# derates cancel. Returns the widest spread over the corners.
+proc report_clock_window {stage clock corners} {
+  global report_dir
+  set widest 0.0
+  set channel [open $report_dir/${stage}_clock_window.rpt w]
+  foreach corner $corners {
+    set first ""
+    set last ""
+    foreach pin [all_registers -clock_pins] {
+      with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+      if {![regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $text -> early late]} {
+        continue
+      }
+      set arrival [expr {($early + $late) / 2}]
+      if {$first eq "" || $arrival < [lindex $first 0]} {
+        set first [list $arrival [get_full_name $pin]]
+      }
+      if {$last eq "" || $arrival > [lindex $last 0]} {
+        set last [list $arrival [get_full_name $pin]]
+      }
+    }
+    if {$first eq ""} {
+      puts "Error: no clock arrival of $clock found at $corner"
+      exit 1
+    }
+    set window [expr {[lindex $last 0] - [lindex $first 0]}]
+    set widest [expr {max($widest, $window)}]
+    set line [format "Clock window of %s at %s: %.3f ns, from %.3f ns at %s to %.3f ns at %s" $clock $corner \
+      $window [lindex $first 0] [lindex $first 1] [lindex $last 0] [lindex $last 1]]
+    puts $line
+    puts $channel $line
+  }
+  close $channel
+  return $widest
+}
+
+# Sum the cell and macro areas of the placed design, fill left out
 proc report_stage_area {stage} {
   set block [ord::get_db_block]
   set cell_area 0.0
@@ -102,6 +164,9 @@ proc report_stage_area {stage} {
   set cells 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getName] in $::fill_cells} {
+      continue
+    }
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]

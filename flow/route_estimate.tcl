@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 read_stage 5_detail
-set_routing_layers -signal $signal_routing_layers
+set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
 
 # Derate the thin layers as the routing stage will
 foreach {layer adjustment} $layer_adjustments {

@@ -5,9 +5,9 @@ set view $::env(VIEW)
 set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
 
-# Write the abstract from the placed partition
+# Write the abstract from the routed partition
 if {$view eq "abstract"} {
-  read_db $layout_dir/5_detail.odb
+  read_db $layout_dir/final.odb
   write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
   puts "Saved $view_dir/$level.lef"
   exit 0
@@ -15,7 +15,7 @@ if {$view eq "abstract"} {
 
 # Load one corner alone, since a session with several gives the fast view slow clock-to-output times
 read_libraries $view
-read_db $layout_dir/5_detail.odb
+read_db $layout_dir/final.odb
 
 # Time the ports without the driving cells, which name the slow library and count into every arc
 set sdc_text [read [set channel [open $::env(SDC)]]]
@@ -28,8 +28,11 @@ foreach line [split $sdc_text "\n"] {
   }
 }
 close $channel
+set ::clock_tree_built 1
 read_constraints $view_sdc
+set_propagated_clock [all_clocks]
 
-estimate_parasitics -placement
+# Time the extracted wires of the routed partition
+read_spef $layout_dir/final.spef
 write_timing_model -library_name ${level}_$view -cell_name $level $view_dir/${level}_$view.lib
 puts "Saved $view_dir/${level}_$view.lib"

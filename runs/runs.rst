@@ -8,29 +8,48 @@ Up to detailed placement the clocks are ideal; from the clock tree on they are
 propagated.
 Overflow is the global router's count of tracks over the derated capacity, from the route
 estimate after detailed placement or from the global routing stage.
-Cell area counts standard cells only, and utilization is cells and macros over the core.
+Cell area counts standard cells only, without fill, and utilization is cells and macros
+over the core.
 At the top the partitions count as macros, so its utilization is not a target.
-No run has reached detailed routing, so no DRC count exists yet.
+From detailed routing on, timing is on extracted wires at nominal RC, and DRC is the
+router's count of violations after its last iteration.
 A blank cell means that the run did not report the figure.
 
-===  ==========  =======  ===========  ==============  ========  ========  =========  ========  ==========  ===========  =========
-Run  Date        Commit   Level        Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC         Cells (um²)  Util. (%)
-===  ==========  =======  ===========  ==============  ========  ========  =========  ========  ==========  ===========  =========
-p1               none     beam_port    route estimate                                 1,404     not routed
-p2   2026-12-21  2cbef72  beam_port    route estimate  -0.097    -0.097               105       not routed  215,340      45.1
-t1               none     cell_switch  route estimate                                 4,750     not routed
-t2               none     cell_switch  route estimate                                 2,947     not routed
-t3               none     cell_switch  route estimate                                 983       not routed
-t4   2026-12-21  2cbef72  cell_switch  route estimate  +0.601    0.000                691       not routed  179,333      85.9
-bp1  2026-12-21  dde37cc  beam_port    route estimate  +0.124    0.000                751       not routed  239,145      50.3
-bp2  2026-12-21  dde37cc  beam_port    route estimate  +0.162    0.000     -0.643     63        not routed  240,031      50.4
-cs1  2026-12-21  dde37cc  cell_switch  route estimate  +0.771    0.000                48        not routed  179,087      86.1
-cs2  2026-12-21  dde37cc  cell_switch  route estimate  +0.586    0.000     -0.358     36        not routed  180,063      86.1
-bp3  2026-12-21  dde37cc  beam_port    global route    +0.004    0.000     -0.072     160       not routed  253,363      51.3
-bp4  2026-12-21  dde37cc  beam_port    global route    -0.033    -0.208    -0.118     47        not routed  255,832      51.5
-bp5  2026-12-21  dde37cc  beam_port    global route    -0.031    -0.665    -0.036     36        not routed  258,948      51.7
-cs3  2026-12-21  dde37cc  cell_switch  route estimate  +0.300    0.000     -0.361     43        not routed  179,615      86.3
-===  ==========  =======  ===========  ==============  ========  ========  =========  ========  ==========  ===========  =========
+====  ==========  =======  ===========  ==============  ========  ========  =========  ========  ==========  ===========  =========
+Run   Date        Commit   Level        Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC         Cells (um²)  Util. (%)
+====  ==========  =======  ===========  ==============  ========  ========  =========  ========  ==========  ===========  =========
+p1                none     beam_port    route estimate                                 1,404     not routed
+p2    2026-12-21  2cbef72  beam_port    route estimate  -0.097    -0.097               105       not routed  215,340      45.1
+t1                none     cell_switch  route estimate                                 4,750     not routed
+t2                none     cell_switch  route estimate                                 2,947     not routed
+t3                none     cell_switch  route estimate                                 983       not routed
+t4    2026-12-21  2cbef72  cell_switch  route estimate  +0.601    0.000                691       not routed  179,333      85.9
+bp1   2026-12-21  dde37cc  beam_port    route estimate  +0.124    0.000                751       not routed  239,145      50.3
+bp2   2026-12-21  dde37cc  beam_port    route estimate  +0.162    0.000     -0.643     63        not routed  240,031      50.4
+cs1   2026-12-21  dde37cc  cell_switch  route estimate  +0.771    0.000                48        not routed  179,087      86.1
+cs2   2026-12-21  dde37cc  cell_switch  route estimate  +0.586    0.000     -0.358     36        not routed  180,063      86.1
+bp3   2026-12-21  dde37cc  beam_port    global route    +0.004    0.000     -0.072     160       not routed  253,363      51.3
+bp4   2026-12-21  dde37cc  beam_port    global route    -0.033    -0.208    -0.118     47        not routed  255,832      51.5
+bp5   2026-12-21  dde37cc  beam_port    global route    -0.031    -0.665    -0.036     36        not routed  258,948      51.7
+cs3   2026-12-21  dde37cc  cell_switch  route estimate  +0.300    0.000     -0.361     43        not routed  179,615      86.3
+bp6a  2026-12-21  a0a5f23  beam_port    global route    -0.003    -0.008    -0.127     6         not routed  261,079      51.6
+bp6b  2026-12-21  a0a5f23  beam_port    global route    -0.119    -7.890    -0.099     12        not routed  265,303      51.9
+bp6c  2026-12-21  a0a5f23  beam_port    global route    +0.006    0.000     +0.001     5         not routed  260,294      51.5
+bp6d  2026-12-21  a0a5f23  beam_port    global route    -0.014    -0.084    +0.022     5         not routed  259,131      51.4
+bp6e  2026-12-21  a0a5f23  beam_port    global route    0.000     0.000     -0.117     1,180     not routed  261,009      51.6
+bp6f  2026-12-21  a0a5f23  beam_port    global route    +0.003    0.000     0.000      210       not routed  257,587      51.3
+bp6g  2026-12-21  a0a5f23  beam_port    global route    +0.019    0.000     -0.045     468       not routed  258,153      51.4
+bp6h  2026-12-21  a0a5f23  beam_port    global route    -0.044    -1.502    -0.035     18        not routed  258,752      51.3
+bp6i  2026-12-21  a0a5f23  beam_port    global route    -0.033    -0.388    -0.064     80        not routed
+bp6   2026-12-21  a0a5f23  beam_port    sign-off run    0.000     0.000     +0.032     10        0           257,752      51.3
+bp7   2026-12-21  a0a5f23  beam_port    sign-off run    +0.019    0.000     +0.039     10        0           259,613      51.5
+cs4   2026-12-21  a0a5f23  cell_switch  route estimate  +0.581    0.000     -0.376     481       not routed  182,226      85.8
+cs4a  2026-12-21  a0a5f23  cell_switch  route estimate  +0.575    0.000     -0.358     62        not routed  182,955      84.9
+cs4b  2026-12-21  a0a5f23  cell_switch  route estimate  -0.187    -0.187    -0.370     17        not routed  182,908      84.2
+cs4c  2026-12-21  a0a5f23  cell_switch  route estimate  +0.471    0.000     -0.377     10        not routed  182,452      82.7
+cs5   2026-12-21  a0a5f23  cell_switch  global route    +1.203    0.000     +0.077     42        not routed  181,088      84.1
+cs5a  2026-12-21  a0a5f23  cell_switch  global route    +0.644    0.000     +0.068     259       not routed  187,799      84.9
+====  ==========  =======  ===========  ==============  ========  ========  =========  ========  ==========  ===========  =========
 
 Runs p2 and t4 used the RTL with four downlink channels and the kit's own LEF views.
 Runs p1 and t1 to t3 were made on settings before the flow's first commit, and only their
@@ -40,6 +59,14 @@ the partition at synthesis), the platform's LEF views and the flow changes that 
 records describe.
 At detailed placement bp4 reached +0.153 ns, a hold WNS of -0.658 ns and an overflow of
 12, and bp3 (as bp2) reached +0.162 ns, -0.643 ns and 63.
+Runs from bp6a on used the RTL of commit a0a5f23 (10,645 cells in the partition at
+synthesis), with the flow changes that records bp6 and bp7 describe, made on top of that
+commit.
+Runs bp6b to bp6d rebuilt the clock tree on the placement of bp6a.
+Runs bp6 and bp7 went on through detailed routing to a whole sign-off run, and their
+timing is that of the last flow stage, which the sign-off figures of record bp7 confirm.
+Runs cs4 to cs4c placed the top on the views of bp6, and cs5 and cs5a on those of bp7,
+cs5a with a spine of 283.50 um.
 
 The pictures in this folder are the layout pictures that ``make place-LEVEL`` writes,
 scaled to 700 pixels and 32 colours with ``convert -resize 700x -colors 32``.
@@ -56,5 +83,8 @@ Record                     Subject
 `cs1 <cs1.rst>`_           the top's netlist made with old partition views
 `e1 <e1.rst>`_             constraints before routing, and the scan output budget at the top
 `bp3 <bp3.rst>`_           clock tree and global routing of the partition (bp3 to bp5)
+`bp6 <bp6.rst>`_           the port registers' budgets and the 1.5:1 outline (bp6a to bp6, cs4)
+`bp7 <bp7.rst>`_           detailed routing, GDS, views and whole sign-off runs of the partition
+`cs5 <cs5.rst>`_           clock tree and global routing of the top
 `ci1 <ci1.rst>`_           the continuous integration target from a clean build folder
 =========================  ===================================================================

@@ -117,3 +117,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in scan flops and stitches the chains after global placement"
+
+# Unread ports
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode is part of the partition's port list but nothing inside reads it: the partition has no reset synchronizer, and its clock gates are opened by scan_en"

@@ -28,10 +28,10 @@ set bank_height [ord::dbu_to_microns [$bank getHeight]]
 set pointer_width [ord::dbu_to_microns [$pointer getWidth]]
 set pointer_height [ord::dbu_to_microns [$pointer getHeight]]
 set bank0_y $spine_band
-set bank1_y [expr {$bank0_y + [round_up [expr {$bank_height + $bank_row_gap}] $row_height]}]
+set bank1_y [expr {$bank0_y + [round_up [expr {$bank_height + [lindex $bank_row_gaps 0]}] $row_height]}]
 set pointer_y [expr {$bank0_y + [round_up [expr {$bank_height + 2 * $macro_halo}] $row_height]}]
 set egress_y [expr {max($pointer_y + [round_up [expr {$pointer_height + $pointer_band}] $row_height], \
-                        $bank1_y + [round_up [expr {$bank_height + $bank_row_gap}] $row_height])}]
+                        $bank1_y + [round_up [expr {$bank_height + [lindex $bank_row_gaps 1]}] $row_height])}]
 set stack_height [round_up [expr {$egress_y + $bank_height + $outer_band_minimum}] $row_height]
 set stack_width [round_up [expr {$bank_width + $west_channel + $bank_edge_clearance + $logic_column_minimum}] $site_width]
 

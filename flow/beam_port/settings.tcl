@@ -16,8 +16,8 @@
 # of 1.18. The plan's 1,640 x 930 um core at 52% leaves 315,000 um2 for the
 # final cells, about 15,000 cells.
 #
-# The stack is the spine band, three bank rows with bands of 90 um between
-# them and an outer band of at least 100 um, 982.80 um after rounding. The
+# The stack is the spine band, three bank rows with bands of 90 and 60 um
+# between them and an outer band of at least 70 um, 922.32 um after rounding. The
 # banks alternate between the west and east sides, so they may overlap in x,
 # and every row keeps a logic column of at least 300 um beside its bank.
 set core_utilization 52
@@ -50,7 +50,7 @@ set row_cut_halo [list $macro_halo $macro_halo]
 # it has 32 rows.
 set spine_band 120.96
 set pointer_band 100
-set outer_band_minimum 100
+set outer_band_minimum 70
 
 # The banks block Metal1 to Metal4, so every wire between the spine band and
 # the rows above turns in the bands between the bank rows, and wires that run
@@ -59,8 +59,13 @@ set outer_band_minimum 100
 # die edges cleared it. The crossbar receive data climbs from the spine band
 # to ES past the west side of IB0, which overflowed a 20 um channel there, so
 # the west banks keep 50 um from the edge.
+#
+# The band between IB0 and IB1 carries the turns of the whole east logic column
+# where the two banks overlap in x, and overflowed at 60 and 75 um. The band
+# between IB1 and ES carries less and is held to 60 um, so that the partition
+# is wide enough for a top of about 1.5:1.
 set logic_column_minimum 300
-set bank_row_gap 90
+set bank_row_gaps {90 60}
 set bank_edge_clearance 20
 set west_channel 50
 set macro_orientations {R0 MX}
@@ -74,12 +79,20 @@ set vertical_pin_layer Metal4
 set pin_corner_avoidance 20
 
 # Routing
+#
+# Clock nets keep to Metal4 and Metal5. On the lower layers the global router
+# led the leaf nets in the spine band round the crowding at IB0's east end, and
+# the registers there arrived up to 0.25 ns later than the tree had built them.
 set signal_routing_layers Metal2-Metal5
+set clock_routing_layers Metal4-Metal5
 
 # Global routing
 #
 # Crowding Metal2 slows detailed routing on this kit, so it is derated most.
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Detailed routing
+set antenna_ratio_margin 30
 
 # Power grid
 set supply_pin_layer TopMetal1
@@ -97,17 +110,33 @@ set scan_port_offset 0
 set synchronizer_first_stage {*stage1*}
 
 # Placement
-set place_density 0.60
+#
+# At 0.60 the 922 um stack overflowed global routing by 468 tracks in the band
+# between IB0 and IB1, where the east column's wires turn west past the bank
+# overlap. At 0.62 the logic stays closer together and the overflow was 10.
+set place_density 0.62
 
 # Clock tree
 #
-# Leaves take at most eight sinks, the kit's fanout limit, and the skew is held
-# to the partition's arrival window of 0.3 ns.
+# Leaves take at most eight sinks, the kit's fanout limit. Every flop and SRAM
+# clock pin must arrive within a window of 0.3 ns, which the last stage checks.
+# The tree's skew is held to half of it, because routing adds to it and the
+# port registers need their clock near the mean arrival that their budgets
+# count from.
 set clock_cluster_size 8
-set clock_max_skew 0.3
+set clock_max_skew 0.15
+set clock_window 0.3
 
 # Timing repair
 #
 # The SRAMs' hold times reach about 1.1 ns at the slow corner and grow with the
-# slew at their pins, so hold is repaired to 0.1 ns of slack.
-set hold_margin 0.1
+# slew at their pins, so their inputs are repaired to 0.1 ns of hold slack.
+# Everything else gets 0.02 ns. A port register has 1.0 ns from the pin to
+# setup, and 0.1 ns of hold margin there took two delay cells of about 0.1 ns
+# each on every input, more than the setup side could spare.
+set hold_margin 0.02
+set sram_hold_margin 0.1
+
+# The constraints' hold uncertainty, which the SRAM clock pins get again with
+# their margin on top
+set hold_uncertainty 0.05

@@ -4,8 +4,8 @@
 #
 # The die is built around the partition's outline: two partitions side by side
 # with a channel between them and rows along the die edges, and two above the
-# spine with two below it. The placed 1,460.16 x 990.36 um partition gives a die
-# of 3,050.88 x 2,302.02 um (1.33:1).
+# spine with two below it. The routed 1,564.32 x 929.88 um partition gives a die
+# of 3,259.20 x 2,222.64 um (1.47:1).
 set edge_rows 30.24
 
 # The clocks, resets, register port and scan enter at the southwest corner
@@ -13,7 +13,12 @@ set edge_rows 30.24
 # to TopMetal1, so that edge gets a row twice as wide as the others.
 set west_edge_row 60.48
 set channel_width 39.84
-set spine_height 260
+
+# The crossbar wires cross the spine level between the west partitions' pins
+# and the channel. On the 1,564 um partition a spine of 260 um overflowed the
+# route estimate by 481 tracks there. One of 280 um overflowed global routing
+# by 259 tracks once the clock tree and repair were in, and one of 300 um by 42.
+set spine_height 300
 set core_margin_sites 10
 set core_margin_rows 1
 
@@ -41,7 +46,11 @@ set vertical_pin_layer Metal4
 set pin_corner_avoidance 40
 
 # Routing
+#
+# The clock trunk climbs the west edge row from the southwest corner to the
+# spine, so the clock may use TopMetal1 where no partition covers it.
 set signal_routing_layers Metal2-TopMetal1
+set clock_routing_layers Metal4-TopMetal1
 
 # Global routing
 #
@@ -65,3 +74,21 @@ set synchronizer_first_stage {*stage1*}
 
 # Placement
 set place_density 0.60
+
+# Clock tree
+#
+# The builder buffers the trunk from the clock pin at the southwest corner to
+# the spine and balances the four partition clock pins against the latency of
+# their timing views. The partitions and the spine share a window of 0.55 ns,
+# of which each partition spends up to 0.3 ns inside, so the top's own skew is
+# held to 0.2 ns with room for routing.
+set clock_cluster_size 8
+set clock_max_skew 0.2
+
+# Timing repair
+#
+# As in the partition, the plan SRAMs' inputs are repaired to 0.1 ns of hold
+# slack and the rest to 0.02 ns. The constraints' hold uncertainty is 0.05 ns.
+set hold_margin 0.02
+set sram_hold_margin 0.1
+set hold_uncertainty 0.05

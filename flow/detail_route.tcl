@@ -1,0 +1,35 @@
+# Detailed routing stage
+
+source [file join [file dirname [info script]] load.tcl]
+read_stage 7_route {slow fast}
+
+# Time the built tree, with scan enable free
+set ::scan_en_free 1
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
+read_guides $layout_dir/7_route.guide
+
+# Route on the tracks
+lassign [split $signal_routing_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $report_dir/8_detail_route_drc.rpt -verbose 1
+
+# Repair what the router left of the antenna rules, and route the repairs
+set antenna_violations [check_antennas -report_file $report_dir/8_detail_route_antenna.rpt]
+if {$antenna_violations > 0} {
+  repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+  detailed_placement
+  global_connect
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $report_dir/8_detail_route_drc.rpt -verbose 1
+  set antenna_violations [check_antennas -report_file $report_dir/8_detail_route_antenna.rpt]
+}
+puts "Antenna violations after routing: $antenna_violations"
+
+# Time the extracted wires
+read_extracted_parasitics 8_detail_route
+report_stage_timing 8_detail_route extracted
+report_stage_area 8_detail_route
+write_stage 8_detail_route
