@@ -539,14 +539,17 @@ Floorplan and clocking
 Die and partitions
 ~~~~~~~~~~~~~~~~~~
 
-The die is about 3,380 x 2,180 um (1.55:1), with the partitions in the quadrants.
+The die is 3,259.20 x 2,222.64 um (1.47:1) in run cs5, with the partitions in the
+quadrants.
 Port 0 (northwest) and port 1 (northeast) are unrotated, and port 2 (southwest) and
 port 3 (southeast) are mirrored about the x axis, so that each partition turns its
 spine edge toward the spine.
-The spine, about 260 um high, runs across the die between the north and south pairs
-and holds the top's logic and both plan SRAMs.
-A 40 um channel separates the east and west partitions, and 30 um rows along all four
-die edges hold port buffers and the clock trunk.
+The spine, 302.4 um high, runs across the die between the north and south pairs and
+holds the top's logic and both plan SRAMs, which sit at its west end next to the
+register port pins.
+A 39.84 um channel separates the east and west partitions, and rows along the die edges
+(60 um on the west edge, where the corner pins enter, and 30 um elsewhere) hold port
+buffers and the clock trunk.
 Spare-gate clusters are placed in each partition and along the spine for metal-only
 changes.
 
@@ -570,7 +573,11 @@ middle of the stack   PR and the queue manager
 outer band            header check, cell assembly, drain and the modem pins
 ====================  ============================================================
 
-Each row leaves about 830 um of width for logic and vertical routing.
+Each row leaves about 700 um of width beside its bank for logic and vertical routing
+(run bp7).
+The routing bands are 90 um between the first and second rows and 60 um between the
+second and third, where the crossbar receive data and the queue state turn west, and
+the outer band is 70 um.
 Every SRAM pin edge faces logic, never the back of another SRAM.
 SRAMs are not rotated (R0, or MX in the mirrored partitions), so that their Metal4
 supply pins cross the Metal5 straps.
@@ -736,20 +743,20 @@ and hold buffers add about 18%, so the final cells take about 227,000 um².
 Utilization is 52%, counted as standard cells and macros over the partition core, so the
 core needs (478,433 + 227,000) / 0.52 = 1,357,000 um².
 
-The height is set by the SRAM stack: a spine band for the crossbar and planner
-registers, the three 512x64 rows with routing bands between them, and an outer band for
-the modem logic, about 983 um in run bp4.
-The width then follows from the area, 1,357,000 / 983 = 1,380 um for this estimate.
+The height is set by the SRAM stack: a spine band of 32 rows (120.96 um) for the
+crossbar and planner registers, the three 512x64 rows with routing bands of 90 and 60 um
+between them, and an outer band of 70 um for the modem logic, 922.32 um in all.
+The width then follows from the area, 1,357,000 / 922 = 1,470 um for this estimate.
 The layout flow computes both from the synthesized netlist at the floorplan stage, and
-run bp4 gave a core of 1,450.56 x 982.80 um.
-Each row keeps 600 to 650 um of logic width beside its bank.
+run bp7 gave a core of 1,554.72 x 922.32 um (a partition of 1,564.32 x 929.88 um),
+which reached 51.5% on the final layout.
 
 The die width is two partitions, the channel and two edge rows, and the height is two
 partitions, the spine and two edge rows.
-With the partitions of run bp4 this gives 3,050.88 x 2,302.02 um in run cs3, or 1.33:1,
-which misses the required outline of about 1.5:1 because the partitions are smaller and
-taller than planned.
-This is an open item in the sign-off pending list until the floorplan is reworked.
+With the partitions of run bp7 and a spine of 302.4 um this gives 3,259.20 x 2,222.64 um
+in run cs5, or 1.47:1.
+A spine of 283.5 um would give 1.48:1 but overflowed global routing by 259 tracks after
+the clock tree, against 42 at 302.4 um.
 The spine holds the top's logic (139,140 um² at synthesis) and the two plan SRAMs
 (2 x 28,127 um²) and carries the crossbar wiring.
 

@@ -11,33 +11,37 @@ controller's clock.
 The design is in IHP SG13G2 at 115.2 MHz (8.68 ns), with 18 SRAMs: four in each
 partition and the two plan SRAMs in the top.
 
-![Top-level placement, run cs3](runs/cs3_cell_switch.png)
+![Top level after clock tree and global routing, run cs5](runs/cs5_cell_switch.png)
 
-The picture shows run cs3: the four partitions in the quadrants, the south pair
+The picture shows run cs5: the four partitions in the quadrants, the south pair
 mirrored, and the spine with the top's logic and the two plan SRAMs at its west end.
 
-**Status: not signed off.** Both levels are placed at full size on the designed
-floorplan, and the partition is through clock tree synthesis and global routing.
-No level has been routed in detail or taken through a whole sign-off run yet.
-The open items are listed in `signoff/pending`, and the figures below name the run that
-made each of them (see `runs/runs.rst`).
+**Status: not signed off.** The partition is routed to GDS, and its whole sign-off run
+(run bp7) ends in SIGNOFF OPEN: 26 checks pass, and the gate-level simulation and the
+control-logic mutant checks are open.
+The top is through clock tree synthesis and global routing (run cs5), but not yet routed
+in detail, so it has had no whole sign-off run.
+The open items are listed in `signoff/pending`, and each figure below names the run or
+check that made it (see `runs/runs.rst`).
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, setup at slow corner, 5% OCV, 0.26 ns uncertainty | 8.68 ns, WNS >= 0 | partition +0.153 ns placed, -0.031 ns after global routing; top +0.300 ns placed | runs bp4, bp5, cs3 |
-| Hold, slow and fast corners | >= 0 | partition -0.036 ns after global routing | run bp5 |
+| Setup at the slow corner, 5% OCV, 0.26 ns uncertainty | slack >= 0 at 8.68 ns | partition +0.071 ns at sign-off; top +1.203 ns after global routing | runs bp7, cs5 |
+| Hold at the slow and fast corners | slack >= 0 | partition +0.055 ns at sign-off; top +0.077 ns after global routing | runs bp7, cs5 |
+| Flat timing across both levels | slack >= 0 | not yet on a routed top | `make flat-timing` |
 | Sustained throughput, worst port | at most 16.0 cycles a cell | 16.00 cycles | bench run `test=workload` |
 | Transfer from ingress SRAM read to egress SRAM write | at most 7 cycles | 5 cycles | `make transfer-bound` |
-| Partition utilization | 52% | 51.7% after global routing | run bp5 |
-| Outline | about 1.5:1 | 1.33:1 (3,050.88 x 2,302.02 um), open | run cs3 |
-| Channels between partitions | at most 40 um | 39.84 um | run cs3 |
-| Clock insertion, both levels | at most 5.1 ns | partition tree 1.24 to 1.54 ns; top tree not built | run bp3 |
-| Clock skew | 0.7 ns, 0.3 ns per partition | partition 0.305 ns, open | run bp4 |
-| Hold buffers | under 10% of cell area | 2.98% in the partition | run bp4 |
-| Static IR drop | 3% over both levels | not run | |
-| Cells | about 74,000 planned | 51,083 at synthesis (4 x 10,649 + 8,487) | `make synth` |
+| Partition utilization | 52% | 51.5% | run bp7 |
+| Outline | about 1.5:1 | 1.47:1 (3,259.20 x 2,222.64 um) | run cs5 |
+| Channels between partitions | at most 40 um | 39.84 um | run cs5 |
+| Clock insertion through both levels | at most 5.1 ns | about 2.0 ns (0.85 ns to the partition pins, at most 1.11 ns inside), an estimate until flat timing runs on a routed top | runs cs5, bp7 |
+| Clock skew | 0.7 ns, 0.3 ns per partition | partition window 0.181 ns; domain about 0.19 ns, an estimate | runs bp7, cs5 |
+| Hold buffers | under 10% of cell area | 2.7% in the partition | run bp7 |
+| Static IR drop | 3% over both levels, 1.5% each | partition 0.091%; top not run | run bp7 |
+| Routing, DRC, LVS, antennas | no violation | partition: none | run bp7 |
+| Cells | about 74,000 planned | 51,083 at synthesis (4 x 10,649 + 8,487); 14,443 in the routed partition | `make synth`, run bp7 |
 | SRAMs | 18 | 18 | `make synth` |
 
 The planned size was an estimate: with `DOWNLINK_CHANNELS` at 8, its largest accepted
@@ -55,7 +59,7 @@ sign-off command's design, bench and mutant checks on both levels, holds the
 constraints to the limits before routing (`--early`), takes the partition through
 global placement with the floorplan and scan checks, and proves that placed netlist
 equal to the RTL.
-It takes about five minutes on 15 cores.
+It takes about 16 minutes on 15 cores, most of it in the mutant checks.
 
 Other targets:
 
@@ -64,7 +68,10 @@ Other targets:
 | `make synth` | synthesis of both levels into `build/LEVEL/synth/` |
 | `make sim` | the top-level testbench in Verilator and in the simulator |
 | `make place-beam_port`, `make place-cell_switch` | floorplan through detailed placement, a database per stage |
-| `make clock-beam_port`, `make global-route-beam_port` | clock tree and global routing of the partition |
+| `make clock-LEVEL`, `make global-route-LEVEL` | clock tree and global routing |
+| `make detail-route-LEVEL`, `make eco-LEVEL`, `make route-LEVEL`, `make gds-LEVEL` | detailed routing, repair on extracted wires, fill and final database, GDS |
+| `make views-beam_port` | the partition's LEF abstract, Liberty per corner and GDS for the top |
+| `make clock-report-LEVEL`, `make flat-timing` | clock report and flat timing across both levels |
 | `make own-checks` | the project's own checks: four-state reset, scan shift, transfer bound, outline, channels, hold buffers, IR sum |
 | `make own-check-cases` | the same checks on bad inputs, each of which must fail |
 | `make early` | the sign-off command's constraint checks before routing |
