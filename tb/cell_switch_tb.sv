@@ -33,6 +33,7 @@ module cell_switch_tb;
   logic reg_ack;
   logic [15:0] reg_rdata;
 
+  logic test_mode = 1'b0;
   logic [19:0] scan_out;
 
   cell_switch dut (
@@ -79,7 +80,7 @@ module cell_switch_tb;
     .reg_ack    (reg_ack),
     .reg_rdata  (reg_rdata),
     .scan_en    (1'b0),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_in    (20'd0),
     .scan_out   (scan_out)
   );
@@ -169,7 +170,19 @@ module cell_switch_tb;
   int sent_broken [4];
   int broken_open [4];
 
+  // drain order of one stalled egress
+  localparam int CHANNELS = switch_pkg::DOWNLINK_CHANNELS;
+  localparam int FILL_CELLS = 61;
+  localparam int FILL_LOW_CELLS = 21;
+  bit order_check [4];
+  bit order_first [4];
+  int order_left [4];
+  int last_channel [4][2];
+  logic [31:0] order_queue [4][2][CHANNELS][$];
+
   // register port checks
+  longint access_start_cycle;
+  longint access_end_cycle;
   logic ack_seen;
   logic [15:0] rdata_seen;
   int reset_ctl_edges = 0;
@@ -403,6 +416,64 @@ module cell_switch_tb;
 
   // delivered cell checks
 
+  // The first cell left before the others arrived, so only its place in its own queue is
+  // checked.
+  task automatic check_drain_order(input int beam, input logic [31:0] tag, input record_t record);
+    int cell_class;
+    int channel;
+    int expected_class;
+    int expected_channel;
+    int last;
+    cell_class = int'(record.cell_class);
+    channel = int'(record.channel);
+
+    // find the queue that the round robin serves next
+    expected_class = -1;
+    for (int c = 1; c >= 0; c--) begin
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        if (expected_class < 0 && order_queue[beam][c][ch].size() > 0) begin
+          expected_class = c;
+        end
+      end
+    end
+    expected_channel = -1;
+    if (expected_class >= 0) begin
+      last = last_channel[beam][expected_class];
+      for (int step = 1; step <= CHANNELS; step++) begin
+        int candidate;
+        candidate = (last + step) % CHANNELS;
+        if (expected_channel < 0 && order_queue[beam][expected_class][candidate].size() > 0) begin
+          expected_channel = candidate;
+        end
+      end
+    end
+
+    // compare, then take the cell out of its queue
+    if (order_queue[beam][cell_class][channel].size() == 0
+        || order_queue[beam][cell_class][channel][0] !== tag) begin
+      fail($sformatf("beam %0d sent cell %h out of its queue order (class %0d, channel %0d)",
+                     beam, tag, cell_class, channel));
+    end else if (!order_first[beam] && cell_class != expected_class) begin
+      fail($sformatf("beam %0d sent a class %0d cell while class %0d cells waited", beam,
+                     cell_class, expected_class));
+    end else if (!order_first[beam] && last_channel[beam][cell_class] >= 0
+                 && channel != expected_channel) begin
+      fail($sformatf("beam %0d served channel %0d after channel %0d, round robin expects %0d",
+                     beam, channel, last_channel[beam][cell_class], expected_channel));
+    end
+    for (int k = 0; k < order_queue[beam][cell_class][channel].size(); k++) begin
+      if (order_queue[beam][cell_class][channel][k] === tag) begin
+        order_queue[beam][cell_class][channel].delete(k);
+        break;
+      end
+    end
+    order_first[beam] = 1'b0;
+    order_left[beam]--;
+    if (order_left[beam] == 0) begin
+      order_check[beam] = 1'b0;
+    end
+  endtask
+
   task automatic cell_delivered(input int beam);
     logic [31:0] tag;
     record_t record;
@@ -449,6 +520,10 @@ module cell_switch_tb;
       fail($sformatf("cell %h from port %0d took %0d cycles to beam %0d", tag, record.source,
                      cycle - record.sent_cycle, beam));
     end
+    if (order_check[beam]) begin
+      check_drain_order(beam, tag, record);
+    end
+    last_channel[beam][record.cell_class] = int'(record.channel);
     record.delivered[beam] = 1'b1;
     record.delivered_cycle = cycle;
     records[tag] = record;
@@ -556,6 +631,8 @@ module cell_switch_tb;
       broken_open[p] = 0;
       delivered_at[p] = 0;
       port_enabled[p] = 1'b1;
+      last_channel[p] = '{-1, -1};
+      order_check[p] = 1'b0;
       for (int s = 0; s < 4; s++) begin
         delivered_by[p][s][0] = 0;
         delivered_by[p][s][1] = 0;
@@ -617,11 +694,13 @@ module cell_switch_tb;
     reg_addr <= address;
     reg_wdata <= data;
     reg_req <= 1'b1;
+    access_start_cycle = cycle;
     waited = 0;
     do begin
       @(posedge ctl_clk);
       waited++;
     end while (reg_ack !== 1'b1 && waited < 100);
+    access_end_cycle = cycle;
     read_data = reg_rdata;
     reg_req <= 1'b0;
     if (reg_ack !== 1'b1) begin
@@ -694,6 +773,36 @@ module cell_switch_tb;
 
   task automatic wait_frame(input int frame);
     wait_until_cycle(frame_start_cycle + longint'(frame) * FRAME_CYCLES);
+  endtask
+
+  function automatic int frame_at(input longint at_cycle);
+    return int'((at_cycle - frame_start_cycle) / FRAME_CYCLES);
+  endfunction
+
+  // Poll FRAME_COUNT across the next frame boundary. A read may give the frame of any
+  // cycle from its request to its acknowledge, give or take two cycles.
+  task automatic check_frame_steps(input string phase);
+    longint boundary;
+    logic [15:0] data;
+    int lowest;
+    int highest;
+    int reads;
+    boundary = frame_start_cycle + longint'(frame_now() + 1) * FRAME_CYCLES;
+    wait_until_cycle(boundary - 300);
+    reads = 0;
+    while (cycle < boundary + 300) begin
+      reg_read(REG_FRAME_COUNT, data);
+      reads++;
+      lowest = frame_at(access_start_cycle - 2);
+      highest = frame_at(access_end_cycle + 2);
+      if (int'(data) < lowest || int'(data) > highest) begin
+        fail($sformatf("%s: FRAME_COUNT read %0d between cycles %0d and %0d, expected %0d to %0d",
+                       phase, data, access_start_cycle - frame_start_cycle,
+                       access_end_cycle - frame_start_cycle, lowest, highest));
+      end
+    end
+    note($sformatf("%s: %0d reads of FRAME_COUNT across the boundary at cycle %0d", phase, reads,
+                   boundary - frame_start_cycle));
   endtask
 
   task automatic wait_sent(input int port);
@@ -860,6 +969,19 @@ module cell_switch_tb;
     end
   endtask
 
+  // send rotating cells and wait for all
+  task automatic send_rotating(input int count);
+    for (int p = 0; p < 4; p++) begin
+      start_generator(p, GEN_ROTATE, count, 4'hF);
+    end
+    for (int p = 0; p < 4; p++) begin
+      while (gen_left[p] != 0) begin
+        @(posedge clk);
+      end
+    end
+    stop_traffic();
+  endtask
+
   task automatic start_generator(input int port, input int mode, input int count,
                                  input logic [3:0] must_mask);
     gen_count[port] = 0;
@@ -881,6 +1003,113 @@ module cell_switch_tb;
 
   task automatic push(input int port, input send_t item);
     send_queue[port].push_back(item);
+  endtask
+
+  // shared phases
+
+  // Stall one modulator until its egress is full, then check the drain. EGRESS_RESERVE is
+  // lowered to the xoff[0] level so that no low-class cell stays behind in the ingress.
+  task automatic fill_egress(input int beam, input string phase);
+    int source;
+    int high_count;
+    int low_count;
+    int value;
+    logic [15:0] status;
+    longint deadline;
+    send_t item;
+    logic cell_class;
+    logic [2:0] channel;
+    source = (beam + 1) % 4;
+    drain(4000);
+    note($sformatf("%s: filling egress %0d from port %0d with its modulator stalled", phase, beam,
+                   source));
+    reg_write(REG_EGRESS_RESERVE, 16'd3);
+    ready_percent[beam] = 0;
+    wait_cycles(4);
+    for (int c = 0; c < 2; c++) begin
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        order_queue[beam][c][ch].delete();
+      end
+    end
+
+    // send even high-class queues on every channel and uneven low-class ones
+    high_count = 0;
+    low_count = 0;
+    for (int k = 0; k < FILL_CELLS; k++) begin
+      cell_class = !(k % 3 == 0 && low_count < FILL_LOW_CELLS);
+      if (cell_class) begin
+        channel = 3'(high_count % CHANNELS);
+        high_count++;
+      end else begin
+        channel = 3'((3 * low_count) % CHANNELS);
+        low_count++;
+      end
+      item = user_cell(source, 4'(1 << beam), cell_class, channel, 4'(1 << beam));
+      order_queue[beam][cell_class][channel].push_back(item.tag);
+      push(source, item);
+    end
+
+    // wait for both xoff bits with the buffer full
+    deadline = cycle + 3000;
+    status = 16'd0;
+    value = 0;
+    while (!(status[1] && status[2] && value >= FILL_CELLS) && cycle < deadline) begin
+      wait_cycles(64);
+      reg_read(counter_address(beam, CNT_STATUS), status);
+      read_counter(beam, CNT_EGRESS_OCCUPANCY, value);
+    end
+    if (!(status[1] && status[2] && value >= FILL_CELLS)) begin
+      fail($sformatf("%s: egress %0d holds %0d cells with STATUS %h, expected xoff at %0d",
+                     phase, beam, value, status, FILL_CELLS));
+    end else begin
+      note($sformatf("%s: egress %0d in xoff with %0d cells", phase, beam, value));
+    end
+
+    // release and follow the drain
+    order_first[beam] = 1'b1;
+    order_left[beam] = FILL_CELLS;
+    order_check[beam] = 1'b1;
+    ready_percent[beam] = 100;
+    deadline = cycle + 2000;
+    while (order_check[beam] && cycle < deadline) begin
+      wait_cycles(16);
+    end
+    if (order_check[beam]) begin
+      fail($sformatf("%s: %0d cells stayed in egress %0d after the release", phase,
+                     order_left[beam], beam));
+      order_check[beam] = 1'b0;
+    end
+    reg_write(REG_EGRESS_RESERVE, 16'h0010);
+  endtask
+
+  // Hold 128 low-class cells in every ingress behind egress_xoff[1]. Filling takes a
+  // frame, so some heads expire and occupancy plus expiries must make 128.
+  task automatic fill_ingress(input string phase);
+    int held;
+    int expired_before [4];
+    int expired_after;
+    drain(4000);
+    note($sformatf("%s: filling every ingress buffer", phase));
+    reg_write(REG_EGRESS_RESERVE, 16'd127);
+    reg_write(REG_LOW_THRESHOLD, 16'd255);
+    for (int p = 0; p < 4; p++) begin
+      read_counter(p, CNT_EXPIRY_DROPS, expired_before[p]);
+      for (int k = 0; k < 128; k++) begin
+        push(p, user_cell(p, 4'(1 << (2 + k % 2)), 1'b0, 3'(k % CHANNELS), 4'b0000));
+      end
+    end
+    wait_all_sent();
+    wait_cycles(40);
+    for (int p = 0; p < 4; p++) begin
+      read_counter(p, CNT_INGRESS_OCCUPANCY, held);
+      read_counter(p, CNT_EXPIRY_DROPS, expired_after);
+      note($sformatf("%s: port %0d holds %0d cells after %0d expiries", phase, p, held,
+                     expired_after - expired_before[p]));
+      check_equal($sformatf("%s: INGRESS_OCCUPANCY of port %0d plus expiries", phase, p),
+                  held + expired_after - expired_before[p], 128);
+    end
+    reg_write(REG_EGRESS_RESERVE, 16'h0010);
+    reg_write(REG_LOW_THRESHOLD, 16'h0060);
   endtask
 
   // test: sustained workload
@@ -927,9 +1156,27 @@ module cell_switch_tb;
     int earlier [4];
     int after;
     logic [15:0] data;
+    send_t item;
     note("switch reset in mid-cell on every beam");
     set_ready(100);
     reg_write(REG_LOW_THRESHOLD, 16'h0050);
+
+    // count one of each header and framing event on every port, for the reset to clear
+    for (int p = 0; p < 4; p++) begin
+      item = user_cell(p, 4'b0001, 1'b1, 3'd0, 4'h0);
+      item.header = item.header ^ 32'h0000_0100;
+      push(p, item);
+      item = user_cell(p, 4'b0001, 1'b1, 3'd0, 4'h0);
+      item.header = item.header ^ 32'h0001_8000;
+      push(p, item);
+      item = user_cell(p, 4'b0010, 1'b0, 3'd1, 4'h0);
+      item.header = header_encode(1'b0, 4'b0010, 3'd1, TYPE_RESERVED, 16'h0077);
+      push(p, item);
+      item = user_cell(p, 4'b0100, 1'b0, 3'd2, 4'h0);
+      item.length = 5;
+      push(p, item);
+      push(p, signaling_cell(p, 0, 0, 0));
+    end
     for (int p = 0; p < 4; p++) begin
       start_generator(p, GEN_ROTATE, -1, 4'hF);
       wait_cycles(5);
@@ -982,7 +1229,7 @@ module cell_switch_tb;
     access_limit = 13;
     reg_check(REG_FRAME_COUNT, 16'h0000, "FRAME_COUNT in frame 0");
     note("second reset done, traffic continues");
-    wait_cycles(1500);
+    check_frame_steps("reset");
 
     // reset the controller alone in mid-traffic
     note("controller reset in mid-traffic");
@@ -1014,6 +1261,33 @@ module cell_switch_tb;
     stop_traffic();
     drain(4000);
     check_accounting("reset", 1'b0);
+    for (int b = 0; b < 4; b++) begin
+      fill_egress(b, "after the resets");
+    end
+    drain(4000);
+    check_accounting("full egress after the resets", 1'b0);
+
+    // reset and run in test mode
+    note("switch reset in test mode");
+    begin_switch_reset();
+    check_reset_outputs();
+    test_mode = 1'b1;
+    wait_cycles(8);
+    #1.93;
+    end_switch_reset();
+    reg_check(REG_FRAME_COUNT, 16'h0000, "FRAME_COUNT in test mode");
+    send_rotating(40);
+    drain(4000);
+    check_accounting("test mode", 1'b0);
+
+    // return to functional mode through another reset
+    begin_switch_reset();
+    check_reset_outputs();
+    test_mode = 1'b0;
+    wait_cycles(8);
+    #1.93;
+    end_switch_reset();
+    reg_check(REG_ID, 16'h5053, "ID after leaving test mode");
   endtask
 
   // test: reservations under best-effort contention
@@ -1024,9 +1298,14 @@ module cell_switch_tb;
     int total [2];
     int frame;
     int reservation [2];
+    int latest [2];
+    int parity [2];
+    int value;
+    int offset;
     note("reservations of output 3 (odd slots) and output 2 (even slots) under contention");
     reservation[0] = 40;
     reservation[1] = 24;
+    parity = '{1, 0};
     reg_write(request_address(0, 3, 0), 16'(reservation[0]));
     reg_write(request_address(1, 2, 0), 16'(reservation[1]));
     frame = frame_now();
@@ -1045,14 +1324,41 @@ module cell_switch_tb;
     // measure three frames once the plan holds the reservations
     total = '{0, 0};
     for (int k = frame + 3; k < frame + 6; k++) begin
+      served = '{0, 0};
       wait_until_cycle(frame_start_cycle + longint'(k) * FRAME_CYCLES + LAG);
       served_start[0] = delivered_by[3][0][0];
       served_start[1] = delivered_by[2][1][0];
-      wait_until_cycle(frame_start_cycle + longint'(k + 1) * FRAME_CYCLES + LAG);
+
+      // note the frame offset of each reserved cell as it reaches its modulator
+      latest = '{-1, -1};
+      while (cycle < frame_start_cycle + longint'(k + 1) * FRAME_CYCLES + LAG) begin
+        @(posedge clk);
+        for (int r = 0; r < 2; r++) begin
+          value = (r == 0) ? delivered_by[3][0][0] : delivered_by[2][1][0];
+          if (value != served_start[r] + served[r]) begin
+            served[r] = value - served_start[r];
+            offset = int'((cycle - frame_start_cycle) % FRAME_CYCLES);
+            if (offset > latest[r]) begin
+              latest[r] = offset;
+            end
+          end
+        end
+      end
       served[0] = delivered_by[3][0][0] - served_start[0];
       served[1] = delivered_by[2][1][0] - served_start[1];
       note($sformatf("frame %0d: port 0 got %0d of 40 on output 3, port 1 got %0d of 24 on output 2",
                      k, served[0], served[1]));
+      note($sformatf("frame %0d: the last reserved cells left at frame offsets %0d and %0d", k,
+                     latest[0], latest[1]));
+
+      // The walk puts reservation r in the first slots of its parity, so each reserved
+      // cell is out within 64 cycles of the end of the last such slot.
+      for (int r = 0; r < 2; r++) begin
+        if (latest[r] > 8 * (parity[r] + 2 * reservation[r] - 1) + 64) begin
+          fail($sformatf("frame %0d: reservation %0d had a cell leave at frame offset %0d",
+                         k, reservation[r], latest[r]));
+        end
+      end
       for (int r = 0; r < 2; r++) begin
         total[r] += served[r];
         if (served[r] < reservation[r] - 1 || served[r] > reservation[r] + 1) begin
@@ -1100,6 +1406,9 @@ module cell_switch_tb;
 
   task automatic test_multicast();
     logic [31:0] tags [4];
+    logic [31:0] head_tags [4];
+    logic [31:0] behind_tags [4];
+    longint waited;
     longint times [4];
     longint deadline;
     logic [15:0] status;
@@ -1143,6 +1452,17 @@ module cell_switch_tb;
     start_generator(0, GEN_LIST, 60, 4'hF);
     gen_latency_limit[0] = 600;
 
+    // give every other port a multicast head for beams 2 and 3 with a cell behind it
+    for (int p = 1; p < 4; p++) begin
+      item = user_cell(p, 4'b1100, 1'b1, 3'd2, 4'b0100);
+      item.never = 4'b1000;
+      head_tags[p] = item.tag;
+      push(p, item);
+      item = user_cell(p, 4'b0100, 1'b1, 3'd2, 4'b0100);
+      behind_tags[p] = item.tag;
+      push(p, item);
+    end
+
     deadline = cycle + 5 * FRAME_CYCLES;
     for (int k = 0; k < 4; k++) begin
       while (cycle < deadline && !(records.exists(tags[k]) && records[tags[k]].delivered[1])) begin
@@ -1160,6 +1480,21 @@ module cell_switch_tb;
       if (times[k] - times[k - 1] < FRAME_CYCLES - 64 || times[k] - times[k - 1] > FRAME_CYCLES + 320) begin
         fail($sformatf("head %0d waited %0d cycles, expected one frame", k - 1,
                        times[k] - times[k - 1]));
+      end
+    end
+
+    // time the expiry on the other ports from the head's copy to beam 2
+    for (int p = 1; p < 4; p++) begin
+      wait_delivered(behind_tags[p], 2, FRAME_CYCLES);
+      if (records.exists(head_tags[p]) && records.exists(behind_tags[p])
+          && records[head_tags[p]].delivered[2] && records[behind_tags[p]].delivered[2]) begin
+        waited = records[behind_tags[p]].delivered_cycle - records[head_tags[p]].delivered_cycle;
+        note($sformatf("port %0d head expired after %0d cycles", p, waited));
+        if (waited < FRAME_CYCLES - 64 || waited > FRAME_CYCLES + 320) begin
+          fail($sformatf("head of port %0d waited %0d cycles, expected one frame", p, waited));
+        end
+      end else begin
+        fail($sformatf("multicast head of port %0d or the cell behind it missed beam 2", p));
       end
     end
 
@@ -1326,6 +1661,8 @@ module cell_switch_tb;
     logic [15:0] data;
     logic [15:0] expected;
     logic [15:0] reset_table [0:19];
+    logic [15:0] full_values [3];
+    int widths [3];
     logic [9:0] address;
     int scrubs;
     int frames;
@@ -1438,6 +1775,32 @@ module cell_switch_tb;
       fail($sformatf("PLAN_STATUS %h has no valid active plan after two frames", data));
     end
     reg_check(REG_SWAP_MISSES, 16'h0000, "SWAP_MISSES");
+    check_frame_steps("register");
+
+    // flip each bit of each copy with every writable bit set
+    note("critical register copies with every bit set");
+    full_values = '{16'h003F, 16'h00FF, 16'h007F};
+    widths = '{6, 8, 7};
+    for (int target = 0; target < 3; target++) begin
+      reg_write(REG_CONTROL + 10'(target), full_values[target]);
+    end
+    reg_write(REG_SCRUB_COUNT, 16'h0000);
+    reg_check(REG_SCRUB_COUNT, 16'h0000, "SCRUB_COUNT with every bit set");
+    scrubs = 0;
+    for (int target = 0; target < 3; target++) begin
+      for (int flip = 0; flip < widths[target]; flip++) begin
+        for (int copy = 0; copy < 3; copy++) begin
+          reg_write(REG_INJECT, 16'(1 | (target << 2) | (copy << 4) | (flip << 6)));
+          scrubs++;
+          reg_check(REG_CONTROL + 10'(target), full_values[target],
+                    $sformatf("critical register after a flip of copy %0d bit %0d", copy, flip));
+          reg_check(REG_SCRUB_COUNT, 16'(scrubs), "SCRUB_COUNT");
+        end
+      end
+    end
+    note($sformatf("%0d copy flips scrubbed", scrubs));
+    reg_write(REG_LOW_THRESHOLD, 16'h0060);
+    reg_write(REG_EGRESS_RESERVE, 16'h0010);
 
     register_resets();
 
@@ -1485,6 +1848,13 @@ module cell_switch_tb;
     drain(4000);
     check_accounting("single pointer errors", 1'b0);
     reg_check(REG_STICKY, 16'h0000, "STICKY after single errors");
+
+    // fill every egress once its free list is in use
+    for (int b = 0; b < 4; b++) begin
+      fill_egress(b, "before the restarts");
+    end
+    drain(4000);
+    check_accounting("full egress before the restarts", 1'b0);
 
     // inject double errors at full rate with modulators 2 and 3 stalling
     note("double-bit pointer errors");
@@ -1538,6 +1908,39 @@ module cell_switch_tb;
     stop_traffic();
     drain(4000);
     check_accounting("after restarts", 1'b1);
+
+    // fill every egress from its counter, then from its free list
+    for (int b = 0; b < 4; b++) begin
+      fill_egress(b, "after the restarts");
+    end
+    send_rotating(40);
+    drain(4000);
+    for (int b = 0; b < 4; b++) begin
+      fill_egress(b, "free list after the restarts");
+    end
+    drain(4000);
+    check_accounting("full egress after restarts", 1'b1);
+    fill_ingress("after the restarts");
+    drain(8000);
+    check_accounting("full ingress after restarts", 1'b1);
+
+    // Restart each port while its own egress is idle, so that only the wait for grants
+    // decided on the old status holds the restart back.
+    for (int p = 0; p < 4; p++) begin
+      note($sformatf("restart of port %0d with its egress idle", p));
+      for (int q = 0; q < 4; q++) begin
+        set_list(q, 5'(5'b1_0000 | (1 << ((p + 1) % 4))), 5'(1 << ((p + 2) % 4)),
+                 5'(5'b1_0000 | (1 << ((p + 3) % 4))), 5'(1 << ((p + 1) % 4)));
+        start_generator(q, GEN_LIST, -1, 4'h0);
+      end
+      wait_cycles(300);
+      read_counter(p, CNT_POINTER_RESTARTS, value);
+      reg_write(REG_INJECT, 16'(3 | (p << 2) | (bits[p] << 6)));
+      poll_counter(p, CNT_POINTER_RESTARTS, value + 1, 8000, "POINTER_RESTARTS");
+      stop_traffic();
+      drain(4000);
+    end
+    check_accounting("restarts with an idle egress", 1'b1);
   endtask
 
   // test: one stalled modulator
@@ -1574,6 +1977,21 @@ module cell_switch_tb;
       read_counter(p, CNT_FULL_DROPS, value);
       check_equal($sformatf("FULL_DROPS of port %0d", p), value, 0);
     end
+
+    // Pause both buses a little, so that each queue holds one or two cells and its head
+    // leaves at every phase of an arrival.
+    note("one queue per beam at line rate with pauses on both buses");
+    set_ready(97);
+    for (int p = 0; p < 4; p++) begin
+      pause_percent[p] = 3;
+      for (int k = 0; k < 150; k++) begin
+        push(p, user_cell(p, 4'(1 << ((p + 1) % 4)), 1'b1, 3'd5, 4'hF));
+      end
+    end
+    wait_all_sent();
+    set_ready(100);
+    drain(4000);
+    check_accounting("single queues", 1'b0);
   endtask
 
   // test: ingress checks
@@ -1597,6 +2015,7 @@ module cell_switch_tb;
     int value;
     int count;
     int expired;
+    int earlier;
     send_t item;
 
     // send the model's header vectors
@@ -1655,11 +2074,33 @@ module cell_switch_tb;
     end
     reg_check(request_address(3, 2, 1), 16'd128, "REQUEST from a signaling cell over 128");
     reg_check(request_address(3, 0, 1), 16'd13, "REQUEST of port 3 to beam 0");
+
+    // take the header and framing counters past 32 on every port
+    note("header and framing counters past 32");
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 36; k++) begin
+        item = user_cell(p, 4'(1 << (k % 4)), 1'(k), 3'(k % CHANNELS), 4'hF);
+        item.header = item.header ^ (32'd1 << ((k + 9 * p) % 32));
+        push(p, item);
+        item = user_cell(p, 4'b0001, 1'b1, 3'd0, 4'd0);
+        item.header = item.header ^ (32'd3 << ((k + 5 * p) % 31));
+        push(p, item);
+        item = user_cell(p, 4'b0010, 1'b0, 3'd1, 4'd0);
+        item.header = header_encode(1'b0, 4'b0010, 3'd1, TYPE_RESERVED, 16'(k));
+        push(p, item);
+        item = user_cell(p, 4'b0100, 1'b0, 3'd2, 4'd0);
+        item.length = 5;
+        push(p, item);
+        push(p, signaling_cell(p, 0, k % 4, k % 2));
+      end
+    end
+    wait_all_sent();
     drain(3000);
     check_accounting("header and framing checks", 1'b0);
 
     // test the admission order on port 2 with egress_xoff[1] raised everywhere
     note("admission: full, destination limit, low threshold");
+    earlier = delivered_by[0][2][0];
     reg_write(REG_EGRESS_RESERVE, 16'd127);
     reg_write(REG_LOW_THRESHOLD, 16'd64);
     for (int k = 0; k < 64; k++) begin
@@ -1682,7 +2123,7 @@ module cell_switch_tb;
     push(2, item);
     wait_delivered(item.tag, 1, 400);
     check_equal("port 2 cells reaching beam 0 with egress_xoff[1] raised",
-                delivered_by[0][2][0], 0);
+                delivered_by[0][2][0] - earlier, 0);
     reg_write(REG_EGRESS_RESERVE, 16'h0010);
     drain(3000);
 
