@@ -17,6 +17,8 @@ Design review       the failing cases found in the plan, their fixes and the run
                     cover them
 Integration notes   hand-off views, abstracts, clocks, power, pins, scan and reset
                     sequencing for chip integration
+Verification        the testbench runs, the sign-off function results, the surviving
+                    mutants and what the testbench does not check
 ==================  ==================================================================
 
 The tools that build the design and which step each one runs are listed under tools/.
