@@ -42,7 +42,13 @@ endef
 #
 # A level with partitions synthesizes again before its floorplan. Its netlist was
 # made with the views that existed when make started, and the views may have been
-# rebuilt since.
+# rebuilt since. Its clock stage ends with a step of its own before global routing,
+# which removes buffers that drive nothing and adds antenna diodes at the
+# partitions' edges, in the same database.
+#
+# The GDS merge finds a relative LEF path from the DEF's folder and skips a LEF that
+# is not there without an error. A partition placed FS then lands 930 um below
+# its row, so its abstract is given by its absolute path.
 define layout_level
 $(1)_LAYOUT := $(LAYOUT_ROOT)/$(1)/layout
 $(1)_SETTINGS := flow/$(1)/settings.tcl $(LAYOUT_COMMON)
@@ -65,8 +71,10 @@ $$($(1)_LAYOUT)/4_global.odb: $$($(1)_LAYOUT)/3_grid.odb flow/global_place.tcl f
 $$($(1)_LAYOUT)/5_detail.odb: $$($(1)_LAYOUT)/4_global.odb flow/detail_place.tcl $(LAYOUT_SDC_$(1)) $$($(1)_SETTINGS)
 	$$(call run_layout_step,$(1),detail_place,5_detail,$(3))
 
-$$($(1)_LAYOUT)/6_clock.odb: $$($(1)_LAYOUT)/5_detail.odb flow/clock_tree.tcl $(LAYOUT_SDC_$(1)) $$($(1)_SETTINGS)
+$$($(1)_LAYOUT)/6_clock.odb: $$($(1)_LAYOUT)/5_detail.odb flow/clock_tree.tcl $(LAYOUT_SDC_$(1)) $$($(1)_SETTINGS) \
+    $(if $(2),flow/$(1)/before_routing.tcl)
 	$$(call run_layout_step,$(1),clock_tree,6_clock,$(3))
+	$(if $(2),$$(call run_layout_step,$(1),$(1)/before_routing,6_clock_before_routing,$(3)))
 
 $$($(1)_LAYOUT)/7_route.odb: $$($(1)_LAYOUT)/6_clock.odb flow/global_route.tcl $(LAYOUT_SDC_$(1)) $$($(1)_SETTINGS)
 	$$(call run_layout_step,$(1),global_route,7_route,$(3))
@@ -82,7 +90,7 @@ $$($(1)_LAYOUT)/final.odb: $$($(1)_LAYOUT)/9_eco.odb flow/finish.tcl $(LAYOUT_SD
 
 $$($(1)_LAYOUT)/final.gds: $$($(1)_LAYOUT)/final.odb flow/merge_gds.py $(2) $(if $(2),$(PARTITION_VIEWS)/beam_port.gds)
 	$(PYTHON) flow/merge_gds.py --def $$($(1)_LAYOUT)/final.def --map $(LAYER_MAP) \
-	  $$(addprefix --lef ,$(GDS_LEFS) $(filter %.lef,$(2))) \
+	  $$(addprefix --lef ,$(GDS_LEFS) $(abspath $(filter %.lef,$(2)))) \
 	  $$(addprefix --gds ,$(GDS_CELLS) $(if $(2),$(PARTITION_VIEWS)/beam_port.gds)) \
 	  $$(addprefix --allow-empty ,$(GDS_ALLOW_EMPTY)) --output $$@
 

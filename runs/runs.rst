@@ -49,6 +49,15 @@ cs4b  2026-12-21  a0a5f23  cell_switch  route estimate  -0.187    -0.187    -0.3
 cs4c  2026-12-21  a0a5f23  cell_switch  route estimate  +0.471    0.000     -0.377     10        not routed  182,452      82.7
 cs5   2026-12-21  a0a5f23  cell_switch  global route    +1.203    0.000     +0.077     42        not routed  181,088      84.1
 cs5a  2026-12-21  a0a5f23  cell_switch  global route    +0.644    0.000     +0.068     259       not routed  187,799      84.9
+cs6a  2026-12-21  cce50f4  cell_switch  global route    +1.174    0.000     +0.090     46        not routed  192,023      84.3
+cs6b  2026-12-21  cce50f4  cell_switch  global route    +1.245    0.000     +0.083     14        not routed  194,250      84.3
+cs6c  2026-12-21  cce50f4  cell_switch  global route    +1.196    0.000     +0.074     4         not routed  191,922      84.3
+cs6d  2026-12-21  cce50f4  cell_switch  global route    +1.223    0.000     +0.065     2         not routed  191,884      84.3
+cs6e  2026-12-21  cce50f4  cell_switch  GDS             +1.261    0.000     +0.107     0         0           192,127      84.3
+cs6f  2026-12-21  cce50f4  cell_switch  GDS             +1.232    0.000     +0.101     0         0           192,101      84.3
+cs6g  2026-12-21  cce50f4  cell_switch  GDS             +1.341    0.000     +0.090     2         0           193,958      84.3
+cs6h  2026-12-21  cce50f4  cell_switch  GDS             +1.271    0.000     +0.094     1         0           191,983      84.3
+cs6   2026-12-21  cce50f4  cell_switch  sign-off run    +1.272    0.000     +0.099     0         0           191,915      84.3
 ====  ==========  =======  ===========  ==============  ========  ========  =========  ========  ==========  ===========  =========
 
 Runs p2 and t4 used the RTL with four downlink channels and the kit's own LEF views.
@@ -67,6 +76,10 @@ Runs bp6 and bp7 went on through detailed routing to a whole sign-off run, and t
 timing is that of the last flow stage, which the sign-off figures of record bp7 confirm.
 Runs cs4 to cs4c placed the top on the views of bp6, and cs5 and cs5a on those of bp7,
 cs5a with a spine of 283.50 um.
+Runs from cs6a on used the RTL of commit cce50f4 and the views of bp7, with the flow
+changes that record cs6 describes, and were made in the project's build folder.
+Runs cs6e to cs6h and cs6 went on to GDS, and their timing is that of the last flow stage,
+with scan enable held.
 
 The pictures in this folder are the layout pictures that ``make place-LEVEL`` writes,
 scaled to 700 pixels and 32 colours with ``convert -resize 700x -colors 32``.
@@ -86,5 +99,6 @@ Record                     Subject
 `bp6 <bp6.rst>`_           the port registers' budgets and the 1.5:1 outline (bp6a to bp6, cs4)
 `bp7 <bp7.rst>`_           detailed routing, GDS, views and whole sign-off runs of the partition
 `cs5 <cs5.rst>`_           clock tree and global routing of the top
+`cs6 <cs6.rst>`_           the top routed to GDS, flat timing and a whole sign-off run
 `ci1 <ci1.rst>`_           the continuous integration target from a clean build folder
 =========================  ===================================================================

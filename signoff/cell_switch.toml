@@ -1,6 +1,9 @@
 include = "signoff/cell_switch.limits.toml"
 design = "designs/cell_switch.json"
 
+# The merged GDS holds four routed partitions, so every tool gets three times its time-out.
+patience = 3
+
 [files]
 synth = "build/cell_switch/synth/cell_switch.v"
 def = "build/cell_switch/layout/final.def"
@@ -98,3 +101,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in scan flops and stitches the chains after global placement"
+
+# Unread ports
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]"]
+reason = "no register field lies above bit 9, so the register port holds reg_wdata[9:0] alone and the upper six bits of the 16-bit write data are never read"

@@ -55,7 +55,16 @@ set clock_routing_layers Metal4-TopMetal1
 # Global routing
 #
 # Crowding Metal2 slows detailed routing on this kit, so it is derated most.
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# With the partition antenna diodes in, 0.5 on Metal3 and 0.15 on Metal5 left an
+# overflow of 46 tracks in the spine between x 1,100 and 1,300 um, one or two a
+# tile. Metal3 at 0.4 left 14, Metal3 at 0.3 with Metal5 at 0.1 left 4, and
+# Metal3 at 0.25 with Metal2 at 0.6 left one Metal2 tile over, which cleared
+# at 0.55. Once the unloaded buffers were removed, one Metal4 tile was over,
+# and Metal4 is derated as Metal5.
+set layer_adjustments {Metal2 0.55 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 0.15}
+
+# Detailed routing
+set antenna_ratio_margin 30
 
 # Power grid
 set supply_pin_layer TopMetal2
@@ -84,6 +93,14 @@ set place_density 0.60
 # held to 0.2 ns with room for routing.
 set clock_cluster_size 8
 set clock_max_skew 0.2
+
+# Partition antenna diodes
+#
+# The top's antenna check sees a partition's gates only through the areas in
+# its abstract, so each partition input and each gate that a partition drives
+# gets a diode after the tree, before global routing. The input diodes go 2 um
+# outside the partition edge and are legalized to the nearest free site.
+set partition_diode_offset 2
 
 # Timing repair
 #
