@@ -414,10 +414,16 @@ module beam_port
     .csr_rdata         (csr_rdata)
   );
 
+  // Arm the checks at the first reset, because every register can power up in any state.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   // check that a cell always finds a reserved cell number while the buffer is not full
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (occupancy >= 8'(INGRESS_CELLS) || reserve_valid);
     end
   end

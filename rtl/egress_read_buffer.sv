@@ -70,6 +70,7 @@ module egress_read_buffer (
 
   logic        mod_free;
   logic        mod_last;
+  logic        reset_seen;
   logic        checks_armed;
 
   // follow each read to the SRAM pins
@@ -209,12 +210,18 @@ module egress_read_buffer (
     end
   end
 
-  // arm the checks after reset
+  // Arm the checks one edge after the first reset, because every register can power up
+  // in any state.
+  initial reset_seen = 1'b0;
+
+  initial checks_armed = 1'b0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      reset_seen <= 1'b1;
       checks_armed <= 1'b0;
     end else begin
-      checks_armed <= 1'b1;
+      checks_armed <= reset_seen;
     end
   end
 

@@ -430,10 +430,16 @@ module pointer_store
 
   assign reserve_valid = reserve_count != 2'd0;
 
+  // Arm the checks at the first reset, because every register can power up in any state.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   // check that each read is decoded two cycles after PR samples it, in its own cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!$past(pr_enable && !pr_write) || read_issued);
       assert (!raw_valid || slot_cycle == CYCLE_INGRESS_POP + 3'd2 ||
               slot_cycle == CYCLE_EGRESS_POP + 3'd2 || slot_cycle == CYCLE_EGRESS_NEXT + 3'd2 ||

@@ -101,10 +101,16 @@ module port_counters
     end
   end
 
+  // Arm the checks at the first reset, because every register can power up in any state.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   // check that a clear leaves the counter at 0
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!$past(clear && address < 5'd16) || counter[$past(address[3:0])] == 16'd0);
     end
   end

@@ -175,6 +175,7 @@ module port_egress
 
   logic       head_clk;
   logic       tail_clk;
+  logic       reset_seen;
   logic       checks_armed;
 
   // Register slot_sync at the pin, then count the slot. The registered pulse marks
@@ -669,12 +670,18 @@ module port_egress
     end
   end
 
-  // arm the checks after reset
+  // Arm the checks one edge after the first reset, because every register can power up
+  // in any state.
+  initial reset_seen = 1'b0;
+
+  initial checks_armed = 1'b0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      reset_seen <= 1'b1;
       checks_armed <= 1'b0;
     end else begin
-      checks_armed <= 1'b1;
+      checks_armed <= reset_seen;
     end
   end
 

@@ -307,10 +307,16 @@ module port_ingress
     end
   end
 
+  // Arm the checks at the first reset, because every register can power up in any state.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   // check the stage latencies
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (deciding == $past(cell_start));
       assert (enqueue_valid == $past(stored));
     end

@@ -103,10 +103,16 @@ module port_ingress_buffer
   assign bank0_data = bank_data[0];
   assign bank1_data = bank_data[1];
 
+  // Arm the checks at the first reset, because every register can power up in any state.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   // check that a write waits at most one cycle, so a new word never meets a waiting one
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!$past(pending_valid && !write_now) || write_now);
       assert (!(word_valid && pending_valid && !write_now));
     end

@@ -316,12 +316,18 @@ module port_queues
     end
   end
 
+  // Arm the checks at the first reset, because every register can power up in any state.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   // Check that a grant applies to a reported head and names only its residual beams,
   // that it reaches the residual at the end of cycle 1 and the status one edge later,
   // and that the new head arrives in cycle 7 of the same slot.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!grant_take ||
               (count[taken_queue] != 7'd0 && (taken_bitmap & ~residual[taken_queue]) == 4'd0));
       assert (!$past(serve) || residual[$past(serve_queue)] == $past(remaining));

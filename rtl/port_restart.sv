@@ -35,10 +35,16 @@ module port_restart
     end
   end
 
+  // Arm the checks at the first reset, because every register can power up in any state.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   // check that the restart takes effect at the end of a slot
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!restart || (slot_cycle == 3'(SLOT_CYCLES - 1) && restart_active));
     end
   end

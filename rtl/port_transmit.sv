@@ -109,11 +109,17 @@ module port_transmit
     xbar_tx_data <= select_word[0] ? bank1_data : bank0_data;
   end
 
+  // Arm the checks at the first reset, because every register can power up in any state.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   // Check the stages of word 0 (read in cycle 1, at the pins in cycle 2, selected in
   // cycle 3) and that word k leaves in cycle 4 + k.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!grant_take || (slot_cycle == 3'd1 && !send_active));
       assert (!$past(grant_take) || (pin_valid && pin_word == 3'd0));
       assert (!$past(pin_valid && pin_word == 3'd0) || (select_valid && select_word == 3'd0));

@@ -219,9 +219,16 @@ module switch_allocator
     end
   end
 
+  // Arm the checks at the first reset, because every register can power up in any state.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   // picks in steps 1 and 2, entry written in step 3, finished one cycle after the last write
-  always @(posedge clk) begin
-    if (rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       entry_in_step_3 : assert (!entry_write || step == 2'd3);
       finished_after_last_write : assert (rebuild_finished == ($past(entry_write) && $past(slot) == 8'(FRAME_SLOTS - 1)));
       one_charge : assert (!update || $onehot0(update_choice));

@@ -63,8 +63,15 @@ module switch_crossbar
     end
   end
 
-  always @(posedge clk) begin
-    if (rst_n) begin
+  // Arm the checks at the first reset, because every register can power up in any state.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       for (int o = 0; o < PORTS; o++) begin
         one_source_per_output : assert ($onehot0(granted[o]));
       end

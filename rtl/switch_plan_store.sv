@@ -171,8 +171,15 @@ module switch_plan_store
 
   assign plan_status = {rebuild_done, plan_valid[shadow_select], plan_valid[active_select], active_select};
 
-  always @(posedge clk) begin
-    if (rst_n) begin
+  // Arm the checks at the first reset, because every register can power up in any state.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       planner_and_allocator_apart : assert (!(read_issue && entry_write && read_target == shadow_select));
     end
   end

@@ -304,9 +304,16 @@ module switch_planner
   assign grant_queue = grant_queue_q;
   assign grant_bitmap = grant_bitmap_q;
 
+  // Arm the checks at the first reset, because every register can power up in any state.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   // sample at the end of cycle 4, usable queues at 5, outputs 0 and 1 at 6, grants at 7
-  always @(posedge clk) begin
-    if (rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       if (slot_cycle == 3'd6 || slot_cycle == 3'd7) begin
         decision_inputs_hold : assert (sample_valid === $past(sample_valid)
                                        && sample_bitmap === $past(sample_bitmap)

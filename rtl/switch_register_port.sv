@@ -197,8 +197,22 @@ module switch_register_port (
     end
   end
 
+  // Arm the controller side checks at the first controller reset, because every register
+  // can power up in any state.
+  logic ctl_reset_seen;
+
+  initial ctl_reset_seen = 1'b0;
+
+  always_ff @(posedge ctl_clk or negedge ctl_rst_n) begin
+    if (!ctl_rst_n) begin
+      ctl_reset_seen <= 1'b1;
+    end else begin
+      ctl_reset_seen <= ctl_reset_seen;
+    end
+  end
+
   always @(posedge ctl_clk) begin
-    if (ctl_rst_n) begin
+    if (ctl_rst_n && ctl_reset_seen) begin
       if (ctl_state == CTL_BUSY && $past(ctl_state) == CTL_BUSY) begin
         held_while_busy : assert (hold_address === $past(hold_address)
                                   && hold_data === $past(hold_data)
@@ -207,8 +221,15 @@ module switch_register_port (
     end
   end
 
-  always @(posedge clk) begin
-    if (rst_n) begin
+  // Arm the checks at the first reset, because every register can power up in any state.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       start_in_access : assert (!access_start || switch_state == SWITCH_ACCESS);
       acknowledge_with_request : assert (!switch_ack || $past(request_seen));
     end

@@ -365,9 +365,22 @@ module switch_registers
   assign request_index = access_address[4:0];
   assign request_value = (access_data[7:0] > 8'd128) ? 8'd128 : access_data[7:0];
 
+  // Arm the checks at the first reset, because every register can power up in any state.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
+    end
+  end
+
   // start, counter address one edge later, read taken four edges after the start
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       read_four_edges_after_start : assert (!access_done || $past(access_start, 4));
       if ($past(scrub) && !$past(inject_write)) begin
         copies_agree_after_scrub : assert (control_copy0 == control_copy1 && control_copy1 == control_copy2

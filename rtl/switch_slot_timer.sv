@@ -46,8 +46,15 @@ module switch_slot_timer
     end
   end
 
-  always @(posedge clk) begin
-    if (rst_n) begin
+  // Arm the checks at the first reset, because every register can power up in any state.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       slot_sync_in_cycle_0 : assert (slot_sync[0] == (slot_cycle == 3'd0));
       frame_start_in_slot_0 : assert (frame_start == (slot_cycle == 3'd0 && slot_index == 8'd0));
     end
