@@ -42,8 +42,10 @@ Each fix is part of the *Specification* and, where it shows at the ports, of the
      - A valid flag per plan SRAM, cleared by reset and set by a finished rebuild. A plan
        without its flag counts as unreserved, and no input gets two grants in a slot.
      - Each bench run checks that no cell reaches a beam outside its bitmap
-       (``test=workload``, ``test=reservation``). The four-state reset simulation and
-       gate-level runs from a random and an all-ones SRAM start are not yet run.
+       (``test=workload``, ``test=reservation``). The four-state reset check
+       (``make xcheck-rtl xcheck-netlist``) passes, and the partition's gate-level runs
+       from random and all-ones starts pass; the top's have not been repeated since
+       the assertions were fixed.
    * - 4
      - ``rst_n`` is asserted within one ``ctl_clk`` period after the switch side raised
        its acknowledge. ``reg_ack`` rises while the switch domain is in reset, with
@@ -80,9 +82,9 @@ Each fix is part of the *Specification* and, where it shows at the ports, of the
      - Skew is budgeted as arrival windows of 0.3 ns per partition with its SRAMs,
        0.55 ns over all partitions and the spine, and 0.15 ns in reserve, with SRAM
        clocks on time.
-     - The clock report script after each tree build, against 0.3, 0.55 and 0.7 ns.
-       Not yet written. The partition's first tree (run bp4) spread its sinks over
-       0.305 ns, just over its window.
+     - The clock report through both levels (``make clock-report-flat``) on run cs6:
+       0.181 ns per partition, 0.333 ns over the partitions and the spine, insertion
+       1.999 ns at the slow corner. Passes.
    * - 8
      - IB0 and IB1 side by side take 1,639 of 1,640 um and leave no halo. Their 70 um gap
        (about 175 tracks) must carry 183 to 240 signals between the spine band and the
@@ -123,14 +125,15 @@ Each fix is part of the *Specification* and, where it shows at the ports, of the
        TopMetal1 nor TopMetal2 straps reach reliably.
      - minor
      - Metal5 straps over both plan SRAMs, joined to TopMetal1.
-     - The sign-off macro and power-grid checks at the top. Not yet run.
+     - The sign-off macro and power-grid checks at the top pass on run cs6.
    * - 13
      - The crossbar budget took 0.3 ns of OCV, where 5% on the unshared clock and data
        paths is about 0.65 ns.
      - minor
      - Budget corrected, with about 0.35 ns left.
-     - Flat timing of the routed crossbar paths, worst pair port 1 to port 2 and back.
-       Not yet run.
+     - Flat timing of the routed crossbar paths on run cs6: port 1 to port 2 +3.873 ns
+       setup, +0.815 ns hold at the fast corner; port 2 to port 1 +4.490 ns and
+       +0.533 ns. Passes.
    * - 14
      - A beam whose modulator stalls fills the shared ingress buffers with its cells, and
        low-class cells for the other beams are dropped.
@@ -144,8 +147,8 @@ Each fix is part of the *Specification* and, where it shows at the ports, of the
      - not a fault
      - Budgets count from the mean clock arrival at the registers, because the modems
        share the balanced tree. The plan now says so.
-     - The sign-off constraints and slack checks at the top, and flat timing. Not yet
-       run.
+     - The sign-off constraints and slack checks at the top (+1.001 ns setup, +0.119 ns
+       hold on run cs6) and flat timing (+0.545 ns setup, +0.048 ns hold). Pass.
    * - 16 (second reading)
      - One stalled modulator fills all ingress buffers with cells for its beam, and all
        four beams stop.
@@ -204,7 +207,6 @@ Each fix is part of the *Specification* and, where it shows at the ports, of the
 
 The bench runs are runs of the top-level testbench, named by their ``test`` plusarg.
 All of them pass on the RTL in the sign-off bench check.
-The checks marked "not yet run" belong to the layout stages that follow placement.
 A run that fails stays in this table as a miss until it passes.
 
 The review also recomputed these points and found them sound: the ingress bank

@@ -3,7 +3,7 @@ Integration notes
 
 Gaur-PSW is delivered as one hard block, ``cell_switch``, that contains four placed
 copies of the hardened partition ``beam_port``.
-You place it as a macro of about 3,380 x 2,180 um, feed its clocks and resets from the
+You place it as a macro of 3,259.20 x 2,222.64 um (run cs6), feed its clocks and resets from the
 southwest corner and connect the modem buses on its north and south edges.
 The design itself is described in the *Specification*, and the ports and registers
 in the *Interface*.
@@ -11,8 +11,12 @@ in the *Interface*.
 Views
 -----
 
-``make views`` builds the hand-off views of both levels into ``build/beam_port/views/``
-and ``build/cell_switch/views/``.
+``make views-beam_port`` builds the partition's views into ``build/beam_port/views/``
+(LEF abstract, Liberty for the slow, typical and fast corners, each written in a session
+of its own, its SDC and GDS), and ``make gds-LEVEL`` writes each level's GDS to
+``build/LEVEL/layout/final.gds``, the top's with the four partitions merged.
+The routed netlist, the final DEF and the extracted parasitics of each level stand
+beside it in ``build/LEVEL/layout/``.
 The tools that make each view are listed under tools/.
 
 =================  ===============  ======================================================
@@ -27,9 +31,10 @@ SPEF               both             extracted parasitics of the routed layout
 SDC                both             ``func`` and ``shift`` modes, as kept in constraints/
 =================  ===============  ======================================================
 
-The layout views are not built yet.
-At present no level has been synthesized, placed or routed, so all size and timing
-figures in the *Specification* are estimates.
+Both levels have been routed (runs bp7 and cs6), and the *Specification* gives their
+sizes.
+The top's own LEF abstract and Liberty are not written yet, and no target yet collects
+every view of both levels into one folder.
 
 Partition abstracts and budgets
 -------------------------------
@@ -170,12 +175,12 @@ Not yet delivered
 
 These hand-off items do not exist yet:
 
-* The layout views of both levels (GDS, LEF, Liberty, routed netlist, SPEF), because no
-  level has been placed and routed. The ``views`` target that collects them is not yet
-  in the Makefile.
-* The clock report of insertion and skew per partition pin and SRAM, because no clock
-  tree has been built.
-* Cell counts, areas and timing figures from synthesis or layout, which are to replace
-  the estimates of the *Specification*.
+* The top's LEF abstract and Liberty, and one target that collects every view of both
+  levels.
+* A committed clock report: ``make clock-report-flat`` writes insertion and skew per
+  partition pin and SRAM clock pin to ``build/checks/timing/`` (run cs6: insertion
+  1.999 ns, skew 0.333 ns at the slow corner), but the report is not kept with the
+  release yet.
+* Metal fill, so the density rules have not been checked at either level.
 
 The block is not signed off.

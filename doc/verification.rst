@@ -60,13 +60,23 @@ coverage                   passes (lines and branches      passes
                            at least 90%)
 mutants, all               28 of 30 caught (93%)           27 of 30 caught (90%)
 mutants, control           15 of 20 caught (75%)           15 of 20 caught (75%)
-gatesim                    not yet run on a top netlist    fails, see below
+gatesim                    failed before the fix below,    passes on the synthesized and
+                           not repeated since              routed netlists
 =========================  ==============================  ==============================
 
-The gate-level runs of the partition fail: from an all-ones start an RTL assertion in the
-crossbar fires before the reset has acted, and from random starts the reset run sends
-cells of one egress queue out of order.
-This is listed in the sign-off pending list.
+The gate-level runs first failed because RTL assertions, gated by ``rst_n`` alone, fired
+from an all-ones or random start before any reset had acted.
+Every assertion process is now armed by a flag that only a reset sets, and the
+partition's gate-level runs pass from every start.
+A queue-order failure after a switch reset, seen once on the partition's netlist in a
+bench version that has since changed, could not be reproduced; it is listed as a
+weakness.
+
+One more weakness was found by a probe: from one random start of the RTL (not a check
+that the sign-off command makes), port 2's counters ended far off, because its reset
+had powered up low and never fell, and the counters' clock gate stayed closed while the
+reset was low, so the simulator never applied the asynchronous reset.
+Hardware applies it by level, so this is a simulation effect, and it is left unchanged.
 
 Surviving mutants
 -----------------

@@ -11,16 +11,17 @@ controller's clock.
 The design is in IHP SG13G2 at 115.2 MHz (8.68 ns), with 18 SRAMs: four in each
 partition and the two plan SRAMs in the top.
 
-![Top level after clock tree and global routing, run cs5](runs/cs5_cell_switch.png)
+![Routed top level, run cs6](runs/cs6_cell_switch.png)
 
-The picture shows run cs5: the four partitions in the quadrants, the south pair
+The picture shows the routed top of run cs6: the four partitions in the quadrants, the south pair
 mirrored, and the spine with the top's logic and the two plan SRAMs at its west end.
 
-**Status: not signed off.** The partition is routed to GDS, and its whole sign-off run
-(run bp7) ends in SIGNOFF OPEN: 26 checks pass, and the gate-level simulation and the
-control-logic mutant checks are open.
-The top is through clock tree synthesis and global routing (run cs5), but not yet routed
-in detail, so it has had no whole sign-off run.
+**Status: not signed off.** Both levels are routed to GDS with no router, DRC, LVS or
+antenna violation.
+The partition's whole sign-off run (run bp7) ended in SIGNOFF OPEN and the top's (run
+cs6) in SIGNOFF FAIL, both on the gate-level simulation, whose cause (RTL assertions that
+fired before any reset) has since been fixed in the RTL; neither whole run has been
+repeated since, so the top's levels check is open too.
 The open items are listed in `signoff/pending`, and each figure below names the run or
 check that made it (see `runs/runs.rst`).
 
@@ -28,20 +29,21 @@ check that made it (see `runs/runs.rst`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at the slow corner, 5% OCV, 0.26 ns uncertainty | slack >= 0 at 8.68 ns | partition +0.071 ns at sign-off; top +1.203 ns after global routing | runs bp7, cs5 |
-| Hold at the slow and fast corners | slack >= 0 | partition +0.055 ns at sign-off; top +0.077 ns after global routing | runs bp7, cs5 |
-| Flat timing across both levels | slack >= 0 | not yet on a routed top | `make flat-timing` |
+| Setup at the slow corner, 5% OCV, 0.26 ns uncertainty | slack >= 0 at 8.68 ns | partition +0.071 ns, top +1.001 ns | sign-off of runs bp7, cs6 |
+| Hold at the slow and fast corners | slack >= 0 | partition +0.055 ns, top +0.119 ns | sign-off of runs bp7, cs6 |
+| Flat timing across both levels, extracted | slack >= 0 | setup +0.545 ns, hold +0.048 ns; crossbar port 1 to 2 +3.873 ns, 2 to 1 +4.490 ns | `make flat-timing`, run cs6 |
 | Sustained throughput, worst port | at most 16.0 cycles a cell | 16.00 cycles | bench run `test=workload` |
 | Transfer from ingress SRAM read to egress SRAM write | at most 7 cycles | 5 cycles | `make transfer-bound` |
+| Clock insertion through both levels | at most 5.1 ns | 1.999 ns | `make clock-report-flat`, run cs6 |
+| Clock skew over the domain | at most 0.7 ns | 0.333 ns; 0.181 ns in a partition | `make clock-report-flat`, run cs6 |
 | Partition utilization | 52% | 51.5% | run bp7 |
-| Outline | about 1.5:1 | 1.47:1 (3,259.20 x 2,222.64 um) | run cs5 |
-| Channels between partitions | at most 40 um | 39.84 um | run cs5 |
-| Clock insertion through both levels | at most 5.1 ns | about 2.0 ns (0.85 ns to the partition pins, at most 1.11 ns inside), an estimate until flat timing runs on a routed top | runs cs5, bp7 |
-| Clock skew | 0.7 ns, 0.3 ns per partition | partition window 0.181 ns; domain about 0.19 ns, an estimate | runs bp7, cs5 |
+| Outline | about 1.5:1 | 1.47:1 (3,259.20 x 2,222.64 um) | run cs6 |
+| Channels between partitions | at most 40 um | 39.84 um | run cs6 |
 | Hold buffers | under 10% of cell area | 2.7% in the partition | run bp7 |
-| Static IR drop | 3% over both levels, 1.5% each | partition 0.091%; top not run | run bp7 |
-| Routing, DRC, LVS, antennas | no violation | partition: none | run bp7 |
-| Cells | about 74,000 planned | 51,083 at synthesis (4 x 10,649 + 8,487); 14,443 in the routed partition | `make synth`, run bp7 |
+| Static IR drop | 3% over both levels | 0.091% partition + 0.071% top | sign-off of runs bp7, cs6 |
+| Routing, DRC, LVS, antennas | no violation | none at either level | sign-off of runs bp7, cs6 |
+| Power on the workload | | 20.45 mW a partition, 90.93 mW the top with its partitions | sign-off of runs bp7, cs6 |
+| Cells | about 74,000 planned | 51,083 at synthesis (4 x 10,649 + 8,487) | `make synth` |
 | SRAMs | 18 | 18 | `make synth` |
 
 The planned size was an estimate: with `DOWNLINK_CHANNELS` at 8, its largest accepted
