@@ -61,7 +61,7 @@ sign-off command's design, bench and mutant checks on both levels, holds the
 constraints to the limits before routing (`--early`), takes the partition through
 global placement with the floorplan and scan checks, and proves that placed netlist
 equal to the RTL.
-It takes about 16 minutes on 15 cores, most of it in the mutant checks.
+It takes about 12 minutes on 15 cores, most of it in the two mutant checks.
 
 Other targets:
 
