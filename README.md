@@ -23,7 +23,7 @@ cs6) in SIGNOFF FAIL, both on the gate-level simulation, whose cause (RTL assert
 fired before any reset) has since been fixed in the RTL; neither whole run has been
 repeated since, so the top's levels check is open too.
 The open items are listed in `signoff/pending`, and each figure below names the run or
-check that made it (see `runs/runs.rst`).
+check that made it (see the table of runs in runs/).
 
 ## Targets and results
 
