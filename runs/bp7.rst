@@ -167,3 +167,19 @@ What was not run or checked
 * The top's GDS was not made, and the antenna diodes that the top's GDS may need beside
   the partition's inputs were not added, since sign-off does not see those antennas.
 * The GDS has no metal fill, and the density rules were not checked.
+
+Sign-off of bp7 after the assertion and bench fixes
+---------------------------------------------------
+
+The layout of bp7 was judged again at commit 7305185, after every RTL assertion was armed
+by a reset and the testbench was strengthened against the surviving mutants.
+The netlist is unchanged, because synthesis removes the assertions and their flags.
+The whole run ended in ``SIGNOFF PASS``::
+
+  PASS  gatesim      18 of 18 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  record       15 of 15 items passed
+  SIGNOFF PASS beam_port: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+Its figures equal those of the first run (setup +0.071 ns, hold +0.055 ns, 20.45 mW).
+The DRC deck ran without its density rules, since the layout has no metal fill yet.

@@ -16,12 +16,13 @@ partition and the two plan SRAMs in the top.
 The picture shows the routed top of run cs6: the four partitions in the quadrants, the south pair
 mirrored, and the spine with the top's logic and the two plan SRAMs at its west end.
 
-**Status: not signed off.** Both levels are routed to GDS with no router, DRC, LVS or
-antenna violation.
-The partition's whole sign-off run (run bp7) ended in SIGNOFF OPEN and the top's (run
-cs6) in SIGNOFF FAIL, both on the gate-level simulation, whose cause (RTL assertions that
-fired before any reset) has since been fixed in the RTL; neither whole run has been
-repeated since, so the top's levels check is open too.
+**Status: the partition is signed off, the top is not.** Both levels are routed to GDS
+with no router, DRC, LVS or antenna violation.
+The partition's whole sign-off run on run bp7 ends in SIGNOFF PASS (29 checks, metal
+fill and density aside).
+The top's whole run (run cs6) ended in SIGNOFF FAIL on the gate-level simulation, whose
+cause (RTL assertions that fired before any reset) has since been fixed; it has not been
+repeated, so its gate-level, levels and record checks stay open.
 The open items are listed in `signoff/pending`, and each figure below names the run or
 check that made it (see the table of runs in runs/).
 
