@@ -107,7 +107,7 @@ bench_verdict = \
   echo "sim: $(3) passed"
 
 # Sign-off runs
-signoff_design_recipe = $(SIGNOFF) run signoff/$(1).toml --only lock,design,bench,mutants -j $(THREADS)
+signoff_design_recipe = $(SIGNOFF) run signoff/$(1).toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 signoff_early_recipe = $(SIGNOFF) run signoff/$(1).toml --early $(2) --out $(BUILD)/signoff/$(1).early -j $(THREADS)
 signoff_lock_recipe = $(SIGNOFF) lock
 
