@@ -119,6 +119,42 @@ early-cell_switch: $(BUILD)/cell_switch/synth/cell_switch.v
 check-lock:
 	$(signoff_lock_recipe)
 
+# Sign-off of both levels from a clean checkout
+# Every level is built to GDS and its views first. The partition's whole run comes before
+# the top's, whose levels check reads it. The project's own checks then run on the routed
+# databases and on the reports of these runs. Every step runs, and the target fails if
+# any sign-off run ends in anything but SIGNOFF PASS or any own check fails.
+SIGNOFF_THREADS ?= 8
+SIGNOFF_LEVELS := beam_port cell_switch
+SIGNOFF_CHECKS := own-checks own-check-cases clock-report-flat flat-timing timing-cases
+SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
+
+.PHONY: signoff
+signoff: views
+	@mkdir -p $(BUILD)/signoff
+	@rm -f $(SIGNOFF_SUMMARY)
+	@for level in $(SIGNOFF_LEVELS); do \
+	  echo "signoff: whole run of $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_THREADS) 2>&1 | tee $(BUILD)/signoff/$$level.log || true; \
+	  verdict=$$(grep '^SIGNOFF ' $(BUILD)/signoff/$$level.log | tail -n 1); \
+	  echo "$$level: $${verdict:-no verdict}" >> $(SIGNOFF_SUMMARY); \
+	done
+	@for check in $(SIGNOFF_CHECKS); do \
+	  echo "signoff: own check $$check"; \
+	  if $(MAKE) --no-print-directory $$check SCAN_STAGE=final TARGETS_STAGE_beam_port=final \
+	      TARGETS_STAGE_cell_switch=final; then \
+	    echo "$$check: PASS" >> $(SIGNOFF_SUMMARY); \
+	  else \
+	    echo "$$check: FAIL" >> $(SIGNOFF_SUMMARY); \
+	  fi; \
+	done
+	@echo "signoff: summary"
+	@cat $(SIGNOFF_SUMMARY)
+	@if grep -v -e '^[a-z_]*: SIGNOFF PASS' -e '^[a-z-]*: PASS$$' $(SIGNOFF_SUMMARY); then \
+	  echo "signoff: not signed off"; exit 1; \
+	fi
+	@echo "signoff: every level passed and every own check passed"
+
 # Continuous integration
 check: check-lock lint model-test bench early check-global-beam_port equivalence-beam_port
 

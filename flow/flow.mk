@@ -142,6 +142,47 @@ $(PARTITION_VIEWS)/beam_port.gds: $(beam_port_LAYOUT)/final.gds
 .PHONY: views-beam_port
 views-beam_port: $(PARTITION_VIEW_FILES) $(PARTITION_VIEWS)/beam_port.gds
 
+# Views of the top for chip integration, from the routed top, one corner a session
+TOP_VIEWS := $(LAYOUT_ROOT)/cell_switch/views
+TOP_VIEW_FILES := $(TOP_VIEWS)/cell_switch.lef $(TOP_VIEWS)/cell_switch_slow.lib \
+  $(TOP_VIEWS)/cell_switch_typ.lib $(TOP_VIEWS)/cell_switch_fast.lib
+
+$(TOP_VIEWS)/cell_switch.lef: $(cell_switch_LAYOUT)/final.odb flow/views.tcl $(PARTITION_VIEW_FILES)
+	$(call run_layout_step,cell_switch,views,views_abstract,VIEW=abstract VIEW_DIR=$(TOP_VIEWS) PARTITION_VIEWS=$(PARTITION_VIEWS))
+
+$(TOP_VIEWS)/cell_switch_%.lib: $(cell_switch_LAYOUT)/final.odb flow/views.tcl $(PARTITION_VIEW_FILES)
+	$(call run_layout_step,cell_switch,views,views_$*,VIEW=$* VIEW_DIR=$(TOP_VIEWS) PARTITION_VIEWS=$(PARTITION_VIEWS))
+
+.PHONY: views-cell_switch
+views-cell_switch: $(TOP_VIEW_FILES)
+
+# Hand-off views of both levels in one folder, with a list of their checksums
+#   GDS, LEF, Liberty of each corner, netlist, SPEF and the SDC of each mode, and the
+#   partition's port budgets. Each level's GDS holds its partitions and SRAMs.
+HANDOFF_DIR := $(LAYOUT_ROOT)/handoff
+VIEW_CORNERS := slow typ fast
+
+define handoff_level
+	@mkdir -p $(HANDOFF_DIR)/$(1)
+	cp $(LAYOUT_ROOT)/$(1)/layout/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp $(2)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).lef
+	$(foreach corner,$(VIEW_CORNERS),cp $(2)/$(1)_$(corner).lib $(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib
+	)
+	cp $(LAYOUT_ROOT)/$(1)/layout/final.v $(HANDOFF_DIR)/$(1)/$(1).v
+	cp $(LAYOUT_ROOT)/$(1)/layout/final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
+	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF_DIR)/$(1)/
+endef
+
+.PHONY: views
+views: views-beam_port views-cell_switch $(beam_port_LAYOUT)/final.gds $(cell_switch_LAYOUT)/final.gds
+	rm -rf $(HANDOFF_DIR)
+	$(call handoff_level,beam_port,$(PARTITION_VIEWS))
+	$(call handoff_level,cell_switch,$(TOP_VIEWS))
+	tclsh scripts/budgets.tcl beam_port $(HANDOFF_DIR)/beam_port/beam_port_budgets.csv \
+	  constraints/beam_port_func.sdc constraints/beam_port_shift.sdc
+	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "views: hand-off views of both levels in $(HANDOFF_DIR)"
+
 # Hold the check to a floorplan that breaks it
 .PHONY: check-floorplan-case
 check-floorplan-case:

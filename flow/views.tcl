@@ -1,4 +1,4 @@
-# Partition views for the top
+# Abstract and timing views of a routed level, one view a session
 
 source [file join [file dirname [info script]] load.tcl]
 set view $::env(VIEW)

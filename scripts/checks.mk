@@ -51,10 +51,12 @@ xcheck-unreset:
 xcheck-case:
 	$(call expect_failure,xcheck-unreset,'XCHECK FAIL' 'mod0_valid is x')
 
-# Scan shift through every chain of the placed netlists
+# Scan shift through every chain of the placed netlists, or of those of SCAN_STAGE
 SCAN_LAYOUT_beam_port := $(BUILD)/beam_port/layout
 SCAN_LAYOUT_cell_switch := $(BUILD)/cell_switch/layout
-SCAN_NETLIST_beam_port ?= $(SCAN_LAYOUT_beam_port)/4_global.v
+SCAN_STAGE ?= 4_global
+SCAN_NETLIST_beam_port ?= $(SCAN_LAYOUT_beam_port)/$(SCAN_STAGE).v
+SCAN_NETLIST_cell_switch ?= $(SCAN_LAYOUT_cell_switch)/$(SCAN_STAGE).v
 
 $(CHECKS_DIR)/scan_beam_port.args: $(SCAN_LAYOUT_beam_port)/4_global.odb
 	@mkdir -p $(CHECKS_DIR)
@@ -71,7 +73,7 @@ scan-beam_port: $(CHECKS_DIR)/scan_beam_port.args
 
 scan-cell_switch: $(CHECKS_DIR)/scan_cell_switch.args
 	$(call check_simulation,scan_shift_tb,$(STDCELL_MODELS) $(SRAM_MODELS) $(SCAN_NETLIST_beam_port) \
-	  $(SCAN_LAYOUT_cell_switch)/4_global.v tests/scan_shift_tb.sv,-nospecify -G CHAINS=20 $$(cat $<),scan_cell_switch)
+	  $(SCAN_NETLIST_cell_switch) tests/scan_shift_tb.sv,-nospecify -G CHAINS=20 $$(cat $<),scan_cell_switch)
 
 # Bad input: the partition's netlist with one chain link cut, against the flow's chain lengths
 scan-cut: $(CHECKS_DIR)/scan_beam_port.args
