@@ -53,7 +53,10 @@ def main():
         print(f"merge: {len(empty)} cells have no layout, such as {', '.join(sorted(empty)[:5])}")
         return 1
 
-    top.write(args.output)
+    # Leave the time stamps out, so that the same layout always gives the same file
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    top.write(args.output, save_options)
     print(f"merge: wrote {args.output}")
     return 0
 
