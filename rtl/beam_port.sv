@@ -420,7 +420,8 @@ module beam_port
   initial reset_seen = 1'b0;
 
   // check that a cell always finds a reserved cell number while the buffer is not full
-  always_ff @(posedge clk or negedge rst_n) begin
+  // a plain always process, because the initial statement also writes the flag
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end else if (reset_seen) begin

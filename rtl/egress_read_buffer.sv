@@ -216,7 +216,8 @@ module egress_read_buffer (
 
   initial checks_armed = 1'b0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // a plain always process, because the initial statement also writes the flag
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
       checks_armed <= 1'b0;

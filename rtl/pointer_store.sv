@@ -436,7 +436,8 @@ module pointer_store
   initial reset_seen = 1'b0;
 
   // check that each read is decoded two cycles after PR samples it, in its own cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  // a plain always process, because the initial statement also writes the flag
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end else if (reset_seen) begin

@@ -109,7 +109,8 @@ module port_ingress_buffer
   initial reset_seen = 1'b0;
 
   // check that a write waits at most one cycle, so a new word never meets a waiting one
-  always_ff @(posedge clk or negedge rst_n) begin
+  // a plain always process, because the initial statement also writes the flag
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end else if (reset_seen) begin

@@ -324,7 +324,8 @@ module port_queues
   // Check that a grant applies to a reported head and names only its residual beams,
   // that it reaches the residual at the end of cycle 1 and the status one edge later,
   // and that the new head arrives in cycle 7 of the same slot.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // a plain always process, because the initial statement also writes the flag
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end else if (reset_seen) begin

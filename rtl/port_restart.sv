@@ -41,7 +41,8 @@ module port_restart
   initial reset_seen = 1'b0;
 
   // check that the restart takes effect at the end of a slot
-  always_ff @(posedge clk or negedge rst_n) begin
+  // a plain always process, because the initial statement also writes the flag
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end else if (reset_seen) begin

@@ -116,7 +116,8 @@ module port_transmit
 
   // Check the stages of word 0 (read in cycle 1, at the pins in cycle 2, selected in
   // cycle 3) and that word k leaves in cycle 4 + k.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // a plain always process, because the initial statement also writes the flag
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end else if (reset_seen) begin

@@ -225,7 +225,8 @@ module switch_allocator
   initial reset_seen = 1'b0;
 
   // picks in steps 1 and 2, entry written in step 3, finished one cycle after the last write
-  always_ff @(posedge clk or negedge rst_n) begin
+  // a plain always process, because the initial statement also writes the flag
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end else if (reset_seen) begin

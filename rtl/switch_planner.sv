@@ -310,7 +310,8 @@ module switch_planner
   initial reset_seen = 1'b0;
 
   // sample at the end of cycle 4, usable queues at 5, outputs 0 and 1 at 6, grants at 7
-  always_ff @(posedge clk or negedge rst_n) begin
+  // a plain always process, because the initial statement also writes the flag
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end else if (reset_seen) begin

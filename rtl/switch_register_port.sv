@@ -203,7 +203,8 @@ module switch_register_port (
 
   initial ctl_reset_seen = 1'b0;
 
-  always_ff @(posedge ctl_clk or negedge ctl_rst_n) begin
+  // a plain always process, because the initial statement also writes the flag
+  always @(posedge ctl_clk or negedge ctl_rst_n) begin
     if (!ctl_rst_n) begin
       ctl_reset_seen <= 1'b1;
     end else begin
@@ -226,7 +227,8 @@ module switch_register_port (
 
   initial reset_seen = 1'b0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // a plain always process, because the initial statement also writes the flag
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end else if (reset_seen) begin
