@@ -50,9 +50,12 @@ module port_counters
     assign sum = {1'b0, value} + {9'd0, counter_step[index]};
     assign counter[index] = value;
 
+    // The gate is also open while the reset is low, so that the counter sees clock edges
+    // during every reset. A reset that is already low when the clock starts, as at power-up
+    // behind a top register, then clears the counter at an edge, in simulation as well.
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (cleared || counter_step[index] != 8'd0),
+      .enable    (!rst_n || cleared || counter_step[index] != 8'd0),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
     );
