@@ -30,8 +30,10 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [net_pins $net]
 }
 
-# Repair setup, then hold with a margin at the SRAM inputs
+# Repair loads with the margin for sign-off's wires, then setup, then hold with a
+# margin at the SRAM inputs
 global_route -start_incremental
+repair_design -cap_margin $eco_cap_margin
 repair_timing -setup
 set_sram_hold_margin $sram_hold_margin
 repair_timing -hold -hold_margin $hold_margin

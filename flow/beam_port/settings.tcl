@@ -140,3 +140,10 @@ set sram_hold_margin 0.1
 # The constraints' hold uncertainty, which the SRAM clock pins get again with
 # their margin on top
 set hold_uncertainty 0.05
+
+# Load repair on the routed wires
+#
+# Sign-off takes the slow corner's wires at 1.12 times the extracted capacitance,
+# so the repair after routing keeps every net's load 20% under its pin's limit. An
+# SRAM output of the partition reached 68 fF against 64 fF there without it.
+set eco_cap_margin 20

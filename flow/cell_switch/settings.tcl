@@ -109,3 +109,10 @@ set partition_diode_offset 2
 set hold_margin 0.02
 set sram_hold_margin 0.1
 set hold_uncertainty 0.05
+
+# Load repair on the routed wires
+#
+# Sign-off takes the slow corner's wires at 1.12 times the extracted capacitance,
+# so the repair after routing keeps every net's load 20% under its pin's limit. An
+# SRAM output of the partition reached 68 fF against 64 fF there without it.
+set eco_cap_margin 20
