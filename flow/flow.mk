@@ -100,6 +100,12 @@ $$($(1)_LAYOUT)/$(1).png: $$($(1)_LAYOUT)/5_detail.odb flow/picture.tcl
 	  $(OPENROAD) -exit -no_init flow/picture.tcl 2>&1 | tee $$($(1)_LAYOUT)/logs/picture.log
 	@test -s $$@
 
+$$($(1)_LAYOUT)/$(1)_final.png: $$($(1)_LAYOUT)/final.odb flow/picture.tcl
+	rm -f $$@
+	LEVEL=$(1) LAYOUT_DIR=$$($(1)_LAYOUT) PICTURE_STAGE=final $(3) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init flow/picture.tcl 2>&1 | tee $$($(1)_LAYOUT)/logs/picture_final.log
+	@test -s $$@
+
 .PHONY: floorplan-$(1) global-place-$(1) place-$(1) clock-$(1) global-route-$(1) route-estimate-$(1) \
   detail-route-$(1) eco-$(1) route-$(1) gds-$(1) check-global-$(1) check-floorplan-$(1)
 floorplan-$(1): $$($(1)_LAYOUT)/3_grid.odb
@@ -109,7 +115,7 @@ clock-$(1): $$($(1)_LAYOUT)/6_clock.odb
 global-route-$(1): $$($(1)_LAYOUT)/7_route.odb
 detail-route-$(1): $$($(1)_LAYOUT)/8_detail_route.odb
 eco-$(1): $$($(1)_LAYOUT)/9_eco.odb
-route-$(1): $$($(1)_LAYOUT)/final.odb
+route-$(1): $$($(1)_LAYOUT)/final.odb $$($(1)_LAYOUT)/$(1)_final.png
 gds-$(1): $$($(1)_LAYOUT)/final.gds
 route-estimate-$(1): $$($(1)_LAYOUT)/5_detail.odb flow/route_estimate.tcl
 	$$(call run_layout_step,$(1),route_estimate,route_estimate,$(3))

@@ -4,7 +4,16 @@ source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] $::env(LEVEL)/settings.tcl]
 set layout_dir $::env(LAYOUT_DIR)
 
-# Read the placed design as DEF, which this viewer can open
+# Read the placed design, or the stage that PICTURE_STAGE names, as DEF, which this
+# viewer can open
+set stage 5_detail
+if {[info exists ::env(PICTURE_STAGE)]} {
+  set stage $::env(PICTURE_STAGE)
+}
+set picture $layout_dir/$::env(LEVEL).png
+if {$stage ne "5_detail"} {
+  set picture $layout_dir/$::env(LEVEL)_$stage.png
+}
 read_lef $tech_lef
 read_lef $cell_lef
 foreach master $macro_masters {
@@ -15,8 +24,8 @@ if {[info exists ::env(PARTITION_VIEWS)]} {
     read_lef $::env(PARTITION_VIEWS)/$partition.lef
   }
 }
-read_def $layout_dir/5_detail.def
+read_def $layout_dir/$stage.def
 
 # Draw the whole die
-save_image -width 2000 $layout_dir/$::env(LEVEL).png
-puts "Saved $layout_dir/$::env(LEVEL).png"
+save_image -width 2000 $picture
+puts "Saved $picture"
