@@ -82,9 +82,9 @@ Each fix is part of the *Specification* and, where it shows at the ports, of the
      - Skew is budgeted as arrival windows of 0.3 ns per partition with its SRAMs,
        0.55 ns over all partitions and the spine, and 0.15 ns in reserve, with SRAM
        clocks on time.
-     - The clock report through both levels (``make clock-report-flat``) on run cs6:
-       0.181 ns per partition, 0.333 ns over the partitions and the spine, insertion
-       1.999 ns at the slow corner. Passes.
+     - The clock report through both levels (``make clock-report-flat``) on run cs7:
+       0.155 ns per partition, 0.328 ns over the partitions and the spine, insertion
+       1.967 ns at the slow corner (0.181, 0.333 and 1.999 ns on run cs6). Passes.
    * - 8
      - IB0 and IB1 side by side take 1,639 of 1,640 um and leave no halo. Their 70 um gap
        (about 175 tracks) must carry 183 to 240 signals between the spine band and the
@@ -125,15 +125,15 @@ Each fix is part of the *Specification* and, where it shows at the ports, of the
        TopMetal1 nor TopMetal2 straps reach reliably.
      - minor
      - Metal5 straps over both plan SRAMs, joined to TopMetal1.
-     - The sign-off macro and power-grid checks at the top pass on run cs6.
+     - The sign-off macro and power-grid checks at the top pass on runs cs6 and cs7.
    * - 13
      - The crossbar budget took 0.3 ns of OCV, where 5% on the unshared clock and data
        paths is about 0.65 ns.
      - minor
      - Budget corrected, with about 0.35 ns left.
-     - Flat timing of the routed crossbar paths on run cs6: port 1 to port 2 +3.873 ns
-       setup, +0.815 ns hold at the fast corner; port 2 to port 1 +4.490 ns and
-       +0.533 ns. Passes.
+     - Flat timing of the routed crossbar paths on run cs7: port 1 to port 2 +3.399 ns
+       setup, +0.944 ns hold at the fast corner; port 2 to port 1 +4.732 ns and
+       +0.593 ns. Passes.
    * - 14
      - A beam whose modulator stalls fills the shared ingress buffers with its cells, and
        low-class cells for the other beams are dropped.
@@ -147,8 +147,8 @@ Each fix is part of the *Specification* and, where it shows at the ports, of the
      - not a fault
      - Budgets count from the mean clock arrival at the registers, because the modems
        share the balanced tree. The plan now says so.
-     - The sign-off constraints and slack checks at the top (+1.001 ns setup, +0.119 ns
-       hold on run cs6) and flat timing (+0.545 ns setup, +0.048 ns hold). Pass.
+     - The sign-off constraints and slack checks at the top (+1.030 ns setup, +0.114 ns
+       hold on run cs7) and flat timing (+0.472 ns setup, +0.070 ns hold). Pass.
    * - 16 (second reading)
      - One stalled modulator fills all ingress buffers with cells for its beam, and all
        four beams stop.

@@ -3,7 +3,7 @@ Integration notes
 
 Gaur-PSW is delivered as one hard block, ``cell_switch``, that contains four placed
 copies of the hardened partition ``beam_port``.
-You place it as a macro of 3,259.20 x 2,222.64 um (run cs6), feed its clocks and resets from the
+You place it as a macro of 3,259.20 x 2,222.64 um (runs cs6 and cs7), feed its clocks and resets from the
 southwest corner and connect the modem buses on its north and south edges.
 The design itself is described in the *Specification*, and the ports and registers
 in the *Interface*.
@@ -11,30 +11,36 @@ in the *Interface*.
 Views
 -----
 
-``make views-beam_port`` builds the partition's views into ``build/beam_port/views/``
-(LEF abstract, Liberty for the slow, typical and fast corners, each written in a session
-of its own, its SDC and GDS), and ``make gds-LEVEL`` writes each level's GDS to
-``build/LEVEL/layout/final.gds``, the top's with the four partitions merged.
-The routed netlist, the final DEF and the extracted parasitics of each level stand
-beside it in ``build/LEVEL/layout/``.
+``make views`` builds both levels to GDS and collects the hand-off views in
+``build/handoff/LEVEL/``, with a ``SHA256SUMS`` list of every file.
+``make views-beam_port`` and ``make views-cell_switch`` write each level's LEF abstract
+and its Liberty for the slow, typical and fast corners, each corner in a session of its
+own and from an SDC without the driving cells.
 The tools that make each view are listed under tools/.
 
 =================  ===============  ======================================================
 View               Levels           Notes
 =================  ===============  ======================================================
-GDS                both             the top's GDS contains the four partitions
+GDS                both             the top's GDS contains the four partitions and all
+                                    18 SRAMs; streamed without time stamps
 LEF                both             abstract with pins, obstructions and power pins
-Liberty            both             slow (1.08 V, 125 C) and fast corners, from the
-                                    routed layout
-netlist            both             routed Verilog, with the SRAMs as macros
+Liberty            both             slow (1.08 V, 125 C), typical and fast corners, from
+                                    the routed layout and its extracted parasitics
+netlist            both             routed Verilog, with the SRAMs and partitions as
+                                    macros
 SPEF               both             extracted parasitics of the routed layout
 SDC                both             ``func`` and ``shift`` modes, as kept in constraints/
+budgets            ``beam_port``    ``beam_port_budgets.csv``: for each port pattern and
+                                    mode, the external delay of the SDC and the time left
+                                    inside the partition, written by
+                                    ``scripts/budgets.tcl`` from the partition's SDC
 =================  ===============  ======================================================
 
-Both levels have been routed (runs bp7 and cs6), and the *Specification* gives their
-sizes.
-The top's own LEF abstract and Liberty are not written yet, and no target yet collects
-every view of both levels into one folder.
+A rebuild from a clean checkout gives the same hand-off files byte for byte: two
+rebuilds of the commit that added the GDS setting gave equal ``SHA256SUMS`` lists.
+The top's Liberty times the paths between its ports and its own registers with the
+partitions inside as given by their Liberty, so it leaves out paths inside a partition;
+the flat timing of the *Verification* page covers those.
 
 Partition abstracts and budgets
 -------------------------------
@@ -170,17 +176,9 @@ again if the value is wrong.
 ``reg_ack`` is low after the reset, and the next request may be raised in the first
 ``ctl_clk`` cycle after the reset ends.
 
-Not yet delivered
------------------
+Not delivered
+-------------
 
-These hand-off items do not exist yet:
-
-* The top's LEF abstract and Liberty, and one target that collects every view of both
-  levels.
-* A committed clock report: ``make clock-report-flat`` writes insertion and skew per
-  partition pin and SRAM clock pin to ``build/checks/timing/`` (run cs6: insertion
-  1.999 ns, skew 0.333 ns at the slow corner), but the report is not kept with the
-  release yet.
-* Metal fill, so the density rules have not been checked at either level.
-
-The block is not signed off.
+* Metal fill. Neither level carries fill shapes, so the kit's density rules have not
+  been checked at either level; fill is left to the chip's assembly, where the
+  density windows span the whole die.

@@ -539,7 +539,7 @@ Floorplan and clocking
 Die and partitions
 ~~~~~~~~~~~~~~~~~~
 
-The die is 3,259.20 x 2,222.64 um (1.47:1) in run cs5, with the partitions in the
+The die is 3,259.20 x 2,222.64 um (1.47:1) from run cs5 on, with the partitions in the
 quadrants.
 Port 0 (northwest) and port 1 (northeast) are unrotated, and port 2 (southwest) and
 port 3 (southeast) are mirrored about the x axis, so that each partition turns its
@@ -552,6 +552,25 @@ A 39.84 um channel separates the east and west partitions, and rows along the di
 buffers and the clock trunk.
 Spare-gate clusters are placed in each partition and along the spine for metal-only
 changes.
+
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit f1856f6, the last commit that changed ``rtl/``.
+A later change to the design goes in as an ECO: a script on the routed database, with
+any RTL or test change as a patch that make applies to a copy, and a sign-off
+configuration of its own, so that make still rebuilds the frozen design.
+
+The outline that the layout gives at the freeze (runs bp8 and cs7 of record r1; the
+outline is that of runs bp7 and cs6):
+
+=============================  =========================  ============  ===============
+Outline                        Width x height             Area          Note
+=============================  =========================  ============  ===============
+die (``cell_switch``)          3,259.20 x 2,222.64 um     7.244 mm²     1.47:1
+partition (``beam_port``)      1,564.32 x 929.88 um       1.4546 mm²    1.68:1
+partition core                 1,554.72 x 922.32 um       1.4340 mm²    51.7% utilized
+=============================  =========================  ============  ===============
 
 Inside a partition
 ~~~~~~~~~~~~~~~~~~
@@ -716,18 +735,18 @@ Cell counts
 =========================  ===============  ======  ==================  ==================
 Level                      Cells, estimate  Copies  Synthesis, 4 chan.  Synthesis, 8 chan.
 =========================  ===============  ======  ==================  ==================
-``beam_port``              15,000           4       8,650               10,649
-``cell_switch`` own logic  14,000           1       8,345               8,487
-total                      74,000                   42,945              51,083
+``beam_port``              15,000           4       8,650               10,672
+``cell_switch`` own logic  14,000           1       8,345               8,432
+total                      74,000                   42,945              51,120
 =========================  ===============  ======  ==================  ==================
 
 The counts include buffers and tie cells and come from the synthesis script under
-tools/ at the slow corner.
+tools/ at the slow corner; those with eight channels are of the frozen RTL.
 The partition came out well below its estimate with the planned four downlink channels,
 so ``DOWNLINK_CHANNELS`` was set to 8, the largest accepted value, which is nearest the
 estimate.
 No logic was added to reach a size, and the planned sizes are corrected to the counts
-above: about 10,700 cells per partition and 8,500 for the top.
+above: about 10,700 cells per partition and 8,400 for the top.
 Placement adds scan flop growth, repair buffers, the clock tree and hold buffers, which
 took the partition to 10,917 placed cells in run p2 and to about 12,000 after the clock
 tree and hold repair in run bp4 (see the run records).

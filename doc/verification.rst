@@ -50,19 +50,37 @@ The nine runs take about 13 s of simulation in all.
 Results
 -------
 
-Figures from the sign-off command at the commit that adds this page:
+Figures from the sign-off command on the frozen RTL (commit f1856f6), from the whole runs
+of runs bp8 and cs7 (record r1):
 
 =========================  ==============================  ==============================
 Check                      ``cell_switch``                 ``beam_port``
 =========================  ==============================  ==============================
 bench                      9 of 9 runs pass                9 of 9 runs pass
-coverage                   passes (lines and branches      passes
-                           at least 90%)
+coverage, lines            99.6% (1,693 of 1,699)          100% (1,041 of 1,041)
+coverage, branches         96.7% (652 of 674)              97.0% (394 of 406)
 mutants, all               28 of 30 caught (93%)           27 of 30 caught (90%)
-mutants, control           15 of 20 caught (75%)           15 of 20 caught (75%)
-gatesim                    failed before the fix below,    passes on the synthesized and
-                           not repeated since              routed netlists
+mutants, control           15 of 20 caught (75%)           16 of 20 caught (80%)
+gatesim                    18 of 18 items pass             18 of 18 items pass
 =========================  ==============================  ==============================
+
+Coverage is counted over the nine bench runs, with 90% of lines and of branches as the
+bar and no exclusion: the sign-off command leaves out only 6 points in constant
+functions or in code that constants switch off.
+Continuous integration runs coverage with the bench and mutants on every landing.
+The six uncovered lines of the top are the plan store's swap-miss count and its clearing,
+since the allocator always finishes a plan before the frame ends.
+Of the 22 uncovered branches, 14 are the empty else of the assertion arming (no clock edge
+comes before the first reset), and the rest are the swap-miss paths, the counter
+saturation at 0xFFFF, two egress link and spare cases and the register port's idle
+else; the list is the sign-off command's ``coverage/uncovered.txt``.
+
+The top's gate-level run then failed from its third random start (record r1): each
+partition's reset pin comes from a top register, which started at 0 and so never fell in
+simulation, and the port counters' clock gates stayed closed through the reset, so the
+counters kept their random values.
+The counters' clock gates now also open while the reset is low, and the gate-level runs
+of both levels pass, 18 of 18 items each.
 
 The gate-level runs first failed because RTL assertions, gated by ``rst_n`` alone, fired
 from an all-ones or random start before any reset had acted.
@@ -76,7 +94,9 @@ One more weakness was found by a probe: from one random start of the RTL (not a 
 that the sign-off command makes), port 2's counters ended far off, because its reset
 had powered up low and never fell, and the counters' clock gate stayed closed while the
 reset was low, so the simulator never applied the asynchronous reset.
-Hardware applies it by level, so this is a simulation effect, and it is left unchanged.
+Hardware applies it by level, so this is a simulation effect; it was first left
+unchanged, and the same effect then failed the top's gate-level run, which led to the
+counter gate change above.
 
 Surviving mutants
 -----------------
@@ -107,6 +127,11 @@ injection bit position                   any position gives the same single or d
 transmit valid stuck at 1                the crossbar opens only in granted cycles, when valid is
                                          high anyway
 counter clock-gate enable stuck at 1     changes power only
+egress depth restart value, bit 4        drawn in the partition's run on bp8; not analysed yet
+inverted
+egress link pending register loaded      drawn in the partition's run on bp8; not analysed yet
+on every cycle (``link_event`` stuck
+at 1)
 =======================================  =========================================================
 
 What the testbench does not check

@@ -58,6 +58,10 @@ cs6f  2026-12-21  cce50f4  cell_switch  GDS             +1.232    0.000     +0.1
 cs6g  2026-12-21  cce50f4  cell_switch  GDS             +1.341    0.000     +0.090     2         0           193,958      84.3
 cs6h  2026-12-21  cce50f4  cell_switch  GDS             +1.271    0.000     +0.094     1         0           191,983      84.3
 cs6   2026-12-21  cce50f4  cell_switch  sign-off run    +1.272    0.000     +0.099     0         0           191,915      84.3
+bp8a  2026-12-21  f1856f6  beam_port    GDS             +0.014    0.000     +0.027     1         0           262,268      51.7
+cs7a  2026-12-21  f1856f6  cell_switch  GDS             +1.148    0.000     +0.104     2         0           189,937
+bp8   2026-12-21  a2375d0  beam_port    sign-off run    +0.014    0.000     +0.027     1         0           262,281      51.7
+cs7   2026-12-21  a2375d0  cell_switch  sign-off run    +1.153    0.000     +0.103     2         0           195,667      84.3
 ====  ==========  =======  ===========  ==============  ========  ========  =========  ========  ==========  ===========  =========
 
 Runs p2 and t4 used the RTL with four downlink channels and the kit's own LEF views.
@@ -81,8 +85,16 @@ changes that record cs6 describes, and were made in the project's build folder.
 Runs cs6e to cs6h and cs6 went on to GDS, and their timing is that of the last flow stage,
 with scan enable held.
 
-The pictures in this folder are the layout pictures that ``make place-LEVEL`` writes,
-scaled to 700 pixels and 32 colours with ``convert -resize 700x -colors 32``.
+Runs bp8a and cs7a used the frozen RTL of commit f1856f6 (10,672 cells in the partition at
+synthesis), and bp8 and cs7 the same RTL with the load repair after routing of commit
+a2375d0; record r1 describes them.
+Both were built from a clean checkout, and their timing is that of the last flow stage.
+The partition's whole sign-off run failed on bp8a and passed on bp8.
+Run cs7's cell area is the sign-off command's, and cs7a's that of the hold-buffer check.
+
+The pictures in this folder are the layout pictures that ``make place-LEVEL`` writes, and
+for bp8 and cs7 the routed ones that ``make route-LEVEL`` writes, scaled to 700 pixels and
+32 colours with ``convert -resize 700x -colors 32``.
 
 Records
 -------
@@ -101,4 +113,6 @@ Record                     Subject
 `cs5 <cs5.rst>`_           clock tree and global routing of the top
 `cs6 <cs6.rst>`_           the top routed to GDS, flat timing and a whole sign-off run
 `ci1 <ci1.rst>`_           the continuous integration target from a clean build folder
+`r1 <r1.rst>`_             the frozen RTL rebuilt from a clean checkout (bp8a to cs7) and the
+                           whole sign-off runs of both levels
 =========================  ===================================================================
