@@ -117,9 +117,9 @@ Each fix is part of the *Specification* and, where it shows at the ports, of the
      - minor
      - The plan states the need, and the synthesis script under tools/ holds the
        setting.
-     - The synthesis report keeps three registers for each critical bit. Equivalence
-       of the top with its three copies is not yet run; the partition's placed netlist
-       is proved equal to its RTL in CI.
+     - The synthesis report keeps three registers for each critical bit. The sign-off
+       command's equivalence check passes at both levels (record r1), and the
+       partition's placed netlist is proved equal to its RTL in CI.
    * - 12
      - The two plan SRAMs have their supply pins on vertical Metal4, which neither
        TopMetal1 nor TopMetal2 straps reach reliably.

@@ -11,6 +11,10 @@ in the *Interface*.
 Views
 -----
 
+Both levels are signed off: one ``make signoff`` run from a clean checkout ended in
+SIGNOFF PASS at both levels, with the project's own checks passing (record r1 of the
+runs folder).
+
 ``make views`` builds both levels to GDS and collects the hand-off views in
 ``build/handoff/LEVEL/``, with a ``SHA256SUMS`` list of every file.
 ``make views-beam_port`` and ``make views-cell_switch`` write each level's LEF abstract

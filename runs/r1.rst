@@ -156,7 +156,49 @@ transfer bound                             5 cycles (limit 7)
 outline, channels                          3,259.20 x 2,222.64 um (1.47:1), channels 39.84 um
 hold buffers                               3.02% of cell area in the partition, 1.41% at the
                                            top (limit 10%)
-IR drop, both levels                       0.094% + 0.080% = 0.174% (limit 3%), from the two runs
+IR drop, both levels                       0.094% + 0.080% = 0.173% (limit 3%), from the two whole runs
 =========================================  ====================================================
 
-The clock report of this run is kept in ``r1_clock_report.txt``.
+The clock report of this run is kept in ``r1_clock_report.txt`` and the flat timing
+summaries of both corners in ``r1_flat_timing.txt``; both come from the ``make signoff``
+run below and equal those of the earlier session on the same layouts.
+
+make signoff
+------------
+
+After the pending list was emptied, ``make signoff`` ran on a fresh clone of commit
+74e12f2 with an empty build folder and the shared lock folder beside it.
+It built both levels to GDS and their hand-off views, ran the partition's whole sign-off
+and then the top's, each with ``-j 8``, and then the project's own checks, in 57 min 24 s
+in all.
+The hand-off files it built equal, checksum for checksum, those of the two earlier
+rebuilds of the same flow.
+Every check ran and passed::
+
+  SIGNOFF PASS beam_port: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+  SIGNOFF PASS cell_switch: 31 passed; not applicable: frozen, rebuilt, faults
+  own-checks: PASS
+  own-check-cases: PASS
+  clock-report-flat: PASS
+  flat-timing: PASS
+  timing-cases: PASS
+  signoff: every level passed and every own check passed
+
+Both runs compared their figures with ``runs/signoff.csv`` (record) and passed, and the
+top's levels check found the partition's run of the same session.
+Its figures equal those of the table above, except that the top's mutants caught 29 of 30
+(97%) from their own draw.
+``r1_signoff.txt`` holds the verdict line of every check of both runs.
+
+Not applicable, with the command's reasons: frozen (the configuration freezes
+nothing, since no ECO configuration exists), rebuilt (no committed view is listed), goals
+at the partition (no goal has a bound), levels at the partition (it holds no hardened
+block), and faults (no project fault is listed).
+Not checked at all: the kit's density rules, since neither level has metal fill.
+
+Continuous integration
+----------------------
+
+``bash .ci/run`` on a fresh clone of commit 74e12f2, with an empty home and build folder,
+ended in ``check: 7 passed, 0 failed`` after 15 min 51 s, beside the ``make signoff``
+run, most of it in the mutant checks of both levels; coverage now runs in it too.
