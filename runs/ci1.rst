@@ -2,7 +2,7 @@ Run ci1: the check target from a clean build folder
 ===================================================
 
 ``bash .ci/run`` was run on a copy of the working tree with an empty build folder and
-the shared lock folder beside it, as continuous integration runs it.
+the locked limits in place for the lock check, as continuous integration runs it.
 It runs ``make check``, which is lint, the model tests, the design and bench sign-off of
 both levels, ``make early``, the floorplan check at global placement and the equivalence
 of the placed partition.

@@ -4,7 +4,8 @@ Run r1: the frozen RTL, rebuilt from a clean checkout and signed off at both lev
 Run r1 froze the RTL, rebuilt both levels from clean checkouts with an empty build
 folder, and ran the sign-off command whole on the partition and then on the top.
 Every step below was run from a fresh clone of the commit named, with its own build
-folder, four threads in the layout flow and the shared lock folder beside the checkout.
+folder and four threads in the layout flow, placed so that the lock check could compare
+the locked limits.
 
 Rebuild of runs bp7 and cs6
 ---------------------------
@@ -167,7 +168,7 @@ make signoff
 ------------
 
 After the pending list was emptied, ``make signoff`` ran on a fresh clone of commit
-74e12f2 with an empty build folder and the shared lock folder beside it.
+74e12f2 with an empty build folder, placed so that the lock check could compare.
 It built both levels to GDS and their hand-off views, ran the partition's whole sign-off
 and then the top's, each with ``-j 8``, and then the project's own checks, in 57 min 24 s
 in all.
