@@ -80,7 +80,7 @@ Other targets:
 | `make detail-route-LEVEL`, `make eco-LEVEL`, `make route-LEVEL`, `make gds-LEVEL` | detailed routing, repair on extracted wires, fill and final database, GDS |
 | `make views-beam_port`, `make views-cell_switch` | each level's LEF abstract and Liberty per corner, one corner a session |
 | `make views` | both levels to GDS, and the hand-off views of both (GDS, LEF, Liberty, netlist, SPEF, SDC, the partition's port budgets) in `build/handoff/` |
-| `make signoff` | both levels from a clean build folder to GDS and views, the sign-off command's whole run on the partition and then on the top, and the project's own checks on the routed databases |
+| `make signoff` | both levels from a clean build folder to GDS and views, the sign-off command's whole run on the partition and then on the top, and the project's own checks on the routed databases; it took 57 minutes on 15 cores (record r1) and passes only if both runs end in SIGNOFF PASS and every own check passes |
 | `make clock-report-LEVEL`, `make flat-timing` | clock report and flat timing across both levels |
 | `make own-checks` | the project's own checks: four-state reset, scan shift, transfer bound, outline, channels, hold buffers, IR sum |
 | `make own-check-cases` | the same checks on bad inputs, each of which must fail |
