@@ -25,3 +25,8 @@ uncertainty_ns = [0.05, 0.26]
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# partition outline at 52% utilization, fixed at the RTL freeze: 1,564.32 x 929.88 um
+[[goal]]
+figure = "die_area_um2"
+max = 1455000

@@ -64,3 +64,8 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_cell_interval"
 max = 16.0
+
+# die outline around the four partitions, fixed at the RTL freeze: 3,259.20 x 2,222.64 um (1.47:1)
+[[goal]]
+figure = "die_area_um2"
+max = 7245000
