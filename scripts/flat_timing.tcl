@@ -196,14 +196,14 @@ foreach {source target} {u_port1 u_port2 u_port2 u_port1} {
 }
 close $channel
 
-# Report the worst path of every ordered pair of partitions and the spine
+# Report the worst path inside each partition and the spine, and between every ordered pair
+#
+# A path inside a partition must time here as in the partition's own timing, which
+# the rows with the same owner at both ends allow to compare.
 puts "Flat timing: partition pairs"
 lappend lines [format "%-10s %-10s %-6s %9s  %s" from to check slack_ns "startpoint and endpoint"]
 foreach source $owners {
   foreach target $owners {
-    if {$source eq $target} {
-      continue
-    }
     foreach delay {max min} check {setup hold} {
       set worst [worst_path $registers($source) $registers($target) $delay]
       if {$worst eq ""} {
@@ -218,6 +218,19 @@ foreach source $owners {
     }
   }
 }
+
+# Keep the full worst path inside each partition
+set channel [open $output_dir/flat_${corner}_inside.rpt w]
+foreach instance $partitions {
+  foreach delay {max min} {
+    with_output_to_variable text {
+      report_checks -from $registers($instance) -to $registers($instance) -path_delay $delay \
+        -format full_clock_expanded -fields {cap slew} -digits 3
+    }
+    puts $channel $text
+  }
+}
+close $channel
 
 # Write the text and CSV reports
 set text_file $output_dir/flat_$corner.txt

@@ -19,7 +19,7 @@ define run_timing_script
 endef
 
 .PHONY: clock-report-beam_port clock-report-cell_switch clock-report-flat flat-timing timing-export \
-  clock-report-tight clock-report-detached flat-timing-mismatched timing-cases
+  clock-report-tight clock-report-detached flat-timing-mismatched flat-timing-loaded timing-cases
 
 # Clock report of one level's latest database after the tree
 clock-report-beam_port clock-report-cell_switch: clock-report-%:
@@ -67,6 +67,7 @@ timing-cases:
 	$(call expect_timing_failure,clock-report-tight,'FAIL window of clk in beam_port at slow')
 	$(call expect_timing_failure,clock-report-detached,'FAIL no clock arrives at u_egress.u_es.u_macro/A_CLK')
 	$(call expect_timing_failure,flat-timing-mismatched,'have no parasitics in its extracted SPEF')
+	$(call expect_timing_failure,flat-timing-loaded,'FAIL setup' 'u_port[0-3] *u_port[0-3] *setup *-[0-9.]*  u_port[0-3]/u_egress.u_es.u_macro')
 
 # Bad input: the partition's arrival window against 0.1 ns
 clock-report-tight:
@@ -100,3 +101,25 @@ flat-timing-mismatched: timing-export
 	  echo 'set ::exported(beam_port,wires) extracted'; } > $(MISMATCHED_EXPORT_DIR)/beam_port.tcl
 	$(call run_timing_script,cell_switch,scripts/flat_timing.tcl,$(TIMING_CASE_DIR),flat_mismatched,\
 	  CORNER=slow EXPORT_DIR=$(MISMATCHED_EXPORT_DIR))
+
+# Bad input: the partitions read with 0.3 pF more on the egress SRAM's read data bit 8
+#
+# The path from that SRAM through the bit is the worst inside the partition, so the
+# flat run must show it failing inside every partition instance.
+LOADED_EXPORT_DIR := $(TIMING_CASE_DIR)/loaded_export
+LOADED_SPEF := $(LOADED_EXPORT_DIR)/beam_port.spef
+
+flat-timing-loaded: timing-export
+	rm -rf $(LOADED_EXPORT_DIR)
+	mkdir -p $(LOADED_EXPORT_DIR)
+	cp $(TIMING_EXPORT_DIR)/cell_switch.tcl $(LOADED_EXPORT_DIR)/
+	spef=$$(sed -n 's/^set ::exported(beam_port,parasitics) {slow \([^ ]*\) .*/\1/p' $(TIMING_EXPORT_DIR)/beam_port.tcl); \
+	  test -f "$$spef"; \
+	  $(PYTHON) tests/cases/load_spef_net.py --spef "$$spef" --output $(LOADED_SPEF) \
+	    --instance u_egress.u_es.u_macro --pin 'A_DOUT[8]' --add-pf 0.3
+	{ echo '# Bad input, written by the flat-timing-loaded target of scripts/timing.mk'; \
+	  cat $(TIMING_EXPORT_DIR)/beam_port.tcl; \
+	  echo 'set ::exported(beam_port,parasitics) {slow $(LOADED_SPEF) fast $(LOADED_SPEF)}'; } \
+	  > $(LOADED_EXPORT_DIR)/beam_port.tcl
+	$(call run_timing_script,cell_switch,scripts/flat_timing.tcl,$(TIMING_CASE_DIR),flat_loaded,\
+	  CORNER=slow EXPORT_DIR=$(LOADED_EXPORT_DIR))
