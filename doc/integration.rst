@@ -2,11 +2,16 @@ Integration notes
 =================
 
 Gaur-PSW is delivered as one hard block, ``cell_switch``, that contains four placed
-copies of the hardened partition ``beam_port``.
+copies of the hardened partition ``beam_port`` around a spine with the crossbar, the
+planner, the allocator and the register port.
 You place it as a macro of 3,259.20 x 2,222.64 um (runs cs6 and cs7), feed its clocks and resets from the
 southwest corner and connect the modem buses on its north and south edges.
 The design itself is described in the *Specification*, and the ports and registers
 in the *Interface*.
+
+The figures on this page come from record r1 of the runs folder, the ``make signoff``
+run that signed off run bp8 of the partition and run cs7 of the top, unless a table
+names another source.
 
 Views
 -----
@@ -46,117 +51,273 @@ The top's Liberty times the paths between its ports and its own registers with t
 partitions inside as given by their Liberty, so it leaves out paths inside a partition;
 the flat timing of the *Verification* page covers those.
 
-Partition abstracts and budgets
--------------------------------
+Pins
+----
 
-You need the partition views only if you time or verify below the top.
-The ``beam_port`` LEF has the modem pins on its outer edge and all other pins on its
-spine edge, with the clock pin at the middle of the spine edge.
-It blocks Metal1 to Metal5 and has its supply pins on TopMetal1.
-The same abstract serves the north partitions (R0) and the south partitions (MX), and
-one set of budgets holds in both orientations.
-The budgets are given in the *Specification*, section "Timing budgets".
+Every signal pin is a shape 0.20 um wide on the die edge that reaches 0.72 um into the
+block.
+The block's abstract obstructs Metal1 to TopMetal2 over the whole outline, so none of
+your wires may cross it, and you reach every pin from outside.
+Positions are those of the abstract of record r1, measured from the lower left corner.
 
-Flat timing across both levels, with extracted parasitics, is the reference for
-sign-off.
-Timing of the top on the partition's Liberty is an estimate.
+==================  ======================================  ==============  ===============================
+Group               Pins                                    Edge, layer     Position (um)
+==================  ======================================  ==============  ===============================
+beam 0 modulator    ``mod0_*`` (35)                         north, Metal4   x 203.90 to 383.62
+beam 0 demodulator  ``dmd0_*`` (35)                         north, Metal4   x 1,154.30 to 1,248.58
+beam 1 modulator    ``mod1_*`` (35)                         north, Metal4   x 1,808.06 to 1,987.78
+beam 1 demodulator  ``dmd1_*`` (35)                         north, Metal4   x 2,758.46 to 2,852.74
+beam 2              ``mod2_*``, ``dmd2_*``                  south, Metal4   as beam 0
+beam 3              ``mod3_*``, ``dmd3_*``                  south, Metal4   as beam 1
+clocks              ``clk``, ``ctl_clk``                    west, Metal3    y 399.4 and 398.6
+resets              ``rst_n``, ``ctl_rst_n``                west, Metal3    y 364.1 and 397.7
+register port       ``reg_*`` (45)                          west, Metal3    y 364.9 to 397.0, and
+                                                                            ``reg_wdata[15:10]`` at y 40.6
+                                                                            to 45.0
+scan and test       ``scan_en``, ``test_mode``,             west, Metal3    y 328.8 to 363.4
+                    ``scan_in[19:0]``, ``scan_out[19:0]``
+supply              ``VDD``, ``VSS``                        TopMetal2       straps across the block, see
+                                                                            Power
+==================  ======================================  ==============  ===============================
+
+That makes 140 pins on the north edge, 140 on the south edge and 91 on the west edge.
+The direction, clock and use of each port are given in the *Interface*, section "Top
+ports".
+Inputs are timed as driven by ``sg13g2_buf_4``, and outputs as loaded with 20 fF.
 
 Clocks
 ------
 
-``clk`` (8.68 ns) and ``ctl_clk`` (34.72 ns) enter on the west edge at the southwest
-corner, next to the resets, the register port and the scan ports.
-``ctl_clk`` is asynchronous to ``clk``.
-In shift mode both run at 40 ns.
+``clk`` (8.68 ns) and ``ctl_clk`` (34.72 ns) enter on the west edge near the southwest
+corner.
+Inside the block a trunk takes ``clk`` up the west edge row and along the spine to its
+centre, and from there a balanced tree reaches the four partition clock pins and the
+spine's registers and plan SRAMs.
+Each partition has its own tree behind its clock pin, which sits at the middle of its
+spine edge.
+The top balances its sinks against the partition latency that the partition's Liberty
+gives.
+``ctl_clk`` reaches only the controller side of the register port in the spine.
 
-Inside the block, insertion is at most 5.1 ns from the clock pin to any flop or SRAM
-clock pin, and skew is at most 0.7 ns over the whole domain.
-The clock report gives insertion and skew per partition pin and SRAM.
+Drive both clock pins at least as strongly as ``sg13g2_buf_4``, which the block's
+timing assumes at every input.
+Insertion is counted from the block's clock pin.
 
-The port budgets count from the mean clock arrival at the block's registers.
-They assume that the modem and controller registers on your side are clocked from the
-same balanced tree.
-If they are not, you must add the difference in clock arrival to the external delays of
-the *Specification*, section "Timing budgets".
+=================================================  ==============  ==============  =======
+Figure                                             Slow corner     Fast corner     Limit
+=================================================  ==============  ==============  =======
+``clk`` insertion, pin to the latest sink          1.967 ns        0.877 ns        5.1 ns
+``clk`` earliest sink                              1.639 ns        0.739 ns
+``clk`` mean arrival at the registers              1.749 ns        0.804 ns
+``clk`` skew over the domain                       0.328 ns        0.138 ns        0.7 ns
+``clk`` window in each partition                   0.155 ns        0.067 ns        0.3 ns
+``clk`` arrival at the four partition clock pins   0.714 to        0.343 to
+                                                   0.765 ns        0.394 ns
+partition latency, run bp8                         1.140 ns        0.478 ns
+window for your registers on ``clk``               1.267 to        0.177 to
+                                                   2.339 ns        1.439 ns
+``ctl_clk`` insertion                              0.431 ns        0.188 ns        5.1 ns
+``ctl_clk`` skew                                   0.003 ns        0.001 ns        0.7 ns
+=================================================  ==============  ==============  =======
+
+The figures come from the clock report of record r1, which times both levels flat on
+their extracted wires, except the partition latency.
+That is the mean arrival at the partition's registers from its clock pin, in the
+partition's own sign-off of run bp8 with the pin driven by ``sg13g2_buf_4``.
+Sinks are every flop and SRAM clock pin of the domain, 10,881 for ``clk`` and 47 for
+``ctl_clk``.
+
+The port budgets count from the mean clock arrival at the block's registers, and they
+assume that the modem and controller registers on your side see their clock at that
+same time.
+If they do not, you must add the difference to the external delays of the
+*Specification*, section "Timing budgets".
+The skew limit of 0.7 ns covers the whole ``clk`` domain, your registers that exchange
+data with the block included.
+Such a register must therefore see the clock no earlier than the latest sink less 0.7 ns
+and no later than the earliest sink plus 0.7 ns, counted from the block's ``clk`` pin,
+which gives the window in the table.
+
+``ctl_clk`` is asynchronous to ``clk``, and the register port is the only crossing.
+The block's SDC bounds each path between the two clocks at 8.68 ns without a hold check,
+because each ends on a synchronizer or on a held register that the synchronized
+handshake qualifies, and it cuts no other path between them.
+Keep these exceptions when you merge the SDC, and do not declare the two clocks as
+asynchronous clock groups, because that would drop the bounds.
+In the shift mode both pins carry a 40 ns tester clock, and the same bounds apply.
+
+Timing budgets
+--------------
+
+Top ports
+~~~~~~~~~
+
+The modem and register ports of the top keep the external delays of the
+*Specification*, section "Timing budgets", in the ``func`` mode.
+The other ports are constrained as follows.
+
+=============================================  ===========================  ===============
+Ports                                          ``func``                     ``shift``
+=============================================  ===========================  ===============
+modem and register ports                       as in the *Specification*    20 ns outside
+``scan_in[18:0]``, ``scan_out[18:0]``          3.5 ns outside, ``clk``      20 ns, ``clk``
+``scan_in[19]``, ``scan_out[19]``              3.5 ns outside, ``ctl_clk``  20 ns,
+                                                                            ``ctl_clk``
+``rst_n``, ``ctl_rst_n``                       at most 8.68 ns from the     held released
+                                               pin to the synchronizer,
+                                               release not timed
+``scan_en``, ``test_mode``                     held at 0                    held at 1
+=============================================  ===========================  ===============
+
+The scan ports have no budget of their own and take the demodulator's in the ``func``
+mode.
+In the ``shift`` mode every port gets half of the 40 ns shift cycle outside.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+You need the partition's views only if you time or verify below the top.
+The partition is signed off alone against one constraint set, and
+``beam_port_budgets.csv`` among the hand-off views lists it port by port.
+Times are in ns from the mean clock arrival at the partition's registers.
+In the ``shift`` mode every port keeps its ``func`` delay, against the 40 ns shift
+cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 12 26
+
+   * - Partition ports
+     - Outside
+     - Inside
+     - Outside is left to
+   * - ``dmd_data``, ``dmd_first``, ``dmd_valid`` (in), ``dmd_ready`` (out)
+     - 4.0
+     - 4.68
+     - the chip, plus 0.5 ns for the top's port buffers and wires
+   * - ``mod_data``, ``mod_first``, ``mod_valid`` (out), ``mod_ready`` (in)
+     - 4.4
+     - 4.28
+     - the chip, plus 0.5 ns for the top's port buffers and wires
+   * - ``xbar_rx_``, ``grant_``, ``slot_sync``, ``cfg_``, ``csr_addr``, ``csr_we``,
+       ``scan_in`` (in)
+     - 7.68
+     - 1.0
+     - the top
+   * - ``xbar_tx_``, ``voq_``, ``egress_xoff``, ``bod_``, ``csr_rdata``, ``scan_out``
+       (out)
+     - 7.48
+     - 1.2
+     - the top
+   * - ``rst_n`` (in)
+     - 4.34
+     - 4.34
+     - the top's reset register and its wire
+
+The crossbar, planner, status, configuration and counter ports are registered at both
+ends.
+The 6.48 ns that they leave between two partitions holds the top's longest crossbar path
+of 4.5 ns, the skew, the uncertainty and the OCV, as the *Specification* derives in
+section "Crossbar margin".
+
+One set of budgets holds for the north partitions (R0) and the south ones (MX).
+The budgets count at the partition pins from the mean arrival of the partition's own
+clock, so they do not depend on where a partition sits.
+The south pair is mirrored about the x axis rather than rotated, so every pin keeps its
+x position and its edge, and the spine edge faces the spine in both orientations.
+The same abstract and Liberty therefore serve all four copies.
+The top's 4.5 ns covers its longest crossbar path, from port 1 to port 2 across the
+diagonal, in either direction, and the top balances the four partition clock pins
+against each other (see Clocks).
+Flat timing bears this out: in the table below, the worst crossbar paths from north to
+south and from south to north are nearly equal.
+
+==========================================  =============  ===========  =================
+Paths                                       Setup, slow    Hold, fast   Source
+==========================================  =============  ===========  =================
+crossbar, north to north (ports 0 and 1)    +3.760 ns      +0.514 ns    flat timing, r1
+crossbar, north to south                    +3.399 ns      +0.544 ns    flat timing, r1
+crossbar, south to north                    +3.487 ns      +0.591 ns    flat timing, r1
+crossbar, south to south (ports 2 and 3)    +3.693 ns      +0.560 ns    flat timing, r1
+partition outputs into the spine            +2.702 ns      +0.168 ns    flat timing, r1
+spine into partition inputs                 +2.436 ns      +0.247 ns    flat timing, r1
+both levels flat, worst path                +0.472 ns      +0.070 ns    flat timing, r1
+``beam_port`` alone, on its budgets         +0.008 ns      +0.051 ns    sign-off, bp8
+``cell_switch`` alone                       +1.030 ns      +0.114 ns    sign-off, cs7
+==========================================  =============  ===========  =================
+
+Flat timing across both levels on extracted wires is the reference for sign-off.
+The top's own sign-off times the partitions by their Liberty, which leaves out the paths
+inside a partition, so its figure is an estimate.
+The partition's port registers sit within 0.091 ns of the mean clock arrival that the
+budgets count from, against 0.5 ns allowed (sign-off of run bp8).
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS, at 1.2 V nominal.
-The SRAM array supply (VDDARRAY) is joined to VDD inside the block.
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal.
+The SRAM array supply (``VDDARRAY``) is joined to ``VDD`` inside the block.
 
 =================  ===========================================================
-Level              Grid
+Level              Grid and supply pins
 =================  ===========================================================
-``beam_port``      Metal5 and TopMetal1, with Metal5 straps over each SRAM
-``cell_switch``    TopMetal1 and TopMetal2, reaching the partitions'
-                   TopMetal1 pins from TopMetal2
+``beam_port``      Metal1 rails, upright TopMetal1 straps, and Metal5 straps
+                   over each SRAM. The supply pins are the TopMetal1 straps.
+``cell_switch``    Metal1 rails, upright TopMetal1 and level TopMetal2 straps,
+                   and Metal5 straps over both plan SRAMs joined to
+                   TopMetal1. The supply pins are the TopMetal2 straps.
 =================  ===========================================================
 
-Connect your grid to the top's TopMetal2 straps.
-The static IR drop limit of 3% per rail is used up inside the block, 1.5% in the top and
-1.5% in each partition, so the drop of your own grid must be budgeted separately.
+The top joins each partition where its TopMetal2 straps cross the partition's TopMetal1
+supply pins, through the vias between the two layers.
+Its TopMetal1 straps are cut over the partitions, which obstruct that layer.
 
-Pins
-----
+The top's supply pins are 31 ``VDD`` and 30 ``VSS`` straps on TopMetal2, each 2.2 um
+wide, that run level across the block from x 4.8 to 3,254.4 um.
+Each net repeats every 75.6 um, and the two nets alternate 37.8 um apart.
+TopMetal2 is the kit's top metal and the block obstructs every layer below it, so you
+join your grid to the ends of these straps at the east and west edges, on TopMetal2.
 
-The modem buses of beams 0 and 1 are on the north edge, each beside its partition, and
-those of beams 2 and 3 are on the south edge.
-The clocks, resets, register port and scan ports are on the west edge at the southwest
-corner.
-Counts per edge are in the *Specification*, section "Pins".
-Inputs are timed as driven by ``sg13g2_buf_4``, and outputs as loaded with 20 fF.
+The specification limits the static IR drop to 3% per rail.
+Because the drops of the two levels add, each level is given 1.5%, and each level's
+drop is computed with ideal supplies at its own supply pins.
 
-Modes and case analysis
------------------------
+======================================  =====================  ======================
+Figure                                  ``beam_port`` (bp8)    ``cell_switch`` (cs7)
+======================================  =====================  ======================
+share of the 3% limit                   1.5%                   1.5%
+worst static drop, ``VDD``              0.090% (1.08 mV)       0.080% (0.957 mV)
+worst static drop, ``VSS``              0.094% (1.12 mV)       0.076% (0.912 mV)
+sum of the two levels' worst drops      0.173%, IR sum check
+power on the workload, typical corner   20.98 mW               93.54 mW with the
+                                                               partitions
+average current at 1.2 V                17.5 mA                78 mA with the
+                                                               partitions
+======================================  =====================  ======================
 
-=========  ===========  =============  =========================
-Mode       ``scan_en``  ``test_mode``  Clocks
-=========  ===========  =============  =========================
-``func``   0            0              ``clk`` 8.68 ns,
-                                       ``ctl_clk`` 34.72 ns
-``shift``  1            1              both 40 ns
-=========  ===========  =============  =========================
-
-Hold ``scan_en`` and ``test_mode`` low in the mission mode.
-Capture runs with ``scan_en`` low and ``test_mode`` high at the shift clock.
-Its paths are the functional paths, which ``func`` times at 8.68 ns, and the reset
-bypass, through which the tester drives the resets from the pins.
-No separate capture mode is constrained.
-
-Scan
-----
-
-Scan is full, with 20 chains at the top ports, and each chain stays in one clock domain.
-
-=============  =========================  ===========  ================================
-Chains         ``scan_in``, ``scan_out``  Clock        Flops
-=============  =========================  ===========  ================================
-0 to 3         bits 3:0                   ``clk``      port 0
-4 to 7         bits 7:4                   ``clk``      port 1
-8 to 11        bits 11:8                  ``clk``      port 2
-12 to 15       bits 15:12                 ``clk``      port 3
-16 to 18       bits 18:16                 ``clk``      top
-19             bit 19                     ``ctl_clk``  top, controller side
-=============  =========================  ===========  ================================
-
-Port p uses ``scan_in[4p+3:4p]`` and ``scan_out[4p+3:4p]``.
-Chains are stitched by placement, so their lengths are known only after the first
-placed run.
-Clock gates pass the clock while ``scan_en`` is high, and the reset synchronizers are
-bypassed while ``test_mode`` is high.
+The figures are those of the sign-off runs of record r1, and the sum is that of the
+project's IR sum check in the same record.
+The drop in your grid up to the top's TopMetal2 straps is not part of these figures, and
+you must budget it on the chip side.
+The power comes from the ``test=workload`` bench run at full line rate on all four ports,
+with activity from a simulation without cell delays, so glitch power is left out.
 
 Reset sequencing
 ----------------
 
 ``rst_n`` resets the switch domain and ``ctl_rst_n`` the controller domain.
 Both are asserted asynchronously and released through synchronizers inside the block,
-so you may assert and release them in any order and at any time.
+so you may assert and release them in any order and at any time, with no timing
+relation to either clock.
 Keep both asserted until the clocks are stable after power-up.
 
+While the switch domain is in reset, ``dmd<b>_ready`` and ``mod<b>_valid`` are low, so
+no word moves on a modem bus, and ``reg_ack`` falls within three ``ctl_clk`` cycles and
+stays low.
 The top and all four partitions leave the switch reset in the same ``clk`` cycle, and
 ``dmd<b>_ready`` rises at the first edge after it.
-The outcome of each reset alone is given in the *Interface*, section "Resets".
+The outcome of each reset alone, and of an access caught by a reset, is given in the
+*Interface*, section "Resets".
 
 After a switch reset
 ~~~~~~~~~~~~~~~~~~~~
@@ -168,6 +329,8 @@ If the controller uses other values than the reset values, it must write ``CONTR
 ``LOW_THRESHOLD``, ``EGRESS_RESERVE`` and the ``REQUEST`` entries again.
 It can read ``ID`` (0x5053) to see that the block answers.
 Counters restart from zero.
+An access whose request was pending during the reset is performed after it, on the
+reset values.
 
 After a controller reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -180,9 +343,152 @@ again if the value is wrong.
 ``reg_ack`` is low after the reset, and the next request may be raised in the first
 ``ctl_clk`` cycle after the reset ends.
 
-Not delivered
--------------
+In test mode
+~~~~~~~~~~~~
 
-* Metal fill. Neither level carries fill shapes, so the kit's density rules have not
-  been checked at either level; fill is left to the chip's assembly, where the
-  density windows span the whole die.
+While ``test_mode`` is high the reset synchronizers are bypassed, so the tester drives
+both resets straight from the pins.
+Hold both resets released while the chains shift, as the ``shift`` constraints assume.
+
+Modes and scan
+--------------
+
+=========  ===========  =============  =========================
+Mode       ``scan_en``  ``test_mode``  Clocks
+=========  ===========  =============  =========================
+``func``   0            0              ``clk`` 8.68 ns,
+                                       ``ctl_clk`` 34.72 ns
+``shift``  1            1              both 40 ns (25 MHz)
+=========  ===========  =============  =========================
+
+Hold ``scan_en`` and ``test_mode`` low in the mission mode.
+Capture runs with ``scan_en`` low and ``test_mode`` high at the shift clock.
+Its paths are the functional paths, which ``func`` times at 8.68 ns, and the reset
+bypass, through which the tester drives the resets from the pins.
+No separate capture mode is constrained.
+
+Scan is full, with 20 chains at the top ports, and each chain stays in one clock domain.
+Clock gates pass the clock while ``scan_en`` is high.
+
+=============  =========================  ===========  ======================  ==============
+Chains         ``scan_in``, ``scan_out``  Clock        Flops                   Length, each
+=============  =========================  ===========  ======================  ==============
+0 to 3         bits 3:0                   ``clk``      port 0                  588
+4 to 7         bits 7:4                   ``clk``      port 1                  588
+8 to 11        bits 11:8                  ``clk``      port 2                  588
+12 to 15       bits 15:12                 ``clk``      port 3                  588
+16 to 18       bits 18:16                 ``clk``      top                     485
+19             bit 19                     ``ctl_clk``  top, controller side    47
+=============  =========================  ===========  ======================  ==============
+
+Port p uses ``scan_in[4p+3:4p]`` and ``scan_out[4p+3:4p]``, which pass through the top
+to the partition's own ``scan_in[3:0]`` and ``scan_out[3:0]``.
+The lengths are those of the scan check of record r1, which shifted a pattern through
+every chain of the final netlists of both levels, 1,280 shifts with ``scan_en`` and
+``test_mode`` high, and found each pattern out after exactly the chain's length.
+The chains shift in parallel, so a full load of the 10,910 scan flops takes 588 shifts,
+23.52 us at 25 MHz.
+Chains are stitched in placement order, so their lengths can change from one layout run
+to the next.
+No test patterns have been generated for the block, so its fault coverage is not known.
+
+Fill and density
+----------------
+
+Both levels are delivered without metal or active fill, and only the standard-cell rows
+carry filler cells.
+The kit's density rules were therefore not run at either level, and the chip's assembly
+must do the following:
+
+1. Fill Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2 over the whole die,
+   inside the block's outline as well, on the merged GDS. A fill step that reads the
+   block's abstract sees every layer obstructed and leaves the block empty.
+2. Bring every 800 x 800 um window within the kit's local density rules (AFil.g2,
+   AFil.g3, MFil.h and MFil.k) and the die within its global ones. Many such windows lie
+   wholly inside the block, and only fill inside it can bring them into range.
+3. Run the kit's density rules on the filled chip.
+4. Extract the block again with the fill in place and repeat the flat timing. Fill adds
+   capacitance that the delivered SPEF does not hold, and the partition's setup slack is
+   +0.008 ns (run bp8).
+
+The block sets no keep-out outside its outline, and its GDS holds no fill-exclusion
+layer.
+Fill inside the outline must keep the kit's spacing to every shape of the block, the
+SRAM macros included.
+The block's own density has not been measured against the rules.
+
+Spare cells
+-----------
+
+This section is completed with the spare-cell stage of the layout flow.
+
+Known weaknesses and open items
+-------------------------------
+
+Every item below stands as of record r1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 32 22
+
+   * - Item
+     - State
+     - Recorded in
+   * - A reserved queue whose head is a multicast cell can lose its reserved slot when
+       another output of that cell was granted in the slot before.
+     - Open, with no fix. Unicast reservations are served in full, and no bench run has a
+       reserved multicast queue.
+     - *Design review*, row 21
+   * - Request tables that fill one slot parity of an output or a source to 124 or 128
+       slots can leave 1 to 12 slots unserved.
+     - Open, with no fix. The *Interface* states the limit, and no bench run fills a
+       parity.
+     - *Design review*, row 22
+   * - A queue-order failure after a switch reset, seen once on the partition's netlist
+       in an earlier version of the bench.
+     - Not reproduced since.
+     - *Verification*, "Results"
+   * - Surviving mutants, each with the reason found. Three of them are not analysed yet.
+     - Open. Each needs a better test.
+     - *Verification*, "Surviving mutants"
+   * - Behaviour that the testbench does not check: which cell is dropped, what is seen
+       only at partition ports, events that meet in one cycle, and counters past 32 and
+       their saturation.
+     - Not checked by the testbench. The transfer bound and scan shift have checks of
+       their own.
+     - *Verification*, "What the testbench does not check"
+   * - Uncovered code: the swap-miss count and its clearing, the counter saturation and a
+       few egress and idle branches.
+     - Uncovered, with both levels above the 90% bar.
+     - *Verification*, "Results"
+   * - The partition's setup slack is thin. The worst path is an SRAM read into its pin
+       register.
+     - Passes at +0.008 ns.
+     - record r1
+   * - Metal and active fill, and the kit's density rules.
+     - Not done and not checked.
+     - record r1
+   * - Timing with fill in place.
+     - Not checked.
+     - "Fill and density" above
+   * - The top's DRC and LVS take the partitions as black boxes, on the strength of the
+       partition's passing run on the same GDS. The kit's SRAMs are black boxes at both
+       levels.
+     - Not checked inside the black boxes.
+     - record r1
+   * - IR drop is static, with ideal supplies at each level's pins.
+     - Dynamic drop not analysed.
+     - sign-off runs of record r1
+   * - Power is at the typical corner, from a simulation without cell delays.
+     - An estimate without glitch power.
+     - sign-off runs of record r1
+   * - The crossing check is structural. Pulse widths and the stability of held data are
+       left to the testbench, and the shift mode is not searched.
+     - Left to the bench runs.
+     - sign-off runs of record r1
+   * - No capture mode is constrained, and no test patterns have been generated.
+     - Fault coverage not known.
+     - "Modes and scan" above
+   * - The views of record r1 contain no spare cells.
+     - Spare-gate clusters are being added to the layout.
+     - "Spare cells" above
