@@ -19,7 +19,8 @@ define run_timing_script
 endef
 
 .PHONY: clock-report-beam_port clock-report-cell_switch clock-report-flat flat-timing timing-export \
-  clock-report-tight clock-report-detached flat-timing-mismatched flat-timing-loaded timing-cases
+  clock-report-tight clock-report-detached flat-timing-mismatched flat-timing-loaded timing-cases \
+  view-timing view-timing-delayed
 
 # Clock report of one level's latest database after the tree
 clock-report-beam_port clock-report-cell_switch: clock-report-%:
@@ -67,6 +68,7 @@ timing-cases:
 	$(call expect_timing_failure,clock-report-tight,'FAIL window of clk in beam_port at slow')
 	$(call expect_timing_failure,clock-report-detached,'FAIL no clock arrives at u_egress.u_es.u_macro/A_CLK')
 	$(call expect_timing_failure,flat-timing-mismatched,'have no parasitics in its extracted SPEF')
+	$(call expect_timing_failure,view-timing-delayed,'FAIL beam_port delayed at slow: scan_out.1. setup rise')
 	$(call expect_timing_failure,flat-timing-loaded,'FAIL setup' 'u_port[0-3] *u_port[0-3] *setup *-[0-9.]*  u_port[0-3]/u_egress.u_es.u_macro')
 
 # Bad input: the partition's arrival window against 0.1 ns
@@ -123,3 +125,46 @@ flat-timing-loaded: timing-export
 	  > $(LOADED_EXPORT_DIR)/beam_port.tcl
 	$(call run_timing_script,cell_switch,scripts/flat_timing.tcl,$(TIMING_CASE_DIR),flat_loaded,\
 	  CORNER=slow EXPORT_DIR=$(LOADED_EXPORT_DIR))
+
+# Partition views against the partition's own timing, one session a corner and source
+#
+# Both sessions read the functional constraints without the driving cells, as the views
+# are written, and time every port from the clock edge. The views' tables are read at
+# the slew and load of each port, so a view that holds the partition's own arcs matches
+# to about 2 ps; 10 ps is allowed.
+VIEW_CORNERS_CHECKED := slow typ fast
+VIEW_TOLERANCE_NS := 0.010
+VIEW_TIMING_DIR := $(TIMING_DIR)/views
+VIEW_LIB_DIR ?= $(TIMING_LAYOUT_ROOT)/beam_port/views
+
+# Compare the view of one corner, $(1), read from $(2), under the name $(3)
+define compare_view
+	$(call run_timing_script,beam_port,scripts/port_timing.tcl,$(VIEW_TIMING_DIR)/$(3),ports_$(1)_layout,\
+	  CORNER=$(1) PORT_SOURCE=layout)
+	$(call run_timing_script,beam_port,scripts/port_timing.tcl,$(VIEW_TIMING_DIR)/$(3),ports_$(1)_view,\
+	  CORNER=$(1) PORT_SOURCE=view VIEW_LIB=$(2))
+	$(PYTHON) scripts/compare_ports.py --name "beam_port $(3) at $(1)" --tolerance $(VIEW_TOLERANCE_NS) \
+	  --layout $(VIEW_TIMING_DIR)/$(3)/beam_port_$(1)_layout.csv --view $(VIEW_TIMING_DIR)/$(3)/beam_port_$(1)_view.csv \
+	  | tee $(VIEW_TIMING_DIR)/$(3)/compare_$(1).txt
+endef
+
+view-timing:
+	@status=0; \
+	for corner in $(VIEW_CORNERS_CHECKED); do \
+	  echo "view timing: $$corner corner"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) view-timing-$$corner || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "view timing: failed, see $(VIEW_TIMING_DIR)/view/compare_*.txt"; fi; \
+	exit $$status
+
+view-timing-slow view-timing-typ view-timing-fast: view-timing-%:
+	$(call compare_view,$*,$(VIEW_LIB_DIR)/beam_port_$*.lib,view)
+
+# Bad input: the slow view with scan_out[1] 2.5 ns later after the clock
+DELAYED_VIEW := $(VIEW_TIMING_DIR)/delayed/beam_port_slow.lib
+
+view-timing-delayed:
+	@mkdir -p $(dir $(DELAYED_VIEW))
+	$(PYTHON) tests/cases/delay_view_arc.py --lib $(VIEW_LIB_DIR)/beam_port_slow.lib --output $(DELAYED_VIEW) \
+	  --pin 'scan_out[1]' --add-ns 2.5
+	$(call compare_view,slow,$(DELAYED_VIEW),delayed)
