@@ -38,20 +38,28 @@ define synth_recipe
 	@cat $(BUILD)/$(1)/synth/cell_counts.txt
 endef
 
-# Equivalence of netlist $(2) with the RTL of level $(1)
+# Equivalence of netlist $(2) with the RTL of level $(1), in folder eqcheck or eqcheck_$(3)
 # eqcheck refuses links and inputs in its working folder, so it runs in the real folder with
 # its inputs one level below. Scan outputs come off the netlist, as they are off the reference.
+# The routed top writes scan_out as the last name of its port list, so the comma before it
+# goes too.
+equivalence_dir = $(BUILD)/$(1)/eqcheck$(if $(3),_$(3))
+
 define equivalence_recipe
-	rm -rf $@ $(BUILD)/$(1)/eqcheck
-	mkdir -p $(BUILD)/$(1)/eqcheck/in
-	cp $(BUILD)/$(1)/synth/reference.v $(BUILD)/$(1)/synth/reference.v.boxes $(BUILD)/$(1)/eqcheck/in/
-	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/eqcheck/in/stages
-	sed -E -e 's/^([[:space:]]*)output([[:space:]]+\[[0-9]+:[0-9]+\])?[[:space:]]+scan_out[[:space:]]*;/\1wire\2 scan_out;/' \
-	  -e '/^module/,/\);/{s/\<scan_out\>[[:space:]]*,[[:space:]]*//;s/,[[:space:]]*\<scan_out\>//}' \
-	  $(2) > $(BUILD)/$(1)/eqcheck/in/netlist.v
-	sed -e 's|@KIT@|$(KIT)|g' -e 's|@THREADS@|$(THREADS)|g' tools/equivalence_$(1).yaml > $(BUILD)/$(1)/eqcheck/job.yaml
-	cd $$(realpath $(BUILD)/$(1)/eqcheck) && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.out
+	rm -rf $@ $(equivalence_dir)
+	mkdir -p $(equivalence_dir)/in
+	cp $(BUILD)/$(1)/synth/reference.v $(BUILD)/$(1)/synth/reference.v.boxes $(equivalence_dir)/in/
+	cp -r $(BUILD)/$(1)/synth/stages $(equivalence_dir)/in/stages
+	perl -0777 -pe 's{^(module\s+\w+\s*\()(.*?)(\);)}{my ($$head, $$ports, $$tail) = ($$1, $$2, $$3); \
+	    $$ports =~ s/\bscan_out\b\s*,\s*// or $$ports =~ s/,\s*\bscan_out\b//; "$$head$$ports$$tail"}mse; \
+	  s{^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out\s*;}{$$1wire$$2 scan_out;}m' \
+	  $(2) > $(equivalence_dir)/in/netlist.v
+	sed -e 's|@KIT@|$(KIT)|g' -e 's|@THREADS@|$(THREADS)|g' tools/equivalence_$(1).yaml > $(equivalence_dir)/job.yaml
+	cd $$(realpath $(equivalence_dir)) && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.out
 endef
+
+# The verdict on a netlist that differs from the RTL
+EQUIVALENCE_REJECTED := 'Verdict: NOT-EQUIVALENT (exit 1)'
 
 # Lint of level $(1)
 # Assertion processes sample a reset synchronously, which Verilator reports as
