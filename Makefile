@@ -57,18 +57,43 @@ $(BUILD)/cell_switch/synth/cell_switch.v: $(BUILD)/cell_switch/synth/inputs.sha2
 -include scripts/timing.mk
 
 # Equivalence of the last netlist of the flow with the RTL
+# The top's job compares the partitions at their pins. CI lays out only the partition, so
+# the top's routed netlist is proved in make signoff.
 EQUIVALENCE_DATABASE_beam_port ?= $(BUILD)/beam_port/layout/4_global.odb
 EQUIVALENCE_NETLIST_beam_port ?= $(BUILD)/beam_port/layout/4_global.v
+EQUIVALENCE_DATABASE_cell_switch ?= $(BUILD)/cell_switch/layout/final.odb
+EQUIVALENCE_NETLIST_cell_switch ?= $(BUILD)/cell_switch/layout/final.v
 
-equivalence-beam_port: $(BUILD)/beam_port/equivalence.pass
+define equivalence_level
+equivalence-$(1): $(BUILD)/$(1)/equivalence.pass
 
-$(BUILD)/beam_port/equivalence.sha256: $(BUILD)/beam_port/synth/beam_port.v $(EQUIVALENCE_DATABASE_beam_port) FORCE
-	$(call content_stamp,$(BUILD)/beam_port/synth/reference.v $(EQUIVALENCE_NETLIST_beam_port) \
-	  tools/equivalence_beam_port.yaml tools/tools.mk,$(TOOL_VERSIONS) $(THREADS))
+$(BUILD)/$(1)/equivalence.sha256: $(BUILD)/$(1)/synth/$(1).v $$(EQUIVALENCE_DATABASE_$(1)) FORCE
+	$$(call content_stamp,$(BUILD)/$(1)/synth/reference.v $$(EQUIVALENCE_NETLIST_$(1)) \
+	  tools/equivalence_$(1).yaml tools/tools.mk,$$(TOOL_VERSIONS) $(THREADS))
 
-$(BUILD)/beam_port/equivalence.pass: $(BUILD)/beam_port/equivalence.sha256
-	$(call equivalence_recipe,beam_port,$(EQUIVALENCE_NETLIST_beam_port))
-	cp $< $@
+$(BUILD)/$(1)/equivalence.pass: $(BUILD)/$(1)/equivalence.sha256
+	$$(call equivalence_recipe,$(1),$$(EQUIVALENCE_NETLIST_$(1)))
+	cp $$< $$@
+endef
+
+$(eval $(call equivalence_level,beam_port))
+$(eval $(call equivalence_level,cell_switch))
+
+.PHONY: equivalence-cell_switch equivalence-top equivalence-flipped equivalence-case
+
+# Give the sign-off summary a name without an underscore, which its pass pattern reads
+equivalence-top: equivalence-cell_switch
+
+# Bad input: the top's netlist with one gate of the top's logic changed, which must be rejected
+EQUIVALENCE_CASE_GATE ?= 0
+
+equivalence-flipped: $(BUILD)/cell_switch/synth/cell_switch.v $(EQUIVALENCE_DATABASE_cell_switch)
+	$(PYTHON) tests/cases/make_flipped_gate.py --gate $(EQUIVALENCE_CASE_GATE) \
+	  $(EQUIVALENCE_NETLIST_cell_switch) $(BUILD)/cell_switch/flipped.v
+	$(call equivalence_recipe,cell_switch,$(BUILD)/cell_switch/flipped.v,flipped)
+
+equivalence-case:
+	$(call expect_failure,equivalence-flipped,$(EQUIVALENCE_REJECTED))
 
 # Lint
 lint:
@@ -126,7 +151,8 @@ check-lock:
 # any sign-off run ends in anything but SIGNOFF PASS or any own check fails.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_LEVELS := beam_port cell_switch
-SIGNOFF_CHECKS := own-checks own-check-cases clock-report-flat flat-timing timing-cases
+SIGNOFF_CHECKS := own-checks own-check-cases clock-report-flat flat-timing timing-cases equivalence-top \
+  equivalence-case
 SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
 
 .PHONY: signoff
