@@ -177,6 +177,9 @@ Partition budgets
 ~~~~~~~~~~~~~~~~~
 
 You need the partition's views only if you time or verify below the top.
+The partition's abstract is 1,564.32 x 929.88 um (run bp8).
+It has its 70 modem pins on the outer edge and its other 251 pins on the spine edge,
+all on Metal4, obstructs Metal1 to TopMetal1, and has its supply pins on TopMetal1.
 The partition is signed off alone against one constraint set, and
 ``beam_port_budgets.csv`` among the hand-off views lists it port by port.
 Times are in ns from the mean clock arrival at the partition's registers.
@@ -229,8 +232,8 @@ The same abstract and Liberty therefore serve all four copies.
 The top's 4.5 ns covers its longest crossbar path, from port 1 to port 2 across the
 diagonal, in either direction, and the top balances the four partition clock pins
 against each other (see Clocks).
-Flat timing bears this out: in the table below, the worst crossbar paths from north to
-south and from south to north are nearly equal.
+Flat timing bears this out, since the worst crossbar paths from north to south and from
+south to north in the table below are nearly equal.
 
 ==========================================  =============  ===========  =================
 Paths                                       Setup, slow    Hold, fast   Source
