@@ -182,6 +182,21 @@ signoff: views
 	@echo "signoff: every level passed and every own check passed"
 
 # Continuous integration
-check: check-lock lint model-test bench early check-global-beam_port equivalence-beam_port
+# Every step runs in a make call of its own and prints its result, and the target fails if
+# any step failed.
+CHECK_STEPS := check-lock lint model-test bench early check-global-beam_port equivalence-beam_port
+
+check:
+	@failed=0; \
+	for step in $(CHECK_STEPS); do \
+	  echo "check: step $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    echo "check: $$step passed"; \
+	  else \
+	    echo "check: $$step failed"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
 
 FORCE:
