@@ -152,7 +152,7 @@ check-lock:
 SIGNOFF_THREADS ?= 8
 SIGNOFF_LEVELS := beam_port cell_switch
 SIGNOFF_CHECKS := own-checks own-check-cases clock-report-flat flat-timing timing-cases equivalence-top \
-  equivalence-case
+  equivalence-case view-timing handoff-timing handoff-gds handoff-cases
 SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
 
 .PHONY: signoff

@@ -51,6 +51,62 @@ The top's Liberty times the paths between its ports and its own registers with t
 partitions inside as given by their Liberty, so it leaves out paths inside a partition;
 the flat timing of the *Verification* page covers those.
 
+Hand-off views
+--------------
+
+``make views`` adds the files below to the views above, and writes ``MANIFEST.csv``,
+which lists every hand-off file with its level, its corner or mode, its purpose and its
+SHA-256.
+``make handoff`` collects the folder again from views that are already built.
+
+=================================  ===============  ==============================================
+File                               Level            Contents
+=================================  ===============  ==============================================
+``beam_port_clock_latency.csv``    ``beam_port``    shortest and longest clock latency from the
+                                                    ``clk`` pin to the registers, by corner, edge
+                                                    and clock slew, as the Liberty views give it
+``cell_switch_clock_report.txt``   ``cell_switch``  flat clock insertion and skew at the slow and
+and ``.csv``                                        fast corners, for each partition clock pin and
+                                                    each SRAM clock pin
+``MANIFEST.csv``                   both             the list of files
+=================================  ===============  ==============================================
+
+One SPEF serves all three corners at each level, because the kit's extraction rules
+describe one process corner and the flow extracts once.
+The corners differ in their Liberty alone.
+Note that sign-off takes the slow corner's wires at 1.12 times the extracted capacitance,
+which the hand-off SPEF does not include.
+
+At zero clock slew the partition's views give a clock latency of 0.878 to 1.057 ns at the
+slow corner, 0.562 to 0.677 ns at the typical corner and 0.372 to 0.458 ns at the fast
+corner, for the rising edge (views of record r1's build).
+
+``make signoff`` reads the hand-off back with the checks below.
+Each check must also reject a bad input, which the case target runs.
+
+==================  ==================================================  ===========================
+Check               Passes when                                         Bad input and case target
+==================  ==================================================  ===========================
+``view-timing``     the setup and hold slack of every port, taken from  slow view with
+                    the partition's view, equals that of the            ``scan_out[1]`` 2.5 ns
+                    partition's own timing within 10 ps, at the slow,   later,
+                    typical and fast corners                            ``view-timing-delayed``
+``handoff-timing``  the top's netlist and SPEF, read with the           slow view with the
+                    partition's LEF and Liberty from the hand-off in a  ``mod_ready`` arcs 1.0 ns
+                    fresh session, give the flow's setup WNS, setup     slower,
+                    TNS and hold WNS within 5 ps                        ``handoff-timing-delayed``
+``handoff-gds``     the top's GDS places every partition and SRAM as    GDS with the ``beam_port``
+                    often as the netlists do, and every cell that it    cell emptied,
+                    references has a layout                             ``handoff-gds-emptied``
+==================  ==================================================  ===========================
+
+On record r1's build the partition's views agreed with its own timing within 1.6 ps at
+every corner, and the read-back gave the flow's +1.153 ns of setup and +0.103 ns of hold.
+The top's GDS holds the partitions' pointer SRAM as ``RM_IHPSG13_1P_256x16_c2_bm_bist$1``,
+a copy with the outline of the SRAM that the top places itself.
+The GDS merge renames a cell that two of its inputs define, so a tool that looks for the
+SRAM by its name finds only the two placed at the top.
+
 Pins
 ----
 

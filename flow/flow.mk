@@ -164,7 +164,8 @@ views-cell_switch: $(TOP_VIEW_FILES)
 
 # Hand-off views of both levels in one folder, with a list of their checksums
 #   GDS, LEF, Liberty of each corner, netlist, SPEF and the SDC of each mode, and the
-#   partition's port budgets. Each level's GDS holds its partitions and SRAMs.
+#   partition's port budgets and clock latency. Each level's GDS holds its partitions and
+#   SRAMs. The top's folder also has the flat clock report. MANIFEST.csv describes every file.
 HANDOFF_DIR := $(LAYOUT_ROOT)/handoff
 VIEW_CORNERS := slow typ fast
 
@@ -179,15 +180,71 @@ define handoff_level
 	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF_DIR)/$(1)/
 endef
 
-.PHONY: views
+.PHONY: views handoff handoff-timing handoff-gds handoff-cases handoff-timing-delayed handoff-gds-emptied
 views: views-beam_port views-cell_switch $(beam_port_LAYOUT)/final.gds $(cell_switch_LAYOUT)/final.gds
+	$(MAKE) --no-print-directory handoff
+
+# Collect the views that are built, without a prerequisite that could start a layout stage
+handoff:
 	rm -rf $(HANDOFF_DIR)
 	$(call handoff_level,beam_port,$(PARTITION_VIEWS))
 	$(call handoff_level,cell_switch,$(TOP_VIEWS))
 	tclsh scripts/budgets.tcl beam_port $(HANDOFF_DIR)/beam_port/beam_port_budgets.csv \
 	  constraints/beam_port_func.sdc constraints/beam_port_shift.sdc
-	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	$(PYTHON) scripts/view_latency.py --pin clk --output $(HANDOFF_DIR)/beam_port/beam_port_clock_latency.csv \
+	  $(foreach corner,$(VIEW_CORNERS),$(corner)=$(PARTITION_VIEWS)/beam_port_$(corner).lib)
+	$(MAKE) --no-print-directory clock-report-flat
+	cp $(TIMING_DIR)/clock_flat.txt $(HANDOFF_DIR)/cell_switch/cell_switch_clock_report.txt
+	cp $(TIMING_DIR)/clock_flat.csv $(HANDOFF_DIR)/cell_switch/cell_switch_clock_report.csv
+	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS ! -name MANIFEST.csv | sort | xargs sha256sum > SHA256SUMS
+	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --output $(HANDOFF_DIR)/MANIFEST.csv
 	@echo "views: hand-off views of both levels in $(HANDOFF_DIR)"
+
+# Read-back of the hand-off
+#
+# The top's timing on the partition's hand-off LEF and Liberty must equal the flow's
+# figures, which it gives to the picosecond; 5 ps is allowed for rounding.
+HANDOFF_CHECK_DIR = $(BUILD)/checks/handoff
+HANDOFF_TOLERANCE_NS := 0.005
+
+handoff-timing:
+	$(call run_timing_script,cell_switch,scripts/readback_timing.tcl,$(HANDOFF_CHECK_DIR)/timing,readback_timing,\
+	  HANDOFF_DIR=$(HANDOFF_DIR) TOLERANCE_NS=$(HANDOFF_TOLERANCE_NS))
+
+# Every partition and SRAM that the netlists place, resolved in the top's GDS
+HANDOFF_GDS ?= $(HANDOFF_DIR)/cell_switch/cell_switch.gds
+
+handoff-gds:
+	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE is not set: the GDS is read with its klayout module"; exit 1; }
+	$(PYTHON_EXE) scripts/check_gds_cells.py --gds $(HANDOFF_GDS) --top cell_switch \
+	  --netlist cell_switch=$(HANDOFF_DIR)/cell_switch/cell_switch.v --netlist beam_port=$(HANDOFF_DIR)/beam_port/beam_port.v \
+	  $(addprefix --macro ,$(SRAM_MASTERS)) $(addprefix --allow-empty ,$(addsuffix *,$(GDS_ALLOW_EMPTY)))
+
+handoff-cases:
+	$(call expect_timing_failure,handoff-timing-delayed,'FAIL setup WNS')
+	$(call expect_timing_failure,handoff-gds-emptied,'FAIL beam_port is empty')
+
+# Bad input: the partition's slow view with the mod_ready arcs 1.0 ns slower
+DELAYED_HANDOFF = $(HANDOFF_CHECK_DIR)/delayed/beam_port
+
+handoff-timing-delayed:
+	rm -rf $(DELAYED_HANDOFF)
+	mkdir -p $(DELAYED_HANDOFF)
+	cp $(HANDOFF_DIR)/beam_port/beam_port.lef $(HANDOFF_DIR)/beam_port/beam_port_fast.lib $(DELAYED_HANDOFF)/
+	$(PYTHON) tests/cases/delay_view_arc.py --lib $(HANDOFF_DIR)/beam_port/beam_port_slow.lib \
+	  --output $(DELAYED_HANDOFF)/beam_port_slow.lib --pin mod_ready --add-ns 1.0
+	$(call run_timing_script,cell_switch,scripts/readback_timing.tcl,$(HANDOFF_CHECK_DIR)/delayed,readback_timing,\
+	  HANDOFF_DIR=$(HANDOFF_DIR) PARTITION_HANDOFF=$(DELAYED_HANDOFF) TOLERANCE_NS=$(HANDOFF_TOLERANCE_NS))
+
+# Bad input: the top's GDS with the partition's cell emptied
+EMPTIED_GDS = $(HANDOFF_CHECK_DIR)/emptied/cell_switch.gds
+
+handoff-gds-emptied:
+	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE is not set: the GDS is read with its klayout module"; exit 1; }
+	@mkdir -p $(dir $(EMPTIED_GDS))
+	$(PYTHON_EXE) tests/cases/empty_gds_cell.py --gds $(HANDOFF_DIR)/cell_switch/cell_switch.gds --cell beam_port \
+	  --output $(EMPTIED_GDS)
+	$(MAKE) --no-print-directory handoff-gds HANDOFF_GDS=$(EMPTIED_GDS)
 
 # Hold the check to a floorplan that breaks it
 .PHONY: check-floorplan-case

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy a Liberty view with one output pin's clock arcs made slower."""
+"""Copy a Liberty view with the arcs of one pin made slower."""
 
 import argparse
 import re
@@ -17,7 +17,7 @@ def main():
     with open(args.lib) as handle:
         lines = handle.read().split("\n")
 
-    # Find the pin group and add the delay to its cell_rise and cell_fall tables
+    # Find the pin group and add the delay to its delay and constraint tables
     header = f'pin("{args.pin}")'
     start = next((number for number, line in enumerate(lines) if line.strip().startswith(header)), None)
     if start is None:
@@ -27,7 +27,7 @@ def main():
     changed = 0
     for number in range(start, len(lines)):
         line = lines[number]
-        if re.match(r"^\s*cell_(rise|fall)\(", line):
+        if re.match(r"^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint)\(", line):
             in_delay = True
         if in_delay and "values(" in line or (in_delay and line.lstrip().startswith('"')):
             lines[number] = re.sub(r"-?\d+\.?\d*(?:e-?\d+)?",
