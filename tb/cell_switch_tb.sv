@@ -1155,9 +1155,12 @@ module cell_switch_tb;
   task automatic test_reset();
     int earlier [4];
     int after;
+    int reset_phase;
     logic [15:0] data;
     send_t item;
-    note("switch reset in mid-cell on every beam");
+    reset_phase = 0;
+    void'($value$plusargs("reset_phase=%d", reset_phase));
+    note($sformatf("switch reset in mid-cell on every beam, phase %0d", reset_phase));
     set_ready(100);
     reg_write(REG_LOW_THRESHOLD, 16'h0050);
 
@@ -1181,10 +1184,10 @@ module cell_switch_tb;
       start_generator(p, GEN_ROTATE, -1, 4'hF);
       wait_cycles(5);
     end
-    wait_cycles(800);
+    wait_cycles(800 + reset_phase);
 
-    // reset while port 0 offers word 5, holding a read across the reset
-    while (!(sending[0] && word_index[0] == 5)) begin
+    // reset while port 0 offers word 5 (moved by the phase), holding a read across the reset
+    while (!(sending[0] && word_index[0] == (5 + reset_phase) % 16)) begin
       @(posedge clk);
     end
     #2.11;
@@ -1209,7 +1212,7 @@ module cell_switch_tb;
     join
     access_limit = 13;
     note("first reset done, traffic continues");
-    wait_cycles(1000);
+    wait_cycles(1000 + reset_phase);
     reg_write(REG_LOW_THRESHOLD, 16'h0050);
 
     // reset while port 2 offers a word 0, and read in the first ctl_clk cycle afterwards
