@@ -134,3 +134,20 @@ define check_simulation
 	fi; \
 	echo "checks: $(4) passed"
 endef
+
+# Gate-level run of the top's bench for the reset hunt
+# Files $(1), modules that start from a two-state random state $(2), start seed $(3), plusargs
+# $(4), log $(5); the exit status goes to $(5).status. Each run is held to the cores of
+# HUNT_CPUS, since the two-state trial uses helper threads beyond --threads. Its fast,
+# untimed forms without assertions cut a run from eight minutes to two, and the netlists
+# lose nothing by them, since they hold no assertions and run without delays.
+HUNT_TIMEOUT ?= 900
+HUNT_CPUS ?= $(shell cores=$$(nproc); echo $$((cores - 3))-$$((cores - 1)))
+
+define hunt_simulation
+	@mkdir -p $(dir $(5))
+	@if timeout $(HUNT_TIMEOUT) taskset -c $(HUNT_CPUS) $(SIMULATOR) sim -DFUNCTIONAL -nospecify --top $(BENCH_TOP) \
+	    --threads 1 --build-threads 1 --seed $(3) --two-state=random:$(3) $(addprefix --two-state-module ,$(2)) \
+	    --two-state-fast --two-state-untimed --two-state-no-assert $(1) $(4) $(BENCH_PERIOD) > $(5) 2>&1; \
+	then echo 0 > $(5).status; else echo $$? > $(5).status; fi
+endef
