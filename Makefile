@@ -55,6 +55,7 @@ $(BUILD)/cell_switch/synth/cell_switch.v: $(BUILD)/cell_switch/synth/inputs.sha2
 -include flow/flow.mk
 -include scripts/checks.mk
 -include scripts/timing.mk
+-include scripts/hunt.mk
 
 # Equivalence of the last netlist of the flow with the RTL
 # The top's job compares the partitions at their pins. CI lays out only the partition, so
