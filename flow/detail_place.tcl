@@ -1,7 +1,7 @@
 # Detailed placement stage
 
 source [file join [file dirname [info script]] load.tcl]
-read_stage 4_global
+read_stage 4_spares
 read_constraints $::env(SDC)
 set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
 

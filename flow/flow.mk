@@ -68,7 +68,10 @@ $$($(1)_LAYOUT)/4_global.odb: $$($(1)_LAYOUT)/3_grid.odb flow/global_place.tcl f
     flow/placement_checks.tcl flow/$(1)/pins.tcl $(LAYOUT_SDC_$(1)) $$($(1)_SETTINGS)
 	$$(call run_layout_step,$(1),global_place,4_global,$(3))
 
-$$($(1)_LAYOUT)/5_detail.odb: $$($(1)_LAYOUT)/4_global.odb flow/detail_place.tcl $(LAYOUT_SDC_$(1)) $$($(1)_SETTINGS)
+$$($(1)_LAYOUT)/4_spares.odb: $$($(1)_LAYOUT)/4_global.odb flow/spare_cells.tcl $$($(1)_SETTINGS)
+	$$(call run_layout_step,$(1),spare_cells,4_spares,$(3))
+
+$$($(1)_LAYOUT)/5_detail.odb: $$($(1)_LAYOUT)/4_spares.odb flow/detail_place.tcl $(LAYOUT_SDC_$(1)) $$($(1)_SETTINGS)
 	$$(call run_layout_step,$(1),detail_place,5_detail,$(3))
 
 $$($(1)_LAYOUT)/6_clock.odb: $$($(1)_LAYOUT)/5_detail.odb flow/clock_tree.tcl $(LAYOUT_SDC_$(1)) $$($(1)_SETTINGS) \
@@ -106,10 +109,11 @@ $$($(1)_LAYOUT)/$(1)_final.png: $$($(1)_LAYOUT)/final.odb flow/picture.tcl
 	  $(OPENROAD) -exit -no_init flow/picture.tcl 2>&1 | tee $$($(1)_LAYOUT)/logs/picture_final.log
 	@test -s $$@
 
-.PHONY: floorplan-$(1) global-place-$(1) place-$(1) clock-$(1) global-route-$(1) route-estimate-$(1) \
+.PHONY: floorplan-$(1) global-place-$(1) spares-$(1) place-$(1) clock-$(1) global-route-$(1) route-estimate-$(1) \
   detail-route-$(1) eco-$(1) route-$(1) gds-$(1) check-global-$(1) check-floorplan-$(1)
 floorplan-$(1): $$($(1)_LAYOUT)/3_grid.odb
 global-place-$(1): $$($(1)_LAYOUT)/4_global.odb
+spares-$(1): $$($(1)_LAYOUT)/4_spares.odb
 place-$(1): $$($(1)_LAYOUT)/5_detail.odb $$($(1)_LAYOUT)/$(1).png
 clock-$(1): $$($(1)_LAYOUT)/6_clock.odb
 global-route-$(1): $$($(1)_LAYOUT)/7_route.odb

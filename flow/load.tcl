@@ -156,12 +156,14 @@ proc report_clock_window {stage clock corners} {
   return $widest
 }
 
-# Sum the cell and macro areas of the placed design, fill left out
+# Sum the cell and macro areas of the placed design, fill left out and spare cells apart
 proc report_stage_area {stage} {
   set block [ord::get_db_block]
   set cell_area 0.0
   set macro_area 0.0
+  set spare_area 0.0
   set cells 0
+  set spares 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getName] in $::fill_cells} {
@@ -170,6 +172,9 @@ proc report_stage_area {stage} {
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
+    } elseif {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+      incr spares
     } else {
       set cell_area [expr {$cell_area + $area}]
       incr cells
@@ -177,9 +182,10 @@ proc report_stage_area {stage} {
   }
   set core [$block getCoreArea]
   set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
-  set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+  set utilization [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $core_area}]
   puts [format "Area at %s: %d cells, %.0f um2 of cells, %.0f um2 of macros, %.1f%% of the core" \
     $stage $cells $cell_area $macro_area $utilization]
+  puts [format "Spare cells at %s: %d cells, %.0f um2" $stage $spares $spare_area]
 }
 
 # Find exactly one macro by master name and instance path, read without escapes

@@ -29,7 +29,8 @@ set found 1
 while {$found} {
   set found 0
   foreach inst [$block getInsts] {
-    if {![matches_any [[$inst getMaster] getName] [concat $buffer_cells $tie_cells]]} {
+    if {![matches_any [[$inst getMaster] getName] [concat $buffer_cells $tie_cells]]
+        || [string match spare_* [$inst getName]]} {
       continue
     }
     set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}}]

@@ -84,6 +84,24 @@ set synchronizer_first_stage {*stage1*}
 # Placement
 set place_density 0.60
 
+# Spare cells
+#
+# Clusters for metal-only changes are placed after global placement, where the
+# registers cluster, so that every register has one within spare_radius. A
+# cluster holds inverters, two-input NAND and NOR, AND-OR and OR-AND inverts, a
+# mux, an XOR and a buffer, about 150 um2 with its tie cells. Scan is full, so
+# a spare flop would have to join a chain and a clock leaf: the clusters hold
+# no flops.
+set spare_radius 150
+set spare_candidate_tile 50
+set spare_macro_clearance 35
+set spare_cluster {
+  sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_a21oi_2 1
+  sg13g2_o21ai_1 1 sg13g2_mux2_2 1 sg13g2_xor2_1 1 sg13g2_buf_4 1
+}
+set spare_tie_cell sg13g2_tielo
+set spare_tie_fanout 8
+
 # Clock tree
 #
 # The builder buffers the trunk from the clock pin at the southwest corner to
