@@ -99,6 +99,20 @@ set supply_pin_layer TopMetal1
 set core_strap_width 2.2
 set core_strap_pitch 75.6
 set core_strap_offset 13.6
+
+# Metal5 straps over the standard cells
+#
+# The drop is set by the rails between TopMetal1 crossings, 0.09% of the 1.5%
+# share on run bp8, so the level straps are sized for routing, not for drop.
+# One VDD and one VSS strap in each 75.6 um, the TopMetal1 pitch, take 10 of the
+# 180 Metal5 tracks there (6%), and a width of 1.6 um holds two TopVia1 cuts at
+# each crossing. The offset puts the first strap's centre 1.89 um above a VDD
+# rail, halfway to the next rail.
+set core_level_strap_width 1.6
+set core_level_strap_pitch 75.6
+set core_level_strap_offset 35.91
+
+# Metal5 straps over the SRAMs
 set sram_strap_width 2.0
 set sram_strap_pitch 20.0
 set sram_strap_offset 5.0
