@@ -43,7 +43,17 @@ set_input_delay {*}$switch_clock -max 4.4 [get_ports mod_ready]
 set_input_delay {*}$switch_clock -min 0.0 [get_ports mod_ready]
 
 # Crossbar, planner, bandwidth requests, configuration and counters
-# Each keeps 1.0 ns from the input pin to setup and 1.2 ns from the clock to the output pin.
+# Each keeps 1.2 ns from the input pin to setup and 1.2 ns from the clock to the output pin.
+# An input register takes 0.31 ns of setup, 0.26 ns of uncertainty and 0.11 ns of OCV on
+# the 1.1 ns clock path, so at 1.0 ns a pin with one gate behind it kept 0.06 ns. The top
+# has over 2 ns of setup slack on these paths flat.
+# Inputs change no earlier than 0.2 ns after the mean arrival, and outputs take at least
+# 0.2 ns from the pin to the top's registers. With 0.0 on both, hold repair put delay cells
+# of up to 0.34 ns into the budgets, which left 8 ps of setup; the top pads its side from
+# the partition's hold arcs instead.
+set core_in_budget 1.2
+set core_in_min 0.2
+set core_out_min 0.2
 set core_in [get_ports {
   xbar_rx_data[*] xbar_rx_valid xbar_rx_first
   grant_valid grant_queue[*] grant_bitmap[*] slot_sync
@@ -57,10 +67,10 @@ set core_out [get_ports {
   bod_valid bod_slots[*] bod_beam[*] bod_class
   csr_rdata[*]
 }]
-set_input_delay {*}$switch_clock -max [expr {8.68 - 1.0}] $core_in
-set_input_delay {*}$switch_clock -min 0.0 $core_in
+set_input_delay {*}$switch_clock -max [expr {8.68 - $core_in_budget}] $core_in
+set_input_delay {*}$switch_clock -min $core_in_min $core_in
 set_output_delay {*}$switch_clock -max [expr {8.68 - 1.2}] $core_out
-set_output_delay {*}$switch_clock -min 0.0 $core_out
+set_output_delay {*}$switch_clock -min $core_out_min $core_out
 
 # Switch reset
 # A top register drives it, and it meets the reset pin of every flop here without a register
@@ -69,10 +79,10 @@ set_input_delay {*}$switch_clock -max [expr {8.68 / 2}] [get_ports rst_n]
 set_input_delay {*}$switch_clock -min 0.0 [get_ports rst_n]
 
 # Scan chains, timed like the core ports
-set_input_delay {*}$switch_clock -max [expr {8.68 - 1.0}] [get_ports {scan_in[*]}]
-set_input_delay {*}$switch_clock -min 0.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$switch_clock -max [expr {8.68 - $core_in_budget}] [get_ports {scan_in[*]}]
+set_input_delay {*}$switch_clock -min $core_in_min [get_ports {scan_in[*]}]
 set_output_delay {*}$switch_clock -max [expr {8.68 - 1.2}] [get_ports {scan_out[*]}]
-set_output_delay {*}$switch_clock -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$switch_clock -min $core_out_min [get_ports {scan_out[*]}]
 
 # Scan enable, timed only where the layout flow leaves it free
 # It reaches every scan flop and clock gate, so its tree gets half the period, as the reset's does.

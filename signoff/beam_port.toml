@@ -56,55 +56,57 @@ output_ns = [0.0, 4.4]
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 7.68]
+input_ns = [0.2, 7.48]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 7.48]
+output_ns = [0.2, 7.48]
 
-# Ports to the spine keep 1.0 ns from an input pin to setup and 1.2 ns from the clock to an output pin.
+# Ports to the spine keep 1.2 ns from an input pin to setup and 1.2 ns from the clock to an output pin.
+# Their inputs change no earlier than 0.2 ns after the mean clock arrival and their outputs
+# take at least 0.2 ns to the top's registers, since the top pads both.
 [[timing.port]]
 name = "xbar_*"
 modes = ["func"]
-input_ns = [0.0, 7.68]
-output_ns = [0.0, 7.48]
+input_ns = [0.2, 7.48]
+output_ns = [0.2, 7.48]
 
 [[timing.port]]
 name = "voq_*"
 modes = ["func"]
-output_ns = [0.0, 7.48]
+output_ns = [0.2, 7.48]
 
 [[timing.port]]
 name = "grant_*"
 modes = ["func"]
-input_ns = [0.0, 7.68]
+input_ns = [0.2, 7.48]
 
 [[timing.port]]
 name = "slot_sync"
 modes = ["func"]
-input_ns = [0.0, 7.68]
+input_ns = [0.2, 7.48]
 
 [[timing.port]]
 name = "egress_xoff*"
 modes = ["func"]
-output_ns = [0.0, 7.48]
+output_ns = [0.2, 7.48]
 
 [[timing.port]]
 name = "bod_*"
 modes = ["func"]
-output_ns = [0.0, 7.48]
+output_ns = [0.2, 7.48]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.0, 7.68]
+input_ns = [0.2, 7.48]
 
 [[timing.port]]
 name = "csr_*"
 modes = ["func"]
-input_ns = [0.0, 7.68]
-output_ns = [0.0, 7.48]
+input_ns = [0.2, 7.48]
+output_ns = [0.2, 7.48]
 
 # The switch reset has no register at the pin and gets half the period for its tree.
 [[timing.port]]

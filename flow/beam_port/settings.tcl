@@ -128,7 +128,9 @@ set synchronizer_first_stage {*stage1*}
 # At 0.60 the 922 um stack overflowed global routing by 468 tracks in the band
 # between IB0 and IB1, where the east column's wires turn west past the bank
 # overlap. At 0.62 the logic stays closer together and the overflow was 10.
-set place_density 0.62
+# With the spine budgets of 1.2 ns the timing weights moved logic into the pass
+# between IB1 and ES, and 0.62 overflowed by 864 tracks there; 0.64 left 10 (run bp9).
+set place_density 0.64
 
 # Spare cells
 #
