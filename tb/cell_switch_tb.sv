@@ -180,6 +180,13 @@ module cell_switch_tb;
   int last_channel [4][2];
   logic [31:0] order_queue [4][2][CHANNELS][$];
 
+  // expired beams of multicast cells that expired whole, less one each
+  int expiry_credit [4] = '{0, 0, 0, 0};
+
+  // REQUEST entries as written, and the bound on a reserved multicast cell
+  request_table_t request_mirror = empty_requests();
+  int multicast_latency_limit = 240;
+
   // register port checks
   longint access_start_cycle;
   longint access_end_cycle;
@@ -219,6 +226,7 @@ module cell_switch_tb;
     $timeformat(-9, 1, " ns", 12);
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("multicast_limit=%d", multicast_latency_limit));
     forever begin
       #(clk_period_ns / 2.0) clk = ~clk;
     end
@@ -630,6 +638,7 @@ module cell_switch_tb;
       sent_broken[p] = 0;
       broken_open[p] = 0;
       delivered_at[p] = 0;
+      expiry_credit[p] = 0;
       port_enabled[p] = 1'b1;
       last_channel[p] = '{-1, -1};
       order_check[p] = 1'b0;
@@ -944,7 +953,8 @@ module cell_switch_tb;
         check_equal({name, " POINTER_RESTARTS"}, value[p][CNT_POINTER_RESTARTS], 0);
         check_equal({name, " RESTART_LOST"}, value[p][CNT_RESTART_LOST], 0);
         check_equal({name, " undelivered cells and beams against drops and EXPIRY_DROPS"},
-                    undelivered[p] + missing[p], drops + value[p][CNT_EXPIRY_DROPS]);
+                    undelivered[p] + missing[p] + expiry_credit[p],
+                    drops + value[p][CNT_EXPIRY_DROPS]);
         check_equal({name, " XBAR_RECEIVED"}, value[p][CNT_XBAR_RECEIVED], delivered_at[p]);
         if (value[p][CNT_XBAR_SENT] < reached[p] || value[p][CNT_XBAR_SENT] > beams[p]) begin
           fail($sformatf("%s XBAR_SENT %0d outside %0d to %0d", name, value[p][CNT_XBAR_SENT],
@@ -1293,6 +1303,150 @@ module cell_switch_tb;
     reg_check(REG_ID, 16'h5053, "ID after leaving test mode");
   endtask
 
+  // reserved flows
+
+  task automatic set_request(input int source, input int beam, input int cell_class,
+                             input int slots);
+    if (request_mirror[source][beam][cell_class] != slots) begin
+      reg_write(request_address(source, beam, cell_class), 16'(slots));
+      request_mirror[source][beam][cell_class] = slots;
+    end
+  endtask
+
+  task automatic clear_requests();
+    for (int s = 0; s < 4; s++) begin
+      for (int b = 0; b < 4; b++) begin
+        set_request(s, b, 0, 0);
+        set_request(s, b, 1, 0);
+      end
+    end
+  endtask
+
+  // Reserve the even slots of outputs 0 and 2 for four low-class flows and count what each
+  // carries. Port 1 keeps a high-class queue for beam 2 and port 2 one for beam 0, so that
+  // they take every slot that the plan leaves to arbitration and the low-class counts show
+  // the plan alone. One port cannot contend for both outputs, because it gets one grant a
+  // slot and the other output would go to a low-class queue.
+  task automatic filled_parity(input string phase, input int requests [4], input bit in_full);
+    int sources [4];
+    int beams [4];
+    int expected [4];
+    int start [4];
+    int served [4];
+    int total [4];
+    int frame;
+    plan_t plan;
+    sources = '{0, 2, 3, 3};
+    beams = '{0, 2, 0, 2};
+    stop_traffic();
+    drain(12000);
+    clear_requests();
+    for (int f = 0; f < 4; f++) begin
+      set_request(sources[f], beams[f], 0, requests[f]);
+    end
+    plan = allocate_plan(request_mirror);
+    for (int f = 0; f < 4; f++) begin
+      expected[f] = plan_slots(plan, sources[f], beams[f], 0);
+      if (in_full && expected[f] != requests[f]) begin
+        fail($sformatf("%s: the walk gives port %0d %0d of %0d slots on output %0d", phase,
+                       sources[f], expected[f], requests[f], beams[f]));
+      end
+    end
+    note($sformatf("%s: requests %0d %0d %0d %0d, plan %0d %0d %0d %0d", phase, requests[0],
+                   requests[1], requests[2], requests[3], expected[0], expected[1], expected[2],
+                   expected[3]));
+
+    // keep every reserved queue backlogged
+    reg_write(REG_LOW_THRESHOLD, 16'd255);
+    set_list(0, 5'b0_0001, 5'b0_0001, 5'b0_0001, 5'b0_0001);
+    set_list(1, 5'b1_0100, 5'b1_0100, 5'b1_0100, 5'b1_0100);
+    set_list(2, 5'b0_0100, 5'b0_0100, 5'b0_0100, 5'b1_0001);
+    set_list(3, 5'b0_0001, 5'b0_0100, 5'b0_0001, 5'b0_0100);
+    for (int p = 0; p < 4; p++) begin
+      start_generator(p, GEN_LIST, -1, 4'h0);
+    end
+    frame = frame_now();
+
+    // count three frames once the plan holds the table
+    total = '{0, 0, 0, 0};
+    for (int k = frame + 3; k < frame + 6; k++) begin
+      wait_until_cycle(frame_start_cycle + longint'(k) * FRAME_CYCLES + LAG);
+      for (int f = 0; f < 4; f++) begin
+        start[f] = delivered_by[beams[f]][sources[f]][0];
+      end
+      wait_until_cycle(frame_start_cycle + longint'(k + 1) * FRAME_CYCLES + LAG);
+      for (int f = 0; f < 4; f++) begin
+        served[f] = delivered_by[beams[f]][sources[f]][0] - start[f];
+        total[f] += served[f];
+        if (served[f] < expected[f] - 1 || served[f] > expected[f] + 1) begin
+          fail($sformatf("%s: frame %0d carried %0d cells from port %0d to beam %0d, plan %0d",
+                         phase, k, served[f], sources[f], beams[f], expected[f]));
+        end
+      end
+      note($sformatf("%s: frame %0d carried %0d %0d %0d %0d", phase, k, served[0], served[1],
+                     served[2], served[3]));
+    end
+    for (int f = 0; f < 4; f++) begin
+      if (total[f] < 3 * expected[f] - 1 || total[f] > 3 * expected[f] + 1) begin
+        fail($sformatf("%s: three frames carried %0d cells from port %0d to beam %0d, plan %0d",
+                       phase, total[f], sources[f], beams[f], 3 * expected[f]));
+      end
+    end
+    stop_traffic();
+    drain(12000);
+    reg_write(REG_LOW_THRESHOLD, 16'h0060);
+  endtask
+
+  // Reserve output 1 for a low-class queue of port 0 whose cells also go to beam 3. The
+  // cells arrive five slots apart in the reserved window, so that heads appear in slots of
+  // both parities and some are granted output 3 in the slot before a reserved one.
+  task automatic reserved_multicast();
+    int frame;
+    int earlier;
+    int cells;
+    longint longest;
+    logic [31:0] tags [$];
+    send_t item;
+    stop_traffic();
+    drain(12000);
+    clear_requests();
+    set_request(0, 1, 0, 16);
+    set_list(2, 5'b1_0010, 5'b1_0010, 5'b1_0010, 5'b1_0010);
+    set_list(3, 5'b1_0010, 5'b1_0010, 5'b1_0010, 5'b1_0010);
+    start_generator(2, GEN_LIST, -1, 4'h0);
+    start_generator(3, GEN_LIST, -1, 4'h0);
+    frame = frame_now();
+    earlier = delivered_by[1][0][0];
+    cells = 0;
+    cell_gap[0] = 24;
+    for (int k = frame + 2; k < frame + 6; k++) begin
+      wait_until_cycle(frame_start_cycle + longint'(k) * FRAME_CYCLES - 24);
+      for (int n = 0; n < 4; n++) begin
+        item = user_cell(0, 4'b1010, 1'b0, 3'(n), 4'b1010);
+        item.latency_limit = multicast_latency_limit;
+        tags.push_back(item.tag);
+        push(0, item);
+        cells++;
+      end
+      wait_sent(0);
+    end
+    wait_cycles(400);
+    cell_gap[0] = 0;
+    longest = 0;
+    foreach (tags[k]) begin
+      if (records.exists(tags[k]) && records[tags[k]].delivered_cycle - records[tags[k]].sent_cycle > longest) begin
+        longest = records[tags[k]].delivered_cycle - records[tags[k]].sent_cycle;
+      end
+    end
+    note($sformatf("reserved multicast: %0d of %0d cells reached beam 1, the slowest in %0d cycles",
+                   delivered_by[1][0][0] - earlier, cells, longest));
+    check_equal("cells of the reserved multicast queue at beam 1", delivered_by[1][0][0] - earlier,
+                cells);
+    stop_traffic();
+    drain(12000);
+    clear_requests();
+  endtask
+
   // test: reservations under best-effort contention
 
   task automatic test_reservation();
@@ -1309,8 +1463,8 @@ module cell_switch_tb;
     reservation[0] = 40;
     reservation[1] = 24;
     parity = '{1, 0};
-    reg_write(request_address(0, 3, 0), 16'(reservation[0]));
-    reg_write(request_address(1, 2, 0), 16'(reservation[1]));
+    set_request(0, 3, 0, reservation[0]);
+    set_request(1, 2, 0, reservation[1]);
     frame = frame_now();
     set_ready(100);
 
@@ -1384,6 +1538,20 @@ module cell_switch_tb;
         fail($sformatf("PLAN_STATUS %h has no valid active plan", status));
       end
     end
+
+    // fill one parity of two outputs, then reserve a multicast queue
+    filled_parity("parity at 112", '{56, 48, 56, 56}, 1'b1);
+    filled_parity("parity at 128", '{84, 68, 44, 60}, 1'b0);
+    reserved_multicast();
+    set_list(0, 5'b0_1000, 5'b1_0100, 5'b0_1000, 5'b1_0100);
+    set_list(1, 5'b0_0100, 5'b1_1000, 5'b0_0100, 5'b1_1000);
+    set_list(2, 5'b1_1000, 5'b1_0100, 5'b1_1000, 5'b1_0100);
+    set_list(3, 5'b1_0100, 5'b1_1000, 5'b1_0100, 5'b1_1000);
+    for (int p = 0; p < 4; p++) begin
+      start_generator(p, GEN_LIST, -1, 4'h0);
+    end
+    set_request(0, 3, 0, reservation[0]);
+    set_request(1, 2, 0, reservation[1]);
 
     // turn the allocator off, so that the low-class queues lose every slot
     note("allocator disabled");
@@ -1660,6 +1828,125 @@ module cell_switch_tb;
     end
   endtask
 
+  // Sweep a signaling cell for REQUEST entry (1, 2, low) across a register write of the same
+  // entry, one clk cycle a step, from 30 cycles ahead of the write to 30 after it. The cycle in which both reach the table is not visible at the
+  // ports, so each step must end with one of the two values, the write's for early cells and
+  // the cell's for late ones, and the sweep must pass from one to the other exactly once.
+  task automatic meet_request_write();
+    logic [15:0] data;
+    int cell_wins;
+    int changes;
+    int last;
+    note("signaling cell against a register write of the same REQUEST entry");
+    cell_wins = 0;
+    changes = 0;
+    last = 0;
+    for (int offset = 0; offset < 60; offset++) begin
+      reg_write(request_address(1, 2, 0), 16'd0);
+      @(posedge ctl_clk);
+      fork
+        begin
+          wait_cycles(30);
+          reg_write(request_address(1, 2, 0), 16'd77);
+        end
+        begin
+          wait_cycles(offset);
+          push(1, signaling_cell(1, 33, 2, 0));
+        end
+      join
+      wait_sent(1);
+      wait_cycles(30);
+      reg_read(request_address(1, 2, 0), data);
+      if (data != 16'd77 && data != 16'd33) begin
+        fail($sformatf("REQUEST entry holds %0d after a write of 77 met a signaling cell of 33", data));
+      end
+      if (int'(data == 16'd33) != last) begin
+        changes++;
+      end
+      last = int'(data == 16'd33);
+      cell_wins += last;
+    end
+    note($sformatf("the signaling cell set the entry in %0d of 60 steps, %0d changes of outcome",
+                   cell_wins, changes));
+    if (changes != 1 || cell_wins == 0 || cell_wins == 60) begin
+      fail($sformatf("the sweep changed outcome %0d times with the cell ahead in %0d of 60 steps",
+                     changes, cell_wins));
+    end
+    reg_write(request_address(1, 2, 0), 16'd0);
+  endtask
+
+  // Sweep an invalid cell on port 3 across a clearing write of INVALID_DROPS. The counter
+  // holds at least one count before each step, so an increment that beat the clear would read
+  // 2 or more. Each step must read 0, or 1 once the cell comes after the write.
+  task automatic meet_counter_clear();
+    int value;
+    int late;
+    int changes;
+    int last;
+    send_t item;
+    note("counter increment against a clearing write");
+    late = 0;
+    changes = 0;
+    last = 0;
+    for (int offset = 0; offset < 60; offset++) begin
+      item = user_cell(3, 4'b0010, 1'b0, 3'd1, 4'd0);
+      item.header = header_encode(1'b0, 4'b0010, 3'd1, TYPE_RESERVED, 16'(offset));
+      push(3, item);
+      wait_sent(3);
+      wait_cycles(20);
+      item.header = header_encode(1'b0, 4'b0010, 3'd1, TYPE_RESERVED, 16'(offset + 64));
+      @(posedge ctl_clk);
+      fork
+        begin
+          wait_cycles(30);
+          reg_write(counter_address(3, CNT_INVALID_DROPS), 16'h0000);
+        end
+        begin
+          wait_cycles(offset);
+          push(3, item);
+        end
+      join
+      wait_sent(3);
+      wait_cycles(20);
+      read_counter(3, CNT_INVALID_DROPS, value);
+      if (value > 1) begin
+        fail($sformatf("INVALID_DROPS reads %0d after a clearing write met an increment", value));
+      end
+      if (value != last) begin
+        changes++;
+      end
+      last = value;
+      late += value;
+    end
+    note($sformatf("the increment came after the clear in %0d of 60 steps, %0d changes of outcome",
+                   late, changes));
+    if (changes != 1 || late == 0 || late == 60) begin
+      fail($sformatf("the sweep changed outcome %0d times with the increment late in %0d of 60 steps",
+                     changes, late));
+    end
+    reg_write(counter_address(3, CNT_INVALID_DROPS), 16'h0000);
+    sent_invalid[3] = 0;
+  endtask
+
+  // A flip and a write of one critical register cannot share a cycle at the ports, because
+  // each needs its own access. Flip a copy and write the register at once after it, then
+  // write first and flip after.
+  task automatic meet_flip_write();
+    int scrubs;
+    logic [15:0] data;
+    note("copy flip and write of LOW_THRESHOLD back to back");
+    reg_write(REG_SCRUB_COUNT, 16'h0000);
+    reg_write(REG_INJECT, 16'(1 | (1 << 2) | (2 << 4) | (6 << 6)));
+    reg_write(REG_LOW_THRESHOLD, 16'h0041);
+    reg_check(REG_LOW_THRESHOLD, 16'h0041, "LOW_THRESHOLD written after a flip");
+    reg_check(REG_SCRUB_COUNT, 16'h0001, "SCRUB_COUNT after a flip and a write");
+    reg_write(REG_LOW_THRESHOLD, 16'h0042);
+    reg_write(REG_INJECT, 16'(1 | (1 << 2) | (0 << 4) | (0 << 6)));
+    reg_check(REG_LOW_THRESHOLD, 16'h0042, "LOW_THRESHOLD flipped after a write");
+    reg_check(REG_SCRUB_COUNT, 16'h0002, "SCRUB_COUNT after a write and a flip");
+    reg_write(REG_LOW_THRESHOLD, 16'h0060);
+  endtask
+
   task automatic test_register();
     logic [15:0] data;
     logic [15:0] expected;
@@ -1805,6 +2092,11 @@ module cell_switch_tb;
     reg_write(REG_LOW_THRESHOLD, 16'h0060);
     reg_write(REG_EGRESS_RESERVE, 16'h0010);
 
+    // requests that meet on one entry, register or counter
+    meet_request_write();
+    meet_counter_clear();
+    meet_flip_write();
+
     register_resets();
 
     // check the first access after the last controller reset
@@ -1946,6 +2238,189 @@ module cell_switch_tb;
     check_accounting("restarts with an idle egress", 1'b1);
   endtask
 
+  // congestion and long counts
+
+  // A multicast cell that never left counts once as undelivered but once a beam in
+  // EXPIRY_DROPS. Credit the difference for held cells that may expire whole.
+  task automatic credit_whole_expiry(input logic [31:0] tags [$]);
+    foreach (tags[k]) begin
+      if (records.exists(tags[k]) && records[tags[k]].delivered == 4'd0) begin
+        expiry_credit[records[tags[k]].source] += $countones(records[tags[k]].bitmap) - 1;
+      end
+    end
+  endtask
+
+  // Stall modulators in stalled and wait until each of their egress buffers is in xoff.
+  task automatic hold_egress(input logic [3:0] stalled, input string phase);
+    logic [15:0] status;
+    longint deadline;
+    bit held;
+    reg_write(REG_EGRESS_RESERVE, 16'd3);
+    for (int b = 0; b < 4; b++) begin
+      if (stalled[b]) begin
+        ready_percent[b] = 0;
+        for (int k = 0; k < 62; k++) begin
+          push(b ^ 1, user_cell(b ^ 1, 4'(1 << b), 1'b1, 3'(k % CHANNELS), 4'd0));
+        end
+      end
+    end
+    deadline = cycle + 3000;
+    held = 1'b0;
+    while (!held && cycle < deadline) begin
+      wait_cycles(64);
+      held = 1'b1;
+      for (int b = 0; b < 4; b++) begin
+        if (stalled[b]) begin
+          reg_read(counter_address(b, CNT_STATUS), status);
+          held &= status[1];
+        end
+      end
+    end
+    if (!held) begin
+      fail($sformatf("%s: the stalled egress buffers %b did not reach xoff", phase, stalled));
+    end
+  endtask
+
+  // Send cells to beams 2 and 3, whose egress buffers are held in xoff, so that nothing
+  // leaves the ingress and each cell's fate follows from the admission order alone. Every
+  // cell predicted as dropped must never arrive, and each drop counter must match. Held
+  // low-class cells wait behind the high class once the beams are released and may expire.
+  task automatic congestion_drops();
+    int occupancy [2];
+    int beam_cells [2][4];
+    int expected [2][3];
+    int counted [2][3];
+    int value;
+    int port;
+    send_t item;
+    logic [3:0] bitmap;
+    logic cell_class;
+    logic [31:0] held_tags [$];
+    note("congestion on ports 0 and 1 with beams 2 and 3 held");
+    drain(4000);
+    hold_egress(4'b1100, "congestion");
+    reg_write(REG_LOW_THRESHOLD, 16'd8);
+    for (int n = 0; n < 2; n++) begin
+      occupancy[n] = 0;
+      beam_cells[n] = '{0, 0, 0, 0};
+      expected[n] = '{0, 0, 0};
+      read_counter(n, CNT_LOW_PRIORITY_DROPS, counted[n][0]);
+      read_counter(n, CNT_DESTINATION_DROPS, counted[n][1]);
+      read_counter(n, CNT_FULL_DROPS, counted[n][2]);
+    end
+
+    // port 0 mostly low class over both beams, port 1 mostly high class to beam 2
+    for (int k = 0; k < 110; k++) begin
+      for (int n = 0; n < 2; n++) begin
+        port = n;
+        if (n == 0 && k >= 100) begin
+          continue;
+        end
+        if (n == 0) begin
+          cell_class = 1'(k % 3 == 2);
+          bitmap = (k % 4 == 1) ? 4'b1100 : 4'(1 << (2 + k % 2));
+        end else begin
+          cell_class = 1'(k % 10 != 9);
+          bitmap = (k % 5 == 3) ? 4'b1100 : 4'b0100;
+        end
+        item = user_cell(port, bitmap, cell_class, 3'(k % CHANNELS), 4'd0);
+        if (occupancy[n] >= 128) begin
+          expected[n][2]++;
+          item.never = 4'hF;
+        end else if (beam_cells[n][lowest_beam(bitmap)] >= 64) begin
+          expected[n][1]++;
+          item.never = 4'hF;
+        end else if (!cell_class && occupancy[n] >= 8) begin
+          expected[n][0]++;
+          item.never = 4'hF;
+        end else begin
+          occupancy[n]++;
+          beam_cells[n][lowest_beam(bitmap)]++;
+          held_tags.push_back(item.tag);
+          if (cell_class) begin
+            item.must = bitmap;
+          end
+        end
+        push(port, item);
+      end
+    end
+    wait_sent(0);
+    wait_sent(1);
+    wait_cycles(40);
+
+    // Read the occupancy and release the modulators before the first head has waited a frame.
+    for (int n = 0; n < 2; n++) begin
+      read_counter(n, CNT_INGRESS_OCCUPANCY, value);
+      check_equal($sformatf("INGRESS_OCCUPANCY of port %0d under congestion", n), value,
+                  occupancy[n]);
+    end
+    ready_percent[2] = 100;
+    ready_percent[3] = 100;
+
+    // compare the drop counters with the prediction
+    for (int n = 0; n < 2; n++) begin
+      read_counter(n, CNT_LOW_PRIORITY_DROPS, value);
+      check_equal($sformatf("LOW_PRIORITY_DROPS of port %0d under congestion", n),
+                  value - counted[n][0], expected[n][0]);
+      read_counter(n, CNT_DESTINATION_DROPS, value);
+      check_equal($sformatf("DESTINATION_DROPS of port %0d under congestion", n),
+                  value - counted[n][1], expected[n][1]);
+      read_counter(n, CNT_FULL_DROPS, value);
+      check_equal($sformatf("FULL_DROPS of port %0d under congestion", n), value - counted[n][2],
+                  expected[n][2]);
+      if (expected[n][n] < 33) begin
+        fail($sformatf("port %0d congestion case has only %0d drops", n, expected[n][n]));
+      end
+      note($sformatf("port %0d: %0d held, %0d low-priority and %0d destination drops as predicted",
+                     n, occupancy[n], expected[n][0], expected[n][1]));
+    end
+    reg_write(REG_EGRESS_RESERVE, 16'h0010);
+    reg_write(REG_LOW_THRESHOLD, 16'h0060);
+    drain(8000);
+    credit_whole_expiry(held_tags);
+  endtask
+
+  // Hold every egress in xoff and give each port two multicast cells in every queue, from
+  // the queue's beam up to beam 3. Each head then expires with all its beams after a frame,
+  // 20 beams a frame and port, and two frames take EXPIRY_DROPS past 32. The second head of a
+  // queue starts its frame only when the first expires, so a port can fall a few beams short
+  // of 40.
+  task automatic expiry_past_32();
+    int counted [4];
+    int value;
+    send_t item;
+    logic [31:0] held_tags [$];
+    note("EXPIRY_DROPS past 32 with every egress held");
+    drain(4000);
+    for (int p = 0; p < 4; p++) begin
+      read_counter(p, CNT_EXPIRY_DROPS, counted[p]);
+    end
+    hold_egress(4'b1111, "expiry");
+    for (int p = 0; p < 4; p++) begin
+      for (int n = 0; n < 2; n++) begin
+        for (int q = 0; q < 8; q++) begin
+          item = user_cell(p, 4'(4'b1111 << (q / 2)), 1'(q % 2), 3'(q), 4'd0);
+          held_tags.push_back(item.tag);
+          push(p, item);
+        end
+      end
+    end
+    wait_all_sent();
+    wait_cycles(2 * FRAME_CYCLES + 600);
+    for (int p = 0; p < 4; p++) begin
+      read_counter(p, CNT_EXPIRY_DROPS, value);
+      note($sformatf("port %0d counted %0d expired beams", p, value - counted[p]));
+      if (value - counted[p] < 33) begin
+        fail($sformatf("EXPIRY_DROPS of port %0d rose by %0d, expected at least 33", p,
+                       value - counted[p]));
+      end
+    end
+    set_ready(100);
+    reg_write(REG_EGRESS_RESERVE, 16'h0010);
+    drain(8000);
+    credit_whole_expiry(held_tags);
+  endtask
+
   // test: one stalled modulator
 
   task automatic test_backpressure();
@@ -1995,6 +2470,9 @@ module cell_switch_tb;
     set_ready(100);
     drain(4000);
     check_accounting("single queues", 1'b0);
+    congestion_drops();
+    expiry_past_32();
+    check_accounting("congestion and expiry", 1'b0);
   endtask
 
   // test: ingress checks

@@ -160,6 +160,76 @@ package switch_tb_pkg;
     return REG_PORT_COUNTER + 10'(32 * port + number);
   endfunction
 
+  // request table and plan, indexed [source][beam][class] and by slot
+  typedef int request_table_t [4][4][2];
+  typedef logic [15:0] plan_t [256];
+
+  function automatic request_table_t empty_requests();
+    request_table_t requests;
+    foreach (requests[s, o, c]) begin
+      requests[s][o][c] = 0;
+    end
+    return requests;
+  endfunction
+
+  // Build a plan by the allocator's walk over the slots.
+  function automatic plan_t allocate_plan(request_table_t requests);
+    plan_t plan;
+    int remaining [4][4][2];
+    int used [4];
+    logic [3:0] busy;
+    int best_source;
+    int best_class;
+    int best_amount;
+    foreach (remaining[s, o, c]) begin
+      remaining[s][o][c] = requests[s][o][c] > 128 ? 128 : requests[s][o][c];
+    end
+    used = '{0, 0, 0, 0};
+    for (int slot = 0; slot < 256; slot++) begin
+      plan[slot] = 16'd0;
+      busy = 4'd0;
+      for (int output_port = slot % 2; output_port < 4; output_port += 2) begin
+        best_source = -1;
+        best_class = 0;
+        best_amount = 0;
+
+        // largest remaining request, then high class, then lowest source
+        for (int source = 0; source < 4; source++) begin
+          if (!busy[source] && used[source] < 128) begin
+            for (int cell_class = 1; cell_class >= 0; cell_class--) begin
+              if (remaining[source][output_port][cell_class] > best_amount
+                  || (remaining[source][output_port][cell_class] == best_amount
+                      && best_amount > 0 && cell_class > best_class)) begin
+                best_amount = remaining[source][output_port][cell_class];
+                best_source = source;
+                best_class = cell_class;
+              end
+            end
+          end
+        end
+        if (best_source >= 0) begin
+          remaining[best_source][output_port][best_class]--;
+          used[best_source]++;
+          busy[best_source] = 1'b1;
+          plan[slot][4 * output_port +: 4] = {1'b1, 1'(best_class), 2'(best_source)};
+        end
+      end
+    end
+    return plan;
+  endfunction
+
+  // Count the slots that a plan reserves for one source, output and class.
+  function automatic int plan_slots(plan_t plan, int source, int output_port, int cell_class);
+    int count;
+    count = 0;
+    for (int slot = 0; slot < 256; slot++) begin
+      if (plan[slot][4 * output_port +: 4] == {1'b1, 1'(cell_class), 2'(source)}) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   function automatic int lowest_beam(logic [3:0] bitmap);
     for (int beam = 0; beam < 4; beam++) begin
       if (bitmap[beam]) begin
