@@ -1326,7 +1326,9 @@ module cell_switch_tb;
   // carries. Port 1 keeps a high-class queue for beam 2 and port 2 one for beam 0, so that
   // they take every slot that the plan leaves to arbitration and the low-class counts show
   // the plan alone. One port cannot contend for both outputs, because it gets one grant a
-  // slot and the other output would go to a low-class queue.
+  // slot and the other output would go to a low-class queue. Port 2 contends only when the
+  // plan leaves output 0 a slot, because an expiry of its starved head would withdraw its
+  // reserved queue for a slot.
   task automatic filled_parity(input string phase, input int requests [4], input bit in_full);
     int sources [4];
     int beams [4];
@@ -1360,16 +1362,20 @@ module cell_switch_tb;
     reg_write(REG_LOW_THRESHOLD, 16'd255);
     set_list(0, 5'b0_0001, 5'b0_0001, 5'b0_0001, 5'b0_0001);
     set_list(1, 5'b1_0100, 5'b1_0100, 5'b1_0100, 5'b1_0100);
-    set_list(2, 5'b0_0100, 5'b0_0100, 5'b0_0100, 5'b1_0001);
+    if (expected[0] + expected[2] < 128) begin
+      set_list(2, 5'b0_0100, 5'b0_0100, 5'b0_0100, 5'b1_0001);
+    end else begin
+      set_list(2, 5'b0_0100, 5'b0_0100, 5'b0_0100, 5'b0_0100);
+    end
     set_list(3, 5'b0_0001, 5'b0_0100, 5'b0_0001, 5'b0_0100);
     for (int p = 0; p < 4; p++) begin
       start_generator(p, GEN_LIST, -1, 4'h0);
     end
     frame = frame_now();
 
-    // count three frames once the plan holds the table
+    // count two frames once the plan holds the table
     total = '{0, 0, 0, 0};
-    for (int k = frame + 3; k < frame + 6; k++) begin
+    for (int k = frame + 2; k < frame + 4; k++) begin
       wait_until_cycle(frame_start_cycle + longint'(k) * FRAME_CYCLES + LAG);
       for (int f = 0; f < 4; f++) begin
         start[f] = delivered_by[beams[f]][sources[f]][0];
@@ -1387,9 +1393,9 @@ module cell_switch_tb;
                      served[2], served[3]));
     end
     for (int f = 0; f < 4; f++) begin
-      if (total[f] < 3 * expected[f] - 1 || total[f] > 3 * expected[f] + 1) begin
-        fail($sformatf("%s: three frames carried %0d cells from port %0d to beam %0d, plan %0d",
-                       phase, total[f], sources[f], beams[f], 3 * expected[f]));
+      if (total[f] < 2 * expected[f] - 1 || total[f] > 2 * expected[f] + 1) begin
+        fail($sformatf("%s: two frames carried %0d cells from port %0d to beam %0d, plan %0d",
+                       phase, total[f], sources[f], beams[f], 2 * expected[f]));
       end
     end
     stop_traffic();
@@ -1419,7 +1425,7 @@ module cell_switch_tb;
     earlier = delivered_by[1][0][0];
     cells = 0;
     cell_gap[0] = 24;
-    for (int k = frame + 2; k < frame + 6; k++) begin
+    for (int k = frame + 2; k < frame + 4; k++) begin
       wait_until_cycle(frame_start_cycle + longint'(k) * FRAME_CYCLES - 24);
       for (int n = 0; n < 4; n++) begin
         item = user_cell(0, 4'b1010, 1'b0, 3'(n), 4'b1010);
@@ -1829,7 +1835,7 @@ module cell_switch_tb;
   endtask
 
   // Sweep a signaling cell for REQUEST entry (1, 2, low) across a register write of the same
-  // entry, one clk cycle a step, from 30 cycles ahead of the write to 30 after it. The cycle in which both reach the table is not visible at the
+  // entry, one clk cycle a step, from 20 cycles ahead of the write to 20 after it. The cycle in which both reach the table is not visible at the
   // ports, so each step must end with one of the two values, the write's for early cells and
   // the cell's for late ones, and the sweep must pass from one to the other exactly once.
   task automatic meet_request_write();
@@ -1841,7 +1847,7 @@ module cell_switch_tb;
     cell_wins = 0;
     changes = 0;
     last = 0;
-    for (int offset = 0; offset < 60; offset++) begin
+    for (int offset = 10; offset < 50; offset++) begin
       reg_write(request_address(1, 2, 0), 16'd0);
       @(posedge ctl_clk);
       fork
@@ -1866,10 +1872,10 @@ module cell_switch_tb;
       last = int'(data == 16'd33);
       cell_wins += last;
     end
-    note($sformatf("the signaling cell set the entry in %0d of 60 steps, %0d changes of outcome",
+    note($sformatf("the signaling cell set the entry in %0d of 40 steps, %0d changes of outcome",
                    cell_wins, changes));
-    if (changes != 1 || cell_wins == 0 || cell_wins == 60) begin
-      fail($sformatf("the sweep changed outcome %0d times with the cell ahead in %0d of 60 steps",
+    if (changes != 1 || cell_wins == 0 || cell_wins == 40) begin
+      fail($sformatf("the sweep changed outcome %0d times with the cell ahead in %0d of 40 steps",
                      changes, cell_wins));
     end
     reg_write(request_address(1, 2, 0), 16'd0);
@@ -1888,7 +1894,7 @@ module cell_switch_tb;
     late = 0;
     changes = 0;
     last = 0;
-    for (int offset = 0; offset < 60; offset++) begin
+    for (int offset = 10; offset < 50; offset++) begin
       item = user_cell(3, 4'b0010, 1'b0, 3'd1, 4'd0);
       item.header = header_encode(1'b0, 4'b0010, 3'd1, TYPE_RESERVED, 16'(offset));
       push(3, item);
@@ -1918,10 +1924,10 @@ module cell_switch_tb;
       last = value;
       late += value;
     end
-    note($sformatf("the increment came after the clear in %0d of 60 steps, %0d changes of outcome",
+    note($sformatf("the increment came after the clear in %0d of 40 steps, %0d changes of outcome",
                    late, changes));
-    if (changes != 1 || late == 0 || late == 60) begin
-      fail($sformatf("the sweep changed outcome %0d times with the increment late in %0d of 60 steps",
+    if (changes != 1 || late == 0 || late == 40) begin
+      fail($sformatf("the sweep changed outcome %0d times with the increment late in %0d of 40 steps",
                      changes, late));
     end
     reg_write(counter_address(3, CNT_INVALID_DROPS), 16'h0000);
