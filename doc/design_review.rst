@@ -193,17 +193,22 @@ Each fix is part of the *Specification* and, where it shows at the ports, of the
        bitmap no longer holds the reserved output, and the reservation of slot t is
        lost.
      - minor
-     - None yet. The look-ahead rule protects the output, not the queue. Unicast
-       reservations are served in full.
-     - Open. ``test=reservation`` uses unicast queues only.
+     - None. The *Specification* bars a queue in the slot after its grant, because its
+       status is stale then, and the look-ahead protects the output alone. The loss is
+       therefore allowed, and a fix would need the planner to track the residual of a
+       partly served head.
+     - ``test=reservation`` (reserved multicast queue, every cell out in its reserved
+       window). The wrapper bench ``partition_monitor_tb`` checks that every reserved slot
+       is granted whenever the rules allow and counts 4 slots lost this way in that run.
    * - 22 (found in unit tests)
      - Requests that fill one parity of an output or a source to 124 or 128 slots. The
        allocator gives a tie to the lowest source, and 1 to 12 slots of such tables
        were left unserved in trials of 100 random tables.
      - minor
-     - None yet. Tables that leave 16 slots of a parity spare were served in full in
-       every trial. The *Interface* states the limit.
-     - Open. No bench run fills a parity.
+     - None. Tables that leave 16 slots of a parity spare were served in full in every
+       trial, and the *Interface* states the limit.
+     - ``test=reservation``, which fills the even parity of outputs 0 and 2 to 112 slots
+       (served in full) and to 128 (one flow gets 59 of 60 slots, as the walk gives).
 
 The bench runs are runs of the top-level testbench, named by their ``test`` plusarg.
 All of them pass on the RTL in the sign-off bench check.

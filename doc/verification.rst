@@ -27,25 +27,53 @@ Run                      What it adds
                          reset alone in mid-traffic, FRAME_COUNT stepping at 2,048 cycles, and a
                          test-mode phase that resets from the pin
 ``test=reservation``     reservations of both slot parities under best-effort contention, served in
-                         full in every frame and within a bound of their slots; none with the
-                         allocator disabled
+                         full in every frame and within a bound of their slots; the even parity of
+                         outputs 0 and 2 filled to 112 and to 128 slots, each reservation carrying
+                         what the allocator's walk gives it; a reserved queue of multicast cells
+                         whose heads appear in slots of both parities, each cell out in its frame's
+                         reserved window; none with the allocator disabled
 ``test=multicast``       multicast with one destination stalled and another reserved, the expiry
                          after one frame and its count, expiry timing per port
 ``test=register``        switch reset at 24 phases of a read and a write, controller reset at 20
                          phases, majority voting with every bit of every copy flipped, scrub count,
-                         counters cleared by a write, request clamping, unused addresses
+                         counters cleared by a write, request clamping, unused addresses; a
+                         signaling cell and an increment each swept across a write of the same
+                         entry or counter, and a copy flip next to a write
 ``test=pointer``         single and double pointer errors on every port with transfers in flight and
                          modulators stalling in mid-cell; every egress filled to xoff and drained
                          in round-robin order before and after the restarts
 ``test=backpressure``    one modulator stalled, with high- and low-class traffic to the other beams
-                         delivered without loss thanks to the destination limit
+                         delivered without loss thanks to the destination limit; congestion with
+                         two beams held, where every cell's fate is predicted from the admission
+                         order and over 32 low-priority and destination drops are counted;
+                         EXPIRY_DROPS past 32 with every egress held for two frames
 ``test=ingress``         the model's 51 header vectors, 36 of each header and framing event per
                          port, signaling from all ports at once, the admission order, port and
                          switch enables
 ``test=mixed``           random multicast traffic with pauses and stalls
 =======================  ==========================================================================
 
-The nine runs take about 13 s of simulation in all.
+The nine runs simulate 2.77 ms in all, against 2.20 ms before the checks of the
+reserved multicast queue, the filled parity, the swept requests and the congestion were
+added (measured with the simulator).
+In the sign-off command's bench check on this version (Verilator, 2 threads, a loaded
+machine) the nine runs took 18.4 s of wall time, all passing.
+
+The wrapper bench ``partition_monitor_tb`` instantiates the testbench and checks every
+slot at the partition ports: one queue per output, grants within the sampled residual and
+``voq_valid``, no output or queue in two consecutive slots, ``egress_xoff``, each
+reservation of the plan that the allocator's walk builds from the written requests, the
+look-ahead, high class first, rotating start, work conservation, at most three wins of
+the same class past a waiting port, the crossbar words in cycles 4 to 11 and the status
+that follows each grant.
+It runs outside the sign-off command, whose design check refuses a bench that refers
+inside ``dut``.
+All nine runs pass under it in the simulator, and ``+monitor_fault=plan``, ``start`` or
+``fair`` make it fail.
+In ``test=reservation`` it counts 4 reserved slots lost because the queue had a grant in
+the slot before, which the *Specification* allows (section "Planner").
+Note that the top holds ``grant_valid`` for the whole slot, so the monitor judges grants in
+cycle 0 alone.
 
 Results
 -------
@@ -137,13 +165,18 @@ at 1)
 What the testbench does not check
 ---------------------------------
 
-* Which cell is dropped under congestion, only how many.
-* Anything visible only at partition ports: the grant rules slot by slot, the crossbar's
-  cycle timing and rotating-start fairness (the transfer bound has its own check,
-  ``make transfer-bound``).
-* Events that must meet in one cycle: a register write with a signaling cell on one
-  request entry, an injection with a write, a counter increment with a clearing write.
-* Counters past 32 for expiry, pointer and discard counts, and saturation at 0xFFFF.
-* A reserved queue with a multicast head, and requests that fill a parity (rows 21 and
-  22 of the *Design review*).
+* The grant rules slot by slot, rotating start and the crossbar timing are checked only by
+  the wrapper bench, because the sign-off bench cannot refer to the partition ports. It
+  runs in the simulator by hand and in no make target yet. The transfer bound has its own
+  check, ``make transfer-bound``.
+* A register write and a signaling cell, or an increment and a clearing write, in exactly
+  the same cycle. The ports do not show the cycle in which either reaches the switch, so
+  the sweeps show one clean change of outcome across the meeting cycle but cannot tell
+  which step was that cycle.
+* An injection and a write to the same register, or a critical write and a scrub, in one
+  cycle. Each needs its own register access, so they cannot meet at the ports.
+* POINTER_CORRECTED and POINTER_RESTARTS past 32.
+* Saturation at 0xFFFF. The *Interface* offers no preload or test hook, and 65,535 events
+  of the fastest counter take at least 1.05 million cycles (9.1 ms of simulation, about
+  45 s in Verilator at the bench's speed), over the bench's time budget.
 * Scan shift, which ``make scan-LEVEL`` covers on the placed netlists.
