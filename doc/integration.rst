@@ -479,7 +479,50 @@ The block's own density has not been measured against the rules.
 Spare cells
 -----------
 
-This section is completed with the spare-cell stage of the layout flow.
+Both levels hold spare-gate clusters for metal-only changes, placed after global
+placement where the registers gather, so that every register has a cluster within
+150 um.
+Each cluster holds 11 gates and three tie cells, placed side by side.
+
+=================  =====  ============================================================
+Cell               Count  Use
+=================  =====  ============================================================
+``sg13g2_inv_2``   2      inversion, small buffering
+``sg13g2_nand2_2`` 2      two-input NAND
+``sg13g2_nor2_2``  2      two-input NOR
+``sg13g2_a21oi_2`` 1      AND-OR invert
+``sg13g2_o21ai_1`` 1      OR-AND invert
+``sg13g2_mux2_2``  1      two-input mux
+``sg13g2_xor2_1``  1      XOR
+``sg13g2_buf_4``   1      buffering a longer or heavier net
+``sg13g2_tielo``   3      ties the gates' inputs low, at most eight inputs each
+=================  =====  ============================================================
+
+The clusters hold no flop, because scan is full and a spare flop would have to join a
+chain and a clock leaf.
+A change that needs a new register is therefore not a metal-only change.
+Spare instances are named ``spare_C_N`` (cluster C, gate N) and ``spare_C_tie_K``, their
+tie nets ``spare_C_low_K``, and every output is left open.
+
+========================  ================  ================  ==========================
+Level                     Clusters          Cells             Share of the cell area
+========================  ================  ================  ==========================
+``beam_port`` (run bp9)   28                392               1.6%
+``cell_switch`` (cs8)     19                266               1.5%
+========================  ================  ================  ==========================
+
+A metal-only change uses them as follows.
+
+1. Write the changed logic as a netlist patch and pick the cluster nearest the
+   registers it touches (``spare_C_N`` by location in the DEF).
+2. On the routed database, disconnect each used gate input from its tie net and connect
+   it to the new driver, and connect the gate's output to its new loads. Remove a tie
+   cell whose net no longer has a load, or leave it in place.
+3. Route the touched nets incrementally (global route between ``-start_incremental``
+   and ``-end_incremental`` after destroying their wires, then detailed routing), extract,
+   and repeat the timing, LVS and DRC sign-off at the level, then at the top.
+
+The base layers stay as they are, since every spare is already placed and powered.
 
 Known weaknesses and open items
 -------------------------------
@@ -548,6 +591,3 @@ Every item below stands as of record r1.
    * - No capture mode is constrained, and no test patterns have been generated.
      - Fault coverage not known.
      - "Modes and scan" above
-   * - The views of record r1 contain no spare cells.
-     - Spare-gate clusters are being added to the layout.
-     - "Spare cells" above
