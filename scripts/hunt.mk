@@ -10,18 +10,23 @@ HUNT_PARTITION_SYNTH ?= $(BUILD)/beam_port/synth/beam_port.v
 HUNT_TOP_NETLIST ?= $(BUILD)/cell_switch/layout/final.v
 HUNT_SHARED_RTL := rtl/switch_pkg.sv rtl/clock_gate.sv rtl/sram_256x16.sv
 
+# Every run of a hunt reads the testbench from a copy taken when the hunt starts, so that
+# edits made in the tree meanwhile cannot mix versions within one hunt.
+HUNT_BENCH = $(HUNT_DIR)/$(HUNT_MODE)/bench
+hunt_bench_files = $(foreach file,$(call bench_files,$(1)),$(if $(filter tb/%,$(file)),$(HUNT_BENCH)/$(notdir $(file)),$(file)))
+
 .PHONY: hunt hunt-short hunt-runs hunt-table hunt-stuck hunt-case
 
 # Setups: the partition's netlist in the top's RTL, routed or synthesized, and the top's
 # netlist with the partition's
 HUNT_FILES_part = $(STDCELL_MODELS) $(SRAM_MODELS) $(HUNT_PARTITION_NETLIST) $(HUNT_SHARED_RTL) \
-  $(call bench_files,beam_port)
+  $(call hunt_bench_files,beam_port)
 HUNT_FILES_synth = $(STDCELL_MODELS) $(SRAM_MODELS) $(HUNT_PARTITION_SYNTH) $(HUNT_SHARED_RTL) \
-  $(call bench_files,beam_port)
+  $(call hunt_bench_files,beam_port)
 HUNT_FILES_top = $(STDCELL_MODELS) $(SRAM_MODELS) $(HUNT_PARTITION_NETLIST) $(HUNT_TOP_NETLIST) \
-  rtl/switch_pkg.sv $(call bench_files,cell_switch)
+  rtl/switch_pkg.sv $(call hunt_bench_files,cell_switch)
 HUNT_FILES_stuck = $(STDCELL_MODELS) $(SRAM_MODELS) $(HUNT_DIR)/stuck_round_robin.v $(HUNT_SHARED_RTL) \
-  $(call bench_files,beam_port)
+  $(call hunt_bench_files,beam_port)
 HUNT_RANDOM_part := beam_port
 HUNT_RANDOM_synth := beam_port
 HUNT_RANDOM_top := cell_switch beam_port
@@ -112,6 +117,10 @@ define hunt_mode
 	  if [ ! -s $$netlist ]; then echo "hunt: missing netlist $$netlist"; exit 1; fi; \
 	done
 	rm -rf $(HUNT_DIR)/$(1)
+	mkdir -p $(HUNT_DIR)/$(1)/bench
+	cp $(filter tb/%,$(call bench_files,cell_switch)) $(HUNT_DIR)/$(1)/bench/
+	{ git log -1 --format='commit %h' 2>/dev/null || echo 'commit unknown'; git status --short tb rtl 2>/dev/null; \
+	  sha256sum $(HUNT_DIR)/$(1)/bench/*.sv; } | tee $(HUNT_DIR)/$(1)/source.txt
 	$(MAKE) --no-print-directory -j $(HUNT_JOBS) hunt-runs HUNT_MODE=$(1) $(3)
 	$(MAKE) --no-print-directory hunt-table HUNT_MODE=$(1) $(3)
 endef
