@@ -107,6 +107,25 @@ define simulator_bench_recipe
 	done
 endef
 
+# Partition port monitor around the bench, in the simulator, for each bench run or for the
+# runs in $(1) when given
+MONITOR_FILES = $(BENCH_FILES) tb/partition_monitor_tb.sv
+
+define monitor_bench_recipe
+	@mkdir -p $(BUILD)/sim/monitor
+	$(if $(1),printf '%s\n' $(1),$(BENCH_RUNS)) | while read -r words; do \
+	  log=$(BUILD)/sim/monitor/$$(echo "$$words $(2)" | tr -cs 'A-Za-z0-9=' '_').log; \
+	  echo "sim: monitor $$words $(2)"; \
+	  if $(SIMULATOR) sim -DFUNCTIONAL --top partition_monitor_tb --threads $(THREADS) --seed 1 \
+	    $(MONITOR_FILES) $$words $(2) $(BENCH_PERIOD) 2>&1 | tee $$log; \
+	  then status=0; else status=$$?; fi; \
+	  if [ $$status -ne 0 ] || [ "$$(tail -n 1 $$log)" != "MONITOR PASS" ] || ! grep -q '^BENCH PASS' $$log; then \
+	    echo "sim: monitor $$words $(2) failed, see $$log"; exit 1; \
+	  fi; \
+	  echo "sim: monitor $$words passed"; \
+	done
+endef
+
 # A run passes when it exits with 0, its last line is BENCH PASS and no line says BENCH FAIL
 bench_verdict = \
   if [ $(2) -ne 0 ] || [ "$$(tail -n 1 $(1))" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(1); then \
