@@ -116,6 +116,24 @@ sim-verilator: $(BUILD)/sim/verilator/obj/bench
 sim-simulator:
 	$(simulator_bench_recipe)
 
+# Grant rules at the partition ports, around every bench run, and the monitor on a wrong plan
+.PHONY: sim-monitor sim-monitor-wrong-plan sim-monitor-case
+
+sim-monitor:
+	$(call monitor_bench_recipe)
+
+sim-monitor-wrong-plan:
+	$(call monitor_bench_recipe,+test=reservation,+monitor_fault=plan)
+
+sim-monitor-case:
+	@mkdir -p $(BUILD)/sim
+	@$(MAKE) --no-print-directory sim-monitor-wrong-plan > $(BUILD)/sim/monitor-case.log 2>&1 || true
+	@if grep -q 'MONITOR FAIL' $(BUILD)/sim/monitor-case.log; then \
+	  echo "sim: the monitor failed on a wrong plan, as it must"; \
+	else \
+	  echo "sim: the monitor passed a wrong plan, see $(BUILD)/sim/monitor-case.log"; exit 1; \
+	fi
+
 # Reference model
 model-test:
 	$(model_test_recipe)
