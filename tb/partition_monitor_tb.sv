@@ -193,14 +193,19 @@ module partition_monitor_tb;
       if ((bench.reg_req && !last_req) || (bench.reg_ack && !last_ack)) begin
         if (bench.reg_we && bench.reg_addr >= REG_REQUEST && bench.reg_addr < REG_REQUEST + 10'd32) begin
           int offset;
+          int slots;
           offset = int'(bench.reg_addr - REG_REQUEST);
-          requests[offset / 8][(offset % 8) / 2][offset % 2] =
-              bench.reg_wdata[7:0] > 8'd128 ? 128 : int'(bench.reg_wdata[7:0]);
-          table_changed();
+          slots = bench.reg_wdata[7:0] > 8'd128 ? 128 : int'(bench.reg_wdata[7:0]);
+          if (requests[offset / 8][(offset % 8) / 2][offset % 2] != slots) begin
+            requests[offset / 8][(offset % 8) / 2][offset % 2] = slots;
+            table_changed();
+          end
         end
         if (bench.reg_we && bench.reg_addr == REG_CONTROL) begin
+          if (control[5] != bench.reg_wdata[5]) begin
+            table_changed();
+          end
           control = bench.reg_wdata[5:0];
-          table_changed();
           control_settled_cycle = bench.cycle + 64;
         end
       end
@@ -210,8 +215,12 @@ module partition_monitor_tb;
       // signaling cells
       for (int p = 0; p < 4; p++) begin
         if (bod_valid[p]) begin
-          requests[p][bod_beam[p]][bod_class[p]] = bod_slots[p] > 8'd128 ? 128 : int'(bod_slots[p]);
-          table_changed();
+          int slots;
+          slots = bod_slots[p] > 8'd128 ? 128 : int'(bod_slots[p]);
+          if (requests[p][bod_beam[p]][bod_class[p]] != slots) begin
+            requests[p][bod_beam[p]][bod_class[p]] = slots;
+            table_changed();
+          end
         end
       end
     end
