@@ -2116,6 +2116,7 @@ module cell_switch_tb;
     int from_before [4];
     int to_before [4];
     int value;
+    int counted_corrections;
     logic [15:0] data;
     bits = '{0, 7, 11, 15};
     note("single-bit pointer errors");
@@ -2144,6 +2145,20 @@ module cell_switch_tb;
         fail($sformatf("POINTER_CORRECTED of port %0d is %0d after %0d injections", p, value,
                        injections));
       end
+    end
+    // take POINTER_CORRECTED of port 1 past 32
+    read_counter(1, CNT_POINTER_CORRECTED, counted_corrections);
+    for (int k = 0; k < 40; k++) begin
+      reg_write(REG_INJECT, 16'(2 | (1 << 2) | ((k % 16) << 6)));
+      wait_cycles(100);
+    end
+    wait_cycles(1500);
+    read_counter(1, CNT_POINTER_CORRECTED, value);
+    note($sformatf("port 1 counted %0d corrections after 40 more injections",
+                   value - counted_corrections));
+    if (value - counted_corrections < 33 || value - counted_corrections > 40) begin
+      fail($sformatf("POINTER_CORRECTED of port 1 rose by %0d after 40 injections",
+                     value - counted_corrections));
     end
     stop_traffic();
     drain(4000);
