@@ -40,8 +40,9 @@ Run                      What it adds
                          signaling cell and an increment each swept across a write of the same
                          entry or counter, and a copy flip next to a write
 ``test=pointer``         single and double pointer errors on every port with transfers in flight and
-                         modulators stalling in mid-cell; every egress filled to xoff and drained
-                         in round-robin order before and after the restarts
+                         modulators stalling in mid-cell, 40 more single errors that take
+                         POINTER_CORRECTED past 32; every egress filled to xoff and drained in
+                         round-robin order before and after the restarts
 ``test=backpressure``    one modulator stalled, with high- and low-class traffic to the other beams
                          delivered without loss thanks to the destination limit; congestion with
                          two beams held, where every cell's fate is predicted from the admission
@@ -53,11 +54,11 @@ Run                      What it adds
 ``test=mixed``           random multicast traffic with pauses and stalls
 =======================  ==========================================================================
 
-The nine runs simulate 2.77 ms in all, against 2.20 ms before the checks of the
-reserved multicast queue, the filled parity, the swept requests and the congestion were
-added (measured with the simulator).
-In the sign-off command's bench check on this version (Verilator, 2 threads, a loaded
-machine) the nine runs took 18.4 s of wall time, all passing.
+The nine runs simulate 2.81 ms in all, against 2.20 ms before the checks of the
+reserved multicast queue, the filled parity, the swept requests, the congestion and the
+pointer corrections were added (measured with the simulator).
+In the sign-off command's bench check (Verilator, 2 threads, a loaded machine) the nine
+runs took 18.4 s of wall time before the pointer corrections were added, all passing.
 
 The wrapper bench ``partition_monitor_tb`` instantiates the testbench and checks every
 slot at the partition ports: one queue per output, grants within the sampled residual and
@@ -67,9 +68,10 @@ look-ahead, high class first, rotating start, work conservation, at most three w
 the same class past a waiting port, the crossbar words in cycles 4 to 11 and the status
 that follows each grant.
 It runs outside the sign-off command, whose design check refuses a bench that refers
-inside ``dut``.
-All nine runs pass under it in the simulator, and ``+monitor_fault=plan``, ``start`` or
-``fair`` make it fail.
+inside ``dut``, as ``make sim-monitor`` (about 28 s in the simulator on two threads), and
+``make sim-monitor-case`` checks that it fails on a wrong plan.
+All nine runs pass under it, and ``+monitor_fault=plan``, ``start`` or ``fair`` make it
+fail.
 In ``test=reservation`` it counts 4 reserved slots lost because the queue had a grant in
 the slot before, which the *Specification* allows (section "Planner").
 Note that the top holds ``grant_valid`` for the whole slot, so the monitor judges grants in
@@ -166,16 +168,16 @@ What the testbench does not check
 ---------------------------------
 
 * The grant rules slot by slot, rotating start and the crossbar timing are checked only by
-  the wrapper bench, because the sign-off bench cannot refer to the partition ports. It
-  runs in the simulator by hand and in no make target yet. The transfer bound has its own
-  check, ``make transfer-bound``.
+  the wrapper bench, because the sign-off bench cannot refer to the partition ports. Its
+  make targets are not part of continuous integration, and its checks draw no mutant.
+  The transfer bound has its own check, ``make transfer-bound``.
 * A register write and a signaling cell, or an increment and a clearing write, in exactly
   the same cycle. The ports do not show the cycle in which either reaches the switch, so
   the sweeps show one clean change of outcome across the meeting cycle but cannot tell
   which step was that cycle.
 * An injection and a write to the same register, or a critical write and a scrub, in one
   cycle. Each needs its own register access, so they cannot meet at the ports.
-* POINTER_CORRECTED and POINTER_RESTARTS past 32.
+* POINTER_RESTARTS past 32, which would take 33 buffer restarts.
 * Saturation at 0xFFFF. The *Interface* offers no preload or test hook, and 65,535 events
   of the fastest counter take at least 1.05 million cycles (9.1 ms of simulation, about
   45 s in Verilator at the bench's speed), over the bench's time budget.
