@@ -357,3 +357,29 @@ def test_committed_cases_match_the_model(tmp_path):
     committed = Path(__file__).resolve().parent / "cases"
     for name in ("header_vectors.hex", "register_reset.hex"):
         assert (committed / name).read_text() == (tmp_path / name).read_text()
+
+
+# filled parities of the reservation run
+
+def _served(entries):
+    requests = [[[0, 0] for _ in range(model.PORTS)] for _ in range(model.PORTS)]
+    for (source, beam, cell_class), slots in entries.items():
+        requests[source][beam][cell_class] = slots
+    served = {}
+    for entry in model.allocate(requests):
+        for output in range(model.PORTS):
+            reserved = model.plan_reservation(entry, output)
+            if reserved is not None:
+                key = (reserved[0], output, reserved[1])
+                served[key] = served.get(key, 0) + 1
+    return served
+
+
+def test_even_parity_at_112_is_served_in_full():
+    entries = {(0, 0, 0): 56, (2, 2, 0): 48, (3, 0, 0): 56, (3, 2, 0): 56}
+    assert _served(entries) == entries
+
+
+def test_even_parity_at_128_leaves_one_slot_unserved():
+    entries = {(0, 0, 0): 84, (2, 2, 0): 68, (3, 0, 0): 44, (3, 2, 0): 60}
+    assert _served(entries) == {(0, 0, 0): 84, (2, 2, 0): 68, (3, 0, 0): 44, (3, 2, 0): 59}
