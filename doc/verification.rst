@@ -58,7 +58,8 @@ The nine runs simulate 2.81 ms in all, against 2.20 ms before the checks of the
 reserved multicast queue, the filled parity, the swept requests, the congestion and the
 pointer corrections were added (measured with the simulator).
 In the sign-off command's bench check (Verilator, 2 threads, a loaded machine) the nine
-runs took 18.4 s of wall time before the pointer corrections were added, all passing.
+runs took 17.8 s of wall time, all passing, against 14.5 s for the bench before these
+checks (commit a73308f) in the same command.
 
 The wrapper bench ``partition_monitor_tb`` instantiates the testbench and checks every
 slot at the partition ports: one queue per output, grants within the sampled residual and
