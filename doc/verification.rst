@@ -179,6 +179,9 @@ What the testbench does not check
 * An injection and a write to the same register, or a critical write and a scrub, in one
   cycle. Each needs its own register access, so they cannot meet at the ports.
 * POINTER_RESTARTS past 32, which would take 33 buffer restarts.
+* FULL_DROPS past 32. Filling an ingress buffer takes a frame of arrivals, so heads expire
+  while it fills and the fate of the cells after it can no longer be predicted. The
+  ingress run counts 3 such drops.
 * Saturation at 0xFFFF. The *Interface* offers no preload or test hook, and 65,535 events
   of the fastest counter take at least 1.05 million cycles (9.1 ms of simulation, about
   45 s in Verilator at the bench's speed), over the bench's time budget.
