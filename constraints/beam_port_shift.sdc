@@ -58,6 +58,6 @@ set core_out [get_ports {
   csr_rdata[*]
 }]
 set_input_delay {*}$shift_clock -max [expr {8.68 - 1.2}] $core_in
-set_input_delay {*}$shift_clock -min 0.0 $core_in
+set_input_delay {*}$shift_clock -min 0.2 $core_in
 set_output_delay {*}$shift_clock -max [expr {8.68 - 1.2}] $core_out
-set_output_delay {*}$shift_clock -min 0.0 $core_out
+set_output_delay {*}$shift_clock -min 0.2 $core_out

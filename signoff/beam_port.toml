@@ -29,38 +29,36 @@ modes = ["func"]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# In shift mode every port keeps at least the demodulator's functional delay.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# Modem ports take the chip budgets plus 0.5 ns for the top's port buffers and wires.
+# Modem ports take the chip budgets plus 0.5 ns for the top's port buffers and wires. In shift
+# mode every port keeps its functional budget.
 [[timing.port]]
 name = "dmd_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "mod_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 4.4]
 output_ns = [0.0, 4.4]
 
-# Scan ports are timed like the spine ports in func mode, because the last flop of a
-# chain also drives its scan_out pin there.
+# Scan ports are timed like the spine ports, because the last flop of a chain also drives
+# its scan_out pin in func mode.
 [[timing.port]]
 name = "scan_in*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.2, 7.48]
 
 [[timing.port]]
 name = "scan_out*"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.2, 7.48]
 
 # Ports to the spine keep 1.2 ns from an input pin to setup and 1.2 ns from the clock to an output pin.
@@ -68,43 +66,43 @@ output_ns = [0.2, 7.48]
 # take at least 0.2 ns to the top's registers, since the top pads both.
 [[timing.port]]
 name = "xbar_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.2, 7.48]
 output_ns = [0.2, 7.48]
 
 [[timing.port]]
 name = "voq_*"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.2, 7.48]
 
 [[timing.port]]
 name = "grant_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.2, 7.48]
 
 [[timing.port]]
 name = "slot_sync"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.2, 7.48]
 
 [[timing.port]]
 name = "egress_xoff*"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.2, 7.48]
 
 [[timing.port]]
 name = "bod_*"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.2, 7.48]
 
 [[timing.port]]
 name = "cfg_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.2, 7.48]
 
 [[timing.port]]
 name = "csr_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.2, 7.48]
 output_ns = [0.2, 7.48]
 
