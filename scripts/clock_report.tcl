@@ -67,11 +67,9 @@ if {$scope eq "flat"} {
   if {[file exists $layout_dir/$stage.spef]} {
     read_spef $layout_dir/$stage.spef
     set wires extracted
-    with_output_to_variable annotation {report_parasitic_annotation}
-    set complete [expr {[regexp {Found 0 unannotated drivers\.} $annotation]
-      && [regexp {Found 0 partially unannotated} $annotation]}]
-    if {!$complete} {
-      stop "$layout_dir/$stage.spef does not cover the database: [string trim $annotation]"
+    set missing [unannotated_drivers]
+    if {[llength $missing] > 0} {
+      stop "$layout_dir/$stage.spef does not cover the database: [llength $missing] drivers without parasitics, such as [lindex $missing 0]"
     }
   } elseif {[file exists $layout_dir/$stage.guide]} {
     read_guides $layout_dir/$stage.guide

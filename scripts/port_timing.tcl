@@ -61,9 +61,9 @@ read_flat_constraints $port_sdc
 set_propagated_clock [all_clocks]
 if {$source eq "layout"} {
   read_spef $spef
-  with_output_to_variable annotation {report_parasitic_annotation}
-  if {![regexp {Found 0 unannotated drivers\.} $annotation]} {
-    stop "$spef does not cover $level: [string trim $annotation]"
+  set missing [unannotated_drivers]
+  if {[llength $missing] > 0} {
+    stop "$spef does not cover $level: [llength $missing] drivers without parasitics, such as [lindex $missing 0]"
   }
 }
 

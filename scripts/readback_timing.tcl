@@ -28,9 +28,9 @@ set ::clock_tree_built 1
 read_constraints $top_dir/${level}_func.sdc
 set_propagated_clock [all_clocks]
 read_spef $top_dir/$level.spef
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found 0 unannotated drivers\.} $annotation]} {
-  stop "$top_dir/$level.spef does not cover the netlist: [string trim $annotation]"
+set missing [unannotated_drivers]
+if {[llength $missing] > 0} {
+  stop "$top_dir/$level.spef does not cover the netlist: [llength $missing] drivers without parasitics, such as [lindex $missing 0]"
 }
 
 # Read the flow's own figures of the routed top

@@ -104,10 +104,11 @@ flat-timing-mismatched: timing-export
 	$(call run_timing_script,cell_switch,scripts/flat_timing.tcl,$(TIMING_CASE_DIR),flat_mismatched,\
 	  CORNER=slow EXPORT_DIR=$(MISMATCHED_EXPORT_DIR))
 
-# Bad input: the partitions read with 0.3 pF more on the egress SRAM's read data bit 8
+# Bad input: the partitions read with 1.0 pF more on the egress SRAM's read data bit 8
 #
-# The path from that SRAM through the bit is the worst inside the partition, so the
-# flat run must show it failing inside every partition instance.
+# The egress SRAM's read paths are the worst inside the partition, with 0.6 to 0.8 ns
+# of slack flat, and the load takes about 2 ns from the bit's path, so the flat run
+# must show it failing inside every partition instance.
 LOADED_EXPORT_DIR := $(TIMING_CASE_DIR)/loaded_export
 LOADED_SPEF := $(LOADED_EXPORT_DIR)/beam_port.spef
 
@@ -118,7 +119,7 @@ flat-timing-loaded: timing-export
 	spef=$$(sed -n 's/^set ::exported(beam_port,parasitics) {slow \([^ ]*\) .*/\1/p' $(TIMING_EXPORT_DIR)/beam_port.tcl); \
 	  test -f "$$spef"; \
 	  $(PYTHON) tests/cases/load_spef_net.py --spef "$$spef" --output $(LOADED_SPEF) \
-	    --instance u_egress.u_es.u_macro --pin 'A_DOUT[8]' --add-pf 0.3
+	    --instance u_egress.u_es.u_macro --pin 'A_DOUT[8]' --add-pf 1.0
 	{ echo '# Bad input, written by the flat-timing-loaded target of scripts/timing.mk'; \
 	  cat $(TIMING_EXPORT_DIR)/beam_port.tcl; \
 	  echo 'set ::exported(beam_port,parasitics) {slow $(LOADED_SPEF) fast $(LOADED_SPEF)}'; } \

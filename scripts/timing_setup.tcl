@@ -156,6 +156,27 @@ proc read_flat_constraints {sdc_file} {
   }
 }
 
+# List the driver pins without parasitics, open outputs aside
+#
+# A spare cell's output has no net and so nothing to annotate, but the timer
+# still lists it. Every other name must belong to a driver on a net.
+proc unannotated_drivers {} {
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  set names {}
+  foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [regexp {^Found [0-9]+ (partially )?unannotated drivers\.$} $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1 && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+      continue
+    }
+    lappend names $name
+  }
+  return $names
+}
+
 # Count the drivers without parasitics, by level
 #
 # A level with extracted wires must have every net annotated, or its SPEF does
@@ -163,16 +184,12 @@ proc read_flat_constraints {sdc_file} {
 # timed with their pin loads alone, and these are only counted. The names go
 # to a file.
 proc check_annotation {partitions list_file} {
-  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  set names [unannotated_drivers]
   set channel [open $list_file w]
-  puts -nonewline $channel $text
+  puts $channel [join $names "\n"]
   close $channel
   set counts [dict create]
-  foreach line [split $text "\n"] {
-    set name [string trim $line]
-    if {$name eq "" || [regexp {^Found [0-9]+ (partially )?unannotated drivers\.$} $name]} {
-      continue
-    }
+  foreach name $names {
     set owner $::level
     foreach instance $partitions {
       if {[string match "$instance/*" $name]} {
