@@ -1,28 +1,28 @@
 name,figure,value
 beam_port,bench_cell_interval,16
-beam_port,cell_area_um2,262281
+beam_port,cell_area_um2,262928
 beam_port,core_area_um2,1.43395e+06
 beam_port,die_area_um2,1.45463e+06
 beam_port,excepted_endpoints,0
 beam_port,exceptions,5
-beam_port,hold_slack_ns,0.050935
+beam_port,hold_slack_ns,0.096199
 beam_port,period_ns,8.68
-beam_port,power_mw,20.9843
-beam_port,setup_slack_ns,0.007906
-beam_port,synth_cells,10668
+beam_port,power_mw,20.928
+beam_port,setup_slack_ns,0.232935
+beam_port,synth_cells,10659
 beam_port,timed_endpoints,11388
-beam_port,wire_length_um,1.05435e+06
+beam_port,wire_length_um,1.05492e+06
 cell_switch,bench_cell_interval,16
-cell_switch,cell_area_um2,195667
+cell_switch,cell_area_um2,197363
 cell_switch,core_area_um2,7.19812e+06
 cell_switch,die_area_um2,7.24403e+06
 cell_switch,excepted_endpoints,182
 cell_switch,exceptions,28
-cell_switch,hold_slack_ns,0.113941
+cell_switch,hold_slack_ns,0.105734
 cell_switch,max_delays_ns,8.68
 cell_switch,period_ns,8.68
-cell_switch,power_mw,93.5358
-cell_switch,setup_slack_ns,1.03007
-cell_switch,synth_cells,8426
+cell_switch,power_mw,93.0917
+cell_switch,setup_slack_ns,1.24784
+cell_switch,synth_cells,8518
 cell_switch,timed_endpoints,8879
-cell_switch,wire_length_um,1.47922e+06
+cell_switch,wire_length_um,1.50998e+06
