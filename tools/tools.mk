@@ -126,9 +126,10 @@ define monitor_bench_recipe
 	done
 endef
 
-# A run passes when it exits with 0, its last line is BENCH PASS and no line says BENCH FAIL
+# A run passes when it exits with 0, its last BENCH line is BENCH PASS and no line says BENCH FAIL
+# Verilator prints a run report after the bench's last line, so the last line alone can't count.
 bench_verdict = \
-  if [ $(2) -ne 0 ] || [ "$$(tail -n 1 $(1))" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(1); then \
+  if [ $(2) -ne 0 ] || [ "$$(grep '^BENCH ' $(1) | tail -n 1)" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(1); then \
     echo "sim: $(3) failed, see $(1)"; exit 1; \
   fi; \
   echo "sim: $(3) passed"
