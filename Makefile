@@ -170,7 +170,7 @@ check-lock:
 # any sign-off run ends in anything but SIGNOFF PASS or any own check fails.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_LEVELS := beam_port cell_switch
-SIGNOFF_CHECKS := own-checks own-check-cases clock-report-flat flat-timing timing-cases equivalence-top \
+SIGNOFF_CHECKS := own-checks own-check-cases sim-monitor sim-monitor-case clock-report-flat flat-timing timing-cases equivalence-top \
   equivalence-case view-timing handoff-timing handoff-gds handoff-cases
 SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
 
@@ -203,7 +203,8 @@ signoff: views
 # Continuous integration
 # Every step runs in a make call of its own and prints its result, and the target fails if
 # any step failed.
-CHECK_STEPS := check-lock lint model-test bench early check-global-beam_port equivalence-beam_port
+CHECK_STEPS := check-lock lint model-test bench sim-monitor sim-monitor-case early check-global-beam_port \
+  equivalence-beam_port
 
 check:
 	@failed=0; \
