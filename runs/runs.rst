@@ -62,6 +62,12 @@ bp8a  2026-12-21  f1856f6  beam_port    GDS             +0.014    0.000     +0.0
 cs7a  2026-12-21  f1856f6  cell_switch  GDS             +1.148    0.000     +0.104     2         0           189,937
 bp8   2026-12-21  a2375d0  beam_port    sign-off run    +0.014    0.000     +0.027     1         0           262,281      51.7
 cs7   2026-12-21  a2375d0  cell_switch  sign-off run    +1.153    0.000     +0.103     2         0           195,667      84.3
+bp9a  2026-12-21  014a171  beam_port    GDS             +0.059    0.000     +0.098               0           259,247      51.8
+bp9b  2026-12-21  014a171  beam_port    GDS             +0.124    0.000     +0.068     864       0           259,713      51.8
+bp9c  2026-12-21  014a171  beam_port    global route    +0.133    0.000     +0.073     4         not routed
+bp9d  2026-12-21  014a171  beam_port    GDS             -0.026    -0.228    -0.027     4         0
+bp9   2026-12-21  a73308f  beam_port    GDS             +0.177    0.000     +0.085     10        0           262,928      51.7
+cs8   2026-12-21  a73308f  cell_switch  GDS             +1.249    0.000     +0.079     0         0           197,363      84.4
 ====  ==========  =======  ===========  ==============  ========  ========  =========  ========  ==========  ===========  =========
 
 Runs p2 and t4 used the RTL with four downlink channels and the kit's own LEF views.
@@ -78,6 +84,10 @@ commit.
 Runs bp6b to bp6d rebuilt the clock tree on the placement of bp6a.
 Runs bp6 and bp7 went on through detailed routing to a whole sign-off run, and their
 timing is that of the last flow stage, which the sign-off figures of record bp7 confirm.
+Runs bp9a to bp9d were made on commit 014a171 with the flow changes that record r2
+describes, before they were committed; bp9 and cs8 are commit a73308f, rebuilt at four
+threads with the same figures.
+Their sign-off runs left out DRC and the functional checks (record r2).
 Runs cs4 to cs4c placed the top on the views of bp6, and cs5 and cs5a on those of bp7,
 cs5a with a spine of 283.50 um.
 Runs from cs6a on used the RTL of commit cce50f4 and the views of bp7, with the flow
@@ -115,4 +125,6 @@ Record                     Subject
 `ci1 <ci1.rst>`_           the continuous integration target from a clean build folder
 `r1 <r1.rst>`_             the frozen RTL rebuilt from a clean checkout (bp8a to cs7) and the
                            whole sign-off runs of both levels
+`r2 <r2.rst>`_             spare cells, the partition's Metal5 straps and its setup margin (bp9a
+                           to bp9, cs8)
 =========================  ===================================================================
