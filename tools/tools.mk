@@ -79,9 +79,14 @@ BENCH_TOP = $(call design_value,cell_switch,bench top)
 BENCH_PERIOD = +period_ns=$(call design_value,cell_switch,clocks 0 period_ns)
 
 # Bench in Verilator
+#   $(1) build folder and $(2) files, the bench's own where not given
+# The top's bench in one C++ file at -Os took over 25 minutes to compile, so it is split and
+# built at -O1.
 define verilator_build_recipe
+	@mkdir -p $(or $(1),$(BUILD)/sim/verilator/obj)
 	$(VERILATOR) --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-	  --top-module $(BENCH_TOP) -Mdir $(BUILD)/sim/verilator/obj -o bench $(BENCH_FILES)
+	  --output-split 20000 --output-split-cfuncs 2000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  --top-module $(BENCH_TOP) -Mdir $(or $(1),$(BUILD)/sim/verilator/obj) -o bench $(or $(2),$(BENCH_FILES))
 endef
 
 define verilator_bench_recipe
@@ -105,6 +110,16 @@ define simulator_bench_recipe
 	  then status=0; else status=$$?; fi; \
 	  $(call bench_verdict,$$log,$$status,simulator $$words); \
 	done
+endef
+
+# One run of the bench in the simulator
+#   $(1) files, $(2) plusargs, $(3) log
+define simulator_run_recipe
+	@mkdir -p $(dir $(3))
+	@echo "sim: simulator $(2)"
+	@if $(SIMULATOR) sim -DFUNCTIONAL --top $(BENCH_TOP) --threads $(THREADS) --seed 1 $(1) $(2) 2>&1 | tee $(3); \
+	then status=0; else status=$$?; fi; \
+	$(call bench_verdict,$(3),$$status,simulator $(2))
 endef
 
 # Partition port monitor around the bench, in the simulator, for each bench run or for the
