@@ -134,6 +134,35 @@ sim-monitor-case:
 	  echo "sim: the monitor passed a wrong plan, see $(BUILD)/sim/monitor-case.log"; exit 1; \
 	fi
 
+# Counter saturation
+# The run takes 9.1 ms of simulation, so it stands apart from the sign-off runs.
+SATURATION_RUN = +test=saturation +limit_ns=20000000 $(BENCH_PERIOD)
+WRAPPING_DIR = $(BUILD)/sim/wrapping
+
+.PHONY: sim-saturation sim-saturation-wrapping sim-saturation-case
+
+sim-saturation:
+	$(call simulator_run_recipe,$(BENCH_FILES),$(SATURATION_RUN),$(BUILD)/sim/saturation.log)
+
+# Bad input: port counters that wrap at 0xFFFF
+sim-saturation-wrapping:
+	rm -rf $(WRAPPING_DIR)
+	mkdir -p $(WRAPPING_DIR)
+	sed 's/sum\[16\] ? 16.hFFFF : sum\[15:0\]/sum[15:0]/' rtl/port_counters.sv > $(WRAPPING_DIR)/port_counters.sv
+	! cmp -s rtl/port_counters.sv $(WRAPPING_DIR)/port_counters.sv
+	$(call simulator_run_recipe,$(subst rtl/port_counters.sv,$(WRAPPING_DIR)/port_counters.sv,$(BENCH_FILES)),\
+	  $(SATURATION_RUN),$(WRAPPING_DIR)/saturation.log)
+
+sim-saturation-case:
+	@mkdir -p $(BUILD)/sim
+	@if $(MAKE) --no-print-directory sim-saturation-wrapping > $(BUILD)/sim/saturation-case.log 2>&1; then \
+	  echo "sim: the saturation run passed counters that wrap, see $(BUILD)/sim/saturation-case.log"; exit 1; \
+	elif grep -q 'INVALID_DROPS past 0xFFFF' $(BUILD)/sim/saturation-case.log; then \
+	  echo "sim: the saturation run failed on counters that wrap, as it must"; \
+	else \
+	  echo "sim: the wrapping case failed for another reason, see $(BUILD)/sim/saturation-case.log"; exit 1; \
+	fi
+
 # Reference model
 model-test:
 	$(model_test_recipe)
@@ -170,7 +199,8 @@ check-lock:
 # any sign-off run ends in anything but SIGNOFF PASS or any own check fails.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_LEVELS := beam_port cell_switch
-SIGNOFF_CHECKS := own-checks own-check-cases sim-monitor sim-monitor-case clock-report-flat flat-timing timing-cases equivalence-top \
+SIGNOFF_CHECKS := own-checks own-check-cases sim-monitor sim-monitor-case sim-saturation sim-saturation-case \
+  clock-report-flat flat-timing timing-cases equivalence-top \
   equivalence-case view-timing handoff-timing handoff-gds handoff-cases
 SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
 
@@ -203,8 +233,8 @@ signoff: views
 # Continuous integration
 # Every step runs in a make call of its own and prints its result, and the target fails if
 # any step failed.
-CHECK_STEPS := check-lock lint model-test bench sim-monitor sim-monitor-case early check-global-beam_port \
-  equivalence-beam_port
+CHECK_STEPS := check-lock lint model-test bench sim-monitor sim-monitor-case sim-saturation sim-saturation-case \
+  early check-global-beam_port equivalence-beam_port
 
 check:
 	@failed=0; \

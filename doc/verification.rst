@@ -61,6 +61,14 @@ In the sign-off command's bench check (Verilator, 2 threads, a loaded machine) t
 runs took 17.8 s of wall time, all passing, against 14.5 s for the bench before these
 checks (commit a73308f) in the same command.
 
+Counter saturation has a run of its own, ``test=saturation``, outside the sign-off runs
+because it takes 9.1 ms of simulation (about 18 s in the simulator): 65,551 reserved-type
+cells on every port drive ``INVALID_DROPS`` past 0xFFFF, every port must read 0xFFFF with
+``CELLS_IN`` at 0, and after a clearing write one more cell must read 1.
+``make sim-saturation`` runs it, in continuous integration and in ``make signoff``, and
+``make sim-saturation-case`` runs it on a copy of the RTL whose counters wrap, where it
+must fail (each port then reads 15).
+
 The wrapper bench ``partition_monitor_tb`` instantiates the testbench and checks every
 slot at the partition ports: one queue per output, grants within the sampled residual and
 ``voq_valid``, no output or queue in two consecutive slots, ``egress_xoff``, each
@@ -117,9 +125,15 @@ The gate-level runs first failed because RTL assertions, gated by ``rst_n`` alon
 from an all-ones or random start before any reset had acted.
 Every assertion process is now armed by a flag that only a reset sets, and the
 partition's gate-level runs pass from every start.
-A queue-order failure after a switch reset, seen once on the partition's netlist in a
-bench version that has since changed, could not be reproduced; it is listed as a
-weakness.
+A queue-order failure after a switch reset, seen once on the partition's synthesized
+netlist, came from a testbench version that was never committed.
+That version stalled beam 2 for an egress fill while cells that every port had just sent
+to beam 2 were still in that egress, and the drain order check flagged them (record h1).
+A hunt with random starts then ran the switch resets on the routed netlists of runs bp8
+and cs7 and on the synthesized partition: 80 reset runs at 40 reset phases and 12 register
+runs, each from a start of its own, and none failed (``make hunt``, about 90 minutes).
+``make hunt-short`` runs three of them, and ``make hunt-case`` sees the hunt fail on a
+partition netlist whose round robin is stuck.
 
 One more weakness was found by a probe: from one random start of the RTL (not a check
 that the sign-off command makes), port 2's counters ended far off, because its reset
@@ -169,8 +183,9 @@ What the testbench does not check
 ---------------------------------
 
 * The grant rules slot by slot, rotating start and the crossbar timing are checked only by
-  the wrapper bench, because the sign-off bench cannot refer to the partition ports. Its
-  make targets are not part of continuous integration, and its checks draw no mutant.
+  the wrapper bench (``make sim-monitor``, in continuous integration and in
+  ``make signoff``), because the sign-off bench cannot refer to the partition ports, so its
+  checks draw no mutant.
   The transfer bound has its own check, ``make transfer-bound``.
 * A register write and a signaling cell, or an increment and a clearing write, in exactly
   the same cycle. The ports do not show the cycle in which either reaches the switch, so
@@ -182,7 +197,4 @@ What the testbench does not check
 * FULL_DROPS past 32. Filling an ingress buffer takes a frame of arrivals, so heads expire
   while it fills and the fate of the cells after it can no longer be predicted. The
   ingress run counts 3 such drops.
-* Saturation at 0xFFFF. The *Interface* offers no preload or test hook, and 65,535 events
-  of the fastest counter take at least 1.05 million cycles (9.1 ms of simulation, about
-  45 s in Verilator at the bench's speed), over the bench's time budget.
 * Scan shift, which ``make scan-LEVEL`` covers on the placed netlists.

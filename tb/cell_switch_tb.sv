@@ -2182,8 +2182,11 @@ module cell_switch_tb;
     end
     wait_cycles(400);
     for (int p = 0; p < 4; p++) begin
+      // The restart comes once the damaged entry is read and the departing cell has left,
+      // which depends on the traffic and the modulator's stalls and has no specified bound.
+      // One gate-level start took 8,830 cycles, so the poll allows 20,000.
       reg_write(REG_INJECT, 16'(3 | (p << 2) | (bits[3 - p] << 6)));
-      poll_counter(p, CNT_POINTER_RESTARTS, 1, 8000, "POINTER_RESTARTS");
+      poll_counter(p, CNT_POINTER_RESTARTS, 1, 20000, "POINTER_RESTARTS");
       for (int b = 0; b < 4; b++) begin
         from_before[b] = delivered_by[b][p][0] + delivered_by[b][p][1];
         to_before[b] = delivered_at[b];
@@ -2735,6 +2738,48 @@ module cell_switch_tb;
     check_accounting("mixed", 1'b0);
   endtask
 
+  // Drive INVALID_DROPS of every port past 0xFFFF with reserved-type cells, then check that it
+  // holds 0xFFFF and that a clearing write starts it again. It takes 9.1 ms of simulation, so
+  // it runs apart from the sign-off runs.
+  task automatic test_saturation();
+    send_t item;
+    int value;
+    int target;
+    target = 65535 + 16;
+    note($sformatf("counter saturation, %0d reserved-type cells on every port", target));
+    for (int sent = 0; sent < target; sent += 256) begin
+      for (int index = sent; index < sent + 256 && index < target; index++) begin
+        for (int p = 0; p < 4; p++) begin
+          item = user_cell(p, 4'b0010, 1'b0, 3'd1, 4'd0);
+          item.header = header_encode(1'b0, 4'b0010, 3'd1, TYPE_RESERVED, 16'(index));
+          push(p, item);
+        end
+      end
+      for (int p = 0; p < 4; p++) begin
+        wait_sent(p);
+      end
+      if (sent == 65280) begin
+        read_counter(0, CNT_INVALID_DROPS, value);
+        note($sformatf("port 0 INVALID_DROPS reads 0x%04h after %0d cells", value, sent + 256));
+      end
+    end
+    wait_cycles(40);
+    for (int p = 0; p < 4; p++) begin
+      read_counter(p, CNT_INVALID_DROPS, value);
+      check_equal($sformatf("port %0d INVALID_DROPS past 0xFFFF", p), value, 16'hFFFF);
+      read_counter(p, CNT_CELLS_IN, value);
+      check_equal($sformatf("port %0d CELLS_IN", p), value, 0);
+    end
+    reg_write(counter_address(2, CNT_INVALID_DROPS), 16'h0000);
+    item = user_cell(2, 4'b0010, 1'b0, 3'd1, 4'd0);
+    item.header = header_encode(1'b0, 4'b0010, 3'd1, TYPE_RESERVED, 16'(target));
+    push(2, item);
+    wait_sent(2);
+    wait_cycles(40);
+    read_counter(2, CNT_INVALID_DROPS, value);
+    check_equal("port 2 INVALID_DROPS after a clearing write and one cell", value, 1);
+  endtask
+
   // run control
 
   initial begin
@@ -2795,6 +2840,7 @@ module cell_switch_tb;
       "backpressure": test_backpressure();
       "ingress": test_ingress();
       "mixed": test_mixed();
+      "saturation": test_saturation();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
