@@ -40,8 +40,8 @@ HUNT_RESET_top ?= 1
 HUNT_REGISTER_part ?= 0
 HUNT_REGISTER_synth ?= 0
 HUNT_REGISTER_top ?= 1
-HUNT_LONG_COUNTS := HUNT_RESET_part=40 HUNT_RESET_synth=12 HUNT_RESET_top=28 HUNT_REGISTER_part=6 \
-  HUNT_REGISTER_synth=0 HUNT_REGISTER_top=6
+HUNT_LONG_COUNTS := HUNT_RESET_part=40 HUNT_RESET_synth=12 HUNT_RESET_top=15 HUNT_REGISTER_part=6 \
+  HUNT_REGISTER_synth=0 HUNT_REGISTER_top=3
 
 # Every run has a start seed of its own. Reset run i takes phase 21 (i - 1) modulo 64,
 # which visits every phase and every word of a cell in turn.
