@@ -128,9 +128,10 @@ partition's gate-level runs pass from every start.
 A queue-order failure after a switch reset, seen once on the partition's synthesized
 netlist, came from a testbench version that was never committed.
 That version stalled beam 2 for an egress fill while cells that every port had just sent
-to beam 2 were still in that egress, and the drain order check flagged them (record h1).
+to beam 2 were still in that egress, and the drain order check flagged them.
+The same phase, rebuilt in a copy of the testbench, fails on the RTL as well (record h1).
 A hunt with random starts then ran the switch resets on the routed netlists of runs bp8
-and cs7 and on the synthesized partition: 80 reset runs at 40 reset phases and 12 register
+and cs7 and on the synthesized partition, 67 reset runs at 40 reset phases and 9 register
 runs, each from a start of its own, and none failed (``make hunt``, about 90 minutes).
 ``make hunt-short`` runs three of them, and ``make hunt-case`` sees the hunt fail on a
 partition netlist whose round robin is stuck.

@@ -127,4 +127,6 @@ Record                     Subject
                            whole sign-off runs of both levels
 `r2 <r2.rst>`_             spare cells, the partition's Metal5 straps and its setup margin (bp9a
                            to bp9, cs8)
+`h1 <h1.rst>`_             the hunt for a queue-order failure after a switch reset, on the
+                           routed netlists of bp8 and cs7
 =========================  ===================================================================
