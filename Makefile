@@ -200,6 +200,7 @@ check-lock:
 SIGNOFF_THREADS ?= 8
 SIGNOFF_LEVELS := beam_port cell_switch
 SIGNOFF_CHECKS := own-checks own-check-cases sim-monitor sim-monitor-case sim-saturation sim-saturation-case \
+  hunt-short hunt-case \
   clock-report-flat flat-timing timing-cases equivalence-top \
   equivalence-case view-timing handoff-timing handoff-gds handoff-cases
 SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
