@@ -197,7 +197,9 @@ check-lock:
 # the top's, whose levels check reads it. The project's own checks then run on the routed
 # databases and on the reports of these runs. Every step runs, and the target fails if
 # any sign-off run ends in anything but SIGNOFF PASS or any own check fails.
+# A release run adds --release, with the sign-off command's release bars and nothing open.
 SIGNOFF_THREADS ?= 8
+SIGNOFF_RUN_FLAGS ?=
 SIGNOFF_LEVELS := beam_port cell_switch
 SIGNOFF_CHECKS := own-checks own-check-cases sim-monitor sim-monitor-case sim-saturation sim-saturation-case \
   hunt-short hunt-case \
@@ -211,7 +213,8 @@ signoff: views
 	@rm -f $(SIGNOFF_SUMMARY)
 	@for level in $(SIGNOFF_LEVELS); do \
 	  echo "signoff: whole run of $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_THREADS) 2>&1 | tee $(BUILD)/signoff/$$level.log || true; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RUN_FLAGS) 2>&1 \
+	    | tee $(BUILD)/signoff/$$level.log || true; \
 	  verdict=$$(grep '^SIGNOFF ' $(BUILD)/signoff/$$level.log | tail -n 1); \
 	  echo "$$level: $${verdict:-no verdict}" >> $(SIGNOFF_SUMMARY); \
 	done
