@@ -136,6 +136,15 @@ runs, each from a start of its own, and none failed (``make hunt``, about 90 min
 ``make hunt-short`` runs three of them, and ``make hunt-case`` sees the hunt fail on a
 partition netlist whose round robin is stuck.
 
+On the layouts of runs bp9 and cs8 the partition's gate-level run of ``test=pointer``
+failed from its third random start, on the synthesized and on the final netlist alike:
+port 3 counted its restart 8,830 cycles after the double error was injected, and the
+bench had polled for 8,000.
+The restart comes once the damaged entry is read and the departing cell has left, which
+depends on the traffic and on the modulator's stalls, and the *Specification* sets no
+bound on it, so the poll now allows 20,000 cycles.
+The RTL run and the other starts passed the same poll.
+
 One more weakness was found by a probe: from one random start of the RTL (not a check
 that the sign-off command makes), port 2's counters ended far off, because its reset
 had powered up low and never fell, and the counters' clock gate stayed closed while the
