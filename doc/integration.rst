@@ -4,20 +4,20 @@ Integration notes
 Gaur-PSW is delivered as one hard block, ``cell_switch``, that contains four placed
 copies of the hardened partition ``beam_port`` around a spine with the crossbar, the
 planner, the allocator and the register port.
-You place it as a macro of 3,259.20 x 2,222.64 um (runs cs6 and cs7), feed its clocks and resets from the
+You place it as a macro of 3,259.20 x 2,222.64 um, feed its clocks and resets from the
 southwest corner and connect the modem buses on its north and south edges.
 The design itself is described in the *Specification*, and the ports and registers
 in the *Interface*.
 
-The figures on this page come from record r1 of the runs folder, the ``make signoff``
-run that signed off run bp8 of the partition and run cs7 of the top, unless a table
-names another source.
+The figures on this page come from record r3 of the runs folder, the ``make signoff``
+run of release 1.0, which rebuilt run bp9 of the partition and run cs8 of the top from a
+clean checkout, unless a table names another source.
 
 Views
 -----
 
 Both levels are signed off: one ``make signoff`` run from a clean checkout ended in
-SIGNOFF PASS at both levels, with the project's own checks passing (record r1 of the
+SIGNOFF PASS at both levels, with the project's own checks passing (record r3 of the
 runs folder).
 
 ``make views`` builds both levels to GDS and collects the hand-off views in
@@ -77,9 +77,9 @@ The corners differ in their Liberty alone.
 Note that sign-off takes the slow corner's wires at 1.12 times the extracted capacitance,
 which the hand-off SPEF does not include.
 
-At zero clock slew the partition's views give a clock latency of 0.878 to 1.057 ns at the
-slow corner, 0.562 to 0.677 ns at the typical corner and 0.372 to 0.458 ns at the fast
-corner, for the rising edge (views of record r1's build).
+At zero clock slew the partition's views give a clock latency of 0.797 to 1.036 ns at the
+slow corner, 0.512 to 0.670 ns at the typical corner and 0.347 to 0.467 ns at the fast
+corner, for the rising edge.
 
 ``make signoff`` reads the hand-off back with the checks below.
 Each check must also reject a bad input, which the case target runs.
@@ -100,12 +100,14 @@ Check               Passes when                                         Bad inpu
                     references has a layout                             ``handoff-gds-emptied``
 ==================  ==================================================  ===========================
 
-On record r1's build the partition's views agreed with its own timing within 1.6 ps at
-every corner, and the read-back gave the flow's +1.153 ns of setup and +0.103 ns of hold.
+The partition's views agree with its own timing within 2.0 ps at every corner, and the
+read-back gives the flow's +1.249 ns of setup and +0.079 ns of hold.
 The top's GDS holds the partitions' pointer SRAM as ``RM_IHPSG13_1P_256x16_c2_bm_bist$1``,
 a copy with the outline of the SRAM that the top places itself.
 The GDS merge renames a cell that two of its inputs define, so a tool that looks for the
 SRAM by its name finds only the two placed at the top.
+The kit's SRAM layouts also define some shared subcells of the same name differently,
+so those keep the new names too, and the copies cannot be folded into one.
 
 Pins
 ----
@@ -114,15 +116,15 @@ Every signal pin is a shape 0.20 um wide on the die edge that reaches 0.72 um in
 block.
 The block's abstract obstructs Metal1 to TopMetal2 over the whole outline, so none of
 your wires may cross it, and you reach every pin from outside.
-Positions are those of the abstract of record r1, measured from the lower left corner.
+Positions are those of the abstract of record r3, measured from the lower left corner.
 
 ==================  ======================================  ==============  ===============================
 Group               Pins                                    Edge, layer     Position (um)
 ==================  ======================================  ==============  ===============================
-beam 0 modulator    ``mod0_*`` (35)                         north, Metal4   x 203.90 to 383.62
-beam 0 demodulator  ``dmd0_*`` (35)                         north, Metal4   x 1,154.30 to 1,248.58
-beam 1 modulator    ``mod1_*`` (35)                         north, Metal4   x 1,808.06 to 1,987.78
-beam 1 demodulator  ``dmd1_*`` (35)                         north, Metal4   x 2,758.46 to 2,852.74
+beam 0 modulator    ``mod0_*`` (35)                         north, Metal4   x 201.02 to 405.70
+beam 0 demodulator  ``dmd0_*`` (35)                         north, Metal4   x 1,170.62 to 1,249.54
+beam 1 modulator    ``mod1_*`` (35)                         north, Metal4   x 1,805.18 to 2,009.86
+beam 1 demodulator  ``dmd1_*`` (35)                         north, Metal4   x 2,774.78 to 2,853.70
 beam 2              ``mod2_*``, ``dmd2_*``                  south, Metal4   as beam 0
 beam 3              ``mod3_*``, ``dmd3_*``                  south, Metal4   as beam 1
 clocks              ``clk``, ``ctl_clk``                    west, Metal3    y 399.4 and 398.6
@@ -162,24 +164,26 @@ Insertion is counted from the block's clock pin.
 =================================================  ==============  ==============  =======
 Figure                                             Slow corner     Fast corner     Limit
 =================================================  ==============  ==============  =======
-``clk`` insertion, pin to the latest sink          1.967 ns        0.877 ns        5.1 ns
-``clk`` earliest sink                              1.639 ns        0.739 ns
-``clk`` mean arrival at the registers              1.749 ns        0.804 ns
-``clk`` skew over the domain                       0.328 ns        0.138 ns        0.7 ns
-``clk`` window in each partition                   0.155 ns        0.067 ns        0.3 ns
-``clk`` arrival at the four partition clock pins   0.714 to        0.343 to
-                                                   0.765 ns        0.394 ns
-partition latency, run bp8                         1.140 ns        0.478 ns
-window for your registers on ``clk``               1.267 to        0.177 to
-                                                   2.339 ns        1.439 ns
-``ctl_clk`` insertion                              0.431 ns        0.188 ns        5.1 ns
-``ctl_clk`` skew                                   0.003 ns        0.001 ns        0.7 ns
+``clk`` insertion, pin to the latest sink          2.227 ns        0.939 ns        5.1 ns
+``clk`` earliest sink                              1.750 ns        0.763 ns
+``clk`` mean arrival at the registers              1.929 ns        0.851 ns
+``clk`` skew over the domain                       0.477 ns        0.176 ns        0.7 ns
+``clk`` window in each partition                   0.214 ns        0.106 ns        0.3 ns
+``clk`` arrival at the four partition clock pins   0.902 to        0.396 to
+                                                   0.940 ns        0.413 ns
+partition latency, run bp9                         1.181 ns        0.495 ns
+window for your registers on ``clk``               1.527 to        0.239 to
+                                                   2.450 ns        1.463 ns
+``ctl_clk`` insertion                              0.333 ns        0.153 ns        5.1 ns
+``ctl_clk`` skew                                   0.012 ns        0.006 ns        0.7 ns
 =================================================  ==============  ==============  =======
 
-The figures come from the clock report of record r1, which times both levels flat on
+The figures come from the clock report of record r3, which times both levels flat on
 their extracted wires, except the partition latency.
 That is the mean arrival at the partition's registers from its clock pin, in the
-partition's own sign-off of run bp8 with the pin driven by ``sg13g2_buf_4``.
+partition's own sign-off of run bp9 with the pin driven by ``sg13g2_buf_4``.
+The spine's registers see the clock about 0.25 ns after the partitions' at the slow
+corner, which takes most of the skew.
 Sinks are every flop and SRAM clock pin of the domain, 10,881 for ``clk`` and 47 for
 ``ctl_clk``.
 
@@ -233,14 +237,17 @@ Partition budgets
 ~~~~~~~~~~~~~~~~~
 
 You need the partition's views only if you time or verify below the top.
-The partition's abstract is 1,564.32 x 929.88 um (run bp8).
+The partition's abstract is 1,564.32 x 929.88 um (run bp9).
 It has its 70 modem pins on the outer edge and its other 251 pins on the spine edge,
 all on Metal4, obstructs Metal1 to TopMetal1, and has its supply pins on TopMetal1.
 The partition is signed off alone against one constraint set, and
 ``beam_port_budgets.csv`` among the hand-off views lists it port by port.
 Times are in ns from the mean clock arrival at the partition's registers.
-In the ``shift`` mode every port keeps its ``func`` delay, against the 40 ns shift
+In the ``shift`` mode every port keeps its ``func`` delays, against the 40 ns shift
 cycle.
+The spine ports' inputs change no earlier than 0.2 ns after that arrival and their
+outputs take at least 0.2 ns to the top's registers, so the top, not the partition,
+carries the hold padding on those paths.
 
 .. list-table::
    :header-rows: 1
@@ -260,8 +267,8 @@ cycle.
      - the chip, plus 0.5 ns for the top's port buffers and wires
    * - ``xbar_rx_``, ``grant_``, ``slot_sync``, ``cfg_``, ``csr_addr``, ``csr_we``,
        ``scan_in`` (in)
-     - 7.68
-     - 1.0
+     - 7.48
+     - 1.2
      - the top
    * - ``xbar_tx_``, ``voq_``, ``egress_xoff``, ``bod_``, ``csr_rdata``, ``scan_out``
        (out)
@@ -275,8 +282,8 @@ cycle.
 
 The crossbar, planner, status, configuration and counter ports are registered at both
 ends.
-The 6.48 ns that they leave between two partitions holds the top's longest crossbar path
-of 4.5 ns, the skew, the uncertainty and the OCV, as the *Specification* derives in
+The 6.28 ns that they leave between two partitions holds the top's longest crossbar path
+of 4.3 ns, the skew, the uncertainty and the OCV, as the *Specification* derives in
 section "Crossbar margin".
 
 One set of budgets holds for the north partitions (R0) and the south ones (MX).
@@ -285,7 +292,7 @@ clock, so they do not depend on where a partition sits.
 The south pair is mirrored about the x axis rather than rotated, so every pin keeps its
 x position and its edge, and the spine edge faces the spine in both orientations.
 The same abstract and Liberty therefore serve all four copies.
-The top's 4.5 ns covers its longest crossbar path, from port 1 to port 2 across the
+The top's 4.3 ns covers its longest crossbar path, from port 1 to port 2 across the
 diagonal, in either direction, and the top balances the four partition clock pins
 against each other (see Clocks).
 Flat timing bears this out, since the worst crossbar paths from north to south and from
@@ -294,22 +301,25 @@ south to north in the table below are nearly equal.
 ==========================================  =============  ===========  =================
 Paths                                       Setup, slow    Hold, fast   Source
 ==========================================  =============  ===========  =================
-crossbar, north to north (ports 0 and 1)    +3.760 ns      +0.514 ns    flat timing, r1
-crossbar, north to south                    +3.399 ns      +0.544 ns    flat timing, r1
-crossbar, south to north                    +3.487 ns      +0.591 ns    flat timing, r1
-crossbar, south to south (ports 2 and 3)    +3.693 ns      +0.560 ns    flat timing, r1
-partition outputs into the spine            +2.702 ns      +0.168 ns    flat timing, r1
-spine into partition inputs                 +2.436 ns      +0.247 ns    flat timing, r1
-both levels flat, worst path                +0.472 ns      +0.070 ns    flat timing, r1
-``beam_port`` alone, on its budgets         +0.008 ns      +0.051 ns    sign-off, bp8
-``cell_switch`` alone                       +1.030 ns      +0.114 ns    sign-off, cs7
+crossbar, north to north (ports 0 and 1)    +3.303 ns      +1.310 ns    flat timing, r3
+crossbar, north to south                    +3.215 ns      +1.323 ns    flat timing, r3
+crossbar, south to north                    +3.085 ns      +1.382 ns    flat timing, r3
+crossbar, south to south (ports 2 and 3)    +3.612 ns      +1.305 ns    flat timing, r3
+partition outputs into the spine            +2.589 ns      +0.175 ns    flat timing, r3
+spine into partition inputs                 +1.901 ns      +0.217 ns    flat timing, r3
+inside a partition                          +0.608 ns      +0.085 ns    flat timing, r3
+both levels flat, worst path                +0.608 ns      +0.022 ns    flat timing, r3
+``beam_port`` alone, on its budgets         +0.233 ns      +0.096 ns    sign-off, bp9
+``cell_switch`` alone                       +1.248 ns      +0.106 ns    sign-off, cs8
 ==========================================  =============  ===========  =================
 
 Flat timing across both levels on extracted wires is the reference for sign-off.
 The top's own sign-off times the partitions by their Liberty, which leaves out the paths
 inside a partition, so its figure is an estimate.
-The partition's port registers sit within 0.091 ns of the mean clock arrival that the
-budgets count from, against 0.5 ns allowed (sign-off of run bp8).
+The partition's port registers sit within 0.108 ns of the mean clock arrival that the
+budgets count from, against 0.5 ns allowed (sign-off of run bp9).
+The worst flat hold path, +0.022 ns at the fast corner, runs from the top's
+``scan_in[16]`` port to the first flop of chain 16 on its budget of 0 ns outside.
 
 Power
 -----
@@ -320,8 +330,9 @@ The SRAM array supply (``VDDARRAY``) is joined to ``VDD`` inside the block.
 =================  ===========================================================
 Level              Grid and supply pins
 =================  ===========================================================
-``beam_port``      Metal1 rails, upright TopMetal1 straps, and Metal5 straps
-                   over each SRAM. The supply pins are the TopMetal1 straps.
+``beam_port``      Metal1 rails, upright TopMetal1 straps, level Metal5 straps
+                   over the standard cells, and Metal5 straps over each SRAM.
+                   The supply pins are the TopMetal1 straps.
 ``cell_switch``    Metal1 rails, upright TopMetal1 and level TopMetal2 straps,
                    and Metal5 straps over both plan SRAMs joined to
                    TopMetal1. The supply pins are the TopMetal2 straps.
@@ -342,19 +353,19 @@ Because the drops of the two levels add, each level is given 1.5%, and each leve
 drop is computed with ideal supplies at its own supply pins.
 
 ======================================  =====================  ======================
-Figure                                  ``beam_port`` (bp8)    ``cell_switch`` (cs7)
+Figure                                  ``beam_port`` (bp9)    ``cell_switch`` (cs8)
 ======================================  =====================  ======================
 share of the 3% limit                   1.5%                   1.5%
-worst static drop, ``VDD``              0.090% (1.08 mV)       0.080% (0.957 mV)
-worst static drop, ``VSS``              0.094% (1.12 mV)       0.076% (0.912 mV)
-sum of the two levels' worst drops      0.173%, IR sum check
-power on the workload, typical corner   20.98 mW               93.54 mW with the
+worst static drop, ``VDD``              0.066% (0.791 mV)      0.074% (0.891 mV)
+worst static drop, ``VSS``              0.056% (0.677 mV)      0.071% (0.854 mV)
+sum of the two levels' worst drops      0.140%, IR sum check
+power on the workload, typical corner   20.93 mW               93.09 mW with the
                                                                partitions
-average current at 1.2 V                17.5 mA                78 mA with the
+average current at 1.2 V                17.4 mA                77.6 mA with the
                                                                partitions
 ======================================  =====================  ======================
 
-The figures are those of the sign-off runs of record r1, and the sum is that of the
+The figures are those of the sign-off runs of record r3, and the sum is that of the
 project's IR sum check in the same record.
 The drop in your grid up to the top's TopMetal2 straps is not part of these figures, and
 you must budget it on the chip side.
@@ -442,7 +453,7 @@ Chains         ``scan_in``, ``scan_out``  Clock        Flops                   L
 
 Port p uses ``scan_in[4p+3:4p]`` and ``scan_out[4p+3:4p]``, which pass through the top
 to the partition's own ``scan_in[3:0]`` and ``scan_out[3:0]``.
-The lengths are those of the scan check of record r1, which shifted a pattern through
+The lengths are those of the scan check of record r3, which shifted a pattern through
 every chain of the final netlists of both levels, 1,280 shifts with ``scan_en`` and
 ``test_mode`` high, and found each pattern out after exactly the chain's length.
 The chains shift in parallel, so a full load of the 10,910 scan flops takes 588 shifts,
@@ -467,8 +478,8 @@ must do the following:
    wholly inside the block, and only fill inside it can bring them into range.
 3. Run the kit's density rules on the filled chip.
 4. Extract the block again with the fill in place and repeat the flat timing. Fill adds
-   capacitance that the delivered SPEF does not hold, and the partition's setup slack is
-   +0.008 ns (run bp8).
+   capacitance that the delivered SPEF does not hold, and the partition's setup slack on
+   its budgets is +0.233 ns (run bp9).
 
 The block sets no keep-out outside its outline, and its GDS holds no fill-exclusion
 layer.
@@ -484,19 +495,19 @@ placement where the registers gather, so that every register has a cluster withi
 150 um.
 Each cluster holds 11 gates and three tie cells, placed side by side.
 
-=================  =====  ============================================================
-Cell               Count  Use
-=================  =====  ============================================================
-``sg13g2_inv_2``   2      inversion, small buffering
-``sg13g2_nand2_2`` 2      two-input NAND
-``sg13g2_nor2_2``  2      two-input NOR
-``sg13g2_a21oi_2`` 1      AND-OR invert
-``sg13g2_o21ai_1`` 1      OR-AND invert
-``sg13g2_mux2_2``  1      two-input mux
-``sg13g2_xor2_1``  1      XOR
-``sg13g2_buf_4``   1      buffering a longer or heavier net
-``sg13g2_tielo``   3      ties the gates' inputs low, at most eight inputs each
-=================  =====  ============================================================
+====================  =====  ============================================================
+Cell                  Count  Use
+====================  =====  ============================================================
+``sg13g2_inv_2``      2      inversion, small buffering
+``sg13g2_nand2_2``    2      two-input NAND
+``sg13g2_nor2_2``     2      two-input NOR
+``sg13g2_a21oi_2``    1      AND-OR invert
+``sg13g2_o21ai_1``    1      OR-AND invert
+``sg13g2_mux2_2``     1      two-input mux
+``sg13g2_xor2_1``     1      XOR
+``sg13g2_buf_4``      1      buffering a longer or heavier net
+``sg13g2_tielo``      3      ties the gates' inputs low, at most eight inputs each
+====================  =====  ============================================================
 
 The clusters hold no flop, because scan is full and a spare flop would have to join a
 chain and a clock leaf.
@@ -527,7 +538,7 @@ The base layers stay as they are, since every spare is already placed and powere
 Known weaknesses and open items
 -------------------------------
 
-Every item below stands as of record r1.
+Every item below stands as of record r3.
 
 .. list-table::
    :header-rows: 1
@@ -536,58 +547,68 @@ Every item below stands as of record r1.
    * - Item
      - State
      - Recorded in
-   * - A reserved queue whose head is a multicast cell can lose its reserved slot when
-       another output of that cell was granted in the slot before.
-     - Open, with no fix. Unicast reservations are served in full, and no bench run has a
-       reserved multicast queue.
+   * - A reserved queue whose head is a multicast cell can lose a reserved slot when
+       another output of that cell was granted in the slot before, because a queue is
+       barred in the slot after its grant.
+     - Allowed by the *Specification*. ``test=reservation`` checks it, and the partition
+       port monitor counts 4 such slots in that run.
      - *Design review*, row 21
-   * - Request tables that fill one slot parity of an output or a source to 124 or 128
-       slots can leave 1 to 12 slots unserved.
-     - Open, with no fix. The *Interface* states the limit, and no bench run fills a
-       parity.
+   * - Request tables that fill one slot parity to 128 slots leave one slot unserved in
+       one flow (59 of 60).
+     - As the *Interface* states. ``test=reservation`` fills a parity to 112 and to 128
+       slots and checks both outcomes.
      - *Design review*, row 22
-   * - A queue-order failure after a switch reset, seen once on the partition's netlist
-       in an earlier version of the bench.
-     - Not reproduced since.
-     - *Verification*, "Results"
-   * - Surviving mutants, each with the reason found. Three of them are not analysed yet.
-     - Open. Each needs a better test.
+   * - A queue-order failure after a switch reset, seen once on the partition's netlist.
+     - Ruled out: it came from a testbench version that was never committed, and 76
+       gate-level runs from random starts and reset phases passed.
+     - record h1
+   * - Surviving mutants: 6 of the partition's draw and 7 of the top's.
+     - Two are seen by the partition port monitor, eight have a reason that no test at the
+       ports can see them, and three are open.
      - *Verification*, "Surviving mutants"
-   * - Behaviour that the testbench does not check: which cell is dropped, what is seen
-       only at partition ports, events that meet in one cycle, and counters past 32 and
-       their saturation.
-     - Not checked by the testbench. The transfer bound and scan shift have checks of
-       their own.
+   * - Behaviour that the testbench does not check: the exact cycle in which two requests
+       meet, an injection against a write of the same register, ``POINTER_RESTARTS`` and
+       ``FULL_DROPS`` past 32. The grant rules are checked by the partition port monitor
+       outside the sign-off bench, so they draw no mutant.
+     - Not checked, each with its reason.
      - *Verification*, "What the testbench does not check"
-   * - Uncovered code: the swap-miss count and its clearing, the counter saturation and a
-       few egress and idle branches.
+   * - Uncovered code: the plan store's swap-miss count and its clearing and a few egress
+       and idle branches.
      - Uncovered, with both levels above the 90% bar.
      - *Verification*, "Results"
-   * - The partition's setup slack is thin. The worst path is an SRAM read into its pin
-       register.
-     - Passes at +0.008 ns.
-     - record r1
+   * - The restart after a double pointer error has no specified bound; one gate-level
+       start took 8,830 cycles.
+     - The bench waits up to 20,000 cycles.
+     - *Verification*, "Results"
+   * - The worst flat hold path, from the top's ``scan_in[16]`` to the first flop of chain
+       16, keeps +0.022 ns at the fast corner on its budget of 0 ns outside.
+     - Passes.
+     - record r3
    * - Metal and active fill, and the kit's density rules.
      - Not done and not checked.
-     - record r1
+     - "Fill and density" above
    * - Timing with fill in place.
      - Not checked.
      - "Fill and density" above
+   * - The top's GDS holds renamed second copies of the pointer SRAM and of shared SRAM
+       subcells (``NAME$1``).
+     - The copies have their masters' outlines; their shapes are not compared.
+     - "Hand-off views" above
    * - The top's DRC and LVS take the partitions as black boxes, on the strength of the
        partition's passing run on the same GDS. The kit's SRAMs are black boxes at both
        levels.
      - Not checked inside the black boxes.
-     - record r1
+     - record r3
    * - IR drop is static, with ideal supplies at each level's pins.
      - Dynamic drop not analysed.
-     - sign-off runs of record r1
+     - sign-off runs of record r3
    * - Power is at the typical corner, from a simulation without cell delays.
      - An estimate without glitch power.
-     - sign-off runs of record r1
+     - sign-off runs of record r3
    * - The crossing check is structural. Pulse widths and the stability of held data are
        left to the testbench, and the shift mode is not searched.
      - Left to the bench runs.
-     - sign-off runs of record r1
+     - sign-off runs of record r3
    * - No capture mode is constrained, and no test patterns have been generated.
      - Fault coverage not known.
      - "Modes and scan" above

@@ -7,8 +7,10 @@ Release 1.0
 Release 1.0 delivers the Gaur-PSW four-beam cell switch in IHP SG13G2 at 115.2 MHz as
 one hard block, ``cell_switch``, with four placed copies of the hardened partition
 ``beam_port``.
-Both levels were built from a clean checkout and signed off in record r1, and the
-figures below are that record's until the release record replaces them.
+It is commit 50aa468.
+A release run of ``make signoff`` on a fresh clone of that commit with an empty build
+folder signed off both levels, with SIGNOFF PASS and nothing open at each and every own
+check passing, in 39 minutes (record r3), and the figures below are that record's.
 
 Contents
 ~~~~~~~~
@@ -17,11 +19,12 @@ Contents
 Part            Contents
 ==============  ===================================================================
 RTL             SystemVerilog of both levels, frozen at commit f1856f6, with the
-                top-level testbench and the reference model
+                top-level testbench, the partition port monitor and the reference
+                model
 constraints     SDC of both levels for the ``func`` and ``shift`` modes
-flow            synthesis, scan, floorplan, power grid, placement, clock tree,
-                routing and repair scripts, with make targets that rebuild both
-                levels from a clean checkout
+flow            synthesis, scan, floorplan, power grid, placement, spare cells,
+                clock tree, routing, repair and view scripts, with make targets that
+                rebuild both levels from a clean checkout
 sign-off        configurations and locked limits of both levels, and the project's
                 own checks with their bad inputs
 hand-off views  the files listed below, built by ``make views``
@@ -29,57 +32,75 @@ documents       specification, interface, integration notes, design review,
                 verification and the run records
 ==============  ===================================================================
 
+Changes since record r1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* Spare-gate clusters in each partition (28) and along the spine (19), so that every
+  register has one within 150 um, for metal-only changes.
+* Level Metal5 straps over the partition's standard cells, so that its grid stands on
+  Metal5 and TopMetal1.
+* The partition's spine inputs get 1.2 ns, and the hold padding on spine ports moves to
+  the top, which took the partition's setup slack from +0.008 to +0.233 ns.
+* The outline of the RTL freeze is a goal in the locked limits of both levels.
+* The top is proved equal to its RTL, the partition's views are compared with its own
+  timing, and the hand-off is read back, each with a bad input that must fail.
+* The testbench checks rows 21 and 22 of the *Design review*, requests that meet,
+  which cells congestion drops, counters past 32 and their saturation, and the grant
+  rules at the partition ports in a wrapper bench.
+
 Hand-off views
 ~~~~~~~~~~~~~~
 
 ``make views`` writes the views of each level to ``build/handoff/LEVEL/``, with a
-``SHA256SUMS`` list of every file.
-They are described in the *Integration notes*.
+``SHA256SUMS`` list and a ``MANIFEST.csv`` that gives each file's level, corner or mode,
+purpose and SHA-256.
+They are described in the *Integration notes*, and the manifest of record r3 is
+``runs/r3_manifest.csv``.
 
 =================  ===========================================================
 Level              Views
 =================  ===========================================================
 ``cell_switch``    GDS with the four partitions and all 18 SRAMs, LEF,
                    Liberty (slow, typical, fast), netlist, SPEF, SDC
-                   (``func``, ``shift``)
+                   (``func``, ``shift``), flat clock report
 ``beam_port``      GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF,
-                   SDC (``func``, ``shift``), port budgets
+                   SDC (``func``, ``shift``), port budgets, clock latency
 =================  ===========================================================
 
 Figures
 ~~~~~~~
 
-All figures are from record r1, with runs bp8 (``beam_port``) and cs7
+All figures are from record r3, with runs bp9 (``beam_port``) and cs8
 (``cell_switch``).
-The limits are the specification's, except the coverage bar, which is the sign-off
-command's.
+The limits are the specification's, except the coverage and mutant bars, which are the
+sign-off command's.
 
 ==========================================  ================  ==================================
-Figure                                      Limit             Record r1
+Figure                                      Limit             Record r3
 ==========================================  ================  ==================================
-setup slack, slow corner, 5% OCV            at least 0        +0.008 ns partition, +1.030 ns top
-hold slack, slow and fast corners           at least 0        +0.051 ns partition, +0.114 ns top
-flat timing across both levels              at least 0        setup +0.472 ns, hold +0.070 ns
-clock insertion through both levels         at most 5.1 ns    1.967 ns
-clock skew over the domain                  at most 0.7 ns    0.328 ns
-static IR drop, both levels                 3% per rail       0.094% + 0.080% = 0.173%
+setup slack, slow corner, 5% OCV            at least 0        +0.233 ns partition, +1.248 ns top
+hold slack, slow and fast corners           at least 0        +0.096 ns partition, +0.106 ns top
+flat timing across both levels              at least 0        setup +0.608 ns, hold +0.022 ns
+clock insertion through both levels         at most 5.1 ns    2.227 ns
+clock skew over the domain                  at most 0.7 ns    0.477 ns
+static IR drop, both levels                 3% per rail       0.066% + 0.074% = 0.140%
 sustained throughput, worst port            16 cycles a cell  16.00 cycles
 ingress read to egress write                at most 7 cycles  5 cycles
 outline                                     about 1.5:1       3,259.20 x 2,222.64 um, 1.47:1
 channels between partitions                 at most 40 um     39.84 um
 partition utilization                       52%               51.7%
-hold buffers, share of cell area            under 10%         3.02% partition, 1.41% top
+hold buffers, share of cell area            under 10%         2.38% partition, 2.76% top
 coverage, lines and branches                at least 90%      100% and 97.0% partition, 99.6%
                                                               and 96.7% top
-mutants caught                                                90% partition, 93% to 97% top
-placed cells                                                  14,772 partition, 12,868 top
-power on the workload, typical corner                         20.98 mW partition, 93.54 mW in
+mutants caught                              85%, 70% control  90% and 85% partition, 93% and
+                                                              75% top
+placed cells                                about 74,000      70,349 (14,342 a partition,
+                                                              12,981 top), spare cells apart
+spare cells                                                   392 a partition, 266 top
+power on the workload, typical corner                         20.93 mW partition, 93.09 mW in
                                                               all
 routing, DRC, LVS, antennas                 no violation      none at either level
 ==========================================  ================  ==================================
-
-The top's mutant score differs between the two whole runs of record r1, because each run
-draws its own mutants.
 
 Open items
 ~~~~~~~~~~
@@ -87,13 +108,11 @@ Open items
 * No metal or active fill is delivered, so the kit's density rules have not been run.
   The chip's assembly fills the die, the block included, and times the block again
   with the fill in place.
-* The partition's setup slack is +0.008 ns, on an SRAM read into its pin register.
-* Rows 21 and 22 of the *Design review* are open: a reserved multicast queue can lose
-  a reserved slot, and request tables that fill one slot parity can leave a few slots
-  unserved.
-* Surviving mutants remain, three of them not analysed yet, and a queue-order failure
-  seen once in an earlier bench version has not been reproduced.
-* The layout of record r1 holds no spare cells.
+* Three surviving mutants have no test yet, and the grant rules are checked only by the
+  partition port monitor, whose checks draw no mutant.
+* The worst flat hold path, from the top's ``scan_in[16]``, keeps +0.022 ns.
+* The top's GDS holds renamed second copies of the pointer SRAM and of shared SRAM
+  subcells.
 
 The *Integration notes*, section "Known weaknesses and open items", list every open item
 with its state.

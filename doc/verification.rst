@@ -89,8 +89,8 @@ cycle 0 alone.
 Results
 -------
 
-Figures from the sign-off command on the frozen RTL (commit f1856f6), from the whole runs
-of runs bp8 and cs7 (record r1):
+Figures from the sign-off command on the frozen RTL, from the whole runs of record r3
+(release 1.0, runs bp9 and cs8):
 
 =========================  ==============================  ==============================
 Check                      ``cell_switch``                 ``beam_port``
@@ -99,7 +99,7 @@ bench                      9 of 9 runs pass                9 of 9 runs pass
 coverage, lines            99.6% (1,693 of 1,699)          100% (1,041 of 1,041)
 coverage, branches         96.7% (652 of 674)              97.0% (394 of 406)
 mutants, all               28 of 30 caught (93%)           27 of 30 caught (90%)
-mutants, control           15 of 20 caught (75%)           16 of 20 caught (80%)
+mutants, control           15 of 20 caught (75%)           17 of 20 caught (85%)
 gatesim                    18 of 18 items pass             18 of 18 items pass
 =========================  ==============================  ==============================
 
@@ -157,37 +157,49 @@ Surviving mutants
 -----------------
 
 A surviving mutant gets a better test.
-These survived every test written so far, with the reason found:
+The whole runs of record r3 drew 30 and 20 mutants at each level, and these survived
+every bench run.
+Each has the test that sees it, the reason that no test at the top's ports can, or, where
+neither is found yet, the word open.
 
-=======================================  =========================================================
-Mutant                                   Reason
-=======================================  =========================================================
-egress free-list count, decrement        not shown by filling every egress from its free list
-condition stuck at 1                     before and after restarts; the proof did not decide it
-egress spare index bit 4 stuck at 0      the spare path is taken only when a spare is added in
-                                         the cycle a cell arrives, which the fixed crossbar
-                                         timing never does
-restart wait counting cycles, not slots  not shown by restarts under full-rate traffic; may need
-                                         a full ingress after more than 128 cells
-port slot counter bit 0                  feeds only a head's time stamp and an equality test
-egress push kept across a reset          the extra free-list entry is reached only with all 64
-                                         cells in use, which xoff prevents
-queue 7 residual not updated             queue 7 holds only cells whose lowest beam is 3, so every
-                                         grant empties the residual
-SRAM pin register loaded every cycle     the SRAM output holds its value between reads
-egress link shortcut stuck at 0          the link write precedes the next-head read in the same
-                                         slot, so only a narrow timing case could show it
-transmit step condition inverted         not analysed yet
-injection bit position                   any position gives the same single or double error
-transmit valid stuck at 1                the crossbar opens only in granted cycles, when valid is
-                                         high anyway
-counter clock-gate enable stuck at 1     changes power only
-egress depth restart value, bit 4        drawn in the partition's run on bp8; not analysed yet
-inverted
-egress link pending register loaded      drawn in the partition's run on bp8; not analysed yet
-on every cycle (``link_event`` stuck
-at 1)
-=======================================  =========================================================
+=========================================  ==========================================================
+Mutant (run, number)                       Answer
+=========================================  ==========================================================
+egress link shortcut stuck at 0            open: needs a cell to finish draining in the slot in
+(``pop_linked``, partition 3)              which the next cell of its queue arrives, which no run
+                                           times exactly
+transmit step condition inverted           seen by the partition port monitor (``make sim-monitor``):
+(``send_active``, partition 10)            ``xbar_tx_valid`` stays high between grants, which the
+                                           crossbar ignores, so the top's ports cannot show it
+injection position not loaded              the code corrects or detects an error at any position,
+(``inject_position``, partition 29)        so only the position of the flipped bit changes
+egress depth after a restart, bit 4        the 16 extra free-list entries are reached only with all
+(``egress_depth``, partition 92)           64 egress cells in use, which xoff prevents
+transmit valid stuck at 1                  seen by the partition port monitor, as the step condition
+(``pin_valid``, partition 96)              above
+egress link pending register loaded        the register holds the arriving cell, which changes only
+every cycle (``link_event``, partition     when the next cell starts to arrive, after the pending
+99)                                        link has been written, so it is loaded with the same
+                                           value (reasoned, not proved)
+egress free-list depth, decrement          open: not shown by filling every egress from its free
+condition stuck at 1 (top 26)              list before and after restarts
+egress spare index bit 4 stuck at 0        the spare path is taken only when a spare is added in
+(top 30)                                   the cycle a cell arrives, which the fixed crossbar timing
+                                           never does
+restart wait counting cycles, not slots    open: shown by a run that drains a backlog into a
+(``boundaries``, top 90)                   restart, which is not part of release 1.0
+port slot counter bit 0 inverted           the bit is inverted alike in a head's time stamp and in
+(top 97)                                   the count it is compared with, so every age is the same
+egress push kept across a reset            the extra free-list entry is reached only with all 64
+(``free_pending``, top 98)                 cells in use, which xoff prevents
+queue 7 residual not updated (top 108)     queue 7 holds only cells whose lowest beam is 3, so every
+                                           grant empties the residual
+SRAM pin register loaded every cycle       the SRAM output holds its value between reads
+(``read_arriving``, top 111)
+=========================================  ==========================================================
+
+The counter clock-gate enable stuck at 1, which changes power only, survived in record r1
+and is not among the survivors of record r3.
 
 What the testbench does not check
 ---------------------------------

@@ -66,8 +66,8 @@ bp9a  2026-12-21  014a171  beam_port    GDS             +0.059    0.000     +0.0
 bp9b  2026-12-21  014a171  beam_port    GDS             +0.124    0.000     +0.068     864       0           259,713      51.8
 bp9c  2026-12-21  014a171  beam_port    global route    +0.133    0.000     +0.073     4         not routed
 bp9d  2026-12-21  014a171  beam_port    GDS             -0.026    -0.228    -0.027     4         0
-bp9   2026-12-21  a73308f  beam_port    GDS             +0.177    0.000     +0.085     10        0           262,928      51.7
-cs8   2026-12-21  a73308f  cell_switch  GDS             +1.249    0.000     +0.079     0         0           197,363      84.4
+bp9   2026-12-21  a73308f  beam_port    sign-off run    +0.177    0.000     +0.085     10        0           262,928      51.7
+cs8   2026-12-21  a73308f  cell_switch  sign-off run    +1.249    0.000     +0.079     0         0           197,363      84.4
 ====  ==========  =======  ===========  ==============  ========  ========  =========  ========  ==========  ===========  =========
 
 Runs p2 and t4 used the RTL with four downlink channels and the kit's own LEF views.
@@ -87,7 +87,8 @@ timing is that of the last flow stage, which the sign-off figures of record bp7 
 Runs bp9a to bp9d were made on commit 014a171 with the flow changes that record r2
 describes, before they were committed; bp9 and cs8 are commit a73308f, rebuilt at four
 threads with the same figures.
-Their sign-off runs left out DRC and the functional checks (record r2).
+Record r2 ran their sign-off checks but DRC and the functional ones, and the release run of
+record r3 rebuilt both on commit 50aa468 with the same figures and signed them off whole.
 Runs cs4 to cs4c placed the top on the views of bp6, and cs5 and cs5a on those of bp7,
 cs5a with a spine of 283.50 um.
 Runs from cs6a on used the RTL of commit cce50f4 and the views of bp7, with the flow
@@ -103,7 +104,7 @@ The partition's whole sign-off run failed on bp8a and passed on bp8.
 Run cs7's cell area is the sign-off command's, and cs7a's that of the hold-buffer check.
 
 The pictures in this folder are the layout pictures that ``make place-LEVEL`` writes, and
-for bp8 and cs7 the routed ones that ``make route-LEVEL`` writes, scaled to 700 pixels and
+for bp8, cs7, bp9 and cs8 the routed ones that ``make route-LEVEL`` writes, scaled to 700 pixels and
 32 colours with ``convert -resize 700x -colors 32``.
 
 Records
@@ -127,6 +128,8 @@ Record                     Subject
                            whole sign-off runs of both levels
 `r2 <r2.rst>`_             spare cells, the partition's Metal5 straps and its setup margin (bp9a
                            to bp9, cs8)
+`r3 <r3.rst>`_             release 1.0: the release run of make signoff on a clean clone (bp9,
+                           cs8)
 `h1 <h1.rst>`_             the hunt for a queue-order failure after a switch reset, on the
                            routed netlists of bp8 and cs7
 =========================  ===================================================================

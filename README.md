@@ -11,49 +11,61 @@ controller's clock.
 The design is in IHP SG13G2 at 115.2 MHz (8.68 ns), with 18 SRAMs: four in each
 partition and the two plan SRAMs in the top.
 
-![Routed top level, run cs7](runs/cs7_cell_switch.png)
+![Routed top level, run cs8](runs/cs8_cell_switch.png)
 
-The picture shows the routed top of run cs7: the four partitions in the quadrants, the south pair
+The picture shows the routed top of run cs8: the four partitions in the quadrants, the south pair
 mirrored, and the spine with the top's logic and the two plan SRAMs at its west end.
 
-**Status: signed off at both levels.** One `make signoff` run on a clean clone of commit
-74e12f2 (record r1) built both levels to GDS and their views, and the sign-off command's
-whole runs ended in SIGNOFF PASS on the partition (29 checks) and on the top (31
-checks); the project's own checks, flat timing across both levels and the clock report
-passed in the same run.
+**Status: release 1.0, signed off at both levels.** One release run of `make signoff` on
+a clean clone of commit 50aa468 (record r3) built both levels to GDS and their hand-off views,
+and the sign-off command's whole runs ended in SIGNOFF PASS on the partition (30
+checks) and on the top (31 checks); flat timing across both levels, the clock
+report, the hand-off read-back and every other own check passed in the same run.
 The pending list is empty.
-Not checked: the kit's density rules, since neither level has metal fill, which is left
-to the chip's assembly (see the *Integration notes*, section "Not delivered").
+Not done: metal and active fill and the kit's density rules, which are left to the
+chip's assembly (see the *Integration notes*, section "Fill and density").
+Open items and known weaknesses are listed in the *Integration notes*, section "Known
+weaknesses and open items".
 
 The RTL is frozen at commit f1856f6.
 Each figure below names the run or check that made it; the runs and their records are
-in runs/, and record r1 holds the sign-off runs.
+in runs/, and record r3 holds the release's sign-off run.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at the slow corner, 5% OCV, 0.26 ns uncertainty | slack >= 0 at 8.68 ns | partition +0.008 ns, top +1.030 ns | sign-off of runs bp8, cs7 |
-| Hold at the slow and fast corners | slack >= 0 | partition +0.051 ns, top +0.114 ns | sign-off of runs bp8, cs7 |
-| Flat timing across both levels, extracted | slack >= 0 | setup +0.472 ns, hold +0.070 ns; crossbar port 1 to 2 +3.399 ns, 2 to 1 +4.732 ns | `make flat-timing`, run cs7 |
+| Setup at the slow corner, 5% OCV, 0.26 ns uncertainty | slack >= 0 at 8.68 ns | partition +0.233 ns, top +1.248 ns | sign-off runs of record r3 |
+| Hold at the slow and fast corners | slack >= 0 | partition +0.096 ns, top +0.106 ns | sign-off runs of record r3 |
+| Flat timing across both levels, extracted | slack >= 0 | setup +0.608 ns, hold +0.022 ns; crossbar worst +3.085 ns (port 3 to 0) | `make flat-timing`, record r3 |
 | Sustained throughput, worst port | at most 16.0 cycles a cell | 16.00 cycles | bench run `test=workload` |
 | Transfer from ingress SRAM read to egress SRAM write | at most 7 cycles | 5 cycles | `make transfer-bound` |
-| Clock insertion through both levels | at most 5.1 ns | 1.967 ns | `make clock-report-flat`, run cs7 |
-| Clock skew over the domain | at most 0.7 ns | 0.328 ns; 0.155 ns in a partition | `make clock-report-flat`, run cs7 |
-| Partition utilization | 52% | 51.7% | run bp8 |
-| Outline | about 1.5:1 | 1.47:1 (3,259.20 x 2,222.64 um) | run cs7 |
-| Channels between partitions | at most 40 um | 39.84 um | run cs7 |
-| Hold buffers | under 10% of cell area | 3.02% in the partition, 1.41% at the top | runs bp8, cs7 |
-| Static IR drop | 3% over both levels | 0.094% partition + 0.080% top | sign-off of runs bp8, cs7 |
-| Routing, DRC, LVS, antennas | no violation | none at either level | sign-off of runs bp8, cs7 |
-| Coverage, lines and branches | at least 90% each | 99.6% and 96.7% at the top, 100% and 97.0% in the partition | sign-off of runs bp8, cs7 |
-| Power on the workload | | 20.98 mW a partition, 93.54 mW the top with its partitions | sign-off of runs bp8, cs7 |
-| Cells | about 74,000 planned | 51,120 at synthesis (4 x 10,672 + 8,432) | `make synth` |
+| Clock insertion through both levels | at most 5.1 ns | 2.227 ns | `make clock-report-flat`, record r3 |
+| Clock skew over the domain | at most 0.7 ns | 0.477 ns; 0.214 ns in a partition | `make clock-report-flat`, record r3 |
+| Partition utilization | 52% | 51.7% | sign-off runs of record r3 |
+| Outline | about 1.5:1 | 1.47:1 (3,259.20 x 2,222.64 um) | sign-off runs of record r3 |
+| Outline goals of the limits | partition at most 1,455,000 um², top at most 7,245,000 um² | 1,454,630 um² and 7,244,028 um² | `goals` check, sign-off runs of record r3 |
+| Channels between partitions | at most 40 um | 39.84 um | `make own-checks`, record r3 |
+| Hold buffers | under 10% of cell area | 2.38% in the partition, 2.76% at the top | `make own-checks`, record r3 |
+| Static IR drop | 3% over both levels | 0.066% partition + 0.074% top = 0.140% | sign-off runs of record r3 |
+| Routing, DRC, LVS, antennas | no violation | none at either level | sign-off runs of record r3 |
+| Coverage, lines and branches | at least 90% each | 100% and 97.0% in the partition, 99.6% and 96.7% at the top | sign-off runs of record r3 |
+| Mutants caught | 85% of all, 70% in control | partition 27 of 30 (90%), 17 of 20 in control (85%); top 28 of 30 (93%), 15 of 20 (75%) | sign-off runs of record r3 |
+| Power on the workload | | 20.93 mW a partition, 93.09 mW the top with its partitions | sign-off runs of record r3 |
+| Cells, placed | about 74,000 planned (15,000 a partition, 14,000 the top) | 70,349 (4 x 14,342 + 12,981), 95%; synthesis 51,154 | sign-off runs of record r3 |
+| Spare cells, placed apart | | 1,834 (4 x 392 + 266) in 131 clusters | sign-off runs of record r3 |
 | SRAMs | 18 | 18 | `make synth` |
 
-The planned size was an estimate: with `DOWNLINK_CHANNELS` at 8, its largest accepted
-value, the partition synthesizes to about 10,700 cells, and the specification's size
-table is corrected to the counts.
+The planned cell count is a placed estimate and stands: the design places 95% of it.
+
+## Release
+
+Release 1.0 is commit 50aa468.
+Its run of `make signoff SIGNOFF_RUN_FLAGS=--release` on a fresh clone with an empty
+build folder is record r3, and the hand-off views in `build/handoff/` with their
+`MANIFEST.csv` and `SHA256SUMS` come from that run (the manifest is in
+`runs/r3_manifest.csv`).
+The *Release notes* list what it holds, its figures and what is open.
 
 ## Using the repository
 
@@ -62,12 +74,13 @@ The test command, which continuous integration runs through `.ci/run`, is
     make check
 
 It checks the locked limits, lints the RTL, tests the reference model, runs the
-sign-off command's design, bench, coverage and mutant checks on both levels, holds the
-constraints to the limits before routing (`--early`), takes the partition through
+sign-off command's design, bench, coverage and mutant checks on both levels, runs the
+partition port monitor and the counter saturation run with their bad-input cases, holds
+the constraints to the limits before routing (`--early`), takes the partition through
 global placement with the floorplan and scan checks, and proves that placed netlist
 equal to the RTL.
-It took 15 min 51 s in a clean clone of commit 74e12f2 on 15 cores, beside a sign-off
-run, most of it in the two mutant checks.
+Each step prints its result, and `.ci/run` counts them.
+It took 23 min 38 s in a clean clone of commit dbac5cf on 15 cores, beside other jobs.
 
 Other targets:
 
@@ -75,15 +88,19 @@ Other targets:
 |---|---|
 | `make synth` | synthesis of both levels into `build/LEVEL/synth/` |
 | `make sim` | the top-level testbench in Verilator and in the simulator |
-| `make place-beam_port`, `make place-cell_switch` | floorplan through detailed placement, a database per stage |
+| `make sim-monitor`, `make sim-saturation` | the partition port monitor around the bench, and the counter saturation run |
+| `make place-beam_port`, `make place-cell_switch` | floorplan through detailed placement, spare cells included, a database per stage |
 | `make clock-LEVEL`, `make global-route-LEVEL` | clock tree and global routing |
 | `make detail-route-LEVEL`, `make eco-LEVEL`, `make route-LEVEL`, `make gds-LEVEL` | detailed routing, repair on extracted wires, fill and final database, GDS |
 | `make views-beam_port`, `make views-cell_switch` | each level's LEF abstract and Liberty per corner, one corner a session |
-| `make views` | both levels to GDS, and the hand-off views of both (GDS, LEF, Liberty, netlist, SPEF, SDC, the partition's port budgets) in `build/handoff/` |
-| `make signoff` | both levels from a clean build folder to GDS and views, the sign-off command's whole run on the partition and then on the top, and the project's own checks on the routed databases; it took 57 minutes on 15 cores (record r1) and passes only if both runs end in SIGNOFF PASS and every own check passes |
+| `make views` | both levels to GDS, and the hand-off views of both (GDS, LEF, Liberty, netlist, SPEF, SDC, port budgets, clock latency, flat clock report) in `build/handoff/` with `MANIFEST.csv` |
+| `make signoff` | both levels from a clean build folder to GDS and views, the sign-off command's whole run on the partition and then on the top, and the project's own checks on the routed databases; it took 39 minutes on 15 cores (record r3) and passes only if both runs end in SIGNOFF PASS and every own check passes |
 | `make clock-report-LEVEL`, `make flat-timing` | clock report and flat timing across both levels |
+| `make view-timing`, `make handoff-timing`, `make handoff-gds` | the partition's views against its own timing, and the hand-off read back |
+| `make equivalence-beam_port`, `make equivalence-cell_switch` | equivalence of the placed partition and of the routed top (partitions as boxes) with the RTL |
 | `make own-checks` | the project's own checks: four-state reset, scan shift, transfer bound, outline, channels, hold buffers, IR sum |
-| `make own-check-cases` | the same checks on bad inputs, each of which must fail |
+| `make own-check-cases`, `make timing-cases`, `make handoff-cases` | the same checks on bad inputs, each of which must fail |
+| `make hunt-short`, `make hunt` | gate-level reset runs from random starts and reset phases (record h1) |
 | `make early` | the sign-off command's constraint checks before routing |
 
 Keep `build/` outside the checkout (for example a link to a folder under `/var/cache`),
@@ -105,13 +122,13 @@ so that a fresh clone starts from an empty build.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file |
-| `tb/`, `tests/` | top-level testbench, the project's own check benches and their bad inputs |
+| `tb/`, `tests/` | top-level testbench, the partition port monitor, the project's own check benches and their bad inputs |
 | `model/` | reference model in Python |
 | `constraints/` | SDC of both levels for the `func` and `shift` modes |
-| `flow/` | layout flow: floorplan, power grid, scan, placement, clock tree, routing |
-| `scripts/` | floorplan and target checks, scan chain lengths, IR sum, clock report, flat timing, port budgets |
+| `flow/` | layout flow: floorplan, power grid, scan, placement, spare cells, clock tree, routing, views |
+| `scripts/` | floorplan and target checks, scan chain lengths, IR sum, clock report, flat timing, view and hand-off checks, port budgets, reset hunt |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `designs/` | design files that the sign-off command reads |
-| `doc/` | specification, interface, integration notes and design review |
+| `doc/` | specification, interface, integration notes, verification, design review and release notes |
 | `runs/` | table of layout runs, their records and layout pictures |
-| `tools/` | synthesis script, tool make include, equivalence job |
+| `tools/` | synthesis script, tool make include, equivalence jobs |
