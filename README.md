@@ -80,7 +80,7 @@ the constraints to the limits before routing (`--early`), takes the partition th
 global placement with the floorplan and scan checks, and proves that placed netlist
 equal to the RTL.
 Each step prints its result, and `.ci/run` counts them.
-It took 23 min 38 s in a clean clone of commit dbac5cf on 15 cores, beside other jobs.
+It took 15 min 59 s in a clean clone of commit f32f159 on 15 cores (11 steps).
 
 Other targets:
 
