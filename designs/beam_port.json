@@ -60,7 +60,8 @@
       "+test=pointer",
       "+test=backpressure",
       "+test=ingress",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=backlog"
     ],
     "timescale": "1ns/1ps",
     "data": [

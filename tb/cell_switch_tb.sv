@@ -2780,6 +2780,50 @@ module cell_switch_tb;
     check_equal("port 2 INVALID_DROPS after a clearing write and one cell", value, 1);
   endtask
 
+  // test: buffer restart under a backlog
+
+  // Restart a port while two backlogged queues take its grants in turn, so that a cell is
+  // still on the crossbar when the restart begins. That cell is delivered and must not be
+  // counted in RESTART_LOST.
+  task automatic restart_with_backlog(input int port);
+    int value;
+    drain(4000);
+    note($sformatf("restart of port %0d while it is granted in every slot", port));
+    reg_write(REG_EGRESS_RESERVE, 16'd127);
+    reg_write(REG_LOW_THRESHOLD, 16'd255);
+
+    // queue low-class cells for the next two beams, with a double error on one link
+    for (int k = 0; k < 48; k++) begin
+      if (k == 24) begin
+        wait_sent(port);
+        wait_cycles(40);
+        reg_write(REG_INJECT, 16'(3 | (port << 2) | (5 << 6)));
+      end
+      push(port, user_cell(port, 4'(1 << ((port + 1 + k % 2) % 4)), 1'b0, 3'(k % CHANNELS),
+                           4'b0000));
+    end
+    wait_sent(port);
+    wait_cycles(40);
+    read_counter(port, CNT_INGRESS_OCCUPANCY, value);
+    check_equal($sformatf("INGRESS_OCCUPANCY of port %0d with the backlog", port), value, 48);
+
+    // open the low class and let the backlog drain into the restart
+    reg_write(REG_EGRESS_RESERVE, 16'h0010);
+    reg_write(REG_LOW_THRESHOLD, 16'h0060);
+    poll_counter(port, CNT_POINTER_RESTARTS, 1, 4000, "POINTER_RESTARTS");
+    drain(4000);
+    read_counter(port, CNT_POINTER_RESTARTS, value);
+    check_equal($sformatf("POINTER_RESTARTS of port %0d", port), value, 1);
+  endtask
+
+  task automatic test_backlog();
+    set_ready(100);
+    for (int p = 0; p < 4; p++) begin
+      restart_with_backlog(p);
+    end
+    check_accounting("restarts with a backlog", 1'b1);
+  endtask
+
   // run control
 
   initial begin
@@ -2841,6 +2885,7 @@ module cell_switch_tb;
       "ingress": test_ingress();
       "mixed": test_mixed();
       "saturation": test_saturation();
+      "backlog": test_backlog();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
