@@ -52,6 +52,8 @@ Run                      What it adds
                          port, signaling from all ports at once, the admission order, port and
                          switch enables
 ``test=mixed``           random multicast traffic with pauses and stalls
+``test=backlog``         a double pointer error on each port while two backlogged queues take its
+                         grants in turn, so that the restart begins with a cell on the crossbar
 =======================  ==========================================================================
 
 The nine runs simulate 2.81 ms in all, against 2.20 ms before the checks of the
@@ -156,50 +158,73 @@ counter gate change above.
 Surviving mutants
 -----------------
 
-A surviving mutant gets a better test.
-The whole runs of record r3 drew 30 and 20 mutants at each level, and these survived
-every bench run.
-Each has the test that sees it, the reason that no test at the top's ports can, or, where
-neither is found yet, the word open.
+A surviving mutant gets a better test, or a reason why no test at the top ports can see
+it.
+Each mutant below survived the bench runs of commit 014a171 at one level or both, or
+appears in an earlier list of this page.
+The level and number are those of the sign-off command's draw (bp for ``beam_port``, cs
+for ``cell_switch``).
 
-=========================================  ==========================================================
-Mutant (run, number)                       Answer
-=========================================  ==========================================================
-egress link shortcut stuck at 0            open: needs a cell to finish draining in the slot in
-(``pop_linked``, partition 3)              which the next cell of its queue arrives, which no run
-                                           times exactly
-transmit step condition inverted           seen by the partition port monitor (``make sim-monitor``):
-(``send_active``, partition 10)            ``xbar_tx_valid`` stays high between grants, which the
-                                           crossbar ignores, so the top's ports cannot show it
-injection position not loaded              the code corrects or detects an error at any position,
-(``inject_position``, partition 29)        so only the position of the flipped bit changes
-egress depth after a restart, bit 4        the 16 extra free-list entries are reached only with all
-(``egress_depth``, partition 92)           64 egress cells in use, which xoff prevents
-transmit valid stuck at 1                  seen by the partition port monitor, as the step condition
-(``pin_valid``, partition 96)              above
-egress link pending register loaded        the register holds the arriving cell, which changes only
-every cycle (``link_event``, partition     when the next cell starts to arrive, after the pending
-99)                                        link has been written, so it is loaded with the same
-                                           value (reasoned, not proved)
-egress free-list depth, decrement          open: not shown by filling every egress from its free
-condition stuck at 1 (top 26)              list before and after restarts
-egress spare index bit 4 stuck at 0        the spare path is taken only when a spare is added in
-(top 30)                                   the cycle a cell arrives, which the fixed crossbar timing
-                                           never does
-restart wait counting cycles, not slots    open: shown by a run that drains a backlog into a
-(``boundaries``, top 90)                   restart, which is not part of release 1.0
-port slot counter bit 0 inverted           the bit is inverted alike in a head's time stamp and in
-(top 97)                                   the count it is compared with, so every age is the same
-egress push kept across a reset            the extra free-list entry is reached only with all 64
-(``free_pending``, top 98)                 cells in use, which xoff prevents
-queue 7 residual not updated (top 108)     queue 7 holds only cells whose lowest beam is 3, so every
-                                           grant empties the residual
-SRAM pin register loaded every cycle       the SRAM output holds its value between reads
-(``read_arriving``, top 111)
-=========================================  ==========================================================
+=====================================  ============================================================
+Mutant                                 Answer
+=====================================  ============================================================
+bp 97, cs 90: restart wait counting    caught by ``test=backlog``: the restart then starts while
+cycles, not slot boundaries            a granted cell is still on the crossbar, and RESTART_LOST
+                                       counts that delivered cell
+bp 10: transmit step condition         caught by ``make sim-monitor``: ``xbar_tx_valid`` stays high
+inverted                               outside granted slots, which the crossbar masks at the top
+bp 96: transmit pin valid stuck at 1   caught by ``make sim-monitor``, as bp 10
+bp 3: egress link shortcut stuck at 0  the extra head read returns the tail that the pending link
+                                       already gave, so only a pointer error injected into that
+                                       link write would be counted, and the *Specification* does
+                                       not say whether that entry is read
+bp 29: injection bit position never    a single flip is corrected and a flip of bits b and b+1 is
+loaded                                 a double error at every b, so the flipped bit never shows
+bp 92: egress depth restart value,     the depth is only compared with zero, and at every egress
+bit 4 inverted                         allocation at least two cells are free
+cs 26: egress depth decrement          as bp 92, and a depth that passes zero refuses one
+condition stuck at 1                   allocation, which a spare in hand covers
+cs 98: egress free push kept across    the extra entry lies at the bottom of the free list, which
+a reset                                is reached only when no cell is free
+bp 99: egress link pending register    the arriving cell number changes only at the next arrival,
+loaded on every cycle                  two slots later, after the pending link has been sent
+cs 30: egress spare index bit 4 stuck  the path is used only when a spare is added in the cycle
+at 0                                   a cell arrives, and spares arrive in cycle 7, cells in 5
+cs 97: port slot counter bit 0         the time stamp and its comparison see the same inverted
+inverted                               bit, which still repeats every 2,048 cycles
+cs 108: queue 7 residual not updated   every grant empties a queue 7 residual, the planner never
+                                       grants the queue in the next slot, and the new head's
+                                       bitmap replaces the stale one in cycle 7; a head served
+                                       in the six cycles before its expiry could still withdraw
+                                       the port's status for one slot, which no check sees
+cs 111: read-buffer pin register       the SRAM holds its output between reads, so the register
+loaded every cycle                     reloads the same word
+bp 104: counter clock-gate enable      changes power only
+stuck at 1
+=====================================  ============================================================
 
-The counter clock-gate enable stuck at 1, which changes power only, survived in record r1
-and is not among the survivors of record r3.
+The free-cell figure comes from a probe outside the testbench, which read the partitions'
+free-list state at every egress allocation in ``test=pointer``, ``multicast``,
+``backpressure`` and ``reset`` and found at least two free cells each time.
+The mutants behind ``make sim-monitor`` were checked with that bench built on the
+sign-off command's mutated RTL, in ``test=workload``.
+
+The sign-off command's mutants check (``--only lock,design,bench,mutants``), run on commit
+1f5a7fd, which added ``test=backlog`` to commit dbac5cf, gives these figures, against the
+same check on commit 014a171 before it:
+
+===============  ========================  ============================
+Level            All, caught of 30 drawn   Control, caught of 20 drawn
+===============  ========================  ============================
+``beam_port``    27 (27 before)            17 (16 before)
+``cell_switch``  29 (28 before)            16 (15 before)
+===============  ========================  ============================
+
+At the top, cs 30 was set aside by the command's RAM rule and redrawn in that run, which
+accounts for the extra mutant caught in the first column.
+In those bench checks the runs took 14.4 s of wall time at the top on commit 1f5a7fd,
+of which 0.8 s was ``test=backlog`` (97 us of simulation), against 13.3 s on commit
+014a171.
 
 What the testbench does not check
 ---------------------------------
