@@ -56,7 +56,7 @@ Run                      What it adds
                          grants in turn, so that the restart begins with a cell on the crossbar
 =======================  ==========================================================================
 
-The nine runs simulate 2.81 ms in all, against 2.20 ms before the checks of the
+The nine runs of release 1.0 simulate 2.81 ms in all, against 2.20 ms before the checks of the
 reserved multicast queue, the filled parity, the swept requests, the congestion and the
 pointer corrections were added (measured with the simulator).
 In the sign-off command's bench check (Verilator, 2 threads, a loaded machine) the nine
@@ -209,6 +209,8 @@ free-list state at every egress allocation in ``test=pointer``, ``multicast``,
 The mutants behind ``make sim-monitor`` were checked with that bench built on the
 sign-off command's mutated RTL, in ``test=workload``.
 
+``test=backlog`` came after release 1.0, whose whole runs (record r3) caught 27 of 30 and
+17 of 20 mutants in the partition and 28 of 30 and 15 of 20 at the top.
 The sign-off command's mutants check (``--only lock,design,bench,mutants``), run on commit
 1f5a7fd, which added ``test=backlog`` to commit dbac5cf, gives these figures, against the
 same check on commit 014a171 before it:
@@ -225,6 +227,9 @@ accounts for the extra mutant caught in the first column.
 In those bench checks the runs took 14.4 s of wall time at the top on commit 1f5a7fd,
 of which 0.8 s was ``test=backlog`` (97 us of simulation), against 13.3 s on commit
 014a171.
+The same checks with gate-level runs (``--only lock,design,bench,coverage,mutants,gatesim``)
+on commit ebf127c, on the netlists of record r3, gave the same mutant figures, the same
+coverage as record r3, and 20 of 20 gate-level items at each level.
 
 What the testbench does not check
 ---------------------------------
