@@ -563,8 +563,9 @@ Every item below stands as of record r3.
        gate-level runs from random starts and reset phases passed.
      - record h1
    * - Surviving mutants: 6 of the partition's draw and 7 of the top's.
-     - Two are seen by the partition port monitor, eight have a reason that no test at the
-       ports can see them, and three are open.
+     - Each has an answer: two are seen by the partition port monitor, one by
+       ``test=backlog``, added after release 1.0, and the others have a reason that no
+       test at the ports can see them.
      - *Verification*, "Surviving mutants"
    * - Behaviour that the testbench does not check: the exact cycle in which two requests
        meet, an injection against a write of the same register, ``POINTER_RESTARTS`` and

@@ -108,8 +108,11 @@ Open items
 * No metal or active fill is delivered, so the kit's density rules have not been run.
   The chip's assembly fills the die, the block included, and times the block again
   with the fill in place.
-* Three surviving mutants have no test yet, and the grant rules are checked only by the
-  partition port monitor, whose checks draw no mutant.
+* The mutant of the restart's slot boundaries survives release 1.0; the bench run that
+  catches it, ``test=backlog``, came after the release. The other survivors have a
+  reason that no test at the ports can see them, or are seen by the partition port
+  monitor, which checks the grant rules outside the sign-off bench, so its checks draw
+  no mutant.
 * The worst flat hold path, from the top's ``scan_in[16]``, keeps +0.022 ns.
 * The top's GDS holds renamed second copies of the pointer SRAM and of shared SRAM
   subcells.

@@ -66,7 +66,7 @@ build folder is record r3, and the hand-off views in `build/handoff/` with their
 `MANIFEST.csv` and `SHA256SUMS` come from that run (the manifest is in
 `runs/r3_manifest.csv`).
 The *Release notes* list what it holds, its figures and what is open.
-After the release, the bench run ``test=backlog`` was added, which catches the mutant of
+After the release, the bench run `test=backlog` was added, which catches the mutant of
 the restart's slot boundaries; the *Verification* page gives the mutant figures with it.
 
 ## Using the repository
