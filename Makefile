@@ -56,6 +56,9 @@ $(BUILD)/cell_switch/synth/cell_switch.v: $(BUILD)/cell_switch/synth/inputs.sha2
 -include scripts/checks.mk
 -include scripts/timing.mk
 -include scripts/hunt.mk
+-include scripts/handoff_gds.mk
+-include eco/function.mk
+-include eco/layout.mk
 
 # Equivalence of the last netlist of the flow with the RTL
 # The top's job compares the partitions at their pins. CI lays out only the partition, so

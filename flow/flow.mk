@@ -215,18 +215,8 @@ handoff-timing:
 	$(call run_timing_script,cell_switch,scripts/readback_timing.tcl,$(HANDOFF_CHECK_DIR)/timing,readback_timing,\
 	  HANDOFF_DIR=$(HANDOFF_DIR) TOLERANCE_NS=$(HANDOFF_TOLERANCE_NS))
 
-# Every partition and SRAM that the netlists place, resolved in the top's GDS
-HANDOFF_GDS ?= $(HANDOFF_DIR)/cell_switch/cell_switch.gds
-
-handoff-gds:
-	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE is not set: the GDS is read with its klayout module"; exit 1; }
-	$(PYTHON_EXE) scripts/check_gds_cells.py --gds $(HANDOFF_GDS) --top cell_switch \
-	  --netlist cell_switch=$(HANDOFF_DIR)/cell_switch/cell_switch.v --netlist beam_port=$(HANDOFF_DIR)/beam_port/beam_port.v \
-	  $(addprefix --macro ,$(SRAM_MASTERS)) $(addprefix --allow-empty ,$(addsuffix *,$(GDS_ALLOW_EMPTY)))
-
-handoff-cases:
+handoff-cases: handoff-gds-cases
 	$(call expect_timing_failure,handoff-timing-delayed,'FAIL setup WNS')
-	$(call expect_timing_failure,handoff-gds-emptied,'FAIL beam_port is empty')
 
 # Bad input: the partition's slow view with the mod_ready arcs 1.0 ns slower
 DELAYED_HANDOFF = $(HANDOFF_CHECK_DIR)/delayed/beam_port
@@ -239,16 +229,6 @@ handoff-timing-delayed:
 	  --output $(DELAYED_HANDOFF)/beam_port_slow.lib --pin mod_ready --add-ns 1.0
 	$(call run_timing_script,cell_switch,scripts/readback_timing.tcl,$(HANDOFF_CHECK_DIR)/delayed,readback_timing,\
 	  HANDOFF_DIR=$(HANDOFF_DIR) PARTITION_HANDOFF=$(DELAYED_HANDOFF) TOLERANCE_NS=$(HANDOFF_TOLERANCE_NS))
-
-# Bad input: the top's GDS with the partition's cell emptied
-EMPTIED_GDS = $(HANDOFF_CHECK_DIR)/emptied/cell_switch.gds
-
-handoff-gds-emptied:
-	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE is not set: the GDS is read with its klayout module"; exit 1; }
-	@mkdir -p $(dir $(EMPTIED_GDS))
-	$(PYTHON_EXE) tests/cases/empty_gds_cell.py --gds $(HANDOFF_DIR)/cell_switch/cell_switch.gds --cell beam_port \
-	  --output $(EMPTIED_GDS)
-	$(MAKE) --no-print-directory handoff-gds HANDOFF_GDS=$(EMPTIED_GDS)
 
 # Hold the check to a floorplan that breaks it
 .PHONY: check-floorplan-case
