@@ -240,7 +240,7 @@ signoff: views
 # Continuous integration
 # Every step runs in a make call of its own and prints its result, and the target fails if
 # any step failed.
-CHECK_STEPS := check-lock lint model-test bench sim-monitor sim-monitor-case sim-saturation sim-saturation-case \
+CHECK_STEPS := check-lock lint model-test bench check-eco sim-monitor sim-monitor-case sim-saturation sim-saturation-case \
   early check-global-beam_port equivalence-beam_port
 
 check:

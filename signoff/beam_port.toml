@@ -1,125 +1,7 @@
-include = "signoff/beam_port.limits.toml"
+include = ["signoff/beam_port.limits.toml", "signoff/beam_port_common.toml"]
 design = "designs/beam_port.json"
 
 [files]
 synth = "build/beam_port/synth/beam_port.v"
 def = "build/beam_port/layout/final.def"
 gds = "build/beam_port/layout/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/beam_port_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/beam_port_shift.sdc"]
-
-# Ingress and egress buffers
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-# Pointer RAM
-[[macro]]
-name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
-
-# Port drivers and loads
-[[timing.port]]
-name = "*"
-modes = ["func"]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-# Modem ports take the chip budgets plus 0.5 ns for the top's port buffers and wires. In shift
-# mode every port keeps its functional budget.
-[[timing.port]]
-name = "dmd_*"
-modes = ["func", "shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "mod_*"
-modes = ["func", "shift"]
-input_ns = [0.0, 4.4]
-output_ns = [0.0, 4.4]
-
-# Scan ports are timed like the spine ports, because the last flop of a chain also drives
-# its scan_out pin in func mode.
-[[timing.port]]
-name = "scan_in*"
-modes = ["func", "shift"]
-input_ns = [0.2, 7.48]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func", "shift"]
-output_ns = [0.2, 7.48]
-
-# Ports to the spine keep 1.2 ns from an input pin to setup and 1.2 ns from the clock to an output pin.
-# Their inputs change no earlier than 0.2 ns after the mean clock arrival and their outputs
-# take at least 0.2 ns to the top's registers, since the top pads both.
-[[timing.port]]
-name = "xbar_*"
-modes = ["func", "shift"]
-input_ns = [0.2, 7.48]
-output_ns = [0.2, 7.48]
-
-[[timing.port]]
-name = "voq_*"
-modes = ["func", "shift"]
-output_ns = [0.2, 7.48]
-
-[[timing.port]]
-name = "grant_*"
-modes = ["func", "shift"]
-input_ns = [0.2, 7.48]
-
-[[timing.port]]
-name = "slot_sync"
-modes = ["func", "shift"]
-input_ns = [0.2, 7.48]
-
-[[timing.port]]
-name = "egress_xoff*"
-modes = ["func", "shift"]
-output_ns = [0.2, 7.48]
-
-[[timing.port]]
-name = "bod_*"
-modes = ["func", "shift"]
-output_ns = [0.2, 7.48]
-
-[[timing.port]]
-name = "cfg_*"
-modes = ["func", "shift"]
-input_ns = [0.2, 7.48]
-
-[[timing.port]]
-name = "csr_*"
-modes = ["func", "shift"]
-input_ns = [0.2, 7.48]
-output_ns = [0.2, 7.48]
-
-# The switch reset has no register at the pin and gets half the period for its tree.
-[[timing.port]]
-name = "rst_n"
-modes = ["func"]
-input_ns = [0.0, 4.34]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the layout flow swaps in scan flops and stitches the chains after global placement"
-
-# Unread ports
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "test_mode is part of the partition's port list but nothing inside reads it: the partition has no reset synchronizer, and its clock gates are opened by scan_en"
