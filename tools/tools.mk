@@ -23,33 +23,39 @@ SRAM_MODELS := \
   $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_256x16_c2_bm_bist.v
 CELL_MODELS := tb/models/sg13g2_slgcp_1.sv
 
-# Synthesis of level $(1), with block views $(2) and black boxes $(3)
+# Synthesis of level $(1), with block views $(2) and black boxes $(3), into folder $(4) from
+# files $(5), by default the level's synth folder and the RTL of its design description
+synth_dir = $(or $(4),$(BUILD)/$(1)/synth)
+synth_files = $(or $(5),$(call design_files,$(1)))
+
 define synth_recipe
-	rm -rf $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/synth/reference.v
-	$(GATESYN) tools/synth.tcl -top $(1) -out $(BUILD)/$(1)/synth \
+	rm -rf $(synth_dir)/stages $(synth_dir)/$(1).v $(synth_dir)/reference.v
+	$(GATESYN) tools/synth.tcl -top $(1) -out $(synth_dir) \
 	  -sdc constraints/$(1)_func.sdc -threads $(THREADS) $(addprefix -reset ,$(call design_resets,$(1))) \
 	  $(addprefix -lib ,$(2)) $(addprefix -blackbox ,$(3)) \
-	  $(call design_files,$(1)) 2>&1 | tee $(BUILD)/$(1)/synth/synth.log
+	  $(synth_files) 2>&1 | tee $(synth_dir)/synth.log
 	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix --blackbox ,$(3)) \
 	  --ignore-assertions --remove-port scan_out \
-	  --findings $(BUILD)/$(1)/synth/reference.findings \
-	  -o $(BUILD)/$(1)/synth/reference.v \
-	  $(call design_files,$(1)) 2>&1 | tee $(BUILD)/$(1)/synth/reference.log
-	@cat $(BUILD)/$(1)/synth/cell_counts.txt
+	  --findings $(synth_dir)/reference.findings \
+	  -o $(synth_dir)/reference.v \
+	  $(synth_files) 2>&1 | tee $(synth_dir)/reference.log
+	@cat $(synth_dir)/cell_counts.txt
 endef
 
-# Equivalence of netlist $(2) with the RTL of level $(1), in folder eqcheck or eqcheck_$(3)
+# Equivalence of netlist $(2) with the RTL of level $(1), in folder eqcheck or eqcheck_$(3),
+# against the synthesis in folder $(4), by default the level's synth folder
 # eqcheck refuses links and inputs in its working folder, so it runs in the real folder with
 # its inputs one level below. Scan outputs come off the netlist, as they are off the reference.
 # The routed top writes scan_out as the last name of its port list, so the comma before it
 # goes too.
 equivalence_dir = $(BUILD)/$(1)/eqcheck$(if $(3),_$(3))
+equivalence_synth_dir = $(or $(4),$(BUILD)/$(1)/synth)
 
 define equivalence_recipe
 	rm -rf $@ $(equivalence_dir)
 	mkdir -p $(equivalence_dir)/in
-	cp $(BUILD)/$(1)/synth/reference.v $(BUILD)/$(1)/synth/reference.v.boxes $(equivalence_dir)/in/
-	cp -r $(BUILD)/$(1)/synth/stages $(equivalence_dir)/in/stages
+	cp $(equivalence_synth_dir)/reference.v $(equivalence_synth_dir)/reference.v.boxes $(equivalence_dir)/in/
+	cp -r $(equivalence_synth_dir)/stages $(equivalence_dir)/in/stages
 	perl -0777 -pe 's{^(module\s+\w+\s*\()(.*?)(\);)}{my ($$head, $$ports, $$tail) = ($$1, $$2, $$3); \
 	    $$ports =~ s/\bscan_out\b\s*,\s*// or $$ports =~ s/,\s*\bscan_out\b//; "$$head$$ports$$tail"}mse; \
 	  s{^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out\s*;}{$$1wire$$2 scan_out;}m' \
