@@ -67,20 +67,21 @@ endef
 # The verdict on a netlist that differs from the RTL
 EQUIVALENCE_REJECTED := 'Verdict: NOT-EQUIVALENT (exit 1)'
 
-# Lint of level $(1)
+# Lint of level $(1), from design description $(2), by default the level's own
 # Assertion processes sample a reset synchronously, which Verilator reports as
 # SYNCASYNCNET on nets that also reset flip-flops; that warning is off.
 define lint_recipe
 	@mkdir -p $(BUILD)/lint
 	printf '`verilator_config\nlint_off -file "%s/*"\n' $(SRAM_MODEL_DIR) > $(BUILD)/lint/kit.vlt
 	$(VERILATOR) --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-SYNCASYNCNET -DFUNCTIONAL \
-	  --top-module $(1) $(BUILD)/lint/kit.vlt $(SRAM_MODELS) $(CELL_MODELS) $(call design_files,$(1))
-	@echo "lint: $(1) clean"
+	  --top-module $(1) $(BUILD)/lint/kit.vlt $(SRAM_MODELS) $(CELL_MODELS) $(call design_files,$(or $(2),$(1)))
+	@echo "lint: $(or $(2),$(1)) clean"
 endef
 
 # Bench runs of the top, one for each plusargs entry
-BENCH_RUNS = $(PYTHON) -c 'import json; print(*json.load(open("designs/cell_switch.json"))["bench"]["plusargs"], sep="\n")'
-BENCH_FILES = $(SRAM_MODELS) $(CELL_MODELS) $(call design_files,cell_switch) $(call bench_files,cell_switch)
+BENCH_DESIGN ?= cell_switch
+BENCH_RUNS = $(PYTHON) -c 'import json; print(*json.load(open("designs/$(BENCH_DESIGN).json"))["bench"]["plusargs"], sep="\n")'
+BENCH_FILES = $(SRAM_MODELS) $(CELL_MODELS) $(call design_files,$(BENCH_DESIGN)) $(call bench_files,$(BENCH_DESIGN))
 BENCH_TOP = $(call design_value,cell_switch,bench top)
 BENCH_PERIOD = +period_ns=$(call design_value,cell_switch,clocks 0 period_ns)
 
@@ -130,7 +131,8 @@ endef
 
 # Partition port monitor around the bench, in the simulator, for each bench run or for the
 # runs in $(1) when given
-MONITOR_FILES = $(BENCH_FILES) tb/partition_monitor_tb.sv
+MONITOR_BENCH ?= tb/partition_monitor_tb.sv
+MONITOR_FILES = $(BENCH_FILES) $(MONITOR_BENCH)
 
 define monitor_bench_recipe
 	@mkdir -p $(BUILD)/sim/monitor
