@@ -8,6 +8,23 @@ SHELL := /bin/bash
 THREADS := 4
 BUILD := build
 
+# Current release
+# Release 1.1 is release 1.0's layouts with a metal-only ECO. Its RTL, model and tests are
+# release 1.0's with the patch in eco/ applied to a copy, its design descriptions are the
+# _eco ones, and its layouts, views and syntheses stand in each level's eco folder. The
+# simulations, own checks, hand-off and sign-off runs judge this release.
+RELEASE := 1.1
+SOURCE_DIR := $(BUILD)/eco/src
+SOURCES_STAMP := $(BUILD)/eco/src.sha256
+DESIGN_beam_port := beam_port_eco
+DESIGN_cell_switch := cell_switch_eco
+RESULT_beam_port := $(BUILD)/beam_port/eco
+RESULT_cell_switch := $(BUILD)/cell_switch/eco
+SIGNOFF_NAME_beam_port := beam_port_eco
+SIGNOFF_NAME_cell_switch := cell_switch_eco
+BENCH_DESIGN := $(DESIGN_cell_switch)
+MONITOR_BENCH := $(SOURCE_DIR)/tb/partition_monitor_tb.sv
+
 include tools/tools.mk
 
 # Design descriptions
@@ -86,28 +103,30 @@ $(eval $(call equivalence_level,cell_switch))
 .PHONY: equivalence-cell_switch equivalence-top equivalence-flipped equivalence-case
 
 # Give the sign-off summary a name without an underscore, which its pass pattern reads
-equivalence-top: equivalence-cell_switch
+equivalence-top: equivalence-eco
 
-# Bad input: the top's netlist with one gate of the top's logic changed, which must be rejected
+# Bad input: the release's top netlist with one gate of the top's logic changed, which must be rejected
 EQUIVALENCE_CASE_GATE ?= 0
 
-equivalence-flipped: $(BUILD)/cell_switch/synth/cell_switch.v $(EQUIVALENCE_DATABASE_cell_switch)
+equivalence-flipped: $(RESULT_cell_switch)/synth/cell_switch.v $(RESULT_cell_switch)/final.odb
 	$(PYTHON) tests/cases/make_flipped_gate.py --gate $(EQUIVALENCE_CASE_GATE) \
-	  $(EQUIVALENCE_NETLIST_cell_switch) $(BUILD)/cell_switch/flipped.v
-	$(call equivalence_recipe,cell_switch,$(BUILD)/cell_switch/flipped.v,flipped)
+	  $(RESULT_cell_switch)/final.v $(BUILD)/cell_switch/flipped.v
+	$(call equivalence_recipe,cell_switch,$(BUILD)/cell_switch/flipped.v,flipped,$(RESULT_cell_switch)/synth)
 
 equivalence-case:
 	$(call expect_failure,equivalence-flipped,$(EQUIVALENCE_REJECTED))
 
 # Lint
-lint:
+lint: $(SOURCES_STAMP)
 	$(call lint_recipe,beam_port)
 	$(call lint_recipe,cell_switch)
+	$(call lint_recipe,beam_port,$(DESIGN_beam_port))
+	$(call lint_recipe,cell_switch,$(DESIGN_cell_switch))
 
 # Simulation of the top's bench
 sim: sim-verilator sim-simulator
 
-$(BUILD)/sim/verilator.sha256: FORCE
+$(BUILD)/sim/verilator.sha256: $(SOURCES_STAMP) FORCE
 	$(call content_stamp,$(BENCH_FILES) tools/tools.mk,$(BENCH_TOP))
 
 $(BUILD)/sim/verilator/obj/bench: $(BUILD)/sim/verilator.sha256
@@ -116,16 +135,16 @@ $(BUILD)/sim/verilator/obj/bench: $(BUILD)/sim/verilator.sha256
 sim-verilator: $(BUILD)/sim/verilator/obj/bench
 	$(verilator_bench_recipe)
 
-sim-simulator:
+sim-simulator: $(SOURCES_STAMP)
 	$(simulator_bench_recipe)
 
 # Grant rules at the partition ports, around every bench run, and the monitor on a wrong plan
 .PHONY: sim-monitor sim-monitor-wrong-plan sim-monitor-case
 
-sim-monitor:
+sim-monitor: $(SOURCES_STAMP)
 	$(call monitor_bench_recipe)
 
-sim-monitor-wrong-plan:
+sim-monitor-wrong-plan: $(SOURCES_STAMP)
 	$(call monitor_bench_recipe,+test=reservation,+monitor_fault=plan)
 
 sim-monitor-case:
@@ -144,16 +163,18 @@ WRAPPING_DIR = $(BUILD)/sim/wrapping
 
 .PHONY: sim-saturation sim-saturation-wrapping sim-saturation-case
 
-sim-saturation:
+sim-saturation: $(SOURCES_STAMP)
 	$(call simulator_run_recipe,$(BENCH_FILES),$(SATURATION_RUN),$(BUILD)/sim/saturation.log)
 
 # Bad input: port counters that wrap at 0xFFFF
-sim-saturation-wrapping:
+COUNTERS_RTL := $(SOURCE_DIR)/rtl/port_counters.sv
+
+sim-saturation-wrapping: $(SOURCES_STAMP)
 	rm -rf $(WRAPPING_DIR)
 	mkdir -p $(WRAPPING_DIR)
-	sed 's/sum\[16\] ? 16.hFFFF : sum\[15:0\]/sum[15:0]/' rtl/port_counters.sv > $(WRAPPING_DIR)/port_counters.sv
-	! cmp -s rtl/port_counters.sv $(WRAPPING_DIR)/port_counters.sv
-	$(call simulator_run_recipe,$(subst rtl/port_counters.sv,$(WRAPPING_DIR)/port_counters.sv,$(BENCH_FILES)),\
+	sed 's/sum\[16\] ? 16.hFFFF : sum\[15:0\]/sum[15:0]/' $(COUNTERS_RTL) > $(WRAPPING_DIR)/port_counters.sv
+	! cmp -s $(COUNTERS_RTL) $(WRAPPING_DIR)/port_counters.sv
+	$(call simulator_run_recipe,$(subst $(COUNTERS_RTL),$(WRAPPING_DIR)/port_counters.sv,$(BENCH_FILES)),\
 	  $(SATURATION_RUN),$(WRAPPING_DIR)/saturation.log)
 
 sim-saturation-case:
@@ -195,36 +216,71 @@ early-cell_switch: $(BUILD)/cell_switch/synth/cell_switch.v
 check-lock:
 	$(signoff_lock_recipe)
 
-# Sign-off of both levels from a clean checkout
-# Every level is built to GDS and its views first. The partition's whole run comes before
-# the top's, whose levels check reads it. The project's own checks then run on the routed
-# databases and on the reports of these runs. Every step runs, and the target fails if
-# any sign-off run ends in anything but SIGNOFF PASS or any own check fails.
+# Release 1.0's GDS, rebuilt under release 1.1, against release 1.0's record
+BASE_MANIFEST := runs/r3_manifest.csv
+BASE_GDS := beam_port=$(BUILD)/beam_port/layout/final.gds cell_switch=$(BUILD)/cell_switch/layout/final.gds
+
+.PHONY: base-gds base-gds-swapped base-gds-case
+base-gds:
+	$(PYTHON) scripts/check_base_gds.py --manifest $(BASE_MANIFEST) $(addprefix --gds ,$(BASE_GDS))
+
+# Bad input: the top's GDS given as the partition's
+base-gds-swapped:
+	$(PYTHON) scripts/check_base_gds.py --manifest $(BASE_MANIFEST) --gds beam_port=$(BUILD)/cell_switch/layout/final.gds
+
+base-gds-case:
+	$(call expect_failure,base-gds-swapped,'FAIL beam_port')
+
+# DRC of the release's GDS with the kit's whole deck, a sign-off run of its own per level
+# A release run leaves the deck's extra rules out of a block of over 10,000 cells, and
+# these runs take them in. Each has its own folder, since a run empties its folder.
+DRC_FULL_THREADS ?= 3
+
+.PHONY: drc-full drc-full-beam_port drc-full-cell_switch
+drc-full: drc-full-beam_port drc-full-cell_switch
+
+drc-full-beam_port drc-full-cell_switch: drc-full-%:
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) run signoff/$(SIGNOFF_NAME_$*).toml --only drc --out $(BUILD)/signoff/$(SIGNOFF_NAME_$*)_drc_full \
+	  -j $(DRC_FULL_THREADS) 2>&1 | tee $(BUILD)/signoff/$(SIGNOFF_NAME_$*)_drc_full.log
+	@grep -q '^PASS  drc ' $(BUILD)/signoff/$(SIGNOFF_NAME_$*)_drc_full.log
+
+# Sign-off of both levels of the release from a clean checkout
+# Every level is built to GDS and its views first: release 1.0's layouts, then the ECO
+# on them. The DRC runs with the whole deck start in the background. The partition's
+# whole run comes before the top's, whose levels check reads it. The project's own
+# checks then run on the routed databases and on the reports of these runs. Every step
+# runs, and the target fails if any sign-off run ends in anything but SIGNOFF PASS or
+# any own check fails.
 # A release run adds --release, with the sign-off command's release bars and nothing open.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_RUN_FLAGS ?=
-SIGNOFF_LEVELS := beam_port cell_switch
-SIGNOFF_CHECKS := own-checks own-check-cases sim-monitor sim-monitor-case sim-saturation sim-saturation-case \
-  hunt-short hunt-case \
+SIGNOFF_LEVELS := $(SIGNOFF_NAME_beam_port) $(SIGNOFF_NAME_cell_switch)
+SIGNOFF_CHECKS := base-gds base-gds-case own-checks own-check-cases eco-tests eco-tests-case sim-monitor sim-monitor-case \
+  sim-saturation sim-saturation-case hunt-short hunt-case \
   clock-report-flat flat-timing timing-cases equivalence-top \
   equivalence-case view-timing handoff-timing handoff-gds handoff-cases
+SIGNOFF_CHECK_VARS := SCAN_STAGE=final TARGETS_STAGE_beam_port=final TARGETS_STAGE_cell_switch=final
 SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
 
 .PHONY: signoff
 signoff: views
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(SIGNOFF_SUMMARY)
-	@for level in $(SIGNOFF_LEVELS); do \
+	@echo "signoff: DRC with the whole deck in the background, log $(BUILD)/signoff/drc_full.log"; \
+	$(MAKE) --no-print-directory drc-full > $(BUILD)/signoff/drc_full.log 2>&1 & drc=$$!; \
+	for level in $(SIGNOFF_LEVELS); do \
 	  echo "signoff: whole run of $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RUN_FLAGS) 2>&1 \
 	    | tee $(BUILD)/signoff/$$level.log || true; \
 	  verdict=$$(grep '^SIGNOFF ' $(BUILD)/signoff/$$level.log | tail -n 1); \
 	  echo "$$level: $${verdict:-no verdict}" >> $(SIGNOFF_SUMMARY); \
-	done
+	done; \
+	echo "signoff: waiting for the DRC runs with the whole deck"; \
+	if wait $$drc; then echo "drc-full: PASS" >> $(SIGNOFF_SUMMARY); else echo "drc-full: FAIL" >> $(SIGNOFF_SUMMARY); fi
 	@for check in $(SIGNOFF_CHECKS); do \
 	  echo "signoff: own check $$check"; \
-	  if $(MAKE) --no-print-directory $$check SCAN_STAGE=final TARGETS_STAGE_beam_port=final \
-	      TARGETS_STAGE_cell_switch=final; then \
+	  if $(MAKE) --no-print-directory $$check $(SIGNOFF_CHECK_VARS); then \
 	    echo "$$check: PASS" >> $(SIGNOFF_SUMMARY); \
 	  else \
 	    echo "$$check: FAIL" >> $(SIGNOFF_SUMMARY); \

@@ -4,7 +4,6 @@
 # build/LEVEL/layout and writes its own stages, final database, GDS and views into
 # build/LEVEL/eco. Release 1.0's stages and views stay as they are, because the
 # top's release 1.0 layout is built on the partition's release 1.0 views.
-ECO_LEVELS := beam_port cell_switch
 ECO_DIR_beam_port := $(BUILD)/beam_port/eco
 ECO_DIR_cell_switch := $(BUILD)/cell_switch/eco
 ECO_VIEWS_beam_port := $(ECO_DIR_beam_port)/views
@@ -45,7 +44,7 @@ $(eval $(call eco_synthesis,cell_switch,$(ECO_VIEWS_beam_port)/beam_port_slow.li
 # The edits, the routing of the changed nets, the splice and the final database take
 # seconds, so they form one rule, and each leaves its database or DEF in the level's
 # eco folder. The rule reruns when the content of its inputs changes.
-define eco_level
+define eco_layout_level
 $(ECO_DIR_$(1))/inputs.sha256: $(BUILD)/$(1)/layout/final.odb $(ECO_DEPENDS_$(1)) FORCE
 	$$(call content_stamp,$(BUILD)/$(1)/layout/final.odb $(BUILD)/$(1)/layout/final.spef eco/$(1).changes \
 	  flow/eco_edit.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.tcl flow/$(1)/eco_settings.tcl \
@@ -65,8 +64,8 @@ eco-$(1): $(ECO_DIR_$(1))/final.odb
 eco-gds-$(1): $(ECO_DIR_$(1))/final.gds
 endef
 
-$(eval $(call eco_level,beam_port))
-$(eval $(call eco_level,cell_switch))
+$(eval $(call eco_layout_level,beam_port))
+$(eval $(call eco_layout_level,cell_switch))
 
 # GDS of each level, the top's with the partition's ECO layout
 $(ECO_DIR_beam_port)/final.gds: $(ECO_DIR_beam_port)/final.odb flow/merge_gds.py
@@ -102,3 +101,23 @@ eco-views-beam_port: $(ECO_PARTITION_VIEW_FILES) $(ECO_VIEWS_beam_port)/beam_por
 eco-views-cell_switch: $(ECO_VIEWS_cell_switch)/cell_switch.lef $(foreach corner,slow typ fast,$(ECO_VIEWS_cell_switch)/cell_switch_$(corner).lib)
 eco-synth: $(ECO_DIR_beam_port)/synth/beam_port.v $(ECO_DIR_cell_switch)/synth/cell_switch.v
 eco: eco-views-beam_port eco-views-cell_switch eco-gds-beam_port eco-gds-cell_switch eco-synth
+
+# Equivalence of each level's ECO netlist with release 1.1's RTL
+define eco_equivalence
+$(ECO_DIR_$(1))/equivalence.sha256: $(ECO_DIR_$(1))/synth/$(1).v $(ECO_DIR_$(1))/final.odb FORCE
+	$$(call content_stamp,$(ECO_DIR_$(1))/synth/reference.v $(ECO_DIR_$(1))/final.v \
+	  tools/equivalence_$(1).yaml tools/tools.mk,$$(TOOL_VERSIONS) $(THREADS))
+
+$(ECO_DIR_$(1))/equivalence.pass: $(ECO_DIR_$(1))/equivalence.sha256
+	$$(call equivalence_recipe,$(1),$(ECO_DIR_$(1))/final.v,eco,$(ECO_DIR_$(1))/synth)
+	cp $$< $$@
+
+.PHONY: equivalence-eco-$(1)
+equivalence-eco-$(1): $(ECO_DIR_$(1))/equivalence.pass
+endef
+
+$(eval $(call eco_equivalence,beam_port))
+$(eval $(call eco_equivalence,cell_switch))
+
+.PHONY: equivalence-eco
+equivalence-eco: equivalence-eco-beam_port equivalence-eco-cell_switch

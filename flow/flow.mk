@@ -168,35 +168,38 @@ views-cell_switch: $(TOP_VIEW_FILES)
 
 # Hand-off views of both levels in one folder, with a list of their checksums
 #   GDS, LEF, Liberty of each corner, netlist, SPEF and the SDC of each mode, and the
-#   partition's port budgets and clock latency. Each level's GDS holds its partitions and
-#   SRAMs. The top's folder also has the flat clock report. MANIFEST.csv describes every file.
+#   partition's port budgets and clock latency, all of the current release. Each level's
+#   GDS holds its partitions and SRAMs. The top's folder also has the flat clock report.
+#   MANIFEST.csv describes every file.
 HANDOFF_DIR := $(LAYOUT_ROOT)/handoff
 VIEW_CORNERS := slow typ fast
 
 define handoff_level
 	@mkdir -p $(HANDOFF_DIR)/$(1)
-	cp $(LAYOUT_ROOT)/$(1)/layout/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
-	cp $(2)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).lef
-	$(foreach corner,$(VIEW_CORNERS),cp $(2)/$(1)_$(corner).lib $(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib
+	cp $(RESULT_$(1))/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp $(RESULT_$(1))/views/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).lef
+	$(foreach corner,$(VIEW_CORNERS),cp $(RESULT_$(1))/views/$(1)_$(corner).lib $(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib
 	)
-	cp $(LAYOUT_ROOT)/$(1)/layout/final.v $(HANDOFF_DIR)/$(1)/$(1).v
-	cp $(LAYOUT_ROOT)/$(1)/layout/final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
+	cp $(RESULT_$(1))/final.v $(HANDOFF_DIR)/$(1)/$(1).v
+	cp $(RESULT_$(1))/final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
 	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF_DIR)/$(1)/
 endef
 
+# The release's views need release 1.0's layouts, whose GDS files are built as well, so
+# that the sign-off run can hold them to release 1.0's record.
 .PHONY: views handoff handoff-timing handoff-gds handoff-cases handoff-timing-delayed handoff-gds-emptied
-views: views-beam_port views-cell_switch $(beam_port_LAYOUT)/final.gds $(cell_switch_LAYOUT)/final.gds
+views: eco $(beam_port_LAYOUT)/final.gds $(cell_switch_LAYOUT)/final.gds
 	$(MAKE) --no-print-directory handoff
 
 # Collect the views that are built, without a prerequisite that could start a layout stage
 handoff:
 	rm -rf $(HANDOFF_DIR)
-	$(call handoff_level,beam_port,$(PARTITION_VIEWS))
-	$(call handoff_level,cell_switch,$(TOP_VIEWS))
+	$(call handoff_level,beam_port)
+	$(call handoff_level,cell_switch)
 	tclsh scripts/budgets.tcl beam_port $(HANDOFF_DIR)/beam_port/beam_port_budgets.csv \
 	  constraints/beam_port_func.sdc constraints/beam_port_shift.sdc
 	$(PYTHON) scripts/view_latency.py --pin clk --output $(HANDOFF_DIR)/beam_port/beam_port_clock_latency.csv \
-	  $(foreach corner,$(VIEW_CORNERS),$(corner)=$(PARTITION_VIEWS)/beam_port_$(corner).lib)
+	  $(foreach corner,$(VIEW_CORNERS),$(corner)=$(RESULT_beam_port)/views/beam_port_$(corner).lib)
 	$(MAKE) --no-print-directory clock-report-flat
 	cp $(TIMING_DIR)/clock_flat.txt $(HANDOFF_DIR)/cell_switch/cell_switch_clock_report.txt
 	cp $(TIMING_DIR)/clock_flat.csv $(HANDOFF_DIR)/cell_switch/cell_switch_clock_report.csv

@@ -2,7 +2,7 @@
 
 CHECKS_DIR := $(BUILD)/checks
 STDCELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-RTL_FILES = $(call design_files,cell_switch)
+RTL_FILES = $(call design_files,$(DESIGN_cell_switch))
 
 # Run $(1) on a bad input, which must fail with a log that matches every pattern of $(2).
 define expect_failure
@@ -26,37 +26,43 @@ own-checks: xcheck-rtl xcheck-netlist scan-beam_port scan-cell_switch transfer-b
   targets-cell_switch ir-sum
 own-check-cases: xcheck-case scan-case transfer-case targets-case ir-sum-case
 
-# Four-state reset check on the RTL and on the synthesized netlists
-XCHECK_NETLISTS ?= $(BUILD)/beam_port/synth/beam_port.v $(BUILD)/cell_switch/synth/cell_switch.v
+# Four-state reset check on the RTL and on the synthesized netlists of the release
+XCHECK_NETLISTS ?= $(RESULT_beam_port)/synth/beam_port.v $(RESULT_cell_switch)/synth/cell_switch.v
+XCHECK_BENCH := $(SOURCE_DIR)/tests/reset_xcheck_tb.sv
 
-xcheck-rtl:
+xcheck-rtl: $(SOURCES_STAMP)
 	$(call check_simulation,reset_xcheck_tb,$(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) \
-	  tests/reset_xcheck_tb.sv,,xcheck_rtl)
+	  $(XCHECK_BENCH),,xcheck_rtl)
 
-xcheck-netlist: $(XCHECK_NETLISTS)
-	$(call check_simulation,reset_xcheck_tb,$(STDCELL_MODELS) $(SRAM_MODELS) $^ \
-	  tests/reset_xcheck_tb.sv,-nospecify,xcheck_netlist)
+xcheck-netlist: $(XCHECK_NETLISTS) $(SOURCES_STAMP)
+	$(call check_simulation,reset_xcheck_tb,$(STDCELL_MODELS) $(SRAM_MODELS) $(XCHECK_NETLISTS) \
+	  $(XCHECK_BENCH),-nospecify,xcheck_netlist)
 
 # Bad input: the RTL with the reset of the egress word stage's valid taken out
 UNRESET_DIR := $(CHECKS_DIR)/unreset
 
-xcheck-unreset:
+xcheck-unreset: $(SOURCES_STAMP)
 	rm -rf $(UNRESET_DIR)
 	mkdir -p $(UNRESET_DIR)
-	cp -r rtl $(UNRESET_DIR)/rtl
+	cp -r $(SOURCE_DIR)/rtl $(UNRESET_DIR)/rtl
 	patch -d $(UNRESET_DIR) -p1 --no-backup-if-mismatch < tests/cases/unreset_word_valid.patch
-	$(call check_simulation,reset_xcheck_tb,$(SRAM_MODELS) $(CELL_MODELS) $(addprefix $(UNRESET_DIR)/,$(RTL_FILES)) \
-	  tests/reset_xcheck_tb.sv,,xcheck_unreset)
+	$(call check_simulation,reset_xcheck_tb,$(SRAM_MODELS) $(CELL_MODELS) \
+	  $(patsubst $(SOURCE_DIR)/%,$(UNRESET_DIR)/%,$(RTL_FILES)) $(XCHECK_BENCH),,xcheck_unreset)
 
 xcheck-case:
 	$(call expect_failure,xcheck-unreset,'XCHECK FAIL' 'mod0_valid is x')
 
 # Scan shift through every chain of the placed netlists, or of those of SCAN_STAGE
+# The chains are stitched at global placement, and the flow's log there gives their
+# lengths. SCAN_STAGE final takes the release's routed netlists, whose chains the ECO
+# leaves as they are.
 SCAN_LAYOUT_beam_port := $(BUILD)/beam_port/layout
 SCAN_LAYOUT_cell_switch := $(BUILD)/cell_switch/layout
 SCAN_STAGE ?= 4_global
-SCAN_NETLIST_beam_port ?= $(SCAN_LAYOUT_beam_port)/$(SCAN_STAGE).v
-SCAN_NETLIST_cell_switch ?= $(SCAN_LAYOUT_cell_switch)/$(SCAN_STAGE).v
+scan_netlist = $(if $(filter final,$(SCAN_STAGE)),$(RESULT_$(1))/final.v,$(SCAN_LAYOUT_$(1))/$(SCAN_STAGE).v)
+SCAN_NETLIST_beam_port ?= $(call scan_netlist,beam_port)
+SCAN_NETLIST_cell_switch ?= $(call scan_netlist,cell_switch)
+SCAN_BENCH := $(SOURCE_DIR)/tests/scan_shift_tb.sv
 
 $(CHECKS_DIR)/scan_beam_port.args: $(SCAN_LAYOUT_beam_port)/4_global.odb
 	@mkdir -p $(CHECKS_DIR)
@@ -67,31 +73,32 @@ $(CHECKS_DIR)/scan_cell_switch.args: $(SCAN_LAYOUT_cell_switch)/4_global.odb $(S
 	$(PYTHON) scripts/scan_lengths.py --level cell_switch --log $(SCAN_LAYOUT_cell_switch)/logs/4_global.log \
 	  --partition-log $(SCAN_LAYOUT_beam_port)/logs/4_global.log --output $@
 
-scan-beam_port: $(CHECKS_DIR)/scan_beam_port.args
+scan-beam_port: $(CHECKS_DIR)/scan_beam_port.args $(SOURCES_STAMP)
 	$(call check_simulation,scan_shift_tb,$(STDCELL_MODELS) $(SRAM_MODELS) $(SCAN_NETLIST_beam_port) \
-	  tests/scan_shift_tb.sv,-nospecify $$(cat $<),scan_beam_port)
+	  $(SCAN_BENCH),-nospecify $$(cat $<),scan_beam_port)
 
-scan-cell_switch: $(CHECKS_DIR)/scan_cell_switch.args
+scan-cell_switch: $(CHECKS_DIR)/scan_cell_switch.args $(SOURCES_STAMP)
 	$(call check_simulation,scan_shift_tb,$(STDCELL_MODELS) $(SRAM_MODELS) $(SCAN_NETLIST_beam_port) \
-	  $(SCAN_NETLIST_cell_switch) tests/scan_shift_tb.sv,-nospecify -G CHAINS=20 $$(cat $<),scan_cell_switch)
+	  $(SCAN_NETLIST_cell_switch) $(SCAN_BENCH),-nospecify -G CHAINS=20 $$(cat $<),scan_cell_switch)
 
 # Bad input: the partition's netlist with one chain link cut, against the flow's chain lengths
-scan-cut: $(CHECKS_DIR)/scan_beam_port.args
+scan-cut: $(CHECKS_DIR)/scan_beam_port.args $(SOURCES_STAMP)
 	$(PYTHON) tests/cases/make_cut_chain.py $(SCAN_NETLIST_beam_port) $(CHECKS_DIR)/cut_chain.v
 	$(call check_simulation,scan_shift_tb,$(STDCELL_MODELS) $(SRAM_MODELS) $(CHECKS_DIR)/cut_chain.v \
-	  tests/scan_shift_tb.sv,-nospecify $$(cat $<),scan_cut)
+	  $(SCAN_BENCH),-nospecify $$(cat $<),scan_cut)
 
 scan-case:
 	$(call expect_failure,scan-cut,'SCAN FAIL' 'scan: chain [0-9]* failed')
 
 # Transfer from an ingress SRAM read to the egress SRAM write, 7 cycles at most
-TRANSFER_FILES = $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) tb/switch_tb_pkg.sv tests/transfer_bound_tb.sv
+TRANSFER_FILES = $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) $(SOURCE_DIR)/tb/switch_tb_pkg.sv \
+  $(SOURCE_DIR)/tests/transfer_bound_tb.sv
 
-transfer-bound:
+transfer-bound: $(SOURCES_STAMP)
 	$(call check_simulation,transfer_bound_tb,$(TRANSFER_FILES),+limit=7,transfer_bound)
 
 # Bad input: a bound of 4 cycles, below the 5 that the design takes
-transfer-tight:
+transfer-tight: $(SOURCES_STAMP)
 	$(call check_simulation,transfer_bound_tb,$(TRANSFER_FILES),+limit=4,transfer_tight)
 
 TRANSFER_CASE_PATTERNS := 'TRANSFER FAIL' '5 cycles, bound 4'
@@ -100,15 +107,18 @@ transfer-case:
 	$(call expect_failure,transfer-tight,$(TRANSFER_CASE_PATTERNS))
 
 # Outline, channels and hold-buffer share of the placed levels
+# Stage final takes the release's routed layouts and the partition's abstract of the release.
 TARGETS_STAGE_beam_port ?= 7_route
 TARGETS_STAGE_cell_switch ?= 5_detail
+targets_layout = $(if $(filter final,$(TARGETS_STAGE_$(1))),$(RESULT_$(1)),$(BUILD)/$(1)/layout)
+targets_partition_lef = $(if $(filter final,$(TARGETS_STAGE_cell_switch)),$(RESULT_beam_port)/views,$(BUILD)/beam_port/views)/beam_port.lef
 
-targets-beam_port: $(BUILD)/beam_port/layout/$(TARGETS_STAGE_beam_port).odb
+targets-beam_port: $(call targets_layout,beam_port)/$(TARGETS_STAGE_beam_port).odb
 	$(PYTHON) scripts/check_targets.py --level beam_port --def $(<:.odb=.def)
 
-targets-cell_switch: $(BUILD)/cell_switch/layout/$(TARGETS_STAGE_cell_switch).odb $(BUILD)/beam_port/views/beam_port.lef
+targets-cell_switch: $(call targets_layout,cell_switch)/$(TARGETS_STAGE_cell_switch).odb $(targets_partition_lef)
 	$(PYTHON) scripts/check_targets.py --level cell_switch --def $(<:.odb=.def) \
-	  --partition-lef $(BUILD)/beam_port/views/beam_port.lef
+	  --partition-lef $(targets_partition_lef)
 
 # Bad input: a 1.24:1 die, two plain channels over 40 um and mostly hold buffers
 targets-bad:
@@ -119,8 +129,8 @@ targets-case:
 	$(call expect_failure,targets-bad,'FAIL outline' 'FAIL channel u_port0 u_port1' 'FAIL channel u_port3 u_port1' \
 	  'FAIL hold buffers')
 
-# Static IR drop of both levels from their sign-off reports, 3% at most together
-IR_REPORTS ?= $(BUILD)/signoff/beam_port/report.json $(BUILD)/signoff/cell_switch/report.json
+# Static IR drop of both levels from the release's sign-off reports, 3% at most together
+IR_REPORTS ?= $(BUILD)/signoff/$(SIGNOFF_NAME_beam_port)/report.json $(BUILD)/signoff/$(SIGNOFF_NAME_cell_switch)/report.json
 
 ir-sum:
 	$(PYTHON) scripts/sum_ir_drop.py $(IR_REPORTS)

@@ -3,17 +3,18 @@
 TIMING_DIR ?= $(BUILD)/checks/timing
 TIMING_EXPORT_DIR ?= $(TIMING_DIR)/export
 TIMING_CASE_DIR ?= $(TIMING_DIR)/cases
-TIMING_LAYOUT_ROOT ?= $(or $(LAYOUT_ROOT),$(BUILD))
+TIMING_LAYOUT_beam_port ?= $(RESULT_beam_port)
+TIMING_LAYOUT_cell_switch ?= $(RESULT_cell_switch)
 TIMING_ENV_beam_port :=
-TIMING_ENV_cell_switch := PARTITION_VIEWS=$(TIMING_LAYOUT_ROOT)/beam_port/views
+TIMING_ENV_cell_switch := PARTITION_VIEWS=$(TIMING_LAYOUT_beam_port)/views
 
-# Run a timing script of a level in the router
+# Run a timing script of a level in the router, on the current release's layout
 # Sessions that read a level's database take TIMING_ENV of the level, for its partition views.
 #   $(1) level, $(2) script, $(3) output folder, $(4) log name, $(5) extra environment
 define run_timing_script
 	@test -n "$(PNR)" || { echo "PNR is not set: the router's command line comes from tools/tools.mk"; exit 1; }
 	@mkdir -p $(3)
-	LEVEL=$(1) LAYOUT_DIR=$(TIMING_LAYOUT_ROOT)/$(1)/layout THREADS=$(THREADS) SDC=constraints/$(1)_func.sdc \
+	LEVEL=$(1) LAYOUT_DIR=$(TIMING_LAYOUT_$(1)) THREADS=$(THREADS) SDC=constraints/$(1)_func.sdc \
 	  OUTPUT_DIR=$(3) EXPORT_DIR=$(TIMING_EXPORT_DIR) $(5) \
 	  bash -o pipefail -c '$(PNR) -exit -no_init $(2) 2>&1 | tee $(3)/$(4).log'
 endef
@@ -136,7 +137,7 @@ flat-timing-loaded: timing-export
 VIEW_CORNERS_CHECKED := slow typ fast
 VIEW_TOLERANCE_NS := 0.010
 VIEW_TIMING_DIR := $(TIMING_DIR)/views
-VIEW_LIB_DIR ?= $(TIMING_LAYOUT_ROOT)/beam_port/views
+VIEW_LIB_DIR ?= $(TIMING_LAYOUT_beam_port)/views
 
 # Compare the view of one corner, $(1), read from $(2), under the name $(3)
 define compare_view
