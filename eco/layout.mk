@@ -121,3 +121,16 @@ $(eval $(call eco_equivalence,cell_switch))
 
 .PHONY: equivalence-eco
 equivalence-eco: equivalence-eco-beam_port equivalence-eco-cell_switch
+
+# Bad input: the partition's ECO netlist against release 1.0's RTL, which it must differ from
+#
+# The top's ECO netlist against release 1.0's RTL ended undecided after seven minutes,
+# since the top's job finds no relation between the registers without a reset, so the
+# top's job keeps its own bad input, the netlist with one gate changed.
+.PHONY: equivalence-eco-old-beam_port equivalence-eco-old-cell_switch equivalence-eco-case
+equivalence-eco-old-beam_port equivalence-eco-old-cell_switch: equivalence-eco-old-%:
+	$(MAKE) --no-print-directory $(BUILD)/$*/synth/$*.v $(ECO_DIR_$*)/final.odb
+	$(call equivalence_recipe,$*,$(ECO_DIR_$*)/final.v,eco_old,$(BUILD)/$*/synth)
+
+equivalence-eco-case:
+	$(call expect_failure,equivalence-eco-old-beam_port,$(EQUIVALENCE_REJECTED))
