@@ -1,6 +1,6 @@
 # Read-back of the hand-off GDS
 
-.PHONY: handoff-gds handoff-gds-emptied handoff-gds-moved handoff-gds-cases
+.PHONY: handoff-gds handoff-gds-emptied handoff-gds-moved handoff-gds-folded gds-fold-moved handoff-gds-cases
 
 # Every partition and SRAM that the netlists place, with the shapes of its own layout in the top's GDS
 HANDOFF_GDS ?= $(HANDOFF_DIR)/cell_switch/cell_switch.gds
@@ -34,6 +34,29 @@ handoff-gds-moved:
 	  --cell 'RM_IHPSG13_1P_256x16_c2_bm_bist$$1' --layer 10/0 --dy 50 --output $(MOVED_GDS)
 	$(MAKE) --no-print-directory handoff-gds HANDOFF_GDS=$(MOVED_GDS)
 
+# The top's GDS with the renamed copies folded, and its read-back
+# The fold's report holds the flattened comparison with the unfolded GDS.
+FOLDED_DIR = $(HANDOFF_CHECK_DIR)/folded
+
+handoff-gds-folded:
+	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE is not set: the GDS is read with its klayout module"; exit 1; }
+	@mkdir -p $(FOLDED_DIR)
+	$(PYTHON_EXE) flow/fold_gds.py --input $(HANDOFF_DIR)/cell_switch/cell_switch.gds $(addprefix --kit ,$(GDS_CELLS)) \
+	  --output $(FOLDED_DIR)/cell_switch.gds --report $(FOLDED_DIR)/cell_switch_fold.txt --threads $(THREADS)
+	$(MAKE) --no-print-directory handoff-gds HANDOFF_GDS=$(FOLDED_DIR)/cell_switch.gds
+
+# Bad input for the fold's flattened comparison: the partition's GDS with one Metal2 shape moved
+FOLD_MOVED_GDS = $(HANDOFF_CHECK_DIR)/fold_moved/beam_port.gds
+
+gds-fold-moved:
+	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE is not set: the GDS is read with its klayout module"; exit 1; }
+	@mkdir -p $(dir $(FOLD_MOVED_GDS))
+	$(PYTHON_EXE) tests/cases/move_gds_shape.py --gds $(HANDOFF_DIR)/beam_port/beam_port.gds \
+	  --cell RM_IHPSG13_1P_256x16_c2_bm_bist --layer 10/0 --dy 50 --output $(FOLD_MOVED_GDS)
+	$(PYTHON_EXE) flow/fold_gds.py --input $(HANDOFF_DIR)/beam_port/beam_port.gds --compare $(FOLD_MOVED_GDS) \
+	  --report $(dir $(FOLD_MOVED_GDS))compare.txt --threads $(THREADS)
+
 handoff-gds-cases:
 	$(call expect_timing_failure,handoff-gds-emptied,'FAIL beam_port is empty')
 	$(call expect_timing_failure,handoff-gds-moved,'FAIL RM_IHPSG13_1P_256x16_c2_bm_bist[$$]1 differs from its layout in RM_IHPSG13_1P_256x16_c2_bm_bist.gds on 10/0')
+	$(call expect_timing_failure,gds-fold-moved,'FAIL the flattened layout differs on 10/0')
