@@ -259,7 +259,7 @@ SIGNOFF_LEVELS := $(SIGNOFF_NAME_beam_port) $(SIGNOFF_NAME_cell_switch)
 SIGNOFF_CHECKS := base-gds base-gds-case own-checks own-check-cases eco-tests eco-tests-case sim-monitor sim-monitor-case \
   sim-saturation sim-saturation-case hunt-short hunt-case \
   clock-report-flat flat-timing timing-cases equivalence-top \
-  equivalence-case equivalence-eco-case view-timing handoff-timing handoff-gds handoff-cases
+  equivalence-case equivalence-eco-case eco-paths eco-paths-case view-timing handoff-timing handoff-gds handoff-cases
 SIGNOFF_CHECK_VARS := SCAN_STAGE=final TARGETS_STAGE_beam_port=final TARGETS_STAGE_cell_switch=final
 SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
 

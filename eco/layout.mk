@@ -134,3 +134,50 @@ equivalence-eco-old-beam_port equivalence-eco-old-cell_switch: equivalence-eco-o
 
 equivalence-eco-case:
 	$(call expect_failure,equivalence-eco-old-beam_port,$(EQUIVALENCE_REJECTED))
+
+# Timing of the changed endpoints at sign-off, before and after the ECO
+#
+# A sign-off run of release 1.0's layout, slack alone, stands for the timing before,
+# and the release's whole run for the timing after. Each corner is read in a session of
+# its own, from the run's database, parasitics and effective constraints.
+ECO_PATHS_DIR := $(BUILD)/checks/eco_paths
+ECO_PATHS_ENV_beam_port :=
+ECO_PATHS_ENV_cell_switch_before := PARTITION_VIEWS=$(BUILD)/beam_port/views
+ECO_PATHS_ENV_cell_switch_after := PARTITION_VIEWS=$(ECO_VIEWS_beam_port)
+eco_paths_run_before = $(BUILD)/signoff/$(1)_base_slack
+eco_paths_run_after = $(BUILD)/signoff/$(SIGNOFF_NAME_$(1))
+
+.PHONY: eco-paths eco-paths-base-beam_port eco-paths-base-cell_switch
+eco-paths-base-beam_port eco-paths-base-cell_switch: eco-paths-base-%:
+	$(call signoff_only_recipe,$*,slack,$(call eco_paths_run_before,$*))
+
+# Time the endpoints of level $(1) in run $(2) (before or after) at corner $(3)
+define eco_paths_session
+	LEVEL=$(1) LAYOUT_DIR=$(ECO_DIR_$(1)) THREADS=$(THREADS) RUN_DIR=$(call eco_paths_run_$(2),$(1)) CORNER=$(3) LABEL=$(2) \
+	  ENDPOINTS=$(ECO_DIR_$(1))/changed_endpoints.txt OUTPUT=$(ECO_PATHS_DIR)/$(1)_$(2)_$(3).rpt \
+	  $(ECO_PATHS_ENV_$(1)) $(ECO_PATHS_ENV_$(1)_$(2)) \
+	  bash -o pipefail -c '$(PNR) -exit -no_init scripts/changed_paths.tcl 2>&1 | tee $(ECO_PATHS_DIR)/$(1)_$(2)_$(3).log'
+endef
+
+ECO_PATHS_SESSIONS := $(foreach level,beam_port cell_switch,$(foreach run,before after,$(foreach corner,slow fast,\
+  eco-paths-$(level)-$(run)-$(corner))))
+
+$(foreach level,beam_port cell_switch,$(foreach run,before after,$(foreach corner,slow fast,\
+  $(eval eco-paths-$(level)-$(run)-$(corner): ; $$(call eco_paths_session,$(level),$(run),$(corner))))))
+
+.PHONY: $(ECO_PATHS_SESSIONS)
+eco-paths: eco-paths-base-beam_port eco-paths-base-cell_switch
+	@mkdir -p $(ECO_PATHS_DIR)
+	$(MAKE) --no-print-directory $(ECO_PATHS_SESSIONS)
+	cat $(ECO_PATHS_DIR)/*.rpt | grep '^Endpoint ' | sort | tee $(ECO_PATHS_DIR)/endpoints.txt
+
+# Bad input: an endpoint that the partition's layout lacks
+.PHONY: eco-paths-missing eco-paths-case
+eco-paths-missing:
+	@mkdir -p $(ECO_PATHS_DIR)/case
+	LEVEL=beam_port LAYOUT_DIR=$(ECO_DIR_beam_port) THREADS=$(THREADS) RUN_DIR=$(call eco_paths_run_after,beam_port) \
+	  CORNER=slow LABEL=after ENDPOINTS=tests/cases/eco_missing_endpoint.txt OUTPUT=$(ECO_PATHS_DIR)/case/missing.rpt \
+	  bash -o pipefail -c '$(PNR) -exit -no_init scripts/changed_paths.tcl 2>&1 | tee $(ECO_PATHS_DIR)/case/missing.log'
+
+eco-paths-case:
+	$(call expect_failure,eco-paths-missing,'Error: no pin u_counters.sticky_missing')
