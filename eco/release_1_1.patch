@@ -360,10 +360,10 @@ index 0000000..1bc91ee
 +endmodule
 diff --git a/tests/sticky_clear_tb.sv b/tests/sticky_clear_tb.sv
 new file mode 100644
-index 0000000..633f8b4
+index 0000000..3bdda8e
 --- /dev/null
 +++ b/tests/sticky_clear_tb.sv
-@@ -0,0 +1,181 @@
+@@ -0,0 +1,200 @@
 +// Restart sticky bit against its clearing write
 +
 +`timescale 1ns / 1ps
@@ -534,6 +534,25 @@ index 0000000..633f8b4
 +    counter_step[CSR_POINTER_RESTARTS] = 8'd0;
 +    read(CSR_POINTER_RESTARTS, value);
 +    check("POINTER_RESTARTS with an increment in the clearing cycle", value, 0);
++
++    // saturate a counter with the largest step of a cycle, then clear it under a step
++    $display("sticky: counter saturated at 0xFFFF");
++    @(negedge clk);
++    csr_addr = CSR_XBAR_RECEIVED;
++    counter_step[CSR_XBAR_RECEIVED] = 8'd8;
++    repeat (8200) @(negedge clk);
++    counter_step[CSR_XBAR_RECEIVED] = 8'd0;
++    read(CSR_XBAR_RECEIVED, value);
++    check("XBAR_RECEIVED after 8,200 steps of 8", value, 'hFFFF);
++    @(negedge clk);
++    csr_we = 1'b1;
++    @(negedge clk);
++    csr_we = 1'b0;
++    counter_step[CSR_XBAR_RECEIVED] = 8'd8;
++    @(negedge clk);
++    counter_step[CSR_XBAR_RECEIVED] = 8'd0;
++    read(CSR_XBAR_RECEIVED, value);
++    check("XBAR_RECEIVED saturated, with an increment in the clearing cycle", value, 0);
 +
 +    idle(2);
 +    if (errors == 0) begin
