@@ -73,11 +73,17 @@ $(ECO_DIR_beam_port)/final.gds: $(ECO_DIR_beam_port)/final.odb flow/merge_gds.py
 	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
 	  $(addprefix --allow-empty ,$(GDS_ALLOW_EMPTY)) --output $@
 
-$(ECO_DIR_cell_switch)/final.gds: $(ECO_DIR_cell_switch)/final.odb flow/merge_gds.py $(ECO_VIEWS_beam_port)/beam_port.gds
+# The top's merge renames the cells that the partition's GDS and the kit's layouts both
+# define, so the copies that equal their originals are folded back into them.
+$(ECO_DIR_cell_switch)/merged.gds: $(ECO_DIR_cell_switch)/final.odb flow/merge_gds.py $(ECO_VIEWS_beam_port)/beam_port.gds
 	$(PYTHON) flow/merge_gds.py --def $(ECO_DIR_cell_switch)/final.def --map $(LAYER_MAP) \
 	  $(addprefix --lef ,$(GDS_LEFS) $(abspath $(ECO_VIEWS_beam_port)/beam_port.lef)) \
 	  $(addprefix --gds ,$(GDS_CELLS) $(ECO_VIEWS_beam_port)/beam_port.gds) \
 	  $(addprefix --allow-empty ,$(GDS_ALLOW_EMPTY)) --output $@
+
+$(ECO_DIR_cell_switch)/final.gds: $(ECO_DIR_cell_switch)/merged.gds flow/fold_gds.py
+	$(PYTHON) flow/fold_gds.py --input $< $(addprefix --kit ,$(GDS_CELLS)) --output $@ \
+	  --report $(ECO_DIR_cell_switch)/fold_report.txt --threads $(LAYOUT_THREADS)
 
 # Views of each level, one corner a session
 $(ECO_VIEWS_beam_port)/beam_port.lef: $(ECO_DIR_beam_port)/final.odb flow/views.tcl

@@ -24,14 +24,15 @@ handoff-gds-emptied:
 	  --output $(EMPTIED_GDS)
 	$(MAKE) --no-print-directory handoff-gds HANDOFF_GDS=$(EMPTIED_GDS)
 
-# Bad input: the top's GDS with one Metal2 shape of the partitions' pointer SRAM moved by 50 nm
+# Bad input: the top's GDS with one Metal2 shape of the pointer SRAM moved by 50 nm
+# The release's GDS is folded, so the partitions and the top place one cell of it.
 MOVED_GDS = $(HANDOFF_CHECK_DIR)/moved/cell_switch.gds
 
 handoff-gds-moved:
 	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE is not set: the GDS is read with its klayout module"; exit 1; }
 	@mkdir -p $(dir $(MOVED_GDS))
 	$(PYTHON_EXE) tests/cases/move_gds_shape.py --gds $(HANDOFF_DIR)/cell_switch/cell_switch.gds \
-	  --cell 'RM_IHPSG13_1P_256x16_c2_bm_bist$$1' --layer 10/0 --dy 50 --output $(MOVED_GDS)
+	  --cell RM_IHPSG13_1P_256x16_c2_bm_bist --layer 10/0 --dy 50 --output $(MOVED_GDS)
 	$(MAKE) --no-print-directory handoff-gds HANDOFF_GDS=$(MOVED_GDS)
 
 # The top's GDS with the renamed copies folded, and its read-back
@@ -58,5 +59,5 @@ gds-fold-moved:
 
 handoff-gds-cases:
 	$(call expect_timing_failure,handoff-gds-emptied,'FAIL beam_port is empty')
-	$(call expect_timing_failure,handoff-gds-moved,'FAIL RM_IHPSG13_1P_256x16_c2_bm_bist[$$]1 differs from its layout in RM_IHPSG13_1P_256x16_c2_bm_bist.gds on 10/0')
+	$(call expect_timing_failure,handoff-gds-moved,'FAIL RM_IHPSG13_1P_256x16_c2_bm_bist differs from its layout in RM_IHPSG13_1P_256x16_c2_bm_bist.gds on 10/0')
 	$(call expect_timing_failure,gds-fold-moved,'FAIL the flattened layout differs on 10/0')
