@@ -9,22 +9,26 @@ southwest corner and connect the modem buses on its north and south edges.
 The design itself is described in the *Specification*, and the ports and registers
 in the *Interface*.
 
-The figures on this page come from record r3 of the runs folder, the ``make signoff``
-run of release 1.0, which rebuilt run bp9 of the partition and run cs8 of the top from a
-clean checkout, unless a table names another source.
+This page describes release 1.1, which is release 1.0's layouts with a metal-only ECO
+that keeps an event meeting its clearing write in three status registers (record eco1 of
+the runs folder).
+No cell, pin or outline changed, so the figures on this page come from record r3, the
+``make signoff`` run of release 1.0 (run bp9 of the partition and run cs8 of the top),
+unless a table names another source.
+Record r4 holds the ``make signoff`` run of release 1.1, with runs bp10 and cs9.
 
 Views
 -----
 
-Both levels are signed off: one ``make signoff`` run from a clean checkout ended in
-SIGNOFF PASS at both levels, with the project's own checks passing (record r3 of the
-runs folder).
-
-``make views`` builds both levels to GDS and collects the hand-off views in
-``build/handoff/LEVEL/``, with a ``SHA256SUMS`` list of every file.
-``make views-beam_port`` and ``make views-cell_switch`` write each level's LEF abstract
-and its Liberty for the slow, typical and fast corners, each corner in a session of its
-own and from an SDC without the driving cells.
+``make views`` rebuilds release 1.0's layouts of both levels, runs the ECO on them and
+collects release 1.1's hand-off views in ``build/handoff/LEVEL/``, with a
+``SHA256SUMS`` list of every file.
+``make eco-views-beam_port`` and ``make eco-views-cell_switch`` write each level's LEF
+abstract and its Liberty for the slow, typical and fast corners from the ECO's database
+in ``build/LEVEL/eco/``, each corner in a session of its own and from an SDC without the
+driving cells.
+``make views-beam_port`` still writes release 1.0's views of the partition, on which
+release 1.0's top is built.
 The tools that make each view are listed under tools/.
 
 =================  ===============  ======================================================
@@ -95,19 +99,97 @@ Check               Passes when                                         Bad inpu
                     partition's LEF and Liberty from the hand-off in a  ``mod_ready`` arcs 1.0 ns
                     fresh session, give the flow's setup WNS, setup     slower,
                     TNS and hold WNS within 5 ps                        ``handoff-timing-delayed``
-``handoff-gds``     the top's GDS places every partition and SRAM as    GDS with the ``beam_port``
-                    often as the netlists do, and every cell that it    cell emptied,
-                    references has a layout                             ``handoff-gds-emptied``
+``handoff-gds``     every partition and SRAM that the netlists place    GDS with the ``beam_port``
+                    stands in the top's GDS with exactly the shapes of  cell emptied,
+                    its source layout, layer by layer                   ``handoff-gds-emptied``, and
+                                                                        with one Metal2 shape of
+                                                                        the pointer SRAM moved by
+                                                                        50 nm,
+                                                                        ``handoff-gds-moved``
 ==================  ==================================================  ===========================
 
 The partition's views agree with its own timing within 2.0 ps at every corner, and the
-read-back gives the flow's +1.249 ns of setup and +0.079 ns of hold.
-The top's GDS holds the partitions' pointer SRAM as ``RM_IHPSG13_1P_256x16_c2_bm_bist$1``,
-a copy with the outline of the SRAM that the top places itself.
-The GDS merge renames a cell that two of its inputs define, so a tool that looks for the
-SRAM by its name finds only the two placed at the top.
-The kit's SRAM layouts also define some shared subcells of the same name differently,
-so those keep the new names too, and the copies cannot be folded into one.
+read-back gives the flow's +1.249 ns of setup and +0.079 ns of hold (record r3).
+
+GDS and its renamed cells
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The GDS merge reads the kit's standard cell and SRAM layouts and, for the top, the
+partition's own GDS, which holds the partition's SRAMs again.
+When two of these files define a cell of the same name, the merge keeps both and renames
+the second by appending ``$N``.
+Release 1.0's top GDS holds 274 such copies, among them
+``RM_IHPSG13_1P_256x16_c2_bm_bist$1``, the partitions' pointer SRAM.
+
+Release 1.1 folds them.
+``flow/fold_gds.py`` runs after the top's merge, and folds a copy that equals the cell of
+the same name in every layer and datatype, in its labels and in the placement of its
+subcells: every reference then points to the original, and the copy is removed.
+On release 1.0's top GDS, 212 copies fold: the pointer SRAM, every standard cell, the
+router's vias and the SRAM subcells that both SRAM layouts define alike.
+62 renames stay, because the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist`` and
+``RM_IHPSG13_1P_256x16_c2_bm_bist`` layouts define these subcells differently:
+
+=====================================  =============================  ========================
+Cells                                  Layers that differ             Difference
+=====================================  =============================  ========================
+29 ``RSC_IHPSG13`` cells,              Metal1 pin (8/2)               label alignment
+``COLDRV13_FILL1C2``,
+``DEC_LE_l1empty``, ``DEC_LE_l2empty``
+5 ``lvsres_db`` cells                  text (63/0)                    label alignment
+``RSC_IHPSG13_CDLYX1``,                8/2, 8/25, 10/25, 63/0         label alignment
+``CDLYX1_DUMMY``, ``DFPQD_MSAFFX2N``
+22 bit cell, decoder, control and      GatPoly, Cont, Metal1 to       which subcells draw the
+column cells                           Metal4, Via1 to Via3           shapes, and label
+                                                                      alignment
+=====================================  =============================  ========================
+
+In every one of them both definitions have the same flattened shapes and the same label
+texts at the same places, so the renames that stay change neither DRC nor LVS.
+The fold checks its own output: it compares every flattened layer with its input by XOR,
+and the places and count of the labels, and stops on a difference.
+Its report, ``build/cell_switch/eco/fold_report.txt``, lists every copy, folded or kept,
+with the kit layout that it matches and the layers that differ, and ends with that
+comparison.
+On release 1.0's top GDS all 38 layers came out unchanged, and ``gds-fold-moved`` holds
+the comparison to a partition GDS with one Metal2 shape moved.
+Label texts are compared only by the exact comparison that decides each fold, not by the
+flattened one.
+
+The read-back (``make handoff-gds``) compares shapes.
+Every cell that stands for an SRAM or partition that the netlists place must hold exactly
+the shapes of its source layout, layer by layer and through its subcells: the kit's GDS
+for an SRAM and the partition's hand-off GDS for ``beam_port``.
+A renamed copy counts as its master, and a subcell is known by its name without the
+``$N`` suffix and by its contents, so the renames that stay compare correctly.
+A missing or unreadable source, or a source without the master's cell, fails the check.
+Release 1.0's hand-off GDS passes folded and unfolded, and release 1.1's folded one
+passes.
+
+Release 1.1 against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SDC files, the partition's port budgets and its clock latency are the same as release
+1.0's, byte for byte, and every other hand-off file differs (``make views`` of both
+releases compared file by file).
+
+=======================================  ====================================================
+Files                                    Why they differ
+=======================================  ====================================================
+both netlists                            the spare gates of the ECO are connected, and the
+                                         registers' new nets are added
+both GDS and SPEF files                  the new wires of the changed nets, and at the top the
+                                         folded copies; the SPEF files also carry the coupling
+                                         that the new wires add to the nets beside them
+``beam_port.lef``, ``cell_switch.lef``   the same pins, shapes and obstructions, with the
+                                         supply pins listed first, because the ECO's database
+                                         is read from its DEF
+Liberty of both levels                   arcs within 1.4 ps of release 1.0's, through the
+                                         coupling of the new wires (record eco1)
+flat clock report                        arrivals within 1 ps of release 1.0's; where pins
+                                         tie for the earliest or latest arrival, another of
+                                         them may be named
+=======================================  ====================================================
 
 Pins
 ----
@@ -510,10 +592,12 @@ Cell                  Count  Use
 ====================  =====  ============================================================
 
 The clusters hold no flop, because scan is full and a spare flop would have to join a
-chain and a clock leaf.
-A change that needs a new register is therefore not a metal-only change.
+chain and a clock leaf, and the tree builder stops on a spare flop held by dont-touch.
+A metal-only change therefore cannot add state.
+It can change the logic in front of an existing register, invert or buffer a net, gate a
+register's next state with another existing net, or select between two existing nets.
 Spare instances are named ``spare_C_N`` (cluster C, gate N) and ``spare_C_tie_K``, their
-tie nets ``spare_C_low_K``, and every output is left open.
+tie nets ``spare_C_low_K``, and the outputs of unused gates are left open.
 
 ========================  ================  ================  ==========================
 Level                     Clusters          Cells             Share of the cell area
@@ -522,23 +606,44 @@ Level                     Clusters          Cells             Share of the cell 
 ``cell_switch`` (cs8)     19                266               1.5%
 ========================  ================  ================  ==========================
 
-A metal-only change uses them as follows.
+Release 1.1 used six gates (record eco1): a NOR and an inverter in cluster 9 of each
+partition, and a NAND and a mux in cluster 2 and an inverter and a mux in cluster 13 of
+the top.
 
-1. Write the changed logic as a netlist patch and pick the cluster nearest the
-   registers it touches (``spare_C_N`` by location in the DEF).
-2. On the routed database, disconnect each used gate input from its tie net and connect
-   it to the new driver, and connect the gate's output to its new loads. Remove a tie
-   cell whose net no longer has a load, or leave it in place.
-3. Route the touched nets incrementally (global route between ``-start_incremental``
-   and ``-end_incremental`` after destroying their wires, then detailed routing), extract,
-   and repeat the timing, LVS and DRC sign-off at the level, then at the top.
+==============  ========================  =========================
+Gate            Left in each partition    Left at the top
+==============  ========================  =========================
+``inv_2``       55                        37
+``nand2_2``     56                        37
+``nor2_2``      55                        38
+``a21oi_2``     28                        19
+``o21ai_1``     28                        19
+``mux2_2``      28                        17
+``xor2_1``      28                        19
+``buf_4``       28                        19
+==============  ========================  =========================
 
-The base layers stay as they are, since every spare is already placed and powered.
+Spare flops, left free of dont-touch so that the tree builder can clock them and the scan
+flow can stitch them, are planned for the next release that changes the base layers.
+
+A metal-only change is made with the ECO stage of the flow, as release 1.1's was.
+
+1. Write the RTL change as a patch in eco/, and synthesize the patched copy, which is the
+   reference of the equivalence checks.
+2. Write the gate-level change as a change list (``eco/LEVEL.changes``): each spare used,
+   its function, the nets of its pins and the RTL line that it implements, and the
+   release's nets that it reads, each held to its driver. Pick the cluster nearest the
+   registers that the change touches (``spare_C_N`` by location in the DEF).
+3. ``make eco-LEVEL`` edits the routed database, routes the changed nets with every other
+   wire held, and writes ``build/LEVEL/eco/final.odb`` and its DEF, netlist and SPEF.
+4. Prove the netlist equal to the patched RTL (``make equivalence-eco``), and run the
+   level's ECO sign-off configuration, whose ``frozen`` table holds the base layers, pins,
+   outline, clock tree and every routing layer but the changed nets to the release.
 
 Known weaknesses and open items
 -------------------------------
 
-Every item below stands as of record r3.
+Every item below stands as of release 1.1 (records r3 and eco1).
 
 .. list-table::
    :header-rows: 1
@@ -591,10 +696,20 @@ Every item below stands as of record r3.
    * - Timing with fill in place.
      - Not checked.
      - "Fill and density" above
-   * - The top's GDS holds renamed second copies of the pointer SRAM and of shared SRAM
-       subcells (``NAME$1``).
-     - The copies have their masters' outlines; their shapes are not compared.
-     - "Hand-off views" above
+   * - The top's GDS keeps 62 renamed SRAM subcells (``NAME$1``) that the kit's two SRAM
+       layouts define differently.
+     - Release 1.1 folds every other copy; the 62 have the same flattened shapes and
+       labels, and the read-back compares shapes.
+     - "GDS and its renamed cells" above
+   * - The three registers of release 1.1 keep an event that meets a clearing write,
+       which only unit benches of their modules place in one cycle; the port counters 0
+       to 15 keep release 1.0's rule, under which the clearing write wins.
+     - As the *Interface* states.
+     - *Verification*, and record eco1
+   * - The ECO changed Metal4 and Via3 where three nets that gained a pin had Metal4 wires
+       in release 1.0, besides Metal1 to Metal3 and Via1 to Via2.
+     - No other source of the scrub condition lies below Metal4.
+     - record eco1
    * - The top's DRC and LVS take the partitions as black boxes, on the strength of the
        partition's passing run on the same GDS. The kit's SRAMs are black boxes at both
        levels.
