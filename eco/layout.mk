@@ -187,3 +187,18 @@ eco-paths-missing:
 
 eco-paths-case:
 	$(call expect_failure,eco-paths-missing,'Error: no pin u_counters.sticky_missing')
+
+# Pictures of the changed nets over the placement, one a level
+define eco_picture
+$(ECO_DIR_$(1))/$(1)_eco.png: $(ECO_DIR_$(1))/final.odb flow/eco_picture.tcl $(ECO_DEPENDS_$(1))
+	rm -f $$@
+	LEVEL=$(1) LAYOUT_DIR=$(ECO_DIR_$(1)) $(ECO_ENV_$(1)) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init flow/eco_picture.tcl 2>&1 | tee $(ECO_DIR_$(1))/logs/picture.log
+	@test -s $$@
+endef
+
+$(eval $(call eco_picture,beam_port))
+$(eval $(call eco_picture,cell_switch))
+
+.PHONY: eco-pictures
+eco-pictures: $(ECO_DIR_beam_port)/beam_port_eco.png $(ECO_DIR_cell_switch)/cell_switch_eco.png

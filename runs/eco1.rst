@@ -66,6 +66,15 @@ every routed net but the changed ones is held as special wires of the same shape
 (14,776 nets and 237,722 shapes in the partition, 12,231 and 228,716 at the top).
 Global and detailed routing then see only the changed nets, on Metal2 and Metal3, and
 their wires are spliced back into the edited DEF.
+The pictures show the changed nets' wires (Metal2 red, Metal3 green) over the placement,
+framed on their cells with 20 um around (``make eco-pictures``, scaled as the other
+pictures of this folder).
+
+.. image:: bp10_beam_port_eco.png
+   :alt: Changed nets of run bp10 around spare cluster 9 of the partition
+
+.. image:: cs9_cell_switch_eco.png
+   :alt: Changed nets of run cs9 around spare clusters 2 and 13 of the top
 A net that lost a pin is routed anew, and a net that only gained one keeps its wires and
 gets a branch.
 
