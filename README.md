@@ -75,12 +75,14 @@ The test command, which continuous integration runs through `.ci/run`, is
 
     make check
 
-It checks the locked limits, lints the RTL, tests the reference model, runs the
-sign-off command's design, bench, coverage and mutant checks on both levels, runs the
-partition port monitor and the counter saturation run with their bad-input cases, holds
-the constraints to the limits before routing (`--early`), takes the partition through
-global placement with the floorplan and scan checks, and proves that placed netlist
-equal to the RTL.
+It checks the locked limits, lints the RTL of both releases, tests the reference model,
+runs the sign-off command's design, bench, coverage and mutant checks on both levels,
+applies release 1.1's patch to a copy of the sources and runs its unit benches (each also
+on release 1.0's RTL, where it must fail), its model tests and the design and bench checks
+of the ECO configurations, runs the partition port monitor and the counter saturation run
+with their bad-input cases, holds the constraints to the limits before routing
+(`--early`), takes the partition through global placement with the floorplan and scan
+checks, and proves that placed netlist equal to the RTL.
 Each step prints its result, and `.ci/run` counts them.
 It took 15 min 59 s in a clean clone of commit f32f159 on 15 cores (11 steps).
 
@@ -94,9 +96,14 @@ Other targets:
 | `make place-beam_port`, `make place-cell_switch` | floorplan through detailed placement, spare cells included, a database per stage |
 | `make clock-LEVEL`, `make global-route-LEVEL` | clock tree and global routing |
 | `make detail-route-LEVEL`, `make eco-LEVEL`, `make route-LEVEL`, `make gds-LEVEL` | detailed routing, repair on extracted wires, fill and final database, GDS |
-| `make views-beam_port`, `make views-cell_switch` | each level's LEF abstract and Liberty per corner, one corner a session |
-| `make views` | both levels to GDS, and the hand-off views of both (GDS, LEF, Liberty, netlist, SPEF, SDC, port budgets, clock latency, flat clock report) in `build/handoff/` with `MANIFEST.csv` |
-| `make signoff` | both levels from a clean build folder to GDS and views, the sign-off command's whole run on the partition and then on the top, and the project's own checks on the routed databases; it took 39 minutes on 15 cores (record r3) and passes only if both runs end in SIGNOFF PASS and every own check passes |
+| `make views-beam_port`, `make views-cell_switch` | release 1.0's LEF abstract and Liberty per corner of each level, one corner a session |
+| `make eco-sources` | release 1.1's patch in `eco/` applied to a copy of the RTL, model and tests in `build/eco/src/` |
+| `make eco-LEVEL`, `make eco-views-LEVEL`, `make eco` | the ECO on release 1.0's routed layout of a level by its change list in `eco/`, its views, and both levels with their GDS and the synthesis of release 1.1's RTL, in `build/LEVEL/eco/` |
+| `make equivalence-eco`, `make eco-paths`, `make eco-pictures` | the ECO netlists against release 1.1's RTL, the changed endpoints' timing before and after, and pictures of the changed nets |
+| `make eco-tests`, `make eco-tests-case` | the unit benches of the three registers that release 1.1 changes, on release 1.1 and on release 1.0 |
+| `make base-gds`, `make drc-full` | release 1.0's rebuilt GDS against its record, and the kit's whole DRC deck on release 1.1's GDS |
+| `make views` | release 1.0's layouts, the ECO, and the hand-off views of release 1.1 (GDS, LEF, Liberty, netlist, SPEF, SDC, port budgets, clock latency, flat clock report) in `build/handoff/` with `MANIFEST.csv` |
+| `make signoff` | both levels from a clean build folder to GDS, the ECO and the views, the sign-off command's whole run of each level's ECO configuration, the partition's and then the top's, the whole DRC deck in runs of their own, and the project's own checks on the ECO's databases; it passes only if both runs end in SIGNOFF PASS and every own check passes |
 | `make clock-report-LEVEL`, `make flat-timing` | clock report and flat timing across both levels |
 | `make view-timing`, `make handoff-timing`, `make handoff-gds` | the partition's views against its own timing, and the hand-off read back |
 | `make equivalence-beam_port`, `make equivalence-cell_switch` | equivalence of the placed partition and of the routed top (partitions as boxes) with the RTL |
@@ -127,9 +134,10 @@ so that a fresh clone starts from an empty build.
 | `tb/`, `tests/` | top-level testbench, the partition port monitor, the project's own check benches and their bad inputs |
 | `model/` | reference model in Python |
 | `constraints/` | SDC of both levels for the `func` and `shift` modes |
-| `flow/` | layout flow: floorplan, power grid, scan, placement, spare cells, clock tree, routing, views |
+| `flow/` | layout flow: floorplan, power grid, scan, placement, spare cells, clock tree, routing, ECO, GDS merge and fold, views |
 | `scripts/` | floorplan and target checks, scan chain lengths, IR sum, clock report, flat timing, view and hand-off checks, port budgets, reset hunt |
-| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `signoff/` | sign-off configurations of both releases, locked limits and the pending list |
+| `eco/` | release 1.1's patch of the RTL, model and tests, the ECO's change lists, and their make includes |
 | `designs/` | design files that the sign-off command reads |
 | `doc/` | specification, interface, integration notes, verification, design review and release notes |
 | `runs/` | table of layout runs, their records and layout pictures |
