@@ -19,7 +19,8 @@ Integration notes   hand-off views, abstracts, clocks, power, pins, scan and res
                     sequencing for chip integration
 Verification        the testbench runs, the sign-off function results, the surviving
                     mutants and what the testbench does not check
-Release notes       release 1.0: its contents, hand-off views, figures and open items
+Release notes       releases 1.1 and 1.0: contents, changes, hand-off views, figures and
+                    open items
 ==================  ==================================================================
 
 The tools that build the design and which step each one runs are listed under tools/.

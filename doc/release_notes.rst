@@ -1,6 +1,64 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 keeps an event that meets its clearing write in the three registers that
+fault management reads to decide on recovery: a port's restart sticky bit (``STATUS``
+bit 0, read together in ``STICKY``), ``SCRUB_COUNT`` and ``SWAP_MISSES``.
+In release 1.0 the clearing write won, so a restart, a scrub or a missed swap in the
+cycle of the write left no trace.
+The port counters 0 to 15 keep release 1.0's rule, as the *Interface* says.
+
+The change is a metal-only ECO on release 1.0's routed layouts, the first use of their
+spare cells.
+No cell was added, removed, moved or resized, at either level.
+
+Contents
+~~~~~~~~
+
+==============  ===================================================================
+Part            Contents
+==============  ===================================================================
+RTL             release 1.0's RTL, unchanged in rtl/, and release 1.1's patch of
+                three modules, the model and the tests in eco/, which make applies
+                to a copy
+tests           one unit bench for each of the three registers, which fails on
+                release 1.0 and passes on release 1.1
+flow            release 1.0's flow, unchanged, and the ECO stage: a change list of
+                each level in eco/, the edit, the routing of the changed nets with
+                every other wire held, and the fold of the top's GDS
+sign-off        an ECO configuration of each level with the same locked limits, a
+                ``frozen`` table on release 1.0's layout and goals that hold the
+                cells added, removed, resized and moved at 0
+hand-off views  the files of release 1.0, rebuilt from the ECO's layouts
+==============  ===================================================================
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Six spare gates are connected: two in each partition and four in the top (record
+  eco1). Five nets in the partition and 15 in the top were routed again, on Metal1 to
+  Metal4 and Via1 to Via3.
+* The top's GDS folds the renamed copies that the merge makes of cells that two of its
+  inputs define, and keeps 62 SRAM subcells that the kit defines two ways. The
+  read-back of the hand-off compares shapes, not outlines.
+* ``make signoff`` also rebuilds release 1.0's GDS and holds it to record r3's SHA-256,
+  runs the kit's whole DRC deck on release 1.1's GDS, and times the changed paths
+  before and after.
+
+Release 1.1's hand-off files against release 1.0's are listed in the *Integration
+notes*, section "Release 1.1 against release 1.0".
+
+Open items
+~~~~~~~~~~
+
+* The open items of release 1.0 below stand, but for the renamed copies, which are
+  folded or, where the kit defines a cell two ways, listed.
+* The spare clusters hold no flop, so no metal-only change can add state. Spare flops
+  are planned for the next release that changes the base layers.
+
 Release 1.0
 -----------
 
