@@ -20,7 +20,8 @@ $(ECO_DIR)/inputs.sha256: FORCE
 $(ECO_DIR)/src.sha256: $(ECO_DIR)/inputs.sha256 $(ECO_SRC)/.patched
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp --parents $(ECO_SOURCES) $(ECO_SRC)/
+	@echo "eco: copying rtl, model, tb and tests into $(ECO_SRC)"
+	@cp --parents $(ECO_SOURCES) $(ECO_SRC)/
 	patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $(ECO_PATCH)
 	touch $(ECO_SRC)/.patched
 	cp $< $@
