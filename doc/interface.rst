@@ -244,8 +244,32 @@ dropped without being counted, a signaling cell forwards its request and counts
 ``SIGNALING_CELLS`` without the bitmap and channel checks, and a user cell with an empty
 bitmap or a channel out of range is dropped (``INVALID_DROPS``).
 A corrected single error counts ``HEADER_CORRECTED`` whatever happens to the cell after.
-Where one cycle both increments a counter and a write clears it, the counter reads 0
-afterwards.
+
+Clearing writes
+~~~~~~~~~~~~~~~
+
+A write to a register marked CW clears it in one ``clk`` cycle of the switch domain, the
+clearing cycle.
+In release 1.1 an event of the restart sticky bit, ``SCRUB_COUNT`` or ``SWAP_MISSES``
+that falls in the clearing cycle is kept, so that the controller still sees it after the
+clear.
+A port counter keeps the rule of release 1.0, under which the clearing write wins.
+The table gives what the register reads after such a write.
+
+=======================  ================================  =======================  =============
+Register                 Event in the clearing cycle       Release 1.1              Release 1.0
+=======================  ================================  =======================  =============
+``STATUS`` bit 0, and    buffer restart of that port       1                        0
+``STICKY`` bit p
+``SCRUB_COUNT``          rewrite of a disagreeing copy     1, also from 0xFFFF      0
+``SWAP_MISSES``          frame boundary without a swap     1, also from 0xFFFF      0
+``PORT_COUNTER`` 0-15    increment of that counter         0                        0
+=======================  ================================  =======================  =============
+
+The clear of a port counter still wins because a counter can advance by up to 8 in one
+cycle.
+Keeping that increment would put a multiplexer on the low bits of all 16 counters of
+every port, far more gates than the spare cells of the metal-only change hold.
 
 Ingress admission
 -----------------
@@ -276,7 +300,8 @@ signaling cells of several ports in one cycle  All are stored, because each sour
                                                next rebuild at the latest.
 plan swap against an unfinished rebuild        No swap: the old plan stays active and
                                                ``SWAP_MISSES`` counts the frame.
-counter increment and clearing write           The counter reads 0 after the write.
+an event and the write that clears its         See "Clearing writes" under Registers.
+register in one cycle
 critical write and a scrub in one cycle        The write wins on all three copies, and the
                                                scrub is not counted.
 injection and a write to the same register     The write is performed first, then the flip.

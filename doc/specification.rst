@@ -418,6 +418,25 @@ next pointer RAM write in a chosen port (``cfg_inject_single``, ``cfg_inject_dou
 ``cfg_inject_bit``).
 Each correction path can therefore be tested from the top ports.
 
+Clearing writes
+~~~~~~~~~~~~~~~
+
+Fault management reads ``STICKY``, ``SCRUB_COUNT`` and ``SWAP_MISSES`` to decide on a
+recovery, and then clears each of them with a write.
+In release 1.1 a buffer restart, a scrub or a missed swap that falls in the cycle of that
+clearing write is kept.
+The restart leaves its sticky bit set, and the scrub or the miss leaves its count at 1,
+also when the count stood at 0xFFFF.
+Release 1.0 lets the clearing write win, so such an event is lost and the controller
+never learns of it.
+Release 1.1 is a metal-only change of the routed release 1.0, made with its spare cells.
+
+The 16 port counters keep release 1.0's rule, under which a clear wins over an increment
+in the same cycle.
+A counter can advance by up to 8 in one cycle, and keeping that step through a clear
+would need far more gates than the spare cells hold.
+The outcome of each case is given in *Interface*, section "Registers".
+
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
 
