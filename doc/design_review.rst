@@ -5,6 +5,7 @@ The plan was reviewed before any design work, with only the requirements and the
 input, by working concrete cases through it and recomputing its budgets.
 Rows 1 to 15 are the faults found then, each with its failing case.
 Rows 16 to 20 come from a second reading of the plan after those fixes.
+Row 23 is the change of release 1.1.
 Each fix is part of the *Specification* and, where it shows at the ports, of the
 *Interface*.
 
@@ -209,6 +210,19 @@ Each fix is part of the *Specification* and, where it shows at the ports, of the
        trial, and the *Interface* states the limit.
      - ``test=reservation``, which fills the even parity of outputs 0 and 2 to 112 slots
        (served in full) and to 128 (one flow gets 59 of 60 slots, as the walk gives).
+   * - 23 (release 1.1)
+     - Fault management reads ``STICKY``, ``SCRUB_COUNT`` and ``SWAP_MISSES`` to decide on
+       a recovery and then clears each with a write. A buffer restart, a scrub or a
+       missed swap in the cycle of that write is cleared with it, so the controller never
+       learns of the event and may leave a fault without recovery.
+     - serious
+     - Release 1.1 keeps the event: the sticky bit stays set, and either count reads 1
+       after the write, also from 0xFFFF. The port counters keep the clear, since keeping
+       an increment of up to 8 would need more gates than the spare cells of the
+       metal-only change hold.
+     - The unit benches ``sticky_clear_tb``, ``scrub_clear_tb`` and ``swap_clear_tb``
+       (``make eco-tests``), which place the event in the clearing cycle. Each passes on
+       release 1.1 and fails on release 1.0 (``make eco-tests-case``).
 
 The bench runs are runs of the top-level testbench, named by their ``test`` plusarg.
 All of them pass on the RTL in the sign-off bench check.
