@@ -8,6 +8,8 @@ The sign-off command runs the testbench on the RTL (bench), counts its coverage 
 mutants from the RTL of each level.
 The partition is tested where it stands, through the top's testbench, with its four
 copies as ``dut.u_port0`` to ``dut.u_port3``.
+Release 1.1 adds three unit benches for the registers that keep an event in the cycle of
+their clearing write.
 
 Testbench runs
 --------------
@@ -88,6 +90,73 @@ the slot before, which the *Specification* allows (section "Planner").
 Note that the top holds ``grant_valid`` for the whole slot, so the monitor judges grants in
 cycle 0 alone.
 
+Unit benches of release 1.1
+---------------------------
+
+Release 1.1 keeps a restart, a scrub or a missed swap that falls in the cycle of the
+write that clears its register (*Interface*, section "Registers").
+Each of these registers has a unit bench that drives its module alone, places the event
+in the clearing cycle and sweeps it over the cycles next to it.
+
+===================  =====================  ======================================================
+Bench                Module                 Checks
+===================  =====================  ======================================================
+``sticky_clear_tb``  ``port_counters``      a restart one cycle before, in and after the clearing
+                                            cycle of ``STATUS`` (reads 0, 1, 1), a restart in the
+                                            clearing cycle of a set bit, writes to other
+                                            addresses, and a port counter cleared under an
+                                            increment, from 6 and from 0xFFFF (reads 0)
+``scrub_clear_tb``   ``switch_registers``   a clearing write of ``SCRUB_COUNT`` in and after the
+                                            cycle of a scrub (reads 1, 0), also from 0xFFFF,
+                                            writes of ``LOW_THRESHOLD`` and ``CONTROL`` in the
+                                            cycle of a scrub, and saturation after 65,537 scrubs
+``swap_clear_tb``    ``switch_plan_store``  a clearing write of ``SWAP_MISSES`` one cycle before,
+                                            at and after a missed frame boundary (reads 1, 1, 0),
+                                            at a boundary that swaps (reads 0), also from 0xFFFF,
+                                            and ``PLAN_STATUS`` over two swaps
+===================  =====================  ======================================================
+
+The top's ports cannot place any of these events in the clearing cycle.
+The clearing write crosses from ``ctl_clk``, which is asynchronous to ``clk``, so the
+register port does not fix the ``clk`` cycle in which the write is performed.
+A restart begins once the damaged entry is read and the departing cell has left, so its
+cycle depends on the cells in transit.
+A scrub needs an upset in the clearing cycle, and an injected flip takes a register
+access of its own.
+A missed swap cannot be made at the top at all, because the allocator always finishes a
+plan before the frame ends, so ``swap_clear_tb`` holds the slot position at the last
+cycle of the frame to saturate the count.
+
+The benches run in the simulator on a copy of the sources with the release 1.1 patch
+applied (``make eco-sources``).
+``make eco-tests`` runs them on that copy, where each passes, and ``make eco-tests-case``
+runs them on the release 1.0 RTL, where each must fail with its message:
+
+===================  =====================================================================
+Bench                Failure on release 1.0
+===================  =====================================================================
+``sticky_clear_tb``  ``BENCH FAIL STATUS bit 0 with the restart in the clearing cycle:
+                     read 0, expected 1``
+``scrub_clear_tb``   ``BENCH FAIL SCRUB_COUNT cleared in the cycle of the scrub: read 0,
+                     expected 1``
+``swap_clear_tb``    ``BENCH FAIL SWAP_MISSES cleared at the frame boundary: read 0,
+                     expected 1``
+===================  =====================================================================
+
+On release 1.0 the sticky and swap benches fail in their two meeting cases alone, and the
+scrub bench in its two meeting cases and the count that follows them.
+The three benches are also extra benches of the sign-off configurations of release 1.1,
+``sticky_clear_tb`` at both levels and the other two at the top, so that the coverage
+and mutants checks count them.
+The sign-off bench check runs the top testbench alone, and a release run counts the
+top testbench alone for coverage and mutants too.
+The top testbench needs no change for release 1.1.
+The reference model of release 1.1 runs one ``clk`` cycle of a write and the events that
+meet it (``Registers.cycle``), and its tests cover the same cases (``make model-test-eco``).
+``make check-eco``, a step of continuous integration, makes the copy and runs both bench
+targets, the model tests and the sign-off bench check of both levels of release 1.1
+(``make bench-eco``), in 2 minutes 46 seconds from an empty build folder.
+
 Results
 -------
 
@@ -154,6 +223,34 @@ reset was low, so the simulator never applied the asynchronous reset.
 Hardware applies it by level, so this is a simulation effect; it was first left
 unchanged, and the same effect then failed the top's gate-level run, which led to the
 counter gate change above.
+
+Results of release 1.1
+----------------------
+
+Figures from the sign-off command on the release 1.1 copy of commit f8e7194, from
+``make function-eco`` (``--only lock,design,bench,coverage,mutants``, 4 cores, 26 minutes
+for both levels on a loaded machine), against release 1.0 (record r3):
+
+==================  ======================  ==============  ======================  ==============
+Check               ``cell_switch``, 1.1    1.0 (r3)        ``beam_port``, 1.1      1.0 (r3)
+==================  ======================  ==============  ======================  ==============
+bench               10 of 10 runs pass      9 of 9          10 of 10 runs pass      9 of 9
+coverage, lines     100% (1,699 of 1,699)   99.6%           100% (1,041 of 1,041)   100%
+coverage, branches  97.3% (656 of 674)      96.7%           97.3% (395 of 406)      97.0%
+mutants, all        28 of 30 caught (93%)   28 of 30        27 of 30 caught (90%)   27 of 30
+mutants, control    16 of 20 caught (80%)   15 of 20        17 of 20 caught (85%)   17 of 20
+==================  ======================  ==============  ======================  ==============
+
+Coverage and mutants count the unit benches with the top testbench.
+The top testbench alone, which is what a release counts, gives 99.6% of lines and 96.7%
+of branches at the top and 100% and 97.0% in the partition, as in release 1.0, and the
+same mutant figures.
+``swap_clear_tb`` covers the plan store's swap-miss count and its clearing, which the
+top cannot reach, and ``sticky_clear_tb`` the saturation of a port counter.
+The 18 branches still uncovered at the top are the 14 empty elses of the assertion arming,
+the two egress link cases and the spare case of the egress, and the register port's
+idle else.
+The gate-level runs of release 1.1 are not part of these figures.
 
 Surviving mutants
 -----------------
@@ -231,6 +328,14 @@ The same checks with gate-level runs (``--only lock,design,bench,coverage,mutant
 on commit ebf127c, on the netlists of record r3, gave the same mutant figures, the same
 coverage as record r3, and 20 of 20 gate-level items at each level.
 
+In the release 1.1 runs of ``make function-eco`` one mutant lies in a changed register,
+bp 4, the sticky bit's clear condition inverted, and it is caught.
+The survivors are bp 3, 10, 29, 92, 96 and 99 and cs 26, 30, 97, 98, 108 and 111, which
+survived on release 1.0 as well and are answered in the table above.
+cs 30 survives in these runs, where the run on commit 1f5a7fd had set it aside by the
+command's RAM rule and redrawn it, and cs 15 and cs 110 in the plan store's read capture
+are set aside by that rule instead.
+
 What the testbench does not check
 ---------------------------------
 
@@ -242,9 +347,14 @@ What the testbench does not check
 * A register write and a signaling cell, or an increment and a clearing write, in exactly
   the same cycle. The ports do not show the cycle in which either reaches the switch, so
   the sweeps show one clean change of outcome across the meeting cycle but cannot tell
-  which step was that cycle.
+  which step was that cycle. In release 1.1 ``sticky_clear_tb`` checks the increment in
+  the clearing cycle at the port counters.
 * An injection and a write to the same register, or a critical write and a scrub, in one
-  cycle. Each needs its own register access, so they cannot meet at the ports.
+  cycle. Each needs its own register access, so they cannot meet at the ports. In release
+  1.1 ``scrub_clear_tb`` checks a critical write in the cycle of a scrub at the register
+  block.
+* A restart, a scrub or a missed swap in the cycle of its clearing write, for the reasons
+  under "Unit benches of release 1.1", where the unit benches check them.
 * POINTER_RESTARTS past 32, which would take 33 buffer restarts.
 * FULL_DROPS past 32. Filling an ingress buffer takes a frame of arrivals, so heads expire
   while it fills and the fate of the cells after it can no longer be predicted. The
