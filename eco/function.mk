@@ -7,9 +7,6 @@ ECO_SOURCES = $(shell find rtl model tb tests -type f ! -path '*/.*' ! -path '*/
 
 .PHONY: eco-sources eco-tests eco-tests-case model-test-eco bench-eco check-eco function-eco
 
-# Logs of the unit benches and their cases stay in the release's own folder.
-eco-%: CHECKS_DIR := $(ECO_DIR)/checks
-
 # Copy of the sources with the patch applied
 # The copy is made again whenever the patch or a copied source changes, or the copy is gone.
 eco-sources: $(ECO_DIR)/src.sha256
@@ -58,6 +55,11 @@ endef
 $(foreach bench,$(ECO_BENCHES),$(eval $(call eco_bench,$(bench))))
 
 eco-tests: $(addprefix eco-test-,$(ECO_BENCHES))
+
+# Keep the logs of the unit benches and their cases in the release's own folder.
+ECO_BENCH_TARGETS := eco-tests eco-tests-case $(foreach bench,$(ECO_BENCHES),eco-test-$(bench) eco-test-$(bench)-1.0)
+
+$(ECO_BENCH_TARGETS): CHECKS_DIR := $(ECO_DIR)/checks
 
 eco-tests-case: $(ECO_DIR)/src.sha256
 	$(call expect_failure,eco-test-sticky-1.0,$(ECO_FAILURE_sticky))
