@@ -146,7 +146,7 @@ index 25e5dfa..e317c3e 100644
      end
 diff --git a/tests/scrub_clear_tb.sv b/tests/scrub_clear_tb.sv
 new file mode 100644
-index 0000000..1bc91ee
+index 0000000..b54e276
 --- /dev/null
 +++ b/tests/scrub_clear_tb.sv
 @@ -0,0 +1,208 @@
@@ -269,8 +269,8 @@ index 0000000..1bc91ee
 +    value = access_read_data;
 +  endtask
 +
-+  // Flip copy copy of CONTROL at bit; a bit from 6 up lies above the register and
-+  // counts a scrub without changing a copy.
++  // Build the injection word that flips one copy of CONTROL at one bit. A bit from 6 up
++  // lies above the register, so it counts a scrub and changes no copy.
 +  function automatic logic [9:0] flip_control(input int copy, input int bit_number);
 +    return 10'(1 | (copy << 4) | (bit_number << 6));
 +  endfunction
@@ -360,7 +360,7 @@ index 0000000..1bc91ee
 +endmodule
 diff --git a/tests/sticky_clear_tb.sv b/tests/sticky_clear_tb.sv
 new file mode 100644
-index 0000000..3bdda8e
+index 0000000..8b1ee82
 --- /dev/null
 +++ b/tests/sticky_clear_tb.sv
 @@ -0,0 +1,200 @@
@@ -433,7 +433,7 @@ index 0000000..3bdda8e
 +    end
 +  endtask
 +
-+  // read register address at the pins, two edges after it is set
++  // read a register two edges after its address is set at the pins
 +  task automatic read(input logic [4:0] address, output logic [15:0] value);
 +    @(negedge clk);
 +    csr_addr = address;
@@ -517,7 +517,7 @@ index 0000000..3bdda8e
 +    read(CSR_STATUS, value);
 +    check("STATUS bit 0 after the last clearing write", value[0], 0);
 +
-+    // A counter keeps its rule: the clear wins over an increment in the same cycle.
++    // check that a counter's clear still wins over an increment in the same cycle
 +    $display("sticky: counter increment in the clearing cycle");
 +    @(negedge clk);
 +    counter_step[CSR_POINTER_RESTARTS] = 8'd3;
