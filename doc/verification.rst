@@ -229,7 +229,8 @@ Results of release 1.1
 
 Figures from the sign-off command on the release 1.1 copy of commit f8e7194, from
 ``make function-eco`` (``--only lock,design,bench,coverage,mutants``, 4 cores, 26 minutes
-for both levels on a loaded machine), against release 1.0 (record r3):
+for both levels on a loaded machine), against release 1.0 (record r3).
+Since that commit the unit benches have changed only in comments.
 
 ==================  ======================  ==============  ======================  ==============
 Check               ``cell_switch``, 1.1    1.0 (r3)        ``beam_port``, 1.1      1.0 (r3)
