@@ -578,6 +578,9 @@ It holds no flop, since scan is full and a spare flop would have to join a chain
 clock leaf.
 Run bp9 has 28 clusters in a partition (1.6% of its final cell area) and run cs8 has 19
 in the spine (1.5%).
+Release 1.1 connects six of their gates, two in each partition and four in the spine
+(runs bp10 and cs9 of record eco1), and leaves 306 gates in each partition and 205 in
+the spine.
 
 RTL freeze and outline
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -586,6 +589,9 @@ The RTL is frozen at commit f1856f6, the last commit that changed ``rtl/``.
 A later change to the design goes in as an ECO: a script on the routed database, with
 any RTL or test change as a patch that make applies to a copy, and a sign-off
 configuration of its own, so that make still rebuilds the frozen design.
+Release 1.1 is such a change: its patch and change lists stand in eco/, and its ECO
+configurations hold the base layers, pins, outline and clock tree of both levels to
+release 1.0's layouts.
 
 The outline that the layout gives at the freeze (runs bp8 and cs7 of record r1; the
 outline is that of runs bp7 and cs6):
@@ -788,6 +794,9 @@ tools/ at the slow corner, buffers and tie cells included.
 Placement adds port buffers, repair buffers, the clock tree, hold buffers and the top's
 antenna diodes, so the design places 70,349 cells, 95% of the planned 74,000, and the
 planned size stands.
+Release 1.1 places the same cells, since its change uses spare gates alone.
+Its RTL synthesizes to 10,647 cells in the partition and 8,551 in the top, the netlists
+that its equivalence checks take as reference.
 
 Partition and die
 ~~~~~~~~~~~~~~~~~
