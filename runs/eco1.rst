@@ -85,6 +85,12 @@ Level            Nets routed  Wire            Router violations      Antennas
 ``cell_switch``  15           976 um, 149 vias 0                     0
 ===============  ===========  ==============  =====================  ============
 
+The nets routed are ``eco_sticky_next``, ``eco_sticky_next_n``, ``_08450_``, ``net2521`` and
+``spare_9_low_0`` in the partition, and ``eco_scrub``, ``eco_scrub_count_next``,
+``eco_swap_miss``, ``eco_swap_misses_next``, ``_02162_``, ``_02264_``, ``_04812_``,
+``_04815_``, ``_04871_``, ``_04876_``, ``net2059`` and the tie nets ``spare_2_low_0``,
+``spare_2_low_2``, ``spare_13_low_0`` and ``spare_13_low_2`` at the top.
+
 The sign-off command's ``frozen`` check holds every layer to release 1.0's wires, vias
 and fill, and excepts the changed nets by name, each with its reason in the ECO
 configuration.
