@@ -84,7 +84,7 @@ with their bad-input cases, holds the constraints to the limits before routing
 (`--early`), takes the partition through global placement with the floorplan and scan
 checks, and proves that placed netlist equal to the RTL.
 Each step prints its result, and `.ci/run` counts them.
-It took 15 min 59 s in a clean clone of commit f32f159 on 15 cores (11 steps).
+It took 21 min in a clean clone of commit 3fe9609 on 15 cores (12 steps), beside other runs.
 
 Other targets:
 
