@@ -12,6 +12,19 @@ beam_port,setup_slack_ns,0.232935
 beam_port,synth_cells,10659
 beam_port,timed_endpoints,11388
 beam_port,wire_length_um,1.05492e+06
+beam_port_eco,bench_cell_interval,16
+beam_port_eco,cell_area_um2,262928
+beam_port_eco,core_area_um2,1.43395e+06
+beam_port_eco,die_area_um2,1.45463e+06
+beam_port_eco,excepted_endpoints,0
+beam_port_eco,exceptions,5
+beam_port_eco,hold_slack_ns,0.096199
+beam_port_eco,period_ns,8.68
+beam_port_eco,power_mw,20.928
+beam_port_eco,setup_slack_ns,0.232935
+beam_port_eco,synth_cells,10643
+beam_port_eco,timed_endpoints,11388
+beam_port_eco,wire_length_um,1.05516e+06
 cell_switch,bench_cell_interval,16
 cell_switch,cell_area_um2,197363
 cell_switch,core_area_um2,7.19812e+06
@@ -26,3 +39,17 @@ cell_switch,setup_slack_ns,1.24784
 cell_switch,synth_cells,8518
 cell_switch,timed_endpoints,8879
 cell_switch,wire_length_um,1.50998e+06
+cell_switch_eco,bench_cell_interval,16
+cell_switch_eco,cell_area_um2,197363
+cell_switch_eco,core_area_um2,7.19812e+06
+cell_switch_eco,die_area_um2,7.24403e+06
+cell_switch_eco,excepted_endpoints,182
+cell_switch_eco,exceptions,28
+cell_switch_eco,hold_slack_ns,0.105719
+cell_switch_eco,max_delays_ns,8.68
+cell_switch_eco,period_ns,8.68
+cell_switch_eco,power_mw,93.0922
+cell_switch_eco,setup_slack_ns,1.24774
+cell_switch_eco,synth_cells,8545
+cell_switch_eco,timed_endpoints,8879
+cell_switch_eco,wire_length_um,1.51048e+06
