@@ -234,8 +234,8 @@ base-gds-case:
 # DRC of the release's GDS with the kit's whole deck, a sign-off run of its own per level
 # A release run leaves the deck's extra rules out of a block of over 10,000 cells, and
 # these runs take them in. Each has its own folder, since a run empties its folder.
-# The deck's six extra rule sets run one to a process; the top's take about 50 minutes
-# and up to 13 GB each, so the top runs them all at once and the partition four at once.
+# The deck's six extra rule sets run one to a process; the top's take up to 40 minutes
+# and 13 GB, so the top runs them all at once and the partition four at once.
 DRC_FULL_THREADS_beam_port ?= 4
 DRC_FULL_THREADS_cell_switch ?= 6
 
@@ -250,23 +250,14 @@ drc-full-beam_port drc-full-cell_switch: drc-full-%:
 
 # Sign-off of both levels of the release from a clean checkout
 # Every level is built to GDS and its views first: release 1.0's layouts, then the ECO
-# on them. The top's DRC with the whole deck starts at once in the background, and the
-# partition's when the partition's whole run is done, so that the two never run their
-# largest rule sets together. The partition's whole run comes before the top's, whose
-# levels check reads it. The project's own checks then run on the routed databases and
-# on the reports of these runs. Every step runs, and the target fails if any sign-off run
-# ends in anything but SIGNOFF PASS or any own check fails.
+# on them. The partition's DRC with the whole deck starts in the background with the
+# partition's whole run. The top's configuration names the partition's report, which a
+# run must find at its start, so the top's DRC with the whole deck starts with the top's
+# whole run, once the partition's is done, and goes on while the own checks run. The
+# project's own checks run on the routed databases and on the reports of these runs.
+# Every step runs, and the target fails if any sign-off run ends in anything but SIGNOFF
+# PASS or any own check fails.
 # A release run adds --release, with the sign-off command's release bars and nothing open.
-SIGNOFF_THREADS ?= 8
-SIGNOFF_RUN_FLAGS ?=
-SIGNOFF_LEVELS := $(SIGNOFF_NAME_beam_port) $(SIGNOFF_NAME_cell_switch)
-SIGNOFF_CHECKS := base-gds base-gds-case own-checks own-check-cases eco-tests eco-tests-case sim-monitor sim-monitor-case \
-  sim-saturation sim-saturation-case hunt-short hunt-case \
-  clock-report-flat flat-timing timing-cases equivalence-top \
-  equivalence-case equivalence-eco-case eco-paths eco-paths-case view-timing handoff-timing handoff-gds handoff-cases
-SIGNOFF_CHECK_VARS := SCAN_STAGE=final TARGETS_STAGE_beam_port=final TARGETS_STAGE_cell_switch=final
-SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
-
 # Whole run of one level, whose verdict goes to the summary
 define signoff_whole_run
 	echo "signoff: whole run of $(1)"; \
@@ -280,23 +271,23 @@ endef
 signoff: views
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(SIGNOFF_SUMMARY)
-	@echo "signoff: DRC of the top with the whole deck in the background, log $(BUILD)/signoff/drc_full_cell_switch.log"; \
-	$(MAKE) --no-print-directory drc-full-cell_switch > $(BUILD)/signoff/drc_full_cell_switch.log 2>&1 & top_drc=$$!; \
-	$(call signoff_whole_run,$(SIGNOFF_NAME_beam_port)); \
-	echo "signoff: DRC of the partition with the whole deck in the background, log $(BUILD)/signoff/drc_full_beam_port.log"; \
+	@echo "signoff: DRC of the partition with the whole deck in the background, log $(BUILD)/signoff/drc_full_beam_port.log"; \
 	$(MAKE) --no-print-directory drc-full-beam_port > $(BUILD)/signoff/drc_full_beam_port.log 2>&1 & partition_drc=$$!; \
+	$(call signoff_whole_run,$(SIGNOFF_NAME_beam_port)); \
+	echo "signoff: DRC of the top with the whole deck in the background, log $(BUILD)/signoff/drc_full_cell_switch.log"; \
+	$(MAKE) --no-print-directory drc-full-cell_switch > $(BUILD)/signoff/drc_full_cell_switch.log 2>&1 & top_drc=$$!; \
 	$(call signoff_whole_run,$(SIGNOFF_NAME_cell_switch)); \
-	echo "signoff: waiting for the DRC runs with the whole deck"; \
-	if wait $$partition_drc; then echo "drc-full-partition: PASS"; else echo "drc-full-partition: FAIL"; fi >> $(SIGNOFF_SUMMARY); \
-	if wait $$top_drc; then echo "drc-full-top: PASS"; else echo "drc-full-top: FAIL"; fi >> $(SIGNOFF_SUMMARY)
-	@for check in $(SIGNOFF_CHECKS); do \
+	for check in $(SIGNOFF_CHECKS); do \
 	  echo "signoff: own check $$check"; \
 	  if $(MAKE) --no-print-directory $$check $(SIGNOFF_CHECK_VARS); then \
 	    echo "$$check: PASS" >> $(SIGNOFF_SUMMARY); \
 	  else \
 	    echo "$$check: FAIL" >> $(SIGNOFF_SUMMARY); \
 	  fi; \
-	done
+	done; \
+	echo "signoff: waiting for the DRC runs with the whole deck"; \
+	if wait $$partition_drc; then echo "drc-full-partition: PASS"; else echo "drc-full-partition: FAIL"; fi >> $(SIGNOFF_SUMMARY); \
+	if wait $$top_drc; then echo "drc-full-top: PASS"; else echo "drc-full-top: FAIL"; fi >> $(SIGNOFF_SUMMARY)
 	@echo "signoff: summary"
 	@cat $(SIGNOFF_SUMMARY)
 	@if grep -v -e '^[a-z_]*: SIGNOFF PASS' -e '^[a-z-]*: PASS$$' $(SIGNOFF_SUMMARY); then \
