@@ -258,6 +258,16 @@ drc-full-beam_port drc-full-cell_switch: drc-full-%:
 # Every step runs, and the target fails if any sign-off run ends in anything but SIGNOFF
 # PASS or any own check fails.
 # A release run adds --release, with the sign-off command's release bars and nothing open.
+SIGNOFF_THREADS ?= 8
+SIGNOFF_RUN_FLAGS ?=
+SIGNOFF_LEVELS := $(SIGNOFF_NAME_beam_port) $(SIGNOFF_NAME_cell_switch)
+SIGNOFF_CHECKS := base-gds base-gds-case own-checks own-check-cases eco-tests eco-tests-case sim-monitor sim-monitor-case \
+  sim-saturation sim-saturation-case hunt-short hunt-case \
+  clock-report-flat flat-timing timing-cases equivalence-top \
+  equivalence-case equivalence-eco-case eco-paths eco-paths-case view-timing handoff-timing handoff-gds handoff-cases
+SIGNOFF_CHECK_VARS := SCAN_STAGE=final TARGETS_STAGE_beam_port=final TARGETS_STAGE_cell_switch=final
+SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
+
 # Whole run of one level, whose verdict goes to the summary
 define signoff_whole_run
 	echo "signoff: whole run of $(1)"; \
