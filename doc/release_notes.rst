@@ -14,6 +14,12 @@ The port counters 0 to 15 keep release 1.0's rule, as the *Interface* says.
 The change is a metal-only ECO on release 1.0's routed layouts, the first use of their
 spare cells.
 No cell was added, removed, moved or resized, at either level.
+Release 1.1 is commit 010ee74.
+A release run of ``make signoff`` on a fresh clone of that commit with an empty build
+folder rebuilt release 1.0's layouts with record r3's SHA-256, made the ECO on them and
+signed off both levels' ECO configurations with SIGNOFF PASS and nothing open, with the
+kit's whole DRC deck clean in runs of their own and every own check passing (record
+r4), and the figures below are that record's.
 
 Contents
 ~~~~~~~~
@@ -50,6 +56,34 @@ Changes since release 1.0
 
 Release 1.1's hand-off files against release 1.0's are listed in the *Integration
 notes*, section "Release 1.1 against release 1.0".
+
+Figures
+~~~~~~~
+
+The limits are the specification's, except the coverage and mutant bars, which are the
+sign-off command's.
+Figures that the ECO did not move are those of release 1.0 below.
+
+==========================================  ================  ==================================
+Figure                                      Limit             Record r4
+==========================================  ================  ==================================
+setup slack, slow corner, 5% OCV            at least 0        +0.233 ns partition, +1.248 ns top
+hold slack, slow and fast corners           at least 0        +0.096 ns partition, +0.106 ns top
+flat timing across both levels              at least 0        setup +0.608 ns, hold +0.022 ns
+changed paths, setup at the slow corner     at least 0        +5.269, +3.123 and +2.181 ns
+changed paths, hold at the fast corner      at least 0        +0.345, +0.361 and +0.356 ns
+cells added, removed, resized, moved        0                 0 at both levels
+DRC with the kit's whole deck               no violation      862 rules, clean at both levels
+clock insertion through both levels         at most 5.1 ns    2.227 ns
+clock skew over the domain                  at most 0.7 ns    0.477 ns
+static IR drop, both levels                 3% per rail       0.066% + 0.074% = 0.140%
+coverage, lines and branches                at least 90%      100% and 97.0% partition, 99.6%
+                                                              and 96.7% top
+mutants caught                              85%, 70% control  90% and 85% partition, 93% and
+                                                              80% top
+power on the workload, typical corner                         20.93 mW partition, 93.09 mW in
+                                                              all
+==========================================  ================  ==================================
 
 Open items
 ~~~~~~~~~~

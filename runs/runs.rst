@@ -68,8 +68,8 @@ bp9c  2026-12-21  014a171  beam_port    global route    +0.133    0.000     +0.0
 bp9d  2026-12-21  014a171  beam_port    GDS             -0.026    -0.228    -0.027     4         0
 bp9   2026-12-21  a73308f  beam_port    sign-off run    +0.177    0.000     +0.085     10        0           262,928      51.7
 cs8   2026-12-21  a73308f  cell_switch  sign-off run    +1.249    0.000     +0.079     0         0           197,363      84.4
-bp10  2026-12-22  1.1      beam_port    sign-off run    +0.177    0.000     +0.085               0           262,928      51.7
-cs9   2026-12-22  1.1      cell_switch  sign-off run    +1.249    0.000     +0.079               0           197,363      84.4
+bp10  2026-12-22  010ee74  beam_port    sign-off run    +0.177    0.000     +0.085               0           262,928      51.7
+cs9   2026-12-22  010ee74  cell_switch  sign-off run    +1.249    0.000     +0.079               0           197,363      84.4
 ====  ==========  =======  ===========  ==============  ========  ========  =========  ========  ==========  ===========  =========
 
 Runs p2 and t4 used the RTL with four downlink channels and the kit's own LEF views.
@@ -106,8 +106,8 @@ The partition's whole sign-off run failed on bp8a and passed on bp8.
 Run cs7's cell area is the sign-off command's, and cs7a's that of the hold-buffer check.
 
 Runs bp10 and cs9 are release 1.1's ECO, made on bp9 and cs8 as release 1.1's commit
-rebuilds them from release 1.0's scripts (record eco1), and their commit is the release
-commit that record r4 names.
+rebuilds them from release 1.0's scripts (record eco1), and their commit is release 1.1's,
+which record r4 signed off.
 Their timing is that of the ECO stage's final timing, and they have no overflow figure,
 since only the changed nets were routed, on a grid of their own.
 Their DRC count is the router's for the changed nets.
@@ -142,4 +142,6 @@ Record                     Subject
 `h1 <h1.rst>`_             the hunt for a queue-order failure after a switch reset, on the
                            routed netlists of bp8 and cs7
 `eco1 <eco1.rst>`_         release 1.1's metal-only ECO on both levels (bp10, cs9)
+`r4 <r4.rst>`_             release 1.1: the release run of make signoff on a clean clone
+                           (bp10, cs9), and the two runs before it
 =========================  ===================================================================

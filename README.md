@@ -13,61 +13,72 @@ partition and the two plan SRAMs in the top.
 
 ![Routed top level, run cs8](runs/cs8_cell_switch.png)
 
-The picture shows the routed top of run cs8: the four partitions in the quadrants, the south pair
-mirrored, and the spine with the top's logic and the two plan SRAMs at its west end.
+The picture shows the routed top of run cs8, release 1.0's, which release 1.1 keeps: the
+four partitions in the quadrants, the south pair mirrored, and the spine with the top's
+logic and the two plan SRAMs at its west end.
+Release 1.1 changes only a few wires of it, which record eco1 draws.
 
-**Status: release 1.0, signed off at both levels.** One release run of `make signoff` on
-a clean clone of commit 50aa468 (record r3) built both levels to GDS and their hand-off views,
-and the sign-off command's whole runs ended in SIGNOFF PASS on the partition (30
-checks) and on the top (31 checks); flat timing across both levels, the clock
-report, the hand-off read-back and every other own check passed in the same run.
+**Status: release 1.1, signed off at both levels.** Release 1.1 is a metal-only ECO on
+release 1.0's layouts that keeps an event meeting its clearing write in a port's restart
+sticky bit, `SCRUB_COUNT` and `SWAP_MISSES`.
+One release run of `make signoff` on a clean clone of commit 010ee74 (record r4) rebuilt
+release 1.0's layouts with record r3's SHA-256, made the ECO on them and built the
+hand-off views, and the sign-off command's whole runs of the ECO configurations ended in
+SIGNOFF PASS on the partition (31 checks) and on the top (32 checks), with `frozen` and
+the goals of no added, removed, resized or moved cell passing; the kit's whole DRC deck
+ran clean on both levels in runs of their own, and flat timing, the clock report, the
+hand-off read-back and every other own check passed in the same run.
 The pending list is empty.
 Not done: metal and active fill and the kit's density rules, which are left to the
 chip's assembly (see the *Integration notes*, section "Fill and density").
 Open items and known weaknesses are listed in the *Integration notes*, section "Known
 weaknesses and open items".
 
-The RTL is frozen at commit f1856f6.
+Release 1.0's RTL is frozen at commit f1856f6 and stays in `rtl/`; release 1.1's change of
+the RTL, model and tests is the patch in `eco/`, which make applies to a copy.
 Each figure below names the run or check that made it; the runs and their records are
-in runs/, and record r3 holds the release's sign-off run.
+in runs/, and record r4 holds the release's sign-off run.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at the slow corner, 5% OCV, 0.26 ns uncertainty | slack >= 0 at 8.68 ns | partition +0.233 ns, top +1.248 ns | sign-off runs of record r3 |
-| Hold at the slow and fast corners | slack >= 0 | partition +0.096 ns, top +0.106 ns | sign-off runs of record r3 |
-| Flat timing across both levels, extracted | slack >= 0 | setup +0.608 ns, hold +0.022 ns; crossbar worst +3.085 ns (port 3 to 0) | `make flat-timing`, record r3 |
+| Setup at the slow corner, 5% OCV, 0.26 ns uncertainty | slack >= 0 at 8.68 ns | partition +0.233 ns, top +1.248 ns | sign-off runs of record r4 |
+| Hold at the slow and fast corners | slack >= 0 | partition +0.096 ns, top +0.106 ns | sign-off runs of record r4 |
+| Flat timing across both levels, extracted | slack >= 0 | setup +0.608 ns, hold +0.022 ns; crossbar worst +3.085 ns (port 3 to 0) | `make flat-timing`, record r4 |
 | Sustained throughput, worst port | at most 16.0 cycles a cell | 16.00 cycles | bench run `test=workload` |
 | Transfer from ingress SRAM read to egress SRAM write | at most 7 cycles | 5 cycles | `make transfer-bound` |
-| Clock insertion through both levels | at most 5.1 ns | 2.227 ns | `make clock-report-flat`, record r3 |
-| Clock skew over the domain | at most 0.7 ns | 0.477 ns; 0.214 ns in a partition | `make clock-report-flat`, record r3 |
-| Partition utilization | 52% | 51.7% | sign-off runs of record r3 |
-| Outline | about 1.5:1 | 1.47:1 (3,259.20 x 2,222.64 um) | sign-off runs of record r3 |
-| Outline goals of the limits | partition at most 1,455,000 um², top at most 7,245,000 um² | 1,454,630 um² and 7,244,028 um² | `goals` check, sign-off runs of record r3 |
-| Channels between partitions | at most 40 um | 39.84 um | `make own-checks`, record r3 |
-| Hold buffers | under 10% of cell area | 2.38% in the partition, 2.76% at the top | `make own-checks`, record r3 |
-| Static IR drop | 3% over both levels | 0.066% partition + 0.074% top = 0.140% | sign-off runs of record r3 |
-| Routing, DRC, LVS, antennas | no violation | none at either level | sign-off runs of record r3 |
-| Coverage, lines and branches | at least 90% each | 100% and 97.0% in the partition, 99.6% and 96.7% at the top | sign-off runs of record r3 |
-| Mutants caught | 85% of all, 70% in control | partition 27 of 30 (90%), 17 of 20 in control (85%); top 28 of 30 (93%), 15 of 20 (75%) | sign-off runs of record r3 |
-| Power on the workload | | 20.93 mW a partition, 93.09 mW the top with its partitions | sign-off runs of record r3 |
+| Clock insertion through both levels | at most 5.1 ns | 2.227 ns | `make clock-report-flat`, record r4 |
+| Clock skew over the domain | at most 0.7 ns | 0.477 ns; 0.215 ns in a partition | `make clock-report-flat`, record r4 |
+| Partition utilization | 52% | 51.7% | sign-off runs of record r4 |
+| Outline | about 1.5:1 | 1.47:1 (3,259.20 x 2,222.64 um) | sign-off runs of record r4 |
+| Outline goals of the limits | partition at most 1,455,000 um², top at most 7,245,000 um² | 1,454,630 um² and 7,244,028 um² | `goals` check, sign-off runs of record r4 |
+| Channels between partitions | at most 40 um | 39.84 um | `make own-checks`, record r4 |
+| Hold buffers | under 10% of cell area | 2.38% in the partition, 2.76% at the top | `make own-checks`, record r4 |
+| Static IR drop | 3% over both levels | 0.066% partition + 0.074% top = 0.140% | sign-off runs of record r4 |
+| Routing, DRC, LVS, antennas | no violation | none at either level; the kit's whole deck (862 rules) clean on both | sign-off runs of record r4 |
+| Metal-only ECO | no cell added, removed, resized or moved | 0 at both levels; 5 and 15 nets routed again, on Metal1 to Metal4 | `frozen` and `goals`, record r4; record eco1 |
+| Changed paths of the ECO, setup at the slow corner | slack >= 0 | +5.269 ns sticky bit, +3.123 ns `SCRUB_COUNT`, +2.181 ns `SWAP_MISSES` | `make eco-paths`, record r4 |
+| Coverage, lines and branches | at least 90% each | 100% and 97.0% in the partition, 99.6% and 96.7% at the top | sign-off runs of record r4 |
+| Mutants caught | 85% of all, 70% in control | partition 27 of 30 (90%), 17 of 20 in control (85%); top 28 of 30 (93%), 16 of 20 (80%) | sign-off runs of record r4 |
+| Power on the workload | | 20.93 mW a partition, 93.09 mW the top with its partitions | sign-off runs of record r4 |
 | Cells, placed | about 74,000 planned (15,000 a partition, 14,000 the top) | 70,349 (4 x 14,342 + 12,981), 95%; synthesis 51,154 | sign-off runs of record r3 |
-| Spare cells, placed apart | | 1,834 (4 x 392 + 266) in 131 clusters | sign-off runs of record r3 |
+| Spare cells, placed apart | | 1,834 (4 x 392 + 266) in 131 clusters; release 1.1 uses 2 gates in each partition and 4 at the top | sign-off runs of record r3; record eco1 |
 | SRAMs | 18 | 18 | `make synth` |
 
 The planned cell count is a placed estimate and stands: the design places 95% of it.
 
 ## Release
 
-Release 1.0 is commit 50aa468.
+Release 1.1 is commit 010ee74.
 Its run of `make signoff SIGNOFF_RUN_FLAGS=--release` on a fresh clone with an empty
-build folder is record r3, and the hand-off views in `build/handoff/` with their
+build folder is record r4, and the hand-off views in `build/handoff/` with their
 `MANIFEST.csv` and `SHA256SUMS` come from that run (the manifest is in
-`runs/r3_manifest.csv`).
-The *Release notes* list what it holds, its figures and what is open.
-After the release, the bench run `test=backlog` was added, which catches the mutant of
-the restart's slot boundaries; the *Verification* page gives the mutant figures with it.
+`runs/r4_manifest.csv`).
+Record eco1 describes its ECO, and the *Integration notes* list every hand-off file that
+differs from release 1.0's, and why.
+Release 1.0 is commit 50aa468, with record r3, and builds from its own commit.
+The *Release notes* list what each release holds, its figures and what is open.
 
 ## Using the repository
 
