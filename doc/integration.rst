@@ -667,7 +667,8 @@ Every item below stands as of release 1.1 (records r3 and eco1).
      - Ruled out: it came from a testbench version that was never committed, and 76
        gate-level runs from random starts and reset phases passed.
      - record h1
-   * - Surviving mutants: 6 of the partition's draw and 7 of the top's.
+   * - Surviving mutants: 6 of the partition's draw and 6 of the top's in release 1.1's
+       runs, all of them survivors of release 1.0.
      - Each has an answer: two are seen by the partition port monitor, one by
        ``test=backlog``, added after release 1.0, and the others have a reason that no
        test at the ports can see them.
