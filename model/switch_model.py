@@ -505,7 +505,10 @@ REGISTER_RESET = {
     0x009: 0x0000,
 }
 CRITICAL_MASKS = {0x001: 0x003F, 0x002: 0x00FF, 0x003: 0x007F}
-CLEAR_ON_WRITE = {0x004, 0x007, 0x009}
+CLEAR_ON_WRITE = {0x004, 0x007}
+SCRUB_COUNT = 0x004
+SWAP_MISSES = 0x007
+STICKY = 0x009
 
 
 class Registers:
@@ -522,6 +525,9 @@ class Registers:
             self.copies[address] = [data & CRITICAL_MASKS[address]] * 3
         elif address in CLEAR_ON_WRITE:
             self.values[address] = 0
+        elif address == STICKY:
+            for counters in self.counters:
+                counters.values[COUNTER["STATUS"]] &= ~1
         elif address == 0x005:
             self.inject(data)
         elif 0x040 <= address <= 0x05F:
@@ -531,6 +537,39 @@ class Registers:
             port, number = divmod(address - 0x100, 32)
             if number < COUNTER["STATUS"]:
                 self.counters[port].values[number] = 0
+            elif number == COUNTER["STATUS"]:
+                self.counters[port].values[number] &= ~1
+
+    def cycle(self, write=None, scrub=False, restarts=(), swap_miss=False, increments=()):
+        """Run one clk cycle in which a write (address, data) meets the events given.
+
+        The write goes first and the scrub, restarts and swap miss after it, so an event
+        outlives the write that clears its register. A port counter's clear still wins
+        over an increment (port, name, amount) of the same cycle.
+        """
+        cleared = None
+        if write is not None:
+            address, data = write
+            self.write(address, data)
+            if 0x100 <= address <= 0x17F:
+                cleared = divmod(address - 0x100, 32)
+        for port, name, amount in increments:
+            if cleared != (port, COUNTER[name]):
+                self.counters[port].bump(name, amount)
+        if scrub:
+            self.scrub()
+        for port in restarts:
+            self.restart(port)
+        if swap_miss:
+            self.swap_miss()
+
+    def restart(self, port):
+        """Set the restart sticky bit of port, bit 0 of its STATUS."""
+        self.counters[port].values[COUNTER["STATUS"]] |= 1
+
+    def swap_miss(self):
+        """Count a frame boundary at which the rebuild had not finished."""
+        self.values[SWAP_MISSES] = min(COUNTER_MAX, self.values[SWAP_MISSES] + 1)
 
     def inject(self, data):
         kind = data & 3
@@ -548,7 +587,7 @@ class Registers:
             for index in range(3):
                 if copies[index] != value:
                     copies[index] = value
-                    self.values[0x004] = min(COUNTER_MAX, self.values[0x004] + 1)
+                    self.values[SCRUB_COUNT] = min(COUNTER_MAX, self.values[SCRUB_COUNT] + 1)
 
     def majority(self, address):
         a, b, c = self.copies[address]
@@ -559,6 +598,9 @@ class Registers:
             return self.majority(address)
         if address == 0x005:
             return 0
+        if address == STICKY:
+            return sum((counters.values[COUNTER["STATUS"]] & 1) << port
+                       for port, counters in enumerate(self.counters))
         if address in self.values:
             return self.values[address]
         if 0x040 <= address <= 0x05F:

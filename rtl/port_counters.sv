@@ -71,14 +71,15 @@ module port_counters
     end
   end
 
-  // hold the restart sticky bit until it is cleared
+  // Hold the restart sticky bit until it is cleared. A restart in the clearing cycle
+  // leaves the bit set, so that fault management sees it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sticky <= 1'b0;
-    end else if (clear && address == CSR_STATUS) begin
-      sticky <= 1'b0;
     end else if (restart) begin
       sticky <= 1'b1;
+    end else if (clear && address == CSR_STATUS) begin
+      sticky <= 1'b0;
     end
   end
 

@@ -158,12 +158,13 @@ module switch_plan_store
     end
   end
 
-  // Count the frames that kept the old plan
+  // Count the frames that kept the old plan. A clearing write at such a frame boundary
+  // leaves 1.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       swap_misses <= '0;
     end else if (swap_misses_clear) begin
-      swap_misses <= '0;
+      swap_misses <= {15'd0, frame_end && !swap_pending};
     end else if (frame_end && !swap_pending && swap_misses != 16'hFFFF) begin
       swap_misses <= swap_misses + 16'd1;
     end

@@ -259,11 +259,12 @@ module switch_registers
                || ((threshold_copy0 != threshold_vote || threshold_copy1 != threshold_vote || threshold_copy2 != threshold_vote) && !threshold_write)
                || ((reserve_copy0 != reserve_vote || reserve_copy1 != reserve_vote || reserve_copy2 != reserve_vote) && !reserve_write);
 
+  // A clearing write that meets a scrub leaves 1, so that the scrub is not lost.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scrub_count <= '0;
     end else if (write_pulse && access_address == ADDRESS_SCRUB_COUNT) begin
-      scrub_count <= '0;
+      scrub_count <= {15'd0, scrub};
     end else if (scrub && scrub_count != 16'hFFFF) begin
       scrub_count <= scrub_count + 16'd1;
     end

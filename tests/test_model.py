@@ -342,6 +342,73 @@ def test_injection_flips_one_copy_and_scrub_counts():
     assert registers.read(0x004) == 0
 
 
+def test_sticky_follows_restarts_and_clearing_writes():
+    registers = model.Registers()
+    registers.restart(1)
+    registers.restart(3)
+    assert registers.read(0x009) == 0b1010
+    assert registers.read(0x100 + 32 * 3 + 16) == 1
+    registers.write(0x100 + 32 * 3 + 16, 0)
+    assert registers.read(0x009) == 0b0010
+    registers.write(0x009, 0)
+    assert registers.read(0x009) == 0
+
+
+def saturated_registers():
+    registers = model.Registers()
+    registers.values[0x004] = model.COUNTER_MAX
+    registers.values[0x007] = model.COUNTER_MAX
+    return registers
+
+
+def flip_low_threshold(registers):
+    registers.write(0x005, 1 | (1 << 2) | (0 << 4) | (2 << 6))
+
+
+def test_scrub_outlives_a_clearing_write_in_its_cycle():
+    registers = saturated_registers()
+    flip_low_threshold(registers)
+    registers.cycle(write=(0x004, 0), scrub=True)
+    assert registers.read(0x004) == 1
+    registers.cycle(write=(0x004, 0))
+    assert registers.read(0x004) == 0
+
+
+def test_swap_miss_outlives_a_clearing_write_in_its_cycle():
+    registers = saturated_registers()
+    registers.cycle(write=(0x007, 0), swap_miss=True)
+    assert registers.read(0x007) == 1
+    registers.cycle(swap_miss=True)
+    assert registers.read(0x007) == 2
+    registers.cycle(write=(0x007, 0))
+    assert registers.read(0x007) == 0
+
+
+@pytest.mark.parametrize("address", [0x009, 0x100 + 32 * 2 + 16])
+def test_restart_outlives_a_clearing_write_in_its_cycle(address):
+    registers = model.Registers()
+    registers.cycle(write=(address, 0), restarts=[2])
+    assert registers.read(0x009) == 0b0100
+    registers.cycle(write=(address, 0))
+    assert registers.read(0x009) == 0
+
+
+def test_counter_clear_wins_over_an_increment_in_its_cycle():
+    registers = model.Registers()
+    registers.cycle(increments=[(1, "CELLS_IN", 5), (1, "MOD_SENT", 2)])
+    registers.cycle(write=(0x100 + 32 * 1 + 0, 0), increments=[(1, "CELLS_IN", 8), (1, "MOD_SENT", 1)])
+    assert registers.read(0x100 + 32 * 1 + 0) == 0
+    assert registers.read(0x100 + 32 * 1 + 15) == 3
+
+
+def test_critical_write_hides_a_scrub_of_its_register():
+    registers = model.Registers()
+    flip_low_threshold(registers)
+    registers.cycle(write=(0x002, 0x0041), scrub=True)
+    assert registers.read(0x002) == 0x0041
+    assert registers.read(0x004) == 0
+
+
 # directed cases
 
 def test_cases_are_generated_with_banner(tmp_path):
