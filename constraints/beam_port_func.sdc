@@ -1,7 +1,14 @@
 # Beam port, functional mode
 
+# Speed grade
+# Every budget below follows from the switch clock's period. Release 2.0 is timed at
+# 128 MHz, and a hand-off SDC of the 115.2 MHz grade sets switch_period to 8.68 first.
+if {![info exists switch_period]} {
+  set switch_period 7.8125
+}
+
 # Switch clock
-create_clock -name clk -period 8.68 [get_ports clk]
+create_clock -name clk -period $switch_period [get_ports clk]
 set_clock_uncertainty -setup 0.26 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -52,6 +59,7 @@ set_input_delay {*}$switch_clock -min 0.0 [get_ports mod_ready]
 # of up to 0.34 ns into the budgets, which left 8 ps of setup; the top pads its side from
 # the partition's hold arcs instead.
 set core_in_budget 1.2
+set core_out_budget 1.2
 set core_in_min 0.2
 set core_out_min 0.2
 set core_in [get_ports {
@@ -67,26 +75,26 @@ set core_out [get_ports {
   bod_valid bod_slots[*] bod_beam[*] bod_class
   csr_rdata[*]
 }]
-set_input_delay {*}$switch_clock -max [expr {8.68 - $core_in_budget}] $core_in
+set_input_delay {*}$switch_clock -max [expr {$switch_period - $core_in_budget}] $core_in
 set_input_delay {*}$switch_clock -min $core_in_min $core_in
-set_output_delay {*}$switch_clock -max [expr {8.68 - 1.2}] $core_out
+set_output_delay {*}$switch_clock -max [expr {$switch_period - $core_out_budget}] $core_out
 set_output_delay {*}$switch_clock -min $core_out_min $core_out
 
 # Switch reset
 # A top register drives it, and it meets the reset pin of every flop here without a register
 # of its own, so its buffer tree gets half the period inside the partition.
-set_input_delay {*}$switch_clock -max [expr {8.68 / 2}] [get_ports rst_n]
+set_input_delay {*}$switch_clock -max [expr {$switch_period / 2}] [get_ports rst_n]
 set_input_delay {*}$switch_clock -min 0.0 [get_ports rst_n]
 
 # Scan chains, timed like the core ports
-set_input_delay {*}$switch_clock -max [expr {8.68 - $core_in_budget}] [get_ports {scan_in[*]}]
+set_input_delay {*}$switch_clock -max [expr {$switch_period - $core_in_budget}] [get_ports {scan_in[*]}]
 set_input_delay {*}$switch_clock -min $core_in_min [get_ports {scan_in[*]}]
-set_output_delay {*}$switch_clock -max [expr {8.68 - 1.2}] [get_ports {scan_out[*]}]
+set_output_delay {*}$switch_clock -max [expr {$switch_period - $core_out_budget}] [get_ports {scan_out[*]}]
 set_output_delay {*}$switch_clock -min $core_out_min [get_ports {scan_out[*]}]
 
 # Scan enable, timed only where the layout flow leaves it free
 # It reaches every scan flop and clock gate, so its tree gets half the period, as the reset's does.
 if {[info exists ::scan_en_free] && $::scan_en_free} {
-  set_input_delay {*}$switch_clock -max [expr {8.68 / 2}] [get_ports scan_en]
+  set_input_delay {*}$switch_clock -max [expr {$switch_period / 2}] [get_ports scan_en]
   set_input_delay {*}$switch_clock -min 0.0 [get_ports scan_en]
 }

@@ -1,5 +1,12 @@
 # Beam port, scan shift mode
 
+# Speed grade
+# Every budget below follows from the switch clock's period. Release 2.0 is timed at
+# 128 MHz, and a hand-off SDC of the 115.2 MHz grade sets switch_period to 8.68 first.
+if {![info exists switch_period]} {
+  set switch_period 7.8125
+}
+
 # Shift clock on the switch clock pin
 create_clock -name clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 0.26 [get_clocks clk]
@@ -42,6 +49,8 @@ set_output_delay {*}$shift_clock -min 0.0 $modulator_out
 set_input_delay {*}$shift_clock -max 4.4 [get_ports mod_ready]
 set_input_delay {*}$shift_clock -min 0.0 [get_ports mod_ready]
 
+set core_in_budget 1.2
+set core_out_budget 1.2
 set core_in [get_ports {
   scan_in[*]
   xbar_rx_data[*] xbar_rx_valid xbar_rx_first
@@ -57,7 +66,7 @@ set core_out [get_ports {
   bod_valid bod_slots[*] bod_beam[*] bod_class
   csr_rdata[*]
 }]
-set_input_delay {*}$shift_clock -max [expr {8.68 - 1.2}] $core_in
+set_input_delay {*}$shift_clock -max [expr {$switch_period - $core_in_budget}] $core_in
 set_input_delay {*}$shift_clock -min 0.2 $core_in
-set_output_delay {*}$shift_clock -max [expr {8.68 - 1.2}] $core_out
+set_output_delay {*}$shift_clock -max [expr {$switch_period - $core_out_budget}] $core_out
 set_output_delay {*}$shift_clock -min 0.2 $core_out

@@ -1,7 +1,14 @@
 # Cell switch, functional mode
 
+# Speed grade
+# Every budget below follows from the switch clock's period. Release 2.0 is timed at
+# 128 MHz, and a hand-off SDC of the 115.2 MHz grade sets switch_period to 8.68 first.
+if {![info exists switch_period]} {
+  set switch_period 7.8125
+}
+
 # Switch clock
-create_clock -name clk -period 8.68 [get_ports clk]
+create_clock -name clk -period $switch_period [get_ports clk]
 
 # Controller clock
 create_clock -name ctl_clk -period 34.72 [get_ports ctl_clk]
@@ -78,14 +85,14 @@ set_output_delay {*}$controller_clock -min 0.0 [get_ports {scan_out[19]}]
 # Scan enable, timed only where the layout flow leaves it free
 # It reaches every scan flop and clock gate, so its tree gets half the period, as the reset's does.
 if {[info exists ::scan_en_free] && $::scan_en_free} {
-  set_input_delay {*}$switch_clock -max [expr {8.68 / 2}] [get_ports scan_en]
+  set_input_delay {*}$switch_clock -max [expr {$switch_period / 2}] [get_ports scan_en]
   set_input_delay {*}$switch_clock -min 0.0 [get_ports scan_en]
 }
 
 # Resets
 # Both resets are asynchronous at the pins and meet only the reset pins of their synchronizers,
 # so they are bounded instead of budgeted.
-set_max_delay 8.68 -ignore_clock_latency -from [get_ports {rst_n ctl_rst_n}]
+set_max_delay $switch_period -ignore_clock_latency -from [get_ports {rst_n ctl_rst_n}]
 # The synchronizers take the release of either reset at any time, so removal is not timed.
 set_false_path -hold -from [get_ports {rst_n ctl_rst_n}]
 
@@ -105,26 +112,26 @@ set switch_read_data [get_cells {u_register_port.switch_read_data*}]
 set read_data [get_pins {u_register_port.reg_rdata*/D}]
 
 # Request into its synchronizer on clk
-set_max_delay 8.68 -ignore_clock_latency -from $request -to $request_sync
+set_max_delay $switch_period -ignore_clock_latency -from $request -to $request_sync
 # The synchronizer resolves the request's arrival, so hold does not apply.
 set_false_path -hold -from $request -to $request_sync
 
 # Held write flag, address and data, taken on clk two edges after the synchronized request
-set_max_delay 8.68 -ignore_clock_latency -from $held_access -to $access
+set_max_delay $switch_period -ignore_clock_latency -from $held_access -to $access
 # The held values stay still from the request to the acknowledge, so hold does not apply.
 set_false_path -hold -from $held_access -to $access
 
 # Acknowledge into its synchronizer on ctl_clk
-set_max_delay 8.68 -ignore_clock_latency -from $acknowledge -to $acknowledge_sync
+set_max_delay $switch_period -ignore_clock_latency -from $acknowledge -to $acknowledge_sync
 # The synchronizer resolves the acknowledge's arrival, so hold does not apply.
 set_false_path -hold -from $acknowledge -to $acknowledge_sync
 
 # Switch running flag into its synchronizer on ctl_clk
-set_max_delay 8.68 -ignore_clock_latency -from $switch_up -to $switch_up_sync
+set_max_delay $switch_period -ignore_clock_latency -from $switch_up -to $switch_up_sync
 # The synchronizer resolves the flag's arrival, so hold does not apply.
 set_false_path -hold -from $switch_up -to $switch_up_sync
 
 # Read data, taken on ctl_clk after the synchronized acknowledge
-set_max_delay 8.68 -ignore_clock_latency -from $switch_read_data -to $read_data
+set_max_delay $switch_period -ignore_clock_latency -from $switch_read_data -to $read_data
 # The read data stays still from the acknowledge until the next access, so hold does not apply.
 set_false_path -hold -from $switch_read_data -to $read_data

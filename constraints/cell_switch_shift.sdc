@@ -1,5 +1,12 @@
 # Cell switch, scan shift mode
 
+# Speed grade
+# Every budget below follows from the switch clock's period. Release 2.0 is timed at
+# 128 MHz, and a hand-off SDC of the 115.2 MHz grade sets switch_period to 8.68 first.
+if {![info exists switch_period]} {
+  set switch_period 7.8125
+}
+
 # Shift clocks on both clock pins
 create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name ctl_clk -period 40.0 [get_ports ctl_clk]
@@ -58,7 +65,7 @@ set_output_delay {*}$controller_clock -min 0.0 $controller_out
 # Register port crossings
 # clk and ctl_clk come from separate tester pins. Each path between them ends on a synchronizer
 # or on a held register that the synchronized handshake qualifies, so it keeps the functional
-# bound of 8.68 ns and no hold check, and no other path between the clocks is cut.
+# bound of one switch clock period and no hold check, and no other path between the clocks is cut.
 set request [get_cells {u_register_port.request*}]
 set request_sync [get_pins {u_register_port.u_request_sync.stage1*/D}]
 set held_access [get_cells {u_register_port.hold_write* u_register_port.hold_address* u_register_port.hold_data*}]
@@ -71,26 +78,26 @@ set switch_read_data [get_cells {u_register_port.switch_read_data*}]
 set read_data [get_pins {u_register_port.reg_rdata*/D}]
 
 # Request into its synchronizer on clk
-set_max_delay 8.68 -ignore_clock_latency -from $request -to $request_sync
+set_max_delay $switch_period -ignore_clock_latency -from $request -to $request_sync
 # The synchronizer resolves the request's arrival, so hold does not apply.
 set_false_path -hold -from $request -to $request_sync
 
 # Held write flag, address and data, taken on clk two edges after the synchronized request
-set_max_delay 8.68 -ignore_clock_latency -from $held_access -to $access
+set_max_delay $switch_period -ignore_clock_latency -from $held_access -to $access
 # The held values stay still from the request to the acknowledge, so hold does not apply.
 set_false_path -hold -from $held_access -to $access
 
 # Acknowledge into its synchronizer on ctl_clk
-set_max_delay 8.68 -ignore_clock_latency -from $acknowledge -to $acknowledge_sync
+set_max_delay $switch_period -ignore_clock_latency -from $acknowledge -to $acknowledge_sync
 # The synchronizer resolves the acknowledge's arrival, so hold does not apply.
 set_false_path -hold -from $acknowledge -to $acknowledge_sync
 
 # Switch running flag into its synchronizer on ctl_clk
-set_max_delay 8.68 -ignore_clock_latency -from $switch_up -to $switch_up_sync
+set_max_delay $switch_period -ignore_clock_latency -from $switch_up -to $switch_up_sync
 # The synchronizer resolves the flag's arrival, so hold does not apply.
 set_false_path -hold -from $switch_up -to $switch_up_sync
 
 # Read data, taken on ctl_clk after the synchronized acknowledge
-set_max_delay 8.68 -ignore_clock_latency -from $switch_read_data -to $read_data
+set_max_delay $switch_period -ignore_clock_latency -from $switch_read_data -to $read_data
 # The read data stays still from the acknowledge until the next access, so hold does not apply.
 set_false_path -hold -from $switch_read_data -to $read_data
