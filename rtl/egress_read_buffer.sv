@@ -19,13 +19,15 @@ module egress_read_buffer (
   output logic        cell_sent
 );
 
-  localparam int BUFFER_WORDS = 4;
+  // Five entries, because a word spends three cycles from its read issue to the word
+  // being sent, and the buffer must cover that and the eight cycles of a write burst
+  // at line rate. Four held a cell every 18 cycles.
+  localparam int BUFFER_WORDS = 5;
 
-  // A word holds a credit from its read issue until it moves into the word being sent.
-  // The pin register is the fifth place, so a word still in flight always finds room
-  // even if the modulator stops taking words. At line rate all five are in use at the
-  // last read before each write burst.
-  localparam logic [2:0] READ_CREDITS = 3'(BUFFER_WORDS + 1);
+  // A word holds a credit from its read issue until it moves into the word being sent,
+  // so a word still in flight always finds an entry even if the modulator stops taking
+  // words.
+  localparam logic [2:0] READ_CREDITS = 3'(BUFFER_WORDS);
 
   // Count up or down by one, with the late modulator handshake as the select.
   function automatic logic [2:0] step(logic [2:0] value, logic up, logic down);
@@ -42,19 +44,20 @@ module egress_read_buffer (
     end
   endfunction
 
+  // Step an entry pointer round the buffer.
+  function automatic logic [2:0] next_entry(logic [2:0] entry);
+    return (entry == 3'(BUFFER_WORDS - 1)) ? 3'd0 : entry + 3'd1;
+  endfunction
+
   logic        read_edge;
   logic        read_arriving;
-  logic        pin_valid;
-  logic [63:0] pin_data;
 
   logic [63:0] buffer_data [BUFFER_WORDS];
-  logic [1:0]  buffer_write;
-  logic [1:0]  buffer_read;
+  logic [2:0]  buffer_write;
+  logic [2:0]  buffer_read;
   logic [2:0]  buffer_count;
   logic        buffer_empty;
   logic        buffer_pop;
-  logic        pin_to_buffer;
-  logic        pin_to_word;
   logic [2:0]  credits_used;
 
   logic        source_valid;
@@ -84,48 +87,33 @@ module egress_read_buffer (
     end
   end
 
-  // Register the read data at the SRAM pins on the SRAM's own clock, not a gated
-  // one, so that zero-delay simulation cannot see the new output at the edge that reads it.
-  always_ff @(posedge clk) begin
-    if (read_arriving) begin
-      pin_data <= read_data;
-    end
-  end
-
   // pick the oldest word waiting
   assign buffer_empty = buffer_count == 3'd0;
-  assign source_valid = !buffer_empty || pin_valid;
-  assign source_data = buffer_empty ? pin_data : buffer_data[buffer_read];
+  assign source_valid = !buffer_empty;
+  assign source_data = buffer_data[buffer_read];
 
   assign mod_free = !mod_valid || mod_ready;
   assign word_load = source_valid && (!word_valid || (mod_free && word_high));
-  assign buffer_pop = word_load && !buffer_empty;
-  assign pin_to_word = word_load && buffer_empty;
-  assign pin_to_buffer = pin_valid && !pin_to_word && (buffer_count != 3'(BUFFER_WORDS));
+  assign buffer_pop = word_load;
 
-  // move the pin word on
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pin_valid <= 1'b0;
-    end else begin
-      pin_valid <= read_arriving || (pin_valid && !pin_to_word && !pin_to_buffer);
-    end
-  end
-
-  // fill the four-word buffer
+  // Load the entries straight from the SRAM pins
+  //
+  // Each entry is the read's only register, with nothing in front of it, because the
+  // read takes most of the period. A register between the pins and the entries would
+  // hold one more word in flight, which the credits would have to count.
   for (genvar k = 0; k < BUFFER_WORDS; k++) begin : g_buffer
     logic        entry_clk;
     logic [63:0] entry_data;
 
     clock_gate u_entry_gate (
       .clk       (clk),
-      .enable    (pin_to_buffer && (buffer_write == 2'(k))),
+      .enable    (read_arriving && (buffer_write == 3'(k))),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_data <= pin_data;
+      entry_data <= read_data;
     end
 
     assign buffer_data[k] = entry_data;
@@ -133,18 +121,18 @@ module egress_read_buffer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      buffer_write <= 2'd0;
-      buffer_read <= 2'd0;
+      buffer_write <= 3'd0;
+      buffer_read <= 3'd0;
       buffer_count <= 3'd0;
       credits_used <= 3'd0;
     end else begin
-      if (pin_to_buffer) begin
-        buffer_write <= buffer_write + 2'd1;
+      if (read_arriving) begin
+        buffer_write <= next_entry(buffer_write);
       end
       if (buffer_pop) begin
-        buffer_read <= buffer_read + 2'd1;
+        buffer_read <= next_entry(buffer_read);
       end
-      buffer_count <= step(buffer_count, pin_to_buffer, buffer_pop);
+      buffer_count <= step(buffer_count, read_arriving, buffer_pop);
       credits_used <= step(credits_used, read_issue, word_load);
     end
   end
@@ -234,18 +222,19 @@ module egress_read_buffer (
     else $error("read buffer overflow");
 
   assert property (@(posedge clk) disable iff (!checks_armed)
-                   read_arriving && pin_valid |-> pin_to_word || pin_to_buffer)
-    else $error("read data arrived at a full pin register");
+                   read_arriving |-> buffer_count != 3'(BUFFER_WORDS) || buffer_pop)
+    else $error("read data arrived at a full buffer");
 
   // read edge one cycle after issue, data at the pins one cycle after the edge
   assert property (@(posedge clk) disable iff (!checks_armed) read_arriving == $past(read_issue, 2))
     else $error("read pipeline latency");
 
-  assert property (@(posedge clk) disable iff (!checks_armed) read_arriving |=> pin_valid)
+  assert property (@(posedge clk) disable iff (!checks_armed) read_arriving |=> source_valid)
     else $error("read data not registered at the pins");
 
-  assert property (@(posedge clk) disable iff (!checks_armed) read_arriving |=> pin_data == $past(read_data))
-    else $error("pin register missed the read data");
+  assert property (@(posedge clk) disable iff (!checks_armed)
+                   read_arriving |=> buffer_data[$past(buffer_write)] == $past(read_data))
+    else $error("entry missed the read data");
 
   // hold a word until the modulator takes it
   assert property (@(posedge clk) disable iff (!checks_armed)

@@ -32,7 +32,6 @@ module port_ingress_buffer
   // banks
   logic [1:0]  bank_read;
   logic [1:0]  bank_write;
-  logic [1:0]  read_issued;
   logic [63:0] read_data [2];
   logic [63:0] bank_data [2];
 
@@ -80,21 +79,11 @@ module port_ingress_buffer
       .read_data  (read_data[bank])
     );
 
-    // register the read data at the pins
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        read_issued[bank] <= 1'b0;
-      end else begin
-        read_issued[bank] <= bank_read[bank];
-      end
-    end
-
-    // Register the read data on the SRAM's own clock, not a gated one, so that
-    // zero-delay simulation cannot see the new output at the edge that reads it.
+    // Register the read data at the pins in every cycle, with nothing in front of the
+    // register, because the read takes most of the period. The bank select uses it in
+    // the cycle after the read, while the bank still holds its output.
     always_ff @(posedge clk) begin
-      if (read_issued[bank]) begin
-        pin_data <= read_data[bank];
-      end
+      pin_data <= read_data[bank];
     end
 
     assign bank_data[bank] = pin_data;

@@ -113,16 +113,16 @@ module switch_plan_store
     end
   end
 
-  // Capture the read data at the SRAM pins at the end of cycle 2
+  // Capture the read data at the SRAM pins
+  //
+  // The registers take the pins in every cycle, with nothing in front of them. The planner
+  // takes the word of cycle 2 in cycle 3, and a plan SRAM's output holds from its read
+  // in cycle 1 until its next read.
   for (genvar i = 0; i < 2; i++) begin : capture
     logic [15:0] word;
 
-    // Capture on the SRAM's own clock, not a gated one, so that zero-delay
-    // simulation cannot see the new output at the edge that reads it.
     always_ff @(posedge clk) begin
-      if (slot_cycle == 3'd2 && read_select == 1'(i)) begin
-        word <= memory_read_data[i];
-      end
+      word <= memory_read_data[i];
     end
 
     assign captured[i] = word;
