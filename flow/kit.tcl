@@ -50,6 +50,10 @@ set scan_flops {
 set scan_data_pin SCD
 set scan_enable_pin SCE
 
+# SRAM clock and read data pins
+set sram_clock_pin A_CLK
+set sram_data_pins A_DOUT*
+
 # Cells that a chain or a clock passes through
 set buffer_cells {sg13g2_buf_* sg13g2_dlygate*}
 set inverter_cells {sg13g2_inv_*}

@@ -117,6 +117,24 @@ proc report_stage_timing {stage {wires placement}} {
   puts [format "Timing at %s: WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $stage $wns $tns $hold]
 }
 
+# Give the earliest late arrival of the clock's rising edge over some clock pins at a corner
+proc min_clock_arrival {pins corner} {
+  set earliest ""
+  foreach pin $pins {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    if {[regexp {\(\S+ \^\) r [0-9.]+:([0-9.]+)} $text -> late]} {
+      if {$earliest eq "" || $late < $earliest} {
+        set earliest $late
+      }
+    }
+  }
+  if {$earliest eq ""} {
+    puts "Error: no clock arrives at [get_full_name [lindex $pins 0]]"
+    exit 1
+  }
+  return $earliest
+}
+
 # Report the spread of clock arrivals over the registers and SRAM clock pins
 #
 # Each pin counts midway between its early and late arrival, so that the

@@ -158,6 +158,10 @@ set spare_tie_fanout 8
 # port registers need their clock near the mean arrival that their budgets
 # count from.
 set clock_cluster_size 8
+
+# An SRAM clock pin may move up to two levels toward the root to reach its
+# capture registers no later than they are clocked.
+set sram_clock_levels 2
 set clock_max_skew 0.15
 set clock_window 0.3
 

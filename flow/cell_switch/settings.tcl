@@ -110,6 +110,10 @@ set spare_tie_fanout 8
 # of which each partition spends up to 0.3 ns inside, so the top's own skew is
 # held to 0.2 ns with room for routing.
 set clock_cluster_size 8
+
+# An SRAM clock pin may move up to two levels toward the root to reach its
+# capture registers no later than they are clocked.
+set sram_clock_levels 2
 set clock_max_skew 0.2
 
 # Partition antenna diodes
