@@ -11,7 +11,8 @@ if {![info exists switch_period]} {
 create_clock -name clk -period $switch_period [get_ports clk]
 
 # Controller clock
-create_clock -name ctl_clk -period 34.72 [get_ports ctl_clk]
+set controller_period 34.72
+create_clock -name ctl_clk -period $controller_period [get_ports ctl_clk]
 
 # Uncertainty
 set_clock_uncertainty -setup 0.26 [get_clocks {clk ctl_clk}]
@@ -84,9 +85,17 @@ set_output_delay {*}$controller_clock -min 0.0 [get_ports {scan_out[19]}]
 
 # Scan enable, timed only where the layout flow leaves it free
 # It reaches every scan flop and clock gate, so its tree gets half the period, as the reset's does.
+# The flops of chain 19 take it on ctl_clk, whose period is no multiple of the switch clock's
+# at 128 MHz, so there it is timed against ctl_clk alone, with half of ctl_clk's period.
 if {[info exists ::scan_en_free] && $::scan_en_free} {
   set_input_delay {*}$switch_clock -max [expr {$switch_period / 2}] [get_ports scan_en]
   set_input_delay {*}$switch_clock -min 0.0 [get_ports scan_en]
+  set_input_delay {*}$controller_clock -max [expr {$controller_period / 2}] -add_delay [get_ports scan_en]
+  set_input_delay {*}$controller_clock -min 0.0 -add_delay [get_ports scan_en]
+  # Each flop takes scan enable against its own clock, so the switch clock's launch is not timed into ctl_clk.
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ctl_clk]
+  # Nor is ctl_clk's launch timed into the switch clock's flops.
+  set_false_path -from [get_clocks ctl_clk] -through [get_ports scan_en] -to [get_clocks clk]
 }
 
 # Resets
