@@ -11,7 +11,10 @@ set corners {slow fast}
 #
 # Insertion and skew are the specification's clock targets. The two windows
 # are the budget that splits the skew between the partitions and the top.
-set limits [dict create insertion 5.1 partition_window 0.3 joint_window 0.55 domain_skew 0.7]
+#
+# An SRAM is clocked no later than the registers that capture its read, so that
+# its read keeps the whole period: sram_lag bounds its arrival after theirs.
+set limits [dict create insertion 5.1 partition_window 0.3 joint_window 0.55 domain_skew 0.7 sram_lag 0.0]
 if {[info exists ::env(CLOCK_LIMITS)]} {
   dict for {name value} $::env(CLOCK_LIMITS) {
     if {![dict exists $limits $name] || ![string is double -strict $value]} {
@@ -206,6 +209,40 @@ dict for {clock by_corner} $arrivals {
 }
 lappend lines ""
 
+# Compare each SRAM with the registers that capture its read, at the slow corner
+#
+# Setup is timed at the slow corner, where the read takes most of the period.
+lappend lines [format "%-8s %-6s %8s %8s %8s  %s" clock corner SRAM capture lag SRAM]
+dict for {clock by_corner} $arrivals {
+  if {![dict exists $by_corner slow]} {
+    continue
+  }
+  foreach entry [lsearch -all -inline -index 1 [dict get $by_corner slow] sram] {
+    lassign $entry group kind pin arrival
+    set sram [get_property [get_pins $pin] instance]
+    set captures {}
+    foreach endpoint [get_fanout -from [get_pins [get_full_name $sram]/$sram_data_pins] -endpoints_only] {
+      set register [get_property $endpoint instance]
+      if {$register ne "" && ![get_property $register is_memory]} {
+        foreach clock_pin [get_pins -of_objects $register -filter "is_clock"] {
+          set found [pin_clock_arrivals $clock_pin slow]
+          if {[dict exists $found $clock]} {
+            lappend captures [dict get $found $clock]
+          }
+        }
+      }
+    }
+    if {[llength $captures] == 0} {
+      stop "no register captures the read of [get_full_name $sram]"
+    }
+    set capture [tcl::mathfunc::min {*}$captures]
+    lappend lines [format "%-8s %-6s %8.3f %8.3f %+8.3f  %s" $clock slow $arrival $capture \
+      [expr {$arrival - $capture}] $pin]
+    lappend sram_lags [list $clock [get_full_name $sram] [expr {$arrival - $capture}]]
+  }
+}
+lappend lines ""
+
 # Tabulate the partition clock pins, inside the flat top or as views of the top
 set pin_entries {}
 foreach corner $corners {
@@ -233,6 +270,13 @@ if {[llength $pin_entries] > 0} {
 }
 
 # Judge each clock at each corner
+if {[info exists sram_lags]} {
+  foreach entry $sram_lags {
+    lassign $entry clock sram lag
+    judge "lag of $clock at SRAM $sram behind its capture registers at slow" $lag [dict get $limits sram_lag] \
+      " (budget)"
+  }
+}
 foreach pin $unclocked {
   incr failures
   lappend lines "FAIL no clock arrives at $pin"

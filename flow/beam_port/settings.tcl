@@ -140,7 +140,7 @@ set place_density 0.64
 # mux, an XOR and a buffer, about 150 um2 with its tie cells. Scan is full, so
 # a spare flop would have to join a chain and a clock leaf: the clusters hold
 # no flops.
-set spare_radius 150
+set spare_radius 160
 set spare_candidate_tile 50
 set spare_macro_clearance 35
 set spare_cluster {
@@ -159,9 +159,16 @@ set spare_tie_fanout 8
 # count from.
 set clock_cluster_size 8
 
-# An SRAM clock pin may move up to two levels toward the root to reach its
-# capture registers no later than they are clocked.
-set sram_clock_levels 2
+# An SRAM's leaf buffer may be sized up, and its clock pin moved one level
+# toward the root, to clock it 0.03 ns ahead of its capture registers. Sizing
+# gained about 0.01 ns and a level about 0.15 ns. A move that would bring the
+# window within 0.05 ns of its limit is not made: a move of the pointer RAM
+# widened it to 0.302 ns once routed.
+set sram_clock_lead 0.03
+set sram_clock_window 0.3
+set sram_window_margin 0.05
+set sram_leaf_buffer sg13g2_buf_8
+set sram_clock_levels 1
 set clock_max_skew 0.15
 set clock_window 0.3
 
