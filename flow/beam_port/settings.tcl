@@ -140,7 +140,7 @@ set place_density 0.64
 # mux, an XOR and a buffer, about 150 um2 with its tie cells. Scan is full, so
 # a spare flop would have to join a chain and a clock leaf: the clusters hold
 # no flops.
-set spare_radius 160
+set spare_radius 150
 set spare_candidate_tile 50
 set spare_macro_clearance 35
 set spare_cluster {
