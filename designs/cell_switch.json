@@ -34,8 +34,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.68,
-      "target_ns": 8.68
+      "period_ns": 7.8125,
+      "target_ns": 7.8125
     },
     {
       "port": "ctl_clk",

@@ -1,4 +1,4 @@
-# Beam port sign-off settings shared by release 1.0 and its ECO
+# Beam port sign-off settings
 
 [[mode]]
 name = "func"
@@ -43,17 +43,21 @@ modes = ["func", "shift"]
 input_ns = [0.0, 4.4]
 output_ns = [0.0, 4.4]
 
+# Budgets below that follow the switch clock are written for the 128 MHz grade's period of
+# 7.8125 ns, as the SDC derives them from switch_period. A grade of another period needs
+# its own.
+
 # Scan ports are timed like the spine ports, because the last flop of a chain also drives
 # its scan_out pin in func mode.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func", "shift"]
-input_ns = [0.2, 7.48]
+input_ns = [0.2, 6.6125]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func", "shift"]
-output_ns = [0.2, 7.48]
+output_ns = [0.2, 6.6125]
 
 # Ports to the spine keep 1.2 ns from an input pin to setup and 1.2 ns from the clock to an output pin.
 # Their inputs change no earlier than 0.2 ns after the mean clock arrival and their outputs
@@ -61,50 +65,50 @@ output_ns = [0.2, 7.48]
 [[timing.port]]
 name = "xbar_*"
 modes = ["func", "shift"]
-input_ns = [0.2, 7.48]
-output_ns = [0.2, 7.48]
+input_ns = [0.2, 6.6125]
+output_ns = [0.2, 6.6125]
 
 [[timing.port]]
 name = "voq_*"
 modes = ["func", "shift"]
-output_ns = [0.2, 7.48]
+output_ns = [0.2, 6.6125]
 
 [[timing.port]]
 name = "grant_*"
 modes = ["func", "shift"]
-input_ns = [0.2, 7.48]
+input_ns = [0.2, 6.6125]
 
 [[timing.port]]
 name = "slot_sync"
 modes = ["func", "shift"]
-input_ns = [0.2, 7.48]
+input_ns = [0.2, 6.6125]
 
 [[timing.port]]
 name = "egress_xoff*"
 modes = ["func", "shift"]
-output_ns = [0.2, 7.48]
+output_ns = [0.2, 6.6125]
 
 [[timing.port]]
 name = "bod_*"
 modes = ["func", "shift"]
-output_ns = [0.2, 7.48]
+output_ns = [0.2, 6.6125]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func", "shift"]
-input_ns = [0.2, 7.48]
+input_ns = [0.2, 6.6125]
 
 [[timing.port]]
 name = "csr_*"
 modes = ["func", "shift"]
-input_ns = [0.2, 7.48]
-output_ns = [0.2, 7.48]
+input_ns = [0.2, 6.6125]
+output_ns = [0.2, 6.6125]
 
 # The switch reset has no register at the pin and gets half the period for its tree.
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 4.34]
+input_ns = [0.0, 3.90625]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,4 +1,4 @@
-# Top sign-off settings shared by release 1.0 and its ECO
+# Top sign-off settings
 
 [[mode]]
 name = "func"

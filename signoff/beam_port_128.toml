@@ -1,0 +1,8 @@
+include = ["signoff/beam_port_128.limits.toml", "signoff/beam_port.limits.toml", "signoff/beam_port_common.toml",
+  "signoff/beam_port_bench.toml"]
+design = "designs/beam_port.json"
+
+[files]
+synth = "build/beam_port/synth/beam_port.v"
+def = "build/beam_port/layout/final.def"
+gds = "build/beam_port/layout/final.gds"
