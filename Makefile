@@ -9,21 +9,22 @@ THREADS := 4
 BUILD := build
 
 # Current release
-# Release 1.1 is release 1.0's layouts with a metal-only ECO. Its RTL, model and tests are
-# release 1.0's with the patch in eco/ applied to a copy, its design descriptions are the
-# _eco ones, and its layouts, views and syntheses stand in each level's eco folder. The
-# simulations, own checks, hand-off and sign-off runs judge this release.
-RELEASE := 1.1
-SOURCE_DIR := $(BUILD)/eco/src
-SOURCES_STAMP := $(BUILD)/eco/src.sha256
-DESIGN_beam_port := beam_port_eco
-DESIGN_cell_switch := cell_switch_eco
-RESULT_beam_port := $(BUILD)/beam_port/eco
-RESULT_cell_switch := $(BUILD)/cell_switch/eco
-SIGNOFF_NAME_beam_port := beam_port_eco
-SIGNOFF_NAME_cell_switch := cell_switch_eco
+# Release 2.0 is built from the tree's own RTL, model and tests by the normal flow. Its
+# syntheses, layouts and views stand in each level's synth, layout and views folders, and
+# its sign-off configurations are those of the 128 MHz grade. The simulations, own checks,
+# hand-off and sign-off runs judge this release.
+RELEASE := 2.0
+DESIGN_beam_port := beam_port
+DESIGN_cell_switch := cell_switch
+SYNTH_beam_port := $(BUILD)/beam_port/synth
+SYNTH_cell_switch := $(BUILD)/cell_switch/synth
+RESULT_beam_port := $(BUILD)/beam_port/layout
+RESULT_cell_switch := $(BUILD)/cell_switch/layout
+VIEWS_beam_port := $(BUILD)/beam_port/views
+VIEWS_cell_switch := $(BUILD)/cell_switch/views
+SIGNOFF_NAME_beam_port := beam_port_128
+SIGNOFF_NAME_cell_switch := cell_switch_128
 BENCH_DESIGN := $(DESIGN_cell_switch)
-MONITOR_BENCH := $(SOURCE_DIR)/tb/partition_monitor_tb.sv
 
 include tools/tools.mk
 
@@ -74,16 +75,14 @@ $(BUILD)/cell_switch/synth/cell_switch.v: $(BUILD)/cell_switch/synth/inputs.sha2
 -include scripts/timing.mk
 -include scripts/hunt.mk
 -include scripts/handoff_gds.mk
--include eco/function.mk
--include eco/layout.mk
 
 # Equivalence of the last netlist of the flow with the RTL
 # The top's job compares the partitions at their pins. CI lays out only the partition, so
-# the top's routed netlist is proved in make signoff.
-EQUIVALENCE_DATABASE_beam_port ?= $(BUILD)/beam_port/layout/4_global.odb
-EQUIVALENCE_NETLIST_beam_port ?= $(BUILD)/beam_port/layout/4_global.v
-EQUIVALENCE_DATABASE_cell_switch ?= $(BUILD)/cell_switch/layout/final.odb
-EQUIVALENCE_NETLIST_cell_switch ?= $(BUILD)/cell_switch/layout/final.v
+# the routed netlists of both levels are proved in make signoff.
+EQUIVALENCE_DATABASE_beam_port ?= $(RESULT_beam_port)/4_global.odb
+EQUIVALENCE_NETLIST_beam_port ?= $(RESULT_beam_port)/4_global.v
+EQUIVALENCE_DATABASE_cell_switch ?= $(RESULT_cell_switch)/final.odb
+EQUIVALENCE_NETLIST_cell_switch ?= $(RESULT_cell_switch)/final.v
 
 define equivalence_level
 equivalence-$(1): $(BUILD)/$(1)/equivalence.pass
@@ -100,33 +99,33 @@ endef
 $(eval $(call equivalence_level,beam_port))
 $(eval $(call equivalence_level,cell_switch))
 
-.PHONY: equivalence-cell_switch equivalence-top equivalence-flipped equivalence-case
+.PHONY: equivalence-cell_switch equivalence-top equivalence-partition equivalence-flipped equivalence-case
 
-# Give the sign-off summary a name without an underscore, which its pass pattern reads
-equivalence-top: equivalence-eco
+# Give the sign-off summary names without an underscore, which its pass pattern reads
+# The partition's proof takes its routed netlist from SIGNOFF_CHECK_VARS.
+equivalence-top: equivalence-cell_switch
+equivalence-partition: equivalence-beam_port
 
 # Bad input: the release's top netlist with one gate of the top's logic changed, which must be rejected
 EQUIVALENCE_CASE_GATE ?= 0
 
-equivalence-flipped: $(RESULT_cell_switch)/synth/cell_switch.v $(RESULT_cell_switch)/final.odb
+equivalence-flipped: $(SYNTH_cell_switch)/cell_switch.v $(RESULT_cell_switch)/final.odb
 	$(PYTHON) tests/cases/make_flipped_gate.py --gate $(EQUIVALENCE_CASE_GATE) \
 	  $(RESULT_cell_switch)/final.v $(BUILD)/cell_switch/flipped.v
-	$(call equivalence_recipe,cell_switch,$(BUILD)/cell_switch/flipped.v,flipped,$(RESULT_cell_switch)/synth)
+	$(call equivalence_recipe,cell_switch,$(BUILD)/cell_switch/flipped.v,flipped,$(SYNTH_cell_switch))
 
 equivalence-case:
 	$(call expect_failure,equivalence-flipped,$(EQUIVALENCE_REJECTED))
 
 # Lint
-lint: $(SOURCES_STAMP)
-	$(call lint_recipe,beam_port)
-	$(call lint_recipe,cell_switch)
+lint:
 	$(call lint_recipe,beam_port,$(DESIGN_beam_port))
 	$(call lint_recipe,cell_switch,$(DESIGN_cell_switch))
 
 # Simulation of the top's bench
 sim: sim-verilator sim-simulator
 
-$(BUILD)/sim/verilator.sha256: $(SOURCES_STAMP) FORCE
+$(BUILD)/sim/verilator.sha256: FORCE
 	$(call content_stamp,$(BENCH_FILES) tools/tools.mk,$(BENCH_TOP))
 
 $(BUILD)/sim/verilator/obj/bench: $(BUILD)/sim/verilator.sha256
@@ -135,16 +134,16 @@ $(BUILD)/sim/verilator/obj/bench: $(BUILD)/sim/verilator.sha256
 sim-verilator: $(BUILD)/sim/verilator/obj/bench
 	$(verilator_bench_recipe)
 
-sim-simulator: $(SOURCES_STAMP)
+sim-simulator:
 	$(simulator_bench_recipe)
 
 # Grant rules at the partition ports, around every bench run, and the monitor on a wrong plan
 .PHONY: sim-monitor sim-monitor-wrong-plan sim-monitor-case
 
-sim-monitor: $(SOURCES_STAMP)
+sim-monitor:
 	$(call monitor_bench_recipe)
 
-sim-monitor-wrong-plan: $(SOURCES_STAMP)
+sim-monitor-wrong-plan:
 	$(call monitor_bench_recipe,+test=reservation,+monitor_fault=plan)
 
 sim-monitor-case:
@@ -163,13 +162,13 @@ WRAPPING_DIR = $(BUILD)/sim/wrapping
 
 .PHONY: sim-saturation sim-saturation-wrapping sim-saturation-case
 
-sim-saturation: $(SOURCES_STAMP)
+sim-saturation:
 	$(call simulator_run_recipe,$(BENCH_FILES),$(SATURATION_RUN),$(BUILD)/sim/saturation.log)
 
 # Bad input: port counters that wrap at 0xFFFF
-COUNTERS_RTL := $(SOURCE_DIR)/rtl/port_counters.sv
+COUNTERS_RTL := rtl/port_counters.sv
 
-sim-saturation-wrapping: $(SOURCES_STAMP)
+sim-saturation-wrapping:
 	rm -rf $(WRAPPING_DIR)
 	mkdir -p $(WRAPPING_DIR)
 	sed 's/sum\[16\] ? 16.hFFFF : sum\[15:0\]/sum[15:0]/' $(COUNTERS_RTL) > $(WRAPPING_DIR)/port_counters.sv
@@ -196,40 +195,25 @@ bench:
 	$(MAKE) --no-print-directory -j 2 bench-beam_port bench-cell_switch
 
 bench-beam_port:
-	$(call signoff_design_recipe,beam_port)
+	$(call signoff_design_recipe,$(SIGNOFF_NAME_beam_port))
 
 bench-cell_switch:
-	$(call signoff_design_recipe,cell_switch)
+	$(call signoff_design_recipe,$(SIGNOFF_NAME_cell_switch))
 
 # Constraints before routing, on the placed partition and on the top's netlist
-EARLY_DATABASE_beam_port ?= $(BUILD)/beam_port/layout/4_global.odb
-EARLY_DEF_beam_port ?= $(BUILD)/beam_port/layout/4_global.def
+EARLY_DATABASE_beam_port ?= $(RESULT_beam_port)/4_global.odb
+EARLY_DEF_beam_port ?= $(RESULT_beam_port)/4_global.def
 
 early: early-beam_port early-cell_switch
 
 early-beam_port: $(EARLY_DATABASE_beam_port)
-	$(call signoff_early_recipe,beam_port,$(EARLY_DEF_beam_port))
+	$(call signoff_early_recipe,$(SIGNOFF_NAME_beam_port),$(EARLY_DEF_beam_port))
 
-early-cell_switch: $(BUILD)/cell_switch/synth/cell_switch.v
-	$(call signoff_early_recipe,cell_switch,$<)
+early-cell_switch: $(SYNTH_cell_switch)/cell_switch.v
+	$(call signoff_early_recipe,$(SIGNOFF_NAME_cell_switch),$<)
 
 check-lock:
 	$(signoff_lock_recipe)
-
-# Release 1.0's GDS, rebuilt under release 1.1, against release 1.0's record
-BASE_MANIFEST := runs/r3_manifest.csv
-BASE_GDS := beam_port=$(BUILD)/beam_port/layout/final.gds cell_switch=$(BUILD)/cell_switch/layout/final.gds
-
-.PHONY: base-gds base-gds-swapped base-gds-case
-base-gds:
-	$(PYTHON) scripts/check_base_gds.py --manifest $(BASE_MANIFEST) $(addprefix --gds ,$(BASE_GDS))
-
-# Bad input: the top's GDS given as the partition's
-base-gds-swapped:
-	$(PYTHON) scripts/check_base_gds.py --manifest $(BASE_MANIFEST) --gds beam_port=$(BUILD)/cell_switch/layout/final.gds
-
-base-gds-case:
-	$(call expect_failure,base-gds-swapped,'FAIL beam_port')
 
 # DRC of the release's GDS with the kit's whole deck, a sign-off run of its own per level
 # A release run leaves the deck's extra rules out of a block of over 10,000 cells, and
@@ -249,23 +233,22 @@ drc-full-beam_port drc-full-cell_switch: drc-full-%:
 	@grep -q '^PASS  drc ' $(BUILD)/signoff/$(SIGNOFF_NAME_$*)_drc_full.log
 
 # Sign-off of both levels of the release from a clean checkout
-# Every level is built to GDS and its views first: release 1.0's layouts, then the ECO
-# on them. The partition's DRC with the whole deck starts in the background with the
-# partition's whole run. The top's configuration names the partition's report, which a
-# run must find at its start, so the top's DRC with the whole deck starts with the top's
-# whole run, once the partition's is done, and goes on while the own checks run. The
-# project's own checks run on the routed databases and on the reports of these runs.
-# Every step runs, and the target fails if any sign-off run ends in anything but SIGNOFF
-# PASS or any own check fails.
+# Every level is built to GDS and its views first. The partition's DRC with the whole deck
+# starts in the background with the partition's whole run. The top's configuration names
+# the partition's report, which a run must find at its start, so the top's DRC with the
+# whole deck starts with the top's whole run, once the partition's is done, and goes on
+# while the own checks run. The project's own checks run on the routed databases and on
+# the reports of these runs. Every step runs, and the target fails if any sign-off run
+# ends in anything but SIGNOFF PASS or any own check fails.
 # A release run adds --release, with the sign-off command's release bars and nothing open.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_RUN_FLAGS ?=
-SIGNOFF_LEVELS := $(SIGNOFF_NAME_beam_port) $(SIGNOFF_NAME_cell_switch)
-SIGNOFF_CHECKS := base-gds base-gds-case own-checks own-check-cases eco-tests eco-tests-case sim-monitor sim-monitor-case \
+SIGNOFF_CHECKS := own-checks own-check-cases sim-monitor sim-monitor-case \
   sim-saturation sim-saturation-case hunt-short hunt-case \
-  clock-report-flat flat-timing timing-cases equivalence-top \
-  equivalence-case equivalence-eco-case eco-paths eco-paths-case view-timing handoff-timing handoff-gds handoff-cases
-SIGNOFF_CHECK_VARS := SCAN_STAGE=final TARGETS_STAGE_beam_port=final TARGETS_STAGE_cell_switch=final
+  clock-report-flat flat-timing timing-cases equivalence-top equivalence-partition \
+  equivalence-case view-timing handoff-timing handoff-gds handoff-cases
+SIGNOFF_CHECK_VARS := SCAN_STAGE=final TARGETS_STAGE_beam_port=final TARGETS_STAGE_cell_switch=final \
+  EQUIVALENCE_DATABASE_beam_port=$(RESULT_beam_port)/final.odb EQUIVALENCE_NETLIST_beam_port=$(RESULT_beam_port)/final.v
 SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
 
 # Whole run of one level, whose verdict goes to the summary
@@ -300,15 +283,15 @@ signoff: views
 	if wait $$top_drc; then echo "drc-full-top: PASS"; else echo "drc-full-top: FAIL"; fi >> $(SIGNOFF_SUMMARY)
 	@echo "signoff: summary"
 	@cat $(SIGNOFF_SUMMARY)
-	@if grep -v -e '^[a-z_]*: SIGNOFF PASS' -e '^[a-z-]*: PASS$$' $(SIGNOFF_SUMMARY); then \
-	  echo "signoff: not signed off"; exit 1; \
+	@if grep -v -e '^[a-z0-9_]*: SIGNOFF PASS' -e '^[a-z-]*: PASS$$' $(SIGNOFF_SUMMARY); then \
+	  echo "signoff: release $(RELEASE) not signed off"; exit 1; \
 	fi
-	@echo "signoff: every level passed and every own check passed"
+	@echo "signoff: release $(RELEASE), every level passed and every own check passed"
 
 # Continuous integration
 # Every step runs in a make call of its own and prints its result, and the target fails if
 # any step failed.
-CHECK_STEPS := check-lock lint model-test bench check-eco sim-monitor sim-monitor-case sim-saturation sim-saturation-case \
+CHECK_STEPS := check-lock lint model-test bench sim-monitor sim-monitor-case sim-saturation sim-saturation-case \
   early check-global-beam_port equivalence-beam_port
 
 check:

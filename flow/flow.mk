@@ -48,7 +48,8 @@ endef
 #
 # The GDS merge finds a relative LEF path from the DEF's folder and skips a LEF that
 # is not there without an error. A partition placed FS then lands 930 um below
-# its row, so its abstract is given by its absolute path.
+# its row, so its abstract is given by its absolute path. A level with partitions
+# writes its merge to merged.gds, which the fold below turns into final.gds.
 define layout_level
 $(1)_LAYOUT := $(LAYOUT_ROOT)/$(1)/layout
 $(1)_SETTINGS := flow/$(1)/settings.tcl $(LAYOUT_COMMON)
@@ -91,7 +92,8 @@ $$($(1)_LAYOUT)/9_eco.odb: $$($(1)_LAYOUT)/8_detail_route.odb flow/route_eco.tcl
 $$($(1)_LAYOUT)/final.odb: $$($(1)_LAYOUT)/9_eco.odb flow/finish.tcl $(LAYOUT_SDC_$(1)) $$($(1)_SETTINGS)
 	$$(call run_layout_step,$(1),finish,final,$(3))
 
-$$($(1)_LAYOUT)/final.gds: $$($(1)_LAYOUT)/final.odb flow/merge_gds.py $(2) $(if $(2),$(PARTITION_VIEWS)/beam_port.gds)
+$$($(1)_LAYOUT)/$(if $(2),merged,final).gds: $$($(1)_LAYOUT)/final.odb flow/merge_gds.py $(2) \
+    $(if $(2),$(PARTITION_VIEWS)/beam_port.gds)
 	$(PYTHON) flow/merge_gds.py --def $$($(1)_LAYOUT)/final.def --map $(LAYER_MAP) \
 	  $$(addprefix --lef ,$(GDS_LEFS) $(abspath $(filter %.lef,$(2)))) \
 	  $$(addprefix --gds ,$(GDS_CELLS) $(if $(2),$(PARTITION_VIEWS)/beam_port.gds)) \
@@ -133,6 +135,13 @@ endef
 
 $(eval $(call layout_level,beam_port,,,))
 $(eval $(call layout_level,cell_switch,$(PARTITION_VIEW_FILES),PARTITION_VIEWS=$(PARTITION_VIEWS),--partition-lef $(PARTITION_VIEWS)/beam_port.lef))
+
+# Fold of the top's merged GDS
+# The merge renames the cells that the partition's GDS and the kit's layouts both define,
+# so the copies that equal their originals are folded back into them.
+$(cell_switch_LAYOUT)/final.gds: $(cell_switch_LAYOUT)/merged.gds flow/fold_gds.py
+	$(PYTHON) flow/fold_gds.py --input $< $(addprefix --kit ,$(GDS_CELLS)) --output $@ \
+	  --report $(cell_switch_LAYOUT)/fold_report.txt --threads $(LAYOUT_THREADS)
 
 .PHONY: layout check-floorplan
 layout: place-beam_port place-cell_switch
@@ -177,18 +186,16 @@ VIEW_CORNERS := slow typ fast
 define handoff_level
 	@mkdir -p $(HANDOFF_DIR)/$(1)
 	cp $(RESULT_$(1))/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
-	cp $(RESULT_$(1))/views/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).lef
-	$(foreach corner,$(VIEW_CORNERS),cp $(RESULT_$(1))/views/$(1)_$(corner).lib $(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib
+	cp $(VIEWS_$(1))/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).lef
+	$(foreach corner,$(VIEW_CORNERS),cp $(VIEWS_$(1))/$(1)_$(corner).lib $(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib
 	)
 	cp $(RESULT_$(1))/final.v $(HANDOFF_DIR)/$(1)/$(1).v
 	cp $(RESULT_$(1))/final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
 	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF_DIR)/$(1)/
 endef
 
-# The release's views need release 1.0's layouts, whose GDS files are built as well, so
-# that the sign-off run can hold them to release 1.0's record.
 .PHONY: views handoff handoff-timing handoff-gds handoff-cases handoff-timing-delayed handoff-gds-emptied
-views: eco $(beam_port_LAYOUT)/final.gds $(cell_switch_LAYOUT)/final.gds
+views: views-beam_port views-cell_switch $(beam_port_LAYOUT)/final.gds $(cell_switch_LAYOUT)/final.gds
 	$(MAKE) --no-print-directory handoff
 
 # Collect the views that are built, without a prerequisite that could start a layout stage
@@ -199,7 +206,7 @@ handoff:
 	tclsh scripts/budgets.tcl beam_port $(HANDOFF_DIR)/beam_port/beam_port_budgets.csv \
 	  constraints/beam_port_func.sdc constraints/beam_port_shift.sdc
 	$(PYTHON) scripts/view_latency.py --pin clk --output $(HANDOFF_DIR)/beam_port/beam_port_clock_latency.csv \
-	  $(foreach corner,$(VIEW_CORNERS),$(corner)=$(RESULT_beam_port)/views/beam_port_$(corner).lib)
+	  $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEWS_beam_port)/beam_port_$(corner).lib)
 	$(MAKE) --no-print-directory clock-report-flat
 	cp $(TIMING_DIR)/clock_flat.txt $(HANDOFF_DIR)/cell_switch/cell_switch_clock_report.txt
 	cp $(TIMING_DIR)/clock_flat.csv $(HANDOFF_DIR)/cell_switch/cell_switch_clock_report.csv

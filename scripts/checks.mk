@@ -27,42 +27,40 @@ own-checks: xcheck-rtl xcheck-netlist scan-beam_port scan-cell_switch transfer-b
 own-check-cases: xcheck-case scan-case transfer-case targets-case ir-sum-case
 
 # Four-state reset check on the RTL and on the synthesized netlists of the release
-XCHECK_NETLISTS ?= $(RESULT_beam_port)/synth/beam_port.v $(RESULT_cell_switch)/synth/cell_switch.v
-XCHECK_BENCH := $(SOURCE_DIR)/tests/reset_xcheck_tb.sv
+XCHECK_NETLISTS ?= $(SYNTH_beam_port)/beam_port.v $(SYNTH_cell_switch)/cell_switch.v
+XCHECK_BENCH := tests/reset_xcheck_tb.sv
 
-xcheck-rtl: $(SOURCES_STAMP)
+xcheck-rtl:
 	$(call check_simulation,reset_xcheck_tb,$(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) \
 	  $(XCHECK_BENCH),,xcheck_rtl)
 
-xcheck-netlist: $(XCHECK_NETLISTS) $(SOURCES_STAMP)
+xcheck-netlist: $(XCHECK_NETLISTS)
 	$(call check_simulation,reset_xcheck_tb,$(STDCELL_MODELS) $(SRAM_MODELS) $(XCHECK_NETLISTS) \
 	  $(XCHECK_BENCH),-nospecify,xcheck_netlist)
 
 # Bad input: the RTL with the reset of the egress word stage's valid taken out
 UNRESET_DIR := $(CHECKS_DIR)/unreset
 
-xcheck-unreset: $(SOURCES_STAMP)
+xcheck-unreset:
 	rm -rf $(UNRESET_DIR)
 	mkdir -p $(UNRESET_DIR)
-	cp -r $(SOURCE_DIR)/rtl $(UNRESET_DIR)/rtl
+	cp -r rtl $(UNRESET_DIR)/rtl
 	patch -d $(UNRESET_DIR) -p1 --no-backup-if-mismatch < tests/cases/unreset_word_valid.patch
 	$(call check_simulation,reset_xcheck_tb,$(SRAM_MODELS) $(CELL_MODELS) \
-	  $(patsubst $(SOURCE_DIR)/%,$(UNRESET_DIR)/%,$(RTL_FILES)) $(XCHECK_BENCH),,xcheck_unreset)
+	  $(addprefix $(UNRESET_DIR)/,$(RTL_FILES)) $(XCHECK_BENCH),,xcheck_unreset)
 
 xcheck-case:
 	$(call expect_failure,xcheck-unreset,'XCHECK FAIL' 'mod0_valid is x')
 
 # Scan shift through every chain of the placed netlists, or of those of SCAN_STAGE
 # The chains are stitched at global placement, and the flow's log there gives their
-# lengths. SCAN_STAGE final takes the release's routed netlists, whose chains the ECO
-# leaves as they are.
-SCAN_LAYOUT_beam_port := $(BUILD)/beam_port/layout
-SCAN_LAYOUT_cell_switch := $(BUILD)/cell_switch/layout
+# lengths. SCAN_STAGE final takes the release's routed netlists.
+SCAN_LAYOUT_beam_port := $(RESULT_beam_port)
+SCAN_LAYOUT_cell_switch := $(RESULT_cell_switch)
 SCAN_STAGE ?= 4_global
-scan_netlist = $(if $(filter final,$(SCAN_STAGE)),$(RESULT_$(1))/final.v,$(SCAN_LAYOUT_$(1))/$(SCAN_STAGE).v)
-SCAN_NETLIST_beam_port ?= $(call scan_netlist,beam_port)
-SCAN_NETLIST_cell_switch ?= $(call scan_netlist,cell_switch)
-SCAN_BENCH := $(SOURCE_DIR)/tests/scan_shift_tb.sv
+SCAN_NETLIST_beam_port ?= $(SCAN_LAYOUT_beam_port)/$(SCAN_STAGE).v
+SCAN_NETLIST_cell_switch ?= $(SCAN_LAYOUT_cell_switch)/$(SCAN_STAGE).v
+SCAN_BENCH := tests/scan_shift_tb.sv
 
 $(CHECKS_DIR)/scan_beam_port.args: $(SCAN_LAYOUT_beam_port)/4_global.odb
 	@mkdir -p $(CHECKS_DIR)
@@ -73,16 +71,16 @@ $(CHECKS_DIR)/scan_cell_switch.args: $(SCAN_LAYOUT_cell_switch)/4_global.odb $(S
 	$(PYTHON) scripts/scan_lengths.py --level cell_switch --log $(SCAN_LAYOUT_cell_switch)/logs/4_global.log \
 	  --partition-log $(SCAN_LAYOUT_beam_port)/logs/4_global.log --output $@
 
-scan-beam_port: $(CHECKS_DIR)/scan_beam_port.args $(SOURCES_STAMP)
+scan-beam_port: $(CHECKS_DIR)/scan_beam_port.args
 	$(call check_simulation,scan_shift_tb,$(STDCELL_MODELS) $(SRAM_MODELS) $(SCAN_NETLIST_beam_port) \
 	  $(SCAN_BENCH),-nospecify $$(cat $<),scan_beam_port)
 
-scan-cell_switch: $(CHECKS_DIR)/scan_cell_switch.args $(SOURCES_STAMP)
+scan-cell_switch: $(CHECKS_DIR)/scan_cell_switch.args
 	$(call check_simulation,scan_shift_tb,$(STDCELL_MODELS) $(SRAM_MODELS) $(SCAN_NETLIST_beam_port) \
 	  $(SCAN_NETLIST_cell_switch) $(SCAN_BENCH),-nospecify -G CHAINS=20 $$(cat $<),scan_cell_switch)
 
 # Bad input: the partition's netlist with one chain link cut, against the flow's chain lengths
-scan-cut: $(CHECKS_DIR)/scan_beam_port.args $(SOURCES_STAMP)
+scan-cut: $(CHECKS_DIR)/scan_beam_port.args
 	$(PYTHON) tests/cases/make_cut_chain.py $(SCAN_NETLIST_beam_port) $(CHECKS_DIR)/cut_chain.v
 	$(call check_simulation,scan_shift_tb,$(STDCELL_MODELS) $(SRAM_MODELS) $(CHECKS_DIR)/cut_chain.v \
 	  $(SCAN_BENCH),-nospecify $$(cat $<),scan_cut)
@@ -91,14 +89,13 @@ scan-case:
 	$(call expect_failure,scan-cut,'SCAN FAIL' 'scan: chain [0-9]* failed')
 
 # Transfer from an ingress SRAM read to the egress SRAM write, 7 cycles at most
-TRANSFER_FILES = $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) $(SOURCE_DIR)/tb/switch_tb_pkg.sv \
-  $(SOURCE_DIR)/tests/transfer_bound_tb.sv
+TRANSFER_FILES = $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) tb/switch_tb_pkg.sv tests/transfer_bound_tb.sv
 
-transfer-bound: $(SOURCES_STAMP)
+transfer-bound:
 	$(call check_simulation,transfer_bound_tb,$(TRANSFER_FILES),+limit=7,transfer_bound)
 
 # Bad input: a bound of 4 cycles, below the 5 that the design takes
-transfer-tight: $(SOURCES_STAMP)
+transfer-tight:
 	$(call check_simulation,transfer_bound_tb,$(TRANSFER_FILES),+limit=4,transfer_tight)
 
 TRANSFER_CASE_PATTERNS := 'TRANSFER FAIL' '5 cycles, bound 4'
@@ -107,18 +104,17 @@ transfer-case:
 	$(call expect_failure,transfer-tight,$(TRANSFER_CASE_PATTERNS))
 
 # Outline, channels and hold-buffer share of the placed levels
-# Stage final takes the release's routed layouts and the partition's abstract of the release.
+# Stage final takes the release's routed layouts.
 TARGETS_STAGE_beam_port ?= 7_route
 TARGETS_STAGE_cell_switch ?= 5_detail
-targets_layout = $(if $(filter final,$(TARGETS_STAGE_$(1))),$(RESULT_$(1)),$(BUILD)/$(1)/layout)
-targets_partition_lef = $(if $(filter final,$(TARGETS_STAGE_cell_switch)),$(RESULT_beam_port)/views,$(BUILD)/beam_port/views)/beam_port.lef
+TARGETS_PARTITION_LEF := $(VIEWS_beam_port)/beam_port.lef
 
-targets-beam_port: $(call targets_layout,beam_port)/$(TARGETS_STAGE_beam_port).odb
+targets-beam_port: $(RESULT_beam_port)/$(TARGETS_STAGE_beam_port).odb
 	$(PYTHON) scripts/check_targets.py --level beam_port --def $(<:.odb=.def)
 
-targets-cell_switch: $(call targets_layout,cell_switch)/$(TARGETS_STAGE_cell_switch).odb $(targets_partition_lef)
+targets-cell_switch: $(RESULT_cell_switch)/$(TARGETS_STAGE_cell_switch).odb $(TARGETS_PARTITION_LEF)
 	$(PYTHON) scripts/check_targets.py --level cell_switch --def $(<:.odb=.def) \
-	  --partition-lef $(targets_partition_lef)
+	  --partition-lef $(TARGETS_PARTITION_LEF)
 
 # Bad input: a 1.24:1 die, two plain channels over 40 um and mostly hold buffers
 targets-bad:

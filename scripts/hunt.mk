@@ -6,14 +6,14 @@
 HUNT_DIR := $(BUILD)/hunt
 HUNT_JOBS := 3
 HUNT_PARTITION_NETLIST ?= $(RESULT_beam_port)/final.v
-HUNT_PARTITION_SYNTH ?= $(RESULT_beam_port)/synth/beam_port.v
+HUNT_PARTITION_SYNTH ?= $(SYNTH_beam_port)/beam_port.v
 HUNT_TOP_NETLIST ?= $(RESULT_cell_switch)/final.v
-HUNT_SHARED_RTL := $(addprefix $(SOURCE_DIR)/rtl/,switch_pkg.sv clock_gate.sv sram_256x16.sv)
+HUNT_SHARED_RTL := rtl/switch_pkg.sv rtl/clock_gate.sv rtl/sram_256x16.sv
 
 # Every run of a hunt reads the testbench from a copy taken when the hunt starts, so that
 # edits made in the tree meanwhile cannot mix versions within one hunt.
 HUNT_BENCH = $(HUNT_DIR)/$(HUNT_MODE)/bench
-hunt_bench_files = $(foreach file,$(call bench_files,$(DESIGN_$(1))),$(if $(filter $(SOURCE_DIR)/tb/%,$(file)),$(HUNT_BENCH)/$(notdir $(file)),$(file)))
+hunt_bench_files = $(foreach file,$(call bench_files,$(DESIGN_$(1))),$(if $(filter tb/%,$(file)),$(HUNT_BENCH)/$(notdir $(file)),$(file)))
 
 .PHONY: hunt hunt-short hunt-runs hunt-table hunt-stuck hunt-case
 
@@ -24,7 +24,7 @@ HUNT_FILES_part = $(STDCELL_MODELS) $(SRAM_MODELS) $(HUNT_PARTITION_NETLIST) $(H
 HUNT_FILES_synth = $(STDCELL_MODELS) $(SRAM_MODELS) $(HUNT_PARTITION_SYNTH) $(HUNT_SHARED_RTL) \
   $(call hunt_bench_files,beam_port)
 HUNT_FILES_top = $(STDCELL_MODELS) $(SRAM_MODELS) $(HUNT_PARTITION_NETLIST) $(HUNT_TOP_NETLIST) \
-  $(SOURCE_DIR)/rtl/switch_pkg.sv $(call hunt_bench_files,cell_switch)
+  rtl/switch_pkg.sv $(call hunt_bench_files,cell_switch)
 HUNT_FILES_stuck = $(STDCELL_MODELS) $(SRAM_MODELS) $(HUNT_DIR)/stuck_round_robin.v $(HUNT_SHARED_RTL) \
   $(call hunt_bench_files,beam_port)
 HUNT_RANDOM_part := beam_port
@@ -118,17 +118,17 @@ define hunt_mode
 	done
 	rm -rf $(HUNT_DIR)/$(1)
 	mkdir -p $(HUNT_DIR)/$(1)/bench
-	cp $(filter $(SOURCE_DIR)/tb/%,$(call bench_files,$(DESIGN_cell_switch))) $(HUNT_DIR)/$(1)/bench/
-	{ git log -1 --format='commit %h' 2>/dev/null || echo 'commit unknown'; git status --short tb rtl eco 2>/dev/null; \
+	cp $(filter tb/%,$(call bench_files,$(DESIGN_cell_switch))) $(HUNT_DIR)/$(1)/bench/
+	{ git log -1 --format='commit %h' 2>/dev/null || echo 'commit unknown'; git status --short tb rtl 2>/dev/null; \
 	  sha256sum $(HUNT_DIR)/$(1)/bench/*.sv; } | tee $(HUNT_DIR)/$(1)/source.txt
 	$(MAKE) --no-print-directory -j $(HUNT_JOBS) hunt-runs HUNT_MODE=$(1) $(3)
 	$(MAKE) --no-print-directory hunt-table HUNT_MODE=$(1) $(3)
 endef
 
-hunt-short: $(SOURCES_STAMP)
+hunt-short:
 	$(call hunt_mode,short,$(HUNT_PARTITION_NETLIST) $(HUNT_TOP_NETLIST))
 
-hunt: $(SOURCES_STAMP)
+hunt:
 	$(call hunt_mode,long,$(HUNT_PARTITION_NETLIST) $(HUNT_PARTITION_SYNTH) $(HUNT_TOP_NETLIST),$(HUNT_LONG_COUNTS))
 
 # Bad input: the partition's netlist with its high-class round robin held at channel 0
@@ -136,7 +136,7 @@ $(HUNT_DIR)/stuck_round_robin.v: FORCE
 	@mkdir -p $(@D)
 	$(PYTHON) tests/cases/make_stuck_round_robin.py $(HUNT_PARTITION_NETLIST) $@
 
-hunt-stuck: $(HUNT_DIR)/stuck_round_robin.v $(SOURCES_STAMP)
+hunt-stuck: $(HUNT_DIR)/stuck_round_robin.v
 	$(call hunt_mode,stuck,$<,HUNT_SETUPS=stuck HUNT_RESET_stuck=1 hunt_seed_base_stuck=7000)
 
 hunt-case:

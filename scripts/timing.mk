@@ -6,7 +6,8 @@ TIMING_CASE_DIR ?= $(TIMING_DIR)/cases
 TIMING_LAYOUT_beam_port ?= $(RESULT_beam_port)
 TIMING_LAYOUT_cell_switch ?= $(RESULT_cell_switch)
 TIMING_ENV_beam_port :=
-TIMING_ENV_cell_switch := PARTITION_VIEWS=$(TIMING_LAYOUT_beam_port)/views
+TIMING_VIEWS_beam_port ?= $(VIEWS_beam_port)
+TIMING_ENV_cell_switch := PARTITION_VIEWS=$(TIMING_VIEWS_beam_port)
 
 # Run a timing script of a level in the router, on the current release's layout
 # Sessions that read a level's database take TIMING_ENV of the level, for its partition views.
@@ -137,7 +138,7 @@ flat-timing-loaded: timing-export
 VIEW_CORNERS_CHECKED := slow typ fast
 VIEW_TOLERANCE_NS := 0.010
 VIEW_TIMING_DIR := $(TIMING_DIR)/views
-VIEW_LIB_DIR ?= $(TIMING_LAYOUT_beam_port)/views
+VIEW_LIB_DIR ?= $(TIMING_VIEWS_beam_port)
 
 # Compare the view of one corner, $(1), read from $(2), under the name $(3)
 define compare_view
