@@ -243,7 +243,7 @@ drc-full-beam_port drc-full-cell_switch: drc-full-%:
 # A release run adds --release, with the sign-off command's release bars and nothing open.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_RUN_FLAGS ?=
-SIGNOFF_CHECKS := own-checks own-check-cases sim-monitor sim-monitor-case \
+SIGNOFF_CHECKS := own-checks own-check-cases unit-tests unit-tests-case sim-monitor sim-monitor-case \
   sim-saturation sim-saturation-case hunt-short hunt-case \
   clock-report-flat flat-timing timing-cases equivalence-top equivalence-partition \
   equivalence-case view-timing handoff-timing handoff-gds handoff-cases
@@ -291,8 +291,8 @@ signoff: views
 # Continuous integration
 # Every step runs in a make call of its own and prints its result, and the target fails if
 # any step failed.
-CHECK_STEPS := check-lock lint model-test bench sim-monitor sim-monitor-case sim-saturation sim-saturation-case \
-  early check-global-beam_port equivalence-beam_port
+CHECK_STEPS := check-lock lint model-test bench unit-tests unit-tests-case sim-monitor sim-monitor-case sim-saturation \
+  sim-saturation-case early check-global-beam_port equivalence-beam_port
 
 check:
 	@failed=0; \

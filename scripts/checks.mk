@@ -103,6 +103,49 @@ TRANSFER_CASE_PATTERNS := 'TRANSFER FAIL' '5 cycles, bound 4'
 transfer-case:
 	$(call expect_failure,transfer-tight,$(TRANSFER_CASE_PATTERNS))
 
+# Unit benches of the restart sticky bit, SCRUB_COUNT and SWAP_MISSES
+# Each bench runs on its registers' RTL, where it must pass, and as the bad input on a copy
+# of that RTL with release 1.0's rule, where a clearing write wins over an event in the
+# same cycle, so that each must fail on the event that meets its clearing write.
+UNIT_BENCHES := sticky scrub swap
+UNIT_RTL_sticky := switch_pkg clock_gate port_counters
+UNIT_RTL_scrub := switch_pkg switch_registers
+UNIT_RTL_swap := switch_pkg sram_256x16 switch_plan_store
+UNIT_MODELS_sticky = $(CELL_MODELS)
+UNIT_MODELS_swap = $(SRAM_MODELS)
+UNIT_FAILURE_sticky := 'BENCH FAIL STATUS bit 0 with the restart in the clearing cycle: read 0, expected 1'
+UNIT_FAILURE_scrub := 'BENCH FAIL SCRUB_COUNT cleared in the cycle of the scrub: read 0, expected 1'
+UNIT_FAILURE_swap := 'BENCH FAIL SWAP_MISSES cleared at the frame boundary: read 0, expected 1'
+CLEAR_WINS_DIR := $(CHECKS_DIR)/clear_wins
+
+# Files of bench $(1) with the RTL in folder $(2)
+unit_bench_files = $(UNIT_MODELS_$(1)) $(patsubst %,$(2)/%.sv,$(UNIT_RTL_$(1))) tests/$(1)_clear_tb.sv
+
+define unit_bench
+.PHONY: unit-test-$(1) unit-test-$(1)-clear-wins
+
+unit-test-$(1):
+	$$(call check_simulation,$(1)_clear_tb,$$(call unit_bench_files,$(1),rtl),$$(BENCH_PERIOD),$(1)_clear)
+
+unit-test-$(1)-clear-wins:
+	rm -rf $(CLEAR_WINS_DIR)/$(1)
+	mkdir -p $(CLEAR_WINS_DIR)/$(1)
+	cp -r rtl $(CLEAR_WINS_DIR)/$(1)/rtl
+	patch -d $(CLEAR_WINS_DIR)/$(1) -p1 --no-backup-if-mismatch < tests/cases/clear_wins.patch
+	$$(call check_simulation,$(1)_clear_tb,$$(call unit_bench_files,$(1),$(CLEAR_WINS_DIR)/$(1)/rtl),\
+	  $$(BENCH_PERIOD),$(1)_clear_wins)
+endef
+
+$(foreach bench,$(UNIT_BENCHES),$(eval $(call unit_bench,$(bench))))
+
+.PHONY: unit-tests unit-tests-case
+unit-tests: $(addprefix unit-test-,$(UNIT_BENCHES))
+
+unit-tests-case:
+	$(call expect_failure,unit-test-sticky-clear-wins,$(UNIT_FAILURE_sticky))
+	$(call expect_failure,unit-test-scrub-clear-wins,$(UNIT_FAILURE_scrub))
+	$(call expect_failure,unit-test-swap-clear-wins,$(UNIT_FAILURE_swap))
+
 # Outline, channels and hold-buffer share of the placed levels
 # Stage final takes the release's routed layouts.
 TARGETS_STAGE_beam_port ?= 7_route
