@@ -251,6 +251,10 @@ SIGNOFF_CHECK_VARS := SCAN_STAGE=final TARGETS_STAGE_beam_port=final TARGETS_STA
   EQUIVALENCE_DATABASE_beam_port=$(RESULT_beam_port)/final.odb EQUIVALENCE_NETLIST_beam_port=$(RESULT_beam_port)/final.v
 SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
 
+# The recipe below calls make through this name. make -n runs every recipe line that names
+# $(MAKE) itself, which would start the whole runs.
+SIGNOFF_MAKE = $(MAKE) --no-print-directory
+
 # Whole run of one level, whose verdict goes to the summary
 define signoff_whole_run
 	echo "signoff: whole run of $(1)"; \
@@ -265,14 +269,14 @@ signoff: views
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(SIGNOFF_SUMMARY)
 	@echo "signoff: DRC of the partition with the whole deck in the background, log $(BUILD)/signoff/drc_full_beam_port.log"; \
-	$(MAKE) --no-print-directory drc-full-beam_port > $(BUILD)/signoff/drc_full_beam_port.log 2>&1 & partition_drc=$$!; \
+	$(SIGNOFF_MAKE) drc-full-beam_port > $(BUILD)/signoff/drc_full_beam_port.log 2>&1 & partition_drc=$$!; \
 	$(call signoff_whole_run,$(SIGNOFF_NAME_beam_port)); \
 	echo "signoff: DRC of the top with the whole deck in the background, log $(BUILD)/signoff/drc_full_cell_switch.log"; \
-	$(MAKE) --no-print-directory drc-full-cell_switch > $(BUILD)/signoff/drc_full_cell_switch.log 2>&1 & top_drc=$$!; \
+	$(SIGNOFF_MAKE) drc-full-cell_switch > $(BUILD)/signoff/drc_full_cell_switch.log 2>&1 & top_drc=$$!; \
 	$(call signoff_whole_run,$(SIGNOFF_NAME_cell_switch)); \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "signoff: own check $$check"; \
-	  if $(MAKE) --no-print-directory $$check $(SIGNOFF_CHECK_VARS); then \
+	  if $(SIGNOFF_MAKE) $$check $(SIGNOFF_CHECK_VARS); then \
 	    echo "$$check: PASS" >> $(SIGNOFF_SUMMARY); \
 	  else \
 	    echo "$$check: FAIL" >> $(SIGNOFF_SUMMARY); \
