@@ -175,11 +175,42 @@ $(TOP_VIEWS)/cell_switch_%.lib: $(cell_switch_LAYOUT)/final.odb flow/views.tcl $
 .PHONY: views-cell_switch
 views-cell_switch: $(TOP_VIEW_FILES)
 
+# SDC of the 115.2 MHz grade
+# The committed SDC is the 128 MHz grade. The 115.2 MHz grade sets the switch clock's
+# period ahead of the same text, and every budget and bound of the SDC follows from it.
+GRADE_SDC_DIR := $(LAYOUT_ROOT)/sdc/115
+GRADE_PERIOD := 8.68
+GRADE_NAME := 115.2 MHz
+SDC_MODES := func shift
+GRADE_SDC_FILES := $(foreach level,beam_port cell_switch,$(foreach mode,$(SDC_MODES),$(GRADE_SDC_DIR)/$(level)_$(mode).sdc))
+
+$(GRADE_SDC_DIR)/%.sdc: constraints/%.sdc scripts/grade_sdc.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/grade_sdc.py --sdc $< --period $(GRADE_PERIOD) --grade '$(GRADE_NAME)' --output $@
+
+.PHONY: grade-sdc grade-sdc-fixed grade-sdc-case
+grade-sdc: $(GRADE_SDC_FILES)
+
+# Bad input: the partition's SDC with 7.8125 written in place of switch_period, which no
+# grade can then set
+FIXED_SDC_DIR = $(HANDOFF_CHECK_DIR)/fixed_period
+
+grade-sdc-fixed:
+	@mkdir -p $(FIXED_SDC_DIR)
+	sed -e '/^if {!\[info exists switch_period\]} {$$/,/^}$$/d' -e 's/\$$switch_period\b/7.8125/g' \
+	  constraints/beam_port_func.sdc > $(FIXED_SDC_DIR)/beam_port_func.sdc
+	! cmp -s constraints/beam_port_func.sdc $(FIXED_SDC_DIR)/beam_port_func.sdc
+	$(PYTHON) scripts/grade_sdc.py --sdc $(FIXED_SDC_DIR)/beam_port_func.sdc --period $(GRADE_PERIOD) \
+	  --grade '$(GRADE_NAME)' --output $(FIXED_SDC_DIR)/beam_port_115_func.sdc
+
+grade-sdc-case:
+	$(call expect_failure,grade-sdc-fixed,'grade_sdc: FAIL' 'nothing reads [$$]switch_period')
+
 # Hand-off views of both levels in one folder, with a list of their checksums
-#   GDS, LEF, Liberty of each corner, netlist, SPEF and the SDC of each mode, and the
-#   partition's port budgets and clock latency, all of the current release. Each level's
-#   GDS holds its partitions and SRAMs. The top's folder also has the flat clock report.
-#   MANIFEST.csv describes every file.
+#   GDS, LEF, Liberty of each corner, netlist, SPEF and the SDC of each mode and speed
+#   grade, and the partition's port budgets of each grade and clock latency, all of the
+#   current release. Each level's GDS holds its partitions and SRAMs. The top's folder
+#   also has the flat clock report. MANIFEST.csv describes every file.
 HANDOFF_DIR := $(LAYOUT_ROOT)/handoff
 VIEW_CORNERS := slow typ fast
 
@@ -191,7 +222,9 @@ define handoff_level
 	)
 	cp $(RESULT_$(1))/final.v $(HANDOFF_DIR)/$(1)/$(1).v
 	cp $(RESULT_$(1))/final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
-	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF_DIR)/$(1)/
+	$(foreach mode,$(SDC_MODES),cp constraints/$(1)_$(mode).sdc $(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc
+	cp $(GRADE_SDC_DIR)/$(1)_$(mode).sdc $(HANDOFF_DIR)/$(1)/$(1)_115_$(mode).sdc
+	)
 endef
 
 .PHONY: views handoff handoff-timing handoff-gds handoff-cases handoff-timing-delayed handoff-gds-emptied
@@ -199,12 +232,16 @@ views: views-beam_port views-cell_switch $(beam_port_LAYOUT)/final.gds $(cell_sw
 	$(MAKE) --no-print-directory handoff
 
 # Collect the views that are built, without a prerequisite that could start a layout stage
-handoff:
+# Each grade's port budgets are read in a session of their own, since an SDC read after
+# another keeps the first one's switch_period.
+handoff: $(GRADE_SDC_FILES)
 	rm -rf $(HANDOFF_DIR)
 	$(call handoff_level,beam_port)
 	$(call handoff_level,cell_switch)
 	tclsh scripts/budgets.tcl beam_port $(HANDOFF_DIR)/beam_port/beam_port_budgets.csv \
-	  constraints/beam_port_func.sdc constraints/beam_port_shift.sdc
+	  $(HANDOFF_DIR)/beam_port/beam_port_func.sdc $(HANDOFF_DIR)/beam_port/beam_port_shift.sdc
+	tclsh scripts/budgets.tcl beam_port $(HANDOFF_DIR)/beam_port/beam_port_115_budgets.csv \
+	  $(HANDOFF_DIR)/beam_port/beam_port_115_func.sdc $(HANDOFF_DIR)/beam_port/beam_port_115_shift.sdc
 	$(PYTHON) scripts/view_latency.py --pin clk --output $(HANDOFF_DIR)/beam_port/beam_port_clock_latency.csv \
 	  $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEWS_beam_port)/beam_port_$(corner).lib)
 	$(MAKE) --no-print-directory clock-report-flat
@@ -225,7 +262,7 @@ handoff-timing:
 	$(call run_timing_script,cell_switch,scripts/readback_timing.tcl,$(HANDOFF_CHECK_DIR)/timing,readback_timing,\
 	  HANDOFF_DIR=$(HANDOFF_DIR) TOLERANCE_NS=$(HANDOFF_TOLERANCE_NS))
 
-handoff-cases: handoff-gds-cases
+handoff-cases: handoff-gds-cases grade-sdc-case
 	$(call expect_timing_failure,handoff-timing-delayed,'FAIL setup WNS')
 
 # Bad input: the partition's slow view with the mod_ready arcs 1.0 ns slower
