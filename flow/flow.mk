@@ -48,7 +48,8 @@ endef
 #
 # The GDS merge finds a relative LEF path from the DEF's folder and skips a LEF that
 # is not there without an error. A partition placed FS then lands 930 um below
-# its row, so its abstract is given by its absolute path.
+# its row, so its abstract is given by its absolute path. A level with partitions
+# writes its merge to merged.gds, which the fold below turns into final.gds.
 define layout_level
 $(1)_LAYOUT := $(LAYOUT_ROOT)/$(1)/layout
 $(1)_SETTINGS := flow/$(1)/settings.tcl $(LAYOUT_COMMON)
@@ -91,7 +92,8 @@ $$($(1)_LAYOUT)/9_eco.odb: $$($(1)_LAYOUT)/8_detail_route.odb flow/route_eco.tcl
 $$($(1)_LAYOUT)/final.odb: $$($(1)_LAYOUT)/9_eco.odb flow/finish.tcl $(LAYOUT_SDC_$(1)) $$($(1)_SETTINGS)
 	$$(call run_layout_step,$(1),finish,final,$(3))
 
-$$($(1)_LAYOUT)/final.gds: $$($(1)_LAYOUT)/final.odb flow/merge_gds.py $(2) $(if $(2),$(PARTITION_VIEWS)/beam_port.gds)
+$$($(1)_LAYOUT)/$(if $(2),merged,final).gds: $$($(1)_LAYOUT)/final.odb flow/merge_gds.py $(2) \
+    $(if $(2),$(PARTITION_VIEWS)/beam_port.gds)
 	$(PYTHON) flow/merge_gds.py --def $$($(1)_LAYOUT)/final.def --map $(LAYER_MAP) \
 	  $$(addprefix --lef ,$(GDS_LEFS) $(abspath $(filter %.lef,$(2)))) \
 	  $$(addprefix --gds ,$(GDS_CELLS) $(if $(2),$(PARTITION_VIEWS)/beam_port.gds)) \
@@ -134,6 +136,13 @@ endef
 $(eval $(call layout_level,beam_port,,,))
 $(eval $(call layout_level,cell_switch,$(PARTITION_VIEW_FILES),PARTITION_VIEWS=$(PARTITION_VIEWS),--partition-lef $(PARTITION_VIEWS)/beam_port.lef))
 
+# Fold of the top's merged GDS
+# The merge renames the cells that the partition's GDS and the kit's layouts both define,
+# so the copies that equal their originals are folded back into them.
+$(cell_switch_LAYOUT)/final.gds: $(cell_switch_LAYOUT)/merged.gds flow/fold_gds.py
+	$(PYTHON) flow/fold_gds.py --input $< $(addprefix --kit ,$(GDS_CELLS)) --output $@ \
+	  --report $(cell_switch_LAYOUT)/fold_report.txt --threads $(LAYOUT_THREADS)
+
 .PHONY: layout check-floorplan
 layout: place-beam_port place-cell_switch
 check-floorplan: check-floorplan-beam_port check-floorplan-cell_switch check-floorplan-case
@@ -166,40 +175,75 @@ $(TOP_VIEWS)/cell_switch_%.lib: $(cell_switch_LAYOUT)/final.odb flow/views.tcl $
 .PHONY: views-cell_switch
 views-cell_switch: $(TOP_VIEW_FILES)
 
+# SDC of the 115.2 MHz grade
+# The committed SDC is the 128 MHz grade. The 115.2 MHz grade sets the switch clock's
+# period ahead of the same text, and every budget and bound of the SDC follows from it.
+GRADE_SDC_DIR := $(LAYOUT_ROOT)/sdc/115
+GRADE_PERIOD := 8.68
+GRADE_NAME := 115.2 MHz
+SDC_MODES := func shift
+GRADE_SDC_FILES := $(foreach level,beam_port cell_switch,$(foreach mode,$(SDC_MODES),$(GRADE_SDC_DIR)/$(level)_$(mode).sdc))
+
+$(GRADE_SDC_DIR)/%.sdc: constraints/%.sdc scripts/grade_sdc.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/grade_sdc.py --sdc $< --period $(GRADE_PERIOD) --grade '$(GRADE_NAME)' --output $@
+
+.PHONY: grade-sdc grade-sdc-fixed grade-sdc-case
+grade-sdc: $(GRADE_SDC_FILES)
+
+# Bad input: the partition's SDC with 7.8125 written in place of switch_period, which no
+# grade can then set
+FIXED_SDC_DIR = $(HANDOFF_CHECK_DIR)/fixed_period
+
+grade-sdc-fixed:
+	@mkdir -p $(FIXED_SDC_DIR)
+	sed -e '/^if {!\[info exists switch_period\]} {$$/,/^}$$/d' -e 's/\$$switch_period\b/7.8125/g' \
+	  constraints/beam_port_func.sdc > $(FIXED_SDC_DIR)/beam_port_func.sdc
+	! cmp -s constraints/beam_port_func.sdc $(FIXED_SDC_DIR)/beam_port_func.sdc
+	$(PYTHON) scripts/grade_sdc.py --sdc $(FIXED_SDC_DIR)/beam_port_func.sdc --period $(GRADE_PERIOD) \
+	  --grade '$(GRADE_NAME)' --output $(FIXED_SDC_DIR)/beam_port_115_func.sdc
+
+grade-sdc-case:
+	$(call expect_failure,grade-sdc-fixed,'grade_sdc: FAIL' 'nothing reads [$$]switch_period')
+
 # Hand-off views of both levels in one folder, with a list of their checksums
-#   GDS, LEF, Liberty of each corner, netlist, SPEF and the SDC of each mode, and the
-#   partition's port budgets and clock latency, all of the current release. Each level's
-#   GDS holds its partitions and SRAMs. The top's folder also has the flat clock report.
-#   MANIFEST.csv describes every file.
+#   GDS, LEF, Liberty of each corner, netlist, SPEF and the SDC of each mode and speed
+#   grade, and the partition's port budgets of each grade and clock latency, all of the
+#   current release. Each level's GDS holds its partitions and SRAMs. The top's folder
+#   also has the flat clock report. MANIFEST.csv describes every file.
 HANDOFF_DIR := $(LAYOUT_ROOT)/handoff
 VIEW_CORNERS := slow typ fast
 
 define handoff_level
 	@mkdir -p $(HANDOFF_DIR)/$(1)
 	cp $(RESULT_$(1))/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
-	cp $(RESULT_$(1))/views/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).lef
-	$(foreach corner,$(VIEW_CORNERS),cp $(RESULT_$(1))/views/$(1)_$(corner).lib $(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib
+	cp $(VIEWS_$(1))/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).lef
+	$(foreach corner,$(VIEW_CORNERS),cp $(VIEWS_$(1))/$(1)_$(corner).lib $(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib
 	)
 	cp $(RESULT_$(1))/final.v $(HANDOFF_DIR)/$(1)/$(1).v
 	cp $(RESULT_$(1))/final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
-	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF_DIR)/$(1)/
+	$(foreach mode,$(SDC_MODES),cp constraints/$(1)_$(mode).sdc $(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc
+	cp $(GRADE_SDC_DIR)/$(1)_$(mode).sdc $(HANDOFF_DIR)/$(1)/$(1)_115_$(mode).sdc
+	)
 endef
 
-# The release's views need release 1.0's layouts, whose GDS files are built as well, so
-# that the sign-off run can hold them to release 1.0's record.
 .PHONY: views handoff handoff-timing handoff-gds handoff-cases handoff-timing-delayed handoff-gds-emptied
-views: eco $(beam_port_LAYOUT)/final.gds $(cell_switch_LAYOUT)/final.gds
+views: views-beam_port views-cell_switch $(beam_port_LAYOUT)/final.gds $(cell_switch_LAYOUT)/final.gds
 	$(MAKE) --no-print-directory handoff
 
 # Collect the views that are built, without a prerequisite that could start a layout stage
-handoff:
+# Each grade's port budgets are read in a session of their own, since an SDC read after
+# another keeps the first one's switch_period.
+handoff: $(GRADE_SDC_FILES)
 	rm -rf $(HANDOFF_DIR)
 	$(call handoff_level,beam_port)
 	$(call handoff_level,cell_switch)
 	tclsh scripts/budgets.tcl beam_port $(HANDOFF_DIR)/beam_port/beam_port_budgets.csv \
-	  constraints/beam_port_func.sdc constraints/beam_port_shift.sdc
+	  $(HANDOFF_DIR)/beam_port/beam_port_func.sdc $(HANDOFF_DIR)/beam_port/beam_port_shift.sdc
+	tclsh scripts/budgets.tcl beam_port $(HANDOFF_DIR)/beam_port/beam_port_115_budgets.csv \
+	  $(HANDOFF_DIR)/beam_port/beam_port_115_func.sdc $(HANDOFF_DIR)/beam_port/beam_port_115_shift.sdc
 	$(PYTHON) scripts/view_latency.py --pin clk --output $(HANDOFF_DIR)/beam_port/beam_port_clock_latency.csv \
-	  $(foreach corner,$(VIEW_CORNERS),$(corner)=$(RESULT_beam_port)/views/beam_port_$(corner).lib)
+	  $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEWS_beam_port)/beam_port_$(corner).lib)
 	$(MAKE) --no-print-directory clock-report-flat
 	cp $(TIMING_DIR)/clock_flat.txt $(HANDOFF_DIR)/cell_switch/cell_switch_clock_report.txt
 	cp $(TIMING_DIR)/clock_flat.csv $(HANDOFF_DIR)/cell_switch/cell_switch_clock_report.csv
@@ -218,7 +262,7 @@ handoff-timing:
 	$(call run_timing_script,cell_switch,scripts/readback_timing.tcl,$(HANDOFF_CHECK_DIR)/timing,readback_timing,\
 	  HANDOFF_DIR=$(HANDOFF_DIR) TOLERANCE_NS=$(HANDOFF_TOLERANCE_NS))
 
-handoff-cases: handoff-gds-cases
+handoff-cases: handoff-gds-cases grade-sdc-case
 	$(call expect_timing_failure,handoff-timing-delayed,'FAIL setup WNS')
 
 # Bad input: the partition's slow view with the mod_ready arcs 1.0 ns slower

@@ -1,4 +1,5 @@
-include = ["signoff/beam_port.limits.toml", "signoff/beam_port_common.toml"]
+include = ["signoff/beam_port_128.limits.toml", "signoff/beam_port.limits.toml", "signoff/beam_port_common.toml",
+  "signoff/beam_port_bench.toml"]
 design = "designs/beam_port.json"
 
 [files]
