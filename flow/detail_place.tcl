@@ -1,7 +1,7 @@
 # Detailed placement stage
 
 source [file join [file dirname [info script]] load.tcl]
-read_stage 4_spares
+read_stage 4_global
 read_constraints $::env(SDC)
 set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
 
@@ -23,6 +23,7 @@ if {$scan_loads > 8} {
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+source $flow_dir/spare_coverage.tcl
 
 # Check that every cell reaches the grid
 foreach net {VDD VSS} {

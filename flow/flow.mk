@@ -64,14 +64,12 @@ $$($(1)_LAYOUT)/2_scan.odb: $$($(1)_LAYOUT)/1_floorplan.odb flow/scan_swap.tcl $
 $$($(1)_LAYOUT)/3_grid.odb: $$($(1)_LAYOUT)/2_scan.odb flow/power_grid.tcl flow/$(1)/grid.tcl $$($(1)_SETTINGS)
 	$$(call run_layout_step,$(1),power_grid,3_grid,$(3))
 
-$$($(1)_LAYOUT)/4_global.odb: $$($(1)_LAYOUT)/3_grid.odb flow/global_place.tcl flow/scan_stitch.tcl \
-    flow/placement_checks.tcl flow/$(1)/pins.tcl $(LAYOUT_SDC_$(1)) $$($(1)_SETTINGS)
+$$($(1)_LAYOUT)/4_global.odb: $$($(1)_LAYOUT)/3_grid.odb flow/global_place.tcl flow/spare_cells.tcl flow/scan_stitch.tcl \
+    flow/spare_coverage.tcl flow/placement_checks.tcl flow/$(1)/pins.tcl $(LAYOUT_SDC_$(1)) $$($(1)_SETTINGS)
 	$$(call run_layout_step,$(1),global_place,4_global,$(3))
 
-$$($(1)_LAYOUT)/4_spares.odb: $$($(1)_LAYOUT)/4_global.odb flow/spare_cells.tcl $$($(1)_SETTINGS)
-	$$(call run_layout_step,$(1),spare_cells,4_spares,$(3))
-
-$$($(1)_LAYOUT)/5_detail.odb: $$($(1)_LAYOUT)/4_spares.odb flow/detail_place.tcl $(LAYOUT_SDC_$(1)) $$($(1)_SETTINGS)
+$$($(1)_LAYOUT)/5_detail.odb: $$($(1)_LAYOUT)/4_global.odb flow/detail_place.tcl flow/spare_coverage.tcl \
+    $(LAYOUT_SDC_$(1)) $$($(1)_SETTINGS)
 	$$(call run_layout_step,$(1),detail_place,5_detail,$(3))
 
 $$($(1)_LAYOUT)/6_clock.odb: $$($(1)_LAYOUT)/5_detail.odb flow/clock_tree.tcl $(LAYOUT_SDC_$(1)) $$($(1)_SETTINGS) \
@@ -109,11 +107,10 @@ $$($(1)_LAYOUT)/$(1)_final.png: $$($(1)_LAYOUT)/final.odb flow/picture.tcl
 	  $(OPENROAD) -exit -no_init flow/picture.tcl 2>&1 | tee $$($(1)_LAYOUT)/logs/picture_final.log
 	@test -s $$@
 
-.PHONY: floorplan-$(1) global-place-$(1) spares-$(1) place-$(1) clock-$(1) global-route-$(1) route-estimate-$(1) \
+.PHONY: floorplan-$(1) global-place-$(1) place-$(1) clock-$(1) global-route-$(1) route-estimate-$(1) \
   detail-route-$(1) eco-$(1) route-$(1) gds-$(1) check-global-$(1) check-floorplan-$(1)
 floorplan-$(1): $$($(1)_LAYOUT)/3_grid.odb
 global-place-$(1): $$($(1)_LAYOUT)/4_global.odb
-spares-$(1): $$($(1)_LAYOUT)/4_spares.odb
 place-$(1): $$($(1)_LAYOUT)/5_detail.odb $$($(1)_LAYOUT)/$(1).png
 clock-$(1): $$($(1)_LAYOUT)/6_clock.odb
 global-route-$(1): $$($(1)_LAYOUT)/7_route.odb
@@ -136,7 +133,7 @@ $(eval $(call layout_level,cell_switch,$(PARTITION_VIEW_FILES),PARTITION_VIEWS=$
 
 .PHONY: layout check-floorplan
 layout: place-beam_port place-cell_switch
-check-floorplan: check-floorplan-beam_port check-floorplan-cell_switch check-floorplan-case
+check-floorplan: check-floorplan-beam_port check-floorplan-cell_switch check-floorplan-case spare-coverage-case
 
 # Partition views for the top from the routed partition, one corner a session
 $(PARTITION_VIEWS)/beam_port.lef: $(beam_port_LAYOUT)/final.odb flow/views.tcl
@@ -236,8 +233,26 @@ handoff-timing-delayed:
 # Hold the check to a floorplan that breaks it
 .PHONY: check-floorplan-case
 check-floorplan-case:
-	@if $(PYTHON) scripts/check_floorplan.py --level beam_port --def tests/cases/bad_floorplan.def; then \
+	@if $(PYTHON) scripts/check_floorplan.py --level beam_port --def tests/cases/bad_floorplan.def \
+	    | tee $(LAYOUT_ROOT)/check_floorplan_case.log; then \
 	  echo "check_floorplan.py passed a bad floorplan"; exit 1; \
+	elif ! grep -q '^FAIL spare flops' $(LAYOUT_ROOT)/check_floorplan_case.log; then \
+	  echo "check_floorplan.py failed the bad floorplan, but not its spare flops"; exit 1; \
 	else \
 	  echo "check_floorplan.py failed the bad floorplan, as it must"; \
+	fi
+
+# Hold the spare coverage check to the partition's placement without the one cluster
+# near some register
+SPARE_CASE_STAGE ?= 4_global
+
+.PHONY: spare-coverage-case
+spare-coverage-case: $(beam_port_LAYOUT)/$(SPARE_CASE_STAGE).odb
+	@if LEVEL=beam_port LAYOUT_DIR=$(beam_port_LAYOUT) THREADS=$(LAYOUT_THREADS) STAGE=$(SPARE_CASE_STAGE) \
+	    $(PNR) -exit -no_init tests/cases/drop_spare_cluster.tcl 2>&1 | tee $(beam_port_LAYOUT)/logs/spare_coverage_case.log; then \
+	  echo "spare_coverage.tcl passed a placement without a needed cluster"; exit 1; \
+	elif ! grep -q 'registers have no spare cluster within' $(beam_port_LAYOUT)/logs/spare_coverage_case.log; then \
+	  echo "spare_coverage.tcl failed, but not on coverage, see $(beam_port_LAYOUT)/logs/spare_coverage_case.log"; exit 1; \
+	else \
+	  echo "spare_coverage.tcl failed the placement without a needed cluster, as it must"; \
 	fi

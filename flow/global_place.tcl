@@ -20,8 +20,15 @@ source $flow_dir/scan_stitch.tcl
 place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer \
   -corner_avoidance $pin_corner_avoidance -min_distance 2 -min_distance_in_tracks
 global_placement -incremental -timing_driven -density $place_density
+
+# Fix the spare clusters where the registers have settled, and stitch again to take their flops
+source $flow_dir/spare_cells.tcl
+source $flow_dir/scan_stitch.tcl
+place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer \
+  -corner_avoidance $pin_corner_avoidance -min_distance 2 -min_distance_in_tracks
 report_stage_timing 4_global
 report_stage_area 4_global
+source $flow_dir/spare_coverage.tcl
 source $flow_dir/placement_checks.tcl
 write_stage 4_global
 write_verilog $layout_dir/4_global.v

@@ -73,6 +73,43 @@ proc located_insts {insts} {
   return $items
 }
 
+# Undo an earlier stitch, whose chains this one replaces
+#
+# The placer settles the chains' nets before the spare clusters are fixed, and the
+# chains are then stitched again to take the spare flops. The enable tree is taken
+# down too, so that it is built again over every scan enable pin.
+set scan_enable [$block findNet scan_en]
+set freed 0
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm $scan_data_pin]
+  if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+    $pin disconnect
+    incr freed
+  }
+}
+if {$freed > 0} {
+  set enable_buffers {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^scan_enable_[0-9]+_[0-9]+$} [$inst getName]]} {
+      lappend enable_buffers $inst
+    }
+  }
+  foreach buffer $enable_buffers {
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -exact $enable_buffers [$iterm getInst]] < 0} {
+        $iterm disconnect
+        $iterm connect $scan_enable
+      }
+    }
+  }
+  foreach buffer $enable_buffers {
+    set branch [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $branch
+  }
+  puts "Scan chains: undoing the earlier stitch of $freed flops and its enable tree of [llength $enable_buffers] buffers"
+}
+
 # Sort the scan flops into clock domains
 set domains [dict create]
 foreach inst [$block getInsts] {
@@ -136,7 +173,7 @@ foreach {domain count} $scan_chains {
       set previous [$output getNet]
     }
 
-    # Drive the output port from the last flop in place of the tie
+    # Drive the output port from the last flop, in place of the tie or of an earlier last flop
     set port_net [$scan_out getNet]
     set driver [$port_net getFirstOutput]
     if {$driver ne "NULL" && [matches_any [[[$driver getInst] getMaster] getName] $buffer_cells]} {
@@ -144,15 +181,22 @@ foreach {domain count} $scan_chains {
       set tie_net [$buffer_input getNet]
       $buffer_input connect $previous
       remove_idle_tie $tie_net
+
+      # Move the port buffer beside the new last flop, since no placement follows a second stitch
+      if {$freed > 0} {
+        [$driver getInst] setLocation {*}[[lindex $chain end] getLocation]
+      }
     } else {
       if {$driver ne "NULL"} {
-        set tie [$driver getInst]
-        if {![matches_any [[$tie getMaster] getName] $tie_cells]} {
-          puts "Error: [$scan_out getName] is driven by [[$tie getMaster] getName]"
+        set source [$driver getInst]
+        set master [[$source getMaster] getName]
+        if {[matches_any $master $tie_cells]} {
+          $driver disconnect
+          odb::dbInst_destroy $source
+        } elseif {[lsearch -exact [dict values $scan_flops] $master] < 0} {
+          puts "Error: [$scan_out getName] is driven by $master"
           exit 1
         }
-        $driver disconnect
-        odb::dbInst_destroy $tie
       }
       $scan_out disconnect
       $scan_out connect $previous
@@ -180,7 +224,6 @@ foreach inst [$block getInsts] {
 # Repair leaves this net alone because the functional constraints hold it at
 # zero, so the tree is built here from the load positions.
 set enable_master [[ord::get_db] findMaster $buffer_cell]
-set scan_enable [$block findNet scan_en]
 set loads {}
 foreach iterm [$scan_enable getITerms] {
   if {[$iterm isInputSignal]} {

@@ -360,6 +360,7 @@ def check_chains(design, netlist, kit, value, as_list, targets):
     scan_enable = value("scan_enable_pin")
     flops = {name for name, component in design["components"].items() if component["master"] in scan_masters}
     chained = set()
+    chain_clocks = {}
     offset = targets["chain_offset"]
     first_stage = value("synchronizer_first_stage")
     index = offset
@@ -394,6 +395,7 @@ def check_chains(design, netlist, kit, value, as_list, targets):
                     ok, detail = False, f"{inst} has no Q net"
                     break
             chained.update(members)
+            chain_clocks.update((member, domain) for member in members)
             domains = {clock_port(netlist, member, kit) for member in members}
             if ok and domains != {domain}:
                 ok, detail = False, f"clocked by {sorted(str(name) for name in domains)}, not {domain} alone"
@@ -406,6 +408,18 @@ def check_chains(design, netlist, kit, value, as_list, targets):
     left = flops - chained
     report("chained flops", not left, f"{len(chained)} of {len(flops)} scan flops in chains"
            + (f", {len(left)} outside, such as {sorted(left)[0]}" if left else ""))
+
+    # Spare flops: the settings' number in each cluster, each in a chain of the spare clock
+    cluster_cells = dict(zip(*[iter(as_list("spare_cluster"))] * 2))
+    per_cluster = sum(int(count) for master, count in cluster_cells.items() if master in scan_masters)
+    clusters = {name.split("_")[1] for name in design["components"] if fnmatch.fnmatchcase(name, "spare_[0-9]*_*")}
+    spares = {name for name in flops if fnmatch.fnmatchcase(name, "spare_*")}
+    spare_clock = value("spare_clock_net")
+    on_clock = {name for name in spares if chain_clocks.get(name) == spare_clock
+                and clock_port(netlist, name, kit) == spare_clock}
+    report("spare flops", len(spares) == per_cluster * len(clusters) and on_clock == spares,
+           f"{len(on_clock)} of {len(spares)} in chains on {spare_clock}, "
+           f"{per_cluster} expected in each of {len(clusters)} clusters")
 
     # Every scan enable pin under scan_en, through a buffer tree
     enable_ends = follow_forward(netlist, netlist.net_of.get(("PIN", "scan_en")), kit,

@@ -134,21 +134,28 @@ set place_density 0.64
 
 # Spare cells
 #
-# Clusters for metal-only changes are placed after global placement, where the
-# registers cluster, so that every register has one within spare_radius. A
-# cluster holds inverters, two-input NAND and NOR, AND-OR and OR-AND inverts, a
-# mux, an XOR and a buffer, about 150 um2 with its tie cells. Scan is full, so
-# a spare flop would have to join a chain and a clock leaf: the clusters hold
-# no flops.
+# Clusters for metal-only changes are fixed on legal sites at the end of global
+# placement, where the registers have settled, so that every register has one within
+# spare_radius of its centre. A cluster holds inverters, two-input NAND and NOR, AND-OR
+# and OR-AND inverts, a mux, an XOR, a buffer and two scan flops with reset, about
+# 280 um2 with its tie cells. The flops take the switch clock, reset and scan enable,
+# and the stitch takes them into that clock's chains.
+#
+# The sites cover each register within spare_place_margin less than spare_radius,
+# because detailed placement still moves registers, most by less than 5 um. Both
+# placement stages check the full radius, which a margin of 10 um kept at both levels.
 set spare_radius 150
+set spare_place_margin 10
 set spare_candidate_tile 50
 set spare_macro_clearance 35
 set spare_cluster {
   sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_a21oi_2 1
   sg13g2_o21ai_1 1 sg13g2_mux2_2 1 sg13g2_xor2_1 1 sg13g2_buf_4 1
+  sg13g2_sdfrbpq_1 2
 }
 set spare_tie_cell sg13g2_tielo
 set spare_tie_fanout 8
+set spare_clock_net clk
 
 # Clock tree
 #

@@ -14,11 +14,14 @@ MACROS = [
     ("u_egress_buffer.u_macro", "RM_IHPSG13_1P_512x64_c2_bm_bist", 4.8, 551.88, "N"),
 ]
 
-# Cells: three scan flops, one of them left out of the chain, and a buffer inside IB0's keep-out
+# Cells: three scan flops, one of them left out of the chain, a spare cluster with one of its
+# two flops, outside the chain, and a buffer inside IB0's keep-out
 CELLS = [
     ("first_reg", "sg13g2_sdfrbpq_1", 900.0, 40.0),
     ("last_reg", "sg13g2_sdfrbpq_1", 920.0, 40.0),
     ("loose_reg", "sg13g2_sdfrbpq_1", 940.0, 40.0),
+    ("spare_0_0", "sg13g2_inv_2", 960.0, 40.0),
+    ("spare_0_flop_0", "sg13g2_sdfrbpq_1", 960.0, 43.78),
     ("halo_buffer", "sg13g2_buf_1", 400.0, 60.0),
 ]
 
@@ -32,8 +35,10 @@ PINS = [
 ]
 
 NETS = [
-    ("clk", [("PIN", "clk"), ("first_reg", "CLK"), ("last_reg", "CLK"), ("loose_reg", "CLK")]),
-    ("scan_en", [("PIN", "scan_en"), ("first_reg", "SCE"), ("last_reg", "SCE"), ("loose_reg", "SCE")]),
+    ("clk", [("PIN", "clk"), ("first_reg", "CLK"), ("last_reg", "CLK"), ("loose_reg", "CLK"),
+             ("spare_0_flop_0", "CLK")]),
+    ("scan_en", [("PIN", "scan_en"), ("first_reg", "SCE"), ("last_reg", "SCE"), ("loose_reg", "SCE"),
+                 ("spare_0_flop_0", "SCE")]),
     ("scan_in[0]", [("PIN", "scan_in[0]"), ("first_reg", "SCD")]),
     ("first_q", [("first_reg", "Q"), ("last_reg", "SCD")]),
     ("scan_out[0]", [("PIN", "scan_out[0]"), ("last_reg", "Q")]),
