@@ -20,7 +20,7 @@ endef
 
 .PHONY: own-checks own-check-cases xcheck-rtl xcheck-netlist scan-beam_port scan-cell_switch transfer-bound \
   targets-beam_port targets-cell_switch ir-sum xcheck-case scan-case transfer-case targets-case ir-sum-case \
-  xcheck-unreset scan-cut transfer-tight targets-bad ir-sum-high
+  xcheck-unreset scan-cut scan-clock-swapped transfer-tight targets-bad ir-sum-high
 
 own-checks: xcheck-rtl xcheck-netlist scan-beam_port scan-cell_switch transfer-bound targets-beam_port \
   targets-cell_switch ir-sum
@@ -87,8 +87,18 @@ scan-cut: $(CHECKS_DIR)/scan_beam_port.args $(SOURCES_STAMP)
 	$(call check_simulation,scan_shift_tb,$(STDCELL_MODELS) $(SRAM_MODELS) $(CHECKS_DIR)/cut_chain.v \
 	  $(SCAN_BENCH),-nospecify $$(cat $<),scan_cut)
 
+# Bad input: the top's chains with the ctl_clk chain given as a clk chain, which must not
+# shift while ctl_clk is held low
+SWAPPED_ARGS = $(CHECKS_DIR)/scan_clock_swapped.args
+
+scan-clock-swapped: $(CHECKS_DIR)/scan_cell_switch.args $(SOURCES_STAMP)
+	sed 's/^+chain_clock_19=ctl_clk$$/+chain_clock_19=clk/' $< > $(SWAPPED_ARGS)
+	$(call check_simulation,scan_shift_tb,$(STDCELL_MODELS) $(SRAM_MODELS) $(SCAN_NETLIST_beam_port) \
+	  $(SCAN_NETLIST_cell_switch) $(SCAN_BENCH),-nospecify -G CHAINS=20 $$(cat $(SWAPPED_ARGS)),scan_clock_swapped)
+
 scan-case:
 	$(call expect_failure,scan-cut,'SCAN FAIL' 'scan: chain [0-9]* failed')
+	$(call expect_failure,scan-clock-swapped,'SCAN FAIL' 'scan: chain 19 failed')
 
 # Transfer from an ingress SRAM read to the egress SRAM write, 7 cycles at most
 TRANSFER_FILES = $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) $(SOURCE_DIR)/tb/switch_tb_pkg.sv \

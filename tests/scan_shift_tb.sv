@@ -11,7 +11,12 @@ module scan_shift_tb;
   localparam int PATTERN_BITS = 96;
   localparam int TAIL_BITS = 8;
 
-  logic clk = 1'b0;
+  // each clock runs alone from one tick, switched while the tick is low
+  logic tick = 1'b0;
+  logic clk_run = 1'b0;
+  logic ctl_clk_run = 1'b0;
+  wire clk = tick & clk_run;
+  wire ctl_clk = tick & ctl_clk_run;
   logic rst_n = 1'b1;
   logic scan_en = 1'b1;
   logic test_mode = 1'b1;
@@ -66,7 +71,7 @@ module scan_shift_tb;
     cell_switch dut (
       .clk        (clk),
       .rst_n      (rst_n),
-      .ctl_clk    (clk),
+      .ctl_clk    (ctl_clk),
       .ctl_rst_n  (rst_n),
       .dmd0_data  (32'd0),
       .dmd0_first (1'b0),
@@ -113,17 +118,16 @@ module scan_shift_tb;
     );
   end
 
-  // chain lengths from the layout flow
+  // chain lengths and clocks from the layout flow
   int length [CHAINS];
+  string clock_name [CHAINS];
   bit [PATTERN_BITS-1:0] pattern [CHAINS];
   int mismatches [CHAINS];
-  int longest = 0;
   int errors = 0;
 
-  // Drive ctl_clk from clk at the top, as both take the same 25 MHz waveform in shift mode.
   initial begin
     forever begin
-      #(HALF_PERIOD_NS) clk = ~clk;
+      #(HALF_PERIOD_NS) tick = ~tick;
     end
   end
 
@@ -148,57 +152,86 @@ module scan_shift_tb;
     return bits;
   endfunction
 
-  initial begin
+  // Shift the chains of one clock with the other clock held low, so that a chain that
+  // takes a flop of the other clock fails.
+  task automatic shift_chains(string name);
+    int chains = 0;
+    int longest = 0;
     int total;
     logic expected;
-
-    // read the chain lengths
     for (int c = 0; c < CHAINS; c++) begin
-      if (!$value$plusargs($sformatf("chain_length_%0d=%%d", c), length[c]) || length[c] < 1) begin
-        $error("scan: no length given for chain %0d", c);
-        $display("SCAN FAIL");
-        $finish;
-      end
-      pattern[c] = make_pattern(c);
-      mismatches[c] = 0;
-      if (length[c] > longest) begin
-        longest = length[c];
+      if (clock_name[c] == name) begin
+        chains++;
+        if (length[c] > longest) begin
+          longest = length[c];
+        end
       end
     end
+    if (chains == 0) begin
+      return;
+    end
     total = 2 * longest + PATTERN_BITS + TAIL_BITS;
-    $display("scan: %0d chains, longest %0d flops, %0d shifts with scan_en and test_mode high",
-             CHAINS, longest, total);
-
-    // shift and compare
+    @(negedge tick);
+    clk_run = (name == "clk");
+    ctl_clk_run = (name == "ctl_clk");
+    $display("scan: %0d chains on %s alone, longest %0d flops, %0d shifts with scan_en and test_mode high",
+             chains, name, longest, total);
     for (int k = 0; k <= total; k++) begin
-      @(negedge clk);
+      @(negedge tick);
       for (int c = 0; c < CHAINS; c++) begin
+        if (clock_name[c] != name) begin
+          continue;
+        end
         if (k >= length[c] && k - length[c] <= length[c] + PATTERN_BITS + TAIL_BITS) begin
           expected = shift_bit(c, k - length[c]);
           if (scan_out[c] !== expected) begin
             mismatches[c]++;
             if (mismatches[c] <= 3) begin
-              $display("scan: chain %0d after %0d shifts gives %b, expected %b", c, k, scan_out[c],
-                       expected);
+              $display("scan: chain %0d after %0d shifts on %s gives %b, expected %b", c, k, name,
+                       scan_out[c], expected);
             end
           end
         end
         scan_in[c] = shift_bit(c, k);
       end
       if (k > 0 && k % 256 == 0) begin
-        $display("scan: %0d of %0d shifts", k, total);
+        $display("scan: %0d of %0d shifts on %s", k, total, name);
       end
     end
+    scan_in = '0;
+  endtask
+
+  initial begin
+    // read the chain lengths and clocks
+    for (int c = 0; c < CHAINS; c++) begin
+      if (!$value$plusargs($sformatf("chain_length_%0d=%%d", c), length[c]) || length[c] < 1) begin
+        $error("scan: no length given for chain %0d", c);
+        $display("SCAN FAIL");
+        $finish;
+      end
+      if (!$value$plusargs($sformatf("chain_clock_%0d=%%s", c), clock_name[c])
+          || !(clock_name[c] == "clk" || (CHAINS > 4 && clock_name[c] == "ctl_clk"))) begin
+        $error("scan: no clock of this level given for chain %0d", c);
+        $display("SCAN FAIL");
+        $finish;
+      end
+      pattern[c] = make_pattern(c);
+      mismatches[c] = 0;
+    end
+
+    // shift and compare, one clock at a time
+    shift_chains("clk");
+    shift_chains("ctl_clk");
 
     // report each chain
     for (int c = 0; c < CHAINS; c++) begin
       if (mismatches[c] == 0) begin
-        $display("scan: chain %0d passed, %0d flops, pattern out after exactly %0d shifts", c,
-                 length[c], length[c]);
+        $display("scan: chain %0d passed, %0d flops on %s, pattern out after exactly %0d shifts", c,
+                 length[c], clock_name[c], length[c]);
       end else begin
         errors++;
-        $error("scan: chain %0d failed, %0d mismatches against %0d flops", c, mismatches[c],
-               length[c]);
+        $error("scan: chain %0d failed, %0d mismatches against %0d flops on %s", c, mismatches[c],
+               length[c], clock_name[c]);
       end
     end
     if (errors == 0) begin
