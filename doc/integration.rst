@@ -572,10 +572,14 @@ The block's own density has not been measured against the rules.
 Spare cells
 -----------
 
-Both levels hold spare-gate clusters for metal-only changes, placed after global
-placement where the registers gather, so that every register has a cluster within
-150 um.
-Each cluster holds 11 gates and three tie cells, placed side by side.
+Both levels hold spare clusters for metal-only changes.
+The flow fixes them on legal sites at the end of global placement, once the registers
+have settled, so that every register has a cluster within 150 um of its centre.
+It picks the sites to cover each register within 140 um, because detailed placement
+still moves registers by a few microns, and it checks the 150 um both at the end of
+global placement and after detailed placement.
+Each cluster holds 11 gates, two scan flops with reset and three tie cells in two rows,
+the gates and ties in one and the flops in the row above.
 
 ====================  =====  ============================================================
 Cell                  Count  Use
@@ -588,43 +592,85 @@ Cell                  Count  Use
 ``sg13g2_mux2_2``     1      two-input mux
 ``sg13g2_xor2_1``     1      XOR
 ``sg13g2_buf_4``      1      buffering a longer or heavier net
-``sg13g2_tielo``      3      ties the gates' inputs low, at most eight inputs each
+``sg13g2_sdfrbpq_1``  2      a register bit, a pipeline stage or a state bit
+``sg13g2_tielo``      3      ties the gates' inputs and the flops' D low, at most eight
+                             inputs each
 ====================  =====  ============================================================
 
-The clusters hold no flop, because scan is full and a spare flop would have to join a
-chain and a clock leaf, and the tree builder stops on a spare flop held by dont-touch.
-A metal-only change therefore cannot add state.
-It can change the logic in front of an existing register, invert or buffer a net, gate a
-register's next state with another existing net, or select between two existing nets.
-Spare instances are named ``spare_C_N`` (cluster C, gate N) and ``spare_C_tie_K``, their
-tie nets ``spare_C_low_K``, and the outputs of unused gates are left open.
+The counts below are those that the global placement stage printed for the sources of
+release 2.0 at 7.8125 ns.
+A new placement of either level may give more or fewer clusters.
 
-========================  ================  ================  ==========================
-Level                     Clusters          Cells             Share of the cell area
-========================  ================  ================  ==========================
-``beam_port`` (run bp9)   28                392               1.6%
-``cell_switch`` (cs8)     19                266               1.5%
-========================  ================  ================  ==========================
+========================  ========  =====  =====  =========  ==========  ==================
+Level                     Clusters  Gates  Flops  Tie cells  Area        Share of the cell
+                                                                         area
+========================  ========  =====  =====  =========  ==========  ==================
+``beam_port``             28        308    56     84         7,824 um²   3.3%
+``cell_switch``           22        242    44     66         6,147 um²   3.4%
+========================  ========  =====  =====  =========  ==========  ==================
 
-Release 1.1 used six gates (record eco1): a NOR and an inverter in cluster 9 of each
-partition, and a NAND and a mux in cluster 2 and an inverter and a mux in cluster 13 of
-the top.
+The share is that of the function's own cells after global placement, 239,659 um² in the
+partition and 178,972 um² at the top.
+Cell by cell, each level holds these spares.
 
-==============  ========================  =========================
-Gate            Left in each partition    Left at the top
-==============  ========================  =========================
-``inv_2``       55                        37
-``nand2_2``     56                        37
-``nor2_2``      55                        38
-``a21oi_2``     28                        19
-``o21ai_1``     28                        19
-``mux2_2``      28                        17
-``xor2_1``      28                        19
-``buf_4``       28                        19
-==============  ========================  =========================
+====================  ======================  ======================
+Cell                  Each partition          Top
+====================  ======================  ======================
+``inv_2``             56                      44
+``nand2_2``           56                      44
+``nor2_2``            56                      44
+``a21oi_2``           28                      22
+``o21ai_1``           28                      22
+``mux2_2``            28                      22
+``xor2_1``            28                      22
+``buf_4``             28                      22
+``sdfrbpq_1``         56                      44
+====================  ======================  ======================
 
-Spare flops, left free of dont-touch so that the tree builder can clock them and the scan
-flow can stitch them, are planned for the next release that changes the base layers.
+Release 1.1 used six spare gates of release 1.0 (record eco1).
+Release 2.0 holds that change in its RTL and places new clusters, so all of its spares
+are free.
+
+Spare flops
+~~~~~~~~~~~
+
+The spare flops are ``sg13g2_sdfrbpq_1``, the scan flop with reset that the flow's scan
+swap uses for the function's registers.
+Their D input is tied low, and they carry no dont-touch, so that the tree builder takes
+them as sinks of the ``clk`` tree.
+Each flop takes ``clk``, the switch reset and ``scan_en`` from the branch of its nearest
+register.
+The switch reset is ``rst_n`` in the partition and the synchronized switch reset of the
+``clk`` registers at the top.
+The flops join the ``clk`` scan chains like any other register, so the chains stay
+balanced within one flop and the top's chain 19 on ``ctl_clk`` holds none of them.
+The chain check and the scan shift simulation cover them, and the equivalence checks
+prove that they have no effect while ``scan_en`` is 0.
+
+With the gates of the same cluster, a flop supports these changes.
+
+============================  ===============================================================
+Change                        How the spares make it
+============================  ===============================================================
+A new register bit            the flop's D from the new next state, built of spare gates
+A pipeline stage on one bit   the flop cut into the net, so that the bit arrives one cycle
+                              later
+A state bit                   the flop with the cluster's mux holding its value, and set or
+                              clear terms from the other gates
+============================  ===============================================================
+
+A spare flop resets to 0 on the switch reset and runs on the ungated ``clk``.
+A bit that must reset to 1 therefore takes an inverter at D and one at Q, and a register
+with an enable takes the mux as its hold loop.
+A change on the ``ctl_clk`` side of the top's register port has no spare flop, and a
+change of more than two bits in one place takes the flops of neighbouring clusters.
+When a change uses a flop, only its D pin and the loads of its Q change.
+The flop keeps its clock, reset, scan enable and scan link, so the chains and their
+lengths stay as they are.
+
+Spare instances are named ``spare_C_N`` (cluster C, gate N), ``spare_C_flop_K`` and
+``spare_C_tie_K``, their tie nets ``spare_C_low_K``, and the outputs of unused gates are
+left open.
 
 A metal-only change is made with the ECO stage of the flow, as release 1.1's was.
 
@@ -639,6 +685,10 @@ A metal-only change is made with the ECO stage of the flow, as release 1.1's was
 4. Prove the netlist equal to the patched RTL (``make equivalence-eco``), and run the
    level's ECO sign-off configuration, whose ``frozen`` table holds the base layers, pins,
    outline, clock tree and every routing layer but the changed nets to the release.
+
+The ECO stage takes a spare as free only while every input is tied low and its output is
+open, which holds for the gates alone.
+A change that uses a spare flop needs that test to look at the flop's D input alone.
 
 Known weaknesses and open items
 -------------------------------
