@@ -159,13 +159,16 @@ foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+set close_obstacles $obstacles
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[[$inst getMaster] isBlock]} {
     lappend obstacles [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
       [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+    lappend close_obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   } elseif {[$inst isFixed]} {
     lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend close_obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
 
@@ -200,37 +203,48 @@ proc band_spans {y boxes spans} {
   return $spans
 }
 
-# Find the spans that two adjacent rows share
-set bands [dict create]
-dict for {y spans} $row_spans {
-  set upper [expr {$y + $row_height_dbu}]
-  if {![dict exists $row_spans $upper]} {
-    continue
-  }
-  set shared {}
-  foreach span $spans {
-    foreach other [dict get $row_spans $upper] {
-      set a [expr {max([lindex $span 0], [lindex $other 0])}]
-      set b [expr {min([lindex $span 1], [lindex $other 1])}]
-      if {$b > $a} {
-        lappend shared [list $a $b]
+# Find the spans that two adjacent rows share, clear of a list of obstacles
+proc free_bands {obstacles} {
+  set bands [dict create]
+  dict for {y spans} $::row_spans {
+    set upper [expr {$y + $::row_height_dbu}]
+    if {![dict exists $::row_spans $upper]} {
+      continue
+    }
+    set shared {}
+    foreach span $spans {
+      foreach other [dict get $::row_spans $upper] {
+        set a [expr {max([lindex $span 0], [lindex $other 0])}]
+        set b [expr {min([lindex $span 1], [lindex $other 1])}]
+        if {$b > $a} {
+          lappend shared [list $a $b]
+        }
       }
     }
+    set shared [band_spans $y $obstacles $shared]
+    if {[llength $shared] > 0} {
+      dict set bands $y $shared
+    }
   }
-  set shared [band_spans $y $obstacles $shared]
-  if {[llength $shared] > 0} {
-    dict set bands $y $shared
-  }
+  return $bands
 }
-set band_rows [lsort -integer [dict keys $bands]]
+
+# Keep the clearance from the macros where a spot covers its registers, and give it up
+# only for a register that no spot clear of them covers, such as a capture register at
+# the pins of an SRAM that lies between two others
+set bands [free_bands $obstacles]
+set close_bands [free_bands $close_obstacles]
 
 # Find the free spot whose cluster centre lies nearest a point, clear of the clusters so far
-proc free_spot {x y clusters} {
-  global bands band_rows row_height_dbu cluster_width site_dbu core_x
+proc free_spot {x y clusters {bands ""}} {
+  global row_height_dbu cluster_width site_dbu core_x
+  if {$bands eq ""} {
+    set bands $::bands
+  }
   set best ""
   set best_distance 0
   set keyed {}
-  foreach row $band_rows {
+  foreach row [lsort -integer [dict keys $bands]] {
     lappend keyed [list [expr {abs($row + $row_height_dbu - $y)}] $row]
   }
   foreach item [lsort -integer -index 0 $keyed] {
@@ -375,6 +389,9 @@ foreach point $registers {
   }
   if {!$covered} {
     set spot [free_spot {*}$point $boxes]
+    if {$spot eq "" || ![covers [spot_centre $spot] $point]} {
+      set spot [free_spot {*}$point $boxes $close_bands]
+    }
     if {$spot eq ""} {
       puts "Error: no free spot for a spare cluster near [join $point { }]"
       exit 1

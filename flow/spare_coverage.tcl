@@ -45,6 +45,8 @@ foreach cell [all_registers -cells] {
   }
   if {$nearest eq "" || $nearest > $radius} {
     incr far
+    puts [format "Spare coverage: %s at %.1f %.1f um has no cluster within %s um" [$inst getName] \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $spare_radius]
   }
   if {$nearest ne ""} {
     set farthest [expr {max($farthest, $nearest)}]
