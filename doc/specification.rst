@@ -5,8 +5,10 @@ Gaur-PSW is the routing matrix of a regenerative payload processor for a four-be
 communications satellite.
 It takes fixed 64-byte cells from four uplink demodulators, buffers them and switches
 them over a shared crossbar to four downlink modulators.
-The switch runs at 115.2 MHz, eight times the modem symbol rate of 14.4 Msym/s, and is
-built in IHP SG13G2.
+The switch is built in IHP SG13G2, and its clock runs at eight times the modem symbol
+rate.
+Release 2.0 closes the design at 128 MHz for a 16 Msym/s modem, and the same layout
+serves the mission's 115.2 MHz grade for 14.4 Msym/s.
 
 The design follows the switch described in *ATM Packet Switching for Airborne/Space
 Payloads*.
@@ -46,7 +48,7 @@ where it waits in a queue per downlink channel and class until the modulator tak
 ==========================  ==============================================
 Quantity                    Value
 ==========================  ==============================================
-switch clock ``clk``        8.68 ns (115.2 MHz)
+switch clock ``clk``        7.8125 ns (128 MHz), or 8.68 ns (115.2 MHz)
 slot                        8 cycles
 frame                       256 slots, 2,048 cycles
 cells into one port         at most one every 16 cycles (16 bus words)
@@ -290,10 +292,23 @@ Read buffer
 ~~~~~~~~~~~
 
 A write burst holds ES for 8 cycles, in which the modulator takes four 64-bit words.
-The drain therefore keeps a read buffer of four 64-bit words, plus the word being sent
+A word also holds its place for three cycles from its read issue until it becomes the
+word being sent, and the buffer must cover that as well as the write burst at line rate.
+The drain therefore keeps a read buffer of five 64-bit entries, plus the word being sent
 as two 32-bit halves.
-A read is issued only when its word will find room on arrival, counting the reads in
-flight.
+
+Each entry loads straight from the ES pins under its own clock gate, so the entry is
+the read's only register and nothing stands between the pins and it (see SRAM read
+slack).
+A read is issued only when its word will find an entry on arrival.
+The buffer holds five read credits, and a word holds its credit from its read issue
+until it moves into the word being sent, so a word in flight finds an entry even when
+the modulator stops taking words.
+
+With four entries the workload run delivered a cell every 18.08 cycles, and with five it
+delivers one every 16.00 cycles, the line rate.
+The five entries take the places of release 1.1's pin register and four buffer words,
+without the pin register's enable.
 A buffer of four words that included the word being sent would stall the drain one
 cycle in eight.
 
@@ -423,18 +438,20 @@ Clearing writes
 
 Fault management reads ``STICKY``, ``SCRUB_COUNT`` and ``SWAP_MISSES`` to decide on a
 recovery, and then clears each of them with a write.
-In release 1.1 a buffer restart, a scrub or a missed swap that falls in the cycle of that
-clearing write is kept.
+A buffer restart, a scrub or a missed swap that falls in the cycle of that clearing
+write is kept.
 The restart leaves its sticky bit set, and the scrub or the miss leaves its count at 1,
 also when the count stood at 0xFFFF.
-Release 1.0 lets the clearing write win, so such an event is lost and the controller
-never learns of it.
-Release 1.1 is a metal-only change of the routed release 1.0, made with its spare cells.
+Release 1.1 brought this rule in as a metal-only change made with the spare cells, and
+release 2.0 holds it in the RTL.
+Release 1.0 let the clearing write win, so such an event was lost and the controller
+never learned of it.
 
 The 16 port counters keep release 1.0's rule, under which a clear wins over an increment
 in the same cycle.
-A counter can advance by up to 8 in one cycle, and keeping that step through a clear
-would need far more gates than the spare cells hold.
+A counter can advance by up to 8 in one cycle, and in release 1.1 keeping that step
+through a clear would have needed far more gates than the spare cells held.
+Release 2.0 keeps the counters' rule unchanged.
 The outcome of each case is given in *Interface*, section "Registers".
 
 Reset distribution
@@ -485,18 +502,34 @@ A stage in the source moves word 0 to a later cycle, so it must come with a chan
 that constant.
 The RTL asserts the latency of each stage.
 
+Release 2.0 adds no stage at 128 MHz.
+The transfer keeps its 5 cycles and the crossbar its one, and no logic path needed a
+stage once the clock tree was built.
+
 Clocks and modes
 ----------------
 
-===================  ===================  ================  ============================
-Clock                Period               Source            Sinks
-===================  ===================  ================  ============================
-``clk``              8.68 ns (115.2 MHz)  southwest corner  all partitions, the spine,
-                                                            18 SRAMs
-``ctl_clk``          34.72 ns (28.8 MHz)  southwest corner  controller side of the
-                                                            register port
-both, in shift mode  40 ns (25 MHz)       the same pins     all scan flops
-===================  ===================  ================  ============================
+===================  =====================  ================  ============================
+Clock                Period                 Source            Sinks
+===================  =====================  ================  ============================
+``clk``              7.8125 ns (128 MHz),   southwest corner  all partitions, the spine,
+                     or 8.68 ns                               18 SRAMs
+                     (115.2 MHz)
+``ctl_clk``          34.72 ns (28.8 MHz)    southwest corner  controller side of the
+                                                              register port
+both, in shift mode  40 ns (25 MHz)         the same pins     all scan flops
+===================  =====================  ================  ============================
+
+Release 2.0 is timed at 128 MHz.
+Each SDC sets ``switch_period`` once, to 7.8125 ns unless a grade's SDC has set it
+first, and every budget and bound of the SDC follows from it.
+The SDC of the 115.2 MHz grade sets ``switch_period`` to 8.68 ns ahead of the same
+constraints.
+The sign-off configurations take the 128 MHz limits ahead of the mission's 115.2 MHz
+limits.
+A limit's period is the longest that the design may be timed at, so the same sign-off run
+also signs the design off at 115.2 MHz.
+``ctl_clk`` and the shift clock keep their periods in both grades.
 
 ``ctl_clk`` is asynchronous to ``clk``, and the register port is the only crossing.
 Its request, its acknowledge and the switch reset pass through two-stage synchronizers
@@ -574,10 +607,10 @@ changes, so that every register has a cluster within 150 um.
 A cluster holds two each of inverters, two-input NAND and NOR, one AND-OR invert, one
 OR-AND invert, a two-input mux, an XOR and a buffer, with its inputs tied low by tie
 cells (about 150 um²).
-It holds no flop, since scan is full and a spare flop would have to join a chain and a
-clock leaf.
-Run bp9 has 28 clusters in a partition (1.6% of its final cell area) and run cs8 has 19
-in the spine (1.5%).
+Release 2.0 adds two spare scan flops with reset to every cluster, as the *Integration
+notes* describe in section "Spare cells".
+Run bp9 of release 1.0 has 28 clusters in a partition (1.6% of its final cell area) and
+run cs8 has 19 in the spine (1.5%).
 Release 1.1 connects six of their gates, two in each partition and four in the spine
 (runs bp10 and cs9 of record eco1), and leaves 306 gates in each partition and 205 in
 the spine.
@@ -585,16 +618,19 @@ the spine.
 RTL freeze and outline
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at commit f1856f6, the last commit that changed ``rtl/``.
-A later change to the design goes in as an ECO: a script on the routed database, with
-any RTL or test change as a patch that make applies to a copy, and a sign-off
-configuration of its own, so that make still rebuilds the frozen design.
-Release 1.1 is such a change: its patch and change lists stand in eco/, and its ECO
-configurations hold the base layers, pins, outline and clock tree of both levels to
-release 1.0's layouts.
+Release 1.0's RTL was frozen at commit f1856f6.
+Release 1.1 changed it as a metal-only ECO on release 1.0's routed layouts, with its RTL
+change as a patch and ECO configurations that held the base layers, pins, outline and
+clock tree to release 1.0's.
 
-The outline that the layout gives at the freeze (runs bp8 and cs7 of record r1; the
-outline is that of runs bp7 and cs6):
+Release 2.0 is a base-layer release.
+Its RTL in ``rtl/`` holds release 1.1's register changes and the SRAM read captures of
+section "SRAM read slack", and the flow builds both levels afresh.
+Names, modes, ports, pin positions, the outline, the partition placement and the power
+grid stay those of release 1.0, so the chip can take either grade's views.
+
+The outline that the layout gives at the freeze, which release 2.0 keeps (runs bp8 and
+cs7 of record r1; the outline is that of runs bp7 and cs6):
 
 =============================  =========================  ============  ===============
 Outline                        Width x height             Area          Note
@@ -701,7 +737,33 @@ all four partition windows and the spine's flops and SRAMs  0.55 ns
 reserve                                                     0.15 ns
 ==========================================================  =======
 
-SRAM clocks are scheduled on time, and any useful skew must fit inside these windows.
+Each SRAM is clocked no later than the registers that capture its read, so that the read
+keeps the whole period (see SRAM read slack).
+The tree builder balances an SRAM clock pin against the registers, but the SRAM's load
+slows the edge of its leaf buffer.
+On the first placement at 7.8125 ns every partition SRAM arrived 0.03 to 0.19 ns after
+its capture registers, and ES at 1.172 ns against 0.978 ns in the baseline run bp11.
+
+The global routing stage therefore schedules the SRAM clocks at the slow corner, on the
+global routes, whose arrivals come within about 0.03 ns of the routed ones.
+
+1. A late SRAM's leaf clock buffer is sized up to ``sg13g2_buf_8`` where it is smaller.
+2. A pin that still arrives later than its capture registers less a lead of 0.03 ns
+   moves to the net ahead of its leaf buffer, which makes it about 0.15 ns earlier.
+3. The move is not made where it would bring the clock window within 0.05 ns of its
+   limit. The limit is 0.3 ns in a partition, and 0.35 ns for the spine's own sinks at
+   the top, which leaves 0.2 ns of the 0.55 ns window that the spine shares with the
+   partitions.
+
+Moving the pins at the clock tree stage, on arrivals estimated from placement, was tried
+first.
+A moved pin then came out up to 0.14 ns earlier once routed, and the partition window
+reached 0.302 ns, or 0.42 ns with moves of two levels.
+
+Any useful skew that this schedule gives must fit inside the windows above.
+In runs bp13 and cs12 the partition window is 0.261 ns at the slow corner.
+The clock report judges every SRAM's lag behind its capture registers at the slow corner
+against 0.
 
 Timing budgets
 --------------
@@ -726,25 +788,50 @@ Ports                                                      Clock        External
 ``reg_`` ports, both directions                            ``ctl_clk``  14 ns
 =========================================================  ===========  ==============
 
+These external delays are the chip's and do not change with the grade.
+The resets are bounded at one switch clock period from the pins to their synchronizers,
+and each path of the register port between the two clocks at one switch clock period,
+7.8125 ns in release 2.0's SDC.
+
+The layout flow leaves ``scan_en`` free, so that the shift paths get hold repair, and
+then gives its tree half a period.
+At the top the flops of chain 19 take it against ``ctl_clk`` with half of that clock's
+period, and the other flops against ``clk``, because 34.72 ns is no multiple of
+7.8125 ns.
+Timed against ``clk`` alone, the switch clock's launch reached chain 19's ``ctl_clk``
+flops with 0.65 ns, and repair strung a buffer and eight inverters on ``scan_en`` (WNS
+-6.364 ns at the top's clock tree stage, run cs10).
+
 Partition ports
 ~~~~~~~~~~~~~~~
 
 One partition constraint set holds for both orientations, because all budgets are
-counted at the partition pins and the top's 4.3 ns covers its longest crossbar path in
+counted at the partition pins and the top's 3.8 ns covers its longest crossbar path in
 either orientation.
+The table gives the budgets at 7.8125 ns.
 
-==================  ==============  ====================================================
-Inside partition    SDC delay       Ports
-==================  ==============  ====================================================
-1.2 ns to pin       output 7.48 ns  ``xbar_tx_``, ``voq_``, ``egress_xoff``, ``bod_``,
-                                    ``csr_rdata``
-1.2 ns from pin     input 7.48 ns   ``xbar_rx_``, ``grant_``, ``slot_sync``, ``cfg_``,
-                                    ``csr_addr``, ``csr_we``
-4.68 ns from pin    input 4.0 ns    ``dmd_data``, ``dmd_first``, ``dmd_valid``
-4.68 ns to pin      output 4.0 ns   ``dmd_ready``
-4.28 ns to pin      output 4.4 ns   ``mod_data``, ``mod_first``, ``mod_valid``
-4.28 ns from pin    input 4.4 ns    ``mod_ready``
-==================  ==============  ====================================================
+==================  ================  ====================================================
+Inside partition    SDC delay         Ports
+==================  ================  ====================================================
+1.2 ns to pin       output 6.6125 ns  ``xbar_tx_``, ``voq_``, ``egress_xoff``, ``bod_``,
+                                      ``csr_rdata``, ``scan_out``
+1.2 ns from pin     input 6.6125 ns   ``xbar_rx_``, ``grant_``, ``slot_sync``, ``cfg_``,
+                                      ``csr_addr``, ``csr_we``, ``scan_in``
+3.55 ns from pin    input 4.0 ns      ``dmd_data``, ``dmd_first``, ``dmd_valid``
+3.55 ns to pin      output 4.0 ns     ``dmd_ready``
+3.15 ns to pin      output 4.4 ns     ``mod_data``, ``mod_first``, ``mod_valid``
+3.15 ns from pin    input 4.4 ns      ``mod_ready``
+3.906 ns from pin   input 3.906 ns    ``rst_n``, and ``scan_en`` where the layout flow
+                                      leaves it free
+==================  ================  ====================================================
+
+The spine ports keep 1.2 ns inside the partition, and their SDC delay is the rest of the
+period, 7.8125 - 1.2 = 6.6125 ns, with a minimum of 0.2 ns.
+The 1.2 ns include the clock uncertainty, while the modem ports' figures are what
+remains after it, 7.8125 - 4.0 - 0.26 = 3.55 ns and 7.8125 - 4.4 - 0.26 = 3.15 ns.
+The reset and scan enable trees get half the period.
+In the 115.2 MHz grade the spine ports' SDC delay is 7.48 ns with the same 1.2 ns inside,
+the reset's is 4.34 ns, and the modem ports keep 4.42 ns and 4.02 ns inside.
 
 Planner, status, configuration and counter ports are registered at both ends and use the
 crossbar budget.
@@ -754,7 +841,8 @@ sits at the top, which times them against the partition's hold arcs.
 An input register takes 0.31 ns of setup, 0.26 ns of uncertainty and 0.11 ns of OCV on
 its 1.1 ns clock path, so an input budget of 1.0 ns left 0.06 ns behind one gate, and
 delay cells for hold left 0.008 ns (run bp8).
-The modem ports get the chip budgets plus 0.5 ns for the top's port buffers and wires.
+The modem ports get the chip budgets plus 0.5 ns for the top's port buffers and wires,
+in both grades.
 
 Crossbar margin
 ~~~~~~~~~~~~~~~
@@ -762,16 +850,20 @@ Crossbar margin
 A crossbar path runs from a partition's ``xbar_tx`` register through the spine to
 another partition's ``xbar_rx`` register, over up to about 3.3 mm.
 The worst pair is port 1 to port 2 and back.
-OCV applies to the 6.7 ns data path (0.34 ns) and to about 3.1 ns of unshared clock
-path on each side (0.31 ns), which is the partition's 2.2 ns and about 0.9 ns of the top's
-tree below the spine centre.
-The margin is
+OCV applies to the data path and to about 3.1 ns of unshared clock path on each side,
+which is the partition's 2.2 ns and about 0.9 ns of the top's tree below the spine
+centre, about 0.65 ns in all.
+At 7.8125 ns the top's share is 3.8 ns from pin to pin:
 
-  8.68 - 1.2 (source) - 4.3 (top) - 1.2 (destination) - 0.7 (skew) - 0.26
-  (uncertainty) - 0.34 - 0.31 (OCV) = 0.37 ns,
+  1.2 (source) + 3.8 (top) + 1.2 (destination) + 0.7 (skew) + 0.26 (uncertainty)
+  + about 0.65 (OCV) = 7.81 ns.
 
-about 0.35 ns at the worst pair.
-Flat timing measures far more, since the spine's wires take less than the top's share.
+The budget leaves no margin, so each level must keep its own share.
+The partition holds 1.2 ns at each end in its sign-off, and the top holds its crossbar
+paths within 3.8 ns from pin to pin.
+In release 1.1 at 8.68 ns the top's share was 4.3 ns with about 0.37 ns to spare, and
+flat timing found over 3 ns of slack on every crossbar path (record r3), so flat timing
+alone held the released crossbar.
 
 Sizes and margins
 -----------------
@@ -797,6 +889,8 @@ planned size stands.
 Release 1.1 places the same cells, since its change uses spare gates alone.
 Its RTL synthesizes to 10,647 cells in the partition and 8,551 in the top, the netlists
 that its equivalence checks take as reference.
+Release 2.0 changes the RTL and adds two spare flops to every cluster, and its placed
+counts are given in record r5.
 
 Partition and die
 ~~~~~~~~~~~~~~~~~
@@ -817,6 +911,12 @@ The layout flow computes both from the synthesized netlist at the floorplan stag
 run bp7 gave a core of 1,554.72 x 922.32 um (a partition of 1,564.32 x 929.88 um),
 which reached 51.5% on the final layout.
 
+Release 2.0 keeps that outline.
+Before the spare flops were added, its partition's cells took 256,404 um² at 51.9%
+utilization in run bp13, against 262,928 um² and 51.7% in release 1.1 and 262,203 um²
+and 51.8% in the baseline run bp11.
+The top's cells took 191,225 um² in run cs12, against 197,363 um² in release 1.1.
+
 The die width is two partitions, the channel and two edge rows, and the height is two
 partitions, the spine and two edge rows.
 With the partitions of run bp7 and a spine of 302.4 um this gives 3,259.20 x 2,222.64 um
@@ -830,17 +930,37 @@ SRAM read slack
 ~~~~~~~~~~~~~~~
 
 The slow-corner Liberty of the 512x64 gives 6.42 to 6.73 ns from clock to output, about
-6.5 ns at the load and slew of a register next to the pins.
-The slack into that register is
+6.45 ns at the load and slew of a register next to the pins, and about 6.8 ns with 5%
+OCV.
+At 7.8125 ns the slack into that register is
 
-  8.68 - 6.5 (read) - 0.33 (OCV) - 0.26 (uncertainty) - 0.19 (setup) - 0.1 (wire and
-  clock OCV) = 1.3 ns,
+  7.8125 - 6.8 (read with OCV) - 0.26 (uncertainty) - 0.3 (scan flop setup) - 0.2
+  (OCV on the clock branches that the SRAM and its register do not share) = about
+  0.2 ns,
 
-so no logic may go between an SRAM output and its register.
-The 256x16 read takes about 5.0 ns.
-PR and plan data are registered at the pins as well, and the SEC-DED decode runs in the
-next cycle, so that the decode and the logic that uses a pointer do not share the
-remaining 2.8 ns.
+which is left for the wire from the pins, so no logic fits between an SRAM output and
+its register.
+
+Every SRAM read is therefore captured in a register at the ``A_DOUT`` pins with nothing
+in front of it.
+The pin registers of IB0, IB1 and the plan SRAMs take the pins in every cycle, without
+an enable.
+Their consumers take the word in the cycle after the read, while the SRAM still holds
+its output.
+PR's pin register already worked this way.
+The entries of the egress read buffer load straight from the ES pins, each under its own
+clock gate, with no pin register or second register (see Read buffer).
+Each SRAM is also clocked no later than the registers that capture its read (see Clock
+tree).
+
+The worst 512x64 read into its capture register keeps +0.337 ns in the flow's final
+timing of run bp13, against +0.078 ns in the baseline run bp11, which still had the
+enables in front of the pin registers and no SRAM clock schedule.
+
+The 256x16 read takes about 5.0 to 5.3 ns, which leaves about 1.7 to 2 ns.
+PR and plan data are registered at the pins as well, and the SEC-DED decode stays in the
+next cycle, so that the decode and the logic that uses a pointer do not share that
+remainder.
 
 Hold buffers
 ~~~~~~~~~~~~
