@@ -1,8 +1,9 @@
 Interface
 =========
 
-The switch has one clock domain for traffic (``clk``, 115.2 MHz) and one for the
-register port (``ctl_clk``, 28.8 MHz, asynchronous to ``clk``).
+The switch has one clock domain for traffic (``clk``, 128 MHz in release 2.0, or
+115.2 MHz in the mission's grade) and one for the register port (``ctl_clk``, 28.8 MHz,
+asynchronous to ``clk``).
 Cycle numbers count ``clk`` edges.
 Cycle 0 of a slot is the cycle in which ``slot_sync`` is high, and the first cycle after
 the switch reset ends is cycle 0 of slot 0 of frame 0.
@@ -54,7 +55,7 @@ Top ports
 =========================  =====  ===========  ================================================
 Port                       Dir    Clock        Use
 =========================  =====  ===========  ================================================
-``clk``                    in     .            switch clock, 8.68 ns
+``clk``                    in     .            switch clock, 7.8125 ns, or 8.68 ns at 115.2 MHz
 ``rst_n``                  in     async        switch reset, low active
 ``ctl_clk``                in     .            controller clock, 34.72 ns
 ``ctl_rst_n``              in     async        controller reset, low active
@@ -250,14 +251,15 @@ Clearing writes
 
 A write to a register marked CW clears it in one ``clk`` cycle of the switch domain, the
 clearing cycle.
-In release 1.1 an event of the restart sticky bit, ``SCRUB_COUNT`` or ``SWAP_MISSES``
-that falls in the clearing cycle is kept, so that the controller still sees it after the
-clear.
+An event of the restart sticky bit, ``SCRUB_COUNT`` or ``SWAP_MISSES`` that falls in the
+clearing cycle is kept, so that the controller still sees it after the clear.
 A port counter keeps the rule of release 1.0, under which the clearing write wins.
+Release 2.0 keeps the rule of release 1.1, and release 1.0 let the clearing write win in
+all four cases.
 The table gives what the register reads after such a write.
 
 =======================  ================================  =======================  =============
-Register                 Event in the clearing cycle       Release 1.1              Release 1.0
+Register                 Event in the clearing cycle       Releases 2.0 and 1.1     Release 1.0
 =======================  ================================  =======================  =============
 ``STATUS`` bit 0, and    buffer restart of that port       1                        0
 ``STICKY`` bit p
@@ -269,7 +271,9 @@ Register                 Event in the clearing cycle       Release 1.1          
 The clear of a port counter still wins because a counter can advance by up to 8 in one
 cycle.
 Keeping that increment would put a multiplexer on the low bits of all 16 counters of
-every port, far more gates than the spare cells of the metal-only change hold.
+every port.
+In release 1.1, a metal-only change, that was far more gates than the spare cells held,
+and release 2.0 keeps the counters' rule unchanged.
 
 Ingress admission
 -----------------
