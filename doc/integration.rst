@@ -9,26 +9,61 @@ southwest corner and connect the modem buses on its north and south edges.
 The design itself is described in the *Specification*, and the ports and registers
 in the *Interface*.
 
-This page describes release 1.1, which is release 1.0's layouts with a metal-only ECO
-that keeps an event meeting its clearing write in three status registers (record eco1 of
-the runs folder).
-No cell, pin or outline changed, so the figures on this page come from record r3, the
-``make signoff`` run of release 1.0 (run bp9 of the partition and run cs8 of the top),
-unless a table names another source.
-Record r4 holds the ``make signoff`` run of release 1.1, with runs bp10 and cs9.
+This page describes release 2.0, which closes the design of release 1.1 at 128 MHz
+(7.8125 ns) on new layouts of both levels.
+The next section lists what you see change from release 1.1.
+Release 2.0's sign-off figures come from its release run, record r5.
+A figure on this page that names record r3, or its runs bp9 of the partition and cs8 of
+the top, was measured on release 1.0's layouts, which release 1.1 kept under the
+metal-only ECO of record eco1, and stands for release 1.1.
+A figure of release 2.0 names its run, bp13 of the partition or cs12 of the top.
+
+Release 2.0 against release 1.1
+-------------------------------
+
+Release 2.0 keeps every name, mode, port and pin position of release 1.1, and its
+outline, partition placement and power grid.
+You can therefore place it where release 1.1 stood, and the chip can take the views of
+either grade.
+The layouts are new, since release 2.0 changes the RTL and the flow builds both levels
+afresh.
+
+===============================  ==========================================================
+Hand-off item                    Release 2.0 against release 1.1
+===============================  ==========================================================
+pins, outline, partition         unchanged
+placement, power grid
+LEF of both levels               written from the new layouts, with the same pins and
+                                 outline
+Liberty of both levels           from the new layouts
+netlist, GDS, SPEF               from the new layouts
+SDC                              both modes at 128 MHz as kept in constraints/, and at
+                                 115.2 MHz with ``switch_period`` set to 8.68 ns ahead of
+                                 the same text
+partition's port budgets         one table for each grade, see "Partition budgets"
+partition's clock latency        from the new layout, see "Hand-off views"
+spare cells                      two spare scan flops with reset in every cluster, see
+                                 "Spare cells"
+clearing writes                  release 1.1's rule, now in the RTL (*Interface*, section
+                                 "Registers")
+===============================  ==========================================================
+
+The top's port budgets are the chip's and do not change.
+Every budget of the partition and every bound between the two clocks follows from the
+switch clock period, so each grade's SDC gives the budgets of its own period.
+Time the block with the SDC of the grade that your chip runs.
+Both grades rest on the same sign-off run, because the sign-off configurations take the
+128 MHz limits ahead of the mission's 115.2 MHz limits, and a limit's period is the
+longest that the design may be timed at.
 
 Views
 -----
 
-``make views`` rebuilds release 1.0's layouts of both levels, runs the ECO on them and
-collects release 1.1's hand-off views in ``build/handoff/LEVEL/``, with a
-``SHA256SUMS`` list of every file.
-``make eco-views-beam_port`` and ``make eco-views-cell_switch`` write each level's LEF
-abstract and its Liberty for the slow, typical and fast corners from the ECO's database
-in ``build/LEVEL/eco/``, each corner in a session of its own and from an SDC without the
-driving cells.
-``make views-beam_port`` still writes release 1.0's views of the partition, on which
-release 1.0's top is built.
+``make views`` builds the layouts of both levels and collects release 2.0's hand-off
+views in ``build/handoff/LEVEL/``, with a ``SHA256SUMS`` list of every file.
+``make views-beam_port`` and ``make views-cell_switch`` write each level's LEF abstract
+and its Liberty for the slow, typical and fast corners from the routed database, each
+corner in a session of its own and from an SDC without the driving cells.
 The tools that make each view are listed under tools/.
 
 =================  ===============  ======================================================
@@ -42,11 +77,16 @@ Liberty            both             slow (1.08 V, 125 C), typical and fast corne
 netlist            both             routed Verilog, with the SRAMs and partitions as
                                     macros
 SPEF               both             extracted parasitics of the routed layout
-SDC                both             ``func`` and ``shift`` modes, as kept in constraints/
-budgets            ``beam_port``    ``beam_port_budgets.csv``: for each port pattern and
-                                    mode, the external delay of the SDC and the time left
-                                    inside the partition, written by
-                                    ``scripts/budgets.tcl`` from the partition's SDC
+SDC                both             ``func`` and ``shift`` modes of each grade, in
+                                    ``LEVEL_func.sdc`` and ``LEVEL_shift.sdc`` at 128 MHz
+                                    as kept in constraints/, and in ``LEVEL_115_func.sdc``
+                                    and ``LEVEL_115_shift.sdc``, which set
+                                    ``switch_period`` to 8.68 ns ahead of the same text
+budgets            ``beam_port``    ``beam_port_budgets.csv`` at 128 MHz and
+                                    ``beam_port_115_budgets.csv`` at 115.2 MHz: for each
+                                    port pattern and mode, the external delay of the SDC
+                                    and the time left inside the partition, written by
+                                    ``scripts/budgets.tcl`` from that grade's SDC
 =================  ===============  ======================================================
 
 A rebuild from a clean checkout gives the same hand-off files byte for byte: two
@@ -81,9 +121,12 @@ The corners differ in their Liberty alone.
 Note that sign-off takes the slow corner's wires at 1.12 times the extracted capacitance,
 which the hand-off SPEF does not include.
 
-At zero clock slew the partition's views give a clock latency of 0.797 to 1.036 ns at the
-slow corner, 0.512 to 0.670 ns at the typical corner and 0.347 to 0.467 ns at the fast
-corner, for the rising edge.
+In release 1.1, at zero clock slew, the partition's views gave a clock latency of 0.797
+to 1.036 ns at the slow corner, 0.512 to 0.670 ns at the typical corner and 0.347 to
+0.467 ns at the fast corner, for the rising edge.
+Release 2.0's partition is a new layout whose SRAMs are clocked ahead of the registers
+that capture their reads, so its latency differs.
+``beam_port_clock_latency.csv`` gives it, and record r5 holds its figures.
 
 ``make signoff`` reads the hand-off back with the checks below.
 Each check must also reject a bad input, which the case target runs.
@@ -108,8 +151,9 @@ Check               Passes when                                         Bad inpu
                                                                         ``handoff-gds-moved``
 ==================  ==================================================  ===========================
 
-The partition's views agree with its own timing within 2.0 ps at every corner, and the
-read-back gives the flow's +1.249 ns of setup and +0.079 ns of hold (record r3).
+In release 1.1 the partition's views agreed with its own timing within 2.0 ps at every
+corner, and the read-back gave the flow's +1.249 ns of setup and +0.079 ns of hold
+(record r3).
 
 GDS and its renamed cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -121,7 +165,7 @@ the second by appending ``$N``.
 Release 1.0's top GDS holds 274 such copies, among them
 ``RM_IHPSG13_1P_256x16_c2_bm_bist$1``, the partitions' pointer SRAM.
 
-Release 1.1 folds them.
+Release 1.1 began to fold them, and release 2.0 folds its top GDS the same way.
 ``flow/fold_gds.py`` runs after the top's merge, and folds a copy that equals the cell of
 the same name in every layer and datatype, in its labels and in the placement of its
 subcells: every reference then points to the original, and the copy is removed.
@@ -130,26 +174,26 @@ router's vias and the SRAM subcells that both SRAM layouts define alike.
 62 renames stay, because the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist`` and
 ``RM_IHPSG13_1P_256x16_c2_bm_bist`` layouts define these subcells differently:
 
-=====================================  =============================  ========================
-Cells                                  Layers that differ             Difference
-=====================================  =============================  ========================
-29 ``RSC_IHPSG13`` cells,              Metal1 pin (8/2)               label alignment
+======================================  =============================  ========================
+Cells                                   Layers that differ             Difference
+======================================  =============================  ========================
+29 ``RSC_IHPSG13`` cells,               Metal1 pin (8/2)               label alignment
 ``COLDRV13_FILL1C2``,
 ``DEC_LE_l1empty``, ``DEC_LE_l2empty``
-5 ``lvsres_db`` cells                  text (63/0)                    label alignment
-``RSC_IHPSG13_CDLYX1``,                8/2, 8/25, 10/25, 63/0         label alignment
+5 ``lvsres_db`` cells                   text (63/0)                    label alignment
+``RSC_IHPSG13_CDLYX1``,                 8/2, 8/25, 10/25, 63/0         label alignment
 ``CDLYX1_DUMMY``, ``DFPQD_MSAFFX2N``
-22 bit cell, decoder, control and      GatPoly, Cont, Metal1 to       which subcells draw the
-column cells                           Metal4, Via1 to Via3           shapes, and label
-                                                                      alignment
-=====================================  =============================  ========================
+22 bit cell, decoder, control and       GatPoly, Cont, Metal1 to       which subcells draw the
+column cells                            Metal4, Via1 to Via3           shapes, and label
+                                                                       alignment
+======================================  =============================  ========================
 
 In every one of them both definitions have the same flattened shapes and the same label
 texts at the same places, so the renames that stay change neither DRC nor LVS.
 The fold checks its own output: it compares every flattened layer with its input by XOR,
 and the places and count of the labels, and stops on a difference.
-Its report, ``build/cell_switch/eco/fold_report.txt``, lists every copy, folded or kept,
-with the kit layout that it matches and the layers that differ, and ends with that
+Its report, ``build/cell_switch/layout/fold_report.txt``, lists every copy, folded or
+kept, with the kit layout that it matches and the layers that differ, and ends with that
 comparison.
 On release 1.0's top GDS all 38 layers came out unchanged, and ``gds-fold-moved`` holds
 the comparison to a partition GDS with one Metal2 shape moved.
@@ -169,6 +213,7 @@ passes.
 Release 1.1 against release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+This comparison is release 1.1's, for a chip that still holds release 1.0's views.
 The SDC files, the partition's port budgets and its clock latency are the same as release
 1.0's, byte for byte, and every other hand-off file differs (``make views`` of both
 releases compared file by file).
@@ -198,7 +243,8 @@ Every signal pin is a shape 0.20 um wide on the die edge that reaches 0.72 um in
 block.
 The block's abstract obstructs Metal1 to TopMetal2 over the whole outline, so none of
 your wires may cross it, and you reach every pin from outside.
-Positions are those of the abstract of record r3, measured from the lower left corner.
+Positions are those of the abstract of record r3, which release 2.0 keeps, measured from
+the lower left corner.
 
 ==================  ======================================  ==============  ===============================
 Group               Pins                                    Edge, layer     Position (um)
@@ -228,8 +274,8 @@ Inputs are timed as driven by ``sg13g2_buf_4``, and outputs as loaded with 20 fF
 Clocks
 ------
 
-``clk`` (8.68 ns) and ``ctl_clk`` (34.72 ns) enter on the west edge near the southwest
-corner.
+``clk`` (7.8125 ns, or 8.68 ns in the 115.2 MHz grade) and ``ctl_clk`` (34.72 ns) enter
+on the west edge near the southwest corner.
 Inside the block a trunk takes ``clk`` up the west edge row and along the spine to its
 centre, and from there a balanced tree reaches the four partition clock pins and the
 spine's registers and plan SRAMs.
@@ -260,14 +306,18 @@ window for your registers on ``clk``               1.527 to        0.239 to
 ``ctl_clk`` skew                                   0.012 ns        0.006 ns        0.7 ns
 =================================================  ==============  ==============  =======
 
-The figures come from the clock report of record r3, which times both levels flat on
-their extracted wires, except the partition latency.
+The figures are release 1.1's and come from the clock report of record r3, which times
+both levels flat on their extracted wires, except the partition latency.
 That is the mean arrival at the partition's registers from its clock pin, in the
 partition's own sign-off of run bp9 with the pin driven by ``sg13g2_buf_4``.
 The spine's registers see the clock about 0.25 ns after the partitions' at the slow
 corner, which takes most of the skew.
 Sinks are every flop and SRAM clock pin of the domain, 10,881 for ``clk`` and 47 for
 ``ctl_clk``.
+Release 2.0 clocks each SRAM no later than the registers that capture its read, inside
+the same windows (*Specification*, section "Clock tree"), and record r5 gives its
+figures.
+In runs bp13 and cs12 the window in a partition is 0.261 ns at the slow corner.
 
 The port budgets count from the mean clock arrival at the block's registers, and they
 assume that the modem and controller registers on your side see their clock at that
@@ -281,9 +331,10 @@ and no later than the earliest sink plus 0.7 ns, counted from the block's ``clk`
 which gives the window in the table.
 
 ``ctl_clk`` is asynchronous to ``clk``, and the register port is the only crossing.
-The block's SDC bounds each path between the two clocks at 8.68 ns without a hold check,
-because each ends on a synchronizer or on a held register that the synchronized
-handshake qualifies, and it cuts no other path between them.
+The block's SDC bounds each path between the two clocks at one switch clock period
+without a hold check, 7.8125 ns or 8.68 ns by grade, because each ends on a synchronizer
+or on a held register that the synchronized handshake qualifies, and it cuts no other
+path between them.
 Keep these exceptions when you merge the SDC, and do not declare the two clocks as
 asynchronous clock groups, because that would drop the bounds.
 In the shift mode both pins carry a 40 ns tester clock, and the same bounds apply.
@@ -305,9 +356,10 @@ modem and register ports                       as in the *Specification*    20 n
 ``scan_in[18:0]``, ``scan_out[18:0]``          3.5 ns outside, ``clk``      20 ns, ``clk``
 ``scan_in[19]``, ``scan_out[19]``              3.5 ns outside, ``ctl_clk``  20 ns,
                                                                             ``ctl_clk``
-``rst_n``, ``ctl_rst_n``                       at most 8.68 ns from the     held released
-                                               pin to the synchronizer,
-                                               release not timed
+``rst_n``, ``ctl_rst_n``                       at most one switch clock     held released
+                                               period from the pin to the
+                                               synchronizer, release not
+                                               timed
 ``scan_en``, ``test_mode``                     held at 0                    held at 1
 =============================================  ===========================  ===============
 
@@ -323,8 +375,10 @@ The partition's abstract is 1,564.32 x 929.88 um (run bp9).
 It has its 70 modem pins on the outer edge and its other 251 pins on the spine edge,
 all on Metal4, obstructs Metal1 to TopMetal1, and has its supply pins on TopMetal1.
 The partition is signed off alone against one constraint set, and
-``beam_port_budgets.csv`` among the hand-off views lists it port by port.
-Times are in ns from the mean clock arrival at the partition's registers.
+``beam_port_budgets.csv`` among the hand-off views lists it port by port at 128 MHz, and
+``beam_port_115_budgets.csv`` at 115.2 MHz.
+Times are in ns from the mean clock arrival at the partition's registers, and inside is
+the period less the delay outside, before the clock uncertainty of 0.26 ns.
 In the ``shift`` mode every port keeps its ``func`` delays, against the 40 ns shift
 cycle.
 The spine ports' inputs change no earlier than 0.2 ns after that arrival and their
@@ -333,40 +387,58 @@ carries the hold padding on those paths.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 12 12 26
+   :widths: 40 10 10 10 10 20
 
    * - Partition ports
-     - Outside
-     - Inside
+     - Outside, 7.8125 ns
+     - Inside, 7.8125 ns
+     - Outside, 8.68 ns
+     - Inside, 8.68 ns
      - Outside is left to
    * - ``dmd_data``, ``dmd_first``, ``dmd_valid`` (in), ``dmd_ready`` (out)
+     - 4.0
+     - 3.8125
      - 4.0
      - 4.68
      - the chip, plus 0.5 ns for the top's port buffers and wires
    * - ``mod_data``, ``mod_first``, ``mod_valid`` (out), ``mod_ready`` (in)
      - 4.4
+     - 3.4125
+     - 4.4
      - 4.28
      - the chip, plus 0.5 ns for the top's port buffers and wires
    * - ``xbar_rx_``, ``grant_``, ``slot_sync``, ``cfg_``, ``csr_addr``, ``csr_we``,
        ``scan_in`` (in)
+     - 6.6125
+     - 1.2
      - 7.48
      - 1.2
      - the top
    * - ``xbar_tx_``, ``voq_``, ``egress_xoff``, ``bod_``, ``csr_rdata``, ``scan_out``
        (out)
+     - 6.6125
+     - 1.2
      - 7.48
      - 1.2
      - the top
    * - ``rst_n`` (in)
+     - 3.906
+     - 3.906
      - 4.34
      - 4.34
      - the top's reset register and its wire
 
+The spine ports keep 1.2 ns inside in both grades, and the modem ports keep their delays
+outside.
+After the uncertainty the modem ports have 3.55 ns in and 3.15 ns out inside the
+partition at 7.8125 ns.
+
 The crossbar, planner, status, configuration and counter ports are registered at both
 ends.
-The 6.28 ns that they leave between two partitions holds the top's longest crossbar path
-of 4.3 ns, the skew, the uncertainty and the OCV, as the *Specification* derives in
-section "Crossbar margin".
+At 7.8125 ns the 5.4125 ns that they leave between two partitions holds the top's share
+of 3.8 ns from pin to pin, the skew, the uncertainty and the OCV, with no margin, as the
+*Specification* derives in section "Crossbar margin".
+At 8.68 ns they left 6.28 ns, and release 1.1's top took 4.3 ns of it.
 
 One set of budgets holds for the north partitions (R0) and the south ones (MX).
 The budgets count at the partition pins from the mean arrival of the partition's own
@@ -374,11 +446,12 @@ clock, so they do not depend on where a partition sits.
 The south pair is mirrored about the x axis rather than rotated, so every pin keeps its
 x position and its edge, and the spine edge faces the spine in both orientations.
 The same abstract and Liberty therefore serve all four copies.
-The top's 4.3 ns covers its longest crossbar path, from port 1 to port 2 across the
+The top's 3.8 ns covers its longest crossbar path, from port 1 to port 2 across the
 diagonal, in either direction, and the top balances the four partition clock pins
 against each other (see Clocks).
-Flat timing bears this out, since the worst crossbar paths from north to south and from
-south to north in the table below are nearly equal.
+Release 1.1's flat timing bore this out, since the worst crossbar paths from north to
+south and from south to north in the first table below were nearly equal.
+That table is release 1.1's, and record r5 gives release 2.0's flat timing.
 
 ==========================================  =============  ===========  =================
 Paths                                       Setup, slow    Hold, fast   Source
@@ -395,12 +468,24 @@ both levels flat, worst path                +0.608 ns      +0.022 ns    flat tim
 ``cell_switch`` alone                       +1.248 ns      +0.106 ns    sign-off, cs8
 ==========================================  =============  ===========  =================
 
+Release 2.0's sign-off runs at 7.8125 ns before its release run gave these figures.
+
+==========================================  =============  ===========  =================
+Level                                       Setup, slow    Hold         Source
+==========================================  =============  ===========  =================
+``beam_port`` alone, on its budgets         +0.258 ns      +0.094 ns    sign-off, bp13
+``cell_switch`` alone                       +0.731 ns      +0.098 ns    sign-off, cs12
+==========================================  =============  ===========  =================
+
+The partition's worst setup path is a spine port path, from ``slot_sync`` into
+``u_timer.slot_cycle``.
+
 Flat timing across both levels on extracted wires is the reference for sign-off.
 The top's own sign-off times the partitions by their Liberty, which leaves out the paths
 inside a partition, so its figure is an estimate.
-The partition's port registers sit within 0.108 ns of the mean clock arrival that the
-budgets count from, against 0.5 ns allowed (sign-off of run bp9).
-The worst flat hold path, +0.022 ns at the fast corner, runs from the top's
+In release 1.1 the partition's port registers sat within 0.108 ns of the mean clock
+arrival that the budgets count from, against 0.5 ns allowed (sign-off of run bp9).
+Release 1.1's worst flat hold path, +0.022 ns at the fast corner, ran from the top's
 ``scan_in[16]`` port to the first flop of chain 16 on its budget of 0 ns outside.
 
 Power
@@ -447,8 +532,9 @@ average current at 1.2 V                17.4 mA                77.6 mA with the
                                                                partitions
 ======================================  =====================  ======================
 
-The figures are those of the sign-off runs of record r3, and the sum is that of the
-project's IR sum check in the same record.
+The figures are release 1.1's, from the sign-off runs of record r3, and the sum is that
+of the project's IR sum check in the same record.
+Release 2.0 keeps the grid, and record r5 gives its figures.
 The drop in your grid up to the top's TopMetal2 straps is not part of these figures, and
 you must budget it on the chip side.
 The power comes from the ``test=workload`` bench run at full line rate on all four ports,
@@ -508,15 +594,16 @@ Modes and scan
 =========  ===========  =============  =========================
 Mode       ``scan_en``  ``test_mode``  Clocks
 =========  ===========  =============  =========================
-``func``   0            0              ``clk`` 8.68 ns,
+``func``   0            0              ``clk`` 7.8125 ns, or
+                                       8.68 ns at 115.2 MHz,
                                        ``ctl_clk`` 34.72 ns
 ``shift``  1            1              both 40 ns (25 MHz)
 =========  ===========  =============  =========================
 
 Hold ``scan_en`` and ``test_mode`` low in the mission mode.
 Capture runs with ``scan_en`` low and ``test_mode`` high at the shift clock.
-Its paths are the functional paths, which ``func`` times at 8.68 ns, and the reset
-bypass, through which the tester drives the resets from the pins.
+Its paths are the functional paths, which ``func`` times at the switch clock period, and
+the reset bypass, through which the tester drives the resets from the pins.
 No separate capture mode is constrained.
 
 Scan is full, with 20 chains at the top ports, and each chain stays in one clock domain.
@@ -542,6 +629,7 @@ The chains shift in parallel, so a full load of the 10,910 scan flops takes 588 
 23.52 us at 25 MHz.
 Chains are stitched in placement order, so their lengths can change from one layout run
 to the next.
+The lengths above are release 1.1's, and record r5 gives those of release 2.0's layouts.
 No test patterns have been generated for the block, so its fault coverage is not known.
 
 Fill and density
@@ -561,7 +649,7 @@ must do the following:
 3. Run the kit's density rules on the filled chip.
 4. Extract the block again with the fill in place and repeat the flat timing. Fill adds
    capacitance that the delivered SPEF does not hold, and the partition's setup slack on
-   its budgets is +0.233 ns (run bp9).
+   its budgets at 7.8125 ns is +0.258 ns (run bp13).
 
 The block sets no keep-out outside its outline, and its GDS holds no fill-exclusion
 layer.
@@ -643,7 +731,9 @@ A metal-only change is made with the ECO stage of the flow, as release 1.1's was
 Known weaknesses and open items
 -------------------------------
 
-Every item below stands as of release 1.1 (records r3 and eco1).
+An item that names runs bp13 and cs12 stands as of release 2.0's runs before its release
+run, and one that names records r3 or eco1 as of release 1.1.
+Record r5 gives release 2.0's sign-off figures.
 
 .. list-table::
    :header-rows: 1
@@ -652,6 +742,24 @@ Every item below stands as of release 1.1 (records r3 and eco1).
    * - Item
      - State
      - Recorded in
+   * - Release 2.0's sign-off figures are not yet recorded. Its figures on this page come
+       from runs bp13 and cs12 of commit 6aa79fd, before the spare flops were added.
+     - Record r5 gives them.
+     - *Release notes*, release 2.0
+   * - At 128 MHz the crossbar budget adds up to 7.81 ns of the 7.8125 ns period, so it
+       leaves no margin, and each level must hold its own share.
+     - The partition's sign-off on its 1.2 ns budgets keeps +0.258 ns (run bp13), and the
+       top's +0.731 ns (run cs12).
+     - *Specification*, "Crossbar margin"
+   * - At 7.8125 ns a 512x64 read leaves about 0.2 ns for the wire from the pins to its
+       capture register, and no logic fits.
+     - Every read is captured at the pins, and the worst keeps +0.337 ns in the flow's
+       final timing of run bp13.
+     - *Specification*, "SRAM read slack"
+   * - The egress read buffer has five entries where the plan named four.
+     - Five keep the line rate, a cell every 16.00 cycles, where four gave one every 18.08
+       cycles.
+     - *Specification*, "Read buffer"
    * - A reserved queue whose head is a multicast cell can lose a reserved slot when
        another output of that cell was granted in the slot before, because a queue is
        barred in the slot after its grant.
@@ -687,8 +795,8 @@ Every item below stands as of release 1.1 (records r3 and eco1).
        start took 8,830 cycles.
      - The bench waits up to 20,000 cycles.
      - *Verification*, "Results"
-   * - The worst flat hold path, from the top's ``scan_in[16]`` to the first flop of chain
-       16, keeps +0.022 ns at the fast corner on its budget of 0 ns outside.
+   * - Release 1.1's worst flat hold path, from the top's ``scan_in[16]`` to the first flop
+       of chain 16, keeps +0.022 ns at the fast corner on its budget of 0 ns outside.
      - Passes.
      - record r3
    * - Metal and active fill, and the kit's density rules.
@@ -697,20 +805,18 @@ Every item below stands as of release 1.1 (records r3 and eco1).
    * - Timing with fill in place.
      - Not checked.
      - "Fill and density" above
-   * - The top's GDS keeps 62 renamed SRAM subcells (``NAME$1``) that the kit's two SRAM
-       layouts define differently.
-     - Release 1.1 folds every other copy; the 62 have the same flattened shapes and
-       labels, and the read-back compares shapes.
+   * - Release 1.1's top GDS keeps 62 renamed SRAM subcells (``NAME$1``) that the kit's
+       two SRAM layouts define differently.
+     - Release 1.1 folds every other copy, and release 2.0 folds its GDS the same way. The
+       62 have the same flattened shapes and labels, and the read-back compares shapes.
      - "GDS and its renamed cells" above
-   * - The three registers of release 1.1 keep an event that meets a clearing write,
-       which only unit benches of their modules place in one cycle; the port counters 0
-       to 15 keep release 1.0's rule, under which the clearing write wins.
-     - As the *Interface* states.
-     - *Verification*, and record eco1
-   * - The ECO changed Metal4 and Via3 where three nets that gained a pin had Metal4 wires
-       in release 1.0, besides Metal1 to Metal3 and Via1 to Via2.
-     - No other source of the scrub condition lies below Metal4.
-     - record eco1
+   * - The restart sticky bit, ``SCRUB_COUNT`` and ``SWAP_MISSES`` keep an event that
+       meets a clearing write, which only unit benches of their modules place in one
+       cycle. The port counters 0 to 15 keep release 1.0's rule, under which the clearing
+       write wins.
+     - As the *Interface* states. The unit benches run in continuous integration and in
+       ``make signoff``, each with a bad input that restores release 1.0's rule.
+     - *Verification*, "Unit benches of the clearing writes"
    * - The top's DRC and LVS take the partitions as black boxes, on the strength of the
        partition's passing run on the same GDS. The kit's SRAMs are black boxes at both
        levels.
