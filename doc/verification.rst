@@ -8,8 +8,8 @@ The sign-off command runs the testbench on the RTL (bench), counts its coverage 
 mutants from the RTL of each level.
 The partition is tested where it stands, through the top's testbench, with its four
 copies as ``dut.u_port0`` to ``dut.u_port3``.
-Release 1.1 adds three unit benches for the registers that keep an event in the cycle of
-their clearing write.
+Three unit benches check the registers that keep an event in the cycle of their clearing
+write, which release 1.1 brought in and release 2.0 holds in its RTL.
 
 Testbench runs
 --------------
@@ -19,6 +19,7 @@ another beam and never twice, in order per source, queue, beam and channel, whol
 with ``first`` on word 0 alone, and that a modulator word stays stable until it is taken.
 At its end each run reads every port counter over the register port and reconciles it
 with the scoreboard.
+The runs clock ``clk`` at 7.8125 ns, release 2.0's period, and ``ctl_clk`` at 34.72 ns.
 
 =======================  ==========================================================================
 Run                      What it adds
@@ -90,11 +91,11 @@ the slot before, which the *Specification* allows (section "Planner").
 Note that the top holds ``grant_valid`` for the whole slot, so the monitor judges grants in
 cycle 0 alone.
 
-Unit benches of release 1.1
----------------------------
+Unit benches of the clearing writes
+-----------------------------------
 
-Release 1.1 keeps a restart, a scrub or a missed swap that falls in the cycle of the
-write that clears its register (*Interface*, section "Registers").
+A restart, a scrub or a missed swap that falls in the cycle of the write that clears its
+register is kept (*Interface*, section "Registers").
 Each of these registers has a unit bench that drives its module alone, places the event
 in the clearing cycle and sweeps it over the cycles next to it.
 
@@ -127,13 +128,15 @@ A missed swap cannot be made at the top at all, because the allocator always fin
 plan before the frame ends, so ``swap_clear_tb`` holds the slot position at the last
 cycle of the frame to saturate the count.
 
-The benches run in the simulator on a copy of the sources with the release 1.1 patch
-applied (``make eco-sources``).
-``make eco-tests`` runs them on that copy, where each passes, and ``make eco-tests-case``
-runs them on the release 1.0 RTL, where each must fail with its message:
+The benches stand in tests/ and run in the simulator on the RTL in ``rtl/``, with
+``clk`` at 7.8125 ns.
+``make unit-tests`` runs them there, where each passes.
+``make unit-tests-case`` runs them on a copy of the RTL with
+``tests/cases/clear_wins.patch`` applied, which restores release 1.0's rule that the
+clearing write wins, and there each must fail with its message:
 
 ===================  =====================================================================
-Bench                Failure on release 1.0
+Bench                Failure under release 1.0's rule
 ===================  =====================================================================
 ``sticky_clear_tb``  ``BENCH FAIL STATUS bit 0 with the restart in the clearing cycle:
                      read 0, expected 1``
@@ -143,25 +146,56 @@ Bench                Failure on release 1.0
                      expected 1``
 ===================  =====================================================================
 
-On release 1.0 the sticky and swap benches fail in their two meeting cases alone, and the
-scrub bench in its two meeting cases and the count that follows them.
-The three benches are also extra benches of the sign-off configurations of release 1.1,
+On release 1.0's RTL the sticky and swap benches failed in their two meeting cases
+alone, and the scrub bench in its two meeting cases and the count that follows them.
+Both targets are steps of continuous integration (``make check``) and own checks of
+``make signoff``.
+The three benches are also extra benches of the sign-off configurations of release 2.0,
 ``sticky_clear_tb`` at both levels and the other two at the top, so that the coverage
 and mutants checks count them.
 The sign-off bench check runs the top testbench alone, and a release run counts the
 top testbench alone for coverage and mutants too.
-The top testbench needs no change for release 1.1.
-The reference model of release 1.1 runs one ``clk`` cycle of a write and the events that
-meet it (``Registers.cycle``), and its tests cover the same cases (``make model-test-eco``).
-``make check-eco``, a step of continuous integration, makes the copy and runs both bench
-targets, the model tests and the sign-off bench check of both levels of release 1.1
-(``make bench-eco``), in 2 minutes 46 seconds from an empty build folder.
+The reference model runs one ``clk`` cycle of a write and the events that meet it
+(``Registers.cycle``), and its tests cover the same cases (``make model-test``).
+Release 1.1 ran the same benches on a patched copy of the sources, with release 1.0's
+RTL as their bad input.
+
+Read buffer of release 2.0
+--------------------------
+
+Release 2.0's egress read buffer loads its five entries straight from the ES pins, in
+place of release 1.1's pin register and the second register behind it (*Specification*,
+section "Read buffer").
+The runs below check the buffer where it is tight.
+
+=======================  ====================================================================
+Run                      What it checks in the read buffer
+=======================  ====================================================================
+``test=workload``        the sustained rate at full line rate, whose ``FIGURE
+                         cell_interval`` is 16.00 cycles a cell with five entries, where
+                         four gave 18.08
+``test=backpressure``    a modulator that stalls, so that the buffer fills and words in
+                         flight must still find an entry
+``test=mixed``           random pauses and stalls of the modulators
+=======================  ====================================================================
+
+In every run the buffer's assertions check the two rules that a stall tests.
+No word arrives at a full buffer, unless a word leaves it in the same cycle (``read data
+arrived at a full buffer``).
+A word stays on the modulator bus, unchanged, until ``mod_ready`` takes it (``modulator
+word changed before it was taken``).
+Further assertions bound the read credits and the entry count by five, check the two
+cycles from a read issue to its word at the pins, and check that the entry takes the
+word that the pins held.
+The *Design review* row on a second register after the ES capture rests on these runs
+and assertions.
 
 Results
 -------
 
-Figures from the sign-off command on the frozen RTL, from the whole runs of record r3
-(release 1.0, runs bp9 and cs8):
+Release 2.0's figures come with its release run, record r5.
+The figures below are from the sign-off command on release 1.0's frozen RTL, from the
+whole runs of record r3 (runs bp9 and cs8):
 
 =========================  ==============================  ==============================
 Check                      ``cell_switch``                 ``beam_port``
@@ -348,14 +382,14 @@ What the testbench does not check
 * A register write and a signaling cell, or an increment and a clearing write, in exactly
   the same cycle. The ports do not show the cycle in which either reaches the switch, so
   the sweeps show one clean change of outcome across the meeting cycle but cannot tell
-  which step was that cycle. In release 1.1 ``sticky_clear_tb`` checks the increment in
-  the clearing cycle at the port counters.
+  which step was that cycle. ``sticky_clear_tb`` checks the increment in the clearing
+  cycle at the port counters.
 * An injection and a write to the same register, or a critical write and a scrub, in one
-  cycle. Each needs its own register access, so they cannot meet at the ports. In release
-  1.1 ``scrub_clear_tb`` checks a critical write in the cycle of a scrub at the register
+  cycle. Each needs its own register access, so they cannot meet at the ports.
+  ``scrub_clear_tb`` checks a critical write in the cycle of a scrub at the register
   block.
 * A restart, a scrub or a missed swap in the cycle of its clearing write, for the reasons
-  under "Unit benches of release 1.1", where the unit benches check them.
+  under "Unit benches of the clearing writes", where the unit benches check them.
 * POINTER_RESTARTS past 32, which would take 33 buffer restarts.
 * FULL_DROPS past 32. Filling an ingress buffer takes a frame of arrivals, so heads expire
   while it fills and the fate of the cells after it can no longer be predicted. The
