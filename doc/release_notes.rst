@@ -1,6 +1,131 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 closes the same design at 128 MHz (7.8125 ns), the switch clock that a
+16 Msym/s modem needs at eight times its symbol rate.
+It is a base-layer release.
+It holds release 1.1's three register changes in the RTL, where a port's restart sticky
+bit, ``SCRUB_COUNT`` and ``SWAP_MISSES`` keep an event that meets their clearing write,
+and it adds two spare scan flops with reset to every spare cluster.
+``ctl_clk`` (28.8 MHz) and scan shift (25 MHz) do not change, and neither does
+``DOWNLINK_CHANNELS``.
+
+Names, modes, ports, pin positions, the outline, the partition placement and the power
+grid stay those of release 1.1, so the chip can take either grade's views.
+One layout serves both grades.
+The sign-off configurations take the 128 MHz limits ahead of the mission's 115.2 MHz
+limits, and a limit's period is the longest that the design may be timed at, so the
+same sign-off run also signs the design off at 115.2 MHz.
+The hand-off carries an SDC of each grade.
+
+Release 2.0's release run is record r5, which names its commit and gives its sign-off
+figures.
+Release 1.1 is commit 010ee74 (record r4) and release 1.0 is commit 50aa468 (record r3),
+and each builds from its own commit.
+
+Contents
+~~~~~~~~
+
+==============  ===================================================================
+Part            Contents
+==============  ===================================================================
+RTL             release 1.1's register changes folded in, every SRAM read captured
+                in a register at the pins with nothing in front of it, and an
+                egress read buffer of five entries
+constraints     SDC of both levels for the ``func`` and ``shift`` modes, with every
+                budget and bound derived from one switch clock period
+flow            the SRAM clocks scheduled ahead of their capture registers at the
+                global routing stage, and spare clusters with two spare scan flops
+                each
+tests           the unit benches of the three registers in tests/, in continuous
+                integration and in ``make signoff``, with a bad input that restores
+                release 1.0's rule
+sign-off        configurations of both levels with the 128 MHz limits ahead of the
+                mission's 115.2 MHz limits
+hand-off views  the files of release 1.1 from the new layouts, with the SDC and the
+                partition's port budgets of each grade
+==============  ===================================================================
+
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Every SDC sets ``switch_period`` once, 7.8125 ns unless a grade's SDC sets it first,
+  and every budget follows from it. The partition's spine ports keep 1.2 ns inside, so
+  their SDC delays are 6.6125 ns, and the partition's reset and scan enable trees get
+  half the period. The modem ports keep their delays outside and have 3.55 ns in and
+  3.15 ns out inside the partition. The register port crossings are bounded by one
+  switch clock period.
+* The crossbar's share at the top is 3.8 ns from pin to pin, and with the partition's
+  1.2 ns at each end, the skew, the uncertainty and the OCV the path takes 7.81 ns. At
+  115.2 MHz flat timing alone held the released crossbar, and at 128 MHz each level's
+  own budgets must.
+* At the top, scan enable is timed in the layout flow against ``ctl_clk`` at chain 19's
+  flops, because 34.72 ns is no multiple of 7.8125 ns. Timed against ``clk`` alone, it
+  drew a buffer and eight inverters from repair (run cs10).
+* Every SRAM read is captured in a register at the ``A_DOUT`` pins with nothing in front
+  of it, because the 512x64 read leaves about 0.2 ns of the period for the wire. The
+  pin registers of the ingress banks and the plan SRAMs take the pins in every cycle,
+  and the egress read buffer's entries load straight from the ES pins.
+* The read buffer has five entries, not four. With four the workload run gave a cell
+  every 18.08 cycles, and with five it gives one every 16.00 cycles.
+* Each SRAM is clocked no later than the registers that capture its read. The global
+  routing stage sizes up a late SRAM's leaf clock buffer and moves a pin that is still
+  late ahead of its leaf buffer, unless that would bring the clock window within 0.05 ns
+  of its limit. The clock report judges every SRAM's lag behind its capture registers
+  against 0.
+* The restart sticky bit, ``SCRUB_COUNT`` and ``SWAP_MISSES`` keep an event that meets
+  their clearing write, as in release 1.1, now in the RTL rather than as an ECO.
+* Every spare cluster holds two spare scan flops with reset.
+* No stage was added. The transfer from ingress SRAM read to egress SRAM write keeps its
+  5 cycles and the crossbar its one.
+
+The *Integration notes*, section "Release 2.0 against release 1.1", list what the chip
+sees change.
+
+Figures so far
+~~~~~~~~~~~~~~
+
+The figures below come from runs of commit 6aa79fd, before the spare flops were added,
+against the baseline runs of commit 82b2213, which is release 1.1's flow with only the
+period changed.
+The limits are the specification's.
+
+====================================  ================  ======================  ==================
+Figure                                Limit             Runs bp13 and cs12      Baseline, bp11
+====================================  ================  ======================  ==================
+setup slack, slow corner, 5% OCV      at least 0        +0.258 ns partition,    +0.105 ns
+                                                        +0.731 ns top           partition
+hold slack, slow and fast corners     at least 0        +0.094 ns partition,    +0.096 ns
+                                                        +0.098 ns top           partition
+worst 512x64 read into its register   at least 0        +0.337 ns               +0.078 ns
+partition clock window, slow corner   at most 0.3 ns    0.261 ns
+cell area of a partition                                256,404 um², 51.9%      262,203 um², 51.8%
+cell area of the top                                    191,225 um²
+====================================  ================  ======================  ==================
+
+The partition's worst setup path is a spine port path, from ``slot_sync`` into
+``u_timer.slot_cycle``.
+The read figure is that of the flow's final timing.
+At detailed placement with ideal clocks two partition port endpoints of the baseline
+failed, the worst from ``xbar_rx_data[30]`` into ``u_egress.rx_data`` at -0.394 ns (TNS
+-0.512 ns), and none failed after the clock tree and repair.
+Release 1.1's cells take 262,928 um² in a partition at 51.7% utilization and
+197,363 um² at the top.
+The workload run delivers a cell every 16.00 cycles on the worst port, and the transfer
+from ingress SRAM read to egress SRAM write keeps 5 cycles against its bound of 7.
+
+Open items
+~~~~~~~~~~
+
+* The sign-off figures of release 2.0 come from record r5, its release run.
+* The read buffer has five entries where the plan named four.
+* At 128 MHz the crossbar budget leaves no margin, so each level must hold its own share.
+* The open items of releases 1.1 and 1.0 below stand, but for the spare clusters
+  without flops, which release 2.0 ends.
+
 Release 1.1
 -----------
 
