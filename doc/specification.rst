@@ -748,8 +748,8 @@ The global routing stage therefore schedules the SRAM clocks at the slow corner,
 global routes, whose arrivals come within about 0.03 ns of the routed ones.
 
 1. A late SRAM's leaf clock buffer is sized up to ``sg13g2_buf_8`` where it is smaller.
-2. A pin that still arrives later than its capture registers less a lead of 0.03 ns
-   moves to the net ahead of its leaf buffer, which makes it about 0.15 ns earlier.
+2. A pin that still arrives later than 0.03 ns ahead of its capture registers moves to
+   the net ahead of its leaf buffer, which makes it about 0.15 ns earlier.
 3. The move is not made where it would bring the clock window within 0.05 ns of its
    limit. The limit is 0.3 ns in a partition, and 0.35 ns for the spine's own sinks at
    the top, which leaves 0.2 ns of the 0.55 ns window that the spine shares with the
