@@ -111,7 +111,8 @@ File                               Level            Contents
                                                     and clock slew, as the Liberty views give it
 ``cell_switch_clock_report.txt``   ``cell_switch``  flat clock insertion and skew at the slow and
 and ``.csv``                                        fast corners, for each partition clock pin and
-                                                    each SRAM clock pin
+                                                    each SRAM clock pin, and each SRAM's lag
+                                                    behind the registers that capture its read
 ``MANIFEST.csv``                   both             the list of files
 =================================  ===============  ==============================================
 
@@ -124,9 +125,8 @@ which the hand-off SPEF does not include.
 In release 1.1, at zero clock slew, the partition's views gave a clock latency of 0.797
 to 1.036 ns at the slow corner, 0.512 to 0.670 ns at the typical corner and 0.347 to
 0.467 ns at the fast corner, for the rising edge.
-Release 2.0's partition is a new layout whose SRAMs are clocked ahead of the registers
-that capture their reads, so its latency differs.
-``beam_port_clock_latency.csv`` gives it, and record r5 holds its figures.
+Release 2.0's partition is a new layout, so its latency comes with its views in
+``beam_port_clock_latency.csv``, and record r5 holds the figures.
 
 ``make signoff`` reads the hand-off back with the checks below.
 Each check must also reject a bad input, which the case target runs.
