@@ -86,16 +86,18 @@ The test command, which continuous integration runs through `.ci/run`, is
 
     make check
 
-It checks the locked limits, lints the RTL of both releases, tests the reference model,
-runs the sign-off command's design, bench, coverage and mutant checks on both levels,
-applies release 1.1's patch to a copy of the sources and runs its unit benches (each also
-on release 1.0's RTL, where it must fail), its model tests and the design and bench checks
-of the ECO configurations, runs the partition port monitor and the counter saturation run
-with their bad-input cases, holds the constraints to the limits before routing
-(`--early`), takes the partition through global placement with the floorplan and scan
-checks, and proves that placed netlist equal to the RTL.
+It checks the locked limits, lints the RTL, tests the reference model, runs the sign-off
+command's design, bench, coverage and mutant checks on both levels with the 128 MHz
+configurations, and runs the unit benches of the restart sticky bit, `SCRUB_COUNT` and
+`SWAP_MISSES`, each of which must also fail on a copy of the RTL with release 1.0's rule,
+where a clearing write wins over the event of its cycle.
+It then runs the partition port monitor and the counter saturation run with their
+bad-input cases, holds the constraints to the limits before routing (`--early`), takes the
+partition through global placement with the floorplan and scan checks, and proves that
+placed netlist equal to the RTL.
 Each step prints its result, and `.ci/run` counts them.
-It took 21 min in a clean clone of commit 3fe9609 on 15 cores (12 steps), beside other runs.
+It took 21 min from an empty build folder at commit c91e8cd on 15 cores (13 steps), beside
+other runs.
 
 Other targets:
 
@@ -104,25 +106,25 @@ Other targets:
 | `make synth` | synthesis of both levels into `build/LEVEL/synth/` |
 | `make sim` | the top-level testbench in Verilator and in the simulator |
 | `make sim-monitor`, `make sim-saturation` | the partition port monitor around the bench, and the counter saturation run |
+| `make unit-tests`, `make unit-tests-case` | the unit benches of the three registers on the RTL, and on the copy with release 1.0's rule, where each must fail |
 | `make place-beam_port`, `make place-cell_switch` | floorplan through detailed placement, spare cells included, a database per stage |
 | `make clock-LEVEL`, `make global-route-LEVEL` | clock tree and global routing |
-| `make detail-route-LEVEL`, `make eco-LEVEL`, `make route-LEVEL`, `make gds-LEVEL` | detailed routing, repair on extracted wires, fill and final database, GDS |
-| `make views-beam_port`, `make views-cell_switch` | release 1.0's LEF abstract and Liberty per corner of each level, one corner a session |
-| `make eco-sources` | release 1.1's patch in `eco/` applied to a copy of the RTL, model and tests in `build/eco/src/` |
-| `make eco-LEVEL`, `make eco-views-LEVEL`, `make eco` | the ECO on release 1.0's routed layout of a level by its change list in `eco/`, its views, and both levels with their GDS and the synthesis of release 1.1's RTL, in `build/LEVEL/eco/` |
-| `make equivalence-eco`, `make eco-paths`, `make eco-pictures` | the ECO netlists against release 1.1's RTL, the changed endpoints' timing before and after, and pictures of the changed nets |
-| `make eco-tests`, `make eco-tests-case` | the unit benches of the three registers that release 1.1 changes, on release 1.1 and on release 1.0 |
-| `make base-gds`, `make drc-full` | release 1.0's rebuilt GDS against its record, and the kit's whole DRC deck on release 1.1's GDS |
-| `make views` | release 1.0's layouts, the ECO, and the hand-off views of release 1.1 (GDS, LEF, Liberty, netlist, SPEF, SDC, port budgets, clock latency, flat clock report) in `build/handoff/` with `MANIFEST.csv` |
-| `make signoff` | both levels from a clean build folder to GDS, the ECO and the views, the sign-off command's whole run of each level's ECO configuration, the partition's and then the top's, the whole DRC deck in runs of their own, and the project's own checks on the ECO's databases; it passes only if both runs end in SIGNOFF PASS and every own check passes |
+| `make detail-route-LEVEL`, `make eco-LEVEL`, `make route-LEVEL`, `make gds-LEVEL` | detailed routing, repair on extracted wires, fill and final database, GDS, the top's with the renamed copies of its merge folded back |
+| `make views-beam_port`, `make views-cell_switch` | the LEF abstract and Liberty per corner of each level, one corner a session |
+| `make grade-sdc` | the SDC of both levels and modes for the 115.2 MHz grade in `build/sdc/115/` |
+| `make views` | both levels' layouts and the hand-off views of release 2.0 (GDS, LEF, Liberty, netlist, SPEF, SDC of both speed grades, port budgets of each grade, clock latency, flat clock report) in `build/handoff/` with `MANIFEST.csv` |
+| `make drc-full` | the kit's whole DRC deck on each level's GDS, in sign-off runs of their own |
+| `make signoff` | both levels from a clean build folder to GDS and the views, the sign-off command's whole run of each level's 128 MHz configuration, the partition's and then the top's, the whole DRC deck in runs of their own, and the project's own checks; it passes only if both runs end in SIGNOFF PASS and every own check passes |
 | `make clock-report-LEVEL`, `make flat-timing` | clock report and flat timing across both levels |
 | `make view-timing`, `make handoff-timing`, `make handoff-gds` | the partition's views against its own timing, and the hand-off read back |
-| `make equivalence-beam_port`, `make equivalence-cell_switch` | equivalence of the placed partition and of the routed top (partitions as boxes) with the RTL |
+| `make equivalence-beam_port`, `make equivalence-cell_switch` | equivalence of the placed partition and of the routed top (partitions as boxes) with the RTL; `make signoff` proves the routed partition too |
 | `make own-checks` | the project's own checks: four-state reset, scan shift, transfer bound, outline, channels, hold buffers, IR sum |
 | `make own-check-cases`, `make timing-cases`, `make handoff-cases` | the same checks on bad inputs, each of which must fail |
 | `make hunt-short`, `make hunt` | gate-level reset runs from random starts and reset phases (record h1) |
 | `make early` | the sign-off command's constraint checks before routing |
 
+Commit 010ee74 builds release 1.1 and commit 50aa468 release 1.0, each with its own
+targets.
 Keep `build/` outside the checkout (for example a link to a folder under `/var/cache`),
 so that a fresh clone starts from an empty build.
 
