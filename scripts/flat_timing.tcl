@@ -152,9 +152,39 @@ proc registers_matching {instance pattern} {
   return $found
 }
 
+# The top's share of a path from one partition to another
+#
+# The share runs from the last cell pin inside the source partition (the output of
+# its port driver) to the first cell pin inside the target partition, so it holds
+# the top's wires and cells and the wires on both sides of the partition pins.
+proc top_share {path_end source target} {
+  set leaving ""
+  set entering ""
+  foreach point [get_property $path_end points] {
+    set name [get_full_name [get_property $point pin]]
+    set arrival [get_property $point arrival]
+    if {[string match "$source/*" $name] && $entering eq ""} {
+      set leaving $arrival
+    } elseif {[string match "$target/*" $name] && $leaving ne "" && $entering eq ""} {
+      set entering $arrival
+    }
+  }
+  if {$leaving eq "" || $entering eq ""} {
+    return ""
+  }
+  return [expr {$entering - $leaving}]
+}
+
+# The top's pin-to-pin budget of a crossbar path, from the Specification
+set top_budget [expr {[info exists ::env(CROSSBAR_TOP_NS)] ? $::env(CROSSBAR_TOP_NS) : 3.8}]
+
 # Report the worst crossbar path of every ordered pair of partitions
+#
+# A setup row's second figure is the top's share of that path, which must stay within
+# the top's budget, so that each level's own budget holds the crossbar at sign-off.
 puts "Flat timing: crossbar pairs"
-lappend lines [format "%-10s %-10s %-6s %9s  %s" from to check slack_ns "startpoint and endpoint"]
+lappend lines [format "Crossbar: the top's share of each setup path is judged against %.3f ns" $top_budget]
+lappend lines [format "%-10s %-10s %-6s %9s %9s  %s" from to check slack_ns top_ns "startpoint and endpoint"]
 foreach source $partitions {
   foreach target $partitions {
     if {$source eq $target} {
@@ -172,8 +202,27 @@ foreach source $partitions {
       }
       lassign $worst slack startpoint endpoint
       set verdict [expr {$slack >= 0 ? "PASS" : "FAIL"}]
-      lappend lines [format "%-10s %-10s %-6s %9.3f  %s, %s" $source $target $check $slack $startpoint $endpoint]
-      lappend rows [list crossbar $check $source $target [format %.4f $slack] {} $startpoint $endpoint $verdict]
+      set share {}
+      set share_text [format %9s -]
+      if {$check eq "setup"} {
+        set ends [find_timing_paths -from $startpoint -to $endpoint -path_delay max -group_path_count 1]
+        set share [top_share [lindex $ends 0] $source $target]
+        if {$share eq ""} {
+          stop "the worst crossbar path from $source to $target leaves no pin inside both partitions"
+        }
+        set share_text [format %9.3f $share]
+        if {$share > $top_budget} {
+          set verdict FAIL
+          lappend lines [format "FAIL top share of %s to %s: %.3f ns, budget %.3f ns" $source $target $share $top_budget]
+        }
+        set share [format %.4f $share]
+      }
+      if {$verdict eq "FAIL"} {
+        incr failures
+      }
+      lappend lines [format "%-10s %-10s %-6s %9.3f %s  %s, %s" $source $target $check $slack $share_text \
+        $startpoint $endpoint]
+      lappend rows [list crossbar $check $source $target [format %.4f $slack] $share $startpoint $endpoint $verdict]
     }
   }
 }
@@ -239,7 +288,7 @@ set channel [open $text_file w]
 puts $channel [join $lines "\n"]
 close $channel
 set channel [open $csv_file w]
-puts $channel "table,check,from,to,slack_ns,tns_ns,startpoint,endpoint,result"
+puts $channel "table,check,from,to,slack_ns,tns_or_top_share_ns,startpoint,endpoint,result"
 foreach row $rows {
   puts $channel [join [lmap field $row {
     if {[string match {*,*} $field]} {

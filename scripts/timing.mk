@@ -22,11 +22,19 @@ endef
 
 .PHONY: clock-report-beam_port clock-report-cell_switch clock-report-flat flat-timing timing-export \
   clock-report-tight clock-report-detached flat-timing-mismatched flat-timing-loaded timing-cases \
+  flat-timing-top-budget clock-report-lagging path-classes-beam_port path-classes-cell_switch \
   view-timing view-timing-delayed
 
 # Clock report of one level's latest database after the tree
 clock-report-beam_port clock-report-cell_switch: clock-report-%:
 	$(call run_timing_script,$*,scripts/clock_report.tcl,$(TIMING_DIR),clock_$*,CLOCK_SCOPE=level $(TIMING_ENV_$*))
+
+# Setup endpoints of one stage of a level by path class, at the slow corner
+PATH_CLASS_STAGE ?= final
+
+path-classes-beam_port path-classes-cell_switch: path-classes-%:
+	$(call run_timing_script,$*,scripts/path_classes.tcl,$(TIMING_DIR)/classes,classes_$*_$(PATH_CLASS_STAGE),\
+	  STAGE=$(PATH_CLASS_STAGE) $(TIMING_ENV_$*))
 
 # Netlists and parasitics of both levels' latest stages
 timing-export:
@@ -71,12 +79,24 @@ timing-cases:
 	$(call expect_timing_failure,clock-report-detached,'FAIL no clock arrives at u_egress.u_es.u_macro/A_CLK')
 	$(call expect_timing_failure,flat-timing-mismatched,'have no parasitics in its extracted SPEF')
 	$(call expect_timing_failure,view-timing-delayed,'FAIL beam_port delayed at slow: scan_out.1. setup rise')
-	$(call expect_timing_failure,flat-timing-loaded,'FAIL setup' 'u_port[0-3] *u_port[0-3] *setup *-[0-9.]*  u_port[0-3]/u_egress.u_es.u_macro')
+	$(call expect_timing_failure,flat-timing-loaded,'FAIL setup' 'u_port[0-3] *u_port[0-3] *setup *-[0-9.]* *[-0-9.]*  u_port[0-3]/u_egress.u_es.u_macro')
+	$(call expect_timing_failure,flat-timing-top-budget,'FAIL top share of u_port[0-3] to u_port[0-3]: [0-9.]* ns, budget 2.000 ns')
+	$(call expect_timing_failure,clock-report-lagging,'FAIL lag of clk at SRAM u_egress.u_es.u_macro behind its capture registers at slow')
 
 # Bad input: the partition's arrival window against 0.1 ns
 clock-report-tight:
 	$(call run_timing_script,beam_port,scripts/clock_report.tcl,$(TIMING_CASE_DIR),clock_tight,\
 	  CLOCK_SCOPE=level CLOCK_LIMITS='partition_window 0.1' REPORT_NAME=clock_tight)
+
+# Bad input: the partition's SRAM clock pins held to arrive 1 ns ahead of their capture registers
+clock-report-lagging:
+	$(call run_timing_script,beam_port,scripts/clock_report.tcl,$(TIMING_CASE_DIR),clock_lagging,\
+	  CLOCK_SCOPE=level CLOCK_LIMITS='sram_lag -1.0' REPORT_NAME=clock_lagging)
+
+# Bad input: the top's share of a crossbar path held to 2.0 ns, which the routed top uses more of
+flat-timing-top-budget: timing-export
+	$(call run_timing_script,cell_switch,scripts/flat_timing.tcl,$(TIMING_CASE_DIR),flat_top_budget,\
+	  CORNER=slow CROSSBAR_TOP_NS=2.0)
 
 # Bad input: the routed partition with the egress SRAM's clock pin detached
 DETACHED_STAGE ?= final
