@@ -80,7 +80,7 @@ timing-cases:
 	$(call expect_timing_failure,flat-timing-mismatched,'have no parasitics in its extracted SPEF')
 	$(call expect_timing_failure,view-timing-delayed,'FAIL beam_port delayed at slow: scan_out.1. setup rise')
 	$(call expect_timing_failure,flat-timing-loaded,'FAIL setup' 'u_port[0-3] *u_port[0-3] *setup *-[0-9.]* *[-0-9.]*  u_port[0-3]/u_egress.u_es.u_macro')
-	$(call expect_timing_failure,flat-timing-top-budget,'FAIL top share of u_port[0-3] to u_port[0-3]: [0-9.]* ns, budget 2.000 ns')
+	$(call expect_timing_failure,flat-timing-top-budget,'FAIL top share of u_port[0-3] to u_port[0-3]: [0-9.]* ns' 'budget 2.000 ns')
 	$(call expect_timing_failure,clock-report-lagging,'FAIL lag of clk at SRAM u_egress.u_es.u_macro behind its capture registers at slow')
 
 # Bad input: the partition's arrival window against 0.1 ns
