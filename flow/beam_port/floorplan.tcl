@@ -51,6 +51,20 @@ if {$core_height < $stack_height} {
   set core_width [expr {max($stack_width, [round_up [expr {$core_area / $core_height}] $site_width])}]
   puts [format "Core: %.2f um wide to keep the utilization at the stack's height" $core_width]
 }
+
+# Keep the frozen core, which the rule's core must fit
+if {[info exists core_size]} {
+  lassign $core_size frozen_width frozen_height
+  if {$core_width > $frozen_width + 1e-3 || $core_height > $frozen_height + 1e-3} {
+    puts [format "Error: the rule's core of %.2f x %.2f um exceeds the frozen core of %.2f x %.2f um" \
+      $core_width $core_height $frozen_width $frozen_height]
+    exit 1
+  }
+  puts [format "Core: the frozen %.2f x %.2f um in place of the rule's %.2f x %.2f um" \
+    $frozen_width $frozen_height $core_width $core_height]
+  set core_width $frozen_width
+  set core_height $frozen_height
+}
 puts [format "Core: %.2f x %.2f um, %.1f%% utilization when final" $core_width $core_height \
   [expr {100.0 * ($cell_area * $cell_growth + $macro_area) / ($core_width * $core_height)}]]
 

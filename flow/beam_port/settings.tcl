@@ -20,7 +20,12 @@
 # between them and an outer band of at least 70 um, 922.32 um after rounding. The
 # banks alternate between the west and east sides, so they may overlap in x,
 # and every row keeps a logic column of at least 300 um beside its bank.
+#
+# The core of releases 1.0 and 1.1, 1,554.72 x 922.32 um, is kept whatever the
+# rule gives, so that the outline, the pins and the partition's place in the top
+# stay those of the chip's floorplan. The 2.0 netlist's rule gives 1,544.64 um.
 set core_utilization 52
+set core_size {1554.72 922.32}
 set cell_growth 1.18
 set core_aspect [expr {1640.0 / 930.0}]
 set core_margin_sites 10
@@ -77,6 +82,10 @@ set clock_port clk
 set horizontal_pin_layer Metal3
 set vertical_pin_layer Metal4
 set pin_corner_avoidance 20
+
+# Every pin stays where release 1.0 placed it, so that the chip can take either
+# release's views. The edge constraints above are those that placed them.
+set frozen_pins pin_positions.tcl
 
 # Routing
 #

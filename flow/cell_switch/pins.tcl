@@ -17,3 +17,8 @@ foreach beam {0 1 2 3} {
 
 # Bring the clocks, resets, register port and scan in at the southwest corner
 set_io_pin_constraint -pin_names [ports_matching $corner_ports] -region left:0-$corner_pin_span
+
+# Fix every pin at its frozen position
+if {[info exists frozen_pins]} {
+  source $flow_dir/$level/$frozen_pins
+}

@@ -45,6 +45,10 @@ set horizontal_pin_layer Metal3
 set vertical_pin_layer Metal4
 set pin_corner_avoidance 40
 
+# Every pin stays where release 1.0 placed it, so that the chip can take either
+# release's views. The edge constraints above are those that placed them.
+set frozen_pins pin_positions.tcl
+
 # Routing
 #
 # The clock trunk climbs the west edge row from the southwest corner to the
