@@ -5,6 +5,9 @@ read_stage 4_global
 read_constraints $::env(SDC)
 set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
 
+# Remove the buffers and inverters that repair left without a load, which no route would reach
+remove_unloaded_cells [concat $buffer_cells $inverter_cells]
+
 # Put a buffer on every port, then repair slew, load and fanout
 estimate_parasitics -placement
 buffer_ports -inputs -outputs

@@ -269,3 +269,38 @@ proc matches_any {name patterns} {
   }
   return 0
 }
+
+# Remove cells of some masters that drive nothing, spare cells apart
+#
+# Each pass frees the cell in front, so the passes go on until none is found.
+proc remove_unloaded_cells {patterns} {
+  set block [ord::get_db_block]
+  set removed {}
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![matches_any [[$inst getMaster] getName] $patterns] || [string match spare_* [$inst getName]]} {
+        continue
+      }
+      set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}}]
+      set loaded 0
+      foreach net $outputs {
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+          set loaded 1
+        }
+      }
+      if {!$loaded} {
+        lappend removed [$inst getName]
+        odb::dbInst_destroy $inst
+        foreach net $outputs {
+          if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+          }
+        }
+        set found 1
+      }
+    }
+  }
+  puts "Removed [llength $removed] cells without a load: $removed"
+}
