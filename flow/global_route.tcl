@@ -27,12 +27,16 @@ global_route -start_incremental
 # The builder balances an SRAM clock pin against the registers, but the pin's
 # load gives its leaf buffer a slow edge, so the SRAM arrived up to 0.2 ns after
 # its capture registers and the read lost that much of its period. A late SRAM's
-# leaf buffer is sized up first where it is smaller, and a pin still late moves
-# to the net ahead of its leaf buffer, unless that input would bring the clock
-# window within a margin of its limit. A leaf buffer left without a load is
-# removed. The lead covers the change that detailed routing makes to the
-# arrivals. They are taken on the global routes, because on estimates from
-# placement a moved pin came out up to 0.14 ns earlier once routed.
+# leaf buffer is sized up first where it is smaller. A pin still late gets a
+# buffer of its own on the net that drives its earliest capture register's leaf
+# buffer, which has the registers' load, and a pin late even then is driven from
+# that net directly. Neither of the last two is kept where it
+# would bring the clock window within a margin of its limit: a whole level came
+# out up to 0.15 ns ahead, which took the window to its limit once routed. A
+# leaf buffer left without a load is removed. The lead covers the change that
+# detailed routing makes to the arrivals. They are taken on the global routes,
+# because on estimates from placement a moved pin came out up to 0.14 ns earlier
+# once routed.
 estimate_parasitics -global_routing
 set block [ord::get_db_block]
 set leaf_master [[ord::get_db] findMaster $sram_leaf_buffer]
@@ -43,6 +47,19 @@ foreach register [all_registers -edge_triggered] {
     set latest_register [expr {max($latest_register, [min_clock_arrival $pin slow])}]
   }
 }
+
+# Drive an SRAM clock pin from a net, and remove a leaf buffer that it leaves without a load
+proc connect_sram_clock {iterm net} {
+  set old_net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  set driver [[$old_net getFirstOutput] getInst]
+  if {[llength [$old_net getITerms]] == 1} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+  }
+}
+
 foreach sram [get_cells -filter "is_memory" *] {
   set sram_name [get_full_name $sram]
   set captures {}
@@ -53,39 +70,65 @@ foreach sram [get_cells -filter "is_memory" *] {
     }
   }
   set target [expr {[min_clock_arrival $captures slow] - $sram_clock_lead}]
-  for {set step 0} {$step <= $sram_clock_levels} {incr step} {
+  set iterm [$block findITerm $sram_name/$sram_clock_pin]
+  foreach step {size own direct} {
     set sram_arrival [min_clock_arrival [get_pins $sram_name/$sram_clock_pin] slow]
     if {$sram_arrival <= $target} {
       break
     }
-    set iterm [$block findITerm $sram_name/$sram_clock_pin]
     set leaf_net [$iterm getNet]
     set leaf_buffer [[$leaf_net getFirstOutput] getInst]
     if {![matches_any [[$leaf_buffer getMaster] getName] $buffer_cells]} {
       break
     }
-    if {$step == 0} {
-      if {[$leaf_master getWidth] <= [[$leaf_buffer getMaster] getWidth]} {
-        continue
+    set late [expr {$sram_arrival - $target}]
+    if {$step eq "size"} {
+      if {[$leaf_master getWidth] > [[$leaf_buffer getMaster] getWidth]} {
+        puts [format "SRAM clock %s: %.3f ns late, leaf buffer %s sized from %s to %s" $sram_name $late \
+          [$leaf_buffer getName] [[$leaf_buffer getMaster] getName] $sram_leaf_buffer]
+        $leaf_buffer swapMaster $leaf_master
       }
-      puts [format "SRAM clock %s: %.3f ns late, leaf buffer %s sized from %s to %s" $sram_name \
-        [expr {$sram_arrival - $target}] [$leaf_buffer getName] [[$leaf_buffer getMaster] getName] $sram_leaf_buffer]
-      $leaf_buffer swapMaster $leaf_master
     } else {
-      set ahead [min_clock_arrival [get_pins [$leaf_buffer getName]/A] slow]
-      if {$latest_register - $ahead > $sram_clock_window - $sram_window_margin} {
-        puts [format "SRAM clock %s: %.3f ns late, kept behind %s, whose input is %.3f ns ahead of the latest register" \
-          $sram_name [expr {$sram_arrival - $target}] [$leaf_buffer getName] [expr {$latest_register - $ahead}]]
+
+      # Take the pin to the net that drives its earliest capture register's leaf buffer,
+      # through a buffer of its own, or else to the net ahead of its own leaf buffer
+      set ahead_net [[$leaf_buffer findITerm A] getNet]
+      set location [$leaf_buffer getLocation]
+      if {$step eq "own"} {
+        set earliest [lindex [lsort -real -index 1 [lmap pin $captures {
+          list $pin [min_clock_arrival $pin slow]
+        }]] 0 0]
+        set capture_net [[$block findITerm [get_full_name $earliest]] getNet]
+        set capture_leaf [[$capture_net getFirstOutput] getInst]
+        if {![matches_any [[$capture_leaf getMaster] getName] $buffer_cells]} {
+          continue
+        }
+        set ahead_net [[$capture_leaf findITerm A] getNet]
+      }
+      connect_sram_clock $iterm $ahead_net
+      if {$step eq "own"} {
+        insert_buffer -buffer_cell $sram_leaf_buffer -load_pins [get_pins $sram_name/$sram_clock_pin] \
+          -location [lmap value $location {ord::dbu_to_microns $value}] -buffer_name sram_clock -net_name sram_clock
+      }
+      estimate_parasitics -global_routing
+      set arrival [min_clock_arrival [get_pins $sram_name/$sram_clock_pin] slow]
+
+      # Go back to a buffer of its own where the window would come within the margin
+      if {$latest_register - $arrival > $sram_clock_window - $sram_window_margin} {
+        puts [format "SRAM clock %s: %.3f ns late, kept behind a buffer, since %s would take it to %.3f ns, %.3f ns ahead of the latest register" \
+          $sram_name $late [expr {$step eq "own" ? "a buffer of its own" : "the net ahead"}] $arrival \
+          [expr {$latest_register - $arrival}]]
+        if {$step eq "direct"} {
+          insert_buffer -buffer_cell $sram_leaf_buffer -load_pins [get_pins $sram_name/$sram_clock_pin] \
+            -location [lmap value $location {ord::dbu_to_microns $value}] -buffer_name sram_clock -net_name sram_clock
+        } else {
+          connect_sram_clock $iterm $leaf_net
+        }
+        estimate_parasitics -global_routing
         break
       }
-      puts [format "SRAM clock %s: %.3f ns late, moved ahead of %s" $sram_name \
-        [expr {$sram_arrival - $target}] [$leaf_buffer getName]]
-      $iterm disconnect
-      $iterm connect [[$leaf_buffer findITerm A] getNet]
-      if {[llength [$leaf_net getITerms]] == 1} {
-        odb::dbInst_destroy $leaf_buffer
-        odb::dbNet_destroy $leaf_net
-      }
+      puts [format "SRAM clock %s: %.3f ns late, %s" $sram_name $late \
+        [expr {$step eq "own" ? "given a buffer of its own" : "driven from the net ahead"}]]
     }
     estimate_parasitics -global_routing
   }
@@ -93,6 +136,7 @@ foreach sram [get_cells -filter "is_memory" *] {
     [min_clock_arrival [get_pins $sram_name/$sram_clock_pin] slow] [expr {$target + $sram_clock_lead - \
     [min_clock_arrival [get_pins $sram_name/$sram_clock_pin] slow]}]]
 }
+global_connect
 
 repair_timing -setup
 set_sram_hold_margin $sram_hold_margin

@@ -175,16 +175,16 @@ set spare_clock_net clk
 # count from.
 set clock_cluster_size 8
 
-# An SRAM's leaf buffer may be sized up, and its clock pin moved one level
-# toward the root, to clock it 0.03 ns ahead of its capture registers. Sizing
-# gained about 0.01 ns and a level about 0.15 ns. A move that would bring the
-# window within 0.05 ns of its limit is not made: a move of the pointer RAM
-# widened it to 0.302 ns once routed.
+# An SRAM's leaf buffer may be sized up, and its clock pin given a buffer of its
+# own on the net ahead of the leaf, or driven from that net, to clock it 0.03 ns
+# ahead of its capture registers. Sizing gained about 0.01 ns and a whole level
+# about 0.15 ns. A change that would bring the window within 0.08 ns of its limit
+# on the global routes is not made: with 0.05 ns, an ingress bank driven from the
+# net ahead took the window to 0.302 ns once routed and repaired.
 set sram_clock_lead 0.03
 set sram_clock_window 0.3
-set sram_window_margin 0.05
+set sram_window_margin 0.08
 set sram_leaf_buffer sg13g2_buf_8
-set sram_clock_levels 1
 set clock_max_skew 0.15
 set clock_window 0.3
 

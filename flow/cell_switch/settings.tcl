@@ -123,16 +123,16 @@ set spare_clock_net clk
 set clock_cluster_size 8
 set clock_max_skew 0.2
 
-# An SRAM's leaf buffer may be sized up, and its clock pin moved one level
-# toward the root, to clock it 0.03 ns ahead of its capture registers. Sizing
-# gained about 0.01 ns and a level about 0.15 ns. A move that would bring the
+# An SRAM's leaf buffer may be sized up, and its clock pin given a buffer of its
+# own on the net ahead of the leaf, or driven from that net, to clock it 0.03 ns
+# ahead of its capture registers. Sizing gained about 0.01 ns and a whole level
+# about 0.15 ns. A change that would bring the
 # spine's own window within 0.05 ns of 0.35 ns is not made, which leaves 0.2 ns
 # of the 0.55 ns that the spine shares with the partitions.
 set sram_clock_lead 0.03
 set sram_clock_window 0.35
 set sram_window_margin 0.05
 set sram_leaf_buffer sg13g2_buf_8
-set sram_clock_levels 1
 
 # Partition antenna diodes
 #
