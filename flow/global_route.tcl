@@ -28,15 +28,16 @@ global_route -start_incremental
 # load gives its leaf buffer a slow edge, so the SRAM arrived up to 0.2 ns after
 # its capture registers and the read lost that much of its period. A late SRAM's
 # leaf buffer is sized up first where it is smaller. A pin still late gets a
-# buffer of its own on the net that drives its earliest capture register's leaf
-# buffer, which has the registers' load, and a pin late even then is driven from
-# that net directly. Neither of the last two is kept where it
-# would bring the clock window within a margin of its limit: a whole level came
-# out up to 0.15 ns ahead, which took the window to its limit once routed. A
-# leaf buffer left without a load is removed. The lead covers the change that
-# detailed routing makes to the arrivals. They are taken on the global routes,
-# because on estimates from placement a moved pin came out up to 0.14 ns earlier
-# once routed.
+# buffer of its own on the net that drives the leaf buffer of its earliest
+# capture register on the free clock, and a pin late even then is driven from the
+# net ahead of its leaf buffer. A capture register behind a clock gate is never
+# taken, so that the SRAM keeps the free clock. Neither of the last two is kept
+# where it would bring the clock window within a margin of its limit: a whole
+# level came out up to 0.15 ns ahead, which took the window to its limit once
+# routed. A leaf buffer left without a load is removed. The lead covers the
+# change that detailed routing makes to the arrivals. They are taken on the
+# global routes, because on estimates from placement a moved pin came out up to
+# 0.14 ns earlier once routed.
 estimate_parasitics -global_routing
 set block [ord::get_db_block]
 set leaf_master [[ord::get_db] findMaster $sram_leaf_buffer]
@@ -46,6 +47,25 @@ foreach register [all_registers -edge_triggered] {
     set pin [get_pins -of_objects $register -filter "is_clock"]
     set latest_register [expr {max($latest_register, [min_clock_arrival $pin slow])}]
   }
+}
+
+# Tell whether a clock gate drives a net through buffers and inverters
+proc gated_clock_net {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if {[matches_any [$master getName] $::clock_gate_cells]} {
+      return 1
+    }
+    if {![matches_any [$master getName] [concat $::buffer_cells $::inverter_cells]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
 }
 
 # Drive an SRAM clock pin from a net, and remove a leaf buffer that it leaves without a load
@@ -95,10 +115,19 @@ foreach sram [get_cells -filter "is_memory" *] {
       set ahead_net [[$leaf_buffer findITerm A] getNet]
       set location [$leaf_buffer getLocation]
       if {$step eq "own"} {
-        set earliest [lindex [lsort -real -index 1 [lmap pin $captures {
-          list $pin [min_clock_arrival $pin slow]
-        }]] 0 0]
-        set capture_net [[$block findITerm [get_full_name $earliest]] getNet]
+
+        # Take only capture registers on the free clock, since the SRAM must not share a gate
+        set free {}
+        foreach pin $captures {
+          set capture_net [[$block findITerm [get_full_name $pin]] getNet]
+          if {![gated_clock_net $capture_net]} {
+            lappend free [list $capture_net [min_clock_arrival $pin slow]]
+          }
+        }
+        if {[llength $free] == 0} {
+          continue
+        }
+        set capture_net [lindex [lsort -real -index 1 $free] 0 0]
         set capture_leaf [[$capture_net getFirstOutput] getInst]
         if {![matches_any [[$capture_leaf getMaster] getName] $buffer_cells]} {
           continue
