@@ -99,7 +99,8 @@ endef
 $(eval $(call equivalence_level,beam_port))
 $(eval $(call equivalence_level,cell_switch))
 
-.PHONY: equivalence-cell_switch equivalence-top equivalence-partition equivalence-flipped equivalence-case
+.PHONY: equivalence-cell_switch equivalence-top equivalence-partition equivalence-flipped equivalence-case \
+  equivalence-flipped-partition
 
 # Give the sign-off summary names without an underscore, which its pass pattern reads
 # The partition's proof takes its routed netlist from SIGNOFF_CHECK_VARS.
@@ -114,8 +115,15 @@ equivalence-flipped: $(SYNTH_cell_switch)/cell_switch.v $(RESULT_cell_switch)/fi
 	  $(RESULT_cell_switch)/final.v $(BUILD)/cell_switch/flipped.v
 	$(call equivalence_recipe,cell_switch,$(BUILD)/cell_switch/flipped.v,flipped,$(SYNTH_cell_switch))
 
+# Bad input: the routed partition with one gate changed, which the partition's job must reject
+equivalence-flipped-partition: $(SYNTH_beam_port)/beam_port.v $(RESULT_beam_port)/final.odb
+	$(PYTHON) tests/cases/make_flipped_gate.py --gate $(EQUIVALENCE_CASE_GATE) \
+	  $(RESULT_beam_port)/final.v $(BUILD)/beam_port/flipped.v
+	$(call equivalence_recipe,beam_port,$(BUILD)/beam_port/flipped.v,flipped,$(SYNTH_beam_port))
+
 equivalence-case:
 	$(call expect_failure,equivalence-flipped,$(EQUIVALENCE_REJECTED))
+	$(call expect_failure,equivalence-flipped-partition,$(EQUIVALENCE_REJECTED))
 
 # Lint
 lint:
