@@ -6,6 +6,9 @@ input, by working concrete cases through it and recomputing its budgets.
 Rows 1 to 15 are the faults found then, each with its failing case.
 Rows 16 to 20 come from a second reading of the plan after those fixes.
 Row 23 is the change of release 1.1.
+Rows 24 to 28 come from a reading of release 2.0's plan, and rows 29 to 34 from a review of
+release 2.0's changes (the read buffer, the pin registers, the SRAM clock scheduling, the
+spare flops and the budgets) with the requirements, the plan and the changes as input.
 Each fix is part of the *Specification* and, where it shows at the ports, of the
 *Interface*.
 
@@ -221,8 +224,111 @@ Each fix is part of the *Specification* and, where it shows at the ports, of the
        an increment of up to 8 would need more gates than the spare cells of the
        metal-only change hold.
      - The unit benches ``sticky_clear_tb``, ``scrub_clear_tb`` and ``swap_clear_tb``
-       (``make eco-tests``), which place the event in the clearing cycle. Each passes on
-       release 1.1 and fails on release 1.0 (``make eco-tests-case``).
+       (``make unit-tests``), which place the event in the clearing cycle. Each passes on
+       release 1.1's rule and fails on a copy with release 1.0's (``make unit-tests-case``).
+   * - 24 (release 2.0)
+     - At 128 MHz a second register after the ES capture puts each read word one more
+       cycle in flight. The room rule must count it, so a buffer of four words is one
+       short and the drain falls to 7/8 of line rate; without the count, a low
+       ``mod_ready`` overwrites words.
+     - serious
+     - The read buffer's entries load straight from ``A_DOUT``, each under its own clock
+       gate, with no second register. A word still spends three cycles from its read to
+       the modulator, so four entries gave a cell every 18.08 cycles, and the buffer has
+       five entries and five read credits.
+     - ``test=workload`` (``cell_interval`` 16.00) and ``test=backpressure`` on the 2.0
+       RTL.
+   * - 25 (release 2.0)
+     - Crossbar budgets of 1.2 + 4.5 + 1.2 ns, with 0.7 ns of skew, 0.26 ns of
+       uncertainty and 0.65 ns of OCV, need 8.51 ns. Each level can meet its own budget
+       while the assembled path misses 7.8125 ns.
+     - serious
+     - The partition's spine budgets stay at 1.2 ns, and the top's pin-to-pin share
+       drops to 3.8 ns (7.81 ns in all). The sum counts the uncertainty and the data
+       path's OCV that each level's own timing already holds, so it is a bound with
+       margin, not an exact fit.
+     - Each level's sign-off at 7.8125 ns, and flat timing at 7.8125 ns, which judges the
+       top's share of the worst path of every crossbar pair against 3.8 ns (worst
+       3.408 ns, port 1 to port 2, record c1).
+   * - 26 (release 2.0)
+     - The partition's worst path at 8.68 ns is a port path, which the rule for long
+       paths did not cover, and it would fall to about -0.64 ns at 7.8125 ns.
+     - serious
+     - Every partition path to or from a port is held to the 7.4 ns rule with its
+       external delay. With every budget derived from the period, the baseline at
+       7.8125 ns failed two port endpoints at placement only (-0.394 ns crossbar input,
+       -0.118 ns ``voq_bitmap``), and none after the tree.
+     - The baseline runs bp11 and cs10 with failing endpoints by class (record c1), and
+       the partition's sign-off at 7.8125 ns.
+   * - 27 (release 2.0)
+     - The SRAM read budget took 0.1 ns of setup, but a scan flop needs about 0.3 ns and
+       clock branches moved for useful skew take about 0.2 ns of OCV.
+     - minor
+     - Budget corrected to about 0.2 ns for the wire from the pins, with the SRAM
+       clocked ahead of its capture registers.
+     - SRAM-to-capture paths in the partition's sign-off and in flat timing at
+       7.8125 ns, and the clock report's SRAM lag.
+   * - 28 (release 2.0)
+     - A spare cluster at the west end of the spine can lie nearest to the ``ctl_clk``
+       chain, so its spare flops would join chain 19 and mix two clocks in one chain,
+       with a hold failure in shift.
+     - minor
+     - Spare flops join the nearest ``clk`` chain, never chain 19.
+     - The scan chain check and the scan shift simulation, each clock shifted with the
+       other held low, and its bad input with the clocks swapped.
+   * - 29 (release 2.0 change)
+     - The five-entry buffer loaded from ``A_DOUT`` is driven at line rate with
+       ``mod_ready`` low 30 to 50% of cycles, a read issued while entries are held, and a
+       reset in mid-word and in mid-cell.
+     - minor
+     - None needed. The credits always equal the words held plus the reads in flight, so
+       an arriving word never lands on a held entry. A separate harness of the buffer
+       and the SRAM model gave 16.00 cycles per cell and no data error in both
+       simulators, and 454 errors with the entry gate enabled a cycle early.
+     - ``test=workload``, ``test=backpressure`` and ``test=reset`` on the 2.0 RTL.
+   * - 30 (release 2.0 change)
+     - The ingress banks' and plan SRAMs' pin registers now take the pins in every cycle.
+       A consumer that used a captured word after the cycle behind its capture would read
+       a later word.
+     - minor
+     - None needed. Every consumer takes the word in the cycle after the capture, and
+       ``A_DOUT`` changes only on a read: a bank is read at most every other cycle, and
+       the planner samples a plan word once a slot.
+     - ``test=workload``, ``test=reservation`` (plan swap in slots 254 and 255) and
+       ``test=pointer``.
+   * - 31 (release 2.0 change)
+     - Moving an SRAM's clock pin a buffer level toward the root gives the ES a lead of
+       0.168 ns where 0.03 ns was asked. The ES then sets the window over the partitions
+       and the spine (0.454 ns against 0.55 ns), which neither level's move guard sees.
+       A spine 0.1 ns later would break it.
+     - minor
+     - Open. Bounding each move at the partition's earliest register too, and giving the
+       top's guard the partitions' earliest latency from their views, would close it.
+     - The flat clock report at 7.8125 ns, outside the flow (``make clock-report-flat``).
+   * - 32 (release 2.0 change)
+     - The pointer RAM and plan SRAMs are scheduled and held to a lag of 0 like the ES and
+       the ingress banks, although their reads have about 1 ns of slack. A move refused by
+       the window guard would fail the clock report on a path with room.
+     - minor
+     - Open. Scheduling and judging the lag for the 512x64 SRAMs alone, and the 256x16
+       ones by their read slack, would close it.
+     - The flat clock report at 7.8125 ns. No case yet has a late pointer RAM.
+   * - 33 (release 2.0 change)
+     - The partition's equivalence proof now starts from two ticks of ``rst_n`` low,
+       because the spare flops have no partner in the RTL, and no bad input exercised
+       that job.
+     - minor
+     - A netlist with one gate changed is run through the partition's job too, which must
+       reject it.
+     - ``make equivalence-case``.
+   * - 34 (release 2.0 change)
+     - A metal-only change that names a spare flop stops in the ECO stage, whose test of a
+       free spare wants every input on a tie net and the output unloaded, while a spare
+       flop's reset and scan enable are live and its output drives a chain.
+     - minor
+     - Open. The test must take a flop as free when its D input is on a tie net, keeping
+       its output in the chain. The *Integration notes* say so.
+     - None yet: no ECO case uses a spare flop.
 
 The bench runs are runs of the top-level testbench, named by their ``test`` plusarg.
 All of them pass on the RTL in the sign-off bench check.
