@@ -21,10 +21,14 @@ estimate_parasitics -placement
 report_stage_timing 6_clock_tree
 
 # Repair setup, then hold with a margin at the SRAM inputs
+bound_crossbar_repair $crossbar_repair_delay
 repair_timing -setup
+bound_crossbar_repair 0
 set_sram_hold_margin $sram_hold_margin
+set_scan_input_hold_margin $scan_input_hold_margin
 repair_timing -hold -hold_margin $hold_margin
 set_sram_hold_margin 0
+set_scan_input_hold_margin 0
 
 # Legalize the new cells
 detailed_placement

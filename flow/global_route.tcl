@@ -167,10 +167,14 @@ foreach sram [get_cells -filter "is_memory" *] {
 }
 global_connect
 
+bound_crossbar_repair $crossbar_repair_delay
 repair_timing -setup
+bound_crossbar_repair 0
 set_sram_hold_margin $sram_hold_margin
+set_scan_input_hold_margin $scan_input_hold_margin
 repair_timing -hold -hold_margin $hold_margin
 set_sram_hold_margin 0
+set_scan_input_hold_margin 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/7_route_congestion.rpt
 check_placement -verbose

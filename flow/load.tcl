@@ -91,6 +91,48 @@ proc set_sram_hold_margin {margin} {
   }
 }
 
+# Ask a margin of hold at the registers that the scan inputs feed
+#
+# The chip's port budgets count from the mean clock arrival of all the block's
+# registers, which flat timing finds about 0.09 ns earlier at the fast corner than
+# the top does with the partitions' views. A margin of 0 restores the constraints.
+proc set_scan_input_hold_margin {margin} {
+  set clock_pins {}
+  foreach endpoint [get_fanout -from [get_ports scan_in*] -endpoints_only] {
+    set register [get_property $endpoint instance]
+    if {$register ne "" && ![get_property $register is_memory]
+        && [get_property $register ref_name] ni $::partition_masters} {
+      lappend clock_pins {*}[get_pins -of_objects $register -filter "is_clock"]
+    }
+  }
+  if {[llength $clock_pins] > 0} {
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $margin}] [lsort -unique $clock_pins]
+  }
+}
+
+# Hold every crossbar path to part of the period while setup is repaired
+#
+# The top times a crossbar path through the partitions' views, which take less
+# than their 1.2 ns budgets, so a path of the top could use more than its 3.8 ns
+# from pin to pin and still meet the period. With the part given, the top's share
+# comes out below its budget. A part of 0 removes the bound.
+proc bound_crossbar_repair {part} {
+  if {[llength $::partition_masters] == 0} {
+    return
+  }
+  set sending [get_pins -quiet -filter "direction == output" *u_port*/xbar_tx_*]
+  set receiving [get_pins -quiet -filter "direction == input" *u_port*/xbar_rx_*]
+  if {[llength $sending] == 0 || [llength $receiving] == 0} {
+    puts "Error: no crossbar pins on the partitions"
+    exit 1
+  }
+  if {$part > 0} {
+    set_max_delay $part -through $sending -to $receiving
+  } else {
+    unset_path_exceptions -setup -through $sending -to $receiving
+  }
+}
+
 # Extract the routed wires and hand them to the timer
 proc read_extracted_parasitics {stage} {
   global layout_dir

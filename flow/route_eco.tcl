@@ -34,10 +34,14 @@ foreach net [$block getNets] {
 # margin at the SRAM inputs
 global_route -start_incremental
 repair_design -cap_margin $eco_cap_margin
+bound_crossbar_repair $crossbar_repair_delay
 repair_timing -setup
+bound_crossbar_repair 0
 set_sram_hold_margin $sram_hold_margin
+set_scan_input_hold_margin $scan_input_hold_margin
 repair_timing -hold -hold_margin $hold_margin
 set_sram_hold_margin 0
+set_scan_input_hold_margin 0
 detailed_placement
 check_placement -verbose
 

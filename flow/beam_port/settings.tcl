@@ -197,6 +197,8 @@ set clock_window 0.3
 # each on every input, more than the setup side could spare.
 set hold_margin 0.02
 set sram_hold_margin 0.1
+set crossbar_repair_delay 0
+set scan_input_hold_margin 0
 
 # The constraints' hold uncertainty, which the SRAM clock pins get again with
 # their margin on top

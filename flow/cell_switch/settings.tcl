@@ -148,6 +148,14 @@ set partition_diode_offset 2
 # slack and the rest to 0.02 ns. The constraints' hold uncertainty is 0.05 ns.
 set hold_margin 0.02
 set sram_hold_margin 0.1
+
+# The top's setup repair holds each crossbar path to 6.4 ns in place of the period.
+# Through the partitions' views that leaves about 3.5 ns from pin to pin, inside the
+# top's 3.8 ns, where the period alone left 3.85 ns on the worst pair. The registers
+# fed by scan inputs get 0.12 ns more hold, since flat timing counts the chip's
+# budgets from a mean arrival about 0.09 ns earlier at the fast corner.
+set crossbar_repair_delay 6.4
+set scan_input_hold_margin 0.12
 set hold_uncertainty 0.05
 
 # Load repair on the routed wires
