@@ -70,6 +70,21 @@ bp9   2026-12-21  a73308f  beam_port    sign-off run    +0.177    0.000     +0.0
 cs8   2026-12-21  a73308f  cell_switch  sign-off run    +1.249    0.000     +0.079     0         0           197,363      84.4
 bp10  2026-12-22  010ee74  beam_port    sign-off run    +0.177    0.000     +0.085               0           262,928      51.7
 cs9   2026-12-22  010ee74  cell_switch  sign-off run    +1.249    0.000     +0.079               0           197,363      84.4
+bp11  2026-12-22  82b2213  beam_port    GDS             +0.078    0.000     +0.080               0           266,166      51.8
+cs10  2026-12-22  82b2213  cell_switch  GDS             +0.901    0.000     +0.099     2         0           198,248      84.4
+bp12  2026-12-22  aefbef5  beam_port    GDS             +0.115    0.000     +0.073     1         0           261,242      51.9
+cs11  2026-12-22  aefbef5  cell_switch  GDS             +0.887    0.000     +0.114     2         0           197,127      84.4
+bp13  2026-12-22  abd7127  beam_port    GDS             +0.114    0.000     +0.067     3         0           261,475      51.9
+cs12  2026-12-22  abd7127  cell_switch  GDS             +0.749    0.000     +0.093     1         0           197,367      84.4
+bp14  2026-12-22  6aa79fd  beam_port    GDS             +0.162    0.000     +0.079     1         0           260,519      51.9
+cs13  2026-12-22  6aa79fd  cell_switch  GDS             +0.765    0.000     +0.070     2         0           193,968      84.3
+bp15  2026-12-22  f6a0882  beam_port    sign-off run    +0.207    0.000     +0.070     2         0           265,672      52.2
+cs14  2026-12-22  f6a0882  cell_switch  sign-off run    +1.086    0.000     +0.104     3         0           201,914      84.4
+bp16  2026-12-22  b342235  beam_port    sign-off run    +0.127    0.000     +0.078     23        0           264,437      51.8
+cs15  2026-12-22  b342235  cell_switch  GDS             +0.604    0.000     +0.104     1         0           199,711      84.4
+bp17  2026-12-22  eb6f747  beam_port    sign-off run    +0.090    0.000     +0.081     23        0           265,906      51.9
+cs16  2026-12-22  eb6f747  cell_switch  sign-off run    +0.488    0.000     +0.060     1         0           199,319      84.4
+cs17  2026-12-22  100e48a  cell_switch  sign-off run    +0.488    0.000     +0.111     1         0           199,477      84.4
 ====  ==========  =======  ===========  ==============  ========  ========  =========  ========  ==========  ===========  =========
 
 Runs p2 and t4 used the RTL with four downlink channels and the kit's own LEF views.
@@ -112,8 +127,24 @@ Their timing is that of the ECO stage's final timing, and they have no overflow 
 since only the changed nets were routed, on a grid of their own.
 Their DRC count is the router's for the changed nets.
 
+Runs bp11 to bp17 and cs10 to cs17 are release 2.0's, at 7.8125 ns, each built from its
+commit in a build folder of its own at four threads, bp15 and cs14 at eight, and taken to
+GDS; record c1 describes them and gives their failing endpoints by path class.
+Their timing is that of the last flow stage, and their cell area counts the spare cells.
+Run bp11 used a spare cluster radius of 160 um, as commit 6aa79fd does, because release
+1.1's 150 um left one register of the 2.0 netlist without a cluster; the global router
+gave no final overflow figure for it.
+The whole sign-off runs of bp15 and cs14 passed, but their outline and pins had moved
+from release 1.1's.
+The partition's whole sign-off run of bp16 failed, because its egress SRAM was clocked
+from a gated net, and cs15 was not signed off.
+Both whole runs passed on bp17 and cs16, but flat timing found the top's share of a
+crossbar path over its budget and a hold miss at a scan input.
+Release 2.0 is bp17, which commit 100e48a rebuilds to the byte, and cs17, which record r5
+signed off.
+
 The pictures in this folder are the layout pictures that ``make place-LEVEL`` writes, and
-for bp8, cs7, bp9 and cs8 the routed ones that ``make route-LEVEL`` writes, scaled to 700 pixels and
+for bp8, cs7, bp9, cs8, bp17 and cs17 the routed ones that ``make route-LEVEL`` writes, scaled to 700 pixels and
 32 colours with ``convert -resize 700x -colors 32``.
 
 Records
@@ -144,4 +175,6 @@ Record                     Subject
 `eco1 <eco1.rst>`_         release 1.1's metal-only ECO on both levels (bp10, cs9)
 `r4 <r4.rst>`_             release 1.1: the release run of make signoff on a clean clone
                            (bp10, cs9), and the two runs before it
+`c1 <c1.rst>`_             closing release 2.0 at 7.8125 ns: the baseline and each fix by
+                           path class (bp11 to bp17, cs10 to cs17)
 =========================  ===================================================================
