@@ -16,7 +16,8 @@ Release 2.0's sign-off figures come from its release run, record r5.
 A figure on this page that names record r3, or its runs bp9 of the partition and cs8 of
 the top, was measured on release 1.0's layouts, which release 1.1 kept under the
 metal-only ECO of record eco1, and stands for release 1.1.
-A figure of release 2.0 names its run, bp13 of the partition or cs12 of the top.
+A figure of release 2.0 names its run, bp17 of the partition or cs17 of the top, which
+record r5 signed off.
 
 Release 2.0 against release 1.1
 -------------------------------
@@ -27,6 +28,9 @@ You can therefore place it where release 1.1 stood, and the chip can take the vi
 either grade.
 The layouts are new, since release 2.0 changes the RTL and the flow builds both levels
 afresh.
+The flow keeps the partition's core at release 1.0's 1,554.72 x 922.32 um and places
+every pin of both levels from release 1.0's routed layout, so the die, the pins and the
+partition placement of runs bp17 and cs17 equal release 1.1's.
 
 ===============================  ==========================================================
 Hand-off item                    Release 2.0 against release 1.1
@@ -317,7 +321,7 @@ Sinks are every flop and SRAM clock pin of the domain, 10,881 for ``clk`` and 47
 Release 2.0 clocks each SRAM no later than the registers that capture its read, inside
 the same windows (*Specification*, section "Clock tree"), and record r5 gives its
 figures.
-In runs bp13 and cs12 the window in a partition is 0.261 ns at the slow corner.
+In runs bp17 and cs17 the window in a partition is 0.196 ns at the slow corner.
 
 The port budgets count from the mean clock arrival at the block's registers, and they
 assume that the modem and controller registers on your side see their clock at that
@@ -468,17 +472,17 @@ both levels flat, worst path                +0.608 ns      +0.022 ns    flat tim
 ``cell_switch`` alone                       +1.248 ns      +0.106 ns    sign-off, cs8
 ==========================================  =============  ===========  =================
 
-Release 2.0's sign-off runs at 7.8125 ns before its release run gave these figures.
+Release 2.0 at 7.8125 ns gave these figures in its release run.
 
 ==========================================  =============  ===========  =================
 Level                                       Setup, slow    Hold         Source
 ==========================================  =============  ===========  =================
-``beam_port`` alone, on its budgets         +0.258 ns      +0.094 ns    sign-off, bp13
-``cell_switch`` alone                       +0.731 ns      +0.098 ns    sign-off, cs12
+inside a partition                          +0.157 ns      +0.081 ns    flat timing, r5
+both levels flat, worst path                +0.157 ns      +0.081 ns    flat timing, r5
+``beam_port`` alone, on its budgets         +0.137 ns      +0.078 ns    sign-off, bp17
+``cell_switch`` alone                       +0.495 ns      +0.120 ns    sign-off, cs17
 ==========================================  =============  ===========  =================
 
-The partition's worst setup path is a spine port path, from ``slot_sync`` into
-``u_timer.slot_cycle``.
 
 Flat timing across both levels on extracted wires is the reference for sign-off.
 The top's own sign-off times the partitions by their Liberty, which leaves out the paths
@@ -649,7 +653,7 @@ must do the following:
 3. Run the kit's density rules on the filled chip.
 4. Extract the block again with the fill in place and repeat the flat timing. Fill adds
    capacitance that the delivered SPEF does not hold, and the partition's setup slack on
-   its budgets at 7.8125 ns is +0.258 ns (run bp13).
+   its budgets at 7.8125 ns is +0.137 ns (run bp17).
 
 The block sets no keep-out outside its outline, and its GDS holds no fill-exclusion
 layer.
@@ -685,34 +689,34 @@ Cell                  Count  Use
                              inputs each
 ====================  =====  ============================================================
 
-The counts below are those that the global placement stage printed for the sources of
-release 2.0 at 7.8125 ns.
+The counts below are those that the global placement stage printed for release 2.0's
+layouts, runs bp17 and cs17.
 A new placement of either level may give more or fewer clusters.
 
 ========================  ========  =====  =====  =========  ==========  ==================
 Level                     Clusters  Gates  Flops  Tie cells  Area        Share of the cell
                                                                          area
 ========================  ========  =====  =====  =========  ==========  ==================
-``beam_port``             28        308    56     84         7,824 um²   3.3%
-``cell_switch``           22        242    44     66         6,147 um²   3.4%
+``beam_port``             30        330    60     90         8,383 um²   3.55%
+``cell_switch``           19        209    38     57         5,309 um²   2.98%
 ========================  ========  =====  =====  =========  ==========  ==================
 
-The share is that of the function's own cells after global placement, 239,659 um² in the
-partition and 178,972 um² at the top.
+The share is that of the function's own cells after global placement, 236,153 um² in the
+partition and 178,147 um² at the top (runs bp17 and cs17).
 Cell by cell, each level holds these spares.
 
 ====================  ======================  ======================
 Cell                  Each partition          Top
 ====================  ======================  ======================
-``inv_2``             56                      44
-``nand2_2``           56                      44
-``nor2_2``            56                      44
-``a21oi_2``           28                      22
-``o21ai_1``           28                      22
-``mux2_2``            28                      22
-``xor2_1``            28                      22
-``buf_4``             28                      22
-``sdfrbpq_1``         56                      44
+``inv_2``             60                      38
+``nand2_2``           60                      38
+``nor2_2``            60                      38
+``a21oi_2``           30                      19
+``o21ai_1``           30                      19
+``mux2_2``            30                      19
+``xor2_1``            30                      19
+``buf_4``             30                      19
+``sdfrbpq_1``         60                      38
 ====================  ======================  ======================
 
 Release 1.1 used six spare gates of release 1.0 (record eco1).
@@ -733,7 +737,8 @@ The switch reset is ``rst_n`` in the partition and the synchronized switch reset
 The flops join the ``clk`` scan chains like any other register, so the chains stay
 balanced within one flop and the top's chain 19 on ``ctl_clk`` holds none of them.
 The chain check and the scan shift simulation cover them, and the equivalence checks
-prove that they have no effect while ``scan_en`` is 0.
+prove that they have no effect while ``scan_en`` is 0; the partition's proof starts from
+two clock ticks of ``rst_n`` low, since the flops have no partner in the RTL.
 
 With the gates of the same cluster, a flop supports these changes.
 
@@ -760,7 +765,11 @@ Spare instances are named ``spare_C_N`` (cluster C, gate N), ``spare_C_flop_K`` 
 ``spare_C_tie_K``, their tie nets ``spare_C_low_K``, and the outputs of unused gates are
 left open.
 
-A metal-only change is made with the ECO stage of the flow, as release 1.1's was.
+A metal-only change is made with the ECO stage scripts of the flow (``flow/eco_*``), as
+release 1.1's was.
+Release 1.1's make include, change lists and sign-off configurations of its ECO stand in
+its commit, 010ee74, and the first change on release 2.0 brings back files of the same
+form.
 
 1. Write the RTL change as a patch in eco/, and synthesize the patched copy, which is the
    reference of the equivalence checks.
@@ -768,9 +777,9 @@ A metal-only change is made with the ECO stage of the flow, as release 1.1's was
    its function, the nets of its pins and the RTL line that it implements, and the
    release's nets that it reads, each held to its driver. Pick the cluster nearest the
    registers that the change touches (``spare_C_N`` by location in the DEF).
-3. ``make eco-LEVEL`` edits the routed database, routes the changed nets with every other
-   wire held, and writes ``build/LEVEL/eco/final.odb`` and its DEF, netlist and SPEF.
-4. Prove the netlist equal to the patched RTL (``make equivalence-eco``), and run the
+3. The ECO stage edits the routed database, routes the changed nets with every other wire
+   held, and writes ``build/LEVEL/eco/final.odb`` and its DEF, netlist and SPEF.
+4. Prove the netlist equal to the patched RTL, and run the
    level's ECO sign-off configuration, whose ``frozen`` table holds the base layers, pins,
    outline, clock tree and every routing layer but the changed nets to the release.
 
@@ -781,9 +790,8 @@ A change that uses a spare flop needs that test to look at the flop's D input al
 Known weaknesses and open items
 -------------------------------
 
-An item that names runs bp13 and cs12 stands as of release 2.0's runs before its release
-run, and one that names records r3 or eco1 as of release 1.1.
-Record r5 gives release 2.0's sign-off figures.
+An item that names runs bp17 and cs17 or record r5 stands for release 2.0, and one that
+names records r3 or eco1 was found in release 1.0 or 1.1 and still stands.
 
 .. list-table::
    :header-rows: 1
@@ -792,20 +800,30 @@ Record r5 gives release 2.0's sign-off figures.
    * - Item
      - State
      - Recorded in
-   * - Release 2.0's sign-off figures are not yet recorded. Its figures on this page come
-       from runs bp13 and cs12 of commit 6aa79fd, before the spare flops were added.
-     - Record r5 gives them.
-     - *Release notes*, release 2.0
-   * - At 128 MHz the crossbar budget adds up to 7.81 ns of the 7.8125 ns period, so it
-       leaves no margin, and each level must hold its own share.
-     - The partition's sign-off on its 1.2 ns budgets keeps +0.258 ns (run bp13), and the
-       top's +0.731 ns (run cs12).
+   * - At 128 MHz the crossbar budget adds up to 7.81 ns of the 7.8125 ns period, and
+       each level must hold its own share.
+     - The partition's sign-off on its 1.2 ns budgets keeps +0.137 ns (run bp17), the
+       top's +0.495 ns (run cs17), and flat timing finds 3.146 ns in the top on
+       the worst pair, against 3.8 ns.
      - *Specification*, "Crossbar margin"
    * - At 7.8125 ns a 512x64 read leaves about 0.2 ns for the wire from the pins to its
        capture register, and no logic fits.
-     - Every read is captured at the pins, and the worst keeps +0.337 ns in the flow's
-       final timing of run bp13.
+     - Every read is captured at the pins, and the worst keeps +0.157 ns in the flow's
+       final timing of run bp17.
      - *Specification*, "SRAM read slack"
+   * - No flow step guards the clock window over the partitions and the spine, which an
+       SRAM driven from the net ahead in a partition can widen.
+     - 0.369 ns against 0.55 ns in the flat clock report of record r5.
+     - *Design review*, row 31
+   * - The 256x16 SRAMs are scheduled and held to a lag of 0 like the 512x64 ones, although
+       their reads have about 1 ns to spare, so a refused move could fail the clock
+       report on a path with room.
+     - Open; every SRAM passes in record r5.
+     - *Design review*, row 32
+   * - The ECO stage takes a spare as free only with every input tied and its output open,
+       which no spare flop is.
+     - Open; a change that uses a spare flop needs that test changed first.
+     - *Design review*, row 34
    * - The egress read buffer has five entries where the plan named four.
      - Five keep the line rate, a cell every 16.00 cycles, where four gave one every 18.08
        cycles.

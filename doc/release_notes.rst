@@ -72,10 +72,19 @@ Changes since release 1.1
 * The read buffer has five entries, not four. With four the workload run gave a cell
   every 18.08 cycles, and with five it gives one every 16.00 cycles.
 * Each SRAM is clocked no later than the registers that capture its read. The global
-  routing stage sizes up a late SRAM's leaf clock buffer and moves a pin that is still
-  late ahead of its leaf buffer, unless that would bring the clock window within 0.05 ns
-  of its limit. The clock report judges every SRAM's lag behind its capture registers
-  against 0.
+  routing stage sizes up a late SRAM's leaf clock buffer, gives a pin that is still late
+  a buffer of its own beside the leaf of its earliest capture register on the free
+  clock, and drives a pin late even then from the net ahead of its leaf buffer, unless
+  that would bring the clock window within 0.08 ns of its limit. The clock report judges
+  every SRAM's lag behind its capture registers against 0.
+* The top's setup repair holds every crossbar path to 6.4 ns through the partitions'
+  views, so that the top uses at most its 3.8 ns from pin to pin, and the registers that
+  the scan inputs feed get 0.12 ns more hold, since flat timing counts the chip's budgets
+  from a mean clock arrival about 0.09 ns earlier than the top sees.
+* The partition's core stays at release 1.0's 1,554.72 x 922.32 um, which the sizing rule
+  from the smaller netlist must fit, and every pin of both levels is placed where release
+  1.0 placed it, so that the outline, the pins and the partition placement stay those of
+  release 1.1.
 * The restart sticky bit, ``SCRUB_COUNT`` and ``SWAP_MISSES`` keep an event that meets
   their clearing write, as in release 1.1, now in the RTL rather than as an ECO.
 * Every spare cluster holds two spare scan flops with reset.
@@ -85,44 +94,53 @@ Changes since release 1.1
 The *Integration notes*, section "Release 2.0 against release 1.1", list what the chip
 sees change.
 
-Figures so far
-~~~~~~~~~~~~~~
+Figures
+~~~~~~~
 
-The figures below come from runs of commit 6aa79fd, before the spare flops were added,
-against the baseline runs of commit 82b2213, which is release 1.1's flow with only the
-period changed.
-The limits are the specification's.
+All figures are from record r5, the release run, on runs bp17 (``beam_port``) and cs17
+(``cell_switch``) at 7.8125 ns, beside release 1.1's of record r4 at 8.68 ns.
+The limits are the specification's, except the coverage and mutant bars, which are the
+sign-off command's.
 
-====================================  ================  ======================  ==================
-Figure                                Limit             Runs bp13 and cs12      Baseline, bp11
-====================================  ================  ======================  ==================
-setup slack, slow corner, 5% OCV      at least 0        +0.258 ns partition,    +0.105 ns
-                                                        +0.731 ns top           partition
-hold slack, slow and fast corners     at least 0        +0.094 ns partition,    +0.096 ns
-                                                        +0.098 ns top           partition
-worst 512x64 read into its register   at least 0        +0.337 ns               +0.078 ns
-partition clock window, slow corner   at most 0.3 ns    0.261 ns
-cell area of a partition                                256,404 um², 51.9%      262,203 um², 51.8%
-cell area of the top                                    191,225 um²
-====================================  ================  ======================  ==================
+=====================================  ================  ==============================================  =============================================
+Figure                                 Limit             Release 2.0, r5                                 Release 1.1, r4
+=====================================  ================  ==============================================  =============================================
+setup slack, slow corner, 5% OCV       at least 0        +0.137 ns partition, +0.495 ns top              +0.233 ns partition, +1.248 ns top
+hold slack, slow and fast corners      at least 0        +0.078 ns partition, +0.120 ns top              +0.096 ns partition, +0.106 ns top
+flat timing, slow corner               at least 0        setup +0.157 ns, hold +0.244 ns                 setup +0.608 ns, hold +0.099 ns
+flat timing, fast corner               at least 0        setup +2.441 ns, hold +0.081 ns                 setup +3.234 ns, hold +0.022 ns
+worst crossbar pair, setup             at least 0        +2.584 ns (port 1 to port 2)                    +3.085 ns (port 3 to port 0)
+top's share of a crossbar path         at most 3.8 ns    3.267 ns at most                                not judged
+clock insertion through both levels    at most 5.1 ns    2.685 ns                                        2.227 ns
+clock skew over the domain             at most 0.7 ns    0.369 ns                                        0.477 ns
+clock window in a partition            at most 0.3 ns    0.196 ns                                        0.215 ns
+static IR drop                         1.5% per level    0.098% partition, 0.088% top                    0.066% partition, 0.074% top
+partition utilization                  52%               51.9%                                           51.7%
+cell area, spare cells included                          265,906 um² partition, 199,477 um² top          262,928 um² partition, 197,363 um² top
+hold buffers, share of cell area       under 10%         2.46% partition, 3.36% top                      2.38% partition, 2.76% top
+coverage, lines and branches           at least 90%      99.8% and 97.0% partition, 99.9% and 97.1% top  100% and 97.0% partition, 99.6% and 96.7% top
+mutants caught, all and control        85% and 70%       90% and 85% partition, 93% and 85% top          90% and 85% partition, 93% and 80% top
+power on the workload, typical corner                    22.74 mW partition, 101.68 mW in all            20.93 mW partition, 93.09 mW in all
+sustained throughput, worst port       16 cycles a cell  16.00 cycles                                    16.00 cycles
+ingress read to egress write           at most 7 cycles  5 cycles                                        5 cycles
+DRC with the kit's whole deck          no violation      862 rules, clean at both levels                 862 rules, clean at both levels
+=====================================  ================  ==============================================  =============================================
 
-The partition's worst setup path is a spine port path, from ``slot_sync`` into
-``u_timer.slot_cycle``.
-The read figure is that of the flow's final timing.
-At detailed placement with ideal clocks two partition port endpoints of the baseline
-failed, the worst from ``xbar_rx_data[30]`` into ``u_egress.rx_data`` at -0.394 ns (TNS
--0.512 ns), and none failed after the clock tree and repair.
-Release 1.1's cells take 262,928 um² in a partition at 51.7% utilization and
-197,363 um² at the top.
-The workload run delivers a cell every 16.00 cycles on the worst port, and the transfer
-from ingress SRAM read to egress SRAM write keeps 5 cycles against its bound of 7.
+Power rises with the clock: at 128 MHz the workload carries 11% more cells a second, and
+the partition's 22.74 mW is 1.09 times release 1.1's 20.93 mW.
+Record c1 gives the baseline at 7.8125 ns, each fix and its effect on every path class,
+and the worst path of each class.
 
 Open items
 ~~~~~~~~~~
 
-* The sign-off figures of release 2.0 come from record r5, its release run.
-* The read buffer has five entries where the plan named four.
-* At 128 MHz the crossbar budget leaves no margin, so each level must hold its own share.
+* The read buffer has five entries where the plan named four, since four gave a cell
+  every 18.08 cycles.
+* Three weaknesses of the SRAM clock scheduling and the spare flops stay open
+  (*Design review*, rows 31, 32 and 34): no flow step guards the clock window over the
+  partitions and the spine, the 256x16 SRAMs are scheduled and judged like the 512x64
+  ones although their reads have about 1 ns to spare, and the ECO stage takes no spare
+  flop as free.
 * The open items of releases 1.1 and 1.0 below stand, but for the spare clusters
   without flops, which release 2.0 ends.
 

@@ -745,23 +745,31 @@ On the first placement at 7.8125 ns every partition SRAM arrived 0.03 to 0.19 ns
 its capture registers, and ES at 1.172 ns against 0.978 ns in the baseline run bp11.
 
 The global routing stage therefore schedules the SRAM clocks at the slow corner, on the
-global routes, whose arrivals come within about 0.03 ns of the routed ones.
+global routes.
 
 1. A late SRAM's leaf clock buffer is sized up to ``sg13g2_buf_8`` where it is smaller.
-2. A pin that still arrives later than 0.03 ns ahead of its capture registers moves to
-   the net ahead of its leaf buffer, which makes it about 0.15 ns earlier.
-3. The move is not made where it would bring the clock window within 0.05 ns of its
-   limit. The limit is 0.3 ns in a partition, and 0.35 ns for the spine's own sinks at
-   the top, which leaves 0.2 ns of the 0.55 ns window that the spine shares with the
-   partitions.
+2. A pin that still arrives later than 0.03 ns ahead of its capture registers gets a
+   ``sg13g2_buf_8`` of its own on the net that drives the leaf buffer of its earliest
+   capture register. Only a capture register that no clock gate drives is taken, so that
+   the SRAM keeps the free clock; the egress SRAM's capture registers are all behind
+   their gates, and it keeps its own leaf.
+3. A pin late even then is driven from the net ahead of its leaf buffer, which makes it
+   about 0.15 ns earlier, unless that would bring the clock window within 0.08 ns of its
+   limit on the global routes. The limit is 0.3 ns in a partition, and 0.35 ns for the
+   spine's own sinks at the top, which leaves 0.2 ns of the 0.55 ns window that the spine
+   shares with the partitions.
 
-Moving the pins at the clock tree stage, on arrivals estimated from placement, was tried
-first.
+Driving the pins from the net ahead at the clock tree stage, on arrivals estimated from
+placement, was tried first.
 A moved pin then came out up to 0.14 ns earlier once routed, and the partition window
 reached 0.302 ns, or 0.42 ns with moves of two levels.
+On the global routes with a margin of 0.05 ns, ingress bank 1 came out 0.105 ns ahead of
+its capture registers and took the window to 0.302 ns once routed and repaired (record
+c1).
 
 Any useful skew that this schedule gives must fit inside the windows above.
-In runs bp13 and cs12 the partition window is 0.261 ns at the slow corner.
+In runs bp17 and cs17 every partition SRAM is 0.026 to 0.047 ns ahead of its capture registers, and
+the partition window is 0.196 ns at the slow corner.
 The clock report judges every SRAM's lag behind its capture registers at the slow corner
 against 0.
 
@@ -858,9 +866,16 @@ At 7.8125 ns the top's share is 3.8 ns from pin to pin:
   1.2 (source) + 3.8 (top) + 1.2 (destination) + 0.7 (skew) + 0.26 (uncertainty)
   + about 0.65 (OCV) = 7.81 ns.
 
-The budget leaves no margin, so each level must keep its own share.
+The sum has no slack of its own, so each level must keep its own share.
+It is a bound with some room, because each level's timing already holds the uncertainty
+and the OCV of its own part of the path, which the sum counts once more.
 The partition holds 1.2 ns at each end in its sign-off, and the top holds its crossbar
-paths within 3.8 ns from pin to pin.
+paths within 3.8 ns from pin to pin, which flat timing checks on the worst path of every
+pair of partitions (3.267 ns in the top at most, run cs17).
+The top times a crossbar path through the partitions' views, which take less than their
+budgets, so the period alone would let the top use more than 3.8 ns.
+The top's setup repair therefore holds every crossbar path to 6.4 ns through the views,
+a bound of the layout flow alone that leaves about 3.5 ns from pin to pin.
 In release 1.1 at 8.68 ns the top's share was 4.3 ns with about 0.37 ns to spare, and
 flat timing found over 3 ns of slack on every crossbar path (record r3), so flat timing
 alone held the released crossbar.
@@ -889,8 +904,10 @@ planned size stands.
 Release 1.1 places the same cells, since its change uses spare gates alone.
 Its RTL synthesizes to 10,647 cells in the partition and 8,551 in the top, the netlists
 that its equivalence checks take as reference.
-Release 2.0 changes the RTL and adds two spare flops to every cluster, and its placed
-counts are given in record r5.
+Release 2.0 changes the RTL and adds two spare flops to every cluster.
+Its RTL synthesizes to 10,128 cells in the partition and 8,456 in the top, and it
+places 14,486 cells a partition and 13,018 at the top, 70,962 in all with the
+spare cells, in runs bp17 and cs17.
 
 Partition and die
 ~~~~~~~~~~~~~~~~~
@@ -912,10 +929,12 @@ run bp7 gave a core of 1,554.72 x 922.32 um (a partition of 1,564.32 x 929.88 um
 which reached 51.5% on the final layout.
 
 Release 2.0 keeps that outline.
-Before the spare flops were added, its partition's cells took 256,404 um² at 51.9%
-utilization in run bp13, against 262,928 um² and 51.7% in release 1.1 and 262,203 um²
-and 51.8% in the baseline run bp11.
-The top's cells took 191,225 um² in run cs12, against 197,363 um² in release 1.1.
+Its smaller netlist would give a core of 1,544.64 um by the rule, so the flow keeps the
+core of 1,554.72 x 922.32 um, which the rule's core must fit, and places every pin from
+release 1.0's positions.
+Its partition's cells take 265,906 um² with the spare cells at 51.9% utilization in
+run bp17, against 262,928 um² and 51.7% in release 1.1, and the top's 199,477 um² in run
+cs17, against 197,363 um².
 
 The die width is two partitions, the channel and two edge rows, and the height is two
 partitions, the spine and two edge rows.
@@ -953,9 +972,11 @@ clock gate, with no pin register or second register (see Read buffer).
 Each SRAM is also clocked no later than the registers that capture its read (see Clock
 tree).
 
-The worst 512x64 read into its capture register keeps +0.337 ns in the flow's final
-timing of run bp13, against +0.078 ns in the baseline run bp11, which still had the
+The worst 512x64 read into its capture register keeps +0.157 ns in the flow's final
+timing of run bp17, against +0.078 ns in the baseline run bp11, which still had the
 enables in front of the pin registers and no SRAM clock schedule.
+Run bp14, whose SRAMs led by up to 0.17 ns, kept +0.337 ns, but its clock window was
+0.261 ns, and the release keeps the window at 0.196 ns instead (record c1).
 
 The 256x16 read takes about 5.0 to 5.3 ns, which leaves about 1.7 to 2 ns.
 PR and plan data are registered at the pins as well, and the SEC-DED decode stays in the

@@ -193,7 +193,7 @@ and assertions.
 Results
 -------
 
-Release 2.0's figures come with its release run, record r5.
+Release 2.0's figures are in "Results of release 2.0" below.
 The figures below are from the sign-off command on release 1.0's frozen RTL, from the
 whole runs of record r3 (runs bp9 and cs8):
 
@@ -286,6 +286,30 @@ The 18 branches still uncovered at the top are the 14 empty elses of the asserti
 the two egress link cases and the spare case of the egress, and the register port's
 idle else.
 The gate-level runs of release 1.1 are not part of these figures.
+
+Results of release 2.0
+----------------------
+
+Figures from the sign-off command's whole runs of the 128 MHz configurations in the
+release run of record r5, on the RTL of release 2.0 and the netlists of runs bp17 and
+cs17.
+
+============================  ================  ================
+Check                         ``cell_switch``   ``beam_port``
+============================  ================  ================
+bench                         every run passes  every run passes
+coverage, lines and branches  99.9% and 97.1%   99.8% and 97.0%
+mutants, all and control      93% and 85%       90% and 85%
+gate-level runs               20 of 20 items    20 of 20 items
+============================  ================  ================
+
+Coverage and mutants count the top testbench alone, as a release does, against bars of
+90%, 85% and 70%.
+The survivors are bp 3, 10, 29, 92, 96 and 99 and cs 26, 30, 97, 98 and 108, each of
+which survived release 1.0 and 1.1 too and is answered in the table below.
+Release 1.1's cs 111, the read buffer's pin register loaded every cycle, has no
+counterpart in release 2.0, whose read buffer has no pin register.
+The equivalence proofs of both routed levels and their bad inputs ran in the same run.
 
 Surviving mutants
 -----------------
