@@ -11,74 +11,88 @@ controller's clock.
 The design is in IHP SG13G2 at 115.2 MHz (8.68 ns), with 18 SRAMs: four in each
 partition and the two plan SRAMs in the top.
 
-![Routed top level, run cs8](runs/cs8_cell_switch.png)
+![Routed top level, run cs17](runs/cs17_cell_switch.png)
 
-The picture shows the routed top of run cs8, release 1.0's, which release 1.1 keeps: the
-four partitions in the quadrants, the south pair mirrored, and the spine with the top's
-logic and the two plan SRAMs at its west end.
-Release 1.1 changes only a few wires of it, which record eco1 draws.
+The picture shows the routed top of run cs17, release 2.0's: the four partitions in the
+quadrants, the south pair mirrored, and the spine with the top's logic and the two plan
+SRAMs at its west end.
 
-**Status: release 1.1, signed off at both levels.** Release 1.1 is a metal-only ECO on
-release 1.0's layouts that keeps an event meeting its clearing write in a port's restart
-sticky bit, `SCRUB_COUNT` and `SWAP_MISSES`.
-One release run of `make signoff` on a clean clone of commit 010ee74 (record r4) rebuilt
-release 1.0's layouts with record r3's SHA-256, made the ECO on them and built the
-hand-off views, and the sign-off command's whole runs of the ECO configurations ended in
-SIGNOFF PASS on the partition (31 checks) and on the top (32 checks), with `frozen` and
-the goals of no added, removed, resized or moved cell passing; the kit's whole DRC deck
-ran clean on both levels in runs of their own, and flat timing, the clock report, the
-hand-off read-back and every other own check passed in the same run.
+**Status: release 2.0, signed off at 128 MHz (7.8125 ns) and therefore at 115.2 MHz.**
+Release 2.0 closes release 1.1's design at the 128 MHz grade on new layouts of both
+levels, with the same outline, pins, partition placement and power grid, so the chip can
+take either grade's views.
+It folds release 1.1's three register changes into the RTL and adds two spare scan flops
+to every spare cluster.
+One release run of `make signoff` on a clean clone of the release commit (record r5) built
+both levels and their hand-off views, and the sign-off command's whole runs of the 128 MHz
+configurations ended in SIGNOFF PASS on the partition (29 checks) and on the top
+(30 checks), with its release bars and nothing open; the kit's whole DRC deck ran
+clean on both levels in runs of their own, and flat timing at 7.8125 ns at both corners,
+the clock report and every other own check passed in the same run.
+Each configuration takes the 128 MHz limits ahead of the mission's 115.2 MHz limits, and a
+limit's period is the longest that the design may be timed at, so the same run signs the
+design off at 115.2 MHz too.
 The pending list is empty.
 Not done: metal and active fill and the kit's density rules, which are left to the
 chip's assembly (see the *Integration notes*, section "Fill and density").
 Open items and known weaknesses are listed in the *Integration notes*, section "Known
-weaknesses and open items".
+weaknesses and open items", and in the *Release notes*.
 
-Release 1.0's RTL is frozen at commit f1856f6 and stays in `rtl/`; release 1.1's change of
-the RTL, model and tests is the patch in `eco/`, which make applies to a copy.
 Each figure below names the run or check that made it; the runs and their records are
-in runs/, and record r4 holds the release's sign-off run.
+in runs/, record c1 describes the closure at 128 MHz, and record r5 holds the release's
+sign-off run.
 
 ## Targets and results
 
+Figures are release 2.0's at 7.8125 ns, from the runs of record r5 on layouts bp17 and
+cs17, unless the row says otherwise.
+
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at the slow corner, 5% OCV, 0.26 ns uncertainty | slack >= 0 at 8.68 ns | partition +0.233 ns, top +1.248 ns | sign-off runs of record r4 |
-| Hold at the slow and fast corners | slack >= 0 | partition +0.096 ns, top +0.106 ns | sign-off runs of record r4 |
-| Flat timing across both levels, extracted | slack >= 0 | setup +0.608 ns, hold +0.022 ns; crossbar worst +3.085 ns (port 3 to 0) | `make flat-timing`, record r4 |
+| Setup at the slow corner, 5% OCV, 0.26 ns uncertainty | slack >= 0 at 7.8125 ns (and at 8.68 ns) | partition +0.137 ns, top +0.495 ns | sign-off runs of record r5 |
+| Hold at the slow and fast corners | slack >= 0 | partition +0.078 ns, top +0.120 ns | sign-off runs of record r5 |
+| Flat timing across both levels, extracted | slack >= 0 | slow: setup +0.157 ns, hold +0.244 ns; fast: setup +2.441 ns, hold +0.081 ns | `make flat-timing`, record r5 |
+| Crossbar, top's share pin to pin | at most 3.8 ns | at most 3.267 ns on any pair; worst pair port 1 to port 2, slack +2.584 ns, 3.146 ns in the top | `make flat-timing`, record r5 |
 | Sustained throughput, worst port | at most 16.0 cycles a cell | 16.00 cycles | bench run `test=workload` |
 | Transfer from ingress SRAM read to egress SRAM write | at most 7 cycles | 5 cycles | `make transfer-bound` |
-| Clock insertion through both levels | at most 5.1 ns | 2.227 ns | `make clock-report-flat`, record r4 |
-| Clock skew over the domain | at most 0.7 ns | 0.477 ns; 0.215 ns in a partition | `make clock-report-flat`, record r4 |
-| Partition utilization | 52% | 51.7% | sign-off runs of record r4 |
-| Outline | about 1.5:1 | 1.47:1 (3,259.20 x 2,222.64 um) | sign-off runs of record r4 |
-| Outline goals of the limits | partition at most 1,455,000 um², top at most 7,245,000 um² | 1,454,630 um² and 7,244,028 um² | `goals` check, sign-off runs of record r4 |
-| Channels between partitions | at most 40 um | 39.84 um | `make own-checks`, record r4 |
-| Hold buffers | under 10% of cell area | 2.38% in the partition, 2.76% at the top | `make own-checks`, record r4 |
-| Static IR drop | 3% over both levels | 0.066% partition + 0.074% top = 0.140% | sign-off runs of record r4 |
-| Routing, DRC, LVS, antennas | no violation | none at either level; the kit's whole deck (862 rules) clean on both | sign-off runs of record r4 |
-| Metal-only ECO | no cell added, removed, resized or moved | 0 at both levels; 5 and 15 nets routed again, on Metal1 to Metal4 | `frozen` and `goals`, record r4; record eco1 |
-| Changed paths of the ECO, setup at the slow corner | slack >= 0 | +5.269 ns sticky bit, +3.123 ns `SCRUB_COUNT`, +2.181 ns `SWAP_MISSES` | `make eco-paths`, record r4 |
-| Coverage, lines and branches | at least 90% each | 100% and 97.0% in the partition, 99.6% and 96.7% at the top | sign-off runs of record r4 |
-| Mutants caught | 85% of all, 70% in control | partition 27 of 30 (90%), 17 of 20 in control (85%); top 28 of 30 (93%), 16 of 20 (80%) | sign-off runs of record r4 |
-| Power on the workload | | 20.93 mW a partition, 93.09 mW the top with its partitions | sign-off runs of record r4 |
-| Cells, placed | about 74,000 planned (15,000 a partition, 14,000 the top) | 70,349 (4 x 14,342 + 12,981), 95%; synthesis 51,154 | sign-off runs of record r3 |
-| Spare cells, placed apart | | 1,834 (4 x 392 + 266) in 131 clusters; release 1.1 uses 2 gates in each partition and 4 at the top | sign-off runs of record r3; record eco1 |
+| Clock insertion through both levels | at most 5.1 ns | 2.685 ns | `make clock-report-flat`, record r5 |
+| Clock skew over the domain, SRAMs included | at most 0.7 ns | 0.369 ns; 0.196 ns in a partition (window 0.3 ns) | `make clock-report-flat`, record r5 |
+| SRAM clocks against their capture registers | no later | every SRAM ahead: partitions 0.026 to 0.047 ns, plan SRAMs 0.042 to 0.127 ns | `make clock-report-flat`, record r5 |
+| Partition utilization | 52% | 51.9% | sign-off runs of record r5 |
+| Outline | about 1.5:1 | 1.47:1 (3,259.20 x 2,222.64 um), as release 1.1 | sign-off runs of record r5 |
+| Outline goals of the limits | partition at most 1,455,000 um², top at most 7,245,000 um² | 1,454,630 um² and 7,244,028 um² | `goals` check, sign-off runs of record r5 |
+| Channels between partitions | at most 40 um | 39.84 um | `make own-checks`, record r5 |
+| Hold buffers | under 10% of cell area | 2.46% in the partition, 3.36% at the top | `make own-checks`, record r5 |
+| Static IR drop | 1.5% per level, 3% over both | 0.098% partition + 0.088% top = 0.186% | sign-off runs of record r5 |
+| Routing, DRC, LVS, antennas | no violation | none at either level; the kit's whole deck (862 rules) clean on both | sign-off runs of record r5 |
+| Coverage, lines and branches | at least 90% each | 99.8% and 97.0% in the partition, 99.9% and 97.1% at the top | sign-off runs of record r5 |
+| Mutants caught | 85% of all, 70% in control | 90% and 85%; 93% and 85% | sign-off runs of record r5 |
+| Power on the workload at 128 MHz | | 22.74 mW a partition, 101.68 mW the top with its partitions (release 1.1 at 115.2 MHz: 20.93 and 93.09 mW) | sign-off runs of record r5 |
+| Cell area and utilization against release 1.1 | no blanket upsizing | partition 265,906 um² at 51.9% (1.1: 262,928 um² at 51.7%), top 199,477 um² (1.1: 197,363 um²) | sign-off runs of record r5; record c1 |
+| Cells, placed | about 74,000 planned (15,000 a partition, 14,000 the top) | 70,962 (4 x 14,486 + 13,018), spare cells included; synthesis 48,968 | sign-off runs of record r5 |
+| Spare cells | | partition 30 clusters (330 gates, 60 flops), top 19 clusters (209 gates, 38 flops) | run bp17 and cs17, record c1 |
 | SRAMs | 18 | 18 | `make synth` |
-
-The planned cell count is a placed estimate and stands: the design places 95% of it.
 
 ## Release
 
-Release 1.1 is commit 010ee74.
+Release 2.0 is the commit that record r5 names.
 Its run of `make signoff SIGNOFF_RUN_FLAGS=--release` on a fresh clone with an empty
-build folder is record r4, and the hand-off views in `build/handoff/` with their
+build folder is record r5, and the hand-off views in `build/handoff/` with their
 `MANIFEST.csv` and `SHA256SUMS` come from that run (the manifest is in
-`runs/r4_manifest.csv`).
-Record eco1 describes its ECO, and the *Integration notes* list every hand-off file that
-differs from release 1.0's, and why.
-Release 1.0 is commit 50aa468, with record r3, and builds from its own commit.
-The *Release notes* list what each release holds, its figures and what is open.
+`runs/r5_manifest.csv`).
+The views hold an SDC of each grade: `LEVEL_func.sdc` and `LEVEL_shift.sdc` at 128 MHz,
+and `LEVEL_115_func.sdc` and `LEVEL_115_shift.sdc` at 115.2 MHz.
+The *Integration notes* list what the chip sees change from release 1.1, and the
+*Release notes* what each release holds, its figures and what is open.
+
+| Release | Clock | Commit | Record | Builds |
+|---|---|---|---|---|
+| 2.0 | 128 MHz and 115.2 MHz | named in record r5 | r5 | new layouts of both levels |
+| 1.1 | 115.2 MHz | 010ee74 | r4 | release 1.0's layouts with a metal-only ECO |
+| 1.0 | 115.2 MHz | 50aa468 | r3 | the first layouts |
+
+Each release builds from its own commit with its own `make signoff`; release 1.1's ECO
+inputs live in that commit only.
 
 ## Using the repository
 
@@ -96,7 +110,7 @@ bad-input cases, holds the constraints to the limits before routing (`--early`),
 partition through global placement with the floorplan and scan checks, and proves that
 placed netlist equal to the RTL.
 Each step prints its result, and `.ci/run` counts them.
-It took 21 min from an empty build folder at commit c91e8cd on 15 cores (13 steps), beside
+It took 12 min (713 s) from an empty build folder at commit 100e48a on 15 cores (13 steps), beside
 other runs.
 
 Other targets:
@@ -115,7 +129,8 @@ Other targets:
 | `make views` | both levels' layouts and the hand-off views of release 2.0 (GDS, LEF, Liberty, netlist, SPEF, SDC of both speed grades, port budgets of each grade, clock latency, flat clock report) in `build/handoff/` with `MANIFEST.csv` |
 | `make drc-full` | the kit's whole DRC deck on each level's GDS, in sign-off runs of their own |
 | `make signoff` | both levels from a clean build folder to GDS and the views, the sign-off command's whole run of each level's 128 MHz configuration, the partition's and then the top's, the whole DRC deck in runs of their own, and the project's own checks; it passes only if both runs end in SIGNOFF PASS and every own check passes |
-| `make clock-report-LEVEL`, `make flat-timing` | clock report and flat timing across both levels |
+| `make clock-report-LEVEL`, `make flat-timing` | clock report and flat timing across both levels, with the top's share of each crossbar pair |
+| `make path-classes-LEVEL PATH_CLASS_STAGE=STAGE` | a saved stage's setup endpoints by path class, with each class's failing count, WNS, TNS and worst path |
 | `make view-timing`, `make handoff-timing`, `make handoff-gds` | the partition's views against its own timing, and the hand-off read back |
 | `make equivalence-beam_port`, `make equivalence-cell_switch` | equivalence of the placed partition and of the routed top (partitions as boxes) with the RTL; `make signoff` proves the routed partition too |
 | `make own-checks` | the project's own checks: four-state reset, scan shift, transfer bound, outline, channels, hold buffers, IR sum |
@@ -124,7 +139,7 @@ Other targets:
 | `make early` | the sign-off command's constraint checks before routing |
 
 Commit 010ee74 builds release 1.1 and commit 50aa468 release 1.0, each with its own
-targets.
+targets; release 1.1's ECO inputs and its check of release 1.0's rebuilt GDS live there.
 Keep `build/` outside the checkout (for example a link to a folder under `/var/cache`),
 so that a fresh clone starts from an empty build.
 
@@ -147,10 +162,9 @@ so that a fresh clone starts from an empty build.
 | `tb/`, `tests/` | top-level testbench, the partition port monitor, the project's own check benches and their bad inputs |
 | `model/` | reference model in Python |
 | `constraints/` | SDC of both levels for the `func` and `shift` modes |
-| `flow/` | layout flow: floorplan, power grid, scan, placement, spare cells, clock tree, routing, ECO, GDS merge and fold, views |
-| `scripts/` | floorplan and target checks, scan chain lengths, IR sum, clock report, flat timing, view and hand-off checks, port budgets, reset hunt |
-| `signoff/` | sign-off configurations of both releases, locked limits and the pending list |
-| `eco/` | release 1.1's patch of the RTL, model and tests, the ECO's change lists, and their make includes |
+| `flow/` | layout flow: floorplan with the frozen pins, power grid, scan, placement, spare cells, clock tree, SRAM clock scheduling, routing, repair on extracted wires, GDS merge and fold, views; the stage scripts of a metal-only ECO |
+| `scripts/` | floorplan and target checks, scan chain lengths, IR sum, clock report, flat timing, path classes, view and hand-off checks, port budgets, grade SDC, pin positions, reset hunt |
+| `signoff/` | sign-off configurations of release 2.0 at both levels, the locked limits of the mission and of the 128 MHz grade, and the pending list |
 | `designs/` | design files that the sign-off command reads |
 | `doc/` | specification, interface, integration notes, verification, design review and release notes |
 | `runs/` | table of layout runs, their records and layout pictures |
