@@ -177,4 +177,6 @@ Record                     Subject
                            (bp10, cs9), and the two runs before it
 `c1 <c1.rst>`_             closing release 2.0 at 7.8125 ns: the baseline and each fix by
                            path class (bp11 to bp17, cs10 to cs17)
+`r5 <r5.rst>`_             release 2.0: the release run of make signoff on a clean clone
+                           (bp17, cs17)
 =========================  ===================================================================
