@@ -21,7 +21,7 @@ limits, and a limit's period is the longest that the design may be timed at, so 
 same sign-off run also signs the design off at 115.2 MHz.
 The hand-off carries an SDC of each grade.
 
-Release 2.0's release run is record r5, which names its commit and gives its sign-off
+Release 2.0 is commit 8978664, and its release run is record r5, which gives its sign-off
 figures.
 Release 1.1 is commit 010ee74 (record r4) and release 1.0 is commit 50aa468 (record r3),
 and each builds from its own commit.

@@ -23,10 +23,10 @@ levels, with the same outline, pins, partition placement and power grid, so the 
 take either grade's views.
 It folds release 1.1's three register changes into the RTL and adds two spare scan flops
 to every spare cluster.
-One release run of `make signoff` on a clean clone of the release commit (record r5) built
+One release run of `make signoff` on a clean clone of commit 8978664 (record r5, 24 min) built
 both levels and their hand-off views, and the sign-off command's whole runs of the 128 MHz
-configurations ended in SIGNOFF PASS on the partition (29 checks) and on the top
-(30 checks), with its release bars and nothing open; the kit's whole DRC deck ran
+configurations ended in SIGNOFF PASS on the partition (30 checks) and on the top
+(31 checks), with its release bars and nothing open; the kit's whole DRC deck ran
 clean on both levels in runs of their own, and flat timing at 7.8125 ns at both corners,
 the clock report and every other own check passed in the same run.
 Each configuration takes the 128 MHz limits ahead of the mission's 115.2 MHz limits, and a
@@ -75,7 +75,7 @@ cs17, unless the row says otherwise.
 
 ## Release
 
-Release 2.0 is the commit that record r5 names.
+Release 2.0 is commit 8978664.
 Its run of `make signoff SIGNOFF_RUN_FLAGS=--release` on a fresh clone with an empty
 build folder is record r5, and the hand-off views in `build/handoff/` with their
 `MANIFEST.csv` and `SHA256SUMS` come from that run (the manifest is in
@@ -87,7 +87,7 @@ The *Integration notes* list what the chip sees change from release 1.1, and the
 
 | Release | Clock | Commit | Record | Builds |
 |---|---|---|---|---|
-| 2.0 | 128 MHz and 115.2 MHz | named in record r5 | r5 | new layouts of both levels |
+| 2.0 | 128 MHz and 115.2 MHz | 8978664 | r5 | new layouts of both levels |
 | 1.1 | 115.2 MHz | 010ee74 | r4 | release 1.0's layouts with a metal-only ECO |
 | 1.0 | 115.2 MHz | 50aa468 | r3 | the first layouts |
 
@@ -110,7 +110,7 @@ bad-input cases, holds the constraints to the limits before routing (`--early`),
 partition through global placement with the floorplan and scan checks, and proves that
 placed netlist equal to the RTL.
 Each step prints its result, and `.ci/run` counts them.
-It took 12 min (713 s) from an empty build folder at commit 100e48a on 15 cores (13 steps), beside
+It took 11 min (648 s) from an empty build folder at commit 8978664 on 15 cores (13 steps), beside
 other runs.
 
 Other targets:
