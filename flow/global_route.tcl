@@ -80,8 +80,34 @@ proc connect_sram_clock {iterm net} {
   }
 }
 
+# Give the worst setup slack of the paths from an SRAM's clock pin through its read
+proc sram_read_slack {sram_name} {
+  set paths [find_timing_paths -from [get_pins $sram_name/$::sram_clock_pin] -path_delay max \
+    -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    puts "Error: no timed path starts at $sram_name/$::sram_clock_pin"
+    exit 1
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
 foreach sram [get_cells -filter "is_memory" *] {
   set sram_name [get_full_name $sram]
+
+  # Leave a small SRAM where the tree put it while its read has room
+  #
+  # A 256x16 read leaves about 1 ns of the period, so only one whose read slack
+  # falls under the margin is clocked ahead like the 512x64 SRAMs.
+  if {[matches_any [get_property $sram ref_name] $small_sram_masters]} {
+    set read_slack [sram_read_slack $sram_name]
+    if {$read_slack >= $small_sram_read_margin} {
+      puts [format "SRAM clock %s: read slack %.3f ns, at least %.3f ns, left on its leaf" $sram_name \
+        $read_slack $small_sram_read_margin]
+      continue
+    }
+    puts [format "SRAM clock %s: read slack %.3f ns, under %.3f ns, clocked ahead" $sram_name \
+      $read_slack $small_sram_read_margin]
+  }
   set captures {}
   foreach endpoint [get_fanout -from [get_pins $sram_name/$sram_data_pins] -endpoints_only] {
     set register [get_property $endpoint instance]

@@ -53,6 +53,7 @@ set scan_enable_pin SCE
 # SRAM clock and read data pins
 set sram_clock_pin A_CLK
 set sram_data_pins A_DOUT*
+set small_sram_masters {RM_IHPSG13_1P_256x16_*}
 
 # Cells that a chain or a clock passes through
 set buffer_cells {sg13g2_buf_* sg13g2_dlygate*}

@@ -12,9 +12,12 @@ set corners {slow fast}
 # Insertion and skew are the specification's clock targets. The two windows
 # are the budget that splits the skew between the partitions and the top.
 #
-# An SRAM is clocked no later than the registers that capture its read, so that
-# its read keeps the whole period: sram_lag bounds its arrival after theirs.
-set limits [dict create insertion 5.1 partition_window 0.3 joint_window 0.55 domain_skew 0.7 sram_lag 0.0]
+# A 512x64 SRAM is clocked no later than the registers that capture its read, so
+# that its read keeps the whole period: sram_lag bounds its arrival after theirs.
+# A 256x16 read leaves about 1 ns, so such an SRAM is judged by the setup slack of
+# its read instead, which small_sram_read_slack bounds from below.
+set limits [dict create insertion 5.1 partition_window 0.3 joint_window 0.55 domain_skew 0.7 sram_lag 0.0 \
+  small_sram_read_slack 0.3]
 if {[info exists ::env(CLOCK_LIMITS)]} {
   dict for {name value} $::env(CLOCK_LIMITS) {
     if {![dict exists $limits $name] || ![string is double -strict $value]} {
@@ -146,12 +149,14 @@ lappend lines "Arrivals are midway between early and late, so that the derates c
 lappend lines ""
 
 # Note each verdict against its limit
-proc judge {what value limit detail} {
-  set verdict [expr {$value <= $limit ? "PASS" : "FAIL"}]
+proc judge {what value limit detail {bound max}} {
+  set within [expr {$bound eq "max" ? $value <= $limit : $value >= $limit}]
+  set verdict [expr {$within ? "PASS" : "FAIL"}]
   if {$verdict eq "FAIL"} {
     incr ::failures
   }
-  lappend ::lines [format "%s %s: %.3f ns, limit %.3f ns%s" $verdict $what $value $limit $detail]
+  lappend ::lines [format "%s %s: %.3f ns, %s %.3f ns%s" $verdict $what $value \
+    [expr {$bound eq "max" ? "limit" : "at least"}] $limit $detail]
   lappend ::rows [list check {} {} {} $what [format %.4f $value] {} {} [format %.3f $limit] $verdict]
 }
 
@@ -238,7 +243,17 @@ dict for {clock by_corner} $arrivals {
     set capture [tcl::mathfunc::min {*}$captures]
     lappend lines [format "%-8s %-6s %8.3f %8.3f %+8.3f  %s" $clock slow $arrival $capture \
       [expr {$arrival - $capture}] $pin]
-    lappend sram_lags [list $clock [get_full_name $sram] [expr {$arrival - $capture}]]
+
+    # Take a small SRAM's worst read slack, which judges it in place of the lag
+    set read_slack ""
+    if {[matches_any [get_property $sram ref_name] $small_sram_masters]} {
+      set paths [find_timing_paths -from [get_pins $pin] -path_delay max -group_path_count 1 -sort_by_slack]
+      if {[llength $paths] == 0} {
+        stop "no timed path starts at $pin"
+      }
+      set read_slack [get_property [lindex $paths 0] slack]
+    }
+    lappend sram_lags [list $clock [get_full_name $sram] [expr {$arrival - $capture}] $read_slack]
   }
 }
 lappend lines ""
@@ -272,9 +287,14 @@ if {[llength $pin_entries] > 0} {
 # Judge each clock at each corner
 if {[info exists sram_lags]} {
   foreach entry $sram_lags {
-    lassign $entry clock sram lag
-    judge "lag of $clock at SRAM $sram behind its capture registers at slow" $lag [dict get $limits sram_lag] \
-      " (budget)"
+    lassign $entry clock sram lag read_slack
+    if {$read_slack eq ""} {
+      judge "lag of $clock at SRAM $sram behind its capture registers at slow" $lag [dict get $limits sram_lag] \
+        " (budget)"
+    } else {
+      judge "read slack of $clock at SRAM $sram at slow" $read_slack [dict get $limits small_sram_read_slack] \
+        " (budget)" min
+    }
   }
 }
 foreach pin $unclocked {

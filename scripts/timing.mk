@@ -22,7 +22,7 @@ endef
 
 .PHONY: clock-report-beam_port clock-report-cell_switch clock-report-flat flat-timing timing-export \
   clock-report-tight clock-report-detached flat-timing-mismatched flat-timing-loaded timing-cases \
-  flat-timing-top-budget clock-report-lagging path-classes-beam_port path-classes-cell_switch \
+  flat-timing-top-budget clock-report-lagging clock-report-small-sram path-classes-beam_port path-classes-cell_switch \
   view-timing view-timing-delayed
 
 # Clock report of one level's latest database after the tree
@@ -82,6 +82,7 @@ timing-cases:
 	$(call expect_timing_failure,flat-timing-loaded,'FAIL setup' 'u_port[0-3] *u_port[0-3] *setup *-[0-9.]* *[-0-9.]*  u_port[0-3]/u_egress.u_es.u_macro')
 	$(call expect_timing_failure,flat-timing-top-budget,'FAIL top share of u_port[0-3] to u_port[0-3]: [0-9.]* ns' 'budget 2.000 ns')
 	$(call expect_timing_failure,clock-report-lagging,'FAIL lag of clk at SRAM u_egress.u_es.u_macro behind its capture registers at slow')
+	$(call expect_timing_failure,clock-report-small-sram,'FAIL read slack of clk at SRAM u_pointers.u_sram.u_macro at slow')
 
 # Bad input: the partition's arrival window against 0.1 ns
 clock-report-tight:
@@ -92,6 +93,11 @@ clock-report-tight:
 clock-report-lagging:
 	$(call run_timing_script,beam_port,scripts/clock_report.tcl,$(TIMING_CASE_DIR),clock_lagging,\
 	  CLOCK_SCOPE=level CLOCK_LIMITS='sram_lag -1.0' REPORT_NAME=clock_lagging)
+
+# Bad input: the pointer RAM's read held to 5 ns of slack, more than its period leaves
+clock-report-small-sram:
+	$(call run_timing_script,beam_port,scripts/clock_report.tcl,$(TIMING_CASE_DIR),clock_small_sram,\
+	  CLOCK_SCOPE=level CLOCK_LIMITS='small_sram_read_slack 5.0' REPORT_NAME=clock_small_sram)
 
 # Bad input: the top's share of a crossbar path held to 2.0 ns, which the routed top uses more of
 flat-timing-top-budget: timing-export

@@ -185,6 +185,11 @@ set sram_clock_lead 0.03
 set sram_clock_window 0.3
 set sram_window_margin 0.08
 set sram_leaf_buffer sg13g2_buf_8
+
+# A 256x16 SRAM is clocked ahead only when its read slack at the slow corner on
+# the global routes is under 0.4 ns. Its read leaves about 1 ns, and a move
+# that it doesn't need only spends the window.
+set small_sram_read_margin 0.4
 set clock_max_skew 0.15
 set clock_window 0.3
 

@@ -134,6 +134,11 @@ set sram_clock_window 0.35
 set sram_window_margin 0.05
 set sram_leaf_buffer sg13g2_buf_8
 
+# A 256x16 SRAM is clocked ahead only when its read slack at the slow corner on
+# the global routes is under 0.4 ns. Its read leaves about 1 ns, and a move
+# that it doesn't need only spends the window.
+set small_sram_read_margin 0.4
+
 # Partition antenna diodes
 #
 # The top's antenna check sees a partition's gates only through the areas in
