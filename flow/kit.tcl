@@ -59,6 +59,7 @@ set small_sram_masters {RM_IHPSG13_1P_256x16_*}
 set buffer_cells {sg13g2_buf_* sg13g2_dlygate*}
 set inverter_cells {sg13g2_inv_*}
 set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set clock_gate_output_pin GCLK
 set tie_cells {sg13g2_tielo sg13g2_tiehi}
 set buffer_cell sg13g2_buf_4
 

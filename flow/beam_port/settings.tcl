@@ -175,6 +175,14 @@ set spare_clock_net clk
 # count from.
 set clock_cluster_size 8
 
+# The mean clock arrival over the registers and SRAMs is held to release 2.0's
+# (1.467 ns at the slow corner on placement estimates after the tree, run
+# bp17), within 0.02 ns by pad cells at the root and within 0.05 ns at most.
+set clock_mean_arrival 1.467
+set clock_mean_tolerance 0.02
+set clock_mean_limit 0.05
+set clock_pad_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+
 # An SRAM's leaf buffer may be sized up, and its clock pin given a buffer of its
 # own on the net ahead of the leaf, or driven from that net, to clock it 0.03 ns
 # ahead of its capture registers. Sizing gained about 0.01 ns and a whole level

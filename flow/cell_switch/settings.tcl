@@ -121,6 +121,15 @@ set spare_clock_net clk
 # of which each partition spends up to 0.3 ns inside, so the top's own skew is
 # held to 0.2 ns with room for routing.
 set clock_cluster_size 8
+set clock_port clk
+
+# The mean clock arrival over the registers and SRAMs is held to release 2.0's
+# (2.548 ns at the slow corner on placement estimates after the tree, run
+# cs17), within 0.02 ns by pad cells at the root and within 0.05 ns at most.
+set clock_mean_arrival 2.548
+set clock_mean_tolerance 0.02
+set clock_mean_limit 0.05
+set clock_pad_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 set clock_max_skew 0.2
 
 # An SRAM's leaf buffer may be sized up, and its clock pin given a buffer of its
