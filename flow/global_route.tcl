@@ -196,6 +196,11 @@ global_connect
 bound_crossbar_repair $crossbar_repair_delay
 repair_timing -setup
 bound_crossbar_repair 0
+
+# Size cells down on paths with slack, keeping a setup margin for detailed routing
+repair_timing -recover_power $power_recovery_percent -setup_margin $power_recovery_setup_margin
+report_stage_timing 7_route_recovered global_routing
+
 set_sram_hold_margin $sram_hold_margin
 set_scan_input_hold_margin $scan_input_hold_margin
 repair_timing -hold -hold_margin $hold_margin

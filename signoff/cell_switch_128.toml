@@ -35,3 +35,8 @@ model = [
   "rtl/port_counters.sv",
   "rtl/beam_port.sv",
 ]
+
+# Power of release 2.1 on the workload at 128 MHz, at least 10% under release 2.0's
+[[goal]]
+figure = "power_mw"
+max = 91.5

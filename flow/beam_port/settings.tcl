@@ -209,6 +209,11 @@ set clock_window 0.3
 # setup, and 0.1 ns of hold margin there took two delay cells of about 0.1 ns
 # each on every input, more than the setup side could spare.
 set hold_margin 0.02
+
+# Cells on paths with setup slack are sized down after repair on the global
+# routes, which keep 0.1 ns of setup in hand for detailed routing.
+set power_recovery_percent 100
+set power_recovery_setup_margin 0.1
 set sram_hold_margin 0.1
 set crossbar_repair_delay 0
 set scan_input_hold_margin 0

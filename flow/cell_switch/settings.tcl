@@ -161,6 +161,11 @@ set partition_diode_offset 2
 # As in the partition, the plan SRAMs' inputs are repaired to 0.1 ns of hold
 # slack and the rest to 0.02 ns. The constraints' hold uncertainty is 0.05 ns.
 set hold_margin 0.02
+
+# Cells on paths with setup slack are sized down after repair on the global
+# routes, which keep 0.1 ns of setup in hand for detailed routing.
+set power_recovery_percent 100
+set power_recovery_setup_margin 0.1
 set sram_hold_margin 0.1
 
 # The top's setup repair holds each crossbar path to 6.4 ns in place of the period.
