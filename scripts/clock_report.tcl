@@ -16,8 +16,12 @@ set corners {slow fast}
 # that its read keeps the whole period: sram_lag bounds its arrival after theirs.
 # A 256x16 read leaves about 1 ns, so such an SRAM is judged by the setup slack of
 # its read instead, which small_sram_read_slack bounds from below.
+#
+# A level's views stand in for release 2.0's in the chip, whose tree was balanced
+# to them, so the mean arrival at the level's registers, and at its port
+# registers, may move by mean_shift at most from the level's clock_mean_reference.
 set limits [dict create insertion 5.1 partition_window 0.3 joint_window 0.55 domain_skew 0.7 sram_lag 0.0 \
-  small_sram_read_slack 0.3]
+  small_sram_read_slack 0.3 mean_shift 0.05]
 if {[info exists ::env(CLOCK_LIMITS)]} {
   dict for {name value} $::env(CLOCK_LIMITS) {
     if {![dict exists $limits $name] || ![string is double -strict $value]} {
@@ -284,7 +288,62 @@ if {[llength $pin_entries] > 0} {
   lappend lines ""
 }
 
+# Compare the mean arrivals at the registers and at the port registers with release 2.0's
+#
+# A port register takes a data input or drives an output, reset and scan enable
+# aside. This is judged on a level alone, from its own clock pin.
+if {$scope ne "flat" && [info exists clock_mean_reference]} {
+  set port_pins {}
+  set data_inputs {}
+  foreach port [all_inputs] {
+    if {![matches_any [get_full_name $port] $mean_excluded_inputs]} {
+      lappend data_inputs $port
+    }
+  }
+  foreach endpoint [get_fanout -from $data_inputs -endpoints_only] {
+    set register [get_property $endpoint instance]
+    if {$register ne "" && ![get_property $register is_memory]} {
+      lappend port_pins {*}[get_pins -of_objects $register -filter "is_clock"]
+    }
+  }
+  foreach startpoint [get_fanin -to [all_outputs] -startpoints_only] {
+    set register [get_property $startpoint instance]
+    if {$register ne "" && ![get_property $register is_memory]} {
+      lappend port_pins {*}[get_pins -of_objects $register -filter "is_clock"]
+    }
+  }
+  set port_pins [lsort -unique [lmap pin $port_pins {get_full_name $pin}]]
+  if {[llength $port_pins] == 0} {
+    stop "no port register found in $name"
+  }
+  lappend lines [format "%-8s %-6s %-16s %6s %8s %10s %8s" clock corner sinks count mean_ns "2.0 mean_ns" shift_ns]
+  set mean_checks {}
+  foreach corner $corners {
+    set entries [lsearch -all -inline -not -index 1 [dict get $arrivals $clock_port $corner] partition]
+    set port_entries [lmap entry $entries {expr {[lindex $entry 2] in $port_pins ? $entry : [continue]}}]
+    foreach {sinks group} [list registers $entries "port registers" $port_entries] {
+      set mean [lindex [spread $group] 2]
+      set reference [dict get $clock_mean_reference $corner [expr {$sinks eq "registers" ? "all" : "ports"}]]
+      if {[info exists ::env(CLOCK_REFERENCE_SHIFT)]} {
+        set reference [expr {$reference + $::env(CLOCK_REFERENCE_SHIFT)}]
+      }
+      lappend lines [format "%-8s %-6s %-16s %6d %8.3f %10.3f %+8.3f" $clock_port $corner $sinks [llength $group] \
+        $mean $reference [expr {$mean - $reference}]]
+      lappend rows [list mean $clock_port $corner $sinks [llength $group] {} [format %.4f $mean] {} \
+        [format %.4f $reference] {}]
+      lappend mean_checks [list "mean arrival of $clock_port at the $sinks at $corner against release 2.0's" \
+        [expr {abs($mean - $reference)}]]
+    }
+  }
+  lappend lines ""
+}
+
 # Judge each clock at each corner
+if {[info exists mean_checks]} {
+  foreach entry $mean_checks {
+    judge [lindex $entry 0] [lindex $entry 1] [dict get $limits mean_shift] " (drop-in)"
+  }
+}
 if {[info exists sram_lags]} {
   foreach entry $sram_lags {
     lassign $entry clock sram lag read_slack

@@ -22,7 +22,7 @@ endef
 
 .PHONY: clock-report-beam_port clock-report-cell_switch clock-report-flat flat-timing timing-export \
   clock-report-tight clock-report-detached flat-timing-mismatched flat-timing-loaded timing-cases \
-  flat-timing-top-budget clock-report-lagging clock-report-small-sram path-classes-beam_port path-classes-cell_switch \
+  flat-timing-top-budget clock-report-lagging clock-report-small-sram clock-report-shifted path-classes-beam_port path-classes-cell_switch \
   view-timing view-timing-delayed
 
 # Clock report of one level's latest database after the tree
@@ -83,6 +83,7 @@ timing-cases:
 	$(call expect_timing_failure,flat-timing-top-budget,'FAIL top share of u_port[0-3] to u_port[0-3]: [0-9.]* ns' 'budget 2.000 ns')
 	$(call expect_timing_failure,clock-report-lagging,'FAIL lag of clk at SRAM u_egress.u_es.u_macro behind its capture registers at slow')
 	$(call expect_timing_failure,clock-report-small-sram,'FAIL read slack of clk at SRAM u_pointers.u_sram.u_macro at slow')
+	$(call expect_timing_failure,clock-report-shifted,'FAIL mean arrival of clk at the registers at slow against release 2.0.s')
 
 # Bad input: the partition's arrival window against 0.1 ns
 clock-report-tight:
@@ -98,6 +99,11 @@ clock-report-lagging:
 clock-report-small-sram:
 	$(call run_timing_script,beam_port,scripts/clock_report.tcl,$(TIMING_CASE_DIR),clock_small_sram,\
 	  CLOCK_SCOPE=level CLOCK_LIMITS='small_sram_read_slack 5.0' REPORT_NAME=clock_small_sram)
+
+# Bad input: release 2.0's mean arrivals taken 0.1 ns later than they were
+clock-report-shifted:
+	$(call run_timing_script,beam_port,scripts/clock_report.tcl,$(TIMING_CASE_DIR),clock_shifted,\
+	  CLOCK_SCOPE=level CLOCK_REFERENCE_SHIFT=0.1 REPORT_NAME=clock_shifted)
 
 # Bad input: the top's share of a crossbar path held to 2.0 ns, which the routed top uses more of
 flat-timing-top-budget: timing-export

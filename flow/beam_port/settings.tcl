@@ -183,6 +183,11 @@ set clock_mean_tolerance 0.02
 set clock_mean_limit 0.05
 set clock_pad_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 
+# The clock report holds the routed level's mean arrival, over all registers and
+# over the port registers, within 0.05 ns of release 2.0's (record r5).
+set clock_mean_reference {slow {all 1.465 ports 1.446} fast {all 0.630 ports 0.626}}
+set mean_excluded_inputs {clk rst_n scan_en test_mode}
+
 # An SRAM's leaf buffer may be sized up, and its clock pin given a buffer of its
 # own on the net ahead of the leaf, or driven from that net, to clock it 0.03 ns
 # ahead of its capture registers. Sizing gained about 0.01 ns and a whole level

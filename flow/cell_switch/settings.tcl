@@ -130,6 +130,11 @@ set clock_mean_arrival 2.548
 set clock_mean_tolerance 0.02
 set clock_mean_limit 0.05
 set clock_pad_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+
+# The clock report holds the routed level's mean arrival, over all registers and
+# over the port registers, within 0.05 ns of release 2.0's (record r5).
+set clock_mean_reference {slow {all 2.633 ports 2.644} fast {all 1.132 ports 1.134}}
+set mean_excluded_inputs {clk ctl_clk rst_n ctl_rst_n scan_en test_mode}
 set clock_max_skew 0.2
 
 # An SRAM's leaf buffer may be sized up, and its clock pin given a buffer of its
