@@ -100,12 +100,15 @@ $(eval $(call equivalence_level,beam_port))
 $(eval $(call equivalence_level,cell_switch))
 
 .PHONY: equivalence-cell_switch equivalence-top equivalence-partition equivalence-flipped equivalence-case \
+  clock-report-top clock-report-partition \
   equivalence-flipped-partition
 
 # Give the sign-off summary names without an underscore, which its pass pattern reads
 # The partition's proof takes its routed netlist from SIGNOFF_CHECK_VARS.
 equivalence-top: equivalence-cell_switch
 equivalence-partition: equivalence-beam_port
+clock-report-top: clock-report-cell_switch
+clock-report-partition: clock-report-beam_port
 
 # Bad input: the release's top netlist with one gate of the top's logic changed, which must be rejected
 EQUIVALENCE_CASE_GATE ?= 0
@@ -253,7 +256,7 @@ SIGNOFF_THREADS ?= 8
 SIGNOFF_RUN_FLAGS ?=
 SIGNOFF_CHECKS := own-checks own-check-cases unit-tests unit-tests-case sim-monitor sim-monitor-case \
   sim-saturation sim-saturation-case hunt-short hunt-case \
-  clock-report-flat flat-timing timing-cases equivalence-top equivalence-partition \
+  clock-report-partition clock-report-top clock-report-flat flat-timing timing-cases equivalence-top equivalence-partition \
   equivalence-case view-timing handoff-timing handoff-gds handoff-cases
 SIGNOFF_CHECK_VARS := SCAN_STAGE=final TARGETS_STAGE_beam_port=final TARGETS_STAGE_cell_switch=final \
   EQUIVALENCE_DATABASE_beam_port=$(RESULT_beam_port)/final.odb EQUIVALENCE_NETLIST_beam_port=$(RESULT_beam_port)/final.v
