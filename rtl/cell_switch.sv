@@ -159,6 +159,7 @@ module cell_switch
   switch_slot_timer u_timer (
     .clk         (clk),
     .rst_n       (top_rst_n),
+    .scan_en     (scan_en),
     .slot_cycle  (slot_cycle),
     .slot_index  (slot_index),
     .frame_count (frame_count),
@@ -387,6 +388,7 @@ module cell_switch
   switch_allocator u_allocator (
     .clk              (clk),
     .rst_n            (top_rst_n),
+    .scan_en          (scan_en),
     .frame_start      (frame_start),
     .allocator_enable (allocator_enable),
     .request_table    (request_table),
@@ -421,6 +423,7 @@ module cell_switch
     .reg_rdata        (reg_rdata),
     .clk              (clk),
     .rst_n            (top_rst_n),
+    .scan_en          (scan_en),
     .access_start     (access_start),
     .access_write     (access_write),
     .access_address   (access_address),
@@ -432,6 +435,7 @@ module cell_switch
   switch_registers u_registers (
     .clk                (clk),
     .rst_n              (top_rst_n),
+    .scan_en            (scan_en),
     .access_start       (access_start),
     .access_write       (access_write),
     .access_address     (access_address),

@@ -5,6 +5,7 @@ module switch_allocator
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
   input  logic                            frame_start,
   input  logic                            allocator_enable,
   input  logic [PORTS*PORTS*CLASSES*8-1:0] request_table,
@@ -124,7 +125,22 @@ module switch_allocator
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Every gate of a register with reset also opens while rst_n is low, so that a reset
+  // that is already low when the clock starts still reaches the register in simulation.
+
+  // Rank only while the pool, the counts or the work output can move. They move only in
+  // a cycle with frame_start or running, and the cycle after the last step still loads
+  // the wrapped slot, which rebuild_finished marks.
+  logic rank_clk;
+
+  clock_gate u_rank_gate (
+    .clk       (clk),
+    .enable    (!rst_n || frame_start || running || rebuild_finished),
+    .scan_en   (scan_en),
+    .gated_clk (rank_clk)
+  );
+
+  always_ff @(posedge rank_clk or negedge rst_n) begin
     if (!rst_n) begin
       ahead <= '0;
       eligible <= '0;
@@ -155,14 +171,37 @@ module switch_allocator
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Load the first choice in step 1, the second and the entry in step 2
+  logic first_clk;
+  logic second_clk;
+
+  clock_gate u_first_gate (
+    .clk       (clk),
+    .enable    (!rst_n || (running && step == 2'd1)),
+    .scan_en   (scan_en),
+    .gated_clk (first_clk)
+  );
+
+  clock_gate u_second_gate (
+    .clk       (clk),
+    .enable    (!rst_n || (running && step == 2'd2)),
+    .scan_en   (scan_en),
+    .gated_clk (second_clk)
+  );
+
+  always_ff @(posedge first_clk or negedge rst_n) begin
     if (!rst_n) begin
       first_choice <= '0;
+    end else begin
+      first_choice <= first_pick;
+    end
+  end
+
+  always_ff @(posedge second_clk or negedge rst_n) begin
+    if (!rst_n) begin
       second_choice <= '0;
       entry_data <= '0;
-    end else if (running && step == 2'd1) begin
-      first_choice <= first_pick;
-    end else if (running && step == 2'd2) begin
+    end else begin
       second_choice <= second_pick;
       entry_data <= entry_next;
     end
@@ -184,15 +223,25 @@ module switch_allocator
   // Charge the first choice in step 2 and the second in step 3
   assign update_choice = step[0] ? second_choice : first_choice;
 
-  // The pool stays on the ungated clock: it loads on the timer's frame_start, and a
-  // gated copy let zero-delay simulation of the read netlist see frame_start already low.
+  // Clock the pool by work output, at frame_start and when that output is charged
+  logic [PORTS-1:0] pool_clk;
+
+  for (genvar d = 0; d < PORTS; d++) begin : pool_gate
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (!rst_n || frame_start || (update && work_output == 2'(d))),
+      .scan_en   (scan_en),
+      .gated_clk (pool_clk[d])
+    );
+  end
+
   for (genvar e = 0; e < ENTRIES; e++) begin : pool
     logic       hit;
     logic [7:0] slots;
 
     assign hit = update && work_output == 2'((e / 2) % PORTS) && update_choice[2 * (e / 8) + e % 2];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pool_clk[(e / 2) % PORTS] or negedge rst_n) begin
       if (!rst_n) begin
         slots <= '0;
       end else if (frame_start) begin
@@ -205,12 +254,22 @@ module switch_allocator
     assign remaining[e] = slots;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Count the charges of each source
+  logic used_clk;
+
+  clock_gate u_used_gate (
+    .clk       (clk),
+    .enable    (!rst_n || frame_start || update),
+    .scan_en   (scan_en),
+    .gated_clk (used_clk)
+  );
+
+  always_ff @(posedge used_clk or negedge rst_n) begin
     if (!rst_n) begin
       used <= '0;
     end else if (frame_start) begin
       used <= '0;
-    end else if (update) begin
+    end else begin
       for (int s = 0; s < PORTS; s++) begin
         if (update_choice[2*s] || update_choice[2*s+1]) begin
           used[s] <= used[s] + 8'd1;
