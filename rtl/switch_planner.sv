@@ -245,18 +245,77 @@ module switch_planner
     end
   end
 
-  // Load the stage registers every cycle. Their inputs hold still from cycle 5 to 7,
-  // and each stage is read only in the cycle after it loads.
+  // Every gate of a register with reset also opens while rst_n is low, so that a reset
+  // that is already low when the clock starts still reaches the register in simulation.
+
+  // Load the stage registers in the cycles after their inputs move: the grants and pointers
+  // at the end of cycle 7, the plan entries at the end of cycle 3, the status at the end of
+  // cycle 4, and switch_enable in any cycle. Each stage is read only in the cycle after it loads.
+  logic switch_enable_previous;
+  logic enable_change;
+  logic serve_clk;
+  logic reserve_enable;
+  logic reserve_clk;
+  logic stage_loaded;
+  logic half_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      switch_enable_previous <= 1'b0;
+      stage_loaded <= 1'b0;
+    end else begin
+      switch_enable_previous <= switch_enable;
+      stage_loaded <= reserve_enable;
+    end
+  end
+
+  assign enable_change = switch_enable ^ switch_enable_previous;
+  assign reserve_enable = slot_cycle == 3'd0 || slot_cycle == 3'd4 || slot_cycle == 3'd5 || enable_change;
+
+  clock_gate u_serve_gate (
+    .clk       (clk),
+    .enable    (!rst_n || slot_cycle == 3'd0 || slot_cycle == 3'd5 || enable_change),
+    .scan_en   (scan_en),
+    .gated_clk (serve_clk)
+  );
+
+  clock_gate u_reserve_gate (
+    .clk       (clk),
+    .enable    (!rst_n || reserve_enable),
+    .scan_en   (scan_en),
+    .gated_clk (reserve_clk)
+  );
+
+  always_ff @(posedge serve_clk or negedge rst_n) begin
+    if (!rst_n) begin
       serve_q <= '0;
-      open_q <= '0;
-      reserved_q <= '0;
-      half_match <= '0;
     end else begin
       serve_q <= serve;
+    end
+  end
+
+  always_ff @(posedge reserve_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_q <= '0;
+      reserved_q <= '0;
+    end else begin
       open_q <= open;
       reserved_q <= reserved;
+    end
+  end
+
+  // Load the half match after a stage load, and after the pointers move
+  clock_gate u_half_gate (
+    .clk       (clk),
+    .enable    (!rst_n || stage_loaded || slot_cycle == 3'd0),
+    .scan_en   (scan_en),
+    .gated_clk (half_clk)
+  );
+
+  always_ff @(posedge half_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half_match <= '0;
+    end else begin
       half_match <= match_output1;
     end
   end
@@ -268,13 +327,22 @@ module switch_planner
   assign match_output3 = arbitrate(match_output2, 3, serve_q[3], open_q[3], ahead[3]);
 
   // Register the grants and move the pointers at the end of cycle 7
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic grant_clk;
+
+  clock_gate u_grant_gate (
+    .clk       (clk),
+    .enable    (!rst_n || slot_cycle == 3'd7),
+    .scan_en   (scan_en),
+    .gated_clk (grant_clk)
+  );
+
+  always_ff @(posedge grant_clk or negedge rst_n) begin
     if (!rst_n) begin
       grant_valid_q <= '0;
       grant_queue_q <= '0;
       grant_bitmap_q <= '0;
       start_pointer <= '0;
-    end else if (slot_cycle == 3'd7) begin
+    end else begin
       for (int p = 0; p < PORTS; p++) begin
         grant_valid_q[p] <= 1'b0;
         grant_queue_q[p] <= '0;
