@@ -59,17 +59,14 @@ module switch_plan_store
     if (!rst_n) begin
       memory_enable <= '0;
       memory_write <= '0;
-      memory_address <= '0;
     end else begin
       for (int i = 0; i < 2; i++) begin
         if (read_issue && read_target == 1'(i)) begin
           memory_enable[i] <= 1'b1;
           memory_write[i] <= 1'b0;
-          memory_address[i] <= slot_index + LOOK_AHEAD;
         end else if (entry_write && shadow_select == 1'(i)) begin
           memory_enable[i] <= 1'b1;
           memory_write[i] <= 1'b1;
-          memory_address[i] <= entry_slot;
         end else begin
           memory_enable[i] <= 1'b0;
           memory_write[i] <= 1'b0;
@@ -78,10 +75,45 @@ module switch_plan_store
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (entry_write) begin
-      memory_data <= entry_data;
+  // Every gate of a register with reset also opens while rst_n is low, so that a reset
+  // that is already low when the clock starts still reaches the register in simulation.
+
+  // Set the addresses on an access only
+  logic address_clk;
+
+  clock_gate u_address_gate (
+    .clk       (clk),
+    .enable    (!rst_n || read_issue || entry_write),
+    .scan_en   (scan_en),
+    .gated_clk (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      memory_address <= '0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        if (read_issue && read_target == 1'(i)) begin
+          memory_address[i] <= slot_index + LOOK_AHEAD;
+        end else if (entry_write && shadow_select == 1'(i)) begin
+          memory_address[i] <= entry_slot;
+        end
+      end
     end
+  end
+
+  // Take the write data with the allocator's write
+  logic data_clk;
+
+  clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (entry_write),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    memory_data <= entry_data;
   end
 
   sram_256x16 u_plan0 (
@@ -115,13 +147,31 @@ module switch_plan_store
 
   // Capture the read data at the SRAM pins
   //
-  // The registers take the pins in every cycle, with nothing in front of them. The planner
-  // takes the word of cycle 2 in cycle 3, and a plan SRAM's output holds from its read
-  // in cycle 1 until its next read.
+  // Each register takes its SRAM's pins with nothing in front of them, in the cycle after
+  // that SRAM reads. A plan SRAM's output holds from its read until its next read, and
+  // reads come a slot apart, so the pins never move at the edge that captures them.
+  logic [1:0] read_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_done <= '0;
+    end else begin
+      read_done <= memory_enable & ~memory_write;
+    end
+  end
+
   for (genvar i = 0; i < 2; i++) begin : capture
+    logic        capture_clk;
     logic [15:0] word;
 
-    always_ff @(posedge clk) begin
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (read_done[i]),
+      .scan_en   (scan_en),
+      .gated_clk (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
       word <= memory_read_data[i];
     end
 
@@ -159,8 +209,17 @@ module switch_plan_store
   end
 
   // Count the frames that kept the old plan. A clearing write at such a frame boundary
-  // leaves 1.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // leaves 1, so the gate opens on the miss and on the clearing write alike.
+  logic miss_clk;
+
+  clock_gate u_miss_gate (
+    .clk       (clk),
+    .enable    (!rst_n || swap_misses_clear || (frame_end && !swap_pending)),
+    .scan_en   (scan_en),
+    .gated_clk (miss_clk)
+  );
+
+  always_ff @(posedge miss_clk or negedge rst_n) begin
     if (!rst_n) begin
       swap_misses <= '0;
     end else if (swap_misses_clear) begin

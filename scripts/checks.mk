@@ -119,10 +119,11 @@ transfer-case:
 # same cycle, so that each must fail on the event that meets its clearing write.
 UNIT_BENCHES := sticky scrub swap
 UNIT_RTL_sticky := switch_pkg clock_gate port_counters
-UNIT_RTL_scrub := switch_pkg switch_registers
-UNIT_RTL_swap := switch_pkg sram_256x16 switch_plan_store
+UNIT_RTL_scrub := switch_pkg clock_gate switch_registers
+UNIT_RTL_swap := switch_pkg clock_gate sram_256x16 switch_plan_store
 UNIT_MODELS_sticky = $(CELL_MODELS)
-UNIT_MODELS_swap = $(SRAM_MODELS)
+UNIT_MODELS_swap = $(SRAM_MODELS) $(CELL_MODELS)
+UNIT_MODELS_scrub = $(CELL_MODELS)
 UNIT_FAILURE_sticky := 'BENCH FAIL STATUS bit 0 with the restart in the clearing cycle: read 0, expected 1'
 UNIT_FAILURE_scrub := 'BENCH FAIL SCRUB_COUNT cleared in the cycle of the scrub: read 0, expected 1'
 UNIT_FAILURE_swap := 'BENCH FAIL SWAP_MISSES cleared at the frame boundary: read 0, expected 1'
