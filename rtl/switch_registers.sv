@@ -5,6 +5,7 @@ module switch_registers
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
 
   // access from the register port
   input  logic                            access_start,
@@ -142,8 +143,45 @@ module switch_registers
   assign threshold_vote = (threshold_copy0 & threshold_copy1) | (threshold_copy0 & threshold_copy2) | (threshold_copy1 & threshold_copy2);
   assign reserve_vote = (reserve_copy0 & reserve_copy1) | (reserve_copy0 & reserve_copy2) | (reserve_copy1 & reserve_copy2);
 
+  // Every gate of a register with reset also opens while rst_n is low, so that a reset
+  // that is already low when the clock starts still reaches the register in simulation.
+
+  // Clock each voted register on a write and while its copies disagree. Agreeing copies
+  // reload their own vote, and an upset copy still opens its gate for the scrub.
+  logic control_clk;
+  logic threshold_clk;
+  logic reserve_clk;
+  logic control_disagree;
+  logic threshold_disagree;
+  logic reserve_disagree;
+
+  assign control_disagree = |((control_copy0 ^ control_copy1) | (control_copy1 ^ control_copy2));
+  assign threshold_disagree = |((threshold_copy0 ^ threshold_copy1) | (threshold_copy1 ^ threshold_copy2));
+  assign reserve_disagree = |((reserve_copy0 ^ reserve_copy1) | (reserve_copy1 ^ reserve_copy2));
+
+  clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (!rst_n || write_pulse || control_disagree),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
+
+  clock_gate u_threshold_gate (
+    .clk       (clk),
+    .enable    (!rst_n || write_pulse || threshold_disagree),
+    .scan_en   (scan_en),
+    .gated_clk (threshold_clk)
+  );
+
+  clock_gate u_reserve_gate (
+    .clk       (clk),
+    .enable    (!rst_n || write_pulse || reserve_disagree),
+    .scan_en   (scan_en),
+    .gated_clk (reserve_clk)
+  );
+
   // Keep three copies of CONTROL: write, then flip, then scrub
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       control_copy0 <= CONTROL_RESET;
     end else if (control_write) begin
@@ -155,7 +193,7 @@ module switch_registers
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       control_copy1 <= CONTROL_RESET;
     end else if (control_write) begin
@@ -167,7 +205,7 @@ module switch_registers
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       control_copy2 <= CONTROL_RESET;
     end else if (control_write) begin
@@ -180,7 +218,7 @@ module switch_registers
   end
 
   // Keep three copies of LOW_THRESHOLD
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge threshold_clk or negedge rst_n) begin
     if (!rst_n) begin
       threshold_copy0 <= LOW_THRESHOLD_RESET;
     end else if (threshold_write) begin
@@ -192,7 +230,7 @@ module switch_registers
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge threshold_clk or negedge rst_n) begin
     if (!rst_n) begin
       threshold_copy1 <= LOW_THRESHOLD_RESET;
     end else if (threshold_write) begin
@@ -204,7 +242,7 @@ module switch_registers
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge threshold_clk or negedge rst_n) begin
     if (!rst_n) begin
       threshold_copy2 <= LOW_THRESHOLD_RESET;
     end else if (threshold_write) begin
@@ -217,7 +255,7 @@ module switch_registers
   end
 
   // Keep three copies of EGRESS_RESERVE
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge reserve_clk or negedge rst_n) begin
     if (!rst_n) begin
       reserve_copy0 <= EGRESS_RESERVE_RESET;
     end else if (reserve_write) begin
@@ -229,7 +267,7 @@ module switch_registers
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge reserve_clk or negedge rst_n) begin
     if (!rst_n) begin
       reserve_copy1 <= EGRESS_RESERVE_RESET;
     end else if (reserve_write) begin
@@ -241,7 +279,7 @@ module switch_registers
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge reserve_clk or negedge rst_n) begin
     if (!rst_n) begin
       reserve_copy2 <= EGRESS_RESERVE_RESET;
     end else if (reserve_write) begin
@@ -259,8 +297,18 @@ module switch_registers
                || ((threshold_copy0 != threshold_vote || threshold_copy1 != threshold_vote || threshold_copy2 != threshold_vote) && !threshold_write)
                || ((reserve_copy0 != reserve_vote || reserve_copy1 != reserve_vote || reserve_copy2 != reserve_vote) && !reserve_write);
 
-  // A clearing write that meets a scrub leaves 1, so that the scrub is not lost.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // A clearing write that meets a scrub leaves 1, so that the scrub is not lost. The gate
+  // opens on every write and on every scrub, the clearing write among them.
+  logic scrub_clk;
+
+  clock_gate u_scrub_gate (
+    .clk       (clk),
+    .enable    (!rst_n || write_pulse || scrub),
+    .scan_en   (scan_en),
+    .gated_clk (scrub_clk)
+  );
+
+  always_ff @(posedge scrub_clk or negedge rst_n) begin
     if (!rst_n) begin
       scrub_count <= '0;
     end else if (write_pulse && access_address == ADDRESS_SCRUB_COUNT) begin

@@ -42,6 +42,7 @@ module scrub_clear_tb;
   switch_registers dut (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (1'b0),
     .access_start       (access_start),
     .access_write       (access_write),
     .access_address     (access_address),
