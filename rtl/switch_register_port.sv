@@ -14,6 +14,7 @@ module switch_register_port (
   // switch side
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   output logic        access_start,
   output logic        access_write,
   output logic [9:0]  access_address,
@@ -138,12 +139,19 @@ module switch_register_port (
   // Take the held access when the request arrives
   assign capture = switch_state == SWITCH_IDLE && request_seen;
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      access_write <= hold_write;
-      access_address <= hold_address;
-      access_data <= hold_data;
-    end
+  logic access_clk;
+
+  clock_gate u_access_gate (
+    .clk       (clk),
+    .enable    (capture),
+    .scan_en   (scan_en),
+    .gated_clk (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_write <= hold_write;
+    access_address <= hold_address;
+    access_data <= hold_data;
   end
 
   // Acknowledge only a request that is still up when the access ends. One dropped by
@@ -177,10 +185,18 @@ module switch_register_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access_done) begin
-      switch_read_data <= access_read_data;
-    end
+  // Take the read data when the access ends
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (access_done),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    switch_read_data <= access_read_data;
   end
 
   // Hold the running flag low for six cycles or more after the switch reset, so that

@@ -37,8 +37,18 @@ module switch_request_table
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < PORTS; p++) begin
+  // Take a port's request with its valid only, since the table reads it with signal_valid alone
+  for (genvar p = 0; p < PORTS; p++) begin : signal
+    logic signal_clk;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (bod_valid[p]),
+      .scan_en   (scan_en),
+      .gated_clk (signal_clk)
+    );
+
+    always_ff @(posedge signal_clk) begin
       signal_slots[p] <= bod_slots[8*p +: 8];
       signal_target[p] <= {bod_beam[2*p +: 2], bod_class[p]};
     end

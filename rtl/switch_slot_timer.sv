@@ -5,6 +5,7 @@ module switch_slot_timer
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   output logic [2:0]       slot_cycle,
   output logic [7:0]       slot_index,
   output logic [15:0]      frame_count,
@@ -18,20 +19,48 @@ module switch_slot_timer
   assign slot_end = slot_cycle == 3'(SLOT_CYCLES - 1);
   assign frame_end = slot_end && slot_index == 8'(FRAME_SLOTS - 1);
 
-  // Count cycles, slots and frames
+  // Every gate of a register with reset also opens while rst_n is low, so that a reset
+  // that is already low when the clock starts still reaches the register in simulation.
+
+  // Count cycles, slots and frames, the slots and frames behind gates of their own
+  logic slot_clk;
+  logic frame_clk;
+
+  clock_gate u_slot_gate (
+    .clk       (clk),
+    .enable    (!rst_n || slot_end),
+    .scan_en   (scan_en),
+    .gated_clk (slot_clk)
+  );
+
+  clock_gate u_frame_gate (
+    .clk       (clk),
+    .enable    (!rst_n || frame_end),
+    .scan_en   (scan_en),
+    .gated_clk (frame_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_cycle <= '0;
-      slot_index <= '0;
-      frame_count <= '0;
     end else begin
       slot_cycle <= slot_cycle + 3'd1;
-      if (slot_end) begin
-        slot_index <= slot_index + 8'd1;
-      end
-      if (frame_end) begin
-        frame_count <= frame_count + 16'd1;
-      end
+    end
+  end
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_index <= '0;
+    end else begin
+      slot_index <= slot_index + 8'd1;
+    end
+  end
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_count <= '0;
+    end else begin
+      frame_count <= frame_count + 16'd1;
     end
   end
 
