@@ -65,6 +65,8 @@ module port_ingress_buffer
   end
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic        read_last;
+    logic        pin_clk;
     logic [63:0] pin_data;
 
     assign bank_read[bank] = read_valid & (read_bank == 1'(bank));
@@ -79,10 +81,27 @@ module port_ingress_buffer
       .read_data  (read_data[bank])
     );
 
-    // Register the read data at the pins in every cycle, with nothing in front of the
-    // register, because the read takes most of the period. The bank select uses it in
-    // the cycle after the read, while the bank still holds its output.
-    always_ff @(posedge clk) begin
+    // note the read of this bank for the capture gate
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_last <= 1'b0;
+      end else begin
+        read_last <= bank_read[bank];
+      end
+    end
+
+    // Capture the read data at the pins, with nothing in front of the register, because
+    // the read takes most of the period. The gate opens only in the cycle after a read of
+    // this bank, which is the only edge at which its output changes, so the register holds
+    // the same word as the bank in every cycle.
+    clock_gate u_pin_gate (
+      .clk       (clk),
+      .enable    (read_last),
+      .scan_en   (scan_en),
+      .gated_clk (pin_clk)
+    );
+
+    always_ff @(posedge pin_clk) begin
       pin_data <= read_data[bank];
     end
 
