@@ -173,6 +173,8 @@ module port_egress
   logic       all_stop;
   logic       window_closed;
 
+  logic       count_enable;
+  logic       count_clk;
   logic       head_clk;
   logic       tail_clk;
   logic       reset_seen;
@@ -367,8 +369,21 @@ module port_egress
     end
   end
 
+  // Gate the queue counts, head flags and cell counts on any event that can move them. A
+  // pop needs a ready head, so the gate takes the ready flags in place of the grant, which
+  // settles late.
+  assign count_enable = restart || enqueue || next_capture || accept_cell || free_event ||
+                        (pop_allowed && head_ready != '0);
+
+  clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (count_enable),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
   // update counts and head state
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int q = 0; q < QUEUE_COUNT; q++) begin
         count[q] <= 7'd0;
@@ -440,7 +455,7 @@ module port_egress
   end
 
   // count cells that a restart would drop, queued or still arriving
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       cells_waiting <= 7'd0;
     end else if (restart) begin
@@ -534,7 +549,7 @@ module port_egress
   // free the cell once its last word has been read
   assign free_event = last_read_free;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       occupancy <= 7'd0;
     end else if (restart) begin
