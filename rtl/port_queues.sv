@@ -83,6 +83,12 @@ module port_queues
   logic        leave_now;
   logic [2:0]  dropped_beams;
 
+  // clock gates of the counts and the status bitmap
+  logic        state_enable;
+  logic        state_clk;
+  logic        bitmap_enable;
+  logic        bitmap_clk;
+
   // hold one enqueue until the next cycle 0
   assign enqueue_now = pending_valid && slot_cycle == 3'd0;
 
@@ -196,6 +202,37 @@ module port_queues
     end
   end
 
+  // Gate the counts and residuals on every event that can move them, or on its slot
+  // cycle. The drop and the head advance are taken from their states, because the
+  // expired heads and the pointer read settle late.
+  assign state_enable = restart || enqueue_valid || enqueue_now || grant_take || leave_now ||
+                        (expiry_state == EXPIRY_DROP && slot_cycle == 3'd1) ||
+                        (dequeue_pending && slot_cycle == 3'd7);
+
+  clock_gate u_state_gate (
+    .clk       (clk),
+    .enable    (state_enable),
+    .scan_en   (scan_en),
+    .gated_clk (state_clk)
+  );
+
+  // The status bitmap copies the residuals one edge later, so its gate opens in the cycle
+  // after one of them could have changed.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bitmap_enable <= 1'b0;
+    end else begin
+      bitmap_enable <= restart || enqueue_now || serve || dequeue_done;
+    end
+  end
+
+  clock_gate u_bitmap_gate (
+    .clk       (clk),
+    .enable    (bitmap_enable),
+    .scan_en   (scan_en),
+    .gated_clk (bitmap_clk)
+  );
+
   // per-queue pointers, counts and residuals
   for (genvar queue = 0; queue < QUEUES; queue++) begin : g_queue
     logic enqueue_here;
@@ -233,15 +270,13 @@ module port_queues
     assign tail[queue] = tail_cell;
     assign stamp[queue] = head_time;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge state_clk or negedge rst_n) begin
       if (!rst_n) begin
         count[queue] <= 7'd0;
         residual[queue] <= 4'd0;
-        expired[queue] <= 1'b0;
       end else if (restart) begin
         count[queue] <= 7'd0;
         residual[queue] <= 4'd0;
-        expired[queue] <= 1'b0;
       end else begin
         // one enqueue in cycle 0, one departure in cycle 1
         if (enqueue_here) begin
@@ -257,8 +292,16 @@ module port_queues
         end else if (serve_here) begin
           residual[queue] <= remaining;
         end
+      end
+    end
 
-        // flag a head that has waited one whole frame
+    // flag a head that has waited one whole frame
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        expired[queue] <= 1'b0;
+      end else if (restart) begin
+        expired[queue] <= 1'b0;
+      end else begin
         if (head_set || (serve_here && remaining == 4'd0)) begin
           expired[queue] <= 1'b0;
         end else if (count[queue] != 7'd0 && residual[queue] != 4'd0 &&
@@ -272,10 +315,16 @@ module port_queues
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         voq_valid[queue] <= 1'b0;
-        voq_bitmap[4*queue +: 4] <= 4'd0;
       end else begin
         voq_valid[queue] <= count[queue] != 7'd0 && residual[queue] != 4'd0 && !expired[queue] &&
                             expiry_state != EXPIRY_WITHDRAW && !restart_active;
+      end
+    end
+
+    always_ff @(posedge bitmap_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        voq_bitmap[4*queue +: 4] <= 4'd0;
+      end else begin
         voq_bitmap[4*queue +: 4] <= residual[queue];
       end
     end
@@ -289,7 +338,7 @@ module port_queues
     assign arrive = enqueue_valid && enqueue_queue[2:1] == 2'(beam);
     assign depart = serve_empty && serve_queue[2:1] == 2'(beam);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge state_clk or negedge rst_n) begin
       if (!rst_n) begin
         beam_count[beam] <= 7'd0;
       end else if (restart) begin
@@ -304,7 +353,7 @@ module port_queues
     assign beam_full[beam] = beam_count[beam] >= 7'(DESTINATION_LIMIT);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       occupancy <= 8'd0;
     end else if (restart) begin
