@@ -179,6 +179,7 @@ module beam_port
   port_ingress u_ingress (
     .clk                        (clk),
     .rst_n                      (rst_n),
+    .scan_en                    (scan_en),
     .dmd_data                   (dmd_data),
     .dmd_first                  (dmd_first),
     .dmd_valid                  (dmd_valid),
@@ -265,6 +266,7 @@ module beam_port
   pointer_store u_pointers (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .slot_cycle       (slot_cycle),
     .restart          (restart),
     .reserve_valid    (reserve_valid),

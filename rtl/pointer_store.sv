@@ -5,6 +5,7 @@ module pointer_store
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [2:0]  slot_cycle,
   input  logic        restart,
 
@@ -142,6 +143,7 @@ module pointer_store
   logic        read_issued;
   logic        raw_valid;
   logic [15:0] raw_data;
+  logic        raw_clk;
 
   // decode
   logic [3:0]  syndrome;
@@ -416,6 +418,18 @@ module pointer_store
 
   always_ff @(posedge clk) begin
     pr_write_data <= pointer_encode(request_payload) ^ (request_write ? inject_mask : 16'd0);
+  end
+
+  // Capture the read word only in the cycle after a read, the one edge at which the
+  // output of the store changes.
+  clock_gate u_raw_gate (
+    .clk       (clk),
+    .enable    (read_issued),
+    .scan_en   (scan_en),
+    .gated_clk (raw_clk)
+  );
+
+  always_ff @(posedge raw_clk) begin
     raw_data <= pr_read_data;
   end
 

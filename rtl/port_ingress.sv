@@ -5,6 +5,7 @@ module port_ingress
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // demodulator
   input  logic [31:0] dmd_data,
@@ -95,6 +96,8 @@ module port_ingress
   logic        cell_word;
   logic        cell_last;
   logic [31:0] low_half;
+  logic        low_enable;
+  logic        low_clk;
 
   // header
   logic [4:0]  syndrome;
@@ -169,7 +172,16 @@ module port_ingress
   end
 
   // hold the corrected header and the even bus words
-  always_ff @(posedge clk) begin
+  assign low_enable = cell_start | (cell_word & ~word_index[0]);
+
+  clock_gate u_low_gate (
+    .clk       (clk),
+    .enable    (low_enable),
+    .scan_en   (scan_en),
+    .gated_clk (low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
     if (cell_start) begin
       low_half <= corrected;
     end else if (cell_word & ~word_index[0]) begin
