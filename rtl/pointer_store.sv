@@ -143,6 +143,7 @@ module pointer_store
   logic        read_issued;
   logic        raw_valid;
   logic [15:0] raw_data;
+  logic        read_last;
   logic        raw_clk;
 
   // decode
@@ -421,10 +422,15 @@ module pointer_store
   end
 
   // Capture the read word only in the cycle after a read, the one edge at which the
-  // output of the store changes.
+  // output of the store changes. The flag of the read has no reset, so that a reset right
+  // after a read still lets the word in, as the free-running register did.
+  always_ff @(posedge clk) begin
+    read_last <= pr_enable & ~pr_write;
+  end
+
   clock_gate u_raw_gate (
     .clk       (clk),
-    .enable    (read_issued),
+    .enable    (read_last),
     .scan_en   (scan_en),
     .gated_clk (raw_clk)
   );

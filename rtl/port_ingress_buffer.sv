@@ -81,13 +81,10 @@ module port_ingress_buffer
       .read_data  (read_data[bank])
     );
 
-    // note the read of this bank for the capture gate
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        read_last <= 1'b0;
-      end else begin
-        read_last <= bank_read[bank];
-      end
+    // Note a read of this bank for the capture gate. The flag has no reset, so that a reset
+    // right after a read still lets the word in, as the free-running register did.
+    always_ff @(posedge clk) begin
+      read_last <= bank_read[bank];
     end
 
     // Capture the read data at the pins, with nothing in front of the register, because
