@@ -20,11 +20,12 @@ endef
 
 .PHONY: own-checks own-check-cases xcheck-rtl xcheck-netlist scan-beam_port scan-cell_switch transfer-bound \
   targets-beam_port targets-cell_switch ir-sum xcheck-case scan-case transfer-case targets-case ir-sum-case \
-  xcheck-unreset scan-cut scan-clock-swapped transfer-tight targets-bad ir-sum-high
+  xcheck-unreset scan-cut scan-clock-swapped transfer-tight targets-bad ir-sum-high power-report \
+  power-report-beam_port power-report-cell_switch power-report-case power-report-no-clock power-report-dropped-row
 
 own-checks: xcheck-rtl xcheck-netlist scan-beam_port scan-cell_switch transfer-bound targets-beam_port \
-  targets-cell_switch ir-sum
-own-check-cases: xcheck-case scan-case transfer-case targets-case ir-sum-case
+  targets-cell_switch ir-sum power-report
+own-check-cases: xcheck-case scan-case transfer-case targets-case ir-sum-case power-report-case
 
 # Four-state reset check on the RTL and on the synthesized netlists of the release
 XCHECK_NETLISTS ?= $(SYNTH_beam_port)/beam_port.v $(SYNTH_cell_switch)/cell_switch.v
@@ -191,3 +192,28 @@ ir-sum-high:
 
 ir-sum-case:
 	$(call expect_failure,ir-sum-high,'FAIL ir drop: 1.400 + 1.800 = 3.200%')
+
+# Power of the release's sign-off runs by cell group, unit and register group
+# The top's partitions count with the power of the partition's own run.
+POWER_DIR := $(CHECKS_DIR)/power
+POWER_RUN_DIR ?= $(BUILD)/signoff
+POWER_RUN_beam_port ?= $(POWER_RUN_DIR)/$(SIGNOFF_NAME_beam_port)
+POWER_RUN_cell_switch ?= $(POWER_RUN_DIR)/$(SIGNOFF_NAME_cell_switch)
+POWER_BLOCKS_cell_switch = --block beam_port=$(POWER_RUN_beam_port)/report.json
+
+power-report: power-report-beam_port power-report-cell_switch
+
+power-report-beam_port power-report-cell_switch: power-report-%:
+	$(PYTHON) scripts/power_report.py --run $(or $(POWER_RUN),$(POWER_RUN_$*)) $(POWER_BLOCKS_$*) --output-dir $(POWER_DIR)
+
+# Bad input: copies of the partition's run without one register's clock activity, and
+# without the row of its busiest register
+POWER_CASE_DIR = $(POWER_DIR)/cases
+
+power-report-no-clock power-report-dropped-row: power-report-%:
+	$(PYTHON) tests/cases/damage_power_report.py --run $(POWER_RUN_beam_port) --damage $* --output $(POWER_CASE_DIR)/$*
+	$(PYTHON) scripts/power_report.py --run $(POWER_CASE_DIR)/$* --output-dir $(POWER_CASE_DIR)/$*/tables
+
+power-report-case:
+	$(call expect_failure,power-report-no-clock,'power_report: FAIL register .* has no activity on its clock pin CLK')
+	$(call expect_failure,power-report-dropped-row,'power_report: FAIL the instances add up to')
