@@ -113,6 +113,11 @@ File                               Level            Contents
 ``beam_port_clock_latency.csv``    ``beam_port``    shortest and longest clock latency from the
                                                     ``clk`` pin to the registers, by corner, edge
                                                     and clock slew, as the Liberty views give it
+``beam_port_sink_latency.csv``     ``beam_port``    earliest and latest clock latency from the
+                                                    ``clk`` pin to the registers and SRAMs, midway
+                                                    between early and late, at the slow and fast
+                                                    corners for clock slews of 0 to 0.8 ns, timed
+                                                    on the routed partition
 ``cell_switch_clock_report.txt``   ``cell_switch``  flat clock insertion and skew at the slow and
 and ``.csv``                                        fast corners, for each partition clock pin and
                                                     each SRAM clock pin, and each SRAM's lag

@@ -36,3 +36,9 @@ if {[info exists clock_window]} {
     exit 1
   }
 }
+
+# Check the window that the partitions' registers share with the spine's, and the insertion through both levels
+if {[llength $partition_masters] > 0} {
+  source $flow_dir/joint_clock_window.tcl
+  check_joint_clock_window final {slow fast}
+}

@@ -155,8 +155,18 @@ $(PARTITION_VIEWS)/beam_port.gds: $(beam_port_LAYOUT)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Clock latency from the partition's clock pin to its registers and SRAMs, for the top's guard
+# The top's stages that check the shared window take it as an order-only prerequisite,
+# because the table changes no layout: a new table alone reruns no stage of the top.
+PARTITION_SINKS := $(PARTITION_VIEWS)/beam_port_sink_latency.csv
+
+$(PARTITION_SINKS): $(beam_port_LAYOUT)/final.odb flow/views.tcl
+	$(call run_layout_step,beam_port,views,views_sinks,VIEW=sinks VIEW_DIR=$(PARTITION_VIEWS))
+
+$(cell_switch_LAYOUT)/6_clock.odb $(cell_switch_LAYOUT)/final.odb: flow/joint_clock_window.tcl | $(PARTITION_SINKS)
+
 .PHONY: views-beam_port
-views-beam_port: $(PARTITION_VIEW_FILES) $(PARTITION_VIEWS)/beam_port.gds
+views-beam_port: $(PARTITION_VIEW_FILES) $(PARTITION_VIEWS)/beam_port.gds $(PARTITION_SINKS)
 
 # Views of the top for chip integration, from the routed top, one corner a session
 TOP_VIEWS := $(LAYOUT_ROOT)/cell_switch/views
@@ -241,6 +251,7 @@ handoff: $(GRADE_SDC_FILES)
 	  $(HANDOFF_DIR)/beam_port/beam_port_115_func.sdc $(HANDOFF_DIR)/beam_port/beam_port_115_shift.sdc
 	$(PYTHON) scripts/view_latency.py --pin clk --output $(HANDOFF_DIR)/beam_port/beam_port_clock_latency.csv \
 	  $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEWS_beam_port)/beam_port_$(corner).lib)
+	cp $(VIEWS_beam_port)/beam_port_sink_latency.csv $(HANDOFF_DIR)/beam_port/
 	$(MAKE) --no-print-directory clock-report-flat
 	cp $(TIMING_DIR)/clock_flat.txt $(HANDOFF_DIR)/cell_switch/cell_switch_clock_report.txt
 	cp $(TIMING_DIR)/clock_flat.csv $(HANDOFF_DIR)/cell_switch/cell_switch_clock_report.csv

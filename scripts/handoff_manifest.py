@@ -21,6 +21,8 @@ KINDS = [
     (r"{level}_budgets\.csv", "func, shift", "port budgets from the mean clock arrival, 128 MHz grade"),
     (r"{level}_115_budgets\.csv", "func, shift", "port budgets from the mean clock arrival, 115.2 MHz grade"),
     (r"{level}_clock_latency\.csv", "slow, typ, fast", "clock latency at the clock pin, as the timing views give it"),
+    (r"{level}_sink_latency\.csv", "slow, fast",
+     "earliest and latest clock latency from the clock pin to the registers and SRAMs, by clock slew"),
     (r"{level}_clock_report\.(txt|csv)", "slow, fast",
      "flat clock insertion and skew, per partition clock pin and SRAM clock pin"),
 ]

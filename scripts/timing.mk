@@ -23,7 +23,7 @@ endef
 .PHONY: clock-report-beam_port clock-report-cell_switch clock-report-flat flat-timing timing-export \
   clock-report-tight clock-report-detached flat-timing-mismatched flat-timing-loaded timing-cases \
   flat-timing-top-budget clock-report-lagging clock-report-small-sram clock-report-shifted path-classes-beam_port path-classes-cell_switch \
-  view-timing view-timing-delayed
+  view-timing view-timing-delayed clock-window clock-window-late clock-window-case
 
 # Clock report of one level's latest database after the tree
 clock-report-beam_port clock-report-cell_switch: clock-report-%:
@@ -203,3 +203,28 @@ view-timing-delayed:
 	$(PYTHON) tests/cases/delay_view_arc.py --lib $(VIEW_LIB_DIR)/beam_port_slow.lib --output $(DELAYED_VIEW) \
 	  --pin 'scan_out[1]' --add-ns 2.5
 	$(call compare_view,slow,$(DELAYED_VIEW),delayed)
+
+# Window that the partitions' registers share with the spine's, and insertion through both
+# levels, as the top's flow checks them at its last stage
+JOINT_WINDOW_STAGE ?= final
+
+clock-window:
+	$(call run_timing_script,cell_switch,scripts/joint_window.tcl,$(TIMING_DIR)/window,joint_window,\
+	  STAGE=$(JOINT_WINDOW_STAGE) $(TIMING_ENV_cell_switch))
+
+# Bad input: the partition's sink latency table with every latest latency 0.4 ns later
+LATE_VIEWS = $(TIMING_CASE_DIR)/late_window
+
+clock-window-late:
+	rm -rf $(LATE_VIEWS)
+	mkdir -p $(LATE_VIEWS)
+	for view in beam_port.lef beam_port_slow.lib beam_port_typ.lib beam_port_fast.lib; do \
+	  ln -s $(abspath $(TIMING_VIEWS_beam_port))/$$view $(LATE_VIEWS)/$$view; \
+	done
+	$(PYTHON) tests/cases/delay_sink_latency.py --table $(TIMING_VIEWS_beam_port)/beam_port_sink_latency.csv \
+	  --output $(LATE_VIEWS)/beam_port_sink_latency.csv --column latest_ns --add-ns 0.4
+	$(call run_timing_script,cell_switch,scripts/joint_window.tcl,$(LATE_VIEWS),joint_window,\
+	  STAGE=final PARTITION_VIEWS=$(LATE_VIEWS))
+
+clock-window-case:
+	$(call expect_timing_failure,clock-window-late,'Error: the clock window of clk over the spine and partitions at slow')

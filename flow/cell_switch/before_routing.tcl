@@ -102,3 +102,11 @@ check_placement -verbose
 
 report_stage_area 6_clock
 write_stage 6_clock
+
+# Check the window shared with the partitions on the built tree, with wires estimated from placement
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source $flow_dir/joint_clock_window.tcl
+check_joint_clock_window 6_clock slow

@@ -137,6 +137,12 @@ set clock_mean_reference {slow {all 2.633 ports 2.644} fast {all 1.132 ports 1.1
 set mean_excluded_inputs {clk ctl_clk rst_n ctl_rst_n scan_en test_mode}
 set clock_max_skew 0.2
 
+# The window over the spine's registers and the partitions' is checked after the
+# tree and at the last stage, with each partition's latency to its registers from
+# its views, and so is the insertion through both levels.
+set joint_clock_window 0.55
+set clock_insertion_limit 5.1
+
 # An SRAM's leaf buffer may be sized up, and its clock pin given a buffer of its
 # own on the net ahead of the leaf, or driven from that net, to clock it 0.03 ns
 # ahead of its capture registers. Sizing gained about 0.01 ns and a whole level
