@@ -302,9 +302,13 @@ Each fix is part of the *Specification* and, where it shows at the ports, of the
        and the spine (0.454 ns against 0.55 ns), which neither level's move guard sees.
        A spine 0.1 ns later would break it.
      - minor
-     - Open. Bounding each move at the partition's earliest register too, and giving the
-       top's guard the partitions' earliest latency from their views, would close it.
-     - The flat clock report at 7.8125 ns, outside the flow (``make clock-report-flat``).
+     - Closed. The top's flow now checks the window and the insertion over the spine and
+       the partitions after the tree and at its last stage, with each partition's
+       earliest and latest latency from its views, and stops on a miss. A move is still
+       bounded by its own level's window alone, so a miss stops the flow rather than
+       being avoided.
+     - ``make clock-window``, whose bad input with the partition's latest latency 0.4 ns
+       later must fail (``make clock-window-case``), and the flat clock report.
    * - 32 (release 2.0 change)
      - The pointer RAM and plan SRAMs are scheduled and held to a lag of 0 like the ES and
        the ingress banks, although their reads have about 1 ns of slack. A move refused by

@@ -126,14 +126,16 @@ Other targets:
 | `make detail-route-LEVEL`, `make eco-LEVEL`, `make route-LEVEL`, `make gds-LEVEL` | detailed routing, repair on extracted wires, fill and final database, GDS, the top's with the renamed copies of its merge folded back |
 | `make views-beam_port`, `make views-cell_switch` | the LEF abstract and Liberty per corner of each level, one corner a session |
 | `make grade-sdc` | the SDC of both levels and modes for the 115.2 MHz grade in `build/sdc/115/` |
-| `make views` | both levels' layouts and the hand-off views of release 2.0 (GDS, LEF, Liberty, netlist, SPEF, SDC of both speed grades, port budgets of each grade, clock latency, flat clock report) in `build/handoff/` with `MANIFEST.csv` |
+| `make views` | both levels' layouts and the hand-off views of release 2.0 (GDS, LEF, Liberty, netlist, SPEF, SDC of both speed grades, port budgets of each grade, clock latency at the pin and to the registers, flat clock report) in `build/handoff/` with `MANIFEST.csv` |
 | `make drc-full` | the kit's whole DRC deck on each level's GDS, in sign-off runs of their own |
 | `make signoff` | both levels from a clean build folder to GDS and the views, the sign-off command's whole run of each level's 128 MHz configuration, the partition's and then the top's, the whole DRC deck in runs of their own, and the project's own checks; it passes only if both runs end in SIGNOFF PASS and every own check passes |
 | `make clock-report-LEVEL`, `make flat-timing` | clock report and flat timing across both levels, with the top's share of each crossbar pair |
 | `make path-classes-LEVEL PATH_CLASS_STAGE=STAGE` | a saved stage's setup endpoints by path class, with each class's failing count, WNS, TNS and worst path |
 | `make view-timing`, `make handoff-timing`, `make handoff-gds` | the partition's views against its own timing, and the hand-off read back |
 | `make equivalence-beam_port`, `make equivalence-cell_switch` | equivalence of the placed partition and of the routed top (partitions as boxes) with the RTL; `make signoff` proves the routed partition too |
-| `make own-checks` | the project's own checks: four-state reset, scan shift, transfer bound, outline, channels, hold buffers, IR sum |
+| `make own-checks` | the project's own checks: four-state reset, scan shift, transfer bound, outline, channels, hold buffers, IR sum, power tables, shared clock window |
+| `make power-report` | each level's sign-off power by cell group, unit and register group in `build/checks/power/`; `POWER_RUN_DIR` names another folder of sign-off runs |
+| `make clock-window` | the window and insertion of `clk` over the top's spine and the partitions' registers, which the top's flow also checks after the tree and at its last stage |
 | `make own-check-cases`, `make timing-cases`, `make handoff-cases` | the same checks on bad inputs, each of which must fail |
 | `make hunt-short`, `make hunt` | gate-level reset runs from random starts and reset phases (record h1) |
 | `make early` | the sign-off command's constraint checks before routing |
