@@ -179,4 +179,6 @@ Record                     Subject
                            path class (bp11 to bp17, cs10 to cs17)
 `r5 <r5.rst>`_             release 2.0: the release run of make signoff on a clean clone
                            (bp17, cs17)
+`pw1 <pw1.rst>`_           power of release 2.0 on the workload at 128 MHz, by cell group,
+                           unit and register group (bp17, cs17)
 =========================  ===================================================================
