@@ -22,8 +22,8 @@ The CSV files beside this record (``pw1_beam_port_128_groups.csv``, ``_units.csv
 ``_registers.csv`` and the same for ``cell_switch_128``) are that command's output in
 ``build/checks/power/``, copied unchanged and renamed, and are not edited by hand.
 
-* A clock buffer is a buffer or inverter that the trace of a clock from its port reaches
-  through buffers, inverters and clock gates, so it drives clock pins. Names play no part.
+* A clock buffer is a buffer, inverter or delay cell that the trace of a clock from its port reaches
+  through buffers, inverters, delay cells and clock gates, so it drives clock pins. Names play no part.
 * A register is a flip-flop or latch of the kit. Clock gates are ``sg13g2_slgcp`` and
   ``sg13g2_lgcp``. Fill, tie and antenna cells are counted apart.
 * A unit is the first level of an instance's hierarchical name. A cell without one

@@ -16,7 +16,7 @@ SRAM_CELLS = [("SRAM 512x64", re.compile(r"RM_IHPSG13_1P_512x64\w*")),
               ("SRAM 256x16", re.compile(r"RM_IHPSG13_1P_256x16\w*"))]
 REGISTER_CELL = re.compile(r"sg13g2_(s?df\w+|dl[hl]r?q?_\d+)")
 CLOCK_GATE_CELL = re.compile(r"sg13g2_s?lgcp_\d+")
-BUFFER_CELL = re.compile(r"sg13g2_(buf|inv)_\d+")
+BUFFER_CELL = re.compile(r"sg13g2_(buf_|inv_|dlygate)\w+")
 PHYSICAL_CELL = re.compile(r"sg13g2_(fill|decap|tie|antenna)\w*")
 KIT_CELL = re.compile(r"sg13g2_\w+|RM_IHPSG13_\w+")
 OUTPUT_PINS = {"X", "Y", "Z", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
@@ -155,7 +155,7 @@ def read_netlist(path):
     return cells, connections
 
 
-# Follow every clock from its port through buffers, inverters and clock gates
+# Follow every clock from its port through buffers, inverters, delay cells and clock gates
 def trace_clocks(clocks, cells, connections):
     loads = defaultdict(list)
     for name, pins in connections.items():
