@@ -162,8 +162,9 @@ signoff_design_recipe = $(SIGNOFF) run signoff/$(1).toml --only lock,design,benc
 signoff_early_recipe = $(SIGNOFF) run signoff/$(1).toml --early $(2) --out $(BUILD)/signoff/$(1).early -j $(THREADS)
 signoff_lock_recipe = $(SIGNOFF) lock
 
-# Sign-off checks $(2) of configuration $(1), into folder $(3)
-signoff_only_recipe = $(SIGNOFF) run signoff/$(1).toml --only $(2) --out $(3) -j $(THREADS)
+# Sign-off checks $(2) of configuration $(1), into folder $(3), with the settings of
+# its [vars] in $(4) as -D NAME=VALUE
+signoff_only_recipe = $(SIGNOFF) run signoff/$(1).toml --only $(2) --out $(3) -j $(THREADS) $(4)
 
 # Model tests
 model_test_recipe = $(PYTHON) -m pytest -q tests
