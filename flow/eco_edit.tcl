@@ -5,11 +5,17 @@ source $flow_dir/$level/eco_settings.tcl
 set base_dir $::env(BASE_DIR)
 set change_file $::env(CHANGES)
 
+# Open the routed release with both corners
+read_libraries {slow fast}
+read_db $base_dir/final.odb
+set block [ord::get_db_block]
+
 # Collect the change list
 #
 # The list is Tcl: change names a change and the RTL that it implements,
 # expect_driver holds a source net to the release's netlist, spare gives a spare
-# cell its nets, and connect moves one pin to a net.
+# cell its nets, and connect moves one pin to a net. pin_net gives the net on a pin
+# of the release, such as a spare flop's Q, whose name follows its scan chain.
 set changes {}
 set edits {}
 set endpoints {}
@@ -27,24 +33,120 @@ proc connect {inst pin net} {
   lappend ::edits [list connect $::current_change $inst $pin $net]
   lappend ::endpoints $inst/$pin
 }
+proc pin_net {inst_name pin_name} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+    puts "Error: the change list reads pin $inst_name/$pin_name, which the layout lacks"
+    exit 1
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  if {$net eq "NULL"} {
+    puts "Error: the change list reads pin $inst_name/$pin_name, which is on no net"
+    exit 1
+  }
+  return [$net getName]
+}
 source $change_file
 puts "ECO: [expr {[llength $changes] / 2}] changes in $change_file"
 foreach {name rtl} $changes {
   puts "ECO: change $name implements $rtl"
 }
 
-# Open the routed release with both corners
-read_libraries {slow fast}
-read_db $base_dir/final.odb
-set block [ord::get_db_block]
+# Check that the release's netlist is the one that the list was written for
+#
+# The database escapes the brackets of a register's name, which the list need not do.
+foreach edit $edits {
+  if {[lindex $edit 0] ne "expect"} {
+    continue
+  }
+  lassign $edit kind name net_name inst_name pin_name
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    puts "Error: change $name expects net $net_name, which the layout lacks"
+    exit 1
+  }
+  set drivers [lmap iterm [$net getITerms] {
+    expr {[$iterm isOutputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
+  }]
+  set drivers [string map {\\ {}} [join $drivers]]
+  if {$drivers ne "$inst_name/$pin_name"} {
+    puts "Error: change $name expects $net_name driven by $inst_name/$pin_name, not by $drivers"
+    exit 1
+  }
+}
+
+# Check that every spare of the list is still free
+#
+# A gate is free while every input is on a tie net of its cluster and its output is
+# open. A flop is free while its D input is on a tie net, since its clock, reset and
+# scan enable are live and its Q feeds the next scan input. The list gives a flop a
+# new net at D alone, so the flop stays in its chain, and a change that reads its Q
+# adds loads to the chain net, named by pin_net.
+proc on_tie_net {iterm} {
+  set net [$iterm getNet]
+  return [expr {$net ne "NULL" && [string match spare_*_low_* [$net getName]]}]
+}
+set flop_masters [dict values $scan_flops]
+foreach edit $edits {
+  if {[lindex $edit 0] ne "spare"} {
+    continue
+  }
+  lassign $edit kind name inst_name master_name pins
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || ![string match spare_* $inst_name]} {
+    puts "Error: change $name names $inst_name, which is no spare cell"
+    exit 1
+  }
+  if {[[$inst getMaster] getName] ne $master_name} {
+    puts "Error: change $name takes $inst_name as $master_name, but it is [[$inst getMaster] getName]"
+    exit 1
+  }
+  if {$master_name in $flop_masters} {
+    set data [$inst findITerm D]
+    if {![on_tie_net $data]} {
+      set net [$data getNet]
+      puts "Error: $inst_name is not free, its D input is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not on a tie net"
+      exit 1
+    }
+    foreach {pin_name net_name} $pins {
+      if {$pin_name ne "D"} {
+        puts "Error: change $name gives $inst_name/$pin_name a net, but a spare flop takes a new net at D alone"
+        exit 1
+      }
+    }
+    lappend endpoints $inst_name/D
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isInputSignal] && ![on_tie_net $iterm]} {
+      puts "Error: $inst_name is not free, its input [[$iterm getMTerm] getName] is not tied low"
+      exit 1
+    }
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      puts "Error: $inst_name is not free, its output drives [[$iterm getNet] getName]"
+      exit 1
+    }
+  }
+}
 
 # Time the endpoints on the release's extracted wires
+#
+# A spare flop's tied D has no path yet, and its slack reads as none.
+proc slack_text {value} {
+  if {![string is double -strict $value] || abs($value) > 1e20} {
+    return none
+  }
+  return [format "%.3f ns" $value]
+}
 proc report_endpoints {stage} {
   set channel [open $::report_dir/eco_endpoints_$stage.rpt w]
   foreach pin $::endpoints {
-    set setup [get_property [get_pins $pin] slack_max]
-    set hold [get_property [get_pins $pin] slack_min]
-    set line [format "Endpoint %s at %s: setup slack %.3f ns, hold slack %.3f ns" $pin $stage $setup $hold]
+    set setup [slack_text [get_property [get_pins $pin] slack_max]]
+    set hold [slack_text [get_property [get_pins $pin] slack_min]]
+    set line "Endpoint $pin at $stage: setup slack $setup, hold slack $hold"
     puts $line
     puts $channel $line
   }
@@ -64,26 +166,6 @@ report_endpoints before
 set channel [open $layout_dir/changed_endpoints.txt w]
 puts $channel [join $endpoints "\n"]
 close $channel
-
-# Check that the release's netlist is the one that the list was written for
-foreach edit $edits {
-  if {[lindex $edit 0] ne "expect"} {
-    continue
-  }
-  lassign $edit kind name net_name inst_name pin_name
-  set net [$block findNet $net_name]
-  if {$net eq "NULL"} {
-    puts "Error: change $name expects net $net_name, which the layout lacks"
-    exit 1
-  }
-  set drivers [lmap iterm [$net getITerms] {
-    expr {[$iterm isOutputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
-  }]
-  if {$drivers ne [list $inst_name/$pin_name]} {
-    puts "Error: change $name expects $net_name driven by $inst_name/$pin_name, not by $drivers"
-    exit 1
-  }
-}
 
 # Note each net's pins, to find the nets that the edits change
 proc net_pins {net} {
@@ -111,8 +193,8 @@ proc eco_net {name} {
 
 # Give each spare its nets
 #
-# A spare must still be free: every input on a tie net of its cluster and its
-# output open.
+# The spares and the tie nets that their pins leave are freed from dont_touch, which
+# holds them against repair.
 set used_spares {}
 foreach edit $edits {
   if {[lindex $edit 0] ne "spare"} {
@@ -120,41 +202,15 @@ foreach edit $edits {
   }
   lassign $edit kind name inst_name master_name pins
   set inst [$block findInst $inst_name]
-  if {$inst eq "NULL" || ![string match spare_* $inst_name]} {
-    puts "Error: change $name names $inst_name, which is no spare cell"
-    exit 1
-  }
-  if {[[$inst getMaster] getName] ne $master_name} {
-    puts "Error: change $name takes $inst_name as $master_name, but it is [[$inst getMaster] getName]"
-    exit 1
-  }
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match spare_*_low_* [$net getName]])} {
-      puts "Error: $inst_name is not free, its input [[$iterm getMTerm] getName] is not tied low"
-      exit 1
-    }
-    if {[$iterm isOutputSignal] && $net ne "NULL"} {
-      puts "Error: $inst_name is not free, its output drives [$net getName]"
-      exit 1
-    }
-  }
-
-  # Free the spare and its tie nets from dont_touch, which holds them against repair
   $inst setDoNotTouch 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
-      [$iterm getNet] setDoNotTouch 0
-    }
-  }
   foreach {pin_name net_name} $pins {
     set iterm [$inst findITerm $pin_name]
     if {$iterm eq "NULL"} {
       puts "Error: $master_name has no pin $pin_name"
       exit 1
+    }
+    if {[$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 0
     }
     $iterm disconnect
     $iterm connect [eco_net $net_name]
@@ -183,7 +239,8 @@ foreach edit $edits {
 
 # Take the wires off every net that lost a pin
 #
-# A net that only gains pins keeps its wire, and the router adds the branches.
+# A net that only gains pins keeps its wire for the router, which may still route the
+# whole net again on the ECO's layers and drop its wires on the others.
 set changed {}
 foreach net [$block getNets] {
   set name [$net getName]
@@ -197,6 +254,8 @@ foreach net [$block getNets] {
   if {[llength $lost] > 0 && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     puts "ECO: net $name to route anew, pins $pins"
+  } elseif {[llength $before] == 0} {
+    puts "ECO: net $name is new, pins $pins"
   } else {
     puts "ECO: net $name to extend, pins $pins"
   }
