@@ -58,3 +58,16 @@ eco-trial: $(ECO_TRIAL_DIR)/final.gds
 signoff-eco-trial: $(ECO_TRIAL_DIR)/final.gds
 	$(call signoff_only_recipe,beam_port_eco,$(ECO_SIGNOFF_CHECKS),$(ECO_SIGNOFF_DIR),\
 	  -D base=$(ECO_BASE) -D eco=$(ECO_TRIAL_DIR))
+
+# Bad input: the trial's change list on the base with spare_1_flop_0's D driven by logic
+ECO_CASE_DIR = $(CHECKS_DIR)/eco_driven_flop
+
+.PHONY: eco-driven-flop eco-case
+eco-driven-flop:
+	@mkdir -p $(ECO_CASE_DIR)/base/logs
+	LEVEL=beam_port LAYOUT_DIR=$(ECO_CASE_DIR)/base BASE_DIR=$(ECO_BASE) THREADS=$(LAYOUT_THREADS) \
+	  bash -o pipefail -c '$(PNR) -exit -no_init tests/cases/drive_spare_flop.tcl 2>&1 | tee $(ECO_CASE_DIR)/base/logs/case.log'
+	$(call run_eco_step,$(ECO_CASE_DIR),$(ECO_CASE_DIR)/base,$(ECO_TRIAL_CHANGES),eco_edit,1_edit)
+
+eco-case:
+	$(call expect_failure,eco-driven-flop,'Error: spare_1_flop_0 is not free' 'its D input is on u_counters')
