@@ -326,9 +326,12 @@ Each fix is part of the *Specification* and, where it shows at the ports, of the
        free spare wants every input on a tie net and the output unloaded, while a spare
        flop's reset and scan enable are live and its output drives a chain.
      - minor
-     - Open. The test must take a flop as free when its D input is on a tie net, keeping
-       its output in the chain. The *Integration notes* say so.
-     - None yet: no ECO case uses a spare flop.
+     - Closed. The ECO stage takes a flop as free while its D input is on a tie net,
+       whatever its clock, reset and scan pins. A change gives the flop a new net at D
+       alone, and a load of its Q joins the chain net, so the chain keeps the flop.
+     - ``make eco-trial`` and ``make signoff-eco-trial``, a spare NAND and flop on the
+       routed partition through the ECO sign-off configuration (record eco2), and
+       ``make eco-case``, a flop whose D is driven by logic.
 
 The bench runs are runs of the top-level testbench, named by their ``test`` plusarg.
 All of them pass on the RTL in the sign-off bench check.

@@ -783,9 +783,14 @@ form.
    level's ECO sign-off configuration, whose ``frozen`` table holds the base layers, pins,
    outline, clock tree and every routing layer but the changed nets to the release.
 
-The ECO stage takes a spare as free only while every input is tied low and its output is
-open, which holds for the gates alone.
-A change that uses a spare flop needs that test to look at the flop's D input alone.
+The ECO stage takes a gate as free while every input is tied low and its output is open,
+and a flop while its D input is tied low.
+A change list gives a flop a new net at D alone.
+A change that reads the flop's Q adds loads to its scan chain net, which
+``pin_net spare_C_flop_K Q`` names in the list, so the chain keeps the flop.
+``make eco-trial`` runs a trial change of this kind on the routed partition in
+``ECO_BASE`` (``build/beam_port/layout`` by default), and ``make signoff-eco-trial``
+judges it with ``signoff/beam_port_eco.toml`` (record eco2).
 
 Known weaknesses and open items
 -------------------------------
@@ -820,9 +825,10 @@ names records r3 or eco1 was found in release 1.0 or 1.1 and still stands.
        report on a path with room.
      - Open; every SRAM passes in record r5.
      - *Design review*, row 32
-   * - The ECO stage takes a spare as free only with every input tied and its output open,
+   * - The ECO stage took a spare as free only with every input tied and its output open,
        which no spare flop is.
-     - Open; a change that uses a spare flop needs that test changed first.
+     - Closed; a flop is free while its D is tied, and a trial change on a spare flop
+       passes the ECO sign-off checks (record eco2).
      - *Design review*, row 34
    * - The egress read buffer has five entries where the plan named four.
      - Five keep the line rate, a cell every 16.00 cycles, where four gave one every 18.08

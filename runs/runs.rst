@@ -179,4 +179,6 @@ Record                     Subject
                            path class (bp11 to bp17, cs10 to cs17)
 `r5 <r5.rst>`_             release 2.0: the release run of make signoff on a clean clone
                            (bp17, cs17)
+`eco2 <eco2.rst>`_         a trial metal-only change on a spare flop of the partition (on
+                           bp17)
 =========================  ===================================================================
