@@ -181,4 +181,6 @@ Record                     Subject
                            (bp17, cs17)
 `pw1 <pw1.rst>`_           power of release 2.0 on the workload at 128 MHz, by cell group,
                            unit and register group (bp17, cs17)
+`eco2 <eco2.rst>`_         a trial metal-only change on a spare flop of the partition (on
+                           bp17)
 =========================  ===================================================================
