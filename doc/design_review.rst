@@ -248,8 +248,9 @@ Each fix is part of the *Specification* and, where it shows at the ports, of the
        path's OCV that each level's own timing already holds, so it is a bound with
        margin, not an exact fit.
      - Each level's sign-off at 7.8125 ns, and flat timing at 7.8125 ns, which judges the
-       top's share of the worst path of every crossbar pair against 3.8 ns (worst
-       3.408 ns, port 1 to port 2, record c1).
+       top's share of the worst path of every crossbar pair against 3.8 ns. On run cs17
+       (records c1 and r5) the worst pair, port 1 to port 2, has 3.146 ns in the top, and
+       no pair uses more than 3.267 ns.
    * - 26 (release 2.0)
      - The partition's worst path at 8.68 ns is a port path, which the rule for long
        paths did not cover, and it would fall to about -0.64 ns at 7.8125 ns.
