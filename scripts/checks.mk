@@ -149,13 +149,32 @@ endef
 
 $(foreach bench,$(UNIT_BENCHES),$(eval $(call unit_bench,$(bench))))
 
+# Unit bench of the allocator's slot pool, which must count every entry down to zero
+# Its bad input is a copy of the RTL in which pool entry 22 never counts down.
+POOL_RTL := switch_pkg clock_gate switch_allocator
+POOL_STUCK_DIR := $(CHECKS_DIR)/pool_stuck
+pool_files = $(CELL_MODELS) $(patsubst %,$(1)/%.sv,$(POOL_RTL)) tests/allocator_pool_tb.sv
+
+.PHONY: unit-test-pool unit-test-pool-stuck
+
+unit-test-pool:
+	$(call check_simulation,allocator_pool_tb,$(call pool_files,rtl),$(BENCH_PERIOD),allocator_pool)
+
+unit-test-pool-stuck:
+	rm -rf $(POOL_STUCK_DIR)
+	mkdir -p $(POOL_STUCK_DIR)
+	cp -r rtl $(POOL_STUCK_DIR)/rtl
+	patch -d $(POOL_STUCK_DIR) -p1 --no-backup-if-mismatch < tests/cases/pool_entry_stuck.patch
+	$(call check_simulation,allocator_pool_tb,$(call pool_files,$(POOL_STUCK_DIR)/rtl),$(BENCH_PERIOD),pool_stuck)
+
 .PHONY: unit-tests unit-tests-case
-unit-tests: $(addprefix unit-test-,$(UNIT_BENCHES))
+unit-tests: $(addprefix unit-test-,$(UNIT_BENCHES)) unit-test-pool
 
 unit-tests-case:
 	$(call expect_failure,unit-test-sticky-clear-wins,$(UNIT_FAILURE_sticky))
 	$(call expect_failure,unit-test-scrub-clear-wins,$(UNIT_FAILURE_scrub))
 	$(call expect_failure,unit-test-swap-clear-wins,$(UNIT_FAILURE_swap))
+	$(call expect_failure,unit-test-pool-stuck,'BENCH FAIL frame 1, 1 to 5 slots each: entry 22 (source 2, output 3, class 0) got')
 
 # Outline, channels and hold-buffer share of the placed levels
 # Stage final takes the release's routed layouts.
