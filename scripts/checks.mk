@@ -167,8 +167,28 @@ unit-test-pool-stuck:
 	patch -d $(POOL_STUCK_DIR) -p1 --no-backup-if-mismatch < tests/cases/pool_entry_stuck.patch
 	$(call check_simulation,allocator_pool_tb,$(call pool_files,$(POOL_STUCK_DIR)/rtl),$(BENCH_PERIOD),pool_stuck)
 
+# Unit bench of the partition's gated queue and egress counts under a reset that never
+# falls, as in a gate-level run whose top reset register powers up low
+# The counts must read 0 after the reset. The same bench on a copy of the RTL whose gates
+# also open while rst_n is low shows what it expects.
+RESET_GATE_RTL := switch_pkg clock_gate sram_512x64 egress_round_robin egress_read_buffer port_egress port_queues
+RESET_GATE_OPEN_DIR := $(CHECKS_DIR)/reset_opens_gates
+reset_gate_files = $(SRAM_MODELS) $(CELL_MODELS) $(patsubst %,$(1)/%.sv,$(RESET_GATE_RTL)) tests/reset_gate_tb.sv
+
+.PHONY: unit-test-reset-gates unit-test-reset-gates-open
+
+unit-test-reset-gates:
+	$(call check_simulation,reset_gate_tb,$(call reset_gate_files,rtl),$(BENCH_PERIOD),reset_gates)
+
+unit-test-reset-gates-open:
+	rm -rf $(RESET_GATE_OPEN_DIR)
+	mkdir -p $(RESET_GATE_OPEN_DIR)
+	cp -r rtl $(RESET_GATE_OPEN_DIR)/rtl
+	patch -d $(RESET_GATE_OPEN_DIR) -p1 --no-backup-if-mismatch < tests/cases/reset_opens_gates.patch
+	$(call check_simulation,reset_gate_tb,$(call reset_gate_files,$(RESET_GATE_OPEN_DIR)/rtl),$(BENCH_PERIOD),gates_open)
+
 .PHONY: unit-tests unit-tests-case
-unit-tests: $(addprefix unit-test-,$(UNIT_BENCHES)) unit-test-pool
+unit-tests: $(addprefix unit-test-,$(UNIT_BENCHES)) unit-test-pool unit-test-reset-gates
 
 unit-tests-case:
 	$(call expect_failure,unit-test-sticky-clear-wins,$(UNIT_FAILURE_sticky))
