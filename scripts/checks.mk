@@ -153,6 +153,7 @@ $(foreach bench,$(UNIT_BENCHES),$(eval $(call unit_bench,$(bench))))
 # Its bad input is a copy of the RTL in which pool entry 22 never counts down.
 POOL_RTL := switch_pkg clock_gate switch_allocator
 POOL_STUCK_DIR := $(CHECKS_DIR)/pool_stuck
+UNIT_FAILURE_pool := 'BENCH FAIL frame 1, 1 to 5 slots each: entry 22 (source 2, output 3, class 0) got'
 pool_files = $(CELL_MODELS) $(patsubst %,$(1)/%.sv,$(POOL_RTL)) tests/allocator_pool_tb.sv
 
 .PHONY: unit-test-pool unit-test-pool-stuck
@@ -194,7 +195,7 @@ unit-tests-case:
 	$(call expect_failure,unit-test-sticky-clear-wins,$(UNIT_FAILURE_sticky))
 	$(call expect_failure,unit-test-scrub-clear-wins,$(UNIT_FAILURE_scrub))
 	$(call expect_failure,unit-test-swap-clear-wins,$(UNIT_FAILURE_swap))
-	$(call expect_failure,unit-test-pool-stuck,'BENCH FAIL frame 1, 1 to 5 slots each: entry 22 (source 2, output 3, class 0) got')
+	$(call expect_failure,unit-test-pool-stuck,$(UNIT_FAILURE_pool))
 
 # Outline, channels and hold-buffer share of the placed levels
 # Stage final takes the release's routed layouts.
