@@ -9,6 +9,8 @@ Row 23 is the change of release 1.1.
 Rows 24 to 28 come from a reading of release 2.0's plan, and rows 29 to 34 from a review of
 release 2.0's changes (the read buffer, the pin registers, the SRAM clock scheduling, the
 spare flops and the budgets) with the requirements, the plan and the changes as input.
+Rows 35 to 41 come from a review of release 2.1's clock gates, with the *Specification*,
+the *Interface* and the change as input, by working each failing case through the RTL.
 Each fix is part of the *Specification* and, where it shows at the ports, of the
 *Interface*.
 
@@ -329,10 +331,88 @@ Each fix is part of the *Specification* and, where it shows at the ports, of the
      - Open. The test must take a flop as free when its D input is on a tie net, keeping
        its output in the chain. The *Integration notes* say so.
      - None yet: no ECO case uses a spare flop.
+   * - 35 (release 2.1 change)
+     - The partition's new gates of registers with reset stay closed while ``rst_n`` is
+       low: the queue state gate (counts, residuals, beam counts, occupancy), the status
+       bitmap gate and the egress count gate (queue counts, head flags, cells waiting,
+       occupancy). In a gate-level run whose top reset register powers up at 0, the
+       partition's reset never falls, every event flop is cleared at the first edge, and
+       these registers keep their power-up values after the reset, so
+       ``INGRESS_OCCUPANCY``, ``EGRESS_OCCUPANCY``, ``RESTART_LOST`` and the beam limits
+       start wrong. The four-state reset check
+       cannot see it, because a fall from X is an edge.
+     - serious
+     - Open. The three enables must also take ``!rst_n``, as the top's release 2.1 gates
+       and the port counters' gate do.
+     - ``make unit-test-reset-gates``, which fails on the release 2.1 RTL (a miss: the
+       counts read 5 after the reset), and passes on a copy with the three enables
+       changed (``make unit-test-reset-gates-open``).
+   * - 36 (release 2.1 change)
+     - The plan capture registers now load only in the cycle after their own SRAM's read.
+       In slots 254 and 255 of a swap the planner reads the shadow plan, whose capture
+       register last loaded a frame earlier, and a reset right after a read leaves the old
+       word, since ``read_done`` is reset.
+     - minor
+     - None needed. The capture loads in cycle 2 of the slot that reads the shadow plan,
+       and the planner takes the entry in cycle 3 alone. After a reset the entry is hidden
+       until a rebuild has finished and a new read has loaded the register.
+     - ``test=reservation`` (swap in slots 254 and 255) and ``test=reset``.
+   * - 37 (release 2.1 change)
+     - ``SCRUB_COUNT`` and ``SWAP_MISSES`` are gated. A clearing write in the cycle of a
+       scrub or of a missed swap must still leave 1, and a write to another address must
+       not move the count.
+     - minor
+     - None needed. Each gate opens on the event and on the clearing write alike, and
+       the register keeps its release 2.0 update rule.
+     - ``make unit-tests`` (``scrub_clear_tb``, ``swap_clear_tb``) on the gated RTL, and
+       their bad inputs with the clearing write winning (``make unit-tests-case``).
+   * - 38 (release 2.1 change)
+     - The planner's stage registers load only in cycles 0, 4 and 5. A change of
+       ``switch_enable`` in cycle 6 or 7, or the start pointers moved at the end of
+       cycle 7, would leave a stale serve map or half match for the grant.
+     - minor
+     - None needed. A change of ``switch_enable`` opens the serve and reservation gates in
+       its first cycle, the half match loads in the cycle after every stage load and in
+       cycle 0, so each stage holds what the free-running registers held whenever it is
+       read.
+     - ``test=ingress`` (``CONTROL`` written to 0x3E and back under traffic),
+       ``test=reservation``, and ``make sim-monitor``, which checks the grants slot by slot.
+   * - 39 (release 2.1 change)
+     - The allocator ranks only while it runs. After the last step the rank registers
+       keep the wrapped slot, and after a reset they keep their reset values until the
+       first ``frame_start``.
+     - minor
+     - None needed. The cycle after the last step (``rebuild_finished``) still loads, the
+       pool and the charge counts move only at ``frame_start`` or while running, and no
+       pick reads the rank registers before step 1, which follows two loads after
+       ``frame_start``.
+     - ``test=reservation``, ``test=workload`` and ``make unit-test-pool``.
+   * - 40 (release 2.1 change)
+     - The sign-off mutant draw leaves pool entry 22 without its decrement (it never
+       counts down) as a survivor (cs 15). The allocator then gives that request up to 128 slots
+       a frame, and no bench run counts the slots of one request.
+     - minor
+     - A unit bench of the allocator rebuilds three plans and checks that every entry
+       gets exactly its requested slots. The design is not changed.
+     - ``make unit-test-pool``, and its bad input with entry 22 stuck
+       (``make unit-tests-case``, entry 22 gets 110 slots of 5).
+   * - 41 (release 2.1 change)
+     - The request table's signaling registers, the register port's access and read data
+       and the plan store's write data now hold their last loaded value instead of taking
+       their inputs in every cycle. A consumer that read them without their valid would
+       see an older request or access.
+     - minor
+     - None needed. The table writes an entry only under ``signal_valid``, the register of
+       the same ``bod_valid`` that opens the gate, the register block and the controller
+       take the access and read data under the same conditions as before, and the plan
+       store writes only under ``entry_write``.
+     - ``test=register`` (a signaling cell swept across a write of the same entry, and
+       every register read back) and ``test=reservation``.
 
 The bench runs are runs of the top-level testbench, named by their ``test`` plusarg.
 All of them pass on the RTL in the sign-off bench check.
 A run that fails stays in this table as a miss until it passes.
+Row 35's unit bench fails on the release 2.1 RTL and is such a miss.
 
 The review also recomputed these points and found them sound: the ingress bank
 alternation, ES at 8 writes and 8 reads per 16 cycles, the pointer RAM schedule, the

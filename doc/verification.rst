@@ -9,7 +9,8 @@ mutants from the RTL of each level.
 The partition is tested where it stands, through the top's testbench, with its four
 copies as ``dut.u_port0`` to ``dut.u_port3``.
 Three unit benches check the registers that keep an event in the cycle of their clearing
-write, which release 1.1 brought in and release 2.0 holds in its RTL.
+write, which release 1.1 brought in and release 2.0 holds in its RTL, and two more check
+the allocator's slot pool and the reset of release 2.1's gated partition counts.
 
 Testbench runs
 --------------
@@ -159,6 +160,50 @@ The reference model runs one ``clk`` cycle of a write and the events that meet i
 (``Registers.cycle``), and its tests cover the same cases (``make model-test``).
 Release 1.1 ran the same benches on a patched copy of the sources, with release 1.0's
 RTL as their bad input.
+
+Unit benches of release 2.1
+---------------------------
+
+Two unit benches came with the review of release 2.1's clock gates (*Design review*, rows
+35 and 40).
+Both run in ``make unit-tests`` on the RTL in ``rtl/``.
+
+======================  =============================  ==============================================
+Bench                   Modules                        Checks
+======================  =============================  ==============================================
+``allocator_pool_tb``   ``switch_allocator``           three rebuilt plans, with every request table
+                                                       entry at 1 to 5 slots, then at 0 to 3 slots and
+                                                       9 for entry 22, then with the allocator
+                                                       disabled. Each entry must get exactly its
+                                                       requested slots, so each pool entry must count
+                                                       down to zero.
+``reset_gate_tb``       ``port_queues``,               a reset that starts low and never falls, as a
+                        ``port_egress``                partition's reset does in a gate-level run whose
+                                                       top reset register powers up at 0, with the
+                                                       event flops low and the gated counts at 5.
+                                                       Every count, ``voq_bitmap`` and ``voq_valid``
+                                                       must read 0 after the reset.
+======================  =============================  ==============================================
+
+``make unit-tests-case`` runs ``allocator_pool_tb`` on a copy of the RTL with
+``tests/cases/pool_entry_stuck.patch`` applied, in which pool entry 22 never counts down,
+and there it must fail with ``BENCH FAIL frame 1, 1 to 5 slots each: entry 22 (source 2,
+output 3, class 0) got``.
+It reports 110 slots for a request of 5 in the first frame and 119 for 9 in the second.
+
+``reset_gate_tb`` fails on the release 2.1 RTL and stays in ``make unit-tests`` as a
+listed miss until the RTL is fixed, so ``make unit-tests`` fails until then.
+The queue state gate, the status bitmap gate and the egress count gate stay closed while
+``rst_n`` is low, and the counts read 5 (``voq_bitmap`` 0x55555555, ``beam_full`` and
+``voq_valid`` unknown) after the reset.
+``make unit-test-reset-gates-open`` runs the bench on a copy of the RTL with
+``tests/cases/reset_opens_gates.patch`` applied, which adds ``!rst_n`` to those three
+enables, and there it passes.
+The four-state reset check (``make xcheck-rtl``) cannot find this, because the reset's
+fall from X is an edge that resets every register.
+
+Neither bench is an extra bench of the sign-off configurations, so the sign-off
+command's coverage and mutants checks do not count them.
 
 Read buffer of release 2.0
 --------------------------
@@ -357,7 +402,18 @@ cs 111: read-buffer pin register       the SRAM holds its output between reads, 
 loaded every cycle                     reloads the same word
 bp 104: counter clock-gate enable      changes power only
 stuck at 1
+cs 15 (release 2.1): pool entry 22     caught by ``allocator_pool_tb`` (``make unit-test-pool``),
+never counts down, bit 0 of the        where entry 22 gets 110 slots for a request of 5. The
+constant in ``slots - 8'd1`` inverted  sign-off command's mutants check counts only the design's
+                                       own benches, so it still lists cs 15 as a survivor: the
+                                       unit bench is the project's answer, not the command's
 =====================================  ============================================================
+
+In the sign-off command's check of release 2.1's RTL (commit 02d8202,
+``make bench-cell_switch``), every bench run and the coverage pass, and the mutants check passes at 93.3%
+of all drawn and 85.0% in control logic, by the top testbench alone.
+Its survivors are cs 15, 26, 97, 98 and 107 (cs 107 is the same change as release 2.0's
+cs 108, the queue 7 residual), and cs 16 and 30 were set aside by the RAM rule and redrawn.
 
 The free-cell figure comes from a probe outside the testbench, which read the partitions'
 free-list state at every egress allocation in ``test=pointer``, ``multicast``,
