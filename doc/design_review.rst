@@ -350,11 +350,11 @@ Each fix is part of the *Specification* and, where it shows at the ports, of the
        start wrong. The four-state reset check
        cannot see it, because a fall from X is an edge.
      - serious
-     - Open. The three enables must also take ``!rst_n``, as the top's release 2.1 gates
-       and the port counters' gate do.
-     - ``make unit-test-reset-gates``, which fails on the release 2.1 RTL (a miss: the
-       counts read 5 after the reset), and passes on a copy with the three enables
-       changed (``make unit-test-reset-gates-open``).
+     - Fixed. The three enables also take ``!rst_n``, as the top's release 2.1 gates and
+       the port counters' gate do.
+     - ``make unit-test-reset-gates``, which failed on the first release 2.1 RTL (the
+       counts read 5 after the reset) and passes on the fixed one, and its bad input in
+       ``make unit-tests-case``, a copy with the three enables as they were.
    * - 36 (release 2.1 change)
      - The plan capture registers now load only in the cycle after their own SRAM's read.
        In slots 254 and 255 of a swap the planner reads the shadow plan, whose capture

@@ -191,14 +191,15 @@ and there it must fail with ``BENCH FAIL frame 1, 1 to 5 slots each: entry 22 (s
 output 3, class 0) got``.
 It reports 110 slots for a request of 5 in the first frame and 119 for 9 in the second.
 
-``reset_gate_tb`` fails on the release 2.1 RTL and stays in ``make unit-tests`` as a
-listed miss until the RTL is fixed, so ``make unit-tests`` fails until then.
-The queue state gate, the status bitmap gate and the egress count gate stay closed while
-``rst_n`` is low, and the counts read 5 (``voq_bitmap`` 0x55555555, ``beam_full`` and
-``voq_valid`` unknown) after the reset.
-``make unit-test-reset-gates-open`` runs the bench on a copy of the RTL with
-``tests/cases/reset_opens_gates.patch`` applied, which adds ``!rst_n`` to those three
-enables, and there it passes.
+``reset_gate_tb`` failed on the first release 2.1 RTL, in which the queue state gate,
+the status bitmap gate and the egress count gate stayed closed while ``rst_n`` was low:
+the counts read 5 (``voq_bitmap`` 0x55555555, ``beam_full`` and ``voq_valid`` unknown)
+after the reset.
+The three enables now take ``!rst_n`` too, and the bench passes.
+``make unit-tests-case`` runs it on a copy of the RTL with
+``tests/cases/reset_closes_gates.patch`` applied, which takes ``!rst_n`` out of the three
+enables again, and there it must fail with ``BENCH FAIL queue occupancy after the reset:
+read 5, expected 0``.
 The four-state reset check (``make xcheck-rtl``) cannot find this, because the reset's
 fall from X is an edge that resets every register.
 

@@ -372,7 +372,7 @@ module port_egress
   // Gate the queue counts, head flags and cell counts on any event that can move them. A
   // pop needs a ready head, so the gate takes the ready flags in place of the grant, which
   // settles late.
-  assign count_enable = restart || enqueue || next_capture || accept_cell || free_event ||
+  assign count_enable = !rst_n || restart || enqueue || next_capture || accept_cell || free_event ||
                         (pop_allowed && head_ready != '0);
 
   clock_gate u_count_gate (

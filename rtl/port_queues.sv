@@ -205,7 +205,7 @@ module port_queues
   // Gate the counts and residuals on every event that can move them, or on its slot
   // cycle. The drop and the head advance are taken from their states, because the
   // expired heads and the pointer read settle late.
-  assign state_enable = restart || enqueue_valid || enqueue_now || grant_take || leave_now ||
+  assign state_enable = !rst_n || restart || enqueue_valid || enqueue_now || grant_take || leave_now ||
                         (expiry_state == EXPIRY_DROP && slot_cycle == 3'd1) ||
                         (dequeue_pending && slot_cycle == 3'd7);
 
@@ -228,7 +228,7 @@ module port_queues
 
   clock_gate u_bitmap_gate (
     .clk       (clk),
-    .enable    (bitmap_enable),
+    .enable    (!rst_n || bitmap_enable),
     .scan_en   (scan_en),
     .gated_clk (bitmap_clk)
   );

@@ -172,23 +172,24 @@ unit-test-pool-stuck:
 
 # Unit bench of the partition's gated queue and egress counts under a reset that never
 # falls, as in a gate-level run whose top reset register powers up low
-# The counts must read 0 after the reset. The same bench on a copy of the RTL whose gates
-# also open while rst_n is low shows what it expects.
+# The counts must read 0 after the reset. Its bad input is a copy of the RTL whose gates
+# stay closed while rst_n is low.
 RESET_GATE_RTL := switch_pkg clock_gate sram_512x64 egress_round_robin egress_read_buffer port_egress port_queues
-RESET_GATE_OPEN_DIR := $(CHECKS_DIR)/reset_opens_gates
+RESET_GATE_CLOSED_DIR := $(CHECKS_DIR)/reset_closes_gates
+UNIT_FAILURE_reset_gates := 'BENCH FAIL queue occupancy after the reset: read 5, expected 0'
 reset_gate_files = $(SRAM_MODELS) $(CELL_MODELS) $(patsubst %,$(1)/%.sv,$(RESET_GATE_RTL)) tests/reset_gate_tb.sv
 
-.PHONY: unit-test-reset-gates unit-test-reset-gates-open
+.PHONY: unit-test-reset-gates unit-test-reset-gates-closed
 
 unit-test-reset-gates:
 	$(call check_simulation,reset_gate_tb,$(call reset_gate_files,rtl),$(BENCH_PERIOD),reset_gates)
 
-unit-test-reset-gates-open:
-	rm -rf $(RESET_GATE_OPEN_DIR)
-	mkdir -p $(RESET_GATE_OPEN_DIR)
-	cp -r rtl $(RESET_GATE_OPEN_DIR)/rtl
-	patch -d $(RESET_GATE_OPEN_DIR) -p1 --no-backup-if-mismatch < tests/cases/reset_opens_gates.patch
-	$(call check_simulation,reset_gate_tb,$(call reset_gate_files,$(RESET_GATE_OPEN_DIR)/rtl),$(BENCH_PERIOD),gates_open)
+unit-test-reset-gates-closed:
+	rm -rf $(RESET_GATE_CLOSED_DIR)
+	mkdir -p $(RESET_GATE_CLOSED_DIR)
+	cp -r rtl $(RESET_GATE_CLOSED_DIR)/rtl
+	patch -d $(RESET_GATE_CLOSED_DIR) -p1 --no-backup-if-mismatch < tests/cases/reset_closes_gates.patch
+	$(call check_simulation,reset_gate_tb,$(call reset_gate_files,$(RESET_GATE_CLOSED_DIR)/rtl),$(BENCH_PERIOD),gates_closed)
 
 .PHONY: unit-tests unit-tests-case
 unit-tests: $(addprefix unit-test-,$(UNIT_BENCHES)) unit-test-pool unit-test-reset-gates
@@ -198,6 +199,7 @@ unit-tests-case:
 	$(call expect_failure,unit-test-scrub-clear-wins,$(UNIT_FAILURE_scrub))
 	$(call expect_failure,unit-test-swap-clear-wins,$(UNIT_FAILURE_swap))
 	$(call expect_failure,unit-test-pool-stuck,$(UNIT_FAILURE_pool))
+	$(call expect_failure,unit-test-reset-gates-closed,$(UNIT_FAILURE_reset_gates))
 
 # Outline, channels and hold-buffer share of the placed levels
 # Stage final takes the release's routed layouts.
