@@ -54,94 +54,13 @@ read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Give the mean clock arrival over the registers and SRAMs, midway between early and late
-proc mean_clock_arrival {clock corner} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock_pins] {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
-    if {[regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $text -> early late]} {
-      set total [expr {$total + ($early + $late) / 2}]
-      incr count
-    }
-  }
-  if {$count == 0} {
-    puts "Error: no arrival of $clock at a register"
-    exit 1
-  }
-  return [expr {$total / $count}]
-}
-
-# Take a pad buffer out again, with its loads back on its input net
-proc remove_clock_pad {inst} {
-  set input_net [[$inst findITerm A] getNet]
-  set output_net [[$inst findITerm X] getNet]
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input_net
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output_net
-}
-
 # Delay the root until the mean arrival is release 2.0's
 #
 # The chip's tree was balanced to release 2.0's views, and the port budgets count
-# from the mean arrival at the registers, so it must stay within 0.05 ns of it.
-# Gates placed beside their registers took 0.4 ns out of the partition's tree.
-# Each round tries every pad cell between the clock pin and the tree and keeps
-# the one that comes nearest the target, while that is nearer than before.
-set mean [mean_clock_arrival $clock_port slow]
-puts [format "Clock mean arrival: %.3f ns, target %.3f ns" $mean $clock_mean_arrival]
-set pads 0
-while {abs($clock_mean_arrival - $mean) > $clock_mean_tolerance && $mean < $clock_mean_arrival} {
-  set best ""
-  foreach cell $clock_pad_cells {
-
-    # Put the pad among the tree's first cells, so that it drives no long wire
-    set port_net [[[ord::get_db_block] findBTerm $clock_port] getNet]
-    set x 0
-    set y 0
-    set loads [lmap iterm [$port_net getITerms] {$iterm getInst}]
-    foreach load $loads {
-      lassign [$load getLocation] load_x load_y
-      set x [expr {$x + $load_x}]
-      set y [expr {$y + $load_y}]
-    }
-    set location [list [ord::dbu_to_microns [expr {$x / [llength $loads]}]] \
-      [ord::dbu_to_microns [expr {$y / [llength $loads]}]]]
-    set pad [insert_buffer -buffer_cell $cell -net [$port_net getName] -location $location \
-      -buffer_name clock_pad -net_name clock_pad]
-    estimate_parasitics -placement
-    set next [mean_clock_arrival $clock_port slow]
-    if {$best eq "" || abs($next - $clock_mean_arrival) < abs([lindex $best 1] - $clock_mean_arrival)} {
-      set best [list $cell $next]
-    }
-    remove_clock_pad [[ord::get_db_block] findInst [get_full_name $pad]]
-    estimate_parasitics -placement
-  }
-  if {abs([lindex $best 1] - $clock_mean_arrival) >= abs($mean - $clock_mean_arrival)} {
-    break
-  }
-
-  # Put the best pad in for good
-  set port_net [[[ord::get_db_block] findBTerm $clock_port] getNet]
-  insert_buffer -buffer_cell [lindex $best 0] -net [$port_net getName] -location $location \
-    -buffer_name clock_pad -net_name clock_pad
-  estimate_parasitics -placement
-  set mean [mean_clock_arrival $clock_port slow]
-  incr pads
-  puts [format "Clock mean arrival: %.3f ns after a pad of %s" $mean [lindex $best 0]]
-}
-puts [format "Clock mean arrival: %.3f ns with %d pad cells, %+.3f ns from the target" $mean $pads \
-  [expr {$mean - $clock_mean_arrival}]]
-if {abs($mean - $clock_mean_arrival) > $clock_mean_limit} {
-  puts [format "Error: the mean clock arrival is %.3f ns from release 2.0's, more than %.3f ns" \
-    [expr {$mean - $clock_mean_arrival}] $clock_mean_limit]
-  exit 1
-}
+# from the mean arrival at the registers. Gates placed beside their registers took
+# 0.41 ns out of the partition's tree. The global routing stage sets the pads
+# again on its better estimates.
+pad_clock_root $clock_mean_arrival placement
 report_stage_timing 6_clock_tree
 
 # Repair setup, then hold with a margin at the SRAM inputs

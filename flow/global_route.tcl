@@ -22,6 +22,10 @@ report_stage_timing 7_route_unrepaired global_routing
 # Repair on the routed wires and route the touched nets again
 global_route -start_incremental
 
+# Set the clock pads again on the global routes, which foretell the routed mean
+# arrival within about 0.03 ns, where placement estimates missed it by 0.19 ns
+pad_clock_root $clock_mean_arrival_routed global_routing
+
 # Clock each SRAM ahead of the registers that capture its read, at the slow corner
 #
 # The builder balances an SRAM clock pin against the registers, but the pin's
@@ -197,8 +201,11 @@ bound_crossbar_repair $crossbar_repair_delay
 repair_timing -setup
 bound_crossbar_repair 0
 
-# Size cells down on paths with slack, keeping a setup margin for detailed routing
+# Size cells down on paths with slack, keeping a setup margin for detailed routing,
+# and with the crossbar bound that setup repair had
+bound_crossbar_repair $crossbar_repair_delay
 repair_timing -recover_power $power_recovery_percent -setup_margin $power_recovery_setup_margin
+bound_crossbar_repair 0
 report_stage_timing 7_route_recovered global_routing
 
 set_sram_hold_margin $sram_hold_margin

@@ -346,3 +346,99 @@ proc remove_unloaded_cells {patterns} {
   }
   puts "Removed [llength $removed] cells without a load: $removed"
 }
+
+# Give the mean clock arrival over the registers and SRAMs, midway between early and late
+proc mean_clock_arrival {clock corner} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    if {[regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $text -> early late]} {
+      set total [expr {$total + ($early + $late) / 2}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    puts "Error: no arrival of $clock at a register"
+    exit 1
+  }
+  return [expr {$total / $count}]
+}
+
+# Take a pad cell out again, with its loads back on its input net
+proc remove_clock_pad {inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm X] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
+# Put one pad cell between the clock pin and the tree's first cells, beside them
+proc insert_clock_pad {cell} {
+  set port_net [[[ord::get_db_block] findBTerm $::clock_port] getNet]
+  set x 0
+  set y 0
+  set loads [lmap iterm [$port_net getITerms] {$iterm getInst}]
+  foreach load $loads {
+    lassign [$load getLocation] load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+  }
+  set location [list [ord::dbu_to_microns [expr {$x / [llength $loads]}]] \
+    [ord::dbu_to_microns [expr {$y / [llength $loads]}]]]
+  set pad [insert_buffer -buffer_cell $cell -net [$port_net getName] -location $location \
+    -buffer_name clock_pad -net_name clock_pad]
+  return [[ord::get_db_block] findInst [get_full_name $pad]]
+}
+
+# Pad the clock root until the mean arrival at the registers meets a target
+#
+# Earlier pads are taken out first. Each round tries every pad cell and keeps the
+# one that comes nearest the target, while that is nearer than before. The stage
+# fails if the mean ends further from the target than clock_mean_limit.
+proc pad_clock_root {target wires} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clock_pad* [$inst getName]]} {
+      remove_clock_pad $inst
+    }
+  }
+  estimate_parasitics -$wires
+  set mean [mean_clock_arrival $::clock_port slow]
+  puts [format "Clock mean arrival: %.3f ns without pads, target %.3f ns" $mean $target]
+  set pads 0
+  while {abs($target - $mean) > $::clock_mean_tolerance && $mean < $target} {
+    set best ""
+    foreach cell $::clock_pad_cells {
+      set pad [insert_clock_pad $cell]
+      estimate_parasitics -$wires
+      set next [mean_clock_arrival $::clock_port slow]
+      if {$best eq "" || abs($next - $target) < abs([lindex $best 1] - $target)} {
+        set best [list $cell $next]
+      }
+      remove_clock_pad $pad
+      estimate_parasitics -$wires
+    }
+    if {abs([lindex $best 1] - $target) >= abs($mean - $target)} {
+      break
+    }
+    insert_clock_pad [lindex $best 0]
+    estimate_parasitics -$wires
+    set mean [mean_clock_arrival $::clock_port slow]
+    incr pads
+    puts [format "Clock mean arrival: %.3f ns after a pad of %s" $mean [lindex $best 0]]
+  }
+  puts [format "Clock mean arrival: %.3f ns with %d pad cells, %+.3f ns from the target" $mean $pads \
+    [expr {$mean - $target}]]
+  if {abs($mean - $target) > $::clock_mean_limit} {
+    puts [format "Error: the mean clock arrival is %.3f ns from its target, more than %.3f ns" \
+      [expr {$mean - $target}] $::clock_mean_limit]
+    exit 1
+  }
+  return $mean
+}

@@ -33,7 +33,7 @@ foreach net [$block getNets] {
 # Repair loads with the margin for sign-off's wires, then setup, then hold with a
 # margin at the SRAM inputs
 global_route -start_incremental
-repair_design -cap_margin $eco_cap_margin
+repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
 bound_crossbar_repair $crossbar_repair_delay
 repair_timing -setup
 bound_crossbar_repair 0

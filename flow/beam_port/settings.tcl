@@ -176,9 +176,11 @@ set spare_clock_net clk
 set clock_cluster_size 8
 
 # The mean clock arrival over the registers and SRAMs is held to release 2.0's
-# (1.467 ns at the slow corner on placement estimates after the tree, run
-# bp17), within 0.02 ns by pad cells at the root and within 0.05 ns at most.
+# by pad cells at the root, within 0.02 ns and failing beyond 0.05 ns. The targets
+# are run bp17's means at the slow corner, 1.467 ns on placement estimates after
+# the tree and 1.525 ns on the global routes, where the pads are set again.
 set clock_mean_arrival 1.467
+set clock_mean_arrival_routed 1.525
 set clock_mean_tolerance 0.02
 set clock_mean_limit 0.05
 set clock_pad_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
@@ -238,3 +240,7 @@ set hold_uncertainty 0.05
 # so the repair after routing keeps every net's load 20% under its pin's limit. An
 # SRAM output of the partition reached 68 fF against 64 fF there without it.
 set eco_cap_margin 20
+
+# It holds each net's slew 20% under its limit too, because a driver sized down
+# for power reached 2.685 ns against 2.507 ns on a 310 um net with sign-off's wires.
+set eco_slew_margin 20
