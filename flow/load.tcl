@@ -433,6 +433,44 @@ proc pad_clock_root {target wires} {
     incr pads
     puts [format "Clock mean arrival: %.3f ns after a pad of %s" $mean [lindex $best 0]]
   }
+
+  # Trim with the size of the tree's first cells, which moves the mean in steps of
+  # a few picoseconds where a pad moves it by 0.1 ns
+  set net [[[ord::get_db_block] findBTerm $::clock_port] getNet]
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength $loads] == 1 && [string match clock_pad* [[lindex $loads 0] getName]]} {
+      set net [[[lindex $loads 0] findITerm X] getNet]
+    } else {
+      break
+    }
+  }
+  set masters [lsort -unique [lmap load $loads {[$load getMaster] getName}]]
+  if {[llength $masters] == 1} {
+    set family [regsub {_[0-9]+$} [lindex $masters 0] {}]
+    set best [list [lindex $masters 0] $mean]
+    foreach cell $::clock_trim_sizes {
+      set master [[ord::get_db] findMaster ${family}_$cell]
+      if {$master eq "NULL"} {
+        continue
+      }
+      foreach load $loads {
+        $load swapMaster $master
+      }
+      estimate_parasitics -$wires
+      set next [mean_clock_arrival $::clock_port slow]
+      if {abs($next - $target) < abs([lindex $best 1] - $target)} {
+        set best [list ${family}_$cell $next]
+      }
+    }
+    foreach load $loads {
+      $load swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    }
+    estimate_parasitics -$wires
+    set mean [mean_clock_arrival $::clock_port slow]
+    puts [format "Clock mean arrival: %.3f ns with the tree's first %d cells as %s" $mean [llength $loads] \
+      [lindex $best 0]]
+  }
   puts [format "Clock mean arrival: %.3f ns with %d pad cells, %+.3f ns from the target" $mean $pads \
     [expr {$mean - $target}]]
   if {abs($mean - $target) > $::clock_mean_limit} {

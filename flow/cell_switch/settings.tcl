@@ -124,14 +124,16 @@ set clock_cluster_size 8
 set clock_port clk
 
 # The mean clock arrival over the registers and SRAMs is held to release 2.0's
-# by pad cells at the root, within 0.02 ns and failing beyond 0.05 ns. The targets
+# by pad cells at the root and the size of the tree's first cells, within 0.02 ns
+# and failing beyond 0.05 ns. The targets
 # are run cs17's means at the slow corner, 2.548 ns on placement estimates after
 # the tree and 2.500 ns on the global routes, where the pads are set again.
 set clock_mean_arrival 2.548
 set clock_mean_arrival_routed 2.500
 set clock_mean_tolerance 0.02
+set clock_trim_sizes {4 8 16}
 set clock_mean_limit 0.05
-set clock_pad_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+set clock_pad_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # The clock report holds the routed level's mean arrival, over all registers and
 # over the port registers, within 0.05 ns of release 2.0's (record r5).
