@@ -19,12 +19,12 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -allow_congestion -verbose
 report_stage_timing 7_route_unrepaired global_routing
 
-# Repair on the routed wires and route the touched nets again
-global_route -start_incremental
-
 # Set the clock pads again on the global routes, which foretell the routed mean
 # arrival within about 0.03 ns, where placement estimates missed it by 0.19 ns
 pad_clock_root $clock_mean_arrival_routed global_routing
+
+# Repair on the routed wires and route the touched nets again
+global_route -start_incremental
 
 # Clock each SRAM ahead of the registers that capture its read, at the slow corner
 #

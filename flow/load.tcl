@@ -397,80 +397,123 @@ proc insert_clock_pad {cell} {
   return [[ord::get_db_block] findInst [get_full_name $pad]]
 }
 
-# Pad the clock root until the mean arrival at the registers meets a target
+# Run a change of the clock root and estimate the wires again
 #
-# Earlier pads are taken out first. Each round tries every pad cell and keeps the
-# one that comes nearest the target, while that is nearer than before. The stage
-# fails if the mean ends further from the target than clock_mean_limit.
-proc pad_clock_root {target wires} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match clock_pad* [$inst getName]]} {
-      remove_clock_pad $inst
-    }
+# On the global routes the changed nets are routed again first, because a net
+# without a route is estimated otherwise and moved the mean by 0.03 ns.
+proc change_clock_root {wires script} {
+  if {$wires eq "global_routing"} {
+    global_route -start_incremental
+  }
+  set result [uplevel 1 $script]
+  if {$wires eq "global_routing"} {
+    global_route -end_incremental
   }
   estimate_parasitics -$wires
-  set mean [mean_clock_arrival $::clock_port slow]
-  puts [format "Clock mean arrival: %.3f ns without pads, target %.3f ns" $mean $target]
-  set pads 0
-  while {abs($target - $mean) > $::clock_mean_tolerance && $mean < $target} {
-    set best ""
-    foreach cell $::clock_pad_cells {
-      set pad [insert_clock_pad $cell]
-      estimate_parasitics -$wires
-      set next [mean_clock_arrival $::clock_port slow]
-      if {$best eq "" || abs($next - $target) < abs([lindex $best 1] - $target)} {
-        set best [list $cell $next]
-      }
-      remove_clock_pad $pad
-      estimate_parasitics -$wires
-    }
-    if {abs([lindex $best 1] - $target) >= abs($mean - $target)} {
-      break
-    }
-    insert_clock_pad [lindex $best 0]
-    estimate_parasitics -$wires
-    set mean [mean_clock_arrival $::clock_port slow]
-    incr pads
-    puts [format "Clock mean arrival: %.3f ns after a pad of %s" $mean [lindex $best 0]]
-  }
+  return $result
+}
 
-  # Trim with the size of the tree's first cells, which moves the mean in steps of
-  # a few picoseconds where a pad moves it by 0.1 ns
+# Give the tree's first cells, behind the clock pin and its pads
+proc clock_root_loads {} {
   set net [[[ord::get_db_block] findBTerm $::clock_port] getNet]
   while {1} {
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
     if {[llength $loads] == 1 && [string match clock_pad* [[lindex $loads 0] getName]]} {
       set net [[[lindex $loads 0] findITerm X] getNet]
     } else {
+      return $loads
+    }
+  }
+}
+
+# Pad the clock root until the mean arrival at the registers meets a target
+#
+# Earlier pads are taken out first. Each round tries every pad cell and keeps the
+# one that comes nearest the target, while that is nearer than before. The stage
+# fails if the mean ends further from the target than clock_mean_limit.
+proc pad_clock_root {target wires} {
+  change_clock_root $wires {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match clock_pad* [$inst getName]]} {
+        remove_clock_pad $inst
+      }
+    }
+  }
+  set mean [mean_clock_arrival $::clock_port slow]
+  puts [format "Clock mean arrival: %.3f ns without pads, target %.3f ns" $mean $target]
+  set pads 0
+  while {abs($target - $mean) > $::clock_mean_tolerance && $mean < $target} {
+    set best ""
+    foreach cell $::clock_pad_cells {
+      set pad [change_clock_root $wires {insert_clock_pad $cell}]
+      set next [mean_clock_arrival $::clock_port slow]
+      if {$best eq "" || abs($next - $target) < abs([lindex $best 1] - $target)} {
+        set best [list $cell $next]
+      }
+      change_clock_root $wires {remove_clock_pad $pad}
+    }
+    if {abs([lindex $best 1] - $target) >= abs($mean - $target)} {
       break
     }
+    change_clock_root $wires {insert_clock_pad [lindex $best 0]}
+    set mean [mean_clock_arrival $::clock_port slow]
+    incr pads
+    puts [format "Clock mean arrival: %.3f ns after a pad of %s" $mean [lindex $best 0]]
   }
-  set masters [lsort -unique [lmap load $loads {[$load getMaster] getName}]]
-  if {[llength $masters] == 1} {
-    set family [regsub {_[0-9]+$} [lindex $masters 0] {}]
-    set best [list [lindex $masters 0] $mean]
-    foreach cell $::clock_trim_sizes {
-      set master [[ord::get_db] findMaster ${family}_$cell]
-      if {$master eq "NULL"} {
+
+  # Trim with one more pad or none, and the size of the tree's first cells
+  #
+  # The first cells drive the trunk, so a size moves the mean by 0.1 ns, about as
+  # much as a pad. Together they come within a few picoseconds.
+  set best [list "" "" $mean]
+  foreach cell [concat {{}} $::clock_pad_cells] {
+    set pad ""
+    if {$cell ne ""} {
+      set pad [change_clock_root $wires {insert_clock_pad $cell}]
+    }
+    set loads [clock_root_loads]
+    set original [[[lindex $loads 0] getMaster] getName]
+    set family [regsub {_[0-9]+$} $original {}]
+    foreach size $::clock_trim_sizes {
+      set master [[ord::get_db] findMaster ${family}_$size]
+      if {$master eq "NULL" || [llength [lsort -unique [lmap load $loads {[$load getMaster] getName}]]] != 1} {
         continue
       }
+      change_clock_root $wires {
+        foreach load $loads {
+          $load swapMaster $master
+        }
+      }
+      set next [mean_clock_arrival $::clock_port slow]
+      if {abs($next - $target) < abs([lindex $best 2] - $target)} {
+        set best [list $cell ${family}_$size $next]
+      }
+    }
+    change_clock_root $wires {
       foreach load $loads {
+        $load swapMaster [[ord::get_db] findMaster $original]
+      }
+      if {$pad ne ""} {
+        remove_clock_pad $pad
+      }
+    }
+  }
+  lassign $best cell size
+  if {$cell ne ""} {
+    change_clock_root $wires {insert_clock_pad $cell}
+    incr pads
+  }
+  if {$size ne ""} {
+    set master [[ord::get_db] findMaster $size]
+    change_clock_root $wires {
+      foreach load [clock_root_loads] {
         $load swapMaster $master
       }
-      estimate_parasitics -$wires
-      set next [mean_clock_arrival $::clock_port slow]
-      if {abs($next - $target) < abs([lindex $best 1] - $target)} {
-        set best [list ${family}_$cell $next]
-      }
     }
-    foreach load $loads {
-      $load swapMaster [[ord::get_db] findMaster [lindex $best 0]]
-    }
-    estimate_parasitics -$wires
-    set mean [mean_clock_arrival $::clock_port slow]
-    puts [format "Clock mean arrival: %.3f ns with the tree's first %d cells as %s" $mean [llength $loads] \
-      [lindex $best 0]]
   }
+  set mean [mean_clock_arrival $::clock_port slow]
+  puts [format "Clock mean arrival: %.3f ns after a last pad of %s and the tree's first cells as %s" $mean \
+    [expr {$cell eq "" ? "none" : $cell}] [expr {$size eq "" ? "they were" : $size}]]
   puts [format "Clock mean arrival: %.3f ns with %d pad cells, %+.3f ns from the target" $mean $pads \
     [expr {$mean - $target}]]
   if {abs($mean - $target) > $::clock_mean_limit} {

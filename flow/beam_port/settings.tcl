@@ -183,7 +183,7 @@ set clock_cluster_size 8
 set clock_mean_arrival 1.467
 set clock_mean_arrival_routed 1.525
 set clock_mean_tolerance 0.02
-set clock_trim_sizes {4 8 16}
+set clock_trim_sizes {2 4 8 16}
 set clock_mean_limit 0.05
 set clock_pad_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
