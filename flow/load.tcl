@@ -426,11 +426,34 @@ proc clock_root_loads {} {
   }
 }
 
+# Give the mean clock arrival at both corners, and its furthest miss of a target
+proc clock_means {} {
+  return [dict create slow [mean_clock_arrival $::clock_port slow] fast [mean_clock_arrival $::clock_port fast]]
+}
+
+proc clock_miss {means target} {
+  set miss 0.0
+  foreach corner {slow fast} {
+    set miss [expr {max($miss, abs([dict get $means $corner] - [dict get $target $corner]))}]
+  }
+  return $miss
+}
+
+proc format_means {means target} {
+  return [format "%.3f ns slow, %.3f ns fast, %+.3f and %+.3f ns from the target" [dict get $means slow] \
+    [dict get $means fast] [expr {[dict get $means slow] - [dict get $target slow]}] \
+    [expr {[dict get $means fast] - [dict get $target fast]}]]
+}
+
 # Pad the clock root until the mean arrival at the registers meets a target
 #
-# Earlier pads are taken out first. Each round tries every pad cell and keeps the
-# one that comes nearest the target, while that is nearer than before. The stage
-# fails if the mean ends further from the target than clock_mean_limit.
+# The target gives the slow and the fast corner, and a change is judged by the
+# furthest miss of the two. Earlier pads are taken out first. Pads are added while
+# one brings the mean nearer, and then one more pad or none and every size of the
+# tree's first cells are tried together: the first cells drive the trunk, so a size
+# moves the mean by 0.1 ns, about as much as a pad, and together they come within a
+# few picoseconds. The stage fails if the mean ends further from the target than
+# clock_mean_limit at either corner.
 proc pad_clock_root {target wires} {
   change_clock_root $wires {
     foreach inst [[ord::get_db_block] getInsts] {
@@ -439,33 +462,30 @@ proc pad_clock_root {target wires} {
       }
     }
   }
-  set mean [mean_clock_arrival $::clock_port slow]
-  puts [format "Clock mean arrival: %.3f ns without pads, target %.3f ns" $mean $target]
+  set means [clock_means]
+  puts "Clock mean arrival: [format_means $means $target] without pads"
   set pads 0
-  while {abs($target - $mean) > $::clock_mean_tolerance && $mean < $target} {
+  while {[clock_miss $means $target] > $::clock_mean_tolerance && [dict get $means slow] < [dict get $target slow]} {
     set best ""
     foreach cell $::clock_pad_cells {
       set pad [change_clock_root $wires {insert_clock_pad $cell}]
-      set next [mean_clock_arrival $::clock_port slow]
-      if {$best eq "" || abs($next - $target) < abs([lindex $best 1] - $target)} {
+      set next [clock_means]
+      if {$best eq "" || [clock_miss $next $target] < [clock_miss [lindex $best 1] $target]} {
         set best [list $cell $next]
       }
       change_clock_root $wires {remove_clock_pad $pad}
     }
-    if {abs([lindex $best 1] - $target) >= abs($mean - $target)} {
+    if {[clock_miss [lindex $best 1] $target] >= [clock_miss $means $target]} {
       break
     }
     change_clock_root $wires {insert_clock_pad [lindex $best 0]}
-    set mean [mean_clock_arrival $::clock_port slow]
+    set means [clock_means]
     incr pads
-    puts [format "Clock mean arrival: %.3f ns after a pad of %s" $mean [lindex $best 0]]
+    puts "Clock mean arrival: [format_means $means $target] after a pad of [lindex $best 0]"
   }
 
-  # Trim with one more pad or none, and the size of the tree's first cells
-  #
-  # The first cells drive the trunk, so a size moves the mean by 0.1 ns, about as
-  # much as a pad. Together they come within a few picoseconds.
-  set best [list "" "" $mean]
+  # Try one more pad or none with each size of the tree's first cells
+  set best [list "" "" $means]
   foreach cell [concat {{}} $::clock_pad_cells] {
     set pad ""
     if {$cell ne ""} {
@@ -484,8 +504,8 @@ proc pad_clock_root {target wires} {
           $load swapMaster $master
         }
       }
-      set next [mean_clock_arrival $::clock_port slow]
-      if {abs($next - $target) < abs([lindex $best 2] - $target)} {
+      set next [clock_means]
+      if {[clock_miss $next $target] < [clock_miss [lindex $best 2] $target]} {
         set best [list $cell ${family}_$size $next]
       }
     }
@@ -511,15 +531,13 @@ proc pad_clock_root {target wires} {
       }
     }
   }
-  set mean [mean_clock_arrival $::clock_port slow]
-  puts [format "Clock mean arrival: %.3f ns after a last pad of %s and the tree's first cells as %s" $mean \
-    [expr {$cell eq "" ? "none" : $cell}] [expr {$size eq "" ? "they were" : $size}]]
-  puts [format "Clock mean arrival: %.3f ns with %d pad cells, %+.3f ns from the target" $mean $pads \
-    [expr {$mean - $target}]]
-  if {abs($mean - $target) > $::clock_mean_limit} {
-    puts [format "Error: the mean clock arrival is %.3f ns from its target, more than %.3f ns" \
-      [expr {$mean - $target}] $::clock_mean_limit]
+  set means [clock_means]
+  puts [format "Clock mean arrival: %s with %d pad cells, the last %s, and the tree's first cells as %s" \
+    [format_means $means $target] $pads [expr {$cell eq "" ? "kept" : $cell}] [expr {$size eq "" ? "they were" : $size}]]
+  if {[clock_miss $means $target] > $::clock_mean_limit} {
+    puts [format "Error: the mean clock arrival misses its target by %.3f ns, more than %.3f ns" \
+      [clock_miss $means $target] $::clock_mean_limit]
     exit 1
   }
-  return $mean
+  return $means
 }

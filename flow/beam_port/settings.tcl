@@ -177,11 +177,11 @@ set clock_cluster_size 8
 
 # The mean clock arrival over the registers and SRAMs is held to release 2.0's
 # by pad cells at the root and the size of the tree's first cells, within 0.02 ns
-# and failing beyond 0.05 ns. The targets
-# are run bp17's means at the slow corner, 1.467 ns on placement estimates after
-# the tree and 1.525 ns on the global routes, where the pads are set again.
-set clock_mean_arrival 1.467
-set clock_mean_arrival_routed 1.525
+# at both corners and failing beyond 0.05 ns. The targets are run bp17's means on
+# placement estimates after the tree, and on the global routes, where the pads are
+# set again.
+set clock_mean_arrival {slow 1.467 fast 0.648}
+set clock_mean_arrival_routed {slow 1.525 fast 0.676}
 set clock_mean_tolerance 0.02
 set clock_trim_sizes {2 4 8 16}
 set clock_mean_limit 0.05

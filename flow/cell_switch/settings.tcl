@@ -125,11 +125,11 @@ set clock_port clk
 
 # The mean clock arrival over the registers and SRAMs is held to release 2.0's
 # by pad cells at the root and the size of the tree's first cells, within 0.02 ns
-# and failing beyond 0.05 ns. The targets
-# are run cs17's means at the slow corner, 2.548 ns on placement estimates after
-# the tree and 2.500 ns on the global routes, where the pads are set again.
-set clock_mean_arrival 2.548
-set clock_mean_arrival_routed 2.500
+# at both corners and failing beyond 0.05 ns. The targets are run cs17's means on
+# placement estimates after the tree, and on the global routes, where the pads are
+# set again.
+set clock_mean_arrival {slow 2.548 fast 1.160}
+set clock_mean_arrival_routed {slow 2.500 fast 1.102}
 set clock_mean_tolerance 0.02
 set clock_trim_sizes {2 4 8 16}
 set clock_mean_limit 0.05
