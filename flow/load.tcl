@@ -452,9 +452,9 @@ proc format_means {means target} {
 # one brings the mean nearer, and then one more pad or none and every size of the
 # tree's first cells are tried together: the first cells drive the trunk, so a size
 # moves the mean by 0.1 ns, about as much as a pad, and together they come within a
-# few picoseconds. The stage fails if the mean ends further from the target than
-# clock_mean_limit at either corner.
-proc pad_clock_root {target wires} {
+# few picoseconds. Where it is held, the stage fails if the mean ends further from
+# the target than clock_mean_limit at either corner.
+proc pad_clock_root {target wires {held 1}} {
   change_clock_root $wires {
     foreach inst [[ord::get_db_block] getInsts] {
       if {[string match clock_pad* [$inst getName]]} {
@@ -534,7 +534,7 @@ proc pad_clock_root {target wires} {
   set means [clock_means]
   puts [format "Clock mean arrival: %s with %d pad cells, the last %s, and the tree's first cells as %s" \
     [format_means $means $target] $pads [expr {$cell eq "" ? "kept" : $cell}] [expr {$size eq "" ? "they were" : $size}]]
-  if {[clock_miss $means $target] > $::clock_mean_limit} {
+  if {$held && [clock_miss $means $target] > $::clock_mean_limit} {
     puts [format "Error: the mean clock arrival misses its target by %.3f ns, more than %.3f ns" \
       [clock_miss $means $target] $::clock_mean_limit]
     exit 1
