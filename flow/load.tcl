@@ -427,13 +427,14 @@ proc clock_root_loads {} {
 }
 
 # Give the mean clock arrival at both corners, and its furthest miss of a target
+# over the held corners
 proc clock_means {} {
   return [dict create slow [mean_clock_arrival $::clock_port slow] fast [mean_clock_arrival $::clock_port fast]]
 }
 
 proc clock_miss {means target} {
   set miss 0.0
-  foreach corner {slow fast} {
+  foreach corner $::clock_mean_corners {
     set miss [expr {max($miss, abs([dict get $means $corner] - [dict get $target $corner]))}]
   }
   return $miss
@@ -447,8 +448,8 @@ proc format_means {means target} {
 
 # Pad the clock root until the mean arrival at the registers meets a target
 #
-# The target gives the slow and the fast corner, and a change is judged by the
-# furthest miss of the two. Earlier pads are taken out first. Pads are added while
+# The target gives the slow and the fast corner, and a change is judged by its
+# furthest miss over the corners of clock_mean_corners. Earlier pads are taken out first. Pads are added while
 # one brings the mean nearer, and then one more pad or none and every size of the
 # tree's first cells are tried together: the first cells drive the trunk, so a size
 # moves the mean by 0.1 ns, about as much as a pad, and together they come within a

@@ -125,11 +125,19 @@ set clock_port clk
 
 # The mean clock arrival over the registers and SRAMs is held to release 2.0's
 # by pad cells at the root and the size of the tree's first cells, within 0.02 ns
-# at both corners and failing beyond 0.05 ns. The targets are run cs17's means on
+# and failing beyond 0.05 ns. The targets are run cs17's means on
 # placement estimates after the tree, and on the global routes, where the pads are
 # set again.
 set clock_mean_arrival {slow 2.548 fast 1.160}
 set clock_mean_arrival_routed {slow 2.500 fast 1.102}
+
+# The pads hold the slow corner, where setup is judged. A pad moves the slow mean
+# 2.3 to 2.6 times as far as the fast one, and release 2.1's top tree without pads
+# missed release 2.0's slow mean by -0.21 ns and its fast one by -0.03 ns, so the
+# two cannot be met together. Held at both, the top's fast mean missed by 0.072 ns
+# on the global routes; held at the slow corner alone, it came out 0.046 ns late
+# once routed, which the clock report judges against 0.05 ns.
+set clock_mean_corners slow
 set clock_mean_tolerance 0.02
 set clock_trim_sizes {2 4 8 16}
 set clock_mean_limit 0.05
