@@ -45,7 +45,7 @@ set_scan_input_hold_margin 0
 detailed_placement
 check_placement -verbose
 
-# Remove the wires of every net whose pins changed or moved, and of the nets to route again
+# Remove the wires of every net whose pins changed or moved
 set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -60,8 +60,7 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net] ||
-    [string map {\\ {}} $name] in $eco_reroute_nets}]
+  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
   foreach iterm [$net getITerms] {
     if {[[$iterm getInst] getName] in $changed_cells} {
       set touched 1

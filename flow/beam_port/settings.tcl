@@ -254,11 +254,3 @@ set eco_cap_margin 20
 # It holds each net's slew 20% under its limit too, because a driver sized down
 # for power reached 2.685 ns against 2.507 ns on a 310 um net with sign-off's wires.
 set eco_slew_margin 20
-
-# Nets routed again in this stage whatever changed
-#
-# Sign-off's extraction split u_egress.count[8][1] of run bp22 in two, with its
-# scan load cut off from the driver, where two of the router's paths start at one
-# point with no segment ending there. The routing check found the net whole, and
-# the flow's own extraction too.
-set eco_reroute_nets {u_egress.count[8][1]}
