@@ -42,6 +42,15 @@ set_scan_input_hold_margin $scan_input_hold_margin
 repair_timing -hold -hold_margin $hold_margin
 set_sram_hold_margin 0
 set_scan_input_hold_margin 0
+
+# Give the listed load pins a buffer of their own, which routes their nets anew
+foreach pin_name $eco_buffered_pins {
+  set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+  set location [lmap value [[[$block findITerm [get_full_name $pin]] getInst] getLocation] {ord::dbu_to_microns $value}]
+  insert_buffer -buffer_cell $buffer_cell -load_pins $pin -location $location -buffer_name eco_split \
+    -net_name eco_split
+  puts "ECO: [get_full_name $pin] given a buffer of its own"
+}
 detailed_placement
 check_placement -verbose
 

@@ -254,3 +254,12 @@ set eco_cap_margin 20
 # It holds each net's slew 20% under its limit too, because a driver sized down
 # for power reached 2.685 ns against 2.507 ns on a 310 um net with sign-off's wires.
 set eco_slew_margin 20
+
+# Load pins given a buffer of their own in this stage
+#
+# Sign-off's extraction split u_egress.count[8][1] of run bp22a in two, with its
+# scan load cut off from the driver, where two of the router's paths start at one
+# point with no segment ending there. The routing check found the net whole, and so
+# did the flow's own extraction, and routed again it came out the same. A buffer
+# at the scan load splits the net, so that both parts are routed anew.
+set eco_buffered_pins {u_egress.count[8][6]$_DFFE_PN0P_/SCD}

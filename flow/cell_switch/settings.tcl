@@ -210,3 +210,6 @@ set eco_cap_margin 20
 # It holds each net's slew 20% under its limit too, because a driver sized down
 # for power reached 2.685 ns against 2.507 ns on a 310 um net with sign-off's wires.
 set eco_slew_margin 20
+
+# Load pins given a buffer of their own in this stage
+set eco_buffered_pins {}
