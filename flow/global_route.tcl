@@ -20,7 +20,8 @@ global_route -allow_congestion -verbose
 report_stage_timing 7_route_unrepaired global_routing
 
 # Set the clock pads again on the global routes, which foretell the routed mean
-# arrival within about 0.03 ns, where placement estimates missed it by 0.19 ns
+# arrival to about 0.1 ns, where placement estimates missed it by 0.19 ns. The
+# repair stage after routing trims it on the extracted wires.
 pad_clock_root $clock_mean_arrival_routed global_routing
 
 # Repair on the routed wires and route the touched nets again

@@ -542,3 +542,71 @@ proc pad_clock_root {target wires {held 1}} {
   }
   return $means
 }
+
+# Trim the mean clock arrival on the extracted wires by the masters of the root
+#
+# Each master of the pads and each size of the tree's first cells is tried, with
+# the wires as they are, and the pair nearest the target at the held corners is
+# kept. Only masters change, so no clock net is routed anew. Both corners of
+# clock_trim_corners are held here, since the wires are final.
+proc trim_clock_root {target} {
+  set held $::clock_mean_corners
+  set ::clock_mean_corners $::clock_trim_corners
+  set pads {}
+  set net [[[ord::get_db_block] findBTerm $::clock_port] getNet]
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength $loads] == 1 && [string match clock_pad* [[lindex $loads 0] getName]]} {
+      lappend pads [lindex $loads 0]
+      set net [[[lindex $loads 0] findITerm X] getNet]
+    } else {
+      break
+    }
+  }
+  set means [clock_means]
+  puts "Clock mean arrival: [format_means $means $target] on the extracted wires"
+  if {[llength [lsort -unique [lmap load $loads {[$load getMaster] getName}]]] != 1} {
+    set ::clock_mean_corners $held
+    return $means
+  }
+  set root_original [[[lindex $loads 0] getMaster] getName]
+  set family [regsub {_[0-9]+$} $root_original {}]
+  set pad [lindex $pads end]
+  set pad_original [expr {$pad eq "" ? "" : [[$pad getMaster] getName]}]
+  set best [list $pad_original $root_original $means]
+  foreach pad_cell [expr {$pad eq "" ? {{}} : $::clock_pad_cells}] {
+    if {$pad ne ""} {
+      $pad swapMaster [[ord::get_db] findMaster $pad_cell]
+    }
+    foreach size $::clock_trim_sizes {
+      set master [[ord::get_db] findMaster ${family}_$size]
+      if {$master eq "NULL"} {
+        continue
+      }
+      foreach load $loads {
+        $load swapMaster $master
+      }
+      set next [clock_means]
+      if {[clock_miss $next $target] < [clock_miss [lindex $best 2] $target]} {
+        set best [list $pad_cell ${family}_$size $next]
+      }
+    }
+  }
+  lassign $best pad_cell root_cell
+  if {$pad ne ""} {
+    $pad swapMaster [[ord::get_db] findMaster $pad_cell]
+  }
+  foreach load $loads {
+    $load swapMaster [[ord::get_db] findMaster $root_cell]
+  }
+  set means [clock_means]
+  puts [format "Clock mean arrival: %s with the last pad as %s and the tree's first cells as %s" \
+    [format_means $means $target] [expr {$pad eq "" ? "none" : $pad_cell}] $root_cell]
+  if {[clock_miss $means $target] > $::clock_mean_limit} {
+    puts [format "Error: the mean clock arrival misses its target by %.3f ns, more than %.3f ns" \
+      [clock_miss $means $target] $::clock_mean_limit]
+    exit 1
+  }
+  set ::clock_mean_corners $held
+  return $means
+}

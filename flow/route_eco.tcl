@@ -43,6 +43,14 @@ repair_timing -hold -hold_margin $hold_margin
 set_sram_hold_margin 0
 set_scan_input_hold_margin 0
 
+# Trim the mean clock arrival to release 2.0's on the extracted wires
+#
+# Release 2.0's figures are the routed levels' of record r5, which the clock
+# report judges, because the global routes foretold the top's routed mean only to
+# between -0.08 and +0.16 ns.
+trim_clock_root [dict create slow [dict get $clock_mean_reference slow all] \
+  fast [dict get $clock_mean_reference fast all]]
+
 # Give the listed load pins a buffer of their own, which routes their nets anew
 foreach pin_name $eco_buffered_pins {
   set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]

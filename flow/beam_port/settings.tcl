@@ -190,6 +190,12 @@ set clock_mean_arrival_routed {slow 1.525 fast 0.676}
 # on the global routes; held at the slow corner alone, it came out 0.046 ns late
 # once routed, which the clock report judges against 0.05 ns.
 set clock_mean_corners slow
+
+# The repair stage after routing trims the mean to record r5's routed figures by
+# the masters of the last pad and of the tree's first cells, on the extracted
+# wires, and holds both corners there. On the top it took the routed means from
+# -0.061 and +0.031 ns to -0.036 and +0.041 ns of release 2.0's.
+set clock_trim_corners {slow fast}
 set clock_mean_tolerance 0.02
 set clock_trim_sizes {2 4 8 16}
 set clock_mean_limit 0.05
