@@ -203,8 +203,8 @@ repair_timing -setup
 bound_crossbar_repair 0
 
 # Size cells down on paths with slack, keeping a setup margin for detailed routing,
-# and with the crossbar bound that setup repair had
-bound_crossbar_repair $crossbar_repair_delay
+# and with a crossbar bound tighter than setup repair's
+bound_crossbar_repair $crossbar_recovery_delay
 repair_timing -recover_power $power_recovery_percent -setup_margin $power_recovery_setup_margin
 bound_crossbar_repair 0
 report_stage_timing 7_route_recovered global_routing

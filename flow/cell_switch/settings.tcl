@@ -203,6 +203,10 @@ set sram_hold_margin 0.1
 # fed by scan inputs get 0.12 ns more hold, since flat timing counts the chip's
 # budgets from a mean arrival about 0.09 ns earlier at the fast corner.
 set crossbar_repair_delay 6.4
+
+# Sizing for power holds each crossbar path to 6.0 ns. Under setup repair's
+# 6.4 ns it lengthened the top's share of the worst pair to 3.812 ns of its 3.8 ns.
+set crossbar_recovery_delay 6.0
 set scan_input_hold_margin 0.12
 set hold_uncertainty 0.05
 
