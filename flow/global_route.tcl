@@ -202,11 +202,11 @@ bound_crossbar_repair $crossbar_repair_delay
 repair_timing -setup
 bound_crossbar_repair 0
 
-# Size cells down on paths with slack, keeping a setup margin for detailed routing,
-# and with a crossbar bound tighter than setup repair's
-bound_crossbar_repair $crossbar_recovery_delay
+# Size cells down on paths with slack, keeping a setup margin for detailed routing
+# and leaving the crossbar paths as setup repair made them
+hold_crossbar_cells 1
 repair_timing -recover_power $power_recovery_percent -setup_margin $power_recovery_setup_margin
-bound_crossbar_repair 0
+hold_crossbar_cells 0
 report_stage_timing 7_route_recovered global_routing
 
 set_sram_hold_margin $sram_hold_margin

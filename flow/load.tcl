@@ -133,6 +133,32 @@ proc bound_crossbar_repair {part} {
   }
 }
 
+# Hold or free the cells on the crossbar paths between the partitions
+#
+# A held cell is neither sized nor buffered, so that sizing for power keeps the
+# top's share of each crossbar path where setup repair left it.
+proc hold_crossbar_cells {hold} {
+  if {[llength $::partition_masters] == 0} {
+    return
+  }
+  set sending [get_pins -quiet -filter "direction == output" *u_port*/xbar_tx_*]
+  set receiving [get_pins -quiet -filter "direction == input" *u_port*/xbar_rx_*]
+  set ahead [get_fanout -from $sending -only_cells]
+  set behind [lmap cell [get_fanin -to $receiving -only_cells] {get_full_name $cell}]
+  set cells [lmap cell $ahead {expr {[get_full_name $cell] in $behind && [get_full_name $cell] ne "" &&
+    ![string match u_port* [get_full_name $cell]] ? $cell : [continue]}}]
+  if {[llength $cells] == 0} {
+    puts "Error: no cells on the crossbar paths"
+    exit 1
+  }
+  if {$hold} {
+    set_dont_touch $cells
+    puts "Crossbar: [llength $cells] cells held"
+  } else {
+    unset_dont_touch $cells
+  }
+}
+
 # Extract the routed wires and hand them to the timer
 proc read_extracted_parasitics {stage} {
   global layout_dir

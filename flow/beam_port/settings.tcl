@@ -244,7 +244,6 @@ set power_recovery_percent 100
 set power_recovery_setup_margin 0.1
 set sram_hold_margin 0.1
 set crossbar_repair_delay 0
-set crossbar_recovery_delay 0
 set scan_input_hold_margin 0
 
 # The constraints' hold uncertainty, which the SRAM clock pins get again with

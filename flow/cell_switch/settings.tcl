@@ -204,9 +204,9 @@ set sram_hold_margin 0.1
 # budgets from a mean arrival about 0.09 ns earlier at the fast corner.
 set crossbar_repair_delay 6.4
 
-# Sizing for power holds each crossbar path to 6.0 ns. Under setup repair's
-# 6.4 ns it lengthened the top's share of the worst pair to 3.812 ns of its 3.8 ns.
-set crossbar_recovery_delay 6.0
+# Sizing for power leaves the cells of the crossbar paths alone. Under setup
+# repair's bound of 6.4 ns it lengthened the top's share of the worst pair to
+# 3.812 ns of its 3.8 ns, and under 6.0 ns to 4.064 ns.
 set scan_input_hold_margin 0.12
 set hold_uncertainty 0.05
 
