@@ -85,6 +85,19 @@ cs15  2026-12-22  b342235  cell_switch  GDS             +0.604    0.000     +0.1
 bp17  2026-12-22  eb6f747  beam_port    sign-off run    +0.090    0.000     +0.081     23        0           265,906      51.9
 cs16  2026-12-22  eb6f747  cell_switch  sign-off run    +0.488    0.000     +0.060     1         0           199,319      84.4
 cs17  2026-12-22  100e48a  cell_switch  sign-off run    +0.488    0.000     +0.111     1         0           199,477      84.4
+bp18  2026-12-22  3eaa335  beam_port    clock tree      +0.023    0.000     +0.044                not routed
+bp19  2026-12-22  02d8202  beam_port    power run       +0.030    0.000     +0.078               0           258,632      52.0
+cs18  2026-12-22  02d8202  cell_switch  power run       +0.429    0.000     +0.084               0           190,162      84.3
+bp20  2026-12-22  10e8a18  beam_port    power run       +0.078    0.000     +0.083               0           255,270      51.8
+cs19  2026-12-22  10e8a18  cell_switch  clock tree                                             not routed
+bp21  2026-12-22  094159d  beam_port    sign-off run    +0.078    0.000     +0.083               0           255,313      51.8
+cs20  2026-12-22  094159d  cell_switch  sign-off run    +0.350    0.000     +0.083               0           191,820      84.4
+bp22  2026-12-22  8ba92ec  beam_port    sign-off run    +0.043    0.000     +0.084    358        0           257,209      52.0
+cs21  2026-12-22  8ba92ec  cell_switch  GDS             +0.581    0.000     +0.080               0           191,180      84.4
+bp23  2026-12-22  e1a41d0  beam_port    sign-off run    +0.054    0.000     +0.083    358        0           257,224      52.0
+cs22  2026-12-22  977fd4f  cell_switch  GDS             +0.531    0.000     +0.080               0           190,632      84.4
+cs23  2026-12-22  13661c2  cell_switch  GDS             +0.539    0.000     +0.082               0           190,595      84.4
+cs24  2026-12-22  e1a41d0  cell_switch  sign-off run    +0.248    0.000     +0.080               0           191,465      84.4
 ====  ==========  =======  ===========  ==============  ========  ========  =========  ========  ==========  ===========  =========
 
 Runs p2 and t4 used the RTL with four downlink channels and the kit's own LEF views.
@@ -143,8 +156,22 @@ crossbar path over its budget and a hold miss at a scan input.
 Release 2.0 is bp17, which commit 100e48a rebuilds to the byte, and cs17, which record r5
 signed off.
 
+Runs bp18 to bp23 and cs18 to cs24 are release 2.1's, each built at four threads, and
+record c2 describes them.
+Run bp18 took release 2.0's RTL through the clock tree with the gates placed at their
+registers' middle.
+Runs bp19 to bp21 and cs18 and cs20 were made in build folders of their own, with the
+flow changes that their record names on top of their commits, before those were
+committed; a power run is a sign-off run of the power check alone.
+Run cs19 stopped at the clock tree, whose mean arrival it missed by 0.149 ns.
+The whole sign-off run of bp22 failed on one net whose parasitics sign-off's extraction
+split, and flat timing failed on cs20, cs22 and cs23.
+Release 2.1 is bp23 and cs24.
+Their timing is that of the last flow stage, and bp22's and bp23's overflow is that of
+the first global route, which detailed routing cleared.
+
 The pictures in this folder are the layout pictures that ``make place-LEVEL`` writes, and
-for bp8, cs7, bp9, cs8, bp17 and cs17 the routed ones that ``make route-LEVEL`` writes, scaled to 700 pixels and
+for bp8, cs7, bp9, cs8, bp17, cs17, bp23 and cs24 the routed ones that ``make route-LEVEL`` writes, scaled to 700 pixels and
 32 colours with ``convert -resize 700x -colors 32``.
 
 Records
@@ -183,4 +210,8 @@ Record                     Subject
                            unit and register group (bp17, cs17)
 `eco2 <eco2.rst>`_         a trial metal-only change on a spare flop of the partition (on
                            bp17)
+`c2 <c2.rst>`_             power recovery of release 2.1 at 128 MHz: each run by cell group,
+                           unit and path class (bp18 to bp23, cs18 to cs24)
+`r6 <r6.rst>`_             release 2.1: the release run of make signoff on a clean clone
+                           (bp23, cs24)
 =========================  ===================================================================

@@ -13,18 +13,18 @@ beam_port,synth_cells,10659
 beam_port,timed_endpoints,11388
 beam_port,wire_length_um,1.05492e+06
 beam_port_128,bench_cell_interval,16
-beam_port_128,cell_area_um2,265906
+beam_port_128,cell_area_um2,267003
 beam_port_128,core_area_um2,1.43395e+06
 beam_port_128,die_area_um2,1.45463e+06
 beam_port_128,excepted_endpoints,0
 beam_port_128,exceptions,5
-beam_port_128,hold_slack_ns,0.078178
+beam_port_128,hold_slack_ns,0.066488
 beam_port_128,period_ns,7.8125
-beam_port_128,power_mw,22.7405
-beam_port_128,setup_slack_ns,0.13711
-beam_port_128,synth_cells,10128
-beam_port_128,timed_endpoints,11565
-beam_port_128,wire_length_um,1.07519e+06
+beam_port_128,power_mw,20.1185
+beam_port_128,setup_slack_ns,0.173008
+beam_port_128,synth_cells,10541
+beam_port_128,timed_endpoints,11626
+beam_port_128,wire_length_um,1.10062e+06
 beam_port_eco,bench_cell_interval,16
 beam_port_eco,cell_area_um2,262928
 beam_port_eco,core_area_um2,1.43395e+06
@@ -53,19 +53,19 @@ cell_switch,synth_cells,8518
 cell_switch,timed_endpoints,8879
 cell_switch,wire_length_um,1.50998e+06
 cell_switch_128,bench_cell_interval,16
-cell_switch_128,cell_area_um2,199477
+cell_switch_128,cell_area_um2,197891
 cell_switch_128,core_area_um2,7.19812e+06
 cell_switch_128,die_area_um2,7.24403e+06
 cell_switch_128,excepted_endpoints,182
 cell_switch_128,exceptions,28
-cell_switch_128,hold_slack_ns,0.119581
+cell_switch_128,hold_slack_ns,0.108193
 cell_switch_128,max_delays_ns,7.8125
 cell_switch_128,period_ns,7.8125
-cell_switch_128,power_mw,101.676
-cell_switch_128,setup_slack_ns,0.494965
-cell_switch_128,synth_cells,8456
-cell_switch_128,timed_endpoints,8993
-cell_switch_128,wire_length_um,1.50382e+06
+cell_switch_128,power_mw,86.5944
+cell_switch_128,setup_slack_ns,0.112004
+cell_switch_128,synth_cells,8214
+cell_switch_128,timed_endpoints,9095
+cell_switch_128,wire_length_um,1.50132e+06
 cell_switch_eco,bench_cell_interval,16
 cell_switch_eco,cell_area_um2,197363
 cell_switch_eco,core_area_um2,7.19812e+06
