@@ -10,7 +10,8 @@ Rows 24 to 28 come from a reading of release 2.0's plan, and rows 29 to 34 from 
 release 2.0's changes (the read buffer, the pin registers, the SRAM clock scheduling, the
 spare flops and the budgets) with the requirements, the plan and the changes as input.
 Rows 35 to 41 come from a review of release 2.1's clock gates, with the *Specification*,
-the *Interface* and the change as input, by working each failing case through the RTL.
+the *Interface* and the change as input, by working each failing case through the RTL,
+and rows 42 to 44 from the review of release 2.1's plan.
 Each fix is part of the *Specification* and, where it shows at the ports, of the
 *Interface*.
 
@@ -416,6 +417,40 @@ Each fix is part of the *Specification* and, where it shows at the ports, of the
        store writes only under ``entry_write``.
      - ``test=register`` (a signaling cell swept across a write of the same entry, and
        every register read back) and ``test=reservation``.
+   * - 42 (release 2.1 plan)
+     - A modulator's ready held low keeps its beam's egress in xoff, its queues drain by
+       expiry alone, and high-class cells for that beam could fill every ingress buffer,
+       after which every arrival for every beam is dropped.
+     - serious against the plan's text; the design already has the fix
+     - None new. Since release 1.0 two queues of one beam hold at most 64 of 128 cells,
+       and the rest are counted in ``DESTINATION_DROPS``. The plan's text was stale.
+     - ``test=backpressure`` (one modulator stalled with traffic to the other beams
+       delivered, and two beams held with every cell's fate predicted and destination
+       drops counted) on the release 2.1 RTL, in the sign-off bench runs of record r6.
+   * - 43 (release 2.1 plan)
+     - New gates and tree settings move the clock's mean arrival at the registers while
+       insertion and every window hold. Each level's checks pass, but the chip's tree,
+       balanced to release 2.0's views, loses the difference at the modulator outputs or
+       the demodulator inputs' hold, so the views are not a drop-in swap.
+     - serious
+     - The mean arrival at each level's registers, and at its port registers, is held
+       within 0.05 ns of release 2.0's at both corners: pads at the clock root and the
+       size of the tree's first cells set it in the flow, and each level's clock report
+       judges it against record r5.
+     - ``make clock-report-partition`` and ``make clock-report-top`` in ``make signoff``
+       (record r6: partition -0.002 and -0.017 ns, top -0.033 and +0.044 ns, slow and
+       fast), their bad input ``clock-report-shifted`` in ``make timing-cases``, and the
+       hand-off timing read-back (``make handoff-timing``).
+   * - 44 (release 2.1 plan)
+     - A window guard that adds only a partition's earliest latency passes a spine at
+       4.40 ns and partition flops at 4.95 to 5.25 ns, although the spread is 0.85 ns and
+       5.25 ns breaks the 5.1 ns insertion.
+     - minor
+     - The top's guard takes each partition's earliest and latest latency from its views
+       and checks both ends of the 0.55 ns window and the insertion.
+     - ``make clock-window`` in ``make own-checks``, its bad input with a partition's
+       latest latency 0.4 ns later (``make clock-window-case``, which must fail), and the
+       flat clock report (``make clock-report-flat``).
 
 The bench runs are runs of the top-level testbench, named by their ``test`` plusarg.
 All of them pass on the RTL in the sign-off bench check.

@@ -9,15 +9,69 @@ southwest corner and connect the modem buses on its north and south edges.
 The design itself is described in the *Specification*, and the ports and registers
 in the *Interface*.
 
-This page describes release 2.0, which closes the design of release 1.1 at 128 MHz
+This page describes release 2.1, which lowers the power of release 2.0 at 128 MHz
 (7.8125 ns) on new layouts of both levels.
-The next section lists what you see change from release 1.1.
-Release 2.0's sign-off figures come from its release run, record r5.
+The next section lists what you see change from release 2.0, and the one after it what
+release 2.0 changed from release 1.1.
+Release 2.1's sign-off figures come from its release run, record r6, and release 2.0's
+from record r5.
+A figure of release 2.1 names its run, bp23 of the partition or cs24 of the top.
 A figure on this page that names record r3, or its runs bp9 of the partition and cs8 of
 the top, was measured on release 1.0's layouts, which release 1.1 kept under the
 metal-only ECO of record eco1, and stands for release 1.1.
 A figure of release 2.0 names its run, bp17 of the partition or cs17 of the top, which
 record r5 signed off.
+
+Release 2.1 against release 2.0
+-------------------------------
+
+Release 2.1 is release 2.0 with less power on the workload at 128 MHz.
+Its function, names, modes, ports, pin positions, outline, partition placement, power
+grid and spare cells are release 2.0's, so the chip can take release 2.1's views in
+place of release 2.0's without another change.
+The layouts of both levels are new, because release 2.1 gates the clock of most
+register groups in the RTL.
+
+===============================  ==========================================================
+Hand-off item                    Release 2.1 against release 2.0
+===============================  ==========================================================
+pins, outline, partition         unchanged
+placement, power grid
+function, registers, modes       unchanged
+LEF of both levels               written from the new layouts, with the same pins and
+                                 outline
+Liberty of both levels           from the new layouts, with new arcs and power
+netlist, GDS, SPEF               from the new layouts, with 42 clock gates in a partition
+                                 and 63 in the top
+SDC                              unchanged
+partition's port budgets         unchanged
+mean clock arrival               within 0.05 ns of release 2.0's at each level, at both
+                                 corners, over all registers and the port registers
+power on the workload            20.12 mW a partition and 86.59 mW in all, against
+                                 22.74 and 101.68 mW
+===============================  ==========================================================
+
+The chip's tree was balanced to release 2.0's views, and every port budget counts from
+the mean clock arrival at the block's registers.
+Release 2.1 therefore holds that arrival to release 2.0's: each level's flow puts pad
+cells between its clock pin and its tree, sizes them and the tree's first cells on the
+extracted wires after routing, and each level's clock report judges the routed level
+against release 2.0's figures of record r5 within 0.05 ns at both corners.
+
+=================================================  ==================  ==================
+Mean clock arrival, slow and fast corner           Release 2.0 (r5)    Release 2.1 (r6)
+=================================================  ==================  ==================
+partition registers, from its clock pin            1.465, 0.630 ns     1.463, 0.613 ns
+partition port registers                           1.446, 0.626 ns     1.445, 0.607 ns
+top's own registers, from its clock pin            2.633, 1.132 ns     2.600, 1.176 ns
+top's port registers                               2.644, 1.134 ns     2.605, 1.174 ns
+=================================================  ==================  ==================
+
+Insertion, skew and the windows in the section "Clocks" change with the new trees, and
+record r6 gives release 2.1's figures beside release 2.0's.
+The timing views change with the layouts.
+Time the block again with release 2.1's Liberty and SPEF, because hold margins at its
+ports are not the same as release 2.0's, although every budget still holds.
 
 Release 2.0 against release 1.1
 -------------------------------
@@ -327,6 +381,8 @@ Release 2.0 clocks each SRAM no later than the registers that capture its read, 
 the same windows (*Specification*, section "Clock tree"), and record r5 gives its
 figures.
 In runs bp17 and cs17 the window in a partition is 0.196 ns at the slow corner.
+Release 2.1's figures, beside release 2.0's, are in record c2: insertion 2.649 ns, skew
+0.346 ns and a partition window of 0.235 ns at the slow corner in runs bp23 and cs24.
 
 The port budgets count from the mean clock arrival at the block's registers, and they
 assume that the modem and controller registers on your side see their clock at that
@@ -544,6 +600,9 @@ average current at 1.2 V                17.4 mA                77.6 mA with the
 The figures are release 1.1's, from the sign-off runs of record r3, and the sum is that
 of the project's IR sum check in the same record.
 Release 2.0 keeps the grid, and record r5 gives its figures.
+Release 2.1 keeps it too, and takes 20.12 mW a partition and 86.59 mW in all on the
+workload at 128 MHz, with a static drop of 0.109% in the partition and 0.110% at the top
+(runs bp23 and cs24, record r6).
 The drop in your grid up to the top's TopMetal2 straps is not part of these figures, and
 you must budget it on the chip side.
 The power comes from the ``test=workload`` bench run at full line rate on all four ports,
@@ -821,15 +880,43 @@ names records r3 or eco1 was found in release 1.0 or 1.1 and still stands.
      - Every read is captured at the pins, and the worst keeps +0.157 ns in the flow's
        final timing of run bp17.
      - *Specification*, "SRAM read slack"
-   * - No flow step guards the clock window over the partitions and the spine, which an
+   * - No flow step guarded the clock window over the partitions and the spine, which an
        SRAM driven from the net ahead in a partition can widen.
-     - 0.369 ns against 0.55 ns in the flat clock report of record r5.
-     - *Design review*, row 31
-   * - The 256x16 SRAMs are scheduled and held to a lag of 0 like the 512x64 ones, although
-       their reads have about 1 ns to spare, so a refused move could fail the clock
-       report on a path with room.
-     - Open; every SRAM passes in record r5.
+     - Closed in release 2.1: the top's flow checks both ends of the 0.55 ns window and
+       the 5.1 ns insertion with each partition's earliest and latest latency from its
+       views (``make clock-window``), after the tree and at its last stage.
+     - *Design review*, rows 31 and 23 of the release 2.1 plan
+   * - The 256x16 SRAMs were scheduled and held to a lag of 0 like the 512x64 ones.
+     - Closed in release 2.1: they are moved only under 0.4 ns of read slack on the global
+       routes, and the clock report holds their read slack to 0.3 ns.
      - *Design review*, row 32
+   * - Release 2.1's mean clock arrival at the top's registers misses release 2.0's by
+       -0.03 ns at the slow corner and +0.04 ns at the fast one, inside the 0.05 ns that
+       the clock report allows. A pad moves the fast corner less than half as far as the
+       slow one, so the two cannot both come nearer.
+     - Passes; figures in record r6.
+     - *Specification*, "Clock tree"
+   * - The top's share of a crossbar path is held by flow steps that the sign-off command
+       does not see: the 6.4 ns bound in setup repair, and the crossbar cells left alone
+       while sizing for power. Flat timing judges it against 3.8 ns.
+     - At most 3.523 ns in record r6.
+     - record c2
+   * - Flat hold at the fast corner is +0.021 ns, at the demodulator data inputs of a
+       partition, against +0.081 ns in release 2.0.
+     - Passes.
+     - record r6
+   * - Sign-off's extraction split one partition net's RC tree where two of the router's
+       paths start at one point, although the routing check and the flow's own
+       extraction found it whole. The repair stage after routing gives that net's scan
+       load a buffer of its own.
+     - Worked round for that net. Another layout can meet the same split, which the
+       sign-off command's parasitics check reports.
+     - record c2
+   * - Release 2.1's layouts have 35 spare clusters in a partition and 23 at the top, where
+       release 2.0's had 30 and 19, because the clusters are placed to cover every
+       register of the new placement within 150 um. Each cluster is release 2.0's.
+     - As built.
+     - record c2
    * - The ECO stage took a spare as free only with every input tied and its output open,
        which no spare flop is.
      - Closed; a flop is free while its D is tied, and a trial change on a spare flop

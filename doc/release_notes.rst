@@ -1,6 +1,128 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 lowers the power of release 2.0 on the workload at 128 MHz by 11.5% in a
+partition and 14.8% for the top with its partitions, against the goal of 10%.
+Its function, names, modes, ports, pin positions, outline, partition placement, power
+grid, spare cells and ``DOWNLINK_CHANNELS`` are release 2.0's, and the mean clock arrival
+at each level's registers stays within 0.05 ns of release 2.0's, so the chip can take
+release 2.1's views in place of release 2.0's.
+It is a base-layer release with new layouts of both levels.
+
+Release 2.1 is the commit that first names it in the README, and its release run is
+record r6, which gives its sign-off figures.
+Release 2.0 is commit 8978664 (record r5), release 1.1 is commit 010ee74 (record r4) and
+release 1.0 is commit 50aa468 (record r3), and each builds from its own commit.
+
+Contents
+~~~~~~~~
+
+==============  ===================================================================
+Part            Contents
+==============  ===================================================================
+RTL             clock gates over every register group that holds its value in most
+                cycles, 42 in a partition and 63 in the top, with the ingress banks'
+                and plan SRAMs' capture registers gated by the read of the cycle
+                before
+flow            each gate placed at the middle of its registers, the mean clock
+                arrival held to release 2.0's by pads at the root and the size of
+                the tree's first cells, a partition tree of buffers alone, cells
+                sized down on paths with slack, the 256x16 SRAMs scheduled by their
+                read slack, the top's clock window guarded, and a spare flop
+                usable in a metal-only change
+tests           unit benches of the allocator's slot pool and of the partition's
+                gates under a reset that never falls, each with a bad input
+sign-off        both 128 MHz configurations with the power goal, 20.4 mW a
+                partition and 91.5 mW the top with its partitions
+hand-off views  the files of release 2.0 from the new layouts
+==============  ===================================================================
+
+Changes since release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A register group of at least 8 flops that holds its value in most cycles is clocked
+  through the ``clock_gate`` wrapper. Its enable comes from registers or a shallow
+  cone, takes a counter's clearing write with its event, and is open while ``rst_n`` is
+  low. Every gate is open while ``scan_en`` is high, and the spare flops stay on the free
+  clock (*Specification*, section "Power").
+* The flow places each clock gate at the middle of its registers before the tree, which
+  took 0.41 ns out of the partition's tree. Pad cells at the root and the size of the
+  tree's first cells then hold the mean clock arrival to release 2.0's, after the tree
+  and on the global routes at the slow corner, and on the extracted wires after
+  routing at both corners.
+* The partition's tree is built of buffers up to ``sg13g2_buf_8``.
+* After setup repair on the global routes, cells on paths with slack are sized down
+  with 0.1 ns of setup in hand, and the top's crossbar paths held to 6.0 ns.
+* The load repair after routing keeps slews 20% under their limits too, and gives the
+  scan load of one partition net a buffer of its own, because sign-off's extraction
+  split that net's RC tree.
+* The 256x16 SRAMs are scheduled only when their read slack on the global routes is
+  under 0.4 ns, and the clock report holds that slack to 0.3 ns in place of the lag.
+* The top's flow checks the clock window and the insertion over the spine and each
+  partition's earliest and latest latency from its views.
+* The ECO stage takes a spare flop as free while its D input is tied low, and a trial
+  change on a spare flop and a spare gate passes the ECO sign-off checks.
+
+The *Integration notes*, section "Release 2.1 against release 2.0", list what the chip
+sees change.
+
+Figures
+~~~~~~~
+
+All figures are from record r6, the release run, on runs bp23 (``beam_port``) and cs24
+(``cell_switch``) at 7.8125 ns, beside release 2.0's of record r5.
+The limits are the specification's, except the power goals, which are this release's, and
+the coverage and mutant bars, which are the sign-off command's.
+
+=====================================  =================  ==============================================  ==============================================
+Figure                                 Limit              Release 2.1, r6                                 Release 2.0, r5
+=====================================  =================  ==============================================  ==============================================
+power on the workload, typical corner  20.4 mW, 91.5 mW   20.12 mW partition, 86.59 mW in all             22.74 mW partition, 101.68 mW in all
+setup slack, slow corner, 5% OCV       at least 0         +0.173 ns partition, +0.112 ns top              +0.137 ns partition, +0.495 ns top
+hold slack, slow and fast corners      at least 0         +0.066 ns partition, +0.108 ns top              +0.078 ns partition, +0.120 ns top
+flat timing, slow corner               at least 0         setup +0.170 ns, hold +0.205 ns                 setup +0.157 ns, hold +0.244 ns
+flat timing, fast corner               at least 0         setup +2.402 ns, hold +0.021 ns                 setup +2.441 ns, hold +0.081 ns
+worst crossbar pair, setup             at least 0         +2.073 ns (port 3 to port 0)                    +2.584 ns (port 1 to port 2)
+top's share of a crossbar path         at most 3.8 ns     3.523 ns at most                                3.267 ns at most
+clock insertion through both levels    at most 5.1 ns     2.649 ns                                        2.685 ns
+clock skew over the domain             at most 0.7 ns     0.346 ns                                        0.369 ns
+clock window in a partition            at most 0.3 ns     0.235 ns                                        0.196 ns
+mean clock arrival against 2.0's       within 0.05 ns     partition -0.002 and -0.017 ns, top -0.033      (reference)
+                                                          and +0.044 ns (slow and fast)
+static IR drop                         1.5% per level     0.109% partition, 0.110% top                    0.098% partition, 0.088% top
+partition utilization                  52%                52.0%                                           51.9%
+cell area, spare cells included                           267,003 um² partition, 197,891 um² top          265,906 um² partition, 199,477 um² top
+hold buffers, share of cell area       under 10%          2.19% partition, 3.16% top                      2.46% partition, 3.36% top
+coverage, lines and branches           at least 90%       99.8% and 96.8% partition, 99.9% and 97.0% top  99.8% and 97.0% partition, 99.9% and 97.1% top
+mutants caught, all and control        85% and 70%        90% and 85% at both levels                      90% and 85% partition, 93% and 85% top
+sustained throughput, worst port       16 cycles a cell   16.00 cycles                                    16.00 cycles
+ingress read to egress write           at most 7 cycles   5 cycles                                        5 cycles
+DRC with the kit's whole deck          no violation       862 rules, clean at both levels                 862 rules, clean at both levels
+=====================================  =================  ==============================================  ==============================================
+
+Record c2 gives release 2.0's power analysis beside each run of release 2.1 by cell group
+and unit, timing by path class, area and the clock figures.
+
+Open items
+~~~~~~~~~~
+
+* The top's mean clock arrival is 0.044 ns later than release 2.0's at the fast corner,
+  inside the 0.05 ns that the drop-in allows, because a pad cannot move the two corners
+  apart.
+* The top's share of a crossbar path, the mean clock arrival and the partition's buffered
+  scan load rest on flow steps that the sign-off command does not see. Flat timing, the
+  clock reports and the parasitics check judge their results.
+* Release 2.1 has 35 spare clusters in a partition and 23 at the top, where release 2.0
+  had 30 and 19, since the clusters follow the new placement. Each cluster is release
+  2.0's.
+* The registers that load from the crossbar, the demodulator and the modulator in every
+  cycle, and the partition's configuration registers, stay on the free clock.
+* The open items of release 2.0 below stand, but for the window guard, the 256x16 SRAM
+  schedule and the spare flops in an ECO, which release 2.1 closes.
+
 Release 2.0
 -----------
 

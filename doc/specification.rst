@@ -552,7 +552,7 @@ Their order at the ports is given in *Integration notes*, section "Scan".
 
 Clock gates are the kit's ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with
 the test enable on ``scan_en`` so that gated flops shift.
-They are used on wide register banks that load on an enable.
+They are used on every register group that holds its value in most cycles (see Power).
 
 Resets of one clock domain
 --------------------------
@@ -751,8 +751,8 @@ global routes.
 2. A pin that still arrives later than 0.03 ns ahead of its capture registers gets a
    ``sg13g2_buf_8`` of its own on the net that drives the leaf buffer of its earliest
    capture register. Only a capture register that no clock gate drives is taken, so that
-   the SRAM keeps the free clock; the egress SRAM's capture registers are all behind
-   their gates, and it keeps its own leaf.
+   the SRAM keeps the free clock. Since release 2.1 the capture registers of every SRAM
+   are behind gates, so this step finds none, and a late SRAM goes on to step 3.
 3. A pin late even then is driven from the net ahead of its leaf buffer, which makes it
    about 0.15 ns earlier, unless that would bring the clock window within 0.08 ns of its
    limit on the global routes. The limit is 0.3 ns in a partition, and 0.35 ns for the
@@ -770,8 +770,21 @@ c1).
 Any useful skew that this schedule gives must fit inside the windows above.
 In runs bp17 and cs17 every partition SRAM is 0.026 to 0.047 ns ahead of its capture registers, and
 the partition window is 0.196 ns at the slow corner.
-The clock report judges every SRAM's lag behind its capture registers at the slow corner
-against 0.
+The clock report judges every 512x64 SRAM's lag behind its capture registers at the slow
+corner against 0.
+A 256x16 read leaves about 1.3 to 1.9 ns, so the pointer RAM and the plan SRAMs are
+scheduled only when their read slack on the global routes is under 0.4 ns, and the clock
+report holds that slack to at least 0.3 ns in place of the lag.
+
+The mean clock arrival at a level's registers is held to release 2.0's, because the
+chip's tree was balanced to release 2.0's views and every port budget counts from it.
+After the tree, and again on the global routes, the flow puts pad cells between the
+clock pin and the tree and sizes the tree's first cells until the mean at the slow corner
+is run bp17's or cs17's on the same estimates within 0.02 ns, and the global routing
+stage fails beyond 0.05 ns.
+A pad moves the fast corner's mean less than half as far as the slow one's, so the fast
+corner follows, and each level's clock report judges both corners on the routed level
+against record r5 within 0.05 ns.
 
 Timing budgets
 --------------
@@ -880,6 +893,110 @@ In release 1.1 at 8.68 ns the top's share was 4.3 ns with about 0.37 ns to spare
 flat timing found over 3 ns of slack on every crossbar path (record r3), so flat timing
 alone held the released crossbar.
 
+Power
+-----
+
+Power is judged on the testbench's workload at 128 MHz at the typical corner, with every
+port at line rate, which is the thermal worst case of the payload.
+Release 2.1 must take at most 20.4 mW a partition and 91.5 mW for the top with its four
+partitions, at least 10% under release 2.0.
+The sign-off command's power report gives each instance, and ``make power-report``
+sorts it into the groups below (scripts/power_report.py).
+
+Budget by group
+~~~~~~~~~~~~~~~
+
+=====================  ====================  ====================  ====================  ====================
+Group                  Partition, 2.0        Partition, 2.1        Top's own, 2.0        Top's own, 2.1
+=====================  ====================  ====================  ====================  ====================
+512x64 SRAMs           8.44 mW               8.44 mW               none                  none
+256x16 SRAMs           0.29 mW               0.29 mW               0.08 mW               0.08 mW
+registers              8.62 mW (2,411)       6.74 mW (2,425)       5.83 mW (1,540)       1.91 mW (1,552)
+clock buffers          3.48 mW (456)         2.75 mW (599)         2.72 mW (291)         1.74 mW (357)
+clock gates            0.09 mW (35)          0.12 mW (42)          0.07 mW (34)          0.15 mW (63)
+other logic            1.81 mW               1.78 mW               2.01 mW               2.24 mW
+total                  22.74 mW              20.12 mW              10.71 mW              6.12 mW
+with four partitions                                               101.68 mW             86.59 mW
+=====================  ====================  ====================  ====================  ====================
+
+Release 2.0's figures are record pw1's, from the runs of record r5, and release 2.1's
+come from runs bp23 and cs24 (records c2 and r6).
+Counts are cells.
+A flop on a running clock takes about 5.5 uW at 128 MHz and one behind a closed gate
+about 0.5 uW, so the clock pins are the largest lever.
+The ES is busy at line rate, and the ingress banks and the pointer RAM are enabled only
+in cycles that read or write them, so the SRAMs give nothing more.
+
+Clock gating
+~~~~~~~~~~~~
+
+A register group that holds its value in most cycles is clocked through the
+``clock_gate`` wrapper (see Clocks and modes).
+The rules are these.
+
+* A gated group has at least 8 flops, and groups with one enable share a gate.
+* A gate's enable comes from a register or from a cone of a few gates, because the
+  enable is checked at the gate's clock pin, which is earlier in the tree than its flops.
+  Where the exact enable is deep, a wider one from registers is used, which opens the gate
+  more often and loads the same values.
+* A counter's enable takes its event and its clearing write alike, so that an event in
+  the clearing cycle is kept where the *Interface* says so.
+* A gate over registers with a reset is also open while ``rst_n`` is low, so that a
+  reset held from power-up loads them.
+* The capture registers of the ingress banks and of the plan SRAMs load straight from
+  ``A_DOUT`` under a gate that a register of the read in the cycle before opens, as the
+  ES read buffer's entries do.
+* Every gate is open while ``scan_en`` is high, so shift clocks every flop and the chains
+  stay as they were.
+* The spare flops stay on the free ``clk``, so that a metal-only change can use them.
+
+=============================  ============================================================  =====
+Unit                           Groups behind a new gate                                      Flops
+=============================  ============================================================  =====
+ingress buffer                 bank capture registers, one gate a bank                       128
+egress                         queue counts, head-ready flags, waiting and occupancy counts  142
+queues                         counts, residuals, beam counts, occupancy; VOQ bitmaps        156
+ingress                        low half of the assembly register                             32
+pointer store                  PR capture register                                           16
+allocator                      slot pool, charge counts, ranking, choices, entry data        356
+planner                        serve, reserved, open, half-match and grant registers         268
+plan store                     capture registers, address, write data, ``SWAP_MISSES``       80
+registers                      voted copies, ``SCRUB_COUNT``                                 79
+register port                  access and read data                                          37
+request table and slot timer   signalled slots and targets, frame and slot counts            68
+=============================  ============================================================  =====
+
+The partition has 42 gates over 1,698 of its 2,355 function flops, and the top 63 gates
+over 1,344 of its 1,506.
+The registers that load from the crossbar, the demodulator and the modulator pins in
+every cycle (``rx_data``, ``in_data``, ``mod_data``) stay on the free clock, because their
+valid flags arrive too late in the cycle for a gate.
+
+Clock tree and sizing
+~~~~~~~~~~~~~~~~~~~~~
+
+Each clock gate is placed at the middle of the registers that it drives before the tree
+is built.
+Where the placer had left it, a gate of 64 registers could sit 180 um from them, and
+the tree ran its gated branch back across the block.
+Placing the gates took 0.41 ns out of the partition's tree, so the tree stage puts pad
+cells between the clock pin and the tree until the mean arrival at the registers is
+release 2.0's within 0.02 ns, and fails beyond 0.05 ns (see Clock tree).
+The partition's tree is built of buffers alone, up to ``sg13g2_buf_8``, which saved 0.2 mW
+against the stock tree of inverters and ``sg13g2_buf_16`` in run bp20, and the routed
+window of run bp23 is 0.235 ns of its 0.3 ns.
+The same choice at the top made the tree 0.15 ns slower than release 2.0's, so the top
+keeps the stock one.
+
+After setup repair on the global routes, cells on paths with slack are sized down with
+0.1 ns of setup kept for detailed routing.
+The cells of the top's crossbar paths are left alone there, because the sizing took
+the top's share of a crossbar pair to 4.317 ns without a bound and to 4.064 ns under a
+bound of 6.0 ns.
+The load repair after routing keeps each net's slew 20% under its limit too, because a
+sized-down driver of a 310 um net reached 2.685 ns against 2.507 ns with sign-off's
+wires.
+
 Sizes and margins
 -----------------
 
@@ -962,8 +1079,8 @@ its register.
 
 Every SRAM read is therefore captured in a register at the ``A_DOUT`` pins with nothing
 in front of it.
-The pin registers of IB0, IB1 and the plan SRAMs take the pins in every cycle, without
-an enable.
+The pin registers of IB0, IB1 and the plan SRAMs take the pins with no enable, under a
+clock gate that a register of the read in the cycle before opens (see Power).
 Their consumers take the word in the cycle after the read, while the SRAM still holds
 its output.
 PR's pin register already worked this way.

@@ -333,6 +333,30 @@ the two egress link cases and the spare case of the egress, and the register por
 idle else.
 The gate-level runs of release 1.1 are not part of these figures.
 
+Results of release 2.1
+----------------------
+
+Figures from the sign-off command's whole runs of the 128 MHz configurations, with the
+power goals, in the run of ``make signoff`` that record c2 describes, on the RTL of
+release 2.1 and the netlists of runs bp23 and cs24; the release run of record r6 gives
+the same figures.
+
+============================  ================  ================
+Check                         ``cell_switch``   ``beam_port``
+============================  ================  ================
+bench                         every run passes  every run passes
+coverage, lines and branches  99.9% and 97.0%   99.8% and 96.8%
+mutants, all and control      90% and 85%       90% and 85%
+gate-level runs               20 of 20 items    20 of 20 items
+============================  ================  ================
+
+The survivors are bp 3, 10, 31, 92, 96 and 99 and cs 15, 26, 30, 97, 98 and 107.
+bp 31 is release 2.0's bp 29 and cs 107 its cs 108, renumbered by the new expressions of
+the gates, and cs 15 is answered by the slot pool's unit bench, which the sign-off
+command does not count.
+Every unit bench passes on the RTL and fails on its bad input, and the equivalence
+proofs of both routed levels and their bad inputs ran in the same run.
+
 Results of release 2.0
 ----------------------
 
