@@ -9,11 +9,11 @@ THREADS := 4
 BUILD := build
 
 # Current release
-# Release 2.0 is built from the tree's own RTL, model and tests by the normal flow. Its
+# Release 2.1 is built from the tree's own RTL, model and tests by the normal flow. Its
 # syntheses, layouts and views stand in each level's synth, layout and views folders, and
-# its sign-off configurations are those of the 128 MHz grade. The simulations, own checks,
-# hand-off and sign-off runs judge this release.
-RELEASE := 2.0
+# its sign-off configurations are those of the 128 MHz grade with the power goals. The
+# simulations, own checks, hand-off and sign-off runs judge this release.
+RELEASE := 2.1
 DESIGN_beam_port := beam_port
 DESIGN_cell_switch := cell_switch
 SYNTH_beam_port := $(BUILD)/beam_port/synth

@@ -11,24 +11,27 @@ controller's clock.
 The design is in IHP SG13G2 at 115.2 MHz (8.68 ns), with 18 SRAMs: four in each
 partition and the two plan SRAMs in the top.
 
-![Routed top level, run cs17](runs/cs17_cell_switch.png)
+![Routed top level, run cs24](runs/cs24_cell_switch.png)
 
-The picture shows the routed top of run cs17, release 2.0's: the four partitions in the
+The picture shows the routed top of run cs24, release 2.1's: the four partitions in the
 quadrants, the south pair mirrored, and the spine with the top's logic and the two plan
 SRAMs at its west end.
 
-**Status: release 2.0, signed off at 128 MHz (7.8125 ns) and therefore at 115.2 MHz.**
-Release 2.0 closes release 1.1's design at the 128 MHz grade on new layouts of both
-levels, with the same outline, pins, partition placement and power grid, so the chip can
-take either grade's views.
-It folds release 1.1's three register changes into the RTL and adds two spare scan flops
-to every spare cluster.
-One release run of `make signoff` on a clean clone of commit 8978664 (record r5, 24 min) built
-both levels and their hand-off views, and the sign-off command's whole runs of the 128 MHz
-configurations ended in SIGNOFF PASS on the partition (30 checks) and on the top
-(31 checks), with its release bars and nothing open; the kit's whole DRC deck ran
-clean on both levels in runs of their own, and flat timing at 7.8125 ns at both corners,
-the clock report and every other own check passed in the same run.
+**Status: release 2.1, signed off at 128 MHz (7.8125 ns) and therefore at 115.2 MHz.**
+Release 2.1 lowers the power of release 2.0 on the workload at 128 MHz by 11.5% in a
+partition (20.12 mW) and 14.8% for the top with its partitions (86.59 mW), against the
+goal of 10%.
+It gates the clock of every register group that holds its value in most cycles, in the
+RTL, and keeps release 2.0's function, names, ports, pins, outline, partition placement,
+power grid and spare cluster design, with the mean clock arrival at each level's
+registers within 0.05 ns of release 2.0's, so the chip can take release 2.1's views in
+place of release 2.0's.
+One release run of `make signoff` on a clean clone of the release commit (record r6)
+built both levels and their hand-off views, and the sign-off command's whole runs of the
+128 MHz configurations, with the power goals, ended in SIGNOFF PASS on the partition and
+on the top with the release bars and nothing open; the kit's whole DRC deck ran clean on
+both levels in runs of their own, and flat timing at 7.8125 ns at both corners, the
+clock reports and every other own check passed in the same run.
 Each configuration takes the 128 MHz limits ahead of the mission's 115.2 MHz limits, and a
 limit's period is the longest that the design may be timed at, so the same run signs the
 design off at 115.2 MHz too.
@@ -36,57 +39,60 @@ The pending list is empty.
 Not done: metal and active fill and the kit's density rules, which are left to the
 chip's assembly (see the *Integration notes*, section "Fill and density").
 Open items and known weaknesses are listed in the *Integration notes*, section "Known
-weaknesses and open items", and in the *Release notes*.
+weaknesses and open items", and in the *Release notes*; closed in release 2.1 are the
+top's clock window guard, the 256x16 SRAM schedule and the use of a spare flop in a
+metal-only change.
 
 Each figure below names the run or check that made it; the runs and their records are
-in runs/, record c1 describes the closure at 128 MHz, and record r5 holds the release's
-sign-off run.
+in runs/, record pw1 gives release 2.0's power, record c2 the power recovery of release
+2.1 and record r6 the release's sign-off run.
 
 ## Targets and results
 
-Figures are release 2.0's at 7.8125 ns, from the runs of record r5 on layouts bp17 and
-cs17, unless the row says otherwise.
+Figures are release 2.1's at 7.8125 ns, from the runs of record r6 on layouts bp23 and
+cs24, unless the row says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at the slow corner, 5% OCV, 0.26 ns uncertainty | slack >= 0 at 7.8125 ns (and at 8.68 ns) | partition +0.137 ns, top +0.495 ns | sign-off runs of record r5 |
-| Hold at the slow and fast corners | slack >= 0 | partition +0.078 ns, top +0.120 ns | sign-off runs of record r5 |
-| Flat timing across both levels, extracted | slack >= 0 | slow: setup +0.157 ns, hold +0.244 ns; fast: setup +2.441 ns, hold +0.081 ns | `make flat-timing`, record r5 |
-| Crossbar, top's share pin to pin | at most 3.8 ns | at most 3.267 ns on any pair; worst pair port 1 to port 2, slack +2.584 ns, 3.146 ns in the top | `make flat-timing`, record r5 |
+| Power on the workload at 128 MHz, typical corner | release 2.1: at most 20.4 mW a partition and 91.5 mW in all, 10% under release 2.0 | 20.12 mW a partition and 86.59 mW in all (run bp23 and cs24); release 2.0: 22.74 and 101.68 mW (runs bp17 and cs17, record r5) | sign-off runs of record r6, `power_mw` goals |
+| Setup at the slow corner, 5% OCV, 0.26 ns uncertainty | slack >= 0 at 7.8125 ns (and at 8.68 ns) | partition +0.173 ns, top +0.112 ns | sign-off runs of record r6 |
+| Hold at the slow and fast corners | slack >= 0 | partition +0.066 ns, top +0.108 ns | sign-off runs of record r6 |
+| Flat timing across both levels, extracted | slack >= 0 | slow: setup +0.170 ns, hold +0.205 ns; fast: setup +2.402 ns, hold +0.021 ns | `make flat-timing`, record r6 |
+| Crossbar, top's share pin to pin | at most 3.8 ns | at most 3.523 ns on any pair; worst pair port 3 to port 0, slack +2.073 ns | `make flat-timing`, record r6 |
 | Sustained throughput, worst port | at most 16.0 cycles a cell | 16.00 cycles | bench run `test=workload` |
 | Transfer from ingress SRAM read to egress SRAM write | at most 7 cycles | 5 cycles | `make transfer-bound` |
-| Clock insertion through both levels | at most 5.1 ns | 2.685 ns | `make clock-report-flat`, record r5 |
-| Clock skew over the domain, SRAMs included | at most 0.7 ns | 0.369 ns; 0.196 ns in a partition (window 0.3 ns) | `make clock-report-flat`, record r5 |
-| SRAM clocks against their capture registers | no later | every SRAM ahead: partitions 0.026 to 0.047 ns, plan SRAMs 0.042 to 0.127 ns | `make clock-report-flat`, record r5 |
-| Partition utilization | 52% | 51.9% | sign-off runs of record r5 |
-| Outline | about 1.5:1 | 1.47:1 (3,259.20 x 2,222.64 um), as release 1.1 | sign-off runs of record r5 |
-| Outline goals of the limits | partition at most 1,455,000 um², top at most 7,245,000 um² | 1,454,630 um² and 7,244,028 um² | `goals` check, sign-off runs of record r5 |
-| Channels between partitions | at most 40 um | 39.84 um | `make own-checks`, record r5 |
-| Hold buffers | under 10% of cell area | 2.46% in the partition, 3.36% at the top | `make own-checks`, record r5 |
-| Static IR drop | 1.5% per level, 3% over both | 0.098% partition + 0.088% top = 0.186% | sign-off runs of record r5 |
-| Routing, DRC, LVS, antennas | no violation | none at either level; the kit's whole deck (862 rules) clean on both | sign-off runs of record r5 |
-| Coverage, lines and branches | at least 90% each | 99.8% and 97.0% in the partition, 99.9% and 97.1% at the top | sign-off runs of record r5 |
-| Mutants caught | 85% of all, 70% in control | 90% and 85%; 93% and 85% | sign-off runs of record r5 |
-| Power on the workload at 128 MHz | | 22.74 mW a partition, 101.68 mW the top with its partitions (release 1.1 at 115.2 MHz: 20.93 and 93.09 mW) | sign-off runs of record r5 |
-| Cell area and utilization against release 1.1 | no blanket upsizing | partition 265,906 um² at 51.9% (1.1: 262,928 um² at 51.7%), top 199,477 um² (1.1: 197,363 um²) | sign-off runs of record r5; record c1 |
-| Cells, placed | about 74,000 planned (15,000 a partition, 14,000 the top) | 70,962 (4 x 14,486 + 13,018), spare cells included; synthesis 48,968 | sign-off runs of record r5 |
-| Spare cells | | partition 30 clusters (330 gates, 60 flops), top 19 clusters (209 gates, 38 flops) | run bp17 and cs17, record c1 |
+| Clock insertion through both levels | at most 5.1 ns | 2.649 ns | `make clock-report-flat`, record r6 |
+| Clock skew over the domain, SRAMs included | at most 0.7 ns | 0.346 ns; 0.235 ns in a partition (window 0.3 ns) | `make clock-report-flat`, record r6 |
+| Mean clock arrival against release 2.0's | within 0.05 ns at each level | partition -0.002 ns slow, -0.017 ns fast; top -0.033 ns slow, +0.044 ns fast | `make clock-report-LEVEL`, record r6 |
+| SRAM clocks against their capture registers | 512x64: no later; 256x16: read slack at least 0.3 ns | every 512x64 ahead by 0.039 to 0.167 ns; 256x16 read slack 1.316 to 1.863 ns | `make clock-report-flat`, record r6 |
+| Partition utilization | 52% | 52.0% | sign-off runs of record r6 |
+| Outline | about 1.5:1 | 1.47:1 (3,259.20 x 2,222.64 um), as release 1.1 | sign-off runs of record r6 |
+| Outline goals of the limits | partition at most 1,455,000 um², top at most 7,245,000 um² | 1,454,630 um² and 7,244,028 um² | `goals` check, sign-off runs of record r6 |
+| Channels between partitions | at most 40 um | 39.84 um | `make own-checks`, record r6 |
+| Hold buffers | under 10% of cell area | 2.19% in the partition, 3.16% at the top | `make own-checks`, record r6 |
+| Static IR drop | 1.5% per level, 3% over both | 0.109% partition + 0.110% top = 0.218% | sign-off runs of record r6 |
+| Routing, DRC, LVS, antennas | no violation | none at either level; the kit's whole deck (862 rules) clean on both | sign-off runs of record r6 |
+| Coverage, lines and branches | at least 90% each | 99.8% and 96.8% in the partition, 99.9% and 97.0% at the top | sign-off runs of record r6 |
+| Mutants caught | 85% of all, 70% in control | 90% and 85% at both levels | sign-off runs of record r6 |
+| Cell area and utilization against release 2.0 | no blanket upsizing | partition 267,003 um² at 52.0% (2.0: 265,906 um² at 51.9%), top 197,891 um² (2.0: 199,477 um²) | sign-off runs of record r6; record c2 |
+| Cells, placed | about 74,000 planned (15,000 a partition, 14,000 the top) | 71,739 (4 x 14,771 + 12,655), spare cells included | sign-off runs of record r6 |
+| Spare cells | | partition 35 clusters (385 gates, 70 flops), top 23 clusters (253 gates, 46 flops), each cluster as in release 2.0 | runs bp23 and cs24, record c2 |
 | SRAMs | 18 | 18 | `make synth` |
 
 ## Release
 
-Release 2.0 is commit 8978664.
+Release 2.1 is the commit that first names it in this README.
 Its run of `make signoff SIGNOFF_RUN_FLAGS=--release` on a fresh clone with an empty
-build folder is record r5, and the hand-off views in `build/handoff/` with their
-`MANIFEST.csv` and `SHA256SUMS` come from that run (the manifest is in
-`runs/r5_manifest.csv`).
+build folder is record r6, and the hand-off views in `build/handoff/` with their
+`MANIFEST.csv` and `SHA256SUMS` come from that run.
 The views hold an SDC of each grade: `LEVEL_func.sdc` and `LEVEL_shift.sdc` at 128 MHz,
 and `LEVEL_115_func.sdc` and `LEVEL_115_shift.sdc` at 115.2 MHz.
-The *Integration notes* list what the chip sees change from release 1.1, and the
+The *Integration notes* list what the chip sees change from release 2.0, and the
 *Release notes* what each release holds, its figures and what is open.
 
 | Release | Clock | Commit | Record | Builds |
 |---|---|---|---|---|
+| 2.1 | 128 MHz and 115.2 MHz | this release's commit | r6 | new layouts of both levels, with clock gating for power |
 | 2.0 | 128 MHz and 115.2 MHz | 8978664 | r5 | new layouts of both levels |
 | 1.1 | 115.2 MHz | 010ee74 | r4 | release 1.0's layouts with a metal-only ECO |
 | 1.0 | 115.2 MHz | 50aa468 | r3 | the first layouts |
@@ -104,7 +110,9 @@ It checks the locked limits, lints the RTL, tests the reference model, runs the 
 command's design, bench, coverage and mutant checks on both levels with the 128 MHz
 configurations, and runs the unit benches of the restart sticky bit, `SCRUB_COUNT` and
 `SWAP_MISSES`, each of which must also fail on a copy of the RTL with release 1.0's rule,
-where a clearing write wins over the event of its cycle.
+where a clearing write wins over the event of its cycle, and those of the allocator's
+slot pool and of the partition's gates under a reset that never falls, each with a bad
+input that must fail.
 It then runs the partition port monitor and the counter saturation run with their
 bad-input cases, holds the constraints to the limits before routing (`--early`), takes the
 partition through global placement with the floorplan and scan checks, and proves that
@@ -120,16 +128,17 @@ Other targets:
 | `make synth` | synthesis of both levels into `build/LEVEL/synth/` |
 | `make sim` | the top-level testbench in Verilator and in the simulator |
 | `make sim-monitor`, `make sim-saturation` | the partition port monitor around the bench, and the counter saturation run |
-| `make unit-tests`, `make unit-tests-case` | the unit benches of the three registers on the RTL, and on the copy with release 1.0's rule, where each must fail |
+| `make unit-tests`, `make unit-tests-case` | the unit benches of the three registers, the slot pool and the reset gates on the RTL, and on their bad inputs, where each must fail |
+| `make eco-trial`, `make signoff-eco-trial` | a trial metal-only change on a spare flop and a spare gate of the routed partition (`ECO_BASE`), to GDS in `build/beam_port/eco_trial/`, and its ECO sign-off run |
 | `make place-beam_port`, `make place-cell_switch` | floorplan through detailed placement, spare cells included, a database per stage |
 | `make clock-LEVEL`, `make global-route-LEVEL` | clock tree and global routing |
 | `make detail-route-LEVEL`, `make eco-LEVEL`, `make route-LEVEL`, `make gds-LEVEL` | detailed routing, repair on extracted wires, fill and final database, GDS, the top's with the renamed copies of its merge folded back |
 | `make views-beam_port`, `make views-cell_switch` | the LEF abstract and Liberty per corner of each level, one corner a session |
 | `make grade-sdc` | the SDC of both levels and modes for the 115.2 MHz grade in `build/sdc/115/` |
-| `make views` | both levels' layouts and the hand-off views of release 2.0 (GDS, LEF, Liberty, netlist, SPEF, SDC of both speed grades, port budgets of each grade, clock latency at the pin and to the registers, flat clock report) in `build/handoff/` with `MANIFEST.csv` |
+| `make views` | both levels' layouts and the hand-off views of release 2.1 (GDS, LEF, Liberty, netlist, SPEF, SDC of both speed grades, port budgets of each grade, clock latency at the pin and to the registers, flat clock report) in `build/handoff/` with `MANIFEST.csv` |
 | `make drc-full` | the kit's whole DRC deck on each level's GDS, in sign-off runs of their own |
 | `make signoff` | both levels from a clean build folder to GDS and the views, the sign-off command's whole run of each level's 128 MHz configuration, the partition's and then the top's, the whole DRC deck in runs of their own, and the project's own checks; it passes only if both runs end in SIGNOFF PASS and every own check passes |
-| `make clock-report-LEVEL`, `make flat-timing` | clock report and flat timing across both levels, with the top's share of each crossbar pair |
+| `make clock-report-LEVEL`, `make flat-timing` | clock report of a level, with its mean arrival against release 2.0's, and flat timing across both levels, with the top's share of each crossbar pair |
 | `make path-classes-LEVEL PATH_CLASS_STAGE=STAGE` | a saved stage's setup endpoints by path class, with each class's failing count, WNS, TNS and worst path |
 | `make view-timing`, `make handoff-timing`, `make handoff-gds` | the partition's views against its own timing, and the hand-off read back |
 | `make equivalence-beam_port`, `make equivalence-cell_switch` | equivalence of the placed partition and of the routed top (partitions as boxes) with the RTL; `make signoff` proves the routed partition too |
@@ -166,7 +175,7 @@ so that a fresh clone starts from an empty build.
 | `constraints/` | SDC of both levels for the `func` and `shift` modes |
 | `flow/` | layout flow: floorplan with the frozen pins, power grid, scan, placement, spare cells, clock tree, SRAM clock scheduling, routing, repair on extracted wires, GDS merge and fold, views; the stage scripts of a metal-only ECO |
 | `scripts/` | floorplan and target checks, scan chain lengths, IR sum, clock report, flat timing, path classes, view and hand-off checks, port budgets, grade SDC, pin positions, reset hunt |
-| `signoff/` | sign-off configurations of release 2.0 at both levels, the locked limits of the mission and of the 128 MHz grade, and the pending list |
+| `signoff/` | sign-off configurations of release 2.1 at both levels, with their power goals, the partition's ECO configuration, the locked limits of the mission and of the 128 MHz grade, and the pending list |
 | `designs/` | design files that the sign-off command reads |
 | `doc/` | specification, interface, integration notes, verification, design review and release notes |
 | `runs/` | table of layout runs, their records and layout pictures |
