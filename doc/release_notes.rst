@@ -12,8 +12,8 @@ at each level's registers stays within 0.05 ns of release 2.0's, so the chip can
 release 2.1's views in place of release 2.0's.
 It is a base-layer release with new layouts of both levels.
 
-Release 2.1 is the commit that first names it in the README, and its release run is
-record r6, which gives its sign-off figures.
+Release 2.1 is commit abdaf25, and its release run is record r6, which gives its
+sign-off figures.
 Release 2.0 is commit 8978664 (record r5), release 1.1 is commit 010ee74 (record r4) and
 release 1.0 is commit 50aa468 (record r3), and each builds from its own commit.
 

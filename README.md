@@ -26,7 +26,7 @@ RTL, and keeps release 2.0's function, names, ports, pins, outline, partition pl
 power grid and spare cluster design, with the mean clock arrival at each level's
 registers within 0.05 ns of release 2.0's, so the chip can take release 2.1's views in
 place of release 2.0's.
-One release run of `make signoff` on a clean clone of the release commit (record r6)
+One release run of `make signoff` on a clean clone of commit abdaf25 (record r6, 26 min)
 built both levels and their hand-off views, and the sign-off command's whole runs of the
 128 MHz configurations, with the power goals, ended in SIGNOFF PASS on the partition and
 on the top with the release bars and nothing open; the kit's whole DRC deck ran clean on
@@ -81,10 +81,11 @@ cs24, unless the row says otherwise.
 
 ## Release
 
-Release 2.1 is the commit that first names it in this README.
+Release 2.1 is commit abdaf25.
 Its run of `make signoff SIGNOFF_RUN_FLAGS=--release` on a fresh clone with an empty
 build folder is record r6, and the hand-off views in `build/handoff/` with their
-`MANIFEST.csv` and `SHA256SUMS` come from that run.
+`MANIFEST.csv` and `SHA256SUMS` come from that run (the manifest is in
+`runs/r6_manifest.csv`).
 The views hold an SDC of each grade: `LEVEL_func.sdc` and `LEVEL_shift.sdc` at 128 MHz,
 and `LEVEL_115_func.sdc` and `LEVEL_115_shift.sdc` at 115.2 MHz.
 The *Integration notes* list what the chip sees change from release 2.0, and the
@@ -92,7 +93,7 @@ The *Integration notes* list what the chip sees change from release 2.0, and the
 
 | Release | Clock | Commit | Record | Builds |
 |---|---|---|---|---|
-| 2.1 | 128 MHz and 115.2 MHz | this release's commit | r6 | new layouts of both levels, with clock gating for power |
+| 2.1 | 128 MHz and 115.2 MHz | abdaf25 | r6 | new layouts of both levels, with clock gating for power |
 | 2.0 | 128 MHz and 115.2 MHz | 8978664 | r5 | new layouts of both levels |
 | 1.1 | 115.2 MHz | 010ee74 | r4 | release 1.0's layouts with a metal-only ECO |
 | 1.0 | 115.2 MHz | 50aa468 | r3 | the first layouts |
@@ -118,8 +119,8 @@ bad-input cases, holds the constraints to the limits before routing (`--early`),
 partition through global placement with the floorplan and scan checks, and proves that
 placed netlist equal to the RTL.
 Each step prints its result, and `.ci/run` counts them.
-It took 11 min (648 s) from an empty build folder at commit 8978664 on 15 cores (13 steps), beside
-other runs.
+It took 11 min (666 s) from an empty build folder at commit abdaf25 on 15 cores (13 steps),
+beside the release run.
 
 Other targets:
 
@@ -149,7 +150,7 @@ Other targets:
 | `make hunt-short`, `make hunt` | gate-level reset runs from random starts and reset phases (record h1) |
 | `make early` | the sign-off command's constraint checks before routing |
 
-Commit 010ee74 builds release 1.1 and commit 50aa468 release 1.0, each with its own
+Commit 8978664 builds release 2.0, commit 010ee74 release 1.1 and commit 50aa468 release 1.0, each with its own
 targets; release 1.1's ECO inputs and its check of release 1.0's rebuilt GDS live there.
 Keep `build/` outside the checkout (for example a link to a folder under `/var/cache`),
 so that a fresh clone starts from an empty build.
