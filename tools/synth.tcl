@@ -8,6 +8,7 @@ set threads 4
 set blackboxes {}
 set resets {}
 set block_libs {}
+set macros {}
 set files {}
 while {[llength $argv]} {
   set argv [lassign $argv word]
@@ -19,11 +20,12 @@ while {[llength $argv]} {
     -blackbox { set argv [lassign $argv module]; lappend blackboxes $module }
     -reset    { set argv [lassign $argv port]; lappend resets $port }
     -lib      { set argv [lassign $argv lib]; lappend block_libs $lib }
+    -macro    { set argv [lassign $argv master]; lappend macros $master }
     default   { lappend files $word }
   }
 }
 if {$top eq "" || $out eq "" || $sdc eq "" || ![llength $files]} {
-  error "usage: gatesyn tools/synth.tcl -top T -out DIR -sdc FILE \[-threads N\] \[-reset PORT\] \[-blackbox M\] \[-lib BLOCK.lib\] FILES.."
+  error "usage: gatesyn tools/synth.tcl -top T -out DIR -sdc FILE \[-threads N\] \[-reset PORT\] \[-blackbox M\] \[-lib BLOCK.lib\] \[-macro SRAM\] FILES.."
 }
 file mkdir $out
 puts "synth: $top from [llength $files] files into $out"
@@ -35,14 +37,19 @@ foreach lib $block_libs {
   puts "synth: block view $lib"
   read_liberty $lib
 }
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib
+if {![llength $macros]} {
+  set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
+}
+foreach master $macros {
+  read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
 
 # Read the technology for wire estimates
 read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef
+foreach master $macros {
+  read_lef $kit/sg13g2_sram/lef/$master.lef
+}
 
 set_thread_count $threads
 

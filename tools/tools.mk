@@ -12,26 +12,24 @@ TOOL_VERSIONS = $(shell $(GATESYN) --version; $(EQCHECK) --version)
 
 # Kit views
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SLOW_LIBS := \
-  $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
-  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib
+SRAM_MASTERS ?= RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+SRAM_SLOW_LIBS := $(foreach master,$(SRAM_MASTERS),$(KIT)/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
+SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
 SRAM_MODEL_DIR := $(KIT)/sg13g2_sram/verilog
-SRAM_MODELS := \
-  $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-  $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_256x16_c2_bm_bist.v
+SRAM_MODELS := $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach master,$(SRAM_MASTERS),$(SRAM_MODEL_DIR)/$(master).v)
 CELL_MODELS := tb/models/sg13g2_slgcp_1.sv
 
 # Synthesis of level $(1), with block views $(2) and black boxes $(3), into folder $(4) from
 # files $(5), by default the level's synth folder and the RTL of its design description
 synth_dir = $(or $(4),$(BUILD)/$(1)/synth)
-synth_files = $(or $(5),$(call design_files,$(1)))
+synth_files = $(or $(5),$(call design_files,$(DESIGN_$(1))))
 
 define synth_recipe
 	rm -rf $(synth_dir)/stages $(synth_dir)/$(1).v $(synth_dir)/reference.v
 	$(GATESYN) tools/synth.tcl -top $(1) -out $(synth_dir) \
-	  -sdc constraints/$(1)_func.sdc -threads $(THREADS) $(addprefix -reset ,$(call design_resets,$(1))) \
+	  -sdc $(SYNTH_SDC_$(1)) -threads $(THREADS) $(addprefix -reset ,$(call design_resets,$(1))) \
+	  $(addprefix -macro ,$(SRAM_MASTERS)) \
 	  $(addprefix -lib ,$(2)) $(addprefix -blackbox ,$(3)) \
 	  $(synth_files) 2>&1 | tee $(synth_dir)/synth.log
 	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix --blackbox ,$(3)) \
@@ -60,7 +58,8 @@ define equivalence_recipe
 	    $$ports =~ s/\bscan_out\b\s*,\s*// or $$ports =~ s/,\s*\bscan_out\b//; "$$head$$ports$$tail"}mse; \
 	  s{^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out\s*;}{$$1wire$$2 scan_out;}m' \
 	  $(2) > $(equivalence_dir)/in/netlist.v
-	sed -e 's|@KIT@|$(KIT)|g' -e 's|@THREADS@|$(THREADS)|g' tools/equivalence_$(1).yaml > $(equivalence_dir)/job.yaml
+	sed -e 's|@KIT@|$(KIT)|g' -e 's|@THREADS@|$(THREADS)|g' \
+	  -e "s|@SRAM_LIBS@|$(foreach lib,$(SRAM_SLOW_LIBS),, '$(lib)')|" tools/equivalence_$(1).yaml > $(equivalence_dir)/job.yaml
 	cd $$(realpath $(equivalence_dir)) && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.out
 endef
 
@@ -82,8 +81,8 @@ endef
 BENCH_DESIGN ?= cell_switch
 BENCH_RUNS = $(PYTHON) -c 'import json; print(*json.load(open("designs/$(BENCH_DESIGN).json"))["bench"]["plusargs"], sep="\n")'
 BENCH_FILES = $(SRAM_MODELS) $(CELL_MODELS) $(call design_files,$(BENCH_DESIGN)) $(call bench_files,$(BENCH_DESIGN))
-BENCH_TOP = $(call design_value,cell_switch,bench top)
-BENCH_PERIOD = +period_ns=$(call design_value,cell_switch,clocks 0 period_ns)
+BENCH_TOP = $(call design_value,$(BENCH_DESIGN),bench top)
+BENCH_PERIOD = +period_ns=$(call design_value,$(BENCH_DESIGN),clocks 0 period_ns)
 
 # Bench in Verilator
 #   $(1) build folder and $(2) files, the bench's own where not given
