@@ -6,25 +6,79 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 THREADS := 4
+
+# Products
+# The switch of the specification is built by default. PRODUCT=144 builds the 144 MHz
+# derivative on 256x64 SRAMs from the same sources into a build folder of its own: the RTL
+# files that the patches in rtl/derivative_144 change are patched copies there, its SDCs
+# are the committed ones written for its period and crossbar shares, and its flow settings
+# add flow/LEVEL/settings_144.tcl to each level's own.
+PRODUCT ?=
+ifeq ($(PRODUCT),)
 BUILD := build
+RELEASE := 2.1
+SIGNOFF_GRADE := 128
+SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+else ifeq ($(PRODUCT),144)
+BUILD := build/144
+RELEASE := 3.0
+SIGNOFF_GRADE := 144
+SRAM_MASTERS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+PRODUCT_PERIOD := 6.944
+PRODUCT_GRADE := 144 MHz
+PRODUCT_SDC_SETTINGS_beam_port := xbar_in_budget=0.9 xbar_out_budget=1.0
+PRODUCT_SDC_SETTINGS_cell_switch :=
+else
+$(error PRODUCT=$(PRODUCT) names no product: leave it empty for release 2.1, or give 144 for the derivative)
+endif
 
 # Current release
 # Release 2.1 is built from the tree's own RTL, model and tests by the normal flow. Its
 # syntheses, layouts and views stand in each level's synth, layout and views folders, and
 # its sign-off configurations are those of the 128 MHz grade with the power goals. The
-# simulations, own checks, hand-off and sign-off runs judge this release.
-RELEASE := 2.1
-DESIGN_beam_port := beam_port
-DESIGN_cell_switch := cell_switch
+# simulations, own checks, hand-off and sign-off runs judge this release, or the derivative's
+# release 3.0 under PRODUCT=144.
+DESIGN_beam_port := beam_port$(if $(PRODUCT),_$(PRODUCT))
+DESIGN_cell_switch := cell_switch$(if $(PRODUCT),_$(PRODUCT))
 SYNTH_beam_port := $(BUILD)/beam_port/synth
 SYNTH_cell_switch := $(BUILD)/cell_switch/synth
 RESULT_beam_port := $(BUILD)/beam_port/layout
 RESULT_cell_switch := $(BUILD)/cell_switch/layout
 VIEWS_beam_port := $(BUILD)/beam_port/views
 VIEWS_cell_switch := $(BUILD)/cell_switch/views
-SIGNOFF_NAME_beam_port := beam_port_128
-SIGNOFF_NAME_cell_switch := cell_switch_128
+SIGNOFF_NAME_beam_port := beam_port_$(SIGNOFF_GRADE)
+SIGNOFF_NAME_cell_switch := cell_switch_$(SIGNOFF_GRADE)
 BENCH_DESIGN := $(DESIGN_cell_switch)
+export PRODUCT
+
+# Derivative's RTL and SDCs
+# The patched copies are written whenever make starts, and rewritten only when their text
+# changes, so that every rule and sign-off run finds them.
+ifneq ($(PRODUCT),)
+PRODUCT_PATCHES := $(wildcard rtl/derivative_$(PRODUCT)/*.sv.patch)
+PRODUCT_RTL := $(patsubst rtl/derivative_$(PRODUCT)/%.sv.patch,$(BUILD)/rtl/%.sv,$(PRODUCT_PATCHES))
+PRODUCT_RTL_STATUS := $(shell scripts/patch_rtl.sh $(BUILD)/rtl $(PRODUCT_PATCHES) >&2; echo $$?)
+ifneq ($(PRODUCT_RTL_STATUS),0)
+$(error the patches in rtl/derivative_$(PRODUCT) do not apply)
+endif
+PRODUCT_SDC_DIR := $(BUILD)/sdc/product
+SYNTH_SDC_beam_port := $(PRODUCT_SDC_DIR)/beam_port_func.sdc
+SYNTH_SDC_cell_switch := $(PRODUCT_SDC_DIR)/cell_switch_func.sdc
+LAYOUT_SDC_beam_port := $(SYNTH_SDC_beam_port)
+LAYOUT_SDC_cell_switch := $(SYNTH_SDC_cell_switch)
+LAYOUT_PRODUCT := PRODUCT=$(PRODUCT)
+
+$(PRODUCT_SDC_DIR)/%.sdc: constraints/%.sdc scripts/grade_sdc.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/grade_sdc.py --sdc $< --period $(PRODUCT_PERIOD) --grade '$(PRODUCT_GRADE)' \
+	  $(addprefix --set ,$(PRODUCT_SDC_SETTINGS_$(firstword $(subst _func, ,$(subst _shift, ,$*))))) --output $@
+
+$(BUILD)/beam_port/synth/inputs.sha256: $(SYNTH_SDC_beam_port)
+$(BUILD)/cell_switch/synth/inputs.sha256: $(SYNTH_SDC_cell_switch)
+else
+SYNTH_SDC_beam_port := constraints/beam_port_func.sdc
+SYNTH_SDC_cell_switch := constraints/cell_switch_func.sdc
+endif
 
 include tools/tools.mk
 
@@ -60,7 +114,7 @@ synth-beam_port: $(BUILD)/beam_port/synth/beam_port.v
 synth-cell_switch: $(BUILD)/cell_switch/synth/cell_switch.v
 
 $(BUILD)/%/synth/inputs.sha256: FORCE
-	$(call content_stamp,$(call design_files,$*) constraints/$*_func.sdc /opt/signoff/sdc.tcl \
+	$(call content_stamp,$(call design_files,$(DESIGN_$*)) $(SYNTH_SDC_$*) /opt/signoff/sdc.tcl \
 	  tools/synth.tcl tools/tools.mk $(SLOW_LIBS) $(BLOCK_LIBS_$*),$(TOOL_VERSIONS) $(BLACKBOXES_$*) $(THREADS))
 
 $(BUILD)/beam_port/synth/beam_port.v: $(BUILD)/beam_port/synth/inputs.sha256

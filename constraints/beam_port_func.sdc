@@ -60,17 +60,23 @@ set_input_delay {*}$switch_clock -min 0.0 [get_ports mod_ready]
 # the partition's hold arcs instead.
 set core_in_budget 1.2
 set core_out_budget 1.2
+# A faster grade takes a smaller share of the crossbar transfer on each side, and sets
+# these first.
+if {![info exists xbar_in_budget]} {
+  set xbar_in_budget $core_in_budget
+}
+if {![info exists xbar_out_budget]} {
+  set xbar_out_budget $core_out_budget
+}
 set core_in_min 0.2
 set core_out_min 0.2
 set core_in [get_ports {
-  xbar_rx_data[*] xbar_rx_valid xbar_rx_first
   grant_valid grant_queue[*] grant_bitmap[*] slot_sync
   cfg_enable cfg_low_threshold[*] cfg_egress_reserve[*]
   cfg_inject_single cfg_inject_double cfg_inject_bit[*]
   csr_addr[*] csr_we
 }]
 set core_out [get_ports {
-  xbar_tx_data[*] xbar_tx_valid xbar_tx_first
   voq_valid[*] voq_bitmap[*] egress_xoff[*]
   bod_valid bod_slots[*] bod_beam[*] bod_class
   csr_rdata[*]
@@ -79,6 +85,14 @@ set_input_delay {*}$switch_clock -max [expr {$switch_period - $core_in_budget}] 
 set_input_delay {*}$switch_clock -min $core_in_min $core_in
 set_output_delay {*}$switch_clock -max [expr {$switch_period - $core_out_budget}] $core_out
 set_output_delay {*}$switch_clock -min $core_out_min $core_out
+
+# Crossbar
+set xbar_in [get_ports {xbar_rx_data[*] xbar_rx_valid xbar_rx_first}]
+set xbar_out [get_ports {xbar_tx_data[*] xbar_tx_valid xbar_tx_first}]
+set_input_delay {*}$switch_clock -max [expr {$switch_period - $xbar_in_budget}] $xbar_in
+set_input_delay {*}$switch_clock -min $core_in_min $xbar_in
+set_output_delay {*}$switch_clock -max [expr {$switch_period - $xbar_out_budget}] $xbar_out
+set_output_delay {*}$switch_clock -min $core_out_min $xbar_out
 
 # Switch reset
 # A top register drives it, and it meets the reset pin of every flop here without a register

@@ -61,7 +61,9 @@ estimate_parasitics -placement
 # 0.41 ns out of the partition's tree. The global routing stage sets the pads
 # again on its better estimates and holds the limit there, since here a pad that
 # meets the slow corner's target can leave the fast one 0.052 ns late.
-pad_clock_root $clock_mean_arrival placement 0
+if {[info exists clock_mean_arrival]} {
+  pad_clock_root $clock_mean_arrival placement 0
+}
 report_stage_timing 6_clock_tree
 
 # Repair setup, then hold with a margin at the SRAM inputs

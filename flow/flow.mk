@@ -16,7 +16,7 @@ LAYOUT_COMMON := flow/load.tcl flow/kit.tcl
 # The SRAM layouts hold empty bit cell placeholders, which may stay empty.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+SRAM_MASTERS ?= RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
 GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(foreach master,$(SRAM_MASTERS),$(KIT_DIR)/sg13g2_sram/lef/$(master).lef)
@@ -33,7 +33,7 @@ define run_layout_step
 	@test -n "$(PNR)" || { echo "PNR is not set: the router's command line comes from tools/tools.mk"; exit 1; }
 	@mkdir -p $(LAYOUT_ROOT)/$(1)/layout/logs
 	LEVEL=$(1) LAYOUT_DIR=$(LAYOUT_ROOT)/$(1)/layout THREADS=$(LAYOUT_THREADS) \
-	  NETLIST=$(LAYOUT_NETLIST_$(1)) SDC=$(LAYOUT_SDC_$(1)) $(4) \
+	  NETLIST=$(LAYOUT_NETLIST_$(1)) SDC=$(LAYOUT_SDC_$(1)) $(LAYOUT_PRODUCT) $(4) \
 	  bash -o pipefail -c '$(PNR) -exit -no_init flow/$(2).tcl 2>&1 | tee $(LAYOUT_ROOT)/$(1)/layout/logs/$(3).log'
 endef
 
@@ -52,7 +52,7 @@ endef
 # writes its merge to merged.gds, which the fold below turns into final.gds.
 define layout_level
 $(1)_LAYOUT := $(LAYOUT_ROOT)/$(1)/layout
-$(1)_SETTINGS := flow/$(1)/settings.tcl $(LAYOUT_COMMON)
+$(1)_SETTINGS := flow/$(1)/settings.tcl $(if $(PRODUCT),flow/$(1)/settings_$(PRODUCT).tcl) $(LAYOUT_COMMON)
 
 $$($(1)_LAYOUT)/1_floorplan.odb: $(LAYOUT_NETLIST_$(1)) $(LAYOUT_SDC_$(1)) flow/floorplan.tcl \
     flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl $$($(1)_SETTINGS) $(2)
@@ -99,13 +99,13 @@ $$($(1)_LAYOUT)/$(if $(2),merged,final).gds: $$($(1)_LAYOUT)/final.odb flow/merg
 
 $$($(1)_LAYOUT)/$(1).png: $$($(1)_LAYOUT)/5_detail.odb flow/picture.tcl
 	rm -f $$@
-	LEVEL=$(1) LAYOUT_DIR=$$($(1)_LAYOUT) $(3) QT_QPA_PLATFORM=offscreen \
+	LEVEL=$(1) LAYOUT_DIR=$$($(1)_LAYOUT) $(LAYOUT_PRODUCT) $(3) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_init flow/picture.tcl 2>&1 | tee $$($(1)_LAYOUT)/logs/picture.log
 	@test -s $$@
 
 $$($(1)_LAYOUT)/$(1)_final.png: $$($(1)_LAYOUT)/final.odb flow/picture.tcl
 	rm -f $$@
-	LEVEL=$(1) LAYOUT_DIR=$$($(1)_LAYOUT) PICTURE_STAGE=final $(3) QT_QPA_PLATFORM=offscreen \
+	LEVEL=$(1) LAYOUT_DIR=$$($(1)_LAYOUT) PICTURE_STAGE=final $(LAYOUT_PRODUCT) $(3) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_init flow/picture.tcl 2>&1 | tee $$($(1)_LAYOUT)/logs/picture_final.log
 	@test -s $$@
 

@@ -22,7 +22,9 @@ report_stage_timing 7_route_unrepaired global_routing
 # Set the clock pads again on the global routes, which foretell the routed mean
 # arrival to about 0.1 ns, where placement estimates missed it by 0.19 ns. The
 # repair stage after routing trims it on the extracted wires.
-pad_clock_root $clock_mean_arrival_routed global_routing
+if {[info exists clock_mean_arrival_routed]} {
+  pad_clock_root $clock_mean_arrival_routed global_routing
+}
 
 # Repair on the routed wires and route the touched nets again
 global_route -start_incremental
@@ -204,10 +206,12 @@ bound_crossbar_repair 0
 
 # Size cells down on paths with slack, keeping a setup margin for detailed routing
 # and leaving the crossbar paths as setup repair made them
-hold_crossbar_cells 1
-repair_timing -recover_power $power_recovery_percent -setup_margin $power_recovery_setup_margin
-hold_crossbar_cells 0
-report_stage_timing 7_route_recovered global_routing
+if {$power_recovery_percent > 0} {
+  hold_crossbar_cells 1
+  repair_timing -recover_power $power_recovery_percent -setup_margin $power_recovery_setup_margin
+  hold_crossbar_cells 0
+  report_stage_timing 7_route_recovered global_routing
+}
 
 set_sram_hold_margin $sram_hold_margin
 set_scan_input_hold_margin $scan_input_hold_margin

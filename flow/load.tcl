@@ -8,6 +8,9 @@ file mkdir $report_dir
 
 source $flow_dir/kit.tcl
 source $flow_dir/$level/settings.tcl
+if {[info exists ::env(PRODUCT)] && $::env(PRODUCT) ne ""} {
+  source $flow_dir/$level/settings_$::env(PRODUCT).tcl
+}
 set_thread_count $::env(THREADS)
 
 # Read the Liberty views of one corner, or of several as named corners

@@ -2,6 +2,9 @@
 
 source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] $::env(LEVEL)/settings.tcl]
+if {[info exists ::env(PRODUCT)] && $::env(PRODUCT) ne ""} {
+  source [file join [file dirname [info script]] $::env(LEVEL)/settings_$::env(PRODUCT).tcl]
+}
 set layout_dir $::env(LAYOUT_DIR)
 
 # Read the placed design, or the stage that PICTURE_STAGE names, as DEF, which this

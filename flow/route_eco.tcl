@@ -48,8 +48,10 @@ set_scan_input_hold_margin 0
 # Release 2.0's figures are the routed levels' of record r5, which the clock
 # report judges, because the global routes foretold the top's routed mean only to
 # between -0.08 and +0.16 ns.
-trim_clock_root [dict create slow [dict get $clock_mean_reference slow all] \
-  fast [dict get $clock_mean_reference fast all]]
+if {[info exists clock_mean_reference]} {
+  trim_clock_root [dict create slow [dict get $clock_mean_reference slow all] \
+    fast [dict get $clock_mean_reference fast all]]
+}
 
 # Give the listed load pins a buffer of their own, which routes their nets anew
 foreach pin_name $eco_buffered_pins {

@@ -16,6 +16,8 @@ def main():
     parser.add_argument("--sdc", required=True, help="committed SDC of the level and mode")
     parser.add_argument("--period", required=True, type=float, help="switch clock period of the grade in ns")
     parser.add_argument("--grade", required=True, help="name of the grade, such as '115.2 MHz'")
+    parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
+                        help="another variable that the SDC sets only where it is not set yet")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -31,6 +33,15 @@ def main():
         failures.append(f"switch_period is set {len(SETTING.findall(text))} times, where once is expected")
     if not USE.search(text):
         failures.append("nothing reads $switch_period")
+    settings = []
+    for setting in args.set:
+        name, _, value = setting.partition("=")
+        guard = re.compile(r"^if \{!\[info exists " + re.escape(name) + r"\]\} \{$", re.M)
+        if not value or len(guard.findall(text)) != 1:
+            failures.append(f"no single 'if {{![info exists {name}]}}' block, so {setting} can't be set")
+        if not re.search(r"\$" + re.escape(name) + r"\b", text):
+            failures.append(f"nothing reads ${name}")
+        settings.append(f"set {name} {value}\n")
     for failure in failures:
         print(f"grade_sdc: FAIL {args.sdc}: {failure}")
     if failures:
@@ -43,6 +54,7 @@ def main():
         f"{title}, {args.grade} grade\n",
         f"# Written by scripts/grade_sdc.py from {args.sdc}, whose text follows unchanged.\n",
         f"set switch_period {args.period:g}\n",
+        *settings,
         "\n",
     ]
     with open(args.output, "w") as handle:

@@ -107,6 +107,9 @@ proc read_flat_design {export_dir corners} {
   # Add the partitions' SRAM masters to the top's, and take their clock port
   set reader [interp create]
   $reader eval [list source $::flow_dir/[lindex $partition_masters 0]/settings.tcl]
+  if {[info exists ::env(PRODUCT)] && $::env(PRODUCT) ne ""} {
+    $reader eval [list source $::flow_dir/[lindex $partition_masters 0]/settings_$::env(PRODUCT).tcl]
+  }
   set macro_masters [lsort -unique [concat $macro_masters [$reader eval {set macro_masters}]]]
   set ::partition_clock_port [$reader eval {set clock_port}]
   interp delete $reader

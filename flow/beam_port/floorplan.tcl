@@ -27,13 +27,25 @@ set bank_width [ord::dbu_to_microns [$bank getWidth]]
 set bank_height [ord::dbu_to_microns [$bank getHeight]]
 set pointer_width [ord::dbu_to_microns [$pointer getWidth]]
 set pointer_height [ord::dbu_to_microns [$pointer getHeight]]
-set bank0_y $spine_band
-set bank1_y [expr {$bank0_y + [round_up [expr {$bank_height + [lindex $bank_row_gaps 0]}] $row_height]}]
-set pointer_y [expr {$bank0_y + [round_up [expr {$bank_height + 2 * $macro_halo}] $row_height]}]
-set egress_y [expr {max($pointer_y + [round_up [expr {$pointer_height + $pointer_band}] $row_height], \
-                        $bank1_y + [round_up [expr {$bank_height + [lindex $bank_row_gaps 1]}] $row_height])}]
-set stack_height [round_up [expr {$egress_y + $bank_height + $outer_band_minimum}] $row_height]
-set stack_width [round_up [expr {$bank_width + $west_channel + $bank_edge_clearance + $logic_column_minimum}] $site_width]
+if {[info exists bank_pair_channels]} {
+  # Each bank is a pair of macros face to face round a channel, IB0 and ES on the west
+  # column with PR between them, and IB1 on the east
+  set ingress_pair [expr {2 * $bank_height + [dict get $bank_pair_channels ingress]}]
+  set egress_pair [expr {2 * $bank_height + [dict get $bank_pair_channels egress]}]
+  set bank0_y $spine_band
+  set pointer_y [expr {$bank0_y + [round_up [expr {$ingress_pair + $macro_halo}] $row_height]}]
+  set egress_y [expr {$pointer_y + [round_up [expr {$pointer_height + $pointer_band}] $row_height]}]
+  set stack_height [round_up [expr {$egress_y + $egress_pair + $outer_band_minimum}] $row_height]
+  set stack_width [round_up [expr {2 * $bank_width + $west_channel + $bank_edge_clearance + $pair_column_gap}] $site_width]
+} else {
+  set bank0_y $spine_band
+  set bank1_y [expr {$bank0_y + [round_up [expr {$bank_height + [lindex $bank_row_gaps 0]}] $row_height]}]
+  set pointer_y [expr {$bank0_y + [round_up [expr {$bank_height + 2 * $macro_halo}] $row_height]}]
+  set egress_y [expr {max($pointer_y + [round_up [expr {$pointer_height + $pointer_band}] $row_height], \
+                          $bank1_y + [round_up [expr {$bank_height + [lindex $bank_row_gaps 1]}] $row_height])}]
+  set stack_height [round_up [expr {$egress_y + $bank_height + $outer_band_minimum}] $row_height]
+  set stack_width [round_up [expr {$bank_width + $west_channel + $bank_edge_clearance + $logic_column_minimum}] $site_width]
+}
 
 # Size the core for the final utilization, but never below the stack
 set core_area [expr {($cell_area * $cell_growth + $macro_area) / ($core_utilization / 100.0)}]
@@ -78,32 +90,78 @@ initialize_floorplan -site $site \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 puts [format "Die: %.2f x %.2f um" $die_width $die_height]
 
-# Find the SRAMs
-set ingress_bank0 [find_macro $bank_master $ingress_bank0_pattern]
-set ingress_bank1 [find_macro $bank_master $ingress_bank1_pattern]
-set egress_buffer [find_macro $bank_master $egress_buffer_pattern]
+# Find the SRAMs and put the banks in alternating columns, PR in the middle of the west side
 set pointer_ram [find_macro $pointer_master $pointer_ram_pattern]
-
-# Put the banks in alternating columns and PR in the middle of the west side
 set west [expr {$margin_x + [round_up $west_channel $site_width]}]
 set east [expr {$margin_x + [round_down [expr {$core_width - $bank_width - $bank_edge_clearance}] $site_width]}]
 set pointer_x [expr {$west + [round_down [expr {($east - $macro_halo - $west - $pointer_width) / 2}] $site_width]}]
-foreach name {bank0_y bank1_y pointer_y egress_y} {
+if {[info exists bank_pair_channels]} {
+  set pointer_x [expr {$west + [round_down [expr {($bank_width - $pointer_width) / 2}] $site_width]}]
+}
+foreach name {bank0_y pointer_y egress_y} {
   set $name [expr {[set $name] + $margin_y}]
 }
 
-# Place the SRAMs
-place_macro -macro_name [$ingress_bank0 getName] -location [list $west $bank0_y] -orientation R0 -exact
-place_macro -macro_name [$ingress_bank1 getName] -location [list $east $bank1_y] -orientation R0 -exact
-place_macro -macro_name [$pointer_ram getName] -location [list $pointer_x $pointer_y] -orientation MX -exact
-place_macro -macro_name [$egress_buffer getName] -location [list $west $egress_y] -orientation R0 -exact
+if {[info exists bank_pair_channels]} {
+  # Place each pair's lower macro mirrored with its pins up and the upper one unrotated
+  # with its pins down, and IB1 halfway up the east column
+  set bank1_y [round_down [expr {$margin_y + ($core_height - $ingress_pair) / 2}] $row_height]
+  set banks {}
+  foreach {name x y channel} [list \
+      ingress_bank0 $west $bank0_y ingress \
+      ingress_bank1 $east $bank1_y ingress \
+      egress_buffer $west $egress_y egress] {
+    set lower [find_macro $bank_master [set ${name}_lower_pattern]]
+    set upper [find_macro $bank_master [set ${name}_upper_pattern]]
+    set upper_y [round_up [expr {$y + $bank_height + [dict get $bank_pair_channels $channel]}] $row_height]
+    place_macro -macro_name [$lower getName] -location [list $x $y] -orientation MX -exact
+    place_macro -macro_name [$upper getName] -location [list $x $upper_y] -orientation R0 -exact
+    lappend banks $lower $upper
 
-# Fix the SRAMs and keep cells off their halos
-foreach inst [list $ingress_bank0 $ingress_bank1 $pointer_ram $egress_buffer] {
+    # Keep cells off the outer sides, and only a pin access strip off the channel side
+    foreach inst [list $lower $upper] side {top bottom} {
+      set box [$inst getBBox]
+      set halo [ord::microns_to_dbu $macro_halo]
+      set clearance [ord::microns_to_dbu $pair_pin_clearance]
+      set core [$block getCoreArea]
+      set y1 [expr {[$box yMin] - ($side eq "top" ? $halo : $clearance)}]
+      set y2 [expr {[$box yMax] + ($side eq "top" ? $clearance : $halo)}]
+      odb::dbBlockage_create $block [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {max($y1, [$core yMin])}] \
+        [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min($y2, [$core yMax])}]
+    }
+  }
+  place_macro -macro_name [$pointer_ram getName] -location [list $pointer_x $pointer_y] -orientation MX -exact
+  $pointer_ram setPlacementStatus FIRM
+  add_keepout $pointer_ram $macro_halo
+  set placed [concat $banks [list $pointer_ram]]
+} else {
+  set ingress_bank0 [find_macro $bank_master $ingress_bank0_pattern]
+  set ingress_bank1 [find_macro $bank_master $ingress_bank1_pattern]
+  set egress_buffer [find_macro $bank_master $egress_buffer_pattern]
+  set bank1_y [expr {$bank1_y + $margin_y}]
+
+  # Place the SRAMs
+  place_macro -macro_name [$ingress_bank0 getName] -location [list $west $bank0_y] -orientation R0 -exact
+  place_macro -macro_name [$ingress_bank1 getName] -location [list $east $bank1_y] -orientation R0 -exact
+  place_macro -macro_name [$pointer_ram getName] -location [list $pointer_x $pointer_y] -orientation MX -exact
+  place_macro -macro_name [$egress_buffer getName] -location [list $west $egress_y] -orientation R0 -exact
+
+  # Keep cells off their halos
+  set placed [list $ingress_bank0 $ingress_bank1 $pointer_ram $egress_buffer]
+  foreach inst $placed {
+    add_keepout $inst $macro_halo
+  }
+}
+
+# Fix the SRAMs
+foreach inst $placed {
   $inst setPlacementStatus FIRM
-  add_keepout $inst $macro_halo
   set box [$inst getBBox]
   puts [format "Macro %s: %s at %.2f %.2f" [$inst getName] [$inst getOrient] \
     [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
 }
-puts [format "Outer band: %.1f um" [expr {$margin_y + $core_height - $egress_y - $bank_height}]]
+set stack_top 0
+foreach inst $placed {
+  set stack_top [expr {max($stack_top, [ord::dbu_to_microns [[$inst getBBox] yMax]])}]
+}
+puts [format "Outer band: %.1f um" [expr {$margin_y + $core_height - $stack_top}]]

@@ -1,0 +1,59 @@
+# Beam port layout settings, 144 MHz derivative
+
+# Core size
+#
+# The core is sized from the synthesized netlist by the rule of the level's own settings,
+# at 52% utilization and the plan's 1,690 x 990 um aspect, with no frozen outline. The
+# six 256x64 macros and PR take 587,207 um2.
+unset core_size
+set core_aspect [expr {1690.0 / 990.0}]
+
+# SRAMs by master and instance path
+set bank_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set macro_masters [list $bank_master $pointer_master]
+set ingress_bank0_lower_pattern {u_buffer.g_bank?0?.u_sram.g_half?0?.*}
+set ingress_bank0_upper_pattern {u_buffer.g_bank?0?.u_sram.g_half?1?.*}
+set ingress_bank1_lower_pattern {u_buffer.g_bank?1?.u_sram.g_half?0?.*}
+set ingress_bank1_upper_pattern {u_buffer.g_bank?1?.u_sram.g_half?1?.*}
+set egress_buffer_lower_pattern {u_egress.u_es.g_half?0?.*}
+set egress_buffer_upper_pattern {u_egress.u_es.g_half?1?.*}
+
+# SRAM pairs
+#
+# A 256x64 has all its signal pins on its south edge, so the two macros of a bank
+# face each other across a channel that holds the read select and the capture
+# registers, or the ES read buffer. The channels keep a row of pin access along each
+# macro, and the rest of the halo stays on the outer sides. IB0 and ES take the west
+# column with PR between them, and IB1 the east one.
+set bank_pair_channels {ingress 41.58 egress 68.04}
+set pair_pin_clearance 3.78
+set pair_column_gap 40
+set pointer_band 60
+
+# Pins
+#
+# The pins keep their edges. The crossbar pins take the half of the spine edge that
+# faces the die's middle, since the east partitions are mirrored in the top.
+unset frozen_pins
+set spine_edge_ports {clk rst_n scan_en test_mode scan_in* scan_out* voq_* grant_* slot_sync egress_xoff* bod_* cfg_* csr_*}
+set crossbar_edge_ports {xbar_*}
+
+# Clock tree
+#
+# The derivative has views of its own, so its mean clock arrival is not held to an
+# earlier release's.
+unset clock_mean_arrival clock_mean_arrival_routed clock_mean_reference
+
+# Timing repair
+#
+# Cells are sized down for power only once setup and hold are met at both levels.
+set power_recovery_percent 0
+
+# Load repair on the routed wires
+set eco_buffered_pins {}
+
+# Spare cells
+#
+# Clusters may sit in the channels of the SRAM pairs, whose registers are over 150 um
+# from any other site, so they keep only a pin access strip from a macro.
+set spare_macro_clearance 8

@@ -1,0 +1,7 @@
+include = ["signoff/beam_port_144.limits.toml", "signoff/beam_port_144_common.toml", "signoff/beam_port_bench.toml"]
+design = "designs/beam_port_144.json"
+
+[files]
+synth = "build/144/beam_port/synth/beam_port.v"
+def = "build/144/beam_port/layout/final.def"
+gds = "build/144/beam_port/layout/final.gds"
