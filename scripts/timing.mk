@@ -15,7 +15,7 @@ TIMING_ENV_cell_switch := PARTITION_VIEWS=$(TIMING_VIEWS_beam_port)
 define run_timing_script
 	@test -n "$(PNR)" || { echo "PNR is not set: the router's command line comes from tools/tools.mk"; exit 1; }
 	@mkdir -p $(3)
-	LEVEL=$(1) LAYOUT_DIR=$(TIMING_LAYOUT_$(1)) THREADS=$(THREADS) SDC=constraints/$(1)_func.sdc \
+	LEVEL=$(1) LAYOUT_DIR=$(TIMING_LAYOUT_$(1)) THREADS=$(THREADS) SDC=$(LAYOUT_SDC_$(1)) \
 	  OUTPUT_DIR=$(3) EXPORT_DIR=$(TIMING_EXPORT_DIR) $(5) \
 	  bash -o pipefail -c '$(PNR) -exit -no_init $(2) 2>&1 | tee $(3)/$(4).log'
 endef

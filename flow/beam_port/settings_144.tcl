@@ -27,8 +27,10 @@ set egress_buffer_upper_pattern {u_egress.u_es.g_half?1?.*}
 # column with PR between them, and IB1 the east one.
 set bank_pair_channels {ingress 41.58 egress 68.04}
 set pair_pin_clearance 3.78
-set pair_column_gap 40
-set pointer_band 60
+set row_cut_halo {30 3.78}
+set pair_column_gap 100
+set pointer_band 40
+set west_channel 30
 
 # Pins
 #
