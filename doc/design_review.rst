@@ -350,9 +350,17 @@ Each fix is part of the *Specification* and, where it shows at the ports, of the
        ``INGRESS_OCCUPANCY``, ``EGRESS_OCCUPANCY``, ``RESTART_LOST`` and the beam limits
        start wrong. The four-state reset check
        cannot see it, because a fall from X is an edge.
-     - serious
-     - Fixed. The three enables also take ``!rst_n``, as the top's release 2.1 gates and
-       the port counters' gate do.
+     - not a fault in silicon, in the simulation models only
+     - Each of the 298 flops behind the three gates has its ``RESET_B`` on ``rst_n`` in the
+       partition's synthesized netlist (124 on the queue state gate, 32 on the bitmap gate
+       and 142 on the egress count gate), and a low level there clears a flop in silicon
+       without any clock edge. The power-up values survive only in the simulator, whose
+       flop models act on an event at their inputs, and a reset that is low from the start
+       gives none while the gate is closed.
+       The three enables still take ``!rst_n`` (commit 9d6426c), as the top's release 2.1
+       gates and the port counters' gate do, so that the gate-level runs from random
+       starts begin where the chip does. The queue heads, tails and head times have no
+       reset and are read only while their queue's count is not 0.
      - ``make unit-test-reset-gates``, which failed on the first release 2.1 RTL (the
        counts read 5 after the reset) and passes on the fixed one, and its bad input in
        ``make unit-tests-case``, a copy with the three enables as they were.
@@ -455,7 +463,8 @@ Each fix is part of the *Specification* and, where it shows at the ports, of the
 The bench runs are runs of the top-level testbench, named by their ``test`` plusarg.
 All of them pass on the RTL in the sign-off bench check.
 A run that fails stays in this table as a miss until it passes.
-Row 35's unit bench fails on the release 2.1 RTL and is such a miss.
+Row 35's unit bench failed on the first release 2.1 RTL and passes on the fixed one
+(commit 9d6426c), which release 2.1 contains, so the table holds no miss.
 
 The review also recomputed these points and found them sound: the ingress bank
 alternation, ES at 8 writes and 8 reads per 16 cycles, the pointer RAM schedule, the
