@@ -859,8 +859,8 @@ judges it with ``signoff/beam_port_eco.toml`` (record eco2).
 Known weaknesses and open items
 -------------------------------
 
-An item that names runs bp17 and cs17 or record r5 stands for release 2.0, and one that
-names records r3 or eco1 was found in release 1.0 or 1.1 and still stands.
+An item that names runs bp23 and cs24 or records r6 and c2 gives release 2.1's figures,
+and one that names records r3 or eco1 was found in release 1.0 or 1.1 and still stands.
 
 .. list-table::
    :header-rows: 1
@@ -871,14 +871,15 @@ names records r3 or eco1 was found in release 1.0 or 1.1 and still stands.
      - Recorded in
    * - At 128 MHz the crossbar budget adds up to 7.81 ns of the 7.8125 ns period, and
        each level must hold its own share.
-     - The partition's sign-off on its 1.2 ns budgets keeps +0.137 ns (run bp17), the
-       top's +0.495 ns (run cs17), and flat timing finds 3.146 ns in the top on
-       the worst pair, against 3.8 ns.
+     - The partition's sign-off on its 1.2 ns budgets keeps +0.173 ns (run bp23) and the
+       top's +0.112 ns (run cs24). Flat timing of record r6 finds 3.356 ns in the top on
+       the worst pair (port 3 to port 0) and at most 3.523 ns on any pair (port 2 to
+       port 0), against 3.8 ns.
      - *Specification*, "Crossbar margin"
    * - At 7.8125 ns a 512x64 read leaves about 0.2 ns for the wire from the pins to its
        capture register, and no logic fits.
-     - Every read is captured at the pins, and the worst keeps +0.157 ns in the flow's
-       final timing of run bp17.
+     - Every read is captured at the pins, and the worst (``A_DOUT[49]`` of the ES into
+       the read buffer, in each partition) keeps +0.170 ns in flat timing of record r6.
      - *Specification*, "SRAM read slack"
    * - No flow step guarded the clock window over the partitions and the spine, which an
        SRAM driven from the net ahead in a partition can widen.
