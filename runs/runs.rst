@@ -173,6 +173,7 @@ the first global route, which detailed routing cleared.
 The pictures in this folder are the layout pictures that ``make place-LEVEL`` writes, and
 for bp8, cs7, bp9, cs8, bp17, cs17, bp23 and cs24 the routed ones that ``make route-LEVEL`` writes, scaled to 700 pixels and
 32 colours with ``convert -resize 700x -colors 32``.
+Record c3's picture is drawn by a script of its own, which the record names.
 
 Records
 -------
@@ -214,4 +215,6 @@ Record                     Subject
                            unit and path class (bp18 to bp23, cs18 to cs24)
 `r6 <r6.rst>`_             release 2.1: the release run of make signoff on a clean clone
                            (bp23, cs24)
+`c3 <c3.rst>`_             release 2.1's first global route overflow in the channel between
+                           IB1 and ES, and the power bought by sizing for power (bp23, cs24)
 =========================  ===================================================================
