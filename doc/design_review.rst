@@ -350,7 +350,7 @@ Each fix is part of the *Specification* and, where it shows at the ports, of the
        ``INGRESS_OCCUPANCY``, ``EGRESS_OCCUPANCY``, ``RESTART_LOST`` and the beam limits
        start wrong. The four-state reset check
        cannot see it, because a fall from X is an edge.
-     - not a fault in silicon, in the simulation models only
+     - minor: a fault of the simulation models, not of the silicon
      - Each of the 298 flops behind the three gates has its ``RESET_B`` on ``rst_n`` in the
        partition's synthesized netlist (124 on the queue state gate, 32 on the bitmap gate
        and 142 on the egress count gate), and a low level there clears a flop in silicon

@@ -11,6 +11,21 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
 read_guides $layout_dir/7_route.guide
 
+# Start only from global routes within the level's overflow bound, where it sets one
+if {[info exists route_overflow_limit]} {
+  set report [open $report_dir/7_route_congestion.rpt]
+  set overflow 0
+  foreach {match tracks} [regexp -all -inline {congestion:(\d+)} [read $report]] {
+    incr overflow $tracks
+  }
+  close $report
+  if {$overflow > $route_overflow_limit} {
+    puts "Error: the global routes overflow by $overflow tracks, over the bound of $route_overflow_limit"
+    exit 1
+  }
+  puts "Global routes overflow by $overflow tracks, bound $route_overflow_limit"
+}
+
 # Route on the tracks
 lassign [split $signal_routing_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \

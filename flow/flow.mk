@@ -66,7 +66,8 @@ $$($(1)_LAYOUT)/3_grid.odb: $$($(1)_LAYOUT)/2_scan.odb flow/power_grid.tcl flow/
 	$$(call run_layout_step,$(1),power_grid,3_grid,$(3))
 
 $$($(1)_LAYOUT)/4_global.odb: $$($(1)_LAYOUT)/3_grid.odb flow/global_place.tcl flow/spare_cells.tcl flow/scan_stitch.tcl \
-    flow/spare_coverage.tcl flow/placement_checks.tcl flow/$(1)/pins.tcl $(LAYOUT_SDC_$(1)) $$($(1)_SETTINGS)
+    flow/spare_coverage.tcl flow/placement_checks.tcl flow/$(1)/pins.tcl $(wildcard flow/$(1)/channel_cells.tcl) \
+    $(LAYOUT_SDC_$(1)) $$($(1)_SETTINGS)
 	$$(call run_layout_step,$(1),global_place,4_global,$(3))
 
 $$($(1)_LAYOUT)/5_detail.odb: $$($(1)_LAYOUT)/4_global.odb flow/detail_place.tcl flow/spare_coverage.tcl \

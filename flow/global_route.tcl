@@ -200,6 +200,49 @@ foreach sram [get_cells -filter "is_memory" *] {
 }
 global_connect
 
+# Clock the registers behind the listed inputs no earlier than the mean arrival
+#
+# Their budgets count from the mean arrival, and the tree clocked the crossbar receive
+# registers at the spine pins up to 0.34 ns ahead of it, which a 0.9 ns budget can't
+# spare. Each leaf net's share of them gets buffers of its own until it is on time.
+if {[info exists mean_clocked_inputs]} {
+  estimate_parasitics -global_routing
+  set mean [mean_clock_arrival $clock_port slow]
+  set groups [dict create]
+  foreach endpoint [get_fanout -from [get_ports $mean_clocked_inputs] -endpoints_only] {
+    set register [get_property $endpoint instance]
+    if {$register eq "" || [get_property $register is_memory]} {
+      continue
+    }
+    set clock_pin [get_pins -of_objects $register -filter "is_clock"]
+    set net [[$block findITerm [get_full_name $clock_pin]] getNet]
+    dict lappend groups [$net getName] $clock_pin
+  }
+  foreach {net_name pins} $groups {
+    set pins [lsort -unique $pins]
+    set before [min_clock_arrival $pins slow]
+    set added 0
+    while {[min_clock_arrival $pins slow] < $mean && $added < $mean_clock_buffers} {
+      set x 0
+      set y 0
+      foreach pin $pins {
+        lassign [[$block findInst [get_full_name [get_property $pin instance]]] getLocation] pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+      }
+      set location [list [ord::dbu_to_microns [expr {$x / [llength $pins]}]] [ord::dbu_to_microns [expr {$y / [llength $pins]}]]]
+      insert_buffer -buffer_cell $mean_clock_buffer -load_pins $pins -location $location \
+        -buffer_name input_clock -net_name input_clock
+      estimate_parasitics -global_routing
+      incr added
+    }
+    if {$added > 0} {
+      puts [format "Input registers on %s: %d, from %.3f to %.3f ns against a mean of %.3f ns, %d buffers" \
+        $net_name [llength $pins] $before [min_clock_arrival $pins slow] $mean $added]
+    }
+  }
+}
+
 bound_crossbar_repair $crossbar_repair_delay
 repair_timing -setup
 bound_crossbar_repair 0

@@ -142,8 +142,8 @@ set cluster_width [expr {max($lower_width, $upper_width)}]
 # Collect the spans of each pair of adjacent rows that the cluster may take
 #
 # Macros keep spare_macro_clearance, and placement blockages and fixed cells are left
-# free. The clusters are fixed on legal sites, so that no later legalization moves them
-# away from the registers that they cover.
+# free, but for blockages that only bound the density. The clusters are fixed on legal
+# sites, so that no later legalization moves them away from the registers that they cover.
 set core_x [[$block getCoreArea] xMin]
 set site_dbu [ord::microns_to_dbu $site_width]
 set clearance [ord::microns_to_dbu $spare_macro_clearance]
@@ -156,6 +156,10 @@ foreach row [$block getRows] {
 }
 set obstacles {}
 foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    # A blockage that only bounds the density takes clusters
+    continue
+  }
   set box [$blockage getBBox]
   lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }

@@ -104,20 +104,27 @@ foreach name {bank0_y pointer_y egress_y} {
 
 if {[info exists bank_pair_channels]} {
   # Place each pair's lower macro mirrored with its pins up and the upper one unrotated
-  # with its pins down, and IB1 halfway up the east column
-  set bank1_y [round_down [expr {$margin_y + ($core_height - $ingress_pair) / 2}] $row_height]
+  # with its pins down, and IB1 on the east just above IB0's row
+  #
+  # With IB1 halfway up the east column, the gap between the columns beside both ingress
+  # pairs overflowed global routing by about 300 tracks on Metal2 and Metal4.
+  set bank1_y [expr {$bank0_y + [round_up [expr {$ingress_pair + $macro_halo}] $row_height]}]
   set banks {}
-  foreach {name x y channel} [list \
+  foreach {name x y channel_name} [list \
       ingress_bank0 $west $bank0_y ingress \
       ingress_bank1 $east $bank1_y ingress \
       egress_buffer $west $egress_y egress] {
     set lower [find_macro $bank_master [set ${name}_lower_pattern]]
     set upper [find_macro $bank_master [set ${name}_upper_pattern]]
-    set upper_y [round_up [expr {$y + $bank_height + [dict get $bank_pair_channels $channel]}] $row_height]
+    set upper_y [round_up [expr {$y + $bank_height + [dict get $bank_pair_channels $channel_name]}] $row_height]
     place_macro -macro_name [$lower getName] -location [list $x $y] -orientation MX -exact
     place_macro -macro_name [$upper getName] -location [list $x $upper_y] -orientation R0 -exact
     lappend banks $lower $upper
 
+    # Keep the channel for the bank's own cells and its wires, which leave at the channel's end
+    set channel [odb::dbBlockage_create $block [[$lower getBBox] xMin] [[$lower getBBox] yMax] \
+      [[$upper getBBox] xMax] [[$upper getBBox] yMin]]
+    $channel setMaxDensity [dict get $bank_pair_densities $channel_name]
     # Keep cells off the outer sides, and only a pin access strip off the channel side
     foreach inst [list $lower $upper] side {top bottom} {
       set box [$inst getBBox]

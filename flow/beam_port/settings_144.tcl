@@ -25,11 +25,23 @@ set egress_buffer_upper_pattern {u_egress.u_es.g_half?1?.*}
 # registers, or the ES read buffer. The channels keep a row of pin access along each
 # macro, and the rest of the halo stays on the outer sides. IB0 and ES take the west
 # column with PR between them, and IB1 the east one.
-set bank_pair_channels {ingress 41.58 egress 68.04}
+set bank_pair_channels {ingress 60.48 egress 68.04}
+
+# Other cells would fill the channels and their wires overflowed the ingress channels'
+# ends, with the queue heads among them, so the channels take cells to these densities
+# in percent, the fixed registers included.
+set bank_pair_densities {ingress 30 egress 60}
 set pair_pin_clearance 3.78
 set row_cut_halo {30 3.78}
-set pair_column_gap 100
-set pointer_band 40
+set pair_column_gap 110
+
+# Cells held in each pair's channel, beside both macros' pins
+set pair_channel_cells {
+  ingress_bank0 {u_buffer.g_bank?0?.pin_data* u_buffer.g_bank?0?.u_sram.upper_read*}
+  ingress_bank1 {u_buffer.g_bank?1?.pin_data* u_buffer.g_bank?1?.u_sram.upper_read*}
+  egress_buffer {u_egress.u_read_buffer.g_buffer?*?.entry_data* u_egress.u_es.upper_read*}
+}
+set pointer_band 30
 set west_channel 30
 
 # Pins
@@ -46,6 +58,14 @@ set crossbar_edge_ports {xbar_*}
 # earlier release's.
 unset clock_mean_arrival clock_mean_arrival_routed clock_mean_reference
 
+# The crossbar receive registers take 0.9 ns from the pin, which leaves about 0.06 ns
+# with the register clocked at the mean arrival that the budget counts from. On the
+# global routes those behind each leaf net get up to two buffers of their own until
+# they are clocked no earlier than the mean.
+set mean_clocked_inputs {xbar_rx_*}
+set mean_clock_buffer sg13g2_buf_2
+set mean_clock_buffers 2
+
 # Timing repair
 #
 # Cells are sized down for power only once setup and hold are met at both levels.
@@ -59,3 +79,15 @@ set eco_buffered_pins {}
 # Clusters may sit in the channels of the SRAM pairs, whose registers are over 150 um
 # from any other site, so they keep only a pin access strip from a macro.
 set spare_macro_clearance 8
+
+# Global routing
+#
+# About 140 wires leave each pair's channel at its end toward the middle, and at 0.5 on
+# Metal3 the ends of the ingress channels overflowed by over 300 tracks. The middle gap
+# carries the vertical wires between the spine band and the rows above it.
+set layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+
+# Detailed routing
+#
+# The router starts only from global routes with no overflow.
+set route_overflow_limit 0

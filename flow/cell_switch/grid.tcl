@@ -9,7 +9,13 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Join the partitions' TopMetal1 supply pins from the TopMetal2 straps
-define_pdn_grid -name partition -macro -cells $partition_masters -orient {R0 MX} -voltage_domains CORE
+set partition_grid_orientations {}
+foreach orientation [dict values $partition_orientations] {
+  if {$orientation ni $partition_grid_orientations} {
+    lappend partition_grid_orientations $orientation
+  }
+}
+define_pdn_grid -name partition -macro -cells $partition_masters -orient $partition_grid_orientations -voltage_domains CORE
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 # Cross the plan SRAMs' Metal4 supply pins with Metal5 straps, joined to TopMetal1

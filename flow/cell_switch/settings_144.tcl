@@ -6,6 +6,7 @@
 # of its spine edge nearest the die's middle, and the longest crossbar route is no
 # longer than on the narrower partitions of release 2.1.
 set partition_orientations {0 R0 1 MY 2 MX 3 R180}
+set macro_orientations {R0 MX MY R180}
 
 # Pins
 #
@@ -25,3 +26,8 @@ unset clock_mean_arrival clock_mean_arrival_routed clock_mean_reference
 # power only once setup and hold are met at both levels.
 set crossbar_repair_delay 6.3
 set power_recovery_percent 0
+
+# Detailed routing
+#
+# The router starts only from global routes with no overflow.
+set route_overflow_limit 0
