@@ -9,6 +9,8 @@ The switch is built in IHP SG13G2, and its clock runs at eight times the modem s
 rate.
 Release 2.0 closes the design at 128 MHz for a 16 Msym/s modem, and the same layout
 serves the mission's 115.2 MHz grade for 14.4 Msym/s.
+Release 3.0 adds a derivative at 144 MHz for an 18 Msym/s modem, built on 256x64 SRAMs
+beside release 2.1 (see The 144 MHz derivative).
 
 The design follows the switch described in *ATM Packet Switching for Airborne/Space
 Payloads*.
@@ -892,6 +894,246 @@ a bound of the layout flow alone that leaves about 3.5 ns from pin to pin.
 In release 1.1 at 8.68 ns the top's share was 4.3 ns with about 0.37 ns to spare, and
 flat timing found over 3 ns of slack on every crossbar path (record r3), so flat timing
 alone held the released crossbar.
+
+The 144 MHz derivative
+----------------------
+
+An 18 Msym/s modem needs the switch clock at 144 MHz (6.944 ns).
+The 512x64 cannot serve it, because its read takes about 6.8 ns with OCV at the slow
+corner, which with the 0.26 ns uncertainty already exceeds the period.
+Release 3.0 therefore adds a derivative beside release 2.1, in which each 512x64 memory of
+a partition (IB0, IB1 and ES) is built from two ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+macros of 784.48 x 118.78 um, split by the top address bit.
+The 256x64 reads in 5.15 to 5.29 ns at the slow corner.
+
+The derivative is built from the same RTL, testbench and flow with ``make PRODUCT=144``,
+into ``build/144``.
+Every difference is chosen by the build, so release 2.1 builds as before:
+
+* The RTL files that differ are copies in ``build/144/rtl`` with the patches of
+  ``rtl/derivative_144`` applied.
+* The SDCs are the committed ones, with ``switch_period`` and the partition's crossbar
+  shares set ahead of their text by ``scripts/grade_sdc.py``.
+* Each level's flow settings add ``flow/LEVEL/settings_144.tcl`` to its own.
+* The design descriptions and sign-off configurations are ``beam_port_144`` and
+  ``cell_switch_144``, with limits of their own at 6.944 ns.
+
+Levels, modules, modes, clocks and ports keep their names.
+
+===========================  ===================================  ===================================
+Item                         Release 2.1                          Derivative
+===========================  ===================================  ===================================
+function and ports           as specified                         unchanged, and the testbench passes
+                                                                  unchanged
+switch clock                 7.8125 ns (128 MHz), and the 8.68    6.944 ns (144 MHz)
+                             ns grade
+``ctl_clk`` and scan shift   34.72 ns and 40 ns                   unchanged
+corners and margins          5% OCV, 0.26 ns uncertainty          unchanged
+SRAMs                        18: three 512x64 and PR in a         30: six 256x64 and PR in a
+                             partition, two 256x16 in the top     partition, two 256x16 in the top
+partition outline            1,564.32 x 929.88 um                 @@PARTITION_OUTLINE@@
+die                          3,259.20 x 2,222.64 um (1.47:1)      @@TOP_DIE@@ (@@TOP_ASPECT@@)
+partition orientations       R0, R0, MX, MX (ports 0 to 3)        R0, MY, MX, R180
+crossbar pins                along the spine edge                 on the inner half of the spine edge
+crossbar shares              1.2 + 3.8 + 1.2 ns                   1.0 + 3.6 + 0.9 ns
+mean clock arrival           held to release 2.0's                the derivative's own
+clock limits and windows     5.1 ns, 0.7 ns, 0.3 and 0.55 ns      unchanged
+hold buffers and IR drop     under 10%, 1.5% a level              unchanged
+channel, edges and layers    as specified                         unchanged
+throughput and transfer      16 cycles a cell, at most 7 cycles,  unchanged
+                             crossbar in one cycle
+power goal                   20.4 mW and 91.5 mW at 128 MHz       none
+===========================  ===================================  ===================================
+
+Memories
+~~~~~~~~
+
+The ``sram_512x64`` wrapper keeps its ports, so the ingress buffer and the egress see no
+change.
+In the derivative it holds two 256x64 macros, ``g_half[0]`` for addresses 0 to 255 and
+``g_half[1]`` for 256 to 511, selected by address bit 8.
+
+* An access enables the addressed macro alone, and ``A_MEN`` stays low on both in a cycle
+  without an access.
+* The macro that is not read holds its last output, so a register of bit 8
+  (``upper_read``) selects the read data. It loads at the edge of each read and at no
+  other, so reads back to back and a read followed by a write take the right half.
+* Each macro has ``A_DLY`` tied high, its BIST inputs tied off and its bit mask at all
+  ones.
+
+At 6.944 ns the slack of a 256x64 read into a register beside the pins is
+
+  6.944 - 5.45 (read with OCV) - 0.26 (uncertainty) - 0.3 (scan flop setup) - 0.2
+  (OCV on the clock branches that the SRAM and its register do not share) = about
+  0.7 ns.
+
+The 2:1 select takes about 0.25 ns of it, so the select and the register behind it must
+stand within a short wire of both macros' pins.
+The capture registers of IB0 and IB1 and the entries of the ES read buffer take the
+wrapper's read data, and the select is the only logic in front of them.
+The read buffer's entries load from it with no register between, so that the drain keeps
+its line rate (see Read buffer).
+Every capture register keeps release 2.1's clock gate, which the read of the cycle before
+opens.
+
+Floorplan and outline
+~~~~~~~~~~~~~~~~~~~~~
+
+A 256x64 has all its signal pins on its south edge in Metal2, and no signal crosses it,
+because it blocks Metal2 to Metal4 and Metal5 carries the straps over it.
+The two macros of one memory therefore face each other across a channel.
+The lower one is mirrored about the x axis (MX), so that its pins face north, and the
+upper one is unrotated, with its pins to the south.
+Placed back to back, one bit's two outputs met only round the end of the pair, over
+1,785 um of route for ``A_DOUT[0]`` of a west pair (*Design review*, row 45).
+
+The channel holds the select register and the capture registers, or the ES read buffer.
+After global placement the flow fixes each bit's registers over that bit's ``A_DOUT``
+pins, on two rows, and the select register over the control pins.
+The registers in front of the SRAM inputs stay outside the pair.
+The read data and the SRAM inputs, about 140 wires a pair, leave the channel at its end
+toward the middle of the partition.
+The ingress channels are 60.48 um (16 rows) and take cells to 30% density, and the ES
+channel, which also holds the five read buffer entries, is 68.04 um (18 rows) and takes
+them to 60%.
+Without these densities other cells filled the channels, and their wires overflowed the
+ends of the ingress channels.
+Only a row of pin access is kept clear along each macro on the channel side, and spare
+clusters may sit in the channels, whose registers are more than 150 um from any other
+site.
+
+Seen unrotated, with the spine to the south, IB0's pair sits at the west next to the
+spine band, PR above it and ES's pair above PR.
+IB1's pair sits in the east column, just above IB0's row.
+A gap of 110 um between the columns carries the vertical wires between the spine band and
+the rows above it.
+With IB1 halfway up the east column, the gap beside both ingress pairs overflowed global
+routing by about 300 tracks on Metal2 and Metal4.
+Every macro gets Metal5 straps over its Metal4 supply pins, as in release 2.1.
+
+The flow sizes the core from the synthesized netlist by release 2.1's rule:
+
+  core area = (cell area with scan flops x 1.18 + macro area) / 0.52
+
+The macros of a partition take 6 x 93,180 + 28,127 = 587,207 um², against 478,433 um²
+in release 2.1.
+Release 2.1's partition places 267,003 um² of cells (run bp23), and the derivative adds
+only the half selects and their registers, so with about 270,000 um² of final cells the
+core needs about (270,000 + 587,207) / 0.52 = 1,648,000 um².
+The derivative has no frozen outline.
+The flow takes the plan's aspect of 1,690 x 990 um, and the core is never narrower than
+the two columns with the west channel, the east clearance and the gap, nor lower than the
+west column's stack.
+The die keeps the quadrants, the 302.4 um spine, the 39.84 um channel and the edge rows
+(60 um on the west edge and 30 um elsewhere), so partitions of 1,690 x 990 um would give
+a die of about 3,510 x 2,342 um, or 1.50:1.
+The modem, spine and corner pins keep their edges, and the pins of both levels are
+placed from these edge constraints, not from release 1.0's positions.
+The crossbar pins take the half of the partition's spine edge that faces the die's
+middle, and the top mirrors the east partitions about the y axis (port 1 MY, port 3
+R180), so one abstract serves all four copies.
+
+Budgets at 6.944 ns
+~~~~~~~~~~~~~~~~~~~
+
+A crossbar path takes the source partition's share, the top's share from pin to pin and
+the destination's share, with the clock window, the uncertainty and the OCV.
+OCV is about 0.28 ns on the data path and about 0.34 ns on the unshared clock branches,
+which grow on the larger die, so about 0.62 ns in all.
+The top's guard holds the partitions' registers and the spine within the 0.55 ns window,
+which takes the place of the 0.7 ns skew in the sum:
+
+  1.0 (source) + 3.6 (top) + 0.9 (destination) + 0.55 (window) + 0.26 (uncertainty)
+  + about 0.62 (OCV) = 6.93 ns.
+
+The partitions keep the crossbar registers at their spine pins.
+With the crossbar pins on the inner half of each spine edge, the top's longest crossbar
+route is no longer than release 2.1's, although the partitions are wider.
+The top's setup repair holds every crossbar path to 6.3 ns through the partitions'
+views, which leaves it about 3.4 ns from pin to pin, and flat timing judges the top's
+share of every pair against 3.6 ns.
+The 0.9 ns into the destination leaves about 0.06 ns behind a receive register clocked at
+the mean arrival, so these registers are clocked after it (see Clock below).
+
+==================  ================  ====================================================
+Inside partition    SDC delay         Ports
+==================  ================  ====================================================
+1.0 ns to pin       output 5.944 ns   ``xbar_tx_``
+0.9 ns from pin     input 6.044 ns    ``xbar_rx_``
+1.2 ns to pin       output 5.744 ns   ``voq_``, ``egress_xoff``, ``bod_``, ``csr_rdata``,
+                                      ``scan_out``
+1.2 ns from pin     input 5.744 ns    ``grant_``, ``slot_sync``, ``cfg_``, ``csr_addr``,
+                                      ``csr_we``, ``scan_in``
+2.684 ns from pin   input 4.0 ns      ``dmd_data``, ``dmd_first``, ``dmd_valid``
+2.684 ns to pin     output 4.0 ns     ``dmd_ready``
+2.284 ns to pin     output 4.4 ns     ``mod_data``, ``mod_first``, ``mod_valid``
+2.284 ns from pin   input 4.4 ns      ``mod_ready``
+3.472 ns from pin   input 3.472 ns    ``rst_n``, and ``scan_en`` where the layout flow
+                                      leaves it free
+==================  ================  ====================================================
+
+The crossbar shares are set ahead of the committed SDC as ``xbar_in_budget`` and
+``xbar_out_budget``.
+The other spine ports keep 1.2 ns at each end, so their SDC delay is 6.944 - 1.2 =
+5.744 ns, with a minimum of 0.2 ns.
+The modem ports keep the chip's budgets plus 0.5 ns outside, which leaves
+6.944 - 4.0 - 0.26 = 2.684 ns in and 6.944 - 4.4 - 0.26 = 2.284 ns out inside the
+partition, and they stay registered at the ports.
+The reset and scan enable trees get half the period.
+At the top the chip's external delays and the register port's 14 ns on ``ctl_clk`` do
+not change, and the resets and the register port's crossings are bounded at one switch
+clock period, 6.944 ns.
+
+A path that fails at 6.944 ns is fixed in the RTL or the floorplan without a change that
+is seen at a port or register, because the testbench is locked, and an RTL change is a
+patch of the derivative's.
+A stage added on the path from an ingress read to the egress write must keep the transfer
+within 7 cycles, and cells are not upsized in blanket.
+
+Clock
+~~~~~
+
+Each partition has seven SRAM clock pins, six 256x64 and PR, and the switch has 30.
+Release 2.1's limits hold on the larger die:
+
+* insertion at most 5.1 ns from the clock pin to any flop or SRAM clock pin,
+* skew at most 0.7 ns over the domain,
+* a window of 0.3 ns over each partition's flop and SRAM clock pins,
+* a window of 0.55 ns over the four partition windows and the spine, which the top's
+  guard checks with each partition's earliest and latest latency from its views.
+
+Each 256x64 is clocked no later than its capture registers, which are the select register
+and the registers or read buffer entries in its channel, and the clock report judges its
+lag against 0.
+The 256x16 reads leave about 0.4 to 1.0 ns at 6.944 ns, so the pointer RAM and the plan
+SRAMs are scheduled only when their read slack on the global routes is under 0.4 ns, and
+the clock report holds that slack to at least 0.3 ns.
+
+The crossbar receive registers are clocked after the mean arrival at the partition's
+registers, from which their 0.9 ns count.
+The tree clocked them up to 0.34 ns ahead of the mean, so the global routing stage gives
+the receive registers of each leaf net up to two ``sg13g2_buf_2`` of their own until they
+are clocked after it.
+The derivative has views of its own, so its mean clock arrival is not held to an earlier
+release's, and the chip balances its tree to the derivative's views.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL is frozen after its first full pass, runs @@FIRST_PASS_RUNS@@.
+Its outline then joins both derivative configurations as a goal on ``die_area_um2``, at
+most @@PARTITION_DIE_AREA@@ um² for the partition and @@TOP_DIE_AREA@@ um² for the top.
+The goal stands in the configurations and is not locked, unlike release 2.1's outline
+goals, which stand in the locked limits.
+The outline of runs @@FIRST_PASS_RUNS@@:
+
+=============================  ==========================  ==========================  ==================================
+Outline                        Width x height              Area                        Note
+=============================  ==========================  ==========================  ==================================
+die (``cell_switch``)          @@TOP_DIE@@                 @@TOP_DIE_AREA@@ um²        @@TOP_ASPECT@@
+partition (``beam_port``)      @@PARTITION_OUTLINE@@       @@PARTITION_DIE_AREA@@ um²
+partition core                 @@PARTITION_CORE@@                                      @@PARTITION_UTILIZATION@@ utilized
+=============================  ==========================  ==========================  ==================================
 
 Power
 -----
