@@ -21,6 +21,8 @@ the top, was measured on release 1.0's layouts, which release 1.1 kept under the
 metal-only ECO of record eco1, and stands for release 1.1.
 A figure of release 2.0 names its run, bp17 of the partition or cs17 of the top, which
 record r5 signed off.
+Release 3.0 adds a derivative of the block at 144 MHz on 256x64 SRAMs, with an outline,
+pins and views of its own, which section "The 144 MHz derivative" describes.
 
 Release 2.1 against release 2.0
 -------------------------------
@@ -855,6 +857,153 @@ A change that reads the flop's Q adds loads to its scan chain net, which
 ``make eco-trial`` runs a trial change of this kind on the routed partition in
 ``ECO_BASE`` (``build/beam_port/layout`` by default), and ``make signoff-eco-trial``
 judges it with ``signoff/beam_port_eco.toml`` (record eco2).
+
+The 144 MHz derivative
+----------------------
+
+Release 3.0 adds a second block beside release 2.1, for a chip that runs the switch clock
+at 144 MHz (6.944 ns).
+Its module, ports, function, registers and modes are release 2.1's, so the chip's
+connections and the controller's software stay as they are.
+Its outline, pins and views are its own, so you cannot put it in place of release 2.1
+without a new floorplan and new timing of the chip.
+The *Specification* describes it in section "The 144 MHz derivative".
+The figures below come from its release run, record @@RELEASE_RECORD@@, on runs
+@@PARTITION_RUN@@ of the partition and @@TOP_RUN@@ of the top.
+
+==================================  ==========================================================
+Hand-off item                       Derivative against release 2.1
+==================================  ==========================================================
+ports and function                  unchanged, with the same names, modes and registers
+outline                             @@TOP_DIE@@ (@@TOP_ASPECT@@), against 3,259.20 x
+                                    2,222.64 um
+pins                                on the same edges, at the positions of the derivative's
+                                    LEF
+power grid                          the same layers and supply pins, across the new outline
+GDS, LEF, Liberty, netlist, SPEF    from the derivative's layouts, with 30 SRAMs
+SDC                                 both modes at 6.944 ns, and no SDC of a slower grade
+partition's port budgets            at 6.944 ns, with new crossbar shares (see below)
+mean clock arrival                  the derivative's own, not held to release 2.0's
+power on the workload               @@POWER@@ at 144 MHz, with no goal
+==================================  ==========================================================
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+You place the derivative as a macro of @@TOP_DIE@@ (@@TOP_DIE_AREA@@ um²).
+Its pins keep release 2.1's edges: the modem buses of beams 0 and 1 on the north edge and
+those of beams 2 and 3 on the south edge, each beside its partition, and the clocks,
+resets, register port and scan ports on the west edge at the southwest corner.
+That makes 140 pins on the north edge, 140 on the south edge and 91 on the west edge.
+The flow places them from these edge constraints on the new outline, so take their
+positions from the derivative's ``cell_switch.lef``, not from the table in "Pins".
+The abstract obstructs every layer over the outline, and the supply pins are TopMetal2
+straps across it, as in release 2.1.
+
+Below the top, each partition has its crossbar pins on the half of its spine edge that
+faces the die's middle, and the east partitions are mirrored about the y axis (port 1 MY
+and port 3 R180).
+One abstract and one Liberty of the partition therefore serve all four copies.
+The partition's abstract is @@PARTITION_OUTLINE@@, which you need only if you time or
+verify below the top.
+
+Clock latency
+~~~~~~~~~~~~~
+
+``clk`` and ``ctl_clk`` enter on the west edge as in release 2.1, and the trunk, the tree
+to the four partition clock pins and each partition's own tree keep their structure.
+
+=================================================  ==========================  ==========================  =======
+Figure                                             Slow corner                 Fast corner                 Limit
+=================================================  ==========================  ==========================  =======
+``clk`` insertion, pin to the latest sink          @@CLOCK_INSERTION@@         @@CLOCK_INSERTION_FAST@@    5.1 ns
+``clk`` earliest sink                              @@CLOCK_EARLIEST@@          @@CLOCK_EARLIEST_FAST@@
+``clk`` mean arrival at the registers              @@CLOCK_MEAN@@              @@CLOCK_MEAN_FAST@@
+``clk`` skew over the domain                       @@CLOCK_SKEW@@              @@CLOCK_SKEW_FAST@@         0.7 ns
+``clk`` window in each partition                   @@PARTITION_WINDOW@@        @@PARTITION_WINDOW_FAST@@   0.3 ns
+partition latency, mean at its registers           @@PARTITION_LATENCY@@       @@PARTITION_LATENCY_FAST@@
+=================================================  ==========================  ==========================  =======
+
+The figures come from the flat clock report of record @@RELEASE_RECORD@@, which the
+hand-off holds as ``cell_switch_clock_report.txt``, and the partition latency from the
+partition's sign-off of run @@PARTITION_RUN@@.
+The port budgets count from the mean arrival at the block's registers, and your registers
+that exchange data with the block must see the clock within the window that "Clocks"
+derives from the 0.7 ns skew limit.
+The derivative's mean arrival is not release 2.1's, so balance the chip's tree to the
+derivative's views.
+
+Budgets at 6.944 ns
+~~~~~~~~~~~~~~~~~~~
+
+The top's modem and register ports keep the chip's external delays of the
+*Specification*, section "Timing budgets", and the other top ports are constrained as in
+"Timing budgets" above.
+The resets and the register port's crossings are bounded at one switch clock period,
+6.944 ns.
+
+Below the top the partition's budgets are these.
+Times are in ns from the mean clock arrival at the partition's registers, and inside is
+the period less the delay outside, before the clock uncertainty of 0.26 ns.
+``beam_port_budgets.csv`` among the derivative's hand-off views lists them port by port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 12 30
+
+   * - Partition ports
+     - Outside, 6.944 ns
+     - Inside, 6.944 ns
+     - Outside is left to
+   * - ``dmd_data``, ``dmd_first``, ``dmd_valid`` (in), ``dmd_ready`` (out)
+     - 4.0
+     - 2.944
+     - the chip, plus 0.5 ns for the top's port buffers and wires
+   * - ``mod_data``, ``mod_first``, ``mod_valid`` (out), ``mod_ready`` (in)
+     - 4.4
+     - 2.544
+     - the chip, plus 0.5 ns for the top's port buffers and wires
+   * - ``xbar_rx_`` (in)
+     - 6.044
+     - 0.9
+     - the top
+   * - ``xbar_tx_`` (out)
+     - 5.944
+     - 1.0
+     - the top
+   * - ``grant_``, ``slot_sync``, ``cfg_``, ``csr_addr``, ``csr_we``, ``scan_in`` (in)
+     - 5.744
+     - 1.2
+     - the top
+   * - ``voq_``, ``egress_xoff``, ``bod_``, ``csr_rdata``, ``scan_out`` (out)
+     - 5.744
+     - 1.2
+     - the top
+   * - ``rst_n`` (in)
+     - 3.472
+     - 3.472
+     - the top's reset register and its wire
+
+A crossbar path takes 1.0 ns in the source partition, at most 3.6 ns in the top from pin
+to pin and 0.9 ns in the destination, and with the 0.55 ns window, the uncertainty and
+about 0.62 ns of OCV it takes 6.93 ns of the 6.944 ns period.
+Flat timing of record @@RELEASE_RECORD@@ gives the top @@CROSSBAR_TOP_SHARE@@ at most.
+
+Views
+~~~~~
+
+``make PRODUCT=144 views`` builds both levels of the derivative and collects its hand-off
+views in ``build/144/handoff/LEVEL/``, with ``MANIFEST.csv`` and ``SHA256SUMS``.
+The files are those of release 2.1 (see Views and Hand-off views), with these
+differences:
+
+* ``LEVEL_func.sdc`` and ``LEVEL_shift.sdc`` are written at 6.944 ns, the committed text
+  with ``switch_period`` and, in the partition's, the crossbar shares set ahead of it.
+  There is no ``LEVEL_115_`` SDC and no ``beam_port_115_budgets.csv``.
+* ``beam_port_budgets.csv`` gives the budgets at 6.944 ns.
+* The top's GDS holds the four partitions and all 30 SRAMs.
+
+``make PRODUCT=144 signoff`` reads the hand-off back with the checks of "Hand-off views".
 
 Known weaknesses and open items
 -------------------------------
