@@ -4,7 +4,8 @@ Gaur-PSW documents
 Gaur-PSW is a four-beam satellite cell switch in IHP SG13G2 at 128 MHz, or 115.2 MHz in
 the mission's grade, built as four beam port partitions around a shared top with the
 crossbar, planner, allocator and register port.
-These documents describe it.
+Release 3.0 adds a derivative at 144 MHz on 256x64 SRAMs beside it.
+These documents describe both.
 
 ==================  ==================================================================
 Document            Contents
@@ -19,8 +20,8 @@ Integration notes   hand-off views, abstracts, clocks, power, pins, scan and res
                     sequencing for chip integration
 Verification        the testbench runs, the sign-off function results, the surviving
                     mutants and what the testbench does not check
-Release notes       releases 2.0, 1.1 and 1.0: contents, changes, hand-off views, figures
-                    and open items
+Release notes       releases 3.0, 2.1, 2.0, 1.1 and 1.0: contents, changes, hand-off views,
+                    figures and open items
 ==================  ==================================================================
 
 The tools that build the design and which step each one runs are listed under tools/.
