@@ -12,6 +12,9 @@ spare flops and the budgets) with the requirements, the plan and the changes as 
 Rows 35 to 41 come from a review of release 2.1's clock gates, with the *Specification*,
 the *Interface* and the change as input, by working each failing case through the RTL,
 and rows 42 to 44 from the review of release 2.1's plan.
+Rows 45 to 48 come from the review of release 3.0's plan, the 144 MHz derivative on
+256x64 SRAMs, which worked failing cases through the whole plan with the kit's SRAM LEF
+and Liberty for figures.
 Each fix is part of the *Specification* and, where it shows at the ports, of the
 *Interface*.
 
@@ -459,12 +462,68 @@ Each fix is part of the *Specification* and, where it shows at the ports, of the
      - ``make clock-window`` in ``make own-checks``, its bad input with a partition's
        latest latency 0.4 ns later (``make clock-window-case``, which must fail), and the
        flat clock report (``make clock-report-flat``).
+   * - 45 (release 3.0 plan)
+     - The plan set each memory's two 256x64 macros back to back. All 346 signal pins of
+       a 256x64 are on its south edge in Metal2 and no signal crosses a macro, so the two
+       halves' pins faced away from each other 237.56 um apart, and one bit's two outputs
+       met only round the end of the pair, over 1,785 um for ``A_DOUT[0]`` of a west
+       pair. The read leaves about 0.73 ns after uncertainty, setup and clock OCV, not the
+       plan's 1.1 ns, and the 2:1 select takes about 0.25 ns, so the ES read buffer, which
+       has no register after the macros, fails by about 0.4 ns.
+     - serious
+     - The two macros face each other across a channel, the lower one mirrored with its
+       pins north, and the select and capture registers, or the ES read buffer, are fixed
+       in the channel over the data pins, with the input registers outside. The read
+       budget is corrected to about 0.7 ns.
+     - The partition's read paths by path class after placement and routing
+       (``make PRODUCT=144 path-classes-beam_port``), every 256x64 read into its capture
+       register and the ES read buffer in the partition's sign-off and flat timing of
+       record @@RELEASE_RECORD@@ (@@SRAM_READ_SLACK@@ at worst), and the partition's layout
+       picture.
+   * - 46 (release 3.0 plan)
+     - The plan split the crossbar as 1.1 + 3.6 + 0.9 ns with 0.55 ns of window, 0.26 ns
+       of uncertainty and 0.5 ns of OCV, 6.91 ns in all. OCV on the data path (0.28 ns)
+       and on the unshared clock branches of the larger die (about 0.34 ns) is about
+       0.62 ns, which makes 7.03 ns, 0.09 ns over 6.944 ns on a diagonal transfer.
+       Release 2.1's top already takes 3.523 ns, and wider partitions lengthen the worst
+       route by about 252 um.
+     - serious
+     - The three shares fit in 5.5 ns: 1.0 ns out, 3.6 ns in the top and 0.9 ns in, 6.93
+       ns with the window, the uncertainty and about 0.62 ns of OCV. The crossbar
+       registers stay at the spine pins, and the crossbar pins take the inner half of
+       each spine edge, so that the top's longest route is no longer than release 2.1's.
+     - Flat timing at 6.944 ns at both corners with the top's share of every pair against
+       3.6 ns (``make PRODUCT=144 flat-timing``, @@CROSSBAR_TOP_SHARE@@ at most in record
+       @@RELEASE_RECORD@@), and each level's sign-off against its budgets.
+   * - 47 (release 3.0 plan)
+     - The plan built both products from one RTL, with its 6.944 ns fixes in the RTL (a
+       wrapper body with two macros, a register stage in the top, shorter partition
+       logic), and nothing chose between the bodies. The next ``make signoff`` of release
+       2.1 would then build the derivative's RTL, and its netlist, chains, views and
+       figures would leave runs bp23 and cs24.
+     - serious
+     - Every difference of the derivative is chosen by the build with ``PRODUCT=144``: an
+       RTL patch applied to a copy, SDC variables set ahead of the committed text, and
+       flow settings of its own. Release 2.1's layouts built from the release 3.0 commit
+       must equal record r6's to the byte.
+     - A build of release 2.1 from the release 3.0 commit whose DEFs of both levels equal
+       record r6's (@@R21_REBUILD_RECORD@@), and release 2.1's equivalence check in
+       continuous integration, as before.
+   * - 48 (release 3.0 plan)
+     - The plan added the derivative's outline to its configurations when its floorplan
+       was frozen, where the requirements add the outline at the RTL freeze.
+     - minor
+     - The outline joins both derivative configurations as a goal on ``die_area_um2`` at
+       the derivative's RTL freeze, after its first full pass.
+     - The derivative's configurations at its release, with the goal from runs
+       @@FIRST_PASS_RUNS@@ judged in the sign-off runs of record @@RELEASE_RECORD@@.
 
 The bench runs are runs of the top-level testbench, named by their ``test`` plusarg.
 All of them pass on the RTL in the sign-off bench check.
 A run that fails stays in this table as a miss until it passes.
 Row 35's unit bench failed on the first release 2.1 RTL and passes on the fixed one
 (commit 9d6426c), which release 2.1 contains, so the table holds no miss.
+Rows 45 to 48 are judged by the derivative's release run, record @@RELEASE_RECORD@@.
 
 The review also recomputed these points and found them sound: the ingress bank
 alternation, ES at 8 writes and 8 reads per 16 cycles, the pointer RAM schedule, the
@@ -472,3 +531,8 @@ alternation, ES at 8 writes and 8 reads per 16 cycles, the pointer RAM schedule,
 allocator time, both SEC-DED codes and address maps, the die size, the pin counts per
 edge, the 40 um channel, the SRAM read slack, the hold buffer estimate, the insertion
 and IR splits, the layers against the SRAM LEF and the 20 scan chains.
+The review of release 3.0's plan recomputed and found sound the macro area of a
+partition (587,207 um²), the core of about 1,648,000 um² at 52%, the modem ports' 2.68 ns
+in and 2.28 ns out inside the partition, the 256x16 read slack of 0.43 to 1.03 ns at
+6.944 ns, and the registered half select for reads back to back, a read followed by a
+write, and reset, as long as it loads at the read's own edge.
