@@ -79,6 +79,54 @@ cs24, unless the row says otherwise.
 | Spare cells | | partition 35 clusters (385 gates, 70 flops), top 23 clusters (253 gates, 46 flops), each cluster as in release 2.0 | runs bp23 and cs24, record c2 |
 | SRAMs | 18 | 18 | `make synth` |
 
+## The 144 MHz derivative (release 3.0)
+
+Release 3.0 adds a second product beside release 2.1, the same switch at 144 MHz
+(6.944 ns) for an 18 Msym/s modem.
+The 512x64 SRAM reads too slowly for that clock, so each 512x64 memory of a partition is
+built from two 256x64 SRAMs, 30 SRAMs in all.
+Its function, ports, registers and testbench are release 2.1's, and its outline, pins and
+views are its own (see the *Integration notes*, section "The 144 MHz derivative").
+It builds from the same sources into `build/144`, and its release run is
+
+    make PRODUCT=144 signoff SIGNOFF_RUN_FLAGS=--release
+
+Every other target takes `PRODUCT=144` in the same way.
+Release 3.0 is commit @@RELEASE_COMMIT@@, and its release run is record @@RELEASE_RECORD@@.
+
+![Routed top level of the derivative, run @@TOP_RUN@@](runs/@@PICTURE@@)
+
+The picture shows the routed top of run @@TOP_RUN@@, with the east partitions mirrored.
+
+Figures are the derivative's at 6.944 ns, from the runs of record @@RELEASE_RECORD@@ on
+layouts @@PARTITION_RUN@@ and @@TOP_RUN@@, unless the row says otherwise.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Setup at the slow corner, 5% OCV, 0.26 ns uncertainty | slack >= 0 at 6.944 ns | partition @@PARTITION_SETUP@@, top @@TOP_SETUP@@ | sign-off runs of record @@RELEASE_RECORD@@ |
+| Hold at the slow and fast corners | slack >= 0 | partition @@PARTITION_HOLD@@, top @@TOP_HOLD@@ | sign-off runs of record @@RELEASE_RECORD@@ |
+| Flat timing across both levels, extracted | slack >= 0 at 6.944 ns | slow: setup @@FLAT_SLOW_SETUP@@, hold @@FLAT_SLOW_HOLD@@; fast: setup @@FLAT_FAST_SETUP@@, hold @@FLAT_FAST_HOLD@@ | `make PRODUCT=144 flat-timing`, record @@RELEASE_RECORD@@ |
+| Crossbar, top's share pin to pin | at most 3.6 ns, with 1.0 ns out of and 0.9 ns into the partitions | at most @@CROSSBAR_TOP_SHARE@@ on any pair; worst pair @@CROSSBAR_WORST_PAIR@@ | `make PRODUCT=144 flat-timing`, record @@RELEASE_RECORD@@ |
+| Modem and register port budgets | 3.5 ns outside the demodulator ports and 3.9 ns outside the modulator ports of the top, 14 ns each way on `ctl_clk` | @@PORT_BUDGETS@@ | sign-off runs of record @@RELEASE_RECORD@@ |
+| Clock insertion through both levels | at most 5.1 ns | @@CLOCK_INSERTION@@ | `make PRODUCT=144 clock-report-flat`, record @@RELEASE_RECORD@@ |
+| Clock skew over the domain, SRAMs included | at most 0.7 ns; window 0.3 ns in a partition | @@CLOCK_SKEW@@; @@PARTITION_WINDOW@@ in a partition | `make PRODUCT=144 clock-report-flat`, record @@RELEASE_RECORD@@ |
+| Clock window over the partitions and the spine | at most 0.55 ns | @@SPINE_WINDOW@@ | `make PRODUCT=144 clock-window`, record @@RELEASE_RECORD@@ |
+| SRAM clocks against their capture registers | 256x64: no later; 256x16: read slack at least 0.3 ns | @@SRAM_CLOCK_LEAD@@; 256x16 read slack @@SMALL_SRAM_READ_SLACK@@ | `make PRODUCT=144 clock-report-flat`, record @@RELEASE_RECORD@@ |
+| Hold buffers | under 10% of cell area | @@HOLD_BUFFERS@@ | `make PRODUCT=144 own-checks`, record @@RELEASE_RECORD@@ |
+| Static IR drop | 1.5% per level, 3% over both | @@IR_DROP@@ | sign-off runs of record @@RELEASE_RECORD@@ |
+| Partition utilization | 52% | @@PARTITION_UTILIZATION@@ | sign-off runs of record @@RELEASE_RECORD@@ |
+| Outline | about 1.5:1; goals from the RTL freeze, partition at most @@PARTITION_DIE_AREA@@ um², top at most @@TOP_DIE_AREA@@ um² | @@TOP_ASPECT@@ (@@TOP_DIE@@), partition @@PARTITION_OUTLINE@@ | `goals` check, sign-off runs of record @@RELEASE_RECORD@@ |
+| Channels between partitions | at most 40 um | @@CHANNEL@@ | `make PRODUCT=144 own-checks`, record @@RELEASE_RECORD@@ |
+| Sustained throughput, worst port | at most 16.0 cycles a cell | @@THROUGHPUT@@ | bench run `test=workload` |
+| Transfer from ingress SRAM read to egress SRAM write | at most 7 cycles | @@TRANSFER@@ | `make PRODUCT=144 transfer-bound` |
+| Crossbar traversal | one cycle | @@CROSSBAR_CYCLE@@ | the RTL's stage assertions in the bench runs |
+| Coverage, lines and branches | at least 90% each | @@COVERAGE@@ | sign-off runs of record @@RELEASE_RECORD@@ |
+| Mutants caught | 85% of all, 70% in control | @@MUTANTS@@ | sign-off runs of record @@RELEASE_RECORD@@ |
+| Equivalence of the netlists with the RTL | proved at both levels | @@EQUIVALENCE@@ | sign-off runs of record @@RELEASE_RECORD@@ |
+| Routing, DRC, LVS, antennas | no violation | @@ROUTING_DRC_LVS@@ | sign-off runs of record @@RELEASE_RECORD@@ |
+| The kit's whole DRC deck | no violation | @@DRC_FULL@@ | `make PRODUCT=144 drc-full`, record @@RELEASE_RECORD@@ |
+| SRAMs | 30 | @@SRAM_COUNT@@ | `make PRODUCT=144 synth` |
+
 ## Release
 
 Release 2.1 is commit abdaf25.
@@ -93,6 +141,7 @@ The *Integration notes* list what the chip sees change from release 2.0, and the
 
 | Release | Clock | Commit | Record | Builds |
 |---|---|---|---|---|
+| 3.0 | 144 MHz, a derivative on 256x64 SRAMs | @@RELEASE_COMMIT@@ | @@RELEASE_RECORD@@ | the derivative's first layouts of both levels, in `build/144` |
 | 2.1 | 128 MHz and 115.2 MHz | abdaf25 | r6 | new layouts of both levels, with clock gating for power |
 | 2.0 | 128 MHz and 115.2 MHz | 8978664 | r5 | new layouts of both levels |
 | 1.1 | 115.2 MHz | 010ee74 | r4 | release 1.0's layouts with a metal-only ECO |
@@ -170,13 +219,13 @@ so that a fresh clone starts from an empty build.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of both levels, one module per file |
+| `rtl/` | SystemVerilog of both levels, one module per file, and in `rtl/derivative_144/` the derivative's patch of the 512x64 wrapper |
 | `tb/`, `tests/` | top-level testbench, the partition port monitor, the project's own check benches and their bad inputs |
 | `model/` | reference model in Python |
 | `constraints/` | SDC of both levels for the `func` and `shift` modes |
-| `flow/` | layout flow: floorplan with the frozen pins, power grid, scan, placement, spare cells, clock tree, SRAM clock scheduling, routing, repair on extracted wires, GDS merge and fold, views; the stage scripts of a metal-only ECO |
+| `flow/` | layout flow: floorplan with the frozen pins, power grid, scan, placement, spare cells, clock tree, SRAM clock scheduling, routing, repair on extracted wires, GDS merge and fold, views; the stage scripts of a metal-only ECO; the derivative's settings of each level |
 | `scripts/` | floorplan and target checks, scan chain lengths, IR sum, clock report, flat timing, path classes, view and hand-off checks, port budgets, grade SDC, pin positions, reset hunt |
-| `signoff/` | sign-off configurations of release 2.1 at both levels, with their power goals, the partition's ECO configuration, the locked limits of the mission and of the 128 MHz grade, and the pending list |
+| `signoff/` | sign-off configurations of release 2.1 at both levels, with their power goals, those of the 144 MHz derivative, the partition's ECO configuration, the locked limits of the mission, of the 128 MHz grade and of the derivative, and the pending list |
 | `designs/` | design files that the sign-off command reads |
 | `doc/` | specification, interface, integration notes, verification, design review and release notes |
 | `runs/` | table of layout runs, their records and layout pictures |
