@@ -1021,7 +1021,7 @@ Release 2.1's partition places 267,003 um² of cells (run bp23), and the derivat
 only the half selects and their registers, so with about 270,000 um² of final cells the
 core needs about (270,000 + 587,207) / 0.52 = 1,648,000 um².
 The derivative has no frozen outline.
-The flow takes the plan's aspect of 1,690 x 990 um, and the core is never narrower than
+The flow aims at an aspect of 1,690 x 990 um, and the core is never narrower than
 the two columns with the west channel, the east clearance and the gap, nor lower than the
 west column's stack.
 The die keeps the quadrants, the 302.4 um spine, the 39.84 um channel and the edge rows
