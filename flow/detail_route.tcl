@@ -12,13 +12,20 @@ set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
 read_guides $layout_dir/7_route.guide
 
 # Start only from global routes within the level's overflow bound, where it sets one
+#
+# The bound is held to the router's own total in the final congestion report of the
+# global routing stage's log.
 if {[info exists route_overflow_limit]} {
-  set report [open $report_dir/7_route_congestion.rpt]
-  set overflow 0
-  foreach {match tracks} [regexp -all -inline {congestion:(\d+)} [read $report]] {
-    incr overflow $tracks
+  set log [open $layout_dir/logs/7_route.log]
+  set overflow ""
+  foreach {match tracks} [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} [read $log]] {
+    set overflow $tracks
   }
-  close $report
+  close $log
+  if {$overflow eq ""} {
+    puts "Error: no final congestion report in $layout_dir/logs/7_route.log"
+    exit 1
+  }
   if {$overflow > $route_overflow_limit} {
     puts "Error: the global routes overflow by $overflow tracks, over the bound of $route_overflow_limit"
     exit 1

@@ -204,7 +204,8 @@ global_connect
 #
 # Their budgets count from the mean arrival, and the tree clocked the crossbar receive
 # registers at the spine pins up to 0.34 ns ahead of it, which a 0.9 ns budget can't
-# spare. Each leaf net's share of them gets buffers of its own until it is on time.
+# spare. Each leaf net's share of them gets buffers of its own until it is clocked a
+# margin after the mean, which covers the change that detailed routing makes.
 if {[info exists mean_clocked_inputs]} {
   estimate_parasitics -global_routing
   set mean [mean_clock_arrival $clock_port slow]
@@ -222,7 +223,7 @@ if {[info exists mean_clocked_inputs]} {
     set pins [lsort -unique $pins]
     set before [min_clock_arrival $pins slow]
     set added 0
-    while {[min_clock_arrival $pins slow] < $mean && $added < $mean_clock_buffers} {
+    while {[min_clock_arrival $pins slow] < $mean + $mean_clock_margin && $added < $mean_clock_buffers} {
       set x 0
       set y 0
       foreach pin $pins {

@@ -35,7 +35,7 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
 bound_crossbar_repair $crossbar_repair_delay
-repair_timing -setup
+repair_timing -setup {*}[expr {[info exists eco_setup_margin] ? [list -setup_margin $eco_setup_margin] : {}}]
 bound_crossbar_repair 0
 set_sram_hold_margin $sram_hold_margin
 set_scan_input_hold_margin $scan_input_hold_margin

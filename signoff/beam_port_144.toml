@@ -5,3 +5,8 @@ design = "designs/beam_port_144.json"
 synth = "build/144/beam_port/synth/beam_port.v"
 def = "build/144/beam_port/layout/final.def"
 gds = "build/144/beam_port/layout/final.gds"
+
+# Partition outline at the derivative's RTL freeze: 1,738.56 x 986.58 um
+[[goal]]
+figure = "die_area_um2"
+max = 1716000

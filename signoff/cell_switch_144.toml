@@ -34,3 +34,8 @@ model = [
   "rtl/port_counters.sv",
   "rtl/beam_port.sv",
 ]
+
+# Die outline at the derivative's RTL freeze: 3,607.68 x 2,336.04 um (1.54:1)
+[[goal]]
+figure = "die_area_um2"
+max = 8428000

@@ -61,17 +61,24 @@ unset clock_mean_arrival clock_mean_arrival_routed clock_mean_reference
 # The crossbar receive registers take 0.9 ns from the pin, which leaves about 0.06 ns
 # with the register clocked at the mean arrival that the budget counts from. On the
 # global routes those behind each leaf net get up to two buffers of their own until
-# they are clocked no earlier than the mean.
+# they are clocked 0.1 ns after the mean. With no margin, those left on their leaf came
+# out up to 0.2 ns ahead of it once routed and missed by 0.011 ns, and with 0.06 ns they
+# met with nothing to spare.
 set mean_clocked_inputs {xbar_rx_*}
 set mean_clock_buffer sg13g2_buf_2
 set mean_clock_buffers 2
+set mean_clock_margin 0.1
 
 # Timing repair
 #
 # Cells are sized down for power only once setup and hold are met at both levels.
 set power_recovery_percent 0
 
-# Load repair on the routed wires
+# Repair on the routed wires
+#
+# Sign-off's extraction read the worst crossbar receive path 0.010 ns worse than the
+# flow's, so setup is repaired to 0.03 ns here.
+set eco_setup_margin 0.03
 set eco_buffered_pins {}
 
 # Spare cells
@@ -82,10 +89,12 @@ set spare_macro_clearance 8
 
 # Global routing
 #
-# About 140 wires leave each pair's channel at its end toward the middle, and at 0.5 on
-# Metal3 the ends of the ingress channels overflowed by over 300 tracks. The middle gap
-# carries the vertical wires between the spine band and the rows above it.
-set layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+# About 140 wires leave each pair's channel at its end toward the middle, and the gap
+# between the columns carries the vertical wires between the spine band and the rows
+# above it. With the level's own adjustments the ends of the ingress channels overflowed
+# by over 300 tracks on Metal3; at 0.2 on Metal2 and 0.1 on Metal3 to Metal5 four tracks
+# were left at IB1's west corners, which these clear.
+set layer_adjustments {Metal2 0.15 Metal3 0.1 Metal4 0.0 Metal5 0.05}
 
 # Detailed routing
 #
