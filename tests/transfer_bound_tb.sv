@@ -78,34 +78,35 @@ module transfer_bound_tb;
   );
 
   // Find word 0 at bank 0 address 4c of IB and at address 8c of ES, for cell c.
+  // The SRAM wrappers' ports are sampled, since the 144 MHz derivative builds a bank of two macros.
   logic [BEAMS-1:0] ib_read_word0;
   logic [BEAMS-1:0] es_write_word0;
 
-  assign ib_read_word0[0] = dut.u_port0.u_buffer.g_bank[0].u_sram.u_macro.A_MEN
-                            && !dut.u_port0.u_buffer.g_bank[0].u_sram.u_macro.A_WEN
-                            && dut.u_port0.u_buffer.g_bank[0].u_sram.u_macro.A_ADDR[1:0] == 2'd0;
-  assign ib_read_word0[1] = dut.u_port1.u_buffer.g_bank[0].u_sram.u_macro.A_MEN
-                            && !dut.u_port1.u_buffer.g_bank[0].u_sram.u_macro.A_WEN
-                            && dut.u_port1.u_buffer.g_bank[0].u_sram.u_macro.A_ADDR[1:0] == 2'd0;
-  assign ib_read_word0[2] = dut.u_port2.u_buffer.g_bank[0].u_sram.u_macro.A_MEN
-                            && !dut.u_port2.u_buffer.g_bank[0].u_sram.u_macro.A_WEN
-                            && dut.u_port2.u_buffer.g_bank[0].u_sram.u_macro.A_ADDR[1:0] == 2'd0;
-  assign ib_read_word0[3] = dut.u_port3.u_buffer.g_bank[0].u_sram.u_macro.A_MEN
-                            && !dut.u_port3.u_buffer.g_bank[0].u_sram.u_macro.A_WEN
-                            && dut.u_port3.u_buffer.g_bank[0].u_sram.u_macro.A_ADDR[1:0] == 2'd0;
+  assign ib_read_word0[0] = dut.u_port0.u_buffer.g_bank[0].u_sram.enable
+                            && !dut.u_port0.u_buffer.g_bank[0].u_sram.write
+                            && dut.u_port0.u_buffer.g_bank[0].u_sram.address[1:0] == 2'd0;
+  assign ib_read_word0[1] = dut.u_port1.u_buffer.g_bank[0].u_sram.enable
+                            && !dut.u_port1.u_buffer.g_bank[0].u_sram.write
+                            && dut.u_port1.u_buffer.g_bank[0].u_sram.address[1:0] == 2'd0;
+  assign ib_read_word0[2] = dut.u_port2.u_buffer.g_bank[0].u_sram.enable
+                            && !dut.u_port2.u_buffer.g_bank[0].u_sram.write
+                            && dut.u_port2.u_buffer.g_bank[0].u_sram.address[1:0] == 2'd0;
+  assign ib_read_word0[3] = dut.u_port3.u_buffer.g_bank[0].u_sram.enable
+                            && !dut.u_port3.u_buffer.g_bank[0].u_sram.write
+                            && dut.u_port3.u_buffer.g_bank[0].u_sram.address[1:0] == 2'd0;
 
-  assign es_write_word0[0] = dut.u_port0.u_egress.u_es.u_macro.A_MEN
-                             && dut.u_port0.u_egress.u_es.u_macro.A_WEN
-                             && dut.u_port0.u_egress.u_es.u_macro.A_ADDR[2:0] == 3'd0;
-  assign es_write_word0[1] = dut.u_port1.u_egress.u_es.u_macro.A_MEN
-                             && dut.u_port1.u_egress.u_es.u_macro.A_WEN
-                             && dut.u_port1.u_egress.u_es.u_macro.A_ADDR[2:0] == 3'd0;
-  assign es_write_word0[2] = dut.u_port2.u_egress.u_es.u_macro.A_MEN
-                             && dut.u_port2.u_egress.u_es.u_macro.A_WEN
-                             && dut.u_port2.u_egress.u_es.u_macro.A_ADDR[2:0] == 3'd0;
-  assign es_write_word0[3] = dut.u_port3.u_egress.u_es.u_macro.A_MEN
-                             && dut.u_port3.u_egress.u_es.u_macro.A_WEN
-                             && dut.u_port3.u_egress.u_es.u_macro.A_ADDR[2:0] == 3'd0;
+  assign es_write_word0[0] = dut.u_port0.u_egress.u_es.enable
+                             && dut.u_port0.u_egress.u_es.write
+                             && dut.u_port0.u_egress.u_es.address[2:0] == 3'd0;
+  assign es_write_word0[1] = dut.u_port1.u_egress.u_es.enable
+                             && dut.u_port1.u_egress.u_es.write
+                             && dut.u_port1.u_egress.u_es.address[2:0] == 3'd0;
+  assign es_write_word0[2] = dut.u_port2.u_egress.u_es.enable
+                             && dut.u_port2.u_egress.u_es.write
+                             && dut.u_port2.u_egress.u_es.address[2:0] == 3'd0;
+  assign es_write_word0[3] = dut.u_port3.u_egress.u_es.enable
+                             && dut.u_port3.u_egress.u_es.write
+                             && dut.u_port3.u_egress.u_es.address[2:0] == 3'd0;
 
   // run state
   int limit = 7;
