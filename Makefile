@@ -80,6 +80,14 @@ SYNTH_SDC_beam_port := constraints/beam_port_func.sdc
 SYNTH_SDC_cell_switch := constraints/cell_switch_func.sdc
 endif
 
+# RTL files of the product
+# product_rtl gives the product's patched copy for each rtl/NAME.sv that it patches, and
+# committed_rtl the committed file for each copy. A bench or bad input that copies the RTL
+# into a folder of its own lays the patched copies over it with copy_product_rtl.
+product_rtl = $(foreach file,$(1),$(if $(filter $(patsubst rtl/%,$(BUILD)/rtl/%,$(file)),$(PRODUCT_RTL)),$(patsubst rtl/%,$(BUILD)/rtl/%,$(file)),$(file)))
+committed_rtl = $(if $(PRODUCT_RTL),$(patsubst $(BUILD)/rtl/%,rtl/%,$(1)),$(1))
+copy_product_rtl = $(if $(PRODUCT_RTL),cp $(PRODUCT_RTL) $(1)/)
+
 include tools/tools.mk
 
 # Design descriptions
@@ -232,7 +240,7 @@ sim-saturation:
 	$(call simulator_run_recipe,$(BENCH_FILES),$(SATURATION_RUN),$(BUILD)/sim/saturation.log)
 
 # Bad input: port counters that wrap at 0xFFFF
-COUNTERS_RTL := rtl/port_counters.sv
+COUNTERS_RTL := $(call product_rtl,rtl/port_counters.sv)
 
 sim-saturation-wrapping:
 	rm -rf $(WRAPPING_DIR)

@@ -47,9 +47,10 @@ xcheck-unreset:
 	rm -rf $(UNRESET_DIR)
 	mkdir -p $(UNRESET_DIR)
 	cp -r rtl $(UNRESET_DIR)/rtl
+	$(call copy_product_rtl,$(UNRESET_DIR)/rtl)
 	patch -d $(UNRESET_DIR) -p1 --no-backup-if-mismatch < tests/cases/unreset_word_valid.patch
 	$(call check_simulation,reset_xcheck_tb,$(SRAM_MODELS) $(CELL_MODELS) \
-	  $(addprefix $(UNRESET_DIR)/,$(RTL_FILES)) $(XCHECK_BENCH),,xcheck_unreset)
+	  $(addprefix $(UNRESET_DIR)/,$(call committed_rtl,$(RTL_FILES))) $(XCHECK_BENCH),,xcheck_unreset)
 
 xcheck-case:
 	$(call expect_failure,xcheck-unreset,'XCHECK FAIL' 'mod0_valid is x')
@@ -132,7 +133,7 @@ UNIT_FAILURE_swap := 'BENCH FAIL SWAP_MISSES cleared at the frame boundary: read
 CLEAR_WINS_DIR := $(CHECKS_DIR)/clear_wins
 
 # Files of bench $(1) with the RTL in folder $(2)
-unit_bench_files = $(UNIT_MODELS_$(1)) $(patsubst %,$(2)/%.sv,$(UNIT_RTL_$(1))) tests/$(1)_clear_tb.sv
+unit_bench_files = $(UNIT_MODELS_$(1)) $(call product_rtl,$(patsubst %,$(2)/%.sv,$(UNIT_RTL_$(1)))) tests/$(1)_clear_tb.sv
 
 define unit_bench
 .PHONY: unit-test-$(1) unit-test-$(1)-clear-wins
@@ -144,6 +145,7 @@ unit-test-$(1)-clear-wins:
 	rm -rf $(CLEAR_WINS_DIR)/$(1)
 	mkdir -p $(CLEAR_WINS_DIR)/$(1)
 	cp -r rtl $(CLEAR_WINS_DIR)/$(1)/rtl
+	$$(call copy_product_rtl,$(CLEAR_WINS_DIR)/$(1)/rtl)
 	patch -d $(CLEAR_WINS_DIR)/$(1) -p1 --no-backup-if-mismatch < tests/cases/clear_wins.patch
 	$$(call check_simulation,$(1)_clear_tb,$$(call unit_bench_files,$(1),$(CLEAR_WINS_DIR)/$(1)/rtl),\
 	  $$(BENCH_PERIOD),$(1)_clear_wins)
@@ -156,7 +158,7 @@ $(foreach bench,$(UNIT_BENCHES),$(eval $(call unit_bench,$(bench))))
 POOL_RTL := switch_pkg clock_gate switch_allocator
 POOL_STUCK_DIR := $(CHECKS_DIR)/pool_stuck
 UNIT_FAILURE_pool := 'BENCH FAIL frame 1, 1 to 5 slots each: entry 22 (source 2, output 3, class 0) got'
-pool_files = $(CELL_MODELS) $(patsubst %,$(1)/%.sv,$(POOL_RTL)) tests/allocator_pool_tb.sv
+pool_files = $(CELL_MODELS) $(call product_rtl,$(patsubst %,$(1)/%.sv,$(POOL_RTL))) tests/allocator_pool_tb.sv
 
 .PHONY: unit-test-pool unit-test-pool-stuck
 
@@ -167,6 +169,7 @@ unit-test-pool-stuck:
 	rm -rf $(POOL_STUCK_DIR)
 	mkdir -p $(POOL_STUCK_DIR)
 	cp -r rtl $(POOL_STUCK_DIR)/rtl
+	$(call copy_product_rtl,$(POOL_STUCK_DIR)/rtl)
 	patch -d $(POOL_STUCK_DIR) -p1 --no-backup-if-mismatch < tests/cases/pool_entry_stuck.patch
 	$(call check_simulation,allocator_pool_tb,$(call pool_files,$(POOL_STUCK_DIR)/rtl),$(BENCH_PERIOD),pool_stuck)
 
@@ -177,7 +180,8 @@ unit-test-pool-stuck:
 RESET_GATE_RTL := switch_pkg clock_gate sram_512x64 egress_round_robin egress_read_buffer port_egress port_queues
 RESET_GATE_CLOSED_DIR := $(CHECKS_DIR)/reset_closes_gates
 UNIT_FAILURE_reset_gates := 'BENCH FAIL queue occupancy after the reset: read 5, expected 0'
-reset_gate_files = $(SRAM_MODELS) $(CELL_MODELS) $(patsubst %,$(1)/%.sv,$(RESET_GATE_RTL)) tests/reset_gate_tb.sv
+reset_gate_files = $(SRAM_MODELS) $(CELL_MODELS) $(call product_rtl,$(patsubst %,$(1)/%.sv,$(RESET_GATE_RTL))) \
+  tests/reset_gate_tb.sv
 
 .PHONY: unit-test-reset-gates unit-test-reset-gates-closed
 
@@ -188,6 +192,7 @@ unit-test-reset-gates-closed:
 	rm -rf $(RESET_GATE_CLOSED_DIR)
 	mkdir -p $(RESET_GATE_CLOSED_DIR)
 	cp -r rtl $(RESET_GATE_CLOSED_DIR)/rtl
+	$(call copy_product_rtl,$(RESET_GATE_CLOSED_DIR)/rtl)
 	patch -d $(RESET_GATE_CLOSED_DIR) -p1 --no-backup-if-mismatch < tests/cases/reset_closes_gates.patch
 	$(call check_simulation,reset_gate_tb,$(call reset_gate_files,$(RESET_GATE_CLOSED_DIR)/rtl),$(BENCH_PERIOD),gates_closed)
 

@@ -8,7 +8,7 @@ HUNT_JOBS := 3
 HUNT_PARTITION_NETLIST ?= $(RESULT_beam_port)/final.v
 HUNT_PARTITION_SYNTH ?= $(SYNTH_beam_port)/beam_port.v
 HUNT_TOP_NETLIST ?= $(RESULT_cell_switch)/final.v
-HUNT_SHARED_RTL := rtl/switch_pkg.sv rtl/clock_gate.sv rtl/sram_256x16.sv
+HUNT_SHARED_RTL := $(call product_rtl,rtl/switch_pkg.sv rtl/clock_gate.sv rtl/sram_256x16.sv)
 
 # Every run of a hunt reads the testbench from a copy taken when the hunt starts, so that
 # edits made in the tree meanwhile cannot mix versions within one hunt.
@@ -24,7 +24,7 @@ HUNT_FILES_part = $(STDCELL_MODELS) $(SRAM_MODELS) $(HUNT_PARTITION_NETLIST) $(H
 HUNT_FILES_synth = $(STDCELL_MODELS) $(SRAM_MODELS) $(HUNT_PARTITION_SYNTH) $(HUNT_SHARED_RTL) \
   $(call hunt_bench_files,beam_port)
 HUNT_FILES_top = $(STDCELL_MODELS) $(SRAM_MODELS) $(HUNT_PARTITION_NETLIST) $(HUNT_TOP_NETLIST) \
-  rtl/switch_pkg.sv $(call hunt_bench_files,cell_switch)
+  $(call product_rtl,rtl/switch_pkg.sv) $(call hunt_bench_files,cell_switch)
 HUNT_FILES_stuck = $(STDCELL_MODELS) $(SRAM_MODELS) $(HUNT_DIR)/stuck_round_robin.v $(HUNT_SHARED_RTL) \
   $(call hunt_bench_files,beam_port)
 HUNT_RANDOM_part := beam_port
