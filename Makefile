@@ -325,6 +325,9 @@ SIGNOFF_CHECK_VARS := SCAN_STAGE=final TARGETS_STAGE_beam_port=final TARGETS_STA
   EQUIVALENCE_DATABASE_beam_port=$(RESULT_beam_port)/final.odb EQUIVALENCE_NETLIST_beam_port=$(RESULT_beam_port)/final.v
 SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
 
+# The sign-off command writes a whole run of every product to build/signoff/NAME.
+SIGNOFF_RUN_DIR := build/signoff
+
 # The recipe below calls make through this name. make -n runs every recipe line that names
 # $(MAKE) itself, which would start the whole runs.
 SIGNOFF_MAKE = $(MAKE) --no-print-directory

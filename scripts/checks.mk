@@ -229,7 +229,7 @@ targets-case:
 	  'FAIL hold buffers')
 
 # Static IR drop of both levels from the release's sign-off reports, 3% at most together
-IR_REPORTS ?= $(BUILD)/signoff/$(SIGNOFF_NAME_beam_port)/report.json $(BUILD)/signoff/$(SIGNOFF_NAME_cell_switch)/report.json
+IR_REPORTS ?= $(SIGNOFF_RUN_DIR)/$(SIGNOFF_NAME_beam_port)/report.json $(SIGNOFF_RUN_DIR)/$(SIGNOFF_NAME_cell_switch)/report.json
 
 ir-sum:
 	$(PYTHON) scripts/sum_ir_drop.py $(IR_REPORTS)
@@ -244,7 +244,7 @@ ir-sum-case:
 # Power of the release's sign-off runs by cell group, unit and register group
 # The top's partitions count with the power of the partition's own run.
 POWER_DIR := $(CHECKS_DIR)/power
-POWER_RUN_DIR ?= $(BUILD)/signoff
+POWER_RUN_DIR ?= $(SIGNOFF_RUN_DIR)
 POWER_RUN_beam_port ?= $(POWER_RUN_DIR)/$(SIGNOFF_NAME_beam_port)
 POWER_RUN_cell_switch ?= $(POWER_RUN_DIR)/$(SIGNOFF_NAME_cell_switch)
 POWER_BLOCKS_cell_switch = --block beam_port=$(POWER_RUN_beam_port)/report.json
