@@ -12,8 +12,9 @@ from collections import Counter, defaultdict
 COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 
 # Cell classes of the kit
-SRAM_CELLS = [("SRAM 512x64", re.compile(r"RM_IHPSG13_1P_512x64\w*")),
-              ("SRAM 256x16", re.compile(r"RM_IHPSG13_1P_256x16\w*"))]
+# An SRAM counts in a group of its size, such as "SRAM 512x64", and the groups of larger
+# SRAMs come first.
+SRAM_CELL = re.compile(r"RM_IHPSG13_1P_(\d+)x(\d+)\w*")
 REGISTER_CELL = re.compile(r"sg13g2_(s?df\w+|dl[hl]r?q?_\d+)")
 CLOCK_GATE_CELL = re.compile(r"sg13g2_s?lgcp_\d+")
 BUFFER_CELL = re.compile(r"sg13g2_(buf_|inv_|dlygate)\w+")
@@ -31,8 +32,8 @@ BUSY_FLOP_W = 3e-6
 # Sums are printed to 0.01 mW, and must agree with the report to 1 uW
 SUM_TOLERANCE_MW = 0.001
 
-GROUP_ORDER = ["SRAM 512x64", "SRAM 256x16", "registers", "clock buffers", "clock gates", "partitions",
-               "other logic", "fill, tie and antenna cells"]
+GROUP_ORDER = ["registers", "clock buffers", "clock gates", "partitions", "other logic",
+               "fill, tie and antenna cells"]
 
 
 class ReportError(Exception):
@@ -251,6 +252,7 @@ def analyse(args):
     # Sort every instance into its group
     units = {}
     groups = defaultdict(lambda: [0, 0.0])
+    sram_sizes = {}
     flops = []
     for row in rows:
         instance, cell, power = row["instance"], row["cell"], row["total_w"]
@@ -258,9 +260,10 @@ def analyse(args):
             raise ReportError(f"instance {instance} of the power report is not in the netlist")
         if instance in cells and cell != cells[instance]:
             raise ReportError(f"instance {instance} is {cell} in the power report and {cells[instance]} in the netlist")
-        group = next((label for label, pattern in SRAM_CELLS if pattern.fullmatch(cell)), None)
-        if group:
-            pass
+        sram = SRAM_CELL.fullmatch(cell)
+        if sram:
+            group = f"SRAM {sram.group(1)}x{sram.group(2)}"
+            sram_sizes[group] = int(sram.group(1)) * int(sram.group(2))
         elif not KIT_CELL.fullmatch(cell):
             if cell not in blocks:
                 raise ReportError(f"instance {instance} is partition {cell}, and no report of {cell} was given")
@@ -340,7 +343,8 @@ def analyse(args):
 
     return {
         "name": name, "figures": figures, "frequency": frequency, "total": total,
-        "groups": [(group, *groups[group]) for group in GROUP_ORDER if group in groups],
+        "groups": [(group, *groups[group]) for group in sorted(sram_sizes, key=lambda name: -sram_sizes[name])
+                   + GROUP_ORDER if group in groups],
         "units": sorted(((unit, *values) for unit, values in by_unit.items()), key=lambda item: -item[3]),
         "registers": registers, "busy": busy, "flops": len(flops),
     }
