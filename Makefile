@@ -13,6 +13,9 @@ THREADS := 4
 # files that the patches in rtl/derivative_144 change are patched copies there, its SDCs
 # are the committed ones written for its period and crossbar shares, and its flow settings
 # add flow/LEVEL/settings_144.tcl to each level's own.
+#
+# A product also sets what its own checks take in place of release 2.1's, such as the bad
+# floorplan of the floorplan check.
 PRODUCT ?=
 ifeq ($(PRODUCT),)
 BUILD := build
@@ -28,6 +31,7 @@ PRODUCT_PERIOD := 6.944
 PRODUCT_GRADE := 144 MHz
 PRODUCT_SDC_SETTINGS_beam_port := xbar_in_budget=0.9 xbar_out_budget=1.0
 PRODUCT_SDC_SETTINGS_cell_switch :=
+FLOORPLAN_CASE := check-floorplan-pairs-case
 else
 $(error PRODUCT=$(PRODUCT) names no product: leave it empty for release 2.1, or give 144 for the derivative)
 endif

@@ -142,7 +142,8 @@ $(cell_switch_LAYOUT)/final.gds: $(cell_switch_LAYOUT)/merged.gds flow/fold_gds.
 
 .PHONY: layout check-floorplan
 layout: place-beam_port place-cell_switch
-check-floorplan: check-floorplan-beam_port check-floorplan-cell_switch check-floorplan-case spare-coverage-case
+FLOORPLAN_CASE ?= check-floorplan-case
+check-floorplan: check-floorplan-beam_port check-floorplan-cell_switch $(FLOORPLAN_CASE) spare-coverage-case
 
 # Partition views for the top from the routed partition, one corner a session
 $(PARTITION_VIEWS)/beam_port.lef: $(beam_port_LAYOUT)/final.odb flow/views.tcl

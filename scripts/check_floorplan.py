@@ -43,6 +43,21 @@ TARGETS = {
     },
 }
 
+# Targets of the 144 MHz derivative that differ, from the architecture's section on release 3.0
+# Each bank is a pair of macros round a channel, the crossbar pins take the half of the
+# spine edge that faces the die's middle, and the east partitions are mirrored in the top.
+PRODUCT_TARGETS = {
+    "144": {
+        "beam_port": {
+            "sram_pairs": ("ingress_bank0", "ingress_bank1", "egress_buffer"),
+            "inner_half_of_bottom": ["xbar_*"],
+        },
+        "cell_switch": {
+            "partition_orientations": {0: "N", 1: "FN", 2: "FS", 3: "S"},
+        },
+    },
+}
+
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 ORIENT_NAMES = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
 PIN_EDGE_TOLERANCE_UM = 1.0
@@ -62,10 +77,26 @@ def report(name, ok, detail):
         failures.append(name)
 
 
+def product():
+    return os.environ.get("PRODUCT", "")
+
+
+def level_targets(level):
+    targets = dict(TARGETS[level])
+    if product():
+        if product() not in PRODUCT_TARGETS:
+            raise CheckError(f"no targets of product {product()}")
+        targets.update(PRODUCT_TARGETS[product()].get(level, {}))
+    return targets
+
+
+# Settings of the level, with the product's on top as the flow reads them
 def read_settings(flow_dir, level):
     tcl = tkinter.Tcl()
     tcl.eval(f"source {{{os.path.join(flow_dir, 'kit.tcl')}}}")
     tcl.eval(f"source {{{os.path.join(flow_dir, level, 'settings.tcl')}}}")
+    if product():
+        tcl.eval(f"source {{{os.path.join(flow_dir, level, f'settings_{product()}.tcl')}}}")
 
     def value(name):
         return tcl.eval(f"set {name}")
@@ -433,7 +464,9 @@ def check_chains(design, netlist, kit, value, as_list, targets):
 def check_level(args):
     flow_dir = args.flow
     value, as_list = read_settings(flow_dir, args.level)
-    targets = TARGETS[args.level]
+    targets = level_targets(args.level)
+    if product():
+        print(f"Product {product()}: the settings and targets of the derivative")
     lef_paths = [value("tech_lef"), value("cell_lef")]
     lef_paths += [os.path.join(value("sram_lef_dir"), f"{master}.lef") for master in as_list("macro_masters")]
     lef_paths += args.partition_lef
@@ -502,8 +535,17 @@ def check_level(args):
     core = (die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y)
     if args.global_placement:
         print("NOTE keep-outs: cells are not legalized at global placement, so only the blockages are judged")
+    partners = check_pairs(design, boxes, srams, value, targets) if "sram_pairs" in targets else {}
+    clearance = float(value("pair_pin_clearance")) if partners else 0.0
     for name in srams:
         keepout = grow(boxes[name], halo - 0.01)
+        if name in partners:
+            # Only a pin access strip is kept clear on the channel side of a pair
+            channel_side = partners[name][1]
+            if channel_side == "top":
+                keepout = (keepout[0], keepout[1], keepout[2], boxes[name][3] + clearance - 0.01)
+            else:
+                keepout = (keepout[0], boxes[name][1] - clearance + 0.01, keepout[2], keepout[3])
         ring = (max(keepout[0], core[0]), max(keepout[1], core[1]), min(keepout[2], core[2]), min(keepout[3], core[3]))
         covered = any(rect[0] <= ring[0] + 0.02 and rect[1] <= ring[1] + 0.02 and rect[2] >= ring[2] - 0.02
                       and rect[3] >= ring[3] - 0.02 for rect in blockages)
@@ -515,11 +557,20 @@ def check_level(args):
                f"{len(intruders)} cells and {len(neighbours)} macros inside")
         box = boxes[name]
         depth = 2 * halo
+        if name in partners:
+            partner_box = boxes[partners[name][0]]
+            depth = max(depth, partner_box[1] - box[3], box[1] - partner_box[3]) + 0.01
         if design["components"][name]["orient"] == "FS":
             front = (box[0], box[3], box[2], box[3] + depth)
         else:
             front = (box[0], box[1] - depth, box[2], box[1])
         facing = [other for other in blocks if other != name and overlaps(boxes[other], front)]
+        if name in partners:
+            partner = partners[name][0]
+            report(f"pin edge {name}", facing == [partner],
+                   f"faces the channel to {partner}" if facing == [partner]
+                   else f"faces {', '.join(facing) or 'no partner'} within {depth:g} um, not the channel to {partner}")
+            continue
         report(f"pin edge {name}", not facing,
                f"{'faces ' + facing[0] if facing else 'faces logic'} within {depth:g} um")
 
@@ -560,6 +611,8 @@ def check_level(args):
                 wrong.append(f"{name} on {edge}")
             if name in targets["middle_of_bottom"] and abs(x - (die[0] + die_width / 2)) > CLOCK_MIDDLE_TOLERANCE_UM:
                 wrong.append(f"{name} at x {x:.1f} um, not the middle")
+            if matches(name, targets.get("inner_half_of_bottom", [])) and x < die[0] + die_width / 2:
+                wrong.append(f"{name} at x {x:.1f} um, not on the half facing the die's middle")
     else:
         beams = partition_beams(design, netlist, partitions)
         report("partitions", sorted(beams.values()) == [0, 1, 2, 3],
@@ -599,6 +652,30 @@ def check_level(args):
     check_chains(design, netlist, kit, value, as_list, targets)
     if args.level == "cell_switch":
         check_partition_chains(netlist, kit, by_beam, targets)
+
+
+def check_pairs(design, boxes, srams, value, targets):
+    """Each bank's two macros face to face round their channel; gives each its partner and channel side."""
+    channels = dict(zip(*[iter(value("bank_pair_channels").split())] * 2))
+    row_height = float(value("row_height"))
+    partners = {}
+    for pair in targets["sram_pairs"]:
+        halves = [[name for name in srams if fnmatch.fnmatchcase(name, value(f"{pair}_{half}_pattern"))]
+                  for half in ("lower", "upper")]
+        if any(len(names) != 1 for names in halves):
+            report(f"pair {pair}", False, f"{len(halves[0])} lower and {len(halves[1])} upper macros found")
+            continue
+        lower, upper = halves[0][0], halves[1][0]
+        orients = (design["components"][lower]["orient"], design["components"][upper]["orient"])
+        gap = boxes[upper][1] - boxes[lower][3]
+        planned = float(channels[pair.split("_")[0]])
+        aligned = abs(boxes[upper][0] - boxes[lower][0]) < 0.01
+        report(f"pair {pair}", orients == ("FS", "N") and aligned and planned - 0.01 <= gap < planned + row_height,
+               f"{lower} {orients[0]} below {upper} {orients[1]}{'' if aligned else ' at another x'}, "
+               f"channel {gap:.2f} um, planned {planned:g} um")
+        partners[lower] = (upper, "top")
+        partners[upper] = (lower, "bottom")
+    return partners
 
 
 def modem_beam(name):

@@ -21,6 +21,7 @@ endef
 .PHONY: own-checks own-check-cases xcheck-rtl xcheck-netlist scan-beam_port scan-cell_switch transfer-bound \
   targets-beam_port targets-cell_switch ir-sum xcheck-case scan-case transfer-case targets-case ir-sum-case \
   xcheck-unreset scan-cut scan-clock-swapped transfer-tight targets-bad ir-sum-high power-report \
+  check-floorplan-pairs-bad check-floorplan-pairs-case \
   power-report-beam_port power-report-cell_switch power-report-case power-report-no-clock power-report-dropped-row
 
 own-checks: xcheck-rtl xcheck-netlist scan-beam_port scan-cell_switch transfer-bound targets-beam_port \
@@ -227,6 +228,18 @@ targets-bad:
 targets-case:
 	$(call expect_failure,targets-bad,'FAIL outline' 'FAIL channel u_port0 u_port1' 'FAIL channel u_port3 u_port1' \
 	  'FAIL hold buffers')
+
+# Bad input: a partition floorplan of the 144 MHz derivative with one pair's macros both
+# mirrored, a 30 um channel in the ES pair and a crossbar pin on the outer half of the spine
+# edge, judged with the derivative's settings and targets
+check-floorplan-pairs-bad:
+	PRODUCT=144 $(PYTHON) scripts/check_floorplan.py --level beam_port --def tests/cases/bad_pairs_144.def
+
+PAIRS_CASE_PATTERNS := 'FAIL pair ingress_bank1: .* FS below .* FS,' 'FAIL pair egress_buffer: .* channel 30.00 um' \
+  'xbar_tx_valid at x 400.0 um, not on the half facing'
+
+check-floorplan-pairs-case:
+	$(call expect_failure,check-floorplan-pairs-bad,$(PAIRS_CASE_PATTERNS))
 
 # Static IR drop of both levels from the release's sign-off reports, 3% at most together
 IR_REPORTS ?= $(SIGNOFF_RUN_DIR)/$(SIGNOFF_NAME_beam_port)/report.json $(SIGNOFF_RUN_DIR)/$(SIGNOFF_NAME_cell_switch)/report.json
