@@ -14,8 +14,10 @@ THREADS := 4
 # are the committed ones written for its period and crossbar shares, and its flow settings
 # add flow/LEVEL/settings_144.tcl to each level's own.
 #
-# A product also sets what its own checks take in place of release 2.1's, such as the bad
-# floorplan of the floorplan check.
+# A product also sets what its own checks take in place of release 2.1's: the top's share of
+# a crossbar path in flat timing (3.8 ns), the egress SRAM that the timing cases name, the
+# release whose mean clock arrival a level is held to (release 2.0), and the bad floorplan
+# of the floorplan check.
 PRODUCT ?=
 ifeq ($(PRODUCT),)
 BUILD := build
@@ -31,6 +33,9 @@ PRODUCT_PERIOD := 6.944
 PRODUCT_GRADE := 144 MHz
 PRODUCT_SDC_SETTINGS_beam_port := xbar_in_budget=0.9 xbar_out_budget=1.0
 PRODUCT_SDC_SETTINGS_cell_switch :=
+CROSSBAR_TOP_NS := 3.6
+TIMING_CASE_SRAM := u_egress.u_es.g_half[0].u_macro
+CLOCK_MEAN_REFERENCE :=
 FLOORPLAN_CASE := check-floorplan-pairs-case
 else
 $(error PRODUCT=$(PRODUCT) names no product: leave it empty for release 2.1, or give 144 for the derivative)

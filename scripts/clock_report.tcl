@@ -336,6 +336,12 @@ if {$scope ne "flat" && [info exists clock_mean_reference]} {
     }
   }
   lappend lines ""
+} elseif {$scope ne "flat"} {
+  if {[info exists ::env(CLOCK_REFERENCE_SHIFT)]} {
+    stop "CLOCK_REFERENCE_SHIFT is given, but the settings of $level hold no mean arrival to shift"
+  }
+  lappend lines "NOTE the mean arrival is not judged: the settings of $level hold no earlier release's mean"
+  lappend lines ""
 }
 
 # Judge each clock at each corner

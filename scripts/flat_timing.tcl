@@ -175,7 +175,8 @@ proc top_share {path_end source target} {
   return [expr {$entering - $leaving}]
 }
 
-# The top's pin-to-pin budget of a crossbar path, from the Specification
+# The top's pin-to-pin budget of a crossbar path, release 2.1's from the Specification unless the
+# product gives its own
 set top_budget [expr {[info exists ::env(CROSSBAR_TOP_NS)] ? $::env(CROSSBAR_TOP_NS) : 3.8}]
 
 # Report the worst crossbar path of every ordered pair of partitions

@@ -57,7 +57,14 @@ flat-timing: timing-export
 	exit $$status
 
 flat-timing-slow flat-timing-fast: flat-timing-%:
-	$(call run_timing_script,cell_switch,scripts/flat_timing.tcl,$(TIMING_DIR),flat_$*,CORNER=$*)
+	$(call run_timing_script,cell_switch,scripts/flat_timing.tcl,$(TIMING_DIR),flat_$*,CORNER=$*$(if $(CROSSBAR_TOP_NS), CROSSBAR_TOP_NS=$(CROSSBAR_TOP_NS)))
+
+# The egress SRAM of the cases, and its name as a pattern of the failure text
+TIMING_CASE_SRAM ?= u_egress.u_es.u_macro
+TIMING_CASE_SRAM_PATTERN = $(subst [,.,$(subst ],.,$(TIMING_CASE_SRAM)))
+
+# The release whose mean clock arrival a level is held to, or none
+CLOCK_MEAN_REFERENCE ?= release 2.0
 
 # Run $(1) on a bad input, which must fail with a log that matches every pattern of $(2)
 define expect_timing_failure
@@ -76,14 +83,14 @@ endef
 
 timing-cases:
 	$(call expect_timing_failure,clock-report-tight,'FAIL window of clk in beam_port at slow')
-	$(call expect_timing_failure,clock-report-detached,'FAIL no clock arrives at u_egress.u_es.u_macro/A_CLK')
+	$(call expect_timing_failure,clock-report-detached,'FAIL no clock arrives at $(TIMING_CASE_SRAM_PATTERN)/A_CLK')
 	$(call expect_timing_failure,flat-timing-mismatched,'have no parasitics in its extracted SPEF')
 	$(call expect_timing_failure,view-timing-delayed,'FAIL beam_port delayed at slow: scan_out.1. setup rise')
-	$(call expect_timing_failure,flat-timing-loaded,'FAIL setup' 'u_port[0-3] *u_port[0-3] *setup *-[0-9.]* *[-0-9.]*  u_port[0-3]/u_egress.u_es.u_macro')
+	$(call expect_timing_failure,flat-timing-loaded,'FAIL setup' 'u_port[0-3] *u_port[0-3] *setup *-[0-9.]* *[-0-9.]*  u_port[0-3]/$(TIMING_CASE_SRAM_PATTERN)')
 	$(call expect_timing_failure,flat-timing-top-budget,'FAIL top share of u_port[0-3] to u_port[0-3]: [0-9.]* ns' 'budget 2.000 ns')
-	$(call expect_timing_failure,clock-report-lagging,'FAIL lag of clk at SRAM u_egress.u_es.u_macro behind its capture registers at slow')
+	$(call expect_timing_failure,clock-report-lagging,'FAIL lag of clk at SRAM $(TIMING_CASE_SRAM_PATTERN) behind its capture registers at slow')
 	$(call expect_timing_failure,clock-report-small-sram,'FAIL read slack of clk at SRAM u_pointers.u_sram.u_macro at slow')
-	$(call expect_timing_failure,clock-report-shifted,'FAIL mean arrival of clk at the registers at slow against release 2.0.s')
+	$(if $(CLOCK_MEAN_REFERENCE),$(call expect_timing_failure,clock-report-shifted,'FAIL mean arrival of clk at the registers at slow against $(CLOCK_MEAN_REFERENCE).s'),@echo "timing: clock-report-shifted not run, since release $(RELEASE) holds no earlier release's mean clock arrival")
 
 # Bad input: the partition's arrival window against 0.1 ns
 clock-report-tight:
@@ -153,7 +160,7 @@ flat-timing-loaded: timing-export
 	spef=$$(sed -n 's/^set ::exported(beam_port,parasitics) {slow \([^ ]*\) .*/\1/p' $(TIMING_EXPORT_DIR)/beam_port.tcl); \
 	  test -f "$$spef"; \
 	  $(PYTHON) tests/cases/load_spef_net.py --spef "$$spef" --output $(LOADED_SPEF) \
-	    --instance u_egress.u_es.u_macro --pin 'A_DOUT[8]' --add-pf 1.0
+	    --instance $(TIMING_CASE_SRAM) --pin 'A_DOUT[8]' --add-pf 1.0
 	{ echo '# Bad input, written by the flat-timing-loaded target of scripts/timing.mk'; \
 	  cat $(TIMING_EXPORT_DIR)/beam_port.tcl; \
 	  echo 'set ::exported(beam_port,parasitics) {slow $(LOADED_SPEF) fast $(LOADED_SPEF)}'; } \
