@@ -16,8 +16,8 @@ THREADS := 4
 #
 # A product also sets what its own checks take in place of release 2.1's: the top's share of
 # a crossbar path in flat timing (3.8 ns), the egress SRAM that the timing cases name, the
-# release whose mean clock arrival a level is held to (release 2.0), and the bad floorplan
-# of the floorplan check.
+# release whose mean clock arrival a level is held to (release 2.0), the bad floorplan of the
+# floorplan check, and the folder of the hand-off's SDCs with the SDCs of its extra grade.
 PRODUCT ?=
 ifeq ($(PRODUCT),)
 BUILD := build
@@ -37,6 +37,8 @@ CROSSBAR_TOP_NS := 3.6
 TIMING_CASE_SRAM := u_egress.u_es.g_half[0].u_macro
 CLOCK_MEAN_REFERENCE :=
 FLOORPLAN_CASE := check-floorplan-pairs-case
+HANDOFF_SDC_DIR := $(BUILD)/sdc/product
+HANDOFF_GRADE_SDC :=
 else
 $(error PRODUCT=$(PRODUCT) names no product: leave it empty for release 2.1, or give 144 for the derivative)
 endif

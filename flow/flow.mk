@@ -219,7 +219,12 @@ grade-sdc-case:
 #   grade, and the partition's port budgets of each grade and clock latency, all of the
 #   current release. Each level's GDS holds its partitions and SRAMs. The top's folder
 #   also has the flat clock report. MANIFEST.csv describes every file.
+# The SDCs come from HANDOFF_SDC_DIR, and those of the 115.2 MHz grade are added where
+# HANDOFF_GRADE_SDC lists them. A product hands off its own SDCs at its grade alone.
 HANDOFF_DIR := $(LAYOUT_ROOT)/handoff
+HANDOFF_SDC_DIR ?= constraints
+HANDOFF_GRADE_SDC ?= $(GRADE_SDC_FILES)
+HANDOFF_SDC_FILES = $(foreach level,beam_port cell_switch,$(foreach mode,$(SDC_MODES),$(HANDOFF_SDC_DIR)/$(level)_$(mode).sdc))
 VIEW_CORNERS := slow typ fast
 
 define handoff_level
@@ -230,8 +235,8 @@ define handoff_level
 	)
 	cp $(RESULT_$(1))/final.v $(HANDOFF_DIR)/$(1)/$(1).v
 	cp $(RESULT_$(1))/final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
-	$(foreach mode,$(SDC_MODES),cp constraints/$(1)_$(mode).sdc $(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc
-	cp $(GRADE_SDC_DIR)/$(1)_$(mode).sdc $(HANDOFF_DIR)/$(1)/$(1)_115_$(mode).sdc
+	$(foreach mode,$(SDC_MODES),cp $(HANDOFF_SDC_DIR)/$(1)_$(mode).sdc $(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc
+	$(if $(HANDOFF_GRADE_SDC),cp $(GRADE_SDC_DIR)/$(1)_$(mode).sdc $(HANDOFF_DIR)/$(1)/$(1)_115_$(mode).sdc)
 	)
 endef
 
@@ -242,14 +247,16 @@ views: views-beam_port views-cell_switch $(beam_port_LAYOUT)/final.gds $(cell_sw
 # Collect the views that are built, without a prerequisite that could start a layout stage
 # Each grade's port budgets are read in a session of their own, since an SDC read after
 # another keeps the first one's switch_period.
-handoff: $(GRADE_SDC_FILES)
+handoff: $(HANDOFF_GRADE_SDC) $(HANDOFF_SDC_FILES)
 	rm -rf $(HANDOFF_DIR)
 	$(call handoff_level,beam_port)
 	$(call handoff_level,cell_switch)
 	tclsh scripts/budgets.tcl beam_port $(HANDOFF_DIR)/beam_port/beam_port_budgets.csv \
 	  $(HANDOFF_DIR)/beam_port/beam_port_func.sdc $(HANDOFF_DIR)/beam_port/beam_port_shift.sdc
+ifneq ($(HANDOFF_GRADE_SDC),)
 	tclsh scripts/budgets.tcl beam_port $(HANDOFF_DIR)/beam_port/beam_port_115_budgets.csv \
 	  $(HANDOFF_DIR)/beam_port/beam_port_115_func.sdc $(HANDOFF_DIR)/beam_port/beam_port_115_shift.sdc
+endif
 	$(PYTHON) scripts/view_latency.py --pin clk --output $(HANDOFF_DIR)/beam_port/beam_port_clock_latency.csv \
 	  $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEWS_beam_port)/beam_port_$(corner).lib)
 	cp $(VIEWS_beam_port)/beam_port_sink_latency.csv $(HANDOFF_DIR)/beam_port/
@@ -257,7 +264,7 @@ handoff: $(GRADE_SDC_FILES)
 	cp $(TIMING_DIR)/clock_flat.txt $(HANDOFF_DIR)/cell_switch/cell_switch_clock_report.txt
 	cp $(TIMING_DIR)/clock_flat.csv $(HANDOFF_DIR)/cell_switch/cell_switch_clock_report.csv
 	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS ! -name MANIFEST.csv | sort | xargs sha256sum > SHA256SUMS
-	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --output $(HANDOFF_DIR)/MANIFEST.csv
+	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --output $(HANDOFF_DIR)/MANIFEST.csv$(if $(PRODUCT_GRADE), --grade '$(PRODUCT_GRADE)')
 	@echo "views: hand-off views of both levels in $(HANDOFF_DIR)"
 
 # Read-back of the hand-off

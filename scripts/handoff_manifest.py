@@ -15,10 +15,10 @@ KINDS = [
     (r"{level}\.v", "-", "routed netlist, scan chains stitched, SRAMs and partitions as macros"),
     (r"{level}\.spef", "slow, typ, fast",
      "extracted parasitics; the kit's extraction rules hold one corner, so one file serves all"),
-    (r"{level}_(func|shift)\.sdc", r"\1", "constraints of the 128 MHz grade, at which the release is timed"),
+    (r"{level}_(func|shift)\.sdc", r"\1", "constraints of the {grade} grade, at which the release is timed"),
     (r"{level}_115_(func|shift)\.sdc", r"\1",
      "constraints of the 115.2 MHz grade, the 128 MHz grade's text with the switch clock period set to 8.68 ns ahead"),
-    (r"{level}_budgets\.csv", "func, shift", "port budgets from the mean clock arrival, 128 MHz grade"),
+    (r"{level}_budgets\.csv", "func, shift", "port budgets from the mean clock arrival, {grade} grade"),
     (r"{level}_115_budgets\.csv", "func, shift", "port budgets from the mean clock arrival, 115.2 MHz grade"),
     (r"{level}_clock_latency\.csv", "slow, typ, fast", "clock latency at the clock pin, as the timing views give it"),
     (r"{level}_sink_latency\.csv", "slow, fast",
@@ -40,6 +40,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--dir", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--grade", default="128 MHz", help="grade at which the release is timed")
     args = parser.parse_args()
 
     rows = []
@@ -57,7 +58,8 @@ def main():
             for pattern, corner, purpose in KINDS:
                 match = re.fullmatch(pattern.format(level=re.escape(level)), name)
                 if os.sep in relative and match:
-                    rows.append((relative, level, match.expand(corner), purpose, sha256(path)))
+                    rows.append((relative, level, match.expand(corner), purpose.format(grade=args.grade),
+                                 sha256(path)))
                     break
             else:
                 unknown.append(relative)
