@@ -407,6 +407,7 @@ ifeq ($(PRODUCT),)
 CHECK_STEPS += $(addprefix 144-,$(CHECK_STEPS_144))
 endif
 
+.PHONY: $(addprefix 144-,$(CHECK_STEPS_144))
 $(addprefix 144-,$(CHECK_STEPS_144)): 144-%:
 	$(MAKE) --no-print-directory PRODUCT=144 $*
 

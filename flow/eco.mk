@@ -6,7 +6,8 @@
 # the stamp instead.
 ECO_BASE ?= $(RESULT_beam_port)
 ECO_SCRIPTS := flow/eco_edit.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.tcl \
-  flow/beam_port/eco_settings.tcl flow/beam_port/settings.tcl $(LAYOUT_COMMON) $(LAYOUT_SDC_beam_port)
+  flow/beam_port/eco_settings.tcl flow/beam_port/settings.tcl $(LAYOUT_COMMON) \
+  $(LAYOUT_SDC_beam_port)$(if $(PRODUCT), flow/beam_port/settings_$(PRODUCT).tcl)
 
 # Run one ECO script of the partition in the router
 #   $(1) ECO folder, $(2) base folder, $(3) change list, $(4) script, $(5) log name
