@@ -614,7 +614,7 @@ def check_level(args):
             if matches(name, targets.get("inner_half_of_bottom", [])) and x < die[0] + die_width / 2:
                 wrong.append(f"{name} at x {x:.1f} um, not on the half facing the die's middle")
     else:
-        beams = partition_beams(design, netlist, partitions)
+        beams = partition_beams(netlist, partitions, kit)
         report("partitions", sorted(beams.values()) == [0, 1, 2, 3],
                f"beams {sorted(beams.values())} found on {len(partitions)} partitions")
         by_beam = {beam: name for name, beam in beams.items()}
@@ -685,13 +685,23 @@ def modem_beam(name):
     return None
 
 
-def partition_beams(design, netlist, partitions):
+def partition_beams(netlist, partitions, kit):
+    """Beam of each partition, from the modem port that drives its dmd_valid through buffers."""
     beams = {}
     for name in partitions:
         net = netlist.net_of.get((name, "dmd_valid"))
-        for inst, pin in design["nets"].get(net, []):
-            if inst == "PIN" and modem_beam(pin) is not None:
-                beams[name] = modem_beam(pin)
+        for _ in range(16):
+            driver = netlist.driver(net) if net is not None else None
+            if driver is None:
+                break
+            if driver[0] == "PIN":
+                if modem_beam(driver[1]) is not None:
+                    beams[name] = modem_beam(driver[1])
+                break
+            through = cell_through(netlist, driver[0], kit)
+            if through is None:
+                break
+            net = netlist.net_of.get((driver[0], through[0]))
     return beams
 
 
