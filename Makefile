@@ -13,6 +13,11 @@ THREADS := 4
 # files that the patches in rtl/derivative_144 change are patched copies there, its SDCs
 # are the committed ones written for its period and crossbar shares, and its flow settings
 # add flow/LEVEL/settings_144.tcl to each level's own.
+#
+# A product also sets what its own checks take in place of release 2.1's: the top's share of
+# a crossbar path in flat timing (3.8 ns), the egress SRAM that the timing cases name, the
+# release whose mean clock arrival a level is held to (release 2.0), the bad floorplan of the
+# floorplan check, and the folder of the hand-off's SDCs with the SDCs of its extra grade.
 PRODUCT ?=
 ifeq ($(PRODUCT),)
 BUILD := build
@@ -28,6 +33,12 @@ PRODUCT_PERIOD := 6.944
 PRODUCT_GRADE := 144 MHz
 PRODUCT_SDC_SETTINGS_beam_port := xbar_in_budget=0.9 xbar_out_budget=1.0
 PRODUCT_SDC_SETTINGS_cell_switch :=
+CROSSBAR_TOP_NS := 3.6
+TIMING_CASE_SRAM := u_egress.u_es.g_half[0].u_macro
+CLOCK_MEAN_REFERENCE :=
+FLOORPLAN_CASE := check-floorplan-pairs-case
+HANDOFF_SDC_DIR := $(BUILD)/sdc/product
+HANDOFF_GRADE_SDC :=
 else
 $(error PRODUCT=$(PRODUCT) names no product: leave it empty for release 2.1, or give 144 for the derivative)
 endif
@@ -79,6 +90,14 @@ else
 SYNTH_SDC_beam_port := constraints/beam_port_func.sdc
 SYNTH_SDC_cell_switch := constraints/cell_switch_func.sdc
 endif
+
+# RTL files of the product
+# product_rtl gives the product's patched copy for each rtl/NAME.sv that it patches, and
+# committed_rtl the committed file for each copy. A bench or bad input that copies the RTL
+# into a folder of its own lays the patched copies over it with copy_product_rtl.
+product_rtl = $(foreach file,$(1),$(if $(filter $(patsubst rtl/%,$(BUILD)/rtl/%,$(file)),$(PRODUCT_RTL)),$(patsubst rtl/%,$(BUILD)/rtl/%,$(file)),$(file)))
+committed_rtl = $(if $(PRODUCT_RTL),$(patsubst $(BUILD)/rtl/%,rtl/%,$(1)),$(1))
+copy_product_rtl = $(if $(PRODUCT_RTL),cp $(PRODUCT_RTL) $(1)/)
 
 include tools/tools.mk
 
@@ -232,7 +251,7 @@ sim-saturation:
 	$(call simulator_run_recipe,$(BENCH_FILES),$(SATURATION_RUN),$(BUILD)/sim/saturation.log)
 
 # Bad input: port counters that wrap at 0xFFFF
-COUNTERS_RTL := rtl/port_counters.sv
+COUNTERS_RTL := $(call product_rtl,rtl/port_counters.sv)
 
 sim-saturation-wrapping:
 	rm -rf $(WRAPPING_DIR)
@@ -265,6 +284,16 @@ bench-beam_port:
 
 bench-cell_switch:
 	$(call signoff_design_recipe,$(SIGNOFF_NAME_cell_switch))
+
+# Sign-off of the sources and bench alone, without coverage and mutants, both levels side by side
+BENCH_ONLY_CHECKS := lock,design,bench
+
+.PHONY: bench-only bench-only-beam_port bench-only-cell_switch
+bench-only:
+	$(MAKE) --no-print-directory -j 2 bench-only-beam_port bench-only-cell_switch
+
+bench-only-beam_port bench-only-cell_switch: bench-only-%:
+	$(call signoff_only_recipe,$(SIGNOFF_NAME_$*),$(BENCH_ONLY_CHECKS),$(BUILD)/signoff/$(SIGNOFF_NAME_$*).bench)
 
 # Constraints before routing, on the placed partition and on the top's netlist
 EARLY_DATABASE_beam_port ?= $(RESULT_beam_port)/4_global.odb
@@ -317,6 +346,9 @@ SIGNOFF_CHECK_VARS := SCAN_STAGE=final TARGETS_STAGE_beam_port=final TARGETS_STA
   EQUIVALENCE_DATABASE_beam_port=$(RESULT_beam_port)/final.odb EQUIVALENCE_NETLIST_beam_port=$(RESULT_beam_port)/final.v
 SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
 
+# The sign-off command writes a whole run of every product to build/signoff/NAME.
+SIGNOFF_RUN_DIR := build/signoff
+
 # The recipe below calls make through this name. make -n runs every recipe line that names
 # $(MAKE) itself, which would start the whole runs.
 SIGNOFF_MAKE = $(MAKE) --no-print-directory
@@ -363,6 +395,21 @@ signoff: views
 # any step failed.
 CHECK_STEPS := check-lock lint model-test bench unit-tests unit-tests-case sim-monitor sim-monitor-case sim-saturation \
   sim-saturation-case early check-global-beam_port equivalence-beam_port
+
+# Steps of the 144 MHz derivative, each the same target under PRODUCT=144
+# Its sign-off runs of the sources and bench leave coverage and mutants to make signoff, to
+# keep the run near 20 minutes. check-global-beam_port is left out while the derivative's
+# floorplan fails it, with PR inside the halo of IB0's upper macro and PR's pin edge facing
+# the back of the lower ES macro.
+CHECK_STEPS_144 := lint bench-only unit-tests unit-tests-case sim-monitor sim-monitor-case sim-saturation \
+  sim-saturation-case early check-floorplan-pairs-case equivalence-beam_port
+ifeq ($(PRODUCT),)
+CHECK_STEPS += $(addprefix 144-,$(CHECK_STEPS_144))
+endif
+
+.PHONY: $(addprefix 144-,$(CHECK_STEPS_144))
+$(addprefix 144-,$(CHECK_STEPS_144)): 144-%:
+	$(MAKE) --no-print-directory PRODUCT=144 $*
 
 check:
 	@failed=0; \

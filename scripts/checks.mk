@@ -21,6 +21,7 @@ endef
 .PHONY: own-checks own-check-cases xcheck-rtl xcheck-netlist scan-beam_port scan-cell_switch transfer-bound \
   targets-beam_port targets-cell_switch ir-sum xcheck-case scan-case transfer-case targets-case ir-sum-case \
   xcheck-unreset scan-cut scan-clock-swapped transfer-tight targets-bad ir-sum-high power-report \
+  check-floorplan-pairs-bad check-floorplan-pairs-case \
   power-report-beam_port power-report-cell_switch power-report-case power-report-no-clock power-report-dropped-row
 
 own-checks: xcheck-rtl xcheck-netlist scan-beam_port scan-cell_switch transfer-bound targets-beam_port \
@@ -47,9 +48,10 @@ xcheck-unreset:
 	rm -rf $(UNRESET_DIR)
 	mkdir -p $(UNRESET_DIR)
 	cp -r rtl $(UNRESET_DIR)/rtl
+	$(call copy_product_rtl,$(UNRESET_DIR)/rtl)
 	patch -d $(UNRESET_DIR) -p1 --no-backup-if-mismatch < tests/cases/unreset_word_valid.patch
 	$(call check_simulation,reset_xcheck_tb,$(SRAM_MODELS) $(CELL_MODELS) \
-	  $(addprefix $(UNRESET_DIR)/,$(RTL_FILES)) $(XCHECK_BENCH),,xcheck_unreset)
+	  $(addprefix $(UNRESET_DIR)/,$(call committed_rtl,$(RTL_FILES))) $(XCHECK_BENCH),,xcheck_unreset)
 
 xcheck-case:
 	$(call expect_failure,xcheck-unreset,'XCHECK FAIL' 'mod0_valid is x')
@@ -132,7 +134,7 @@ UNIT_FAILURE_swap := 'BENCH FAIL SWAP_MISSES cleared at the frame boundary: read
 CLEAR_WINS_DIR := $(CHECKS_DIR)/clear_wins
 
 # Files of bench $(1) with the RTL in folder $(2)
-unit_bench_files = $(UNIT_MODELS_$(1)) $(patsubst %,$(2)/%.sv,$(UNIT_RTL_$(1))) tests/$(1)_clear_tb.sv
+unit_bench_files = $(UNIT_MODELS_$(1)) $(call product_rtl,$(patsubst %,$(2)/%.sv,$(UNIT_RTL_$(1)))) tests/$(1)_clear_tb.sv
 
 define unit_bench
 .PHONY: unit-test-$(1) unit-test-$(1)-clear-wins
@@ -144,6 +146,7 @@ unit-test-$(1)-clear-wins:
 	rm -rf $(CLEAR_WINS_DIR)/$(1)
 	mkdir -p $(CLEAR_WINS_DIR)/$(1)
 	cp -r rtl $(CLEAR_WINS_DIR)/$(1)/rtl
+	$$(call copy_product_rtl,$(CLEAR_WINS_DIR)/$(1)/rtl)
 	patch -d $(CLEAR_WINS_DIR)/$(1) -p1 --no-backup-if-mismatch < tests/cases/clear_wins.patch
 	$$(call check_simulation,$(1)_clear_tb,$$(call unit_bench_files,$(1),$(CLEAR_WINS_DIR)/$(1)/rtl),\
 	  $$(BENCH_PERIOD),$(1)_clear_wins)
@@ -156,7 +159,7 @@ $(foreach bench,$(UNIT_BENCHES),$(eval $(call unit_bench,$(bench))))
 POOL_RTL := switch_pkg clock_gate switch_allocator
 POOL_STUCK_DIR := $(CHECKS_DIR)/pool_stuck
 UNIT_FAILURE_pool := 'BENCH FAIL frame 1, 1 to 5 slots each: entry 22 (source 2, output 3, class 0) got'
-pool_files = $(CELL_MODELS) $(patsubst %,$(1)/%.sv,$(POOL_RTL)) tests/allocator_pool_tb.sv
+pool_files = $(CELL_MODELS) $(call product_rtl,$(patsubst %,$(1)/%.sv,$(POOL_RTL))) tests/allocator_pool_tb.sv
 
 .PHONY: unit-test-pool unit-test-pool-stuck
 
@@ -167,6 +170,7 @@ unit-test-pool-stuck:
 	rm -rf $(POOL_STUCK_DIR)
 	mkdir -p $(POOL_STUCK_DIR)
 	cp -r rtl $(POOL_STUCK_DIR)/rtl
+	$(call copy_product_rtl,$(POOL_STUCK_DIR)/rtl)
 	patch -d $(POOL_STUCK_DIR) -p1 --no-backup-if-mismatch < tests/cases/pool_entry_stuck.patch
 	$(call check_simulation,allocator_pool_tb,$(call pool_files,$(POOL_STUCK_DIR)/rtl),$(BENCH_PERIOD),pool_stuck)
 
@@ -177,7 +181,8 @@ unit-test-pool-stuck:
 RESET_GATE_RTL := switch_pkg clock_gate sram_512x64 egress_round_robin egress_read_buffer port_egress port_queues
 RESET_GATE_CLOSED_DIR := $(CHECKS_DIR)/reset_closes_gates
 UNIT_FAILURE_reset_gates := 'BENCH FAIL queue occupancy after the reset: read 5, expected 0'
-reset_gate_files = $(SRAM_MODELS) $(CELL_MODELS) $(patsubst %,$(1)/%.sv,$(RESET_GATE_RTL)) tests/reset_gate_tb.sv
+reset_gate_files = $(SRAM_MODELS) $(CELL_MODELS) $(call product_rtl,$(patsubst %,$(1)/%.sv,$(RESET_GATE_RTL))) \
+  tests/reset_gate_tb.sv
 
 .PHONY: unit-test-reset-gates unit-test-reset-gates-closed
 
@@ -188,6 +193,7 @@ unit-test-reset-gates-closed:
 	rm -rf $(RESET_GATE_CLOSED_DIR)
 	mkdir -p $(RESET_GATE_CLOSED_DIR)
 	cp -r rtl $(RESET_GATE_CLOSED_DIR)/rtl
+	$(call copy_product_rtl,$(RESET_GATE_CLOSED_DIR)/rtl)
 	patch -d $(RESET_GATE_CLOSED_DIR) -p1 --no-backup-if-mismatch < tests/cases/reset_closes_gates.patch
 	$(call check_simulation,reset_gate_tb,$(call reset_gate_files,$(RESET_GATE_CLOSED_DIR)/rtl),$(BENCH_PERIOD),gates_closed)
 
@@ -223,8 +229,20 @@ targets-case:
 	$(call expect_failure,targets-bad,'FAIL outline' 'FAIL channel u_port0 u_port1' 'FAIL channel u_port3 u_port1' \
 	  'FAIL hold buffers')
 
+# Bad input: a partition floorplan of the 144 MHz derivative with one pair's macros both
+# mirrored, a 30 um channel in the ES pair and a crossbar pin on the outer half of the spine
+# edge, judged with the derivative's settings and targets
+check-floorplan-pairs-bad:
+	PRODUCT=144 $(PYTHON) scripts/check_floorplan.py --level beam_port --def tests/cases/bad_pairs_144.def
+
+PAIRS_CASE_PATTERNS := 'FAIL pair ingress_bank1: .* FS below .* FS,' 'FAIL pair egress_buffer: .* channel 30.00 um' \
+  'xbar_tx_valid at x 400.0 um, not on the half facing'
+
+check-floorplan-pairs-case:
+	$(call expect_failure,check-floorplan-pairs-bad,$(PAIRS_CASE_PATTERNS))
+
 # Static IR drop of both levels from the release's sign-off reports, 3% at most together
-IR_REPORTS ?= $(BUILD)/signoff/$(SIGNOFF_NAME_beam_port)/report.json $(BUILD)/signoff/$(SIGNOFF_NAME_cell_switch)/report.json
+IR_REPORTS ?= $(SIGNOFF_RUN_DIR)/$(SIGNOFF_NAME_beam_port)/report.json $(SIGNOFF_RUN_DIR)/$(SIGNOFF_NAME_cell_switch)/report.json
 
 ir-sum:
 	$(PYTHON) scripts/sum_ir_drop.py $(IR_REPORTS)
@@ -239,7 +257,7 @@ ir-sum-case:
 # Power of the release's sign-off runs by cell group, unit and register group
 # The top's partitions count with the power of the partition's own run.
 POWER_DIR := $(CHECKS_DIR)/power
-POWER_RUN_DIR ?= $(BUILD)/signoff
+POWER_RUN_DIR ?= $(SIGNOFF_RUN_DIR)
 POWER_RUN_beam_port ?= $(POWER_RUN_DIR)/$(SIGNOFF_NAME_beam_port)
 POWER_RUN_cell_switch ?= $(POWER_RUN_DIR)/$(SIGNOFF_NAME_cell_switch)
 POWER_BLOCKS_cell_switch = --block beam_port=$(POWER_RUN_beam_port)/report.json
