@@ -719,7 +719,7 @@ must do the following:
 3. Run the kit's density rules on the filled chip.
 4. Extract the block again with the fill in place and repeat the flat timing. Fill adds
    capacitance that the delivered SPEF does not hold, and the partition's setup slack on
-   its budgets at 7.8125 ns is +0.137 ns (run bp17).
+   its budgets at 7.8125 ns is +0.173 ns (run bp23, record r6).
 
 The block sets no keep-out outside its outline, and its GDS holds no fill-exclusion
 layer.

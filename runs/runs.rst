@@ -85,16 +85,16 @@ cs15  2026-12-22  b342235  cell_switch  GDS             +0.604    0.000     +0.1
 bp17  2026-12-22  eb6f747  beam_port    sign-off run    +0.090    0.000     +0.081     23        0           265,906      51.9
 cs16  2026-12-22  eb6f747  cell_switch  sign-off run    +0.488    0.000     +0.060     1         0           199,319      84.4
 cs17  2026-12-22  100e48a  cell_switch  sign-off run    +0.488    0.000     +0.111     1         0           199,477      84.4
-bp18  2026-12-22  3eaa335  beam_port    clock tree      +0.023    0.000     +0.044                not routed
+bp18  2026-12-22  3eaa335  beam_port    clock tree      +0.023    0.000     +0.044               not routed
 bp19  2026-12-22  02d8202  beam_port    power run       +0.030    0.000     +0.078               0           258,632      52.0
 cs18  2026-12-22  02d8202  cell_switch  power run       +0.429    0.000     +0.084               0           190,162      84.3
 bp20  2026-12-22  10e8a18  beam_port    power run       +0.078    0.000     +0.083               0           255,270      51.8
-cs19  2026-12-22  10e8a18  cell_switch  clock tree                                             not routed
+cs19  2026-12-22  10e8a18  cell_switch  clock tree                                               not routed
 bp21  2026-12-22  094159d  beam_port    sign-off run    +0.078    0.000     +0.083               0           255,313      51.8
 cs20  2026-12-22  094159d  cell_switch  sign-off run    +0.350    0.000     +0.083               0           191,820      84.4
-bp22  2026-12-22  8ba92ec  beam_port    sign-off run    +0.043    0.000     +0.084    358        0           257,209      52.0
+bp22  2026-12-22  8ba92ec  beam_port    sign-off run    +0.043    0.000     +0.084     358       0           257,209      52.0
 cs21  2026-12-22  8ba92ec  cell_switch  GDS             +0.581    0.000     +0.080               0           191,180      84.4
-bp23  2026-12-22  e1a41d0  beam_port    sign-off run    +0.054    0.000     +0.083    358        0           257,224      52.0
+bp23  2026-12-22  e1a41d0  beam_port    sign-off run    +0.054    0.000     +0.083     358       0           257,224      52.0
 cs22  2026-12-22  977fd4f  cell_switch  GDS             +0.531    0.000     +0.080               0           190,632      84.4
 cs23  2026-12-22  13661c2  cell_switch  GDS             +0.539    0.000     +0.082               0           190,595      84.4
 cs24  2026-12-22  e1a41d0  cell_switch  sign-off run    +0.248    0.000     +0.080               0           191,465      84.4
