@@ -398,11 +398,9 @@ CHECK_STEPS := check-lock lint model-test bench unit-tests unit-tests-case sim-m
 
 # Steps of the 144 MHz derivative, each the same target under PRODUCT=144
 # Its sign-off runs of the sources and bench leave coverage and mutants to make signoff, to
-# keep the run near 20 minutes. check-global-beam_port is left out while the derivative's
-# floorplan fails it, with PR inside the halo of IB0's upper macro and PR's pin edge facing
-# the back of the lower ES macro.
+# keep the run near 20 minutes.
 CHECK_STEPS_144 := lint bench-only unit-tests unit-tests-case sim-monitor sim-monitor-case sim-saturation \
-  sim-saturation-case early check-floorplan-pairs-case equivalence-beam_port
+  sim-saturation-case early check-global-beam_port check-floorplan-pairs-case equivalence-beam_port
 ifeq ($(PRODUCT),)
 CHECK_STEPS += $(addprefix 144-,$(CHECK_STEPS_144))
 endif

@@ -33,6 +33,110 @@ foreach net [$block getNets] {
 # Repair loads with the margin for sign-off's wires, then setup, then hold with a
 # margin at the SRAM inputs
 global_route -start_incremental
+
+# Clock the registers behind the listed inputs later where setup needs it and hold allows
+#
+# The global routing stage clocked them a margin after the mean, but once routed some leaf
+# groups came out early again and their setup missed by up to 0.029 ns, with 0.2 ns of hold
+# slack. On the extracted wires a group whose worst setup slack is under the target gets
+# one more buffer of its own, where its hold slack stays above the floor.
+if {[info exists eco_input_setup_target]} {
+  set groups [dict create]
+  foreach endpoint [get_fanout -from [get_ports $mean_clocked_inputs] -endpoints_only] {
+    set register [get_property $endpoint instance]
+    if {$register eq "" || [get_property $register is_memory]} {
+      continue
+    }
+    set clock_pin [get_pins -of_objects $register -filter "is_clock"]
+    set net [[$block findITerm [get_full_name $clock_pin]] getNet]
+    dict lappend groups [$net getName] [list $endpoint $clock_pin]
+  }
+  foreach {net_name members} $groups {
+    set endpoints [lsort -unique [lmap member $members {lindex $member 0}]]
+    set clock_pins [lsort -unique [lmap member $members {lindex $member 1}]]
+    set setup [get_property [lindex [find_timing_paths -to $endpoints -path_delay max -sort_by_slack] 0] slack]
+    set hold [get_property [lindex [find_timing_paths -to $endpoints -path_delay min -sort_by_slack] 0] slack]
+    if {$setup >= $eco_input_setup_target || $hold < $eco_input_hold_floor} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach pin $clock_pins {
+      lassign [[$block findInst [get_full_name [get_property $pin instance]]] getLocation] pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    insert_buffer -buffer_cell $mean_clock_buffer -load_pins $clock_pins \
+      -location [list [ord::dbu_to_microns [expr {$x / [llength $clock_pins]}]] [ord::dbu_to_microns [expr {$y / [llength $clock_pins]}]]] \
+      -buffer_name input_clock -net_name input_clock
+    puts [format "Input registers on %s: %d, setup %.3f ns and hold %.3f ns before, setup %.3f ns and hold %.3f ns after a buffer" \
+      $net_name [llength $clock_pins] $setup $hold \
+      [get_property [lindex [find_timing_paths -to $endpoints -path_delay max -sort_by_slack] 0] slack] \
+      [get_property [lindex [find_timing_paths -to $endpoints -path_delay min -sort_by_slack] 0] slack]]
+  }
+}
+
+# Clock the partitions' registers no earlier than a tolerance before the routed mean
+#
+# The tree balanced the partitions' clock pins against their views' latency on wires
+# estimated from the global routes, and routing made the spine's registers later while the
+# short nets to the partitions' pins kept their arrival. A top input's budget counts from
+# the spine's mean, so a partition clocked early loses the difference. Every partition pin
+# gets one more buffer of its own in each round, so that the partitions stay alike, until
+# the middle of the earliest one's register latency, from its views' sink table, is within
+# the tolerance of the mean.
+if {[info exists partition_clock_tolerance]} {
+  set mean [mean_clock_arrival $clock_port slow]
+  set partition_pins {}
+  foreach master $partition_masters {
+    set channel [open $::env(PARTITION_VIEWS)/${master}_sink_latency.csv]
+    set rows [lrange [split [string trim [read $channel]] "\n"] 1 end]
+    close $channel
+    set latency ""
+    foreach row $rows {
+      lassign [split $row ,] corner pin slew sinks earliest latest
+      if {$corner eq "slow" && $latency eq ""} {
+        set latency [expr {($earliest + $latest) / 2}]
+        set partition_pin $pin
+      }
+    }
+    if {$latency eq ""} {
+      puts "Error: no slow row in the sink latency table of $master"
+      exit 1
+    }
+    foreach instance [get_cells -filter "ref_name == $master" *] {
+      lappend partition_pins [list [get_full_name $instance]/$partition_pin $latency]
+    }
+  }
+  proc earliest_partition {partition_pins} {
+    set earliest ""
+    foreach item $partition_pins {
+      lassign $item pin_name latency
+      set registers [expr {[min_clock_arrival [get_pins $pin_name] slow] + $latency}]
+      if {$earliest eq "" || $registers < $earliest} {
+        set earliest $registers
+      }
+    }
+    return $earliest
+  }
+  set before [earliest_partition $partition_pins]
+  set rounds 0
+  while {[earliest_partition $partition_pins] < $mean - $partition_clock_tolerance && $rounds < $partition_clock_buffers} {
+    foreach item $partition_pins {
+      set pin_name [lindex $item 0]
+      set pin_box [[$block findITerm $pin_name] getBBox]
+      insert_buffer -buffer_cell $partition_clock_buffer -load_pins [get_pins $pin_name] \
+        -location [list [ord::dbu_to_microns [$pin_box xMin]] [ord::dbu_to_microns [$pin_box yMin]]] \
+        -buffer_name partition_clock -net_name partition_clock
+    }
+    incr rounds
+  }
+  puts [format "Partition clocks: earliest registers from %.3f to %.3f ns against a mean of %.3f ns, %d buffers each" \
+    $before [earliest_partition $partition_pins] $mean $rounds]
+  foreach item $partition_pins {
+    puts [format "Partition clock %s: %.3f ns" [lindex $item 0] [min_clock_arrival [get_pins [lindex $item 0]] slow]]
+  }
+}
 repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
 bound_crossbar_repair $crossbar_repair_delay
 repair_timing -setup {*}[expr {[info exists eco_setup_margin] ? [list -setup_margin $eco_setup_margin] : {}}]

@@ -30,8 +30,11 @@ set pointer_height [ord::dbu_to_microns [$pointer getHeight]]
 if {[info exists bank_pair_channels]} {
   # Each bank is a pair of macros face to face round a channel, IB0 and ES on the west
   # column with PR between them, and IB1 on the east
-  set ingress_pair [expr {2 * $bank_height + [dict get $bank_pair_channels ingress]}]
-  set egress_pair [expr {2 * $bank_height + [dict get $bank_pair_channels egress]}]
+  #
+  # A pair's upper macro stands on the first row above its channel, so a pair takes its
+  # channel rounded up to whole rows.
+  set ingress_pair [expr {[round_up [expr {$bank_height + [dict get $bank_pair_channels ingress]}] $row_height] + $bank_height}]
+  set egress_pair [expr {[round_up [expr {$bank_height + [dict get $bank_pair_channels egress]}] $row_height] + $bank_height}]
   set bank0_y $spine_band
   set pointer_y [expr {$bank0_y + [round_up [expr {$ingress_pair + $macro_halo}] $row_height]}]
   set egress_y [expr {$pointer_y + [round_up [expr {$pointer_height + $pointer_band}] $row_height]}]

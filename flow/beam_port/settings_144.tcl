@@ -22,18 +22,19 @@ set egress_buffer_upper_pattern {u_egress.u_es.g_half?1?.*}
 #
 # A 256x64 has all its signal pins on its south edge, so the two macros of a bank
 # face each other across a channel that holds the read select and the capture
-# registers, or the ES read buffer. The channels keep a row of pin access along each
-# macro, and the rest of the halo stays on the outer sides. IB0 and ES take the west
-# column with PR between them, and IB1 the east one.
+# registers, or the ES read buffer. Rows are cut only a row's height from a macro, the
+# channels keep a row of pin access along each macro, and the rest of the halo stays on
+# the outer sides as a placement blockage. IB0 and ES take the west column with PR
+# between them, and IB1 the east one.
 set bank_pair_channels {ingress 60.48 egress 68.04}
+set pair_pin_clearance 3.78
+set row_cut_halo {30 3.78}
+set pair_column_gap 110
 
 # Other cells would fill the channels and their wires overflowed the ingress channels'
 # ends, with the queue heads among them, so the channels take cells to these densities
 # in percent, the fixed registers included.
 set bank_pair_densities {ingress 30 egress 60}
-set pair_pin_clearance 3.78
-set row_cut_halo {30 3.78}
-set pair_column_gap 110
 
 # Cells held in each pair's channel, beside both macros' pins
 set pair_channel_cells {
@@ -41,7 +42,10 @@ set pair_channel_cells {
   ingress_bank1 {u_buffer.g_bank?1?.pin_data* u_buffer.g_bank?1?.u_sram.upper_read*}
   egress_buffer {u_egress.u_read_buffer.g_buffer?*?.entry_data* u_egress.u_es.upper_read*}
 }
-set pointer_band 30
+
+# PR's pins face the back of ES's lower macro, so the band between them is a logic band
+# of 60 um, as every SRAM pin edge must face logic.
+set pointer_band 60
 set west_channel 30
 
 # Pins
@@ -77,8 +81,12 @@ set power_recovery_percent 0
 # Repair on the routed wires
 #
 # Sign-off's extraction read the worst crossbar receive path 0.010 ns worse than the
-# flow's, so setup is repaired to 0.03 ns here.
+# flow's, so setup is repaired to 0.03 ns here. A leaf group of crossbar receive registers
+# under 0.05 ns of setup slack gets one more clock buffer where its hold slack is over
+# 0.15 ns.
 set eco_setup_margin 0.03
+set eco_input_setup_target 0.05
+set eco_input_hold_floor 0.15
 set eco_buffered_pins {}
 
 # Spare cells

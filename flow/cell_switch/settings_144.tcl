@@ -19,6 +19,17 @@ unset frozen_pins
 # earlier release's.
 unset clock_mean_arrival clock_mean_arrival_routed clock_mean_reference
 
+# Partition clocks after routing
+#
+# Routing made the spine's registers up to 0.2 ns later than the global routes foretold,
+# while the partitions' pins kept their arrival, and the modulator's ready inputs, whose
+# 3.9 ns budget counts from the spine's mean, missed by 0.027 ns (run cs27). The repair
+# after routing gives every partition pin the same buffers of its own until the middle of
+# the earliest partition's register latency is within 0.1 ns of the mean.
+set partition_clock_tolerance 0.1
+set partition_clock_buffer sg13g2_buf_4
+set partition_clock_buffers 4
+
 # Timing repair
 #
 # Each crossbar path is held to 6.3 ns while setup is repaired, which leaves the top
