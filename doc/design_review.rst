@@ -478,7 +478,7 @@ Each fix is part of the *Specification* and, where it shows at the ports, of the
      - The partition's read paths by path class after placement and routing
        (``make PRODUCT=144 path-classes-beam_port``), every 256x64 read into its capture
        register and the ES read buffer in the partition's sign-off and flat timing of
-       record @@RELEASE_RECORD@@ (@@SRAM_READ_SLACK@@ at worst), and the partition's layout
+       record r7 (+0.533 ns at worst), and the partition's layout
        picture.
    * - 46 (release 3.0 plan)
      - The plan split the crossbar as 1.1 + 3.6 + 0.9 ns with 0.55 ns of window, 0.26 ns
@@ -493,8 +493,8 @@ Each fix is part of the *Specification* and, where it shows at the ports, of the
        registers stay at the spine pins, and the crossbar pins take the inner half of
        each spine edge, so that the top's longest route is no longer than release 2.1's.
      - Flat timing at 6.944 ns at both corners with the top's share of every pair against
-       3.6 ns (``make PRODUCT=144 flat-timing``, @@CROSSBAR_TOP_SHARE@@ at most in record
-       @@RELEASE_RECORD@@), and each level's sign-off against its budgets.
+       3.6 ns (``make PRODUCT=144 flat-timing``, 2.519 ns at most in record
+       r7), and each level's sign-off against its budgets.
    * - 47 (release 3.0 plan)
      - The plan built both products from one RTL, with its 6.944 ns fixes in the RTL (a
        wrapper body with two macros, a register stage in the top, shorter partition
@@ -507,7 +507,7 @@ Each fix is part of the *Specification* and, where it shows at the ports, of the
        flow settings of its own. Release 2.1's layouts built from the release 3.0 commit
        must equal record r6's to the byte.
      - A build of release 2.1 from the release 3.0 commit whose DEFs of both levels equal
-       record r6's (@@R21_REBUILD_RECORD@@), and release 2.1's equivalence check in
+       record r6's (record r7), and release 2.1's equivalence check in
        continuous integration, as before.
    * - 48 (release 3.0 plan)
      - The plan added the derivative's outline to its configurations when its floorplan
@@ -515,15 +515,16 @@ Each fix is part of the *Specification* and, where it shows at the ports, of the
      - minor
      - The outline joins both derivative configurations as a goal on ``die_area_um2`` at
        the derivative's RTL freeze, after its first full pass.
-     - The derivative's configurations at its release, with the goal from runs
-       @@FIRST_PASS_RUNS@@ judged in the sign-off runs of record @@RELEASE_RECORD@@.
+     - The derivative's configurations at its release, with the goal set after the first
+       full pass (runs bp37 to bp39 and cs25 to cs27) and set again on the corrected
+       floorplan of runs bp40 and cs28, judged in the sign-off runs of record r7.
 
 The bench runs are runs of the top-level testbench, named by their ``test`` plusarg.
 All of them pass on the RTL in the sign-off bench check.
 A run that fails stays in this table as a miss until it passes.
 Row 35's unit bench failed on the first release 2.1 RTL and passes on the fixed one
 (commit 9d6426c), which release 2.1 contains, so the table holds no miss.
-Rows 45 to 48 are judged by the derivative's release run, record @@RELEASE_RECORD@@.
+Rows 45 to 48 are judged by the derivative's release run, record r7.
 
 The review also recomputed these points and found them sound: the ingress bank
 alternation, ES at 8 writes and 8 reads per 16 cycles, the pointer RAM schedule, the

@@ -868,14 +868,14 @@ connections and the controller's software stay as they are.
 Its outline, pins and views are its own, so you cannot put it in place of release 2.1
 without a new floorplan and new timing of the chip.
 The *Specification* describes it in section "The 144 MHz derivative".
-The figures below come from its release run, record @@RELEASE_RECORD@@, on runs
-@@PARTITION_RUN@@ of the partition and @@TOP_RUN@@ of the top.
+The figures below come from its release run, record r7, on runs
+bp40 of the partition and cs28 of the top.
 
 ==================================  ==========================================================
 Hand-off item                       Derivative against release 2.1
 ==================================  ==========================================================
 ports and function                  unchanged, with the same names, modes and registers
-outline                             @@TOP_DIE@@ (@@TOP_ASPECT@@), against 3,259.20 x
+outline                             3,607.68 x 2,404.08 um (1.50:1), against 3,259.20 x
                                     2,222.64 um
 pins                                on the same edges, at the positions of the derivative's
                                     LEF
@@ -884,13 +884,13 @@ GDS, LEF, Liberty, netlist, SPEF    from the derivative's layouts, with 30 SRAMs
 SDC                                 both modes at 6.944 ns, and no SDC of a slower grade
 partition's port budgets            at 6.944 ns, with new crossbar shares (see below)
 mean clock arrival                  the derivative's own, not held to release 2.0's
-power on the workload               @@POWER@@ at 144 MHz, with no goal
+power on the workload               21.59 mW a partition and 92.56 mW in all at 144 MHz, with no goal
 ==================================  ==========================================================
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-You place the derivative as a macro of @@TOP_DIE@@ (@@TOP_DIE_AREA@@ um²).
+You place the derivative as a macro of 3,607.68 x 2,404.08 um (8,673,151 um²).
 Its pins keep release 2.1's edges: the modem buses of beams 0 and 1 on the north edge and
 those of beams 2 and 3 on the south edge, each beside its partition, and the clocks,
 resets, register port and scan ports on the west edge at the southwest corner.
@@ -904,7 +904,7 @@ Below the top, each partition has its crossbar pins on the half of its spine edg
 faces the die's middle, and the east partitions are mirrored about the y axis (port 1 MY
 and port 3 R180).
 One abstract and one Liberty of the partition therefore serve all four copies.
-The partition's abstract is @@PARTITION_OUTLINE@@, which you need only if you time or
+The partition's abstract is 1,738.56 x 1,020.60 um, which you need only if you time or
 verify below the top.
 
 Clock latency
@@ -916,17 +916,17 @@ to the four partition clock pins and each partition's own tree keep their struct
 =================================================  ==========================  ==========================  =======
 Figure                                             Slow corner                 Fast corner                 Limit
 =================================================  ==========================  ==========================  =======
-``clk`` insertion, pin to the latest sink          @@CLOCK_INSERTION@@         @@CLOCK_INSERTION_FAST@@    5.1 ns
-``clk`` earliest sink                              @@CLOCK_EARLIEST@@          @@CLOCK_EARLIEST_FAST@@
-``clk`` mean arrival at the registers              @@CLOCK_MEAN@@              @@CLOCK_MEAN_FAST@@
-``clk`` skew over the domain                       @@CLOCK_SKEW@@              @@CLOCK_SKEW_FAST@@         0.7 ns
-``clk`` window in each partition                   @@PARTITION_WINDOW@@        @@PARTITION_WINDOW_FAST@@   0.3 ns
-partition latency, mean at its registers           @@PARTITION_LATENCY@@       @@PARTITION_LATENCY_FAST@@
+``clk`` insertion, pin to the latest sink          2.827 ns                    1.246 ns                    5.1 ns
+``clk`` earliest sink                              2.478 ns                    1.088 ns
+``clk`` mean arrival at the registers              2.599 ns                    1.152 ns
+``clk`` skew over the domain                       0.349 ns                    0.159 ns                    0.7 ns
+``clk`` window in each partition                   0.291 ns                    0.132 ns                    0.3 ns
+partition latency, earliest to latest register     1.161 to 1.452 ns           0.490 to 0.622 ns
 =================================================  ==========================  ==========================  =======
 
-The figures come from the flat clock report of record @@RELEASE_RECORD@@, which the
+The figures come from the flat clock report of record r7, which the
 hand-off holds as ``cell_switch_clock_report.txt``, and the partition latency from the
-partition's sign-off of run @@PARTITION_RUN@@.
+partition's sink latency table of run bp40, at a clock slew of 0.
 The port budgets count from the mean arrival at the block's registers, and your registers
 that exchange data with the block must see the clock within the window that "Clocks"
 derives from the 0.7 ns skew limit.
@@ -987,7 +987,7 @@ the period less the delay outside, before the clock uncertainty of 0.26 ns.
 A crossbar path takes 1.0 ns in the source partition, at most 3.6 ns in the top from pin
 to pin and 0.9 ns in the destination, and with the 0.55 ns window, the uncertainty and
 about 0.62 ns of OCV it takes 6.93 ns of the 6.944 ns period.
-Flat timing of record @@RELEASE_RECORD@@ gives the top @@CROSSBAR_TOP_SHARE@@ at most.
+Flat timing of record r7 gives the top 2.519 ns at most.
 
 Views
 ~~~~~

@@ -14,12 +14,12 @@ It is built from the same sources with ``make PRODUCT=144`` into ``build/144``, 
 difference is chosen by the build, so release 2.1 stays the switch of the specification
 and builds as it did.
 
-Release 3.0 is commit @@RELEASE_COMMIT@@, and its release run,
+Release 3.0's release run,
 ``make PRODUCT=144 signoff SIGNOFF_RUN_FLAGS=--release`` on a fresh clone with an empty
-build folder, is record @@RELEASE_RECORD@@, which gives its sign-off figures.
+build folder, is record r7, which gives its sign-off figures.
 Release 2.1 is still commit abdaf25 with record r6.
-Its layouts built from commit @@RELEASE_COMMIT@@ must equal record r6's to the byte, and
-@@R21_REBUILD_RECORD@@ compares their DEFs.
+Its layouts built from release 3.0's commit must equal record r6's to the byte, and
+record r7 compares their DEFs.
 
 Contents
 ~~~~~~~~
@@ -53,7 +53,7 @@ Changes since release 2.1
   section "Memories").
 * The two macros of a memory face each other across a channel that holds the select
   register and the capture registers, or the ES read buffer, fixed over the data pins
-  after global placement. IB0 and ES take the west column with PR between them, and IB1
+  before global placement. IB0 and ES take the west column with PR between them, and IB1
   the east one, with a gap of 110 um between the columns.
 * The partition's core is sized by release 2.1's rule with no frozen outline, and the
   pins of both levels are placed from their edge constraints.
@@ -65,13 +65,19 @@ Changes since release 2.1
 * The other spine ports keep 1.2 ns at each end, and the modem ports keep the chip's
   budgets, which leave 2.684 ns in and 2.284 ns out inside the partition.
 * The global routing stage gives the crossbar receive registers clock buffers of their
-  own until they are clocked after the mean arrival, from which their 0.9 ns count.
+  own until they are clocked after the mean arrival, from which their 0.9 ns count, and
+  the repair after routing gives a group one more where its setup needs it and its hold
+  allows.
+* The top's repair after routing gives every partition clock pin the same buffers until
+  the partitions' registers are within 0.1 ns of the spine's routed mean, because routing
+  made the spine's registers later than the global routes foretold.
 * The mean clock arrival is the derivative's own and is not held to release 2.0's.
 * Sizing down for power is off until setup and hold are met at both levels, and the
   derivative has no power goal.
 * Detailed routing starts only from global routes without overflow.
 * The outline joins both configurations as a goal on ``die_area_um2`` at the RTL freeze,
-  after the first full pass (runs @@FIRST_PASS_RUNS@@).
+  after the first full pass (runs bp37 to bp39 and cs25 to cs27), and again on the
+  floorplan that put PR clear of IB0's halo (runs bp40 and cs28).
 
 The *Integration notes*, section "The 144 MHz derivative", list what the chip sees
 change.
@@ -79,44 +85,44 @@ change.
 Figures
 ~~~~~~~
 
-Release 3.0's figures are from record @@RELEASE_RECORD@@, the release run, on runs
-@@PARTITION_RUN@@ (``beam_port``) and @@TOP_RUN@@ (``cell_switch``) at 6.944 ns, beside
+Release 3.0's figures are from record r7, the release run, on runs
+bp40 (``beam_port``) and cs28 (``cell_switch``) at 6.944 ns, beside
 release 2.1's of record r6 at 7.8125 ns.
 The limits are the specification's, except the coverage and mutant bars, which are the
 sign-off command's.
 
-=====================================  ======================  ==============================================  ==============================================
-Figure                                 Limit                   Release 3.0, @@RELEASE_RECORD@@                 Release 2.1, r6
-=====================================  ======================  ==============================================  ==============================================
-setup slack, slow corner, 5% OCV       at least 0              @@PARTITION_SETUP@@ partition,                  +0.173 ns partition, +0.112 ns top
-                                                               @@TOP_SETUP@@ top
-hold slack, slow and fast corners      at least 0              @@PARTITION_HOLD@@ partition,                   +0.066 ns partition, +0.108 ns top
-                                                               @@TOP_HOLD@@ top
-flat timing, slow corner               at least 0              setup @@FLAT_SLOW_SETUP@@,                      setup +0.170 ns, hold +0.205 ns
-                                                               hold @@FLAT_SLOW_HOLD@@
-flat timing, fast corner               at least 0              setup @@FLAT_FAST_SETUP@@,                      setup +2.402 ns, hold +0.021 ns
-                                                               hold @@FLAT_FAST_HOLD@@
-worst crossbar pair, setup             at least 0              @@CROSSBAR_WORST_PAIR@@                         +2.073 ns (port 3 to port 0)
-top's share of a crossbar path         3.6 ns (2.1: 3.8 ns)    @@CROSSBAR_TOP_SHARE@@ at most                  3.523 ns at most
-worst SRAM read into its register      at least 0              @@SRAM_READ_SLACK@@ (256x64)                    +0.170 ns (512x64)
-SRAM clocks against capture registers  no later; 256x16 read   @@SRAM_CLOCK_LEAD@@; 256x16 read slack          ahead by 0.039 to 0.167 ns; 256x16 read slack
-                                       slack 0.3 ns            @@SMALL_SRAM_READ_SLACK@@                       1.316 to 1.863 ns
-clock insertion through both levels    at most 5.1 ns          @@CLOCK_INSERTION@@                             2.649 ns
-clock skew over the domain             at most 0.7 ns          @@CLOCK_SKEW@@                                  0.346 ns
-clock window in a partition            at most 0.3 ns          @@PARTITION_WINDOW@@                            0.235 ns
-clock window, partitions and spine     at most 0.55 ns         @@SPINE_WINDOW@@                                passes at both corners
-static IR drop                         1.5% per level          @@IR_DROP@@                                     0.109% partition, 0.110% top
-partition utilization                  52%                     @@PARTITION_UTILIZATION@@                       52.0%
-die                                    about 1.5:1             @@TOP_DIE@@ (@@TOP_ASPECT@@)                    3,259.20 x 2,222.64 um (1.47:1)
-channels between partitions            at most 40 um           @@CHANNEL@@                                     39.84 um
-hold buffers, share of cell area       under 10%               @@HOLD_BUFFERS@@                                2.19% partition, 3.16% top
-power on the workload, typical corner  none for 3.0            @@POWER@@ at 144 MHz                            20.12 mW partition, 86.59 mW in all at 128 MHz
-coverage, lines and branches           at least 90%            @@COVERAGE@@                                    99.8% and 96.8% partition, 99.9% and 97.0% top
-mutants caught, all and control        85% and 70%             @@MUTANTS@@                                     90% and 85% at both levels
-sustained throughput, worst port       16 cycles a cell        @@THROUGHPUT@@                                  16.00 cycles
-ingress read to egress write           at most 7 cycles        @@TRANSFER@@                                    5 cycles
-DRC with the kit's whole deck          no violation            @@DRC_FULL@@                                    862 rules, clean at both levels
-=====================================  ======================  ==============================================  ==============================================
+=====================================  ======================  ===================================================  ==============================================
+Figure                                 Limit                   Release 3.0, r7                                      Release 2.1, r6
+=====================================  ======================  ===================================================  ==============================================
+setup slack, slow corner, 5% OCV       at least 0              +0.088 ns partition,                                 +0.173 ns partition, +0.112 ns top
+                                                               +0.374 ns top
+hold slack, slow and fast corners      at least 0              +0.073 ns partition,                                 +0.066 ns partition, +0.108 ns top
+                                                               +0.096 ns top
+flat timing, slow corner               at least 0              setup +0.495 ns,                                     setup +0.170 ns, hold +0.205 ns
+                                                               hold +0.279 ns
+flat timing, fast corner               at least 0              setup +1.815 ns,                                     setup +2.402 ns, hold +0.021 ns
+                                                               hold +0.079 ns
+worst crossbar pair, setup             at least 0              +2.400 ns (port 2 to port 0)                         +2.073 ns (port 3 to port 0)
+top's share of a crossbar path         3.6 ns (2.1: 3.8 ns)    2.519 ns at most                                     3.523 ns at most
+worst SRAM read into its register      at least 0              +0.533 ns (256x64)                                   +0.170 ns (512x64)
+SRAM clocks against capture registers  no later; 256x16 read   ahead by 0.025 to 0.162 ns; 256x16 read slack        ahead by 0.039 to 0.167 ns; 256x16 read slack
+                                       slack 0.3 ns            0.761 to 1.099 ns                                    1.316 to 1.863 ns
+clock insertion through both levels    at most 5.1 ns          2.827 ns                                             2.649 ns
+clock skew over the domain             at most 0.7 ns          0.349 ns                                             0.346 ns
+clock window in a partition            at most 0.3 ns          0.291 ns                                             0.235 ns
+clock window, partitions and spine     at most 0.55 ns         0.349 ns                                             passes at both corners
+static IR drop                         1.5% per level          0.077% partition, 0.073% top                         0.109% partition, 0.110% top
+partition utilization                  52%                     49.4%                                                52.0%
+die                                    about 1.5:1             3,607.68 x 2,404.08 um (1.50:1)                      3,259.20 x 2,222.64 um (1.47:1)
+channels between partitions            at most 40 um           39.84 um                                             39.84 um
+hold buffers, share of cell area       under 10%               2.62% partition, 4.42% top                           2.19% partition, 3.16% top
+power on the workload, typical corner  none for 3.0            21.59 mW a partition and 92.56 mW in all at 144 MHz  20.12 mW partition, 86.59 mW in all at 128 MHz
+coverage, lines and branches           at least 90%            100.0% and 96.8% partition, 99.7% and 96.5% top      99.8% and 96.8% partition, 99.9% and 97.0% top
+mutants caught, all and control        85% and 70%             90% and 85% at both levels                           90% and 85% at both levels
+sustained throughput, worst port       16 cycles a cell        16.00 cycles                                         16.00 cycles
+ingress read to egress write           at most 7 cycles        5 cycles                                             5 cycles
+DRC with the kit's whole deck          no violation            862 rules, clean at both levels                      862 rules, clean at both levels
+=====================================  ======================  ===================================================  ==============================================
 
 Open items
 ~~~~~~~~~~
@@ -124,14 +130,23 @@ Open items
 * At 144 MHz the crossbar budget adds up to 6.93 ns of the 6.944 ns period, and each
   level must hold its own share. The top's share rests on the 6.3 ns bound of its setup
   repair, which the sign-off command does not see, and flat timing judges it against
-  3.6 ns (@@CROSSBAR_TOP_SHARE@@ at most).
+  3.6 ns (2.519 ns at most).
 * The crossbar receive registers are clocked after the mean arrival by buffers that the
   global routing stage adds, which the sign-off command does not see. The partition's
   sign-off on its 0.9 ns budget judges the result.
 * The derivative has no power goal, and its layouts are not sized down for power.
 * The outline goal of the RTL freeze stands in the derivative's configurations and is not
   locked.
-* @@OPEN_ITEMS@@
+* The partition's utilization is 49.4%, under the plan's 52%. The two columns of 784.48
+  um macros with the 110 um gap set the core's width and the west column's stack its
+  height, so the core holds more than the rule asks.
+* The crossbar receive registers keep +0.088 ns in the partition's sign-off. The 0.9 ns
+  budget leaves about 0.09 ns of setup and hold slack together, and the clock buffers
+  that divide it come from flow steps that the sign-off command does not see.
+* The partition clock buffers of the top's repair after routing are a flow step that the
+  sign-off command does not see; flat timing and the flat clock report judge the result.
+* The outline grew by 34 um in height after the first RTL freeze, when PR was moved clear
+  of IB0's halo and given a 60 um logic band, and the goals were set again (record c4).
 * The open items of release 2.1 below stand for the derivative too, where they concern
   the RTL, flow and checks that both products share.
 

@@ -931,8 +931,8 @@ switch clock                 7.8125 ns (128 MHz), and the 8.68    6.944 ns (144 
 corners and margins          5% OCV, 0.26 ns uncertainty          unchanged
 SRAMs                        18: three 512x64 and PR in a         30: six 256x64 and PR in a
                              partition, two 256x16 in the top     partition, two 256x16 in the top
-partition outline            1,564.32 x 929.88 um                 @@PARTITION_OUTLINE@@
-die                          3,259.20 x 2,222.64 um (1.47:1)      @@TOP_DIE@@ (@@TOP_ASPECT@@)
+partition outline            1,564.32 x 929.88 um                 1,738.56 x 1,020.60 um
+die                          3,259.20 x 2,222.64 um (1.47:1)      3,607.68 x 2,404.08 um (1.50:1)
 partition orientations       R0, R0, MX, MX (ports 0 to 3)        R0, MY, MX, R180
 crossbar pins                along the spine edge                 on the inner half of the spine edge
 crossbar shares              1.2 + 3.8 + 1.2 ns                   1.0 + 3.6 + 0.9 ns
@@ -988,7 +988,7 @@ Placed back to back, one bit's two outputs met only round the end of the pair, o
 1,785 um of route for ``A_DOUT[0]`` of a west pair (*Design review*, row 45).
 
 The channel holds the select register and the capture registers, or the ES read buffer.
-After global placement the flow fixes each bit's registers over that bit's ``A_DOUT``
+Before global placement the flow fixes each bit's registers over that bit's ``A_DOUT``
 pins, on two rows, and the select register over the control pins.
 The registers in front of the SRAM inputs stay outside the pair.
 The read data and the SRAM inputs, about 140 wires a pair, leave the channel at its end
@@ -1003,7 +1003,8 @@ clusters may sit in the channels, whose registers are more than 150 um from any 
 site.
 
 Seen unrotated, with the spine to the south, IB0's pair sits at the west next to the
-spine band, PR above it and ES's pair above PR.
+spine band, PR above it and ES's pair above PR, with a 60 um band of logic between PR's
+pins and the back of ES's lower macro.
 IB1's pair sits in the east column, just above IB0's row.
 A gap of 110 um between the columns carries the vertical wires between the spine band and
 the rows above it.
@@ -1120,20 +1121,22 @@ release's, and the chip balances its tree to the derivative's views.
 RTL freeze
 ~~~~~~~~~~
 
-The derivative's RTL is frozen after its first full pass, runs @@FIRST_PASS_RUNS@@.
-Its outline then joins both derivative configurations as a goal on ``die_area_um2``, at
-most @@PARTITION_DIE_AREA@@ um² for the partition and @@TOP_DIE_AREA@@ um² for the top.
-The goal stands in the configurations and is not locked, unlike release 2.1's outline
+The derivative's RTL is frozen after its first full pass, runs bp37 to bp39 and cs25 to
+cs27, and its outline then joins both derivative configurations as a goal on
+``die_area_um2``.
+The floorplan check then found PR inside the halo of IB0's upper macro, and the fix made
+the partition 34 um taller, so the goals were set again on runs bp40 and cs28: at most
+1,775,000 um² for the partition and 8,674,000 um² for the top.
+The goals stand in the configurations and are not locked, unlike release 2.1's outline
 goals, which stand in the locked limits.
-The outline of runs @@FIRST_PASS_RUNS@@:
 
-=============================  ==========================  ==========================  ==================================
-Outline                        Width x height              Area                        Note
-=============================  ==========================  ==========================  ==================================
-die (``cell_switch``)          @@TOP_DIE@@                 @@TOP_DIE_AREA@@ um²        @@TOP_ASPECT@@
-partition (``beam_port``)      @@PARTITION_OUTLINE@@       @@PARTITION_DIE_AREA@@ um²
-partition core                 @@PARTITION_CORE@@                                      @@PARTITION_UTILIZATION@@ utilized
-=============================  ==========================  ==========================  ==================================
+=============================  ==========================  ==============  ==================
+Outline, runs bp40 and cs28    Width x height              Area            Note
+=============================  ==========================  ==============  ==================
+die (``cell_switch``)          3,607.68 x 2,404.08 um      8,673,151 um²   1.50:1
+partition (``beam_port``)      1,738.56 x 1,020.60 um      1,774,374 um²
+partition core                 1,728.96 x 1,013.04 um      1,751,510 um²   49.4% utilized
+=============================  ==========================  ==============  ==================
 
 Power
 -----

@@ -98,6 +98,27 @@ bp23  2026-12-22  e1a41d0  beam_port    sign-off run    +0.054    0.000     +0.0
 cs22  2026-12-22  977fd4f  cell_switch  GDS             +0.531    0.000     +0.080               0           190,632      84.4
 cs23  2026-12-22  13661c2  cell_switch  GDS             +0.539    0.000     +0.082               0           190,595      84.4
 cs24  2026-12-22  e1a41d0  cell_switch  sign-off run    +0.248    0.000     +0.080               0           191,465      84.4
+bp24  2026-12-23  d2b4654  beam_port    global place                                             not routed
+bp25  2026-12-23  d2b4654  beam_port    global route    -0.073                         4,171     not routed
+bp26  2026-12-23  d2b4654  beam_port    global route    -0.871                         2,663     not routed
+bp27  2026-12-23  755453d  beam_port    detail place                                             not routed
+bp28  2026-12-23  755453d  beam_port    global route    -0.076                         1,990     not routed
+bp29  2026-12-23  755453d  beam_port    global route    -0.123                         1,044     not routed
+bp30  2026-12-23  755453d  beam_port    global route    -0.150                         555       not routed
+bp31  2026-12-23  755453d  beam_port    global route    -0.055    -2.189    +0.060     424       not routed
+bp32  2026-12-23  755453d  beam_port    global place                                             not routed
+bp33  2026-12-23  755453d  beam_port    detail place                                             not routed
+bp34  2026-12-23  755453d  beam_port    global route    -0.128    -6.836    +0.080     293       not routed
+bp35  2026-12-23  755453d  beam_port    global route    -0.147    -4.808    +0.053     29        not routed
+bp36  2026-12-23  92e5b52  beam_port    global route    +0.034    0.000     +0.068     7         not routed
+bp37  2026-12-23  92e5b52  beam_port    GDS             -0.011    -0.106    +0.078     0         0
+bp38  2026-12-23  92e5b52  beam_port    GDS             -0.000    -0.000    +0.076     0         0
+cs25  2026-12-23  92e5b52  cell_switch  GDS             +0.127    0.000     +0.097     0         0
+bp39  2026-12-23  e0d8394  beam_port    sign-off run    +0.013    0.000     +0.079     0         0
+cs26  2026-12-23  e0d8394  cell_switch  GDS             +0.096    0.000     +0.107     0         0
+cs27  2026-12-23  e0d8394  cell_switch  sign-off run    -0.027    -0.069    +0.111     0         0
+bp40  2026-12-23  dd77d90  beam_port    GDS             +0.031    0.000     +0.072     0         0
+cs28  2026-12-23  dd77d90  cell_switch  GDS             +0.550    0.000     +0.072     0         0
 ====  ==========  =======  ===========  ==============  ========  ========  =========  ========  ==========  ===========  =========
 
 Runs p2 and t4 used the RTL with four downlink channels and the kit's own LEF views.

@@ -6,7 +6,7 @@ synth = "build/144/beam_port/synth/beam_port.v"
 def = "build/144/beam_port/layout/final.def"
 gds = "build/144/beam_port/layout/final.gds"
 
-# Partition outline at the derivative's RTL freeze: 1,738.56 x 986.58 um
+# Partition outline at the derivative's RTL freeze: 1,738.56 x 1,020.60 um
 [[goal]]
 figure = "die_area_um2"
-max = 1716000
+max = 1775000

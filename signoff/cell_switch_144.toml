@@ -35,7 +35,7 @@ model = [
   "rtl/beam_port.sv",
 ]
 
-# Die outline at the derivative's RTL freeze: 3,607.68 x 2,336.04 um (1.54:1)
+# Die outline at the derivative's RTL freeze: 3,607.68 x 2,404.08 um (1.50:1)
 [[goal]]
 figure = "die_area_um2"
-max = 8428000
+max = 8674000

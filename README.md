@@ -18,6 +18,8 @@ quadrants, the south pair mirrored, and the spine with the top's logic and the t
 SRAMs at its west end.
 
 **Status: release 2.1, signed off at 128 MHz (7.8125 ns) and therefore at 115.2 MHz.**
+Release 3.0 adds a second product, the 144 MHz derivative on 256x64 SRAMs, in its own
+section below with its own targets and release run.
 Release 2.1 lowers the power of release 2.0 on the workload at 128 MHz by 11.5% in a
 partition (20.12 mW) and 14.8% for the top with its partitions (86.59 mW), against the
 goal of 10%.
@@ -92,40 +94,41 @@ It builds from the same sources into `build/144`, and its release run is
     make PRODUCT=144 signoff SIGNOFF_RUN_FLAGS=--release
 
 Every other target takes `PRODUCT=144` in the same way.
-Release 3.0 is commit @@RELEASE_COMMIT@@, and its release run is record @@RELEASE_RECORD@@.
+Release 3.0's release run is record r7.
 
-![Routed top level of the derivative, run @@TOP_RUN@@](runs/@@PICTURE@@)
+![Routed top level of the derivative, run cs28](runs/cs28_cell_switch.png)
 
-The picture shows the routed top of run @@TOP_RUN@@, with the east partitions mirrored.
+The picture shows the routed top of run cs28, with the east partitions mirrored.
 
-Figures are the derivative's at 6.944 ns, from the runs of record @@RELEASE_RECORD@@ on
-layouts @@PARTITION_RUN@@ and @@TOP_RUN@@, unless the row says otherwise.
+Figures are the derivative's at 6.944 ns, from the runs of record r7 on
+layouts bp40 and cs28, unless the row says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at the slow corner, 5% OCV, 0.26 ns uncertainty | slack >= 0 at 6.944 ns | partition @@PARTITION_SETUP@@, top @@TOP_SETUP@@ | sign-off runs of record @@RELEASE_RECORD@@ |
-| Hold at the slow and fast corners | slack >= 0 | partition @@PARTITION_HOLD@@, top @@TOP_HOLD@@ | sign-off runs of record @@RELEASE_RECORD@@ |
-| Flat timing across both levels, extracted | slack >= 0 at 6.944 ns | slow: setup @@FLAT_SLOW_SETUP@@, hold @@FLAT_SLOW_HOLD@@; fast: setup @@FLAT_FAST_SETUP@@, hold @@FLAT_FAST_HOLD@@ | `make PRODUCT=144 flat-timing`, record @@RELEASE_RECORD@@ |
-| Crossbar, top's share pin to pin | at most 3.6 ns, with 1.0 ns out of and 0.9 ns into the partitions | at most @@CROSSBAR_TOP_SHARE@@ on any pair; worst pair @@CROSSBAR_WORST_PAIR@@ | `make PRODUCT=144 flat-timing`, record @@RELEASE_RECORD@@ |
-| Modem and register port budgets | 3.5 ns outside the demodulator ports and 3.9 ns outside the modulator ports of the top, 14 ns each way on `ctl_clk` | @@PORT_BUDGETS@@ | sign-off runs of record @@RELEASE_RECORD@@ |
-| Clock insertion through both levels | at most 5.1 ns | @@CLOCK_INSERTION@@ | `make PRODUCT=144 clock-report-flat`, record @@RELEASE_RECORD@@ |
-| Clock skew over the domain, SRAMs included | at most 0.7 ns; window 0.3 ns in a partition | @@CLOCK_SKEW@@; @@PARTITION_WINDOW@@ in a partition | `make PRODUCT=144 clock-report-flat`, record @@RELEASE_RECORD@@ |
-| Clock window over the partitions and the spine | at most 0.55 ns | @@SPINE_WINDOW@@ | `make PRODUCT=144 clock-window`, record @@RELEASE_RECORD@@ |
-| SRAM clocks against their capture registers | 256x64: no later; 256x16: read slack at least 0.3 ns | @@SRAM_CLOCK_LEAD@@; 256x16 read slack @@SMALL_SRAM_READ_SLACK@@ | `make PRODUCT=144 clock-report-flat`, record @@RELEASE_RECORD@@ |
-| Hold buffers | under 10% of cell area | @@HOLD_BUFFERS@@ | `make PRODUCT=144 own-checks`, record @@RELEASE_RECORD@@ |
-| Static IR drop | 1.5% per level, 3% over both | @@IR_DROP@@ | sign-off runs of record @@RELEASE_RECORD@@ |
-| Partition utilization | 52% | @@PARTITION_UTILIZATION@@ | sign-off runs of record @@RELEASE_RECORD@@ |
-| Outline | about 1.5:1; goals from the RTL freeze, partition at most @@PARTITION_DIE_AREA@@ um², top at most @@TOP_DIE_AREA@@ um² | @@TOP_ASPECT@@ (@@TOP_DIE@@), partition @@PARTITION_OUTLINE@@ | `goals` check, sign-off runs of record @@RELEASE_RECORD@@ |
-| Channels between partitions | at most 40 um | @@CHANNEL@@ | `make PRODUCT=144 own-checks`, record @@RELEASE_RECORD@@ |
-| Sustained throughput, worst port | at most 16.0 cycles a cell | @@THROUGHPUT@@ | bench run `test=workload` |
-| Transfer from ingress SRAM read to egress SRAM write | at most 7 cycles | @@TRANSFER@@ | `make PRODUCT=144 transfer-bound` |
-| Crossbar traversal | one cycle | @@CROSSBAR_CYCLE@@ | the RTL's stage assertions in the bench runs |
-| Coverage, lines and branches | at least 90% each | @@COVERAGE@@ | sign-off runs of record @@RELEASE_RECORD@@ |
-| Mutants caught | 85% of all, 70% in control | @@MUTANTS@@ | sign-off runs of record @@RELEASE_RECORD@@ |
-| Equivalence of the netlists with the RTL | proved at both levels | @@EQUIVALENCE@@ | sign-off runs of record @@RELEASE_RECORD@@ |
-| Routing, DRC, LVS, antennas | no violation | @@ROUTING_DRC_LVS@@ | sign-off runs of record @@RELEASE_RECORD@@ |
-| The kit's whole DRC deck | no violation | @@DRC_FULL@@ | `make PRODUCT=144 drc-full`, record @@RELEASE_RECORD@@ |
-| SRAMs | 30 | @@SRAM_COUNT@@ | `make PRODUCT=144 synth` |
+| Setup at the slow corner, 5% OCV, 0.26 ns uncertainty | slack >= 0 at 6.944 ns | partition +0.088 ns, top +0.374 ns | sign-off runs of record r7 |
+| Hold at the slow and fast corners | slack >= 0 | partition +0.073 ns, top +0.096 ns | sign-off runs of record r7 |
+| Flat timing across both levels, extracted | slack >= 0 at 6.944 ns | slow: setup +0.495 ns, hold +0.279 ns; fast: setup +1.815 ns, hold +0.079 ns | `make PRODUCT=144 flat-timing`, record r7 |
+| Crossbar, top's share pin to pin | at most 3.6 ns, with 1.0 ns out of and 0.9 ns into the partitions | at most 2.519 ns on any pair; worst pair +2.400 ns (port 2 to port 0) | `make PRODUCT=144 flat-timing`, record r7 |
+| Modem and register port budgets | 3.5 ns outside the demodulator ports and 3.9 ns outside the modulator ports of the top, 14 ns each way on `ctl_clk` | met; the worst, a modulator ready input, keeps +0.530 ns | sign-off runs of record r7 |
+| Clock insertion through both levels | at most 5.1 ns | 2.827 ns | `make PRODUCT=144 clock-report-flat`, record r7 |
+| Clock skew over the domain, SRAMs included | at most 0.7 ns; window 0.3 ns in a partition | 0.349 ns; 0.291 ns in a partition | `make PRODUCT=144 clock-report-flat`, record r7 |
+| Clock window over the partitions and the spine | at most 0.55 ns | 0.349 ns | `make PRODUCT=144 clock-window`, record r7 |
+| SRAM clocks against their capture registers | 256x64: no later; 256x16: read slack at least 0.3 ns | ahead by 0.025 to 0.162 ns; 256x16 read slack 0.761 to 1.099 ns | `make PRODUCT=144 clock-report-flat`, record r7 |
+| Hold buffers | under 10% of cell area | 2.62% partition, 4.42% top | `make PRODUCT=144 own-checks`, record r7 |
+| Static IR drop | 1.5% per level, 3% over both | 0.077% partition, 0.073% top | sign-off runs of record r7 |
+| Partition utilization | 52% | 49.4%, under the target: the macro columns and the gap set the core's width (*Release notes*, open items) | sign-off runs of record r7 |
+| Outline | about 1.5:1; goals from the RTL freeze, partition at most 1,775,000 um², top at most 8,674,000 um² | 1.50:1 (3,607.68 x 2,404.08 um), partition 1,738.56 x 1,020.60 um | `goals` check, sign-off runs of record r7 |
+| Channels between partitions | at most 40 um | 39.84 um | `make PRODUCT=144 own-checks`, record r7 |
+| Sustained throughput, worst port | at most 16.0 cycles a cell | 16.00 cycles | bench run `test=workload` |
+| Transfer from ingress SRAM read to egress SRAM write | at most 7 cycles | 5 cycles | `make PRODUCT=144 transfer-bound` |
+| Crossbar traversal | one cycle | one cycle | the RTL's stage assertions in the bench runs |
+| Coverage, lines and branches | at least 90% each | 100.0% and 96.8% partition, 99.7% and 96.5% top | sign-off runs of record r7 |
+| Mutants caught | 85% of all, 70% in control | 90% and 85% at both levels | sign-off runs of record r7 |
+| Equivalence of the netlists with the RTL | proved at both levels | proved at both levels | sign-off runs of record r7 |
+| Routing, DRC, LVS, antennas | no violation | none at either level | sign-off runs of record r7 |
+| The kit's whole DRC deck | no violation | 862 rules, clean at both levels | `make PRODUCT=144 drc-full`, record r7 |
+| SRAMs | 30 | 30 | `make PRODUCT=144 synth` |
+| Power on the workload at 144 MHz, typical corner | reported by group, no goal | 21.59 mW a partition, 92.56 mW in all; by group in record c4 | sign-off runs of record r7, `make PRODUCT=144 power-report` |
 
 ## Release
 
@@ -141,7 +144,7 @@ The *Integration notes* list what the chip sees change from release 2.0, and the
 
 | Release | Clock | Commit | Record | Builds |
 |---|---|---|---|---|
-| 3.0 | 144 MHz, a derivative on 256x64 SRAMs | @@RELEASE_COMMIT@@ | @@RELEASE_RECORD@@ | the derivative's first layouts of both levels, in `build/144` |
+| 3.0 | 144 MHz, a derivative on 256x64 SRAMs | the commit of record r7 | r7 | the derivative's first layouts of both levels, in `build/144` |
 | 2.1 | 128 MHz and 115.2 MHz | abdaf25 | r6 | new layouts of both levels, with clock gating for power |
 | 2.0 | 128 MHz and 115.2 MHz | 8978664 | r5 | new layouts of both levels |
 | 1.1 | 115.2 MHz | 010ee74 | r4 | release 1.0's layouts with a metal-only ECO |
@@ -167,6 +170,12 @@ It then runs the partition port monitor and the counter saturation run with thei
 bad-input cases, holds the constraints to the limits before routing (`--early`), takes the
 partition through global placement with the floorplan and scan checks, and proves that
 placed netlist equal to the RTL.
+For the 144 MHz derivative it then runs the same target under `PRODUCT=144`: the lint,
+the sign-off command's lock, design and bench checks on both levels (coverage and mutants
+are left to `make PRODUCT=144 signoff`), the unit benches, the port monitor and the
+saturation run with their bad inputs, `--early` on both levels, the partition's global
+placement with its floorplan checks and the floorplan check's bad input, and the proof of
+the placed partition.
 Each step prints its result, and `.ci/run` counts them.
 It took 11 min (666 s) from an empty build folder at commit abdaf25 on 15 cores (13 steps),
 beside the release run.
