@@ -912,6 +912,8 @@ Clock latency
 
 ``clk`` and ``ctl_clk`` enter on the west edge as in release 2.1, and the trunk, the tree
 to the four partition clock pins and each partition's own tree keep their structure.
+Each partition clock pin has two clock buffers of its own that the top's repair after
+routing adds, so that the partitions' registers meet the spine's routed mean (record c4).
 
 =================================================  ==========================  ==========================  =======
 Figure                                             Slow corner                 Fast corner                 Limit

@@ -333,6 +333,30 @@ the two egress link cases and the spare case of the egress, and the register por
 idle else.
 The gate-level runs of release 1.1 are not part of these figures.
 
+Results of release 3.0
+----------------------
+
+Figures from the sign-off command's whole runs of the 144 MHz derivative's configurations
+in the run of ``make PRODUCT=144 signoff`` that record c4 describes, on the derivative's
+RTL (release 2.1's with the ``sram_512x64`` wrapper on two 256x64 macros) and the
+netlists of runs bp40 and cs28, with the bench at 6.944 ns.
+
+============================  ================  ================
+Check                         ``cell_switch``   ``beam_port``
+============================  ================  ================
+bench                         every run passes  every run passes
+coverage, lines and branches  99.7% and 96.5%   100.0% and 96.8%
+mutants, all and control      90% and 85%       90% and 85%
+gate-level runs               20 of 20 items    20 of 20 items
+============================  ================  ================
+
+The draw and its survivors are release 2.1's (bp 3, 10, 31, 92, 96 and 99, and cs 15, 26,
+30, 97, 98 and 107), since the wrapper's patch draws no mutant among them, and the same
+answers stand.
+Every unit bench, the port monitor and the saturation run pass on the derivative's RTL
+and fail on their bad inputs, and the transfer bound is 5 cycles at the wrapper's ports.
+The equivalence proofs of both routed levels and their bad inputs ran in the same run.
+
 Results of release 2.1
 ----------------------
 

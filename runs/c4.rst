@@ -177,3 +177,98 @@ setup in hand that the rule asks for before sizing.
 The partition's utilization is 48.8% by the floorplan's rule, under the plan's 52%: the
 two columns of 784.48 um macros with the gap set the width, and the west column's stack
 sets the height, so the core holds more than the cells need.
+
+Sign-off of bp40 and cs28
+-------------------------
+
+``make PRODUCT=144 signoff SIGNOFF_RUN_FLAGS=--record`` rebuilt bp40 and cs28 from
+commit dd77d90, with the outline goals set again, and passed: SIGNOFF PASS on
+``beam_port_144`` (29 checks) and ``cell_switch_144`` (30 checks), every own check, and
+the kit's whole DRC deck (862 rules) at both levels in runs of their own.
+It wrote the derivative's rows of ``runs/signoff.csv``, which the release run's record
+check compares against.
+An earlier run of the same target on bp39 and cs27 is not counted: flow settings changed
+while its own checks ran, and the checks rebuilt part of the layouts under it.
+
+========================  ===========  ===========
+Figure                    bp40         cs28
+========================  ===========  ===========
+setup slack, sign-off     +0.088 ns    +0.374 ns
+hold slack, sign-off      +0.073 ns    +0.096 ns
+cells placed              15,568       13,029
+of them spare cells       496 (31)     336 (21)
+cell area                 270,117 um²  198,530 um²
+utilization               49.4%        85.3%
+cells at synthesis        10,713       8,231
+power at 144 MHz          21.59 mW     92.56 mW in all
+========================  ===========  ===========
+
+The cell area is the flow's last stage's, spare cells included, and sign-off counts
+278,779 and 204,400 um² with the fill and tie cells that it takes as cells.
+
+Timing by path class
+--------------------
+
+Setup WNS in ns at the slow corner on the routed, extracted layouts, from
+``make PRODUCT=144 path-classes-LEVEL PATH_CLASS_STAGE=final``, beside release 2.1's runs
+bp23 and cs24 at 7.8125 ns (record c2).
+
+==================  ============  ============  ============  ============
+Class               bp23 (2.1)    bp40          cs24 (2.1)    cs28
+==================  ============  ============  ============  ============
+SRAM read capture   +0.170        +0.533        +1.572        +0.830
+SRAM input setup    +2.679        +1.746        +5.856        +4.856
+logic depth         +0.773        +0.529        +0.248        +0.550
+port                +0.054        +0.032        +0.361        +0.530
+crossbar            +0.085        +0.031        +1.286        +1.139
+register port       +0.089        +0.177        +3.614        +0.789
+==================  ============  ============  ============  ============
+
+The derivative's 256x64 reads keep more than release 2.1's 512x64 reads, since the registers
+stand over the pins.
+Its worst partition paths are the crossbar receive registers and the ``slot_sync`` input
+register, both inputs with budgets that leave little (above).
+
+Clock
+-----
+
+From the flat clock report at 6.944 ns (``make PRODUCT=144 clock-report-flat``), with
+arrivals midway between early and late:
+
+===================================  ===========  ===========
+Figure                               slow         fast
+===================================  ===========  ===========
+insertion, latest sink               2.827 ns     1.246 ns
+skew and window over the domain      0.349 ns     0.159 ns
+window in each partition             0.291 ns     0.132 ns
+window of the spine's own sinks      0.120 ns     0.044 ns
+===================================  ===========  ===========
+
+Every 256x64 is clocked 0.025 to 0.162 ns ahead of its capture registers (the registers in
+its channel), and the 256x16 reads keep 0.761 ns (PR) to 1.099 ns of slack at the slow
+corner.
+
+Power by group
+--------------
+
+Power on the testbench's workload at 144 MHz, typical corner, from the sign-off runs'
+power reports, sorted by ``scripts/power_report.py`` (``make PRODUCT=144 power-report``),
+which wrote the CSV files ``c4_LEVEL_144_groups.csv``, ``_units.csv`` and
+``_registers.csv`` beside this record.
+
+===========================  ==========================  ==========================
+Group                        Partition, bp40             Top's own, cs28
+===========================  ==========================  ==========================
+SRAM 256x64                  7.78 mW (6)                 none
+SRAM 256x16                  0.32 mW (1)                 0.09 mW (2)
+registers                    7.60 mW                     2.11 mW
+clock buffers                3.27 mW                     1.98 mW
+clock gates                  0.13 mW                     0.17 mW
+other logic                  2.49 mW                     1.84 mW
+partitions                                               86.37 mW (4)
+total                        21.59 mW                    92.56 mW
+===========================  ==========================  ==========================
+
+Against release 2.1 at 128 MHz (20.12 mW a partition), the partition takes 7% more at a
+clock 12.5% faster: the six 256x64 macros take 0.66 mW less than the three 512x64, and the
+registers, the tree and the logic take more.

@@ -117,8 +117,8 @@ cs25  2026-12-23  92e5b52  cell_switch  GDS             +0.127    0.000     +0.0
 bp39  2026-12-23  e0d8394  beam_port    sign-off run    +0.013    0.000     +0.079     0         0
 cs26  2026-12-23  e0d8394  cell_switch  GDS             +0.096    0.000     +0.107     0         0
 cs27  2026-12-23  e0d8394  cell_switch  sign-off run    -0.027    -0.069    +0.111     0         0
-bp40  2026-12-23  dd77d90  beam_port    GDS             +0.031    0.000     +0.072     0         0
-cs28  2026-12-23  dd77d90  cell_switch  GDS             +0.550    0.000     +0.072     0         0
+bp40  2026-12-23  dd77d90  beam_port    sign-off run    +0.031    0.000     +0.072     0         0           270,117      49.4
+cs28  2026-12-23  dd77d90  cell_switch  sign-off run    +0.550    0.000     +0.072     0         0           198,530      85.3
 ====  ==========  =======  ===========  ==============  ========  ========  =========  ========  ==========  ===========  =========
 
 Runs p2 and t4 used the RTL with four downlink channels and the kit's own LEF views.
@@ -191,8 +191,16 @@ Release 2.1 is bp23 and cs24.
 Their timing is that of the last flow stage, and bp22's and bp23's overflow is that of
 the first global route, which detailed routing cleared.
 
+Runs bp24 to bp40 and cs25 to cs28 are the 144 MHz derivative's, at 6.944 ns, each built
+at four threads with ``make PRODUCT=144``, and record c4 describes them.
+Runs bp24 to bp36 were made on the flow changes that record c4 names on top of their
+commits, before those were committed, and their timing is that of the global routes.
+Runs bp37 to bp40 and cs25 to cs28 went on to GDS, and their timing is that of the last
+flow stage.
+The derivative's release is bp40 and cs28.
+
 The pictures in this folder are the layout pictures that ``make place-LEVEL`` writes, and
-for bp8, cs7, bp9, cs8, bp17, cs17, bp23 and cs24 the routed ones that ``make route-LEVEL`` writes, scaled to 700 pixels and
+for bp8, cs7, bp9, cs8, bp17, cs17, bp23, cs24, bp40 and cs28 the routed ones that ``make route-LEVEL`` writes, scaled to 700 pixels and
 32 colours with ``convert -resize 700x -colors 32``.
 Record c3's picture is drawn by a script of its own, which the record names.
 
@@ -238,4 +246,6 @@ Record                     Subject
                            (bp23, cs24)
 `c3 <c3.rst>`_             release 2.1's first global route overflow in the channel between
                            IB1 and ES, and the power bought by sizing for power (bp23, cs24)
+`c4 <c4.rst>`_             the 144 MHz derivative's floorplan and closure, its first full pass
+                           and its sign-off run (bp24 to bp40, cs25 to cs28)
 =========================  ===================================================================
