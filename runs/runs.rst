@@ -248,4 +248,6 @@ Record                     Subject
                            IB1 and ES, and the power bought by sizing for power (bp23, cs24)
 `c4 <c4.rst>`_             the 144 MHz derivative's floorplan and closure, its first full pass
                            and its sign-off run (bp24 to bp40, cs25 to cs28)
+`r7 <r7.rst>`_             release 3.0: the release runs of both products on a clean clone
+                           (bp40, cs28; release 2.1's bp23 and cs24 to the byte)
 =========================  ===================================================================
