@@ -1011,6 +1011,7 @@ Known weaknesses and open items
 -------------------------------
 
 An item that names runs bp23 and cs24 or records r6 and c2 gives release 2.1's figures,
+one that names runs bp40 and cs28 or records c4 and r7 concerns the 144 MHz derivative,
 and one that names records r3 or eco1 was found in release 1.0 or 1.1 and still stands.
 
 .. list-table::
@@ -1032,6 +1033,24 @@ and one that names records r3 or eco1 was found in release 1.0 or 1.1 and still 
      - Every read is captured at the pins, and the worst (``A_DOUT[49]`` of the ES into
        the read buffer, in each partition) keeps +0.170 ns in flat timing of record r6.
      - *Specification*, "SRAM read slack"
+   * - In the 144 MHz derivative a crossbar receive register's 0.9 ns budget leaves about
+       0.09 ns of setup and hold slack together, after uncertainty, setup, the port
+       buffer and OCV on its own and the mean's clock paths.
+     - The receive registers get clock buffers of their own in the global routing stage
+       and in the repair after routing, which the sign-off command does not see. The
+       partition's sign-off keeps +0.088 ns of setup and +0.073 ns of hold (run bp40,
+       record r7).
+     - record c4
+   * - The derivative's top clocks each partition pin through two buffers that its
+       repair after routing adds, since routing made the spine's registers later than
+       the global routes foretold.
+     - Flat timing and the flat clock report of record r7 judge the result: window
+       0.349 ns over the partitions and the spine, the modulator ready inputs +0.530 ns.
+     - record c4
+   * - The derivative's partition is 49.4% utilized, under the plan's 52%.
+     - The two columns of 784.48 um macros with the 110 um gap set the core's width, and
+       the west column's stack its height.
+     - record c4
    * - No flow step guarded the clock window over the partitions and the spine, which an
        SRAM driven from the net ahead in a partition can widen.
      - Closed in release 2.1: the top's flow checks both ends of the 0.55 ns window and

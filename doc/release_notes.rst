@@ -14,12 +14,12 @@ It is built from the same sources with ``make PRODUCT=144`` into ``build/144``, 
 difference is chosen by the build, so release 2.1 stays the switch of the specification
 and builds as it did.
 
-Release 3.0's release run,
+Release 3.0 is commit 80653e8, and its release run,
 ``make PRODUCT=144 signoff SIGNOFF_RUN_FLAGS=--release`` on a fresh clone with an empty
 build folder, is record r7, which gives its sign-off figures.
 Release 2.1 is still commit abdaf25 with record r6.
-Its layouts built from release 3.0's commit must equal record r6's to the byte, and
-record r7 compares their DEFs.
+Its layouts built from commit 80653e8 equal record r6's to the byte, and record r7
+compares their DEFs.
 
 Contents
 ~~~~~~~~

@@ -18,8 +18,8 @@ quadrants, the south pair mirrored, and the spine with the top's logic and the t
 SRAMs at its west end.
 
 **Status: release 2.1, signed off at 128 MHz (7.8125 ns) and therefore at 115.2 MHz.**
-Release 3.0 adds a second product, the 144 MHz derivative on 256x64 SRAMs, in its own
-section below with its own targets and release run.
+**Release 3.0 (commit 80653e8, record r7) adds a second product, the 144 MHz derivative on
+256x64 SRAMs, signed off at 6.944 ns**, in its own section below with its own targets.
 Release 2.1 lowers the power of release 2.0 on the workload at 128 MHz by 11.5% in a
 partition (20.12 mW) and 14.8% for the top with its partitions (86.59 mW), against the
 goal of 10%.
@@ -94,7 +94,11 @@ It builds from the same sources into `build/144`, and its release run is
     make PRODUCT=144 signoff SIGNOFF_RUN_FLAGS=--release
 
 Every other target takes `PRODUCT=144` in the same way.
-Release 3.0's release run is record r7.
+Release 3.0 is commit 80653e8.
+Its release run on a clean clone (record r7, 25 min) gave SIGNOFF PASS on both derivative
+configurations with every own check and the kit's whole DRC deck, and release 2.1's
+release run from the same commit passed as record r6 did, with the DEFs of both levels
+equal to record r6's to the byte.
 
 ![Routed top level of the derivative, run cs28](runs/cs28_cell_switch.png)
 
@@ -144,7 +148,7 @@ The *Integration notes* list what the chip sees change from release 2.0, and the
 
 | Release | Clock | Commit | Record | Builds |
 |---|---|---|---|---|
-| 3.0 | 144 MHz, a derivative on 256x64 SRAMs | the commit of record r7 | r7 | the derivative's first layouts of both levels, in `build/144` |
+| 3.0 | 144 MHz, a derivative on 256x64 SRAMs | 80653e8 | r7 | the derivative's first layouts of both levels, in `build/144` |
 | 2.1 | 128 MHz and 115.2 MHz | abdaf25 | r6 | new layouts of both levels, with clock gating for power |
 | 2.0 | 128 MHz and 115.2 MHz | 8978664 | r5 | new layouts of both levels |
 | 1.1 | 115.2 MHz | 010ee74 | r4 | release 1.0's layouts with a metal-only ECO |
@@ -177,8 +181,8 @@ saturation run with their bad inputs, `--early` on both levels, the partition's 
 placement with its floorplan checks and the floorplan check's bad input, and the proof of
 the placed partition.
 Each step prints its result, and `.ci/run` counts them.
-It took 11 min (666 s) from an empty build folder at commit abdaf25 on 15 cores (13 steps),
-beside the release run.
+It took 15 min (924 s) from an empty build folder at commit b38a80e on 15 cores, 25 steps
+of which 12 are the derivative's, all passed.
 
 Other targets:
 
