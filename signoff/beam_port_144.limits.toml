@@ -27,3 +27,8 @@ uncertainty_ns = [0.05, 0.26]
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# partition outline at the specification's 52% utilization, within one point
+[[goal]]
+figure = "die_area_um2"
+max = 1700000

@@ -66,3 +66,8 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_cell_interval"
 max = 16.0
+
+# die outline around four partitions at 52% utilization, about 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 8370000
