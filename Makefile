@@ -26,14 +26,14 @@ SIGNOFF_GRADE := 128
 SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 else ifeq ($(PRODUCT),144)
 BUILD := build/144
-RELEASE := 3.0
+RELEASE := 3.1
 SIGNOFF_GRADE := 144
 SRAM_MASTERS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 PRODUCT_PERIOD := 6.944
 PRODUCT_GRADE := 144 MHz
-PRODUCT_SDC_SETTINGS_beam_port := xbar_in_budget=0.9 xbar_out_budget=1.0
+PRODUCT_SDC_SETTINGS_beam_port := xbar_in_budget=1.2 xbar_out_budget=1.0
 PRODUCT_SDC_SETTINGS_cell_switch :=
-CROSSBAR_TOP_NS := 3.6
+CROSSBAR_TOP_NS := 3.3
 TIMING_CASE_SRAM := u_egress.u_es.g_half[0].u_macro
 CLOCK_MEAN_REFERENCE :=
 FLOORPLAN_CASE := check-floorplan-pairs-case
@@ -79,7 +79,11 @@ LAYOUT_SDC_beam_port := $(SYNTH_SDC_beam_port)
 LAYOUT_SDC_cell_switch := $(SYNTH_SDC_cell_switch)
 LAYOUT_PRODUCT := PRODUCT=$(PRODUCT)
 
-$(PRODUCT_SDC_DIR)/%.sdc: constraints/%.sdc scripts/grade_sdc.py
+$(PRODUCT_SDC_DIR)/settings.sha256: FORCE
+	$(call content_stamp,scripts/grade_sdc.py,$(PRODUCT_PERIOD) $(PRODUCT_GRADE) \
+	  $(PRODUCT_SDC_SETTINGS_beam_port) / $(PRODUCT_SDC_SETTINGS_cell_switch))
+
+$(PRODUCT_SDC_DIR)/%.sdc: constraints/%.sdc scripts/grade_sdc.py $(PRODUCT_SDC_DIR)/settings.sha256
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/grade_sdc.py --sdc $< --period $(PRODUCT_PERIOD) --grade '$(PRODUCT_GRADE)' \
 	  $(addprefix --set ,$(PRODUCT_SDC_SETTINGS_$(firstword $(subst _func, ,$(subst _shift, ,$*))))) --output $@
