@@ -1,16 +1,16 @@
 # Beam port sign-off settings, 144 MHz derivative
 
-# The committed SDCs at the derivative's period, with its crossbar shares of 0.9 ns in
+# The committed SDCs at the derivative's period, with its crossbar shares of 1.2 ns in
 # and 1.0 ns out
 [[mode]]
 name = "func"
 sdc = ["constraints/beam_port_func.sdc"]
-vars = { switch_period = "6.944", xbar_in_budget = "0.9", xbar_out_budget = "1.0" }
+vars = { switch_period = "6.944", xbar_in_budget = "1.2", xbar_out_budget = "1.0" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/beam_port_shift.sdc"]
-vars = { switch_period = "6.944", xbar_in_budget = "0.9", xbar_out_budget = "1.0" }
+vars = { switch_period = "6.944", xbar_in_budget = "1.2", xbar_out_budget = "1.0" }
 
 # Ingress and egress buffers, two macros each
 [[macro]]
@@ -63,13 +63,13 @@ modes = ["func", "shift"]
 output_ns = [0.2, 5.744]
 
 # Ports to the spine keep 1.2 ns from an input pin to setup and 1.2 ns from the clock to an output pin,
-# and the crossbar 0.9 ns in and 1.0 ns out. Their inputs change no earlier than 0.2 ns after
+# and the crossbar 1.2 ns in and 1.0 ns out. Their inputs change no earlier than 0.2 ns after
 # the mean clock arrival and their outputs take at least 0.2 ns to the top's registers, since
 # the top pads both.
 [[timing.port]]
 name = "xbar_rx_*"
 modes = ["func", "shift"]
-input_ns = [0.2, 6.044]
+input_ns = [0.2, 5.744]
 
 [[timing.port]]
 name = "xbar_tx_*"

@@ -36,9 +36,19 @@ if {[info exists bank_pair_channels]} {
   set ingress_pair [expr {[round_up [expr {$bank_height + [dict get $bank_pair_channels ingress]}] $row_height] + $bank_height}]
   set egress_pair [expr {[round_up [expr {$bank_height + [dict get $bank_pair_channels egress]}] $row_height] + $bank_height}]
   set bank0_y $spine_band
-  set pointer_y [expr {$bank0_y + [round_up [expr {$ingress_pair + $macro_halo}] $row_height]}]
-  set egress_y [expr {$pointer_y + [round_up [expr {$pointer_height + $pointer_band}] $row_height]}]
-  set stack_height [round_up [expr {$egress_y + $egress_pair + $outer_band_minimum}] $row_height]
+  set bank1_y [expr {$bank0_y + [round_up [expr {$ingress_pair + $macro_halo}] $row_height]}]
+  if {[info exists pointer_column] && $pointer_column eq "east"} {
+    # PR stands under IB1 across their shared halo, so the west stack is the spine band,
+    # IB0's pair, a logic band, ES's pair and the outer band, and ES goes to the top once
+    # the core is sized
+    set pointer_y [expr {$bank1_y - [round_up [expr {$pointer_height + $macro_halo}] $row_height]}]
+    set stack_height [round_up [expr {$bank0_y + $ingress_pair + $pair_band_minimum + $egress_pair + \
+      $outer_band_minimum}] $row_height]
+  } else {
+    set pointer_y [expr {$bank0_y + [round_up [expr {$ingress_pair + $macro_halo}] $row_height]}]
+    set egress_y [expr {$pointer_y + [round_up [expr {$pointer_height + $pointer_band}] $row_height]}]
+    set stack_height [round_up [expr {$egress_y + $egress_pair + $outer_band_minimum}] $row_height]
+  }
   set stack_width [round_up [expr {2 * $bank_width + $west_channel + $bank_edge_clearance + $pair_column_gap}] $site_width]
 } else {
   set bank0_y $spine_band
@@ -80,6 +90,9 @@ if {[info exists core_size]} {
   set core_width $frozen_width
   set core_height $frozen_height
 }
+if {[info exists pointer_column] && $pointer_column eq "east"} {
+  set egress_y [round_down [expr {$core_height - $outer_band_minimum - $egress_pair}] $row_height]
+}
 puts [format "Core: %.2f x %.2f um, %.1f%% utilization when final" $core_width $core_height \
   [expr {100.0 * ($cell_area * $cell_growth + $macro_area) / ($core_width * $core_height)}]]
 
@@ -100,6 +113,13 @@ set east [expr {$margin_x + [round_down [expr {$core_width - $bank_width - $bank
 set pointer_x [expr {$west + [round_down [expr {($east - $macro_halo - $west - $pointer_width) / 2}] $site_width]}]
 if {[info exists bank_pair_channels]} {
   set pointer_x [expr {$west + [round_down [expr {($bank_width - $pointer_width) / 2}] $site_width]}]
+}
+set pointer_orientation MX
+if {[info exists pointer_column] && $pointer_column eq "east"} {
+  # Face PR's pins south to the rows above the spine band, at the west end of the east
+  # column, so that the passage to IB0's pair stays the column gap
+  set pointer_x $east
+  set pointer_orientation R0
 }
 foreach name {bank0_y pointer_y egress_y} {
   set $name [expr {[set $name] + $margin_y}]
@@ -140,10 +160,31 @@ if {[info exists bank_pair_channels]} {
         [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min($y2, [$core yMax])}]
     }
   }
-  place_macro -macro_name [$pointer_ram getName] -location [list $pointer_x $pointer_y] -orientation MX -exact
+  place_macro -macro_name [$pointer_ram getName] -location [list $pointer_x $pointer_y] -orientation $pointer_orientation -exact
   $pointer_ram setPlacementStatus FIRM
   add_keepout $pointer_ram $macro_halo
   set placed [concat $banks [list $pointer_ram]]
+
+  # Bound the cells in the passage between the columns, over the height where both hold macros
+  if {[info exists passage_density]} {
+    set west_top 0
+    set east_bottom [[$block getDieArea] yMax]
+    set east_top 0
+    set west_bottom $east_bottom
+    foreach inst $placed {
+      set box [$inst getBBox]
+      if {[$box xMin] < [ord::microns_to_dbu $east]} {
+        set west_bottom [expr {min($west_bottom, [$box yMin])}]
+        set west_top [expr {max($west_top, [$box yMax])}]
+      } else {
+        set east_bottom [expr {min($east_bottom, [$box yMin])}]
+        set east_top [expr {max($east_top, [$box yMax])}]
+      }
+    }
+    set passage [odb::dbBlockage_create $block [ord::microns_to_dbu [expr {$west + $bank_width}]] \
+      [expr {max($west_bottom, $east_bottom)}] [ord::microns_to_dbu $east] [expr {min($west_top, $east_top)}]]
+    $passage setMaxDensity $passage_density
+  }
 } else {
   set ingress_bank0 [find_macro $bank_master $ingress_bank0_pattern]
   set ingress_bank1 [find_macro $bank_master $ingress_bank1_pattern]

@@ -7,6 +7,7 @@
 # six 256x64 macros and PR take 587,207 um2.
 unset core_size
 set core_aspect [expr {1690.0 / 990.0}]
+set cell_growth 1.227
 
 # SRAMs by master and instance path
 set bank_master RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -24,8 +25,8 @@ set egress_buffer_upper_pattern {u_egress.u_es.g_half?1?.*}
 # face each other across a channel that holds the read select and the capture
 # registers, or the ES read buffer. Rows are cut only a row's height from a macro, the
 # channels keep a row of pin access along each macro, and the rest of the halo stays on
-# the outer sides as a placement blockage. IB0 and ES take the west column with PR
-# between them, and IB1 the east one.
+# the outer sides as a placement blockage. IB0 and ES take the west column, IB1 the
+# east one with PR below it.
 set bank_pair_channels {ingress 60.48 egress 68.04}
 set pair_pin_clearance 3.78
 set row_cut_halo {30 3.78}
@@ -36,6 +37,12 @@ set pair_column_gap 110
 # in percent, the fixed registers included.
 set bank_pair_densities {ingress 30 egress 60}
 
+# The passage between the columns carries the vertical wires between the spine band and
+# the rows above, and those that leave IB1's channel at its west end. Its cells filled
+# every row there and the first global route overflowed at the macros' corners on
+# both sides of it, so it takes cells to this density in percent.
+set passage_density 40
+
 # Cells held in each pair's channel, beside both macros' pins
 set pair_channel_cells {
   ingress_bank0 {u_buffer.g_bank?0?.pin_data* u_buffer.g_bank?0?.u_sram.upper_read*}
@@ -43,10 +50,15 @@ set pair_channel_cells {
   egress_buffer {u_egress.u_read_buffer.g_buffer?*?.entry_data* u_egress.u_es.upper_read*}
 }
 
-# PR's pins face the back of ES's lower macro, so the band between them is a logic band
-# of 60 um, as every SRAM pin edge must face logic.
-set pointer_band 60
-set west_channel 30
+# PR and the west stack
+#
+# PR stands under IB1 at the west end of the east column, unrotated, so that its pins
+# face the rows above the spine band and the passage to IB0's pair is the column gap.
+# The west stack is then the spine band, IB0's pair, a logic band of at least two halos
+# and 60 um, ES's pair and the outer band, which leaves the height to the utilization.
+set pointer_column east
+set pair_band_minimum 120
+set west_channel 29.76
 
 # Pins
 #
@@ -62,16 +74,9 @@ set crossbar_edge_ports {xbar_*}
 # earlier release's.
 unset clock_mean_arrival clock_mean_arrival_routed clock_mean_reference
 
-# The crossbar receive registers take 0.9 ns from the pin, which leaves about 0.06 ns
-# with the register clocked at the mean arrival that the budget counts from. On the
-# global routes those behind each leaf net get up to two buffers of their own until
-# they are clocked 0.1 ns after the mean. With no margin, those left on their leaf came
-# out up to 0.2 ns ahead of it once routed and missed by 0.011 ns, and with 0.06 ns they
-# met with nothing to spare.
-set mean_clocked_inputs {xbar_rx_*}
-set mean_clock_buffer sg13g2_buf_2
-set mean_clock_buffers 2
-set mean_clock_margin 0.1
+# The crossbar receive registers take 1.2 ns from the pin and are clocked by the tree
+# as every other register, so the flow adds no clock buffers of its own for them.
+unset -nocomplain mean_clocked_inputs
 
 # Timing repair
 #
@@ -81,12 +86,8 @@ set power_recovery_percent 0
 # Repair on the routed wires
 #
 # Sign-off's extraction read the worst crossbar receive path 0.010 ns worse than the
-# flow's, so setup is repaired to 0.03 ns here. A leaf group of crossbar receive registers
-# under 0.05 ns of setup slack gets one more clock buffer where its hold slack is over
-# 0.15 ns.
+# flow's, so setup is repaired to 0.03 ns here.
 set eco_setup_margin 0.03
-set eco_input_setup_target 0.05
-set eco_input_hold_floor 0.15
 set eco_buffered_pins {}
 
 # Spare cells
