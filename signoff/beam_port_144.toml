@@ -6,7 +6,12 @@ synth = "build/144/beam_port/synth/beam_port.v"
 def = "build/144/beam_port/layout/final.def"
 gds = "build/144/beam_port/layout/final.gds"
 
-# Partition outline at the derivative's RTL freeze: 1,738.56 x 1,020.60 um
+# Utilization of the core by standard cells and the seven macros' 587,210 um2, which the
+# specification sets at 52% within one point
+#
+# The outline's own bound is the locked die area.
 [[goal]]
-figure = "die_area_um2"
-max = 1775000
+figure = "utilization_pct"
+value = "100 * (cell_area_um2 + 587210) / core_area_um2"
+min = 51
+max = 53

@@ -34,8 +34,3 @@ model = [
   "rtl/port_counters.sv",
   "rtl/beam_port.sv",
 ]
-
-# Die outline at the derivative's RTL freeze: 3,607.68 x 2,404.08 um (1.50:1)
-[[goal]]
-figure = "die_area_um2"
-max = 8674000
