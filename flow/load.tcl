@@ -54,7 +54,9 @@ proc read_physical_views {} {
 # Read the functional constraints and stop on any name that matches nothing
 #
 # Messages of a failed match are caught from the log text, because the timer
-# only warns about them.
+# only warns about them. A level that sets estimate_by_extraction_rules has its
+# wires estimated from the kit's extraction rules, which are read after the
+# platform's wire values and replace them.
 proc read_constraints {sdc_file} {
   with_output_to_variable sdc_messages { read_sdc $sdc_file }
   puts -nonewline $sdc_messages
@@ -64,6 +66,9 @@ proc read_constraints {sdc_file} {
     exit 1
   }
   source $::rc_script
+  if {[info exists ::estimate_by_extraction_rules] && $::estimate_by_extraction_rules} {
+    set_extraction_rules_file $::extraction_rules
+  }
 }
 
 # Open the database of an earlier stage

@@ -78,13 +78,12 @@ if {[info exists eco_input_setup_target]} {
 
 # Clock the partitions' registers no earlier than a tolerance before the routed mean
 #
-# The tree balanced the partitions' clock pins against their views' latency on wires
-# estimated from the global routes, and routing made the spine's registers later while the
-# short nets to the partitions' pins kept their arrival. A top input's budget counts from
-# the spine's mean, so a partition clocked early loses the difference. Every partition pin
-# gets one more buffer of its own in each round, so that the partitions stay alike, until
-# the middle of the earliest one's register latency, from its views' sink table, is within
-# the tolerance of the mean.
+# The tree holds the partitions' clock pins only within the joint clock window, so the
+# middle of a partition's register latency can fall well before the spine's mean. A top
+# input's budget counts from the spine's mean, so a partition clocked early loses the
+# difference. Every partition pin gets one more buffer of its own in each round, so that
+# the partitions stay alike, until the middle of the earliest one's register latency, from
+# its views' sink table, is within the tolerance of the mean.
 if {[info exists partition_clock_tolerance]} {
   set mean [mean_clock_arrival $clock_port slow]
   set partition_pins {}

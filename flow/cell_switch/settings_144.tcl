@@ -13,6 +13,17 @@ set macro_orientations {R0 MX MY R180}
 # The outline is new, so the pins are placed from their edge constraints.
 unset frozen_pins
 
+# Wire estimates
+#
+# The wires are estimated from the kit's extraction rules. The platform's values price
+# Metal5 at 0.086 fF/um, and the LEF prices TopMetal1 at 0.111 fF/um, where extraction
+# finds about 0.115 and 0.169 fF/um. The trunk of the tree runs on these two layers for up
+# to 2 mm a net, so its buffers drove 30 to 50% more once routed, and the spine's registers
+# came 0.156 ns later on average (0.195 ns at most) than the global routes foretold, the
+# partitions' pins 0.090 ns later. From the rules, routing moves them by 0.034 ns (0.047 ns
+# at most) and 0.017 ns.
+set estimate_by_extraction_rules 1
+
 # Clock tree
 #
 # The derivative has views of its own, so its mean clock arrival is not held to an
@@ -21,11 +32,13 @@ unset clock_mean_arrival clock_mean_arrival_routed clock_mean_reference
 
 # Partition clocks after routing
 #
-# Routing made the spine's registers up to 0.2 ns later than the global routes foretold,
-# while the partitions' pins kept their arrival, and the modulator's ready inputs, whose
-# 3.9 ns budget counts from the spine's mean, missed by 0.027 ns (run cs27). The repair
-# after routing gives every partition pin the same buffers of its own until the middle of
-# the earliest partition's register latency is within 0.1 ns of the mean.
+# The modulator's ready inputs, whose 3.9 ns budget counts from the spine's mean, missed
+# by 0.027 ns with the partitions clocked early (run cs27). The tree holds the partitions'
+# pins only within the joint window, and even on the estimates from the rules it left the
+# middle of the earliest partition's register latency 0.20 ns before the spine's mean on
+# the global routes, and 0.22 ns once routed. The repair after routing gives every
+# partition pin the same buffers of its own until that middle is within 0.1 ns of the
+# mean, which took one buffer each.
 set partition_clock_tolerance 0.1
 set partition_clock_buffer sg13g2_buf_4
 set partition_clock_buffers 4
