@@ -10,6 +10,9 @@ import tkinter
 # Targets from the specification, sections Floorplan and Clocks, resets and modes
 TARGETS = {
     "beam_port": {
+        # Release 2.1 keeps the older pin edge test, no macro within two halos of a pin edge. Its
+        # frozen stack leaves IB1's pins 30.24 um of free rows where IB1 overlaps IB0 in x, and
+        # ES's none over IB1, so the rows are only reported there.
         "utilization_pct": 52.0,
         "utilization_tolerance_pct": 3.0,
         "halo_um": (20.0, 40.0),
@@ -46,9 +49,11 @@ TARGETS = {
 # Targets of the 144 MHz derivative that differ, from the architecture's section on release 3.0
 # Each bank is a pair of macros round a channel, the crossbar pins take the half of the
 # spine edge that faces the die's middle, and the east partitions are mirrored in the top.
+# An SRAM pin edge outside a pair must face 60 um of rows that no keep-out covers.
 PRODUCT_TARGETS = {
     "144": {
         "beam_port": {
+            "pin_edge_rows_um": 60.0,
             "sram_pairs": ("ingress_bank0", "ingress_bank1", "egress_buffer"),
             "inner_half_of_bottom": ["xbar_*"],
         },
@@ -107,7 +112,7 @@ def read_settings(flow_dir, level):
     return value, as_list
 
 
-# LEF: sizes, classes and pin directions of the masters
+# LEF: sizes, classes, pin directions and the span of the signal pins on the south edge
 def read_lef(paths):
     masters = {}
     for path in paths:
@@ -116,10 +121,11 @@ def read_lef(paths):
         index = 0
         current = None
         pin = None
+        use = None
         while index < len(tokens):
             word = tokens[index]
             if word == "MACRO":
-                current = {"size": None, "class": None, "pins": {}}
+                current = {"size": None, "class": None, "pins": {}, "south_pins": None}
                 masters[tokens[index + 1]] = current
                 index += 2
                 continue
@@ -130,9 +136,18 @@ def read_lef(paths):
                     current["class"] = tokens[index + 1]
                 elif word == "PIN":
                     pin = tokens[index + 1]
+                    use = "SIGNAL"
                     current["pins"][pin] = "INPUT"
                 elif word == "DIRECTION" and pin is not None:
                     current["pins"][pin] = tokens[index + 1]
+                elif word == "USE" and pin is not None:
+                    use = tokens[index + 1]
+                elif word == "RECT" and pin is not None and use not in ("POWER", "GROUND"):
+                    start = index + 3 if tokens[index + 1] == "MASK" else index + 1
+                    x1, y1, x2 = (float(tokens[start + offset]) for offset in (0, 1, 2))
+                    if abs(y1) < 1e-6:
+                        span = current["south_pins"] or (x1, x2)
+                        current["south_pins"] = (min(span[0], x1), max(span[1], x2))
                 elif word == "END" and pin is not None and index + 1 < len(tokens) and tokens[index + 1] == pin:
                     pin = None
                     index += 2
@@ -172,16 +187,19 @@ def def_statements(path):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "blockages": [], "special_layers": set(), "nets": {}}
+    design = {"components": {}, "pins": {}, "blockages": [], "partial_blockages": [], "rows": [],
+              "special_layers": set(), "nets": {}}
     section = None
     for words in def_statements(path):
         if not words:
             continue
         if section is None:
             key = words[0]
-            if key in ("VERSION", "DIVIDERCHAR", "BUSBITCHARS", "TRACKS", "ROW", "GCELLGRID"):
+            if key in ("VERSION", "DIVIDERCHAR", "BUSBITCHARS", "TRACKS", "GCELLGRID"):
                 continue
-            if key == "DESIGN":
+            if key == "ROW":
+                parse_row(design, words)
+            elif key == "DESIGN":
                 design["name"] = words[1]
             elif key == "UNITS":
                 design["dbu"] = float(words[3])
@@ -220,10 +238,26 @@ def unescape(name):
     return name.replace("\\", "")
 
 
+def parse_row(design, words):
+    """ROW name site x y orient DO columns BY rows STEP x_step y_step, as site counts and steps in DBU."""
+    if len(words) < 11 or words[6] != "DO" or words[8] != "BY":
+        raise CheckError(f"ROW not understood: {' '.join(words[:8])}")
+    columns, rows = int(words[7]), int(words[9])
+    steps = (0.0, 0.0)
+    if len(words) >= 13 and words[10] == "STEP":
+        steps = (float(words[11]), float(words[12]))
+    elif len(words) != 10:
+        raise CheckError(f"ROW not understood: {' '.join(words[:8])}")
+    if columns > 1 and rows > 1:
+        raise CheckError(f"ROW {words[1]} is an array of {columns} x {rows} sites")
+    design["rows"].append({"origin": (float(words[3]), float(words[4])), "columns": columns, "rows": rows,
+                           "step": steps})
+
+
 def parse_component(design, words):
     if words[0] != "-":
         raise CheckError(f"component not understood: {' '.join(words[:6])}")
-    component = {"master": words[2], "status": "UNPLACED", "location": None, "orient": None}
+    component = {"master": words[2], "status": "UNPLACED", "location": None, "orient": None, "halo": None}
     for index, word in enumerate(words):
         if word in ("PLACED", "FIXED", "COVER", "FIRM"):
             if words[index + 1] != "(" or words[index + 4] != ")":
@@ -231,6 +265,12 @@ def parse_component(design, words):
             component["status"] = word
             component["location"] = (float(words[index + 2]), float(words[index + 3]))
             component["orient"] = words[index + 5]
+        elif word == "HALO":
+            # HALO [SOFT] left bottom right top
+            margins = [item for item in words[index + 1:index + 6] if item != "SOFT"][:4]
+            if len(margins) != 4 or not all(item.isdigit() for item in margins):
+                raise CheckError(f"component halo not understood: {words[1]}")
+            component["halo"] = tuple(float(item) for item in margins)
     design["components"][unescape(words[1])] = component
 
 
@@ -255,10 +295,16 @@ def parse_pin(design, words):
 def parse_blockage(design, words):
     if words[:2] != ["-", "PLACEMENT"]:
         return
-    numbers = [float(word) for word in words if word.lstrip("-").isdigit()]
-    if len(numbers) != 4:
-        raise CheckError("placement blockage is not a rectangle")
-    design["blockages"].append(numbers)
+    if "RECT" not in words or "POLYGON" in words:
+        raise CheckError(f"placement blockage not understood: {' '.join(words[:8])}")
+    rect = words[words.index("RECT") + 1:]
+    if len(rect) != 8 or rect[0] != "(" or rect[3:5] != [")", "("] or rect[7] != ")":
+        raise CheckError(f"placement blockage is not one rectangle: {' '.join(words[:12])}")
+    numbers = [float(word) for word in rect[1:3] + rect[5:7]]
+
+    # Only a hard blockage keeps every cell out, a partial or soft one still takes some
+    kind = "partial_blockages" if "PARTIAL" in words or "SOFT" in words else "blockages"
+    design[kind].append(numbers)
 
 
 def parse_supply_wires(design, words):
@@ -302,6 +348,65 @@ def overlaps(first, second):
 
 def grow(box, margin):
     return (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
+
+
+def row_boxes(design, site_width, row_height):
+    """Every ROW as a box in um, one site high or wide per step."""
+    dbu = design["dbu"]
+    boxes = []
+    for row in design["rows"]:
+        x, y = (number / dbu for number in row["origin"])
+        step_x, step_y = (number / dbu for number in row["step"])
+        width = (row["columns"] - 1) * step_x + site_width
+        height = (row["rows"] - 1) * step_y + row_height
+        boxes.append((x, y, x + width, y + height))
+    return boxes
+
+
+def covered_length(intervals, low, high):
+    """Length of the union of the intervals within low to high."""
+    length = 0.0
+    reach = low
+    for start, end in sorted(intervals):
+        start, end = max(start, reach), min(end, high)
+        if end > start:
+            length += end - start
+            reach = end
+    return length
+
+
+def facing_rows(box, pins_up, span, rows, keepouts, others, core):
+    """Depth of rows outside every keep-out in front of a pin edge, up to the nearest macro or
+    the core edge, as the least over the span, with its x and what ends it there."""
+    edges = {span[0], span[1]}
+    for rect in rows + keepouts + list(others.values()):
+        edges.update(x for x in (rect[0], rect[2]) if span[0] < x < span[1])
+    edges = sorted(edges)
+    worst = None
+    for left, right in zip(edges, edges[1:]):
+        if right - left < 0.005:
+            continue
+        middle = (left + right) / 2
+        ahead = {name: rect for name, rect in others.items() if rect[0] < middle < rect[2]}
+        if pins_up:
+            ahead = {name: rect[1] for name, rect in ahead.items() if rect[1] >= box[3] - 0.005}
+            limit = min(ahead, key=ahead.get, default=None)
+            low, high = box[3], ahead[limit] if limit else core[3]
+        else:
+            ahead = {name: rect[3] for name, rect in ahead.items() if rect[3] <= box[1] + 0.005}
+            limit = max(ahead, key=ahead.get, default=None)
+            low, high = ahead[limit] if limit else core[1], box[1]
+
+        # Free length is the rows' union less the part of it that the keep-outs cover
+        row_spans = [(rect[1], rect[3]) for rect in rows if rect[0] < middle < rect[2]]
+        blocked = [(rect[1], rect[3]) for rect in keepouts if rect[0] < middle < rect[2]]
+        free = covered_length(row_spans, low, high) - covered_length(
+            [(max(a, c), min(b, d)) for a, b in row_spans for c, d in blocked if min(b, d) > max(a, c)], low, high)
+        if worst is None or free < worst[0] - 1e-6:
+            worst = (free, middle, limit or "the core edge")
+    if worst is None:
+        raise CheckError("a pin span of no width")
+    return worst
 
 
 # Connectivity: pin -> net and net -> pins
@@ -537,15 +642,28 @@ def check_level(args):
         print("NOTE keep-outs: cells are not legalized at global placement, so only the blockages are judged")
     partners = check_pairs(design, boxes, srams, value, targets) if "sram_pairs" in targets else {}
     clearance = float(value("pair_pin_clearance")) if partners else 0.0
+
+    # Halo of every SRAM, cut to the pin access strip on the channel side of a pair
+    halos = {}
     for name in srams:
-        keepout = grow(boxes[name], halo - 0.01)
+        halos[name] = grow(boxes[name], halo)
         if name in partners:
-            # Only a pin access strip is kept clear on the channel side of a pair
-            channel_side = partners[name][1]
-            if channel_side == "top":
-                keepout = (keepout[0], keepout[1], keepout[2], boxes[name][3] + clearance - 0.01)
+            if partners[name][1] == "top":
+                halos[name] = halos[name][:3] + (boxes[name][3] + clearance,)
             else:
-                keepout = (keepout[0], boxes[name][1] - clearance + 0.01, keepout[2], keepout[3])
+                halos[name] = (halos[name][0], boxes[name][1] - clearance) + halos[name][2:]
+    keepouts = list(halos.values()) + [boxes[name] for name in partitions] + [tuple(rect) for rect in blockages]
+    for name, component in design["components"].items():
+        if component["halo"] is not None and component["location"] is not None:
+            box = component_box(design, masters, name)
+            left, bottom, right, top = (number / dbu for number in component["halo"])
+            keepouts.append((box[0] - left, box[1] - bottom, box[2] + right, box[3] + top))
+    rows = row_boxes(design, float(value("site_width")), float(value("row_height")))
+    if "pin_edge_rows_um" in targets:
+        report("rows", bool(rows), f"{len(rows)} rows in the DEF")
+
+    for name in srams:
+        keepout = grow(halos[name], -0.01)
         ring = (max(keepout[0], core[0]), max(keepout[1], core[1]), min(keepout[2], core[2]), min(keepout[3], core[3]))
         covered = any(rect[0] <= ring[0] + 0.02 and rect[1] <= ring[1] + 0.02 and rect[2] >= ring[2] - 0.02
                       and rect[3] >= ring[3] - 0.02 for rect in blockages)
@@ -556,23 +674,43 @@ def check_level(args):
                f"{'blocked' if covered else 'not blocked'} for {halo:g} um, "
                f"{len(intruders)} cells and {len(neighbours)} macros inside")
         box = boxes[name]
-        depth = 2 * halo
-        if name in partners:
-            partner_box = boxes[partners[name][0]]
-            depth = max(depth, partner_box[1] - box[3], box[1] - partner_box[3]) + 0.01
-        if design["components"][name]["orient"] == "FS":
-            front = (box[0], box[3], box[2], box[3] + depth)
-        else:
-            front = (box[0], box[1] - depth, box[2], box[1])
-        facing = [other for other in blocks if other != name and overlaps(boxes[other], front)]
+        pins_up = design["components"][name]["orient"] in ("FS", "S")
         if name in partners:
             partner = partners[name][0]
+            partner_box = boxes[partner]
+            depth = max(2 * halo, partner_box[1] - box[3], box[1] - partner_box[3]) + 0.01
+            front = (box[0], box[3], box[2], box[3] + depth) if pins_up else (box[0], box[1] - depth, box[2], box[1])
+            facing = [other for other in blocks if other != name and overlaps(boxes[other], front)]
             report(f"pin edge {name}", facing == [partner],
                    f"faces the channel to {partner}" if facing == [partner]
                    else f"faces {', '.join(facing) or 'no partner'} within {depth:g} um, not the channel to {partner}")
             continue
+
+        # Rows outside every keep-out in front of the pins, up to the next macro or the core edge
+        master_name = design["components"][name]["master"]
+        span = masters[master_name]["south_pins"]
+        if span is None:
+            if "pin_edge_rows_um" in targets:
+                raise CheckError(f"{master_name} has no signal pins on its south edge to measure {name}'s pin edge")
+            figure = f"not measured, {master_name} has no signal pins on its south edge"
+        else:
+            if design["components"][name]["orient"] in ("FN", "S"):
+                span = (box[2] - box[0] - span[1], box[2] - box[0] - span[0])
+            span = (box[0] + span[0], box[0] + span[1])
+            others = {other: boxes[other] for other in blocks if other != name}
+            depth, at_x, limit = facing_rows(box, pins_up, span, rows, keepouts, others, core)
+            figure = (f"{depth:.2f} um of rows outside the keep-outs up to {limit}, "
+                      f"least over the pin span x {span[0]:.2f} to {span[1]:.2f} um at x {at_x:.2f} um")
+        if "pin_edge_rows_um" in targets:
+            needed = targets["pin_edge_rows_um"]
+            report(f"pin edge {name}", depth >= needed, f"{figure}, {needed:g} um needed")
+            continue
+        reach = 2 * halo
+        front = (box[0], box[3], box[2], box[3] + reach) if pins_up else (box[0], box[1] - reach, box[2], box[1])
+        facing = [other for other in blocks if other != name and overlaps(boxes[other], front)]
         report(f"pin edge {name}", not facing,
-               f"{'faces ' + facing[0] if facing else 'faces logic'} within {depth:g} um")
+               f"{'faces ' + facing[0] if facing else 'faces logic'} within {reach:g} um")
+        print(f"NOTE pin edge rows {name}: {figure}, not judged at this level or product")
 
     # Utilization of the partition core
     if "utilization_pct" in targets:
