@@ -10,7 +10,11 @@ import tkinter
 # Targets from the specification, sections Floorplan and Clocks, resets and modes
 TARGETS = {
     "beam_port": {
-        # Release 2.1 keeps the older pin edge test, no macro within two halos of a pin edge. Its
+        # Release 2.1 keeps 3 points. With the growth of 1.18 on its placed cells the estimate
+        # reads 53.7% after global and 54.3% after detailed placement, against 52.0% routed
+        # (record r6).
+        #
+        # It also keeps the older pin edge test, no macro within two halos of a pin edge. Its
         # frozen stack leaves IB1's pins 30.24 um of free rows where IB1 overlaps IB0 in x, and
         # ES's none over IB1, so the rows are only reported there.
         "utilization_pct": 52.0,
@@ -53,6 +57,7 @@ TARGETS = {
 PRODUCT_TARGETS = {
     "144": {
         "beam_port": {
+            "utilization_tolerance_pct": 1.0,
             "pin_edge_rows_um": 60.0,
             "sram_pairs": ("ingress_bank0", "ingress_bank1", "egress_buffer"),
             "inner_half_of_bottom": ["xbar_*"],
