@@ -36,7 +36,7 @@ PRODUCT_SDC_SETTINGS_cell_switch :=
 CROSSBAR_TOP_NS := 3.6
 TIMING_CASE_SRAM := u_egress.u_es.g_half[0].u_macro
 CLOCK_MEAN_REFERENCE :=
-FLOORPLAN_CASE := check-floorplan-pairs-case
+FLOORPLAN_CASE := check-floorplan-pairs-case check-floorplan-release30-case
 HANDOFF_SDC_DIR := $(BUILD)/sdc/product
 HANDOFF_GRADE_SDC :=
 else
@@ -400,7 +400,8 @@ CHECK_STEPS := check-lock lint model-test bench unit-tests unit-tests-case sim-m
 # Its sign-off runs of the sources and bench leave coverage and mutants to make signoff, to
 # keep the run near 20 minutes.
 CHECK_STEPS_144 := lint bench-only unit-tests unit-tests-case sim-monitor sim-monitor-case sim-saturation \
-  sim-saturation-case early check-global-beam_port check-floorplan-pairs-case equivalence-beam_port
+  sim-saturation-case early check-global-beam_port check-floorplan-pairs-case check-floorplan-release30-case \
+  equivalence-beam_port
 ifeq ($(PRODUCT),)
 CHECK_STEPS += $(addprefix 144-,$(CHECK_STEPS_144))
 endif

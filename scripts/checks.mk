@@ -21,7 +21,7 @@ endef
 .PHONY: own-checks own-check-cases xcheck-rtl xcheck-netlist scan-beam_port scan-cell_switch transfer-bound \
   targets-beam_port targets-cell_switch ir-sum xcheck-case scan-case transfer-case targets-case ir-sum-case \
   xcheck-unreset scan-cut scan-clock-swapped transfer-tight targets-bad ir-sum-high power-report \
-  check-floorplan-pairs-bad check-floorplan-pairs-case \
+  check-floorplan-pairs-bad check-floorplan-pairs-case check-floorplan-release30-bad check-floorplan-release30-case \
   power-report-beam_port power-report-cell_switch power-report-case power-report-no-clock power-report-dropped-row
 
 own-checks: xcheck-rtl xcheck-netlist scan-beam_port scan-cell_switch transfer-bound targets-beam_port \
@@ -240,6 +240,17 @@ PAIRS_CASE_PATTERNS := 'FAIL pair ingress_bank1: .* FS below .* FS,' 'FAIL pair 
 
 check-floorplan-pairs-case:
 	$(call expect_failure,check-floorplan-pairs-bad,$(PAIRS_CASE_PATTERNS))
+
+# Bad input: release 3.0's partition floorplan of the derivative, whose PR faces the back of
+# ES's lower macro across 2.66 um of free rows, with its routed cell area of 49.4% utilization
+check-floorplan-release30-bad:
+	PRODUCT=144 $(PYTHON) scripts/check_floorplan.py --level beam_port --def tests/cases/release30_floorplan_144.def
+
+RELEASE30_CASE_PATTERNS := 'FAIL pin edge u_pointers.u_sram.u_macro: 2.66 um of rows outside the keep-outs' \
+  'FAIL utilization: .* growth, target 52 +/- 1%'
+
+check-floorplan-release30-case:
+	$(call expect_failure,check-floorplan-release30-bad,$(RELEASE30_CASE_PATTERNS))
 
 # Static IR drop of both levels from the release's sign-off reports, 3% at most together
 IR_REPORTS ?= $(SIGNOFF_RUN_DIR)/$(SIGNOFF_NAME_beam_port)/report.json $(SIGNOFF_RUN_DIR)/$(SIGNOFF_NAME_cell_switch)/report.json

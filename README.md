@@ -178,7 +178,7 @@ For the 144 MHz derivative it then runs the same target under `PRODUCT=144`: the
 the sign-off command's lock, design and bench checks on both levels (coverage and mutants
 are left to `make PRODUCT=144 signoff`), the unit benches, the port monitor and the
 saturation run with their bad inputs, `--early` on both levels, the partition's global
-placement with its floorplan checks and the floorplan check's bad input, and the proof of
+placement with its floorplan checks and the floorplan check's two bad inputs, and the proof of
 the placed partition.
 Each step prints its result, and `.ci/run` counts them.
 It took 15 min (924 s) from an empty build folder at commit b38a80e on 15 cores, 25 steps
