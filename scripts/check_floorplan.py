@@ -646,6 +646,8 @@ def check_level(args):
     if args.global_placement:
         print("NOTE keep-outs: cells are not legalized at global placement, so only the blockages are judged")
     partners = check_pairs(design, boxes, srams, value, targets) if "sram_pairs" in targets else {}
+    if "sram_pairs" in targets:
+        check_passage(boxes, srams, float(value("pair_column_gap")))
     clearance = float(value("pair_pin_clearance")) if partners else 0.0
 
     # Halo of every SRAM, cut to the pin access strip on the channel side of a pair
@@ -722,7 +724,15 @@ def check_level(args):
         core_area = (core[2] - core[0]) * (core[3] - core[1])
         cell_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in cell_boxes)
         macro_area = sum((boxes[n][2] - boxes[n][0]) * (boxes[n][3] - boxes[n][1]) for n in srams)
+        # A level may give the growth of its placed cells by placement step, since the
+        # cells placed globally have had less repair than those placed in detail
         growth = float(value("cell_growth"))
+        try:
+            by_step = dict(zip(*[iter(as_list("placed_cell_growth"))] * 2))
+        except tkinter.TclError:
+            by_step = {}
+        if by_step:
+            growth = float(by_step["global" if args.global_placement else "detail"])
         placed = 100 * (cell_area + macro_area) / core_area
         final = 100 * (cell_area * growth + macro_area) / core_area
         target = targets["utilization_pct"]
@@ -795,6 +805,25 @@ def check_level(args):
     check_chains(design, netlist, kit, value, as_list, targets)
     if args.level == "cell_switch":
         check_partition_chains(netlist, kit, by_beam, targets)
+
+
+def check_passage(boxes, srams, gap):
+    """Wherever macros of both columns stand at one height, the passage between them is the gap."""
+    narrowest = None
+    for first in srams:
+        for second in srams:
+            a, b = boxes[first], boxes[second]
+            if a[2] > b[0] or min(a[3], b[3]) <= max(a[1], b[1]):
+                continue
+            width = b[0] - a[2]
+            if narrowest is None or width < narrowest[0]:
+                narrowest = (width, first, second)
+    if narrowest is None:
+        report("column passage", False, "no macros of the two columns stand at one height")
+        return
+    width, first, second = narrowest
+    report("column passage", width >= gap - 0.005,
+           f"{width:.2f} um between {first} and {second} at least, {gap:g} um needed")
 
 
 def check_pairs(design, boxes, srams, value, targets):

@@ -230,24 +230,25 @@ targets-case:
 	  'FAIL hold buffers')
 
 # Bad input: a partition floorplan of the 144 MHz derivative with one pair's macros both
-# mirrored, a 30 um channel in the ES pair and a crossbar pin on the outer half of the spine
-# edge, judged with the derivative's settings and targets
+# mirrored, a 30 um channel in the ES pair, a crossbar pin on the outer half of the spine
+# edge and IB1 100 um from IB0, judged with the derivative's settings and targets
 check-floorplan-pairs-bad:
 	PRODUCT=144 $(PYTHON) scripts/check_floorplan.py --level beam_port --def tests/cases/bad_pairs_144.def
 
 PAIRS_CASE_PATTERNS := 'FAIL pair ingress_bank1: .* FS below .* FS,' 'FAIL pair egress_buffer: .* channel 30.00 um' \
-  'xbar_tx_valid at x 400.0 um, not on the half facing'
+  'xbar_tx_valid at x 400.0 um, not on the half facing' 'FAIL column passage: 100.16 um between'
 
 check-floorplan-pairs-case:
 	$(call expect_failure,check-floorplan-pairs-bad,$(PAIRS_CASE_PATTERNS))
 
 # Bad input: release 3.0's partition floorplan of the derivative, whose PR faces the back of
 # ES's lower macro across 2.66 um of free rows, with its routed cell area of 49.4% utilization
+# and 109.76 um between ES and IB1
 check-floorplan-release30-bad:
 	PRODUCT=144 $(PYTHON) scripts/check_floorplan.py --level beam_port --def tests/cases/release30_floorplan_144.def
 
 RELEASE30_CASE_PATTERNS := 'FAIL pin edge u_pointers.u_sram.u_macro: 2.66 um of rows outside the keep-outs' \
-  'FAIL utilization: .* growth, target 52 +/- 1%'
+  'FAIL utilization: .* growth, target 52 +/- 1%' 'FAIL column passage: 109.76 um between'
 
 check-floorplan-release30-case:
 	$(call expect_failure,check-floorplan-release30-bad,$(RELEASE30_CASE_PATTERNS))

@@ -3,11 +3,18 @@
 # Core size
 #
 # The core is sized from the synthesized netlist by the rule of the level's own settings,
-# at 52% utilization and the plan's 1,690 x 990 um aspect, with no frozen outline. The
-# six 256x64 macros and PR take 587,207 um2.
+# at 52% utilization, with no frozen outline. The tree, hold buffers and repair grew the
+# synthesized cells by 22.7% to the routed layout (run bp40, 278,780 over 227,154 um2),
+# hence the growth of 1.227. The two macro columns set the width, so the rule sets the
+# height. The six 256x64 macros and PR take 587,210 um2.
 unset core_size
 set core_aspect [expr {1690.0 / 990.0}]
 set cell_growth 1.227
+
+# The floorplan check judges the utilization from the placed cells, which the tree, hold
+# buffers and repair still grow by 11% after global placement and by 6% after detailed
+# placement (runs bp40 and bp43), so it takes these growths in place of the netlist's.
+set placed_cell_growth {global 1.11 detail 1.06}
 
 # SRAMs by master and instance path
 set bank_master RM_IHPSG13_1P_256x64_c2_bm_bist
