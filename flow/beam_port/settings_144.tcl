@@ -87,7 +87,8 @@ unset -nocomplain mean_clocked_inputs
 
 # Timing repair
 #
-# Cells are sized down for power only once setup and hold are met at both levels.
+# Cells are sized down for power only with 0.1 ns of setup in hand at both levels and in
+# flat timing, and the partition's last stage keeps 0.039 ns (run bp43).
 set power_recovery_percent 0
 
 # Repair on the routed wires

@@ -20,8 +20,10 @@ unset frozen_pins
 # finds about 0.115 and 0.169 fF/um. The trunk of the tree runs on these two layers for up
 # to 2 mm a net, so its buffers drove 30 to 50% more once routed, and the spine's registers
 # came 0.156 ns later on average (0.195 ns at most) than the global routes foretold, the
-# partitions' pins 0.090 ns later. From the rules, routing moves them by 0.034 ns (0.047 ns
-# at most) and 0.017 ns.
+# partitions' pins 0.090 ns later, on release 3.0's floorplan. From the rules, routing
+# moved them by 0.034 ns (0.047 ns at most) and 0.017 ns there. On the shorter die of the
+# present floorplan the spine moves by 0.050 ns (run cs30), most of it on one 2.4 mm trunk
+# net on Metal5 whose neighbours add a third to its capacitance, which no estimate sees.
 set estimate_by_extraction_rules 1
 
 # Clock tree
@@ -38,16 +40,18 @@ unset clock_mean_arrival clock_mean_arrival_routed clock_mean_reference
 # middle of the earliest partition's register latency 0.20 ns before the spine's mean on
 # the global routes, and 0.22 ns once routed. The repair after routing gives every
 # partition pin the same buffers of its own until that middle is within 0.1 ns of the
-# mean, which took one buffer each.
+# mean, which took one buffer each on release 3.0's floorplan and none on the present one,
+# whose tree leaves the earliest partition 0.050 ns before the mean (run cs30).
 set partition_clock_tolerance 0.1
 set partition_clock_buffer sg13g2_buf_4
 set partition_clock_buffers 4
 
 # Timing repair
 #
-# Each crossbar path is held to 6.3 ns while setup is repaired, which leaves the top
-# about 3.4 ns from pin to pin through the partitions' views. Cells are sized down for
-# power only once setup and hold are met at both levels.
+# Each crossbar path is held to 6.3 ns through the partitions' views while setup is
+# repaired, and flat timing judges the top's share of it against 3.3 ns. Cells are sized
+# down for power only with 0.1 ns of setup in hand at both levels, which the partition
+# lacks.
 set crossbar_repair_delay 6.3
 set power_recovery_percent 0
 
