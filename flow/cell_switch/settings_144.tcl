@@ -22,8 +22,9 @@ unset frozen_pins
 # came 0.156 ns later on average (0.195 ns at most) than the global routes foretold, the
 # partitions' pins 0.090 ns later, on release 3.0's floorplan. From the rules, routing
 # moved them by 0.034 ns (0.047 ns at most) and 0.017 ns there. On the shorter die of the
-# present floorplan the spine moves by 0.050 ns (run cs30), most of it on one 2.4 mm trunk
-# net on Metal5 whose neighbours add a third to its capacitance, which no estimate sees.
+# present floorplan the spine moves by 0.038 ns (run cs31), where the platform's values
+# foretold 0.053 ns on the same routes, and most of the rest comes from long trunk nets on
+# Metal5 whose neighbours add up to a third to their capacitance, which no estimate sees.
 set estimate_by_extraction_rules 1
 
 # Clock tree
@@ -41,18 +42,22 @@ unset clock_mean_arrival clock_mean_arrival_routed clock_mean_reference
 # the global routes, and 0.22 ns once routed. The repair after routing gives every
 # partition pin the same buffers of its own until that middle is within 0.1 ns of the
 # mean, which took one buffer each on release 3.0's floorplan and none on the present one,
-# whose tree leaves the earliest partition 0.050 ns before the mean (run cs30).
+# whose tree leaves the earliest partition 0.053 ns before the mean (run cs31).
 set partition_clock_tolerance 0.1
 set partition_clock_buffer sg13g2_buf_4
 set partition_clock_buffers 4
 
 # Timing repair
 #
-# Each crossbar path is held to 6.3 ns through the partitions' views while setup is
-# repaired, and flat timing judges the top's share of it against 3.3 ns. Cells are sized
-# down for power only with 0.1 ns of setup in hand at both levels, which the partition
-# lacks.
-set crossbar_repair_delay 6.3
+# Each crossbar path is held to a bound through the partitions' views while setup is
+# repaired, and flat timing judges the top's share of it against 3.3 ns. The bound counts
+# the clock to the source partition's pin (about 0.85 ns) and that partition's clock to
+# output arc (about 1.87 ns), and the destination's setup arc of about -0.67 ns with its
+# capture clock of about 0.74 ns gives back 1.23 ns, so the top's share is the bound less
+# about 1.49 ns. A bound of 6.3 ns let weak drivers on the long crossbar wires take the
+# share to 3.862 ns (run cs30), and 4.7 ns holds it to about 3.2 ns. Cells are sized down
+# for power only with 0.1 ns of setup in hand at both levels, which the partition lacks.
+set crossbar_repair_delay 4.7
 set power_recovery_percent 0
 
 # Detailed routing
