@@ -32,10 +32,11 @@ PIN_CLEARANCE = 3.78
 # Rows are cut 30 um beside a macro and one row above and below it
 ROW_CUT = (30.0, 3.78)
 
-# Cells: release 3.0's routed cell area of 278,780 um2 (run bp40) over its growth of 1.18,
-# as plain flops, and a scan flop for each chain
+# Cells: release 3.0's routed cell area of 278,780 um2 (run bp40) over the growth of 1.065
+# that was still to come after its detailed placement (261,889 um2 placed), as plain flops,
+# and a scan flop for each chain
 CELL_AREA = 278780.0
-GROWTH = 1.18
+GROWTH = 1.065
 BULK_CELL = ("sg13g2_dfrbp_2", 14.4)
 CHAIN_CELL = ("sg13g2_sdfrbp_2", 19.2)
 CHAINS = 4
