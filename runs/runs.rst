@@ -119,6 +119,12 @@ cs26  2026-12-23  e0d8394  cell_switch  GDS             +0.096    0.000     +0.1
 cs27  2026-12-23  e0d8394  cell_switch  sign-off run    -0.027    -0.069    +0.111     0         0
 bp40  2026-12-23  dd77d90  beam_port    sign-off run    +0.031    0.000     +0.072     0         0           270,117      49.4
 cs28  2026-12-23  dd77d90  cell_switch  sign-off run    +0.550    0.000     +0.072     0         0           198,530      85.3
+bp41  2026-12-23  fb9357b  beam_port    global route    -0.067    -1.336    +0.036     0         not routed  268,918      51.9
+bp42  2026-12-23  fb9357b  beam_port    global route    +0.059    0.000     +0.071     14        not routed  270,814      52.0
+bp43  2026-12-23  5da9b52  beam_port    sign-off run    +0.039    0.000     +0.076     0         0           269,166      51.9
+cs29  2026-12-23  a9bb3e6  cell_switch  sign-off run    +0.387    0.000     +0.079     0         0           195,444      84.8
+cs30  2026-12-23  e441e06  cell_switch  sign-off run    +0.382    0.000     +0.090     0         0           192,863      84.8
+cs31  2026-12-23  b7c1180  cell_switch  sign-off run    +0.370    0.000     +0.087     0         0           192,936      84.8
 ====  ==========  =======  ===========  ==============  ========  ========  =========  ========  ==========  ===========  =========
 
 Runs p2 and t4 used the RTL with four downlink channels and the kit's own LEF views.
@@ -197,12 +203,25 @@ Runs bp24 to bp36 were made on the flow changes that record c4 names on top of t
 commits, before those were committed, and their timing is that of the global routes.
 Runs bp37 to bp40 and cs25 to cs28 went on to GDS, and their timing is that of the last
 flow stage.
-The derivative's release is bp40 and cs28.
+Release 3.0 is bp40 and cs28.
+
+Runs bp41 to bp43 and cs29 to cs31 are release 3.1's new floorplan of the derivative, built
+the same way, and record c5 describes them.
+Runs bp41 to bp43 were made on the flow changes that record c5 names on top of commit
+fb9357b, before those were committed in commit 5da9b52, and bp41's and bp42's timing is
+that of the global routes.
+bp43 was built again, to the byte, by the sign-off runs of commits a9bb3e6, e441e06 and
+b7c1180, which built cs29, cs30 and cs31; cs30's run failed flat timing on the top's
+crossbar share.
+The sign-off run of commit 6c7dc3b, which record c5 gives, built bp43 and cs31 again
+with the same figures, and wrote their rows of ``signoff.csv``.
+Release 3.1 is bp43 and cs31.
 
 The pictures in this folder are the layout pictures that ``make place-LEVEL`` writes, and
-for bp8, cs7, bp9, cs8, bp17, cs17, bp23, cs24, bp40 and cs28 the routed ones that ``make route-LEVEL`` writes, scaled to 700 pixels and
+for bp8, cs7, bp9, cs8, bp17, cs17, bp23, cs24, bp40, cs28, bp43 and cs31 the routed ones that ``make route-LEVEL`` writes, scaled to 700 pixels and
 32 colours with ``convert -resize 700x -colors 32``.
-Record c3's picture is drawn by a script of its own, which the record names.
+Record c3's picture and record c5's maps are drawn by scripts of their own, which the
+records name.
 
 Records
 -------
@@ -250,4 +269,9 @@ Record                     Subject
                            and its sign-off run (bp24 to bp40, cs25 to cs28)
 `r7 <r7.rst>`_             release 3.0: the release runs of both products on a clean clone
                            (bp40, cs28; release 2.1's bp23 and cs24 to the byte)
+`c5 <c5.rst>`_             release 3.1's floorplan of the derivative at 52% utilization, the
+                           crossbar receive share, the spine clock and the top's crossbar
+                           bound (bp41 to bp43, cs29 to cs31)
+`r8 <r8.rst>`_             release 3.1: the release runs of both products on a clean clone
+                           (bp43, cs31; release 2.1's bp23 and cs24 to the byte)
 =========================  ===================================================================

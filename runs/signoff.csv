@@ -26,18 +26,18 @@ beam_port_128,synth_cells,10541
 beam_port_128,timed_endpoints,11626
 beam_port_128,wire_length_um,1.10062e+06
 beam_port_144,bench_cell_interval,16
-beam_port_144,cell_area_um2,278779
-beam_port_144,core_area_um2,1.75151e+06
-beam_port_144,die_area_um2,1.77437e+06
+beam_port_144,cell_area_um2,278108
+beam_port_144,core_area_um2,1.66654e+06
+beam_port_144,die_area_um2,1.68894e+06
 beam_port_144,excepted_endpoints,0
 beam_port_144,exceptions,5
-beam_port_144,hold_slack_ns,0.072533
+beam_port_144,hold_slack_ns,0.064664
 beam_port_144,period_ns,6.944
-beam_port_144,power_mw,21.5926
-beam_port_144,setup_slack_ns,0.087502
-beam_port_144,synth_cells,10713
-beam_port_144,timed_endpoints,12058
-beam_port_144,wire_length_um,1.16564e+06
+beam_port_144,power_mw,21.4205
+beam_port_144,setup_slack_ns,0.146057
+beam_port_144,synth_cells,10677
+beam_port_144,timed_endpoints,12064
+beam_port_144,wire_length_um,1.1523e+06
 beam_port_eco,bench_cell_interval,16
 beam_port_eco,cell_area_um2,262928
 beam_port_eco,core_area_um2,1.43395e+06
@@ -80,19 +80,19 @@ cell_switch_128,synth_cells,8214
 cell_switch_128,timed_endpoints,9095
 cell_switch_128,wire_length_um,1.50132e+06
 cell_switch_144,bench_cell_interval,16
-cell_switch_144,cell_area_um2,204398
-cell_switch_144,core_area_um2,8.62287e+06
-cell_switch_144,die_area_um2,8.67315e+06
+cell_switch_144,cell_area_um2,199083
+cell_switch_144,core_area_um2,8.26925e+06
+cell_switch_144,die_area_um2,8.31859e+06
 cell_switch_144,excepted_endpoints,182
 cell_switch_144,exceptions,28
-cell_switch_144,hold_slack_ns,0.096157
+cell_switch_144,hold_slack_ns,0.089984
 cell_switch_144,max_delays_ns,6.944
 cell_switch_144,period_ns,6.944
-cell_switch_144,power_mw,92.5633
-cell_switch_144,setup_slack_ns,0.373867
-cell_switch_144,synth_cells,8231
-cell_switch_144,timed_endpoints,9083
-cell_switch_144,wire_length_um,1.4652e+06
+cell_switch_144,power_mw,92.239
+cell_switch_144,setup_slack_ns,0.408907
+cell_switch_144,synth_cells,8204
+cell_switch_144,timed_endpoints,9089
+cell_switch_144,wire_length_um,1.40683e+06
 cell_switch_eco,bench_cell_interval,16
 cell_switch_eco,cell_area_um2,197363
 cell_switch_eco,core_area_um2,7.19812e+06
