@@ -15,6 +15,9 @@ and rows 42 to 44 from the review of release 2.1's plan.
 Rows 45 to 48 come from the review of release 3.0's plan, the 144 MHz derivative on
 256x64 SRAMs, which worked failing cases through the whole plan with the kit's SRAM LEF
 and Liberty for figures.
+Rows 49 to 52 come from the review of release 3.1's plan, the derivative's new
+floorplan at 52% utilization, which recomputed its stacks, passages and utilization from
+release 3.0's layout bp40.
 Each fix is part of the *Specification* and, where it shows at the ports, of the
 *Interface*.
 
@@ -518,13 +521,62 @@ Each fix is part of the *Specification* and, where it shows at the ports, of the
      - The derivative's configurations at its release, with the goal set after the first
        full pass (runs bp37 to bp39 and cs25 to cs27) and set again on the corrected
        floorplan of runs bp40 and cs28, judged in the sign-off runs of record r7.
+   * - 49 (release 3.1 plan)
+     - The plan counted the east stack (IB1's pair and PR) at 730 um from the spine band,
+       but IB1's lower macro stands at 453.60 um, so that IB0's and IB1's pairs flank no
+       passage. PR above IB1 then needs a stack of 975.24 um, and with the 110 um gap the
+       partition becomes 1,738.56 x 982.80 um (1,708,657 um²) and the die 8,400,411 um²,
+       both over the area goals, at 50.7% by the floorplan check's rule.
+     - serious
+     - IB1 stays at 453.60 um, and PR goes in the east column's rows below IB1,
+       unrotated with its pins south and clear of the column gap. The west stack then
+       sets the height: 1,738.56 x 971.46 um and a die of 8,318,589 um².
+     - The floorplan check after each placement step, with the placed partition's
+       outline, and the ``goals`` check at both levels in the sign-off runs of record r8.
+   * - 50 (release 3.1 plan)
+     - The plan narrowed the column gap toward 60 um. ES's lower macro overlaps IB1's
+       pair in height wherever ES stands, so every vertical wire between the lower half and
+       ES's channel end or the outer band passes the west channel, the gap or the east
+       clearance. A 100 um gap left 29 tracks of overflow there (bp35) and 110 um left 7
+       (bp36).
+     - serious
+     - The gap stays at 110 um, and wherever both columns hold a macro the passage
+       between them is at least 110 um (110.24 um with a west channel of 62 sites). The
+       passage takes cells to 40% during global placement, which cleared the 14 tracks
+       that bp42 left at the macros' corners on both sides of it.
+     - The partition's global-route overflow of each run with its map (record c5: 14
+       tracks in bp42, 0 in bp43), zero overflow before detailed routing, and the
+       floorplan check's passage test with its bad inputs.
+   * - 51 (release 3.1 plan)
+     - The partition goal of 1,700,000 um² admits 50.95% by the floorplan check's rule,
+       which is outside 52% +/- 1, and the check allowed 3 points either side, so it passed
+       release 3.0's 49.4%.
+     - minor
+     - Utilization is judged on the routed layout from the sign-off figures, cell and
+       macro area over the core, within one point of 52%. The floorplan check holds its
+       estimate at placement to the same point with the growth still to come after each
+       placement step.
+     - The ``goals`` check on the sign-off utilization in the partition's sign-off run of
+       record r8 (51.9%), and the floorplan check with its bad input of release 3.0's
+       floorplan (``make PRODUCT=144 check-floorplan-release30-case``).
+   * - 52 (release 3.1 plan)
+     - The 60 um logic band between PR's pins and ES's back in bp40 holds 2.66 um of rows
+       once both keep-outs are taken off, less than one row, so no cell faces PR's pins,
+       and the floorplan check only tested that no macro lies within 60 um.
+     - minor
+     - The 60 um that every SRAM pin edge outside a pair must face are counted in rows
+       outside the keep-outs, over the macro's pin span. PR's pins face 272.40 um of
+       rows.
+     - The floorplan check, with the bad input of release 3.0's floorplan, whose PR faces
+       2.66 um of rows (``make PRODUCT=144 check-floorplan-release30-case``).
 
 The bench runs are runs of the top-level testbench, named by their ``test`` plusarg.
 All of them pass on the RTL in the sign-off bench check.
 A run that fails stays in this table as a miss until it passes.
 Row 35's unit bench failed on the first release 2.1 RTL and passes on the fixed one
 (commit 9d6426c), which release 2.1 contains, so the table holds no miss.
-Rows 45 to 48 are judged by the derivative's release run, record r7.
+Rows 45 to 48 are judged by the derivative's release run, record r7, and rows 49 to 52
+by release 3.1's, record r8.
 
 The review also recomputed these points and found them sound: the ingress bank
 alternation, ES at 8 writes and 8 reads per 16 cycles, the pointer RAM schedule, the
@@ -537,3 +589,11 @@ partition (587,207 um²), the core of about 1,648,000 um² at 52%, the modem por
 in and 2.28 ns out inside the partition, the 256x16 read slack of 0.43 to 1.03 ns at
 6.944 ns, and the registered half select for reads back to back, a read followed by a
 write, and reset, as long as it loads at the read's own edge.
+The review of release 3.1's plan recomputed and found sound release 3.0's core of
+1,751,506 um² and its utilization (49.4% by sign-off, 48.8% by the floorplan check's rule
+then), the 52% core of 1,665,360 um², the die formula (2W + 130.56) x (2H + 362.88)
+against releases 2.1 and 3.0, the west stack without PR, the macro sizes and pin edges
+against the kit's abstracts, the crossbar split of 1.0 + 3.3 + 1.2 ns (the top keeping
+about 0.78 ns over its measured 2.519 ns, the receive path at the mean arrival about
++0.29 ns), the clock windows, the pointer read guard, and that nothing moved comes near
+the scan shift or reset budgets.

@@ -862,20 +862,20 @@ The 144 MHz derivative
 ----------------------
 
 Release 3.0 adds a second block beside release 2.1, for a chip that runs the switch clock
-at 144 MHz (6.944 ns).
+at 144 MHz (6.944 ns), and release 3.1 lays it out again on a smaller die.
 Its module, ports, function, registers and modes are release 2.1's, so the chip's
 connections and the controller's software stay as they are.
 Its outline, pins and views are its own, so you cannot put it in place of release 2.1
 without a new floorplan and new timing of the chip.
 The *Specification* describes it in section "The 144 MHz derivative".
-The figures below come from its release run, record r7, on runs
-bp40 of the partition and cs28 of the top.
+The figures below come from release 3.1's release run, record r8, on runs bp43 of the
+partition and cs31 of the top.
 
 ==================================  ==========================================================
 Hand-off item                       Derivative against release 2.1
 ==================================  ==========================================================
 ports and function                  unchanged, with the same names, modes and registers
-outline                             3,607.68 x 2,404.08 um (1.50:1), against 3,259.20 x
+outline                             3,607.68 x 2,305.80 um (1.56:1), against 3,259.20 x
                                     2,222.64 um
 pins                                on the same edges, at the positions of the derivative's
                                     LEF
@@ -884,13 +884,45 @@ GDS, LEF, Liberty, netlist, SPEF    from the derivative's layouts, with 30 SRAMs
 SDC                                 both modes at 6.944 ns, and no SDC of a slower grade
 partition's port budgets            at 6.944 ns, with new crossbar shares (see below)
 mean clock arrival                  the derivative's own, not held to release 2.0's
-power on the workload               21.59 mW a partition and 92.56 mW in all at 144 MHz, with no goal
+power on the workload               21.42 mW a partition and 92.24 mW in all at 144 MHz, with
+                                    no goal
 ==================================  ==========================================================
+
+Changes from release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A chip built on release 3.0's views must take release 3.1's in full: the outline, the
+pins and the clock latency all move, while ports, function and budgets at the top stay.
+
+=============================  ================================  ================================
+Item                           Release 3.0 (r7, bp40 and cs28)   Release 3.1 (r8, bp43 and cs31)
+=============================  ================================  ================================
+die                            3,607.68 x 2,404.08 um, 1.50:1    3,607.68 x 2,305.80 um, 1.56:1
+partition, below the top       1,738.56 x 1,020.60 um            1,738.56 x 971.46 um
+modem pins, north edge         on the north edge                 98.28 um lower with the edge,
+                                                                 and up to 231.36 um along it
+modem pins, south edge         on the south edge                 up to 231.36 um along it
+clocks, resets, register port  on the west edge at the           unchanged, within 0.84 um
+and scan                       southwest corner
+``clk`` insertion, slow/fast   2.827 / 1.246 ns                  2.242 / 1.018 ns
+``clk`` mean at the registers  2.599 / 1.152 ns                  2.110 / 0.955 ns
+partition's crossbar shares    1.0 ns out, 0.9 ns in             1.0 ns out, 1.2 ns in
+views                          record r7's                       every file new (record r8's
+                                                                 manifest)
+=============================  ================================  ================================
+
+Below the top, every partition pin but ``clk`` and ``test_mode`` moved along its edge:
+``voq_``, ``grant_`` and ``slot_sync`` up to 550 um east toward PR, which now stands in
+the east column, and the modem pins on the outer edge 49.14 um lower with it.
+The partition's clock latency from its pin to its registers is 1.145 to 1.381 ns at the
+slow corner and 0.496 to 0.600 ns at the fast corner, against release 3.0's 1.161 to
+1.452 ns and 0.490 to 0.622 ns, whose latest registers were the crossbar receive
+registers behind their own clock buffers.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-You place the derivative as a macro of 3,607.68 x 2,404.08 um (8,673,151 um²).
+You place the derivative as a macro of 3,607.68 x 2,305.80 um (8,318,589 um²).
 Its pins keep release 2.1's edges: the modem buses of beams 0 and 1 on the north edge and
 those of beams 2 and 3 on the south edge, each beside its partition, and the clocks,
 resets, register port and scan ports on the west edge at the southwest corner.
@@ -904,7 +936,7 @@ Below the top, each partition has its crossbar pins on the half of its spine edg
 faces the die's middle, and the east partitions are mirrored about the y axis (port 1 MY
 and port 3 R180).
 One abstract and one Liberty of the partition therefore serve all four copies.
-The partition's abstract is 1,738.56 x 1,020.60 um, which you need only if you time or
+The partition's abstract is 1,738.56 x 971.46 um, which you need only if you time or
 verify below the top.
 
 Clock latency
@@ -912,23 +944,24 @@ Clock latency
 
 ``clk`` and ``ctl_clk`` enter on the west edge as in release 2.1, and the trunk, the tree
 to the four partition clock pins and each partition's own tree keep their structure.
-Each partition clock pin has two clock buffers of its own that the top's repair after
-routing adds, so that the partitions' registers meet the spine's routed mean (record c4).
+The top's repair after routing would give each partition clock pin buffers of its own
+until the partitions' registers are within 0.1 ns of the spine's mean, and in run cs31 it
+gave none (record c5).
 
 =================================================  ==========================  ==========================  =======
 Figure                                             Slow corner                 Fast corner                 Limit
 =================================================  ==========================  ==========================  =======
-``clk`` insertion, pin to the latest sink          2.827 ns                    1.246 ns                    5.1 ns
-``clk`` earliest sink                              2.478 ns                    1.088 ns
-``clk`` mean arrival at the registers              2.599 ns                    1.152 ns
-``clk`` skew over the domain                       0.349 ns                    0.159 ns                    0.7 ns
-``clk`` window in each partition                   0.291 ns                    0.132 ns                    0.3 ns
-partition latency, earliest to latest register     1.161 to 1.452 ns           0.490 to 0.622 ns
+``clk`` insertion, pin to the latest sink          2.242 ns                    1.018 ns                    5.1 ns
+``clk`` earliest sink                              1.961 ns                    0.893 ns
+``clk`` mean arrival at the registers              2.110 ns                    0.955 ns
+``clk`` skew over the domain                       0.281 ns                    0.125 ns                    0.7 ns
+``clk`` window in each partition                   0.236 ns                    0.104 ns                    0.3 ns
+partition latency, earliest to latest register     1.145 to 1.381 ns           0.496 to 0.600 ns
 =================================================  ==========================  ==========================  =======
 
-The figures come from the flat clock report of record r7, which the
+The figures come from the flat clock report of record r8, which the
 hand-off holds as ``cell_switch_clock_report.txt``, and the partition latency from the
-partition's sink latency table of run bp40, at a clock slew of 0.
+partition's sink latency table of run bp43, at a clock slew of 0.
 The port budgets count from the mean arrival at the block's registers, and your registers
 that exchange data with the block must see the clock within the window that "Clocks"
 derives from the 0.7 ns skew limit.
@@ -966,8 +999,8 @@ the period less the delay outside, before the clock uncertainty of 0.26 ns.
      - 2.544
      - the chip, plus 0.5 ns for the top's port buffers and wires
    * - ``xbar_rx_`` (in)
-     - 6.044
-     - 0.9
+     - 5.744
+     - 1.2
      - the top
    * - ``xbar_tx_`` (out)
      - 5.944
@@ -986,10 +1019,10 @@ the period less the delay outside, before the clock uncertainty of 0.26 ns.
      - 3.472
      - the top's reset register and its wire
 
-A crossbar path takes 1.0 ns in the source partition, at most 3.6 ns in the top from pin
-to pin and 0.9 ns in the destination, and with the 0.55 ns window, the uncertainty and
+A crossbar path takes 1.0 ns in the source partition, at most 3.3 ns in the top from pin
+to pin and 1.2 ns in the destination, and with the 0.55 ns window, the uncertainty and
 about 0.62 ns of OCV it takes 6.93 ns of the 6.944 ns period.
-Flat timing of record r7 gives the top 2.519 ns at most.
+Flat timing of record r8 gives the top 2.790 ns at most.
 
 Views
 ~~~~~
@@ -1011,7 +1044,8 @@ Known weaknesses and open items
 -------------------------------
 
 An item that names runs bp23 and cs24 or records r6 and c2 gives release 2.1's figures,
-one that names runs bp40 and cs28 or records c4 and r7 concerns the 144 MHz derivative,
+one that names runs bp40 and cs28 or records c4 and r7 concerns the 144 MHz derivative's
+release 3.0, one that names runs bp43 and cs31 or records c5 and r8 its release 3.1,
 and one that names records r3 or eco1 was found in release 1.0 or 1.1 and still stands.
 
 .. list-table::
@@ -1033,24 +1067,42 @@ and one that names records r3 or eco1 was found in release 1.0 or 1.1 and still 
      - Every read is captured at the pins, and the worst (``A_DOUT[49]`` of the ES into
        the read buffer, in each partition) keeps +0.170 ns in flat timing of record r6.
      - *Specification*, "SRAM read slack"
-   * - In the 144 MHz derivative a crossbar receive register's 0.9 ns budget leaves about
-       0.09 ns of setup and hold slack together, after uncertainty, setup, the port
-       buffer and OCV on its own and the mean's clock paths.
-     - The receive registers get clock buffers of their own in the global routing stage
-       and in the repair after routing, which the sign-off command does not see. The
-       partition's sign-off keeps +0.088 ns of setup and +0.073 ns of hold (run bp40,
-       record r7).
-     - record c4
-   * - The derivative's top clocks each partition pin through two buffers that its
-       repair after routing adds, since routing made the spine's registers later than
-       the global routes foretold.
-     - Flat timing and the flat clock report of record r7 judge the result: window
-       0.349 ns over the partitions and the spine, the modulator ready inputs +0.530 ns.
-     - record c4
-   * - The derivative's partition is 49.4% utilized, under the plan's 52%.
-     - The two columns of 784.48 um macros with the 110 um gap set the core's width, and
-       the west column's stack its height.
-     - record c4
+   * - In release 3.0 of the 144 MHz derivative a crossbar receive register's 0.9 ns
+       budget left about 0.09 ns of setup and hold slack together, and rested on clock
+       buffers of its own that the sign-off command does not see.
+     - Closed in release 3.1: the receive share is 1.2 ns and the top's 3.3 ns, and the
+       receive registers are clocked by the tree alone, with +0.223 ns of setup and
+       +0.186 ns of hold on the flow's extracted wires (run bp43).
+     - record c5
+   * - In release 3.0 routing made the spine's registers up to 0.2 ns later than the
+       top's global routes foretold, and the top clocked each partition pin through two
+       buffers that its repair after routing added.
+     - The cause was the wire estimate, which priced Metal5 and TopMetal1 a third low on
+       the clock trunk. The top now estimates from the kit's extraction rules, and the
+       spine moves 0.038 ns from the global routes to the extracted wires (run cs31),
+       most of the rest from the coupling of long Metal5 trunk nets. The buffering step
+       stays as a guard and added no buffer in cs31.
+     - record c5
+   * - Release 3.0's partition was 49.4% utilized, under the specification's 52%, and
+       the floorplan check passed it with 3 points of tolerance.
+     - Closed in release 3.1: PR moved under IB1, and the partition is 51.9% utilized by
+       the sign-off figures (run bp43). The check holds the derivative to one point, and
+       fails release 3.0's floorplan.
+     - record c5
+   * - Release 3.0's bound of 6.3 ns on the top's crossbar paths through the views let
+       the top's share reach about 4.8 ns, not the 3.4 ns that its settings stated;
+       release 3.0's 2.519 ns met 3.6 ns without the bound holding it.
+     - The bound is 4.7 ns in release 3.1, about 3.2 ns for the top, and flat timing
+       judges the share against 3.3 ns: 2.790 ns at most (run cs31). The bound is a flow
+       step that the sign-off command does not see.
+     - record c5
+   * - Release 2.1's frozen stack leaves IB1's pins 30.24 um of rows outside the keep-outs
+       where IB1 overlaps IB0 in x, and ES's pins none where ES overlaps IB1, under the 60
+       um that release 3.1 counts in rows.
+     - Open. Release 2.1's layouts stay as they are, and the floorplan check judges them
+       by the older test, no macro within two halos of a pin edge, and prints their rows.
+       Their reads meet with +0.170 ns at worst (record r6).
+     - record c5
    * - No flow step guarded the clock window over the partitions and the spine, which an
        SRAM driven from the net ahead in a partition can widen.
      - Closed in release 2.1: the top's flow checks both ends of the 0.55 ns window and

@@ -1,6 +1,146 @@
 Release notes
 =============
 
+Release 3.1
+-----------
+
+Release 3.1 lays the 144 MHz derivative of release 3.0 out again on a smaller floorplan,
+at the specification's 52% partition utilization, with the same RTL, cells, function,
+names, modes and ports, and closes release 3.0's review findings.
+The partition is 1,738.56 x 971.46 um at 51.9% utilization by the sign-off figures, against
+release 3.0's 1,738.56 x 1,020.60 um at 49.4%, and the die 3,607.68 x 2,305.80 um, 4.1%
+smaller.
+Release 2.1's product, its configurations, layouts and figures do not change.
+
+Release 3.1's release run,
+``make PRODUCT=144 signoff SIGNOFF_RUN_FLAGS=--release`` on a fresh clone with an empty
+build folder, is record r8, which gives its sign-off figures.
+Release 3.0 is still commit 80653e8 with record r7, and release 2.1 commit abdaf25 with
+record r6.
+Release 2.1's layouts built from release 3.1's commit must equal record r6's to the byte,
+and record r8 compares their DEFs.
+
+Contents
+~~~~~~~~
+
+==============  ===================================================================
+Part            Contents
+==============  ===================================================================
+RTL, testbench  release 3.0's, unchanged
+constraints     the committed SDCs, with the partition's crossbar shares of 1.0 ns
+                out and 1.2 ns in set ahead; the product SDCs and the synthesis are
+                made again when the product's period or budgets change
+flow            ``flow/LEVEL/settings_144.tcl`` and the partition's floorplan: PR
+                under IB1 in the east column, the passage between the columns bounded
+                to 40% cell density in global placement, the receive registers on the
+                tree alone, the top's wires estimated from the kit's extraction rules
+                and its crossbar paths bounded at 4.7 ns through the views
+checks          the floorplan check holds the derivative to 52% within one point and
+                to 60 um of free rows before each pin edge and 110 um of passage,
+                with release 3.0's floorplan as its bad input
+sign-off        ``beam_port_144`` and ``cell_switch_144`` with the locked area goals,
+                and a goal of 51 to 53% on the partition's utilization
+hand-off views  new files from the new layouts, in ``build/144/handoff``
+==============  ===================================================================
+
+Changes since release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* PR moves from the west column, between IB0's and ES's pairs, to the east column under
+  IB1, unrotated with its pins south over 272.40 um of rows outside the keep-outs. IB1
+  stays with its lower macro at 453.60 um, and the passage between the columns is
+  110.24 um wherever both hold a macro (*Specification*, section "Floorplan and
+  outline" of the derivative).
+* The core is sized by the rule at 52% with the growth of release 3.0's layout, 1.227,
+  which gives a core 963.90 um high and a partition 49.14 um lower.
+* Global placement bounds the cells in the passage between the columns to 40% density,
+  as in the channels, since the first global route of the new floorplan overflowed there
+  (run bp42).
+* A crossbar transfer's 5.5 ns is split 1.0 ns out of the source, 3.3 ns in the top and
+  1.2 ns into the destination. The receive registers are clocked by the tree alone, and
+  the clock buffers of their own, on the global routes and after routing, are gone.
+* The top estimates its wires from the kit's extraction rules, which put the spine's
+  estimated clock within 0.038 ns of the routed one (0.156 ns with the platform's values
+  on release 3.0's floorplan). The partition clock pin step after routing stays as a guard
+  and added no buffer.
+* The top's setup repair bounds crossbar paths at 4.7 ns through the views, in place of
+  6.3 ns, which had let the top's share reach about 4.8 ns; flat timing judges the share
+  against 3.3 ns.
+* The floorplan check holds the derivative's utilization to one point, estimated from the
+  placed cells with the growth still to come, counts the 60 um before each SRAM pin edge
+  in rows outside the keep-outs, checks the 110 um passage, and fails on release 3.0's
+  floorplan.
+* The locked limits hold the partition to 1,700,000 um² and the die to 8,370,000 um², and
+  the configurations' own outline goals are dropped.
+* The derivative's product SDCs and netlists are made again when its period or crossbar
+  budget settings change.
+
+The *Integration notes*, section "The 144 MHz derivative", list what the chip sees change
+from release 3.0, and record c5 follows the runs.
+
+Figures
+~~~~~~~
+
+Release 3.1's figures are from record r8, the release run, on runs bp43 (``beam_port``)
+and cs31 (``cell_switch``) at 6.944 ns, beside release 3.0's of record r7 on bp40 and
+cs28.
+
+=====================================  ======================  ==============================  ==============================
+Figure                                 Limit                   Release 3.1, r8                 Release 3.0, r7
+=====================================  ======================  ==============================  ==============================
+setup slack, slow corner, 5% OCV       at least 0              +0.146 ns partition,            +0.088 ns partition,
+                                                               +0.409 ns top                   +0.374 ns top
+hold slack, slow and fast corners      at least 0              +0.065 ns partition,            +0.073 ns partition,
+                                                               +0.090 ns top                   +0.096 ns top
+flat timing, slow corner               at least 0              setup +0.481 ns,                setup +0.495 ns,
+                                                               hold +0.257 ns                  hold +0.279 ns
+flat timing, fast corner               at least 0              setup +1.793 ns,                setup +1.815 ns,
+                                                               hold +0.076 ns                  hold +0.079 ns
+worst crossbar pair, setup             at least 0              +2.178 ns (port 0 to port 2)    +2.400 ns (port 2 to port 0)
+top's share of a crossbar path         3.3 ns (3.0: 3.6 ns)    2.790 ns at most                2.519 ns at most
+worst SRAM read into its register      at least 0              +0.520 ns (256x64)              +0.533 ns (256x64)
+SRAM clocks against capture registers  no later; 256x16 read   ahead by 0.023 to 0.100 ns;     ahead by 0.025 to 0.162 ns;
+                                       slack 0.3 ns            read slack 0.713 to 1.101 ns    read slack 0.761 to 1.099 ns
+clock insertion through both levels    at most 5.1 ns          2.242 ns                        2.827 ns
+clock skew over the domain             at most 0.7 ns          0.281 ns                        0.349 ns
+clock window in a partition            at most 0.3 ns          0.236 ns                        0.291 ns
+clock window, partitions and spine     at most 0.55 ns         0.281 ns                        0.349 ns
+static IR drop                         1.5% per level          0.107% partition, 0.091% top    0.077% partition, 0.073% top
+partition utilization                  52% within one point    51.9%                           49.4%
+partition area                         at most 1,700,000 um²   1,688,941 um²                   1,774,374 um²
+die                                    at most 8,370,000 um²,  3,607.68 x 2,305.80 um,         3,607.68 x 2,404.08 um,
+                                       about 1.5:1             8,318,589 um² (1.56:1)          8,673,151 um² (1.50:1)
+channels between partitions            at most 40 um           39.84 um                        39.84 um
+hold buffers, share of cell area       under 10%               2.07% partition, 3.25% top      2.62% partition, 4.42% top
+power on the workload, typical corner  reported by group       21.42 mW a partition and        21.59 mW a partition and
+at 144 MHz                                                     92.24 mW in all                 92.56 mW in all
+coverage, lines and branches           at least 90%            100.0% and 96.8% partition,     100.0% and 96.8% partition,
+                                                               99.7% and 96.5% top             99.7% and 96.5% top
+mutants caught, all and control        85% and 70%             90% and 85% at both levels      90% and 85% at both levels
+sustained throughput, worst port       16 cycles a cell        16.00 cycles                    16.00 cycles
+ingress read to egress write           at most 7 cycles        5 cycles                        5 cycles
+DRC with the kit's whole deck          no violation            862 rules, clean at both        862 rules, clean at both
+                                                               levels                          levels
+=====================================  ======================  ==============================  ==============================
+
+Open items
+~~~~~~~~~~
+
+* The partition's flow ends with +0.039 ns of setup, under the 0.1 ns that sizing down
+  for power needs in hand, so no cell was sized down for power; the derivative has no
+  power goal.
+* The top's crossbar bound of 4.7 ns and the partition clock pin step are flow steps that
+  the sign-off command does not see; flat timing, the flat clock report and the share
+  against 3.3 ns judge their results.
+* The spine's registers are still clocked 0.038 ns later on the routed wires than on the
+  global routes, mostly from the coupling of long Metal5 trunk nets that no estimate sees
+  (record c5).
+* Release 2.1's floorplan check keeps three points of utilization and its older pin edge
+  test, because its frozen layouts read 53.7% and 54.3% by the estimate and leave IB1's
+  pins 30.24 um of free rows (*Integration notes*, known weaknesses).
+* The open items of release 3.0 and 2.1 below stand where they concern the RTL, flow and
+  checks that the products share.
+
 Release 3.0
 -----------
 

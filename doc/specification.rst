@@ -905,6 +905,8 @@ Release 3.0 therefore adds a derivative beside release 2.1, in which each 512x64
 a partition (IB0, IB1 and ES) is built from two ``RM_IHPSG13_1P_256x64_c2_bm_bist``
 macros of 784.48 x 118.78 um, split by the top address bit.
 The 256x64 reads in 5.15 to 5.29 ns at the slow corner.
+Release 3.1 lays the derivative out again at 52% utilization on a new floorplan, with the
+same RTL, cells and function (see Floorplan and outline).
 
 The derivative is built from the same RTL, testbench and flow with ``make PRODUCT=144``,
 into ``build/144``.
@@ -931,11 +933,11 @@ switch clock                 7.8125 ns (128 MHz), and the 8.68    6.944 ns (144 
 corners and margins          5% OCV, 0.26 ns uncertainty          unchanged
 SRAMs                        18: three 512x64 and PR in a         30: six 256x64 and PR in a
                              partition, two 256x16 in the top     partition, two 256x16 in the top
-partition outline            1,564.32 x 929.88 um                 1,738.56 x 1,020.60 um
-die                          3,259.20 x 2,222.64 um (1.47:1)      3,607.68 x 2,404.08 um (1.50:1)
+partition outline            1,564.32 x 929.88 um                 1,738.56 x 971.46 um
+die                          3,259.20 x 2,222.64 um (1.47:1)      3,607.68 x 2,305.80 um (1.56:1)
 partition orientations       R0, R0, MX, MX (ports 0 to 3)        R0, MY, MX, R180
 crossbar pins                along the spine edge                 on the inner half of the spine edge
-crossbar shares              1.2 + 3.8 + 1.2 ns                   1.0 + 3.6 + 0.9 ns
+crossbar shares              1.2 + 3.8 + 1.2 ns                   1.0 + 3.3 + 1.2 ns
 mean clock arrival           held to release 2.0's                the derivative's own
 clock limits and windows     5.1 ns, 0.7 ns, 0.3 and 0.55 ns      unchanged
 hold buffers and IR drop     under 10%, 1.5% a level              unchanged
@@ -1002,37 +1004,67 @@ Only a row of pin access is kept clear along each macro on the channel side, and
 clusters may sit in the channels, whose registers are more than 150 um from any other
 site.
 
-Seen unrotated, with the spine to the south, IB0's pair sits at the west next to the
-spine band, PR above it and ES's pair above PR, with a 60 um band of logic between PR's
-pins and the back of ES's lower macro.
-IB1's pair sits in the east column, just above IB0's row.
-A gap of 110 um between the columns carries the vertical wires between the spine band and
-the rows above it.
-With IB1 halfway up the east column, the gap beside both ingress pairs overflowed global
-routing by about 300 tracks on Metal2 and Metal4.
+Seen unrotated, with the spine to the south, the west column holds IB0's pair next to the
+spine band and ES's pair below the outer band, with a band of logic between the two pairs.
+The east column holds IB1's pair, its lower macro 453.60 um above the core's spine edge,
+so that IB0's and IB1's pairs flank no passage, and PR below it.
+PR is unrotated, at the west end of the east column, across its 30 um halo from the back
+of IB1's lower macro.
+Its pins face south over 272.40 um of rows outside every keep-out, which hold the queue
+manager and PR's capture registers beside the spine pins of ``voq_``, ``grant_`` and
+``slot_sync``.
+Every SRAM pin edge outside a pair must face at least 60 um of rows that no keep-out
+covers, and the floorplan check measures it that way over the macro's pin span.
+
+The columns stand 110 um apart, with a west channel of 29.76 um (62 sites), so that
+wherever both columns hold a macro the passage between them is 110.24 um.
+ES's lower macro overlaps IB1's pair in height wherever ES stands, and at that height
+every vertical wire between the spine band and the rows above, and every wire that leaves
+IB1's channel at its west end, passes through the gap.
+A 100 um gap left 29 tracks of global-route overflow there in release 3.0, and with PR
+moved east, cells filled the passage's rows and the first global route overflowed by 14
+tracks at the corners of ES's and IB1's lower macros (run bp42).
+Global placement therefore takes cells in the passage to 40% density over the height where
+both columns hold macros, as it does in the channels, and the bound is taken off after
+global placement.
 Every macro gets Metal5 straps over its Metal4 supply pins, as in release 2.1.
 
-The flow sizes the core from the synthesized netlist by release 2.1's rule:
+The flow sizes the core from the synthesized netlist by release 2.1's rule, with the
+derivative's own growth:
 
-  core area = (cell area with scan flops x 1.18 + macro area) / 0.52
+  core area = (cell area with scan flops x 1.227 + macro area) / 0.52
 
-The macros of a partition take 6 x 93,180 + 28,127 = 587,207 um², against 478,433 um²
-in release 2.1.
-Release 2.1's partition places 267,003 um² of cells (run bp23), and the derivative adds
-only the half selects and their registers, so with about 270,000 um² of final cells the
-core needs about (270,000 + 587,207) / 0.52 = 1,648,000 um².
-The derivative has no frozen outline.
-The flow aims at an aspect of 1,690 x 990 um, and the core is never narrower than
-the two columns with the west channel, the east clearance and the gap, nor lower than the
-west column's stack.
+The growth of 1.227 is release 3.0's, whose partition grew from 227,154 um² of
+synthesized cells to 278,780 um² routed (run bp40).
+The macros of a partition take 6 x 93,180.5 + 28,127.1 = 587,210 um², against 478,433
+um² in release 2.1, so the core needs (278,780 + 587,210) / 0.52 = 1,665,365 um².
+The two macro columns with the west channel, the gap and the 20 um east clearance set the
+core's width at 1,728.96 um, so the rule sets the height: 963.90 um, or 255 rows, and a
+core of 1,666,545 um² (52.0%).
+With one row and ten sites of margin the partition is 1,738.56 x 971.46 um.
+The west stack fits it: the spine band (120.96 um), IB0's pair (300.22 um), a band of
+164.72 um between IB0's upper and ES's lower macro, ES's pair (307.78 um) and an outer
+band of 70.22 um.
 The die keeps the quadrants, the 302.4 um spine, the 39.84 um channel and the edge rows
-(60 um on the west edge and 30 um elsewhere), so partitions of 1,690 x 990 um would give
-a die of about 3,510 x 2,342 um, or 1.50:1.
+(60.48 um on the west edge and 30.24 um elsewhere), so it is (2W + 130.56) x (2H + 362.88)
+um for a partition of W x H: 3,607.68 x 2,305.80 um, or 1.56:1, within 1.5 +/- 0.1.
 The modem, spine and corner pins keep their edges, and the pins of both levels are
 placed from these edge constraints, not from release 1.0's positions.
 The crossbar pins take the half of the partition's spine edge that faces the die's
 middle, and the top mirrors the east partitions about the y axis (port 1 MY, port 3
 R180), so one abstract serves all four copies.
+
+Utilization is judged on the routed layout from the sign-off figures, cell area and macro
+area over the core area, and must be 52% within one point.
+The floorplan check estimates it from the placed cells with the growth that is still to
+come, 11% after global placement and 6% after detailed placement (runs bp40 and bp43), and
+holds the estimate to the same point.
+
+Release 3.0's floorplan (runs bp40 and cs28) stacked PR with a 60 um band under ES's back
+in the west column, and left the north-east quarter above IB1 without cells.
+It was 1,738.56 x 1,020.60 um and 49.4% utilized, its PR faced 2.66 um of rows outside
+the keep-outs, and ES stood 109.76 um from IB1, and the floorplan check fails it on all
+three counts (``make PRODUCT=144 check-floorplan-release30-case``).
 
 Budgets at 6.944 ns
 ~~~~~~~~~~~~~~~~~~~
@@ -1044,23 +1076,29 @@ which grow on the larger die, so about 0.62 ns in all.
 The top's guard holds the partitions' registers and the spine within the 0.55 ns window,
 which takes the place of the 0.7 ns skew in the sum:
 
-  1.0 (source) + 3.6 (top) + 0.9 (destination) + 0.55 (window) + 0.26 (uncertainty)
+  1.0 (source) + 3.3 (top) + 1.2 (destination) + 0.55 (window) + 0.26 (uncertainty)
   + about 0.62 (OCV) = 6.93 ns.
 
 The partitions keep the crossbar registers at their spine pins.
 With the crossbar pins on the inner half of each spine edge, the top's longest crossbar
 route is no longer than release 2.1's, although the partitions are wider.
-The top's setup repair holds every crossbar path to 6.3 ns through the partitions'
-views, which leaves it about 3.4 ns from pin to pin, and flat timing judges the top's
-share of every pair against 3.6 ns.
-The 0.9 ns into the destination leaves about 0.06 ns behind a receive register clocked at
-the mean arrival, so these registers are clocked after it (see Clock below).
+The top's setup repair holds every crossbar path to 4.7 ns through the partitions'
+views, which leaves the top about 3.2 ns from pin to pin, and flat timing judges the
+top's share of every pair against 3.3 ns.
+Release 3.0's bound of 6.3 ns left the top about 4.8 ns, not the 3.4 ns that release 3.0
+stated: the bound counts the launch clock and the source's clock to output arc, and the
+destination's setup arc gives its clock latency back.
+Release 3.0 gave the top 3.6 ns and the destination 0.9 ns, of which the top used at
+most 2.519 ns (run cs28), while a receive register clocked at the mean arrival kept only
+about 0.06 ns.
+Release 3.1 moves 0.3 ns from the top's share to the destination's, so the receive
+registers are clocked at the mean arrival like every other register.
 
 ==================  ================  ====================================================
 Inside partition    SDC delay         Ports
 ==================  ================  ====================================================
 1.0 ns to pin       output 5.944 ns   ``xbar_tx_``
-0.9 ns from pin     input 6.044 ns    ``xbar_rx_``
+1.2 ns from pin     input 5.744 ns    ``xbar_rx_``
 1.2 ns to pin       output 5.744 ns   ``voq_``, ``egress_xoff``, ``bod_``, ``csr_rdata``,
                                       ``scan_out``
 1.2 ns from pin     input 5.744 ns    ``grant_``, ``slot_sync``, ``cfg_``, ``csr_addr``,
@@ -1110,11 +1148,22 @@ The 256x16 reads leave about 0.4 to 1.0 ns at 6.944 ns, so the pointer RAM and t
 SRAMs are scheduled only when their read slack on the global routes is under 0.4 ns, and
 the clock report holds that slack to at least 0.3 ns.
 
-The crossbar receive registers are clocked after the mean arrival at the partition's
-registers, from which their 0.9 ns count.
-The tree clocked them up to 0.34 ns ahead of the mean, so the global routing stage gives
-the receive registers of each leaf net up to two ``sg13g2_buf_2`` of their own until they
-are clocked after it.
+The crossbar receive registers are clocked by the tree like every other register, and
+their 1.2 ns count from the mean arrival at the partition's registers.
+In run bp43 the earliest of them is clocked 0.043 ns after the mean, and they keep
++0.223 ns of setup and +0.186 ns of hold on the flow's extracted wires.
+Release 3.0's receive share of 0.9 ns needed clock buffers of their own after the mean
+on the global routes and again after routing, which release 3.1 no longer adds.
+
+The top estimates its wires from the kit's extraction rules, because the platform's
+values price Metal5 and TopMetal1, which carry the trunk of the tree, about a third
+under what extraction finds.
+On release 3.0's floorplan the routed tree clocked the spine's registers 0.156 ns later
+than its global routes foretold, and 0.034 ns later with the rules.
+After routing, the flow gives each partition clock pin the same buffers of its own until
+the middle of the earliest partition's register latency is within 0.1 ns of the spine's
+mean, because a top input's budget counts from that mean.
+In run cs31 the earliest partition is 0.053 ns before it, so the step adds nothing.
 The derivative has views of its own, so its mean clock arrival is not held to an earlier
 release's, and the chip balances its tree to the derivative's views.
 
@@ -1122,20 +1171,21 @@ RTL freeze
 ~~~~~~~~~~
 
 The derivative's RTL is frozen after its first full pass, runs bp37 to bp39 and cs25 to
-cs27, and its outline then joins both derivative configurations as a goal on
-``die_area_um2``.
-The floorplan check then found PR inside the halo of IB0's upper macro, and the fix made
-the partition 34 um taller, so the goals were set again on runs bp40 and cs28: at most
-1,775,000 um² for the partition and 8,674,000 um² for the top.
-The goals stand in the configurations and are not locked, unlike release 2.1's outline
-goals, which stand in the locked limits.
+cs27, and release 3.1 changes no RTL.
+Release 3.0 set its outline as goals on ``die_area_um2`` in both derivative
+configurations at the freeze, and again on runs bp40 and cs28 (1,775,000 um² and
+8,674,000 um²).
+Release 3.1's locked limits hold the partition to at most 1,700,000 um² and the die to at
+most 8,370,000 um², which are tighter, so the configurations' own outline goals are
+dropped, and the partition's configuration adds a goal of 51 to 53% on the sign-off
+command's utilization figure.
 
 =============================  ==========================  ==============  ==================
-Outline, runs bp40 and cs28    Width x height              Area            Note
+Outline, runs bp43 and cs31    Width x height              Area            Note
 =============================  ==========================  ==============  ==================
-die (``cell_switch``)          3,607.68 x 2,404.08 um      8,673,151 um²   1.50:1
-partition (``beam_port``)      1,738.56 x 1,020.60 um      1,774,374 um²
-partition core                 1,728.96 x 1,013.04 um      1,751,510 um²   49.4% utilized
+die (``cell_switch``)          3,607.68 x 2,305.80 um      8,318,589 um²   1.56:1
+partition (``beam_port``)      1,738.56 x 971.46 um        1,688,941 um²
+partition core                 1,728.96 x 963.90 um        1,666,545 um²   51.9% utilized
 =============================  ==========================  ==============  ==================
 
 Power

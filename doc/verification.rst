@@ -333,6 +333,35 @@ the two egress link cases and the spare case of the egress, and the register por
 idle else.
 The gate-level runs of release 1.1 are not part of these figures.
 
+Results of release 3.1
+----------------------
+
+Release 3.1 changes no RTL and no testbench, so the sign-off command's whole runs of the
+derivative's configurations, in the run of ``make PRODUCT=144 signoff`` that record c5
+describes, on the netlists of runs bp43 and cs31, gave release 3.0's verification
+figures, with the bench at 6.944 ns:
+
+============================  ================  ================
+Check                         ``cell_switch``   ``beam_port``
+============================  ================  ================
+bench                         every run passes  every run passes
+coverage, lines and branches  99.7% and 96.5%   100.0% and 96.8%
+mutants, all and control      90% and 85%       90% and 85%
+gate-level runs               20 of 20 items    20 of 20 items
+============================  ================  ================
+
+Coverage is the design's own bench's, which binds at a release; with the unit benches
+that a recording run also counts, it reads 100.0% and 97.2% at the top and 100.0% and
+97.1% in the partition.
+The survivors are release 3.0's (bp 3, 10, 31, 92, 96 and 99, and cs 15, 26, 30, 97, 98
+and 107), and the same answers stand.
+Every unit bench, the port monitor, the saturation run and the short hunts pass and fail
+on their bad inputs, the transfer bound is 5 cycles, and the equivalence proofs of both
+routed levels and their bad inputs ran in the same run.
+The floorplan check's new rules each fail on a bad input: release 3.0's floorplan
+(utilization 49.4%, PR's pin edge facing 2.66 um of rows, a passage of 109.76 um) and the
+pairs case (a passage of 100.16 um).
+
 Results of release 3.0
 ----------------------
 

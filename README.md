@@ -18,8 +18,10 @@ quadrants, the south pair mirrored, and the spine with the top's logic and the t
 SRAMs at its west end.
 
 **Status: release 2.1, signed off at 128 MHz (7.8125 ns) and therefore at 115.2 MHz.**
-**Release 3.0 (commit 80653e8, record r7) adds a second product, the 144 MHz derivative on
-256x64 SRAMs, signed off at 6.944 ns**, in its own section below with its own targets.
+**Release 3.1 (record r8) lays the second product, the 144 MHz derivative on 256x64 SRAMs,
+out again at 52% partition utilization on a 4% smaller die, signed off at 6.944 ns**, in
+its own section below with its own targets; release 3.0 (commit 80653e8, record r7) was
+its first release.
 Release 2.1 lowers the power of release 2.0 on the workload at 128 MHz by 11.5% in a
 partition (20.12 mW) and 14.8% for the top with its partitions (86.59 mW), against the
 goal of 10%.
@@ -81,9 +83,9 @@ cs24, unless the row says otherwise.
 | Spare cells | | partition 35 clusters (385 gates, 70 flops), top 23 clusters (253 gates, 46 flops), each cluster as in release 2.0 | runs bp23 and cs24, record c2 |
 | SRAMs | 18 | 18 | `make synth` |
 
-## The 144 MHz derivative (release 3.0)
+## The 144 MHz derivative (release 3.1)
 
-Release 3.0 adds a second product beside release 2.1, the same switch at 144 MHz
+Release 3.0 added a second product beside release 2.1, the same switch at 144 MHz
 (6.944 ns) for an 18 Msym/s modem.
 The 512x64 SRAM reads too slowly for that clock, so each 512x64 memory of a partition is
 built from two 256x64 SRAMs, 30 SRAMs in all.
@@ -94,45 +96,59 @@ It builds from the same sources into `build/144`, and its release run is
     make PRODUCT=144 signoff SIGNOFF_RUN_FLAGS=--release
 
 Every other target takes `PRODUCT=144` in the same way.
-Release 3.0 is commit 80653e8.
-Its release run on a clean clone (record r7, 25 min) gave SIGNOFF PASS on both derivative
-configurations with every own check and the kit's whole DRC deck, and release 2.1's
-release run from the same commit passed as record r6 did, with the DEFs of both levels
-equal to record r6's to the byte.
 
-![Routed top level of the derivative, run cs28](runs/cs28_cell_switch.png)
+Release 3.1 lays the derivative out again with the same RTL, on a floorplan with PR under
+IB1 in the east column: the partition is 1,738.56 x 971.46 um at 51.9% utilization, the
+specification's 52% within one point, against release 3.0's 49.4%, and the die
+3,607.68 x 2,305.80 um, 4.1% smaller, within the locked area goals.
+It splits a crossbar transfer 1.0 ns out, 3.3 ns in the top and 1.2 ns in, so the
+receive registers are clocked at the mean arrival, and estimates the top's wires from the
+kit's extraction rules, which removed most of the spine clock's error from the global
+routes to the routed tree (record c5; *Release notes*, release 3.1).
+Release 3.1's release run is record r8.
+Release 3.0 is commit 80653e8 with record r7, and builds from its own commit.
 
-The picture shows the routed top of run cs28, with the east partitions mirrored.
+![Routed top level of the derivative, run cs31](runs/cs31_cell_switch.png)
 
-Figures are the derivative's at 6.944 ns, from the runs of record r7 on
-layouts bp40 and cs28, unless the row says otherwise.
+The picture shows the routed top of run cs31, with the east partitions mirrored; the
+partition's picture is `runs/bp43_beam_port.png`.
+
+Figures are the derivative's at 6.944 ns, from the runs of record r8 on
+layouts bp43 and cs31, unless the row says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at the slow corner, 5% OCV, 0.26 ns uncertainty | slack >= 0 at 6.944 ns | partition +0.088 ns, top +0.374 ns | sign-off runs of record r7 |
-| Hold at the slow and fast corners | slack >= 0 | partition +0.073 ns, top +0.096 ns | sign-off runs of record r7 |
-| Flat timing across both levels, extracted | slack >= 0 at 6.944 ns | slow: setup +0.495 ns, hold +0.279 ns; fast: setup +1.815 ns, hold +0.079 ns | `make PRODUCT=144 flat-timing`, record r7 |
-| Crossbar, top's share pin to pin | at most 3.6 ns, with 1.0 ns out of and 0.9 ns into the partitions | at most 2.519 ns on any pair; worst pair +2.400 ns (port 2 to port 0) | `make PRODUCT=144 flat-timing`, record r7 |
-| Modem and register port budgets | 3.5 ns outside the demodulator ports and 3.9 ns outside the modulator ports of the top, 14 ns each way on `ctl_clk` | met; the worst, a modulator ready input, keeps +0.530 ns | sign-off runs of record r7 |
-| Clock insertion through both levels | at most 5.1 ns | 2.827 ns | `make PRODUCT=144 clock-report-flat`, record r7 |
-| Clock skew over the domain, SRAMs included | at most 0.7 ns; window 0.3 ns in a partition | 0.349 ns; 0.291 ns in a partition | `make PRODUCT=144 clock-report-flat`, record r7 |
-| Clock window over the partitions and the spine | at most 0.55 ns | 0.349 ns | `make PRODUCT=144 clock-window`, record r7 |
-| SRAM clocks against their capture registers | 256x64: no later; 256x16: read slack at least 0.3 ns | ahead by 0.025 to 0.162 ns; 256x16 read slack 0.761 to 1.099 ns | `make PRODUCT=144 clock-report-flat`, record r7 |
-| Hold buffers | under 10% of cell area | 2.62% partition, 4.42% top | `make PRODUCT=144 own-checks`, record r7 |
-| Static IR drop | 1.5% per level, 3% over both | 0.077% partition, 0.073% top | sign-off runs of record r7 |
-| Partition utilization | 52% | 49.4%, under the target: the macro columns and the gap set the core's width (*Release notes*, open items) | sign-off runs of record r7 |
-| Outline | about 1.5:1; goals from the RTL freeze, partition at most 1,775,000 um², top at most 8,674,000 um² | 1.50:1 (3,607.68 x 2,404.08 um), partition 1,738.56 x 1,020.60 um | `goals` check, sign-off runs of record r7 |
-| Channels between partitions | at most 40 um | 39.84 um | `make PRODUCT=144 own-checks`, record r7 |
+| Setup at the slow corner, 5% OCV, 0.26 ns uncertainty | slack >= 0 at 6.944 ns | partition +0.146 ns, top +0.409 ns | sign-off runs of record r8 |
+| Hold at the slow and fast corners | slack >= 0 | partition +0.065 ns, top +0.090 ns | sign-off runs of record r8 |
+| Flat timing across both levels, extracted | slack >= 0 at 6.944 ns | slow: setup +0.481 ns, hold +0.257 ns; fast: setup +1.793 ns, hold +0.076 ns | `make PRODUCT=144 flat-timing`, record r8 |
+| Crossbar, top's share pin to pin | at most 3.3 ns, with 1.0 ns out of and 1.2 ns into the partitions | at most 2.790 ns on any pair; worst pair +2.178 ns (port 0 to port 2) | `make PRODUCT=144 flat-timing`, record r8 |
+| Modem and register port budgets | 3.5 ns outside the demodulator ports and 3.9 ns outside the modulator ports of the top, 14 ns each way on `ctl_clk` | met; the worst, a modulator ready input, keeps +0.370 ns | sign-off runs of record r8 |
+| Clock insertion through both levels | at most 5.1 ns | 2.242 ns | `make PRODUCT=144 clock-report-flat`, record r8 |
+| Clock skew over the domain, SRAMs included | at most 0.7 ns; window 0.3 ns in a partition | 0.281 ns; 0.236 ns in a partition | `make PRODUCT=144 clock-report-flat`, record r8 |
+| Clock window over the partitions and the spine | at most 0.55 ns | 0.281 ns | `make PRODUCT=144 clock-report-flat`, record r8 |
+| SRAM clocks against their capture registers | 256x64: no later; 256x16: read slack at least 0.3 ns | ahead by 0.023 to 0.100 ns; 256x16 read slack 0.713 to 1.101 ns | `make PRODUCT=144 clock-report-flat`, record r8 |
+| Hold buffers | under 10% of cell area | 2.07% partition, 3.25% top | `make PRODUCT=144 own-checks`, record r8 |
+| Static IR drop | 1.5% per level, 3% over both | 0.107% partition, 0.091% top | sign-off runs of record r8 |
+| Partition utilization | 52% within one point, (cell area + macro area) / core area | 51.9% | `goals` check, sign-off runs of record r8; the floorplan check after each placement step |
+| Area | partition at most 1,700,000 um², die at most 8,370,000 um² (locked) | partition 1,738.56 x 971.46 um, 1,688,941 um²; die 3,607.68 x 2,305.80 um, 8,318,589 um² | `goals` check, sign-off runs of record r8 |
+| Outline | 1.5:1 +/- 0.1 | 1.56:1 | `make PRODUCT=144 own-checks`, record r8 |
+| Channels between partitions | at most 40 um | 39.84 um | `make PRODUCT=144 own-checks`, record r8 |
 | Sustained throughput, worst port | at most 16.0 cycles a cell | 16.00 cycles | bench run `test=workload` |
 | Transfer from ingress SRAM read to egress SRAM write | at most 7 cycles | 5 cycles | `make PRODUCT=144 transfer-bound` |
 | Crossbar traversal | one cycle | one cycle | the RTL's stage assertions in the bench runs |
-| Coverage, lines and branches | at least 90% each | 100.0% and 96.8% partition, 99.7% and 96.5% top | sign-off runs of record r7 |
-| Mutants caught | 85% of all, 70% in control | 90% and 85% at both levels | sign-off runs of record r7 |
-| Equivalence of the netlists with the RTL | proved at both levels | proved at both levels | sign-off runs of record r7 |
-| Routing, DRC, LVS, antennas | no violation | none at either level | sign-off runs of record r7 |
-| The kit's whole DRC deck | no violation | 862 rules, clean at both levels | `make PRODUCT=144 drc-full`, record r7 |
+| Coverage, lines and branches | at least 90% each | 100.0% and 96.8% partition, 99.7% and 96.5% top | sign-off runs of record r8 |
+| Mutants caught | 85% of all, 70% in control | 90% and 85% at both levels | sign-off runs of record r8 |
+| Equivalence of the netlists with the RTL | proved at both levels | proved at both levels | sign-off runs of record r8 |
+| Routing, DRC, LVS, antennas | no violation | none at either level | sign-off runs of record r8 |
+| The kit's whole DRC deck | no violation | 862 rules, clean at both levels | `make PRODUCT=144 drc-full`, record r8 |
 | SRAMs | 30 | 30 | `make PRODUCT=144 synth` |
-| Power on the workload at 144 MHz, typical corner | reported by group, no goal | 21.59 mW a partition, 92.56 mW in all; by group in record c4 | sign-off runs of record r7, `make PRODUCT=144 power-report` |
+| Power on the workload at 144 MHz, typical corner | reported by group, no goal | 21.42 mW a partition, 92.24 mW in all; by group in record c5 | sign-off runs of record r8, `make PRODUCT=144 power-report` |
+
+Open in release 3.1: cells are not sized down for power (the partition's flow keeps
++0.039 ns, under the 0.1 ns that it needs in hand); the top's crossbar bound and the
+partition clock pin step are flow steps that sign-off does not see; the spine's registers
+are clocked 0.038 ns later on the routed wires than the global routes foretell; and
+release 2.1's floorplan check keeps its three points (*Release notes*, release 3.1).
 
 ## Release
 
@@ -148,6 +164,7 @@ The *Integration notes* list what the chip sees change from release 2.0, and the
 
 | Release | Clock | Commit | Record | Builds |
 |---|---|---|---|---|
+| 3.1 | 144 MHz, the derivative | this commit | r8 | the derivative's layouts of both levels on a new floorplan at 52% utilization, in `build/144` |
 | 3.0 | 144 MHz, a derivative on 256x64 SRAMs | 80653e8 | r7 | the derivative's first layouts of both levels, in `build/144` |
 | 2.1 | 128 MHz and 115.2 MHz | abdaf25 | r6 | new layouts of both levels, with clock gating for power |
 | 2.0 | 128 MHz and 115.2 MHz | 8978664 | r5 | new layouts of both levels |
