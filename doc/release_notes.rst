@@ -12,13 +12,13 @@ release 3.0's 1,738.56 x 1,020.60 um at 49.4%, and the die 3,607.68 x 2,305.80 u
 smaller.
 Release 2.1's product, its configurations, layouts and figures do not change.
 
-Release 3.1's release run,
+Release 3.1 is commit 86fa9c8, and its release run,
 ``make PRODUCT=144 signoff SIGNOFF_RUN_FLAGS=--release`` on a fresh clone with an empty
 build folder, is record r8, which gives its sign-off figures.
 Release 3.0 is still commit 80653e8 with record r7, and release 2.1 commit abdaf25 with
 record r6.
-Release 2.1's layouts built from release 3.1's commit must equal record r6's to the byte,
-and record r8 compares their DEFs.
+Release 2.1's layouts built from commit 86fa9c8 equal record r6's to the byte, and record
+r8 compares their DEFs.
 
 Contents
 ~~~~~~~~

@@ -18,7 +18,7 @@ quadrants, the south pair mirrored, and the spine with the top's logic and the t
 SRAMs at its west end.
 
 **Status: release 2.1, signed off at 128 MHz (7.8125 ns) and therefore at 115.2 MHz.**
-**Release 3.1 (record r8) lays the second product, the 144 MHz derivative on 256x64 SRAMs,
+**Release 3.1 (commit 86fa9c8, record r8) lays the second product, the 144 MHz derivative on 256x64 SRAMs,
 out again at 52% partition utilization on a 4% smaller die, signed off at 6.944 ns**, in
 its own section below with its own targets; release 3.0 (commit 80653e8, record r7) was
 its first release.
@@ -105,7 +105,11 @@ It splits a crossbar transfer 1.0 ns out, 3.3 ns in the top and 1.2 ns in, so th
 receive registers are clocked at the mean arrival, and estimates the top's wires from the
 kit's extraction rules, which removed most of the spine clock's error from the global
 routes to the routed tree (record c5; *Release notes*, release 3.1).
-Release 3.1's release run is record r8.
+Release 3.1 is commit 86fa9c8.
+Its release run on a clean clone (record r8, 24 min) gave SIGNOFF PASS on both derivative
+configurations with the locked area goals, every own check and the kit's whole DRC deck,
+and release 2.1's release run from the same commit passed as record r6 did, with the
+DEFs of both levels equal to record r6's to the byte.
 Release 3.0 is commit 80653e8 with record r7, and builds from its own commit.
 
 ![Routed top level of the derivative, run cs31](runs/cs31_cell_switch.png)
@@ -164,7 +168,7 @@ The *Integration notes* list what the chip sees change from release 2.0, and the
 
 | Release | Clock | Commit | Record | Builds |
 |---|---|---|---|---|
-| 3.1 | 144 MHz, the derivative | this commit | r8 | the derivative's layouts of both levels on a new floorplan at 52% utilization, in `build/144` |
+| 3.1 | 144 MHz, the derivative | 86fa9c8 | r8 | the derivative's layouts of both levels on a new floorplan at 52% utilization, in `build/144` |
 | 3.0 | 144 MHz, a derivative on 256x64 SRAMs | 80653e8 | r7 | the derivative's first layouts of both levels, in `build/144` |
 | 2.1 | 128 MHz and 115.2 MHz | abdaf25 | r6 | new layouts of both levels, with clock gating for power |
 | 2.0 | 128 MHz and 115.2 MHz | 8978664 | r5 | new layouts of both levels |
