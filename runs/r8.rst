@@ -1,5 +1,5 @@
 Record r8: release 3.1, the 144 MHz derivative at 52% utilization signed off, and release 2.1 rebuilt from the same commit
-========================================================================================================================
+==========================================================================================================================
 
 Both release runs ran on fresh clones of commit 86fa9c8 with empty build folders, on 15
 cores, the second started seven minutes after the first and both to the end side by side.
