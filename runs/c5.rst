@@ -49,7 +49,8 @@ and the script alone, so the new setting of 1.2 ns left them as they were.
 Make now stamps the product's period and budget settings, and the SDCs and the synthesis
 after them are made again when they change.
 
-bp42 ran on the new SDCs and netlist.
+bp41's global route ended without overflow, and no map of it was kept; bp42 has the same
+floorplan, and ran on the new SDCs and netlist.
 Its first global route ended with 14 tracks of overflow on 12 gcells, all vertical, in
 the passage between the columns at y = 568 to 604 um, at the corners of ES's lower
 macro and of IB1's lower macro, where IB1's channel leaves at its west end.

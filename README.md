@@ -202,8 +202,8 @@ saturation run with their bad inputs, `--early` on both levels, the partition's 
 placement with its floorplan checks and the floorplan check's two bad inputs, and the proof of
 the placed partition.
 Each step prints its result, and `.ci/run` counts them.
-It took 15 min (924 s) from an empty build folder at commit b38a80e on 15 cores, 25 steps
-of which 12 are the derivative's, all passed.
+It took 12 min (729 s) from an empty build folder at commit af6d7f9 on 15 cores, 26 steps
+of which 13 are the derivative's, all passed.
 
 Other targets:
 
