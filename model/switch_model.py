@@ -363,6 +363,7 @@ def plan_reservation(entry, output):
 class Planner:
     def __init__(self):
         self.start = [0] * PORTS
+        self.first_turn = 0
         self.last_outputs = 0
         self.last_queues = set()
 
@@ -373,30 +374,33 @@ class Planner:
         grants = {}
         taken = 0
 
-        def usable(source, queue, output):
+        def usable(source, queue, output, reserved=False, granted=None):
+            granted = grants if granted is None else granted
             cell = ports[source].head(queue)
             if cell is None or not cell.residual & (1 << output):
                 return False
             if (source, queue) in self.last_queues:
                 return False
-            if xoff_all[output] or (queue % 2 == 0 and xoff_low[output]):
+            if xoff_all[output] or (queue % 2 == 0 and xoff_low[output] and not reserved):
                 return False
-            return source not in grants or grants[source][0] == queue
+            return source not in granted or granted[source][0] == queue
 
-        # serve reservations
+        # serve reservations, which only egress_xoff[0] holds back
         for output in range(PORTS):
             reserved = plan_reservation(entry, output)
             if reserved is None or self.last_outputs & (1 << output):
                 continue
             source, cell_class = reserved
             queue = 2 * output + cell_class
-            if usable(source, queue, output):
+            if usable(source, queue, output, reserved=True):
                 old = grants.get(source, (queue, 0))[1]
                 grants[source] = (queue, old | (1 << output))
                 taken |= 1 << output
+        reserved_grants = dict(grants)
 
-        # arbitrate the rest, high class first
-        for output in range(PORTS):
+        # arbitrate the rest in this slot's order, high class first
+        arbitrated = []
+        for output in [(self.first_turn + turn) % PORTS for turn in range(PORTS)]:
             if taken & (1 << output) or self.last_outputs & (1 << output):
                 continue
             upcoming = plan_reservation(next_entry, output)
@@ -405,18 +409,18 @@ class Planner:
                 cell = ports[source].head(2 * output + cell_class)
                 if cell is not None and cell.residual & (1 << output):
                     continue
+
+            def requests(cell_class, granted=None):
+                order = [(self.start[output] + offset) % PORTS for offset in range(PORTS)]
+                return [(source, 2 * beam + cell_class) for source in order
+                        for beam in range(output + 1)
+                        if usable(source, 2 * beam + cell_class, output, granted=granted)]
+
             winner = None
             for cell_class in (1, 0):
-                for offset in range(PORTS):
-                    source = (self.start[output] + offset) % PORTS
-                    for beam in range(output + 1):
-                        queue = 2 * beam + cell_class
-                        if usable(source, queue, output):
-                            winner = (source, queue)
-                            break
-                    if winner:
-                        break
-                if winner:
+                found = requests(cell_class)
+                if found:
+                    winner = found[0]
                     break
             if winner is None:
                 continue
@@ -424,8 +428,18 @@ class Planner:
             old = grants.get(source, (queue, 0))[1]
             grants[source] = (queue, old | (1 << output))
             taken |= 1 << output
-            self.start[output] = (source + 1) % PORTS
+            arbitrated.append(output)
 
+            # an input ahead of the winner that asked and went to an earlier turn keeps its turn
+            asked = requests(queue % 2, granted=reserved_grants)
+            if asked[0][0] != source:
+                self.start[output] = asked[0][0]
+            else:
+                self.start[output] = (source + 1) % PORTS
+
+        # the next slot's turns start after the first output that arbitration granted
+        if arbitrated:
+            self.first_turn = (arbitrated[0] + 1) % PORTS
         self.last_outputs = taken
         self.last_queues = {(source, grant[0]) for source, grant in grants.items()}
         return grants

@@ -37,7 +37,7 @@ module switch_planner
   // Take one output: rotating start over the inputs, high class first
   function automatic match_t arbitrate(
     input match_t                      incoming,
-    input int                          output_index,
+    input logic [1:0]                  output_index,
     input queue_map_t                  serve,
     input logic                        open,
     input logic [PORTS-1:0][PORTS-1:0] ahead
@@ -87,7 +87,11 @@ module switch_planner
       end
     end
 
-    outgoing.assigned[output_index] = incoming.assigned[output_index] | winner;
+    for (int o = 0; o < PORTS; o++) begin
+      if (output_index == 2'(o)) begin
+        outgoing.assigned[o] = incoming.assigned[o] | winner;
+      end
+    end
     return outgoing;
   endfunction
 
@@ -111,6 +115,7 @@ module switch_planner
   // decision
   logic [PORTS-1:0]                        output_busy;
   queue_map_t                              queue_busy;
+  logic [PORTS-1:0][PORTS-1:0][QUEUES-1:0] serve_reserved;
   logic [PORTS-1:0][PORTS-1:0][QUEUES-1:0] serve;
   logic [PORTS-1:0][PORTS-1:0][1:0]        rank;
   logic [PORTS-1:0][PORTS-1:0][PORTS-1:0]  ahead;
@@ -119,14 +124,30 @@ module switch_planner
   logic [PORTS-1:0]                        upcoming;
   logic [PORTS-1:0]                        open;
   match_t                                  reserved;
+  match_t                                  reserved_q;
+
+  // arbitration turns, output turn_output[k] in turn k
+  logic [1:0]                              first_output;
+  logic [1:0]                              next_first_output;
+  logic [PORTS-1:0][1:0]                   turn_output;
+  logic [PORTS-1:0][PORTS-1:0][QUEUES-1:0] turn_serve;
+  logic [PORTS-1:0]                        turn_open;
+  logic [PORTS-1:0][PORTS-1:0][PORTS-1:0]  turn_ahead;
   logic [PORTS-1:0][PORTS-1:0][QUEUES-1:0] serve_q;
   logic [PORTS-1:0]                        open_q;
-  match_t                                  reserved_q;
-  match_t                                  match_output0;
-  match_t                                  match_output1;
+  logic [PORTS-1:0][PORTS-1:0][PORTS-1:0]  ahead_q;
+  match_t                                  match_turn0;
+  match_t                                  match_turn1;
   match_t                                  half_match;
-  match_t                                  match_output2;
-  match_t                                  match_output3;
+  match_t                                  match_turn2;
+  match_t                                  match_turn3;
+
+  // pointer moves
+  logic [PORTS-1:0][PORTS-1:0]             turn_winner;
+  logic [PORTS-1:0]                        turn_high;
+  logic [PORTS-1:0][PORTS-1:0]             asked;
+  logic [PORTS-1:0][PORTS-1:0]             first_asked;
+  logic [PORTS-1:0][1:0]                   next_pointer;
 
   // Sample the status once a slot, at the end of cycle 4
   clock_gate u_sample_gate (
@@ -181,18 +202,18 @@ module switch_planner
     end
   end
 
-  // Find the queues that may serve each output
+  // Find the queues that may serve each output, by reservation and by arbitration
   always_comb begin
     for (int o = 0; o < PORTS; o++) begin
       for (int p = 0; p < PORTS; p++) begin
         for (int q = 0; q < QUEUES; q++) begin
-          serve[o][p][q] = switch_enable
-                         & sample_valid[p][q]
-                         & ~queue_busy[p][q]
-                         & sample_bitmap[p][q][o]
-                         & ~output_busy[o]
-                         & ~sample_xoff[o][0]
-                         & (q[0] | ~sample_xoff[o][1]);
+          serve_reserved[o][p][q] = switch_enable
+                                  & sample_valid[p][q]
+                                  & ~queue_busy[p][q]
+                                  & sample_bitmap[p][q][o]
+                                  & ~output_busy[o]
+                                  & ~sample_xoff[o][0];
+          serve[o][p][q] = serve_reserved[o][p][q] & (q[0] | ~sample_xoff[o][1]);
         end
       end
     end
@@ -218,7 +239,7 @@ module switch_planner
     reserved.assigned = '0;
     for (int o = 0; o < PORTS; o++) begin
       reserve_usable[o] = entry_current[4*o+3]
-                        & serve[o][entry_current[4*o +: 2]][2*o + int'(entry_current[4*o+2])];
+                        & serve_reserved[o][entry_current[4*o +: 2]][2*o + int'(entry_current[4*o+2])];
       reserve_taken[o] = reserve_usable[o];
       for (int earlier = 0; earlier < o; earlier++) begin
         if (reserve_usable[earlier] && entry_current[4*earlier +: 2] == entry_current[4*o +: 2]) begin
@@ -242,6 +263,16 @@ module switch_planner
                   & sample_valid[entry_next[4*o +: 2]][2*o + int'(entry_next[4*o+2])]
                   & sample_bitmap[entry_next[4*o +: 2]][2*o + int'(entry_next[4*o+2])][o];
       open[o] = ~reserve_taken[o] & ~upcoming[o];
+    end
+  end
+
+  // Order the outputs of this slot's arbitration from the first turn's output
+  always_comb begin
+    for (int k = 0; k < PORTS; k++) begin
+      turn_output[k] = first_output + 2'(k);
+      turn_serve[k] = serve[turn_output[k]];
+      turn_open[k] = open[turn_output[k]];
+      turn_ahead[k] = ahead[turn_output[k]];
     end
   end
 
@@ -289,8 +320,10 @@ module switch_planner
   always_ff @(posedge serve_clk or negedge rst_n) begin
     if (!rst_n) begin
       serve_q <= '0;
+      ahead_q <= '0;
     end else begin
-      serve_q <= serve;
+      serve_q <= turn_serve;
+      ahead_q <= turn_ahead;
     end
   end
 
@@ -299,7 +332,7 @@ module switch_planner
       open_q <= '0;
       reserved_q <= '0;
     end else begin
-      open_q <= open;
+      open_q <= turn_open;
       reserved_q <= reserved;
     end
   end
@@ -316,15 +349,56 @@ module switch_planner
     if (!rst_n) begin
       half_match <= '0;
     end else begin
-      half_match <= match_output1;
+      half_match <= match_turn1;
     end
   end
 
-  // Arbitrate outputs 0 and 1 in cycle 6, outputs 2 and 3 in cycle 7
-  assign match_output0 = arbitrate(reserved_q, 0, serve_q[0], open_q[0], ahead[0]);
-  assign match_output1 = arbitrate(match_output0, 1, serve_q[1], open_q[1], ahead[1]);
-  assign match_output2 = arbitrate(half_match, 2, serve_q[2], open_q[2], ahead[2]);
-  assign match_output3 = arbitrate(match_output2, 3, serve_q[3], open_q[3], ahead[3]);
+  // Arbitrate the first two turns in cycle 6 and the last two in cycle 7
+  assign match_turn0 = arbitrate(reserved_q, turn_output[0], serve_q[0], open_q[0], ahead_q[0]);
+  assign match_turn1 = arbitrate(match_turn0, turn_output[1], serve_q[1], open_q[1], ahead_q[1]);
+  assign match_turn2 = arbitrate(half_match, turn_output[2], serve_q[2], open_q[2], ahead_q[2]);
+  assign match_turn3 = arbitrate(match_turn2, turn_output[3], serve_q[3], open_q[3], ahead_q[3]);
+
+  // Move each arbitrated output's pointer past its winner
+  // An input ahead of the winner that asked for the output in the winner's class, and lost
+  // it to an earlier turn, keeps its turn: the pointer moves to the first such input.
+  always_comb begin
+    for (int k = 0; k < PORTS; k++) begin
+      turn_winner[k] = match_turn3.assigned[turn_output[k]] & {PORTS{open_q[k]}};
+      turn_high[k] = 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (turn_winner[k][p] && |(match_turn3.allowed[p] & HIGH_QUEUES)) begin
+          turn_high[k] = 1'b1;
+        end
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        asked[k][p] = |(serve_q[k][p] & reserved_q.allowed[p] & (turn_high[k] ? HIGH_QUEUES : LOW_QUEUES));
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        first_asked[k][p] = asked[k][p] & ~|(asked[k] & ahead_q[k][p]);
+      end
+      next_pointer[k] = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (first_asked[k] == turn_winner[k] && turn_winner[k][p]) begin
+          next_pointer[k] = 2'(p + 1);
+        end
+        if (first_asked[k] != turn_winner[k] && first_asked[k][p]) begin
+          next_pointer[k] = 2'(p);
+        end
+      end
+    end
+  end
+
+  // Start the next slot's turns after the first output that arbitration granted
+  // A shared input thus serves the outputs that ask for it in a round.
+  always_comb begin
+    next_first_output = first_output;
+    for (int k = PORTS - 1; k >= 0; k--) begin
+      if (|turn_winner[k]) begin
+        next_first_output = turn_output[k] + 2'd1;
+      end
+    end
+  end
 
   // Register the grants and move the pointers at the end of cycle 7
   logic grant_clk;
@@ -342,27 +416,27 @@ module switch_planner
       grant_queue_q <= '0;
       grant_bitmap_q <= '0;
       start_pointer <= '0;
+      first_output <= '0;
     end else begin
+      first_output <= next_first_output;
       for (int p = 0; p < PORTS; p++) begin
         grant_valid_q[p] <= 1'b0;
         grant_queue_q[p] <= '0;
         for (int o = 0; o < PORTS; o++) begin
-          grant_bitmap_q[p][o] <= match_output3.assigned[o][p];
-          if (match_output3.assigned[o][p]) begin
+          grant_bitmap_q[p][o] <= match_turn3.assigned[o][p];
+          if (match_turn3.assigned[o][p]) begin
             grant_valid_q[p] <= 1'b1;
           end
         end
         for (int q = 0; q < QUEUES; q++) begin
-          if (match_output3.allowed[p][q]) begin
+          if (match_turn3.allowed[p][q]) begin
             grant_queue_q[p] <= 3'(q);
           end
         end
       end
-      for (int o = 0; o < PORTS; o++) begin
-        for (int p = 0; p < PORTS; p++) begin
-          if (open_q[o] && match_output3.assigned[o][p]) begin
-            start_pointer[o] <= 2'(p + 1);
-          end
+      for (int k = 0; k < PORTS; k++) begin
+        if (|turn_winner[k]) begin
+          start_pointer[turn_output[k]] <= next_pointer[k];
         end
       end
     end
@@ -394,8 +468,8 @@ module switch_planner
       end
       if (slot_cycle == 3'd7) begin
         for (int o = 0; o < PORTS; o++) begin
-          one_input_per_output : assert ($onehot0(match_output3.assigned[o]));
-          no_consecutive_output : assert (!(output_busy[o] && |match_output3.assigned[o]));
+          one_input_per_output : assert ($onehot0(match_turn3.assigned[o]));
+          no_consecutive_output : assert (!(output_busy[o] && |match_turn3.assigned[o]));
         end
       end
     end

@@ -305,6 +305,65 @@ def test_planner_never_grants_output_in_consecutive_slots():
     assert switch.grant_log
 
 
+
+# arbitration fairness
+
+def test_output_shared_by_every_input_gives_each_backlog_its_turn():
+    switch = model.SlotSwitch()
+    sent = [0] * model.PORTS
+    for slot in range(2500):
+        if slot % 2 == 0:
+            for source in range(model.PORTS):
+                beam = (sent[source] * (source + 1) + source) % model.PORTS
+                switch.ports[source].receive(user_header(1, 1 << beam))
+                sent[source] += 1
+        switch.step()
+    window = [entry[1] for entry in switch.delivered[3] if 500 <= entry[0] < 2000]
+    counts = [window.count(source) for source in range(model.PORTS)]
+    print("output 3 from each source:", counts)
+    assert all(count >= 150 for count in counts)
+    assert all(port.counters["EXPIRY_DROPS"] == 0 for port in switch.ports)
+
+
+@pytest.mark.parametrize("source", [0, 2])
+@pytest.mark.parametrize("beams", list(itertools.combinations(range(4), 3)))
+def test_backlog_for_three_outputs_leaves_one_cell_a_slot(source, beams):
+    switch = model.SlotSwitch()
+    port = switch.ports[source]
+    port.low_threshold = 255
+    for index in range(60):
+        port.receive(user_header(0, 1 << beams[index % 3]))
+    slots = 0
+    while port.occupancy:
+        switch.step()
+        slots += 1
+    print("60 cells in", slots, "slots")
+    assert slots <= 62
+
+
+
+@pytest.mark.parametrize("stall_slots", [163, 212])
+def test_reservation_served_again_after_a_modulator_stall(stall_slots):
+    output, high_source, low_source, slots = 1, 0, 2, 40
+    requests = empty_requests()
+    requests[low_source][output][0] = slots
+    switch = model.SlotSwitch(requests)
+    switch.ports[low_source].low_threshold = 255
+    counts = []
+    for frame in range(9):
+        for slot in range(model.FRAME_SLOTS):
+            switch.modulator_ready[output] = not (frame == 4 and 20 <= slot < 20 + stall_slots)
+            if slot % 2 == 0:
+                switch.ports[high_source].receive(user_header(1, 1 << output))
+                switch.ports[low_source].receive(user_header(0, 1 << output))
+            switch.step()
+        served = [entry for entry in switch.delivered[output] if entry[1] == low_source]
+        counts.append(len(served))
+        switch.delivered[output].clear()
+    print("reserved source per frame:", counts)
+    assert all(abs(counts[frame] - slots) <= 1 for frame in (2, 3, 7, 8))
+
+
 # registers
 
 def test_register_reset_values_and_unused_addresses():
