@@ -87,6 +87,8 @@ A cell is 16 words, and ``first`` is high with word 0 alone.
 The demodulator may pause between any two words.
 The port keeps ``dmd<b>_ready`` high, except while the switch domain is in reset or
 the port is disabled.
+Disabling the port keeps a cell in progress open, and the cell continues when the port is
+enabled again.
 The ingress takes the first word with ``first`` set after a reset as the start of a cell.
 A word 0 that arrives before the previous cell is complete ends that cell, which is
 dropped and counted as broken, and starts a new cell.
@@ -179,7 +181,7 @@ Address      Name                Access  Reset   Fields
 0x040-0x05F  ``REQUEST``         RW      0       requested slots per frame of source s,
                                                  destination d and class c at 0x040 + 8s + 2d
                                                  + c, in bits 7:0 (a written value above
-                                                 128 counts as 128, and bits 15:8 of a write
+                                                 128 is stored as 128, and bits 15:8 of a write
                                                  are ignored)
 0x100-0x17F  ``PORT_COUNTER``    RO, CW  0       counter n of port p at 0x100 + 32p + n
 ===========  ==================  ======  ======  ==============================================
@@ -190,7 +192,8 @@ Counters are 16 bits and stop at 0xFFFF.
 The port enable bit p and the switch enable must both be set for port p to accept cells
 (``dmd<p>_ready`` high).
 A disabled port still delivers cells that are already queued.
-With the switch enable clear the planner makes no grants.
+With the switch enable clear the planner makes no grants, and cells already in an egress
+buffer still go to the modulator.
 With the allocator enable clear every rebuild writes a plan with no reservation.
 
 A write to ``INJECT`` triggers one injection and the register reads 0:
@@ -201,8 +204,9 @@ Bits    Field         Use
 1:0     kind          0 none, 1 flip one copy of a critical register, 2 one-bit error
                       and 3 two-bit error on the next pointer RAM write of a port
 3:2     target        for kind 1, 0 ``CONTROL``, 1 ``LOW_THRESHOLD`` or 2
-                      ``EGRESS_RESERVE``, and for kinds 2 and 3 the port
-5:4     copy          for kind 1, copy 0 to 2
+                      ``EGRESS_RESERVE`` (other codes do nothing), and for kinds 2 and 3
+                      the port
+5:4     copy          for kind 1, copy 0 to 2 (other codes do nothing)
 9:6     bit           the bit that is flipped, and kind 3 also flips bit (bit + 1) mod 16
                       of the 16-bit code word
 ======  ============  ==============================================================
@@ -217,7 +221,8 @@ n    Name                      Counts
 2    ``HEADER_UNCORRECTABLE``  cells dropped for a double header error
 3    ``INVALID_DROPS``         cells dropped for an empty bitmap, a channel out of range or a
                                reserved type
-4    ``BROKEN_CELLS``          cells cut short by a premature word 0
+4    ``BROKEN_CELLS``          cells cut short by a premature word 0, which no other counter
+                               counts except ``HEADER_CORRECTED``
 5    ``LOW_PRIORITY_DROPS``    low-class cells dropped at the low-priority threshold
 6    ``FULL_DROPS``            cells dropped with the ingress buffer full
 7    ``DESTINATION_DROPS``     cells dropped at the destination limit
@@ -420,7 +425,8 @@ A plan SRAM whose valid flag is clear counts as holding no reservation.
 Reset clears both flags, and a finished rebuild sets its plan's flag.
 The allocator places every reservation of output o in slots of parity o mod 2, so that
 the slots of the other parity stay free for arbitration.
-It walks the slots in order and, for each output of the slot's parity, reserves the
+It walks the slots in order and, for each output of the slot's parity (lower output
+first), reserves the
 output for the source and class with the largest remaining request (high class first
 on a tie, then the lowest source), skipping a source that already has an output in that
 slot or 128 slots in the frame.

@@ -96,7 +96,8 @@ The corrected header is then classified in this order:
 1. A reserved cell type drops the cell and counts ``INVALID_DROPS``.
 2. An idle cell is dropped without being counted.
 3. A signaling cell counts ``SIGNALING_CELLS``, and the request in its bus word 1 goes
-   to the top on ``bod_`` as a one-cycle pulse. The cell is not switched.
+   to the top on ``bod_`` as a one-cycle pulse. The cell is not switched. A signaling
+   cell that is cut short sends no request.
 4. A user cell with an empty bitmap or a channel at or above ``DOWNLINK_CHANNELS`` is
    dropped and counts ``INVALID_DROPS``.
 5. The remaining user cells go to admission.
@@ -239,8 +240,9 @@ cell that is still in use:
 2. It lets the transfers in progress finish. These are at most one arriving cell, one
    crossbar read and one crossbar write, and it waits until no grant decided on the old
    status can still arrive.
-3. It drops the queued cells and the cells of step 2, discards pending free-list
-   pushes and restarts both allocation counters.
+3. It drops the queued cells, the arriving cell and the cell of the crossbar write,
+   discards pending free-list pushes and restarts both allocation counters. The
+   crossbar read delivers its cell, which ``RESTART_LOST`` does not count.
 4. It counts ``POINTER_RESTARTS``, adds the dropped cells to ``RESTART_LOST`` and sets
    its sticky bit (bit 0 of ``STATUS`` and bit p of ``STICKY``).
 
@@ -282,6 +284,8 @@ The egress keeps one queue per downlink channel and class (``2 * DOWNLINK_CHANNE
 queues), each with a cell counter, linked through PR entries 128 to 191.
 The drain sends whole cells to the modulator at 32 bits a cycle.
 It takes the high class first and goes round the channels within a class.
+Each class keeps its own round, which after a reset starts as if channel 0 had just
+been served.
 
 ``DOWNLINK_CHANNELS`` sets the number of egress queues and counters, and the throughput
 does not depend on it.
