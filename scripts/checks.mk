@@ -197,8 +197,17 @@ unit-test-reset-gates-closed:
 	patch -d $(RESET_GATE_CLOSED_DIR) -p1 --no-backup-if-mismatch < tests/cases/reset_closes_gates.patch
 	$(call check_simulation,reset_gate_tb,$(call reset_gate_files,$(RESET_GATE_CLOSED_DIR)/rtl),$(BENCH_PERIOD),gates_closed)
 
+# Directed benches of the whole top, on the grant rules and the reservations
+TOP_BENCHES := arbitration-start
+TOP_BENCH_FILES = $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) tb/switch_tb_pkg.sv tests/top_harness.sv
+
+.PHONY: $(addprefix unit-test-,$(TOP_BENCHES))
+$(addprefix unit-test-,$(TOP_BENCHES)): unit-test-%:
+	$(call check_simulation,$(subst -,_,$*)_tb,$(TOP_BENCH_FILES) tests/$(subst -,_,$*)_tb.sv,$(BENCH_PERIOD),$(subst -,_,$*))
+
 .PHONY: unit-tests unit-tests-case
-unit-tests: $(addprefix unit-test-,$(UNIT_BENCHES)) unit-test-pool unit-test-reset-gates
+unit-tests: $(addprefix unit-test-,$(UNIT_BENCHES)) unit-test-pool unit-test-reset-gates \
+  $(addprefix unit-test-,$(TOP_BENCHES))
 
 unit-tests-case:
 	$(call expect_failure,unit-test-sticky-clear-wins,$(UNIT_FAILURE_sticky))
