@@ -198,7 +198,7 @@ unit-test-reset-gates-closed:
 	$(call check_simulation,reset_gate_tb,$(call reset_gate_files,$(RESET_GATE_CLOSED_DIR)/rtl),$(BENCH_PERIOD),gates_closed)
 
 # Directed benches of the whole top, on the grant rules and the reservations
-TOP_BENCHES := arbitration-start backlog-rounds
+TOP_BENCHES := arbitration-start backlog-rounds stall-reservation
 TOP_BENCH_FILES = $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) tb/switch_tb_pkg.sv tests/top_harness.sv
 
 .PHONY: $(addprefix unit-test-,$(TOP_BENCHES))
