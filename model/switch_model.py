@@ -364,6 +364,7 @@ class Planner:
     def __init__(self):
         self.start = [0] * PORTS
         self.first_turn = 0
+        self.reserve_held = [False] * PORTS
         self.last_outputs = 0
         self.last_queues = set()
 
@@ -381,11 +382,15 @@ class Planner:
                 return False
             if (source, queue) in self.last_queues:
                 return False
-            if xoff_all[output] or (queue % 2 == 0 and xoff_low[output] and not reserved):
+            if xoff_all[output]:
+                return False
+            if xoff_low[output] and not reserved and (queue % 2 == 0 or self.reserve_held[output]):
                 return False
             return source not in granted or granted[source][0] == queue
 
         # serve reservations, which only egress_xoff[0] holds back
+        for output in range(PORTS):
+            self.reserve_held[output] = self.reserve_held[output] and xoff_low[output]
         for output in range(PORTS):
             reserved = plan_reservation(entry, output)
             if reserved is None or self.last_outputs & (1 << output):
@@ -393,6 +398,9 @@ class Planner:
             source, cell_class = reserved
             queue = 2 * output + cell_class
             if usable(source, queue, output, reserved=True):
+                # a reserved cell above the reserve holds back arbitration until the egress drains
+                if xoff_low[output]:
+                    self.reserve_held[output] = True
                 old = grants.get(source, (queue, 0))[1]
                 grants[source] = (queue, old | (1 << output))
                 taken |= 1 << output

@@ -115,7 +115,9 @@ module switch_planner
   // decision
   logic [PORTS-1:0]                        output_busy;
   queue_map_t                              queue_busy;
+  logic [PORTS-1:0][PORTS-1:0][QUEUES-1:0] serve_ready;
   logic [PORTS-1:0][PORTS-1:0][QUEUES-1:0] serve_reserved;
+  logic [PORTS-1:0]                        reserve_held;
   logic [PORTS-1:0][PORTS-1:0][QUEUES-1:0] serve;
   logic [PORTS-1:0][PORTS-1:0][1:0]        rank;
   logic [PORTS-1:0][PORTS-1:0][PORTS-1:0]  ahead;
@@ -203,17 +205,22 @@ module switch_planner
   end
 
   // Find the queues that may serve each output, by reservation and by arbitration
+  // Only egress_xoff[0] holds back a reservation. egress_xoff[1] holds back low-class
+  // arbitration, and high-class arbitration too once the output has taken a reserved cell
+  // above the reserve, until the egress is below the reserve again, so that the egress
+  // drains and reserved cells do not wait behind unreserved ones.
   always_comb begin
     for (int o = 0; o < PORTS; o++) begin
       for (int p = 0; p < PORTS; p++) begin
         for (int q = 0; q < QUEUES; q++) begin
-          serve_reserved[o][p][q] = switch_enable
-                                  & sample_valid[p][q]
-                                  & ~queue_busy[p][q]
-                                  & sample_bitmap[p][q][o]
-                                  & ~output_busy[o]
-                                  & ~sample_xoff[o][0];
-          serve[o][p][q] = serve_reserved[o][p][q] & (q[0] | ~sample_xoff[o][1]);
+          serve_ready[o][p][q] = switch_enable
+                               & sample_valid[p][q]
+                               & ~queue_busy[p][q]
+                               & sample_bitmap[p][q][o]
+                               & ~output_busy[o];
+          serve_reserved[o][p][q] = serve_ready[o][p][q] & ~sample_xoff[o][0];
+          serve[o][p][q] = serve_reserved[o][p][q]
+                         & (~sample_xoff[o][1] | (q[0] & ~reserve_held[o]));
         end
       end
     end
@@ -240,6 +247,7 @@ module switch_planner
     for (int o = 0; o < PORTS; o++) begin
       reserve_usable[o] = entry_current[4*o+3]
                         & serve_reserved[o][entry_current[4*o +: 2]][2*o + int'(entry_current[4*o+2])];
+
       reserve_taken[o] = reserve_usable[o];
       for (int earlier = 0; earlier < o; earlier++) begin
         if (reserve_usable[earlier] && entry_current[4*earlier +: 2] == entry_current[4*o +: 2]) begin
@@ -417,8 +425,12 @@ module switch_planner
       grant_bitmap_q <= '0;
       start_pointer <= '0;
       first_output <= '0;
+      reserve_held <= '0;
     end else begin
       first_output <= next_first_output;
+      for (int o = 0; o < PORTS; o++) begin
+        reserve_held[o] <= sample_xoff[o][1] & (reserve_held[o] | reserve_taken[o]);
+      end
       for (int p = 0; p < PORTS; p++) begin
         grant_valid_q[p] <= 1'b0;
         grant_queue_q[p] <= '0;
