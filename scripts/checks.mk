@@ -201,9 +201,33 @@ unit-test-reset-gates-closed:
 TOP_BENCHES := arbitration-start backlog-rounds stall-reservation
 TOP_BENCH_FILES = $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) tb/switch_tb_pkg.sv tests/top_harness.sv
 
+top_bench_files = $(SRAM_MODELS) $(CELL_MODELS) $(addprefix $(1)/,$(notdir $(RTL_FILES))) tb/switch_tb_pkg.sv \
+  tests/top_harness.sv
+
 .PHONY: $(addprefix unit-test-,$(TOP_BENCHES))
 $(addprefix unit-test-,$(TOP_BENCHES)): unit-test-%:
 	$(call check_simulation,$(subst -,_,$*)_tb,$(TOP_BENCH_FILES) tests/$(subst -,_,$*)_tb.sv,$(BENCH_PERIOD),$(subst -,_,$*))
+
+# Bad inputs of the top benches: copies of the RTL with the planner's earlier rules, the
+# outputs arbitrated in a fixed order with each pointer moved past its winner, and a
+# reserved low-class queue held back by egress_xoff[1] with no hold on arbitration
+TOP_CASE_DIR := $(CHECKS_DIR)/top_cases
+TOP_CASE_PATCH_arbitration-start := fixed_output_order
+TOP_CASE_PATCH_backlog-rounds := fixed_output_order
+TOP_CASE_PATCH_stall-reservation := reserve_behind_xoff
+UNIT_FAILURE_arbitration-start := 'BENCH FAIL output 3 from port 2: 0 cells' 'BENCH FAIL EXPIRY_DROPS of port 2 reads'
+UNIT_FAILURE_backlog-rounds := 'BENCH FAIL port 0 to beams 0 1 2: 10.59 cycles a cell'
+UNIT_FAILURE_stall-reservation := 'BENCH FAIL output 0, port 2 reserved for 20 slots beside port 1: 0 reserved cells at modulator 0 in frame 7'
+
+.PHONY: $(addsuffix -old-rule,$(addprefix unit-test-,$(TOP_BENCHES)))
+$(addsuffix -old-rule,$(addprefix unit-test-,$(TOP_BENCHES))): unit-test-%-old-rule:
+	rm -rf $(TOP_CASE_DIR)/$*
+	mkdir -p $(TOP_CASE_DIR)/$*
+	cp -r rtl $(TOP_CASE_DIR)/$*/rtl
+	$(call copy_product_rtl,$(TOP_CASE_DIR)/$*/rtl)
+	patch -d $(TOP_CASE_DIR)/$* -p1 --no-backup-if-mismatch < tests/cases/$(TOP_CASE_PATCH_$*).patch
+	$(call check_simulation,$(subst -,_,$*)_tb,$(call top_bench_files,$(TOP_CASE_DIR)/$*/rtl) \
+	  tests/$(subst -,_,$*)_tb.sv,$(BENCH_PERIOD),$(subst -,_,$*)_old_rule)
 
 .PHONY: unit-tests unit-tests-case
 unit-tests: $(addprefix unit-test-,$(UNIT_BENCHES)) unit-test-pool unit-test-reset-gates \
@@ -215,6 +239,9 @@ unit-tests-case:
 	$(call expect_failure,unit-test-swap-clear-wins,$(UNIT_FAILURE_swap))
 	$(call expect_failure,unit-test-pool-stuck,$(UNIT_FAILURE_pool))
 	$(call expect_failure,unit-test-reset-gates-closed,$(UNIT_FAILURE_reset_gates))
+	$(call expect_failure,unit-test-arbitration-start-old-rule,$(UNIT_FAILURE_arbitration-start))
+	$(call expect_failure,unit-test-backlog-rounds-old-rule,$(UNIT_FAILURE_backlog-rounds))
+	$(call expect_failure,unit-test-stall-reservation-old-rule,$(UNIT_FAILURE_stall-reservation))
 
 # Outline, channels and hold-buffer share of the placed levels
 # Stage final takes the release's routed layouts.
