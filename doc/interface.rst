@@ -168,7 +168,8 @@ Address      Name                Access  Reset   Fields
 0x002        ``LOW_THRESHOLD``   RW, C   0x0060  bits 7:0: ingress occupancy from which low-class
                                                  arrivals are dropped
 0x003        ``EGRESS_RESERVE``  RW, C   0x0010  bits 6:0: free egress cells at or below which
-                                                 ``egress_xoff[1]`` is raised
+                                                 ``egress_xoff[1]`` is raised, kept for
+                                                 high-class and reserved cells
 0x004        ``SCRUB_COUNT``     RO, CW  0       rewrites of a disagreeing copy
 0x005        ``INJECT``          WO      0       error injection, see below
 0x006        ``PLAN_STATUS``     RO      0       bit 0 active plan SRAM, bit 1 active plan
@@ -358,7 +359,7 @@ Port                         Dir    Use
 ``grant_queue[2:0]``         in     granted queue
 ``grant_bitmap[3:0]``        in     granted beams, a subset of the residual bitmap
 ``slot_sync``                in     cycle 0 of every slot
-``egress_xoff[1:0]``         out    bit 1 stops low-class grants, bit 0 every grant
+``egress_xoff[1:0]``         out    bit 1 stops unreserved low-class grants, bit 0 every grant
 ``bod_valid``                out    a bandwidth request, one cycle
 ``bod_slots[7:0]``           out    requested slots per frame (at most 128)
 ``bod_beam[1:0]``            out    destination beam
@@ -404,8 +405,11 @@ one queue in a slot.
 One grant may name several outputs of the same queue, which multicasts the head cell.
 A grant names only beams that were in the sampled ``voq_bitmap`` of that queue.
 Output o is never granted in two consecutive slots, and never while
-``egress_xoff[0]`` of output o is high, nor to a low-class queue while
-``egress_xoff[1]`` is high.
+``egress_xoff[0]`` of output o is high.
+Reservations are not held back by ``egress_xoff[1]``.
+While ``egress_xoff[1]`` is high, arbitration does not grant output o to a low-class
+queue, and once a reservation has granted o while ``egress_xoff[1]`` was high,
+arbitration grants o to no queue until ``egress_xoff[1]`` falls.
 
 The plan entry of slot t holds 4 bits per output: bits 4o+3 valid, 4o+2 class and
 4o+1:4o source port.
@@ -413,6 +417,15 @@ A valid entry reserves output o for queue (o, class) of the source, and the plan
 grants it when the queue may be granted.
 Every other output is granted by rotating-start arbitration over the input ports, high
 class first.
+The outputs are arbitrated one after another, each taking inputs that earlier outputs
+of the slot left, and the order starts at the output after the first one that
+arbitration granted in the previous slot (output 0 after reset).
+Each output has a start pointer, which reset sets to port 0, and arbitration takes the
+first input from it that requests the output in the class.
+The pointer moves past the winner, or to the first input ranked ahead of the winner that
+requested the output in the winner's class but had been granted to an earlier output of
+the slot, which so keeps its turn.
+A reserved grant leaves the pointer where it is.
 Arbitration skips an output that is reserved in slot t+1 to a queue that could use it,
 so that no reservation is lost to the rule against consecutive slots.
 

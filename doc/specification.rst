@@ -321,8 +321,11 @@ cycle in eight.
 Flow control
 ~~~~~~~~~~~~
 
-The egress raises ``egress_xoff[1]``, which stops low-class grants, when
+The egress raises ``egress_xoff[1]``, which stops low-class grants of arbitration, when
 ``EGRESS_RESERVE`` or fewer cells are free (16 after reset).
+A reserved grant passes ``egress_xoff[1]``, and once one has, arbitration grants the
+output nothing until ``egress_xoff[1]`` falls, so that the egress drains below the
+reserve and reserved cells do not wait behind unreserved ones.
 It raises ``egress_xoff[0]``, which stops all grants, when 3 or fewer cells are free.
 The 3 cells cover the cells already granted when the flag rises.
 A modulator that holds ``mod_ready`` low keeps its output in xoff, and cells for that
@@ -361,9 +364,15 @@ the grants of the next slot and presents them from a register in cycle 0.
 
 A reserved output is granted to its source when that source's queue for the output and
 class may be granted, its head's residual bitmap holds the output, the output was not
-granted in the previous slot and its egress is not in xoff.
+granted in the previous slot and its egress has not raised ``egress_xoff[0]``.
 The remaining outputs are granted by rotating-start arbitration over the ports, high
-class first, with one start pointer per output that moves past each winner.
+class first, one output after another in an order that starts after the first output
+that arbitration granted in the previous slot, so that an input wanted by several
+outputs serves them in turn.
+Each output has a start pointer that moves past each arbitration winner, except that an
+input ranked ahead of the winner that asked for the output and went to an earlier output
+of the slot keeps its turn, and the pointer moves to it.
+A reserved grant leaves the pointer where it is.
 Arbitration in slot s does not grant an output that is reserved in slot s+1 to a queue
 that can use it, so a reservation is not lost to the rule against consecutive slots.
 The planner refuses a second grant to one input in a slot even when the plan asks for
