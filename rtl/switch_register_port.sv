@@ -52,7 +52,7 @@ module switch_register_port (
   logic          capture;
   logic          switch_ack;
   logic [15:0]   switch_read_data;
-  logic [1:0]    settle_count;
+  logic [3:0]    settle_count;
   logic          switch_up;
 
   // Accept a request once the previous handshake has returned to zero
@@ -136,8 +136,8 @@ module switch_register_port (
     .q     (request_seen)
   );
 
-  // Take the held access when the request arrives
-  assign capture = switch_state == SWITCH_IDLE && request_seen;
+  // Take the held access when the request arrives and the switch side is up
+  assign capture = switch_state == SWITCH_IDLE && request_seen && switch_up;
 
   logic access_clk;
 
@@ -165,7 +165,7 @@ module switch_register_port (
       access_start <= capture;
       case (switch_state)
         SWITCH_IDLE: begin
-          if (request_seen) begin
+          if (capture) begin
             switch_state <= SWITCH_ACCESS;
           end
         end
@@ -199,17 +199,23 @@ module switch_register_port (
     switch_read_data <= access_read_data;
   end
 
-  // Hold the running flag low for six cycles or more after the switch reset, so that
-  // even the shortest reset is sampled on ctl_clk.
+  // Hold the running flag low after the switch reset, and take no request until it rises.
+  // A reset shorter than its own propagation can leave an acknowledge that the controller
+  // side still completes, and that request must be seen low first, or it is performed
+  // again and switch_read_data changes while reg_rdata takes it. With c1 the first clk edge
+  // after the reset pin rises, the request drops within two ctl_clk periods and the reset's
+  // propagation, before c12 at 6.944 ns. It crosses before c13, so the synchronizer reads
+  // it low from c15 on. This module leaves the reset at c3 and counts to 15, so the flag
+  // rises at c19, four cycles in hand. The hold also lets the shortest reset reach ctl_clk.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle_count <= '0;
       switch_up <= 1'b0;
     end else begin
-      if (settle_count != 2'd3) begin
-        settle_count <= settle_count + 2'd1;
+      if (settle_count != 4'd15) begin
+        settle_count <= settle_count + 4'd1;
       end
-      switch_up <= settle_count == 2'd3;
+      switch_up <= settle_count == 4'd15;
     end
   end
 

@@ -197,8 +197,31 @@ unit-test-reset-gates-closed:
 	patch -d $(RESET_GATE_CLOSED_DIR) -p1 --no-backup-if-mismatch < tests/cases/reset_closes_gates.patch
 	$(call check_simulation,reset_gate_tb,$(call reset_gate_files,$(RESET_GATE_CLOSED_DIR)/rtl),$(BENCH_PERIOD),gates_closed)
 
+# Unit bench of the register port's read data across a switch reset shorter than its own
+# propagation, swept across the ctl_clk edge that first sees the acknowledge
+# switch_read_data must stay still from one clk period before each ctl_clk edge that loads
+# reg_rdata to one clk period after it. Its bad input is a copy of the RTL whose switch side
+# takes a request as soon as it leaves the reset.
+REQUEST_AT_RESET_END_DIR := $(CHECKS_DIR)/request_at_reset_end
+UNIT_FAILURE_read_data := 'BENCH FAIL switch_read_data changed .* ns from the ctl_clk edge that loaded reg_rdata'
+read_data_files = $(SRAM_MODELS) $(CELL_MODELS) $(1) tb/switch_tb_pkg.sv tests/read_data_reset_tb.sv
+EARLY_REQUEST_RTL = $(addprefix $(REQUEST_AT_RESET_END_DIR)/,$(call committed_rtl,$(RTL_FILES)))
+
+.PHONY: unit-test-read-data unit-test-read-data-early-request
+
+unit-test-read-data:
+	$(call check_simulation,read_data_reset_tb,$(call read_data_files,$(RTL_FILES)),,read_data_reset)
+
+unit-test-read-data-early-request:
+	rm -rf $(REQUEST_AT_RESET_END_DIR)
+	mkdir -p $(REQUEST_AT_RESET_END_DIR)
+	cp -r rtl $(REQUEST_AT_RESET_END_DIR)/rtl
+	$(call copy_product_rtl,$(REQUEST_AT_RESET_END_DIR)/rtl)
+	patch -d $(REQUEST_AT_RESET_END_DIR) -p1 --no-backup-if-mismatch < tests/cases/request_at_reset_end.patch
+	$(call check_simulation,read_data_reset_tb,$(call read_data_files,$(EARLY_REQUEST_RTL)),,request_at_reset_end)
+
 .PHONY: unit-tests unit-tests-case
-unit-tests: $(addprefix unit-test-,$(UNIT_BENCHES)) unit-test-pool unit-test-reset-gates
+unit-tests: $(addprefix unit-test-,$(UNIT_BENCHES)) unit-test-pool unit-test-reset-gates unit-test-read-data
 
 unit-tests-case:
 	$(call expect_failure,unit-test-sticky-clear-wins,$(UNIT_FAILURE_sticky))
@@ -206,6 +229,7 @@ unit-tests-case:
 	$(call expect_failure,unit-test-swap-clear-wins,$(UNIT_FAILURE_swap))
 	$(call expect_failure,unit-test-pool-stuck,$(UNIT_FAILURE_pool))
 	$(call expect_failure,unit-test-reset-gates-closed,$(UNIT_FAILURE_reset_gates))
+	$(call expect_failure,unit-test-read-data-early-request,$(UNIT_FAILURE_read_data))
 
 # Outline, channels and hold-buffer share of the placed levels
 # Stage final takes the release's routed layouts.
