@@ -99,5 +99,7 @@ set_false_path -hold -from $switch_up -to $switch_up_sync
 
 # Read data, taken on ctl_clk after the synchronized acknowledge
 set_max_delay $switch_period -ignore_clock_latency -from $switch_read_data -to $read_data
-# The read data stays still from the acknowledge until the next access, so hold does not apply.
+# switch_read_data changes only at the end of an access, two ctl_clk periods or more before the
+# edge that loads reg_rdata, and the next access ends two ctl_clk periods or more after it, also
+# when a switch reset falls between them, so hold does not apply.
 set_false_path -hold -from $switch_read_data -to $read_data

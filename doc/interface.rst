@@ -130,10 +130,13 @@ switch reset              Every port drops ``dmd<b>_ready`` and ``mod<b>_valid``
                           within three ``ctl_clk`` cycles and then stays low while the switch
                           domain is in reset. An access that the switch domain finished just
                           before the reset may still be acknowledged in those cycles, with its
-                          read data valid. ``reg_rdata`` keeps its last value.
+                          read data valid. ``reg_rdata`` keeps its last value. Such an access
+                          is not performed again after the reset.
 access during the         An access whose request is pending, or arrives, while the switch
 switch reset              domain is in reset is held and performed after the reset ends, on
-                          the reset register values.
+                          the reset register values. The switch domain starts no access before
+                          the 20th ``clk`` edge after ``rst_n`` rises, and the held access is
+                          acknowledged within 10 ``ctl_clk`` cycles of that rise.
 controller reset alone    Traffic, counters and configuration are untouched. ``reg_ack`` falls.
                           A write whose request had reached the switch domain completes, and
                           one that had not is dropped. The controller reads back to find out.

@@ -417,6 +417,9 @@ The request is synchronized into ``clk``, where the access is performed, and the
 acknowledge is synchronized back.
 Read data is captured in a ``clk`` register, and again in a ``ctl_clk`` register when
 the synchronized acknowledge rises.
+The ``clk`` register changes only at the end of an access, two ``ctl_clk`` periods or
+more before the ``ctl_clk`` register takes it, and the next access ends two ``ctl_clk``
+periods or more after that, also across a switch reset (see "Reset distribution").
 Configuration lives in the top and reaches each port as static ``cfg_`` signals.
 Counters live where they count and are read over each port's ``csr_`` bus.
 
@@ -473,6 +476,22 @@ It therefore reaches the controller side through a ``ctl_clk`` synchronizer in i
 assertion as well as its release.
 The read-data registers on both sides have no reset, so read data stays valid while
 ``reg_ack`` is high.
+
+A switch reset shorter than its own propagation can end before it clears ``switch_ack``,
+so the controller side may still complete an access whose acknowledge it saw just before
+the reset.
+It loads ``reg_rdata`` up to two ``ctl_clk`` periods and the reset's propagation after
+c1, the first ``clk`` edge after ``rst_n`` rises, which is before c12 at 6.944 ns.
+The request then drops, crosses within one ``clk`` period and reads low after the
+request synchronizer from c15 on.
+The switch side therefore starts no access until a settle count that begins when the
+top leaves the reset at c3 has run to 15, so the first access can start at c20, with four
+cycles in hand.
+Without the count the request would be performed again from c6, and
+``switch_read_data`` would be loaded again at c11, within a few ns of the ``ctl_clk``
+edge at which ``reg_rdata`` takes it.
+A request still pending after the count is performed as the *Interface*, section
+"Resets", states.
 
 Transfer pipeline
 -----------------
