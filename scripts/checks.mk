@@ -229,8 +229,31 @@ $(addsuffix -old-rule,$(addprefix unit-test-,$(TOP_BENCHES))): unit-test-%-old-r
 	$(call check_simulation,$(subst -,_,$*)_tb,$(call top_bench_files,$(TOP_CASE_DIR)/$*/rtl) \
 	  tests/$(subst -,_,$*)_tb.sv,$(BENCH_PERIOD),$(subst -,_,$*)_old_rule)
 
+# Unit bench of the register port's read data across a switch reset shorter than its own
+# propagation, swept across the ctl_clk edge that first sees the acknowledge
+# switch_read_data must stay still from one clk period before each ctl_clk edge that loads
+# reg_rdata to one clk period after it. Its bad input is a copy of the RTL whose switch side
+# takes a request as soon as it leaves the reset.
+REQUEST_AT_RESET_END_DIR := $(CHECKS_DIR)/request_at_reset_end
+UNIT_FAILURE_read_data := 'BENCH FAIL switch_read_data changed .* ns from the ctl_clk edge that loaded reg_rdata'
+read_data_files = $(SRAM_MODELS) $(CELL_MODELS) $(1) tb/switch_tb_pkg.sv tests/read_data_reset_tb.sv
+EARLY_REQUEST_RTL = $(addprefix $(REQUEST_AT_RESET_END_DIR)/,$(call committed_rtl,$(RTL_FILES)))
+
+.PHONY: unit-test-read-data unit-test-read-data-early-request
+
+unit-test-read-data:
+	$(call check_simulation,read_data_reset_tb,$(call read_data_files,$(RTL_FILES)),,read_data_reset)
+
+unit-test-read-data-early-request:
+	rm -rf $(REQUEST_AT_RESET_END_DIR)
+	mkdir -p $(REQUEST_AT_RESET_END_DIR)
+	cp -r rtl $(REQUEST_AT_RESET_END_DIR)/rtl
+	$(call copy_product_rtl,$(REQUEST_AT_RESET_END_DIR)/rtl)
+	patch -d $(REQUEST_AT_RESET_END_DIR) -p1 --no-backup-if-mismatch < tests/cases/request_at_reset_end.patch
+	$(call check_simulation,read_data_reset_tb,$(call read_data_files,$(EARLY_REQUEST_RTL)),,request_at_reset_end)
+
 .PHONY: unit-tests unit-tests-case
-unit-tests: $(addprefix unit-test-,$(UNIT_BENCHES)) unit-test-pool unit-test-reset-gates \
+unit-tests: $(addprefix unit-test-,$(UNIT_BENCHES)) unit-test-pool unit-test-reset-gates unit-test-read-data \
   $(addprefix unit-test-,$(TOP_BENCHES))
 
 unit-tests-case:
@@ -239,6 +262,7 @@ unit-tests-case:
 	$(call expect_failure,unit-test-swap-clear-wins,$(UNIT_FAILURE_swap))
 	$(call expect_failure,unit-test-pool-stuck,$(UNIT_FAILURE_pool))
 	$(call expect_failure,unit-test-reset-gates-closed,$(UNIT_FAILURE_reset_gates))
+	$(call expect_failure,unit-test-read-data-early-request,$(UNIT_FAILURE_read_data))
 	$(call expect_failure,unit-test-arbitration-start-old-rule,$(UNIT_FAILURE_arbitration-start))
 	$(call expect_failure,unit-test-backlog-rounds-old-rule,$(UNIT_FAILURE_backlog-rounds))
 	$(call expect_failure,unit-test-stall-reservation-old-rule,$(UNIT_FAILURE_stall-reservation))
