@@ -7,7 +7,7 @@ synth = "build/beam_port/synth/beam_port.v"
 def = "build/beam_port/layout/final.def"
 gds = "build/beam_port/layout/final.gds"
 
-# Power of release 2.1 on the workload at 128 MHz, at least 10% under release 2.0's
+# Power on the workload at 128 MHz, release 2.1's goal of at least 10% under release 2.0's
 [[goal]]
 figure = "power_mw"
 max = 20.4

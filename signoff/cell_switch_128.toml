@@ -36,7 +36,7 @@ model = [
   "rtl/beam_port.sv",
 ]
 
-# Power of release 2.1 on the workload at 128 MHz, at least 10% under release 2.0's
+# Power on the workload at 128 MHz, release 2.1's goal of at least 10% under release 2.0's
 [[goal]]
 figure = "power_mw"
 max = 91.5
