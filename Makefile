@@ -148,7 +148,6 @@ $(BUILD)/cell_switch/synth/cell_switch.v: $(BUILD)/cell_switch/synth/inputs.sha2
 
 # Layout flow
 -include flow/flow.mk
--include flow/eco.mk
 -include scripts/checks.mk
 -include scripts/timing.mk
 -include scripts/hunt.mk

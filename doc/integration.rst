@@ -854,9 +854,12 @@ and a flop while its D input is tied low.
 A change list gives a flop a new net at D alone.
 A change that reads the flop's Q adds loads to its scan chain net, which
 ``pin_net spare_C_flop_K Q`` names in the list, so the chain keeps the flop.
-``make eco-trial`` runs a trial change of this kind on the routed partition in
-``ECO_BASE`` (``build/beam_port/layout`` by default), and ``make signoff-eco-trial``
-judges it with ``signoff/beam_port_eco.toml`` (record eco2).
+The ECO stage (``flow/eco.mk`` and the scripts that it names) stays in the tree but is
+not part of the build of releases 2.2 and 3.2, whose layouts come from new runs.
+At commit 754de89, ``make eco-trial`` runs a trial change of this kind on the routed
+partition in ``ECO_BASE`` (``build/beam_port/layout`` by default), and
+``make signoff-eco-trial`` judges it with ``signoff/beam_port_eco.toml`` (record eco2).
+To use the stage on a later release, include ``flow/eco.mk`` in the Makefile again.
 
 The 144 MHz derivative
 ----------------------

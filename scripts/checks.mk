@@ -26,8 +26,7 @@ endef
 
 own-checks: xcheck-rtl xcheck-netlist scan-beam_port scan-cell_switch transfer-bound targets-beam_port \
   targets-cell_switch ir-sum power-report clock-window
-own-check-cases: xcheck-case scan-case transfer-case targets-case ir-sum-case power-report-case clock-window-case \
-  eco-case
+own-check-cases: xcheck-case scan-case transfer-case targets-case ir-sum-case power-report-case clock-window-case
 
 # Four-state reset check on the RTL and on the synthesized netlists of the release
 XCHECK_NETLISTS ?= $(SYNTH_beam_port)/beam_port.v $(SYNTH_cell_switch)/cell_switch.v
