@@ -197,8 +197,20 @@ unit-test-reset-gates-closed:
 	patch -d $(RESET_GATE_CLOSED_DIR) -p1 --no-backup-if-mismatch < tests/cases/reset_closes_gates.patch
 	$(call check_simulation,reset_gate_tb,$(call reset_gate_files,$(RESET_GATE_CLOSED_DIR)/rtl),$(BENCH_PERIOD),gates_closed)
 
+# Unit bench of the top's gated request table and planner registers under a reset that
+# never falls, as in a gate-level run whose reset synchronizer powers up low
+# The registers must read their reset values during the reset.
+TOP_RESET_GATE_RTL := switch_pkg clock_gate switch_request_table switch_planner
+top_reset_gate_files = $(CELL_MODELS) $(call product_rtl,$(patsubst %,$(1)/%.sv,$(TOP_RESET_GATE_RTL))) \
+  tests/top_reset_gate_tb.sv
+
+.PHONY: unit-test-top-reset-gates
+
+unit-test-top-reset-gates:
+	$(call check_simulation,top_reset_gate_tb,$(call top_reset_gate_files,rtl),$(BENCH_PERIOD),top_reset_gates)
+
 .PHONY: unit-tests unit-tests-case
-unit-tests: $(addprefix unit-test-,$(UNIT_BENCHES)) unit-test-pool unit-test-reset-gates
+unit-tests: $(addprefix unit-test-,$(UNIT_BENCHES)) unit-test-pool unit-test-reset-gates unit-test-top-reset-gates
 
 unit-tests-case:
 	$(call expect_failure,unit-test-sticky-clear-wins,$(UNIT_FAILURE_sticky))
