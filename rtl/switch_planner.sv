@@ -131,7 +131,7 @@ module switch_planner
   // Sample the status once a slot, at the end of cycle 4
   clock_gate u_sample_gate (
     .clk       (clk),
-    .enable    (slot_cycle == 3'd4),
+    .enable    (!rst_n || slot_cycle == 3'd4),
     .scan_en   (scan_en),
     .gated_clk (sample_clk)
   );
@@ -153,7 +153,7 @@ module switch_planner
   // Shift the plan entries at the end of cycle 3
   clock_gate u_entry_gate (
     .clk       (clk),
-    .enable    (slot_cycle == 3'd3),
+    .enable    (!rst_n || slot_cycle == 3'd3),
     .scan_en   (scan_en),
     .gated_clk (entry_clk)
   );

@@ -54,7 +54,9 @@ module switch_request_table
     end
   end
 
-  // Write each entry, the register port first
+  // Write each entry, the register port first. The gate also opens while rst_n is low, so
+  // that a reset that is already low when the clock starts still clears the entry in
+  // simulation.
   for (genvar i = 0; i < ENTRIES; i++) begin : entry
     logic       register_hit;
     logic       signal_hit;
@@ -66,7 +68,7 @@ module switch_request_table
 
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (register_hit | signal_hit),
+      .enable    (!rst_n || register_hit || signal_hit),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );

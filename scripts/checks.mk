@@ -199,15 +199,29 @@ unit-test-reset-gates-closed:
 
 # Unit bench of the top's gated request table and planner registers under a reset that
 # never falls, as in a gate-level run whose reset synchronizer powers up low
-# The registers must read their reset values during the reset.
+# The registers must read their reset values during the reset. Its bad input is a copy of
+# the RTL whose request table and planner gates stay closed while rst_n is low.
 TOP_RESET_GATE_RTL := switch_pkg clock_gate switch_request_table switch_planner
+TOP_RESET_GATE_CLOSED_DIR := $(CHECKS_DIR)/top_reset_closes_gates
+UNIT_FAILURE_top_reset_gates := 'BENCH FAIL REQUEST entry 0 during the reset: read a5, expected 0' \
+  'BENCH FAIL planner sample_valid during the reset: read ffffffff, expected 0' \
+  'BENCH FAIL planner entry_current during the reset: read a5a5, expected 0'
 top_reset_gate_files = $(CELL_MODELS) $(call product_rtl,$(patsubst %,$(1)/%.sv,$(TOP_RESET_GATE_RTL))) \
   tests/top_reset_gate_tb.sv
 
-.PHONY: unit-test-top-reset-gates
+.PHONY: unit-test-top-reset-gates unit-test-top-reset-gates-closed
 
 unit-test-top-reset-gates:
 	$(call check_simulation,top_reset_gate_tb,$(call top_reset_gate_files,rtl),$(BENCH_PERIOD),top_reset_gates)
+
+unit-test-top-reset-gates-closed:
+	rm -rf $(TOP_RESET_GATE_CLOSED_DIR)
+	mkdir -p $(TOP_RESET_GATE_CLOSED_DIR)
+	cp -r rtl $(TOP_RESET_GATE_CLOSED_DIR)/rtl
+	$(call copy_product_rtl,$(TOP_RESET_GATE_CLOSED_DIR)/rtl)
+	patch -d $(TOP_RESET_GATE_CLOSED_DIR) -p1 --no-backup-if-mismatch < tests/cases/top_reset_closes_gates.patch
+	$(call check_simulation,top_reset_gate_tb,$(call top_reset_gate_files,$(TOP_RESET_GATE_CLOSED_DIR)/rtl),\
+	  $(BENCH_PERIOD),top_gates_closed)
 
 .PHONY: unit-tests unit-tests-case
 unit-tests: $(addprefix unit-test-,$(UNIT_BENCHES)) unit-test-pool unit-test-reset-gates unit-test-top-reset-gates
@@ -218,6 +232,7 @@ unit-tests-case:
 	$(call expect_failure,unit-test-swap-clear-wins,$(UNIT_FAILURE_swap))
 	$(call expect_failure,unit-test-pool-stuck,$(UNIT_FAILURE_pool))
 	$(call expect_failure,unit-test-reset-gates-closed,$(UNIT_FAILURE_reset_gates))
+	$(call expect_failure,unit-test-top-reset-gates-closed,$(UNIT_FAILURE_top_reset_gates))
 
 # Outline, channels and hold-buffer share of the placed levels
 # Stage final takes the release's routed layouts.
