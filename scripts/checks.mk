@@ -223,8 +223,23 @@ unit-test-top-reset-gates-closed:
 	$(call check_simulation,top_reset_gate_tb,$(call top_reset_gate_files,$(TOP_RESET_GATE_CLOSED_DIR)/rtl),\
 	  $(BENCH_PERIOD),top_gates_closed)
 
+# Bench of the whole top under short switch resets, with traffic on all four ports
+# Thirty-two rst_n pulses of 50 ps to 60 ns, at 16 phases of clk, and after each one every
+# beam must deliver cells again. A design assertion that fires fails the run. The second
+# run is in test mode, where the reset bypasses the synchronizers and a short pulse meets
+# no clk edge.
+short_reset_files = $(SRAM_MODELS) $(CELL_MODELS) $(1) tb/switch_tb_pkg.sv tests/short_reset_tb.sv
+
+.PHONY: unit-test-short-resets
+
+unit-test-short-resets:
+	$(call check_simulation,short_reset_tb,$(call short_reset_files,$(RTL_FILES)),$(BENCH_PERIOD),short_resets)
+	$(call check_simulation,short_reset_tb,$(call short_reset_files,$(RTL_FILES)),\
+	  $(BENCH_PERIOD) +test_mode=1,short_resets_test_mode)
+
 .PHONY: unit-tests unit-tests-case
-unit-tests: $(addprefix unit-test-,$(UNIT_BENCHES)) unit-test-pool unit-test-reset-gates unit-test-top-reset-gates
+unit-tests: $(addprefix unit-test-,$(UNIT_BENCHES)) unit-test-pool unit-test-reset-gates unit-test-top-reset-gates \
+  unit-test-short-resets
 
 unit-tests-case:
 	$(call expect_failure,unit-test-sticky-clear-wins,$(UNIT_FAILURE_sticky))
