@@ -75,6 +75,7 @@ module egress_read_buffer (
   logic        mod_last;
   logic        reset_seen;
   logic        checks_armed;
+  logic [1:0]  past_depth;
 
   // follow each read to the SRAM pins
   always_ff @(posedge clk or negedge rst_n) begin
@@ -199,7 +200,8 @@ module egress_read_buffer (
   end
 
   // Arm the checks one edge after the first reset, because every register can power up
-  // in any state.
+  // in any state. The check that looks back two cycles also waits until past_depth, the
+  // count of edges since the reset, reaches 2, so that its window lies after the reset.
   initial reset_seen = 1'b0;
 
   initial checks_armed = 1'b0;
@@ -209,8 +211,12 @@ module egress_read_buffer (
     if (!rst_n) begin
       reset_seen <= 1'b1;
       checks_armed <= 1'b0;
+      past_depth <= 2'd0;
     end else begin
       checks_armed <= reset_seen;
+      if (past_depth != 2'd2) begin
+        past_depth <= past_depth + 2'd1;
+      end
     end
   end
 
@@ -226,7 +232,8 @@ module egress_read_buffer (
     else $error("read data arrived at a full buffer");
 
   // read edge one cycle after issue, data at the pins one cycle after the edge
-  assert property (@(posedge clk) disable iff (!checks_armed) read_arriving == $past(read_issue, 2))
+  assert property (@(posedge clk) disable iff (!checks_armed)
+                   past_depth == 2'd2 |-> read_arriving == $past(read_issue, 2))
     else $error("read pipeline latency");
 
   assert property (@(posedge clk) disable iff (!checks_armed) read_arriving |=> source_valid)

@@ -451,7 +451,10 @@ module pointer_store
   assign reserve_valid = reserve_count != 2'd0;
 
   // Arm the checks at the first reset, because every register can power up in any state.
+  // Those that look back a cycle start at the second edge after each reset, so that the
+  // cycle lies after it.
   logic reset_seen;
+  logic past_valid;
 
   initial reset_seen = 1'b0;
 
@@ -460,8 +463,12 @@ module pointer_store
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
+      past_valid <= 1'b0;
     end else if (reset_seen) begin
-      assert (!$past(pr_enable && !pr_write) || read_issued);
+      past_valid <= 1'b1;
+      if (past_valid) begin
+        assert (!$past(pr_enable && !pr_write) || read_issued);
+      end
       assert (!raw_valid || slot_cycle == CYCLE_INGRESS_POP + 3'd2 ||
               slot_cycle == CYCLE_EGRESS_POP + 3'd2 || slot_cycle == CYCLE_EGRESS_NEXT + 3'd2 ||
               slot_cycle == CYCLE_INGRESS_DEQUEUE + 3'd2);

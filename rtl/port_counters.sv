@@ -106,7 +106,10 @@ module port_counters
   end
 
   // Arm the checks at the first reset, because every register can power up in any state.
+  // Those that look back a cycle start at the second edge after each reset, so that the
+  // cycle lies after it.
   logic reset_seen;
+  logic past_valid;
 
   initial reset_seen = 1'b0;
 
@@ -115,8 +118,12 @@ module port_counters
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
+      past_valid <= 1'b0;
     end else if (reset_seen) begin
-      assert (!$past(clear && address < 5'd16) || counter[$past(address[3:0])] == 16'd0);
+      past_valid <= 1'b1;
+      if (past_valid) begin
+        assert (!$past(clear && address < 5'd16) || counter[$past(address[3:0])] == 16'd0);
+      end
     end
   end
 

@@ -179,6 +179,7 @@ module port_egress
   logic       tail_clk;
   logic       reset_seen;
   logic       checks_armed;
+  logic [2:0] past_depth;
 
   // Register slot_sync at the pin, then count the slot. The registered pulse marks
   // cycle 1, so the count restarts at 2.
@@ -686,7 +687,9 @@ module port_egress
   end
 
   // Arm the checks one edge after the first reset, because every register can power up
-  // in any state.
+  // in any state. A check that looks back k cycles before it starts also waits until
+  // past_depth, the count of edges since the reset, reaches k. A short reset clears only
+  // a few cycles, and the window would otherwise reach the requests made before it.
   initial reset_seen = 1'b0;
 
   initial checks_armed = 1'b0;
@@ -696,8 +699,12 @@ module port_egress
     if (!rst_n) begin
       reset_seen <= 1'b1;
       checks_armed <= 1'b0;
+      past_depth <= 3'd0;
     end else begin
       checks_armed <= reset_seen;
+      if (past_depth != 3'd7) begin
+        past_depth <= past_depth + 3'd1;
+      end
     end
   end
 
@@ -713,7 +720,8 @@ module port_egress
 
   // ES write edge (R+5) ends the second cycle after the word was at the pins
   assert property (@(posedge clk) disable iff (!checks_armed)
-                   es_enable && es_write |-> $past(xbar_rx_valid, 2) && es_write_data == $past(xbar_rx_data, 2))
+                   past_depth >= 3'd2 && es_enable && es_write
+                   |-> $past(xbar_rx_valid, 2) && es_write_data == $past(xbar_rx_data, 2))
     else $error("crossbar word to ES write latency");
 
   assert property (@(posedge clk) disable iff (!checks_armed)
@@ -752,10 +760,12 @@ module port_egress
     else $error("restart without quiet");
 
   // pointer store results are taken in cycle 7
-  assert property (@(posedge clk) disable iff (!checks_armed) $past(next_req, 7) |-> slot_end && next_waiting)
+  assert property (@(posedge clk) disable iff (!checks_armed)
+                   past_depth == 3'd7 && $past(next_req, 7) |-> slot_end && next_waiting)
     else $error("head read result not taken in cycle 7");
 
-  assert property (@(posedge clk) disable iff (!checks_armed) $past(alloc_req, 7) |-> slot_end && alloc_waiting)
+  assert property (@(posedge clk) disable iff (!checks_armed)
+                   past_depth == 3'd7 && $past(alloc_req, 7) |-> slot_end && alloc_waiting)
     else $error("allocation result not taken in cycle 7");
 
   assert property (@(posedge clk) disable iff (!checks_armed) slot_sync_q |-> slot_cycle == 3'd1)

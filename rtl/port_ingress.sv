@@ -320,7 +320,10 @@ module port_ingress
   end
 
   // Arm the checks at the first reset, because every register can power up in any state.
+  // Those that look back a cycle start at the second edge after each reset, so that the
+  // cycle lies after it.
   logic reset_seen;
+  logic past_valid;
 
   initial reset_seen = 1'b0;
 
@@ -329,9 +332,13 @@ module port_ingress
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
+      past_valid <= 1'b0;
     end else if (reset_seen) begin
-      assert (deciding == $past(cell_start));
-      assert (enqueue_valid == $past(stored));
+      past_valid <= 1'b1;
+      if (past_valid) begin
+        assert (deciding == $past(cell_start));
+        assert (enqueue_valid == $past(stored));
+      end
     end
   end
 

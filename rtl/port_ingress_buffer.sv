@@ -109,7 +109,10 @@ module port_ingress_buffer
   assign bank1_data = bank_data[1];
 
   // Arm the checks at the first reset, because every register can power up in any state.
+  // Those that look back a cycle start at the second edge after each reset, so that the
+  // cycle lies after it.
   logic reset_seen;
+  logic past_valid;
 
   initial reset_seen = 1'b0;
 
@@ -118,8 +121,12 @@ module port_ingress_buffer
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
+      past_valid <= 1'b0;
     end else if (reset_seen) begin
-      assert (!$past(pending_valid && !write_now) || write_now);
+      past_valid <= 1'b1;
+      if (past_valid) begin
+        assert (!$past(pending_valid && !write_now) || write_now);
+      end
       assert (!(word_valid && pending_valid && !write_now));
     end
   end

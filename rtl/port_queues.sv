@@ -366,7 +366,10 @@ module port_queues
   end
 
   // Arm the checks at the first reset, because every register can power up in any state.
+  // Those that look back a cycle start at the second edge after each reset, so that the
+  // cycle lies after it.
   logic reset_seen;
+  logic past_valid;
 
   initial reset_seen = 1'b0;
 
@@ -377,11 +380,15 @@ module port_queues
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
+      past_valid <= 1'b0;
     end else if (reset_seen) begin
+      past_valid <= 1'b1;
       assert (!grant_take ||
               (count[taken_queue] != 7'd0 && (taken_bitmap & ~residual[taken_queue]) == 4'd0));
-      assert (!$past(serve) || residual[$past(serve_queue)] == $past(remaining));
-      assert (!$past(serve) || voq_bitmap[4*$past(serve_queue) +: 4] == $past(residual[serve_queue]));
+      if (past_valid) begin
+        assert (!$past(serve) || residual[$past(serve_queue)] == $past(remaining));
+        assert (!$past(serve) || voq_bitmap[4*$past(serve_queue) +: 4] == $past(residual[serve_queue]));
+      end
       assert (!(expiry_state == EXPIRY_DROP && slot_cycle == 3'd1 && grant_take));
       assert (!dequeue_done || (slot_cycle == 3'd7 && dequeue_pending));
       assert (!(enqueue_valid && pending_valid));

@@ -110,7 +110,10 @@ module port_transmit
   end
 
   // Arm the checks at the first reset, because every register can power up in any state.
+  // Those that look back a cycle start at the second edge after each reset, so that the
+  // cycle lies after it.
   logic reset_seen;
+  logic past_valid;
 
   initial reset_seen = 1'b0;
 
@@ -120,12 +123,16 @@ module port_transmit
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
+      past_valid <= 1'b0;
     end else if (reset_seen) begin
+      past_valid <= 1'b1;
       assert (!grant_take || (slot_cycle == 3'd1 && !send_active));
-      assert (!$past(grant_take) || (pin_valid && pin_word == 3'd0));
-      assert (!$past(pin_valid && pin_word == 3'd0) || (select_valid && select_word == 3'd0));
-      assert (!$past(select_valid && select_word == 3'd0) || xbar_tx_first);
-      assert (!xbar_tx_valid || slot_cycle == 3'(XBAR_TX_CYCLE) + $past(select_word));
+      if (past_valid) begin
+        assert (!$past(grant_take) || (pin_valid && pin_word == 3'd0));
+        assert (!$past(pin_valid && pin_word == 3'd0) || (select_valid && select_word == 3'd0));
+        assert (!$past(select_valid && select_word == 3'd0) || xbar_tx_first);
+        assert (!xbar_tx_valid || slot_cycle == 3'(XBAR_TX_CYCLE) + $past(select_word));
+      end
     end
   end
 

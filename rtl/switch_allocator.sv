@@ -279,7 +279,10 @@ module switch_allocator
   end
 
   // Arm the checks at the first reset, because every register can power up in any state.
+  // Those that look back a cycle start at the second edge after each reset, so that the
+  // cycle lies after it.
   logic reset_seen;
+  logic past_valid;
 
   initial reset_seen = 1'b0;
 
@@ -288,9 +291,13 @@ module switch_allocator
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
+      past_valid <= 1'b0;
     end else if (reset_seen) begin
+      past_valid <= 1'b1;
       entry_in_step_3 : assert (!entry_write || step == 2'd3);
-      finished_after_last_write : assert (rebuild_finished == ($past(entry_write) && $past(slot) == 8'(FRAME_SLOTS - 1)));
+      if (past_valid) begin
+        finished_after_last_write : assert (rebuild_finished == ($past(entry_write) && $past(slot) == 8'(FRAME_SLOTS - 1)));
+      end
       one_charge : assert (!update || $onehot0(update_choice));
     end
   end

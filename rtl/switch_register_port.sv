@@ -214,8 +214,10 @@ module switch_register_port (
   end
 
   // Arm the controller side checks at the first controller reset, because every register
-  // can power up in any state.
+  // can power up in any state. Those that look back a cycle start at the second edge after
+  // each reset, so that the cycle lies after it.
   logic ctl_reset_seen;
+  logic ctl_past_valid;
 
   initial ctl_reset_seen = 1'b0;
 
@@ -223,14 +225,16 @@ module switch_register_port (
   always @(posedge ctl_clk or negedge ctl_rst_n) begin
     if (!ctl_rst_n) begin
       ctl_reset_seen <= 1'b1;
+      ctl_past_valid <= 1'b0;
     end else begin
       ctl_reset_seen <= ctl_reset_seen;
+      ctl_past_valid <= 1'b1;
     end
   end
 
   always @(posedge ctl_clk) begin
     if (ctl_rst_n && ctl_reset_seen) begin
-      if (ctl_state == CTL_BUSY && $past(ctl_state) == CTL_BUSY) begin
+      if (ctl_past_valid && ctl_state == CTL_BUSY && $past(ctl_state) == CTL_BUSY) begin
         held_while_busy : assert (hold_address === $past(hold_address)
                                   && hold_data === $past(hold_data)
                                   && hold_write === $past(hold_write));
@@ -239,7 +243,9 @@ module switch_register_port (
   end
 
   // Arm the checks at the first reset, because every register can power up in any state.
+  // Those that look back a cycle start at the second edge after each reset.
   logic reset_seen;
+  logic past_valid;
 
   initial reset_seen = 1'b0;
 
@@ -247,9 +253,13 @@ module switch_register_port (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
+      past_valid <= 1'b0;
     end else if (reset_seen) begin
+      past_valid <= 1'b1;
       start_in_access : assert (!access_start || switch_state == SWITCH_ACCESS);
-      acknowledge_with_request : assert (!switch_ack || $past(request_seen));
+      if (past_valid) begin
+        acknowledge_with_request : assert (!switch_ack || $past(request_seen));
+      end
     end
   end
 

@@ -415,7 +415,10 @@ module switch_registers
   assign request_value = (access_data[7:0] > 8'd128) ? 8'd128 : access_data[7:0];
 
   // Arm the checks at the first reset, because every register can power up in any state.
+  // A check that looks back k cycles also waits until past_depth, the count of edges since
+  // the reset, reaches k, so that its window lies after the reset.
   logic reset_seen;
+  logic [2:0] past_depth;
 
   initial reset_seen = 1'b0;
 
@@ -423,16 +426,22 @@ module switch_registers
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
+      past_depth <= 3'd0;
     end else begin
       reset_seen <= reset_seen;
+      if (past_depth != 3'd4) begin
+        past_depth <= past_depth + 3'd1;
+      end
     end
   end
 
   // start, counter address one edge later, read taken four edges after the start
   always @(posedge clk) begin
     if (rst_n && reset_seen) begin
-      read_four_edges_after_start : assert (!access_done || $past(access_start, 4));
-      if ($past(scrub) && !$past(inject_write)) begin
+      if (past_depth == 3'd4) begin
+        read_four_edges_after_start : assert (!access_done || $past(access_start, 4));
+      end
+      if (past_depth != 3'd0 && $past(scrub) && !$past(inject_write)) begin
         copies_agree_after_scrub : assert (control_copy0 == control_copy1 && control_copy1 == control_copy2
                                            && threshold_copy0 == threshold_copy1 && threshold_copy1 == threshold_copy2
                                            && reserve_copy0 == reserve_copy1 && reserve_copy1 == reserve_copy2);

@@ -227,15 +227,28 @@ unit-test-top-reset-gates-closed:
 # Thirty-two rst_n pulses of 50 ps to 60 ns, at 16 phases of clk, and after each one every
 # beam must deliver cells again. A design assertion that fires fails the run. The second
 # run is in test mode, where the reset bypasses the synchronizers and a short pulse meets
-# no clk edge.
+# no clk edge. Its bad input is a copy of the RTL whose egress checks of the pointer store
+# results are armed one edge after the reset, so that their window still reaches the
+# cycles before it.
+SHORT_RESET_EARLY_DIR := $(CHECKS_DIR)/short_reset_early
+UNIT_FAILURE_short_resets := 'port_egress.sv:[0-9]*: allocation result not taken in cycle 7'
 short_reset_files = $(SRAM_MODELS) $(CELL_MODELS) $(1) tb/switch_tb_pkg.sv tests/short_reset_tb.sv
 
-.PHONY: unit-test-short-resets
+.PHONY: unit-test-short-resets unit-test-short-resets-early
 
 unit-test-short-resets:
 	$(call check_simulation,short_reset_tb,$(call short_reset_files,$(RTL_FILES)),$(BENCH_PERIOD),short_resets)
 	$(call check_simulation,short_reset_tb,$(call short_reset_files,$(RTL_FILES)),\
 	  $(BENCH_PERIOD) +test_mode=1,short_resets_test_mode)
+
+unit-test-short-resets-early:
+	rm -rf $(SHORT_RESET_EARLY_DIR)
+	mkdir -p $(SHORT_RESET_EARLY_DIR)
+	cp -r rtl $(SHORT_RESET_EARLY_DIR)/rtl
+	$(call copy_product_rtl,$(SHORT_RESET_EARLY_DIR)/rtl)
+	patch -d $(SHORT_RESET_EARLY_DIR) -p1 --no-backup-if-mismatch < tests/cases/egress_checks_armed_early.patch
+	$(call check_simulation,short_reset_tb,$(call short_reset_files,\
+	  $(addprefix $(SHORT_RESET_EARLY_DIR)/,$(call committed_rtl,$(RTL_FILES)))),$(BENCH_PERIOD),short_resets_early)
 
 .PHONY: unit-tests unit-tests-case
 unit-tests: $(addprefix unit-test-,$(UNIT_BENCHES)) unit-test-pool unit-test-reset-gates unit-test-top-reset-gates \
@@ -248,6 +261,7 @@ unit-tests-case:
 	$(call expect_failure,unit-test-pool-stuck,$(UNIT_FAILURE_pool))
 	$(call expect_failure,unit-test-reset-gates-closed,$(UNIT_FAILURE_reset_gates))
 	$(call expect_failure,unit-test-top-reset-gates-closed,$(UNIT_FAILURE_top_reset_gates))
+	$(call expect_failure,unit-test-short-resets-early,$(UNIT_FAILURE_short_resets))
 
 # Outline, channels and hold-buffer share of the placed levels
 # Stage final takes the release's routed layouts.
