@@ -370,6 +370,8 @@ Each fix is part of the *Specification* and, where it shows at the ports, of the
      - ``make unit-test-reset-gates``, which failed on the first release 2.1 RTL (the
        counts read 5 after the reset) and passes on the fixed one, and its bad input in
        ``make unit-tests-case``, a copy with the three enables as they were.
+       ``make unit-test-top-reset-gates`` checks the top's request table and planner
+       gates in the same way.
    * - 36 (release 2.1 change)
      - The plan capture registers now load only in the cycle after their own SRAM's read.
        In slots 254 and 255 of a swap the planner reads the shadow plan, whose capture

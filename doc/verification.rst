@@ -11,6 +11,7 @@ copies as ``dut.u_port0`` to ``dut.u_port3``.
 Three unit benches check the registers that keep an event in the cycle of their clearing
 write, which release 1.1 brought in and release 2.0 holds in its RTL, and two more check
 the allocator's slot pool and the reset of release 2.1's gated partition counts.
+Two reset benches check the top's gated registers and the whole top under short resets.
 
 Testbench runs
 --------------
@@ -205,6 +206,52 @@ fall from X is an edge that resets every register.
 
 Neither bench is an extra bench of the sign-off configurations, so the sign-off
 command's coverage and mutants checks do not count them.
+
+Reset benches
+-------------
+
+Two benches check the rules of the *Integration notes*, section "Reset sequencing", and
+both run in ``make unit-tests`` at the product's ``clk`` period (7.8125 ns, or 6.944 ns
+under ``PRODUCT=144``).
+
+=======================  ============================  ============================================
+Bench                    Modules                       Checks
+=======================  ============================  ============================================
+``top_reset_gate_tb``    ``switch_request_table``,     a reset that starts low and never falls, as
+                         ``switch_planner``            the top's reset does in a gate-level run
+                                                       whose reset synchronizer powers up at 0, with
+                                                       the 32 ``REQUEST`` entries at 0xA5 and the
+                                                       planner's status sample and plan entries set.
+                                                       Each must read 0 during the reset.
+``short_reset_tb``       ``cell_switch``               full-rate traffic on all four ports and 32
+                                                       ``rst_n`` pulses of 50 ps to 60 ns at 16
+                                                       phases of ``clk``, once in mission mode
+                                                       and once in test mode, where the pulse
+                                                       bypasses the synchronizers. Every beam must
+                                                       deliver cells within 300 cycles of each
+                                                       reset and 98 cells in 1,600 cycles after the
+                                                       last, and no design assertion may fire.
+=======================  ============================  ============================================
+
+``top_reset_gate_tb`` failed on the RTL whose request table entry gates and planner
+sample and entry gates did not take ``!rst_n``, with every entry at 0xA5 after 16 cycles of
+reset.
+``make unit-tests-case`` runs it on a copy of the RTL with
+``tests/cases/top_reset_closes_gates.patch`` applied, which takes ``!rst_n`` out of those
+three enables again, and there it must fail with ``BENCH FAIL REQUEST entry 0 during the
+reset: read a5, expected 0`` and the same lines for ``sample_valid`` and ``entry_current``.
+
+``short_reset_tb`` failed on the RTL whose checks were armed at the first edge after the
+reset: "allocation result not taken in cycle 7" fired after 7 of the 32 resets, and in test
+mode the read buffer's latency check and the checks of the ingress, ingress buffer and
+transmit fired too.
+A check that looks back k cycles before it starts now waits for k edges after the reset.
+``make unit-tests-case`` runs it on a copy of the RTL with
+``tests/cases/egress_checks_armed_early.patch`` applied, which arms the two egress checks
+of the pointer store results as before, and there it must fail with ``allocation result
+not taken in cycle 7``.
+Each of its runs takes about a second.
+Neither bench is an extra bench of the sign-off configurations.
 
 Read buffer of release 2.0
 --------------------------

@@ -189,8 +189,8 @@ command's design, bench, coverage and mutant checks on both levels with the 128 
 configurations, and runs the unit benches of the restart sticky bit, `SCRUB_COUNT` and
 `SWAP_MISSES`, each of which must also fail on a copy of the RTL with release 1.0's rule,
 where a clearing write wins over the event of its cycle, and those of the allocator's
-slot pool and of the partition's gates under a reset that never falls, each with a bad
-input that must fail.
+slot pool and of the gates of both levels under a reset that never falls, and the bench of
+the whole top under short resets, each with a bad input that must fail.
 It then runs the partition port monitor and the counter saturation run with their
 bad-input cases, holds the constraints to the limits before routing (`--early`), takes the
 partition through global placement with the floorplan and scan checks, and proves that
@@ -212,7 +212,7 @@ Other targets:
 | `make synth` | synthesis of both levels into `build/LEVEL/synth/` |
 | `make sim` | the top-level testbench in Verilator and in the simulator |
 | `make sim-monitor`, `make sim-saturation` | the partition port monitor around the bench, and the counter saturation run |
-| `make unit-tests`, `make unit-tests-case` | the unit benches of the three registers, the slot pool and the reset gates on the RTL, and on their bad inputs, where each must fail |
+| `make unit-tests`, `make unit-tests-case` | the unit benches of the three registers, the slot pool, the reset gates and the short resets on the RTL, and on their bad inputs, where each must fail |
 | `make eco-trial`, `make signoff-eco-trial` | a trial metal-only change on a spare flop and a spare gate of the routed partition (`ECO_BASE`), to GDS in `build/beam_port/eco_trial/`, and its ECO sign-off run |
 | `make place-beam_port`, `make place-cell_switch` | floorplan through detailed placement, spare cells included, a database per stage |
 | `make clock-LEVEL`, `make global-route-LEVEL` | clock tree and global routing |
