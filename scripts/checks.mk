@@ -251,9 +251,62 @@ unit-test-read-data-early-request:
 	patch -d $(REQUEST_AT_RESET_END_DIR) -p1 --no-backup-if-mismatch < tests/cases/request_at_reset_end.patch
 	$(call check_simulation,read_data_reset_tb,$(call read_data_files,$(EARLY_REQUEST_RTL)),,request_at_reset_end)
 
+# Unit bench of the top's gated request table and planner registers under a reset that
+# never falls, as in a gate-level run whose reset synchronizer powers up low
+# The registers must read their reset values during the reset. Its bad input is a copy of
+# the RTL whose request table and planner gates stay closed while rst_n is low.
+TOP_RESET_GATE_RTL := switch_pkg clock_gate switch_request_table switch_planner
+TOP_RESET_GATE_CLOSED_DIR := $(CHECKS_DIR)/top_reset_closes_gates
+UNIT_FAILURE_top_reset_gates := 'BENCH FAIL REQUEST entry 0 during the reset: read a5, expected 0' \
+  'BENCH FAIL planner sample_valid during the reset: read ffffffff, expected 0' \
+  'BENCH FAIL planner entry_current during the reset: read a5a5, expected 0'
+top_reset_gate_files = $(CELL_MODELS) $(call product_rtl,$(patsubst %,$(1)/%.sv,$(TOP_RESET_GATE_RTL))) \
+  tests/top_reset_gate_tb.sv
+
+.PHONY: unit-test-top-reset-gates unit-test-top-reset-gates-closed
+
+unit-test-top-reset-gates:
+	$(call check_simulation,top_reset_gate_tb,$(call top_reset_gate_files,rtl),$(BENCH_PERIOD),top_reset_gates)
+
+unit-test-top-reset-gates-closed:
+	rm -rf $(TOP_RESET_GATE_CLOSED_DIR)
+	mkdir -p $(TOP_RESET_GATE_CLOSED_DIR)
+	cp -r rtl $(TOP_RESET_GATE_CLOSED_DIR)/rtl
+	$(call copy_product_rtl,$(TOP_RESET_GATE_CLOSED_DIR)/rtl)
+	patch -d $(TOP_RESET_GATE_CLOSED_DIR) -p1 --no-backup-if-mismatch < tests/cases/top_reset_closes_gates.patch
+	$(call check_simulation,top_reset_gate_tb,$(call top_reset_gate_files,$(TOP_RESET_GATE_CLOSED_DIR)/rtl),\
+	  $(BENCH_PERIOD),top_gates_closed)
+
+# Bench of the whole top under short switch resets, with traffic on all four ports
+# Thirty-two rst_n pulses of 50 ps to 60 ns, at 16 phases of clk, and after each one every
+# beam must deliver cells again. A design assertion that fires fails the run. The second
+# run is in test mode, where the reset bypasses the synchronizers and a short pulse meets
+# no clk edge. Its bad input is a copy of the RTL whose egress checks of the pointer store
+# results are armed one edge after the reset, so that their window still reaches the
+# cycles before it.
+SHORT_RESET_EARLY_DIR := $(CHECKS_DIR)/short_reset_early
+UNIT_FAILURE_short_resets := 'port_egress.sv:[0-9]*: allocation result not taken in cycle 7'
+short_reset_files = $(SRAM_MODELS) $(CELL_MODELS) $(1) tb/switch_tb_pkg.sv tests/short_reset_tb.sv
+
+.PHONY: unit-test-short-resets unit-test-short-resets-early
+
+unit-test-short-resets:
+	$(call check_simulation,short_reset_tb,$(call short_reset_files,$(RTL_FILES)),$(BENCH_PERIOD),short_resets)
+	$(call check_simulation,short_reset_tb,$(call short_reset_files,$(RTL_FILES)),\
+	  $(BENCH_PERIOD) +test_mode=1,short_resets_test_mode)
+
+unit-test-short-resets-early:
+	rm -rf $(SHORT_RESET_EARLY_DIR)
+	mkdir -p $(SHORT_RESET_EARLY_DIR)
+	cp -r rtl $(SHORT_RESET_EARLY_DIR)/rtl
+	$(call copy_product_rtl,$(SHORT_RESET_EARLY_DIR)/rtl)
+	patch -d $(SHORT_RESET_EARLY_DIR) -p1 --no-backup-if-mismatch < tests/cases/egress_checks_armed_early.patch
+	$(call check_simulation,short_reset_tb,$(call short_reset_files,\
+	  $(addprefix $(SHORT_RESET_EARLY_DIR)/,$(call committed_rtl,$(RTL_FILES)))),$(BENCH_PERIOD),short_resets_early)
+
 .PHONY: unit-tests unit-tests-case
-unit-tests: $(addprefix unit-test-,$(UNIT_BENCHES)) unit-test-pool unit-test-reset-gates unit-test-read-data \
-  $(addprefix unit-test-,$(TOP_BENCHES))
+unit-tests: $(addprefix unit-test-,$(UNIT_BENCHES)) unit-test-pool unit-test-reset-gates unit-test-top-reset-gates \
+  unit-test-short-resets unit-test-read-data $(addprefix unit-test-,$(TOP_BENCHES))
 
 unit-tests-case:
 	$(call expect_failure,unit-test-sticky-clear-wins,$(UNIT_FAILURE_sticky))
@@ -261,6 +314,8 @@ unit-tests-case:
 	$(call expect_failure,unit-test-swap-clear-wins,$(UNIT_FAILURE_swap))
 	$(call expect_failure,unit-test-pool-stuck,$(UNIT_FAILURE_pool))
 	$(call expect_failure,unit-test-reset-gates-closed,$(UNIT_FAILURE_reset_gates))
+	$(call expect_failure,unit-test-top-reset-gates-closed,$(UNIT_FAILURE_top_reset_gates))
+	$(call expect_failure,unit-test-short-resets-early,$(UNIT_FAILURE_short_resets))
 	$(call expect_failure,unit-test-read-data-early-request,$(UNIT_FAILURE_read_data))
 	$(call expect_failure,unit-test-arbitration-start-old-rule,$(UNIT_FAILURE_arbitration-start))
 	$(call expect_failure,unit-test-backlog-rounds-old-rule,$(UNIT_FAILURE_backlog-rounds))
