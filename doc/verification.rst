@@ -11,7 +11,9 @@ copies as ``dut.u_port0`` to ``dut.u_port3``.
 Three unit benches check the registers that keep an event in the cycle of their clearing
 write, which release 1.1 brought in and release 2.0 holds in its RTL, and two more check
 the allocator's slot pool and the reset of release 2.1's gated partition counts.
-Two reset benches check the top's gated registers and the whole top under short resets.
+Two reset benches check the top's gated registers and the whole top under short resets,
+and four benches of the whole top check the grant rules and the register port's read data
+across a short reset.
 
 Testbench runs
 --------------
@@ -252,6 +254,67 @@ of the pointer store results as before, and there it must fail with ``allocation
 not taken in cycle 7``.
 Each of its runs takes about a second.
 Neither bench is an extra bench of the sign-off configurations.
+
+Benches of the grant rules and the register port
+-------------------------------------------------
+
+These benches drive the whole top from the *Interface* alone, through
+``tests/top_harness.sv``, which feeds each demodulator bus without gaps, checks every
+cell at the modulators and carries each cell's source, class and sequence in word 1.
+They run in ``make unit-tests`` at the product's ``clk`` period, each in a few seconds.
+
+==========================  ==========================================================
+Bench                       Checks
+==========================  ==========================================================
+``arbitration_start_tb``    all four ports at full rate, high class, port p sending its
+                            i-th cell to beam (i (p + 1) + p) mod 4, so that output 3 is
+                            offered twice its rate. From cycle 4,000 to 16,000, port 0
+                            must get its offered cells at modulator 3 and each of ports 1
+                            to 3 at least 5/8 of an equal share of the rest, and no port
+                            may count ``EXPIRY_DROPS``.
+``backlog_rounds_tb``       one port's backlog of 60 low-class cells for beams a < b < c
+                            in turn, held by ``EGRESS_RESERVE`` at 127 and released by
+                            writing 16, for every triple and every port. The cells must
+                            reach the modulators at one a slot (at most 480 cycles from
+                            the first to the last).
+``stall_reservation_tb``    one source at full rate in the high class and one in the
+                            low class with N reserved slots (N of 20 to 60, four cases),
+                            and a modulator stall of 1,300 to 1,700 cycles in frame 4.
+                            The reserved source must get N cells (within 2) in frames 2
+                            and 3 and again in frames 7 and 8.
+``read_data_reset_tb``      at 6.944 ns, a 2 ns ``rst_n`` pulse swept in 0.5 ns steps
+                            from 11 ns before to 8 ns after the ``ctl_clk`` edge that
+                            first sees a read's acknowledge, at four phases of
+                            ``ctl_clk`` (156 trials), with the reset's propagation to
+                            the register port as a 3 ns delay. ``switch_read_data`` must
+                            stay still from one ``clk`` period before each ``ctl_clk``
+                            edge that loads ``reg_rdata`` to one period after it.
+==========================  ==========================================================
+
+``make unit-tests-case`` runs each on a copy of the RTL with one patch from
+``tests/cases/``, where it must fail with the message given.
+
+==========================  ===============================  ===============================
+Bench                       Bad input                        Failure
+==========================  ===============================  ===============================
+``arbitration_start_tb``    ``fixed_output_order.patch``:    ``BENCH FAIL output 3 from
+                            outputs arbitrated in the order  port 2: 0 cells`` and
+                            0 to 3, each pointer moved past  ``BENCH FAIL EXPIRY_DROPS of
+                            its winner                       port 2 reads``
+``backlog_rounds_tb``       ``fixed_output_order.patch``     ``BENCH FAIL port 0 to beams 0
+                                                             1 2: 10.59 cycles a cell``
+``stall_reservation_tb``    ``reserve_behind_xoff.patch``:   ``BENCH FAIL output 0, port 2
+                            reserved low-class grants held   reserved for 20 slots beside
+                            by ``egress_xoff[1]``, no hold   port 1: 0 reserved cells at
+                            on arbitration                   modulator 0 in frame 7``
+``read_data_reset_tb``      ``request_at_reset_end.patch``:  ``BENCH FAIL switch_read_data
+                            a request taken as soon as the   changed`` (42 of 156 trials)
+                            switch side leaves the reset
+==========================  ===============================  ===============================
+
+The reference model's tests (``make model-test``) hold the same three grant cases at slot
+level, and fail on the model's earlier rules.
+None of these benches is an extra bench of the sign-off configurations.
 
 Read buffer of release 2.0
 --------------------------
