@@ -75,6 +75,7 @@ set_scan_input_hold_margin $scan_input_hold_margin
 repair_timing -hold -hold_margin $hold_margin
 set_sram_hold_margin 0
 set_scan_input_hold_margin 0
+buffer_bare_ports
 
 # Legalize the new cells
 detailed_placement

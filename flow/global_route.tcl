@@ -262,6 +262,7 @@ set_scan_input_hold_margin $scan_input_hold_margin
 repair_timing -hold -hold_margin $hold_margin
 set_sram_hold_margin 0
 set_scan_input_hold_margin 0
+buffer_bare_ports
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/7_route_congestion.rpt
 check_placement -verbose

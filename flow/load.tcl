@@ -381,6 +381,37 @@ proc remove_unloaded_cells {patterns} {
   puts "Removed [llength $removed] cells without a load: $removed"
 }
 
+# Buffer each input port whose net reaches logic directly
+#
+# Setup repair can take out the buffer that buffer_ports put on a port whose paths it
+# shortens, and sign-off wants a buffer between every port and its logic. Loads on
+# buffers, inverters, antenna diodes and macros leave a port as it is.
+proc buffer_bare_ports {} {
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      set kept [concat $::buffer_cells $::inverter_cells $::antenna_diode]
+      if {[$master getType] ne "BLOCK" && ![matches_any [$master getName] $kept]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    insert_buffer -buffer_cell $::buffer_cell -net [$net getName] -location $location \
+      -buffer_name port_buffer -net_name port_buffer
+    puts "Port [$bterm getName] given a buffer again after repair"
+  }
+}
+
 # Give the mean clock arrival over the registers and SRAMs, midway between early and late
 proc mean_clock_arrival {clock corner} {
   set total 0.0

@@ -164,6 +164,7 @@ foreach pin_name $eco_buffered_pins {
     -net_name eco_split
   puts "ECO: [get_full_name $pin] given a buffer of its own"
 }
+buffer_bare_ports
 detailed_placement
 check_placement -verbose
 
