@@ -425,10 +425,8 @@ of the slot left, and the order starts at the output after the first one that
 arbitration granted in the previous slot (output 0 after reset).
 Each output has a start pointer, which reset sets to port 0, and arbitration takes the
 first input from it that requests the output in the class.
-The pointer moves past the winner, or to the first input ranked ahead of the winner that
-requested the output in the winner's class but had been granted to an earlier output of
-the slot, which so keeps its turn.
-A reserved grant leaves the pointer where it is.
+The pointer moves past each arbitration winner, and a reserved grant leaves it where it
+is.
 Arbitration skips an output that is reserved in slot t+1 to a queue that could use it,
 so that no reservation is lost to the rule against consecutive slots.
 

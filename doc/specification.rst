@@ -369,10 +369,8 @@ The remaining outputs are granted by rotating-start arbitration over the ports, 
 class first, one output after another in an order that starts after the first output
 that arbitration granted in the previous slot, so that an input wanted by several
 outputs serves them in turn.
-Each output has a start pointer that moves past each arbitration winner, except that an
-input ranked ahead of the winner that asked for the output and went to an earlier output
-of the slot keeps its turn, and the pointer moves to it.
-A reserved grant leaves the pointer where it is.
+Each output has a start pointer that moves past each arbitration winner, and a reserved
+grant leaves it where it is.
 Arbitration in slot s does not grant an output that is reserved in slot s+1 to a queue
 that can use it, so a reservation is not lost to the rule against consecutive slots.
 The planner refuses a second grant to one input in a slot even when the plan asks for

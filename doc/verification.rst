@@ -299,8 +299,8 @@ Bench                       Bad input                        Failure
 ==========================  ===============================  ===============================
 ``arbitration_start_tb``    ``fixed_output_order.patch``:    ``BENCH FAIL output 3 from
                             outputs arbitrated in the order  port 2: 0 cells`` and
-                            0 to 3, each pointer moved past  ``BENCH FAIL EXPIRY_DROPS of
-                            its winner                       port 2 reads``
+                            0 to 3 in every slot             ``BENCH FAIL EXPIRY_DROPS of
+                                                             port 2 reads``
 ``backlog_rounds_tb``       ``fixed_output_order.patch``     ``BENCH FAIL port 0 to beams 0
                                                              1 2: 10.59 cycles a cell``
 ``stall_reservation_tb``    ``reserve_behind_xoff.patch``:   ``BENCH FAIL output 0, port 2

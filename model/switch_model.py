@@ -375,8 +375,7 @@ class Planner:
         grants = {}
         taken = 0
 
-        def usable(source, queue, output, reserved=False, granted=None):
-            granted = grants if granted is None else granted
+        def usable(source, queue, output, reserved=False):
             cell = ports[source].head(queue)
             if cell is None or not cell.residual & (1 << output):
                 return False
@@ -386,7 +385,7 @@ class Planner:
                 return False
             if xoff_low[output] and not reserved and (queue % 2 == 0 or self.reserve_held[output]):
                 return False
-            return source not in granted or granted[source][0] == queue
+            return source not in grants or grants[source][0] == queue
 
         # serve reservations, which only egress_xoff[0] holds back
         for output in range(PORTS):
@@ -404,7 +403,6 @@ class Planner:
                 old = grants.get(source, (queue, 0))[1]
                 grants[source] = (queue, old | (1 << output))
                 taken |= 1 << output
-        reserved_grants = dict(grants)
 
         # arbitrate the rest in this slot's order, high class first
         arbitrated = []
@@ -418,11 +416,11 @@ class Planner:
                 if cell is not None and cell.residual & (1 << output):
                     continue
 
-            def requests(cell_class, granted=None):
+            def requests(cell_class):
                 order = [(self.start[output] + offset) % PORTS for offset in range(PORTS)]
                 return [(source, 2 * beam + cell_class) for source in order
                         for beam in range(output + 1)
-                        if usable(source, 2 * beam + cell_class, output, granted=granted)]
+                        if usable(source, 2 * beam + cell_class, output)]
 
             winner = None
             for cell_class in (1, 0):
@@ -437,13 +435,7 @@ class Planner:
             grants[source] = (queue, old | (1 << output))
             taken |= 1 << output
             arbitrated.append(output)
-
-            # an input ahead of the winner that asked and went to an earlier turn keeps its turn
-            asked = requests(queue % 2, granted=reserved_grants)
-            if asked[0][0] != source:
-                self.start[output] = asked[0][0]
-            else:
-                self.start[output] = (source + 1) % PORTS
+            self.start[output] = (source + 1) % PORTS
 
         # the next slot's turns start after the first output that arbitration granted
         if arbitrated:

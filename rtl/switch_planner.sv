@@ -146,9 +146,6 @@ module switch_planner
 
   // pointer moves
   logic [PORTS-1:0][PORTS-1:0]             turn_winner;
-  logic [PORTS-1:0]                        turn_high;
-  logic [PORTS-1:0][PORTS-1:0]             asked;
-  logic [PORTS-1:0][PORTS-1:0]             first_asked;
   logic [PORTS-1:0][1:0]                   next_pointer;
 
   // Sample the status once a slot, at the end of cycle 4
@@ -368,30 +365,13 @@ module switch_planner
   assign match_turn3 = arbitrate(match_turn2, turn_output[3], serve_q[3], open_q[3], ahead_q[3]);
 
   // Move each arbitrated output's pointer past its winner
-  // An input ahead of the winner that asked for the output in the winner's class, and lost
-  // it to an earlier turn, keeps its turn: the pointer moves to the first such input.
   always_comb begin
     for (int k = 0; k < PORTS; k++) begin
       turn_winner[k] = match_turn3.assigned[turn_output[k]] & {PORTS{open_q[k]}};
-      turn_high[k] = 1'b0;
-      for (int p = 0; p < PORTS; p++) begin
-        if (turn_winner[k][p] && |(match_turn3.allowed[p] & HIGH_QUEUES)) begin
-          turn_high[k] = 1'b1;
-        end
-      end
-      for (int p = 0; p < PORTS; p++) begin
-        asked[k][p] = |(serve_q[k][p] & reserved_q.allowed[p] & (turn_high[k] ? HIGH_QUEUES : LOW_QUEUES));
-      end
-      for (int p = 0; p < PORTS; p++) begin
-        first_asked[k][p] = asked[k][p] & ~|(asked[k] & ahead_q[k][p]);
-      end
       next_pointer[k] = '0;
       for (int p = 0; p < PORTS; p++) begin
-        if (first_asked[k] == turn_winner[k] && turn_winner[k][p]) begin
+        if (turn_winner[k][p]) begin
           next_pointer[k] = 2'(p + 1);
-        end
-        if (first_asked[k] != turn_winner[k] && first_asked[k][p]) begin
-          next_pointer[k] = 2'(p);
         end
       end
     end

@@ -208,8 +208,8 @@ $(addprefix unit-test-,$(TOP_BENCHES)): unit-test-%:
 	$(call check_simulation,$(subst -,_,$*)_tb,$(TOP_BENCH_FILES) tests/$(subst -,_,$*)_tb.sv,$(BENCH_PERIOD),$(subst -,_,$*))
 
 # Bad inputs of the top benches: copies of the RTL with the planner's earlier rules, the
-# outputs arbitrated in a fixed order with each pointer moved past its winner, and a
-# reserved low-class queue held back by egress_xoff[1] with no hold on arbitration
+# outputs arbitrated in the order 0 to 3 in every slot, and a reserved low-class queue
+# held back by egress_xoff[1] with no hold on arbitration
 TOP_CASE_DIR := $(CHECKS_DIR)/top_cases
 TOP_CASE_PATCH_arbitration-start := fixed_output_order
 TOP_CASE_PATCH_backlog-rounds := fixed_output_order
