@@ -612,7 +612,8 @@ proc pad_clock_root {target wires {held 1}} {
 #
 # Each master of the pads and each size of the tree's first cells is tried, with
 # the wires as they are, and the pair nearest the target at the held corners is
-# kept. Only masters change, so no clock net is routed anew. Both corners of
+# kept. Only masters change, so no clock net is routed anew, unless the last pad has to
+# go. Both corners of
 # clock_trim_corners are held here, since the wires are final.
 proc trim_clock_root {target} {
   set held $::clock_mean_corners
@@ -658,6 +659,36 @@ proc trim_clock_root {target} {
     }
   }
   lassign $best pad_cell root_cell
+
+  # Take the last pad out where no master comes near enough, and route its net anew
+  # Both corners then move by the pad's delay, which is about twice as large at the
+  # slow corner as at the fast one.
+  if {$pad ne "" && [clock_miss [lindex $best 2] $target] > $::clock_mean_limit} {
+    set input_net [[$pad findITerm A] getNet]
+    remove_clock_pad $pad
+    foreach size $::clock_trim_sizes {
+      set master [[ord::get_db] findMaster ${family}_$size]
+      if {$master eq "NULL"} {
+        continue
+      }
+      foreach load $loads {
+        $load swapMaster $master
+      }
+      set next [clock_means]
+      if {[clock_miss $next $target] < [clock_miss [lindex $best 2] $target]} {
+        set best [list none ${family}_$size $next]
+      }
+    }
+    lassign $best pad_cell root_cell
+    if {$pad_cell ne "none"} {
+      set pad [insert_clock_pad $pad_cell]
+    } else {
+      set pad ""
+      if {[$input_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$input_net getWire]
+      }
+    }
+  }
   if {$pad ne ""} {
     $pad swapMaster [[ord::get_db] findMaster $pad_cell]
   }
