@@ -9,10 +9,12 @@ southwest corner and connect the modem buses on its north and south edges.
 The design itself is described in the *Specification*, and the ports and registers
 in the *Interface*.
 
-This page describes release 2.1, which lowers the power of release 2.0 at 128 MHz
+This page describes release 2.2, which mends five faults of release 2.1's RTL on a new
+layout of the top, and release 2.1, which lowers the power of release 2.0 at 128 MHz
 (7.8125 ns) on new layouts of both levels.
-The next section lists what you see change from release 2.0, and the one after it what
-release 2.0 changed from release 1.1.
+The next section lists what you see change from release 2.1, the one after it what
+release 2.1 changed from release 2.0, and the one after that what release 2.0 changed
+from release 1.1.
 Release 2.1's sign-off figures come from its release run, record r6, and release 2.0's
 from record r5.
 A figure of release 2.1 names its run, bp23 of the partition or cs24 of the top.
@@ -23,6 +25,42 @@ A figure of release 2.0 names its run, bp17 of the partition or cs17 of the top,
 record r5 signed off.
 Release 3.0 adds a derivative of the block at 144 MHz on 256x64 SRAMs, with an outline,
 pins and views of its own, which section "The 144 MHz derivative" describes.
+
+Release 2.2 against release 2.1
+-------------------------------
+
+Release 2.2 is release 2.1 with five faults of the RTL mended (*Release notes*, releases
+2.2 and 3.2), and release 3.2 is the same change to the 144 MHz derivative of release
+3.1.
+Its ports, pin positions, outline, partition placement, power grid, registers and modes
+are release 2.1's, and the partition's layout is release 2.1's to the byte (run bp23).
+The top is laid out anew (run cs36), so the chip can take release 2.2's views in place
+of release 2.1's.
+
+===============================  ==========================================================
+Hand-off item                    Release 2.2 against release 2.1
+===============================  ==========================================================
+pins, outline, partition         unchanged
+placement, power grid
+partition's views                unchanged, from the same layout
+function                         the arbitration order, the reservations' egress rule and
+                                 the register port after a switch reset, as the
+                                 *Interface* states them
+top's LEF                        written from the new layout, with the same pins and
+                                 outline
+top's Liberty, netlist, GDS,     from the new layout, with 9,205 cells after synthesis
+SPEF                             against 8,214
+SDC                              the comment of the read data's hold exception alone
+mean clock arrival               within 0.05 ns of release 2.0's at each level, at both
+                                 corners: top -0.013 ns slow and +0.028 ns fast over its
+                                 registers
+power on the workload            20.12 mW a partition and 86.54 mW in all
+===============================  ==========================================================
+
+After a switch reset, the register port starts a held access 14 ``clk`` cycles later
+than release 2.1 did (*Interface*, section "Resets").
+Time the block again with release 2.2's top views, because hold margins at its ports
+are not the same as release 2.1's, although every budget still holds.
 
 Release 2.1 against release 2.0
 -------------------------------
@@ -1049,7 +1087,7 @@ Known weaknesses and open items
 An item that names runs bp23 and cs24 or records r6 and c2 gives release 2.1's figures,
 one that names runs bp40 and cs28 or records c4 and r7 concerns the 144 MHz derivative's
 release 3.0, one that names runs bp43 and cs31 or records c5 and r8 its release 3.1,
-and one that names records r3 or eco1 was found in release 1.0 or 1.1 and still stands.
+one that names runs cs36 and cs37 or record r9 releases 2.2 and 3.2, and one that names records r3 or eco1 was found in release 1.0 or 1.1 and still stands.
 
 .. list-table::
    :header-rows: 1
@@ -1058,6 +1096,15 @@ and one that names records r3 or eco1 was found in release 1.0 or 1.1 and still 
    * - Item
      - State
      - Recorded in
+   * - Each output's start pointer moves past its winner, as the locked partition port
+       monitor checks, so an input that asked for an output and went to an earlier turn of
+       the slot does not keep that output's next turn. Releases 2.2 and 3.2 give every
+       input its share by rotating the turns, which the benches of the whole top and the
+       reference model show for the overloaded output and the three-beam backlog, but no
+       proof covers every traffic pattern.
+     - open
+     - record r9; *Verification*, section "Benches of the grant rules and the register
+       port"
    * - At 128 MHz the crossbar budget adds up to 7.81 ns of the 7.8125 ns period, and
        each level must hold its own share.
      - The partition's sign-off on its 1.2 ns budgets keeps +0.173 ns (run bp23) and the

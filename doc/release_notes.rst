@@ -1,6 +1,103 @@
 Release notes
 =============
 
+Releases 2.2 and 3.2
+--------------------
+
+Releases 2.2 and 3.2 mend five faults of the RTL in both products, release 2.1's switch
+at 128 MHz and 115.2 MHz and the 144 MHz derivative of release 3.1, from one commit.
+Their ports, registers, modes, pins, outlines, floorplans and power grids are those of
+releases 2.1 and 3.1.
+The partitions' netlists do not change, since the partition's mends are in its
+assertions alone, and the partitions' layouts built again from this commit equal those
+of records r6 and r8 to the byte (runs bp23 and bp43).
+The tops are laid out anew, as runs cs36 (release 2.2) and cs37 (release 3.2).
+
+Their release runs, ``make signoff SIGNOFF_RUN_FLAGS=--release`` with and without
+``PRODUCT=144`` on fresh clones with empty build folders, are record r9.
+Release 3.1 is still commit 86fa9c8 with record r8, and release 2.1 commit abdaf25 with
+record r6.
+
+Changes since releases 2.1 and 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Arbitration takes the outputs one after another in an order that starts after the
+  first output that arbitration granted in the previous slot, in place of the order 0 to
+  3 in every slot, so that an input that several outputs want serves them in turn.
+  Four ports at full rate with output 3 offered twice its rate gave output 3 188, 187, 0
+  and 375 cells from ports 0 to 3, and now give each port at least its share; one port's
+  backlog for three beams now leaves at one cell a slot, against one every 10.59 cycles.
+  Each output's start pointer still moves past its winner.
+* A reserved grant is held back by ``egress_xoff[0]`` alone, and once an output takes a
+  reserved cell while ``egress_xoff[1]`` is high, arbitration grants it nothing until
+  ``egress_xoff[1]`` falls. Before, a reserved low-class queue got no cell in any frame
+  after a modulator stall that had filled its egress.
+* After a switch reset the register port starts no access before the 20th ``clk`` edge
+  after ``rst_n`` rises, so an access that the controller side completes in the reset's
+  wake is not performed again, and ``switch_read_data`` cannot change while
+  ``reg_rdata`` takes it, at any ``clk`` period from 6.944 to 8.68 ns.
+* The gates of the request table's entries and of the planner's status sample and plan
+  entries open while ``rst_n`` is low, as every other gate of a register with reset
+  does.
+* Every design assertion that looks back k cycles waits for k edges after a reset, so
+  that a reset shorter than its window no longer fires one.
+* The layout flow buffers again an input port whose buffer setup repair took out, and the
+  top's clock root trim may take the last pad out when no master brings the mean clock
+  arrival within 0.05 ns of release 2.0's.
+* The partition's metal-only ECO stage and its trial are out of the build; they run at
+  commit 754de89.
+* New benches of the whole top check each fault, each with a bad input on which it must
+  fail (*Verification*, sections "Reset benches" and "Benches of the grant rules and the
+  register port").
+
+Figures
+~~~~~~~
+
+The figures are from record r9, the release runs, on runs bp23 and cs36 at 7.8125 ns
+(release 2.2) and bp43 and cs37 at 6.944 ns (release 3.2), beside those of releases 2.1
+(record r6) and 3.1 (record r8).
+
+=====================================  ===============================  ===============================
+Figure                                 Release 2.2 (2.1)                Release 3.2 (3.1)
+=====================================  ===============================  ===============================
+setup slack, partition and top         +0.173 (+0.173), +0.593          +0.146 (+0.146), +0.389
+                                       (+0.112) ns                      (+0.409) ns
+hold slack, partition and top          +0.066 (+0.066), +0.095          +0.065 (+0.065), +0.089
+                                       (+0.108) ns                      (+0.090) ns
+flat timing, slow, setup and hold      +0.170 (+0.170), +0.245          +0.480 (+0.481), +0.257
+                                       (+0.205) ns                      (+0.257) ns
+flat timing, fast, setup and hold      +2.447 (+2.402), +0.051          +1.797 (+1.793), +0.076
+                                       (+0.021) ns                      (+0.076) ns
+top's share of a crossbar path         3.201 (3.523) ns at most         2.911 (2.790) ns at most
+clock insertion, skew                  2.690 (2.649), 0.415 (0.346) ns  2.659 (2.242), 0.253 (0.281) ns
+top's cells after synthesis            9,205 (8,214)                    9,222 (8,204)
+top's cell area                        209,745 (197,891) um²            213,609 (199,083) um²
+power on the workload, in all          86.54 (86.59) mW                 92.71 (92.24) mW
+hold buffers, partition and top        2.19% (2.19%), 2.62% (3.16%)     2.07% (2.07%), 3.27% (3.25%)
+static IR drop, partition and top      0.109% (0.109%), 0.070%          0.107% (0.107%), 0.084%
+                                       (0.110%)                         (0.091%)
+=====================================  ===============================  ===============================
+
+The turns of the arbitration cost the top about 1,000 cells after synthesis (12%) and 6%
+to 7% of its cell area, in the stage registers that hold the serve map and the input
+ranks in turn order and in the selects in front of them. Each top still meets its
+outline, power and hold-buffer limits.
+
+Open items
+~~~~~~~~~~
+
+* Each output's start pointer moves past its winner, as the partition port monitor of
+  the locked testbench requires, so an input that asked for an output and went to an
+  earlier turn of the same slot is not given the next turn of that output. The rotating
+  turns give every input its share in the benches and the reference model, but a
+  pattern that always gives one input to an earlier turn when its pointer reaches it is
+  not excluded by proof.
+* The port buffer step and the trim's pad removal are flow steps that sign-off judges
+  only through their results; in the runs of record r9 the port buffer step added no
+  buffer, and the trim took the top's last pad out in release 2.2.
+* Metal and active fill and the kit's density rules were not run, as in earlier
+  releases.
+
 Release 3.1
 -----------
 
