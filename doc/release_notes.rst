@@ -13,8 +13,9 @@ assertions alone, and the partitions' layouts built again from this commit equal
 of records r6 and r8 to the byte (runs bp23 and bp43).
 The tops are laid out anew, as runs cs36 (release 2.2) and cs37 (release 3.2).
 
-Their release runs, ``make signoff SIGNOFF_RUN_FLAGS=--release`` with and without
-``PRODUCT=144`` on fresh clones with empty build folders, are record r9.
+Releases 2.2 and 3.2 are commit 391213d, and their release runs,
+``make signoff SIGNOFF_RUN_FLAGS=--release`` with and without ``PRODUCT=144`` on fresh
+clones with empty build folders, are record r9.
 Release 3.1 is still commit 86fa9c8 with record r8, and release 2.1 commit abdaf25 with
 record r6.
 

@@ -443,6 +443,29 @@ the two egress link cases and the spare case of the egress, and the register por
 idle else.
 The gate-level runs of release 1.1 are not part of these figures.
 
+Results of releases 2.2 and 3.2
+-------------------------------
+
+The release runs of record r9 ran the sign-off command's whole runs of both products on
+the netlists of runs bp23 and cs36 (7.8125 ns) and bp43 and cs37 (6.944 ns):
+
+============================  =================  =================  =================  =================
+Check                         ``cell_switch``    ``beam_port``      ``cell_switch``,   ``beam_port``,
+                                                                    144 MHz            144 MHz
+============================  =================  =================  =================  =================
+bench                         every run passes   every run passes   every run passes   every run passes
+coverage, lines and branches  99.6% and 96.5%    99.8% and 96.7%    99.7% and 96.6%    100.0% and 96.9%
+mutants, all and control      90% and 85%        90% and 85%        90% and 85%        90% and 85%
+gate-level runs               20 of 20 items     20 of 20 items     20 of 20 items     20 of 20 items
+============================  =================  =================  =================  =================
+
+The surviving mutants carry the numbers and files of release 3.1's (bp 3, 10, 31, 92, 96
+and 99, and cs 15, 26, 30, 97, 98 and 107); their answers were not reviewed again for the
+changed sources.
+Every unit bench, the new benches of the grant rules, the register port and the resets
+among them, the port monitor, the saturation run and the short hunts pass and fail on
+their bad inputs, and the equivalence proofs of both routed levels ran in the same runs.
+
 Results of release 3.1
 ----------------------
 

@@ -125,6 +125,12 @@ bp43  2026-12-23  5da9b52  beam_port    sign-off run    +0.039    0.000     +0.0
 cs29  2026-12-23  a9bb3e6  cell_switch  sign-off run    +0.387    0.000     +0.079     0         0           195,444      84.8
 cs30  2026-12-23  e441e06  cell_switch  sign-off run    +0.382    0.000     +0.090     0         0           192,863      84.8
 cs31  2026-12-23  b7c1180  cell_switch  sign-off run    +0.370    0.000     +0.087     0         0           192,936      84.8
+cs32  2026-12-23  e689d48  cell_switch  GDS             +0.069    0.000     +0.078               0
+cs33  2026-12-23  e689d48  cell_switch  GDS             +0.351    0.000     +0.081               0
+cs34  2026-12-23  2707e86  cell_switch  sign-off run    +0.303    0.000     +0.124               0           216,790
+cs35  2026-12-23  2707e86  cell_switch  GDS             +0.276    0.000     +0.087               0
+cs36  2026-12-23  e3c75ab  cell_switch  sign-off run    +0.593    0.000     +0.095               0           209,745      84.5
+cs37  2026-12-23  e3c75ab  cell_switch  sign-off run    +0.389    0.000     +0.089               0           213,609      85.0
 ====  ==========  =======  ===========  ==============  ========  ========  =========  ========  ==========  ===========  =========
 
 Runs p2 and t4 used the RTL with four downlink channels and the kit's own LEF views.
@@ -217,8 +223,27 @@ The sign-off run of commit 6c7dc3b, which record c5 gives, built bp43 and cs31 a
 with the same figures, and wrote their rows of ``signoff.csv``.
 Release 3.1 is bp43 and cs31.
 
+Runs cs32 to cs37 are the tops of releases 2.2 (even numbers, 7.8125 ns) and 3.2 (odd
+numbers, 6.944 ns), each built at four threads on the partitions of releases 2.1 and 3.1,
+which the same commits built again to the byte (bp23 and bp43); record r9 describes
+them.
+cs32 and cs33 carried the first arbitration with rotating turns and a start pointer that
+stayed at an input which had asked and gone to an earlier turn; their timing is that of
+the last flow stage.
+cs34 and cs35 added the register port, reset gate and assertion mends. cs34's sign-off run
+failed the electrical check, since setup repair had taken the buffer off ``reg_req``, and
+the record check on the new figures, and its own checks failed the partition port
+monitor, which holds each pointer to one past the last winner. cs35's sign-off run was
+stopped when the pointer rule went back, and its timing is that of the last flow stage.
+cs36 and cs37 move each pointer past its winner and carry the flow's port buffer step and
+the top's clock root trim without its last pad. cs36's first repair stage on the
+extracted wires stopped on a mean clock arrival 0.058 ns late at the fast corner, before
+the trim could take the pad out. Their sign-off runs with ``--record`` passed and wrote their rows of
+``signoff.csv``.
+Releases 2.2 and 3.2 are bp23 with cs36 and bp43 with cs37.
+
 The pictures in this folder are the layout pictures that ``make place-LEVEL`` writes, and
-for bp8, cs7, bp9, cs8, bp17, cs17, bp23, cs24, bp40, cs28, bp43 and cs31 the routed ones that ``make route-LEVEL`` writes, scaled to 700 pixels and
+for bp8, cs7, bp9, cs8, bp17, cs17, bp23, cs24, bp40, cs28, bp43, cs31, cs36 and cs37 the routed ones that ``make route-LEVEL`` writes, scaled to 700 pixels and
 32 colours with ``convert -resize 700x -colors 32``.
 Record c3's picture and record c5's maps are drawn by scripts of their own, which the
 records name.
@@ -274,4 +299,6 @@ Record                     Subject
                            bound (bp41 to bp43, cs29 to cs31)
 `r8 <r8.rst>`_             release 3.1: the release runs of both products on a clean clone
                            (bp43, cs31; release 2.1's bp23 and cs24 to the byte)
+`r9 <r9.rst>`_             releases 2.2 and 3.2: the RTL mends, the top runs and the release
+                           runs of both products on clean clones (bp23, cs36, bp43, cs37)
 =========================  ===================================================================
