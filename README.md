@@ -215,8 +215,8 @@ saturation run with their bad inputs, `--early` on both levels, the partition's 
 placement with its floorplan checks and the floorplan check's two bad inputs, and the proof of
 the placed partition.
 Each step prints its result, and `.ci/run` counts them.
-It took 12 min (729 s) from an empty build folder at commit af6d7f9 on 15 cores, 26 steps
-of which 13 are the derivative's, all passed.
+It took 17 min (1,046 s) from an empty build folder at commit 391213d on 15 cores, 26
+steps of which 13 are the derivative's, all passed.
 
 Other targets:
 
