@@ -101,6 +101,7 @@ module cell_switch
   logic [PORTS-1:0]                cfg_enable;
   logic [7:0]                      cfg_low_threshold;
   logic [6:0]                      cfg_egress_reserve;
+  logic                            reserve_whole;
   logic [PORTS-1:0]                cfg_inject_single;
   logic [PORTS-1:0]                cfg_inject_double;
   logic [3:0]                      cfg_inject_bit;
@@ -354,12 +355,17 @@ module cell_switch
     .rx_first     (xbar_rx_first)
   );
 
+  // A reserve of the egress's size or more keeps the whole egress for high-class and
+  // reserved cells.
+  assign reserve_whole = cfg_egress_reserve >= 7'(EGRESS_CELLS);
+
   switch_planner u_planner (
     .clk           (clk),
     .rst_n         (top_rst_n),
     .scan_en       (scan_en),
     .slot_cycle    (slot_cycle),
     .switch_enable (switch_enable),
+    .reserve_whole (reserve_whole),
     .voq_valid     (voq_valid),
     .voq_bitmap    (voq_bitmap),
     .egress_xoff   (egress_xoff),

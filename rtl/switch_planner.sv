@@ -8,6 +8,8 @@ module switch_planner
   input  logic                          scan_en,
   input  logic [2:0]                    slot_cycle,
   input  logic                          switch_enable,
+  // EGRESS_RESERVE is the egress's size or more, so that egress_xoff[1] cannot fall
+  input  logic                          reserve_whole,
 
   // port status, port p in slice p
   input  logic [PORTS*QUEUES-1:0]       voq_valid,
@@ -145,6 +147,12 @@ module switch_planner
   match_t                                  match_turn3;
 
   // pointer moves
+  logic [PORTS-1:0][PORTS-1:0]             asked_high;
+  logic [PORTS-1:0][PORTS-1:0]             asked_low;
+  logic [PORTS-1:0][PORTS-1:0]             first_high;
+  logic [PORTS-1:0][PORTS-1:0]             first_low;
+  logic [PORTS-1:0][PORTS-1:0]             first_asker;
+  logic [PORTS-1:0]                        winner_high;
   logic [PORTS-1:0][PORTS-1:0]             turn_winner;
   logic [PORTS-1:0][1:0]                   next_pointer;
 
@@ -205,7 +213,8 @@ module switch_planner
   // Only egress_xoff[0] holds back a reservation. egress_xoff[1] holds back low-class
   // arbitration, and high-class arbitration too once the output has taken a reserved cell
   // above the reserve, until the egress is below the reserve again, so that the egress
-  // drains and reserved cells do not wait behind unreserved ones.
+  // drains and reserved cells do not wait behind unreserved ones. Where the reserve is the
+  // whole egress, the egress cannot fall below it and no hold starts.
   always_comb begin
     for (int o = 0; o < PORTS; o++) begin
       for (int p = 0; p < PORTS; p++) begin
@@ -364,14 +373,43 @@ module switch_planner
   assign match_turn2 = arbitrate(half_match, turn_output[2], serve_q[2], open_q[2], ahead_q[2]);
   assign match_turn3 = arbitrate(match_turn2, turn_output[3], serve_q[3], open_q[3], ahead_q[3]);
 
-  // Move each arbitrated output's pointer past its winner
+  // Find, for each turn and class, the first input from the start pointer that asked for the
+  // output, whether or not the reservations or an earlier turn took it
+  always_comb begin
+    for (int k = 0; k < PORTS; k++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        asked_high[k][p] = |(serve_q[k][p] & HIGH_QUEUES);
+        asked_low[k][p] = |(serve_q[k][p] & LOW_QUEUES);
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        first_high[k][p] = asked_high[k][p] & ~|(asked_high[k] & ahead_q[k][p]);
+        first_low[k][p] = asked_low[k][p] & ~|(asked_low[k] & ahead_q[k][p]);
+      end
+    end
+  end
+
+  // Move each arbitrated output's pointer to the first input from it that asked in the
+  // winner's class: past the winner when that input is the winner, and to that input when
+  // another grant of the slot took it, so that it keeps its turn
   always_comb begin
     for (int k = 0; k < PORTS; k++) begin
       turn_winner[k] = match_turn3.assigned[turn_output[k]] & {PORTS{open_q[k]}};
+      winner_high[k] = 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (turn_winner[k][p] && |(match_turn3.allowed[p] & HIGH_QUEUES)) begin
+          winner_high[k] = 1'b1;
+        end
+      end
+      first_asker[k] = winner_high[k] ? first_high[k] : first_low[k];
       next_pointer[k] = '0;
       for (int p = 0; p < PORTS; p++) begin
         if (turn_winner[k][p]) begin
           next_pointer[k] = 2'(p + 1);
+        end
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        if (first_asker[k][p] && !turn_winner[k][p]) begin
+          next_pointer[k] = 2'(p);
         end
       end
     end
@@ -409,7 +447,7 @@ module switch_planner
     end else begin
       first_output <= next_first_output;
       for (int o = 0; o < PORTS; o++) begin
-        reserve_held[o] <= sample_xoff[o][1] & (reserve_held[o] | reserve_taken[o]);
+        reserve_held[o] <= sample_xoff[o][1] & ~reserve_whole & (reserve_held[o] | reserve_taken[o]);
       end
       for (int p = 0; p < PORTS; p++) begin
         grant_valid_q[p] <= 1'b0;

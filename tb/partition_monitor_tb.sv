@@ -148,6 +148,9 @@ module partition_monitor_tb;
   int overtaken [4][4];
   int wins [4][4];
   int last_win_class [4] = '{-1, -1, -1, -1};
+  // set once a reservation may have granted an output with egress_xoff[1] high, until
+  // egress_xoff[1] falls, while the planner may hold back its arbitration
+  bit hold_possible [4] = '{0, 0, 0, 0};
 
   // results
   int error_count = 0;
@@ -250,15 +253,17 @@ module partition_monitor_tb;
   endfunction
 
   // A queue may take output o when its sampled status holds o and neither the queue nor the
-  // output was granted in the slot before.
-  function automatic bit may_take(input int port, input int queue, input int output_port);
+  // output was granted in the slot before. egress_xoff[1] holds back arbitration of the low
+  // class but no reservation.
+  function automatic bit may_take(input int port, input int queue, input int output_port,
+                                  input bit reserved = 1'b0);
     if (!seen_valid[port][queue] || !seen_bitmap[port][queue][output_port]) begin
       return 1'b0;
     end
     if (last_queue[port] == queue || last_outputs[output_port]) begin
       return 1'b0;
     end
-    if (seen_xoff[output_port][0] || (queue % 2 == 0 && seen_xoff[output_port][1])) begin
+    if (seen_xoff[output_port][0] || (!reserved && queue % 2 == 0 && seen_xoff[output_port][1])) begin
       return 1'b0;
     end
     return 1'b1;
@@ -287,6 +292,25 @@ module partition_monitor_tb;
       end
     end
     return best;
+  endfunction
+
+  // Return whether port p asked for output o in class c, whether or not another output of the
+  // slot took it.
+  function automatic bit asked_in_class(input int port, input int output_port, input int cell_class);
+    for (int queue = 0; queue < 8; queue++) begin
+      if (queue / 2 <= output_port && queue % 2 == cell_class && may_take(port, queue, output_port)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Return whether the plan of this slot reserves output o for queue q of port p.
+  function automatic bit reserved_for(input int slot, input int port, input int queue, input int output_port);
+    int source;
+    int cell_class;
+    source = reserved_source(plan[slot], output_port, cell_class);
+    return source == port && queue == 2 * output_port + cell_class;
   endfunction
 
   // check the grants of one slot
@@ -354,7 +378,8 @@ module partition_monitor_tb;
           if (granted_bitmap[p][o] && seen_xoff[o][0]) begin
             fail($sformatf("output %0d granted to port %0d with egress_xoff[0] high", o, p));
           end
-          if (granted_bitmap[p][o] && queue % 2 == 0 && seen_xoff[o][1]) begin
+          if (granted_bitmap[p][o] && queue % 2 == 0 && seen_xoff[o][1] && plan_known
+              && !reserved_for(slot, p, queue, o)) begin
             fail($sformatf("output %0d granted to low-class queue %0d of port %0d with egress_xoff[1] high",
                            o, queue, p));
           end
@@ -372,7 +397,7 @@ module partition_monitor_tb;
           if (granted_queue[source] == queue && granted_bitmap[source][o]) begin
             reserved_grant[o] = 1'b1;
             reserved_served++;
-          end else if (may_take(source, queue, o)) begin
+          end else if (may_take(source, queue, o, 1'b1)) begin
             fail($sformatf("output %0d reserved for port %0d queue %0d, which may take it, went %s",
                            o, source, queue, granted_outputs[o] ? "to another queue" : "unused"));
           end else begin
@@ -421,7 +446,8 @@ module partition_monitor_tb;
         end
       end
       if (winner < 0) begin
-        if (control[0] && bench.cycle > control_settled_cycle) begin
+        // after a reserved grant with egress_xoff[1] high the planner may hold the output back
+        if (control[0] && bench.cycle > control_settled_cycle && !(seen_xoff[o][1] && hold_possible[o])) begin
           for (int p = 0; p < 4; p++) begin
             if (candidate_class[p] >= 0) begin
               fail($sformatf("output %0d left idle while port %0d could take it", o, p));
@@ -468,7 +494,33 @@ module partition_monitor_tb;
       end
       last_win_class[o] = winner_class;
       wins[o][winner]++;
-      start_pointer[o] = (winner + 1 + (fault == "start" ? 1 : 0)) % 4;
+
+      // The pointer moves to the first port from it that asked for the output in the winner's
+      // class. That is past the winner, unless a port before the winner asked and another
+      // grant of the slot took it, which then keeps its turn. With the pointer unknown, only
+      // a slot in which no other port asked in that class tells where it goes.
+      begin
+        int next_pointer;
+        next_pointer = (winner + 1) % 4;
+        for (int step = 0; step < 4; step++) begin
+          int p;
+          p = ((start_pointer[o] >= 0 ? start_pointer[o] : winner + 1) + step) % 4;
+          if (p == winner) begin
+            break;
+          end
+          if (asked_in_class(p, o, winner_class)) begin
+            next_pointer = start_pointer[o] >= 0 ? p : -1;
+            break;
+          end
+        end
+        start_pointer[o] = next_pointer < 0 ? -1 : (next_pointer + (fault == "start" ? 1 : 0)) % 4;
+      end
+    end
+
+    // note the outputs that a reservation may have taken with egress_xoff[1] high
+    for (int o = 0; o < 4; o++) begin
+      hold_possible[o] = seen_xoff[o][1]
+                       && (hold_possible[o] || reserved_grant[o] || (!plan_known && granted_outputs[o]));
     end
   endtask
 
@@ -525,6 +577,7 @@ module partition_monitor_tb;
         source_of[k] = -1;
         last_source_of[k] = -1;
         start_pointer[k] = -1;
+        hold_possible[k] = 1'b0;
         remaining_now[k] = '0;
         remaining_after[k] = '0;
         for (int p = 0; p < 4; p++) begin
