@@ -368,14 +368,14 @@ class Planner:
         self.last_outputs = 0
         self.last_queues = set()
 
-    def decide(self, ports, plan, slot, xoff_all, xoff_low):
+    def decide(self, ports, plan, slot, xoff_all, xoff_low, reserve_whole=False):
         """Return grants {source: (queue, bitmap)} for one slot."""
         entry = plan[slot % FRAME_SLOTS]
         next_entry = plan[(slot + 1) % FRAME_SLOTS]
         grants = {}
         taken = 0
 
-        def usable(source, queue, output, reserved=False):
+        def asked(source, queue, output, reserved=False):
             cell = ports[source].head(queue)
             if cell is None or not cell.residual & (1 << output):
                 return False
@@ -385,11 +385,16 @@ class Planner:
                 return False
             if xoff_low[output] and not reserved and (queue % 2 == 0 or self.reserve_held[output]):
                 return False
+            return True
+
+        def usable(source, queue, output, reserved=False):
+            if not asked(source, queue, output, reserved):
+                return False
             return source not in grants or grants[source][0] == queue
 
         # serve reservations, which only egress_xoff[0] holds back
         for output in range(PORTS):
-            self.reserve_held[output] = self.reserve_held[output] and xoff_low[output]
+            self.reserve_held[output] = self.reserve_held[output] and xoff_low[output] and not reserve_whole
         for output in range(PORTS):
             reserved = plan_reservation(entry, output)
             if reserved is None or self.last_outputs & (1 << output):
@@ -397,8 +402,9 @@ class Planner:
             source, cell_class = reserved
             queue = 2 * output + cell_class
             if usable(source, queue, output, reserved=True):
-                # a reserved cell above the reserve holds back arbitration until the egress drains
-                if xoff_low[output]:
+                # a reserved cell above the reserve holds back arbitration until the egress drains,
+                # unless the reserve is the whole egress, which never drains below it
+                if xoff_low[output] and not reserve_whole:
                     self.reserve_held[output] = True
                 old = grants.get(source, (queue, 0))[1]
                 grants[source] = (queue, old | (1 << output))
@@ -416,11 +422,12 @@ class Planner:
                 if cell is not None and cell.residual & (1 << output):
                     continue
 
-            def requests(cell_class):
-                order = [(self.start[output] + offset) % PORTS for offset in range(PORTS)]
+            order = [(self.start[output] + offset) % PORTS for offset in range(PORTS)]
+
+            def requests(cell_class, test=usable):
                 return [(source, 2 * beam + cell_class) for source in order
                         for beam in range(output + 1)
-                        if usable(source, 2 * beam + cell_class, output)]
+                        if test(source, 2 * beam + cell_class, output)]
 
             winner = None
             for cell_class in (1, 0):
@@ -435,7 +442,11 @@ class Planner:
             grants[source] = (queue, old | (1 << output))
             taken |= 1 << output
             arbitrated.append(output)
-            self.start[output] = (source + 1) % PORTS
+
+            # the pointer stops at the first input that asked in the winner's class, which
+            # keeps its turn when another grant of the slot took it
+            first = requests(queue % 2, test=asked)[0][0]
+            self.start[output] = (source + 1) % PORTS if first == source else first
 
         # the next slot's turns start after the first output that arbitration granted
         if arbitrated:
@@ -480,7 +491,8 @@ class SlotSwitch:
             port.expire(self.slot)
 
         xoff_all, xoff_low = self.xoff()
-        grants = self.planner.decide(self.ports, self.active_plan, self.slot, xoff_all, xoff_low)
+        grants = self.planner.decide(self.ports, self.active_plan, self.slot, xoff_all, xoff_low,
+                                     reserve_whole=self.egress_reserve >= EGRESS_CELLS)
         self.grant_log.append((self.slot, grants))
         for source, (queue, bitmap) in grants.items():
             cell = self.ports[source].grant(queue, bitmap, self.slot)

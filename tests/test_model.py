@@ -1,6 +1,7 @@
 # Reference model tests
 
 import itertools
+import random
 import sys
 from pathlib import Path
 
@@ -340,6 +341,80 @@ def test_backlog_for_three_outputs_leaves_one_cell_a_slot(source, beams):
     print("60 cells in", slots, "slots")
     assert slots <= 62
 
+
+
+def run_periodic(sequences, slots):
+    """Send each port's beam sequence at full rate, one cell every two slots."""
+    switch = model.SlotSwitch()
+    sent = [0] * model.PORTS
+    for slot in range(slots):
+        if slot % 2 == 0:
+            for source, beams in enumerate(sequences):
+                if beams:
+                    beam = beams[sent[source] % len(beams)]
+                    switch.ports[source].receive(user_header(1, 1 << beam))
+                    sent[source] += 1
+        switch.step()
+    return switch
+
+
+def window_counts(switch, output, start, end):
+    window = [entry[1] for entry in switch.delivered[output] if start <= entry[0] < end]
+    return [window.count(source) for source in range(model.PORTS)]
+
+
+def test_input_taken_by_another_output_keeps_its_turn():
+    switch = run_periodic([(1,), (1,), (), (1, 2)], 2000)
+    counts = window_counts(switch, 1, 500, 2000)
+    print("output 1 from each source:", counts)
+    assert all(counts[source] >= sum(counts) // 4 - 2 for source in (0, 1, 3))
+    assert all(port.counters["EXPIRY_DROPS"] == 0 for port in switch.ports)
+
+
+def test_port_with_one_beam_in_six_gets_what_it_asks():
+    switch = run_periodic([(3, 3, 3, 2, 2), (3,), (0, 2, 2, 1, 1, 3), (2, 3, 2, 3, 2, 2)], 2000)
+    counts = window_counts(switch, 3, 500, 2000)
+    print("output 3 from each source:", counts)
+    assert counts[2] >= 1500 // 2 // 6 - 2
+    assert all(port.counters["EXPIRY_DROPS"] == 0 for port in switch.ports)
+
+
+@pytest.mark.parametrize("seed", range(24))
+def test_periodic_loads_starve_no_input(seed):
+    chooser = random.Random(seed)
+    sequences = [tuple(chooser.randrange(model.PORTS) for _ in range(chooser.randint(1, 6)))
+                 for _ in range(model.PORTS)]
+    switch = run_periodic(sequences, 2000)
+    for output in range(model.PORTS):
+        counts = window_counts(switch, output, 500, 2000)
+        for source, beams in enumerate(sequences):
+            if output in beams:
+                assert counts[source] > 0, (sequences, output, counts)
+    assert all(port.counters["EXPIRY_DROPS"] == 0 for port in switch.ports), sequences
+
+
+@pytest.mark.parametrize("reserve", [64, 127])
+def test_whole_egress_reserve_leaves_high_class_the_rest(reserve):
+    output, high_source, low_source, slots = 2, 0, 3, 50
+    requests = empty_requests()
+    requests[low_source][output][0] = slots
+    switch = model.SlotSwitch(requests)
+    switch.egress_reserve = reserve
+    switch.ports[low_source].low_threshold = 255
+    counts = []
+    for frame in range(6):
+        for slot in range(model.FRAME_SLOTS):
+            if slot % 2 == 0:
+                switch.ports[high_source].receive(user_header(1, 1 << output))
+                switch.ports[low_source].receive(user_header(0, 1 << output))
+            switch.step()
+        counts.append(window_counts(switch, output, 0, switch.slot))
+        switch.delivered[output].clear()
+    print("output", output, "per frame:", counts)
+    for frame in range(2, 6):
+        assert abs(counts[frame][low_source] - slots) <= 1
+        assert counts[frame][high_source] >= 128 - slots - 2
+    assert switch.ports[high_source].counters["EXPIRY_DROPS"] == 0
 
 
 @pytest.mark.parametrize("stall_slots", [163, 212])
