@@ -36,6 +36,33 @@ module switch_planner
     logic [PORTS-1:0][PORTS-1:0] assigned;
   } match_t;
 
+  // requests of one turn in the class that it serves
+  typedef struct packed {
+    logic             high_class;
+    logic [PORTS-1:0] requesting;
+  } turn_request_t;
+
+  // Find the class of one turn and the inputs that can take the output in it
+  function automatic turn_request_t turn_requests(
+    input match_t     incoming,
+    input queue_map_t serve,
+    input logic       open
+  );
+    turn_request_t    result;
+    queue_map_t       usable;
+    logic [PORTS-1:0] request_high;
+    logic [PORTS-1:0] request_low;
+
+    for (int p = 0; p < PORTS; p++) begin
+      usable[p] = serve[p] & incoming.allowed[p];
+      request_high[p] = open & |(usable[p] & HIGH_QUEUES);
+      request_low[p] = open & |(usable[p] & LOW_QUEUES);
+    end
+    result.high_class = |request_high;
+    result.requesting = result.high_class ? request_high : request_low;
+    return result;
+  endfunction
+
   // Take one output: rotating start over the inputs, high class first
   function automatic match_t arbitrate(
     input match_t                      incoming,
@@ -45,37 +72,23 @@ module switch_planner
     input logic [PORTS-1:0][PORTS-1:0] ahead
   );
     match_t            outgoing;
-    queue_map_t        usable;
-    logic [PORTS-1:0]  request_high;
-    logic [PORTS-1:0]  request_low;
+    turn_request_t     request;
     logic [PORTS-1:0]  winner;
-    logic              high_class;
     logic [QUEUES-1:0] class_queues;
     logic [QUEUES-1:0] chosen;
     logic              found;
 
     outgoing = incoming;
-
-    // requests of each input by class
-    for (int p = 0; p < PORTS; p++) begin
-      usable[p] = serve[p] & incoming.allowed[p];
-      request_high[p] = open & |(usable[p] & HIGH_QUEUES);
-      request_low[p] = open & |(usable[p] & LOW_QUEUES);
-    end
-    high_class = |request_high;
+    request = turn_requests(incoming, serve, open);
 
     // first request from the start pointer
     for (int p = 0; p < PORTS; p++) begin
-      if (high_class) begin
-        winner[p] = request_high[p] & ~|(request_high & ahead[p]);
-      end else begin
-        winner[p] = request_low[p] & ~|(request_low & ahead[p]);
-      end
+      winner[p] = request.requesting[p] & ~|(request.requesting & ahead[p]);
     end
 
     // lowest beam of the class for the winner
     for (int p = 0; p < PORTS; p++) begin
-      class_queues = usable[p] & (high_class ? HIGH_QUEUES : LOW_QUEUES);
+      class_queues = serve[p] & incoming.allowed[p] & (request.high_class ? HIGH_QUEUES : LOW_QUEUES);
       chosen = '0;
       found = 1'b0;
       for (int q = 0; q < QUEUES; q++) begin
@@ -152,8 +165,8 @@ module switch_planner
   logic [PORTS-1:0][PORTS-1:0]             first_high;
   logic [PORTS-1:0][PORTS-1:0]             first_low;
   logic [PORTS-1:0][PORTS-1:0]             first_asker;
-  logic [PORTS-1:0]                        winner_high;
-  logic [PORTS-1:0][PORTS-1:0]             turn_winner;
+  turn_request_t [PORTS-1:0]               turn_request;
+  logic [PORTS-1:0]                        pointer_moves;
   logic [PORTS-1:0][1:0]                   next_pointer;
 
   // Sample the status once a slot, at the end of cycle 4
@@ -388,28 +401,23 @@ module switch_planner
     end
   end
 
+  // Find each turn's class and requests again, for the pointer moves
+  assign turn_request[0] = turn_requests(reserved_q, serve_q[0], open_q[0]);
+  assign turn_request[1] = turn_requests(match_turn0, serve_q[1], open_q[1]);
+  assign turn_request[2] = turn_requests(half_match, serve_q[2], open_q[2]);
+  assign turn_request[3] = turn_requests(match_turn2, serve_q[3], open_q[3]);
+
   // Move each arbitrated output's pointer to the first input from it that asked in the
-  // winner's class: past the winner when that input is the winner, and to that input when
-  // another grant of the slot took it, so that it keeps its turn
+  // turn's class: past it when it could take the output, since it then won, and onto it
+  // when another grant of the slot took it, so that it keeps its turn
   always_comb begin
     for (int k = 0; k < PORTS; k++) begin
-      turn_winner[k] = match_turn3.assigned[turn_output[k]] & {PORTS{open_q[k]}};
-      winner_high[k] = 1'b0;
-      for (int p = 0; p < PORTS; p++) begin
-        if (turn_winner[k][p] && |(match_turn3.allowed[p] & HIGH_QUEUES)) begin
-          winner_high[k] = 1'b1;
-        end
-      end
-      first_asker[k] = winner_high[k] ? first_high[k] : first_low[k];
+      pointer_moves[k] = |turn_request[k].requesting;
+      first_asker[k] = turn_request[k].high_class ? first_high[k] : first_low[k];
       next_pointer[k] = '0;
       for (int p = 0; p < PORTS; p++) begin
-        if (turn_winner[k][p]) begin
-          next_pointer[k] = 2'(p + 1);
-        end
-      end
-      for (int p = 0; p < PORTS; p++) begin
-        if (first_asker[k][p] && !turn_winner[k][p]) begin
-          next_pointer[k] = 2'(p);
+        if (first_asker[k][p]) begin
+          next_pointer[k] = 2'(p) + 2'(turn_request[k].requesting[p]);
         end
       end
     end
@@ -420,7 +428,7 @@ module switch_planner
   always_comb begin
     next_first_output = first_output;
     for (int k = PORTS - 1; k >= 0; k--) begin
-      if (|turn_winner[k]) begin
+      if (pointer_moves[k]) begin
         next_first_output = turn_output[k] + 2'd1;
       end
     end
@@ -465,7 +473,7 @@ module switch_planner
         end
       end
       for (int k = 0; k < PORTS; k++) begin
-        if (|turn_winner[k]) begin
+        if (pointer_moves[k]) begin
           start_pointer[turn_output[k]] <= next_pointer[k];
         end
       end
