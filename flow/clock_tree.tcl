@@ -59,8 +59,8 @@ estimate_parasitics -placement
 # The chip's tree was balanced to release 2.0's views, and the port budgets count
 # from the mean arrival at the registers. Gates placed beside their registers took
 # 0.41 ns out of the partition's tree. The global routing stage sets the pads
-# again on its better estimates and holds the limit there, since here a pad that
-# meets the slow corner's target can leave the fast one 0.052 ns late.
+# again on its better estimates, since here a pad that meets the slow corner's
+# target can leave the fast one 0.052 ns late.
 if {[info exists clock_mean_arrival]} {
   pad_clock_root $clock_mean_arrival placement 0
 }

@@ -21,9 +21,11 @@ report_stage_timing 7_route_unrepaired global_routing
 
 # Set the clock pads again on the global routes, which foretell the routed mean
 # arrival to about 0.1 ns, where placement estimates missed it by 0.19 ns. The
-# repair stage after routing trims it on the extracted wires.
+# limit is held only by the repair stage after routing, which trims the mean on the
+# extracted wires, because a tree that the global routes put 0.061 ns late without
+# any pad came out 0.068 ns early once extracted.
 if {[info exists clock_mean_arrival_routed]} {
-  pad_clock_root $clock_mean_arrival_routed global_routing
+  pad_clock_root $clock_mean_arrival_routed global_routing 0
 }
 
 # Repair on the routed wires and route the touched nets again
