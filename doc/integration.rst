@@ -1096,15 +1096,6 @@ one that names runs cs36 and cs37 or record r9 releases 2.2 and 3.2, and one tha
    * - Item
      - State
      - Recorded in
-   * - Each output's start pointer moves past its winner, as the locked partition port
-       monitor checks, so an input that asked for an output and went to an earlier turn of
-       the slot does not keep that output's next turn. Releases 2.2 and 3.2 give every
-       input its share by rotating the turns, which the benches of the whole top and the
-       reference model show for the overloaded output and the three-beam backlog, but no
-       proof covers every traffic pattern.
-     - open
-     - record r9; *Verification*, section "Benches of the grant rules and the register
-       port"
    * - At 128 MHz the crossbar budget adds up to 7.81 ns of the 7.8125 ns period, and
        each level must hold its own share.
      - The partition's sign-off on its 1.2 ns budgets keeps +0.173 ns (run bp23) and the

@@ -172,7 +172,8 @@ Address      Name                Access  Reset   Fields
                                                  arrivals are dropped
 0x003        ``EGRESS_RESERVE``  RW, C   0x0010  bits 6:0: free egress cells at or below which
                                                  ``egress_xoff[1]`` is raised, kept for
-                                                 high-class and reserved cells
+                                                 high-class and reserved cells (64 and more
+                                                 keep the whole egress for them)
 0x004        ``SCRUB_COUNT``     RO, CW  0       rewrites of a disagreeing copy
 0x005        ``INJECT``          WO      0       error injection, see below
 0x006        ``PLAN_STATUS``     RO      0       bit 0 active plan SRAM, bit 1 active plan
@@ -413,6 +414,8 @@ Reservations are not held back by ``egress_xoff[1]``.
 While ``egress_xoff[1]`` is high, arbitration does not grant output o to a low-class
 queue, and once a reservation has granted o while ``egress_xoff[1]`` was high,
 arbitration grants o to no queue until ``egress_xoff[1]`` falls.
+This hold does not apply while ``EGRESS_RESERVE`` is 64 or more, because the egress
+then never has more free cells than the reserve and ``egress_xoff[1]`` stays high.
 
 The plan entry of slot t holds 4 bits per output: bits 4o+3 valid, 4o+2 class and
 4o+1:4o source port.
@@ -425,8 +428,13 @@ of the slot left, and the order starts at the output after the first one that
 arbitration granted in the previous slot (output 0 after reset).
 Each output has a start pointer, which reset sets to port 0, and arbitration takes the
 first input from it that requests the output in the class.
-The pointer moves past each arbitration winner, and a reserved grant leaves it where it
-is.
+An input asks for output o in a class when one of its queues of that class could take
+o, whether or not a reservation or an earlier output of the slot has taken the input.
+After an arbitration grant, the pointer moves to the first input from it that asked for
+the output in the winner's class.
+That is one past the winner when the winner is that input, and otherwise the input that
+was taken elsewhere, which so keeps its turn for the next arbitration of the output.
+A reserved grant leaves the pointer where it is.
 Arbitration skips an output that is reserved in slot t+1 to a queue that could use it,
 so that no reservation is lost to the rule against consecutive slots.
 

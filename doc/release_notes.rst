@@ -28,7 +28,6 @@ Changes since releases 2.1 and 3.1
   Four ports at full rate with output 3 offered twice its rate gave output 3 188, 187, 0
   and 375 cells from ports 0 to 3, and now give each port at least its share; one port's
   backlog for three beams now leaves at one cell a slot, against one every 10.59 cycles.
-  Each output's start pointer still moves past its winner.
 * A reserved grant is held back by ``egress_xoff[0]`` alone, and once an output takes a
   reserved cell while ``egress_xoff[1]`` is high, arbitration grants it nothing until
   ``egress_xoff[1]`` falls. Before, a reserved low-class queue got no cell in any frame
@@ -87,12 +86,6 @@ outline, power and hold-buffer limits.
 Open items
 ~~~~~~~~~~
 
-* Each output's start pointer moves past its winner, as the partition port monitor of
-  the locked testbench requires, so an input that asked for an output and went to an
-  earlier turn of the same slot is not given the next turn of that output. The rotating
-  turns give every input its share in the benches and the reference model, but a
-  pattern that always gives one input to an earlier turn when its pointer reaches it is
-  not excluded by proof.
 * The port buffer step and the trim's pad removal are flow steps that sign-off judges
   only through their results; in the runs of record r9 the port buffer step added no
   buffer, and the trim took the top's last pad out in release 2.2.

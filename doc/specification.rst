@@ -326,6 +326,9 @@ The egress raises ``egress_xoff[1]``, which stops low-class grants of arbitratio
 A reserved grant passes ``egress_xoff[1]``, and once one has, arbitration grants the
 output nothing until ``egress_xoff[1]`` falls, so that the egress drains below the
 reserve and reserved cells do not wait behind unreserved ones.
+With ``EGRESS_RESERVE`` at 64 or more the reserve is the whole egress, which can never
+drain below it, so no such hold starts and high-class arbitration goes on beside the
+reservations.
 It raises ``egress_xoff[0]``, which stops all grants, when 3 or fewer cells are free.
 The 3 cells cover the cells already granted when the flag rises.
 A modulator that holds ``mod_ready`` low keeps its output in xoff, and cells for that
@@ -369,8 +372,11 @@ The remaining outputs are granted by rotating-start arbitration over the ports, 
 class first, one output after another in an order that starts after the first output
 that arbitration granted in the previous slot, so that an input wanted by several
 outputs serves them in turn.
-Each output has a start pointer that moves past each arbitration winner, and a reserved
-grant leaves it where it is.
+Each output has a start pointer, and after an arbitration grant it moves to the first
+port from it that asked for the output in the winner's class.
+That is one past the winner, unless a port ahead of the winner asked and a reservation
+or an earlier output of the slot took it, so that the port keeps its turn.
+A reserved grant leaves the pointer where it is.
 Arbitration in slot s does not grant an output that is reserved in slot s+1 to a queue
 that can use it, so a reservation is not lost to the rule against consecutive slots.
 The planner refuses a second grant to one input in a slot even when the plan asks for
@@ -809,11 +815,14 @@ The mean clock arrival at a level's registers is held to release 2.0's, because 
 chip's tree was balanced to release 2.0's views and every port budget counts from it.
 After the tree, and again on the global routes, the flow puts pad cells between the
 clock pin and the tree and sizes the tree's first cells until the mean at the slow corner
-is run bp17's or cs17's on the same estimates within 0.02 ns, and the global routing
-stage fails beyond 0.05 ns.
+is run bp17's or cs17's on the same estimates within 0.02 ns.
 A pad moves the fast corner's mean less than half as far as the slow one's, so the fast
-corner follows, and each level's clock report judges both corners on the routed level
-against record r5 within 0.05 ns.
+corner follows.
+The repair stage after routing trims the last pad and the tree's first cells on the
+extracted wires and fails beyond 0.05 ns at either corner, and each level's clock report
+judges both corners on the routed level against record r5 within 0.05 ns.
+The global routes foretell the routed mean only to about 0.1 ns, so no stage before the
+extracted wires fails on it.
 
 Timing budgets
 --------------
