@@ -197,7 +197,7 @@ unit-test-reset-gates-closed:
 	$(call check_simulation,reset_gate_tb,$(call reset_gate_files,$(RESET_GATE_CLOSED_DIR)/rtl),$(BENCH_PERIOD),gates_closed)
 
 # Directed benches of the whole top, on the grant rules and the reservations
-TOP_BENCHES := arbitration-start backlog-rounds stall-reservation
+TOP_BENCHES := arbitration-start backlog-rounds stall-reservation skipped-turn whole-reserve
 TOP_BENCH_FILES = $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) tb/switch_tb_pkg.sv tests/top_harness.sv
 
 top_bench_files = $(SRAM_MODELS) $(CELL_MODELS) $(addprefix $(1)/,$(notdir $(RTL_FILES))) tb/switch_tb_pkg.sv \
@@ -208,15 +208,26 @@ $(addprefix unit-test-,$(TOP_BENCHES)): unit-test-%:
 	$(call check_simulation,$(subst -,_,$*)_tb,$(TOP_BENCH_FILES) tests/$(subst -,_,$*)_tb.sv,$(BENCH_PERIOD),$(subst -,_,$*))
 
 # Bad inputs of the top benches: copies of the RTL with the planner's earlier rules, the
-# outputs arbitrated in the order 0 to 3 in every slot, and a reserved low-class queue
-# held back by egress_xoff[1] with no hold on arbitration
+# outputs arbitrated in the order 0 to 3 in every slot, a reserved low-class queue held
+# back by egress_xoff[1] with no hold on arbitration, a start pointer always moved past
+# its winner, and a hold on arbitration after a reserved grant even where EGRESS_RESERVE
+# covers the whole egress
 TOP_CASE_DIR := $(CHECKS_DIR)/top_cases
 TOP_CASE_PATCH_arbitration-start := fixed_output_order
 TOP_CASE_PATCH_backlog-rounds := fixed_output_order
 TOP_CASE_PATCH_stall-reservation := reserve_behind_xoff
+TOP_CASE_PATCH_skipped-turn := pointer_past_winner
+TOP_CASE_PATCH_whole-reserve := hold_until_xoff_falls
 UNIT_FAILURE_arbitration-start := 'BENCH FAIL output 3 from port 2: 0 cells' 'BENCH FAIL EXPIRY_DROPS of port 2 reads'
 UNIT_FAILURE_backlog-rounds := 'BENCH FAIL port 0 to beams 0 1 2: 10.59 cycles a cell'
 UNIT_FAILURE_stall-reservation := 'BENCH FAIL output 0, port 2 reserved for 20 slots beside port 1: 0 reserved cells at modulator 0 in frame 7'
+UNIT_FAILURE_skipped-turn := 'BENCH FAIL beams (1) (1) (none) (1 2): output 1 from port 3: 0 cells in cycles 4000 to 15999' \
+  'BENCH FAIL beams (3 3 3 2 2) (3) (0 2 2 1 1 3) (2 3 2 3 2 2): output 3 from port 2: 2 cells in cycles 4000 to 15999, sent 125' \
+  'BENCH FAIL pattern [0-9]*, beams .*: EXPIRY_DROPS of port [0-3] reads [1-9]'
+UNIT_FAILURE_whole-reserve := \
+  'BENCH FAIL output 0, port 1 beside port 2 reserved for 20 slots at EGRESS_RESERVE 64: 0 cells of port 1 in frame 3' \
+  'BENCH FAIL output 1, port 3 beside port 0 reserved for 60 slots at EGRESS_RESERVE 127: 0 cells of port 3 in frame 7' \
+  'EGRESS_RESERVE 64: EXPIRY_DROPS of port 1 reads [1-9]'
 
 .PHONY: $(addsuffix -old-rule,$(addprefix unit-test-,$(TOP_BENCHES)))
 $(addsuffix -old-rule,$(addprefix unit-test-,$(TOP_BENCHES))): unit-test-%-old-rule:
@@ -320,6 +331,8 @@ unit-tests-case:
 	$(call expect_failure,unit-test-arbitration-start-old-rule,$(UNIT_FAILURE_arbitration-start))
 	$(call expect_failure,unit-test-backlog-rounds-old-rule,$(UNIT_FAILURE_backlog-rounds))
 	$(call expect_failure,unit-test-stall-reservation-old-rule,$(UNIT_FAILURE_stall-reservation))
+	$(call expect_failure,unit-test-skipped-turn-old-rule,$(UNIT_FAILURE_skipped-turn))
+	$(call expect_failure,unit-test-whole-reserve-old-rule,$(UNIT_FAILURE_whole-reserve))
 
 # Outline, channels and hold-buffer share of the placed levels
 # Stage final takes the release's routed layouts.
