@@ -200,11 +200,16 @@ unit-test-reset-gates-closed:
 TOP_BENCHES := arbitration-start backlog-rounds stall-reservation skipped-turn whole-reserve
 TOP_BENCH_FILES = $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) tb/switch_tb_pkg.sv tests/top_harness.sv
 
+# Bench of the whole top that fails on the current RTL and stays out of unit-tests
+# An input that two outputs want can serve one of them twice in a row while the other
+# waits with its start pointer on that input (patterns 33 and 745 of shared_input_tb).
+TOP_FAILING_BENCHES := shared-input
+
 top_bench_files = $(SRAM_MODELS) $(CELL_MODELS) $(addprefix $(1)/,$(notdir $(RTL_FILES))) tb/switch_tb_pkg.sv \
   tests/top_harness.sv
 
-.PHONY: $(addprefix unit-test-,$(TOP_BENCHES))
-$(addprefix unit-test-,$(TOP_BENCHES)): unit-test-%:
+.PHONY: $(addprefix unit-test-,$(TOP_BENCHES) $(TOP_FAILING_BENCHES))
+$(addprefix unit-test-,$(TOP_BENCHES) $(TOP_FAILING_BENCHES)): unit-test-%:
 	$(call check_simulation,$(subst -,_,$*)_tb,$(TOP_BENCH_FILES) tests/$(subst -,_,$*)_tb.sv,$(BENCH_PERIOD),$(subst -,_,$*))
 
 # Bad inputs of the top benches: copies of the RTL with the planner's earlier rules, the
