@@ -213,12 +213,13 @@ $(addprefix unit-test-,$(TOP_BENCHES) $(TOP_FAILING_BENCHES)): unit-test-%:
 	$(call check_simulation,$(subst -,_,$*)_tb,$(TOP_BENCH_FILES) tests/$(subst -,_,$*)_tb.sv,$(BENCH_PERIOD),$(subst -,_,$*))
 
 # Bad inputs of the top benches: copies of the RTL with the planner's earlier rules, the
-# outputs arbitrated in the order 0 to 3 in every slot, a reserved low-class queue held
-# back by egress_xoff[1] with no hold on arbitration, a start pointer always moved past
-# its winner, and a hold on arbitration after a reserved grant even where EGRESS_RESERVE
-# covers the whole egress
+# outputs arbitrated in the order 0 to 3 in every slot (with the start pointer always
+# moved past its winner, as in release 2.1, for the overloaded output, which the kept
+# turn alone serves), a reserved low-class queue held back by egress_xoff[1] with no
+# hold on arbitration, a start pointer always moved past its winner, and a hold on
+# arbitration after a reserved grant even where EGRESS_RESERVE covers the whole egress
 TOP_CASE_DIR := $(CHECKS_DIR)/top_cases
-TOP_CASE_PATCH_arbitration-start := fixed_output_order
+TOP_CASE_PATCH_arbitration-start := fixed_order_past_winner
 TOP_CASE_PATCH_backlog-rounds := fixed_output_order
 TOP_CASE_PATCH_stall-reservation := reserve_behind_xoff
 TOP_CASE_PATCH_skipped-turn := pointer_past_winner
