@@ -1,6 +1,82 @@
 Release notes
 =============
 
+Releases 2.3 and 3.3
+--------------------
+
+Releases 2.3 and 3.3 mend two faults of the planner of releases 2.2 and 3.2, in both
+products from one commit.
+Their ports, registers, modes, pins, outlines, floorplans and power grids are those of
+releases 2.2 and 3.2, and the partitions' layouts built again from this commit equal
+those of records r6 and r8 to the byte (runs bp23 and bp43).
+The tops are laid out anew, as runs cs42 (release 2.3) and cs41 (release 3.3).
+
+Releases 2.3 and 3.3 are one commit, and their release runs,
+``make signoff SIGNOFF_RUN_FLAGS=--release`` with and without ``PRODUCT=144`` on fresh
+clones with empty build folders, are record r10.
+Releases 2.2 and 3.2 are still commit 391213d with record r9.
+
+Changes since releases 2.2 and 3.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* After an arbitration grant, an output's start pointer moves to the first input from it
+  that asked for the output in the winner's class, so an input that a reservation or an
+  earlier output of the slot took keeps its turn. With the pointer always moved past the
+  winner, ports 0 and 1 on beam 1 and port 3 on beams 1 and 2 in turn gave output 1 375,
+  375 and 0 cells, and port 3's heads for beam 1 expired every frame; 16 of the new
+  bench's 640 random periodic loads failed in the same way.
+* With ``EGRESS_RESERVE`` at 64 or more, a reserved grant no longer holds back the
+  output's arbitration. Before, one reserved grant stopped high-class service at that
+  output for good, since ``egress_xoff[1]`` never falls at such a reserve.
+* The pointer move is computed from each turn's requests rather than from the grants,
+  which took the pointer path, the top's worst in the flow, from +0.273 to +0.544 ns.
+* The global routing stage no longer fails on its estimate of the top's mean clock
+  arrival, and the repair stage after routing holds the limit on the extracted wires.
+* New benches of the whole top check both faults, each with the earlier rule as a bad
+  input, and the overloaded-output bench of release 2.2 takes release 2.1's rule whole
+  as its bad input (*Verification*, section "Benches of the grant rules and the register
+  port").
+
+Figures
+~~~~~~~
+
+The figures are from runs bp23 and cs42 at 7.8125 ns (release 2.3) and bp43 and cs41 at
+6.944 ns (release 3.3), in the sign-off runs of record r10, beside those of releases 2.2
+and 3.2 (record r9).
+
+=====================================  ===============================  ===============================
+Figure                                 Release 2.3 (2.2)                Release 3.3 (3.2)
+=====================================  ===============================  ===============================
+setup slack, partition and top         +0.173 (+0.173), +0.444          +0.146 (+0.146), +0.274
+                                       (+0.593) ns                      (+0.389) ns
+hold slack, partition and top          +0.066 (+0.066), +0.091          +0.065 (+0.065), +0.100
+                                       (+0.095) ns                      (+0.089) ns
+flat timing, slow, setup and hold      +0.170 (+0.170), +0.266          +0.463 (+0.480), +0.257
+                                       (+0.245) ns                      (+0.257) ns
+flat timing, fast, setup and hold      +2.452 (+2.447), +0.057          +1.794 (+1.797), +0.076
+                                       (+0.051) ns                      (+0.076) ns
+top's share of a crossbar path         3.561 (3.201) ns at most         3.104 (2.911) ns at most
+clock insertion, skew                  2.672 (2.690), 0.387 (0.415) ns  2.419 (2.659), 0.278 (0.253) ns
+top's cells after synthesis            9,300 (9,205)                    9,266 (9,222)
+top's cell area                        214,939 (209,745) um²            213,170 (213,609) um²
+power on the workload, in all          86.67 (86.54) mW                 92.81 (92.71) mW
+hold buffers, partition and top        2.19% (2.19%), 3.91% (2.62%)     2.07% (2.07%), 3.35% (3.27%)
+static IR drop, partition and top      0.109% (0.109%), 0.065%          0.107% (0.107%), 0.145%
+                                       (0.070%)                         (0.084%)
+=====================================  ===============================  ===============================
+
+Open items
+~~~~~~~~~~
+
+* An input that another grant took keeps its turn, but the next input in order wins the
+  output meanwhile, so shares are not equal: in the first case above output 1 carries
+  375, 188 and 187 cells from ports 0, 1 and 3, where each asks for at least 250.
+* ``shared_input_tb`` fails in 2 of its 800 random patterns at both periods, where an
+  input that two outputs want serves one of them twice while the other waits with its
+  pointer on it. It stays in as a listed miss outside ``make unit-tests``.
+* Metal and active fill and the kit's density rules were not run, as in earlier
+  releases.
+
 Releases 2.2 and 3.2
 --------------------
 

@@ -282,6 +282,25 @@ Bench                       Checks
                             and a modulator stall of 1,300 to 1,700 cycles in frame 4.
                             The reserved source must get N cells (within 2) in frames 2
                             and 3 and again in frames 7 and 8.
+``skipped_turn_tb``         ports 0 and 1 on beam 1 and port 3 on beams 1 and 2 in turn,
+                            all at full rate in the high class. From cycle 4,000 to 16,000
+                            each of ports 0, 1 and 3 must get at least 123 cells of
+                            output 1 (half an equal share of the cells that port 3's
+                            beam 2 cells leave), and no port may count
+                            ``EXPIRY_DROPS``. Then ports 0 to 3 on beams (3, 3, 3, 2, 2),
+                            (3), (0, 2, 2, 1, 1, 3) and (2, 3, 2, 3, 2, 2), where port 2
+                            must get its 125 cells at output 3 within two, and 640 random
+                            periodic patterns of one to six beams a port (seed
+                            0x5EED0034), where no port may count ``EXPIRY_DROPS`` and a
+                            port with a backlog at an output all through the window must
+                            get at least one cell a frame there.
+``whole_reserve_tb``        one source at full rate in the high class and one in the
+                            low class with N reserved slots, with ``EGRESS_RESERVE`` at
+                            64, 96 or 127 (four cases, N of 20 to 60). From frame 2 on,
+                            the reserved source must get N cells a frame (within 2), the
+                            high-class source at least 125 - N, ``STATUS`` bit 2 must
+                            read high, and the high-class source may count no
+                            ``EXPIRY_DROPS``.
 ``read_data_reset_tb``      at 6.944 ns, a 2 ns ``rst_n`` pulse swept in 0.5 ns steps
                             from 11 ns before to 8 ns after the ``ctl_clk`` edge that
                             first sees a read's acknowledge, at four phases of
@@ -297,23 +316,45 @@ Bench                       Checks
 ==========================  ===============================  ===============================
 Bench                       Bad input                        Failure
 ==========================  ===============================  ===============================
-``arbitration_start_tb``    ``fixed_output_order.patch``:    ``BENCH FAIL output 3 from
+``arbitration_start_tb``    ``fixed_order_past_winner``:     ``BENCH FAIL output 3 from
                             outputs arbitrated in the order  port 2: 0 cells`` and
-                            0 to 3 in every slot             ``BENCH FAIL EXPIRY_DROPS of
-                                                             port 2 reads``
-``backlog_rounds_tb``       ``fixed_output_order.patch``     ``BENCH FAIL port 0 to beams 0
-                                                             1 2: 10.59 cycles a cell``
+                            0 to 3 in every slot, and the    ``BENCH FAIL EXPIRY_DROPS of
+                            pointer always past the winner   port 2 reads``
+``backlog_rounds_tb``       ``fixed_output_order.patch``:    ``BENCH FAIL port 0 to beams 0
+                            outputs arbitrated in the order  1 2: 10.59 cycles a cell``
+                            0 to 3 in every slot
 ``stall_reservation_tb``    ``reserve_behind_xoff.patch``:   ``BENCH FAIL output 0, port 2
                             reserved low-class grants held   reserved for 20 slots beside
                             by ``egress_xoff[1]``, no hold   port 1: 0 reserved cells at
                             on arbitration                   modulator 0 in frame 7``
+``skipped_turn_tb``         ``pointer_past_winner.patch``:   ``output 1 from port 3: 0
+                            the pointer always one past the  cells``, ``output 3 from port
+                            winner                           2: 2 cells`` and expiries in
+                                                             16 of the 640 patterns
+``whole_reserve_tb``        ``hold_until_xoff_falls``:       ``0 cells of port 1 in frame
+                            the hold after a reserved grant  3`` (each case gets one cell
+                            whatever ``EGRESS_RESERVE``      in frame 2 and none after)
 ``read_data_reset_tb``      ``request_at_reset_end.patch``:  ``BENCH FAIL switch_read_data
                             a request taken as soon as the   changed`` (42 of 156 trials)
                             switch side leaves the reset
 ==========================  ===============================  ===============================
 
-The reference model's tests (``make model-test``) hold the same three grant cases at slot
-level, and fail on the model's earlier rules.
+The reference model's tests (``make model-test``) hold the same grant cases at slot
+level, with 24 random periodic patterns in place of 640, and fail on the model's earlier
+rules.
+
+``shared_input_tb`` (``make unit-test-shared-input``) checks that an input wanted by
+several outputs serves them in turn: between two cells of a port at an output, the other
+ports' cells there may not outnumber the outputs that want each of those ports, less
+one, summed over them.
+It fails on the current RTL in 2 of its 800 random periodic patterns at both periods
+(patterns 33 and 745, 3 cells against a bound of 2), where one output takes a shared
+input twice while another waits with its start pointer on it.
+It is a listed miss, kept outside ``make unit-tests`` (*Integration notes*, section
+"Known weaknesses and open items").
+The sweep of ``skipped_turn_tb`` catches a share that falls short but does not reach
+zero only through the fixed cases, so it is a weaker check of fairness than of
+starvation.
 None of these benches is an extra bench of the sign-off configurations.
 
 Read buffer of release 2.0
@@ -613,12 +654,27 @@ cs 111: read-buffer pin register       the SRAM holds its output between reads, 
 loaded every cycle                     reloads the same word
 bp 104: counter clock-gate enable      changes power only
 stuck at 1
+cs 25 (release 2.3): the planner's     caught by ``stall_reservation_tb``, where the reserved
+``reserve_whole`` stuck at 1           source gets 9 cells in frame 7 against 20. The testbench
+                                       has no modulator stall beside a reservation, and the
+                                       command lists cs 25 as a survivor, as cs 15 below
+cs 7 (144 MHz, release 3.3): a port's  the planner reads a queue's bitmap only with its
+``voq_bitmap`` never reset             ``voq_valid``, which reset clears. ``reset_xcheck_tb``
+                                       on this mutant finds no unknown output in 8,155 checks
 cs 15 (release 2.1): pool entry 22     caught by ``allocator_pool_tb`` (``make unit-test-pool``),
 never counts down, bit 0 of the        where entry 22 gets 110 slots for a request of 5. The
 constant in ``slots - 8'd1`` inverted  sign-off command's mutants check counts only the design's
                                        own benches, so it still lists cs 15 as a survivor: the
                                        unit bench is the project's answer, not the command's
 =====================================  ============================================================
+
+In the whole runs with ``--record`` on the tops of releases 2.3 and 3.3 (runs cs42 and
+cs41), the mutants check passes at 86.7% of all drawn and 85.0% in control logic at the
+top of each product, against 90.0% and 85.0% in release 2.2.
+The top's survivors are cs 15, 25, 27, 31, 97, 98 and 107 at 128 MHz and cs 7, 15, 25,
+27, 97, 98 and 107 at 144 MHz, where cs 27 and cs 31 are the changes listed above as
+cs 26 and cs 30.
+The partition's survivors are bp 3, 10, 31, 92, 96 and 99, as in release 3.1.
 
 In the sign-off command's check of release 2.1's RTL (commit 02d8202,
 ``make bench-cell_switch``), every bench run and the coverage pass, and the mutants check passes at 93.3%
