@@ -11,7 +11,7 @@ releases 2.2 and 3.2, and the partitions' layouts built again from this commit e
 those of records r6 and r8 to the byte (runs bp23 and bp43).
 The tops are laid out anew, as runs cs42 (release 2.3) and cs41 (release 3.3).
 
-Releases 2.3 and 3.3 are one commit, and their release runs,
+Releases 2.3 and 3.3 are commit 13bbc39, and their release runs,
 ``make signoff SIGNOFF_RUN_FLAGS=--release`` with and without ``PRODUCT=144`` on fresh
 clones with empty build folders, are record r10.
 Releases 2.2 and 3.2 are still commit 391213d with record r9.

@@ -484,6 +484,29 @@ the two egress link cases and the spare case of the egress, and the register por
 idle else.
 The gate-level runs of release 1.1 are not part of these figures.
 
+Results of releases 2.3 and 3.3
+-------------------------------
+
+The release runs of record r10 ran the sign-off command's whole runs of both products on
+the netlists of runs bp23 and cs42 (7.8125 ns) and bp43 and cs41 (6.944 ns):
+
+============================  =================  =================  =================  =================
+Check                         ``cell_switch``    ``beam_port``      ``cell_switch``,   ``beam_port``,
+                                                                    144 MHz            144 MHz
+============================  =================  =================  =================  =================
+bench                         every run passes   every run passes   every run passes   every run passes
+coverage, lines and branches  99.6% and 96.5%    99.8% and 96.7%    99.7% and 96.6%    100.0% and 96.9%
+mutants, all and control      86.7% and 85%      90% and 85%        86.7% and 85%      90% and 85%
+gate-level runs               20 of 20 items     20 of 20 items     20 of 20 items     20 of 20 items
+============================  =================  =================  =================  =================
+
+The surviving mutants are those of section "Surviving mutants".
+Every unit bench, the benches of the kept turn and of the reserve over the whole egress
+among them, the port monitor, the saturation run and the short hunts pass and fail on
+their bad inputs, and the equivalence proofs of both routed levels ran in the same runs.
+``shared_input_tb`` did not run in them, since it is a listed miss outside ``make
+unit-tests``.
+
 Results of releases 2.2 and 3.2
 -------------------------------
 
@@ -668,8 +691,8 @@ constant in ``slots - 8'd1`` inverted  sign-off command's mutants check counts o
                                        unit bench is the project's answer, not the command's
 =====================================  ============================================================
 
-In the whole runs with ``--record`` on the tops of releases 2.3 and 3.3 (runs cs42 and
-cs41), the mutants check passes at 86.7% of all drawn and 85.0% in control logic at the
+In the release runs of releases 2.3 and 3.3 (record r10, runs cs42 and cs41), the
+mutants check passes at 86.7% of all drawn and 85.0% in control logic at the
 top of each product, against 90.0% and 85.0% in release 2.2.
 The top's survivors are cs 15, 25, 27, 31, 97, 98 and 107 at 128 MHz and cs 7, 15, 25,
 27, 97, 98 and 107 at 144 MHz, where cs 27 and cs 31 are the changes listed above as

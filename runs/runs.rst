@@ -131,6 +131,11 @@ cs34  2026-12-23  2707e86  cell_switch  sign-off run    +0.303    0.000     +0.1
 cs35  2026-12-23  2707e86  cell_switch  GDS             +0.276    0.000     +0.087               0
 cs36  2026-12-23  e3c75ab  cell_switch  sign-off run    +0.593    0.000     +0.095               0           209,745      84.5
 cs37  2026-12-23  e3c75ab  cell_switch  sign-off run    +0.389    0.000     +0.089               0           213,609      85.0
+cs38  2026-12-24  05f633f  cell_switch  GDS             +0.273    0.000     +0.092               0
+cs39  2026-12-24  05f633f  cell_switch  GDS             +0.448    0.000     +0.068               0
+cs40  2026-12-24  a247cf2  cell_switch  global route    +0.381    0.000     -0.015               not routed
+cs41  2026-12-24  0973b80  cell_switch  sign-off run    +0.274    0.000     +0.100               0           213,170      85.0
+cs42  2026-12-24  0973b80  cell_switch  sign-off run    +0.444    0.000     +0.091               0           214,939      84.6
 ====  ==========  =======  ===========  ==============  ========  ========  =========  ========  ==========  ===========  =========
 
 Runs p2 and t4 used the RTL with four downlink channels and the kit's own LEF views.
@@ -242,8 +247,26 @@ the trim could take the pad out. Their sign-off runs with ``--record`` passed an
 ``signoff.csv``.
 Releases 2.2 and 3.2 are bp23 with cs36 and bp43 with cs37.
 
+Runs cs38 to cs42 are the tops of releases 2.3 (cs38, cs40 and cs42, 7.8125 ns) and 3.3
+(cs39 and cs41, 6.944 ns), each built at four threads on the partitions of releases 2.1
+and 3.1, which the same commits built again to the byte (bp23 and bp43); record r10
+describes them.
+cs38 and cs39 carried the mended pointer rule and hold, with the pointer move taken from
+the last turn's grants; their timing is that of the last flow stage, and cs38's worst
+path ran from the half match through the last two turns into a start pointer.
+cs40 took the pointer move from each turn's requests and stopped at the global routing
+stage, whose estimate put the top's mean clock arrival 0.061 ns late at the slow corner
+and 0.102 ns at the fast one without any pad; its timing is that of the global routes
+before repair.
+cs41 and cs42 hold the mean arrival only on the extracted wires, where cs42's tree came
+out -0.068 and +0.019 ns from release 2.0's before the trim and -0.027 and +0.031 ns
+after it. cs41 was built at commit a247cf2 as well, with the same timing, since the
+derivative holds no earlier release's mean. Their sign-off runs with ``--record`` passed
+and wrote their rows of ``signoff.csv``.
+Releases 2.3 and 3.3 are bp23 with cs42 and bp43 with cs41.
+
 The pictures in this folder are the layout pictures that ``make place-LEVEL`` writes, and
-for bp8, cs7, bp9, cs8, bp17, cs17, bp23, cs24, bp40, cs28, bp43, cs31, cs36 and cs37 the routed ones that ``make route-LEVEL`` writes, scaled to 700 pixels and
+for bp8, cs7, bp9, cs8, bp17, cs17, bp23, cs24, bp40, cs28, bp43, cs31, cs36, cs37, cs41 and cs42 the routed ones that ``make route-LEVEL`` writes, scaled to 700 pixels and
 32 colours with ``convert -resize 700x -colors 32``.
 Record c3's picture and record c5's maps are drawn by scripts of their own, which the
 records name.
@@ -301,4 +324,7 @@ Record                     Subject
                            (bp43, cs31; release 2.1's bp23 and cs24 to the byte)
 `r9 <r9.rst>`_             releases 2.2 and 3.2: the RTL mends, the top runs and the release
                            runs of both products on clean clones (bp23, cs36, bp43, cs37)
+`r10 <r10.rst>`_           releases 2.3 and 3.3: the planner mends, the top runs and the
+                           release runs of both products on clean clones (bp23, cs42, bp43,
+                           cs41)
 =========================  ===================================================================

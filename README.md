@@ -18,8 +18,8 @@ quadrants, the south pair mirrored, and the spine with the top's logic and the t
 SRAMs at its west end.
 
 **Status: release 2.3, signed off at 128 MHz (7.8125 ns) and therefore at 115.2 MHz, and
-release 3.3 of the 144 MHz derivative, signed off at 6.944 ns, from one commit (record
-r10).**
+release 3.3 of the 144 MHz derivative, signed off at 6.944 ns, both commit 13bbc39
+(record r10).**
 Releases 2.3 and 3.3 mend two faults of the planner of releases 2.2 and 3.2: an output's
 start pointer that moved past its winner even when an input ahead of it had been taken by
 another grant of the slot, which starved that input under periodic loads, and a hold of
@@ -86,7 +86,7 @@ cs42, unless the row says otherwise.
 | Hold buffers | under 10% of cell area | 2.19% in the partition, 3.91% at the top | `make own-checks`, record r10 |
 | Static IR drop | 1.5% per level, 3% over both | 0.109% partition + 0.065% top = 0.174% | sign-off runs of record r10 |
 | Routing, DRC, LVS, antennas | no violation | none at either level; the kit's whole deck (862 rules) clean on both | sign-off runs of record r10 |
-| Coverage, lines and branches | at least 90% each | 99.8% and 96.9% in the partition, 99.9% and 97.2% at the top | sign-off runs of record r10 |
+| Coverage, lines and branches | at least 90% each | 99.8% and 96.7% in the partition, 99.6% and 96.5% at the top | sign-off runs of record r10 |
 | Mutants caught | 85% of all, 70% in control | partition 90% and 85%, top 86.7% and 85% | sign-off runs of record r10 |
 | Cell area against release 2.1 | no blanket upsizing | partition 267,003 um² at 52.0%, as release 2.1; top 214,939 um² (2.1: 197,891 um²), from the planner's mends of releases 2.2 and 2.3 | sign-off runs of records r10 and r6 |
 | Cells, placed | about 74,000 planned (15,000 a partition, 14,000 the top) | 73,133 (4 x 14,771 + 14,049), spare cells included | sign-off runs of record r10 |
@@ -120,7 +120,8 @@ r7, each building from its own commit.
 Release 3.2 brought release 2.2's mends of the RTL to the derivative (commit 391213d,
 record r9), and release 3.3 brings release 2.3's, each on release 3.1's partition layout,
 equal to the byte, and a new layout of the top (runs cs37 and cs41).
-Release 3.3's release run on a clean clone (record r10) gave SIGNOFF PASS on both
+Release 3.3 is commit 13bbc39, and its release run on a clean clone (record r10, 37 min)
+gave SIGNOFF PASS on both
 derivative configurations with the locked area goals, every own check and the kit's whole
 DRC deck.
 
@@ -152,7 +153,7 @@ layouts bp43 and cs41, unless the row says otherwise.
 | Sustained throughput, worst port | at most 16.0 cycles a cell | 16.00 cycles | bench run `test=workload` |
 | Transfer from ingress SRAM read to egress SRAM write | at most 7 cycles | 5 cycles | `make PRODUCT=144 transfer-bound` |
 | Crossbar traversal | one cycle | one cycle | the RTL's stage assertions in the bench runs |
-| Coverage, lines and branches | at least 90% each | 100.0% and 97.2% partition, 100.0% and 97.3% top | sign-off runs of record r10 |
+| Coverage, lines and branches | at least 90% each | 100.0% and 96.9% partition, 99.7% and 96.6% top | sign-off runs of record r10 |
 | Mutants caught | 85% of all, 70% in control | partition 90% and 85%, top 86.7% and 85% | sign-off runs of record r10 |
 | Equivalence of the netlists with the RTL | proved at both levels | proved at both levels | sign-off runs of record r10 |
 | Routing, DRC, LVS, antennas | no violation | none at either level | sign-off runs of record r10 |
@@ -168,7 +169,7 @@ release 2.1's floorplan check keeps its three points (*Release notes*, release 3
 
 ## Release
 
-Releases 2.3 and 3.3 are one commit, whose runs of `make signoff
+Releases 2.3 and 3.3 are commit 13bbc39, whose runs of `make signoff
 SIGNOFF_RUN_FLAGS=--release`, with and without `PRODUCT=144`, on fresh clones with empty
 build folders are record r10; the hand-off views in `build/handoff/` and
 `build/144/handoff/` with their `MANIFEST.csv` and `SHA256SUMS` come from those runs (the
@@ -180,7 +181,7 @@ The *Integration notes* list what the chip sees change from release 2.2, and the
 
 | Release | Clock | Commit | Record | Builds |
 |---|---|---|---|---|
-| 2.3 and 3.3 | 128 and 115.2 MHz, and 144 MHz, the derivative | this commit's release runs | r10 | two faults of the planner mended in both products, on the partitions' layouts of releases 2.1 and 3.1 and new top layouts |
+| 2.3 and 3.3 | 128 and 115.2 MHz, and 144 MHz, the derivative | 13bbc39 | r10 | two faults of the planner mended in both products, on the partitions' layouts of releases 2.1 and 3.1 and new top layouts |
 | 2.2 and 3.2 | 128 and 115.2 MHz, and 144 MHz, the derivative | 391213d | r9 | five RTL faults mended in both products, on the partitions' layouts of releases 2.1 and 3.1 and new top layouts |
 | 3.1 | 144 MHz, the derivative | 86fa9c8 | r8 | the derivative's layouts of both levels on a new floorplan at 52% utilization, in `build/144` |
 | 3.0 | 144 MHz, a derivative on 256x64 SRAMs | 80653e8 | r7 | the derivative's first layouts of both levels, in `build/144` |
