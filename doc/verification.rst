@@ -261,7 +261,8 @@ Benches of the grant rules and the register port
 These benches drive the whole top from the *Interface* alone, through
 ``tests/top_harness.sv``, which feeds each demodulator bus without gaps, checks every
 cell at the modulators and carries each cell's source, class and sequence in word 1.
-They run in ``make unit-tests`` at the product's ``clk`` period, each in a few seconds.
+They run in ``make unit-tests`` at the product's ``clk`` period, each in a few seconds
+but for ``skipped_turn_tb`` and its 640 patterns, which take about two minutes.
 
 ==========================  ==========================================================
 Bench                       Checks

@@ -222,8 +222,9 @@ saturation run with their bad inputs, `--early` on both levels, the partition's 
 placement with its floorplan checks and the floorplan check's two bad inputs, and the proof of
 the placed partition.
 Each step prints its result, and `.ci/run` counts them.
-It took 17 min (1,046 s) from an empty build folder at commit 391213d on 15 cores, 26
-steps of which 13 are the derivative's, all passed.
+It took 24 min (1,425 s) from an empty build folder at commit 81de470 on 15 cores, 26
+steps of which 13 are the derivative's, all passed; the random patterns of the kept-turn
+bench and its bad input take about 7 of those minutes over both products.
 
 Other targets:
 
