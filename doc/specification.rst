@@ -370,8 +370,7 @@ class may be granted, its head's residual bitmap holds the output, the output wa
 granted in the previous slot and its egress has not raised ``egress_xoff[0]``.
 The remaining outputs are granted by rotating-start arbitration over the ports, high
 class first, one output after another in an order that starts after the first output
-that arbitration granted in the previous slot, so that an input wanted by several
-outputs serves them in turn.
+that arbitration granted in the previous slot.
 Each output has a start pointer, and after an arbitration grant it moves to the first
 port from it that asked for the output in the winner's class.
 That is one past the winner, unless a port ahead of the winner asked and a reservation

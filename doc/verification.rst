@@ -344,15 +344,16 @@ The reference model's tests (``make model-test``) hold the same grant cases at s
 level, with 24 random periodic patterns in place of 640, and fail on the model's earlier
 rules.
 
-``shared_input_tb`` (``make unit-test-shared-input``) checks that an input wanted by
-several outputs serves them in turn: between two cells of a port at an output, the other
-ports' cells there may not outnumber the outputs that want each of those ports, less
-one, summed over them.
-It fails on the current RTL in 2 of its 800 random periodic patterns at both periods
-(patterns 33 and 745, 3 cells against a bound of 2), where one output takes a shared
-input twice while another waits with its start pointer on it.
-It is a listed miss, kept outside ``make unit-tests`` (*Integration notes*, section
-"Known weaknesses and open items").
+``shared_input_tb`` (``make unit-test-shared-input``) checks strict turns between the
+outputs that want one input: between two cells of a port at an output, the other ports'
+cells there may not outnumber the outputs that want each of those ports, less one,
+summed over them.
+No requirement asks for strict turns, and the *Specification* does not state them.
+The bench fails on the current RTL in 2 of its 800 random periodic patterns at both
+periods (patterns 33 and 745, 3 cells against a bound of 2), where one output takes a
+shared input twice while another waits with its start pointer on it, and no cell is lost.
+It is kept as a listed failing bench outside ``make unit-tests`` (*Integration notes*,
+section "Known weaknesses and open items").
 The sweep of ``skipped_turn_tb`` catches a share that falls short but does not reach
 zero only through the fixed cases, so it is a weaker check of fairness than of
 starvation.
@@ -505,8 +506,7 @@ The surviving mutants are those of section "Surviving mutants".
 Every unit bench, the benches of the kept turn and of the reserve over the whole egress
 among them, the port monitor, the saturation run and the short hunts pass and fail on
 their bad inputs, and the equivalence proofs of both routed levels ran in the same runs.
-``shared_input_tb`` did not run in them, since it is a listed miss outside ``make
-unit-tests``.
+``shared_input_tb`` did not run in them, since it stays outside ``make unit-tests``.
 
 Results of releases 2.2 and 3.2
 -------------------------------

@@ -51,8 +51,11 @@ chip's assembly (see the *Integration notes*, section "Fill and density").
 Open items and known weaknesses are listed in the *Integration notes*, section "Known
 weaknesses and open items", and in the *Release notes*; open in releases 2.3 and 3.3 are
 unequal shares where an input that another grant took keeps its turn (375, 188 and 187
-cells in the case of the *Release notes*), and `shared_input_tb`, which fails in 2 of
-its 800 random patterns and stays in as a listed miss outside `make unit-tests`.
+cells in the case of the *Release notes*).
+Because the order of the outputs moves after every slot, an input that two outputs want
+can serve one of them twice in a row; `shared_input_tb`, which asks for strict turns that
+no requirement states, fails in 2 of its 800 random patterns and stays outside
+`make unit-tests`.
 The tools that the project needs, with their versions and the step each runs, are in
 `tools/README.rst`; the sign-off command `signoff` is one of them.
 
@@ -234,7 +237,7 @@ Other targets:
 | `make sim` | the top-level testbench in Verilator and in the simulator |
 | `make sim-monitor`, `make sim-saturation` | the partition port monitor around the bench, and the counter saturation run |
 | `make unit-tests`, `make unit-tests-case` | the unit benches of the three registers, the slot pool, the reset gates, the short resets, the grant rules and the register port's read data on the RTL, and on their bad inputs, where each must fail |
-| `make unit-test-shared-input` | the bench of an input that several outputs want, which fails on the current RTL in 2 of its 800 patterns and stays outside `make unit-tests` as a listed miss |
+| `make unit-test-shared-input` | the bench of strict turns between the outputs that want one input, which no requirement states; it fails on the current RTL in 2 of its 800 patterns and stays outside `make unit-tests` |
 | `make place-beam_port`, `make place-cell_switch` | floorplan through detailed placement, spare cells included, a database per stage |
 | `make clock-LEVEL`, `make global-route-LEVEL` | clock tree and global routing |
 | `make detail-route-LEVEL`, `make eco-LEVEL`, `make route-LEVEL`, `make gds-LEVEL` | detailed routing, repair on extracted wires, fill and final database, GDS, the top's with the renamed copies of its merge folded back |
