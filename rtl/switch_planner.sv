@@ -64,26 +64,32 @@ module switch_planner
   endfunction
 
   // Take one output: rotating start over the inputs, high class first
+  // While the pointer holds the turn of an input that asked in the turn's class, the
+  // ranking from one past the last winner stands in, with the held input first.
   function automatic match_t arbitrate(
     input match_t                      incoming,
     input logic [1:0]                  output_index,
     input queue_map_t                  serve,
     input logic                        open,
-    input logic [PORTS-1:0][PORTS-1:0] ahead
+    input logic [PORTS-1:0][PORTS-1:0] ahead,
+    input logic [PORTS-1:0][PORTS-1:0] stand_in_ahead,
+    input logic [1:0]                  stand_in
   );
-    match_t            outgoing;
-    turn_request_t     request;
-    logic [PORTS-1:0]  winner;
-    logic [QUEUES-1:0] class_queues;
-    logic [QUEUES-1:0] chosen;
-    logic              found;
+    match_t                      outgoing;
+    turn_request_t               request;
+    logic [PORTS-1:0][PORTS-1:0] ranking;
+    logic [PORTS-1:0]            winner;
+    logic [QUEUES-1:0]           class_queues;
+    logic [QUEUES-1:0]           chosen;
+    logic                        found;
 
     outgoing = incoming;
     request = turn_requests(incoming, serve, open);
 
-    // first request from the start pointer
+    // first request from the start pointer, or from the stand-in
+    ranking = stand_in[request.high_class] ? stand_in_ahead : ahead;
     for (int p = 0; p < PORTS; p++) begin
-      winner[p] = request.requesting[p] & ~|(request.requesting & ahead[p]);
+      winner[p] = request.requesting[p] & ~|(request.requesting & ranking[p]);
     end
 
     // lowest beam of the class for the winner
@@ -126,6 +132,8 @@ module switch_planner
   logic [PORTS-1:0][2:0]       grant_queue_q;
   logic [PORTS-1:0][PORTS-1:0] grant_bitmap_q;
   logic [PORTS-1:0][1:0]       start_pointer;
+  logic [PORTS-1:0]            turn_held;
+  logic [PORTS-1:0][1:0]       past_winner;
 
   // decision
   logic [PORTS-1:0]                        output_busy;
@@ -136,6 +144,9 @@ module switch_planner
   logic [PORTS-1:0][PORTS-1:0][QUEUES-1:0] serve;
   logic [PORTS-1:0][PORTS-1:0][1:0]        rank;
   logic [PORTS-1:0][PORTS-1:0][PORTS-1:0]  ahead;
+  logic [PORTS-1:0][PORTS-1:0][1:0]        past_rank;
+  logic [PORTS-1:0][PORTS-1:0][PORTS-1:0]  stand_in_ahead;
+  logic [PORTS-1:0][1:0]                   stand_in;
   logic [PORTS-1:0]                        reserve_usable;
   logic [PORTS-1:0]                        reserve_taken;
   logic [PORTS-1:0]                        upcoming;
@@ -150,9 +161,13 @@ module switch_planner
   logic [PORTS-1:0][PORTS-1:0][QUEUES-1:0] turn_serve;
   logic [PORTS-1:0]                        turn_open;
   logic [PORTS-1:0][PORTS-1:0][PORTS-1:0]  turn_ahead;
+  logic [PORTS-1:0][PORTS-1:0][PORTS-1:0]  turn_stand_in_ahead;
+  logic [PORTS-1:0][1:0]                   turn_stand_in;
   logic [PORTS-1:0][PORTS-1:0][QUEUES-1:0] serve_q;
   logic [PORTS-1:0]                        open_q;
   logic [PORTS-1:0][PORTS-1:0][PORTS-1:0]  ahead_q;
+  logic [PORTS-1:0][PORTS-1:0][PORTS-1:0]  stand_in_ahead_q;
+  logic [PORTS-1:0][1:0]                   stand_in_q;
   match_t                                  match_turn0;
   match_t                                  match_turn1;
   match_t                                  half_match;
@@ -168,6 +183,8 @@ module switch_planner
   turn_request_t [PORTS-1:0]               turn_request;
   logic [PORTS-1:0]                        pointer_moves;
   logic [PORTS-1:0][1:0]                   next_pointer;
+  logic [PORTS-1:0]                        next_held;
+  logic [PORTS-1:0]                        output_arbitrated;
 
   // Sample the status once a slot, at the end of cycle 4
   clock_gate u_sample_gate (
@@ -259,6 +276,29 @@ module switch_planner
     end
   end
 
+  // Rank them for the stand-in: the held input first, then from one past the last winner
+  always_comb begin
+    for (int o = 0; o < PORTS; o++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        past_rank[o][p] = 2'(p) - past_winner[o];
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        for (int r = 0; r < PORTS; r++) begin
+          stand_in_ahead[o][p][r] = start_pointer[o] != 2'(p)
+                                  && (start_pointer[o] == 2'(r) || past_rank[o][r] < past_rank[o][p]);
+        end
+      end
+    end
+  end
+
+  // Find the classes in which the stand-in ranks: the pointer holds a turn, and its input asked
+  always_comb begin
+    for (int o = 0; o < PORTS; o++) begin
+      stand_in[o][1] = turn_held[o] & |(serve[o][start_pointer[o]] & HIGH_QUEUES);
+      stand_in[o][0] = turn_held[o] & |(serve[o][start_pointer[o]] & LOW_QUEUES);
+    end
+  end
+
   // Grant reservations, one queue per input, lowest output first
   always_comb begin
     reserved.allowed = '1;
@@ -300,6 +340,8 @@ module switch_planner
       turn_serve[k] = serve[turn_output[k]];
       turn_open[k] = open[turn_output[k]];
       turn_ahead[k] = ahead[turn_output[k]];
+      turn_stand_in_ahead[k] = stand_in_ahead[turn_output[k]];
+      turn_stand_in[k] = stand_in[turn_output[k]];
     end
   end
 
@@ -348,9 +390,13 @@ module switch_planner
     if (!rst_n) begin
       serve_q <= '0;
       ahead_q <= '0;
+      stand_in_ahead_q <= '0;
+      stand_in_q <= '0;
     end else begin
       serve_q <= turn_serve;
       ahead_q <= turn_ahead;
+      stand_in_ahead_q <= turn_stand_in_ahead;
+      stand_in_q <= turn_stand_in;
     end
   end
 
@@ -381,10 +427,14 @@ module switch_planner
   end
 
   // Arbitrate the first two turns in cycle 6 and the last two in cycle 7
-  assign match_turn0 = arbitrate(reserved_q, turn_output[0], serve_q[0], open_q[0], ahead_q[0]);
-  assign match_turn1 = arbitrate(match_turn0, turn_output[1], serve_q[1], open_q[1], ahead_q[1]);
-  assign match_turn2 = arbitrate(half_match, turn_output[2], serve_q[2], open_q[2], ahead_q[2]);
-  assign match_turn3 = arbitrate(match_turn2, turn_output[3], serve_q[3], open_q[3], ahead_q[3]);
+  assign match_turn0 = arbitrate(reserved_q, turn_output[0], serve_q[0], open_q[0], ahead_q[0],
+                                 stand_in_ahead_q[0], stand_in_q[0]);
+  assign match_turn1 = arbitrate(match_turn0, turn_output[1], serve_q[1], open_q[1], ahead_q[1],
+                                 stand_in_ahead_q[1], stand_in_q[1]);
+  assign match_turn2 = arbitrate(half_match, turn_output[2], serve_q[2], open_q[2], ahead_q[2],
+                                 stand_in_ahead_q[2], stand_in_q[2]);
+  assign match_turn3 = arbitrate(match_turn2, turn_output[3], serve_q[3], open_q[3], ahead_q[3],
+                                 stand_in_ahead_q[3], stand_in_q[3]);
 
   // Find, for each turn and class, the first input from the start pointer that asked for the
   // output, whether or not the reservations or an earlier turn took it
@@ -409,12 +459,13 @@ module switch_planner
 
   // Move each arbitrated output's pointer to the first input from it that asked in the
   // turn's class: past it when it could take the output, since it then won, and onto it
-  // when another grant of the slot took it, so that it keeps its turn
+  // when another grant of the slot took it, so that the pointer holds its turn
   always_comb begin
     for (int k = 0; k < PORTS; k++) begin
       pointer_moves[k] = |turn_request[k].requesting;
       first_asker[k] = turn_request[k].high_class ? first_high[k] : first_low[k];
       next_pointer[k] = '0;
+      next_held[k] = |(first_asker[k] & ~turn_request[k].requesting);
       for (int p = 0; p < PORTS; p++) begin
         if (first_asker[k][p]) begin
           next_pointer[k] = 2'(p) + 2'(turn_request[k].requesting[p]);
@@ -423,8 +474,19 @@ module switch_planner
     end
   end
 
+  // Find the outputs that arbitration granted, each to its only assigned input
+  always_comb begin
+    output_arbitrated = '0;
+    for (int k = 0; k < PORTS; k++) begin
+      for (int o = 0; o < PORTS; o++) begin
+        if (pointer_moves[k] && turn_output[k] == 2'(o)) begin
+          output_arbitrated[o] = 1'b1;
+        end
+      end
+    end
+  end
+
   // Start the next slot's turns after the first output that arbitration granted
-  // A shared input thus serves the outputs that ask for it in a round.
   always_comb begin
     next_first_output = first_output;
     for (int k = PORTS - 1; k >= 0; k--) begin
@@ -450,6 +512,8 @@ module switch_planner
       grant_queue_q <= '0;
       grant_bitmap_q <= '0;
       start_pointer <= '0;
+      turn_held <= '0;
+      past_winner <= '0;
       first_output <= '0;
       reserve_held <= '0;
     end else begin
@@ -475,6 +539,13 @@ module switch_planner
       for (int k = 0; k < PORTS; k++) begin
         if (pointer_moves[k]) begin
           start_pointer[turn_output[k]] <= next_pointer[k];
+          turn_held[turn_output[k]] <= next_held[k];
+        end
+      end
+      for (int o = 0; o < PORTS; o++) begin
+        if (output_arbitrated[o]) begin
+          past_winner[o] <= {match_turn3.assigned[o][3] | match_turn3.assigned[o][2],
+                             match_turn3.assigned[o][3] | match_turn3.assigned[o][1]} + 2'd1;
         end
       end
     end
@@ -502,7 +573,9 @@ module switch_planner
                                        && entry_current === $past(entry_current)
                                        && entry_next === $past(entry_next)
                                        && grant_valid_q === $past(grant_valid_q)
-                                       && start_pointer === $past(start_pointer));
+                                       && start_pointer === $past(start_pointer)
+                                       && turn_held === $past(turn_held)
+                                       && past_winner === $past(past_winner));
       end
       if (slot_cycle == 3'd7) begin
         for (int o = 0; o < PORTS; o++) begin

@@ -145,6 +145,10 @@ module partition_monitor_tb;
 
   // arbitration state
   int start_pointer [4] = '{-1, -1, -1, -1};
+  // set while the pointer holds the turn of a port that another grant of the slot took
+  bit pointer_held [4] = '{0, 0, 0, 0};
+  // one past the last winner of each output
+  int past_winner [4] = '{-1, -1, -1, -1};
   int overtaken [4][4];
   int wins [4][4];
   int last_win_class [4] = '{-1, -1, -1, -1};
@@ -431,6 +435,7 @@ module partition_monitor_tb;
       end else begin
         if (granted_outputs[o]) begin
           start_pointer[o] = -1;
+          past_winner[o] = -1;
         end
         continue;
       end
@@ -463,29 +468,41 @@ module partition_monitor_tb;
                          o, winner, winner_class, p, candidate_class[p]));
         end
       end
-      if (start_pointer[o] >= 0) begin
-        for (int step = 0; step < 4; step++) begin
-          int p;
-          p = (start_pointer[o] + step) % 4;
-          if (p == winner) begin
-            break;
-          end
-          if (candidate_class[p] == winner_class) begin
-            fail($sformatf("output %0d went to port %0d, rotating start from port %0d passes port %0d first",
-                           o, winner, start_pointer[o], p));
+      // Rotating start from the pointer, or from one past the last winner while the pointer
+      // holds the turn of a port that asked in the winner's class and is taken again.
+      begin
+        int from;
+        from = start_pointer[o];
+        if (start_pointer[o] >= 0 && pointer_held[o] && asked_in_class(start_pointer[o], o, winner_class)
+            && candidate_class[start_pointer[o]] != winner_class) begin
+          from = past_winner[o];
+        end
+        if (from >= 0) begin
+          for (int step = 0; step < 4; step++) begin
+            int p;
+            p = (from + step) % 4;
+            if (p == winner) begin
+              break;
+            end
+            if (candidate_class[p] == winner_class) begin
+              fail($sformatf("output %0d went to port %0d, rotating start from port %0d passes port %0d first",
+                             o, winner, from, p));
+            end
           end
         end
       end
 
       // Count the wins of others while a port waits in the same class. Both classes share
-      // the start pointer, so a win in the other class starts the count again.
+      // the start pointer, so a win in the other class starts the count again. Each other
+      // port can win twice past a port that waits, in its own turn and while the pointer holds
+      // a taken port's turn, so a port waits through at most 6 wins.
       for (int p = 0; p < 4; p++) begin
         if (last_win_class[o] != winner_class) begin
           overtaken[o][p] = 0;
         end
         if (p != winner && candidate_class[p] == winner_class) begin
           overtaken[o][p]++;
-          if (overtaken[o][p] > (fault == "fair" ? 1 : 3)) begin
+          if (overtaken[o][p] > (fault == "fair" ? 1 : 6)) begin
             fail($sformatf("port %0d waited through %0d wins on output %0d", p, overtaken[o][p], o));
           end
         end else if (candidate_class[p] < 0 || p == winner) begin
@@ -495,13 +512,16 @@ module partition_monitor_tb;
       last_win_class[o] = winner_class;
       wins[o][winner]++;
 
-      // The pointer moves to the first port from it that asked for the output in the winner's
-      // class. That is past the winner, unless a port before the winner asked and another
-      // grant of the slot took it, which then keeps its turn. With the pointer unknown, only
-      // a slot in which no other port asked in that class tells where it goes.
+      // The pointer moves past the winner when the first port from it that asked in the
+      // winner's class won. When another grant of the slot took that port, the pointer holds
+      // its turn: it moves onto that port and stays there until the port wins or stops asking.
+      // With the pointer unknown, only a slot in which no other port asked in that class tells
+      // where it goes.
       begin
         int next_pointer;
+        bit next_held;
         next_pointer = (winner + 1) % 4;
+        next_held = 1'b0;
         for (int step = 0; step < 4; step++) begin
           int p;
           p = ((start_pointer[o] >= 0 ? start_pointer[o] : winner + 1) + step) % 4;
@@ -510,10 +530,13 @@ module partition_monitor_tb;
           end
           if (asked_in_class(p, o, winner_class)) begin
             next_pointer = start_pointer[o] >= 0 ? p : -1;
+            next_held = 1'b1;
             break;
           end
         end
         start_pointer[o] = next_pointer < 0 ? -1 : (next_pointer + (fault == "start" ? 1 : 0)) % 4;
+        pointer_held[o] = next_held;
+        past_winner[o] = (winner + 1) % 4;
       end
     end
 
@@ -577,6 +600,8 @@ module partition_monitor_tb;
         source_of[k] = -1;
         last_source_of[k] = -1;
         start_pointer[k] = -1;
+        pointer_held[k] = 1'b0;
+        past_winner[k] = -1;
         hold_possible[k] = 1'b0;
         remaining_now[k] = '0;
         remaining_after[k] = '0;
