@@ -363,6 +363,8 @@ def plan_reservation(entry, output):
 class Planner:
     def __init__(self):
         self.start = [0] * PORTS
+        self.held = [False] * PORTS
+        self.past_winner = [0] * PORTS
         self.first_turn = 0
         self.reserve_held = [False] * PORTS
         self.last_outputs = 0
@@ -422,16 +424,24 @@ class Planner:
                 if cell is not None and cell.residual & (1 << output):
                     continue
 
-            order = [(self.start[output] + offset) % PORTS for offset in range(PORTS)]
+            pointer = self.start[output]
+            order = [(pointer + offset) % PORTS for offset in range(PORTS)]
 
-            def requests(cell_class, test=usable):
-                return [(source, 2 * beam + cell_class) for source in order
+            def requests(cell_class, test=usable, sources=order):
+                return [(source, 2 * beam + cell_class) for source in sources
                         for beam in range(output + 1)
                         if test(source, 2 * beam + cell_class, output)]
 
+            # while the pointer holds the turn of an input that asked in the class, the
+            # others rank from one past the last winner behind it
             winner = None
             for cell_class in (1, 0):
-                found = requests(cell_class)
+                ranking = order
+                if self.held[output] and requests(cell_class, test=asked, sources=[pointer]):
+                    ranking = [pointer] + [(self.past_winner[output] + offset) % PORTS
+                                           for offset in range(PORTS)
+                                           if (self.past_winner[output] + offset) % PORTS != pointer]
+                found = requests(cell_class, sources=ranking)
                 if found:
                     winner = found[0]
                     break
@@ -447,6 +457,8 @@ class Planner:
             # keeps its turn when another grant of the slot took it
             first = requests(queue % 2, test=asked)[0][0]
             self.start[output] = (source + 1) % PORTS if first == source else first
+            self.held[output] = first != source
+            self.past_winner[output] = (source + 1) % PORTS
 
         # the next slot's turns start after the first output that arbitration granted
         if arbitrated:

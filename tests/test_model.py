@@ -393,6 +393,61 @@ def test_periodic_loads_starve_no_input(seed):
     assert all(port.counters["EXPIRY_DROPS"] == 0 for port in switch.ports), sequences
 
 
+def run_held_turn(reserved_source, reserved_output, burst_output, burst_start, burst_cells, frames, phase):
+    """Reserve one source's output in every other slot and send it a burst elsewhere.
+
+    The other sources send in the slots of the given parity, which sets the phase of the
+    burst output's grants against the reservation's slots.
+    """
+    requests = empty_requests()
+    requests[reserved_source][reserved_output][1] = 128
+    switch = model.SlotSwitch(requests)
+    for port in switch.ports:
+        port.low_threshold = 255
+    sent = [0] * model.PORTS
+    counts = []
+    for frame in range(frames):
+        for slot in range(model.FRAME_SLOTS):
+            for source in range(model.PORTS):
+                if slot % 2 != (0 if source == reserved_source else phase):
+                    continue
+                beam = burst_output
+                if source == reserved_source and not burst_start <= sent[source] < burst_start + burst_cells:
+                    beam = reserved_output
+                switch.ports[source].receive(user_header(1, 1 << beam))
+                sent[source] += 1
+            switch.step()
+        counts.append(window_counts(switch, burst_output, 0, switch.slot))
+        switch.delivered[burst_output].clear()
+    return switch, counts
+
+
+def check_held_turn(switch, counts, reserved_source, first_frame):
+    others = [source for source in range(model.PORTS) if source != reserved_source]
+    print("burst output per frame:", counts)
+    for frame in range(first_frame, len(counts)):
+        assert all(counts[frame][source] >= 128 // 3 - 4 for source in others), (frame, counts[frame])
+    assert all(switch.ports[source].counters["EXPIRY_DROPS"] == 0 for source in others)
+
+
+def test_held_turn_leaves_the_other_inputs_their_turns():
+    switch, counts = run_held_turn(3, 1, 3, 387, 43, 12, 1)
+    check_held_turn(switch, counts, 3, 4)
+
+
+@pytest.mark.parametrize("seed", range(24))
+def test_held_turn_with_random_outputs_and_bursts(seed):
+    chooser = random.Random(seed)
+    reserved_source = chooser.randrange(model.PORTS)
+    reserved_output, burst_output = chooser.sample(range(model.PORTS), 2)
+    burst_cells = chooser.randint(20, 60)
+    burst_start = chooser.randint(200, 500)
+    phase = chooser.randrange(2)
+    switch, counts = run_held_turn(reserved_source, reserved_output, burst_output, burst_start, burst_cells, 10,
+                                   phase)
+    check_held_turn(switch, counts, reserved_source, (burst_start + burst_cells) // 128 + 2)
+
+
 @pytest.mark.parametrize("reserve", [64, 127])
 def test_whole_egress_reserve_leaves_high_class_the_rest(reserve):
     output, high_source, low_source, slots = 2, 0, 3, 50
