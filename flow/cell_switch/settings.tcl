@@ -223,3 +223,15 @@ set eco_slew_margin 20
 
 # Load pins given a buffer of their own in this stage
 set eco_buffered_pins {}
+
+# Partition clocks after routing
+#
+# The tree holds the partitions' clock pins only within the joint window. On run cs43's
+# extracted wires the pins came about 0.15 ns earlier than on the estimates after the
+# tree and the spine's latest register 0.12 ns later, so the window reached 0.609 ns
+# against 0.55 ns, with the middle of the earliest partition's register latency 0.37 ns
+# before the spine's mean. The repair after routing gives every partition pin the same
+# buffers of its own until that middle is within 0.1 ns of the mean.
+set partition_clock_tolerance 0.1
+set partition_clock_buffer sg13g2_buf_4
+set partition_clock_buffers 4
