@@ -197,7 +197,7 @@ unit-test-reset-gates-closed:
 	$(call check_simulation,reset_gate_tb,$(call reset_gate_files,$(RESET_GATE_CLOSED_DIR)/rtl),$(BENCH_PERIOD),gates_closed)
 
 # Directed benches of the whole top, on the grant rules and the reservations
-TOP_BENCHES := arbitration-start backlog-rounds stall-reservation skipped-turn whole-reserve
+TOP_BENCHES := arbitration-start backlog-rounds stall-reservation skipped-turn whole-reserve held-turn
 TOP_BENCH_FILES = $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) tb/switch_tb_pkg.sv tests/top_harness.sv
 
 # Bench of the whole top that fails on the current RTL and stays out of unit-tests
@@ -216,14 +216,17 @@ $(addprefix unit-test-,$(TOP_BENCHES) $(TOP_FAILING_BENCHES)): unit-test-%:
 # outputs arbitrated in the order 0 to 3 in every slot (with the start pointer always
 # moved past its winner, as in release 2.1, for the overloaded output, which the kept
 # turn alone serves), a reserved low-class queue held back by egress_xoff[1] with no
-# hold on arbitration, a start pointer always moved past its winner, and a hold on
-# arbitration after a reserved grant even where EGRESS_RESERVE covers the whole egress
+# hold on arbitration, a start pointer always moved past its winner, a hold on
+# arbitration after a reserved grant even where EGRESS_RESERVE covers the whole egress,
+# and release 2.3's held turn, where arbitration always starts at the pointer, so that a
+# turn held for an input that its reservation takes again hands the output to one port
 TOP_CASE_DIR := $(CHECKS_DIR)/top_cases
 TOP_CASE_PATCH_arbitration-start := fixed_order_past_winner
 TOP_CASE_PATCH_backlog-rounds := fixed_output_order
 TOP_CASE_PATCH_stall-reservation := reserve_behind_xoff
 TOP_CASE_PATCH_skipped-turn := pointer_past_winner
 TOP_CASE_PATCH_whole-reserve := hold_until_xoff_falls
+TOP_CASE_PATCH_held-turn := held_turn_without_stand_in
 UNIT_FAILURE_arbitration-start := 'BENCH FAIL output 3 from port 2: 0 cells' 'BENCH FAIL EXPIRY_DROPS of port 2 reads'
 UNIT_FAILURE_backlog-rounds := 'BENCH FAIL port 0 to beams 0 1 2: 10.59 cycles a cell'
 UNIT_FAILURE_stall-reservation := 'BENCH FAIL output 0, port 2 reserved for 20 slots beside port 1: 0 reserved cells at modulator 0 in frame 7'
@@ -234,6 +237,12 @@ UNIT_FAILURE_whole-reserve := \
   'BENCH FAIL output 0, port 1 beside port 2 reserved for 20 slots at EGRESS_RESERVE 64: 0 cells of port 1 in frame 3' \
   'BENCH FAIL output 1, port 3 beside port 0 reserved for 60 slots at EGRESS_RESERVE 127: 0 cells of port 3 in frame 7' \
   'EGRESS_RESERVE 64: EXPIRY_DROPS of port 1 reads [1-9]'
+UNIT_FAILURE_held-turn := \
+  'BENCH FAIL port 3 reserved at output 1, cells 387 to 429 to beam 3: output 3 from port 1: 1 cells in frame 4, at least 32' \
+  'BENCH FAIL port 3 reserved at output 1, cells 387 to 429 to beam 3: EXPIRY_DROPS of port 1 reads 5 at frame 10' \
+  'BENCH FAIL port 3 reserved at output 1, cells 387 to 429 to beam 3: EXPIRY_DROPS of port 2 reads 3 at frame 10' \
+  'BENCH FAIL pattern [0-9]*, .*: output [0-3] from port [0-3]: [0-9]* cells in frame' \
+  'BENCH FAIL pattern [0-9]*, .*: EXPIRY_DROPS of port [0-3] reads [1-9]'
 
 .PHONY: $(addsuffix -old-rule,$(addprefix unit-test-,$(TOP_BENCHES)))
 $(addsuffix -old-rule,$(addprefix unit-test-,$(TOP_BENCHES))): unit-test-%-old-rule:
@@ -339,6 +348,7 @@ unit-tests-case:
 	$(call expect_failure,unit-test-stall-reservation-old-rule,$(UNIT_FAILURE_stall-reservation))
 	$(call expect_failure,unit-test-skipped-turn-old-rule,$(UNIT_FAILURE_skipped-turn))
 	$(call expect_failure,unit-test-whole-reserve-old-rule,$(UNIT_FAILURE_whole-reserve))
+	$(call expect_failure,unit-test-held-turn-old-rule,$(UNIT_FAILURE_held-turn))
 
 # Outline, channels and hold-buffer share of the placed levels
 # Stage final takes the release's routed layouts.
