@@ -136,6 +136,9 @@ cs39  2026-12-24  05f633f  cell_switch  GDS             +0.448    0.000     +0.0
 cs40  2026-12-24  a247cf2  cell_switch  global route    +0.381    0.000     -0.015               not routed
 cs41  2026-12-24  0973b80  cell_switch  sign-off run    +0.274    0.000     +0.100               0           213,170      85.0
 cs42  2026-12-24  0973b80  cell_switch  sign-off run    +0.444    0.000     +0.091               0           214,939      84.6
+cs43  2026-12-24  f4cfc3b  cell_switch  final stage     +0.353    0.000     +0.102               0           217,606      84.7
+cs44  2026-12-24  f4cfc3b  cell_switch  sign-off run    +0.407    0.000     +0.107               0           226,568      85.1
+cs45  2026-12-24  b87ea82  cell_switch  sign-off run    +0.500    0.000     +0.087               0           223,801      84.7
 ====  ==========  =======  ===========  ==============  ========  ========  =========  ========  ==========  ===========  =========
 
 Runs p2 and t4 used the RTL with four downlink channels and the kit's own LEF views.
@@ -265,8 +268,19 @@ derivative holds no earlier release's mean. Their sign-off runs with ``--record`
 and wrote their rows of ``signoff.csv``.
 Releases 2.3 and 3.3 are bp23 with cs42 and bp43 with cs41.
 
+Runs cs43 to cs45 are the tops of releases 2.4 (cs43 and cs45, 7.8125 ns) and 3.4
+(cs44, 6.944 ns), with the held turn's stand-in ranking, each built at four threads on
+the partitions of releases 2.1 and 3.1 (bp23 and bp43); record r11 describes them.
+cs43 stopped at its last stage on the flow's joint clock window, 0.609 ns against 0.55 ns
+at the slow corner, and its timing is that of the flow's last stage.
+cs45 buffers the partitions' clock pins after routing, as the derivative's top does.
+The sign-off runs of cs44 and cs45 with ``--record`` passed and wrote their rows of
+``signoff.csv``.
+Releases 2.4 and 3.4 are bp23 with cs45 and bp43 with cs44.
+
 The pictures in this folder are the layout pictures that ``make place-LEVEL`` writes, and
-for bp8, cs7, bp9, cs8, bp17, cs17, bp23, cs24, bp40, cs28, bp43, cs31, cs36, cs37, cs41 and cs42 the routed ones that ``make route-LEVEL`` writes, scaled to 700 pixels and
+for bp8, cs7, bp9, cs8, bp17, cs17, bp23, cs24, bp40, cs28, bp43, cs31, cs36, cs37, cs41,
+cs42, cs44 and cs45 the routed ones that ``make route-LEVEL`` writes, scaled to 700 pixels and
 32 colours with ``convert -resize 700x -colors 32``.
 Record c3's picture and record c5's maps are drawn by scripts of their own, which the
 records name.

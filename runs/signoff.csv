@@ -66,33 +66,33 @@ cell_switch,synth_cells,8518
 cell_switch,timed_endpoints,8879
 cell_switch,wire_length_um,1.50998e+06
 cell_switch_128,bench_cell_interval,16
-cell_switch_128,cell_area_um2,214939
+cell_switch_128,cell_area_um2,223801
 cell_switch_128,core_area_um2,7.19812e+06
 cell_switch_128,die_area_um2,7.24403e+06
 cell_switch_128,excepted_endpoints,182
 cell_switch_128,exceptions,28
-cell_switch_128,hold_slack_ns,0.091459
+cell_switch_128,hold_slack_ns,0.086794
 cell_switch_128,max_delays_ns,7.8125
 cell_switch_128,period_ns,7.8125
-cell_switch_128,power_mw,86.6743
-cell_switch_128,setup_slack_ns,0.444218
-cell_switch_128,synth_cells,9300
-cell_switch_128,timed_endpoints,9435
-cell_switch_128,wire_length_um,1.55876e+06
+cell_switch_128,power_mw,87.0321
+cell_switch_128,setup_slack_ns,0.499698
+cell_switch_128,synth_cells,9938
+cell_switch_128,timed_endpoints,9799
+cell_switch_128,wire_length_um,1.62269e+06
 cell_switch_144,bench_cell_interval,16
-cell_switch_144,cell_area_um2,213170
+cell_switch_144,cell_area_um2,226568
 cell_switch_144,core_area_um2,8.26925e+06
 cell_switch_144,die_area_um2,8.31859e+06
 cell_switch_144,excepted_endpoints,182
 cell_switch_144,exceptions,28
-cell_switch_144,hold_slack_ns,0.100132
+cell_switch_144,hold_slack_ns,0.107013
 cell_switch_144,max_delays_ns,6.944
 cell_switch_144,period_ns,6.944
-cell_switch_144,power_mw,92.8098
-cell_switch_144,setup_slack_ns,0.274312
-cell_switch_144,synth_cells,9266
-cell_switch_144,timed_endpoints,9417
-cell_switch_144,wire_length_um,1.46676e+06
+cell_switch_144,power_mw,92.7057
+cell_switch_144,setup_slack_ns,0.407175
+cell_switch_144,synth_cells,10009
+cell_switch_144,timed_endpoints,9811
+cell_switch_144,wire_length_um,1.51836e+06
 cell_switch_eco,bench_cell_interval,16
 cell_switch_eco,cell_area_um2,197363
 cell_switch_eco,core_area_um2,7.19812e+06
