@@ -14,19 +14,19 @@ THREADS := 4
 # are the committed ones written for its period and crossbar shares, and its flow settings
 # add flow/LEVEL/settings_144.tcl to each level's own.
 #
-# A product also sets what its own checks take in place of release 2.3's: the top's share of
+# A product also sets what its own checks take in place of release 2.4's: the top's share of
 # a crossbar path in flat timing (3.8 ns), the egress SRAM that the timing cases name, the
 # release whose mean clock arrival a level is held to (release 2.0), the bad floorplan of the
 # floorplan check, and the folder of the hand-off's SDCs with the SDCs of its extra grade.
 PRODUCT ?=
 ifeq ($(PRODUCT),)
 BUILD := build
-RELEASE := 2.3
+RELEASE := 2.4
 SIGNOFF_GRADE := 128
 SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 else ifeq ($(PRODUCT),144)
 BUILD := build/144
-RELEASE := 3.3
+RELEASE := 3.4
 SIGNOFF_GRADE := 144
 SRAM_MASTERS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 PRODUCT_PERIOD := 6.944
@@ -40,15 +40,15 @@ FLOORPLAN_CASE := check-floorplan-pairs-case check-floorplan-release30-case
 HANDOFF_SDC_DIR := $(BUILD)/sdc/product
 HANDOFF_GRADE_SDC :=
 else
-$(error PRODUCT=$(PRODUCT) names no product: leave it empty for release 2.3, or give 144 for the derivative)
+$(error PRODUCT=$(PRODUCT) names no product: leave it empty for release 2.4, or give 144 for the derivative)
 endif
 
 # Current release
-# Release 2.3 is built from the tree's own RTL, model and tests by the normal flow. Its
+# Release 2.4 is built from the tree's own RTL, model and tests by the normal flow. Its
 # syntheses, layouts and views stand in each level's synth, layout and views folders, and
 # its sign-off configurations are those of the 128 MHz grade with release 2.1's power goals.
 # The simulations, own checks, hand-off and sign-off runs judge this release, or the
-# derivative's release 3.3 under PRODUCT=144.
+# derivative's release 3.4 under PRODUCT=144.
 DESIGN_beam_port := beam_port$(if $(PRODUCT),_$(PRODUCT))
 DESIGN_cell_switch := cell_switch$(if $(PRODUCT),_$(PRODUCT))
 SYNTH_beam_port := $(BUILD)/beam_port/synth

@@ -9,13 +9,13 @@ southwest corner and connect the modem buses on its north and south edges.
 The design itself is described in the *Specification*, and the ports and registers
 in the *Interface*.
 
-This page describes release 2.3, which mends two faults of release 2.2's arbitration on
-a new layout of the top, release 2.2, which mended five faults of release 2.1's RTL, and
-release 2.1, which lowers the power of release 2.0 at 128 MHz (7.8125 ns) on new layouts
-of both levels.
-The next section lists what you see change from release 2.2, the one after it what
-release 2.2 changed from release 2.1, and the following ones what release 2.1 changed
-from release 2.0 and release 2.0 from release 1.1.
+This page describes release 2.4, which mends release 2.3's arbitration on a new layout
+of the top, release 2.3, which mended two faults of release 2.2's arbitration, release
+2.2, which mended five faults of release 2.1's RTL, and release 2.1, which lowers the
+power of release 2.0 at 128 MHz (7.8125 ns) on new layouts of both levels.
+The next section lists what you see change from release 2.3, the ones after it what
+release 2.3 changed from release 2.2 and release 2.2 from release 2.1, and the following
+ones what release 2.1 changed from release 2.0 and release 2.0 from release 1.1.
 Release 2.1's sign-off figures come from its release run, record r6, and release 2.0's
 from record r5.
 A figure of release 2.1 names its run, bp23 of the partition or cs24 of the top.
@@ -26,6 +26,42 @@ A figure of release 2.0 names its run, bp17 of the partition or cs17 of the top,
 record r5 signed off.
 Release 3.0 adds a derivative of the block at 144 MHz on 256x64 SRAMs, with an outline,
 pins and views of its own, which section "The 144 MHz derivative" describes.
+
+Release 2.4 against release 2.3
+-------------------------------
+
+Release 2.4 is release 2.3 with the arbitration mended where an output's start pointer
+holds the turn of an input that another grant takes again (*Release notes*, releases 2.4
+and 3.4), and release 3.4 is the same change to the 144 MHz derivative of release 3.3.
+Its ports, pin positions, outline, partition placement, power grid, registers and modes
+are release 2.3's, and the partition's layout is release 2.1's to the byte (run bp23).
+The top is laid out anew (run cs45), so the chip can take release 2.4's views in place
+of release 2.3's.
+
+===============================  ==========================================================
+Hand-off item                    Release 2.4 against release 2.3
+===============================  ==========================================================
+pins, outline, partition         unchanged
+placement, power grid
+partition's views                unchanged, from the same layout
+function                         while the start pointer holds a taken input's turn,
+                                 arbitration starts from one past the last winner, as the
+                                 *Interface* states it
+top's LEF                        written from the new layout, with the same pins and
+                                 outline
+top's Liberty, netlist, GDS,     from the new layout, with 9,938 cells after synthesis
+SPEF                             against 9,300, and two buffers ahead of each partition's
+                                 clock pin
+SDC                              unchanged
+mean clock arrival               within 0.05 ns of release 2.0's at each level, at both
+                                 corners: top -0.012 ns slow and -0.009 ns fast over its
+                                 registers
+power on the workload            20.12 mW a partition and 87.03 mW in all
+===============================  ==========================================================
+
+Time the block again with release 2.4's top views, because the top's paths, hold margins
+and the partitions' clock latency from the top's pin are not the same as release 2.3's,
+although every budget still holds.
 
 Release 2.3 against release 2.2
 -------------------------------
@@ -946,9 +982,9 @@ without a new floorplan and new timing of the chip.
 The *Specification* describes it in section "The 144 MHz derivative".
 The figures below come from release 3.1's release run, record r8, on runs bp43 of the
 partition and cs31 of the top.
-Releases 3.2 and 3.3 keep release 3.1's outline, pins, partition layout and power grid,
-and lay out the top anew for the mends of the RTL (runs cs37 and cs41), with the figures
-given in the *Release notes*.
+Releases 3.2, 3.3 and 3.4 keep release 3.1's outline, pins, partition layout and power
+grid, and lay out the top anew for the mends of the RTL (runs cs37, cs41 and cs44), with
+the figures given in the *Release notes*.
 
 ==================================  ==========================================================
 Hand-off item                       Derivative against release 2.1
@@ -1126,8 +1162,9 @@ An item that names runs bp23 and cs24 or records r6 and c2 gives release 2.1's f
 one that names runs bp40 and cs28 or records c4 and r7 concerns the 144 MHz derivative's
 release 3.0, one that names runs bp43 and cs31 or records c5 and r8 its release 3.1,
 one that names runs cs36 and cs37 or record r9 releases 2.2 and 3.2, one that names runs
-cs41 and cs42 or record r10 releases 2.3 and 3.3, and one that names records r3 or eco1
-was found in release 1.0 or 1.1 and still stands.
+cs41 and cs42 or record r10 releases 2.3 and 3.3, one that names runs cs44 and cs45 or
+record r11 releases 2.4 and 3.4, and one that names records r3 or eco1 was found in
+release 1.0 or 1.1 and still stands.
 
 .. list-table::
    :header-rows: 1
@@ -1137,13 +1174,19 @@ was found in release 1.0 or 1.1 and still stands.
      - State
      - Recorded in
    * - An input that another grant of the slot took keeps its turn at the output, but the
-       next input in order wins the output meanwhile and so gets that turn too. With ports
-       0 and 1 sending to beam 1 at full rate and port 3 to beams 1 and 2 in turn, output 1
-       carries 375, 188 and 187 cells from ports 0, 1 and 3 in 12,000 cycles, where each
-       asks for at least 250.
-     - open: every input gets its turn and no head expires, as the Interface's grant rules
-       state, but the shares are not equal
-     - record r10; *Verification*, section "Benches of the grant rules and the register
+       next inputs in order win the output meanwhile. With ports 0 and 1 sending to beam 1
+       at full rate and port 3 to beams 1 and 2 in turn, output 1 carries 375, 188 and 187
+       cells from ports 0, 1 and 3 in 12,000 cycles, where each asks for at least 250.
+     - open: every input with a backlog gets its turn and no head expires, as the
+       Interface's grant rules state, but the shares are not equal
+     - record r11; *Verification*, section "Benches of the grant rules and the register
+       port"
+   * - An input whose reservation takes it in every slot in which another output is free
+       gets no turn at that output, and its heads for it expire. With output 1 reserved
+       for port 3 in 128 slots a frame and output 3 arbitrated only in those slots, port
+       3 counts 6 expiries of its 43 cells for beam 3 by frame 10 in ``held_turn_tb``.
+     - open: the reservation is served first, as the Interface's grant rules state
+     - record r11; *Verification*, section "Benches of the grant rules and the register
        port"
    * - The order of the outputs moves after every slot, so an input that two outputs want
        can serve one of them twice in a row while the other output waits with its start

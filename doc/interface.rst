@@ -426,15 +426,21 @@ class first.
 The outputs are arbitrated one after another, each taking inputs that earlier outputs
 of the slot left, and the order starts at the output after the first one that
 arbitration granted in the previous slot (output 0 after reset).
-Each output has a start pointer, which reset sets to port 0, and arbitration takes the
-first input from it that requests the output in the class.
+Each output has a start pointer and keeps the port one past its last arbitration winner,
+and reset sets both to port 0.
 An input asks for output o in a class when one of its queues of that class could take
 o, whether or not a reservation or an earlier output of the slot has taken the input.
 After an arbitration grant, the pointer moves to the first input from it that asked for
 the output in the winner's class.
 That is one past the winner when the winner is that input, and otherwise the input that
-was taken elsewhere, which so keeps its turn for the next arbitration of the output.
-A reserved grant leaves the pointer where it is.
+was taken elsewhere, on which the pointer then holds that input's turn.
+Arbitration takes the first input from the pointer that requests the output in the
+class.
+While the pointer holds a turn and its input asks in the class but is taken again,
+arbitration takes the first requesting input from one past the last winner instead, and
+the pointer stays, so the held input keeps its turn and the other inputs take theirs in
+rotation meanwhile.
+A reserved grant leaves the pointer, the held turn and the last winner as they are.
 Arbitration skips an output that is reserved in slot t+1 to a queue that could use it,
 so that no reservation is lost to the rule against consecutive slots.
 

@@ -1,6 +1,89 @@
 Release notes
 =============
 
+Releases 2.4 and 3.4
+--------------------
+
+Releases 2.4 and 3.4 mend the arbitration of releases 2.3 and 3.3, in both products from
+one commit.
+Their ports, registers, modes, pins, outlines, floorplans and power grids are those of
+releases 2.3 and 3.3, and the partitions' layouts built again from this commit equal
+those of records r6 and r8 to the byte (runs bp23 and bp43).
+The tops are laid out anew, as runs cs45 (release 2.4) and cs44 (release 3.4).
+
+The release runs of releases 2.4 and 3.4, ``make signoff SIGNOFF_RUN_FLAGS=--release``
+with and without ``PRODUCT=144`` on fresh clones with empty build folders, are record
+r11, which names their commit.
+Releases 2.3 and 3.3 are still commit 13bbc39 with record r10.
+
+Changes since releases 2.3 and 3.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* While an output's start pointer holds the turn of an input that asks again and is
+  taken again by another grant of the slot, arbitration takes the first requesting input
+  from one past the output's last winner, and the pointer stays. Before, the first
+  requesting input after the held one won every such arbitration: with output 1 reserved
+  for port 3 in the slots in which output 3 was free, and ports 0 to 2 loading beam 3,
+  port 0 got 126 to 128 of output 3's 128 cells a frame, and ports 1 and 2 counted 5 and
+  3 expiries by frame 10. Each of the three now gets 42 to 44 cells a frame, with no
+  expiry, and the new bench's 200 random variants, 108 of which failed on the old rule,
+  all pass.
+* The 128 MHz top's repair stage after routing buffers the partitions' clock pins, as the
+  derivative's does, so that the partitions' registers are clocked within 0.1 ns of the
+  spine's mean. Run cs43, the first top with the mend, missed the flow's joint clock
+  window at 0.609 ns against 0.55 ns; cs45 holds it at 0.331 ns with two buffers a pin.
+* A new bench of the whole top checks the held turn, with release 2.3's rule as its bad
+  input, and the partition port monitor models the new rule with a bound of six wins past
+  a waiting port (*Verification*, section "Benches of the grant rules and the register
+  port").
+
+Figures
+~~~~~~~
+
+The figures are from runs bp23 and cs45 at 7.8125 ns (release 2.4) and bp43 and cs44 at
+6.944 ns (release 3.4), in the sign-off runs of record r11, beside those of releases 2.3
+and 3.3 (record r10).
+
+=====================================  ===============================  ===============================
+Figure                                 Release 2.4 (2.3)                Release 3.4 (3.3)
+=====================================  ===============================  ===============================
+setup slack, partition and top         +0.173 (+0.173), +0.500          +0.146 (+0.146), +0.407
+                                       (+0.444) ns                      (+0.274) ns
+hold slack, partition and top          +0.066 (+0.066), +0.087          +0.065 (+0.065), +0.107
+                                       (+0.091) ns                      (+0.100) ns
+flat timing, slow, setup and hold      +0.170 (+0.170), +0.242          +0.496 (+0.463), +0.257
+                                       (+0.266) ns                      (+0.257) ns
+flat timing, fast, setup and hold      +2.343 (+2.452), +0.050          +1.793 (+1.794), +0.076
+                                       (+0.057) ns                      (+0.076) ns
+top's share of a crossbar path         3.705 (3.561) ns at most         2.746 (3.104) ns at most
+clock insertion, skew                  2.739 (2.672), 0.331 (0.387) ns  2.274 (2.419), 0.268 (0.278) ns
+top's cells after synthesis            9,938 (9,300)                    10,009 (9,266)
+top's cell area                        223,801 (214,939) um²            226,568 (213,170) um²
+power on the workload, in all          87.03 (86.67) mW                 92.71 (92.81) mW
+hold buffers, partition and top        2.19% (2.19%), 3.48% (3.91%)     2.07% (2.07%), 2.49% (3.35%)
+static IR drop, partition and top      0.109% (0.109%), 0.079%          0.107% (0.107%), 0.082%
+                                       (0.065%)                         (0.145%)
+=====================================  ===============================  ===============================
+
+The stand-in ranking, the held flags and the last winners cost the top about 640 cells
+after synthesis and 4% to 6% of its cell area.
+
+Open items
+~~~~~~~~~~
+
+* An input that another grant took keeps its turn, and the next inputs in order win the
+  output meanwhile, so shares are not equal: with ports 0 and 1 on beam 1 and port 3 on
+  beams 1 and 2 in turn, output 1 carries 375, 188 and 187 cells from ports 0, 1 and 3
+  between cycles 4,000 and 16,000, where each asks for at least 250.
+* An input whose reservation takes it in every slot in which another output is free gets
+  no turn at that output: in the case above port 3 counts 6 expiries of its own cells for
+  beam 3 by frame 10.
+* ``shared_input_tb``, which asks for strict turns between the outputs that want one
+  input, fails in 2 of its 800 random patterns at both periods and stays outside
+  ``make unit-tests``. No requirement asks for those turns.
+* Metal and active fill and the kit's density rules were not run, as in earlier
+  releases.
+
 Releases 2.3 and 3.3
 --------------------
 

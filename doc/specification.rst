@@ -374,7 +374,10 @@ that arbitration granted in the previous slot.
 Each output has a start pointer, and after an arbitration grant it moves to the first
 port from it that asked for the output in the winner's class.
 That is one past the winner, unless a port ahead of the winner asked and a reservation
-or an earlier output of the slot took it, so that the port keeps its turn.
+or an earlier output of the slot took it, and the pointer then holds that port's turn.
+While it holds the turn of a port that asks again and is taken again, arbitration starts
+from one past the last winner instead, so every port with a backlog at the output gets
+its turn there.
 A reserved grant leaves the pointer where it is.
 Arbitration in slot s does not grant an output that is reserved in slot s+1 to a queue
 that can use it, so a reservation is not lost to the rule against consecutive slots.
@@ -822,6 +825,14 @@ extracted wires and fails beyond 0.05 ns at either corner, and each level's cloc
 judges both corners on the routed level against record r5 within 0.05 ns.
 The global routes foretell the routed mean only to about 0.1 ns, so no stage before the
 extracted wires fails on it.
+
+The top's tree holds the partitions' clock pins only within the 0.55 ns window, so the
+partitions' registers can come out well before the spine's mean once routed.
+The repair stage after routing therefore gives each partition clock pin the same
+``sg13g2_buf_4`` of its own, up to four, until the middle of the earliest partition's
+register latency is within 0.1 ns of the spine's mean at the slow corner.
+Release 2.4's top takes two a pin (run cs45), which brought the window over the spine and
+the partitions from 0.609 ns to 0.331 ns.
 
 Timing budgets
 --------------

@@ -82,13 +82,17 @@ The wrapper bench ``partition_monitor_tb`` instantiates the testbench and checks
 slot at the partition ports: one queue per output, grants within the sampled residual and
 ``voq_valid``, no output or queue in two consecutive slots, ``egress_xoff``, each
 reservation of the plan that the allocator's walk builds from the written requests, the
-look-ahead, high class first, rotating start, work conservation, at most three wins of
-the same class past a waiting port, the crossbar words in cycles 4 to 11 and the status
-that follows each grant.
+look-ahead, high class first, rotating start from the pointer or, while the pointer holds
+a taken port's turn, from one past the last winner, work conservation, at most six wins
+of the same class past a waiting port, the crossbar words in cycles 4 to 11 and the
+status that follows each grant.
+The bound is six because each other port can win twice past a waiting one, once in its
+own turn and once while the pointer holds a taken port's turn.
 It runs outside the sign-off command, whose design check refuses a bench that refers
 inside ``dut``, as ``make sim-monitor`` (about 28 s in the simulator on two threads), and
 ``make sim-monitor-case`` checks that it fails on a wrong plan.
-All nine runs pass under it, and ``+monitor_fault=plan``, ``start`` or ``fair`` make it
+All ten runs pass under it at both periods, ``+monitor_fault=plan`` makes
+``test=reservation`` fail, and ``+monitor_fault=start`` or ``fair`` make ``test=pointer``
 fail.
 In ``test=reservation`` it counts 4 reserved slots lost because the queue had a grant in
 the slot before, which the *Specification* allows (section "Planner").
@@ -262,7 +266,8 @@ These benches drive the whole top from the *Interface* alone, through
 ``tests/top_harness.sv``, which feeds each demodulator bus without gaps, checks every
 cell at the modulators and carries each cell's source, class and sequence in word 1.
 They run in ``make unit-tests`` at the product's ``clk`` period, each in a few seconds
-but for ``skipped_turn_tb`` and its 640 patterns, which take about two minutes.
+but for ``skipped_turn_tb`` and its 640 patterns, which take about two minutes, and
+``held_turn_tb`` and its 200, which take about 40 s.
 
 ==========================  ==========================================================
 Bench                       Checks
@@ -302,6 +307,17 @@ Bench                       Checks
                             high-class source at least 125 - N, ``STATUS`` bit 2 must
                             read high, and the high-class source may count no
                             ``EXPIRY_DROPS``.
+``held_turn_tb``            output 1 reserved for port 3 in 128 slots a frame, ports 0 to
+                            2 on beam 3 and port 3 on beam 1 but for its cells 387 to 429,
+                            which go to beam 3, all at full rate in the high class from
+                            cycle 8, so that output 3 is arbitrated only in slots in which
+                            the reservation takes port 3. In frames 4 to 9 each of ports 0
+                            to 2 must get at least 32 cells a frame at output 3, and none
+                            may count ``EXPIRY_DROPS`` by frame 10. Then 200 random
+                            patterns (seed 0x5EED0047) of the reserved port and output,
+                            the burst's output, 20 to 60 cells and a start in cycles 1 to
+                            16, checked the same way over four frames from two frames
+                            after the burst.
 ``read_data_reset_tb``      at 6.944 ns, a 2 ns ``rst_n`` pulse swept in 0.5 ns steps
                             from 11 ns before to 8 ns after the ``ctl_clk`` edge that
                             first sees a read's acknowledge, at four phases of
@@ -335,14 +351,18 @@ Bench                       Bad input                        Failure
 ``whole_reserve_tb``        ``hold_until_xoff_falls``:       ``0 cells of port 1 in frame
                             the hold after a reserved grant  3`` (each case gets one cell
                             whatever ``EGRESS_RESERVE``      in frame 2 and none after)
+``held_turn_tb``            ``held_turn_without_stand_in``:  ``output 3 from port 1: 1 cells
+                            arbitration always from the      in frame 4``, ``EXPIRY_DROPS``
+                            pointer, which holds a taken     of ports 1 and 2 at 5 and 3,
+                            input's turn                     and 108 of the 200 patterns
 ``read_data_reset_tb``      ``request_at_reset_end.patch``:  ``BENCH FAIL switch_read_data
                             a request taken as soon as the   changed`` (42 of 156 trials)
                             switch side leaves the reset
 ==========================  ===============================  ===============================
 
 The reference model's tests (``make model-test``) hold the same grant cases at slot
-level, with 24 random periodic patterns in place of 640, and fail on the model's earlier
-rules.
+level, with 24 random periodic patterns in place of 640 and 24 random variants of the
+held turn in place of 200, and fail on the model's earlier rules.
 
 ``shared_input_tb`` (``make unit-test-shared-input``) checks strict turns between the
 outputs that want one input: between two cells of a port at an output, the other ports'
