@@ -11,9 +11,9 @@ releases 2.3 and 3.3, and the partitions' layouts built again from this commit e
 those of records r6 and r8 to the byte (runs bp23 and bp43).
 The tops are laid out anew, as runs cs45 (release 2.4) and cs44 (release 3.4).
 
-The release runs of releases 2.4 and 3.4, ``make signoff SIGNOFF_RUN_FLAGS=--release``
-with and without ``PRODUCT=144`` on fresh clones with empty build folders, are record
-r11, which names their commit.
+Releases 2.4 and 3.4 are commit 86eb7f2, and their release runs,
+``make signoff SIGNOFF_RUN_FLAGS=--release`` with and without ``PRODUCT=144`` on fresh
+clones with empty build folders, are record r11.
 Releases 2.3 and 3.3 are still commit 13bbc39 with record r10.
 
 Changes since releases 2.3 and 3.3

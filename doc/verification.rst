@@ -506,6 +506,31 @@ the two egress link cases and the spare case of the egress, and the register por
 idle else.
 The gate-level runs of release 1.1 are not part of these figures.
 
+Results of releases 2.4 and 3.4
+-------------------------------
+
+The release runs of record r11 ran the sign-off command's whole runs of both products on
+the netlists of runs bp23 and cs45 (7.8125 ns) and bp43 and cs44 (6.944 ns):
+
+============================  =================  =================  =================  =================
+Check                         ``cell_switch``    ``beam_port``      ``cell_switch``,   ``beam_port``,
+                                                                    144 MHz            144 MHz
+============================  =================  =================  =================  =================
+bench                         every run passes   every run passes   every run passes   every run passes
+coverage, lines and branches  99.6% and 96.5%    99.8% and 96.7%    99.7% and 96.7%    100.0% and 96.9%
+mutants, all and control      86.7% and 85%      90% and 85%        86.7% and 85%      90% and 85%
+gate-level runs               20 of 20 items     20 of 20 items     20 of 20 items     20 of 20 items
+============================  =================  =================  =================  =================
+
+The top's survivors are cs 7, 15, 25, 27, 97, 98 and 107 at 128 MHz and cs 15, 25, 27,
+31, 97, 98 and 107 at 144 MHz, each answered in section "Surviving mutants", and the
+partition's are bp 3, 10, 31, 92, 96 and 99, as in release 3.1.
+Every unit bench, the benches of the held turn, of the kept turn and of the reserve over
+the whole egress among them, the port monitor, the saturation run and the short hunts
+pass and fail on their bad inputs, and the equivalence proofs of both routed levels ran
+in the same runs.
+``shared_input_tb`` did not run in them, since it stays outside ``make unit-tests``.
+
 Results of releases 2.3 and 3.3
 -------------------------------
 
@@ -702,9 +727,9 @@ cs 25 (release 2.3): the planner's     caught by ``stall_reservation_tb``, where
 ``reserve_whole`` stuck at 1           source gets 9 cells in frame 7 against 20. The testbench
                                        has no modulator stall beside a reservation, and the
                                        command lists cs 25 as a survivor, as cs 15 below
-cs 7 (144 MHz, release 3.3): a port's  the planner reads a queue's bitmap only with its
-``voq_bitmap`` never reset             ``voq_valid``, which reset clears. ``reset_xcheck_tb``
-                                       on this mutant finds no unknown output in 8,155 checks
+cs 7 (release 3.3 at 144 MHz, 2.4      the planner reads a queue's bitmap only with its
+at 128 MHz): a port's ``voq_bitmap``   ``voq_valid``, which reset clears. ``reset_xcheck_tb``
+never reset                            on this mutant finds no unknown output in 8,155 checks
 cs 15 (release 2.1): pool entry 22     caught by ``allocator_pool_tb`` (``make unit-test-pool``),
 never counts down, bit 0 of the        where entry 22 gets 110 slots for a request of 5. The
 constant in ``slots - 8'd1`` inverted  sign-off command's mutants check counts only the design's

@@ -341,4 +341,7 @@ Record                     Subject
 `r10 <r10.rst>`_           releases 2.3 and 3.3: the planner mends, the top runs and the
                            release runs of both products on clean clones (bp23, cs42, bp43,
                            cs41)
+`r11 <r11.rst>`_           releases 2.4 and 3.4: the held turn's arbitration, the top runs
+                           and the release runs of both products on clean clones (bp23,
+                           cs45, bp43, cs44)
 =========================  ===================================================================

@@ -18,8 +18,8 @@ quadrants, the south pair mirrored, and the spine with the top's logic and the t
 SRAMs at its west end.
 
 **Status: release 2.4, signed off at 128 MHz (7.8125 ns) and therefore at 115.2 MHz, and
-release 3.4 of the 144 MHz derivative, signed off at 6.944 ns, from one commit (record
-r11).**
+release 3.4 of the 144 MHz derivative, signed off at 6.944 ns, both commit 86eb7f2
+(record r11).**
 Releases 2.4 and 3.4 mend the arbitration of releases 2.3 and 3.3: while an output's
 start pointer held the turn of an input that another grant took again, the next input in
 order won every arbitration of the output, and the other inputs' heads expired.
@@ -131,7 +131,8 @@ Release 3.2 brought release 2.2's mends of the RTL to the derivative (commit 391
 record r9), release 3.3 brought release 2.3's (commit 13bbc39, record r10), and release
 3.4 brings release 2.4's, each on release 3.1's partition layout, equal to the byte, and a
 new layout of the top (runs cs37, cs41 and cs44).
-Release 3.4's release run on a clean clone (record r11) gave SIGNOFF PASS on both
+Release 3.4 is commit 86eb7f2, and its release run on a clean clone (record r11, 43 min)
+gave SIGNOFF PASS on both
 derivative configurations with the locked area goals, every own check and the kit's whole
 DRC deck.
 
@@ -179,8 +180,9 @@ release 2.1's floorplan check keeps its three points (*Release notes*, release 3
 
 ## Release
 
-The runs of `make signoff SIGNOFF_RUN_FLAGS=--release` of releases 2.4 and 3.4, with and
-without `PRODUCT=144`, on fresh clones with empty build folders are record r11; the
+Releases 2.4 and 3.4 are commit 86eb7f2, whose runs of `make signoff
+SIGNOFF_RUN_FLAGS=--release`, with and without `PRODUCT=144`, on fresh clones with empty
+build folders are record r11; the
 hand-off views in `build/handoff/` and `build/144/handoff/` with their `MANIFEST.csv` and
 `SHA256SUMS` come from those runs (the manifests are in `runs/r11_manifest.csv` and
 `runs/r11_144_manifest.csv`).
@@ -191,7 +193,7 @@ The *Integration notes* list what the chip sees change from release 2.3, and the
 
 | Release | Clock | Commit | Record | Builds |
 |---|---|---|---|---|
-| 2.4 and 3.4 | 128 and 115.2 MHz, and 144 MHz, the derivative | record r11 | r11 | the held turn's arbitration mended in both products, on the partitions' layouts of releases 2.1 and 3.1 and new top layouts |
+| 2.4 and 3.4 | 128 and 115.2 MHz, and 144 MHz, the derivative | 86eb7f2 | r11 | the held turn's arbitration mended in both products, on the partitions' layouts of releases 2.1 and 3.1 and new top layouts |
 | 2.3 and 3.3 | 128 and 115.2 MHz, and 144 MHz, the derivative | 13bbc39 | r10 | two faults of the planner mended in both products, on the partitions' layouts of releases 2.1 and 3.1 and new top layouts |
 | 2.2 and 3.2 | 128 and 115.2 MHz, and 144 MHz, the derivative | 391213d | r9 | five RTL faults mended in both products, on the partitions' layouts of releases 2.1 and 3.1 and new top layouts |
 | 3.1 | 144 MHz, the derivative | 86fa9c8 | r8 | the derivative's layouts of both levels on a new floorplan at 52% utilization, in `build/144` |
