@@ -236,9 +236,11 @@ saturation run with their bad inputs, `--early` on both levels, the partition's 
 placement with its floorplan checks and the floorplan check's two bad inputs, and the proof of
 the placed partition.
 Each step prints its result, and `.ci/run` counts them.
-It took 24 min (1,425 s) from an empty build folder at commit 81de470 on 15 cores, 26
-steps of which 13 are the derivative's, all passed; the random patterns of the kept-turn
-bench and its bad input take about 7 of those minutes over both products.
+It took 28 min (1,672 s) from an empty build folder at commit 8cdde2b on 15 cores, 26
+steps of which 13 are the derivative's, all passed.
+The kept-turn bench's 640 random patterns take about 100 s a run and the held-turn
+bench's 200 about 40 s, and each runs twice in each product, on the RTL and on its bad
+input, which puts the run over the 20 minutes aimed at.
 
 Other targets:
 
